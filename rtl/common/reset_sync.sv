@@ -1,0 +1,25 @@
+// SYNC_ASSERT: a domain that feeds retained state also asserts its reset on a clock
+// edge, so no flop that survives the reset sees an asynchronous change of its inputs
+module reset_sync #(
+  parameter int STAGES = 2,
+  parameter bit SYNC_ASSERT = 1'b0
+) (
+  input  logic clk,
+  input  logic async_rst_n,
+  output logic rst_n
+);
+
+  (* async_reg = "true" *) logic [STAGES-1:0] stage;
+
+  if (SYNC_ASSERT) begin : g_sync_assert
+    always_ff @(posedge clk) stage <= {stage[STAGES-2:0], async_rst_n};
+  end else begin : g_async_assert
+    always_ff @(posedge clk or negedge async_rst_n) begin
+      if (!async_rst_n) stage <= '0;
+      else stage <= {stage[STAGES-2:0], 1'b1};
+    end
+  end
+
+  assign rst_n = stage[STAGES-1];
+
+endmodule
