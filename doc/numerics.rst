@@ -1,0 +1,327 @@
+Numerics
+========
+
+The score engines and angle generators compute in integers with fixed rounding and saturation, so one key
+stream gives one exact set of results. The bit-exact model (``model/``) is the definition of that
+arithmetic, and the RTL must match it bit for bit in every value that crosses a unit boundary. A
+double-precision reference beside the model measures how far the integer arithmetic is from the ideal
+result, and the bounds on that distance are fixed in this chapter.
+
+Two operations appear everywhere:
+
+* ``round_shift(v, k) = (v + 2^(k-1)) >> k`` for ``k >= 1`` with an arithmetic shift, so a value exactly
+  half way rounds toward plus infinity, and ``round_shift(v, 0) = v``.
+* ``sat(v, N)`` clamps to the symmetric range ``[-(2^(N-1)-1), 2^(N-1)-1]``. The value ``-2^(N-1)`` is never
+  produced.
+
+Every product is exact before any shift.
+
+Key record
+----------
+
+A key is 64 signed 4-bit elements (-8 to 7) and two scales, 36 bytes in little-endian order.
+
+=========  ==================================================================
+Bytes      Content
+=========  ==================================================================
+0 to 31    byte ``b`` holds element ``2b`` in bits 3:0 and ``2b+1`` in bits 7:4
+32, 33     scale 0 (elements 0 to 31)
+34, 35     scale 1 (elements 32 to 63)
+=========  ==================================================================
+
+Scale format
+------------
+
+A scale is an IEEE 754 binary16 value. Four-bit key caches keep their per-group scale in fp16, and keys
+have outlier channels whose group scales span several decades, which a fixed-point scale would not hold.
+The host can also pass fp16 scales through without conversion. A scale with sign bit ``sign``, exponent
+``e`` and fraction ``f`` is decoded as
+
+* ``M = 1024 + f`` if ``e != 0``, else ``M = f``,
+* ``E = max(e, 1)``,
+* value ``= (-1)^sign * M * 2^(E - 25)``.
+
+Infinity and NaN (``e = 31``) are decoded by the same rule and are not special. Such a scale gives a large
+value that the dequantizer saturates unless the element and key fraction are small (element 1 with
+infinity and ``KEY_FRACTION`` 0 gives 65536).
+
+Dequantization
+--------------
+
+The bank register ``KEY_FRACTION`` (``kf``, 0 to 24, reset 10) sets the number of fractional bits of the
+dequantized element. For element ``q`` of a group with scale ``(sign, M, E)``:
+
+* ``v = q * M``, negated when the scale is negative (``|v| <= 16376``),
+* ``shift = E - 25 + kf``, which lies between -24 and 30,
+* ``d = sat(v << shift, 18)`` when ``shift >= 0``, otherwise ``d = sat(round_shift(v, -shift), 18)``.
+
+``v << shift`` needs up to 45 bits. Any non-zero ``v`` saturates once ``shift >= 18``, so a narrow
+implementation can test for that case instead of forming the wide value.
+
+Angles
+------
+
+Cosine and sine values are 18-bit Q1.17 (``value = integer / 2^17``), saturated to plus or minus 131071.
+Each frequency ``i`` (0 to 31) has a phase increment ``F_i`` in turns times ``2^32`` (bank register
+``PHASE_INCREMENT``). The phase of position ``p`` is ``(p * F_i) mod 2^32`` with ``p`` a 32-bit unsigned
+position, so the phase is exact at any position.
+
+Seed evaluator
+~~~~~~~~~~~~~~
+
+The evaluator turns a 32-bit phase into ``(c, s)`` with a quarter-wave table and a first-order correction.
+The table holds the sine at the midpoint of each of 1024 bins.
+
+* ``QS[j] = min(131071, round(sin(2*pi*(j + 0.5)/4096) * 2^17))`` for ``j = 0..1023``.
+* The phase is split into ``quadrant = phase[31:30]``, ``j = phase[29:20]`` and ``r = phase[19:0]``.
+* ``cj = QS[1023 - j]`` and ``sj = QS[j]`` are the cosine and sine of the bin midpoint.
+* ``u = (r >> 2) - 2^17`` is the offset from the midpoint (18-bit signed).
+* ``delta = round_shift(u * 102944, 17)`` is that offset in radians times ``2^27``, because
+  ``102944 = round(pi/2 * 2^16)``. Its magnitude is at most 102944.
+* ``s0 = sj + round_shift(cj * delta, 27)`` and ``c0 = cj - round_shift(sj * delta, 27)``.
+
+========  ================
+Quadrant  ``(c, s)``
+========  ================
+0         ``(c0, s0)``
+1         ``(-s0, c0)``
+2         ``(-c0, -s0)``
+3         ``(s0, -c0)``
+========  ================
+
+Both results then pass through ``sat(., 18)``, because ``c0`` can exceed 131071 near a bin edge.
+
+The table is the block RAM image ``rtl/angle/sine_table.mem`` (1024 words of 18 bits, one hexadecimal word
+a line). ``tools/gen_tables.py`` writes it with round half up in double precision, and the model computes
+the same table in C++ and checks it against the file. The first line of each table file is a ``//``
+comment naming the generator, which ``$readmemh`` accepts in both Verilator and Icarus.
+
+Recurrence and reseed
+~~~~~~~~~~~~~~~~~~~~~
+
+The rotation constant of frequency ``i`` is ``(C_i, S_i) = eval(F_i)``, the angle of one position. The keys
+of a step are split into pages of 32 starting at key 0, and key ``k`` has position
+``first_position + k`` (32-bit wrap). The first key of each page takes the seed ``eval(p0 * F_i)`` at its
+own position ``p0``. Each following key of the page advances the previous value by one position:
+
+* ``c' = sat(round_shift(c*C - s*S, 17), 18)``,
+* ``s' = sat(round_shift(s*C + c*S, 17), 18)``.
+
+Rounding therefore accumulates over at most 31 steps, after which the exact phase restarts it.
+
+Pairings and schedule
+---------------------
+
+The bank register ``PAIRING`` selects which two elements frequency ``i`` rotates. Interleaved pairing (0)
+rotates elements ``(2i, 2i+1)`` and split-half pairing (1) rotates ``(i, i+32)``. A pair ``(xa, xb)`` is
+rotated by ``(c, s)`` as
+
+* ``xa' = sat(round_shift(xa*c - xb*s, 17), 18)``,
+* ``xb' = sat(round_shift(xa*s + xb*c, 17), 18)``.
+
+An engine takes 16 cycles a key and two frequencies a cycle, in the same frequency order for both
+pairings.
+
+===========  ===========  ========================  ==========================
+Cycle ``c``  Frequencies  Interleaved elements      Split-half elements
+===========  ===========  ========================  ==========================
+0 to 15      2c, 2c+1     4c, 4c+1 and 4c+2, 4c+3   2c, 2c+32 and 2c+1, 2c+33
+===========  ===========  ========================  ==========================
+
+Key elements are rotated after dequantization with the key's own ``(c, s)``, giving 18-bit rotated
+elements with ``kf`` fractional bits. Queries are eight heads of 64 signed 16-bit elements from the host,
+rotated once with ``eval(P * F_i)`` at the step's query position ``P``. A rotated query element fits in 17
+bits, because a rotation can grow one element of a pair by at most a factor of the square root of two.
+
+Dot product
+-----------
+
+Each head's raw score is ``a_h = sum over e of rotated_key[e] * rotated_query_h[e]``, accumulated exactly.
+Sixty-four products of 18-bit operands need 42 bits in general (``64 * (-2^17)^2 = 2^40``). Symmetric
+saturation keeps every operand within plus or minus 131071, so every sum the engine can form satisfies
+``|a| <= 64 * 131071^2 < 2^40`` and fits in 41 bits. The accumulator is 42 bits wide.
+
+Score scaling
+-------------
+
+The bank registers ``SCORE_MULTIPLIER`` (signed 18-bit) and ``SCORE_SHIFT`` (0 to 63) turn ``a`` into the
+score ``x = sat(round_shift(a * SCORE_MULTIPLIER, SCORE_SHIFT), 32)``, a signed Q16.16 value in log2 units.
+The product of the 42-bit and 18-bit operands is formed in full. For queries scaled by ``2^qf`` and keys with ``kf`` fractional bits, the
+host sets ``SCORE_MULTIPLIER / 2^SCORE_SHIFT = log2(e) / 8 * 2^(16 - kf - qf)``, where 8 is the square root
+of the head size, and picks the shift that puts the multiplier between ``2^16`` and ``2^17``.
+
+Online softmax
+--------------
+
+Each query head keeps a maximum ``m`` (signed 32-bit, Q16.16, reset ``-2^31``) and a sum ``s`` (unsigned
+40-bit, Q16.24, reset 0). The power of two is read from two tables, which share one block RAM image
+``rtl/engine/exp2_table.mem`` (512 words of 18 bits, ``T1`` at addresses 0 to 255 and ``T2`` at 256 to 511,
+written by ``tools/gen_tables.py``).
+
+* ``T1[i] = round(2^(-i/256) * 2^16)`` and ``T2[i] = round(2^(-i/65536) * 2^16)``.
+* For a difference ``d >= 0`` (Q16.16, at most ``2^32 - 1``), ``exp2neg(d)`` returns
+  ``e = round_shift(T1[f >> 8] * T2[f & 255], 16)`` (Q1.16, 32768 to 65536) and ``n = d >> 16``, where
+  ``f = d & 65535``.
+
+A score ``x`` updates the head as follows.
+
+* If ``x > m``, ``(e, n) = exp2neg(x - m)``, then ``s = 0`` if ``n >= 56``, else
+  ``s = round_shift(s * e, 16 + n)``. Then ``s = s + 2^24`` and ``m = x``.
+* Otherwise ``(e, n) = exp2neg(m - x)`` and ``s = s + term``, where ``term = 0`` if ``n >= 32``, else
+  ``term = round_shift(e << 8, n)``.
+* ``s`` saturates at ``2^40 - 1``.
+
+The first score of a step always takes the first branch, because a saturated score is never ``-2^31``.
+The cutoffs only limit the shifter width. The rescaled sum is already 0 for every ``n >= 41`` and the term
+for every ``n >= 26``, so an implementation may use those limits instead. The host normalizes with
+``p_k = 2^(x_k - m) / s``. A step of at most 32,768 keys keeps ``s`` below 32,768, so the saturation is
+reached only through the element interface.
+
+Score window
+------------
+
+A step names ``window_first`` (key index within the step) and ``window_count`` (0 to 32). The scores ``x``
+of those keys are returned for all eight heads, key-major and then head.
+
+Reference and error bounds
+--------------------------
+
+The double-precision reference (``model/reference.cpp``) takes the same inputs. It dequantizes as
+``q * scale`` with the decoded fp16 scale, rotates with the exact cosine and sine of
+``2*pi*((p * F_i) mod 2^32) / 2^32``, forms the dot product in double and scores it as
+``x_ref = a_ref * SCORE_MULTIPLIER / 2^SCORE_SHIFT / 2^16`` with ``a_ref`` in the model's integer units. It
+then gives ``m_ref = max x_ref`` and ``s_ref = sum of 2^(x_ref - m_ref)``. Key quantization is part of the
+input, so the comparison measures the model's arithmetic alone.
+
+Angle errors are the difference between ``atan2(s, c)`` and the exact angle, and the magnitude error is
+``|hypot(c, s) / 2^17 - 1|``, over every key and frequency of the step and the query angles. Score errors
+are absolute in log2 units, the maximum error is absolute in log2 units per head, and the sum error is
+relative per head.
+
+The workloads are generated by the model itself (``model/workload.cpp``) from a seeded generator. Keys are
+normal with per-channel gains and offsets, four outlier channels about 12 times larger, and a shared
+direction that about 2% of keys follow strongly. Each group of 32 is quantized to 4 bits with the fp16
+scale ``max|k| / 7``. Queries are normal with a component along the same direction, scaled by the power of
+two that brings the largest element near 32767. As a host would, the workload sets ``kf`` to the largest
+value for which ``7 * sqrt(2) * max scale * 2^kf <= 131071``, leaving room for rotation, and derives
+``SCORE_MULTIPLIER`` and ``SCORE_SHIFT`` as above (multiplier 94548, shift 25 to 27). Scores then span 70 to
+87 log2 units. The query position is the last key's position.
+
+Three frequency schedules are measured, ``F_i = round(2^32 * base^(-2i/64) / (2*pi))`` with base 10,000 and
+500,000, and the base 10,000 schedule divided by 8 (linear position scaling), each with both pairings. The
+full run covers a 32,768-key context at first positions 0, 2,147,467,264 and 4,294,950,912 (the last wraps
+past ``2^32``) with eight seeds each, 144 steps in all.
+
+===================================  ===============  ===============  ======
+Quantity                             Measured worst   Bound            Margin
+===================================  ===============  ===============  ======
+Angle error, 32 frequencies          3.557e-4 rad     6.0e-4 rad       1.69
+Magnitude error of ``(c, s)``        3.947e-4         6.0e-4           1.52
+Score ``x`` per key                  1.488e-2 log2    3.0e-2 log2      2.02
+Maximum ``m`` per head               9.67e-3 log2     2.0e-2 log2      2.07
+Sum ``s`` per head, relative         2.589e-3         5.0e-3           1.93
+Seed evaluator alone, angle          1.044e-5 rad     (in the above)
+Seed evaluator alone, magnitude      1.067e-5         (in the above)
+===================================  ===============  ===============  ======
+
+The worst angle error is at the low frequencies (index 28 and 29) on the last key of a page. There the
+rotation constant's sine is about one least significant bit off after its two roundings, and the error
+grows linearly over 31 steps. Its analytical ceiling is the seed error plus 31 times the constant error
+and the per-step rounding
+(``1.05e-5 + 31 * (1.05e-5 + 0.5 * sqrt(2) / 2^17) = 5.0e-4`` rad). With the swept seed error it holds
+for any schedule, and it lies below the bound. The magnitude error comes mostly from ``C_i = 131071`` at low
+frequencies, which shrinks ``(c, s)`` by ``2^-17`` per step. Score errors scale with the score, because the
+angle error acts as a relative error of the rotated key, so the score bounds hold for scores of up to about
+90 log2 units. Every measured step also has no saturated key element.
+
+The full-scale case (design review finding R10) is a 64-key step with every key element 7 or -8, scales
+of largest finite magnitude, infinity of both signs, NaN, the smallest subnormal of both signs and zero,
+every query element 32767 or -32768, ``kf = 24`` and the query position equal to a key position. Every
+element with a normal or infinite scale saturates in dequantization, and 1,626 to 1,648 of the 4,096
+rotated key elements sit at full scale. The largest raw score is ``2^37.95`` against the 42-bit
+accumulator, and every raw score equals a 128-bit recomputation. With a multiplier of 131071 or -131072,
+480 of the 512 scores saturate at plus or minus ``2^31 - 1`` exactly as defined, and every sum stays in
+range, for both pairings and both signs of the multiplier. The element tests add the extreme ``64 * (-2^17)^2 = 2^40``.
+
+===============================  =======================================================  =========
+Command                          Measures                                                 Run time
+===============================  =======================================================  =========
+``make refmodel-full``           the table above, the full-scale case, the seed sweep      3 min
+``make refmodel-test``           one seed of each schedule and pairing at 32,768 keys     47 s
+``attn_model seed-sweep 61``     seed evaluator over every 61st phase (70 million)        16 s
+===============================  =======================================================  =========
+
+``make refmodel-test`` fails when any bound is exceeded or any key element saturates in these workloads.
+
+Model interface
+---------------
+
+The library has a plain C interface (``model/attn_model_api.h``) for SystemVerilog testbenches through
+DPI-C. ``model/attn_model_dpi.svh`` holds the matching imports, to be included inside a module or package.
+Arrays have fixed sizes, and 32-bit phases and positions are passed as ``int`` bit patterns. Calls that
+return a status give 0, or -1 for an argument out of range. Calls that return a value give ``-2^31`` for
+an argument out of range, because no saturated value is ever ``-2^31``.
+
+===================================  ================================================================
+Function                             Result
+===================================  ================================================================
+``attn_model_step``                  a whole step: 8 maxima, 8 sums (40 bits in 64) and the window
+``attn_model_stream_begin``          opens a step in one of four contexts (rotates the queries)
+``attn_model_stream_key``            scores the next key record of the open step for all heads
+``attn_model_stream_end``            closes the step and returns its maxima and sums
+``attn_model_evaluate_phase``        the seed evaluator
+``attn_model_rotation_constants``    ``(C_i, S_i)`` for all 32 frequencies
+``attn_model_key_angle``             ``(c, s)`` of one frequency at key ``k`` of a step
+``attn_model_advance``               one recurrence step
+``attn_model_dequantize``            one element
+``attn_model_dequantize_key``        the 64 elements of one record
+``attn_model_rotate_pair``           one pair rotation
+``attn_model_rotate_key``            the rotated key ``k`` of a step
+``attn_model_rotate_queries``        the 8 x 64 rotated queries of a step, in element order
+``attn_model_dot_product``           one rotated key against 8 rotated queries
+``attn_model_scale_score``           the score scaling
+``attn_model_exp2neg``               ``(e, n)`` for a difference
+``attn_model_softmax_update``        one update of ``(m, s)``
+===================================  ================================================================
+
+The driver ``build/refmodel/attn_model`` compares model and reference (``compare``), runs the full-scale
+case (``full-scale``) and the seed sweep (``seed-sweep``), checks the table files (``tables``), and writes
+and replays step vectors (``vectors``, ``replay``).
+
+Step vectors
+~~~~~~~~~~~~
+
+``tests/cases/model/`` holds a few steps with their expected results for testbenches to reuse, written by
+``make refmodel-vectors``. They cover both pairings, a step across two pages, a step whose positions wrap
+past ``2^32``, a single key, unusual scales (infinity, subnormal, negative, zero) and two full-scale steps.
+Each file is a sequence of lines, a keyword followed by its values, after one comment line.
+
+=====================  ================================================================
+Keyword                Values
+=====================  ================================================================
+``pairing``            0 or 1
+``key_fraction``       decimal
+``score_multiplier``   signed decimal
+``score_shift``        decimal
+``phase_increments``   32 words of 8 hexadecimal digits, frequency 0 first
+``query_position``     8 hexadecimal digits
+``first_position``     8 hexadecimal digits
+``key_count``          decimal
+``window``             first key and count, decimal
+``query``              head, then its 64 elements in signed decimal (8 lines)
+``key``                key index, then the 36 record bytes as 72 hexadecimal digits, byte 0 first
+``maximum``            8 signed decimal values, head 0 first
+``sum``                8 values of 10 hexadecimal digits
+``score``              key index, then 8 signed decimal scores (one line per window key)
+``end``                none
+=====================  ================================================================
+
+Tests
+-----
+
+``make refmodel-test`` runs the element golden values, the table cross-checks, the replay of every step
+vector, the interface checks (the streaming calls against the whole-step call), the bound checks, a
+Verilator DPI smoke test of the imports and a load of both table files with ``$readmemh`` in Icarus and
+Verilator. The golden values were computed by an independent implementation
+of the arithmetic above. ``make refmodel-fault-check`` builds the model with ``ATTN_MODEL_FAULT`` defined,
+which truncates instead of rounding in the recurrence, and passes only when those tests then fail.

@@ -1,0 +1,93 @@
+REFMODEL_BUILD := $(BUILD)/refmodel
+REFMODEL_CXX ?= g++
+REFMODEL_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Werror -fPIC -Imodel
+REFMODEL_LIBRARY_SOURCES := model/attn_model.cpp model/attn_model_api.cpp model/reference.cpp \
+  model/workload.cpp model/compare.cpp model/bounds.cpp model/vectors.cpp
+REFMODEL_HEADERS := $(wildcard model/*.h)
+REFMODEL_TABLES := rtl/angle/sine_table.mem rtl/engine/exp2_table.mem
+REFMODEL_VECTORS := $(wildcard tests/cases/model/*.txt)
+
+.PHONY: refmodel-build refmodel-tables refmodel-vectors refmodel-test refmodel-dpi refmodel-table-load refmodel-full \
+  refmodel-fault-check
+
+test: refmodel-test
+ci: refmodel-test refmodel-fault-check
+
+refmodel-build: $(REFMODEL_BUILD)/attn_model $(REFMODEL_BUILD)/libattn_model.so
+
+$(REFMODEL_BUILD)/libattn_model.so: $(REFMODEL_LIBRARY_SOURCES) $(REFMODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(REFMODEL_CXX) $(REFMODEL_CXXFLAGS) -shared -o $@ $(REFMODEL_LIBRARY_SOURCES)
+
+$(REFMODEL_BUILD)/attn_model: model/attn_model_main.cpp $(REFMODEL_LIBRARY_SOURCES) $(REFMODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(REFMODEL_CXX) $(REFMODEL_CXXFLAGS) -o $@ model/attn_model_main.cpp $(REFMODEL_LIBRARY_SOURCES)
+
+refmodel-tables:
+	python3 tools/gen_tables.py
+
+refmodel-vectors: $(REFMODEL_BUILD)/attn_model
+	@mkdir -p tests/cases/model
+	$(REFMODEL_BUILD)/attn_model vectors tests/cases/model
+
+$(REFMODEL_BUILD)/test_model: tests/model/test_model.cpp $(REFMODEL_LIBRARY_SOURCES) $(REFMODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(REFMODEL_CXX) $(REFMODEL_CXXFLAGS) -o $@ tests/model/test_model.cpp $(REFMODEL_LIBRARY_SOURCES)
+
+$(REFMODEL_BUILD)/fault/test_model: tests/model/test_model.cpp $(REFMODEL_LIBRARY_SOURCES) $(REFMODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(REFMODEL_CXX) $(REFMODEL_CXXFLAGS) -DATTN_MODEL_FAULT -o $@ tests/model/test_model.cpp $(REFMODEL_LIBRARY_SOURCES)
+
+$(REFMODEL_BUILD)/dpi/dpi_smoke: tests/model/dpi_smoke.sv tests/model/dpi_prototypes.cpp model/attn_model_dpi.svh \
+    model/attn_model.cpp model/attn_model_api.cpp $(REFMODEL_HEADERS)
+	@mkdir -p $(@D)
+	verilator --binary -j 2 -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-WIDTHEXPAND --Mdir $(@D) -Imodel \
+	  --top-module dpi_smoke -o dpi_smoke tests/model/dpi_smoke.sv tests/model/dpi_prototypes.cpp \
+	  model/attn_model.cpp model/attn_model_api.cpp -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model" >$(@D)/build.log
+	@echo "verilator build log in $(@D)/build.log"
+
+refmodel-dpi: $(REFMODEL_BUILD)/dpi/dpi_smoke
+	$(REFMODEL_BUILD)/dpi/dpi_smoke | tee $(REFMODEL_BUILD)/dpi/smoke.log
+	grep -q "^dpi smoke passed" $(REFMODEL_BUILD)/dpi/smoke.log
+
+# the vectors are part of the test, so a missing set fails inside the test program
+refmodel-test: $(REFMODEL_BUILD)/test_model $(REFMODEL_BUILD)/attn_model refmodel-dpi refmodel-table-load
+	$(REFMODEL_BUILD)/attn_model tables $(REFMODEL_TABLES)
+	$(REFMODEL_BUILD)/test_model --root . $(REFMODEL_VECTORS)
+
+# passes only when the build with the planted fault fails the tests
+refmodel-fault-check: $(REFMODEL_BUILD)/fault/test_model
+	@$(REFMODEL_BUILD)/fault/test_model --root . $(REFMODEL_VECTORS) >$(REFMODEL_BUILD)/fault/test.log 2>&1; \
+	status=$$?; tail -n 1 $(REFMODEL_BUILD)/fault/test.log; \
+	if [ $$status -ne 0 ] && tail -n 1 $(REFMODEL_BUILD)/fault/test.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$'; then \
+	  echo "planted fault caught"; else echo "planted fault NOT caught"; exit 1; fi
+
+REFMODEL_SCHEDULES := base10000 base500000 linear8
+REFMODEL_FULL_SEEDS ?= 8
+
+refmodel-full: $(REFMODEL_BUILD)/attn_model
+	@mkdir -p $(REFMODEL_BUILD)/full
+	@status=0; for schedule in $(REFMODEL_SCHEDULES); do for pairing in 0 1; do \
+	  for first in 0 2147467264 4294950912; do \
+	    log=$(REFMODEL_BUILD)/full/$$schedule-$$pairing-$$first.txt; \
+	    $(REFMODEL_BUILD)/attn_model compare --check --schedule $$schedule --pairing $$pairing --keys 32768 \
+	      --seeds $(REFMODEL_FULL_SEEDS) --first-position $$first >$$log || status=1; \
+	    echo "$$schedule pairing $$pairing first $$first: $$(grep -h '^result' $$log)"; \
+	  done; done; done; \
+	$(REFMODEL_BUILD)/attn_model full-scale --check | tee $(REFMODEL_BUILD)/full/full-scale.txt || status=1; \
+	$(REFMODEL_BUILD)/attn_model seed-sweep 61 | tee $(REFMODEL_BUILD)/full/seed-sweep.txt || status=1; \
+	exit $$status
+
+# both simulators must accept the generator comment on the first line of each table
+refmodel-table-load: $(REFMODEL_TABLES) tests/model/table_load.sv
+	@mkdir -p $(REFMODEL_BUILD)/table_load
+	iverilog -g2012 -o $(REFMODEL_BUILD)/table_load/table_load.vvp \
+	  -Ptable_load.SINE_FILE=\"$(CURDIR)/rtl/angle/sine_table.mem\" \
+	  -Ptable_load.EXP2_FILE=\"$(CURDIR)/rtl/engine/exp2_table.mem\" tests/model/table_load.sv
+	vvp -n $(REFMODEL_BUILD)/table_load/table_load.vvp | tee $(REFMODEL_BUILD)/table_load/icarus.log
+	grep -q "^table load passed" $(REFMODEL_BUILD)/table_load/icarus.log
+	verilator --binary -j 2 --Mdir $(REFMODEL_BUILD)/table_load/verilator -o table_load \
+	  -GSINE_FILE=\"$(CURDIR)/rtl/angle/sine_table.mem\" -GEXP2_FILE=\"$(CURDIR)/rtl/engine/exp2_table.mem\" \
+	  tests/model/table_load.sv >$(REFMODEL_BUILD)/table_load/verilator_build.log
+	$(REFMODEL_BUILD)/table_load/verilator/table_load | tee $(REFMODEL_BUILD)/table_load/verilator.log
+	grep -q "^table load passed" $(REFMODEL_BUILD)/table_load/verilator.log

@@ -1,0 +1,47 @@
+import "DPI-C" function int attn_model_step(
+  input int pairing, input int key_fraction, input int score_multiplier, input int score_shift,
+  input int phase_increments[32], input int queries[512], input int query_position,
+  input int first_position, input int key_count, input byte unsigned key_records[1179648],
+  input int window_first, input int window_count, output int maxima[8],
+  output longint unsigned sums[8], output int window_scores[256]);
+
+import "DPI-C" function int attn_model_stream_begin(
+  input int context_index, input int pairing, input int key_fraction, input int score_multiplier,
+  input int score_shift, input int phase_increments[32], input int queries[512],
+  input int query_position, input int first_position);
+import "DPI-C" function int attn_model_stream_key(
+  input int context_index, input byte unsigned key_record[36], output int scores[8]);
+import "DPI-C" function int attn_model_stream_end(
+  input int context_index, output int maxima[8], output longint unsigned sums[8]);
+
+import "DPI-C" function void attn_model_evaluate_phase(
+  input int phase, output int cos_value, output int sin_value);
+import "DPI-C" function void attn_model_rotation_constants(
+  input int phase_increments[32], output int cos_values[32], output int sin_values[32]);
+import "DPI-C" function int attn_model_key_angle(
+  input int phase_increments[32], input int frequency, input int first_position, input int key_index,
+  output int cos_value, output int sin_value);
+import "DPI-C" function int attn_model_advance(
+  input int cos_value, input int sin_value, input int step_cos, input int step_sin,
+  output int next_cos, output int next_sin);
+import "DPI-C" function int attn_model_dequantize(
+  input int element, input int scale, input int key_fraction);
+import "DPI-C" function int attn_model_dequantize_key(
+  input byte unsigned key_record[36], input int key_fraction, output int dequantized[64]);
+import "DPI-C" function int attn_model_rotate_pair(
+  input int first, input int second, input int cos_value, input int sin_value,
+  output int rotated_first, output int rotated_second);
+import "DPI-C" function int attn_model_rotate_key(
+  input int pairing, input int key_fraction, input int phase_increments[32], input int first_position,
+  input int key_index, input byte unsigned key_record[36], output int rotated_key[64]);
+import "DPI-C" function int attn_model_dot_product(
+  input int rotated_key[64], input int rotated_queries[512], output longint dots[8]);
+import "DPI-C" function int attn_model_scale_score(
+  input longint dot, input int score_multiplier, input int score_shift);
+import "DPI-C" function int attn_model_exp2neg(
+  input longint difference, output int fraction, output longint integer_part);
+import "DPI-C" function int attn_model_softmax_update(
+  inout int maximum, inout longint unsigned sum, input int score);
+import "DPI-C" function int attn_model_rotate_queries(
+  input int pairing, input int phase_increments[32], input int query_position, input int queries[512],
+  output int rotated_queries[512]);
