@@ -1,0 +1,398 @@
+module angle_generator
+  import angle_pkg::*;
+#(
+  parameter int ENGINE_INDEX = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        reg_valid,
+  input  logic        reg_write,
+  input  logic [15:0] reg_address,
+  input  logic [31:0] reg_write_data,
+  output logic        reg_hit,
+  output logic [31:0] reg_read_data,
+
+  input  logic        prepare_valid,
+  output logic        prepare_ready,
+  input  logic        prepare_bank,
+  input  logic [31:0] prepare_query_position,
+  input  logic [31:0] prepare_first_position,
+  input  logic [16:0] prepare_key_count,
+  input  logic        prepare_query_set,
+  output logic        prepare_done,
+
+  output logic [8:0]  raw_query_address_a,
+  output logic [8:0]  raw_query_address_b,
+  input  logic [15:0] raw_query_data_a,
+  input  logic [15:0] raw_query_data_b,
+
+  output logic        rotated_query_write_valid,
+  output logic        rotated_query_write_set,
+  output logic [2:0]  rotated_query_write_head,
+  output logic [4:0]  rotated_query_write_frequency,
+  output logic [17:0] rotated_query_write_a,
+  output logic [17:0] rotated_query_write_b,
+
+  input  logic        start,
+  input  logic        key_strobe,
+  output logic        angle_valid,
+  output logic [17:0] angle_cos_0,
+  output logic [17:0] angle_sin_0,
+  output logic [17:0] angle_cos_1,
+  output logic [17:0] angle_sin_1
+);
+
+  typedef enum logic [1:0] {
+    TARGET_QUERY_VALUE,
+    TARGET_ROTATION,
+    TARGET_SEED
+  } target_t;
+
+  typedef struct packed {
+    target_t    target;
+    logic [1:0] region;
+    logic [4:0] frequency;
+    logic       prepare_last;
+  } evaluation_tag_t;
+
+  // bank registers
+  logic [1:0]  pairing;
+  logic        phase_busy;
+  logic        phase_read_enable;
+  logic [5:0]  phase_read_address;
+  logic [31:0] phase_read_data;
+
+  angle_registers #(.ENGINE_INDEX(ENGINE_INDEX)) registers (
+    .clk, .rst_n,
+    .reg_valid, .reg_write, .reg_address, .reg_write_data, .reg_hit, .reg_read_data,
+    .pairing, .phase_busy, .phase_read_enable, .phase_read_address, .phase_read_data
+  );
+
+  // next step
+  logic        preparing;
+  logic        prepared;
+  logic        next_bank;
+  logic [31:0] next_query_position;
+  logic [31:0] next_first_position;
+  logic [16:0] next_key_count;
+  logic        prepare_accept;
+  logic        evaluations_finished;
+  logic        rotations_finished;
+  logic        rotator_finished;
+  logic        last_prepare_written;
+
+  // the next step may be offered in the cycle of start, which frees the bank
+  assign prepare_ready = !preparing && (!prepared || start);
+  assign prepare_accept = prepare_valid && prepare_ready;
+
+  always_ff @(posedge clk) begin
+    if (prepare_accept) begin
+      next_bank <= prepare_bank;
+      next_query_position <= prepare_query_position;
+      next_first_position <= prepare_first_position;
+      next_key_count <= prepare_key_count;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preparing <= 1'b0;
+      prepared <= 1'b0;
+      evaluations_finished <= 1'b0;
+      rotations_finished <= 1'b0;
+      prepare_done <= 1'b0;
+    end else begin
+      prepare_done <= 1'b0;
+      if (prepare_accept) begin
+        preparing <= 1'b1;
+        evaluations_finished <= 1'b0;
+        rotations_finished <= 1'b0;
+      end else if (preparing) begin
+        if (last_prepare_written) evaluations_finished <= 1'b1;
+        if (rotator_finished) rotations_finished <= 1'b1;
+        if ((evaluations_finished || last_prepare_written) && (rotations_finished || rotator_finished)) begin
+          preparing <= 1'b0;
+          prepared <= 1'b1;
+          prepare_done <= 1'b1;
+        end
+      end
+      if (start) prepared <= 1'b0;
+    end
+  end
+
+  // running step
+  logic        step_bank;
+  logic [31:0] step_first_position;
+  logic [16:0] step_key_count;
+  logic [16:0] key_index;
+  logic [1:0]  current_region;
+  logic [1:0]  following_region;
+  logic [1:0]  step_region;
+  logic        rotation_region;
+
+  // a key_strobe in the cycle of start is the new step's first key, so the
+  // strobe sees the step state as start leaves it
+  logic [31:0] key_first_position;
+  logic [16:0] key_count;
+  logic [16:0] key_number;
+  logic [1:0]  key_current_region;
+  logic        key_rotation_region;
+  logic        page_start;
+  logic        page_turn;
+  logic [17:0] following_page_key;
+  logic        following_page_exists;
+
+  assign key_first_position = start ? next_first_position : step_first_position;
+  assign key_count = start ? next_key_count : step_key_count;
+  assign key_number = start ? '0 : key_index;
+  assign key_current_region = start ? step_region : current_region;
+  assign key_rotation_region = start ? !rotation_region : rotation_region;
+
+  assign page_start = key_number[4:0] == 5'd0;
+  assign page_turn = key_strobe && page_start && key_number != '0;
+  assign following_page_key = {1'b0, key_number} + 18'(PAGE_KEYS);
+  assign following_page_exists = following_page_key < {1'b0, key_count};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key_index <= '0;
+      current_region <= 2'd0;
+      following_region <= 2'd1;
+      step_region <= 2'd2;
+      rotation_region <= 1'b0;
+    end else begin
+      if (start) begin
+        key_index <= '0;
+        current_region <= step_region;
+        step_region <= current_region;
+        rotation_region <= !rotation_region;
+      end
+      if (key_strobe) key_index <= key_number + 1'b1;
+      if (page_turn) begin
+        current_region <= following_region;
+        following_region <= key_current_region;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      step_bank <= next_bank;
+      step_first_position <= next_first_position;
+      step_key_count <= next_key_count;
+    end
+  end
+
+  // page seed fill
+  // at start the following region is idle, and at a page turn the region that
+  // the page before used is free, because only a page's first key reads seeds.
+  // a step that ends early can leave a fill pending, and the next request
+  // restarts it in the same region, which is safe because no key reads it
+  logic        fill_pending;
+  logic        fill_request;
+  logic [31:0] fill_request_position;
+  logic [1:0]  fill_request_region;
+  logic [31:0] fill_position;
+  logic [1:0]  fill_region;
+  logic        fill_bank;
+
+  // at start the key number reads zero, so one adder serves both cases
+  assign fill_request = (start || page_turn) && following_page_exists;
+  assign fill_request_position = key_first_position + 32'(following_page_key);
+  assign fill_request_region = page_turn ? key_current_region : following_region;
+
+  // evaluator issue
+  // arbitration happens only at even frequencies, so both halves of a pair
+  // come from one job and the pair writer needs a single holding register
+  logic [1:0]      prepare_job;
+  logic            prepare_evaluating;
+  logic [4:0]      prepare_frequency;
+  logic [4:0]      fill_frequency;
+  logic            serving_fill;
+  logic            issue_valid;
+  logic            issue_fill;
+  logic [31:0]     issue_position;
+  evaluation_tag_t issue_tag;
+
+  always_comb begin
+    issue_fill = serving_fill;
+    if (!serving_fill && !prepare_evaluating && fill_pending) issue_fill = 1'b1;
+    issue_valid = !phase_busy && (issue_fill ? fill_pending : prepare_evaluating);
+
+    issue_tag.prepare_last = 1'b0;
+    if (issue_fill) begin
+      issue_position = fill_position;
+      issue_tag.target = TARGET_SEED;
+      issue_tag.region = fill_region;
+      issue_tag.frequency = fill_frequency;
+      phase_read_address = {fill_bank, fill_frequency};
+    end else begin
+      phase_read_address = {next_bank, prepare_frequency};
+      issue_tag.frequency = prepare_frequency;
+
+      // the values at P go first, so the rotation and seed regions that the
+      // previous step's last key may still read are written 40 cycles later
+      case (prepare_job)
+        2'd0: begin
+          issue_position = next_query_position;
+          issue_tag.target = TARGET_QUERY_VALUE;
+          issue_tag.region = 2'd0;
+        end
+        2'd1: begin
+          issue_position = 32'd1;
+          issue_tag.target = TARGET_ROTATION;
+          issue_tag.region = {1'b0, !rotation_region};
+        end
+        default: begin
+          issue_position = next_first_position;
+          issue_tag.target = TARGET_SEED;
+          issue_tag.region = step_region;
+          issue_tag.prepare_last = prepare_frequency == 5'd31;
+        end
+      endcase
+    end
+  end
+
+  assign phase_read_enable = issue_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare_evaluating <= 1'b0;
+      prepare_job <= '0;
+      prepare_frequency <= '0;
+      fill_pending <= 1'b0;
+      fill_frequency <= '0;
+      serving_fill <= 1'b0;
+    end else begin
+      if (issue_valid) begin
+        serving_fill <= issue_fill && !issue_tag.frequency[0];
+        if (issue_fill) begin
+          fill_frequency <= fill_frequency + 1'b1;
+          if (fill_frequency == 5'd31) fill_pending <= 1'b0;
+        end else begin
+          prepare_frequency <= prepare_frequency + 1'b1;
+          if (prepare_frequency == 5'd31) begin
+            prepare_job <= prepare_job + 1'b1;
+            if (prepare_job == 2'd2) prepare_evaluating <= 1'b0;
+          end
+        end
+      end
+
+      if (prepare_accept) begin
+        prepare_evaluating <= 1'b1;
+        prepare_job <= '0;
+        prepare_frequency <= '0;
+      end
+      if (fill_request) begin
+        fill_pending <= 1'b1;
+        fill_frequency <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_request) begin
+      fill_position <= fill_request_position;
+      fill_region <= fill_request_region;
+      fill_bank <= start ? next_bank : step_bank;
+    end
+  end
+
+  // seed evaluator
+  logic            result_valid;
+  evaluation_tag_t result_tag;
+  angle_value_t    result_value;
+
+  seed_evaluator #(.TAG_BITS($bits(evaluation_tag_t))) evaluator (
+    .clk, .rst_n,
+    .issue_valid,
+    .issue_position,
+    .issue_tag,
+    .phase_increment(phase_read_data),
+    .result_valid,
+    .result_tag,
+    .result_value
+  );
+
+  // pair writer
+  angle_value_t    even_value;
+  logic            pair_write;
+  evaluation_tag_t pair_tag;
+  angle_pair_t     pair_data;
+
+  always_ff @(posedge clk) begin
+    if (result_valid && !result_tag.frequency[0]) even_value <= result_value;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) pair_write <= 1'b0;
+    else pair_write <= result_valid && result_tag.frequency[0];
+  end
+
+  always_ff @(posedge clk) begin
+    pair_tag <= result_tag;
+    pair_data <= {result_value, even_value};
+  end
+
+  assign last_prepare_written = pair_write && pair_tag.prepare_last;
+
+  // query rotation
+  query_rotator rotator (
+    .clk, .rst_n,
+    .begin_step(prepare_accept),
+    .split_half(pairing[prepare_bank]),
+    .query_set(prepare_query_set),
+    .value_write_enable(pair_write && pair_tag.target == TARGET_QUERY_VALUE),
+    .value_write_address(pair_tag.frequency[4:1]),
+    .value_write_data(pair_data),
+    .raw_query_address_a,
+    .raw_query_address_b,
+    .raw_query_data_a,
+    .raw_query_data_b,
+    .rotated_query_write_valid,
+    .rotated_query_write_set,
+    .rotated_query_write_head,
+    .rotated_query_write_frequency,
+    .rotated_query_write_a,
+    .rotated_query_write_b,
+    .finished(rotator_finished)
+  );
+
+  // recurrence
+  angle_recurrence recurrence (
+    .clk, .rst_n,
+    .key_strobe,
+    .page_start,
+    .seed_region(page_turn ? following_region : key_current_region),
+    .rotation_region(key_rotation_region),
+    .seed_write_enable(pair_write && pair_tag.target == TARGET_SEED),
+    .seed_write_address({pair_tag.region, pair_tag.frequency[4:1]}),
+    .seed_write_data(pair_data),
+    .rotation_write_enable(pair_write && pair_tag.target == TARGET_ROTATION),
+    .rotation_write_address({pair_tag.region[0], pair_tag.frequency[4:1]}),
+    .rotation_write_data(pair_data),
+    .angle_valid,
+    .angle_cos_0,
+    .angle_sin_0,
+    .angle_cos_1,
+    .angle_sin_1
+  );
+
+`ifndef SYNTHESIS
+  logic [ANGLE_LATENCY-1:0] strobe_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) strobe_history <= '0;
+    else strobe_history <= {strobe_history[ANGLE_LATENCY-2:0], key_strobe};
+  end
+
+  always @(posedge clk) begin
+    if (strobe_history[ANGLE_LATENCY-1] && !angle_valid)
+      $error("angle_generator %m: angles do not follow key_strobe by ANGLE_LATENCY");
+    if (start && !prepared)
+      $error("angle_generator %m: start without a prepared step");
+  end
+`endif
+
+endmodule

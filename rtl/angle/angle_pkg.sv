@@ -1,0 +1,19 @@
+package angle_pkg;
+
+  localparam int ANGLE_LATENCY = 3;
+  localparam int PAGE_KEYS = 32;
+
+  localparam logic signed [17:0] FULL_SCALE = 18'sd131071;
+
+  // a (cos, sin) value is {cos, sin}, and a pair word is {odd frequency, even frequency}
+  typedef logic [35:0] angle_value_t;
+  typedef logic [71:0] angle_pair_t;
+
+  // symmetric saturation of a 20-bit value to 18 bits
+  function automatic logic [17:0] saturate(input logic signed [19:0] value);
+    if (!value[19] && value[18:17] != 2'b00) return FULL_SCALE;
+    if (value[19] && (value[18:17] != 2'b11 || value[16:0] == '0)) return -FULL_SCALE;
+    return value[17:0];
+  endfunction
+
+endpackage
