@@ -1,0 +1,420 @@
+Memory path
+===========
+
+The memory path (``memory_path``) moves key pages from the SDRAM into the two page stores and writes
+key loads from the host port into the SDRAM. It has three parts. The page DMA (``page_dma``) runs on
+``core_clk``, takes fetches from both engines and loads from the host port, puts them into one command
+order and unpacks read data into the page stores' pair layout. The SDRAM controller
+(``sdram_controller``) runs on ``sdram_clk`` and drives an ISSI IS42S32160F (16M x 32, 4 banks, 8,192
+rows, 512 columns) at 125 MHz with CAS latency 3. The speed bridge between them is a set of
+asynchronous FIFOs in block RAM (``async_fifo``), and a small handshake (``bridge_reset``) resets both
+sides of the bridge together whenever either domain is reset.
+
+Ports
+-----
+
+Ports marked per engine are two-element arrays indexed by engine. The SDRAM pins leave through the I/O
+register wrappers, so every pad output changes on an edge of ``sdram_clk`` (``sdram_clk_forward`` for
+``sdram_clk_out``). Everything else is on ``core_clk``.
+
+===============================  ===  =====  ==================================================================
+Port                             Dir  Width  Function
+===============================  ===  =====  ==================================================================
+``core_clk``                     in   1      40 MHz core clock
+``core_rst_n``                   in   1      core reset, asynchronous assert
+``sdram_clk``                    in   1      125 MHz controller clock
+``sdram_clk_forward``            in   1      PLL B output at the forwarded phase, clocks only ``sdram_clk_out``
+``sdram_rst_n``                  in   1      sdram reset, asynchronous assert
+``load_command_valid``           in   1      load command offered
+``load_command_ready``           out  1      load command taken when both are high
+``load_command_sequence``        in   32     load sequence number
+``load_command_page``            in   15     SDRAM page
+``load_command_first_slot``      in   5      first key in the page
+``load_command_count``           in   6      keys, 1 to 32, first slot + count at most 32
+``load_data_valid``              in   1      load word offered
+``load_data_ready``              out  1      load word taken when both are high
+``load_data``                    in   32     9 x count words per command, in record order
+``load_done_valid``              out  1      one cycle per load written, in command order
+``load_done_sequence``           out  32     sequence of the load written
+``written_sequence``             out  32     sequence of the last load written, reset 0
+``load_write_event_valid``       out  1      one cycle when a load enters the command order
+``load_write_event_page``        out  15     page of that load
+``load_write_event_first_slot``  out  5      first slot of that load
+``load_write_event_count``       out  6      key count of that load
+``memory_ready``                 out  1      bridge up and SDRAM initialised
+``memory_reset_event``           out  1      one cycle when an sdram reset dropped accepted loads
+``fetch_valid``                  in   2      page fetch offered, per engine
+``fetch_ready``                  out  2      fetch committed to the command order, per engine
+``fetch_page``                   in   15     SDRAM page, per engine
+``fetch_key_count``              in   6      keys of the page to store, 1 to 32, per engine
+``store_write_enable``           out  2      page-store write, per engine
+``store_write_poison``           out  2      word carries no SDRAM data, per engine
+``store_write_address``          out  14     page-store word address, per engine
+``store_write_data``             out  64     page-store word, per engine
+``page_fill_done_valid``         out  2      page written, per engine
+``page_fill_done_slot``          out  6      ring slot of that page, per engine
+``sdram_clk_out``                out  1      forwarded SDRAM clock
+``sdram_cke``                    out  1      held high
+``sdram_cs_n``                   out  1      chip select
+``sdram_ras_n``                  out  1      row strobe
+``sdram_cas_n``                  out  1      column strobe
+``sdram_we_n``                   out  1      write enable
+``sdram_ba``                     out  2      bank
+``sdram_address``                out  13     row, column or mode
+``sdram_dqm``                    out  4      high until initialisation ends, then low
+``sdram_dq_in``                  in   32     DQ from the pad buffers
+``sdram_dq_out``                 out  32     DQ to the pad buffers
+``sdram_dq_oe``                  out  1      DQ output enable, high in write cycles
+===============================  ===  =====  ==================================================================
+
+The parameter ``POWER_UP`` sets the wait before the first SDRAM command, in ``sdram_clk`` cycles. It is
+25,000 (200 us) and is shortened only in testbenches.
+
+Address map
+-----------
+
+SDRAM page p holds keys 32p to 32p + 31. Its row is p[14:2], its bank p[1:0], and it uses columns 0 to
+287, with key record r in columns 9r to 9r + 8 as the little-endian words of the 36-byte record. Pages
+that follow each other therefore lie in different banks, so the row of the next page can be opened while
+the current page streams. Columns 288 to 511 of every row are unused.
+
+Page reads
+----------
+
+An engine's fetch is committed to the command order in the cycle in which ``fetch_ready`` is high. Page
+reads and load writes share this one order, and the SDRAM executes it without reordering. A fetch is
+taken only while ``memory_ready`` is high, the command FIFO has room and fewer than four page reads are
+in flight. When both engines ask in the same cycle the engine that was not served last is taken. A fetch
+always goes ahead of a load waiting in the same cycle.
+
+Each engine has its own 6-bit ring slot counter, cleared by reset and advanced by every committed fetch.
+A page is always read as one stream of 288 words, whatever its key count, and the DMA writes the pairs
+that hold keys of the page into the slot. A page takes 160 ``core_clk`` cycles to unpack, nine to read
+the pair's nine FIFO entries and one more for the scale word. ``page_fill_done_valid`` follows the last
+write of the page by one cycle.
+
+The page-store word address is w x 1024 + slot x 16 + pair. Pair q holds keys 2q (even) and 2q + 1
+(odd).
+
+====  ==============================================================================================
+w     Content (64 bits, low word first)
+====  ==============================================================================================
+0-3   even key record bytes 8w to 8w + 7
+4-7   odd key record bytes 8(w - 4) to 8(w - 4) + 7, zero when the odd key is not in the page
+8     {odd scale 1, odd scale 0, even scale 1, even scale 0}, odd half zero when the odd key is
+      not in the page
+====  ==============================================================================================
+
+Every word of every pair with 2q < key count is written exactly once per fill, and no other word of the
+slot is written.
+
+Loads
+-----
+
+A load command is taken while ``memory_ready`` is high and no other load is receiving data. Its words go
+straight into the write data FIFO. After the last word the load waits for a free cycle in the command
+order, where it raises ``load_write_event_valid`` and enters the order. Because the command follows all
+of its data through the bridge, the controller writes a load in one stream of single-word writes. A load
+is never held back for another. One finished load can wait for the command order while the next one
+receives its data. At most eight loads can be in the order and not yet written.
+
+``load_done_valid`` rises for a load after its last word has been driven to the SDRAM pins. Write
+completions return to ``core_clk`` as a 4-bit gray count, and the DMA matches them with its queue of
+sequence numbers in command order. ``written_sequence`` takes the sequence of each completed load.
+
+Speed bridge
+------------
+
+=====================  ================  ============  ======  =====================================
+FIFO                   Direction         Width         Depth   Use
+=====================  ================  ============  ======  =====================================
+``command_fifo``       core to sdram     27            512     page reads and load writes, in order
+``write_data_fifo``    core to sdram     32            1,024   load words
+``read_data_fifo``     sdram to core     64            512     page words, two per entry, low first
+=====================  ================  ============  ======  =====================================
+
+The three FIFOs take five block RAMs. The controller starts a page read only when the read data FIFO
+has room for the whole page (144 entries) beside the entries it has already reserved, so read data is
+never held back on the SDRAM side. The reservation is checked against a level two cycles old, which is
+exact because a page read reaches the check four cycles after it starts and no command lasts less than
+nine cycles. Two entries of margin cover the FIFO's own level latency.
+
+The first register after each block RAM output takes the data straight from the RAM, and every ready
+toward a FIFO comes from a register. A write stream needs one word per cycle, so the controller keeps a
+five-word queue in front of the write port.
+
+SDRAM controller
+----------------
+
+After ``sdram_rst_n`` the controller waits ``POWER_UP`` cycles with the clock running, CKE high and DQM
+high, then issues PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE REGISTER with 0x233 (burst
+length 8, sequential, CAS latency 3, single-location writes). ``memory_ready`` rises once this is done
+and the bridge is up.
+
+A page read opens its row and issues 36 READs of eight words, one every eight cycles, from column 0.
+The data bus stays busy for 288 cycles without a gap. While a command runs, the controller looks at the
+next command in the order, and if its bank is idle it opens that row in a free command slot. The next
+page of a sequential stream is therefore ready when the current page ends. A load issues one WRITE per
+word from column 9 x first slot. Every row is closed by PRECHARGE when its command ends. Commands are decided one cycle before they are issued, and no command is decided
+in the cycle of an issue except the next WRITE of a load. The SDRAM then sees at most one command every
+two cycles, apart from write streams.
+
+The waits below are counted between issues and follow from the ISSI IS42S32160F data sheet, AC
+Electrical Characteristics. Figures marked (a) could not be checked against that sheet while this was
+written. They are the values of the same family in the -7 and -6 grades and must be confirmed before
+the board is built.
+
+===========  ==============================  ===========  ===========================================
+Wait         Data sheet                      Cycles       Between
+===========  ==============================  ===========  ===========================================
+tRCD         21 ns (a)                       3            ACTIVE and READ or WRITE, same bank
+tRP          21 ns (a)                       3            PRECHARGE and ACTIVE or REFRESH
+tRAS         42 ns (a)                       6            ACTIVE and PRECHARGE, same bank
+tRC          63 ns (a)                       8            ACTIVE and ACTIVE, same bank
+tRRD         14 ns (a)                       2            ACTIVE and ACTIVE, other bank
+tWR          2 cycles, 14 ns (a)             3            last WRITE and PRECHARGE (one cycle added)
+tRFC         63 ns (a)                       8            REFRESH and ACTIVE
+tMRD         2 cycles (a)                    2            LOAD MODE REGISTER and ACTIVE
+burst        8 words                         8            READ and READ, READ and PRECHARGE
+turnaround   tHZ 5.4 ns (a)                  13           READ and WRITE, two idle DQ cycles
+===========  ==============================  ===========  ===========================================
+
+Refresh is requested 575 cycles (4.6 us) after the previous AUTO REFRESH. A pending refresh stops new
+commands from starting, and once the running command ends the controller closes every row and issues
+AUTO REFRESH. The longest command is a 288-word page or load, which with its row opening and closing
+ends within about 320 cycles, so every interval is under 895 cycles (7.2 us), inside the data sheet's
+7.8 us (8,192 rows in 64 ms). This holds under any load, because neither a page read nor a load can
+start while the refresh is pending. The largest interval seen in simulation was 876 cycles.
+
+Read data is captured in ``io_in_reg`` on ``sdram_clk`` five edges after the READ leaves ``io_out_reg``
+(CAS latency plus two), so no transfer between clock phases is needed.
+
+Latencies
+---------
+
+Measured in simulation with an idle SDRAM.
+
+===============================================================  =====================
+From and to                                                      Cycles of core_clk
+===============================================================  =====================
+``fetch_ready`` to the first page-store write                    10
+``fetch_ready`` to ``page_fill_done_valid``                      170
+last load word to ``load_done_valid``, 1-key load                11
+last load word to ``load_done_valid``, 32-key load               100
+===============================================================  =====================
+
+Resets
+------
+
+Each side of the bridge is reset only through ``bridge_reset``, never directly by a domain reset. A
+domain reset clears its own side's state machine at once, which marks that side down, and the two sides
+then run a four-phase handshake. The core side requests a flush. The sdram side lets the running SDRAM
+command finish, resets its FIFO ends and acknowledges. The core side resets its FIFO ends and drops the
+request, and the sdram side comes up, followed by the core side. A FIFO end is therefore never cleared
+while the other end is in use, and neither side uses the bridge until both ends have been cleared in the
+same round. The FIFO resets are plain registers driven by the handshake, with no reset of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Reset
+     - Memory path
+     - Kept
+   * - ``core_rst_n`` alone
+     - DMA, load and fetch state cleared. The sdram side ends its running command, then the bridge is
+       flushed and every queued command is dropped.
+     - Controller, refresh and the SDRAM contents. The load being written, if any, is written whole,
+       and loads still queued or receiving data are dropped whole. None of them was acknowledged, so the
+       host sends them again.
+   * - ``sdram_rst_n`` alone
+     - Controller cleared and the SDRAM initialised again. The core side poisons every page read in
+       flight, drops the accepted loads not yet written and pulses ``memory_reset_event`` once.
+     - The DMA, the ring slot counters and ``written_sequence``. The poisoned pages still fill, so the
+       steps that read them end with the uncorrectable status. The host rolls its expected sequence back
+       to the acknowledged one + 1.
+
+After an sdram reset the SDRAM contents are not guaranteed, because refresh stopped. A page read cut by
+the reset keeps the words already written and poisons the rest of its pairs. The words of a load whose
+command was accepted before the reset are still taken from the host port and dropped, so the host
+port's data stream stays aligned.
+
+``memory_ready``, ``load_command_ready`` and ``fetch_ready`` are low while either domain is in reset and
+until the handshake and, after an sdram reset, the initialisation are complete. A request held from the
+first cycle after a reset ends is taken as soon as ``memory_ready`` rises. After a core reset the
+handshake takes about 15 ``core_clk`` cycles plus the rest of the SDRAM command that was running, at
+most about 2.5 us. After an sdram reset ``memory_ready`` stays low for the power-up wait and about
+0.6 us more (4.2 us in all in simulation, with a 2 us reset and a 200-cycle wait).
+
+Clock crossings
+---------------
+
+The bound applies to the routed delay from the source register to the first synchronizer stage. It is
+one period of the faster clock, so a gray-coded value never has two bits in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 34 16
+
+   * - Signal
+     - From, to
+     - Synchronizer
+     - Bound
+   * - command FIFO pointers, 10 bits
+     - both ways
+     - gray code, ``sync_bit``, 2 stages
+     - 8 ns
+   * - write data FIFO pointers, 11 bits
+     - both ways
+     - gray code, ``sync_bit``, 2 stages
+     - 8 ns
+   * - read data FIFO pointers, 10 bits
+     - both ways
+     - gray code, ``sync_bit``, 2 stages
+     - 8 ns
+   * - FIFO data
+     - write to read
+     - inside the block RAM, read only after its pointer has crossed
+     - none
+   * - write completions, 4 bits
+     - sdram to core
+     - gray count, ``sync_bit``, 2 stages
+     - 8 ns
+   * - handshake request
+     - core to sdram
+     - ``sync_bit``, 2 stages
+     - 8 ns
+   * - handshake acknowledge and flush need
+     - sdram to core
+     - ``sync_bit``, 2 stages
+     - 8 ns
+   * - SDRAM initialised
+     - sdram to core
+     - ``sync_bit``, 2 stages
+     - 8 ns
+
+The resets themselves reach the memory path already synchronized to their own domains. Read data from
+the SDRAM is captured on ``sdram_clk`` and is not a crossing.
+
+SDRAM interface timing
+----------------------
+
+The clock leaves through ``ddr_out`` on ``sdram_clk_forward``, 135 degrees (3.0 ns) after
+``sdram_clk``. Commands, addresses, DQM and write data leave through ``io_out_reg`` on ``sdram_clk``, so
+at the SDRAM they change 3.0 ns before the clock edge that samples them. The figures below are referred
+to the edge of ``sdram_clk`` at the I/O registers, which is common to both cells. Figures marked (a) are
+assumed and must be replaced by the ECP5 data sheet's generic I/O figures and the board's trace lengths.
+
+============================================  =========  ==============================================
+Item                                          Value      Note
+============================================  =========  ==============================================
+output delay, I/O register to pad             3.0-4.0    (a), same for the clock and the other outputs
+skew between any two SDRAM outputs            0.5        (a)
+board trace, each way                         0.5        (a), clock and signals matched
+PLL phase error and jitter                    0.2        (a)
+SDRAM input setup tIS, hold tIH               1.5, 0.8   (a)
+SDRAM access tAC, output hold tOH             5.4, 2.5   CAS latency 3, (a)
+pad to ``io_in_reg``                          0.8-1.0    (a)
+``io_in_reg`` setup, hold                     0.5, 0.5   (a)
+skew between the clock at the DDR cell and    0.3        (a)
+the input registers
+============================================  =========  ==============================================
+
+Commands at the SDRAM have 3.0 - 1.5 - 0.5 - 0.2 = 0.8 ns of setup and 8.0 - 3.0 - 0.8 - 0.5 - 0.2 =
+3.5 ns of hold. Write data has the same margins.
+
+The data of a READ leaving the I/O register at time 0 is valid at ``io_in_reg`` from 3.0 + 4.0 + 0.5 +
+24.0 + 5.4 + 0.5 + 1.0 = 38.4 ns to 3.0 + 3.0 + 0.5 + 32.0 + 2.5 + 0.5 + 0.8 = 42.3 ns, and it is
+captured on the edge at 40.0 ns. That leaves 40.0 - 38.4 - 0.5 - 0.3 = 0.8 ns of setup and 42.3 - 40.0 -
+0.5 - 0.3 = 1.5 ns of hold. A later phase would add command setup but take it from the read setup,
+which is why 135 degrees is used. If the measured output delays differ, DELAYG on the DQ inputs can
+move the read window later, and the phase moves in steps of 9 degrees.
+
+The SDRAM releases DQ at 3.0 + 4.0 + 0.5 + 11 x 8.0 + 5.4 = 100.9 ns after the last READ of a burst,
+and the first write word reaches the SDRAM 13 cycles after that READ, at 104.0 + 3.0 + 0.5 = 107.5 ns.
+With 12 cycles it would arrive at 99.5 ns and overlap the released bus.
+
+Bandwidth
+---------
+
+The SDRAM moves 500 MB/s at most (125 MHz x 4 bytes). The requirement is 180 MB/s of key reads and
+125 MB/s of loads, 305 MB/s in all, against a ceiling of 350 MB/s.
+
+==============================  ==========  ===============================================================
+Use                             Bus time    Derivation
+==============================  ==========  ===============================================================
+key reads, 180 MB/s             37.7%       156,250 pages/s x (288 + 14) cycles, 14 covering a page in the
+                                            bank just used
+loads, 125 MB/s                 26.5%       108,507 pages/s x (288 + 17) cycles for row opening, closing
+                                            and the read-to-write turnaround
+refresh                         4.3%        one per 575 cycles at most, 25 cycles each with the lost
+                                            row opening
+total                           68.5%       305 MB/s of data (61% of peak)
+==============================  ==========  ===============================================================
+
+Loads are written as they arrive, so small loads cost more bus time per byte. The worst case is a
+stream of one-key loads at line rate, 118 bytes on the wire each or 1.06 M loads/s, at about 26 cycles
+per load (9 words, row opening and the read-to-write turnaround). That is 22% of bus time, less than
+full-page loads at 125 MB/s.
+
+The core side limits reads to 288 MB/s (one page per 160 ``core_clk`` cycles) and loads to 160 MB/s
+(one word per cycle), both above the requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Simulation
+     - Reads
+     - Loads
+     - DQ busy
+   * - both engines fetching without pause
+     - 287.9 MB/s
+     - none
+     - 57.6%
+   * - reads paced at 183 MB/s, full-page loads at the port rate, averaged over the whole window
+     - 169.7 MB/s
+     - 159.1 MB/s
+     - 65.8%
+
+Resources and timing
+--------------------
+
+The memory path was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed out of
+context on the LFE5U-85F-7BG554C with ``core_clk`` at 53.3 MHz and ``sdram_clk`` at 166.7 MHz, a third
+above their running rates (``make mem-ooc``). Out of context the I/O register wrappers use their silicon
+view, because IOLOGIC cannot be packed without pads.
+
+=====================  ==========  ==================================================================
+Item                   Result      Note
+=====================  ==========  ==================================================================
+LUT4, logic            1,839       5,000 estimated for the memory path
+LUT4, carry            250         125 CCU2C
+flip-flops             1,717
+DP16KD                 5           10 estimated
+``core_clk`` Fmax      80.5 MHz    met, constraint 53.3 MHz
+``sdram_clk`` Fmax     95.4 MHz    not met, constraint 166.7 MHz, and below the 125 MHz running rate
+=====================  ==========  ==================================================================
+
+The ``sdram_clk`` limit is inside ``async_fifo``. Its write side decodes the synchronized gray pointer,
+subtracts it and compares for full in the same cycle in which the result enables the block RAM write,
+about 10.5 ns. With a full flag computed one cycle ahead from the next write pointer the memory path
+reaches 145.6 MHz, and with every FIFO port registered it reaches 148.4 MHz. The remaining limit is the
+block RAM's clock-to-output time (4.85 ns) into the first register, so 166.7 MHz needs the output
+register of DP16KD in the two-clock memory wrapper. These are known issues of the shared FIFO and
+memory wrappers and are not met in this version.
+
+Verification
+------------
+
+Verilator lint with ``-Wall`` is clean (``make mem-lint``). A testbench of the memory path alone, with
+a behavioural SDRAM that checks every wait in the command table, the refresh interval, bus contention
+and the mode register, ran page reads for both engines interleaved with loads of 1 to 32 keys and
+checked every page-store word against the loaded data, including short pages and the zero odd key. It
+also applied a core reset and an sdram reset in mid-traffic, with requests held across the release,
+and checked that every fetched page was filled (poisoned after the sdram reset), that no port accepted
+a transfer while ``memory_ready`` was low, that ``memory_reset_event`` pulsed once and that the pages
+read after the core reset still held their data. A four-state Icarus run showed no unknown control
+output after reset. The interface timing above is a calculation from assumed figures and has not been
+checked on a board or against the full-chip routed delays, and the crossing bounds are not yet checked
+in a routed design.

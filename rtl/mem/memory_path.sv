@@ -1,0 +1,275 @@
+module memory_path
+  import memory_path_pkg::*;
+#(
+  parameter int POWER_UP = POWER_UP_CYCLES
+) (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        sdram_clk,
+  input  logic        sdram_clk_forward,
+  input  logic        sdram_rst_n,
+
+  input  logic        load_command_valid,
+  output logic        load_command_ready,
+  input  logic [31:0] load_command_sequence,
+  input  logic [14:0] load_command_page,
+  input  logic [4:0]  load_command_first_slot,
+  input  logic [5:0]  load_command_count,
+  input  logic        load_data_valid,
+  output logic        load_data_ready,
+  input  logic [31:0] load_data,
+  output logic        load_done_valid,
+  output logic [31:0] load_done_sequence,
+  output logic [31:0] written_sequence,
+  output logic        load_write_event_valid,
+  output logic [14:0] load_write_event_page,
+  output logic [4:0]  load_write_event_first_slot,
+  output logic [5:0]  load_write_event_count,
+  output logic        memory_ready,
+  output logic        memory_reset_event,
+
+  input  logic [1:0]  fetch_valid,
+  output logic [1:0]  fetch_ready,
+  input  logic [14:0] fetch_page [2],
+  input  logic [5:0]  fetch_key_count [2],
+
+  output logic [1:0]  store_write_enable,
+  output logic [1:0]  store_write_poison,
+  output logic [13:0] store_write_address [2],
+  output logic [63:0] store_write_data [2],
+  output logic [1:0]  page_fill_done_valid,
+  output logic [5:0]  page_fill_done_slot [2],
+
+  output logic        sdram_clk_out,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_address,
+  output logic [3:0]  sdram_dqm,
+  input  logic [31:0] sdram_dq_in,
+  output logic [31:0] sdram_dq_out,
+  output logic        sdram_dq_oe
+);
+
+  logic core_fifo_rst_n, core_up;
+  logic sdram_fifo_rst_n, sdram_up, sdram_idle, initialized, initialized_synced;
+
+  bridge_reset bridge (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .core_fifo_rst_n(core_fifo_rst_n),
+    .core_up(core_up),
+    .sdram_clk(sdram_clk),
+    .sdram_rst_n(sdram_rst_n),
+    .sdram_idle(sdram_idle),
+    .sdram_fifo_rst_n(sdram_fifo_rst_n),
+    .sdram_up(sdram_up)
+  );
+
+  sync_bit initialized_sync (
+    .clk(core_clk), .rst_n(core_rst_n), .async_in(initialized), .sync_out(initialized_synced)
+  );
+
+  assign memory_ready = core_up && initialized_synced;
+
+  // speed bridge
+  bridge_command_t core_command, sdram_command;
+  logic        core_command_valid, core_command_ready;
+  logic        sdram_command_valid, sdram_command_ready;
+  logic        core_write_valid, core_write_ready;
+  logic        sdram_write_valid, sdram_write_ready;
+  logic [31:0] core_write_data, sdram_write_data;
+  logic        sdram_read_valid, core_read_valid, core_read_ready;
+  logic [63:0] sdram_read_data, core_read_data;
+  logic [READ_DATA_DEPTH_LOG2:0] sdram_read_level;
+  logic        write_done, sdram_read_ready;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [COMMAND_DEPTH_LOG2:0]    command_level;
+  logic [WRITE_DATA_DEPTH_LOG2:0] write_data_level;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  async_fifo #(.WIDTH($bits(bridge_command_t)), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
+    .write_clk(core_clk),
+    .write_rst_n(core_fifo_rst_n),
+    .write_valid(core_command_valid),
+    .write_ready(core_command_ready),
+    .write_data(core_command),
+    .write_level(command_level),
+    .read_clk(sdram_clk),
+    .read_rst_n(sdram_fifo_rst_n),
+    .read_valid(sdram_command_valid),
+    .read_ready(sdram_command_ready),
+    .read_data(sdram_command)
+  );
+
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(WRITE_DATA_DEPTH_LOG2)) write_data_fifo (
+    .write_clk(core_clk),
+    .write_rst_n(core_fifo_rst_n),
+    .write_valid(core_write_valid),
+    .write_ready(core_write_ready),
+    .write_data(core_write_data),
+    .write_level(write_data_level),
+    .read_clk(sdram_clk),
+    .read_rst_n(sdram_fifo_rst_n),
+    .read_valid(sdram_write_valid),
+    .read_ready(sdram_write_ready),
+    .read_data(sdram_write_data)
+  );
+
+  // space is reserved before each page read is issued, so write_ready is never low here
+  async_fifo #(.WIDTH(64), .DEPTH_LOG2(READ_DATA_DEPTH_LOG2)) read_data_fifo (
+    .write_clk(sdram_clk),
+    .write_rst_n(sdram_fifo_rst_n),
+    .write_valid(sdram_read_valid),
+    .write_ready(sdram_read_ready),
+    .write_data(sdram_read_data),
+    .write_level(sdram_read_level),
+    .read_clk(core_clk),
+    .read_rst_n(core_fifo_rst_n),
+    .read_valid(core_read_valid),
+    .read_ready(core_read_ready),
+    .read_data(core_read_data)
+  );
+
+`ifndef SYNTHESIS
+  always @(posedge sdram_clk) begin
+    if (sdram_read_valid && !sdram_read_ready) $error("memory_path: read data pushed into a full bridge");
+  end
+`endif
+
+  // write completions as a gray count
+  logic [COMPLETION_BITS-1:0] completion_count, completion_gray, completion_gray_synced;
+  logic [COMPLETION_BITS-1:0] completed_loads;
+
+  always_ff @(posedge sdram_clk or negedge sdram_fifo_rst_n) begin
+    if (!sdram_fifo_rst_n) begin
+      completion_count <= '0;
+      completion_gray <= '0;
+    end else if (write_done) begin
+      completion_count <= completion_count + 1'b1;
+      completion_gray <= (completion_count + 1'b1) ^ ((completion_count + 1'b1) >> 1);
+    end
+  end
+
+  sync_bit #(.WIDTH(COMPLETION_BITS)) completion_sync (
+    .clk(core_clk), .rst_n(core_fifo_rst_n),
+    .async_in(completion_gray), .sync_out(completion_gray_synced)
+  );
+
+  always_comb begin
+    completed_loads[COMPLETION_BITS-1] = completion_gray_synced[COMPLETION_BITS-1];
+    for (int i = COMPLETION_BITS - 2; i >= 0; i--)
+      completed_loads[i] = completed_loads[i+1] ^ completion_gray_synced[i];
+  end
+
+  page_dma dma (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .bridge_up(core_up),
+    .memory_ready(memory_ready),
+    .load_command_valid(load_command_valid),
+    .load_command_ready(load_command_ready),
+    .load_command_sequence(load_command_sequence),
+    .load_command_page(load_command_page),
+    .load_command_first_slot(load_command_first_slot),
+    .load_command_count(load_command_count),
+    .load_data_valid(load_data_valid),
+    .load_data_ready(load_data_ready),
+    .load_data(load_data),
+    .load_done_valid(load_done_valid),
+    .load_done_sequence(load_done_sequence),
+    .written_sequence(written_sequence),
+    .load_write_event_valid(load_write_event_valid),
+    .load_write_event_page(load_write_event_page),
+    .load_write_event_first_slot(load_write_event_first_slot),
+    .load_write_event_count(load_write_event_count),
+    .memory_reset_event(memory_reset_event),
+    .fetch_valid(fetch_valid),
+    .fetch_ready(fetch_ready),
+    .fetch_page(fetch_page),
+    .fetch_key_count(fetch_key_count),
+    .store_write_enable(store_write_enable),
+    .store_write_poison(store_write_poison),
+    .store_write_address(store_write_address),
+    .store_write_data(store_write_data),
+    .page_fill_done_valid(page_fill_done_valid),
+    .page_fill_done_slot(page_fill_done_slot),
+    .command_valid(core_command_valid),
+    .command_ready(core_command_ready),
+    .command(core_command),
+    .write_data_valid(core_write_valid),
+    .write_data_ready(core_write_ready),
+    .write_data(core_write_data),
+    .read_data_valid(core_read_valid),
+    .read_data_ready(core_read_ready),
+    .read_data(core_read_data),
+    .completed_loads(completed_loads)
+  );
+
+  // sdram controller and pads
+  logic        command_cke, command_cs_n, command_ras_n, command_cas_n, command_we_n;
+  logic [1:0]  command_ba;
+  logic [12:0] command_address;
+  logic [3:0]  command_dqm;
+  logic [31:0] command_dq_out, captured_dq;
+  logic        command_dq_oe;
+
+  sdram_controller #(.POWER_UP(POWER_UP)) controller (
+    .clk(sdram_clk),
+    .rst_n(sdram_rst_n),
+    .bridge_up(sdram_up),
+    .idle(sdram_idle),
+    .initialized(initialized),
+    .command_valid(sdram_command_valid),
+    .command_ready(sdram_command_ready),
+    .command(sdram_command),
+    .write_data_valid(sdram_write_valid),
+    .write_data_ready(sdram_write_ready),
+    .write_data(sdram_write_data),
+    .read_data_valid(sdram_read_valid),
+    .read_data(sdram_read_data),
+    .read_data_level(sdram_read_level),
+    .write_done(write_done),
+    .sdram_cke(command_cke),
+    .sdram_cs_n(command_cs_n),
+    .sdram_ras_n(command_ras_n),
+    .sdram_cas_n(command_cas_n),
+    .sdram_we_n(command_we_n),
+    .sdram_ba(command_ba),
+    .sdram_address(command_address),
+    .sdram_dqm(command_dqm),
+    .sdram_dq_out(command_dq_out),
+    .sdram_dq_oe(command_dq_oe),
+    .sdram_dq_in(captured_dq)
+  );
+
+  ddr_out #(.WIDTH(1)) clock_forward (
+    .clk(sdram_clk_forward), .rise_data(1'b1), .fall_data(1'b0), .pad(sdram_clk_out)
+  );
+
+  io_out_reg #(.WIDTH(24)) command_out (
+    .clk(sdram_clk),
+    .data({command_cke, command_cs_n, command_ras_n, command_cas_n, command_we_n,
+           command_ba, command_address, command_dqm}),
+    .pad({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+          sdram_ba, sdram_address, sdram_dqm})
+  );
+
+  io_out_reg #(.WIDTH(32)) data_out (
+    .clk(sdram_clk), .data(command_dq_out), .pad(sdram_dq_out)
+  );
+
+  io_in_reg #(.WIDTH(32)) data_in (
+    .clk(sdram_clk), .pad(sdram_dq_in), .data(captured_dq)
+  );
+
+  // the enable drives the tristate control of the DQ buffers and has no I/O register,
+  // so it is held one cycle in the fabric to line up with data_out. Like the I/O
+  // registers it has no reset, which keeps a write already on its way to the pads whole.
+  always_ff @(posedge sdram_clk) sdram_dq_oe <= command_dq_oe;
+
+endmodule
