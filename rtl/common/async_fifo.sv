@@ -30,22 +30,32 @@ module async_fifo #(
   endfunction
 
   // write side
+  // level and full are registered from the next write pointer, so the gray decode
+  // stays out of the path to the block RAM write enable
   logic [DEPTH_LOG2:0] write_pointer, write_gray;
   logic [DEPTH_LOG2:0] read_gray_synced, read_pointer_in_write;
-  logic write_fire;
+  logic write_fire, write_full;
+  logic [DEPTH_LOG2:0] next_write_pointer, next_write_level;
 
-  assign read_pointer_in_write = from_gray(read_gray_synced);
-  assign write_level = write_pointer - read_pointer_in_write;
-  assign write_ready = write_rst_n && (write_level != DEPTH[DEPTH_LOG2:0]);
+  assign next_write_pointer = write_pointer + (DEPTH_LOG2 + 1)'(write_fire);
+  assign next_write_level = next_write_pointer - read_pointer_in_write;
+
+  assign write_ready = write_rst_n && !write_full;
   assign write_fire = write_valid && write_ready;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (write_fire) begin
-      write_pointer <= write_pointer + 1'b1;
-      write_gray <= to_gray(write_pointer + 1'b1);
+      read_pointer_in_write <= '0;
+      write_level <= '0;
+      write_full <= 1'b0;
+    end else begin
+      write_pointer <= next_write_pointer;
+      write_gray <= to_gray(next_write_pointer);
+      read_pointer_in_write <= from_gray(read_gray_synced);
+      write_level <= next_write_level;
+      write_full <= next_write_level == (DEPTH_LOG2 + 1)'(DEPTH);
     end
   end
 
