@@ -69,11 +69,11 @@ Address                 Name                 Content used here
 ======================  ===================  ==================================
 
 Reset clears ``PAIRING_b`` and every control state, so no step is prepared or running. The phase
-increments are held in a 64 x 32 distributed RAM, which has no reset value, so the host must write all
-32 increments of a bank before the first step that names it. A register access to the increments uses
-the RAM's read port for one cycle, and the seed evaluator holds its issue in that cycle. The host
-cannot write a bank that a queued or running step uses, so an evaluation never reads a value that is
-being changed.
+increments are held in a 64 x 32 block RAM (one DP16KD), which has no reset value, so the host must write
+all 32 increments of a bank before the first step that names it. A register read of an increment uses
+the RAM's read port for one cycle, and the seed evaluator holds its issue in that cycle. Writes use the
+separate write port and never hold the evaluator. The host cannot write a bank that a queued or running
+step uses, so an evaluation never reads a value that is being changed.
 
 Operation
 ---------
@@ -95,9 +95,13 @@ and 2c+1 of that key. Seeds for later pages are produced by the generator itself
 Timing              Value  Reference point
 ==================  =====  ==========================================================
 ``ANGLE_LATENCY``   3      from the ``key_strobe`` cycle to the first ``angle_valid`` cycle
-prepare             271    from the prepare handshake to the ``prepare_done`` cycle
-first rotated pair  15     from the prepare handshake
+prepare             265    from the prepare handshake to the ``prepare_done`` cycle
+first rotated pair  10     from the prepare handshake
 ==================  =====  ==========================================================
+
+Both figures hold when the evaluator is free in the handshake cycle. A register read of a phase
+increment in that cycle, or a page fill half way through a frequency pair, holds the first evaluation
+and delays both figures by one cycle.
 
 ``ANGLE_LATENCY`` is defined in ``rtl/angle/angle_pkg.sv``. The engine must keep these rules:
 
@@ -107,6 +111,8 @@ first rotated pair  15     from the prepare handshake
   strobe in the ``start`` cycle is key 0 of the new step.
 * Successive strobes are at least 16 cycles apart, also across a step boundary, and a step gets at
   most ``prepare_key_count`` strobes.
+* The rotated-query set named by ``prepare_query_set`` is no longer read from the tenth cycle after the
+  handshake, because the first rotated pair is written in that cycle.
 
 A step may end with fewer strobes than its key count, or with none (a rejected step is started only to
 free the next-step bank). A page-seed fill that such a step leaves pending is restarted by the next
@@ -119,8 +125,10 @@ The evaluator forms ``phi = p * F_i mod 2^32`` from three 18 x 18 products of 16
 of the two upper halves does not reach the low 32 bits), reads ``QS[j]`` and ``QS[1023 - j]`` from the
 quarter-wave table on the two ports of one block RAM (``sram_rom`` with ``rtl/angle/sine_table.mem``),
 applies the first-order correction with three more multipliers and maps the quadrant. It accepts one
-phase every cycle and returns one (cos, sin) pair 7 cycles later. Results of an even and the following
-odd frequency are paired and written as one 72-bit word one cycle after the odd result.
+phase every cycle and returns one (cos, sin) pair 6 cycles later. The correction multipliers take the
+table words straight from the block RAM outputs. Seeds and rotation constants of an even and the
+following odd frequency are paired and written as one 72-bit word one cycle after the odd result. Values
+at P go to the query rotator one at a time, as each leaves the evaluator.
 
 The evaluator has two kinds of work. The work for a step is started by the prepare handshake and
 the work for a page by the page before it.
@@ -128,7 +136,7 @@ the work for a page by the page before it.
 =======================================  ===========  ==========================================
 Job                                      Evaluations  Issued
 =======================================  ===========  ==========================================
-values at P, ``eval(P * F_i)``            32          first, at the prepare handshake
+values at P, ``eval(P * F_i)``            32          first, from the handshake cycle
 rotation constants, ``eval(F_i)``         32          after the values at P
 first-page seeds                          32          after the rotation constants
 seeds of page n (n >= 1) of a step        32          at ``start`` for page 1, at the first key of
@@ -139,8 +147,8 @@ The evaluator is therefore busy for 96 cycles per step and 32 cycles per page af
 prepare job has priority, and jobs switch only between frequency pairs.
 
 A page's seeds are requested at least 32 keys, or 512 cycles, before its first key. Prepare jobs are at
-least 271 cycles apart, so within any 512 cycles the evaluator receives at most one page job and two
-prepare jobs (224 cycles), plus one lost cycle per register access to a phase increment. The seeds are
+least 265 cycles apart, so within any 512 cycles the evaluator receives at most one page job and two
+prepare jobs (224 cycles), plus one lost cycle per register read of a phase increment. The seeds are
 therefore written long before they are needed. A tail page of one key (16 cycles) never waits either,
 because its seeds were evaluated during the full page before it. The first page of every step is
 evaluated during prepare.
@@ -148,26 +156,35 @@ evaluated during prepare.
 Prepare time
 ------------
 
-The query rotator starts as soon as the first pair of values at P is written (cycle 11 after the
-handshake) and then issues one rotation every cycle for 256 cycles. With the 4-cycle rotation pipeline,
-``prepare_done`` follows 271 cycles after the handshake. That exceeds the 256-cycle query-rotation
-budget by 15 cycles. The next step's prepare can start in the cycle of the current step's ``start``, so
-a step of 17 keys or more (272 cycles) hides it completely. A step of exactly 16 keys that is followed
-at once by a queued step leaves a gap of 15 cycles before the next ``start``, which is nearly one key
-slot.
+The first value at P is issued in the handshake cycle, straight from the ``prepare_`` inputs, and
+leaves the evaluator 6 cycles later. The query rotator issues the first rotation in that cycle, taking
+the value as it is written, and writes the pair 4 cycles after that. From then on the rotator issues one
+rotation every cycle, because the evaluator delivers a value every cycle and each value serves eight
+rotations. ``prepare_done`` is asserted in the cycle of the last rotated pair, so prepare takes
+6 + 4 + 255 = 265 cycles. The rotation constants and first-page seeds are all written 102 cycles after
+the handshake.
+
+Prepare cannot be shorter than 256 cycles plus the offset of the first pair, because the rotated-query
+port takes one pair a cycle and the first pair needs a value at P. The next step's prepare can start in
+the cycle of the current step's ``start``, so a step of 17 keys or more (272 cycles) hides it
+completely. A step of exactly 16 keys that is followed at once by a queued step leaves a gap of
+9 cycles before the next ``start``. Removing it needs a second rotation lane, with a second
+rotated-query write port and two more raw query read ports.
 
 Seed tables
 -----------
 
-Three distributed RAMs hold the evaluator's results for the recurrence and the rotator.
+Three tables hold the evaluator's results for the recurrence and the rotator.
 
-=================  ==========  ===================================================================
-Table              Size        Content
-=================  ==========  ===================================================================
-seed table         48 x 72     three regions of 16 pair words: current page, next page, next step
-rotation table     32 x 72     rotation constants of the running step and of the prepared step
-value table        16 x 72     values at P of the prepared step
-=================  ==========  ===================================================================
+=================  ==========  ===========  ==========================================================
+Table              Size        Memory       Content
+=================  ==========  ===========  ==========================================================
+seed table         48 x 72     two DP16KD   three regions of 16 pair words: current page, next page,
+                                            next step
+rotation table     32 x 72     distributed  rotation constants of the running step and of the
+                                            prepared step
+value table        32 x 36     distributed  values at P of the prepared step, one per frequency
+=================  ==========  ===========  ==========================================================
 
 The three seed regions change roles by pointer, so no data is copied:
 
@@ -196,8 +213,11 @@ Query rotation
 The rotator works frequency by frequency and, for each frequency, through the eight heads, so each value
 at P serves eight consecutive rotations. It reads elements (2i, 2i+1) for interleaved pairing or (i, i+32)
 for split-half, as given by ``PAIRING`` of the step's bank, rotates them with four multipliers and writes
-the pair 4 cycles after the read. The outputs are not saturated, because a 16-bit element rotated by
-values of at most 131071 stays within plus or minus 65536 after the shift.
+the pair 4 cycles after the read. A rotation may be issued in the cycle in which its value at P is
+written into the value table. The value is then taken from the evaluator output instead of the table,
+because the table is never read and written at one address in the same cycle. The outputs are not
+saturated, because a 16-bit element rotated by values of at most 131071 stays within plus or minus 65536
+after the shift.
 
 Arithmetic notes
 ----------------
@@ -214,19 +234,21 @@ Resources and timing
 The generator was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed out of
 context on the LFE5U-85F-7BG554C with a 53.3 MHz constraint (``make angle-ooc``).
 
-=====================  ========  ======================================================
-Item                   Result    Budget or note
-=====================  ========  ======================================================
-LUT4, total            2,528     2,000 estimated
-LUT4, logic            988
-LUT4, carry            592
-LUT4, RAM and RAMW     948       158 distributed RAMs of 16 x 4
-flip-flops             1,851
-DP16KD                 1         quarter-wave table
-MULT18X18D             18        8 recurrence, 6 evaluator, 4 query rotation
-Fmax                   104 MHz   constraint 53.3 MHz
-=====================  ========  ======================================================
+=====================  ==========  ======================================================
+Item                   Result      Budget or note
+=====================  ==========  ======================================================
+LUT4, total            1,851       2,000 estimated
+LUT4, logic            825
+LUT4, carry            594         297 CCU2C
+LUT4, RAM and RAMW     432         72 distributed RAMs of 16 x 4
+flip-flops             1,682
+DP16KD                 4           quarter-wave table, phase increments, seed table (two)
+MULT18X18D             18          8 recurrence, 6 evaluator, 4 query rotation
+Fmax                   87.8 MHz    constraint 53.3 MHz
+=====================  ==========  ======================================================
 
-The LUT total is above the estimate. Most of the excess is the distributed storage (phase increments,
-seed, rotation, value and state tables), which holds 10.1 kbit and cannot share the one block RAM that
-the quarter-wave table fills.
+The block RAM count is three above the one block RAM estimated per generator. With the seed table in
+distributed RAM the generator takes 2,322 LUT4 and two DP16KD, above its LUT estimate. The remaining
+distributed storage (state, rotation and value tables, 4.6 kbit) is read at 72 or 36 bits a cycle and
+would take one DP16KD for every 36 bits of width. The critical path runs from the phase-increment block
+RAM output through a phase multiplier (11.4 ns).

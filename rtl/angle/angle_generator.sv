@@ -79,7 +79,7 @@ module angle_generator
   logic        prepare_accept;
   logic        evaluations_finished;
   logic        rotations_finished;
-  logic        rotator_finished;
+  logic        rotator_finishing;
   logic        last_prepare_written;
 
   // the next step may be offered in the cycle of start, which frees the bank
@@ -110,8 +110,8 @@ module angle_generator
         rotations_finished <= 1'b0;
       end else if (preparing) begin
         if (last_prepare_written) evaluations_finished <= 1'b1;
-        if (rotator_finished) rotations_finished <= 1'b1;
-        if ((evaluations_finished || last_prepare_written) && (rotations_finished || rotator_finished)) begin
+        if (rotator_finishing) rotations_finished <= 1'b1;
+        if ((evaluations_finished || last_prepare_written) && (rotations_finished || rotator_finishing)) begin
           preparing <= 1'b0;
           prepared <= 1'b1;
           prepare_done <= 1'b1;
@@ -208,6 +208,10 @@ module angle_generator
   logic [1:0]      prepare_job;
   logic            prepare_evaluating;
   logic [4:0]      prepare_frequency;
+  logic            prepare_issuing;
+  logic [1:0]      issue_job;
+  logic [4:0]      issue_frequency;
+  logic            issue_bank;
   logic [4:0]      fill_frequency;
   logic            serving_fill;
   logic            issue_valid;
@@ -215,10 +219,17 @@ module angle_generator
   logic [31:0]     issue_position;
   evaluation_tag_t issue_tag;
 
+  // the first value at P is issued in the handshake cycle from the prepare inputs,
+  // because every cycle before it adds to the prepare time
+  assign prepare_issuing = prepare_accept || prepare_evaluating;
+  assign issue_job = prepare_accept ? 2'd0 : prepare_job;
+  assign issue_frequency = prepare_accept ? 5'd0 : prepare_frequency;
+  assign issue_bank = prepare_accept ? prepare_bank : next_bank;
+
   always_comb begin
     issue_fill = serving_fill;
-    if (!serving_fill && !prepare_evaluating && fill_pending) issue_fill = 1'b1;
-    issue_valid = !phase_busy && (issue_fill ? fill_pending : prepare_evaluating);
+    if (!serving_fill && !prepare_issuing && fill_pending) issue_fill = 1'b1;
+    issue_valid = !phase_busy && (issue_fill ? fill_pending : prepare_issuing);
 
     issue_tag.prepare_last = 1'b0;
     if (issue_fill) begin
@@ -228,14 +239,14 @@ module angle_generator
       issue_tag.frequency = fill_frequency;
       phase_read_address = {fill_bank, fill_frequency};
     end else begin
-      phase_read_address = {next_bank, prepare_frequency};
-      issue_tag.frequency = prepare_frequency;
+      phase_read_address = {issue_bank, issue_frequency};
+      issue_tag.frequency = issue_frequency;
 
       // the values at P go first, so the rotation and seed regions that the
       // previous step's last key may still read are written 40 cycles later
-      case (prepare_job)
+      case (issue_job)
         2'd0: begin
-          issue_position = next_query_position;
+          issue_position = prepare_accept ? prepare_query_position : next_query_position;
           issue_tag.target = TARGET_QUERY_VALUE;
           issue_tag.region = 2'd0;
         end
@@ -248,7 +259,7 @@ module angle_generator
           issue_position = next_first_position;
           issue_tag.target = TARGET_SEED;
           issue_tag.region = step_region;
-          issue_tag.prepare_last = prepare_frequency == 5'd31;
+          issue_tag.prepare_last = issue_frequency == 5'd31;
         end
       endcase
     end
@@ -265,25 +276,26 @@ module angle_generator
       fill_frequency <= '0;
       serving_fill <= 1'b0;
     end else begin
+      if (prepare_accept) begin
+        prepare_evaluating <= 1'b1;
+        prepare_job <= '0;
+        prepare_frequency <= '0;
+      end
+
       if (issue_valid) begin
         serving_fill <= issue_fill && !issue_tag.frequency[0];
         if (issue_fill) begin
           fill_frequency <= fill_frequency + 1'b1;
           if (fill_frequency == 5'd31) fill_pending <= 1'b0;
         end else begin
-          prepare_frequency <= prepare_frequency + 1'b1;
-          if (prepare_frequency == 5'd31) begin
-            prepare_job <= prepare_job + 1'b1;
-            if (prepare_job == 2'd2) prepare_evaluating <= 1'b0;
+          prepare_frequency <= issue_frequency + 1'b1;
+          if (issue_frequency == 5'd31) begin
+            prepare_job <= issue_job + 1'b1;
+            if (issue_job == 2'd2) prepare_evaluating <= 1'b0;
           end
         end
       end
 
-      if (prepare_accept) begin
-        prepare_evaluating <= 1'b1;
-        prepare_job <= '0;
-        prepare_frequency <= '0;
-      end
       if (fill_request) begin
         fill_pending <= 1'b1;
         fill_frequency <= '0;
@@ -343,9 +355,9 @@ module angle_generator
     .begin_step(prepare_accept),
     .split_half(pairing[prepare_bank]),
     .query_set(prepare_query_set),
-    .value_write_enable(pair_write && pair_tag.target == TARGET_QUERY_VALUE),
-    .value_write_address(pair_tag.frequency[4:1]),
-    .value_write_data(pair_data),
+    .value_write_enable(result_valid && result_tag.target == TARGET_QUERY_VALUE),
+    .value_write_address(result_tag.frequency),
+    .value_write_data(result_value),
     .raw_query_address_a,
     .raw_query_address_b,
     .raw_query_data_a,
@@ -356,7 +368,7 @@ module angle_generator
     .rotated_query_write_frequency,
     .rotated_query_write_a,
     .rotated_query_write_b,
-    .finished(rotator_finished)
+    .finishing(rotator_finishing)
   );
 
   // recurrence

@@ -69,7 +69,7 @@ module angle_recurrence
     .read_data(state_word)
   );
 
-  sram_sdp #(.WIDTH(72), .DEPTH(48), .LATENCY(1), .KIND("distributed")) seed_table (
+  sram_sdp #(.WIDTH(72), .DEPTH(48), .LATENCY(1), .KIND("block")) seed_table (
     .clk,
     .write_enable(seed_write_enable),
     .write_address(seed_write_address),

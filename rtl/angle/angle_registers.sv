@@ -40,14 +40,14 @@ module angle_registers #(
   end
 
   // phase increments, both banks
-  // a register access takes the read port for one cycle, so the seed evaluator
+  // a register read takes the read port for one cycle, so the seed evaluator
   // holds its issue while phase_busy is asserted
   logic register_read;
 
   assign register_read = ANSWERS_PHASE && phase_hit && !reg_write;
-  assign phase_busy = phase_hit;
+  assign phase_busy = register_read;
 
-  sram_sdp #(.WIDTH(32), .DEPTH(64), .LATENCY(1), .KIND("distributed")) phase_table (
+  sram_sdp #(.WIDTH(32), .DEPTH(64), .LATENCY(1), .KIND("block")) phase_table (
     .clk,
     .write_enable(phase_hit && reg_write),
     .write_address({bank, frequency}),

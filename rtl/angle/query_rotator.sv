@@ -8,9 +8,9 @@ module query_rotator
   input  logic        split_half,
   input  logic        query_set,
 
-  input  logic        value_write_enable,
-  input  logic [3:0]  value_write_address,
-  input  angle_pair_t value_write_data,
+  input  logic         value_write_enable,
+  input  logic [4:0]   value_write_address,
+  input  angle_value_t value_write_data,
 
   output logic [8:0]  raw_query_address_a,
   output logic [8:0]  raw_query_address_b,
@@ -23,20 +23,20 @@ module query_rotator
   output logic [4:0]  rotated_query_write_frequency,
   output logic [17:0] rotated_query_write_a,
   output logic [17:0] rotated_query_write_b,
-  output logic        finished
+  output logic        finishing
 );
 
-  // values at the query position arrive a pair at a time from the evaluator
-  logic [4:0] pairs_written;
+  // values at the query position arrive one frequency a cycle from the evaluator
+  logic [5:0] values_written;
   logic       pairing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pairs_written <= '0;
+      values_written <= '0;
     end else if (begin_step) begin
-      pairs_written <= '0;
+      values_written <= '0;
     end else if (value_write_enable) begin
-      pairs_written <= pairs_written + 1'b1;
+      values_written <= values_written + 1'b1;
     end
   end
 
@@ -51,12 +51,18 @@ module query_rotator
   end
 
   // issue, frequency-major so that each value serves eight heads in a row
+  // the first head of a frequency may take its value in the cycle it is written,
+  // so the evaluator result is bypassed around the table
   logic       active;
   logic [4:0] frequency;
   logic [2:0] head;
+  logic       value_stored;
+  logic       value_arriving;
   logic       issue;
 
-  assign issue = active && {1'b0, frequency[4:1]} < pairs_written;
+  assign value_stored = {1'b0, frequency} < values_written;
+  assign value_arriving = value_write_enable && value_write_address == frequency;
+  assign issue = active && (value_stored || value_arriving);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,17 +82,26 @@ module query_rotator
   assign raw_query_address_a = pairing ? {head, 1'b0, frequency} : {head, frequency, 1'b0};
   assign raw_query_address_b = pairing ? {head, 1'b1, frequency} : {head, frequency, 1'b1};
 
-  angle_pair_t value_word;
+  angle_value_t stored_value;
+  angle_value_t arriving_value;
+  logic         bypass;
 
-  sram_sdp #(.WIDTH(72), .DEPTH(16), .LATENCY(1), .KIND("distributed")) value_table (
+  sram_sdp #(.WIDTH(36), .DEPTH(32), .LATENCY(1), .KIND("distributed")) value_table (
     .clk,
     .write_enable(value_write_enable),
     .write_address(value_write_address),
     .write_data(value_write_data),
-    .read_enable(issue),
-    .read_address(frequency[4:1]),
-    .read_data(value_word)
+    .read_enable(issue && value_stored),
+    .read_address(frequency),
+    .read_data(stored_value)
   );
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      bypass <= !value_stored;
+      arriving_value <= value_write_data;
+    end
+  end
 
   // rotate
   logic [3:1]         valid;
@@ -103,11 +118,9 @@ module query_rotator
     if (!rst_n) begin
       valid <= '0;
       rotated_query_write_valid <= 1'b0;
-      finished <= 1'b0;
     end else begin
       valid <= {valid[2:1], issue};
       rotated_query_write_valid <= valid[3];
-      finished <= valid[3] && last[3];
     end
   end
 
@@ -125,7 +138,7 @@ module query_rotator
   always_ff @(posedge clk) begin
     element_a <= raw_query_data_a;
     element_b <= raw_query_data_b;
-    {cosine, sine} <= frequency_delay[1][0] ? value_word[71:36] : value_word[35:0];
+    {cosine, sine} <= bypass ? arriving_value : stored_value;
   end
 
   always_ff @(posedge clk) begin
@@ -134,6 +147,8 @@ module query_rotator
     products[2] <= element_a * sine;
     products[3] <= element_b * cosine;
   end
+
+  assign finishing = valid[3] && last[3];
 
   // a 16-bit element times a full-scale value never leaves 18 bits after the
   // shift, so the symmetric saturation is left out here

@@ -18,17 +18,17 @@ module seed_evaluator
 
   localparam logic signed [17:0] HALF_PI = 18'sd102944;
 
-  logic [6:1]          valid;
-  logic [TAG_BITS-1:0] tag [1:6];
+  logic [5:1]          valid;
+  logic [TAG_BITS-1:0] tag [1:5];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) valid <= '0;
-    else valid <= {valid[5:1], issue_valid};
+    else valid <= {valid[4:1], issue_valid};
   end
 
   always_ff @(posedge clk) begin
     tag[1] <= issue_tag;
-    for (int stage = 2; stage <= 6; stage++) tag[stage] <= tag[stage-1];
+    for (int stage = 2; stage <= 5; stage++) tag[stage] <= tag[stage-1];
   end
 
   // phase multiply, low 32 bits of position * increment from 16-bit halves
@@ -58,10 +58,12 @@ module seed_evaluator
   // (r >> 2) - 2^17 is the top 18 bits of r with the sign bit inverted
   logic [9:0]         index;
   logic signed [17:0] offset;
-  logic [1:0]         quadrant [4:6];
+  logic [1:0]         quadrant [4:5];
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [35:0] offset_product;
+  logic signed [19:0] delta_rounded;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [17:0] delta;
   logic [17:0]        sine_word;
   logic [17:0]        cosine_word;
 
@@ -78,39 +80,28 @@ module seed_evaluator
     .data_b(cosine_word)
   );
 
+  assign offset_product = offset * HALF_PI;
+  assign delta_rounded = offset_product[35:16] + 20'sd1;
+
   always_ff @(posedge clk) begin
     quadrant[4] <= phase[31:30];
     quadrant[5] <= quadrant[4];
-    quadrant[6] <= quadrant[5];
-    offset_product <= offset * HALF_PI;
+    delta <= delta_rounded[18:1];
   end
 
-  // first-order correction
-  logic signed [17:0] delta;
-  logic signed [17:0] table_sine [5:6];
-  logic signed [17:0] table_cosine [5:6];
+  // first-order correction, straight from the table outputs
+  logic signed [17:0] table_sine;
+  logic signed [17:0] table_cosine;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [35:0] cosine_delta;
   logic signed [35:0] sine_delta;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [19:0] delta_rounded;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign delta_rounded = offset_product[35:16] + 20'sd1;
-
   always_ff @(posedge clk) begin
-    delta <= delta_rounded[18:1];
-    table_sine[5] <= sine_word;
-    table_cosine[5] <= cosine_word;
-  end
-
-  always_ff @(posedge clk) begin
-    cosine_delta <= table_cosine[5] * delta;
-    sine_delta <= table_sine[5] * delta;
-    table_sine[6] <= table_sine[5];
-    table_cosine[6] <= table_cosine[5];
+    cosine_delta <= $signed(cosine_word) * delta;
+    sine_delta <= $signed(sine_word) * delta;
+    table_sine <= sine_word;
+    table_cosine <= cosine_word;
   end
 
   // both corrected values stay within 0 .. 131172, so saturation is a clamp
@@ -126,14 +117,14 @@ module seed_evaluator
 
   assign sine_step = cosine_delta[35:26] + 10'sd1;
   assign cosine_step = sine_delta[35:26] + 10'sd1;
-  assign sine_corrected = table_sine[6] + 18'(sine_step >>> 1);
-  assign cosine_corrected = table_cosine[6] - 18'(cosine_step >>> 1);
+  assign sine_corrected = table_sine + 18'(sine_step >>> 1);
+  assign cosine_corrected = table_cosine - 18'(cosine_step >>> 1);
   assign sine_clamped = sine_corrected[17] ? FULL_SCALE : sine_corrected;
   assign cosine_clamped = cosine_corrected[17] ? FULL_SCALE : cosine_corrected;
 
   // quadrant map
   always_comb begin
-    case (quadrant[6])
+    case (quadrant[5])
       2'd0: begin cosine_out = cosine_clamped;  sine_out = sine_clamped;   end
       2'd1: begin cosine_out = -sine_clamped;   sine_out = cosine_clamped; end
       2'd2: begin cosine_out = -cosine_clamped; sine_out = -sine_clamped;  end
@@ -143,11 +134,11 @@ module seed_evaluator
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) result_valid <= 1'b0;
-    else result_valid <= valid[6];
+    else result_valid <= valid[5];
   end
 
   always_ff @(posedge clk) begin
-    result_tag <= tag[6];
+    result_tag <= tag[5];
     result_value <= {cosine_out, sine_out};
   end
 
