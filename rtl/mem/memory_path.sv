@@ -25,6 +25,7 @@ module memory_path
   output logic [14:0] load_write_event_page,
   output logic [4:0]  load_write_event_first_slot,
   output logic [5:0]  load_write_event_count,
+  output logic [31:0] load_write_event_sequence,
   output logic        memory_ready,
   output logic        memory_reset_event,
 
@@ -187,6 +188,7 @@ module memory_path
     .load_write_event_page(load_write_event_page),
     .load_write_event_first_slot(load_write_event_first_slot),
     .load_write_event_count(load_write_event_count),
+    .load_write_event_sequence(load_write_event_sequence),
     .memory_reset_event(memory_reset_event),
     .fetch_valid(fetch_valid),
     .fetch_ready(fetch_ready),

@@ -22,6 +22,7 @@ module page_dma
   output logic [14:0]     load_write_event_page,
   output logic [4:0]      load_write_event_first_slot,
   output logic [5:0]      load_write_event_count,
+  output logic [31:0]     load_write_event_sequence,
   output logic            memory_reset_event,
 
   input  logic [1:0]      fetch_valid,
@@ -134,6 +135,7 @@ module page_dma
   assign load_write_event_page = pending_page;
   assign load_write_event_first_slot = pending_slot;
   assign load_write_event_count = pending_count;
+  assign load_write_event_sequence = pending_sequence;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,0 +1,20 @@
+Rotary query-key score subsystem
+================================
+
+.. toctree::
+   :maxdepth: 1
+
+   overview
+   interface
+   numerics
+   protocol
+   score_engine
+   angle_generator
+   page_store
+   memory_path
+   host_port
+   clocks_resets
+   crossings
+   pins
+   verification
+   design_review

@@ -1,0 +1,270 @@
+Interface
+=========
+
+The subsystem is seen from outside through four pad groups (RGMII, SDRAM, USB FIFO bridge and board
+signals) and, from the host, through one UDP port. Every register, every command and every reply
+travels over that port. This chapter gives what is visible at the pads, the registers, the packets and
+the rules that decide the outcome when two requests meet on one address or resource. Arithmetic is in
+:doc:`numerics`, the load and step protocol in :doc:`protocol`, clocks and resets in
+:doc:`clocks_resets`.
+
+Pads
+----
+
+The silicon-view top ``attn_subsystem`` has the ports below. The FPGA top ``attn_fpga_top`` adds the
+three PLLs, the tristate buffers and the pin constraints (:doc:`pins`).
+
+=====================  =====  =========  ==================================================
+Port                   Dir    Domain     Use
+=====================  =====  =========  ==================================================
+core_clk               in     core       40 MHz core clock (PLL A)
+sdram_clk              in     sdram      125 MHz memory clock (PLL B)
+sdram_clk_forward      in     sdram      PLL B output at the forwarded-clock phase
+tx_clk                 in     tx         125 MHz transmit clock (PLL C)
+tx_clk90               in     tx         PLL C output at 90 degrees, drives TXC
+pll_locked[2:0]        in     async      lock of PLL A, B, C
+reset_button_n         in     async      board reset, resets every domain
+rgmii_rxc              in     rx         receive clock from the PHY (rx_clk)
+rgmii_rxd[3:0]         in     rx         receive data, both edges
+rgmii_rx_ctl           in     rx         RX_DV on the rising edge, RX_DV xor RX_ER on the falling
+rgmii_txc              out    tx         forwarded transmit clock
+rgmii_txd[3:0]         out    tx         transmit data, both edges
+rgmii_tx_ctl           out    tx         TX_EN and TX_EN xor TX_ER
+mdio_mdc               out    core       2.5 MHz management clock (core_clk / 16)
+mdio_in, mdio_out,     in,    core       management data, split for the tristate buffer
+mdio_oe                out
+phy_reset_n            out    core       PHY hardware reset
+sdram_clk_out          out    sdram      forwarded SDRAM clock (output DDR cell)
+sdram_cke, sdram_cs_n  out    sdram      command pins, registered in the I/O cells
+sdram_ras_n,           out    sdram
+sdram_cas_n,
+sdram_we_n
+sdram_ba[1:0]          out    sdram      bank address
+sdram_address[12:0]    out    sdram      row and column address
+sdram_dqm[3:0]         out    sdram      byte masks
+sdram_dq_in[31:0]      in     sdram      read data, captured in the I/O cells on sdram_clk
+sdram_dq_out[31:0],    out    sdram      write data and its enable
+sdram_dq_oe
+usb_clk                in     usb        60 MHz CLKOUT of the FT232H
+usb_data_in[7:0],      in,    usb        synchronous 245 FIFO data bus
+usb_data_out[7:0],     out
+usb_data_oe
+usb_rxf_n, usb_txe_n   in     usb        FIFO status
+usb_rd_n, usb_wr_n,    out    usb        FIFO strobes
+usb_oe_n, usb_siwu_n
+led[7:0]               out    core       status lamps
+trigger_in[1:0]        in     async      external trace triggers
+trigger_out            out    core       trace trigger output
+=====================  =====  =========  ==================================================
+
+The trace unit is not part of this build. Its pads are constrained and held inactive:
+usb_rd_n, usb_wr_n, usb_oe_n and usb_siwu_n are driven high, usb_data_oe is low and trigger_out is low.
+
+Register bus
+------------
+
+The host port is the only master. A request lasts one core cycle and is broadcast to every unit
+(``reg_valid``, ``reg_write``, ``reg_address[15:0]``, ``reg_write_data[31:0]``). Exactly one cycle later
+every unit answers with ``reg_hit`` and ``reg_read_data`` (zero when not hit), and the answers are ORed.
+A request that no unit hits is answered to the host with status 2. Registers that exist in several units
+(the model banks) are stored by each of them and read back from one.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Bits not listed read as zero and are ignored on write.
+
+======  ======================  ======  =====================================================================
+Addr    Name                    Access  Content
+======  ======================  ======  =====================================================================
+0x0000  ID                      RO      0x5A77_0001
+0x0004  VERSION                 RO      0x0001_0000
+0x0008  CONTROL                 RW      [0] engine 0 enable, [1] engine 1 enable (reset 1). [12:8] soft reset of
+                                        core, sdram, rx, tx, usb (write 1, self-clearing)
+0x000C  STATUS                  RO      [0] PLL A lock, [1] PLL B lock, [2] PLL C lock, [3] rx_clk present,
+                                        [4] usb_clk present, [5] link up, [6] memory ready
+0x0010  MAC_LOW                 RW      MAC address bytes 2 to 5, byte 5 in [7:0] (reset 0x0000_0001)
+0x0014  MAC_HIGH                RW      MAC address bytes 0 and 1 (reset 0x0000_0200)
+0x0018  IP_ADDRESS              RW      reset 0xC0A8_0164 (192.168.1.100)
+0x001C  UDP_PORT                RW      [15:0], reset 0x7A11
+0x0020  STEP_TIMEOUT            RW      core cycles a step may wait for its dependency (reset 40,000,000)
+0x0024  LOAD_ACKNOWLEDGED       RO      last load sequence written to the SDRAM together with all earlier ones
+0x0028  LOAD_EXPECTED           RW      next load sequence accepted (reset 1). A write also sets
+                                        LOAD_ACKNOWLEDGED to the value minus 1. Refused while a load is in
+                                        flight or a step is queued
+0x0040  INJECT_CONTROL          RW      [0] arm, cleared after the injected write. [1] flip two bits.
+                                        [2] page store (engine) select
+0x0044  INJECT_ADDRESS          RW      [13:0] page-store word address of the injected write
+0x0048  INJECT_BITS             RW      [6:0] first bit (0 to 71), [22:16] second bit
+0x0050  CORRECTED_COUNT_0       RO      single-bit corrections in page store 0 (saturating)
+0x0054  CORRECTED_COUNT_1       RO      the same for page store 1
+0x0058  UNCORRECTABLE_COUNT_0   RO      double-bit detections in page store 0 (saturating)
+0x005C  UNCORRECTABLE_COUNT_1   RO      the same for page store 1
+0x0060  MDIO_COMMAND            RW      [15:0] write data, [20:16] register, [25:21] PHY address, [26] read,
+                                        [31] start
+0x0064  MDIO_STATUS             RO      [15:0] read data, [31] busy
+0x0080  ENGINE_STATUS_0         RO      [1:0] steps queued or running, [31:16] steps completed (wrapping)
+0x00A0  ENGINE_STATUS_1         RO      the same for engine 1
+======  ======================  ======  =====================================================================
+
+The per-model registers come in two banks, b = 0 and 1, at 0x1000 + 0x200 b.
+
+============  ===================  ======  ==========================================================
+Offset        Name                 Access  Content
+============  ===================  ======  ==========================================================
+0x000         PAIRING              RW      [0] 0 interleaved pairs (2i, 2i+1), 1 split-half (i, i+32)
+0x004         KEY_FRACTION         RW      [4:0] fractional bits of a dequantized key (reset 10)
+0x008         SCORE_MULTIPLIER     RW      [17:0] signed
+0x00C         SCORE_SHIFT          RW      [5:0]
+0x100 + 4 i   PHASE_INCREMENT_i    RW      frequency i (0 to 31), in turns times 2^32
+============  ===================  ======  ==========================================================
+
+A write to a bank that a queued or running step of either engine names is refused with status 1 and
+changes nothing. The step latches its bank number when it is accepted and uses that bank for its query
+rotation, its seeds and its key select until its result is sent.
+
+Packets
+-------
+
+Commands and replies are UDP datagrams to and from the port in UDP_PORT at the address in IP_ADDRESS.
+The host port answers ARP requests for that address. Frames with IPv4 options, fragments, a bad header
+checksum, another destination or a bad CRC are dropped. Replies go to the MAC address, IP address and
+UDP port of the latest accepted request, with a UDP checksum of zero. Every payload field is a
+little-endian 32-bit word.
+
+Word 0 of every request holds the opcode in [7:0], the engine in [15:8] (steps only) and a tag chosen
+by the host in [31:16]. Word 0 of the reply holds the opcode with bit 7 set, the engine and the same tag,
+so every reply, including a late or repeated one, can be matched to its request.
+
+==========  ===========  ===================================================================  ============
+Opcode      Name         Request words after word 0                                           Length
+==========  ===========  ===================================================================  ============
+0x01        REG_WRITE    1 address, 2 data                                                    3 words
+0x02        REG_READ     1 address                                                            2 words
+0x03        KEY_LOAD     1 sequence, 2 first key (32 page + slot, page below 32,768),         4 + 9 count
+                         3 count (1 to 32, slot + count at most 32), then count key records
+0x04        QUERY_STEP   1 [0] bank, 2 query position, 3 position of the first key,           264 words
+                         4 key count (1 to 32,768), 5 [14:0] base page,
+                         6 [15:0] window first key and [21:16] window count (0 to 32),
+                         7 depends-on load sequence, 8 to 263 queries
+0x05        STATUS       none                                                                 1 word
+==========  ===========  ===================================================================  ============
+
+A key record is 36 bytes as defined in :doc:`numerics`, sent as nine words. Query element e of head h
+(signed 16 bits) is in word 8 + (64 h + e) / 2, the even element in bits 15:0.
+
+==========  ===========  =========================================================================
+Opcode      Name         Reply words after word 0
+==========  ===========  =========================================================================
+0x81        REG_WRITE    1 address, 2 data, 3 status
+0x82        REG_READ     1 address, 2 data, 3 status
+0x83        LOAD_ACK     1 acknowledged sequence, 2 expected sequence, 3 status
+0x84        STEP_RESULT  1 status, 2 key count, 3 window first [15:0] and count [21:16],
+                         4 + 3 h maximum of head h, 5 + 3 h sum bits 31:0, 6 + 3 h sum bits 39:32,
+                         28 corrected errors of the step, 29 + 8 j + h score of window key j, head h
+0x85        STATUS       1 acknowledged sequence, 2 expected sequence, 3 [1:0] steps in engine 0,
+                         [3:2] steps in engine 1, [4] link up
+0xFF        ERROR        1 status: 1 unknown opcode, 2 malformed
+==========  ===========  =========================================================================
+
+Register status: 0 done, 1 refused because the bank is in use, 2 no such register, 3 refused because
+the port is busy (LOAD_EXPECTED). LOAD_ACK status: 0 written, 1 repeated, 2 out of order, 3 malformed.
+
+STEP_RESULT status bits:
+
+===  ==========================================================================================
+Bit  Meaning
+===  ==========================================================================================
+0    scored, the maxima, sums and window are valid
+1    rejected, the engine's queue of two was full
+2    rejected, the dependency was not written within STEP_TIMEOUT
+3    rejected, bad argument (count, window or page range)
+4    a key of this step had an uncorrectable error (the engine's key-value head is flagged)
+5    load conflict: a load wrote a key of this step before the step's read of that key
+6    corrected single-bit errors were seen in this step's keys (count in word 28)
+===  ==========================================================================================
+
+A rejected step gets a STEP_RESULT with bit 0 clear, no window, and zero maxima and sums.
+
+Loads and steps
+---------------
+
+Loads are accepted strictly in sequence. A load whose sequence equals LOAD_EXPECTED is accepted,
+LOAD_EXPECTED advances, its records are written to the SDRAM and it is acknowledged with LOAD_ACK
+status 0 once its last word is written. Acknowledgements are cumulative and in order. A load whose
+sequence was already accepted (serial-number order, before LOAD_EXPECTED) is never written again and
+is answered at once with status 1. A load beyond LOAD_EXPECTED is dropped and answered with status 2.
+After a dropped link or a lost receive clock the host resends from the load after the acknowledged
+one. A load is written as soon as its frame is received, whatever its length, so a single-key load
+followed by a dependent step completes with no further traffic.
+
+A step is accepted if its engine holds fewer than two steps, and is answered with exactly one
+STEP_RESULT. Its query rotation starts at once. Its page reads start when LOAD_ACKNOWLEDGED has
+reached its depends-on sequence (serial-number order), and the memory path may read ahead into a
+queued step as soon as that holds. A step still waiting after STEP_TIMEOUT core cycles is rejected.
+Results of one engine are sent in acceptance order. The two engines are independent, so their results
+interleave in any order.
+
+Key k (0 to count - 1) of a step is record k mod 32 of SDRAM page base page + k / 32, and its position
+is the first-key position plus k.
+
+Where requests meet
+-------------------
+
+============================================  ===========================================================
+Requests                                      Outcome
+============================================  ===========================================================
+load and step on one key                      The SDRAM order decides. A load later in sequence than the
+                                              step's dependency that is committed to the SDRAM command
+                                              order before the step's read of that page is seen by the
+                                              step and sets status bit 5. A load committed after the read
+                                              is not seen and not reported. Bit 5 covers every accepted
+                                              step, queued or running, until its last page read.
+                                              Appending keys beyond a step's count is never a conflict
+load and the step that depends on it          The step reads only after the load is written
+two loads to one key                          Written in sequence order, so the later sequence wins
+register write and step on one bank           The write is refused while any accepted step names the bank
+register write to the other bank              Done at once, the running step is not affected
+two engines on the SDRAM                      Page reads alternate between engines, page by page. Key
+                                              reads go before load writes, and a load is never starved
+                                              because key reads leave at least 40% of the bus free
+two steps on one engine                       Acceptance order, at most two held, the third is rejected
+step results and load acknowledgements        Order between them is free; each carries its own tag or
+                                              sequence
+injection and a DMA write to the same word    The injection is applied to the first write to
+                                              INJECT_ADDRESS after arming, whoever makes it
+============================================  ===========================================================
+
+Resets
+------
+
+Every domain is held in reset until its clock is running (PLL lock for core, sdram and tx, clock
+present for rx and usb) and is released synchronously. A reset of one domain leaves the others
+running. No port accepts a transfer while the logic behind it is in reset, and a transfer offered in
+the first cycle after a reset ends is accepted normally.
+
+=========  =======================================  ==========================================================
+Domain     Cleared                                  Kept, and what the other side sees
+=========  =======================================  ==========================================================
+core       engines, step queues, page rings,        SDRAM contents and refresh. Receive FIFO frames already
+           DMA, command processor, registers        committed are discarded by draining. LOAD_EXPECTED returns
+           (to reset values)                        to 1, so the host restarts its sequence
+sdram      controller, memory side of the bridge    SDRAM contents are not guaranteed. Page reads in flight
+                                                    complete as poisoned pages (status bit 4), unwritten
+                                                    loads are not acknowledged and LOAD_EXPECTED rolls back
+                                                    to LOAD_ACKNOWLEDGED + 1
+rx         MAC receive, frame in flight             Committed frames and the FIFO's committed pointer. The
+                                                    reset is also asserted synchronously to rx_clk, so a clock
+                                                    that stops resets the domain on its first returning edges
+tx         MAC transmit, frame in flight            The transmit FIFO's unsent frames are kept and sent after
+                                                    the reset, the frame cut by the reset is lost
+usb        drain logic                              Nothing is captured in this build
+=========  =======================================  ==========================================================
+
+Trace entries
+-------------
+
+The trace unit is specified here and built later. An entry is 144 bits: 128 bits of the selected bus,
+a 15-bit timestamp and an entry type bit (0 sample, 1 wrap). A wrap entry is stored before a sample
+whenever the timestamp has wrapped since the last stored entry, and its data field holds the number
+of wraps, so a gap of any length is measured and a wrap entry is never confused with a sample.

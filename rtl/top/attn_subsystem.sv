@@ -1,0 +1,367 @@
+module attn_subsystem (
+  input  logic        core_clk,
+  input  logic        sdram_clk,
+  input  logic        sdram_clk_forward,
+  input  logic        tx_clk,
+  input  logic        tx_clk90,
+  input  logic [2:0]  pll_locked,
+  input  logic        reset_button_n,
+
+  input  logic        rgmii_rxc,
+  input  logic [3:0]  rgmii_rxd,
+  input  logic        rgmii_rx_ctl,
+  output logic        rgmii_txc,
+  output logic [3:0]  rgmii_txd,
+  output logic        rgmii_tx_ctl,
+  output logic        mdio_mdc,
+  input  logic        mdio_in,
+  output logic        mdio_out,
+  output logic        mdio_oe,
+  output logic        phy_reset_n,
+
+  output logic        sdram_clk_out,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_address,
+  output logic [3:0]  sdram_dqm,
+  input  logic [31:0] sdram_dq_in,
+  output logic [31:0] sdram_dq_out,
+  output logic        sdram_dq_oe,
+
+  input  logic        usb_clk,
+  input  logic [7:0]  usb_data_in,
+  output logic [7:0]  usb_data_out,
+  output logic        usb_data_oe,
+  input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
+  output logic        usb_rd_n,
+  output logic        usb_wr_n,
+  output logic        usb_oe_n,
+  output logic        usb_siwu_n,
+
+  output logic [7:0]  led,
+  input  logic [1:0]  trigger_in,
+  output logic        trigger_out
+);
+
+  // clocks and resets
+  logic core_rst_n, sdram_rst_n, rx_rst_n, tx_rst_n, usb_rst_n;
+  logic rx_clk_present, usb_clk_present;
+  logic [2:0] pll_locked_core;
+  logic [4:0] soft_reset_request;
+
+  clock_reset clocks (
+    .core_clk(core_clk),
+    .sdram_clk(sdram_clk),
+    .rx_clk(rgmii_rxc),
+    .tx_clk(tx_clk),
+    .usb_clk(usb_clk),
+    .pll_locked(pll_locked),
+    .reset_button_n(reset_button_n),
+    .soft_reset_request(soft_reset_request),
+    .core_rst_n(core_rst_n),
+    .sdram_rst_n(sdram_rst_n),
+    .rx_rst_n(rx_rst_n),
+    .tx_rst_n(tx_rst_n),
+    .usb_rst_n(usb_rst_n),
+    .rx_clk_present(rx_clk_present),
+    .usb_clk_present(usb_clk_present),
+    .pll_locked_core(pll_locked_core)
+  );
+
+  // register bus
+  logic        reg_valid, reg_write;
+  logic [15:0] reg_address;
+  logic [31:0] reg_write_data;
+  logic        host_reg_hit;
+  logic [31:0] host_reg_read_data;
+  logic [1:0]  engine_reg_hit, angle_reg_hit, store_reg_hit;
+  logic [31:0] engine_reg_read_data [2];
+  logic [31:0] store_reg_read_data [2];
+  logic        reg_hit;
+  logic [31:0] reg_read_data;
+
+  assign reg_hit = |engine_reg_hit | |store_reg_hit;
+  assign reg_read_data = engine_reg_read_data[0] | engine_reg_read_data[1]
+                       | store_reg_read_data[0] | store_reg_read_data[1];
+
+  // memory path and host port links
+  logic        load_command_valid, load_command_ready;
+  logic [31:0] load_command_sequence;
+  logic [14:0] load_command_page;
+  logic [4:0]  load_command_first_slot;
+  logic [5:0]  load_command_count;
+  logic        load_data_valid, load_data_ready;
+  logic [31:0] load_data;
+  logic        load_done_valid;
+  logic [31:0] load_done_sequence;
+  logic [31:0] written_sequence;
+  logic        load_write_event_valid;
+  logic [14:0] load_write_event_page;
+  logic [4:0]  load_write_event_first_slot;
+  logic [5:0]  load_write_event_count;
+  logic [31:0] load_write_event_sequence;
+  logic        memory_ready, memory_reset_event;
+
+  logic [1:0]  engine_enable;
+  logic [31:0] step_timeout;
+  logic [1:0]  bank_in_use;
+  logic [1:0]  engine_bank_in_use [2];
+
+  // per-engine links
+  logic [1:0]  step_queue_full, step_accept_ready;
+  logic [1:0]  query_valid;
+  logic [31:0] query_data;
+  logic [1:0]  step_valid;
+  logic [15:0] step_tag;
+  logic        step_bank;
+  logic [31:0] step_query_position, step_first_position, step_depends_on;
+  logic [16:0] step_key_count;
+  logic [14:0] step_base_page;
+  logic [15:0] step_window_first;
+  logic [5:0]  step_window_count;
+  logic [1:0]  result_valid, result_ready, result_last;
+  logic [31:0] result_data [2];
+
+  logic [1:0]  fetch_valid, fetch_ready;
+  logic [14:0] fetch_page [2];
+  logic [5:0]  fetch_key_count [2];
+
+  logic [1:0]  store_write_enable, store_write_poison;
+  logic [13:0] store_write_address [2];
+  logic [63:0] store_write_data [2];
+  logic [1:0]  page_fill_done_valid;
+  logic [5:0]  page_fill_done_slot [2];
+
+  logic [1:0]  store_read_enable;
+  logic [13:0] store_read_address [2];
+  logic [63:0] store_read_data [2];
+  logic [1:0]  store_read_corrected, store_read_uncorrectable;
+  logic [63:0] page_valid [2];
+  logic [1:0]  page_release_valid;
+  logic [5:0]  page_release_slot [2];
+
+  logic [1:0]  inject_performed;
+  logic [1:0]  engine_clock_request;
+  logic [1:0]  engine_clk;
+
+  assign bank_in_use = engine_bank_in_use[0] | engine_bank_in_use[1];
+
+  host_port host (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_clk(rgmii_rxc),
+    .rx_rst_n(rx_rst_n),
+    .tx_clk(tx_clk),
+    .tx_clk90(tx_clk90),
+    .tx_rst_n(tx_rst_n),
+    .rgmii_rxd(rgmii_rxd),
+    .rgmii_rx_ctl(rgmii_rx_ctl),
+    .rgmii_txc(rgmii_txc),
+    .rgmii_txd(rgmii_txd),
+    .rgmii_tx_ctl(rgmii_tx_ctl),
+    .mdio_mdc(mdio_mdc),
+    .mdio_in(mdio_in),
+    .mdio_out(mdio_out),
+    .mdio_oe(mdio_oe),
+    .phy_reset_n(phy_reset_n),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_address(reg_address),
+    .reg_write_data(reg_write_data),
+    .reg_hit(reg_hit),
+    .reg_read_data(reg_read_data),
+    .engine_enable(engine_enable),
+    .soft_reset_request(soft_reset_request),
+    .step_timeout(step_timeout),
+    .pll_locked(pll_locked_core),
+    .rx_clk_present(rx_clk_present),
+    .usb_clk_present(usb_clk_present),
+    .memory_ready(memory_ready),
+    .load_command_valid(load_command_valid),
+    .load_command_ready(load_command_ready),
+    .load_command_sequence(load_command_sequence),
+    .load_command_page(load_command_page),
+    .load_command_first_slot(load_command_first_slot),
+    .load_command_count(load_command_count),
+    .load_data_valid(load_data_valid),
+    .load_data_ready(load_data_ready),
+    .load_data(load_data),
+    .load_done_valid(load_done_valid),
+    .load_done_sequence(load_done_sequence),
+    .memory_reset_event(memory_reset_event),
+    .step_queue_full(step_queue_full),
+    .step_accept_ready(step_accept_ready),
+    .query_valid(query_valid),
+    .query_data(query_data),
+    .step_valid(step_valid),
+    .step_tag(step_tag),
+    .step_bank(step_bank),
+    .step_query_position(step_query_position),
+    .step_first_position(step_first_position),
+    .step_key_count(step_key_count),
+    .step_base_page(step_base_page),
+    .step_window_first(step_window_first),
+    .step_window_count(step_window_count),
+    .step_depends_on(step_depends_on),
+    .result_valid(result_valid),
+    .result_ready(result_ready),
+    .result_data(result_data),
+    .result_last(result_last),
+    .bank_in_use(bank_in_use)
+  );
+
+  memory_path memory (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .sdram_clk(sdram_clk),
+    .sdram_clk_forward(sdram_clk_forward),
+    .sdram_rst_n(sdram_rst_n),
+    .load_command_valid(load_command_valid),
+    .load_command_ready(load_command_ready),
+    .load_command_sequence(load_command_sequence),
+    .load_command_page(load_command_page),
+    .load_command_first_slot(load_command_first_slot),
+    .load_command_count(load_command_count),
+    .load_data_valid(load_data_valid),
+    .load_data_ready(load_data_ready),
+    .load_data(load_data),
+    .load_done_valid(load_done_valid),
+    .load_done_sequence(load_done_sequence),
+    .written_sequence(written_sequence),
+    .load_write_event_valid(load_write_event_valid),
+    .load_write_event_page(load_write_event_page),
+    .load_write_event_first_slot(load_write_event_first_slot),
+    .load_write_event_count(load_write_event_count),
+    .load_write_event_sequence(load_write_event_sequence),
+    .memory_ready(memory_ready),
+    .memory_reset_event(memory_reset_event),
+    .fetch_valid(fetch_valid),
+    .fetch_ready(fetch_ready),
+    .fetch_page(fetch_page),
+    .fetch_key_count(fetch_key_count),
+    .store_write_enable(store_write_enable),
+    .store_write_poison(store_write_poison),
+    .store_write_address(store_write_address),
+    .store_write_data(store_write_data),
+    .page_fill_done_valid(page_fill_done_valid),
+    .page_fill_done_slot(page_fill_done_slot),
+    .sdram_clk_out(sdram_clk_out),
+    .sdram_cke(sdram_cke),
+    .sdram_cs_n(sdram_cs_n),
+    .sdram_ras_n(sdram_ras_n),
+    .sdram_cas_n(sdram_cas_n),
+    .sdram_we_n(sdram_we_n),
+    .sdram_ba(sdram_ba),
+    .sdram_address(sdram_address),
+    .sdram_dqm(sdram_dqm),
+    .sdram_dq_in(sdram_dq_in),
+    .sdram_dq_out(sdram_dq_out),
+    .sdram_dq_oe(sdram_dq_oe)
+  );
+
+  // score engines with their page stores
+  for (genvar e = 0; e < 2; e++) begin : g_engine
+    clock_gate gate (
+      .clk(core_clk),
+      .enable(engine_clock_request[e]),
+      .test_enable(1'b0),
+      .gated_clk(engine_clk[e])
+    );
+
+    page_store #(.ENGINE_INDEX(e)) store (
+      .clk(core_clk),
+      .rst_n(core_rst_n),
+      .reg_valid(reg_valid),
+      .reg_write(reg_write),
+      .reg_address(reg_address),
+      .reg_write_data(reg_write_data),
+      .reg_hit(store_reg_hit[e]),
+      .reg_read_data(store_reg_read_data[e]),
+      .store_write_enable(store_write_enable[e]),
+      .store_write_poison(store_write_poison[e]),
+      .store_write_address(store_write_address[e]),
+      .store_write_data(store_write_data[e]),
+      .page_fill_done_valid(page_fill_done_valid[e]),
+      .page_fill_done_slot(page_fill_done_slot[e]),
+      .store_read_enable(store_read_enable[e]),
+      .store_read_address(store_read_address[e]),
+      .store_read_data(store_read_data[e]),
+      .store_read_corrected(store_read_corrected[e]),
+      .store_read_uncorrectable(store_read_uncorrectable[e]),
+      .page_valid(page_valid[e]),
+      .page_release_valid(page_release_valid[e]),
+      .page_release_slot(page_release_slot[e]),
+      .inject_performed(inject_performed[e]),
+      .peer_inject_performed(inject_performed[1-e])
+    );
+
+    score_engine #(.ENGINE_INDEX(e)) engine (
+      .clk(engine_clk[e]),
+      .rst_n(core_rst_n),
+      .clock_request(engine_clock_request[e]),
+      .reg_valid(reg_valid),
+      .reg_write(reg_write),
+      .reg_address(reg_address),
+      .reg_write_data(reg_write_data),
+      .reg_hit(engine_reg_hit[e]),
+      .reg_read_data(engine_reg_read_data[e]),
+      .engine_enable(engine_enable[e]),
+      .step_timeout(step_timeout),
+      .step_queue_full(step_queue_full[e]),
+      .step_accept_ready(step_accept_ready[e]),
+      .query_valid(query_valid[e]),
+      .query_data(query_data),
+      .step_valid(step_valid[e]),
+      .step_tag(step_tag),
+      .step_bank(step_bank),
+      .step_query_position(step_query_position),
+      .step_first_position(step_first_position),
+      .step_key_count(step_key_count),
+      .step_base_page(step_base_page),
+      .step_window_first(step_window_first),
+      .step_window_count(step_window_count),
+      .step_depends_on(step_depends_on),
+      .result_valid(result_valid[e]),
+      .result_ready(result_ready[e]),
+      .result_data(result_data[e]),
+      .result_last(result_last[e]),
+      .bank_in_use(engine_bank_in_use[e]),
+      .written_sequence(written_sequence),
+      .load_write_event_valid(load_write_event_valid),
+      .load_write_event_page(load_write_event_page),
+      .load_write_event_first_slot(load_write_event_first_slot),
+      .load_write_event_count(load_write_event_count),
+      .load_write_event_sequence(load_write_event_sequence),
+      .fetch_valid(fetch_valid[e]),
+      .fetch_ready(fetch_ready[e]),
+      .fetch_page(fetch_page[e]),
+      .fetch_key_count(fetch_key_count[e]),
+      .store_read_enable(store_read_enable[e]),
+      .store_read_address(store_read_address[e]),
+      .store_read_data(store_read_data[e]),
+      .store_read_corrected(store_read_corrected[e]),
+      .store_read_uncorrectable(store_read_uncorrectable[e]),
+      .page_valid(page_valid[e]),
+      .page_release_valid(page_release_valid[e]),
+      .page_release_slot(page_release_slot[e])
+    );
+  end
+
+  // trace pads held inactive until the trace unit is built
+  assign usb_data_out = '0;
+  assign usb_data_oe = 1'b0;
+  assign usb_rd_n = 1'b1;
+  assign usb_wr_n = 1'b1;
+  assign usb_oe_n = 1'b1;
+  assign usb_siwu_n = 1'b1;
+  assign trigger_out = 1'b0;
+
+  // status lamps
+  assign led = {usb_clk_present, rx_clk_present, memory_ready, engine_enable, pll_locked_core};
+
+endmodule
