@@ -1,0 +1,427 @@
+Host port
+=========
+
+The host port (``host_port``) connects the subsystem to a host over gigabit Ethernet. It receives
+RGMII frames from the PHY, checks them and stores each good frame whole in a receive frame FIFO. A
+command processor on ``core_clk`` answers ARP, accepts UDP/IPv4 datagrams sent to its own address
+and port, and executes the commands they carry: register access over the register bus, key loads
+towards the memory path and query steps towards the two score engines. Replies and step results
+are built into complete frames in a transmit frame FIFO, from which the transmit MAC sends them.
+The port also drives the PHY's MDIO interface and its reset pin.
+
+The port runs in three clock domains. The receive MAC and the write side of the receive FIFO run
+on ``rx_clk`` (the PHY's RXC). The transmit MAC and the read side of a small crossing FIFO behind the
+transmit frame store run on ``tx_clk``, and ``tx_clk90`` only forwards TXC. Everything else is on
+``core_clk``. The two FIFOs are the only paths for data between the domains.
+
+============================  ==========  =========================================================
+Module                        Clock       Function
+============================  ==========  =========================================================
+``rgmii_receive``             rx          delay cells, DDR capture, byte assembly, in-band status
+``mac_receive``               rx          preamble, SFD, CRC-32 and length checks, word packing
+``receive_frame_fifo``        rx, core    frame store with commit on a good CRC
+``command_processor``         core        frame parsing, ARP, IPv4 and UDP checks, commands
+``reply_builder``             core        reply and result frames, IPv4 checksum
+``transmit_frame_fifo``       core, tx    frame store written whole by the core, 16-word crossing
+``mac_transmit``              tx          preamble, data, padding, CRC-32, gap, DDR output
+``host_registers``            core        the port's own registers
+``mdio_master``               core        clause 22 management frames
+``gray_decoder``              rx          pipelined gray-to-binary pointer decode
+============================  ==========  =========================================================
+
+Ports
+-----
+
+Engine signals are indexed by engine (bit 0 is engine 0). The step arguments, ``query_data`` and
+``step_tag`` are shared by both engines and qualified by the engine's own valid bit.
+
+===============================  ====  =====  =====  ==========================================================
+Port                             Dir   Width  Clock  Function
+===============================  ====  =====  =====  ==========================================================
+``core_clk``, ``core_rst_n``     in    1      core   core clock and reset
+``rx_clk``, ``rx_rst_n``         in    1      rx     RXC and the receive reset, asserted synchronously
+``tx_clk``, ``tx_rst_n``         in    1      tx     transmit clock (PLL C) and reset
+``tx_clk90``                     in    1      tx     PLL C output 90 degrees behind ``tx_clk``
+``rgmii_rxd``, ``rgmii_rx_ctl``  in    4, 1   pad    RGMII receive data and control
+``rgmii_txc``                    out   1      pad    forwarded transmit clock
+``rgmii_txd``, ``rgmii_tx_ctl``  out   4, 1   pad    RGMII transmit data and control
+``mdio_mdc``                     out   1      pad    MDC, the divider's output
+``mdio_in``                      in    1      pad    MDIO pin value
+``mdio_out``, ``mdio_oe``        out   1      core   MDIO drive value and enable
+``phy_reset_n``                  out   1      core   PHY reset
+``reg_valid``, ``reg_write``     out   1      core   register request, one cycle long
+``reg_address``                  out   16     core   byte address
+``reg_write_data``               out   32     core   write data
+``reg_hit``, ``reg_read_data``   in    1, 32  core   OR of every other slave's response, one cycle later
+``engine_enable``                out   2      core   CONTROL [1:0]
+``soft_reset_request``           out   5      core   one-cycle pulses from CONTROL [12:8]
+``step_timeout``                 out   32     core   STEP_TIMEOUT
+``pll_locked``                   in    3      core   lock bits, already synchronized
+``rx_clk_present``               in    1      core   from the clock-presence detector
+``usb_clk_present``              in    1      core   from the clock-presence detector
+``memory_ready``                 in    1      core   memory path ready (STATUS [6])
+``load_command_*``               out          core   load command, valid and ready handshake
+``load_data_valid``, ``_ready``  both  1      core   load data handshake
+``load_data``                    out   32     core   key record words, 9 per record
+``load_done_valid``              in    1      core   one load written to the SDRAM
+``load_done_sequence``           in    32     core   its sequence number
+``memory_reset_event``           in    1      core   the memory path has dropped every unwritten load
+``step_queue_full``              in    2      core   engine cannot queue another step
+``step_accept_ready``            in    2      core   engine can take a step now
+``query_valid``                  out   2      core   one query word
+``query_data``                   out   32     core   query word
+``step_valid``                   out   2      core   one-cycle step request after the 256 query words
+``step_*`` arguments             out          core   as listed in the engine interface
+``result_valid``, ``_ready``     both  2      core   step result stream handshake
+``result_data``                  in    2x32   core   step result words from word 0
+``result_last``                  in    2      core   last word of a result
+``bank_in_use``                  in    2      core   OR of both engines' bank-in-use bits
+===============================  ====  =====  =====  ==========================================================
+
+================================  ===========  =================================================
+Parameter                         Default      Function
+================================  ===========  =================================================
+``RECEIVE_DELAY_STEPS``           80           DELAYG setting on RXD and RX_CTL (see Timing budgets)
+``PHY_RESET_CYCLES``              524,288      core cycles of PHY reset after a core reset (13.1 ms)
+``STEP_WAIT_CYCLES``              65,536       core cycles a step may wait for ``step_accept_ready``
+================================  ===========  =================================================
+
+Frame buffers
+-------------
+
+Both frame FIFOs store frames in 32-bit words with the same layout. Word 0 carries the frame length in
+bytes (without the frame check sequence) in bits 15:0 and the first two frame bytes in bits 23:16 and
+31:24. Frame byte k is buffer byte k + 2, and buffer byte 4w + l is lane l (bits 8l + 7 to 8l) of word
+w. The Ethernet header therefore fills words 0 to 3, the IPv4 header words 4 to 8, the UDP header words
+9 and 10, and the UDP payload starts at word 11 with every payload word in its own FIFO word.
+
+=====================  ======  ========  ===========  ==================================================
+FIFO                   Words   Bytes     Memory       Size
+=====================  ======  ========  ===========  ==================================================
+receive frame FIFO     2,048   8,192     4 DP16KD     five frames of 1,518 bytes (380 words each)
+transmit frame store   1,024   4,096     2 DP16KD     three replies of the largest size (296 words)
+transmit crossing      16      64        distributed  words in flight to ``tx_clk``, with a start flag
+=====================  ======  ========  ===========  ==================================================
+
+A 32-record key load is a frame of 1,210 bytes plus the check sequence, which is 304 FIFO words, and
+it takes 1,234 byte times (9.87 us) on the wire including preamble and gap. The command processor reads
+one FIFO word per core cycle and spends about 307 cycles (7.7 us) on such a frame, provided the memory
+path takes a load word every cycle, so back-to-back load frames at line rate never accumulate. The
+core side of each FIFO is 32 bits at 40 MHz (160 MB/s) against 125 MB/s at the line. The receive FIFO
+covers the stalls of normal operation, such as waiting for the reply builder to finish a long result
+(about 300 cycles). A step that waits for ``step_accept_ready`` can hold the command processor far
+longer, and frames that arrive while the FIFO is full are dropped whole. Loads recover from that
+through the sequence protocol.
+
+The receive side keeps two words of the FIFO free, because its room flag is registered. The reply
+builder starts a frame only when the transmit frame store has room for the largest reply, a step
+result with a window of 32 keys (11 header words and 285 payload words).
+
+Receive path
+------------
+
+RXD and RX_CTL pass through ``input_delay`` and are captured by ``ddr_in`` on ``rx_clk``. The rising
+sample carries the low nibble and RX_DV, and the falling sample after it carries the high nibble and
+RX_DV xor RX_ER. The MAC accepts a frame that starts with any number of preamble bytes followed by the
+SFD (0xD5) and ends when RX_DV falls. A frame is committed only if all of the following hold:
+
+* its CRC-32 residue over data and check sequence is 0xDEBB20E3,
+* it is 64 to 1,518 bytes long including the check sequence,
+* RX_ER was never asserted during it,
+* every one of its words found room in the FIFO.
+
+Words are written as the frame arrives. Word 0 is held back and written at the frame's reserved slot
+together with the length once the frame has passed, and only then does the committed pointer move, so
+the core never sees part of a frame. A failed frame leaves no trace because the write pointer returns to
+the slot after the committed pointer. The core side drops the check sequence words itself.
+
+Only 1000 Mb/s is supported. During the inter-frame gap (RX_DV and RX_ER low) the PHY's in-band status
+is sampled from RXD on the rising edge. The link is reported up when RXD[0] (link) is set and RXD[2:1]
+is 2 (1000 Mb/s), and only while ``rx_clk_present`` is high. Many PHYs send in-band status only when it
+is enabled through MDIO.
+
+Transmit path
+-------------
+
+The reply builder writes each reply into the transmit frame store at offsets from its committed pointer
+and then commits it whole. Both ports of the store are on ``core_clk``. A streamer reads committed
+frames in order, one word per cycle, and writes them into the crossing FIFO with a flag on the first
+word of each frame. It pauses one cycle after each first word to take the frame's length from it, and
+whenever the crossing holds 14 words.
+
+The transmit MAC starts a frame when the word at the head of the crossing is a first word and at least
+8 more words are waiting. Because the streamer supplies 40 Mword/s and the MAC sends 31.25 Mword/s, the
+crossing cannot run dry once a frame has started. The MAC sends seven preamble bytes and the SFD, the
+frame bytes, zero padding up to 60 bytes, the CRC-32 and a gap of 12 bytes. While idle it drops every
+word that does not start a frame. If a word is missing in mid-frame, or a first word arrives where a
+continuation was due, the MAC marks the current byte with TX_ER (TX_CTL falling sample low while TX_EN
+is high) and ends the frame, so the PHY turns it into an error that the host discards.
+
+The crossing keeps the block RAM's clock-to-output on ``core_clk``, where a 25 ns period has room for
+it. Read on ``tx_clk``, the 5.05 ns clock-to-output of a DP16KD without its output register left too
+little of the 6.0 ns out-of-context period for routing.
+
+Protocol handling
+-----------------
+
+The command processor reads the 11 header words of each frame and then checks them.
+
+An ARP frame is answered when its destination MAC is the port's own or broadcast, and it is a request
+(operation 1) for Ethernet and IPv4 (hardware type 1, protocol 0x0800, sizes 6 and 4) whose target IP is
+IP_ADDRESS. The reply goes to the sender's MAC and IP from the request.
+
+An IPv4 frame is accepted when all of the following hold, and is dropped silently otherwise:
+
+* the destination MAC is the port's own (MAC_HIGH, MAC_LOW),
+* version 4 with a 20-byte header (first byte 0x45), so no options,
+* more-fragments clear and fragment offset zero,
+* protocol 17 (UDP), destination IP equal to IP_ADDRESS, header checksum correct,
+* total length at least 28 and within the received frame,
+* UDP destination port equal to UDP_PORT, UDP length equal to total length minus 20,
+* at least one payload word.
+
+The UDP checksum of a request is not checked, because the frame check sequence covers the datagram.
+The source MAC, IP and UDP port of every accepted datagram are stored, and every reply and step result
+goes to the most recent ones. Replies are sent with UDP checksum 0, IPv4 identification counting up per
+reply, the don't-fragment bit, TTL 64 and a header checksum computed by the builder. Frames shorter
+than 60 bytes are padded by the transmit MAC.
+
+Commands
+--------
+
+Every reply echoes the tag and the engine byte of its request. A request whose payload length does not
+match its opcode, or is not a whole number of words, is answered with ERROR status 2, except a key load,
+which gets LOAD_ACK status 3. An unknown opcode gets ERROR status 1.
+
+============  ======  ====================================================================================
+Request       Words   Handling
+============  ======  ====================================================================================
+REG_WRITE     3       Refused with status 1 if the address is in 0x1000 to 0x13FF and ``bank_in_use`` is
+                      set for bank address[9]. A write of LOAD_EXPECTED is refused with status 3 while a
+                      load is accepted but not written, a load is being transferred, or ``bank_in_use`` is
+                      non-zero. Otherwise the write is issued on the bus and the status is 0 if a slave
+                      hit it, else 2.
+REG_READ      2       Read issued on the bus, status 0 if a slave hit it, else 2 with data 0.
+KEY_LOAD      4+9n    Malformed (status 3) unless 1 <= n <= 32, slot + n <= 32 and the first key index is
+                      below 2^20. Then the sequence is compared with the expected one as a serial number.
+                      Equal: accepted, streamed to the memory path, acknowledged later. Before: status 1
+                      at once, nothing written. After: status 2 at once, dropped.
+QUERY_STEP    264     Bad argument (status 8) if the engine byte is above 1, the key count is outside 1
+                      to 32768, the window count is above 32, the window ends after the key count, or base
+                      page plus pages used exceeds 32768. Queue full (status 2) if ``step_queue_full`` of
+                      the engine is set. Otherwise the port waits up to ``STEP_WAIT_CYCLES`` for
+                      ``step_accept_ready``, sends the 256 query words and then ``step_valid``. A wait that
+                      runs out is answered with status 2 as well.
+STATUS        1       ENGINE_STATUS_0 and ENGINE_STATUS_1 are read over the bus for the step counts.
+============  ======  ====================================================================================
+
+A step rejected by the host port is answered with a 29-word STEP_RESULT built by the port: status,
+key count and window fields as requested, every other word zero. Such a reply can overtake the results
+of earlier steps of the same engine. Results of accepted steps come from the engines and are passed
+through unchanged from word 0. The builder serves command replies, load acknowledgements and the two
+engines' results in round-robin order, one frame at a time.
+
+Loads
+~~~~~
+
+LOAD_EXPECTED resets to 1 and LOAD_ACKNOWLEDGED to 0. An accepted load increments the expected
+sequence when its command is taken by the memory path, and its tag enters a queue of 16 entries. Every
+``load_done_valid`` sets LOAD_ACKNOWLEDGED to ``load_done_sequence`` and marks the oldest queued load
+done. Each done load is answered with LOAD_ACK status 0 carrying its own tag and the acknowledged and
+expected sequences at the time the reply is built. When 16 loads are accepted but unanswered, the
+command processor waits before accepting another.
+
+``memory_reset_event`` sets the expected sequence to the acknowledged one plus 1 and drops every queued
+load that is not yet done. A load being transferred at that moment is abandoned and the rest of its
+frame is skipped, so the memory path must also have dropped its command. The host then resends from the
+sequence after the last acknowledged one. A write of LOAD_EXPECTED sets the expected sequence to the
+value and LOAD_ACKNOWLEDGED to the value minus 1.
+
+Registers
+---------
+
+These registers are decoded by the host port itself. The port answers one cycle after the request and
+ORs its answer with ``reg_hit`` and ``reg_read_data``. Writes to the read-only registers are accepted
+and have no effect.
+
+=========  =================  ======  ============  ========================================================
+Address    Name               Access  Reset         Content
+=========  =================  ======  ============  ========================================================
+0x0000     ID                 RO      0x5A77_0001
+0x0004     VERSION            RO      0x0001_0000
+0x0008     CONTROL            RW      0x0000_0003   [1:0] engine enables, [12:8] soft reset pulses, read as 0
+0x000C     STATUS             RO                    [2:0] PLL locks, [3] rx_clk present, [4] usb_clk present,
+                                                    [5] link up, [6] memory ready
+0x0010     MAC_LOW            RW      0x0000_0001   MAC bytes 2 to 5, byte 5 in [7:0]
+0x0014     MAC_HIGH           RW      0x0000_0200   MAC bytes 0 and 1, byte 0 in [15:8]
+0x0018     IP_ADDRESS         RW      0xC0A8_0164   first address byte in [31:24]
+0x001C     UDP_PORT           RW      0x0000_7A11
+0x0020     STEP_TIMEOUT       RW      40,000,000    core cycles, passed to the engines
+0x0024     LOAD_ACKNOWLEDGED  RO      0
+0x0028     LOAD_EXPECTED      RW      1             see Loads
+0x0060     MDIO_COMMAND       RW      0             [15:0] write data, [20:16] register, [25:21] PHY, [26] read,
+                                                    [31] start (reads as 0)
+0x0064     MDIO_STATUS        RO      0             [15:0] read data, [31] busy
+=========  =================  ======  ============  ========================================================
+
+A write of MDIO_COMMAND while MDIO_STATUS busy is set is ignored. A write of CONTROL that asks for a
+core or transmit soft reset resets the logic that would carry its reply, so that reply can be lost.
+
+MDIO
+----
+
+MDC is ``core_clk`` divided by 16 in ``clock_divider`` (2.5 MHz) and goes to the pin from the divider's
+output. The MDIO block runs on ``core_clk`` and steps on the divider's ``phase_enable``, which is high in
+the cycle before MDC falls. It drives a 64-bit clause 22 frame (32 preamble ones, start, opcode, PHY,
+register, turnaround, data), changing MDIO with the falling edge of MDC, which gives the PHY 200 ns of
+setup and hold. For a read it releases MDIO after the register address. The pin passes a two-flop
+synchronizer, and each data bit is taken from the synchronizer two cycles after the rising edge of MDC,
+which allows the PHY its full 300 ns from that edge. A transaction takes 64 MDC periods (25.6 us).
+
+``phy_reset_n`` is low during every core reset and for ``PHY_RESET_CYCLES`` after it.
+
+Resets
+------
+
+The host port asserts and releases its core and transmit logic on clock edges through its own
+``reset_sync`` stages, two cycles after ``core_rst_n`` and ``tx_rst_n``. ``rx_rst_n`` is already
+asserted synchronously by the clock and reset unit. The committed pointer of the receive FIFO and the
+write pointer of the transmit crossing have no reset at all. Any power-up value is a valid gray code,
+and the reading side drains to it.
+
+=======  ========================================  =================================  =========================================
+Reset    Cleared                                   Kept                               Seen on the other side
+=======  ========================================  =================================  =========================================
+rx       MAC state, the frame in flight, link      committed frames and pointer,      nothing: the core keeps reading committed
+         status. The write pointer reloads from    receive FIFO contents              frames, and no new ones arrive until the
+         the committed pointer during the reset                                       MAC has seen a whole frame after release
+         and for three cycles after it.
+core     every core register of the port, the      committed receive pointer, the     rx: the read pointer jumps forward, so the
+         load sequence and tag queue, the latest   crossing write pointer             receive FIFO gains room. tx: a frame being
+         request address, MDIO, the transmit                                          sent runs dry and ends with TX_ER, words
+         store. The receive read pointer follows                                      already in the crossing are dropped up to
+         the committed pointer, so every frame                                        the next first word. The PHY is reset.
+         received before and during the reset is
+         dropped. Replies not yet streamed are
+         lost.
+tx       MAC state, so a frame on the wire is cut  crossing write pointer, transmit   core: the streamer keeps running and the
+         short with TX_EN falling. The crossing    store                              drained crossing takes its words, so replies
+         read pointer follows its write pointer,                                      are lost until the reset ends. Replies
+         so words in flight are discarded. After                                      built while the synchronized reset is
+         the reset the MAC drops words up to the                                      asserted are dropped by the builder.
+         next first word.
+=======  ========================================  =================================  =========================================
+
+No port accepts a transfer while the logic behind it is in reset: during a receive reset the FIFO
+refuses words, during a core reset every valid and ready output of the port is low and the receive FIFO
+presents no data, and during a transmit reset the crossing presents no word and the MAC holds TX_EN
+low. The receive FIFO offers data to the command processor in the first cycle after its local reset
+ends.
+
+Clock crossings
+---------------
+
+Every bound below is on the routed delay of each bit from its launching register to the first
+synchronizer stage, and is set to the launching clock's period, which keeps the skew across a gray
+pointer below one count. nextpnr reports the largest routed delay between each pair of domains.
+
+====================================  ==========  ========  ===================================  =====
+Signal                                From        To        Synchronizer                         Bound
+====================================  ==========  ========  ===================================  =====
+receive committed pointer (12, gray)  rx_clk      core_clk  ``sync_bit``, 2 stages, no reset     8 ns
+receive read pointer (12, gray)       core_clk    rx_clk    ``sync_bit``, 2 stages, no reset     25 ns
+receive frame data (32)               rx_clk      core_clk  block RAM, ordered by the pointer    8 ns
+crossing write pointer (5, gray)      core_clk    tx_clk    ``sync_bit``, 2 stages, no reset     25 ns
+crossing read pointer (5, gray)       tx_clk      core_clk  ``sync_bit``, 2 stages, no reset     8 ns
+crossing data (33)                    core_clk    tx_clk    distributed RAM, ordered by pointer  25 ns
+link status (1)                       rx_clk      core_clk  ``sync_bit``, 2 stages               8 ns
+transmit reset (1)                    tx_rst_n    core_clk  ``sync_bit``, 2 stages               none
+core reset (1)                        core_rst_n  core_clk  ``reset_sync``, synchronous assert   none
+transmit reset (1)                    tx_rst_n    tx_clk    ``reset_sync``, synchronous assert   none
+MDIO input (1)                        pin         core_clk  ``sync_bit``, 2 stages               none
+====================================  ==========  ========  ===================================  =====
+
+Every word is written into its memory before the pointer that covers it moves, and the pointer needs
+two edges of the reading clock to arrive, so the write has more than one reading period to settle.
+Nothing crosses between ``tx_clk`` and ``tx_clk90``, because the TXC output cell has constant data.
+
+Timing budgets
+--------------
+
+The receive interface is centred at the pins: the PHY adds its RXC delay (RGMII-ID), and the device
+delays RXD and RX_CTL in DELAYG cells by about the insertion delay of RXC through the primary clock tree
+(the generic DDR centred scheme). Figures marked A are assumed. The device data sheet's pin-referenced
+figures for this scheme (GDDRX1_RX.SCLK.Centered) were not at hand, so the capture cell's own setup and
+hold from the device timing database are used with an assumed insertion delay and must be replaced by
+the data sheet figures.
+
+==============================================================  ========  ===
+Receive item (per edge, 4.0 ns unit interval)                   Value     Src
+==============================================================  ========  ===
+PHY data valid before RXC edge (RGMII 2.0 delayed mode)         1.2 ns    A
+PHY data valid after RXC edge                                   1.2 ns    A
+board skew between RXC and data                                 0.1 ns    A
+IDDRX1F setup at the I/O logic                                  0.353 ns  db
+IDDRX1F hold at the I/O logic                                   0.215 ns  db
+RXC insertion delay to the I/O logic                            2.0 ns    A
+DELAYG delay, 80 steps of 25 ps                                 2.0 ns    A
+mismatch of insertion and data delay, either sign               0.5 ns    A
+setup margin: 1.2 - 0.1 - 0.353 - 0.5                           0.25 ns
+hold margin: 1.2 - 0.1 - 0.215 - 0.5                            0.39 ns
+==============================================================  ========  ===
+
+The transmit interface is centred by the device: data leaves ODDRX1F cells on ``tx_clk`` and TXC leaves
+an ODDRX1F on ``tx_clk90`` with constant data, so each TXC edge comes a quarter period (2.0 ns) after the
+data changes. The PHY's own TXC delay must be off. With a PHY whose TXC delay cannot be disabled, TXC
+would be taken from ``tx_clk`` instead.
+
+==============================================================  ========  ===
+Transmit item (per edge, 4.0 ns unit interval)                  Value     Src
+==============================================================  ========  ===
+TXC edge after data change (PLL C phase step)                   2.0 ns    cfg
+ODDRX1F clock to output, data and TXC alike                     0.86 ns   db
+phase error of the two PLL outputs                              0.2 ns    A
+output skew between pins of the bank                            0.2 ns    A
+board skew between TXC and data                                 0.1 ns    A
+PHY setup and hold required (RGMII 2.0, delay off)              1.0 ns    A
+setup margin: 2.0 - 0.2 - 0.2 - 0.1 - 1.0                       0.5 ns
+hold margin: 2.0 - 0.2 - 0.2 - 0.1 - 1.0                        0.5 ns
+==============================================================  ========  ===
+
+The data sheet's transmit figures for this scheme (tDVB and tDVA, GDDRX1_TX.SCLK.Centered) were not at
+hand either and replace the two assumed device lines when they are.
+
+Resources and timing
+--------------------
+
+The port alone was synthesized with ``synth_ecp5 -nowidelut`` and placed and routed out of context with
+the static placer by ``make host-ooc`` (``HOST_SEED`` selects the seed) against clocks a third faster
+than their own. Out of context the pad cells take their silicon view, because DELAYG, IDDRX1F and ODDRX1F
+need a top-level pin.
+
+==============  ========  ======  ======  ======
+Clock           Target    Seed 1  Seed 2  Seed 3
+==============  ========  ======  ======  ======
+``core_clk``    53.3      81.2    78.2    80.7
+``rx_clk``      166.7     189.0   184.5   200.6
+``tx_clk``      166.7     189.7   180.2   180.8
+==============  ========  ======  ======  ======
+
+Frequencies are in MHz, and every clock meets its target on all three seeds. The largest routed delay
+between any two of the port's domains is 1.30 ns, well inside every crossing bound.
+
+=================================  ======
+Resource (seed 1)                  Count
+=================================  ======
+logic cells (``TRELLIS_COMB``)     4,228
+LUT4 after synthesis               2,954
+CCU2C after synthesis              451
+distributed RAM (DPR16X4)          13
+flip-flops                         2,361
+block RAM (DP16KD)                 6
+multipliers                        0
+=================================  ======
+
+The block RAMs are the receive FIFO (4) and the transmit frame store (2). The distributed RAM holds the
+transmit crossing (9) and the load tag queue (4). The logic is about 6% above the 4,000 LUTs estimated
+for the port and register bus.
