@@ -266,9 +266,10 @@ module attn_subsystem (
 
   // score engines with their page stores
   for (genvar e = 0; e < 2; e++) begin : g_engine
+    // the clock also runs in reset, so every flop of the engine sees its reset on a clock edge
     clock_gate gate (
       .clk(core_clk),
-      .enable(engine_clock_request[e]),
+      .enable(engine_clock_request[e] | !core_rst_n),
       .test_enable(1'b0),
       .gated_clk(engine_clk[e])
     );

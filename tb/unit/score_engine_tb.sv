@@ -1,0 +1,1297 @@
+module score_engine_tb;
+  import page_store_pkg::STORE_READ_LATENCY;
+  `include "attn_model_dpi.svh"
+
+  localparam int ENGINE = 0;
+  localparam int TIMEOUT_CYCLES = 2000000;
+  localparam int STEPS = 128;
+  localparam int FETCHES = 1024;
+  localparam int SDRAM_PAGES = 1024;
+  localparam int ISSUES = 16384;
+  localparam int DEFAULT_TIMEOUT = 40000000;
+  // a step accepted this long before a boundary has its queries rotated (272) and its first page filled (144)
+  localparam int READY_LEAD = 420;
+
+  logic clk = 1'b0;
+  // the reset is asserted after time zero so that asynchronous reset branches see an edge even with the
+  // engine clock gated off
+  logic rst_n = 1'b1;
+  initial #1 rst_n = 1'b0;
+  int cycle = 0;
+
+  always #12.5 clk = ~clk;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  `include "unit_report.svh"
+
+  logic        reg_valid = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [15:0] reg_address = '0;
+  logic [31:0] reg_write_data = '0;
+  logic        engine_reg_hit, store_reg_hit;
+  logic [31:0] engine_reg_read_data, store_reg_read_data;
+
+  logic        engine_enable = 1'b1;
+  logic [31:0] step_timeout = DEFAULT_TIMEOUT;
+  logic        step_queue_full, step_accept_ready;
+  logic        query_valid = 1'b0;
+  logic [31:0] query_data = '0;
+  logic        step_valid = 1'b0;
+  logic [15:0] step_tag = '0;
+  logic        step_bank = 1'b0;
+  logic [31:0] step_query_position = '0;
+  logic [31:0] step_first_position = '0;
+  logic [16:0] step_key_count = '0;
+  logic [14:0] step_base_page = '0;
+  logic [15:0] step_window_first = '0;
+  logic [5:0]  step_window_count = '0;
+  logic [31:0] step_depends_on = '0;
+  logic        result_valid, result_last;
+  logic        result_ready = 1'b1;
+  logic [31:0] result_data;
+
+  logic        fetch_valid, fetch_ready;
+  logic [14:0] fetch_page;
+  logic [5:0]  fetch_key_count;
+  logic [31:0] written_sequence = '0;
+  logic        load_write_event_valid = 1'b0;
+  logic [14:0] load_write_event_page = '0;
+  logic [4:0]  load_write_event_first_slot = '0;
+  logic [5:0]  load_write_event_count = '0;
+
+  logic        store_read_enable;
+  logic [13:0] store_read_address;
+  logic [63:0] store_read_data;
+  logic        store_read_corrected, store_read_uncorrectable;
+  logic [63:0] page_valid;
+  logic        page_release_valid;
+  logic [5:0]  page_release_slot;
+  logic [1:0]  bank_in_use;
+  logic        clock_request;
+  logic        engine_clk;
+
+  logic        store_write_enable = 1'b0;
+  logic [13:0] store_write_address = '0;
+  logic [63:0] store_write_data = '0;
+  logic        page_fill_done_valid = 1'b0;
+  logic [5:0]  page_fill_done_slot = '0;
+
+  clock_gate gate (.clk, .enable(clock_request), .test_enable(1'b0), .gated_clk(engine_clk));
+
+  score_engine #(.ENGINE_INDEX(ENGINE)) dut (
+    .clk(engine_clk), .rst_n,
+    .reg_valid, .reg_write, .reg_address, .reg_write_data,
+    .reg_hit(engine_reg_hit), .reg_read_data(engine_reg_read_data),
+    .engine_enable, .step_timeout, .step_queue_full, .step_accept_ready,
+    .query_valid, .query_data, .step_valid, .step_tag, .step_bank, .step_query_position,
+    .step_first_position, .step_key_count, .step_base_page, .step_window_first, .step_window_count,
+    .step_depends_on, .result_valid, .result_ready, .result_data, .result_last,
+    .fetch_valid, .fetch_ready, .fetch_page, .fetch_key_count, .written_sequence,
+    .load_write_event_valid, .load_write_event_page, .load_write_event_first_slot, .load_write_event_count,
+    .store_read_enable, .store_read_address, .store_read_data, .store_read_corrected,
+    .store_read_uncorrectable, .page_valid, .page_release_valid, .page_release_slot,
+    .bank_in_use, .clock_request
+  );
+
+  page_store #(.ENGINE_INDEX(ENGINE)) store (
+    .clk, .rst_n,
+    .store_write_enable, .store_write_poison(1'b0), .store_write_address, .store_write_data,
+    .page_fill_done_valid, .page_fill_done_slot,
+    .store_read_enable, .store_read_address, .store_read_data, .store_read_corrected,
+    .store_read_uncorrectable, .page_valid, .page_release_valid, .page_release_slot,
+    .reg_valid, .reg_write, .reg_address, .reg_write_data,
+    .reg_hit(store_reg_hit), .reg_read_data(store_reg_read_data),
+    .inject_performed(), .peer_inject_performed(1'b0)
+  );
+
+  // bank registers as programmed
+  int bank_pairing [2];
+  int bank_key_fraction [2];
+  int bank_multiplier [2];
+  int bank_shift [2];
+  int bank_increments [2][32];
+
+  typedef struct {
+    int tag;
+    int bank;
+    int query_position;
+    int first_position;
+    int key_count;
+    int base_page;
+    int window_first;
+    int window_count;
+    int depends_on;
+    int pairing;
+    int key_fraction;
+    int multiplier;
+    int shift;
+    int increments [32];
+    int queries [512];
+    bit expect_reject;
+    bit event_with_accept;
+    bit conflict;
+    bit uncorrectable;
+    int corrected;
+    int accept_cycle;
+    int result_cycle;
+    int pages;
+    int pages_fetched;
+    int keys_issued;
+    int first_issue;
+    int last_issue;
+    bit has_vector;
+    string name;
+    int vector_maxima [8];
+    longint unsigned vector_sums [8];
+    int vector_scores [256];
+  } step_t;
+
+  step_t steps [STEPS];
+  step_t empty_step;
+  int step_total = 0;
+  int accepted = 0;
+  int results_done = 0;
+
+  // bench SDRAM: page number to local page
+  int sdram_index [int];
+  byte unsigned sdram [SDRAM_PAGES][1152];
+  int sdram_used = 0;
+
+  typedef struct {
+    int step;
+    int page;
+    int keys;
+    int slot;
+    byte unsigned records [1152];
+  } fetch_t;
+
+  fetch_t fetches [FETCHES];
+  int fetch_total = 0;
+  int fetch_written = 0;
+  int fetch_cursor = 0;
+
+  // stall of one page and random holds on fetch_ready
+  bit stall_active = 1'b0;
+  int stall_page = -1;
+  bit fetch_jitter = 1'b0;
+  bit fetch_hold = 1'b0;
+  bit result_backpressure = 1'b0;
+  bit result_hold = 1'b0;
+
+  always_comb fetch_ready = fetch_valid && !fetch_hold && !(stall_active && int'(fetch_page) == stall_page);
+
+  // armed injection as the DMA model sees it
+  bit inject_armed = 1'b0;
+  int inject_address = 0;
+  int inject_bits [$];
+
+  // key issue record
+  int issue_cycle [ISSUES];
+  int issue_step [ISSUES];
+  int issue_total = 0;
+  int issue_step_cursor = 0;
+
+  // monitor error counts
+  int invalid_reads = 0;
+  int release_errors = 0;
+  int queue_errors = 0;
+  int bank_errors = 0;
+  int ready_errors = 0;
+  int fetch_errors = 0;
+  int stray_results = 0;
+  int ring_errors = 0;
+  int releases = 0;
+  int ring_counter = 0;
+  int results_since_reset = 0;
+  int enable_low_cycles = 0;
+  logic [31:0] result_words [$];
+
+  task automatic drive_edge();
+    @(posedge clk);
+    #2;
+  endtask
+
+  function automatic int local_page(int page);
+    if (!sdram_index.exists(page)) begin
+      sdram_index[page] = sdram_used;
+      for (int b = 0; b < 1152; b++) sdram[sdram_used][b] = 8'($urandom());
+      sdram_used++;
+    end
+    return sdram_index[page];
+  endfunction
+
+  // fp16 scales of one or two decades, occasionally negative
+  function automatic void random_record(int page, int slot, int style);
+    int index, scale;
+    index = local_page(page);
+    for (int b = 0; b < 32; b++) sdram[index][36 * slot + b] = 8'($urandom());
+    for (int group = 0; group < 2; group++) begin
+      case (style)
+        1: scale = ($urandom_range(1) << 15) | ($urandom_range(30) << 10) | $urandom_range(1023);
+        default: scale = ($urandom_range(9) == 0 ? 16'h8000 : 0) | ($urandom_range(10, 14) << 10) |
+                         $urandom_range(1023);
+      endcase
+      sdram[index][36 * slot + 32 + 2 * group] = 8'(scale);
+      sdram[index][36 * slot + 33 + 2 * group] = 8'(scale >> 8);
+    end
+  endfunction
+
+  function automatic int schedule_increment(real base, int frequency);
+    real turns;
+    turns = 4294967296.0 * $pow(base, -2.0 * frequency / 64.0) / (2.0 * 3.14159265358979323846);
+    return int'(longint'(turns + 0.5));
+  endfunction
+
+  // register bus, shared by the engine and the page store
+  task automatic register_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic hit, output logic [31:0] read_data, output logic hit_store);
+    drive_edge();
+    reg_valid = 1'b1;
+    reg_write = write;
+    reg_address = address;
+    reg_write_data = data;
+    drive_edge();
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+    @(negedge clk);
+    hit = engine_reg_hit;
+    read_data = engine_reg_read_data | store_reg_read_data;
+    hit_store = store_reg_hit;
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data);
+    logic hit, hit_store;
+    logic [31:0] value;
+    register_access(1'b1, address, data, hit, value, hit_store);
+    check(hit | hit_store, $sformatf("write of %04h not decoded", address));
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, string what);
+    logic hit, hit_store;
+    logic [31:0] value;
+    register_access(1'b0, address, 0, hit, value, hit_store);
+    check((hit | hit_store) && value === expected,
+          $sformatf("%s: read %04h gave %08h hit %0b, expected %08h", what, address, value, hit | hit_store,
+                    expected));
+  endtask
+
+  task automatic program_bank(int bank, int pairing, int key_fraction, int multiplier, int shift,
+                              int increments [32]);
+    logic [15:0] base;
+    base = 16'h1000 + 16'(bank * 16'h200);
+    check(bank_in_use[bank] === 1'b0, $sformatf("bank %0d programmed while in use", bank));
+    write_register(base, pairing);
+    write_register(base + 16'h4, key_fraction);
+    write_register(base + 16'h8, multiplier);
+    write_register(base + 16'hC, shift);
+    for (int i = 0; i < 32; i++) write_register(base + 16'h100 + 16'(4 * i), increments[i]);
+    expect_register(base, pairing, $sformatf("PAIRING_%0d", bank));
+    expect_register(base + 16'h4, key_fraction, $sformatf("KEY_FRACTION_%0d", bank));
+    expect_register(base + 16'h8, 32'(multiplier) & 32'h3FFFF, $sformatf("SCORE_MULTIPLIER_%0d", bank));
+    expect_register(base + 16'hC, shift, $sformatf("SCORE_SHIFT_%0d", bank));
+    expect_register(base + 16'h17C, increments[31], $sformatf("PHASE_INCREMENT_%0d_31", bank));
+    bank_pairing[bank] = pairing;
+    bank_key_fraction[bank] = key_fraction;
+    bank_multiplier[bank] = multiplier;
+    bank_shift[bank] = shift;
+    bank_increments[bank] = increments;
+  endtask
+
+  task automatic standard_banks();
+    int increments [32];
+    for (int i = 0; i < 32; i++) increments[i] = schedule_increment(10000.0, i);
+    program_bank(0, 0, 10, 94548, 26, increments);
+    for (int i = 0; i < 32; i++) increments[i] = schedule_increment(500000.0, i);
+    program_bank(1, 1, 11, 94548, 27, increments);
+  endtask
+
+  // a new step with random queries and keys already in the SDRAM
+  function automatic int new_step(string name, int bank, int key_count, int base_page, int window_first,
+                                  int window_count, int first_position = -1, int query_position = -1,
+                                  int key_style = 0);
+    int id;
+    id = step_total++;
+    steps[id] = empty_step;
+    steps[id].name = name;
+    steps[id].tag = $urandom_range(65535);
+    steps[id].bank = bank;
+    steps[id].key_count = key_count;
+    steps[id].base_page = base_page;
+    steps[id].window_first = window_first;
+    steps[id].window_count = window_count;
+    steps[id].first_position = (first_position == -1) ? int'($urandom()) : first_position;
+    steps[id].query_position = (query_position == -1) ? steps[id].first_position + key_count - 1
+                                                      : query_position;
+    steps[id].depends_on = written_sequence;
+    steps[id].pages = (key_count + 31) / 32;
+    steps[id].first_issue = -1;
+    for (int e = 0; e < 512; e++) steps[id].queries[e] = $urandom_range(40000) - 20000;
+    for (int k = 0; k < key_count; k++) random_record(base_page + k / 32, k % 32, key_style);
+    return id;
+  endfunction
+
+  // the host side: queries, then the step, once step_accept_ready has been seen
+  task automatic submit(int id);
+    @(negedge clk);
+    while (!step_accept_ready) @(negedge clk);
+    steps[id].pairing = bank_pairing[steps[id].bank];
+    steps[id].key_fraction = bank_key_fraction[steps[id].bank];
+    steps[id].multiplier = bank_multiplier[steps[id].bank];
+    steps[id].shift = bank_shift[steps[id].bank];
+    steps[id].increments = bank_increments[steps[id].bank];
+    for (int word = 0; word < 256; word++) begin
+      drive_edge();
+      query_valid = 1'b1;
+      query_data = {16'(steps[id].queries[2 * word + 1]), 16'(steps[id].queries[2 * word])};
+    end
+    drive_edge();
+    query_valid = 1'b0;
+    query_data = 'x;
+    step_valid = 1'b1;
+    step_tag = 16'(steps[id].tag);
+    step_bank = 1'(steps[id].bank);
+    step_query_position = steps[id].query_position;
+    step_first_position = steps[id].first_position;
+    step_key_count = 17'(steps[id].key_count);
+    step_base_page = 15'(steps[id].base_page);
+    step_window_first = 16'(steps[id].window_first);
+    step_window_count = 6'(steps[id].window_count);
+    step_depends_on = steps[id].depends_on;
+    if (steps[id].event_with_accept) load_event(steps[id].base_page, 7, 2);
+    drive_edge();
+    step_valid = 1'b0;
+    load_write_event_valid = 1'b0;
+  endtask
+
+  task automatic submit_all(int first, int last);
+    for (int id = first; id <= last; id++) submit(id);
+  endtask
+
+  // a load: new records in the SDRAM and the event, in the cycle already being driven
+  task automatic load_event(int page, int first_slot, int count);
+    for (int slot = first_slot; slot < first_slot + count; slot++) random_record(page, slot, 0);
+    load_write_event_valid = 1'b1;
+    load_write_event_page = 15'(page);
+    load_write_event_first_slot = 5'(first_slot);
+    load_write_event_count = 6'(count);
+  endtask
+
+  task automatic send_load_event(int page, int first_slot, int count);
+    drive_edge();
+    load_event(page, first_slot, count);
+    drive_edge();
+    load_write_event_valid = 1'b0;
+  endtask
+
+  task automatic wait_results(int count, int limit = 200000);
+    int waited;
+    waited = 0;
+    while (results_done < count && waited < limit) begin
+      drive_edge();
+      waited++;
+    end
+    check(results_done >= count, $sformatf("%0d results after %0d cycles, expected %0d", results_done, limit,
+                                           count));
+  endtask
+
+  task automatic wait_until_fetched(int id, int pages, int limit = 100000);
+    int waited;
+    waited = 0;
+    while (steps[id].pages_fetched < pages && waited < limit) begin
+      drive_edge();
+      waited++;
+    end
+    check(steps[id].pages_fetched >= pages, $sformatf("step %s: %0d pages fetched, waited for %0d",
+                                                      steps[id].name, steps[id].pages_fetched, pages));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) drive_edge();
+  endtask
+
+  // DMA model: one page-store word a cycle, fill done with the last word
+  function automatic logic [63:0] pair_word(int index, int pair, int w);
+    logic [63:0] word;
+    int even, odd, keys;
+    keys = fetches[index].keys;
+    even = 2 * pair;
+    odd = 2 * pair + 1;
+    word = '0;
+    for (int b = 0; b < 8; b++) begin
+      if (w < 4) word[8 * b +: 8] = fetches[index].records[36 * even + 8 * w + b];
+      else if (w < 8 && odd < keys) word[8 * b +: 8] = fetches[index].records[36 * odd + 8 * (w - 4) + b];
+    end
+`ifdef UNIT_FAULT
+    // planted fault: the first page fetched gets one element bit inverted
+    if (index == 0 && pair == 0 && w == 1) word[5] = ~word[5];
+`endif
+    if (w == 8) begin
+      for (int b = 0; b < 4; b++) word[8 * b +: 8] = fetches[index].records[36 * even + 32 + b];
+      if (odd < keys)
+        for (int b = 0; b < 4; b++) word[32 + 8 * b +: 8] = fetches[index].records[36 * odd + 32 + b];
+    end
+    return word;
+  endfunction
+
+  // the injected bits change the expected records only when the word cannot be corrected
+  function automatic void apply_injection(int index, int pair, int w);
+    int data_bits [$];
+    int key, byte_index;
+    foreach (inject_bits[n]) if (inject_bits[n] < 64) data_bits.push_back(inject_bits[n]);
+    if (inject_bits.size() == 1) begin
+      steps[fetches[index].step].corrected++;
+    end else begin
+      steps[fetches[index].step].uncorrectable = 1'b1;
+      foreach (data_bits[n]) begin
+        if (w < 4) begin
+          key = 2 * pair;
+          byte_index = 8 * w + data_bits[n] / 8;
+        end else if (w < 8) begin
+          key = 2 * pair + 1;
+          byte_index = 8 * (w - 4) + data_bits[n] / 8;
+        end else begin
+          key = 2 * pair + data_bits[n] / 32;
+          byte_index = 32 + (data_bits[n] % 32) / 8;
+        end
+        fetches[index].records[36 * key + byte_index] ^= 8'(1 << (data_bits[n] % 8));
+      end
+    end
+    inject_armed = 1'b0;
+  endfunction
+
+  initial begin
+    int index, pairs, address;
+    forever begin
+      drive_edge();
+      store_write_enable = 1'b0;
+      page_fill_done_valid = 1'b0;
+      if (!rst_n) fetch_written = fetch_total;
+      if (rst_n && fetch_written < fetch_total) begin
+        index = fetch_written;
+        if (page_valid[fetches[index].slot] !== 1'b0) ring_errors++;
+        pairs = (fetches[index].keys + 1) / 2;
+        for (int pair = 0; pair < pairs; pair++) begin
+          for (int w = 0; w < 9 && rst_n; w++) begin
+            if (!(pair == 0 && w == 0)) drive_edge();
+            page_fill_done_valid = 1'b0;
+            store_write_enable = 1'b0;
+            if (!rst_n) break;
+            address = w * 1024 + fetches[index].slot * 16 + pair;
+            store_write_enable = 1'b1;
+            store_write_address = 14'(address);
+            store_write_data = pair_word(index, pair, w);
+            if (inject_armed && address == inject_address) apply_injection(index, pair, w);
+            if (pair == pairs - 1 && w == 8) begin
+              page_fill_done_valid = 1'b1;
+              page_fill_done_slot = 6'(fetches[index].slot);
+            end
+          end
+        end
+        if (rst_n) fetch_written++;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      drive_edge();
+      fetch_hold = fetch_jitter && ($urandom_range(3) == 0);
+      result_ready = !result_hold && (!result_backpressure || ($urandom_range(2) != 0));
+    end
+  end
+
+  // arm an injection into one word of page page_index of a step not yet fetched
+  task automatic arm_injection(int id, int page_index, int pair, int w, int first_bit, int second_bit,
+                               bit two);
+    int slot, ahead;
+    ahead = ring_counter;
+    for (int other = fetch_cursor; other < id; other++)
+      if (!steps[other].expect_reject) ahead += steps[other].pages - steps[other].pages_fetched;
+    slot = (ahead + page_index) % 64;
+    inject_address = w * 1024 + slot * 16 + pair;
+    inject_bits.delete();
+    inject_bits.push_back(first_bit);
+    if (two) inject_bits.push_back(second_bit);
+    write_register(16'h0044, inject_address);
+    write_register(16'h0048, first_bit | (second_bit << 16));
+    write_register(16'h0040, {30'd0, two, 1'b1});
+    inject_armed = 1'b1;
+  endtask
+
+  // the expected result of one step, word by word
+  byte unsigned step_records [1179648];
+  int model_queries [512];
+  int model_increments [32];
+
+  function automatic void check_result(int id);
+    int maxima [8];
+    longint unsigned sums [8];
+    int window [256];
+    logic [31:0] expected [$];
+    int status, fetched, length, mismatch;
+    string name;
+
+    name = $sformatf("step %0d (%s, %0d keys, bank %0d)", id, steps[id].name, steps[id].key_count,
+                     steps[id].bank);
+    steps[id].result_cycle = cycle;
+    expected.push_back(32'h84 | (ENGINE << 8) | (steps[id].tag << 16));
+    if (steps[id].expect_reject) begin
+      check(steps[id].pages_fetched == 0, $sformatf("%s: %0d pages fetched for a rejected step", name,
+                                                    steps[id].pages_fetched));
+      expected.push_back(32'h4);
+      expected.push_back(result_words.size() > 2 ? result_words[2] : 0);
+      expected.push_back(result_words.size() > 3 ? result_words[3] & 32'hFFFF : 0);
+      for (int n = 4; n < 29; n++) expected.push_back(0);
+    end else begin
+      fetched = 0;
+      for (int f = 0; f < fetch_total; f++) begin
+        if (fetches[f].step == id) begin
+          for (int b = 0; b < 36 * fetches[f].keys; b++) step_records[1152 * fetched + b] = fetches[f].records[b];
+          fetched++;
+        end
+      end
+      check(fetched == steps[id].pages && steps[id].keys_issued == steps[id].key_count,
+            $sformatf("%s: %0d pages fetched and %0d keys read, expected %0d and %0d", name, fetched,
+                      steps[id].keys_issued, steps[id].pages, steps[id].key_count));
+      model_queries = steps[id].queries;
+      model_increments = steps[id].increments;
+      status = attn_model_step(steps[id].pairing, steps[id].key_fraction, steps[id].multiplier,
+                               steps[id].shift, model_increments, model_queries, steps[id].query_position,
+                               steps[id].first_position, steps[id].key_count, step_records,
+                               steps[id].window_first, steps[id].window_count, maxima, sums, window);
+      check(status == 0, $sformatf("%s: attn_model_step status %0d", name, status));
+      if (steps[id].has_vector) begin
+        mismatch = 0;
+        for (int h = 0; h < 8; h++)
+          if (maxima[h] != steps[id].vector_maxima[h] || sums[h] != steps[id].vector_sums[h]) mismatch++;
+        for (int n = 0; n < 8 * steps[id].window_count; n++)
+          if (window[n] != steps[id].vector_scores[n]) mismatch++;
+        check(mismatch == 0, $sformatf("%s: model disagrees with its vector file in %0d values", name,
+                                       mismatch));
+      end
+      expected.push_back(1 | (steps[id].uncorrectable << 4) | (steps[id].conflict << 5) |
+                         ((steps[id].corrected != 0) << 6));
+      expected.push_back(steps[id].key_count);
+      expected.push_back(steps[id].window_first | (steps[id].window_count << 16));
+      for (int h = 0; h < 8; h++) begin
+        expected.push_back(maxima[h]);
+        expected.push_back(sums[h][31:0]);
+        expected.push_back(32'(sums[h][39:32]));
+      end
+      expected.push_back(steps[id].corrected);
+      for (int n = 0; n < 8 * steps[id].window_count; n++) expected.push_back(window[n]);
+    end
+
+    length = result_words.size();
+    check(length == expected.size(), $sformatf("%s: result of %0d words, expected %0d", name, length,
+                                               expected.size()));
+    check(length > 0 && result_words[0] == expected[0],
+          $sformatf("%s: word 0 %08h, expected %08h", name, length > 0 ? result_words[0] : 0, expected[0]));
+    check(length > 1 && result_words[1] == expected[1],
+          $sformatf("%s: status %08h, expected %08h", name, length > 1 ? result_words[1] : 0, expected[1]));
+    mismatch = -1;
+    for (int n = 2; n < expected.size() && n < length; n++) begin
+      if (result_words[n] !== expected[n] && mismatch < 0) mismatch = n;
+    end
+    check(mismatch < 0, $sformatf("%s: first mismatch at word %0d, %08h expected %08h", name, mismatch,
+                                  mismatch >= 0 ? result_words[mismatch] : 0,
+                                  mismatch >= 0 ? expected[mismatch] : 0));
+  endfunction
+
+  // cycle monitor
+  int held = 0;
+  int handshake_errors = 0;
+  bit fetch_pending = 1'b0;
+  bit result_pending = 1'b0;
+  logic [14:0] pending_page;
+  logic [5:0] pending_key_count;
+  logic [31:0] pending_data;
+  logic pending_last;
+  bit upload_active = 1'b0;
+  int bank_held [2] = '{0, 0};
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      int slot, w, key, first_unfetched, last_key, fetch_index;
+
+      // queue and bank state from the cycles before this one
+      if (step_queue_full !== (held == 2)) queue_errors++;
+      if (step_accept_ready === 1'b1 && (held == 2 || upload_active)) ready_errors++;
+      if (bank_in_use !== {bank_held[1] != 0, bank_held[0] != 0}) begin
+        bank_errors++;
+        if (bank_errors <= 3)
+          $display("  bank_in_use %02b, expected %0b%0b with %0d steps held", bank_in_use, bank_held[1] != 0,
+                   bank_held[0] != 0, held);
+      end
+      if (queue_errors == 1 && step_queue_full !== (held == 2)) begin
+        $display("  step_queue_full %0b with %0d steps held", step_queue_full, held);
+        queue_errors++;
+      end
+      enable_low_cycles = engine_enable ? 0 : enable_low_cycles + 1;
+
+      // an offered fetch or result word stays until it is taken
+      if (fetch_pending && (fetch_valid !== 1'b1 || fetch_page !== pending_page ||
+                            fetch_key_count !== pending_key_count)) handshake_errors++;
+      if (result_pending && (result_valid !== 1'b1 || result_data !== pending_data ||
+                             result_last !== pending_last)) handshake_errors++;
+      fetch_pending = fetch_valid === 1'b1 && !fetch_ready;
+      pending_page = fetch_page;
+      pending_key_count = fetch_key_count;
+      result_pending = result_valid === 1'b1 && !result_ready;
+      pending_data = result_data;
+      pending_last = result_last;
+
+      // the raw query buffer is taken by the first query word
+      if (query_valid) upload_active = 1'b1;
+
+      // acceptance
+      if (step_valid) begin
+        upload_active = 1'b0;
+        steps[accepted].accept_cycle = cycle;
+        bank_held[steps[accepted].bank]++;
+        accepted++;
+      end
+
+      // load events against held steps, before a fetch in the same cycle
+      if (load_write_event_valid) begin
+        for (int id = results_done; id < accepted; id++) begin
+          if (steps[id].expect_reject || steps[id].pages_fetched >= steps[id].pages) continue;
+          first_unfetched = steps[id].base_page + steps[id].pages_fetched;
+          last_key = 32 * steps[id].base_page + steps[id].key_count - 1;
+          if (int'(load_write_event_page) >= first_unfetched &&
+              32 * int'(load_write_event_page) + int'(load_write_event_first_slot) <= last_key)
+            steps[id].conflict = 1'b1;
+        end
+      end
+
+      // fetch commit
+      if (fetch_valid && fetch_ready) begin
+        while (fetch_cursor < accepted &&
+               (steps[fetch_cursor].expect_reject || steps[fetch_cursor].pages_fetched >= steps[fetch_cursor].pages))
+          fetch_cursor++;
+        if (fetch_cursor >= accepted) begin
+          fetch_errors++;
+          $display("  fetch of page %0d with no step to fetch for", fetch_page);
+        end else begin
+          fetch_index = fetch_total++;
+          fetches[fetch_index].step = fetch_cursor;
+          fetches[fetch_index].page = fetch_page;
+          fetches[fetch_index].keys = steps[fetch_cursor].key_count - 32 * steps[fetch_cursor].pages_fetched;
+          if (fetches[fetch_index].keys > 32) fetches[fetch_index].keys = 32;
+          fetches[fetch_index].slot = ring_counter % 64;
+          ring_counter++;
+          fetches[fetch_index].records = sdram[local_page(fetch_page)];
+          if (int'(fetch_page) != steps[fetch_cursor].base_page + steps[fetch_cursor].pages_fetched ||
+              int'(fetch_key_count) != fetches[fetch_index].keys) begin
+            fetch_errors++;
+            $display("  step %0d fetch of page %0d with %0d keys, expected page %0d with %0d", fetch_cursor,
+                     fetch_page, fetch_key_count, steps[fetch_cursor].base_page + steps[fetch_cursor].pages_fetched,
+                     fetches[fetch_index].keys);
+          end
+          if (steps[fetch_cursor].pages_fetched == 0 &&
+              (signed'(written_sequence - steps[fetch_cursor].depends_on) < 0 || enable_low_cycles > 2)) begin
+            fetch_errors++;
+            $display("  step %0d fetched with written %0d, depends on %0d, enable low for %0d cycles",
+                     fetch_cursor, written_sequence, steps[fetch_cursor].depends_on, enable_low_cycles);
+          end
+          steps[fetch_cursor].pages_fetched++;
+        end
+      end
+
+      // page-store reads: key issue is one cycle before the read of word 0 or word 4
+      if (store_read_enable) begin
+        slot = int'(store_read_address % 1024) / 16;
+        w = int'(store_read_address / 1024);
+        if (page_valid[slot] !== 1'b1) invalid_reads++;
+        if (w == 0 || w == 4) begin
+          while (issue_step_cursor < accepted &&
+                 (steps[issue_step_cursor].expect_reject ||
+                  steps[issue_step_cursor].keys_issued >= steps[issue_step_cursor].key_count))
+            issue_step_cursor++;
+          if (issue_step_cursor < accepted && issue_total < ISSUES) begin
+            key = steps[issue_step_cursor].keys_issued;
+            steps[issue_step_cursor].keys_issued = key + 1;
+            if (key == 0) steps[issue_step_cursor].first_issue = cycle - 1;
+            steps[issue_step_cursor].last_issue = cycle - 1;
+            issue_cycle[issue_total] = cycle - 1;
+            issue_step[issue_total] = issue_step_cursor;
+            issue_total++;
+            if ((key % 2 == 0) != (w == 0)) invalid_reads++;
+          end else begin
+            invalid_reads++;
+          end
+        end
+      end
+
+      // ring release order
+      if (page_release_valid) begin
+        if (int'(page_release_slot) != releases % 64 || page_valid[page_release_slot] !== 1'b1) begin
+          release_errors++;
+          $display("  release of slot %0d, expected %0d (valid %0b)", page_release_slot, releases % 64,
+                   page_valid[page_release_slot]);
+        end
+        releases++;
+      end
+
+      // result words
+      if (result_valid === 1'b1 && result_ready) begin
+        if (results_done >= accepted) begin
+          stray_results++;
+        end else begin
+          result_words.push_back(result_data);
+          if (result_last) begin
+            check_result(results_done);
+            result_words.delete();
+            bank_held[steps[results_done].bank]--;
+            results_done++;
+            results_since_reset++;
+          end
+        end
+      end
+
+      held = accepted - results_done;
+    end else begin
+      // a core reset drops every held step, the ring and the memory path's slot counter
+      held = 0;
+      upload_active = 1'b0;
+      fetch_pending = 1'b0;
+      result_pending = 1'b0;
+      bank_held = '{0, 0};
+      results_done = accepted;
+      fetch_cursor = accepted;
+      issue_step_cursor = accepted;
+      ring_counter = 0;
+      releases = 0;
+      results_since_reset = 0;
+      inject_armed = 1'b0;
+      result_words.delete();
+    end
+  end
+
+  task automatic check_monitors(string what);
+    check(invalid_reads == 0, $sformatf("%s: %0d page-store reads of an invalid slot or out of order", what,
+                                        invalid_reads));
+    check(release_errors == 0, $sformatf("%s: %0d page releases out of ring order", what, release_errors));
+    check(queue_errors == 0, $sformatf("%s: step_queue_full wrong in %0d cycles", what, queue_errors));
+    check(ready_errors == 0, $sformatf("%s: step_accept_ready high in %0d cycles with the queue full or loading",
+                                       what, ready_errors));
+    check(bank_errors == 0, $sformatf("%s: bank_in_use wrong in %0d cycles", what, bank_errors));
+    check(fetch_errors == 0, $sformatf("%s: %0d wrong page fetches", what, fetch_errors));
+    check(stray_results == 0, $sformatf("%s: %0d result words with no step held", what, stray_results));
+    check(ring_errors == 0, $sformatf("%s: %0d pages fetched into a slot still valid", what, ring_errors));
+    check(handshake_errors == 0, $sformatf("%s: %0d fetches or result words withdrawn or changed before taken", what,
+                                           handshake_errors));
+    invalid_reads = 0;
+    release_errors = 0;
+    queue_errors = 0;
+    ready_errors = 0;
+    bank_errors = 0;
+    fetch_errors = 0;
+    stray_results = 0;
+    ring_errors = 0;
+    handshake_errors = 0;
+  endtask
+
+  // key issue gaps: 16 cycles inside every step, and across a boundary once the next step was ready
+  task automatic check_rate(int first, int last, bit required, string what);
+    int gap, keys, span, boundary_gaps, inner_errors, lead;
+    keys = 0;
+    span = 0;
+    inner_errors = 0;
+    for (int n = 1; n < issue_total; n++) begin
+      if (issue_step[n] < first || issue_step[n] > last || issue_step[n - 1] < first) continue;
+      gap = issue_cycle[n] - issue_cycle[n - 1];
+      if (issue_step[n] == issue_step[n - 1]) begin
+        if (gap != 16) inner_errors++;
+      end else begin
+        lead = steps[issue_step[n - 1]].last_issue + 16 - steps[issue_step[n]].accept_cycle;
+        $display("  %s: step %0d to %0d, gap %0d cycles, next step accepted %0d cycles before the boundary",
+                 what, issue_step[n - 1], issue_step[n], gap, lead);
+        if (required && lead >= READY_LEAD)
+          check(gap == 16, $sformatf("%s: %0d cycles between the last key of step %0d and the first of %0d",
+                                     what, gap, issue_step[n - 1], issue_step[n]));
+      end
+    end
+    for (int id = first; id <= last; id++) keys += steps[id].key_count;
+    span = steps[last].last_issue + 16 - steps[first].first_issue;
+    check(!required || inner_errors == 0, $sformatf("%s: %0d key gaps other than 16 cycles inside steps", what,
+                                                    inner_errors));
+    $display("rate %s: %0d keys in %0d cycles, %0.3f cycles per key", what, keys, span, real'(span) / keys);
+  endtask
+
+  // step vectors written by the model
+  function automatic bit read_vector(string path, int id, output int pairing, output int key_fraction,
+                                     output int multiplier, output int shift, output int increments [32]);
+    int fd, value, key, head, count;
+    string keyword, line, digits;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("  cannot open %s", path);
+      return 1'b0;
+    end
+    void'($fgets(line, fd));
+    while ($fscanf(fd, "%s", keyword) == 1) begin
+      case (keyword)
+        "pairing": count = $fscanf(fd, "%d", pairing);
+        "key_fraction": count = $fscanf(fd, "%d", key_fraction);
+        "score_multiplier": count = $fscanf(fd, "%d", multiplier);
+        "score_shift": count = $fscanf(fd, "%d", shift);
+        "phase_increments": for (int i = 0; i < 32; i++) count = $fscanf(fd, "%h", increments[i]);
+        "query_position": count = $fscanf(fd, "%h", steps[id].query_position);
+        "first_position": count = $fscanf(fd, "%h", steps[id].first_position);
+        "key_count": count = $fscanf(fd, "%d", steps[id].key_count);
+        "window": count = $fscanf(fd, "%d %d", steps[id].window_first, steps[id].window_count);
+        "query": begin
+          count = $fscanf(fd, "%d", head);
+          for (int e = 0; e < 64; e++) count = $fscanf(fd, "%d", steps[id].queries[64 * head + e]);
+        end
+        "key": begin
+          count = $fscanf(fd, "%d %s", key, digits);
+          if (digits.len() != 72) count = 0;
+          for (int b = 0; b < 36; b++)
+            sdram[local_page(steps[id].base_page + key / 32)][36 * (key % 32) + b] =
+              8'(digits.substr(2 * b, 2 * b + 1).atohex());
+        end
+        "maximum": for (int h = 0; h < 8; h++) count = $fscanf(fd, "%d", steps[id].vector_maxima[h]);
+        "sum": for (int h = 0; h < 8; h++) count = $fscanf(fd, "%h", steps[id].vector_sums[h]);
+        "score": begin
+          count = $fscanf(fd, "%d", key);
+          for (int h = 0; h < 8; h++)
+            count = $fscanf(fd, "%d", steps[id].vector_scores[8 * (key - steps[id].window_first) + h]);
+        end
+        "end": break;
+        default: count = 0;
+      endcase
+      if (count != 1 && keyword != "window" && keyword != "key") begin
+        $display("  %s: cannot read the values of '%s'", path, keyword);
+        $fclose(fd);
+        return 1'b0;
+      end
+    end
+    $fclose(fd);
+    if (keyword != "end") begin
+      $display("  %s: no end line", path);
+      return 1'b0;
+    end
+    steps[id].pages = (steps[id].key_count + 31) / 32;
+    steps[id].has_vector = 1'b1;
+    return 1'b1;
+  endfunction
+
+  string vector_files [6] = '{"step_interleaved_single.txt", "step_interleaved_pages.txt",
+                              "step_split_wrap.txt", "step_split_scales.txt", "step_full_scale_1.txt",
+                              "step_full_scale_2.txt"};
+
+  task automatic run_vectors();
+    int id, pairing, key_fraction, multiplier, shift, base;
+    int increments [32];
+    for (int n = 0; n < 6; n++) begin
+      base = 600 + 8 * n;
+      id = new_step(vector_files[n], n % 2, 1, base, 0, 0);
+      if (!read_vector({"tests/cases/model/", vector_files[n]}, id, pairing, key_fraction, multiplier, shift,
+                       increments)) begin
+        check(1'b0, $sformatf("vector %s could not be read", vector_files[n]));
+        step_total--;
+        continue;
+      end
+      wait_results(step_total - 1);
+      program_bank(n % 2, pairing, key_fraction, multiplier, shift, increments);
+      submit(id);
+    end
+    wait_results(step_total);
+  endtask
+
+  task automatic register_checks();
+    logic hit, hit_store;
+    logic [31:0] value;
+
+    // reset values, and only engine 0's own status
+    expect_register(16'h1004, 32'd10, "KEY_FRACTION_0 reset value");
+    expect_register(16'h1204, 32'd10, "KEY_FRACTION_1 reset value");
+    expect_register(16'h1000, 32'd0, "PAIRING_0 reset value");
+    expect_register(16'h1008, 32'd0, "SCORE_MULTIPLIER_0 reset value");
+    expect_register(16'h120C, 32'd0, "SCORE_SHIFT_1 reset value");
+    expect_register(16'h1100, 32'd0, "PHASE_INCREMENT_0_0 reset value");
+    expect_register(16'h0080, 32'd0, "ENGINE_STATUS_0 reset value");
+    register_access(1'b0, 16'h00A0, 0, hit, value, hit_store);
+    check(!hit && value == 0, "ENGINE_STATUS_1 answered by engine 0");
+    register_access(1'b0, 16'h1010, 0, hit, value, hit_store);
+    check(!hit && !hit_store && value == 0, "address 1010 answered");
+
+    // field widths
+    write_register(16'h1004, 32'hFFFF_FFFF);
+    expect_register(16'h1004, 32'h1F, "KEY_FRACTION_0 field");
+    write_register(16'h1208, 32'hFFFF_FFFF);
+    expect_register(16'h1208, 32'h3FFFF, "SCORE_MULTIPLIER_1 field");
+    write_register(16'h100C, 32'hFFFF_FFFF);
+    expect_register(16'h100C, 32'h3F, "SCORE_SHIFT_0 field");
+    write_register(16'h1200, 32'hFFFF_FFFF);
+    expect_register(16'h1200, 32'h1, "PAIRING_1 field");
+  endtask
+
+  int id_a, id_b, id_c, id_d, chain_first, chain_last;
+
+  // register traffic on a bank that no held step names
+  bit background = 1'b0;
+  int background_accesses = 0;
+
+  task automatic other_bank_traffic(int bank);
+    logic [15:0] base;
+    base = 16'h1000 + 16'(bank * 16'h200);
+    while (background) begin
+      wait_cycles(100);
+      if (!background) break;
+      write_register(base, $urandom_range(1));
+      write_register(base + 16'h4, $urandom_range(24));
+      write_register(base + 16'h8, $urandom());
+      write_register(base + 16'hC, $urandom_range(63));
+      write_register(base + 16'h100 + 16'(4 * $urandom_range(31)), $urandom());
+      expect_register(16'h100C + 16'((1 - bank) * 16'h200), bank_shift[1 - bank], "SCORE_SHIFT of the bank in use");
+      background_accesses++;
+    end
+  endtask
+
+  initial begin
+    void'($urandom(32'h5a77_0004));
+    repeat (4) drive_edge();
+    rst_n = 1'b1;
+    drive_edge();
+    @(negedge clk);
+    check(step_accept_ready === 1'b1 && step_queue_full === 1'b0 && bank_in_use === 2'b00 &&
+          result_valid === 1'b0 && fetch_valid === 1'b0 && page_release_valid === 1'b0 &&
+          store_read_enable === 1'b0, "outputs after reset");
+
+    register_checks();
+    standard_banks();
+    written_sequence = 7;
+
+    // single steps of both pairings
+    fetch_jitter = 1'b1;
+    result_backpressure = 1'b1;
+    void'(new_step("one key", 0, 1, 0, 0, 1));
+    void'(new_step("17 keys", 1, 17, 3, 0, 17));
+    void'(new_step("32 keys", 0, 32, 5, 10, 22));
+    void'(new_step("33 keys", 1, 33, 7, 1, 32, 32'hFFFF_FFF0));
+    void'(new_step("64 keys", 0, 64, 10, 32, 32, 32'hFFFF_FFE0, 32'h0000_0100));
+    void'(new_step("300 keys", 1, 300, 32758, 150, 20, 32'hFFFF_FF00));
+    void'(new_step("300 keys, end window", 0, 300, 20, 268, 32));
+    void'(new_step("64 keys, no window", 1, 64, 31, 0, 0));
+    void'(new_step("two keys", 0, 2, 40, 1, 1));
+    void'(new_step("wide scales", 1, 65, 41, 60, 5, -1, -1, 1));
+    for (int id = 0; id < step_total; id++) begin
+      submit(id);
+      wait_results(id + 1);
+    end
+    check_monitors("single steps");
+
+    // back-to-back at full rate
+    fetch_jitter = 1'b0;
+    result_backpressure = 1'b0;
+    chain_first = step_total;
+    void'(new_step("chain 64", 0, 64, 50, 0, 8));
+    void'(new_step("chain 100", 1, 100, 52, 90, 10));
+    void'(new_step("chain 300", 0, 300, 60, 0, 32));
+    void'(new_step("chain 64 again", 1, 64, 70, 63, 1));
+    void'(new_step("chain 65", 0, 65, 72, 30, 3));
+    chain_last = step_total - 1;
+    fork
+      submit_all(chain_first, chain_last);
+    join_none
+    wait_results(chain_last + 1);
+    check_rate(chain_first, chain_last, 1'b1, "long steps back to back");
+    chain_first = step_total;
+    void'(new_step("short 1", 1, 1, 80, 0, 1));
+    void'(new_step("short 17", 0, 17, 81, 16, 1));
+    void'(new_step("short 32", 1, 32, 82, 0, 32));
+    void'(new_step("short 33", 0, 33, 83, 32, 1));
+    void'(new_step("short 2", 1, 2, 85, 0, 2));
+    void'(new_step("short 16", 0, 16, 86, 0, 16));
+    chain_last = step_total - 1;
+    fork
+      submit_all(chain_first, chain_last);
+    join_none
+    wait_results(chain_last + 1);
+    check_rate(chain_first, chain_last, 1'b0, "short steps back to back");
+    check_monitors("back-to-back steps");
+
+    // dependency met later, across the sequence wrap, with a load on its keys while it waits
+    fetch_jitter = 1'b1;
+    result_backpressure = 1'b1;
+    id_a = new_step("dependency later", 0, 40, 90, 0, 4);
+    steps[id_a].depends_on = written_sequence + 2;
+    submit(id_a);
+    wait_cycles(3000);
+    check(steps[id_a].pages_fetched == 0, "a step fetched before its dependency was written");
+    written_sequence = written_sequence + 2;
+    wait_results(id_a + 1);
+    written_sequence = 32'hFFFF_FFFE;
+    id_a = new_step("dependency across the wrap, load while waiting", 1, 40, 92, 8, 8);
+    steps[id_a].depends_on = 1;
+    submit(id_a);
+    wait_cycles(1500);
+    send_load_event(93, 2, 3);
+    wait_cycles(1500);
+    check(steps[id_a].pages_fetched == 0, "a step fetched before its dependency across the wrap");
+    written_sequence = 1;
+    wait_results(id_a + 1);
+    check(steps[id_a].conflict, "bench expected a load conflict");
+    check_monitors("dependencies");
+
+    // timeouts, alone and queued behind a running step
+    step_timeout = 3000;
+    id_a = new_step("timeout alone", 0, 33, 100, 0, 4);
+    steps[id_a].depends_on = written_sequence + 5;
+    steps[id_a].expect_reject = 1'b1;
+    submit(id_a);
+    wait_cycles(3500);
+    written_sequence = written_sequence + 5;
+    wait_results(id_a + 1);
+    check(steps[id_a].result_cycle - steps[id_a].accept_cycle > 3000,
+          $sformatf("timeout result %0d cycles after acceptance, STEP_TIMEOUT 3000",
+                    steps[id_a].result_cycle - steps[id_a].accept_cycle));
+    check(steps[id_a].result_cycle - steps[id_a].accept_cycle < 3300,
+          $sformatf("timeout result %0d cycles after acceptance, STEP_TIMEOUT 3000",
+                    steps[id_a].result_cycle - steps[id_a].accept_cycle));
+    id_a = new_step("running while the next times out", 1, 300, 110, 0, 2);
+    id_b = new_step("timeout queued", 0, 64, 120, 0, 0);
+    steps[id_b].depends_on = written_sequence + 1;
+    steps[id_b].expect_reject = 1'b1;
+    id_c = new_step("after the timeout", 1, 64, 122, 0, 32);
+    submit(id_a);
+    submit(id_b);
+    wait_cycles(20);
+    expect_register(16'h0080, {16'(results_done), 14'd0, 2'd2}, "ENGINE_STATUS_0 with two steps held");
+    submit(id_c);
+    wait_results(id_c + 1);
+    check(steps[id_b].result_cycle > steps[id_a].result_cycle, "results out of acceptance order");
+    step_timeout = DEFAULT_TIMEOUT;
+    written_sequence = written_sequence + 1;
+    check_monitors("timeouts");
+
+    // load conflicts on a running step
+    fetch_jitter = 1'b0;
+    id_a = new_step("conflict running", 0, 300, 200, 100, 32);
+    stall_page = 206;
+    stall_active = 1'b1;
+    submit(id_a);
+    wait_until_fetched(id_a, 6);
+    wait_cycles(300);
+    send_load_event(206, 3, 3);
+    stall_active = 1'b0;
+    wait_results(id_a + 1);
+
+    id_a = new_step("no conflict: read, appended, other pages", 1, 300, 240, 0, 32);
+    stall_page = 246;
+    stall_active = 1'b1;
+    submit(id_a);
+    wait_until_fetched(id_a, 6);
+    wait_cycles(300);
+    send_load_event(240, 0, 4);
+    send_load_event(249, 12, 20);
+    send_load_event(250, 0, 32);
+    send_load_event(239, 31, 1);
+    stall_active = 1'b0;
+    wait_results(id_a + 1);
+
+    // a queued step, its last key exactly
+    id_a = new_step("running beside a queued conflict", 0, 300, 280, 0, 0);
+    id_b = new_step("conflict queued, last key", 1, 300, 300, 290, 10);
+    stall_page = 286;
+    stall_active = 1'b1;
+    fork
+      begin
+        submit(id_a);
+        submit(id_b);
+      end
+    join_none
+    wait_until_fetched(id_a, 6);
+    while (accepted <= id_b) drive_edge();
+    send_load_event(309, 11, 1);
+    stall_active = 1'b0;
+    wait_results(id_b + 1);
+
+    // an append beyond the count on a page not yet read
+    id_a = new_step("no conflict: append on an unread page", 0, 300, 320, 0, 0);
+    stall_page = 325;
+    stall_active = 1'b1;
+    submit(id_a);
+    wait_until_fetched(id_a, 5);
+    send_load_event(329, 12, 20);
+    stall_active = 1'b0;
+    wait_results(id_a + 1);
+
+    // a load in the cycle of the page's fetch_ready, and in the cycle of acceptance
+    id_a = new_step("conflict in the fetch cycle", 1, 64, 340, 0, 32);
+    stall_page = 341;
+    stall_active = 1'b1;
+    submit(id_a);
+    @(negedge clk);
+    while (!(fetch_valid && fetch_page == 15'd341)) @(negedge clk);
+    drive_edge();
+    stall_active = 1'b0;
+    load_event(341, 5, 1);
+    drive_edge();
+    load_write_event_valid = 1'b0;
+    wait_results(id_a + 1);
+    check(steps[id_a].conflict, "bench expected a conflict in the fetch cycle");
+    id_a = new_step("conflict in the acceptance cycle", 0, 32, 350, 0, 1);
+    steps[id_a].event_with_accept = 1'b1;
+    submit(id_a);
+    wait_results(id_a + 1);
+    check(steps[id_a].conflict, "bench expected a conflict in the acceptance cycle");
+    check_monitors("load conflicts");
+
+    // uncorrectable words in the last key of a step and in the first key of the next
+    result_backpressure = 1'b0;
+    id_a = new_step("double error in the last key", 0, 64, 400, 56, 8);
+    id_b = new_step("clean after an error", 1, 64, 402, 0, 8);
+    arm_injection(id_a, 1, 15, 5, 3, 40, 1'b1);
+    fork
+      begin
+        submit(id_a);
+        submit(id_b);
+      end
+    join_none
+    wait_results(id_b + 1);
+    id_c = new_step("clean before an error", 0, 64, 404, 56, 8);
+    id_d = new_step("double error in the first key", 1, 64, 406, 0, 8);
+    arm_injection(id_d, 0, 0, 0, 1, 60, 1'b1);
+    fork
+      begin
+        submit(id_c);
+        submit(id_d);
+      end
+    join_none
+    wait_results(id_d + 1);
+    check(steps[id_a].uncorrectable && steps[id_d].uncorrectable, "bench injected both double errors");
+
+    // single-bit errors in a scale word and in the lone even key
+    id_a = new_step("corrected scale word", 0, 33, 410, 0, 8);
+    arm_injection(id_a, 0, 3, 8, 20, 0, 1'b0);
+    submit(id_a);
+    wait_results(id_a + 1);
+    id_a = new_step("corrected check bit of the lone key", 1, 33, 412, 30, 3);
+    arm_injection(id_a, 1, 0, 2, 66, 0, 1'b0);
+    submit(id_a);
+    wait_results(id_a + 1);
+    expect_register(16'h0050, 32'd2, "CORRECTED_COUNT_0");
+    expect_register(16'h0058, 32'd2, "UNCORRECTABLE_COUNT_0");
+    check_monitors("key errors");
+
+    // engine_enable low before and during a step
+    engine_enable = 1'b0;
+    id_a = new_step("enable low", 0, 64, 430, 0, 8);
+    submit(id_a);
+    wait_cycles(2000);
+    check(steps[id_a].pages_fetched == 0 && results_done == id_a, "a step fetched with engine_enable low");
+    engine_enable = 1'b1;
+    wait_results(id_a + 1);
+    id_a = new_step("enable dropped while running", 1, 300, 440, 0, 4);
+    id_b = new_step("queued while enable low", 0, 64, 450, 0, 4);
+    submit(id_a);
+    while (steps[id_a].keys_issued == 0) drive_edge();
+    engine_enable = 1'b0;
+    submit(id_b);
+    wait_results(id_a + 1);
+    wait_cycles(1000);
+    check(steps[id_b].pages_fetched == 0 && steps[id_b].keys_issued == 0,
+          "a queued step began with engine_enable low");
+    engine_enable = 1'b1;
+    wait_results(id_b + 1);
+    check_monitors("engine_enable");
+
+    // a step longer than the ring, with the other bank rewritten while it runs
+    id_a = new_step("longer than the ring", 0, 2100, 1000, 2068, 32);
+    background = 1'b1;
+    fork
+      submit(id_a);
+      other_bank_traffic(1);
+    join_none
+    wait_results(id_a + 1, 400000);
+    background = 1'b0;
+    wait_cycles(200);
+    check(background_accesses > 100, $sformatf("%0d register accesses beside the long step", background_accesses));
+    check_rate(id_a, id_a, 1'b1, "one step longer than the ring");
+    standard_banks();
+    check_monitors("ring longer than its 64 slots");
+
+    // the model's own step vectors, full-scale ones included
+    run_vectors();
+    check_monitors("step vectors");
+    standard_banks();
+
+    // results held back by the host while the next step streams
+    result_hold = 1'b1;
+    id_a = new_step("result held back", 0, 40, 760, 0, 32);
+    id_b = new_step("behind a held result", 1, 64, 762, 60, 4);
+    fork
+      begin
+        submit(id_a);
+        submit(id_b);
+      end
+    join_none
+    wait_cycles(4000);
+    check(results_done == id_a && steps[id_b].keys_issued == 64,
+          $sformatf("with result_ready low, %0d results and %0d keys of the second step", results_done - id_a,
+                    steps[id_b].keys_issued));
+    result_hold = 1'b0;
+    wait_results(id_b + 1);
+    check_monitors("results held back");
+
+    // core reset in the middle of a step with another queued, then an access in the first cycle after it
+    id_a = new_step("cut by a reset", 0, 300, 700, 0, 8);
+    id_b = new_step("queued when the reset comes", 1, 64, 710, 0, 8);
+    fork
+      begin
+        submit(id_a);
+        submit(id_b);
+      end
+    join_none
+    while (accepted <= id_b || steps[id_a].keys_issued < 100) drive_edge();
+    #5;
+    rst_n = 1'b0;
+    written_sequence = 0;
+    repeat (3) drive_edge();
+    rst_n = 1'b1;
+    reg_valid = 1'b1;
+    reg_write = 1'b0;
+    reg_address = 16'h1004;
+    @(negedge clk);
+    check(step_accept_ready === 1'b1 && step_queue_full === 1'b0 && bank_in_use === 2'b00 &&
+          result_valid === 1'b0 && fetch_valid === 1'b0 && page_valid === '0,
+          "outputs in the first cycle after a reset");
+    drive_edge();
+    reg_valid = 1'b0;
+    @(negedge clk);
+    check(engine_reg_hit === 1'b1 && engine_reg_read_data === 32'd10,
+          $sformatf("KEY_FRACTION_0 read in the first cycle after a reset gave %08h", engine_reg_read_data));
+    expect_register(16'h1000, 32'd0, "PAIRING_0 after a reset");
+    expect_register(16'h1208, 32'd0, "SCORE_MULTIPLIER_1 after a reset");
+    expect_register(16'h0080, 32'd0, "ENGINE_STATUS_0 after a reset");
+    expect_register(16'h0050, 32'd0, "CORRECTED_COUNT_0 after a reset");
+    standard_banks();
+    id_a = new_step("after a reset", 1, 64, 720, 10, 8);
+    id_b = new_step("after a reset, queued", 0, 100, 730, 90, 10);
+    fork
+      begin
+        submit(id_a);
+        submit(id_b);
+      end
+    join_none
+    wait_results(id_b + 1);
+    check_monitors("core reset");
+
+    wait_cycles(100);
+    expect_register(16'h0080, {16'(results_since_reset), 16'd0}, "ENGINE_STATUS_0 at the end");
+    check(results_done == step_total, $sformatf("%0d results for %0d steps", results_done, step_total));
+    $display("score engine: %0d steps, %0d keys read, %0d pages fetched", step_total, issue_total, fetch_total);
+    finish_report();
+  end
+
+  initial begin
+    #(TIMEOUT_CYCLES * 25.0);
+    check(1'b0, "bench timed out");
+    finish_report();
+  end
+
+endmodule

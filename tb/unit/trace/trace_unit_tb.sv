@@ -1,0 +1,755 @@
+module trace_unit_tb;
+
+  import trace_pkg::*;
+
+  localparam longint WRAP = 64'd32768;
+  localparam logic [3:0] SOURCE_A = 4'b0001;
+  localparam logic [3:0] SOURCE_B = 4'b0010;
+  localparam logic [3:0] SOURCE_EXTERNAL_0 = 4'b0100;
+  localparam logic [3:0] SOURCE_EXTERNAL_1 = 4'b1000;
+
+  longint cycle;
+
+  `include "unit_report.svh"
+
+  // clocks and resets
+  logic free_clk = 1'b0;
+  logic core_clk, clock_request;
+  logic core_rst_n = 1'b1;
+  logic usb_clk, usb_rst_n = 1'b1;
+
+  // both resets start with an edge, as the asynchronous reset of the flops expects
+  initial begin
+    #1;
+    core_rst_n = 1'b0;
+    usb_rst_n = 1'b0;
+  end
+
+  always #12.5 free_clk = !free_clk;
+
+  initial cycle = 0;
+  always @(posedge free_clk) cycle <= cycle + 1;
+
+  clock_gate gate (.clk(free_clk), .enable(clock_request), .test_enable(1'b0), .gated_clk(core_clk));
+
+  // register bus
+  logic reg_valid = 1'b0, reg_write = 1'b0, reg_hit;
+  logic [15:0] reg_address = '0;
+  logic [31:0] reg_write_data = '0, reg_read_data;
+
+  // probes
+  logic [DATA_WIDTH-1:0] probe_data [GROUPS];
+  logic [GROUPS-1:0] probe_qualifier = '0;
+  logic [1:0] trigger_in = '0;
+  logic trigger_out;
+
+  // usb pads
+  logic [7:0] usb_data_out;
+  logic usb_data_oe, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
+
+  trace_unit dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .clock_request(clock_request),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_address(reg_address),
+    .reg_write_data(reg_write_data),
+    .reg_hit(reg_hit),
+    .reg_read_data(reg_read_data),
+    .probe_data(probe_data),
+    .probe_qualifier(probe_qualifier),
+    .trigger_in(trigger_in),
+    .trigger_out(trigger_out),
+    .usb_clk(usb_clk),
+    .usb_rst_n(usb_rst_n),
+    .usb_data_in(8'h00),
+    .usb_data_out(usb_data_out),
+    .usb_data_oe(usb_data_oe),
+    .usb_rxf_n(usb_rxf_n),
+    .usb_txe_n(usb_txe_n),
+    .usb_rd_n(usb_rd_n),
+    .usb_wr_n(usb_wr_n),
+    .usb_oe_n(usb_oe_n),
+    .usb_siwu_n(usb_siwu_n)
+  );
+
+  ft232h_behaviour usb (
+    .clkout(usb_clk),
+    .data(usb_data_out),
+    .data_oe(usb_data_oe),
+    .txe_n(usb_txe_n),
+    .rxf_n(usb_rxf_n),
+    .rd_n(usb_rd_n),
+    .wr_n(usb_wr_n),
+    .oe_n(usb_oe_n),
+    .siwu_n(usb_siwu_n),
+    .interface_reset_n(usb_rst_n)
+  );
+
+  // probe stimulus
+  // every group carries its drive cycle in [63:0] and its number in [71:64], so a
+  // stored sample names the cycle it came from. Planted tags set bit 127, which the
+  // random part never does
+  int selected_group;
+  int qualifier_percent [GROUPS];
+  bit force_off;
+  logic [31:0] planted_tag [GROUPS];
+  bit planted_valid [GROUPS];
+  bit planted_qualifier [GROUPS];
+
+  logic [DATA_WIDTH-1:0] driven [longint];
+  longint qualified_cycles[$];
+  int qualified_index [longint];
+
+  task automatic clear_log();
+    driven.delete();
+    qualified_cycles.delete();
+    qualified_index.delete();
+  endtask
+
+  always @(negedge free_clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [DATA_WIDTH-1:0] value;
+      bit qualified;
+      value[63:0] = cycle;
+      value[71:64] = 8'(g);
+      value[95:72] = 24'($urandom);
+      value[127:96] = {1'b0, 31'($urandom)};
+      qualified = !force_off && $urandom_range(99) < qualifier_percent[g];
+      if (planted_valid[g]) begin
+        value[127:96] = planted_tag[g];
+        qualified = planted_qualifier[g];
+        planted_valid[g] = 1'b0;
+      end
+      probe_data[g] <= value;
+      probe_qualifier[g] <= qualified;
+      if (g == selected_group && qualified) begin
+        driven[cycle] = value;
+        qualified_index[cycle] = qualified_cycles.size();
+        qualified_cycles.push_back(cycle);
+      end
+    end
+  end
+
+  // set between the edges, so the next negative edge drives it
+  task automatic plant(int group, logic [31:0] tag, bit qualified, output longint at);
+    @(posedge free_clk);
+    #1;
+    planted_tag[group] = tag;
+    planted_valid[group] = 1'b1;
+    planted_qualifier[group] = qualified;
+    at = cycle;
+    @(negedge free_clk);
+    #1;
+  endtask
+
+  task automatic wait_bytes(int count, int limit);
+    for (int waited = 0; waited < limit && usb.received.size() < count; waited++) @(negedge free_clk);
+  endtask
+
+
+  // register access, answered in the cycle after the request
+  task automatic register_access(bit write, logic [15:0] address, logic [31:0] value, output logic [31:0] read,
+                                 output bit hit);
+    @(negedge free_clk);
+    reg_valid = 1'b1;
+    reg_write = write;
+    reg_address = address;
+    reg_write_data = value;
+    @(negedge free_clk);
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+    hit = reg_hit;
+    read = reg_read_data;
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] value);
+    logic [31:0] unused;
+    bit hit;
+    register_access(1'b1, address, value, unused, hit);
+    check(hit, $sformatf("write to 0x%04h is hit", address));
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] value);
+    bit hit;
+    register_access(1'b0, address, '0, value, hit);
+    check(hit, $sformatf("read of 0x%04h is hit", address));
+  endtask
+
+  task automatic set_compare(int unit, logic [127:0] value, logic [127:0] mask);
+    for (int w = 0; w < 4; w++) begin
+      write_register(TRACE_COMPARE_BASE + 16'(32 * unit + 4 * w), value[32 * w +: 32]);
+      write_register(TRACE_COMPARE_BASE + 16'(32 * unit + 16 + 4 * w), mask[32 * w +: 32]);
+    end
+  endtask
+
+  task automatic configure(int group, int pre, int post, logic [3:0] first, logic [3:0] second, int count);
+    selected_group = group;
+    write_register(TRACE_GROUP, 32'(group));
+    write_register(TRACE_PRE_TRIGGER, 32'(pre));
+    write_register(TRACE_POST_TRIGGER, 32'(post));
+    write_register(TRACE_SEQUENCE, {16'(count), 8'h00, second, first});
+  endtask
+
+  task automatic arm(bit trigger_now = 1'b0);
+    clear_log();
+    usb.received.delete();
+    write_register(TRACE_CONTROL, {23'd0, 1'b1, 5'd0, trigger_now, 1'b0, 1'b1});
+  endtask
+
+  task automatic wait_capture_state(int state, int limit, string name);
+    logic [31:0] status;
+    int waited = 0;
+    do begin
+      read_register(TRACE_STATUS, status);
+      waited += 2;
+      if (status[2:0] != 3'(state)) repeat (20) @(negedge free_clk);
+      waited += 20;
+    end while (status[2:0] != 3'(state) && waited < limit);
+    check(status[2:0] == 3'(state), $sformatf("%s: capture state %0d reached (is %0d)", name, state, status[2:0]));
+  endtask
+
+  // waits for the byte count of a capture of the given number of entries and for the drain to end
+  task automatic wait_drained(int entries, int limit, string name);
+    logic [31:0] status;
+    int waited = 0;
+    while (usb.received.size() < 18 * (entries + 1) && waited < limit) begin
+      @(negedge free_clk);
+      waited++;
+    end
+    check(usb.received.size() == 18 * (entries + 1),
+          $sformatf("%s: %0d bytes drained (expected %0d)", name, usb.received.size(), 18 * (entries + 1)));
+    do begin
+      read_register(TRACE_STATUS, status);
+      waited += 2;
+    end while (status[6] && waited < limit + 2000);
+    check(!status[6], $sformatf("%s: drain ends", name));
+    repeat (100) @(negedge free_clk);
+    check(usb.received.size() == 18 * (entries + 1), $sformatf("%s: nothing after the last entry", name));
+  endtask
+
+  // stream parsing
+  typedef struct {
+    bit is_wrap;
+    int timestamp;
+    logic [127:0] data;
+  } entry_t;
+
+  typedef struct {
+    int count;
+    int trigger_index;
+    bit triggered;
+    bit stopped;
+    int group;
+    int number;
+  } header_t;
+
+  function automatic logic [143:0] frame_at(byte unsigned stream[$], int offset);
+    logic [143:0] frame;
+    for (int b = 0; b < 18; b++) frame[8 * b +: 8] = stream[offset + b];
+    return frame;
+  endfunction
+
+  function automatic void parse(string name, byte unsigned stream[$], int offset, output header_t header,
+                                output entry_t entries[$]);
+    logic [143:0] frame;
+    entries.delete();
+    header = '{default: 0};
+    if (stream.size() < offset + 18) begin
+      check(1'b0, $sformatf("%s: no header", name));
+      return;
+    end
+    frame = frame_at(stream, offset);
+    check(frame[31:0] == HEADER_MARKER, $sformatf("%s: header marker %h", name, frame[31:0]));
+    check(frame[143:96] == '0 && frame[79:75] == '0 && frame[71:66] == '0, $sformatf("%s: header spare bits zero", name));
+    header.count = int'(frame[47:32]);
+    header.trigger_index = frame[63:48] == 16'hFFFF ? -1 : int'(frame[63:48]);
+    header.triggered = frame[64];
+    header.stopped = frame[65];
+    header.group = int'(frame[74:72]);
+    header.number = int'(frame[95:80]);
+    for (int i = 0; i < header.count && offset + 18 * (i + 2) <= stream.size(); i++) begin
+      entry_t entry;
+      frame = frame_at(stream, offset + 18 * (i + 1));
+      entry.is_wrap = frame[143];
+      entry.timestamp = int'(frame[142:128]);
+      entry.data = frame[127:0];
+      entries.push_back(entry);
+    end
+  endfunction
+
+  // every sample must be a qualified value of the selected group, consecutive samples
+  // must be consecutive qualified values, and the cycles between them must equal the
+  // wrap count times 32,768 plus the timestamp difference
+  function automatic void check_entries(string name, entry_t entries[$], output longint cycles[$]);
+    longint previous_cycle = -1;
+    int previous_timestamp = 0;
+    longint wraps = 0;
+    int errors = 0;
+    cycles.delete();
+    foreach (entries[i]) begin
+      if (entries[i].is_wrap) begin
+        if (entries[i].data[127:32] != '0) errors++;
+        if (i + 1 >= entries.size() || entries[i + 1].is_wrap || entries[i + 1].timestamp != entries[i].timestamp) begin
+          errors++;
+          if (errors < 4) $display("  %s: wrap entry %0d not followed by its sample", name, i);
+        end
+        wraps = longint'(entries[i].data[31:0]);
+      end else begin
+        longint at = longint'(entries[i].data[63:0]);
+        if (!driven.exists(at) || driven[at] != entries[i].data) begin
+          errors++;
+          if (errors < 4) $display("  %s: entry %0d is no qualified sample (%h)", name, i, entries[i].data);
+        end else if (previous_cycle >= 0) begin
+          if (qualified_index[at] != qualified_index[previous_cycle] + 1) begin
+            errors++;
+            if (errors < 4) $display("  %s: entry %0d skips a qualified sample", name, i);
+          end
+          if (at - previous_cycle != wraps * WRAP + longint'(entries[i].timestamp) - longint'(previous_timestamp)) begin
+            errors++;
+            if (errors < 4)
+              $display("  %s: entry %0d gap %0d cycles, wraps %0d, timestamps %0d to %0d", name, i,
+                       at - previous_cycle, wraps, previous_timestamp, entries[i].timestamp);
+          end
+        end
+        cycles.push_back(at);
+        previous_cycle = at;
+        previous_timestamp = entries[i].timestamp;
+        wraps = 0;
+      end
+    end
+    check(errors == 0, $sformatf("%s: %0d entries consistent with the probes (%0d errors)", name, entries.size(),
+                                 errors));
+  endfunction
+
+  task automatic wait_header(string name, output header_t header);
+    entry_t entries[$];
+    wait_bytes(18, 5000);
+    parse(name, usb.received, 0, header, entries);
+  endtask
+
+  function automatic int count_wraps(entry_t entries[$]);
+    int wraps = 0;
+    foreach (entries[i]) if (entries[i].is_wrap) wraps++;
+    return wraps;
+  endfunction
+
+  function automatic int trigger_sample(entry_t entries[$], int index);
+    if (index < 0 || index >= entries.size() || entries[index].is_wrap) return -1;
+    return index;
+  endfunction
+
+  int capture_number;
+
+  // tests
+  task automatic test_registers();
+    logic [31:0] value;
+    bit hit;
+    logic [15:0] undecoded [5] = '{16'h011C, 16'h0180, 16'h0102, 16'h0200, 16'h00FC};
+    read_register(TRACE_PRE_TRIGGER, value);
+    check(value == 32'd1024, "registers: pre-trigger depth resets to 1024");
+    read_register(TRACE_POST_TRIGGER, value);
+    check(value == 32'd3072, "registers: post-trigger count resets to 3072");
+    read_register(TRACE_CONTROL, value);
+    check(value == 32'h100, "registers: automatic drain resets on");
+    read_register(TRACE_STATUS, value);
+    check(value == 32'h0, "registers: status idle after reset");
+    for (int unit = 0; unit < 2; unit++) begin
+      for (int w = 0; w < 8; w++) begin
+        logic [31:0] pattern = $urandom;
+        logic [15:0] address = TRACE_COMPARE_BASE + 16'(32 * unit + 4 * w);
+        write_register(address, pattern);
+        read_register(address, value);
+        check(value == pattern, $sformatf("registers: compare word 0x%04h reads back", address));
+      end
+    end
+    write_register(TRACE_SEQUENCE, 32'h0005_00A3);
+    read_register(TRACE_SEQUENCE, value);
+    check(value == 32'h0005_00A3, "registers: sequence reads back");
+    foreach (undecoded[i]) begin
+      logic [15:0] address = undecoded[i];
+      register_access(1'b0, address, '0, value, hit);
+      check(!hit && value == '0, $sformatf("registers: 0x%04h is not decoded", address));
+    end
+    register_access(1'b1, TRACE_STATUS, 32'hFFFF_FFFF, value, hit);
+    read_register(TRACE_STATUS, value);
+    check(value == 32'h0, "registers: status ignores writes");
+    set_compare(0, '0, '0);
+    set_compare(1, '0, '0);
+  endtask
+
+  task automatic test_qualifier_storage();
+    header_t header;
+    entry_t entries[$];
+    longint cycles[$], at, decoy;
+    logic [31:0] value;
+    qualifier_percent = '{default: 40};
+    configure(3, 16, 40, 4'b0000, SOURCE_A, 1);
+    set_compare(0, {32'h8000_0001, 96'h0}, {32'hFFFF_FFFF, 96'h0});
+    arm();
+    capture_number++;
+    repeat (100) @(negedge free_clk);
+    plant(5, 32'h8000_0001, 1'b1, decoy);
+    plant(3, 32'h8000_0001, 1'b0, decoy);
+    repeat (100) @(negedge free_clk);
+    read_register(TRACE_STATUS, value);
+    check(value[2:0] == 3'(CAPTURE_SECOND), "qualifier: no trigger from another group or an unqualified cycle");
+    plant(3, 32'h8000_0001, 1'b1, at);
+    wait_drained(56, 40000, "qualifier");
+    parse("qualifier", usb.received, 0, header, entries);
+    check(header.count == 56 && header.trigger_index == 16 && header.triggered && !header.stopped,
+          $sformatf("qualifier: header count %0d trigger %0d", header.count, header.trigger_index));
+    check(header.group == 3 && header.number == capture_number, "qualifier: header group and capture number");
+    check_entries("qualifier", entries, cycles);
+    check(trigger_sample(entries, 16) >= 0 && longint'(entries[16].data[63:0]) == at,
+          "qualifier: trigger entry is the comparator match");
+    read_register(TRACE_CAPTURE, value);
+    check(value == {1'b1, 3'b0, 12'd16, 3'b0, 13'd56}, $sformatf("qualifier: capture register %h", value));
+    check(trigger_out, "qualifier: trigger output high after the trigger");
+  endtask
+
+  task automatic test_long_gap();
+    header_t header;
+    entry_t entries[$];
+    longint cycles[$];
+    int wraps;
+    qualifier_percent = '{default: 100};
+    configure(0, 4095, 4096, 4'b0000, 4'b0000, 1);
+    arm();
+    capture_number++;
+    repeat (60) @(negedge free_clk);
+    force_off = 1'b1;
+    repeat (100000) @(negedge free_clk);
+    force_off = 1'b0;
+    repeat (50) @(negedge free_clk);
+    write_register(TRACE_CONTROL, 32'h102);
+    wait_capture_state(CAPTURE_DONE, 2000, "gap");
+    wait_header("gap", header);
+    wait_drained(header.count, 20000, "gap");
+    parse("gap", usb.received, 0, header, entries);
+    check(!header.triggered && header.stopped && header.trigger_index == -1, "gap: stopped without trigger");
+    check_entries("gap", entries, cycles);
+    wraps = 0;
+    foreach (entries[i]) if (entries[i].is_wrap && entries[i].data[31:0] >= 3) wraps++;
+    check(count_wraps(entries) == 1 && wraps == 1, "gap: one wrap entry with a count of at least three");
+    check(header.count == 1 + cycles.size() && cycles.size() > 90, "gap: every sample of both bursts kept");
+  endtask
+
+  task automatic test_pre_trigger();
+    header_t header;
+    entry_t entries[$];
+    longint cycles[$], arm_cycle, at;
+    qualifier_percent = '{default: 100};
+    configure(1, 5, 3, 4'b0000, 4'b0000, 1);
+    arm();
+    capture_number++;
+    repeat (100) @(negedge free_clk);
+    write_register(TRACE_CONTROL, 32'h104);
+    wait_drained(8, 5000, "pre-trigger 5");
+    parse("pre-trigger 5", usb.received, 0, header, entries);
+    check(header.count == 8 && header.trigger_index == 5, "pre-trigger 5: five entries before the trigger, three from it");
+    check_entries("pre-trigger 5", entries, cycles);
+
+    // a post-trigger count of zero keeps the trigger entry alone
+    configure(1, 5, 0, 4'b0000, 4'b0000, 1);
+    arm();
+    capture_number++;
+    repeat (100) @(negedge free_clk);
+    write_register(TRACE_CONTROL, 32'h104);
+    wait_drained(6, 5000, "post-trigger 0");
+    parse("post-trigger 0", usb.received, 0, header, entries);
+    check(header.count == 6 && header.trigger_index == 5, "post-trigger 0: the trigger entry is the last");
+    check_entries("post-trigger 0", entries, cycles);
+
+    // a post-trigger count of one ends on the trigger entry with no sample after it
+    qualifier_percent = '{default: 0};
+    configure(1, 5, 1, 4'b0000, SOURCE_A, 1);
+    set_compare(0, {32'h8000_00C1, 96'h0}, {32'hFFFF_FFFF, 96'h0});
+    arm();
+    capture_number++;
+    repeat (20) @(negedge free_clk);
+    for (int i = 0; i < 3; i++) plant(1, 32'h8000_0010, 1'b1, at);
+    plant(1, 32'h8000_00C1, 1'b1, at);
+    wait_drained(4, 5000, "post-trigger 1");
+    parse("post-trigger 1", usb.received, 0, header, entries);
+    check(header.count == 4 && header.trigger_index == 3 && longint'(entries[3].data[63:0]) == at,
+          "post-trigger 1: capture ends on the trigger entry");
+    check_entries("post-trigger 1", entries, cycles);
+    set_compare(0, '0, '0);
+
+    // fewer entries than the depth
+    qualifier_percent = '{default: 25};
+    configure(1, 100, 10, 4'b0000, 4'b0000, 1);
+    arm();
+    capture_number++;
+    arm_cycle = cycle;
+    repeat (60) @(negedge free_clk);
+    write_register(TRACE_CONTROL, 32'h104);
+    wait_capture_state(CAPTURE_DONE, 2000, "pre-trigger short");
+    wait_header("pre-trigger short", header);
+    wait_drained(header.count, 5000, "pre-trigger short");
+    parse("pre-trigger short", usb.received, 0, header, entries);
+    check_entries("pre-trigger short", entries, cycles);
+    check(header.trigger_index > 0 && header.trigger_index < 30 && header.count == header.trigger_index + 10,
+          $sformatf("pre-trigger short: %0d entries before the trigger", header.trigger_index));
+    foreach (qualified_cycles[i]) begin
+      if (qualified_cycles[i] > arm_cycle + 16) begin
+        check(cycles.size() > 0 && cycles[0] <= qualified_cycles[i], "pre-trigger short: kept from the first sample");
+        break;
+      end
+    end
+
+    // the post-trigger count is cut to the room left by the pre-trigger entries
+    qualifier_percent = '{default: 100};
+    configure(1, 4000, 4096, 4'b0000, 4'b0000, 1);
+    arm();
+    capture_number++;
+    repeat (4300) @(negedge free_clk);
+    write_register(TRACE_CONTROL, 32'h104);
+    wait_drained(4096, 400000, "pre-trigger 4000");
+    parse("pre-trigger 4000", usb.received, 0, header, entries);
+    check(header.count == 4096 && header.trigger_index == 4000, "pre-trigger 4000: 96 entries after the trigger");
+    check_entries("pre-trigger 4000", entries, cycles);
+  endtask
+
+  task automatic test_sequencer();
+    header_t header;
+    entry_t entries[$];
+    longint cycles[$], at;
+    logic [31:0] value;
+    qualifier_percent = '{default: 50};
+    configure(2, 8, 8, SOURCE_A, SOURCE_B | SOURCE_EXTERNAL_0, 3);
+    set_compare(0, {32'h8000_00A1, 96'h0}, {32'hFFFF_FFFF, 96'h0});
+    set_compare(1, {32'h8B0B_0000, 96'h0}, {32'hFFFF_0000, 96'h0});
+    arm();
+    capture_number++;
+    repeat (40) @(negedge free_clk);
+    plant(2, 32'h8B0B_1234, 1'b1, at);
+    repeat (20) @(negedge free_clk);
+    read_register(TRACE_STATUS, value);
+    check(value[2:0] == 3'(CAPTURE_FIRST), "sequencer: B before A is ignored");
+    plant(2, 32'h8000_00A1, 1'b1, at);
+    repeat (10) @(negedge free_clk);
+    read_register(TRACE_STATUS, value);
+    check(value[2:0] == 3'(CAPTURE_SECOND), "sequencer: A moves to the second condition");
+    plant(2, 32'h8B0B_0001, 1'b1, at);
+    plant(6, 32'h8B0B_0002, 1'b1, at);
+    plant(2, 32'h8B0B_0003, 1'b0, at);
+    plant(2, 32'h8A0B_0004, 1'b1, at);
+    repeat (10) @(negedge free_clk);
+    plant(2, 32'h8B0B_5555, 1'b1, at);
+    repeat (10) @(negedge free_clk);
+    read_register(TRACE_STATUS, value);
+    check(value[2:0] == 3'(CAPTURE_SECOND), "sequencer: two matches of B do not trigger");
+    plant(2, 32'h8B0B_FFFF, 1'b1, at);
+    wait_drained(16, 10000, "sequencer");
+    parse("sequencer", usb.received, 0, header, entries);
+    check_entries("sequencer", entries, cycles);
+    check(header.trigger_index == 8 && trigger_sample(entries, 8) >= 0 && longint'(entries[8].data[63:0]) == at,
+          "sequencer: third masked match of B after A triggers");
+    set_compare(0, '0, '0);
+    set_compare(1, '0, '0);
+  endtask
+
+  task automatic test_external();
+    header_t header;
+    entry_t entries[$];
+    longint cycles[$], pulse;
+    logic [31:0] value;
+    qualifier_percent = '{default: 100};
+    configure(4, 4, 4, 4'b0000, SOURCE_EXTERNAL_1, 1);
+    arm();
+    capture_number++;
+    repeat (3) @(negedge free_clk);
+    check(!trigger_out, "external: trigger output low after arming");
+    repeat (50) @(negedge free_clk);
+    #7.3 trigger_in[0] = 1'b1;
+    repeat (3) @(negedge free_clk);
+    trigger_in[0] = 1'b0;
+    repeat (20) @(negedge free_clk);
+    read_register(TRACE_STATUS, value);
+    check(value[2:0] == 3'(CAPTURE_SECOND), "external: the other pin does not trigger");
+    #7.3 trigger_in[1] = 1'b1;
+    pulse = cycle;
+    repeat (3) @(negedge free_clk);
+    trigger_in[1] = 1'b0;
+    wait_drained(8, 5000, "external");
+    parse("external", usb.received, 0, header, entries);
+    check_entries("external", entries, cycles);
+    if (cycles.size() == 8) $display("external: trigger entry %0d cycles after the pin", cycles[4] - pulse);
+    check(header.trigger_index == 4 && cycles.size() == 8 && cycles[4] - pulse >= 1 && cycles[4] - pulse <= 6,
+          $sformatf("external: trigger entry %0d cycles after the pulse", cycles.size() == 8 ? cycles[4] - pulse : -1));
+    check(trigger_out, "external: trigger output high");
+  endtask
+
+  task automatic test_full_buffer();
+    header_t header;
+    entry_t entries[$];
+    longint cycles[$];
+    int strobes;
+    qualifier_percent = '{default: 100};
+    usb.block_percent = 15;
+    configure(7, 1024, 3072, 4'b0000, 4'b0000, 1);
+    arm();
+    capture_number++;
+    strobes = usb.siwu_strobes;
+    repeat (33300) @(negedge free_clk);
+    write_register(TRACE_CONTROL, 32'h104);
+    wait_drained(4096, 600000, "full buffer");
+    parse("full buffer", usb.received, 0, header, entries);
+    check(header.count == 4096 && header.trigger_index == 1024 && header.triggered && header.number == capture_number,
+          "full buffer: 4,096 entries, trigger at 1,024");
+    check_entries("full buffer", entries, cycles);
+    check(count_wraps(entries) == 1, "full buffer: the wrap inside the capture has its entry");
+    check(usb.siwu_strobes == strobes + 1, "full buffer: send immediate strobed once at the end");
+    check(usb.refused_strobes > 0, "full buffer: TXE# refused bytes and they were sent again");
+    usb.block_percent = 10;
+  endtask
+
+  task automatic test_usb_reset();
+    header_t header;
+    entry_t entries[$];
+    longint cycles[$];
+    byte unsigned after[$];
+    int sent;
+    qualifier_percent = '{default: 100};
+    configure(6, 500, 500, 4'b0000, 4'b0000, 1);
+    arm();
+    capture_number++;
+    repeat (1200) @(negedge free_clk);
+    write_register(TRACE_CONTROL, 32'h104);
+    wait_bytes(5000, 200000);
+    @(negedge usb_clk);
+    usb_rst_n = 1'b0;
+    sent = usb.received.size();
+    repeat (20) @(negedge usb_clk);
+    usb.running = 1'b0;
+    #3000;
+    usb.running = 1'b1;
+    repeat (40) @(negedge usb_clk);
+    check(usb.received.size() <= sent + 1, "usb reset: no byte taken while in reset");
+    check(usb.reset_strobes == 0, "usb reset: WR# stays high in reset");
+    sent = usb.received.size();
+    usb_rst_n = 1'b1;
+    wait_bytes(sent + 18 * 1001, 200000);
+    repeat (200) @(negedge free_clk);
+    for (int i = sent; i < usb.received.size(); i++) after.push_back(usb.received[i]);
+    check(after.size() == 18 * 1001, $sformatf("usb reset: whole capture sent again (%0d bytes)", after.size()));
+    parse("usb reset", after, 0, header, entries);
+    check(header.count == 1000 && header.trigger_index == 500 && header.number == capture_number,
+          "usb reset: new stream starts with the same header");
+    check_entries("usb reset", entries, cycles);
+  endtask
+
+  task automatic test_core_reset();
+    header_t header;
+    entry_t entries[$];
+    longint cycles[$];
+    logic [31:0] value;
+    bit hit;
+    int sent;
+    qualifier_percent = '{default: 100};
+    configure(5, 500, 500, 4'b0000, 4'b0000, 1);
+    arm();
+    capture_number++;
+    repeat (1200) @(negedge free_clk);
+    write_register(TRACE_CONTROL, 32'h104);
+    wait_bytes(5000, 200000);
+    @(negedge free_clk);
+    core_rst_n = 1'b0;
+    sent = usb.received.size();
+    register_access(1'b0, TRACE_PRE_TRIGGER, '0, value, hit);
+    check(!hit, "core reset: register bus not answered in reset");
+    repeat (5000) @(negedge free_clk);
+    check(usb.received.size() - sent <= 40 && usb.received.size() < 18 * 1001,
+          $sformatf("core reset: drain stops within the fifo (%0d bytes more)", usb.received.size() - sent));
+    parse("core reset", usb.received, 0, header, entries);
+    check(header.count == 1000 && entries.size() < 1000, "core reset: stream cut short");
+    check_entries("core reset", entries, cycles);
+
+    // first cycle after the reset
+    core_rst_n = 1'b1;
+    reg_valid = 1'b1;
+    reg_address = TRACE_PRE_TRIGGER;
+    @(negedge free_clk);
+    reg_valid = 1'b0;
+    hit = reg_hit;
+    value = reg_read_data;
+    check(hit && value == 32'd1024, "core reset: register read in the first cycle after reset");
+    read_register(TRACE_STATUS, value);
+    check(value == 32'h0, "core reset: capture and drain idle, capture count cleared");
+    capture_number = 0;
+
+    // the next capture drains whole through a cleared fifo
+    configure(5, 10, 10, 4'b0000, 4'b0000, 1);
+    arm();
+    capture_number++;
+    repeat (50) @(negedge free_clk);
+    write_register(TRACE_CONTROL, 32'h104);
+    wait_drained(20, 5000, "after core reset");
+    parse("after core reset", usb.received, 0, header, entries);
+    check(header.count == 20 && header.number == 1, "after core reset: new capture complete");
+    check_entries("after core reset", entries, cycles);
+  endtask
+
+  task automatic test_manual_drain();
+    header_t header;
+    entry_t entries[$];
+    longint cycles[$];
+    qualifier_percent = '{default: 30};
+    configure(0, 20, 20, 4'b0000, 4'b0000, 1);
+    write_register(TRACE_CONTROL, 32'h000);
+    arm();
+    write_register(TRACE_CONTROL, 32'h000);
+    capture_number++;
+    repeat (200) @(negedge free_clk);
+    write_register(TRACE_CONTROL, 32'h004);
+    wait_capture_state(CAPTURE_DONE, 2000, "manual drain");
+    repeat (500) @(negedge free_clk);
+    check(usb.received.size() == 0, "manual drain: nothing sent without automatic drain");
+    repeat (20) @(negedge free_clk);
+    check(!clock_request, "manual drain: clock not requested while the capture waits");
+    write_register(TRACE_CONTROL, 32'h008);
+    wait_drained(40, 5000, "manual drain");
+    usb.received.delete();
+    write_register(TRACE_CONTROL, 32'h108);
+    wait_drained(40, 5000, "drain again");
+    parse("drain again", usb.received, 0, header, entries);
+    check(header.count == 40 && header.number == capture_number, "drain again: same capture sent twice");
+    check_entries("drain again", entries, cycles);
+    repeat (20) @(negedge free_clk);
+    check(!clock_request, "idle: clock not requested after the drain");
+  endtask
+
+  initial begin
+    qualifier_percent = '{default: 0};
+    planted_valid = '{default: 0};
+    repeat (5) @(negedge free_clk);
+    core_rst_n = 1'b1;
+    repeat (4) @(negedge usb_clk);
+    usb_rst_n = 1'b1;
+    repeat (20) @(negedge free_clk);
+
+    test_registers();
+    test_qualifier_storage();
+    test_long_gap();
+    test_pre_trigger();
+    test_sequencer();
+    test_external();
+    test_full_buffer();
+    test_usb_reset();
+    test_core_reset();
+    test_manual_drain();
+
+    check(usb.protocol_errors == 0, $sformatf("usb: %0d protocol errors", usb.protocol_errors));
+    finish_report();
+  end
+
+  initial begin
+    #1s;
+    check(1'b0, "bench timeout");
+    finish_report();
+  end
+
+endmodule
