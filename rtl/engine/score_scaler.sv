@@ -1,0 +1,129 @@
+module score_scaler (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               capture,
+  input  logic [7:0][41:0]   dot,
+  input  logic               capture_slot,
+  input  logic               capture_bank,
+  input  logic               capture_last,
+  input  logic               capture_in_window,
+  input  logic [4:0]         capture_window_index,
+
+  input  logic [1:0][17:0]   score_multiplier,
+  input  logic [1:0][5:0]    score_shift,
+
+  output logic               score_next_valid,
+  output logic               score_next_slot,
+  output logic [2:0]         score_next_head,
+
+  output logic               score_valid,
+  output logic [2:0]         score_head,
+  output logic               score_slot,
+  output logic               score_last,
+  output logic               score_in_window,
+  output logic [4:0]         score_window_index,
+  output logic signed [31:0] score
+);
+
+  localparam int STAGES = 4;
+  localparam logic signed [63:0] SCORE_LIMIT = 64'sd2147483647;
+
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] head;
+    logic       slot;
+    logic       last;
+    logic       in_window;
+    logic [4:0] window_index;
+  } tag_t;
+
+  // hold the eight dots while the next key accumulates
+  logic [7:0][41:0] held;
+  logic             held_slot, held_bank, held_last, held_in_window;
+  logic [4:0]       held_window_index;
+  logic             active;
+  logic [3:0]       phase;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      held <= dot;
+      held_slot <= capture_slot;
+      held_bank <= capture_bank;
+      held_last <= capture_last;
+      held_in_window <= capture_in_window;
+      held_window_index <= capture_window_index;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      phase <= '0;
+    end else if (capture) begin
+      active <= 1'b1;
+      phase <= '0;
+    end else if (active) begin
+      phase <= phase + 1'b1;
+      if (phase == 4'd15) active <= 1'b0;
+    end
+  end
+
+  // one head every two cycles
+  tag_t               tag [STAGES+1];
+  logic signed [41:0] operand;
+  logic signed [17:0] multiplier;
+  logic [5:0]         shift [STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage <= STAGES; stage++) tag[stage] <= '0;
+    end else begin
+      tag[0] <= '{valid: active && !phase[0], head: phase[3:1], slot: held_slot,
+                  last: held_last && phase[3:1] == 3'd7, in_window: held_in_window,
+                  window_index: held_window_index};
+      for (int stage = 1; stage <= STAGES; stage++) tag[stage] <= tag[stage-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand <= held[phase[3:1]];
+    multiplier <= score_multiplier[held_bank];
+    shift[0] <= score_shift[held_bank];
+    for (int stage = 1; stage < STAGES; stage++) shift[stage] <= shift[stage-1];
+  end
+
+  // product from three 18 by 18 partial products
+  logic signed [35:0] partial_low, partial_middle, partial_high;
+  logic signed [63:0] product;
+  logic signed [63:0] rounded;
+
+  always_ff @(posedge clk) begin
+    partial_low <= $signed({1'b0, operand[16:0]}) * multiplier;
+    partial_middle <= $signed({1'b0, operand[33:17]}) * multiplier;
+    partial_high <= 18'($signed(operand[41:34])) * multiplier;
+    product <= 64'(partial_low) + (64'(partial_middle) <<< 17) + (64'(partial_high) <<< 34);
+    rounded <= shift[2] == 6'd0 ? product : product + (64'sd1 <<< (shift[2] - 6'd1));
+  end
+
+  logic signed [63:0] shifted;
+
+  assign shifted = rounded >>> shift[3];
+
+  always_ff @(posedge clk) begin
+    if (shifted > SCORE_LIMIT) score <= 32'(SCORE_LIMIT);
+    else if (shifted < -SCORE_LIMIT) score <= 32'(-SCORE_LIMIT);
+    else score <= shifted[31:0];
+  end
+
+  assign score_next_valid = tag[STAGES-1].valid;
+  assign score_next_slot = tag[STAGES-1].slot;
+  assign score_next_head = tag[STAGES-1].head;
+  assign score_valid = tag[STAGES].valid;
+  assign score_head = tag[STAGES].head;
+  assign score_slot = tag[STAGES].slot;
+  assign score_last = tag[STAGES].last;
+  assign score_in_window = tag[STAGES].in_window;
+  assign score_window_index = tag[STAGES].window_index;
+
+endmodule
