@@ -47,6 +47,7 @@ module score_engine
   input  logic [14:0] load_write_event_page,
   input  logic [4:0]  load_write_event_first_slot,
   input  logic [5:0]  load_write_event_count,
+  input  logic [31:0] load_write_event_sequence,
 
   output logic        store_read_enable,
   output logic [13:0] store_read_address,
@@ -345,6 +346,7 @@ module score_engine
   end
 
   // load conflicts against keys whose page is not yet fetched
+  // loads up to the step's dependency are the keys it waits for, so only later loads count
   logic [19:0] event_key;
   logic        event_present;
   logic [1:0]  conflict_hit;
@@ -355,6 +357,7 @@ module score_engine
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       conflict_hit[slot] = event_present && slot_occupied[slot] && !slot_fetch_done[slot] && !slot_rejected[slot]
+                           && $signed(load_write_event_sequence - slot_depends_on[slot]) > 0
                            && 16'(load_write_event_page)
                               >= 16'(slot_base_page[slot]) + 16'(slot_pages_fetched[slot])
                            && 21'(event_key) < {1'b0, slot_base_page[slot], 5'd0} + 21'(slot_key_count[slot]);
@@ -362,6 +365,7 @@ module score_engine
   end
 
   assign accept_conflict = event_present && load_write_event_page >= step_base_page
+                           && $signed(load_write_event_sequence - step_depends_on) > 0
                            && 21'(event_key) < {1'b0, step_base_page, 5'd0} + 21'(step_key_count);
 
   // key issue, one key every 16 cycles

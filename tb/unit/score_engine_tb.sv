@@ -58,6 +58,7 @@ module score_engine_tb;
   logic [14:0] load_write_event_page = '0;
   logic [4:0]  load_write_event_first_slot = '0;
   logic [5:0]  load_write_event_count = '0;
+  logic [31:0] load_write_event_sequence = '0;
 
   logic        store_read_enable;
   logic [13:0] store_read_address;
@@ -88,6 +89,7 @@ module score_engine_tb;
     .step_depends_on, .result_valid, .result_ready, .result_data, .result_last,
     .fetch_valid, .fetch_ready, .fetch_page, .fetch_key_count, .written_sequence,
     .load_write_event_valid, .load_write_event_page, .load_write_event_first_slot, .load_write_event_count,
+    .load_write_event_sequence,
     .store_read_enable, .store_read_address, .store_read_data, .store_read_corrected,
     .store_read_uncorrectable, .page_valid, .page_release_valid, .page_release_slot,
     .bank_in_use, .clock_request
@@ -374,6 +376,7 @@ module score_engine_tb;
     load_write_event_page = 15'(page);
     load_write_event_first_slot = 5'(first_slot);
     load_write_event_count = 6'(count);
+    load_write_event_sequence = written_sequence + 32'h100;
   endtask
 
   task automatic send_load_event(int page, int first_slot, int count);
