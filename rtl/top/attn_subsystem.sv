@@ -77,9 +77,7 @@ module attn_subsystem (
   logic        reg_valid, reg_write;
   logic [15:0] reg_address;
   logic [31:0] reg_write_data;
-  logic        host_reg_hit;
-  logic [31:0] host_reg_read_data;
-  logic [1:0]  engine_reg_hit, angle_reg_hit, store_reg_hit;
+  logic [1:0]  engine_reg_hit, store_reg_hit;
   logic [31:0] engine_reg_read_data [2];
   logic [31:0] store_reg_read_data [2];
   logic        reg_hit;
