@@ -27,7 +27,7 @@ OPERATORS = [
     ("one_to_zero", r"1'b1", "1'b0", "rtl"),
     ("zero_to_one", r"1'b0", "1'b1", "rtl"),
     ("invert_condition", r"\bif \((.*)\)", r"if (!(\1))", "rtl"),
-    ("frequency_halved", r"FREQUENCY (PORT|NET) (\S+) (\d+(?:\.\d+)?) MHZ", None, "constraint"),
+    ("frequency_halved", r"FREQUENCY (PORT|NET) (\S+) (\d+(?:\.\d+)?) MHz", None, "constraint"),
     ("io_standard_changed", r"IO_TYPE=LVCMOS33", "IO_TYPE=LVCMOS25", "constraint"),
 ]
 
@@ -74,7 +74,7 @@ def apply_operator(operator, line):
         return None
     if name == "frequency_halved":
         value = float(match.group(3)) / 2
-        new = f"FREQUENCY {match.group(1)} {match.group(2)} {value:g} MHZ"
+        new = f"FREQUENCY {match.group(1)} {match.group(2)} {value:g} MHz"
         return line[:match.start()] + new + line[match.end():]
     return line[:match.start()] + match.expand(replacement) + line[match.end():]
 
