@@ -13,6 +13,7 @@ Rotary query-key score subsystem
    page_store
    memory_path
    host_port
+   trace
    clocks_resets
    crossings
    pins

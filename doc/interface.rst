@@ -57,8 +57,9 @@ trigger_in[1:0]        in     async      external trace triggers
 trigger_out            out    core       trace trigger output
 =====================  =====  =========  ==================================================
 
-The trace unit is not part of this build. Its pads are constrained and held inactive:
-usb_rd_n, usb_wr_n, usb_oe_n and usb_siwu_n are driven high, usb_data_oe is low and trigger_out is low.
+The FT232H bridge is used in the drain direction only, so usb_rd_n and usb_oe_n stay high and
+usb_data_in and usb_rxf_n are not used. The trace unit, its registers at 0x0100 to 0x01FF and its
+probe groups are described in :doc:`trace`.
 
 Register bus
 ------------
@@ -105,6 +106,7 @@ Addr    Name                    Access  Content
 0x0064  MDIO_STATUS             RO      [15:0] read data, [31] busy
 0x0080  ENGINE_STATUS_0         RO      [1:0] steps queued or running, [31:16] steps completed (wrapping)
 0x00A0  ENGINE_STATUS_1         RO      the same for engine 1
+0x0100  trace registers                 0x0100 to 0x01FF, listed in :doc:`trace`
 ======  ======================  ======  =====================================================================
 
 The per-model registers come in two banks, b = 0 and 1, at 0x1000 + 0x200 b.
@@ -258,13 +260,14 @@ rx         MAC receive, frame in flight             Committed frames and the FIF
                                                     that stops resets the domain on its first returning edges
 tx         MAC transmit, frame in flight            The transmit FIFO's unsent frames are kept and sent after
                                                     the reset, the frame cut by the reset is lost
-usb        drain logic                              Nothing is captured in this build
+usb        drain writer and the USB side of the     Capture is kept. A drain in progress restarts from its
+           crossing FIFO                            header once the domain leaves reset
 =========  =======================================  ==========================================================
 
 Trace entries
 -------------
 
-The trace unit is specified here and built later. An entry is 144 bits: 128 bits of the selected bus,
+An entry is 144 bits: 128 bits of the selected bus,
 a 15-bit timestamp and an entry type bit (0 sample, 1 wrap). A wrap entry is stored before a sample
 whenever the timestamp has wrapped since the last stored entry, and its data field holds the number
 of wraps, so a gap of any length is measured and a wrap entry is never confused with a sample.

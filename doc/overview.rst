@@ -22,7 +22,7 @@ page_store          2      core            2,048 keys in (72,64) SECDED words, r
 memory_path         1      core, sdram     page DMA, speed bridge, SDRAM controller
 host_port           1      core, rx, tx    RGMII, MAC, ARP, IPv4, UDP, commands, register bus, MDIO
 clock_reset         1      all             reset synchronizers, clock-presence detectors
-trace               1      core, usb       not built yet, pads held inactive
+trace_unit          1      core, usb       probe select, triggers, 4,096-entry capture, FT232H drain
 ==================  =====  ==============  ==============================================================
 
 Engine 0 serves key-value head 0 and engine 1 serves head 1. Each engine has its own generator and

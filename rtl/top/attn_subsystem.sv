@@ -80,12 +80,14 @@ module attn_subsystem (
   logic [1:0]  engine_reg_hit, store_reg_hit;
   logic [31:0] engine_reg_read_data [2];
   logic [31:0] store_reg_read_data [2];
+  logic        trace_reg_hit;
+  logic [31:0] trace_reg_read_data;
   logic        reg_hit;
   logic [31:0] reg_read_data;
 
-  assign reg_hit = |engine_reg_hit | |store_reg_hit;
+  assign reg_hit = |engine_reg_hit | |store_reg_hit | trace_reg_hit;
   assign reg_read_data = engine_reg_read_data[0] | engine_reg_read_data[1]
-                       | store_reg_read_data[0] | store_reg_read_data[1];
+                       | store_reg_read_data[0] | store_reg_read_data[1] | trace_reg_read_data;
 
   // memory path and host port links
   logic        load_command_valid, load_command_ready;
@@ -351,14 +353,90 @@ module attn_subsystem (
     );
   end
 
-  // trace pads held inactive until the trace unit is built
-  assign usb_data_out = '0;
-  assign usb_data_oe = 1'b0;
-  assign usb_rd_n = 1'b1;
-  assign usb_wr_n = 1'b1;
-  assign usb_oe_n = 1'b1;
-  assign usb_siwu_n = 1'b1;
-  assign trigger_out = 1'b0;
+  // trace probes
+  // read data reaches the engine STORE_READ_LATENCY cycles after its read enable
+  logic [page_store_pkg::STORE_READ_LATENCY-1:0] store_read_pending [2];
+  logic [127:0] probe_data [8];
+  logic [7:0]   probe_qualifier;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      store_read_pending[0] <= '0;
+      store_read_pending[1] <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++)
+        store_read_pending[e] <= {store_read_pending[e][page_store_pkg::STORE_READ_LATENCY-2:0], store_read_enable[e]};
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_key_probe
+    assign probe_data[e] = 128'({store_read_address[e], store_read_corrected[e], store_read_uncorrectable[e],
+                            store_read_data[e]});
+    assign probe_qualifier[e] = store_read_pending[e][page_store_pkg::STORE_READ_LATENCY-1];
+
+    assign probe_data[2 + e] = 128'({result_last[e], result_ready[e], result_data[e]});
+    assign probe_qualifier[2 + e] = result_valid[e] && result_ready[e];
+  end
+
+  assign probe_data[4] = 128'({fetch_valid, fetch_ready, fetch_page[1], fetch_key_count[1], fetch_page[0],
+                          fetch_key_count[0], page_fill_done_valid, page_fill_done_slot[1], page_fill_done_slot[0],
+                          page_release_valid, page_release_slot[1], page_release_slot[0],
+                          load_write_event_valid, load_write_event_page, load_write_event_first_slot,
+                          load_write_event_count});
+  assign probe_qualifier[4] = |(fetch_valid & fetch_ready) | |page_fill_done_valid | |page_release_valid
+                              | load_write_event_valid;
+
+  assign probe_data[5] = 128'({load_command_valid, load_command_ready, load_data_valid, load_data_ready,
+                          load_done_valid, memory_ready, memory_reset_event, load_command_page,
+                          load_command_first_slot, load_command_count, load_data, load_command_sequence,
+                          load_done_sequence[15:0]});
+  assign probe_qualifier[5] = (load_command_valid && load_command_ready) || (load_data_valid && load_data_ready)
+                              || load_done_valid || memory_reset_event;
+
+  assign probe_data[6] = 128'({step_valid, query_valid, step_bank, step_tag, step_key_count, step_base_page,
+                          step_window_count, step_depends_on, step_query_position});
+  assign probe_qualifier[6] = |step_valid;
+
+  assign probe_data[7] = 128'({reg_valid, reg_write, reg_hit, reg_address, reg_write_data, reg_read_data, bank_in_use,
+                          engine_enable, step_queue_full, step_accept_ready, engine_clock_request});
+  assign probe_qualifier[7] = reg_valid;
+
+  // trace capture and drain
+  logic trace_clock_request, trace_clk;
+
+  clock_gate trace_gate (
+    .clk(core_clk),
+    .enable(trace_clock_request | !core_rst_n),
+    .test_enable(1'b0),
+    .gated_clk(trace_clk)
+  );
+
+  trace_unit trace (
+    .core_clk(trace_clk),
+    .core_rst_n(core_rst_n),
+    .clock_request(trace_clock_request),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_address(reg_address),
+    .reg_write_data(reg_write_data),
+    .reg_hit(trace_reg_hit),
+    .reg_read_data(trace_reg_read_data),
+    .probe_data(probe_data),
+    .probe_qualifier(probe_qualifier),
+    .trigger_in(trigger_in),
+    .trigger_out(trigger_out),
+    .usb_clk(usb_clk),
+    .usb_rst_n(usb_rst_n),
+    .usb_data_in(usb_data_in),
+    .usb_data_out(usb_data_out),
+    .usb_data_oe(usb_data_oe),
+    .usb_rxf_n(usb_rxf_n),
+    .usb_txe_n(usb_txe_n),
+    .usb_rd_n(usb_rd_n),
+    .usb_wr_n(usb_wr_n),
+    .usb_oe_n(usb_oe_n),
+    .usb_siwu_n(usb_siwu_n)
+  );
 
   // status lamps
   assign led = {usb_clk_present, rx_clk_present, memory_ready, engine_enable, pll_locked_core};

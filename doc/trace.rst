@@ -1,0 +1,375 @@
+Trace unit
+==========
+
+The trace unit (``trace_unit``) records one selected group of core buses into a buffer of 4,096
+entries, triggered by two value-and-mask comparators, a two-step sequencer, a register write or the
+trigger pins, and then drains the buffer, oldest entry first, to the host through the FT232H in
+synchronous 245 FIFO mode. The entry format is defined in :doc:`interface` (Trace entries). The
+capture logic, the register slave and the core side of the drain run on ``core_clk``, which is the
+gated core clock: the subsystem places a ``clock_gate`` in front of the unit with ``clock_request`` as
+its enable. The USB side runs on ``usb_clk``, the FT232H CLKOUT.
+
+Ports
+-----
+
+============================  ====  =====  ============================================================
+Port                          Dir   Width  Function
+============================  ====  =====  ============================================================
+``core_clk``                  in    1      gated core clock, 40 MHz
+``core_rst_n``                in    1      core reset, asynchronous assert, synchronous release
+``clock_request``             out   1      the unit needs ``core_clk`` in this cycle
+``reg_valid``                 in    1      register request, one cycle
+``reg_write``                 in    1      write when high, read when low
+``reg_address``               in    16     byte address
+``reg_write_data``            in    32     write data
+``reg_hit``                   out   1      address decoded here, one cycle after the request
+``reg_read_data``             out   32     read data with ``reg_hit``, zero otherwise
+``probe_data[8]``             in    128    one bus per group, on ``core_clk``
+``probe_qualifier``           in    8      one per group, the group's value is stored when high
+``trigger_in``                in    2      external trigger pins, asynchronous
+``trigger_out``               out   1      high from the trigger to the next arm, from an I/O flop
+``usb_clk``                   in    1      FT232H CLKOUT, 60 MHz
+``usb_rst_n``                 in    1      usb reset, released only while CLKOUT is present
+``usb_data_in``               in    8      FIFO data bus input, unused because the unit only writes
+``usb_data_out``              out   8      FIFO data bus output, from I/O flops
+``usb_data_oe``               out   1      drive the data bus, low while the usb domain is in reset
+``usb_rxf_n``                 in    1      unused
+``usb_txe_n``                 in    1      low when the chip can take a byte on the next edge
+``usb_rd_n``, ``usb_oe_n``    out   1      held high
+``usb_wr_n``                  out   1      write strobe, from an I/O flop
+``usb_siwu_n``                out   1      send immediate, from an I/O flop
+============================  ====  =====  ============================================================
+
+Every probe group is a 128-bit bus with its own qualifier. The subsystem top wires the groups below
+from the buses between units, with the first field listed in the most significant bits and the bus
+zero-extended to 128 bits. The scores and softmax state inside an engine are seen in its result stream.
+
+=====  =======================================================================  ============================
+Group  Fields                                                                   Qualifier
+=====  =======================================================================  ============================
+0, 1   engine 0 or 1 key stream: page-store read address, corrected, uncorrect-  page-store read data valid
+       able, 64-bit read data
+2, 3   engine 0 or 1 result stream: last, ready, 32-bit result word              result word accepted
+4      page fetch, fill and release of both engines, load write events          any of those handshakes
+5      load commands and data toward the memory path, load done, memory ready   any of those handshakes
+       and reset event
+6      step dispatch: valid, query valid, bank, tag, key count, base page,       a step handed to an engine
+       window count, dependency, query position
+7      register bus request and response, bank in use, engine enables, queue    register request
+       states, engine clock requests
+=====  =======================================================================  ============================
+
+Capture
+-------
+
+A capture starts with a write of 1 to TRACE_CONTROL bit 0 (arm). The unit waits 8 cycles, so that the
+probe pipeline and the trigger synchronizers hold values from after the write, then clears the
+timestamp and starts storing. From then on every cycle in which the selected group's qualifier is high
+stores one sample entry. The timestamp is a 15-bit count of core cycles from the start of storing, so
+it wraps every 32,768 cycles (819.2 us at 40 MHz).
+
+==========  ==========================================================================
+Bits        Content
+==========  ==========================================================================
+127:0       sample: the group's bus. Wrap entry: [31:0] wrap count, [127:32] zero
+142:128     timestamp of the cycle in which the sample was taken
+143         entry type, 0 sample, 1 wrap
+==========  ==========================================================================
+
+A wrap entry is stored immediately before a sample whenever the timestamp has wrapped at least once
+since the previous stored entry, or since storing began. It carries the number of wraps, saturating
+at 2^32 - 1, and the timestamp of the sample that follows it. Two consecutive samples taken at
+timestamps t1 and t2 with a wrap count W between them (0 without a wrap entry) are therefore
+32,768 W + t2 - t1 cycles apart. The buffer is two banks of ``sram_sdp`` (144 bits by 2,048 entries),
+one for even and one for odd entry addresses, so a wrap entry and its sample are written in the same
+cycle and no sample is lost. Yosys maps each bank onto 16 DP16KD in 2,048 x 9 mode (16 wide, one
+deep), 32 in all, so the only read multiplexer is the bank select.
+
+Before the trigger the buffer is a ring and keeps the most recent 4,096 entries. When the trigger
+fires, the entries stored before the trigger entry are cut to at most TRACE_PRE_TRIGGER. The capture
+then stores TRACE_POST_TRIGGER entries, starting with the trigger entry, and stops. A post-trigger
+count of 0 acts as 1, and the count is reduced to 4,096 minus the pre-trigger entries kept, so the
+post-trigger entries never overwrite them. The trigger entry is the sample of the trigger cycle when
+the qualifier is high, otherwise the next entry stored. A wrap entry written in the trigger cycle
+counts as a pre-trigger entry. If the last free post-trigger place would have to take both a wrap
+entry and its sample, neither is stored and the capture stops.
+
+A write of 1 to TRACE_CONTROL bit 1 (stop) ends a capture at once. A capture stopped before its
+trigger keeps the last 4,096 entries, or all of them if fewer were stored, and reports no trigger
+index. A new arm abandons the capture and any drain of it.
+
+=====  ===================  ============================================================
+Code   Capture state        Meaning
+=====  ===================  ============================================================
+0      idle                 no capture since reset
+1      arming               8 cycles after the arm write
+2      first condition      storing, waiting for the first condition
+3      second condition     storing, counting the second condition
+4      post-trigger         storing the post-trigger entries
+5      done                 the buffer holds a finished capture
+=====  ===================  ============================================================
+
+Triggers
+--------
+
+Each comparator matches a sample when its qualifier is high and ``(data ^ value) & mask`` is zero. A
+mask bit of 1 compares its data bit, so an all-zero mask matches every qualified sample. A trigger pin
+is synchronized by two flops and counts as an event on its rising edge. A pulse must be high and then
+low for at least two core cycles (50 ns) to be seen once. The event goes with the sample taken two or
+three core cycles after the pin rises, depending on where the edge falls in the cycle.
+
+The sequencer has two steps, each an OR of the events selected in TRACE_SEQUENCE (bit 0 comparator A,
+bit 1 comparator B, bit 2 ``trigger_in[0]``, bit 3 ``trigger_in[1]``). The first step passes on any of
+its events, or at once when it selects none. From the following cycle the second step counts its
+events, and the trigger fires on the event that makes the count reach the programmed value. A second
+step that selects no event never fires. A write of 1 to TRACE_CONTROL bit 2 fires the trigger from
+either step. Written together with the arm bit, it fires in the first storing cycle. For example,
+"comparator A, then comparator B or ``trigger_in[0]`` three times" is TRACE_SEQUENCE = 0x0003_0061.
+
+``trigger_out`` is high from the trigger until the next arm or core reset.
+
+Drain
+-----
+
+When a capture finishes, the unit drains it, if TRACE_CONTROL bit 8 (automatic drain) is set. A write
+of 1 to bit 3 drains the stored capture again, as often as needed, and bit 4 abandons a drain. Every
+drain begins with a handshake that empties the clock-crossing FIFO at both ends (see Resets), then
+sends a header frame and the capture's entries, oldest first. Every frame is 18 bytes, and byte k of
+a frame holds bits 8k + 7 to 8k, so an entry is sent little-endian: 16 data bytes, then the timestamp
+low byte, then the type bit with the timestamp's upper seven bits.
+
+======  ===================================================================
+Bytes   Header content
+======  ===================================================================
+0 to 3  marker 0x54, 0x52, 0x43, 0x45 ("TRCE")
+4, 5    number of entries N, 0 to 4,096
+6, 7    trigger index (entries before the trigger entry), 0xFFFF if none
+8       [0] triggered, [1] stopped by TRACE_CONTROL
+9       [2:0] probe group at arming
+10, 11  capture number, counted by every arm
+12-17   zero
+======  ===================================================================
+
+A full capture is 18 x 4,097 = 73,746 bytes. The core side reads the buffer one entry ahead of the
+serializer and writes one 16-bit word a cycle, with a last-word flag, into a 16-word ``async_fifo``
+(80 MB/s). The USB side sends the low byte of each word first and writes at most one byte per CLKOUT
+(60 MB/s), so the rate is set by how fast the host empties the FT232H. SIWU# is strobed low for three
+CLKOUT cycles after the last byte of a drain, so the chip sends its partial packet at once instead of
+waiting for its latency timer. The data sheet gives no minimum width for the strobe. The drain is
+complete (TRACE_STATUS bit 6 low) when the FIFO is empty, at which point at most five bytes are still
+in the FIFO's output register and the USB writer.
+
+=====  ==========================================================
+Code   Drain state
+=====  ==========================================================
+0      idle
+1      waiting for the USB side's acknowledge of an earlier round to clear
+2      flush requested
+3      clearing the core end of the FIFO
+4      waiting for the USB side to come up
+5      sending
+6      waiting for the FIFO to empty
+=====  ==========================================================
+
+USB write
+~~~~~~~~~
+
+The chip takes a byte on a rising CLKOUT edge when WR# and TXE# are both low at that edge (FT232H
+Single Channel Hi-Speed USB to Multipurpose UART/FIFO IC Datasheet, section 4.4.2). Because TXE# may
+rise on any edge, the writer decides on the same edge as the chip whether the byte on the bus was
+taken. TXE# therefore goes through a delay cell and at most two LUT levels into the flops that drive
+the next byte and WR#, without a register of its own. A byte stays on the bus until it is taken, so
+none is lost or repeated when TXE# rises while WR# is low. WR# is only driven low after TXE# has been
+seen low. Data, WR# and SIWU# leave from I/O flops (``io_out_reg``) and TXE# passes through
+``input_delay`` (DELAYG, ``TXE_DELAY_STEPS`` = 80). RD# and OE# are held high, so the chip never
+drives the bus.
+
+The budget below uses the figures of Table 4.1 of the same datasheet (D) and assumed board and device
+figures (A). The device figures match those assumed for the RGMII receive budget in :doc:`host_port`
+and must be replaced by the routed full-chip delays.
+
+=============================================================  =========  ====
+Item                                                           Value      Kind
+=============================================================  =========  ====
+CLKOUT period (t1)                                             16.67 ns   D
+CLKOUT board delay to the FPGA, and each signal's board delay  0.5 ns     A
+CLKOUT insertion delay through the primary clock tree          2.0 ns     A
+output flop clock to pad, LVCMOS33, maximum and minimum        3.5, 2.0   A
+data and WR# setup before CLKOUT (t12, t14)                    7.5 ns     D
+data and WR# hold (t13, t15)                                   0 ns       D
+CLKOUT to TXE# (t11), maximum and minimum                      9.0, 0     D
+input buffer, maximum and minimum                              1.0, 0.8   A
+DELAYG, 80 steps of 25 ps                                      2.0 ns     A
+routing and two LUT levels to the flops, maximum and minimum   3.0, 1.0   A
+output setup slack, 16.67 - 0.5 - 2.0 - 3.5 - 0.5 - 7.5        2.67 ns
+output hold slack, 0.5 + 2.0 + 2.0 + 0.5                       5.0 ns
+TXE# setup slack, 19.17 - (9.0 + 0.5 + 1.0 + 2.0 + 3.0)        3.67 ns
+TXE# hold slack, (0.5 + 0.8 + 2.0 + 1.0) - (0.5 + 2.0)         1.8 ns
+=============================================================  =========  ====
+
+The TXE# setup is taken against the next edge at the flops, 16.67 + 0.5 + 2.0 = 19.17 ns after the
+CLKOUT edge at the chip. Without the delay cell the TXE# hold slack is -0.2 ns on these figures.
+
+Registers
+---------
+
+The unit decodes the registers below. Other addresses from 0x0100 to 0x01FF are not hit. Configuration
+writes take effect at once, so they are made before arming.
+
+======  ======================  ======  ================================================================
+Addr    Name                    Access  Content
+======  ======================  ======  ================================================================
+0x0100  TRACE_CONTROL           RW      [0] arm, [1] stop, [2] software trigger, [3] drain,
+                                        [4] abort drain (write 1, read 0), [8] automatic drain (reset 1)
+0x0104  TRACE_STATUS            RO      [2:0] capture state, [4] triggered, [5] stopped by register,
+                                        [6] drain active, [7] drain waiting for the USB side,
+                                        [10:8] drain state, [31:16] capture number
+0x0108  TRACE_GROUP             RW      [2:0] probe group (reset 0)
+0x010C  TRACE_PRE_TRIGGER       RW      [11:0] entries kept before the trigger entry (reset 1,024)
+0x0110  TRACE_POST_TRIGGER      RW      [12:0] entries stored from the trigger entry on (reset 3,072)
+0x0114  TRACE_SEQUENCE          RW      [3:0] first step events, [7:4] second step events,
+                                        [31:16] second step count, 0 acts as 1 (reset 0x0001_0000)
+0x0118  TRACE_CAPTURE           RO      [12:0] entries in the capture, [27:16] trigger index,
+                                        [31] triggered
+0x0140  TRACE_A_VALUE_0 to _3   RW      comparator A value, word w at 0x0140 + 4 w holds bits
+                                        32 w + 31 to 32 w (reset 0)
+0x0150  TRACE_A_MASK_0 to _3    RW      comparator A mask, 1 compares the bit (reset 0)
+0x0160  TRACE_B_VALUE_0 to _3   RW      comparator B value
+0x0170  TRACE_B_MASK_0 to _3    RW      comparator B mask
+======  ======================  ======  ================================================================
+
+TRACE_CAPTURE is final in the done state. During a capture it shows the entries stored so far.
+
+Resets
+------
+
+No port accepts a transfer while its logic is in reset. The register bus is not answered, nothing is
+stored, and from the first ``usb_clk`` edge of a usb reset WR# is high. The data bus is released at
+once. When a usb reset is applied with CLKOUT running and WR# low, the chip can take one more byte
+from the released bus on that edge, inside the stream that the reset cuts off.
+
+The two ends of the FIFO are never cleared by a domain reset, because clearing one end while the other
+holds words would replay stale words. They are cleared by a four-phase handshake at the start of every
+drain. The core side raises a request, the USB side holds its end in reset and acknowledges, the core
+side clears its end and drops the request, and the USB side releases its end and drops the
+acknowledge. The USB side also reports, through a flag that its reset sets and the handshake clears,
+that it has been reset since the last handshake, and a drain in progress then starts again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Reset
+     - Cleared
+     - Kept, and what the other side sees
+   * - ``core_rst_n`` alone
+     - Registers (to their reset values), capture, drain and capture number.
+     - The buffer contents, no longer reachable. The USB side sends the words already in the FIFO, at
+       most 37 bytes, so the host sees the stream end before the count in its header, possibly inside
+       an entry, and discards it. The next drain starts with a new header.
+   * - ``usb_rst_n`` alone
+     - The USB writer. The USB end of the FIFO is held in reset until the next handshake.
+     - The capture and the buffer. A drain in progress starts again from its header once the USB side
+       is up, so the host receives the whole capture after the cut stream.
+
+A register access in the first cycle after a core reset ends is answered normally. After a usb reset
+ends, the restarted drain completes its handshake and sends the header first, and no byte is offered
+before that.
+
+Clock request
+-------------
+
+``clock_request`` is high in the cycle of a register request and the one after it, from the arm to the
+end of the capture, in the cycle after a capture finishes, throughout a drain and for 15 cycles after
+reset. When it is low the unit is idle, the capture is done or idle and no drain runs. A stopped clock
+then loses nothing: the probe pipeline and the synchronizers hold values that are refreshed before use
+(the 8 arming cycles and the drain handshake), and every other register holds its value. The FPGA
+``clock_gate`` passes the clock, so these registers keep running there, with the same results.
+
+Clock crossings
+---------------
+
+The bound applies to the routed delay from the launching register to the first synchronizer stage and
+is one ``usb_clk`` period, so a gray-coded pointer never has two bits in flight.
+
+===============================  ============  ====================================  =======  =======
+Signal                           From, to      Synchronizer                          Bound    Routed
+===============================  ============  ====================================  =======  =======
+FIFO write pointer, 5 bits       core to usb   gray code, ``sync_bit``, 2 stages     16.7 ns  1.08 ns
+FIFO read pointer, 5 bits        usb to core   gray code, ``sync_bit``, 2 stages     16.7 ns  1.13 ns
+FIFO data, 17 bits               core to usb   distributed RAM, read only after its  none
+                                               pointer has crossed
+handshake request                core to usb   ``sync_bit``, 2 stages                16.7 ns
+handshake acknowledge, fresh     usb to core   ``sync_bit``, 2 stages                16.7 ns
+``trigger_in[1:0]``              pins to core  ``sync_bit``, 2 stages                none
+===============================  ============  ====================================  =======  =======
+
+The routed figures are the largest delays between the two clocks in the out-of-context run, which
+includes the handshake bits. Each FIFO end is reset by a register in its own domain.
+
+Resources and timing
+--------------------
+
+The unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed out of context on
+the LFE5U-85F-7BG554C with ``core_clk`` at 53.3 MHz and ``usb_clk`` at 80 MHz, a third above their
+running rates (``make trace-ooc``, ``TRACE_SEED`` 1 by default). ``tools/timing_report.py`` checks hold
+on every register endpoint from the routed design. Out of context ``io_out_reg`` and ``input_delay``
+use their silicon view, because nextpnr cannot pack I/O logic without pads.
+
+=====================  ==========  =============================================================
+Item                   Result      Note
+=====================  ==========  =============================================================
+LUT4, logic            2,825       4,500 estimated for the trace unit
+LUT4, carry            328         164 CCU2C
+placed LUT cells       3,305       TRELLIS_COMB, including the 8 distributed RAM blocks
+flip-flops             1,680
+DP16KD                 32          32 estimated
+=====================  ==========  =============================================================
+
+=====  ===============  =============  ==============  =============
+Seed   ``core_clk``     setup, hold    ``usb_clk``     setup, hold
+=====  ===============  =============  ==============  =============
+1      67.7 MHz         3.98, 0.44 ns  224.9 MHz       8.05, 0.47 ns
+2      63.6 MHz         3.02, 0.46 ns  227.7 MHz       8.11, 0.58 ns
+3      61.6 MHz         2.51, 0.47 ns  235.8 MHz       8.26, 0.48 ns
+=====  ===============  =============  ==============  =============
+
+Every run meets both clocks, setup and hold. The ``core_clk`` limit is the trigger-cycle arithmetic
+that cuts the pre-trigger entries to TRACE_PRE_TRIGGER and the post-trigger count to the room left,
+14.8 ns on seed 1.
+
+Verification
+------------
+
+Verilator lint with ``-Wall`` is clean (``make trace-lint``). ``make trace-test`` runs a self-checking
+testbench of the unit alone (``tb/unit/trace``) under Verilator, with the silicon clock gate in front
+of ``core_clk`` and an FT232H behaviour of its own that moves TXE# 5 ns after CLKOUT, fills a 64-byte
+buffer that the host empties every second CLKOUT cycle, and holds TXE# high at random in 10 to 15% of
+the cycles. Every sample drained must be a qualified value of the selected group, with no qualified
+sample skipped, and every gap between samples must equal 32,768 times the wrap count plus the
+timestamp difference. The tests cover:
+
+* qualifier storage, with the comparator value planted on an unselected group and an unqualified cycle;
+* a gap of 100,000 cycles (three wraps) with its single wrap entry;
+* pre-trigger depths of 5, of more entries than were stored, and of 4,000 with the post-trigger count
+  cut to 96, a post-trigger count of 0, and a count of 1 with no sample after the trigger;
+* the sequencer: B before A ignored, A then three masked matches of B (with ``trigger_in[0]`` also
+  selected), with unqualified and other-group matches that must not count;
+* the external trigger on ``trigger_in[1]``, with a pulse on the unselected pin, and ``trigger_out``;
+* a full buffer of 4,096 entries with a wrap inside it, drained byte for byte through TXE# throttling,
+  with one SIWU# strobe;
+* a usb reset in mid-drain with CLKOUT stopped for 3 us, after which the whole capture is sent again,
+  and a core reset in mid-drain, a register access in the first cycle after it and a new capture;
+* the registers, manual and repeated drains, and ``clock_request`` low when idle.
+
+``make trace-four-state`` runs a short Icarus testbench that shows no unknown control output after
+reset and drains a capture of four entries. ``make trace-fault-check`` builds the testbench with a
+byte corrupted in the FT232H behaviour and passes only when the testbench fails. By hand, six changes
+to the RTL each failed the testbench: the wrap count cleared in a wrap cycle, TXE# ignored, the usb
+restart removed, the drain start moved by one entry, the post-trigger count not cut, and the stop on
+the trigger entry removed. The last one passed at first, and the single-entry post-trigger test was
+added for it. A removed reset of the trigger flag failed the four-state run.
+
+The USB budget above is a calculation from assumed figures and has not been checked against routed
+full-chip delays or a board, and the pad paths are not timed out of context. The unit has not yet run
+in the top-level testbench.
