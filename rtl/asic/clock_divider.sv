@@ -9,7 +9,10 @@ module clock_divider #(
 
   localparam int COUNT_BITS = $clog2(DIVIDE);
 
-  logic [COUNT_BITS-1:0] count = '0;
+  logic [COUNT_BITS-1:0] count;
+
+  // power-up value for simulation and the device, since no reset reaches it
+  initial count = '0;
 
   always_ff @(posedge clk) count <= count + 1'b1;
 

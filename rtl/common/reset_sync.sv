@@ -12,14 +12,23 @@ module reset_sync #(
   (* async_reg = "true" *) logic [STAGES-1:0] stage;
 
   if (SYNC_ASSERT) begin : g_sync_assert
-    always_ff @(posedge clk) stage <= {stage[STAGES-2:0], async_rst_n};
+    logic released;
+
+    // Release needs STAGES high samples in a row, so a short high glitch on
+    // the request cannot let the reset go for a cycle.
+    always_ff @(posedge clk) begin
+      stage <= {stage[STAGES-2:0], async_rst_n};
+      released <= &stage;
+    end
+
+    assign rst_n = released;
   end else begin : g_async_assert
     always_ff @(posedge clk or negedge async_rst_n) begin
       if (!async_rst_n) stage <= '0;
       else stage <= {stage[STAGES-2:0], 1'b1};
     end
-  end
 
-  assign rst_n = stage[STAGES-1];
+    assign rst_n = stage[STAGES-1];
+  end
 
 endmodule

@@ -1,0 +1,3 @@
+rtl/common/sync_bit.sv
+rtl/common/reset_sync.sv
+rtl/common/async_fifo.sv

@@ -1,0 +1,171 @@
+module clock_reset #(
+  parameter int RESET_STAGES = 2,
+  parameter int PRESENCE_DIVIDE = 16,
+  parameter int PRESENT_TOGGLES = 16,
+  parameter int SILENCE_CYCLES = 128,
+  parameter int SOFT_RESET_CYCLES = 8
+) (
+  input  logic       core_clk,
+  input  logic       sdram_clk,
+  input  logic       rx_clk,
+  input  logic       tx_clk,
+  input  logic       usb_clk,
+  input  logic [2:0] pll_locked,
+  input  logic       reset_button_n,
+  input  logic [4:0] soft_reset_request,
+
+  output logic       core_rst_n,
+  output logic       sdram_rst_n,
+  output logic       rx_rst_n,
+  output logic       tx_rst_n,
+  output logic       usb_rst_n,
+
+  output logic [2:0] pll_locked_core,
+  output logic       rx_clk_present,
+  output logic       usb_clk_present
+);
+
+  localparam int CORE = 0;
+  localparam int SDRAM = 1;
+  localparam int RX = 2;
+  localparam int TX = 3;
+  localparam int USB = 4;
+
+  localparam int STRETCH_BITS = $clog2(SOFT_RESET_CYCLES);
+  localparam int SILENCE_BITS = $clog2(SILENCE_CYCLES + 1);
+  localparam int TOGGLE_BITS = $clog2(PRESENT_TOGGLES + 1);
+
+  // monitor reset
+  // The detectors and stretchers answer only to the core PLL, so a soft or
+  // button reset never clears the presence state that releases rx and usb.
+  logic monitor_rst_n;
+
+  reset_sync #(.STAGES(RESET_STAGES)) monitor_reset (
+    .clk(core_clk), .async_rst_n(pll_locked[0]), .rst_n(monitor_rst_n)
+  );
+
+  // lock status
+  sync_bit #(.WIDTH(3), .STAGES(2)) lock_sync (
+    .clk(core_clk), .rst_n(monitor_rst_n), .async_in(pll_locked), .sync_out(pll_locked_core)
+  );
+
+  // soft reset stretch
+  logic [4:0] soft_hold;
+
+  for (genvar d = 0; d < 5; d++) begin : g_stretch
+    logic [STRETCH_BITS-1:0] remaining;
+
+    always_ff @(posedge core_clk or negedge monitor_rst_n) begin
+      if (!monitor_rst_n) begin
+        remaining <= '0;
+        soft_hold[d] <= 1'b0;
+      end else begin
+        if (soft_reset_request[d]) remaining <= STRETCH_BITS'(SOFT_RESET_CYCLES - 1);
+        else if (remaining != '0) remaining <= remaining - 1'b1;
+        soft_hold[d] <= soft_reset_request[d] || remaining != '0;
+      end
+    end
+  end
+
+  // clock presence
+  logic [1:0] external_clk;
+  logic [1:0] present;
+
+  assign external_clk = {usb_clk, rx_clk};
+
+  for (genvar c = 0; c < 2; c++) begin : g_presence
+    logic divided, divided_phase;
+    logic divided_synced, divided_last, toggled;
+    logic [SILENCE_BITS-1:0] silence;
+    logic [TOGGLE_BITS-1:0] toggles;
+
+    // free-running and resetless, so it shows the clock while its domain is held
+    clock_divider #(.DIVIDE(PRESENCE_DIVIDE)) divider (
+      .clk(external_clk[c]), .divided_clk(divided), .phase_enable(divided_phase)
+    );
+
+    sync_bit #(.STAGES(2)) divided_sync (
+      .clk(core_clk), .rst_n(monitor_rst_n), .async_in(divided), .sync_out(divided_synced)
+    );
+
+    assign toggled = divided_synced ^ divided_last;
+
+    always_ff @(posedge core_clk or negedge monitor_rst_n) begin
+      if (!monitor_rst_n) begin
+        divided_last <= 1'b0;
+        silence <= '0;
+        toggles <= '0;
+        present[c] <= 1'b0;
+      end else begin
+        divided_last <= divided_synced;
+
+        if (toggled) silence <= '0;
+        else if (silence != SILENCE_BITS'(SILENCE_CYCLES)) silence <= silence + 1'b1;
+
+        if (silence == SILENCE_BITS'(SILENCE_CYCLES)) begin
+          toggles <= '0;
+          present[c] <= 1'b0;
+        end else if (toggled && toggles != TOGGLE_BITS'(PRESENT_TOGGLES)) begin
+          toggles <= toggles + 1'b1;
+        end else if (toggles == TOGGLE_BITS'(PRESENT_TOGGLES)) begin
+          present[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign rx_clk_present = present[0];
+  assign usb_clk_present = present[1];
+
+  // release conditions on core_clk
+  // Each condition is one register so that the asynchronous reset inputs
+  // below see no glitch from the core logic.
+  logic [4:0] release_request;
+
+  always_ff @(posedge core_clk or negedge monitor_rst_n) begin
+    if (!monitor_rst_n) begin
+      release_request <= 5'b01011;
+    end else begin
+      release_request[CORE] <= !soft_hold[CORE];
+      release_request[SDRAM] <= !soft_hold[SDRAM];
+      release_request[RX] <= rx_clk_present && !soft_hold[RX];
+      release_request[TX] <= !soft_hold[TX];
+      release_request[USB] <= usb_clk_present && !soft_hold[USB];
+    end
+  end
+
+  // domain resets
+  reset_sync #(.STAGES(RESET_STAGES)) core_reset (
+    .clk(core_clk),
+    .async_rst_n(reset_button_n && pll_locked[0] && release_request[CORE]),
+    .rst_n(core_rst_n)
+  );
+
+  reset_sync #(.STAGES(RESET_STAGES)) sdram_reset (
+    .clk(sdram_clk),
+    .async_rst_n(reset_button_n && pll_locked[1] && release_request[SDRAM]),
+    .rst_n(sdram_rst_n)
+  );
+
+  reset_sync #(.STAGES(RESET_STAGES)) tx_reset (
+    .clk(tx_clk),
+    .async_rst_n(reset_button_n && pll_locked[2] && release_request[TX]),
+    .rst_n(tx_rst_n)
+  );
+
+  reset_sync #(.STAGES(RESET_STAGES)) usb_reset (
+    .clk(usb_clk),
+    .async_rst_n(reset_button_n && release_request[USB]),
+    .rst_n(usb_rst_n)
+  );
+
+  // The receive reset is asserted on rx_clk edges because the receive FIFO
+  // keeps its committed pointer across it. A stopped clock therefore applies
+  // the reset on its second returning edge.
+  reset_sync #(.STAGES(RESET_STAGES), .SYNC_ASSERT(1'b1)) rx_reset (
+    .clk(rx_clk),
+    .async_rst_n(reset_button_n && release_request[RX]),
+    .rst_n(rx_rst_n)
+  );
+
+endmodule

@@ -1,0 +1,380 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import sys
+
+TRELLIS_TIMING = "/usr/local/share/trellis/database/ECP5/timing"
+
+FREQUENCY_LINE = re.compile(r'^\s*FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([\d.]+)\s*MHz\s*;\s*$')
+SDC_CLOCK = re.compile(r"^\s*create_clock\s+-period\s+([\d.]+)\s+(?:-name\s+\S+\s+)?\[get_(?:ports|nets)\s+([^\]\s]+)\]\s*$")
+FMAX_LINE = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'(.+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)$")
+DELAY_LINE = re.compile(r"^Info: Max delay (.+?)\s+-> (.+?)\s*: (-?[\d.]+) ns$")
+ROUTED_MARK = "Info: Routing complete."
+
+RESOURCES = [
+    ("LUT", "TRELLIS_COMB"),
+    ("FF", "TRELLIS_FF"),
+    ("LUT RAM", "TRELLIS_RAMW"),
+    ("DP16KD", "DP16KD"),
+    ("MULT18X18D", "MULT18X18D"),
+    ("IO", "TRELLIS_IO"),
+    ("PLL", "EHXPLLL"),
+    ("DCCA", "DCCA"),
+]
+
+# timing database families for the hold requirement of each placed cell type
+HOLD_FAMILIES = {
+    "TRELLIS_FF": ("SLOGICB", "SCCU2C"),
+    "TRELLIS_COMB": ("SDPRAME",),
+    "DP16KD": ("DP16KD:",),
+    "MULT18X18D": ("MULT18X18D:",),
+    "ALU54B": ("ALU54B",),
+    "IOLOGIC": ("IOLOGIC:",),
+    "SIOLOGIC": ("IOLOGIC:",),
+}
+# inputs and outputs at the pads belong to the interface budgets
+PAD_TYPES = {"TRELLIS_IO"}
+IO_LOGIC = {"IOLOGIC", "SIOLOGIC"}
+
+
+class ReportError(Exception):
+    pass
+
+
+def clock_name(name):
+    name = name.split(" ", 1)[1] if name.startswith(("posedge ", "negedge ")) else name
+    if name.startswith("$glbnet$"):
+        name = name[len("$glbnet$"):]
+    if name.endswith("$TRELLIS_IO_IN"):
+        name = name[:-len("$TRELLIS_IO_IN")]
+    return name
+
+
+def read_lpf_clocks(paths):
+    clocks = {}
+    for path in paths:
+        for number, line in enumerate(open(path), 1):
+            if path.endswith(".sdc") and line.strip() and not line.strip().startswith("#"):
+                match = SDC_CLOCK.match(line)
+                if not match:
+                    raise ReportError(f"{path}:{number}: cannot parse {line.strip()}")
+                clocks[match.group(2)] = round(1000.0 / float(match.group(1)), 2)
+            elif line.strip().startswith("FREQUENCY"):
+                match = FREQUENCY_LINE.match(line)
+                if not match:
+                    raise ReportError(f"{path}:{number}: cannot parse {line.strip()}")
+                clocks[match.group(2)] = float(match.group(3))
+    if not clocks:
+        raise ReportError("no FREQUENCY constraint in " + ", ".join(paths))
+    return clocks
+
+
+def read_log(path):
+    lines = open(path, errors="replace").read().splitlines()
+    errors = [line for line in lines if line.startswith("ERROR")]
+    if ROUTED_MARK not in lines:
+        raise ReportError(f"{path}: routing did not complete" + (f" ({errors[-1]})" if errors else ""))
+    routed = lines[lines.index(ROUTED_MARK):]
+    fmax = {}
+    crossings = {}
+    for line in routed:
+        body = line.split(": ", 1)[1] if ": " in line else ""
+        if body.startswith("Max frequency"):
+            match = FMAX_LINE.match(line)
+            if not match:
+                raise ReportError(f"{path}: cannot parse: {line}")
+            fmax[clock_name(match.group(1))] = (float(match.group(2)), match.group(3), float(match.group(4)))
+        elif body.startswith("Max delay"):
+            match = DELAY_LINE.match(line)
+            if not match:
+                raise ReportError(f"{path}: cannot parse: {line}")
+            launch, capture = (clock_name(x.strip()) for x in match.group(1, 2))
+            crossings[(launch, capture)] = float(match.group(3))
+    if not fmax:
+        raise ReportError(f"{path}: no Max frequency lines after routing")
+    return fmax, crossings, errors
+
+
+def hold_table(speed):
+    path = os.path.join(TRELLIS_TIMING, f"speed_{speed}", "cells.json")
+    if not os.path.exists(path):
+        raise ReportError(f"timing database {path} not found")
+    table = {}
+    for key, entries in json.load(open(path)).items():
+        for entry in entries:
+            if entry.get("type") == "SetupHold" and isinstance(entry.get("pin"), str):
+                table.setdefault(key, {}).setdefault(entry["pin"], 0)
+                table[key][entry["pin"]] = max(table[key][entry["pin"]], max(entry["hold"]) / 1000.0)
+    return table
+
+
+def hold_requirement(table, cell_type, port, cache):
+    key = (cell_type, port)
+    if key in cache:
+        return cache[key]
+    families = HOLD_FAMILIES.get(cell_type)
+    if families is None:
+        raise ReportError(f"no hold data for cell type {cell_type} (port {port})")
+    stem = port.rstrip("0123456789")
+    found = []
+    for family, pins in table.items():
+        if not family.startswith(families):
+            continue
+        for pin, hold in pins.items():
+            if pin == port or pin.rstrip("0123456789") == stem:
+                found.append(hold)
+    if not found:
+        raise ReportError(f"no hold data for {cell_type}.{port}")
+    cache[key] = max(found)
+    return cache[key]
+
+
+def log_only(path):
+    """Last Fmax per clock from a log whose run did not finish, for the record only."""
+    rows = {}
+    if os.path.exists(path):
+        for line in open(path, errors="replace"):
+            match = FMAX_LINE.match(line.rstrip("\n"))
+            if match:
+                achieved, target = float(match.group(2)), float(match.group(4))
+                rows[clock_name(match.group(1))] = (clock_name(match.group(1)), target, achieved,
+                                                    1000.0 / target - 1000.0 / achieved, None, "FAIL")
+    return [rows[name] for name in sorted(rows)]
+
+
+def analyse(args):
+    failures = []
+    report = json.load(open(args.report))
+    for section in ("utilization", "fmax", "critical_paths", "detailed_net_timings"):
+        if section not in report:
+            raise ReportError(f"{args.report}: section {section} missing")
+    routed = json.load(open(args.routed))
+    modules = list(routed.get("modules", {}).values())
+    if len(modules) != 1:
+        raise ReportError(f"{args.routed}: expected one module, found {len(modules)}")
+    cells = modules[0]["cells"]
+
+    # io_in_reg and io_out_reg flops must have moved into the I/O cells
+    fabric_io_flops = sorted(name for name, cell in cells.items()
+                             if cell.get("type") == "TRELLIS_FF" and "syn_useioff" in cell.get("attributes", {}))
+    for name in fabric_io_flops[:10]:
+        failures.append(f"I/O register {name} left in the fabric")
+    if len(fabric_io_flops) > 10:
+        failures.append(f"{len(fabric_io_flops) - 10} more I/O registers left in the fabric")
+
+    expected = read_lpf_clocks(args.lpf)
+    for name in args.no_paths:
+        if name not in expected:
+            raise ReportError(f"--no-paths {name} is not a constrained clock")
+    log_fmax, crossings, log_errors = read_log(args.log)
+
+    clocks = {}
+    for name, values in report["fmax"].items():
+        if "achieved" not in values or "constraint" not in values:
+            raise ReportError(f"{args.report}: fmax entry {name} incomplete")
+        clocks[clock_name(name)] = (values["constraint"], values["achieved"])
+    for name in clocks:
+        if name not in expected:
+            failures.append(f"clock {name} has no FREQUENCY constraint")
+        if name not in log_fmax:
+            failures.append(f"clock {name} missing from the routed log")
+    for name, frequency in expected.items():
+        if name in args.no_paths:
+            continue
+        if name not in clocks:
+            failures.append(f"clock {name} has no paths in the report")
+        elif abs(clocks[name][0] - frequency) > 0.05:
+            failures.append(f"clock {name} constrained at {clocks[name][0]:.2f} MHz, LPF says {frequency}")
+
+    # hold from the per-sink minimum arrival, clock skew as nextpnr models it (none)
+    table = hold_table(args.speed)
+    cache = {}
+    hold = {}
+    checked = 0
+    for net in report["detailed_net_timings"]:
+        launch = net.get("event")
+        driver = cells.get(net.get("driver"), {}).get("type")
+        if launch is None or driver is None:
+            raise ReportError(f"{args.report}: net {net.get('net')} without event or known driver")
+        if launch == "<async>" or driver in PAD_TYPES:
+            continue
+        for endpoint in net["endpoints"]:
+            if endpoint["event"] != launch:
+                continue
+            cell_type = cells.get(endpoint["cell"], {}).get("type")
+            if cell_type is None:
+                raise ReportError(f"{args.report}: endpoint cell {endpoint['cell']} not in {args.routed}")
+            if cell_type in PAD_TYPES:
+                continue
+            # an I/O cell feeding itself is the pad input through its delay cell
+            if cell_type in IO_LOGIC and endpoint["cell"] == net["driver"]:
+                continue
+            slack = endpoint["delay"][0] - hold_requirement(table, cell_type, endpoint["port"], cache)
+            name = clock_name(launch)
+            if name not in hold or slack < hold[name][0]:
+                hold[name] = (slack, f"{net['driver']} -> {endpoint['cell']}.{endpoint['port']}")
+            checked += 1
+    if checked == 0:
+        failures.append("no register-to-register endpoint for the hold check")
+
+    rows = []
+    for name in sorted(set(clocks) | {n for n in expected if n not in args.no_paths}):
+        constraint, achieved = clocks.get(name, (expected.get(name, 0.0), 0.0))
+        setup = 1000.0 / constraint - 1000.0 / achieved if achieved else float("-inf")
+        worst_hold = hold.get(name, (None, ""))[0]
+        status = "PASS"
+        if setup < 0:
+            status = "FAIL"
+            failures.append(f"clock {name} setup slack {setup:.3f} ns")
+        if worst_hold is None:
+            status = "FAIL"
+            failures.append(f"clock {name} has no hold endpoint")
+        elif worst_hold < 0:
+            status = "FAIL"
+            failures.append(f"clock {name} hold slack {worst_hold:.3f} ns")
+        rows.append((name, constraint, achieved, setup, worst_hold, status))
+
+    paths = []
+    for path in report["critical_paths"]:
+        segments = path.get("path")
+        if not segments:
+            raise ReportError(f"{args.report}: empty critical path {path.get('from')} -> {path.get('to')}")
+        delay = sum(segment["delay"] for segment in segments)
+        levels = sum(1 for segment in segments if segment["type"] == "logic")
+        paths.append((clock_name(path["from"]), clock_name(path["to"]), delay, levels,
+                      segments[0]["from"]["cell"], segments[-1]["to"]["cell"]))
+
+    utilization = []
+    for label, bucket in RESOURCES:
+        if bucket not in report["utilization"]:
+            raise ReportError(f"{args.report}: utilization of {bucket} missing")
+        entry = report["utilization"][bucket]
+        utilization.append((label, entry["used"], entry["available"]))
+
+    return {
+        "clocks": rows, "paths": paths, "crossings": sorted(crossings.items()),
+        "utilization": utilization, "hold_endpoints": checked,
+        "log_errors": log_errors, "failures": failures,
+    }
+
+
+def format_report(result, title):
+    out = [title, ""]
+    out.append(f"{'clock':<24}{'target MHz':>11}{'Fmax MHz':>10}{'setup ns':>10}{'hold ns':>9}  status")
+    for name, constraint, achieved, setup, hold, status in result["clocks"]:
+        hold_text = f"{hold:9.3f}" if hold is not None else f"{'-':>9}"
+        out.append(f"{name:<24}{constraint:>11.2f}{achieved:>10.2f}{setup:>10.3f}{hold_text}  {status}")
+    out.append(f"hold checked on {result['hold_endpoints']} register endpoints")
+    out.append("")
+    out.append(f"{'resource':<12}{'used':>8}{'available':>11}{'share':>8}")
+    for label, used, available in result["utilization"]:
+        share = 100.0 * used / available if available else 0.0
+        out.append(f"{label:<12}{used:>8}{available:>11}{share:>7.1f}%")
+    out.append("")
+    out.append("longest paths")
+    for launch, capture, delay, levels, start, end in result["paths"]:
+        if launch == capture:
+            out.append(f"  {launch}: {delay:.2f} ns, {levels} logic levels, {start} -> {end}")
+    out.append("")
+    out.append("cross-domain routed delays (bounded by construction, not checked by nextpnr)")
+    for (launch, capture), delay in result["crossings"]:
+        out.append(f"  {launch} -> {capture}: {delay:.2f} ns")
+    if result["failures"]:
+        out.append("")
+        out.append("FAILED")
+        out.extend(f"  {failure}" for failure in result["failures"])
+    return "\n".join(out) + "\n"
+
+
+def summary(directories):
+    table = {}
+    failed = {}
+    for directory in directories:
+        path = os.path.join(directory, "timing.json")
+        label = os.path.basename(os.path.normpath(directory))
+        if not os.path.exists(path):
+            failed[label] = "no timing result"
+            table[label] = {}
+            continue
+        result = json.load(open(path))
+        table[label] = {row[0]: row for row in result["clocks"]}
+        failed[label] = "; ".join(result["failures"]) or ""
+    clocks = sorted({name for rows in table.values() for name in rows})
+    labels = list(table)
+    out = ["Fmax in MHz, then setup and hold slack in ns", ""]
+    out.append(f"{'clock':<24}" + "".join(f"{label:>28}" for label in labels))
+    for name in clocks:
+        cells = []
+        for label in labels:
+            row = table[label].get(name)
+            if row is None:
+                cells.append("-")
+            else:
+                hold = f"{row[4]:+.3f}" if row[4] is not None else "-"
+                cells.append(f"{row[2]:.2f} {row[3]:+.3f} {hold}")
+        out.append(f"{name:<24}" + "".join(f"{cell:>28}" for cell in cells))
+    for label in labels:
+        out.append(f"{label}: {'FAIL ' + failed[label] if failed[label] else 'PASS'}")
+    return "\n".join(out) + "\n", failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="summarise a nextpnr-ecp5 run and fail on any missing or failed check")
+    parser.add_argument("--report", help="nextpnr --report JSON, written with --detailed-timing-report")
+    parser.add_argument("--log", help="nextpnr log")
+    parser.add_argument("--routed", help="nextpnr --write JSON")
+    parser.add_argument("--lpf", action="append", default=[],
+                        help="LPF with the FREQUENCY constraints, or SDC with create_clock for out-of-context runs")
+    parser.add_argument("--no-paths", action="append", default=[], help="constrained clock with no register paths")
+    parser.add_argument("--speed", default="7")
+    parser.add_argument("--title", default="timing")
+    parser.add_argument("--output", help="directory for timing.txt and timing.json")
+    parser.add_argument("--summary", nargs="+", help="run directories to compare")
+    parser.add_argument("--committed", help="run directory that must pass in --summary mode")
+    args = parser.parse_args()
+
+    if args.summary:
+        text, failed = summary(args.summary)
+        sys.stdout.write(text)
+        if args.output:
+            open(os.path.join(args.output, "seeds.txt"), "w").write(text)
+        committed = os.path.basename(os.path.normpath(args.committed)) if args.committed else None
+        others = [label for label in failed if label != committed]
+        if committed is not None and failed.get(committed, "missing"):
+            print(f"timing_report: committed run {committed} fails", file=sys.stderr)
+            return 1
+        if others and all(failed[label] for label in others):
+            print("timing_report: no other seed passes", file=sys.stderr)
+            return 1
+        return 0
+
+    for option in ("report", "log", "routed"):
+        if getattr(args, option) is None:
+            parser.error(f"--{option} is required")
+    if not args.lpf:
+        parser.error("--lpf is required")
+    try:
+        for path in [args.report, args.log, args.routed] + args.lpf:
+            if not os.path.exists(path):
+                raise ReportError(f"{path} not found")
+        result = analyse(args)
+    except (ReportError, KeyError, ValueError, TypeError, IndexError) as error:
+        print(f"timing_report: {error}", file=sys.stderr)
+        if args.output:
+            record = {"clocks": log_only(args.log), "failures": [str(error)]}
+            json.dump(record, open(os.path.join(args.output, "timing.json"), "w"), indent=1)
+            open(os.path.join(args.output, "timing.txt"), "w").write(
+                f"{args.title}\n\nFAILED\n  {error}\n")
+        return 1
+    text = format_report(result, args.title)
+    sys.stdout.write(text)
+    if args.output:
+        open(os.path.join(args.output, "timing.txt"), "w").write(text)
+        json.dump(result, open(os.path.join(args.output, "timing.json"), "w"), indent=1)
+    return 1 if result["failures"] else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
