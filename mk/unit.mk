@@ -14,8 +14,11 @@ UNIT_STORE_SOURCES := $(shell cat rtl/store/files.f) tb/unit/page_store_tb.sv
 # the engine bench uses the real page store and the clock gate, as the subsystem does
 UNIT_ENGINE_SOURCES := $(shell cat rtl/engine/files.f rtl/store/files.f | awk '!seen[$$0]++') \
   rtl/asic/clock_gate.sv tb/unit/score_engine_tb.sv
+# the device view of the gate passes the clock, so the same bench also shows that the engine
+# holds its state whenever it does not request its clock
+UNIT_ENGINE_DEVICE_SOURCES := $(subst rtl/asic/clock_gate.sv,rtl/fpga/clock_gate.sv,$(UNIT_ENGINE_SOURCES))
 
-.PHONY: unit-angle unit-store unit-engine unit-test unit-fault-check
+.PHONY: unit-angle unit-store unit-engine unit-engine_device unit-test unit-fault-check
 
 test: unit-test
 ci: unit-test
@@ -37,9 +40,11 @@ $(eval $(call unit_bench,angle,angle_generator_tb,$(UNIT_ANGLE_SOURCES),rtl/angl
 $(eval $(call unit_bench,store,page_store_tb,$(UNIT_STORE_SOURCES),rtl/store/files.f))
 $(eval $(call unit_bench,engine,score_engine_tb,$(UNIT_ENGINE_SOURCES),rtl/engine/files.f rtl/store/files.f \
   $(wildcard tests/cases/model/*.txt)))
+$(eval $(call unit_bench,engine_device,score_engine_tb,$(UNIT_ENGINE_DEVICE_SOURCES),rtl/engine/files.f \
+  rtl/store/files.f $(wildcard tests/cases/model/*.txt)))
 
 # a bench that does not build has no binary, which the run script reports as a failure
-unit-angle unit-store unit-engine: unit-%:
+unit-angle unit-store unit-engine unit-engine_device: unit-%:
 	-@$(MAKE) --no-print-directory $(UNIT_BUILD)/$*/bench
 	@tb/unit/run_bench.sh $@ $(UNIT_BUILD)/$*/bench $(UNIT_BUILD)/$*/run.log $(UNIT_TIMEOUT)
 
@@ -47,7 +52,7 @@ unit-angle unit-store unit-engine: unit-%:
 unit-test:
 	@mkdir -p $(UNIT_BUILD)
 	@passed=0; failed=0; \
-	for bench in angle store engine; do \
+	for bench in angle store engine engine_device; do \
 	  $(MAKE) --no-print-directory unit-$$bench >$(UNIT_BUILD)/unit-$$bench.log 2>&1; \
 	  cat $(UNIT_BUILD)/unit-$$bench.log; \
 	  line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(UNIT_BUILD)/unit-$$bench.log | tail -n 1); \
