@@ -1,0 +1,2 @@
+rtl/top/clock_reset.sv
+rtl/top/attn_subsystem.sv
