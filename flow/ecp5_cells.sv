@@ -50,6 +50,18 @@ module OFS1P3DX #(
 endmodule
 
 (* blackbox *)
+module OFS1P3BX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic PD,
+  output logic Q
+);
+endmodule
+
+(* blackbox *)
 module DELAYG #(
   parameter string DEL_MODE = "USER_DEFINED",
   parameter int DEL_VALUE = 0

@@ -253,8 +253,10 @@ module memory_path
     .clk(sdram_clk_forward), .rise_data(1'b1), .fall_data(1'b0), .pad(sdram_clk_out)
   );
 
-  io_out_reg #(.WIDTH(24)) command_out (
+  // the pads hold a deselect with CKE low and every byte masked while the domain is in reset
+  io_out_reg #(.WIDTH(24), .RESET_VALUE({1'b0, 4'b1111, 2'b00, 13'd0, 4'b1111})) command_out (
     .clk(sdram_clk),
+    .rst_n(sdram_rst_n),
     .data({command_cke, command_cs_n, command_ras_n, command_cas_n, command_we_n,
            command_ba, command_address, command_dqm}),
     .pad({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
@@ -262,7 +264,7 @@ module memory_path
   );
 
   io_out_reg #(.WIDTH(32)) data_out (
-    .clk(sdram_clk), .data(command_dq_out), .pad(sdram_dq_out)
+    .clk(sdram_clk), .rst_n(sdram_rst_n), .data(command_dq_out), .pad(sdram_dq_out)
   );
 
   io_in_reg #(.WIDTH(32)) data_in (

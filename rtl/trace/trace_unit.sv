@@ -91,7 +91,7 @@ module trace_unit
     .clk(core_clk), .rst_n(core_rst_n), .async_in(trigger_in), .sync_out(external_level)
   );
 
-  io_out_reg trigger_pad (.clk(core_clk), .data(triggered), .pad(trigger_out));
+  io_out_reg trigger_pad (.clk(core_clk), .rst_n(core_rst_n), .data(triggered), .pad(trigger_out));
 
   // capture
   logic [1:0] write_enable;

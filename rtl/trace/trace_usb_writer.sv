@@ -155,8 +155,9 @@ module trace_usb_writer
   end
 
   // pads
-  io_out_reg #(.WIDTH(10)) pads (
+  io_out_reg #(.WIDTH(10), .RESET_VALUE({8'h00, 1'b1, 1'b1})) pads (
     .clk(usb_clk),
+    .rst_n(usb_rst_n),
     .data({out_byte_next, !wire_active_next, immediate_count == '0}),
     .pad({usb_data_out, usb_wr_n, usb_siwu_n})
   );
