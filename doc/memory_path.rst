@@ -173,7 +173,7 @@ tRAS         42 ns (a)                       6            ACTIVE and PRECHARGE, 
 tRC          63 ns (a)                       8            ACTIVE and ACTIVE, same bank
 tRRD         14 ns (a)                       2            ACTIVE and ACTIVE, other bank
 tWR          2 cycles, 14 ns (a)             3            last WRITE and PRECHARGE (one cycle added)
-tRFC         63 ns (a)                       8            REFRESH and ACTIVE
+tRFC         70 ns (a)                       9            REFRESH and ACTIVE
 tMRD         2 cycles (a)                    2            LOAD MODE REGISTER and ACTIVE
 burst        8 words                         8            READ and READ, READ and PRECHARGE
 turnaround   tHZ 5.4 ns (a)                  13           READ and WRITE, two idle DQ cycles

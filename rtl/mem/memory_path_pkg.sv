@@ -9,7 +9,7 @@ package memory_path_pkg;
   localparam int T_RC = 8;
   localparam int T_RRD = 2;
   localparam int T_WR = 2;
-  localparam int T_RFC = 8;
+  localparam int T_RFC = 9;
   localparam int T_MRD = 2;
   localparam int INIT_REFRESHES = 8;
 
