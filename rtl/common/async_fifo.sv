@@ -30,32 +30,36 @@ module async_fifo #(
   endfunction
 
   // write side
-  // level and full are registered from the next write pointer, so the gray decode
-  // stays out of the path to the block RAM write enable
-  logic [DEPTH_LOG2:0] write_pointer, write_gray;
+  // level and full are registered, and the write enable only selects between two values
+  // computed from registers, so the pointer arithmetic stays off the write enable path
+  logic [DEPTH_LOG2:0] write_pointer, write_pointer_plus_one, write_gray;
   logic [DEPTH_LOG2:0] read_gray_synced, read_pointer_in_write;
+  logic [DEPTH_LOG2:0] level_now, level_after_write;
   logic write_fire, write_full;
-  logic [DEPTH_LOG2:0] next_write_pointer, next_write_level;
-
-  assign next_write_pointer = write_pointer + (DEPTH_LOG2 + 1)'(write_fire);
-  assign next_write_level = next_write_pointer - read_pointer_in_write;
 
   assign write_ready = write_rst_n && !write_full;
   assign write_fire = write_valid && write_ready;
+  assign level_now = write_pointer - read_pointer_in_write;
+  assign level_after_write = write_pointer_plus_one - read_pointer_in_write;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_pointer <= '0;
+      write_pointer_plus_one <= (DEPTH_LOG2 + 1)'(1);
       write_gray <= '0;
       read_pointer_in_write <= '0;
       write_level <= '0;
       write_full <= 1'b0;
     end else begin
-      write_pointer <= next_write_pointer;
-      write_gray <= to_gray(next_write_pointer);
+      if (write_fire) begin
+        write_pointer <= write_pointer_plus_one;
+        write_pointer_plus_one <= write_pointer_plus_one + 1'b1;
+        write_gray <= to_gray(write_pointer_plus_one);
+      end
       read_pointer_in_write <= from_gray(read_gray_synced);
-      write_level <= next_write_level;
-      write_full <= next_write_level == (DEPTH_LOG2 + 1)'(DEPTH);
+      write_level <= write_fire ? level_after_write : level_now;
+      write_full <= write_fire ? level_after_write == (DEPTH_LOG2 + 1)'(DEPTH)
+                               : level_now == (DEPTH_LOG2 + 1)'(DEPTH);
     end
   end
 

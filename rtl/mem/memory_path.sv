@@ -253,8 +253,9 @@ module memory_path
     .clk(sdram_clk_forward), .rise_data(1'b1), .fall_data(1'b0), .pad(sdram_clk_out)
   );
 
-  // the pads hold a deselect with CKE low and every byte masked while the domain is in reset
-  io_out_reg #(.WIDTH(24), .RESET_VALUE({1'b0, 4'b1111, 2'b00, 13'd0, 4'b1111})) command_out (
+  // the pads hold a deselect with CKE high and every byte masked while the domain is in reset,
+  // which the part asks for during its power-up wait and which is a legal idle state at any time
+  io_out_reg #(.WIDTH(24), .RESET_VALUE({1'b1, 4'b1111, 2'b00, 13'd0, 4'b1111})) command_out (
     .clk(sdram_clk),
     .rst_n(sdram_rst_n),
     .data({command_cke, command_cs_n, command_ras_n, command_cas_n, command_we_n,

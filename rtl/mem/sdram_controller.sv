@@ -495,8 +495,7 @@ module sdram_controller
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= 4'b1111;
-      // low in reset so the flop is not a constant that synthesis would remove from its pad
-      sdram_cke <= 1'b0;
+      sdram_cke <= 1'b1;
       sdram_ba <= '0;
       sdram_address <= '0;
       sdram_dqm <= '1;
