@@ -264,8 +264,9 @@ module memory_path
           sdram_ba, sdram_address, sdram_dqm})
   );
 
+  // no reset, because the input flop of the same I/O cell has none and the cell has one LSR
   io_out_reg #(.WIDTH(32)) data_out (
-    .clk(sdram_clk), .rst_n(sdram_rst_n), .data(command_dq_out), .pad(sdram_dq_out)
+    .clk(sdram_clk), .rst_n(1'b1), .data(command_dq_out), .pad(sdram_dq_out)
   );
 
   io_in_reg #(.WIDTH(32)) data_in (
