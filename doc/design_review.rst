@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases
 through it. Each row is a failing case that the review could show, its severity, the fix that is now
-part of the specification, and the test or run that covers it. A cover marked *not yet written* has no
-test in the repository yet and is listed in the README's known issues.
+part of the specification, and the test or run that covers it. Whether each test passes at a given
+commit is recorded in the README's status and known issues.
 
 Architecture review
 -------------------
@@ -25,44 +25,43 @@ Architecture review
      - high
      - Loads are accepted strictly in sequence. Each step carries the sequence of the last load it
        depends on, and its reads wait until that load is written, with a timeout that rejects the step.
-     - top-level tests ``dropped_load_dependency`` and ``load_readahead_same_page``; Murphi model
-       ``load_protocol``
+     - top-level tests ``dropped_load`` and ``run_ahead``; Murphi model ``load_protocol``
    * - R2
      - The host changes the pairing or the phase increments for the next model while a step of the old
        model is queued or running, and that step silently mixes the two.
      - high
      - Two banks of per-model registers. A step names its bank, latched at acceptance. A write to a bank
        in use is refused.
-     - top-level test ``bank_write_in_use``
+     - top-level test ``bank_write``
    * - R3
      - Decode grows the key count by one a step, so most steps end on a short page. A half-buffer handoff
        and a single seed bank then stall the next step and the rate falls to 4.7 M keys/s.
      - high
      - Page-granular handoff on a ring of 64 pages with valid bits. Seed evaluator at one value a cycle
        with three banks. Query rotation at one complex rotation a cycle.
-     - long Verilator runs ``full_context`` and ``growing_decode`` (rate reported); Murphi model
-       ``page_ring``
+     - long Verilator runs ``long_context`` and ``decode_growth`` (rate reported, outside CI); unit
+       test of the engine rate (16.000 cycles a key); Murphi model ``page_ring``
    * - R4
      - The receive-clock presence detector watches a flop that is held by the reset it should release,
        so the port never leaves reset.
      - high
      - A never-reset divider on each external clock, sampled by a detector on core_clk that releases the
        domain's reset through the domain's own synchronizer.
-     - top-level tests ``rxc_absent_at_power_up``, ``rxc_lost_mid_load``, ``usb_clkout_late``
+     - top-level tests ``rxc_late``, ``rxc_loss``, ``usb_late``
    * - R5
      - Adjacent steps overlap in the pipeline, so an engine-wide error flag reports a double-bit error
        against the wrong step.
      - medium
      - The uncorrectable mark travels with its key into the status of the step that scored it, and so
        do the correction counts.
-     - top-level test ``secded_adjacent_steps``
+     - top-level test ``ecc_errors``; engine unit test of adjacent steps
    * - R6
      - Appending one key to a partly filled page by resending the page makes every append a load
        conflict.
      - medium
      - Loads carry a first key and 1 to 32 records within one page and write only those. A conflict is
        reported only for a key of the step that has not been read yet.
-     - top-level test ``append_and_overwrite``
+     - top-level test ``load_conflict``; engine unit test
    * - R7
      - Read data captured on a separate PLL phase must cross into sdram_clk logic within about 3 ns, a
        transfer that is neither synchronized nor timed.
@@ -76,19 +75,19 @@ Architecture review
      - medium
      - Delay cells on RXD and RX_CTL in the centred generic-DDR scheme, with a budget from the device's
        generic DDR figures and the PHY's, assumed figures marked.
-     - RGMII budget in :doc:`host_port`; top-level test with PHY skew at its limits
+     - RGMII budget in :doc:`host_port`; top-level tests ``skew_early`` and ``skew_late``
    * - R9
      - A 16-bit timestamp at 40 MHz wraps every 1.64 ms while a qualified capture can span 26 ms, so gaps
        cannot be measured.
      - medium
      - Entries are stored on a qualifier, and a wrap entry is stored whenever the timestamp has wrapped
        since the last entry.
-     - trace test *not yet written* (trace unit not built)
+     - trace unit test, gap of 100,000 cycles with its wrap entry (``make trace-test``)
    * - R10
      - A 40-bit accumulator overflows, because 64 products of full-range 18-bit operands reach 2^40.
      - medium
      - Exact 42-bit accumulation, with symmetric saturation of every 18-bit operand.
-     - model test ``full_scale``; top-level test ``full_scale``
+     - model test of the full-scale case; top-level test ``full_scale``
 
 Second review of the plan
 -------------------------
@@ -108,36 +107,36 @@ Second review of the plan
      - high
      - A load is written as soon as it is received. Loads already waiting may share a burst sequence,
        but none waits for more data.
-     - top-level test ``single_key_load``; Murphi model ``load_protocol`` (liveness)
+     - top-level test ``single_key``; Murphi model ``load_protocol`` (liveness)
    * - S2
      - The receive reset, asserted asynchronously near an rx_clk edge, changes the inputs of the retained
        FIFO pointers inside their setup and hold window and corrupts them.
      - high
      - The receive reset is asserted as well as released synchronously to rx_clk, so the retained
        pointers only ever see clocked inputs.
-     - reset structure in :doc:`clocks_resets`; top-level test ``rx_reset_mid_traffic``
+     - reset structure in :doc:`clocks_resets`; top-level test ``reset_rx``
    * - S3
      - Steps and results carry no identifier, so after a lost result frame the host takes the next step's
        result for the one it waits for.
      - high
      - A host-chosen tag in every request is echoed in every reply, including step results and
        rejections.
-     - top-level test ``lost_result_by_tag``; Murphi model ``load_protocol``
+     - top-level test ``lost_result``; Murphi model ``load_protocol``
    * - S4
      - A repeated load is both dropped and rewritten in the plan. Rewriting restores an old key after a
        later load replaced it.
      - high
      - A load whose sequence was already accepted is never written again and is only acknowledged.
-     - top-level test ``repeated_load_not_rewritten``; Murphi model ``load_protocol``
+     - top-level test ``repeat_load``; Murphi model ``load_protocol``
    * - S5
      - A load that overwrites an unread key of a queued step is not reported, although the same load a
        little later would be.
      - medium
      - The conflict check covers every accepted step from acceptance to its last page read.
-     - top-level test ``append_and_overwrite`` (queued case); Murphi model ``load_protocol``
+     - top-level test ``load_conflict`` (queued case); engine unit test; Murphi model ``load_protocol``
    * - S6
      - A 144-bit trace entry of 128 data bits and a 16-bit timestamp has no bit left to mark a wrap entry,
        which can then be taken for a sample.
      - medium
      - A 15-bit timestamp and an entry type bit, with the wrap count in the data field.
-     - trace test *not yet written* (trace unit not built)
+     - trace unit test of wrap entries and their counts (``make trace-test``)
