@@ -31,9 +31,9 @@ and full from two precomputed values and the write enable only selects between t
 8a175c4).
 
 Routing was slow because the placer interleaved the two engines in bands across the whole die
-(picture), so each engine's buses cross the other's. A router2 run of the same placement with
-congestion maps stopped improving at about 14,000 overused wires, concentrated in the lower middle
-of the die. A floorplan that gives each engine its own multiplier and block RAM rows, as the
+(picture), so each engine's buses cross the other's. A router2 run with congestion maps, on the next netlist (trace unit
+wired in) with the same placer, stopped improving at about 14,000 overused wires after 12
+iterations, concentrated in the lower middle of the die. A floorplan that gives each engine its own multiplier and block RAM rows, as the
 architecture intends, is the next step.
 
 Cross-domain routed delays, all below the 8 ns bound of doc/crossings.rst:
