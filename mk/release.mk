@@ -23,10 +23,13 @@ $(FLOW_PACKED)/pack.ok: $(FLOW_PACKED)/pack.stamp
 	touch $@
 
 .PHONY: flow-pack-check
-ci: flow-lint model-sdram-test flow-synth flow-pack-check
+ci: flow-lint model-sdram-test tb-top flow-synth flow-pack-check
 
 # every planted fault in tests/mutations.csv must make its check fail
 mutation-check:
 	MUTATION_LOG_DIR=$(CURDIR)/$(BUILD)/mutation python3 tools/mutate.py run --jobs 4
 
 ci: mutation-check
+
+# full-size runs outside CI, from a clean checkout
+release: model refmodel-full tb-long tb-coverage flow-seeds flow-pack flow-picture
