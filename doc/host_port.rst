@@ -66,6 +66,8 @@ Port                             Dir   Width  Clock  Function
 ``load_done_valid``              in    1      core   one load written to the SDRAM
 ``load_done_sequence``           in    32     core   its sequence number
 ``memory_reset_event``           in    1      core   the memory path has dropped every unwritten load
+``load_expected_write_valid``    out   1      core   LOAD_EXPECTED written (and accepted)
+``load_expected_write_data``     out   32     core   the value written
 ``step_queue_full``              in    2      core   engine cannot queue another step
 ``step_accept_ready``            in    2      core   engine can take a step now
 ``query_valid``                  out   2      core   one query word

@@ -37,6 +37,8 @@ Port                             Dir  Width  Function
 ``load_done_valid``              out  1      one cycle per load written, in command order
 ``load_done_sequence``           out  32     sequence of the load written
 ``written_sequence``             out  32     sequence of the last load written, reset 0
+``load_expected_write_valid``    in   1      one cycle when LOAD_EXPECTED is written
+``load_expected_write_data``     in   32     the value written, which sets ``written_sequence`` to it minus 1
 ``load_write_event_valid``       out  1      one cycle when a load enters the command order
 ``load_write_event_page``        out  15     page of that load
 ``load_write_event_first_slot``  out  5      first slot of that load
@@ -120,7 +122,10 @@ receives its data. At most eight loads can be in the order and not yet written.
 
 ``load_done_valid`` rises for a load after its last word has been driven to the SDRAM pins. Write
 completions return to ``core_clk`` as a 4-bit gray count, and the DMA matches them with its queue of
-sequence numbers in command order. ``written_sequence`` takes the sequence of each completed load.
+sequence numbers in command order. ``written_sequence`` takes the sequence of each completed load, and a
+write of LOAD_EXPECTED sets it to the value written minus 1, as it does LOAD_ACKNOWLEDGED, because the
+engines wait on this copy. The host port refuses that write while a load is in flight, so it never
+meets a completion.
 
 Speed bridge
 ------------
@@ -186,8 +191,8 @@ ends within about 320 cycles, so every interval is under 895 cycles (7.2 us), in
 7.8 us (8,192 rows in 64 ms). This holds under any load, because neither a page read nor a load can
 start while the refresh is pending. The largest interval seen in simulation was 876 cycles.
 
-Read data is captured in ``io_in_reg`` on ``sdram_clk`` five edges after the READ leaves ``io_out_reg``
-(CAS latency plus two), so no transfer between clock phases is needed.
+Read data is captured in ``io_in_reg`` on ``sdram_clk`` four edges after the READ leaves ``io_out_reg``
+(CAS latency plus one), so no transfer between clock phases is needed.
 
 Latencies
 ---------
@@ -323,10 +328,13 @@ the input registers
 Commands at the SDRAM have 3.0 - 1.5 - 0.5 - 0.2 = 0.8 ns of setup and 8.0 - 3.0 - 0.8 - 0.5 - 0.2 =
 3.5 ns of hold. Write data has the same margins.
 
-The data of a READ leaving the I/O register at time 0 is valid at ``io_in_reg`` from 3.0 + 4.0 + 0.5 +
-24.0 + 5.4 + 0.5 + 1.0 = 38.4 ns to 3.0 + 3.0 + 0.5 + 32.0 + 2.5 + 0.5 + 0.8 = 42.3 ns, and it is
-captured on the edge at 40.0 ns. That leaves 40.0 - 38.4 - 0.5 - 0.3 = 0.8 ns of setup and 42.3 - 40.0 -
-0.5 - 0.3 = 1.5 ns of hold. A later phase would add command setup but take it from the read setup,
+With CAS latency 3 the SDRAM drives the data of a READ tAC after its second clock edge following the
+command and holds it until tOH after the third. The data of a READ leaving the I/O register at time 0 is
+therefore valid at ``io_in_reg`` from 3.0 + 4.0 + 0.5 + 16.0 + 5.4 + 0.5 + 1.0 = 30.4 ns to 3.0 + 3.0 +
+0.5 + 24.0 + 2.5 + 0.5 + 0.8 = 34.3 ns, and it is captured on the edge at 32.0 ns. That leaves 32.0 -
+30.4 - 0.5 - 0.3 = 0.8 ns of setup and 34.3 - 32.0 - 0.5 - 0.3 = 1.5 ns of hold. The window depends on
+the output delay of the pads, so a simulation whose pads have none sees it 3.0 to 4.0 ns earlier, with
+no ``sdram_clk`` edge inside it. A later phase would add command setup but take it from the read setup,
 which is why 135 degrees is used. If the measured output delays differ, DELAYG on the DQ inputs can
 move the read window later, and the phase moves in steps of 9 degrees.
 

@@ -399,10 +399,19 @@ module angle_generator
     else strobe_history <= {strobe_history[ANGLE_LATENCY-2:0], key_strobe};
   end
 
+  // flops hold random values until the first reset, so the checks wait for it
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (strobe_history[ANGLE_LATENCY-1] && !angle_valid)
+    if (reset_seen && strobe_history[ANGLE_LATENCY-1] && !angle_valid)
       $error("angle_generator %m: angles do not follow key_strobe by ANGLE_LATENCY");
-    if (start && !prepared)
+    if (reset_seen && start && !prepared)
       $error("angle_generator %m: start without a prepared step");
   end
 `endif

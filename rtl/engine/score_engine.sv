@@ -1014,9 +1014,18 @@ module score_engine
                          || settle_count != 4'd0;
 
 `ifndef SYNTHESIS
-  // the generator must deliver angles exactly when the rotator uses them
+  // the generator must deliver angles exactly when the rotator uses them, checked
+  // from the first reset on because flops hold random values until then
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (lane_control[3+ROTATE_DELAY].valid && !angle_valid)
+    if (reset_seen && lane_control[3+ROTATE_DELAY].valid && !angle_valid)
       $error("score_engine %m: angles missing at the rotator");
   end
 `endif

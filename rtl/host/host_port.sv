@@ -51,6 +51,8 @@ module host_port
   input  logic        load_done_valid,
   input  logic [31:0] load_done_sequence,
   input  logic        memory_reset_event,
+  output logic        load_expected_write_valid,
+  output logic [31:0] load_expected_write_data,
 
   input  logic [1:0]  step_queue_full,
   input  logic [1:0]  step_accept_ready,
@@ -159,8 +161,7 @@ module host_port
   logic [47:0] mac_address;
   logic [31:0] ip_address;
   logic [15:0] udp_port;
-  logic        load_expected_write_valid;
-  logic [31:0] load_expected_write_data, load_expected, load_acknowledged;
+  logic [31:0] load_expected, load_acknowledged;
   logic        mdio_start, mdio_busy;
   logic [26:0] mdio_command;
   logic [15:0] mdio_read_data;

@@ -25,8 +25,9 @@ package memory_path_pkg;
   localparam logic [12:0] MODE_REGISTER = 13'h0233;
 
   // sdram_clk edges from the command leaving io_out_reg to read data entering io_in_reg,
-  // fixed by the forwarded clock phase in the interface budget
-  localparam int READ_CAPTURE_CYCLES = CAS_LATENCY + 2;
+  // fixed by the forwarded clock phase in the interface budget. The SDRAM drives the data
+  // tAC after its edge CAS_LATENCY - 1 and holds it only until tOH after edge CAS_LATENCY.
+  localparam int READ_CAPTURE_CYCLES = CAS_LATENCY + 1;
 
   localparam int PAGE_WORDS = 288;
   localparam int PAGE_ENTRIES = PAGE_WORDS / 2;

@@ -18,6 +18,8 @@ module page_dma
   output logic            load_done_valid,
   output logic [31:0]     load_done_sequence,
   output logic [31:0]     written_sequence,
+  input  logic            load_expected_write_valid,
+  input  logic [31:0]     load_expected_write_data,
   output logic            load_write_event_valid,
   output logic [14:0]     load_write_event_page,
   output logic [4:0]      load_write_event_first_slot,
@@ -229,6 +231,8 @@ module page_dma
         load_done_sequence <= sequence_entries[0];
         written_sequence <= sequence_entries[0];
       end
+      // LOAD_EXPECTED moves the acknowledged sequence, which the engines wait on
+      if (load_expected_write_valid) written_sequence <= load_expected_write_data - 1'b1;
       if (!bridge_up) begin
         completed_count <= '0;
         if (abort) sequence_count <= '0;

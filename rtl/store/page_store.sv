@@ -200,8 +200,17 @@ module page_store
     else read_history <= {read_history[STORE_READ_LATENCY-2:0], store_read_enable};
   end
 
+  // flops hold random values until the first reset, so the check waits for it
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (read_result_valid != read_history[STORE_READ_LATENCY-1])
+    if (reset_seen && read_result_valid != read_history[STORE_READ_LATENCY-1])
       $error("page_store %m: read pipeline does not match STORE_READ_LATENCY");
   end
 `endif

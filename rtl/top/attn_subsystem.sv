@@ -100,6 +100,8 @@ module attn_subsystem (
   logic        load_done_valid;
   logic [31:0] load_done_sequence;
   logic [31:0] written_sequence;
+  logic        load_expected_write_valid;
+  logic [31:0] load_expected_write_data;
   logic        load_write_event_valid;
   logic [14:0] load_write_event_page;
   logic [4:0]  load_write_event_first_slot;
@@ -194,6 +196,8 @@ module attn_subsystem (
     .load_done_valid(load_done_valid),
     .load_done_sequence(load_done_sequence),
     .memory_reset_event(memory_reset_event),
+    .load_expected_write_valid(load_expected_write_valid),
+    .load_expected_write_data(load_expected_write_data),
     .step_queue_full(step_queue_full),
     .step_accept_ready(step_accept_ready),
     .query_valid(query_valid),
@@ -233,6 +237,8 @@ module attn_subsystem (
     .load_done_valid(load_done_valid),
     .load_done_sequence(load_done_sequence),
     .written_sequence(written_sequence),
+    .load_expected_write_valid(load_expected_write_valid),
+    .load_expected_write_data(load_expected_write_data),
     .load_write_event_valid(load_write_event_valid),
     .load_write_event_page(load_write_event_page),
     .load_write_event_first_slot(load_write_event_first_slot),
