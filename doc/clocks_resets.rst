@@ -116,7 +116,8 @@ domain named below. A reset of one domain leaves the others running.
 Domain Reset       Sources                                        Assertion      Release
 ====== =========== ============================================== ============== ================
 core   core_rst_n  button, PLL A unlocked, soft reset of core     asynchronous   2 core_clk edges
-sdram  sdram_rst_n button, PLL B unlocked, soft reset of sdram    asynchronous   2 sdram_clk edges
+sdram  sdram_rst_n button, PLL B unlocked, soft reset of sdram    2 sdram_clk    3 sdram_clk edges
+                                                                  edges
 rx     rx_rst_n    button, rx_clk not present, soft reset of rx   2 rx_clk edges 3 rx_clk edges
 tx     tx_rst_n    button, PLL C unlocked, soft reset of tx       asynchronous   2 tx_clk edges
 usb    usb_rst_n   button, usb_clk not present, soft reset of usb asynchronous   2 usb_clk edges
@@ -125,6 +126,10 @@ usb    usb_rst_n   button, usb_clk not present, soft reset of usb asynchronous  
 Clock presence is judged on ``core_clk``, so the rx and usb resets are also
 held while PLL A is unlocked. What each reset clears and keeps belongs to the
 units and is given in the specification.
+
+The SDRAM reset is also asserted synchronously, because the command pads
+reset to a deselect through their I/O flops and must only change on an
+sdram_clk edge to keep their setup and hold at the SDRAM.
 
 The receive reset is asserted synchronously (``reset_sync`` with
 ``SYNC_ASSERT``) because the receive frame FIFO keeps its committed frames

@@ -141,7 +141,9 @@ module clock_reset #(
     .rst_n(core_rst_n)
   );
 
-  reset_sync #(.STAGES(RESET_STAGES)) sdram_reset (
+  // asserted on an sdram_clk edge as well, so the command pads, which reset to a deselect,
+  // change only on a clock edge and keep their setup and hold at the SDRAM
+  reset_sync #(.STAGES(RESET_STAGES), .SYNC_ASSERT(1'b1)) sdram_reset (
     .clk(sdram_clk),
     .async_rst_n(reset_button_n && pll_locked[1] && release_request[SDRAM]),
     .rst_n(sdram_rst_n)
