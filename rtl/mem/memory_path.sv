@@ -8,6 +8,7 @@ module memory_path
   input  logic        sdram_clk,
   input  logic        sdram_clk_forward,
   input  logic        sdram_rst_n,
+  input  logic        sdram_power_rst_n,
 
   input  logic        load_command_valid,
   output logic        load_command_ready,
@@ -227,6 +228,7 @@ module memory_path
   sdram_controller #(.POWER_UP(POWER_UP)) controller (
     .clk(sdram_clk),
     .rst_n(sdram_rst_n),
+    .power_rst_n(sdram_power_rst_n),
     .bridge_up(sdram_up),
     .idle(sdram_idle),
     .initialized(initialized),

@@ -5,6 +5,7 @@ module sdram_controller
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            power_rst_n,
 
   input  logic            bridge_up,
   output logic            idle,
@@ -193,6 +194,15 @@ module sdram_controller
   end
 
   // initialisation
+  // only a power-up needs the long wait; after a reset with the clock running the sequence
+  // starts at the precharge, so no bank stays open and no refresh is missed during it
+  logic power_up_pending;
+
+  always_ff @(posedge clk or negedge power_rst_n) begin
+    if (!power_rst_n) power_up_pending <= 1'b1;
+    else if (initialized) power_up_pending <= 1'b0;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_state <= INIT_POWER_UP;
@@ -201,7 +211,7 @@ module sdram_controller
     end else begin
       if (init_wait != '0) init_wait <= init_wait - 1'b1;
       case (init_state)
-        INIT_POWER_UP: if (init_wait == '0) init_state <= INIT_PRECHARGE;
+        INIT_POWER_UP: if (init_wait == '0 || !power_up_pending) init_state <= INIT_PRECHARGE;
         INIT_PRECHARGE: begin
           init_wait <= 15'(T_RP - 1);
           init_refreshes <= 4'(INIT_REFRESHES);

@@ -49,7 +49,7 @@ module attn_subsystem (
 );
 
   // clocks and resets
-  logic core_rst_n, sdram_rst_n, rx_rst_n, tx_rst_n, usb_rst_n;
+  logic core_rst_n, sdram_rst_n, sdram_power_rst_n, rx_rst_n, tx_rst_n, usb_rst_n;
   logic rx_clk_present, usb_clk_present;
   logic [2:0] pll_locked_core;
   logic [4:0] soft_reset_request;
@@ -65,6 +65,7 @@ module attn_subsystem (
     .soft_reset_request(soft_reset_request),
     .core_rst_n(core_rst_n),
     .sdram_rst_n(sdram_rst_n),
+    .sdram_power_rst_n(sdram_power_rst_n),
     .rx_rst_n(rx_rst_n),
     .tx_rst_n(tx_rst_n),
     .usb_rst_n(usb_rst_n),
@@ -225,6 +226,7 @@ module attn_subsystem (
     .sdram_clk(sdram_clk),
     .sdram_clk_forward(sdram_clk_forward),
     .sdram_rst_n(sdram_rst_n),
+    .sdram_power_rst_n(sdram_power_rst_n),
     .load_command_valid(load_command_valid),
     .load_command_ready(load_command_ready),
     .load_command_sequence(load_command_sequence),

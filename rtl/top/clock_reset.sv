@@ -16,6 +16,7 @@ module clock_reset #(
 
   output logic       core_rst_n,
   output logic       sdram_rst_n,
+  output logic       sdram_power_rst_n,
   output logic       rx_rst_n,
   output logic       tx_rst_n,
   output logic       usb_rst_n,
@@ -147,6 +148,14 @@ module clock_reset #(
     .clk(sdram_clk),
     .async_rst_n(reset_button_n && pll_locked[1] && release_request[SDRAM]),
     .rst_n(sdram_rst_n)
+  );
+
+  // the power-up part of the SDRAM reset, without the soft reset, so the controller knows
+  // when the part needs its full power-up wait
+  reset_sync #(.STAGES(RESET_STAGES), .SYNC_ASSERT(1'b1)) sdram_power_reset (
+    .clk(sdram_clk),
+    .async_rst_n(reset_button_n && pll_locked[1]),
+    .rst_n(sdram_power_rst_n)
   );
 
   reset_sync #(.STAGES(RESET_STAGES)) tx_reset (
