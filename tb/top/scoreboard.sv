@@ -1,0 +1,164 @@
+`timescale 1ps / 1ps
+
+package tb_scoreboard_pkg;
+
+  import tb_pkg::*;
+
+`include "attn_model_dpi.svh"
+
+class step_scoreboard;
+
+  // bank registers as the device holds them
+  int pairing[2];
+  int key_fraction[2];
+  int score_multiplier[2];
+  int score_shift[2];
+  int phase_increments[2][32];
+
+  // every accepted version of every key, oldest first: {sequence, record}
+  logic [319:0] key_versions[int][$];
+
+  int step_queries[512];
+  int steps_checked;
+
+  function new();
+    key_fraction = '{10, 10};
+  endfunction
+
+  function automatic void register_written(input logic [31:0] address, input logic [31:0] data);
+    int bank;
+    if (address < 32'h1000 || address >= 32'h1400) return;
+    bank = address[9];
+    case (address[8:0]) inside
+      9'h000: pairing[bank] = data[0];
+      9'h004: key_fraction[bank] = data[4:0];
+      9'h008: score_multiplier[bank] = $signed(data[17:0]);
+      9'h00C: score_shift[bank] = data[5:0];
+      [9'h100:9'h17C]: phase_increments[bank][address[6:2]] = data;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void key_written(input int key, input logic [31:0] sequence_number, input logic [287:0] record);
+    key_versions[key].push_back({sequence_number, record});
+  endfunction
+
+  function automatic bit has_key(input int key);
+    return key_versions.exists(key);
+  endfunction
+
+  // expected result from the keys the step depends on, or from the newest keys; the model is fed
+  // one key at a time because verilator copies a whole unpacked array argument element by element
+  function automatic bit expected_step(step_request step, input bit newest, output int maxima[8],
+                                       output longint unsigned sums[8], output int window[256],
+                                       output bit later_versions);
+    byte unsigned record[36];
+    int scores[8];
+    later_versions = 1'b0;
+    foreach (step_queries[i]) step_queries[i] = step.queries[i];
+    if (attn_model_stream_begin(0, step.pairing, step.key_fraction, step.score_multiplier, step.score_shift,
+                                step.phase_increments, step_queries, step.query_position,
+                                step.first_position) != 0) begin
+      tb_error($sformatf("scoreboard: model refuses the arguments of step tag %0d", step.tag));
+      return 1'b0;
+    end
+    for (int k = 0; k < step.key_count; k++) begin
+      int key = step.base_page * 32 + k;
+      int chosen = -1;
+      int versions;
+      if (!key_versions.exists(key)) begin
+        tb_error($sformatf("scoreboard: step tag %0d scores key %0d, which was never loaded", step.tag, key));
+        return 1'b0;
+      end
+      versions = key_versions[key].size();
+      for (int v = 0; v < versions; v++) begin
+        if (newest || sequence_reached(step.depends_on, key_versions[key][v][319:288])) chosen = v;
+        else later_versions = 1'b1;
+      end
+      if (chosen < 0) begin
+        tb_error($sformatf("scoreboard: key %0d has no version at or before load %0d", key, step.depends_on));
+        return 1'b0;
+      end
+      for (int b = 0; b < 36; b++) record[b] = key_versions[key][chosen][8*b +: 8];
+      void'(attn_model_stream_key(0, record, scores));
+      if (k >= step.window_first && k < step.window_first + step.window_count)
+        for (int h = 0; h < 8; h++) window[8 * (k - step.window_first) + h] = scores[h];
+    end
+    void'(attn_model_stream_end(0, maxima, sums));
+    return 1'b1;
+  endfunction
+
+  function automatic string describe(step_request step);
+    return $sformatf("step tag %0d (engine %0d, bank %0d, %s, %0d keys from page %0d, position %0d, query %0d)",
+                     step.tag, step.engine, step.bank, step.pairing ? "split-half" : "interleaved", step.key_count,
+                     step.base_page, step.first_position, step.query_position);
+  endfunction
+
+  function automatic bit scores_match(step_request step, ref int maxima[8], ref longint unsigned sums[8],
+                                      ref int window[256], input bit report);
+    step_result result = step.result;
+    bit match = 1'b1;
+    for (int h = 0; h < 8; h++) begin
+      if (result.maxima[h] != maxima[h] || result.sums[h] != sums[h]) begin
+        if (report && match)
+          tb_error($sformatf("scoreboard: %s head %0d gives max %0d sum %0d, model max %0d sum %0d", describe(step), h,
+                             result.maxima[h], result.sums[h], maxima[h], sums[h]));
+        match = 1'b0;
+      end
+    end
+    for (int i = 0; i < 8 * step.window_count && i < result.window.size(); i++) begin
+      if (result.window[i] != window[i]) begin
+        if (report && match)
+          tb_error($sformatf("scoreboard: %s window key %0d head %0d gives %0d, model %0d", describe(step),
+                             step.window_first + i / 8, i % 8, result.window[i], window[i]));
+        match = 1'b0;
+      end
+    end
+    return match;
+  endfunction
+
+  // status must match exactly; scores are compared when the step was scored, against the keys it
+  // depends on, or also against the newest keys where a conflicting load may have been read
+  function automatic void check_step(step_request step, input logic [31:0] expected_status,
+                                     input bit allow_newer = 1'b0, input int expected_corrected = 0);
+    step_result result = step.result;
+    int maxima[8];
+    longint unsigned sums[8];
+    int window[256];
+    bit later;
+    bit match;
+    steps_checked++;
+    if (result == null) begin
+      tb_error($sformatf("scoreboard: %s has no result", describe(step)));
+      return;
+    end
+    tb_check(result.status == expected_status, $sformatf("scoreboard: %s status 0x%02h, expected 0x%02h", describe(step),
+                                                         result.status, expected_status));
+    tb_check(result.key_count == step.key_count,
+             $sformatf("scoreboard: %s result names %0d keys", describe(step), result.key_count));
+    if (!result.status[0]) return;
+
+    // a key with an uncorrectable error has no defined scores
+    if (expected_status[4]) return;
+    tb_check(result.window_first == step.window_first && result.window_count == step.window_count,
+             $sformatf("scoreboard: %s window %0d+%0d in the result", describe(step), result.window_first,
+                       result.window_count));
+    if (expected_corrected >= 0)
+      tb_check(result.corrected == expected_corrected, $sformatf("scoreboard: %s counts %0d corrected errors, expected %0d",
+                                                                  describe(step), result.corrected, expected_corrected));
+    if (!expected_step(step, 1'b0, maxima, sums, window, later)) return;
+    if (!later || !allow_newer) begin
+      if (later) tb_error($sformatf("scoreboard: %s has keys rewritten after its dependency", describe(step)));
+      void'(scores_match(step, maxima, sums, window, 1'b1));
+      return;
+    end
+    match = scores_match(step, maxima, sums, window, 1'b0);
+    if (!match) begin
+      void'(expected_step(step, 1'b1, maxima, sums, window, later));
+      void'(scores_match(step, maxima, sums, window, 1'b1));
+    end
+  endfunction
+
+endclass
+
+endpackage
