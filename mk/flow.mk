@@ -89,7 +89,10 @@ $(FLOW_DIR)/attn.json: $(FLOW_DIR)/synth.stamp
 # the PLLs and the output cells of the forwarded SDRAM clock and TXC
 FLOW_LPF := flow/constraints/pins.lpf flow/constraints/timing.lpf
 FLOW_NO_PATHS := clk_25mhz sdram_clk_forward tx_clk90
-FLOW_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --detailed-timing-report
+# the floorplan puts each unit's multipliers and block RAMs in the rows the architecture gives it
+FLOW_FLOORPLAN := flow/floorplan.py
+FLOW_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --detailed-timing-report \
+  --pre-place $(FLOW_FLOORPLAN)
 FLOW_SEED := 1
 FLOW_OTHER_SEEDS := 2 3 4
 FLOW_RUN := $(FLOW_DIR)/seed_$(FLOW_SEED)
@@ -104,7 +107,7 @@ flow-seeds: $(FLOW_DIR)/pins.ok $(foreach seed,$(FLOW_SEED) $(FLOW_OTHER_SEEDS),
 
 $(FLOW_DIR)/seed_%/pnr.stamp: $(FLOW_DIR)/attn.json flow-force
 	@$(FLOW_STAMP) $@ --setting "$(FLOW_PNR) --seed $*" --setting "$(NEXTPNR_VERSION)" \
-	  $(FLOW_DIR)/attn.json $(FLOW_LPF)
+	  $(FLOW_DIR)/attn.json $(FLOW_LPF) $(FLOW_FLOORPLAN)
 
 # The run is recorded even when nextpnr fails, so that flow-seeds can report
 # all four seeds. flow-pnr and flow-seeds decide pass or fail from timing.json.
