@@ -251,14 +251,15 @@ Domain     Cleared                                  Kept, and what the other sid
 core       engines, step queues, page rings,        SDRAM contents and refresh. Receive FIFO frames already
            DMA, command processor, registers        committed are discarded by draining. LOAD_EXPECTED returns
            (to reset values)                        to 1, so the host restarts its sequence
-sdram      controller, memory side of the bridge    After a soft reset the controller skips the power-up
-                                                    wait and refreshes again within about 1 us, so the
-                                                    SDRAM contents are kept. After the button or a PLL B
-                                                    lock loss it runs the full power-up sequence and the
-                                                    contents are not guaranteed. Page reads in flight
-                                                    complete as poisoned pages (status bit 4), unwritten
-                                                    loads are not acknowledged and LOAD_EXPECTED rolls
-                                                    back to LOAD_ACKNOWLEDGED + 1
+sdram      controller, memory side of the bridge    After a soft reset or a PLL B lock loss the controller
+                                                    skips the power-up wait and refreshes again within
+                                                    about 1 us, so the SDRAM contents are kept while its
+                                                    clock kept running. After the board reset it runs the
+                                                    full power-up sequence and the contents are not
+                                                    guaranteed. Page reads in flight complete as poisoned
+                                                    pages (status bit 4), unwritten loads are not
+                                                    acknowledged and LOAD_EXPECTED rolls back to
+                                                    LOAD_ACKNOWLEDGED + 1
 rx         MAC receive, frame in flight             Committed frames and the FIFO's committed pointer. The
                                                     reset is also asserted synchronously to rx_clk, so a clock
                                                     that stops resets the domain on its first returning edges

@@ -9,6 +9,9 @@ module io_out_reg #(
   output logic [WIDTH-1:0] pad
 );
 
+  // the reset is held from power-up, which an event-driven simulator sees as no edge at all
+  initial pad = RESET_VALUE;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) pad <= RESET_VALUE;
     else pad <= data;

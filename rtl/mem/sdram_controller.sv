@@ -194,8 +194,8 @@ module sdram_controller
   end
 
   // initialisation
-  // only a power-up needs the long wait; after a reset with the clock running the sequence
-  // starts at the precharge, so no bank stays open and no refresh is missed during it
+  // only a power-up needs the long wait; after any other reset the sequence starts at the
+  // precharge, so no bank stays open and no refresh is missed during it
   logic power_up_pending;
 
   always_ff @(posedge clk or negedge power_rst_n) begin

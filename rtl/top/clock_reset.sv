@@ -150,11 +150,11 @@ module clock_reset #(
     .rst_n(sdram_rst_n)
   );
 
-  // the power-up part of the SDRAM reset, without the soft reset, so the controller knows
-  // when the part needs its full power-up wait
+  // the board reset alone, so the controller knows when the part needs its full power-up wait;
+  // after a soft reset or a PLL B lock loss it only closes and refreshes the banks again
   reset_sync #(.STAGES(RESET_STAGES), .SYNC_ASSERT(1'b1)) sdram_power_reset (
     .clk(sdram_clk),
-    .async_rst_n(reset_button_n && pll_locked[1]),
+    .async_rst_n(reset_button_n),
     .rst_n(sdram_power_rst_n)
   );
 
