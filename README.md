@@ -42,4 +42,56 @@ for the device and packs it. Full-size runs are outside CI:
 
 ## Status
 
-See the end of this file, which is updated with every run record.
+Figures below name the commit and the run that produced them. Runs outside CI are recorded under
+`runs/`.
+
+| Requirement or target | State | Figure | Commit, run |
+|---|---|---|---|
+| bit-exact model, bounds fixed before the score-path RTL | met | angle error 3.56e-4 rad (bound 6.0e-4), score 1.49e-2 log2 (3.0e-2), maximum 9.67e-3 (2.0e-2), sum 2.59e-3 relative (5.0e-3), 144 steps of 32,768 keys | 08e1995, `make refmodel-full` |
+| protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 62 s, page ring 203,328 states in 56 s, seven planted faults caught | 42090ed, `runs/2026-12-21-murphi.md` |
+| RTL matches the model bit for bit | met in simulation | unit benches: angle generator 30,508 checks, page store 419, score engine 2,961 with each clock-gate view; top level 27 of 27 CI runs | ef890f1, `make unit-test`, `make tb-top` |
+| a key cache loaded over Ethernet, scored by both engines, results back over Ethernet | met in simulation | every STEP_RESULT word compared with the model | ef890f1, `make tb-top` |
+| each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb pass | ef890f1, `make tb-top` |
+| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | see known issues | 5.0000 M keys/s and 291.0 MB/s on a full context (testbench before the read-capture fix, diagnostic SDRAM phase) | pre-3852229, `make tb-long` |
+| device fits, 100 pins on their banks, LVCMOS33 | met | 38,589 LUT cells, 28,809 flip-flops, 131 of 208 DP16KD, 130 of 156 MULT18X18D, 100 I/O | db231cb, `make flow-pack-check` |
+| core_clk 40 MHz on the device | met on one seed | 69.42 MHz, hold +0.237 ns | 79eba65, `runs/2026-12-21-pnr-1` |
+| rx_clk, tx_clk 125 MHz on the device | met on one seed | 188.15 and 130.92 MHz | 79eba65, `runs/2026-12-21-pnr-1` |
+| sdram_clk 125 MHz on the device | not met | 106.75 MHz (-1.368 ns); the failing path was changed in 8a175c4 and not yet rerouted | 79eba65, `runs/2026-12-21-pnr-1` |
+| every clock on the committed seed and one of three others | not met | only seed 1 routed | |
+| clock crossings bounded in the routed delays | met on one seed | largest 2.09 ns against 8 ns | 79eba65, `runs/2026-12-21-pnr-1` |
+| 90% line coverage, netlist smoke test, top-level four-state run | not run | | |
+
+## Known issues
+
+1. sdram_clk missed 125 MHz in the only completed full place-and-route (106.75 MHz). The path that
+   failed, the bridge FIFO's write-side arithmetic, was restructured afterwards; the full design has
+   not been routed since, so the fix is unconfirmed on the device.
+2. Routing the full design with router1 took about an hour, because the unconstrained placer
+   interleaved the two engines across the die. A floorplan of multipliers and block RAMs by unit is in
+   the flow (`flow/floorplan.py`); its first routed run was not finished when this status was written.
+3. Only seed 1 has been routed. The release criterion of the committed seed and one of three others,
+   all four reported, is open.
+4. Query rotation takes 265 cycles of the angle generator against the 256 that would hide it behind a
+   16-key step, and a queue slot frees only when its result has left, so steps shorter than about 40
+   keys back to back do not reach 16 cycles a key (31.8 cycles a key measured for steps of 1 to 33
+   keys in the engine unit bench). Steps of 40 keys or more run at exactly 16 cycles a key.
+5. The decode run with a key count growing by one a step measured 4.9985 M keys/s against 5.0 M keys/s.
+   The rate is taken from result arrival at the host, which is good to about 0.1%, so the shortfall is
+   not proven, but the test stays a failure. The long runs have not been repeated at the current commit.
+6. The SDRAM, RGMII and FT232H interface budgets rest on assumed figures (marked in each chapter): the
+   IS42S32160F AC table beyond tAC and the ECP5 generic I/O figures were not available. The
+   testbench's pad delays are the memory path budget's assumed 3.5 ns out and 0.9 ns in.
+7. Line coverage, a smoke test of the synthesized netlist and a four-state Icarus run of the top level
+   have not been run or written. Four-state runs exist for the trace unit (`make trace-four-state`).
+8. The device view of the clock gate passes the clock, because nextpnr does not time through a DCCA.
+   The engines and trace capture therefore run ungated on the device. The engine bench passes with
+   both gate views.
+9. Multipliers: 130 of 156 (47 per engine, 18 per angle generator) against 116 estimated, because the
+   score scaling and softmax take 7 per engine and the seed evaluator builds its phase multiply from 3.
+   Block RAMs: 4 per angle generator against 1.
+10. The trace unit's bench was written by the same author as the unit. No top-level trace test exists.
+11. No independent unit bench exists for the host port and the memory path; they are tested through the
+    top-level testbench.
+12. The host port does not check UDP checksums of requests and supports 1000 Mb/s only.
+13. CI runs the top-level tests with the PHY reset pin ignored, except `smoke_phy_reset`, because the
+    port holds the PHY in reset for 13.1 ms.
