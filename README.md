@@ -58,6 +58,7 @@ Figures below name the commit and the run that produced them. Runs outside CI ar
 | rx_clk, tx_clk 125 MHz on the device | met on one seed | 188.15 and 130.92 MHz | 79eba65, `runs/2026-12-21-pnr-1` |
 | sdram_clk 125 MHz on the device | not met | 106.75 MHz (-1.368 ns); the failing path was changed in 8a175c4 and not yet rerouted | 79eba65, `runs/2026-12-21-pnr-1` |
 | every clock on the committed seed and one of three others | not met | only seed 1 routed | |
+| each unit alone, out of context, a third faster than its clock | met except the memory path's sdram_clk | score engine with its generator 75.6 MHz, angle generator 87.8, page store 115.6, host port core 78.2 / rx 184.5 / tx 180.2, trace 61.6 / usb 224.9, memory path core 80.5 against 53.3 MHz; memory path sdram_clk 139.2 MHz against 166.7 | unit commits 15a7500, d3350db, c95e9fc, c8e2b75; memory path at 0f19189, not remeasured after 8a175c4 |
 | clock crossings bounded in the routed delays | met on one seed | largest 2.09 ns against 8 ns | 79eba65, `runs/2026-12-21-pnr-1` |
 | 90% line coverage, netlist smoke test, top-level four-state run | not run | | |
 
@@ -93,5 +94,8 @@ Figures below name the commit and the run that produced them. Runs outside CI ar
 11. No independent unit bench exists for the host port and the memory path; they are tested through the
     top-level testbench.
 12. The host port does not check UDP checksums of requests and supports 1000 Mb/s only.
-13. CI runs the top-level tests with the PHY reset pin ignored, except `smoke_phy_reset`, because the
+13. The memory path alone reaches 139.2 MHz on sdram_clk out of context, short of the 166.7 MHz that
+    leaves a third of margin. The remaining limit is the block RAM's clock-to-output into the bridge
+    FIFO's first register, which the device's output register would remove.
+14. CI runs the top-level tests with the PHY reset pin ignored, except `smoke_phy_reset`, because the
     port holds the PHY in reset for 13.1 ms.
