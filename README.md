@@ -52,7 +52,7 @@ Figures below name the commit and the run that produced them. Runs outside CI ar
 | RTL matches the model bit for bit | met in simulation | unit benches: angle generator 30,508 checks, page store 419, score engine 2,961 with each clock-gate view; top level 27 of 27 CI runs | ef890f1, `make unit-test`, `make tb-top` |
 | a key cache loaded over Ethernet, scored by both engines, results back over Ethernet | met in simulation | every STEP_RESULT word compared with the model | ef890f1, `make tb-top` |
 | each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb pass | ef890f1, `make tb-top` |
-| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | see known issues | 5.0000 M keys/s and 291.0 MB/s on a full context (testbench before the read-capture fix, diagnostic SDRAM phase) | pre-3852229, `make tb-long` |
+| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met on a full context, missed by 0.03% on growing decode | full 32,768-key context with full-rate loads: 5.0000 M keys/s, SDRAM 291.0 MB/s (58.2% of 500); decode with the key count growing by one a step: 4.9985 M keys/s, SDRAM 176.4 MB/s | ef890f1, `make tb-long`, `runs/2026-12-21-long.md` |
 | device fits, 100 pins on their banks, LVCMOS33 | met | 38,589 LUT cells, 28,809 flip-flops, 131 of 208 DP16KD, 130 of 156 MULT18X18D, 100 I/O | db231cb, `make flow-pack-check` |
 | core_clk 40 MHz on the device | met on one seed | 69.42 MHz, hold +0.237 ns | 79eba65, `runs/2026-12-21-pnr-1` |
 | rx_clk, tx_clk 125 MHz on the device | met on one seed | 188.15 and 130.92 MHz | 79eba65, `runs/2026-12-21-pnr-1` |
@@ -78,7 +78,7 @@ Figures below name the commit and the run that produced them. Runs outside CI ar
    keys in the engine unit bench). Steps of 40 keys or more run at exactly 16 cycles a key.
 5. The decode run with a key count growing by one a step measured 4.9985 M keys/s against 5.0 M keys/s.
    The rate is taken from result arrival at the host, which is good to about 0.1%, so the shortfall is
-   not proven, but the test stays a failure. The long runs have not been repeated at the current commit.
+   not proven, but the test stays a failure.
 6. The SDRAM, RGMII and FT232H interface budgets rest on assumed figures (marked in each chapter): the
    IS42S32160F AC table beyond tAC and the ECP5 generic I/O figures were not available. The
    testbench's pad delays are the memory path budget's assumed 3.5 ns out and 0.9 ns in.
