@@ -19,11 +19,10 @@ Post-placement estimates from nextpnr (routed figures were about a seventh bette
 | tx_clk | 125 | 167.00 | 163.53 |
 | usb_clk | 60 | 181.49 | 168.04 |
 
-Run A's netlist predates nothing that matters for sdram_clk except placement, and its estimate fell
-from the first run's 93 MHz to 82 MHz, so the memory path's placement, split across the die, is what
-limits it there. Run B has the same FIFO logic and the floorplan, which keeps the memory path's block
-RAMs at the right of the middle block RAM row next to the SDRAM pins, and its estimate is 144 MHz.
-The core_clk estimate of both is close to 40 MHz; in the first run the routed core_clk came out 20%
+Both netlists contain the bridge FIFO change of 8a175c4. Without the floorplan the sdram_clk
+estimate fell from the first run's 93 MHz to 82 MHz, because the memory path was again placed in
+pieces across the die. With the floorplan, which keeps the memory path's block RAMs at the right of
+the middle block RAM row next to the SDRAM pins, it is 144 MHz. The core_clk estimate of both is close to 40 MHz; in the first run the routed core_clk came out 20%
 above its estimate.
 
 The picture below is the placement of a floorplan trial with the committed floorplan, on the netlist
