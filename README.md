@@ -60,6 +60,7 @@ Figures below name the commit and the run that produced them. Runs outside CI ar
 | every clock on the committed seed and one of three others | not met | only seed 1 routed | |
 | each unit alone, out of context, a third faster than its clock | met except the memory path's sdram_clk | score engine with its generator 75.6 MHz, angle generator 87.8, page store 115.6, host port core 78.2 / rx 184.5 / tx 180.2, trace 61.6 / usb 224.9, memory path core 80.5 against 53.3 MHz; memory path sdram_clk 139.2 MHz against 166.7 | unit commits 15a7500, d3350db, c95e9fc, c8e2b75; memory path at 0f19189, not remeasured after 8a175c4 |
 | clock crossings bounded in the routed delays | met on one seed | largest 2.09 ns against 8 ns | 79eba65, `runs/2026-12-21-pnr-1` |
+| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 11 minutes; three RTL faults and one constraint fault planted, each caught by its check | ef890f1 |
 | 90% line coverage, netlist smoke test, top-level four-state run | not run | | |
 
 ## Known issues
