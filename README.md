@@ -61,7 +61,8 @@ Figures below name the commit and the run that produced them. Runs outside CI ar
 | each unit alone, out of context, a third faster than its clock | met except the memory path's sdram_clk | score engine with its generator 75.6 MHz, angle generator 87.8, page store 115.6, host port core 78.2 / rx 184.5 / tx 180.2, trace 61.6 / usb 224.9, memory path core 80.5 against 53.3 MHz; memory path sdram_clk 139.2 MHz against 166.7 | unit commits 15a7500, d3350db, c95e9fc, c8e2b75; memory path at 0f19189, not remeasured after 8a175c4 |
 | clock crossings bounded in the routed delays | met on one seed | largest 2.09 ns against 8 ns | 79eba65, `runs/2026-12-21-pnr-1` |
 | CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 11 minutes; three RTL faults and one constraint fault planted, each caught by its check | ef890f1 |
-| 90% line coverage, netlist smoke test, top-level four-state run | not run | | |
+| the testbench covers 90% of the RTL's lines | met | 93.4% of 2,725 line coverage points, lowest the trace unit at 54% to 75% | ef890f1, `make tb-coverage`, `runs/2026-12-21-coverage.md` |
+| netlist smoke test, top-level four-state run | not written | | |
 
 ## Known issues
 
@@ -83,8 +84,8 @@ Figures below name the commit and the run that produced them. Runs outside CI ar
 6. The SDRAM, RGMII and FT232H interface budgets rest on assumed figures (marked in each chapter): the
    IS42S32160F AC table beyond tAC and the ECP5 generic I/O figures were not available. The
    testbench's pad delays are the memory path budget's assumed 3.5 ns out and 0.9 ns in.
-7. Line coverage, a smoke test of the synthesized netlist and a four-state Icarus run of the top level
-   have not been run or written. Four-state runs exist for the trace unit (`make trace-four-state`).
+7. A smoke test of the synthesized netlist and a four-state Icarus run of the top level have not been
+   written. Four-state runs exist for the trace unit (`make trace-four-state`).
 8. The device view of the clock gate passes the clock, because nextpnr does not time through a DCCA.
    The engines and trace capture therefore run ungated on the device. The engine bench passes with
    both gate views.
