@@ -136,7 +136,12 @@ module trace_usb_writer
 
   always_ff @(posedge usb_clk) begin
     if (push) skid[skid_tail] <= push_byte;
-    out_byte <= out_byte_next;
+  end
+
+  // reset, because the data bus is driven from the end of reset on
+  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) out_byte <= '0;
+    else out_byte <= out_byte_next;
   end
 
   // send immediate after the last byte of a drain, so the host is not left waiting
