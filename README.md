@@ -63,7 +63,7 @@ Figures below name the commit and the run that produced them. Runs outside CI ar
 | CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 11 minutes; three RTL faults and one constraint fault planted, each caught by its check | ef890f1 |
 | the testbench covers 90% of the RTL's lines | met | 93.4% of 2,725 line coverage points, lowest the trace unit at 54% to 75% | ef890f1, `make tb-coverage`, `runs/2026-12-21-coverage.md` |
 | a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks (found and fixed an unknown USB data bus) | a851609, `make top-four-state` |
-| the smoke test passes on the synthesized netlist | not met | | |
+| the smoke test passes on the synthesized netlist | not run | `make tb-netlist-smoke` exists; the Verilator build of the 57,532-cell netlist had not finished after 20 minutes | |
 
 ## Known issues
 
@@ -85,7 +85,9 @@ Figures below name the commit and the run that produced them. Runs outside CI ar
 6. The SDRAM, RGMII and FT232H interface budgets rest on assumed figures (marked in each chapter): the
    IS42S32160F AC table beyond tAC and the ECP5 generic I/O figures were not available. The
    testbench's pad delays are the memory path budget's assumed 3.5 ns out and 0.9 ns in.
-7. The smoke test has not been run on the synthesized netlist. The four-state Icarus run compiles copies
+7. The smoke test has not been run on the synthesized netlist: its Verilator build takes over 20
+   minutes and did not finish in this session, and the models of MULT18X18D, IDDRX1F, ODDRX1F and
+   DELAYG in `flow/netlist_cells.sv` have only been checked on a small test top. The four-state Icarus run compiles copies
    of four engine files rewritten by `tools/icarus_sources.py` into equivalent forms, because Icarus 13
    rejects named struct patterns, field selects of array elements outside a process and a genvar in a
    port expression; the RTL itself could be written in those forms instead. Four-state runs exist for the trace unit (`make trace-four-state`).

@@ -6,8 +6,8 @@ session stop ends both, and they must be run again (`make release`).
 
 | Run | Commit | Placer | Floorplan | Seeds | State |
 |---|---|---|---|---|---|
-| A | 9567da3 | static | none | 1 to 4 | seeds 2 to 4 stopped after 75 minutes to free cores for CI; seed 1 still routing after 4,500 s with 106,000 arcs left |
-| B | 2d741e5 | static | `flow/floorplan.py` | 1 | routing after 1,200 s with 130,000 arcs left |
+| A | 9567da3 | static | none | 1 to 4 | seeds 2 to 4 stopped after 75 minutes to free cores for CI; seed 1 still routing after 6,400 s with 95,000 arcs left |
+| B | 2d741e5 | static | `flow/floorplan.py` | 1 | still routing after 3,100 s with 97,000 arcs left |
 
 Post-placement estimates from nextpnr (routed figures were about a seventh better in the first run):
 
