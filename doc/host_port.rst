@@ -18,7 +18,7 @@ transmit frame store run on ``tx_clk``, and ``tx_clk90`` only forwards TXC. Ever
 Module                        Clock       Function
 ============================  ==========  =========================================================
 ``rgmii_receive``             rx          delay cells, DDR capture, byte assembly, in-band status
-``mac_receive``               rx          preamble, SFD, CRC-32 and length checks, word packing
+``mac_receive``               rx          preamble, SFD, CRC-32, length and UDP checksum checks, words
 ``receive_frame_fifo``        rx, core    frame store with commit on a good CRC
 ``command_processor``         core        frame parsing, ARP, IPv4 and UDP checks, commands
 ``reply_builder``             core        reply and result frames, IPv4 checksum
@@ -130,17 +130,105 @@ SFD (0xD5) and ends when RX_DV falls. A frame is committed only if all of the fo
 * its CRC-32 residue over data and check sequence is 0xDEBB20E3,
 * it is 64 to 1,518 bytes long including the check sequence,
 * RX_ER was never asserted during it,
-* every one of its words found room in the FIFO.
+* every one of its words found room in the FIFO,
+* its UDP checksum is zero or correct, if it is an IPv4 UDP frame (see UDP checksum).
 
 Words are written as the frame arrives. Word 0 is held back and written at the frame's reserved slot
 together with the length once the frame has passed, and only then does the committed pointer move, so
 the core never sees part of a frame. A failed frame leaves no trace because the write pointer returns to
 the slot after the committed pointer. The core side drops the check sequence words itself.
 
-Only 1000 Mb/s is supported. During the inter-frame gap (RX_DV and RX_ER low) the PHY's in-band status
-is sampled from RXD on the rising edge. The link is reported up when RXD[0] (link) is set and RXD[2:1]
-is 2 (1000 Mb/s), and only while ``rx_clk_present`` is high. Many PHYs send in-band status only when it
-is enabled through MDIO.
+During the inter-frame gap (RX_DV and RX_ER low) the PHY's in-band status is sampled from RXD on the
+rising edge. The link is reported up when RXD[0] (link) is set and RXD[2:1] is 2 (1000 Mb/s), and only
+while ``rx_clk_present`` is high. Many PHYs send in-band status only when it is enabled through MDIO.
+
+UDP checksum
+~~~~~~~~~~~~
+
+The receive MAC checks the UDP checksum of every IPv4 UDP frame while the frame arrives, and a frame
+that fails is not committed. It is therefore dropped exactly as a frame with a bad CRC is, leaves
+nothing in the FIFO and gets no reply. A frame counts as IPv4 UDP when its EtherType is 0x0800, its
+first IPv4 byte is 0x45 (no options) and its protocol is 17. Every other frame, ARP and IPv4 with
+options included, passes this check and is left to the command processor.
+
+The checksum is the RFC 768 one's-complement sum of 16-bit words over the pseudo-header (source IP,
+destination IP, protocol 17 and the UDP length L), the UDP header with its checksum field, and the L
+bytes of the datagram. A checksum field of zero means that the sender computed none, and the frame
+passes. Any other value passes only if the sum is 0xFFFF, which includes a computed checksum of zero
+sent as 0xFFFF. L is taken from the UDP header (frame bytes 38 and 39). Because the IPv4 header has no
+options, the datagram starts at frame byte 34, and every even frame byte is the high half of a word.
+The MAC sums frame bytes 26 to 33 (the two addresses) and 34 to 33 + L, and adds protocol 17 and L
+as two more words.
+
+* An odd L ends the datagram on an even frame byte. That byte is summed with a zero low half, as
+  RFC 768 pads it, and the byte after it is not summed.
+* Padding after the datagram, which a minimum-size frame of 60 bytes carries when its datagram is
+  shorter than 26 bytes, lies beyond byte 33 + L and is never summed, whatever it contains. Neither
+  is the frame check sequence.
+* The largest key load (32 records, L = 1,176, a frame of 1,210 bytes) is summed like any other
+  frame. The sum has no length limit because its carry is folded back continuously, so frames up to
+  the 1,518-byte limit are checked as well.
+* The command processor accepts only a datagram whose L equals the IPv4 total length minus 20 and
+  that lies inside the frame. For any other frame the MAC's sum has no meaning, but that frame is
+  dropped either way.
+
+The check runs one byte behind the MAC on registered copies of the byte, its index and its valid flag,
+which keeps it apart from the word packing and the CRC logic. The sum is kept in a 16-bit register with
+a carry bit that is added back in the next cycle, so the adder is a single 16-bit chain on ``rx_clk``.
+The operand is registered. It holds a word formed from the previous even byte and the current odd byte
+every second cycle, and zero in the cycles between, which fold the carry. The sum passes when it is
+0xFFFF with no carry pending or 0xFFFE with a carry pending, which are the same value, so the verdict
+does not wait for the fold. The last datagram byte is followed by at least the four check sequence
+bytes, and the verdict is registered two cycles before the MAC commits or drops the frame. The MAC
+registers its length check in the cycle after RX_DV falls, so the commit decision takes two flags where
+it took a length comparison before. The EtherType, version, protocol and checksum bytes are held in
+registers as they pass and compared from there.
+
+The sum is computed in the MAC because the command processor acts on a request while it reads it.
+Key-load words reach the memory path and query words reach an engine before the last word of their frame
+has been read, so a sum formed on ``core_clk`` by the command processor would come after the effect it
+has to prevent. Reading every frame twice, once to sum and once to execute, would make a 32-record load
+take about 614 cycles (15.4 us), more than the 9.87 us it takes on the wire, and back-to-back loads
+would fill the FIFO. In the receive frame FIFO the datagram's end and the pad of an odd byte can fall in
+any lane of a 32-bit word, which would need lane masks in front of a wider adder. In the MAC the bytes
+arrive one per cycle in order, the check costs one 16-bit adder and a few byte-position decodes, and it
+reuses the drop path of the CRC check, so the core logic and its timing are unchanged. The
+out-of-context figures under Resources and timing include it.
+
+The port keeps no count of dropped frames, whatever the reason for the drop (CRC, length, RX_ER, FIFO
+room, UDP checksum or a header check in the command processor). The host sees a drop only as a
+missing reply.
+
+The MAC and the receive FIFO are tested together by their own bench (``make host-test``), which
+drives bytes into ``mac_receive`` on a 125 MHz ``rx_clk``, reads the FIFO on a 40 MHz ``core_clk``
+with random stalls and compares every committed frame byte for byte. Its checksums are computed by
+the bench's own arithmetic.
+
+===============================================  ==============================================
+Frames                                           Expected
+===============================================  ==============================================
+right nonzero checksum, zero checksum            committed
+wrong checksum, a payload bit or source address  dropped
+changed, UDP length changed
+computed checksum of zero sent as 0xFFFF         committed
+odd L, padded and unpadded                       committed
+odd L summed over the next byte, or its last     dropped
+byte changed
+odd L with a padding byte changed                committed
+60-byte frames with zero, 0xA5 or counting       committed, unless the sum included the padding
+padding
+largest key load, 1,518-byte frames, frames of   committed, and dropped with one bit changed
+all ones (carry on every word)
+IPv4 with another protocol or with options, ARP  committed whatever bytes 40 and 41 hold
+ethertype
+right checksum with a bad CRC                    dropped
+300 random frames of 4 to 1,472 payload bytes    committed or dropped by kind
+at gaps of 12 to 20 bytes
+===============================================  ==============================================
+
+``make host-fault-check`` builds the bench with four edited copies of the MAC (the checksum ignored,
+the byte after the datagram summed, the last byte of an odd datagram lost, a zero checksum checked)
+and passes only when the bench fails each of them.
 
 Transmit path
 -------------
@@ -163,6 +251,17 @@ The crossing keeps the block RAM's clock-to-output on ``core_clk``, where a 25 n
 it. Read on ``tx_clk``, the 5.05 ns clock-to-output of a DP16KD without its output register left too
 little of the 6.0 ns out-of-context period for routing.
 
+Line rate
+---------
+
+The port supports 1000 Mb/s only. The host interface is specified as gigabit Ethernet, and the memory
+path is budgeted for key loads at the full gigabit rate. At 10 and 100 Mb/s RGMII carries one nibble per
+RXC cycle at 2.5 or 25 MHz instead of a byte per 125 MHz cycle on both edges, and the byte assembly in
+``rgmii_receive``, the fixed 125 MHz transmit clock from PLL C and the receive and transmit timing
+budgets are all built for the gigabit rate. A PHY that links at a lower speed is reported as link down
+(STATUS [5]), and its frames fail the SFD or CRC check and are dropped. The PHY should therefore be set
+through MDIO to advertise 1000BASE-T only.
+
 Protocol handling
 -----------------
 
@@ -182,11 +281,11 @@ An IPv4 frame is accepted when all of the following hold, and is dropped silentl
 * UDP destination port equal to UDP_PORT, UDP length equal to total length minus 20,
 * at least one payload word.
 
-The UDP checksum of a request is not checked, because the frame check sequence covers the datagram.
-The source MAC, IP and UDP port of every accepted datagram are stored, and every reply and step result
-goes to the most recent ones. Replies are sent with UDP checksum 0, IPv4 identification counting up per
-reply, the don't-fragment bit, TTL 64 and a header checksum computed by the builder. Frames shorter
-than 60 bytes are padded by the transmit MAC.
+The UDP checksum has already been checked by the receive MAC (see UDP checksum). The source MAC, IP and
+UDP port of every accepted datagram are stored, and every reply and step result goes to the most recent
+ones. Replies are sent with UDP checksum 0, IPv4 identification counting up per reply, the
+don't-fragment bit, TTL 64 and a header checksum computed by the builder. Frames shorter than 60 bytes
+are padded by the transmit MAC.
 
 Commands
 --------
@@ -404,26 +503,32 @@ need a top-level pin.
 ==============  ========  ======  ======  ======
 Clock           Target    Seed 1  Seed 2  Seed 3
 ==============  ========  ======  ======  ======
-``core_clk``    53.3      81.2    78.2    80.7
-``rx_clk``      166.7     189.0   184.5   200.6
-``tx_clk``      166.7     189.7   180.2   180.8
+``core_clk``    53.3      81.2    78.8    79.0
+``rx_clk``      166.7     176.2   193.0   190.9
+``tx_clk``      166.7     181.7   182.4   164.8
 ==============  ========  ======  ======  ======
 
-Frequencies are in MHz, and every clock meets its target on all three seeds. The largest routed delay
-between any two of the port's domains is 1.30 ns, well inside every crossing bound.
+Frequencies are in MHz, at the working tree of 2026-12-21. ``core_clk`` and ``rx_clk`` meet their
+targets on all three seeds. ``tx_clk`` misses its target on seed 3 by 0.07 ns, on the path from the
+crossing's synchronized write pointer through the MAC's ``word_ready`` to the enable of the crossing
+read pointer, which the UDP check does not change. The port as it was before the check gave 167.8,
+177.0 and 180.8 MHz on ``tx_clk`` on the same seeds, so the margin of that path depends on the
+placement. The largest
+routed delay between any two of the port's domains is 1.31 ns, well inside every crossing bound.
 
 =================================  ======
 Resource (seed 1)                  Count
 =================================  ======
-logic cells (``TRELLIS_COMB``)     4,228
-LUT4 after synthesis               2,954
-CCU2C after synthesis              451
+logic cells (``TRELLIS_COMB``)     4,344
+LUT4 after synthesis               3,018
+CCU2C after synthesis              471
 distributed RAM (DPR16X4)          13
-flip-flops                         2,361
+flip-flops                         2,516
 block RAM (DP16KD)                 6
 multipliers                        0
 =================================  ======
 
 The block RAMs are the receive FIFO (4) and the transmit frame store (2). The distributed RAM holds the
-transmit crossing (9) and the load tag queue (4). The logic is about 6% above the 4,000 LUTs estimated
-for the port and register bus.
+transmit crossing (9) and the load tag queue (4). The UDP check added 116 LUT4, 20 CCU2C and 155
+flip-flops. The logic is about 9% above the 4,000 LUTs estimated for the port and
+register bus.

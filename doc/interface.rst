@@ -130,9 +130,13 @@ Packets
 
 Commands and replies are UDP datagrams to and from the port in UDP_PORT at the address in IP_ADDRESS.
 The host port answers ARP requests for that address. Frames with IPv4 options, fragments, a bad header
-checksum, another destination or a bad CRC are dropped. Replies go to the MAC address, IP address and
-UDP port of the latest accepted request, with a UDP checksum of zero. Every payload field is a
-little-endian 32-bit word.
+checksum, another destination or a bad CRC are dropped. The UDP checksum of a request is checked
+(RFC 768, over the pseudo-header, the UDP header and the datagram, an odd last byte padded with zero),
+and a request with a wrong nonzero checksum is dropped like a frame with a bad CRC, with no reply and
+no effect. A checksum of zero means none and is accepted. Padding after the datagram in a
+minimum-size frame is not part of the sum. The port keeps no count of dropped frames. Replies go to
+the MAC address, IP address and UDP port of the latest accepted request, with a UDP checksum of zero.
+The port runs at 1000 Mb/s only. Every payload field is a little-endian 32-bit word.
 
 Word 0 of every request holds the opcode in [7:0], the engine in [15:8] (steps only) and a tag chosen
 by the host in [31:16]. Word 0 of the reply holds the opcode with bit 7 set, the engine and the same tag,

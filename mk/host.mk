@@ -30,3 +30,52 @@ host-ooc: | $(HOST_BUILD)
 	$(HOST_PNR) --seed $(HOST_SEED) --json $(HOST_BUILD)/host_port.json --pre-pack $(HOST_BUILD)/clocks.py \
 	  --report $(HOST_BUILD)/report_$(HOST_SEED).json -l $(HOST_BUILD)/nextpnr_$(HOST_SEED).log -q
 	grep -A4 "Max frequency" $(HOST_BUILD)/nextpnr_$(HOST_SEED).log | tail -n 5
+
+# receive checksum bench: the MAC and the receive FIFO driven with bytes
+HOST_BENCH_SOURCES := rtl/common/sync_bit.sv rtl/asic/sram_sdp_2clk.sv rtl/host/host_port_pkg.sv \
+  rtl/host/gray_decoder.sv rtl/host/receive_frame_fifo.sv tb/unit/receive_checksum_tb.sv
+HOST_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-WIDTHEXPAND \
+  -Wno-WIDTHTRUNC -Itb/unit -CFLAGS -O1 --top-module receive_checksum_tb -o bench
+HOST_TIMEOUT ?= 300
+
+.PHONY: host-test host-fault-check
+
+test: host-test
+ci: host-test host-fault-check
+
+$(HOST_BUILD)/bench/bench: $(HOST_BENCH_SOURCES) rtl/host/mac_receive.sv tb/unit/unit_report.svh mk/host.mk
+	@mkdir -p $(@D)
+	$(HOST_VERILATOR) --Mdir $(@D) $(HOST_BENCH_SOURCES) rtl/host/mac_receive.sv \
+	  >$(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; rm -f $@; exit 1; }
+
+# a bench that does not build has no binary, which the run script reports as a failure
+host-test:
+	-@$(MAKE) --no-print-directory $(HOST_BUILD)/bench/bench
+	@tb/unit/run_bench.sh host-checksum $(HOST_BUILD)/bench/bench $(HOST_BUILD)/bench/run.log $(HOST_TIMEOUT)
+
+# Each planted fault is a copy of the MAC edited by one expression: the checksum
+# ignored, the byte after the datagram summed, the last byte of an odd datagram
+# lost, a zero checksum checked.
+host-fault-check:
+	@status=0; \
+	for name in ignored padding odd zero; do \
+	  case $$name in \
+	    ignored) edit='s/ \&\& checksum_good;/;/' ;; \
+	    padding) edit="s/checksum_take ? checksum_byte : 8'd0/checksum_byte/" ;; \
+	    odd) edit='s/checksum_high_taken ? checksum_high/checksum_take ? checksum_high/' ;; \
+	    zero) edit='s/ || checksum_field == 16.h0000//' ;; \
+	  esac; \
+	  directory=$(HOST_BUILD)/fault/$$name; mkdir -p $$directory; \
+	  sed -e "$$edit" rtl/host/mac_receive.sv > $$directory/mac_receive.sv; \
+	  if cmp -s rtl/host/mac_receive.sv $$directory/mac_receive.sv; then \
+	    echo "host fault $$name: the edit does not apply"; status=1; continue; fi; \
+	  $(HOST_VERILATOR) --Mdir $$directory $(HOST_BENCH_SOURCES) $$directory/mac_receive.sv \
+	    >$$directory/build.log 2>&1 || rm -f $$directory/bench; \
+	  tb/unit/run_bench.sh host-fault-$$name $$directory/bench $$directory/run.log $(HOST_TIMEOUT) \
+	    >$$directory/summary.txt; \
+	  summary=$$(tail -n 1 $$directory/summary.txt); failed=$${summary#*, }; failed=$${failed%% failed}; \
+	  if [ -x $$directory/bench ] && [ "$$failed" -gt 0 ] 2>/dev/null; then \
+	    echo "host fault $$name: caught ($$summary), first: $$(grep -m 1 '^FAIL' $$directory/run.log)"; \
+	  else echo "host fault $$name: NOT caught ($$summary)"; status=1; fi; \
+	done; \
+	exit $$status

@@ -27,7 +27,7 @@ module mac_receive
   logic [31:0] crc;
   logic [31:0] assembly;
   logic [15:0] first_bytes;
-  logic        bad, at_limit, header_word;
+  logic        bad, at_limit, header_word, length_good, checksum_good;
   logic [1:0]  lane;
 
   always_ff @(posedge rx_clk) begin
@@ -46,6 +46,7 @@ module mac_receive
       frame_end_valid <= 1'b0;
       frame_good <= 1'b0;
       frame_header <= '0;
+      length_good <= 1'b0;
     end else begin
       word_valid <= 1'b0;
       frame_end_valid <= 1'b0;
@@ -104,6 +105,8 @@ module mac_receive
         end
 
         FLUSH: begin
+          length_good <= byte_count >= 11'(MIN_FRAME_BYTES);
+
           // partly filled last word
           if (lane != 2'd0) begin
             word_valid <= 1'b1;
@@ -114,14 +117,107 @@ module mac_receive
 
         FINISH: begin
           frame_end_valid <= 1'b1;
-          frame_good <= !bad && !(word_valid && !word_ready) && crc == CRC_RESIDUE
-                        && byte_count >= 11'(MIN_FRAME_BYTES);
+          frame_good <= !bad && !(word_valid && !word_ready) && crc == CRC_RESIDUE && length_good
+                        && checksum_good;
           frame_header <= {first_bytes, 5'd0, byte_count - 11'd4};
           state <= IDLE;
         end
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // udp checksum
+  // The check runs a byte behind the MAC on its own copies of the byte and its
+  // index, which keeps it apart from the word and CRC logic.
+  logic        checksum_clear, checksum_byte_valid;
+  logic [7:0]  checksum_byte;
+  logic [10:0] checksum_index;
+  logic [15:0] checksum_sum, checksum_operand, checksum_field, datagram_length, ether_type;
+  logic [11:0] datagram_last;
+  logic [7:0]  checksum_high, version_length, protocol;
+  logic        checksum_carry, checksum_high_taken, checksum_take, checksum_started, datagram_ended;
+  logic        udp_candidate;
+
+  assign checksum_take = checksum_started && !datagram_ended;
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst_n) begin
+      checksum_clear <= 1'b1;
+      checksum_byte_valid <= 1'b0;
+      checksum_byte <= '0;
+      checksum_index <= '0;
+      checksum_sum <= '0;
+      checksum_carry <= 1'b0;
+      checksum_operand <= '0;
+      checksum_field <= '0;
+      checksum_high <= '0;
+      checksum_high_taken <= 1'b0;
+      checksum_started <= 1'b0;
+      datagram_ended <= 1'b0;
+      datagram_length <= '0;
+      datagram_last <= '1;
+      ether_type <= '0;
+      version_length <= '0;
+      protocol <= '0;
+      udp_candidate <= 1'b0;
+      checksum_good <= 1'b0;
+    end else begin
+      checksum_clear <= state == IDLE;
+      checksum_byte_valid <= state == BODY && data_valid;
+      checksum_byte <= data;
+      checksum_index <= byte_count;
+
+      // The sum keeps its carry for the next cycle instead of folding it at once,
+      // so the adder is one 16-bit chain. A zero operand folds the carry.
+      {checksum_carry, checksum_sum} <= checksum_sum + checksum_operand + 17'(checksum_carry);
+
+      udp_candidate <= ether_type == 16'h0800 && version_length == 8'h45 && protocol == 8'h11;
+
+      // Both forms of a folded 0xFFFF are accepted, so the verdict is ready one
+      // cycle after the last word is added and before the MAC asks for it.
+      checksum_good <= !udp_candidate || checksum_field == 16'h0000
+                       || (checksum_sum == 16'hFFFF && !checksum_carry) || (checksum_sum == 16'hFFFE && checksum_carry);
+
+      // a new frame starts from the pseudo-header protocol word
+      if (checksum_clear) begin
+        checksum_sum <= 16'h0011;
+        checksum_carry <= 1'b0;
+        checksum_operand <= '0;
+        checksum_started <= 1'b0;
+        datagram_ended <= 1'b0;
+        datagram_last <= '1;
+      end else if (checksum_byte_valid) begin
+        // even frame bytes are the high halves of the words
+        if (!checksum_index[0]) begin
+          checksum_high <= checksum_byte;
+          checksum_high_taken <= checksum_take;
+          checksum_operand <= checksum_index == 11'd40 ? datagram_length : 16'd0;
+        end else begin
+          checksum_operand <= {checksum_high_taken ? checksum_high : 8'd0, checksum_take ? checksum_byte : 8'd0};
+        end
+
+        // header fields of the check
+        case (checksum_index)
+          11'd12: ether_type[15:8] <= checksum_byte;
+          11'd13: ether_type[7:0] <= checksum_byte;
+          11'd14: version_length <= checksum_byte;
+          11'd23: protocol <= checksum_byte;
+          11'd25: checksum_started <= 1'b1;
+          11'd38: datagram_length[15:8] <= checksum_byte;
+          11'd39: datagram_length[7:0] <= checksum_byte;
+          11'd40: begin
+            checksum_field[15:8] <= checksum_byte;
+            datagram_last <= 12'(datagram_length + 16'd33);
+          end
+          11'd41: checksum_field[7:0] <= checksum_byte;
+          default: ;
+        endcase
+        if ({1'b0, checksum_index} == datagram_last) datagram_ended <= 1'b1;
+      end else begin
+        checksum_operand <= '0;
+      end
     end
   end
 

@@ -28,7 +28,7 @@ module mac_transmit
 
   state_t      state;
   logic [3:0]  count;
-  logic [10:0] length, last_byte, sent;
+  logic [10:0] length, last_byte, before_last_byte, sent;
   logic        needs_pad, last_now;
   logic [1:0]  lane;
   logic [31:0] word, crc;
@@ -51,6 +51,7 @@ module mac_transmit
       count <= '0;
       length <= '0;
       last_byte <= '0;
+      before_last_byte <= '0;
       needs_pad <= 1'b0;
       last_now <= 1'b0;
       sent <= '0;
@@ -82,6 +83,7 @@ module mac_transmit
         PREAMBLE: begin
           if (count == 4'd0) begin
             last_byte <= length - 1'b1;
+            before_last_byte <= length - 11'd2;
             needs_pad <= length < 11'(MIN_DATA_BYTES);
           end
           stage_enable <= 1'b1;
@@ -101,7 +103,7 @@ module mac_transmit
           sent <= sent + 1'b1;
           lane <= lane + 1'b1;
           count <= '0;
-          last_now <= sent + 1'b1 == last_byte;
+          last_now <= sent == before_last_byte;
           if (next_word) begin
             word <= word_data;
             // a word missing in mid-frame means the core side was reset, so the
