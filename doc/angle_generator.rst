@@ -36,8 +36,10 @@ Port                                Dir   Width  Function
 ``prepare_first_position``          in    32     position of key 0
 ``prepare_key_count``               in    17     keys in the step, 1 to 32768
 ``prepare_query_set``               in    1      rotated-query set that receives the step's queries
-``prepare_done``                    out   1      one-cycle pulse when everything for the step is ready
-``raw_query_address_a``, ``_b``     out   9      raw query element, ``64*head + element``
+``prepare_done``                    out   1      one-cycle pulse, the step may be started from this cycle
+``rotation_busy``                   out   1      a query rotation is issuing or waiting to issue
+``raw_query_read``                  out   1      raw query read in this cycle
+``raw_query_address_a``, ``_b``     out   10     raw query element, ``512*set + 64*head + element``
 ``raw_query_data_a``, ``_b``        in    16     raw query element, one cycle after its address
 ``rotated_query_write_valid``       out   1      one rotated pair
 ``rotated_query_write_set``         out   1      copy of ``prepare_query_set``
@@ -82,31 +84,45 @@ A step is handed over in two parts. ``prepare`` gives the step's bank, positions
 the previous step may still be running. The generator then evaluates the step's rotation constants
 ``eval(F_i)``, the values ``eval(P * F_i)`` at the query position and the seeds of its first page, rotates
 the eight raw queries and writes them into the named rotated-query set. ``prepare_done`` is asserted
-once for the step when all of that is written. ``prepare_ready`` stays low from the handshake until the
-step is started, and it is high again in the cycle of ``start``, so the following step can be offered
-in that cycle.
+once for the step when the constants and seeds are written and the rotation has so few pairs left that
+a key of the step can no longer overtake it (see Prepare time). ``prepare_ready`` stays low from the
+handshake until the step is started, and it is high again in the cycle of ``start``, so the following
+step can be offered in that cycle.
 
 ``start`` makes the prepared step the running one. From then on every ``key_strobe`` stands for the next
 key of the step, in order from key 0, and exactly ``ANGLE_LATENCY`` cycles after the strobe
 ``angle_valid`` is high for 16 consecutive cycles. In cycle c of the 16 the outputs carry frequencies 2c
 and 2c+1 of that key. Seeds for later pages are produced by the generator itself.
 
-==================  =====  ==========================================================
-Timing              Value  Reference point
-==================  =====  ==========================================================
-``ANGLE_LATENCY``   3      from the ``key_strobe`` cycle to the first ``angle_valid`` cycle
-prepare             265    from the prepare handshake to the ``prepare_done`` cycle
-first rotated pair  10     from the prepare handshake
-==================  =====  ==========================================================
+=====================  =====  ==========================================================
+Timing                 Value  Reference point
+=====================  =====  ==========================================================
+``ANGLE_LATENCY``      3      from the ``key_strobe`` cycle to the first ``angle_valid`` cycle
+prepare                238    from the prepare handshake to the ``prepare_done`` cycle
+first rotated pair     10     from the prepare handshake
+last rotated pair      265    from the prepare handshake
+``ROTATION_TAIL``      27     most cycles from ``prepare_done`` to the last rotated pair
+rotation, per step     256    rotator cycles, one pair a cycle
+=====================  =====  ==========================================================
 
-Both figures hold when the evaluator is free in the handshake cycle. A register read of a phase
-increment in that cycle, or a page fill half way through a frequency pair, holds the first evaluation
-and delays both figures by one cycle.
+The prepare and rotated-pair figures hold when the evaluator and the rotator are free in the handshake
+cycle. A register read of a phase increment in that cycle, or a page fill half way through a frequency
+pair, holds the first evaluation and delays them by one cycle. A handshake less than 18 cycles after
+the previous ``prepare_done`` finds the rotator still issuing the previous step's last pairs. The new step's
+rotation then follows the previous one without a gap, and its ``prepare_done`` comes exactly 256 cycles
+after the previous one.
 
-``ANGLE_LATENCY`` is defined in ``rtl/angle/angle_pkg.sv``. The engine must keep these rules:
+``ANGLE_LATENCY`` and ``ROTATION_TAIL`` are defined in ``rtl/angle/angle_pkg.sv``. The engine must keep
+these rules:
 
 * ``start`` is given no earlier than the ``prepare_done`` cycle of its step and after the last
   ``key_strobe`` of the previous step.
+* After ``prepare_done`` the remaining rotated pairs of the step are written one a cycle in frequency
+  order, the last one at most ``ROTATION_TAIL`` cycles later. Word ``c`` of the set (frequencies ``2c`` and
+  ``2c + 1`` of every head) is therefore complete ``16 * (15 - c)`` cycles before the last pair at the
+  latest, and a reader of the new set must not read it earlier.
+* The raw query half named by ``prepare_query_set`` must not change until ``rotation_busy`` has fallen
+  after the step's ``prepare_done``.
 * The first ``key_strobe`` of a step may come in the same cycle as ``start`` or any cycle after it. A
   strobe in the ``start`` cycle is key 0 of the new step.
 * Successive strobes are at least 16 cycles apart, also across a step boundary, and a step gets at
@@ -147,8 +163,8 @@ The evaluator is therefore busy for 96 cycles per step and 32 cycles per page af
 prepare job has priority, and jobs switch only between frequency pairs.
 
 A page's seeds are requested at least 32 keys, or 512 cycles, before its first key. Prepare jobs are at
-least 265 cycles apart, so within any 512 cycles the evaluator receives at most one page job and two
-prepare jobs (224 cycles), plus one lost cycle per register read of a phase increment. The seeds are
+least 238 cycles apart, so within any 512 cycles the evaluator receives at most one page job and three
+prepare jobs (320 cycles), plus one lost cycle per register read of a phase increment. The seeds are
 therefore written long before they are needed. A tail page of one key (16 cycles) never waits either,
 because its seeds were evaluated during the full page before it. The first page of every step is
 evaluated during prepare.
@@ -160,16 +176,21 @@ The first value at P is issued in the handshake cycle, straight from the ``prepa
 leaves the evaluator 6 cycles later. The query rotator issues the first rotation in that cycle, taking
 the value as it is written, and writes the pair 4 cycles after that. From then on the rotator issues one
 rotation every cycle, because the evaluator delivers a value every cycle and each value serves eight
-rotations. ``prepare_done`` is asserted in the cycle of the last rotated pair, so prepare takes
-6 + 4 + 255 = 265 cycles. The rotation constants and first-page seeds are all written 102 cycles after
-the handshake.
+rotations, so the last pair is written 6 + 4 + 255 = 265 cycles after the handshake. The rotation
+constants and first-page seeds are all written 102 cycles after the handshake.
 
-Prepare cannot be shorter than 256 cycles plus the offset of the first pair, because the rotated-query
-port takes one pair a cycle and the first pair needs a value at P. The next step's prepare can start in
-the cycle of the current step's ``start``, so a step of 17 keys or more (272 cycles) hides it
-completely. A step of exactly 16 keys that is followed at once by a queued step leaves a gap of
-9 cycles before the next ``start``. Removing it needs a second rotation lane, with a second
-rotated-query write port and two more raw query read ports.
+Writing the rotated queries takes 256 cycles on the single write port, and the first pair needs a value at
+P, so the writes cannot end sooner. A key of the new step reads one word of the set a cycle, and each word
+takes 16 pairs, so the key can begin while the last words are still written. The rotator therefore
+signals the generator when it issues pair 231 with every value at P stored, and the generator asserts
+``prepare_done`` in the next cycle, 6 + 231 + 1 = 238 cycles after the handshake. The remaining 24 pairs
+are issued one a cycle and the last is written 27 cycles after ``prepare_done`` (``ROTATION_TAIL``). In
+the score engine the first key of the step reads word 15 at ``prepare_done + 35`` at the earliest.
+
+The next step's prepare can start in the cycle of the current step's ``start``, which the engine gives
+13 cycles after the step's first key, and the engine can issue the next step's first key 2 cycles after
+``prepare_done``. A step of 16 keys (256 cycles) therefore hides the next prepare with 3 cycles to spare
+(13 + 238 + 2 = 253).
 
 Seed tables
 -----------
@@ -183,7 +204,7 @@ seed table         48 x 72     two DP16KD   three regions of 16 pair words: curr
                                             next step
 rotation table     32 x 72     distributed  rotation constants of the running step and of the
                                             prepared step
-value table        32 x 36     distributed  values at P of the prepared step, one per frequency
+value table        32 x 36     distributed  values at P of the step being prepared, one per frequency
 =================  ==========  ===========  ==========================================================
 
 The three seed regions change roles by pointer, so no data is copied:
@@ -212,12 +233,21 @@ Query rotation
 
 The rotator works frequency by frequency and, for each frequency, through the eight heads, so each value
 at P serves eight consecutive rotations. It reads elements (2i, 2i+1) for interleaved pairing or (i, i+32)
-for split-half, as given by ``PAIRING`` of the step's bank, rotates them with four multipliers and writes
-the pair 4 cycles after the read. A rotation may be issued in the cycle in which its value at P is
-written into the value table. The value is then taken from the evaluator output instead of the table,
-because the table is never read and written at one address in the same cycle. The outputs are not
-saturated, because a 16-bit element rotated by values of at most 131071 stays within plus or minus 65536
-after the shift.
+for split-half from the step's raw query half, as given by ``PAIRING`` of the step's bank, rotates them with
+four multipliers and writes the pair 4 cycles after the read. A rotation may be issued in the cycle in
+which its value at P is written into the value table. The value is then taken from the evaluator output
+instead of the table, because the table is never read and written at one address in the same cycle. The
+outputs are not saturated, because a 16-bit element rotated by values of at most 131071 stays within plus
+or minus 65536 after the shift.
+
+A step whose handshake comes while the previous step's rotation is still issuing waits as the pending
+step, and its first rotation is issued in the cycle after the previous step's last one, so successive
+rotations leave no idle cycle on the write port. Its values at P go into the same table. This is safe
+because the handshake comes no earlier than the previous ``prepare_done``, when the previous rotation has
+only frequencies 29 to 31 left and issues them within 24 cycles, while the new values arrive from
+frequency 0 from the sixth cycle after the handshake and reach frequency 29 in the 35th. The rotated-query
+set travels with each pair through the pipeline. ``rotation_busy`` is high while a rotation is issuing or
+pending.
 
 Arithmetic notes
 ----------------
@@ -237,18 +267,18 @@ context on the LFE5U-85F-7BG554C with a 53.3 MHz constraint (``make angle-ooc``)
 =====================  ==========  ======================================================
 Item                   Result      Budget or note
 =====================  ==========  ======================================================
-LUT4, total            1,851       2,000 estimated
-LUT4, logic            825
-LUT4, carry            594         297 CCU2C
+LUT4, total            1,880       2,000 estimated
+LUT4, logic            846
+LUT4, carry            602         301 CCU2C
 LUT4, RAM and RAMW     432         72 distributed RAMs of 16 x 4
-flip-flops             1,682
+flip-flops             1,688
 DP16KD                 4           quarter-wave table, phase increments, seed table (two)
 MULT18X18D             18          8 recurrence, 6 evaluator, 4 query rotation
-Fmax                   87.8 MHz    constraint 53.3 MHz
+Fmax                   85.4 MHz    constraint 53.3 MHz
 =====================  ==========  ======================================================
 
 The block RAM count is three above the one block RAM estimated per generator. With the seed table in
 distributed RAM the generator takes 2,322 LUT4 and two DP16KD, above its LUT estimate. The remaining
 distributed storage (state, rotation and value tables, 4.6 kbit) is read at 72 or 36 bits a cycle and
 would take one DP16KD for every 36 bits of width. The critical path runs from the phase-increment block
-RAM output through a phase multiplier (11.4 ns).
+RAM output through a phase multiplier (11.7 ns). The figures are for the working tree of 2026-12-21.

@@ -21,9 +21,11 @@ module angle_generator
   input  logic [16:0] prepare_key_count,
   input  logic        prepare_query_set,
   output logic        prepare_done,
+  output logic        rotation_busy,
 
-  output logic [8:0]  raw_query_address_a,
-  output logic [8:0]  raw_query_address_b,
+  output logic        raw_query_read,
+  output logic [9:0]  raw_query_address_a,
+  output logic [9:0]  raw_query_address_b,
   input  logic [15:0] raw_query_data_a,
   input  logic [15:0] raw_query_data_b,
 
@@ -78,8 +80,8 @@ module angle_generator
   logic [16:0] next_key_count;
   logic        prepare_accept;
   logic        evaluations_finished;
-  logic        rotations_finished;
-  logic        rotator_finishing;
+  logic        rotation_far;
+  logic        rotation_ready;
   logic        last_prepare_written;
 
   // the next step may be offered in the cycle of start, which frees the bank
@@ -100,18 +102,18 @@ module angle_generator
       preparing <= 1'b0;
       prepared <= 1'b0;
       evaluations_finished <= 1'b0;
-      rotations_finished <= 1'b0;
+      rotation_far <= 1'b0;
       prepare_done <= 1'b0;
     end else begin
       prepare_done <= 1'b0;
       if (prepare_accept) begin
         preparing <= 1'b1;
         evaluations_finished <= 1'b0;
-        rotations_finished <= 1'b0;
+        rotation_far <= 1'b0;
       end else if (preparing) begin
         if (last_prepare_written) evaluations_finished <= 1'b1;
-        if (rotator_finishing) rotations_finished <= 1'b1;
-        if ((evaluations_finished || last_prepare_written) && (rotations_finished || rotator_finishing)) begin
+        if (rotation_ready) rotation_far <= 1'b1;
+        if ((evaluations_finished || last_prepare_written) && (rotation_far || rotation_ready)) begin
           preparing <= 1'b0;
           prepared <= 1'b1;
           prepare_done <= 1'b1;
@@ -350,6 +352,7 @@ module angle_generator
   assign last_prepare_written = pair_write && pair_tag.prepare_last;
 
   // query rotation
+  // prepare_done comes before the last rotated pairs are written, see ROTATION_TAIL
   query_rotator rotator (
     .clk, .rst_n,
     .begin_step(prepare_accept),
@@ -358,6 +361,7 @@ module angle_generator
     .value_write_enable(result_valid && result_tag.target == TARGET_QUERY_VALUE),
     .value_write_address(result_tag.frequency),
     .value_write_data(result_value),
+    .raw_query_read,
     .raw_query_address_a,
     .raw_query_address_b,
     .raw_query_data_a,
@@ -368,7 +372,8 @@ module angle_generator
     .rotated_query_write_frequency,
     .rotated_query_write_a,
     .rotated_query_write_b,
-    .finishing(rotator_finishing)
+    .busy(rotation_busy),
+    .start_ready(rotation_ready)
   );
 
   // recurrence

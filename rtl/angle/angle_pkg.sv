@@ -3,6 +3,10 @@ package angle_pkg;
   localparam int ANGLE_LATENCY = 3;
   localparam int PAGE_KEYS = 32;
 
+  // prepare_done is given while the rotator still writes the last pairs of the step, at most this
+  // many cycles before the last one, so a reader of the new set must follow the write order
+  localparam int ROTATION_TAIL = 27;
+
   localparam logic signed [17:0] FULL_SCALE = 18'sd131071;
 
   // a (cos, sin) value is {cos, sin}, and a pair word is {odd frequency, even frequency}

@@ -12,8 +12,9 @@ module query_rotator
   input  logic [4:0]   value_write_address,
   input  angle_value_t value_write_data,
 
-  output logic [8:0]  raw_query_address_a,
-  output logic [8:0]  raw_query_address_b,
+  output logic        raw_query_read,
+  output logic [9:0]  raw_query_address_a,
+  output logic [9:0]  raw_query_address_b,
   input  logic [15:0] raw_query_data_a,
   input  logic [15:0] raw_query_data_b,
 
@@ -23,64 +24,97 @@ module query_rotator
   output logic [4:0]  rotated_query_write_frequency,
   output logic [17:0] rotated_query_write_a,
   output logic [17:0] rotated_query_write_b,
-  output logic        finishing
+  output logic        busy,
+  output logic        start_ready
 );
 
-  // values at the query position arrive one frequency a cycle from the evaluator
+  // the generator registers start_ready into prepare_done, and a pair is written four cycles after
+  // its issue, so the last pair follows prepare_done by ROTATION_TAIL cycles
+  localparam int READY_PAIR = 255 + 4 - 1 - ROTATION_TAIL;
+
+  // values at the query position of the step that began last, one a cycle from frequency 0. A step
+  // that begins while the previous one still issues overwrites no value that is still read, because
+  // those last pairs use frequencies 29 to 31 and are issued within 24 cycles of prepare_done.
   logic [5:0] values_written;
-  logic       pairing;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      values_written <= '0;
-    end else if (begin_step) begin
-      values_written <= '0;
-    end else if (value_write_enable) begin
-      values_written <= values_written + 1'b1;
-    end
+    if (!rst_n) values_written <= '0;
+    else if (begin_step) values_written <= '0;
+    else if (value_write_enable) values_written <= values_written + 1'b1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pairing <= 1'b0;
-      rotated_query_write_set <= 1'b0;
-    end else if (begin_step) begin
-      pairing <= split_half;
-      rotated_query_write_set <= query_set;
-    end
-  end
-
-  // issue, frequency-major so that each value serves eight heads in a row
-  // the first head of a frequency may take its value in the cycle it is written,
-  // so the evaluator result is bypassed around the table
+  // issue, frequency-major so that each value serves eight heads in a row. A step that begins while
+  // the previous one is still issuing waits as the pending step and follows without a gap.
   logic       active;
+  logic       pending;
+  logic       pending_pairing;
+  logic       pending_set;
+  logic       values_complete;
+  logic       pairing;
+  logic       set;
   logic [4:0] frequency;
   logic [2:0] head;
+  logic       ready_sent;
   logic       value_stored;
   logic       value_arriving;
   logic       issue;
+  logic       issue_last;
+  logic       follow;
 
-  assign value_stored = {1'b0, frequency} < values_written;
-  assign value_arriving = value_write_enable && value_write_address == frequency;
+  assign value_stored = values_complete || {1'b0, frequency} < values_written;
+  assign value_arriving = value_write_enable && !pending && value_write_address == frequency;
   assign issue = active && (value_stored || value_arriving);
+  assign issue_last = issue && frequency == 5'd31 && head == 3'd7;
+  assign follow = !active || issue_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
+      pending <= 1'b0;
+      pending_pairing <= 1'b0;
+      pending_set <= 1'b0;
+      values_complete <= 1'b0;
+      pairing <= 1'b0;
+      set <= 1'b0;
       frequency <= '0;
       head <= '0;
-    end else if (begin_step) begin
-      active <= 1'b1;
-      frequency <= '0;
-      head <= '0;
-    end else if (issue) begin
-      {frequency, head} <= {frequency, head} + 1'b1;
-      if (frequency == 5'd31 && head == 3'd7) active <= 1'b0;
+      ready_sent <= 1'b0;
+    end else begin
+      if (issue) {frequency, head} <= {frequency, head} + 1'b1;
+      if (start_ready) ready_sent <= 1'b1;
+      if (issue_last) active <= 1'b0;
+      if (value_write_enable && !pending && values_written == 6'd31) values_complete <= 1'b1;
+
+      if (begin_step && follow) begin
+        active <= 1'b1;
+        {frequency, head} <= '0;
+        values_complete <= 1'b0;
+        pairing <= split_half;
+        set <= query_set;
+        ready_sent <= 1'b0;
+      end else if (begin_step) begin
+        pending <= 1'b1;
+        pending_pairing <= split_half;
+        pending_set <= query_set;
+      end else if (pending && issue_last) begin
+        active <= 1'b1;
+        pending <= 1'b0;
+        {frequency, head} <= '0;
+        values_complete <= values_written == 6'd32 || (value_write_enable && values_written == 6'd31);
+        pairing <= pending_pairing;
+        set <= pending_set;
+        ready_sent <= 1'b0;
+      end
     end
   end
 
-  assign raw_query_address_a = pairing ? {head, 1'b0, frequency} : {head, frequency, 1'b0};
-  assign raw_query_address_b = pairing ? {head, 1'b1, frequency} : {head, frequency, 1'b1};
+  // once every value is stored the remaining pairs issue one a cycle, which bounds the tail
+  assign start_ready = issue && !ready_sent && {frequency, head} >= 8'(READY_PAIR) && values_complete;
+  assign busy = active || pending;
+
+  assign raw_query_read = issue;
+  assign raw_query_address_a = pairing ? {set, head, 1'b0, frequency} : {set, head, frequency, 1'b0};
+  assign raw_query_address_b = pairing ? {set, head, 1'b1, frequency} : {set, head, frequency, 1'b1};
 
   angle_value_t stored_value;
   angle_value_t arriving_value;
@@ -105,7 +139,7 @@ module query_rotator
 
   // rotate
   logic [3:1]         valid;
-  logic               last [1:3];
+  logic               set_delay [1:3];
   logic [4:0]         frequency_delay [1:3];
   logic [2:0]         head_delay [1:3];
   logic signed [15:0] element_a;
@@ -125,13 +159,13 @@ module query_rotator
   end
 
   always_ff @(posedge clk) begin
+    set_delay[1] <= set;
     frequency_delay[1] <= frequency;
     head_delay[1] <= head;
-    last[1] <= frequency == 5'd31 && head == 3'd7;
     for (int stage = 2; stage <= 3; stage++) begin
+      set_delay[stage] <= set_delay[stage-1];
       frequency_delay[stage] <= frequency_delay[stage-1];
       head_delay[stage] <= head_delay[stage-1];
-      last[stage] <= last[stage-1];
     end
   end
 
@@ -148,8 +182,6 @@ module query_rotator
     products[3] <= element_b * cosine;
   end
 
-  assign finishing = valid[3] && last[3];
-
   // a 16-bit element times a full-scale value never leaves 18 bits after the
   // shift, so the symmetric saturation is left out here
   /* verilator lint_off UNUSEDSIGNAL */
@@ -165,6 +197,7 @@ module query_rotator
   assign second_rounded = second_sum[34:16] + 19'sd1;
 
   always_ff @(posedge clk) begin
+    rotated_query_write_set <= set_delay[3];
     rotated_query_write_frequency <= frequency_delay[3];
     rotated_query_write_head <= head_delay[3];
     rotated_query_write_a <= first_rounded[18:1];

@@ -1,6 +1,7 @@
 module score_engine
   import page_store_pkg::STORE_READ_LATENCY;
   import angle_pkg::ANGLE_LATENCY;
+  import angle_pkg::ROTATION_TAIL;
 #(
   parameter int ENGINE_INDEX = 0,
   parameter string EXP2_TABLE_FILE = "rtl/engine/exp2_table.mem"
@@ -69,7 +70,14 @@ module score_engine
   localparam int QUERY_STAGE = 4 + ROTATE_DELAY;
   localparam int ACCUMULATE_STAGE = 9 + ROTATE_DELAY;
   localparam int DOT_STAGE = 10 + ROTATE_DELAY;
+  localparam int QUERY_READ_OFFSET = SELECT_DELAY + 1 + QUERY_STAGE;
   localparam int HEADER_WORDS = 29;
+
+  // the first key of a step may issue in the cycle after prepare_done while the generator still
+  // writes the last rotated pairs, so its read of pair 15 must come after the last write
+  if (ROTATION_TAIL - 16 >= QUERY_READ_OFFSET) begin : g_rotation_tail_check
+    $error("score_engine: a first key would read rotated queries before the generator writes them");
+  end
 
   localparam logic [15:0] STATUS_ADDRESS = 16'h0080 + 16'(32 * ENGINE_INDEX);
 
@@ -77,6 +85,7 @@ module score_engine
     logic       valid;
     logic       slot;
     logic       bank;
+    logic       first;
     logic       last;
     logic       in_window;
     logic [4:0] window_index;
@@ -87,6 +96,7 @@ module score_engine
     logic [3:0] cycle;
     logic       slot;
     logic       bank;
+    logic       first;
     logic       last;
     logic       in_window;
     logic [4:0] window_index;
@@ -164,7 +174,7 @@ module score_engine
   assign reg_hit = own_hit || angle_reg_hit;
   assign reg_read_data = own_read_data | angle_reg_read_data;
 
-  // step slots, filled in acceptance order and freed when the result has left
+  // step slots, filled in acceptance order and freed when the result is captured
   logic [15:0] slot_tag [2];
   logic [1:0]  slot_bank;
   logic [31:0] slot_query_position [2];
@@ -189,49 +199,50 @@ module score_engine
   logic [1:0]  slot_uncorrectable;
 
   logic        result_slot;
-  logic        result_free;
+  logic        capture;
+  logic        emit_busy;
+  logic        emit_parity;
   logic        softmax_done_valid;
   logic        softmax_done_slot;
   logic        accept_slot;
   logic        accept;
   logic        accept_conflict;
-  logic        raw_busy;
-  logic        raw_slot;
+  logic        uploading;
   logic [7:0]  query_count;
 
   assign step_queue_full = &slot_occupied;
-  assign step_accept_ready = !step_queue_full && !raw_busy;
+  assign step_accept_ready = !slot_occupied[accept_slot] && !uploading;
   assign accept = step_valid && !slot_occupied[accept_slot];
 
-  // raw queries, one copy per generator read port
-  logic        raw_read_enable;
+  // raw queries, one half per slot and one copy per generator read port
+  logic        raw_query_read;
   logic [31:0] raw_word_a, raw_word_b;
   logic        raw_half_a, raw_half_b;
-  logic [8:0]  raw_query_address_a, raw_query_address_b;
+  logic [9:0]  raw_query_address_a, raw_query_address_b;
   logic [15:0] raw_query_data_a, raw_query_data_b;
 
-  sram_sdp #(.WIDTH(32), .DEPTH(256), .LATENCY(1), .KIND("block")) raw_queries_a (
+  sram_sdp #(.WIDTH(32), .DEPTH(512), .LATENCY(1), .KIND("block")) raw_queries_a (
     .clk,
     .write_enable(query_valid),
-    .write_address(query_count),
+    .write_address({accept_slot, query_count}),
     .write_data(query_data),
-    .read_enable(raw_read_enable),
-    .read_address(raw_query_address_a[8:1]),
+    .read_enable(raw_query_read),
+    .read_address(raw_query_address_a[9:1]),
     .read_data(raw_word_a)
   );
 
-  sram_sdp #(.WIDTH(32), .DEPTH(256), .LATENCY(1), .KIND("block")) raw_queries_b (
+  sram_sdp #(.WIDTH(32), .DEPTH(512), .LATENCY(1), .KIND("block")) raw_queries_b (
     .clk,
     .write_enable(query_valid),
-    .write_address(query_count),
+    .write_address({accept_slot, query_count}),
     .write_data(query_data),
-    .read_enable(raw_read_enable),
-    .read_address(raw_query_address_b[8:1]),
+    .read_enable(raw_query_read),
+    .read_address(raw_query_address_b[9:1]),
     .read_data(raw_word_b)
   );
 
   always_ff @(posedge clk) begin
-    if (raw_read_enable) begin
+    if (raw_query_read) begin
       raw_half_a <= raw_query_address_a[0];
       raw_half_b <= raw_query_address_b[0];
     end
@@ -240,49 +251,46 @@ module score_engine
   assign raw_query_data_a = raw_half_a ? raw_word_a[31:16] : raw_word_a[15:0];
   assign raw_query_data_b = raw_half_b ? raw_word_b[31:16] : raw_word_b[15:0];
 
-  // query rotation for the newest step once the older one has started
+  // query rotation in acceptance order, offered as soon as the step is held, because the generator
+  // takes the offer only once its next-step bank is free
   logic prepare_valid;
   logic prepare_ready;
   logic prepare_done;
   logic prepare_slot;
+  logic prepare_next;
   logic prepare_issue;
   logic prepare_skip;
+  logic rotation_busy;
 
-  assign prepare_issue = raw_busy && slot_occupied[raw_slot] && !slot_prepare_issued[raw_slot]
-                         && !slot_rejected[raw_slot] && !prepare_valid
-                         && (!slot_occupied[!raw_slot] || slot_started[!raw_slot] || slot_rejected[!raw_slot]);
-  assign prepare_skip = raw_busy && slot_occupied[raw_slot] && !slot_prepare_issued[raw_slot]
-                        && slot_rejected[raw_slot];
+  assign prepare_issue = slot_occupied[prepare_next] && !slot_prepare_issued[prepare_next]
+                         && !slot_rejected[prepare_next] && !prepare_valid;
+  assign prepare_skip = slot_occupied[prepare_next] && !slot_prepare_issued[prepare_next]
+                        && slot_rejected[prepare_next];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      raw_busy <= 1'b0;
-      raw_slot <= 1'b0;
-      raw_read_enable <= 1'b0;
+      uploading <= 1'b0;
       query_count <= '0;
       accept_slot <= 1'b0;
       prepare_valid <= 1'b0;
       prepare_slot <= 1'b0;
+      prepare_next <= 1'b0;
     end else begin
       if (query_valid) begin
-        raw_busy <= 1'b1;
+        uploading <= 1'b1;
         query_count <= query_count + 1'b1;
       end
-      if (accept) begin
-        raw_slot <= accept_slot;
+      if (step_valid) begin
+        uploading <= 1'b0;
         query_count <= '0;
-        accept_slot <= !accept_slot;
       end
+      if (accept) accept_slot <= !accept_slot;
+      if (prepare_issue || prepare_skip) prepare_next <= !prepare_next;
       if (prepare_issue) begin
         prepare_valid <= 1'b1;
-        prepare_slot <= raw_slot;
-        raw_read_enable <= 1'b1;
+        prepare_slot <= prepare_next;
       end else if (prepare_valid && prepare_ready) begin
         prepare_valid <= 1'b0;
-      end
-      if (prepare_done || prepare_skip) begin
-        raw_busy <= 1'b0;
-        raw_read_enable <= 1'b0;
       end
     end
   end
@@ -387,7 +395,6 @@ module score_engine
   logic        issue_page_last;
 
   key_token_t  issue_token;
-  logic        issue_first;
   logic [3:0]  issue_pair;
   logic        issue_odd;
   logic        issue_release;
@@ -395,8 +402,10 @@ module score_engine
 
   assign seq_free = !seq_busy || seq_phase == 4'd15;
   assign page_ready = pages_unread != 7'd0 && page_valid[ring_read];
+  // the window and softmax result memories of a slot still hold the captured result of the step
+  // before, so the next step of that slot waits for its words to leave
   assign step_ready = slot_occupied[seq_slot] && slot_prepared[seq_slot] && !slot_rejected[seq_slot]
-                      && !slot_started[seq_slot] && engine_enable;
+                      && !slot_started[seq_slot] && engine_enable && !(emit_busy && emit_parity == seq_slot);
   // a rejected step that the generator has prepared is started without keys, so that the generator
   // frees its next-step bank, and only once the previous step's strobes have left
   assign seq_skip = !seq_running && slot_occupied[seq_slot] && slot_rejected[seq_slot] && !slot_started[seq_slot]
@@ -416,7 +425,6 @@ module score_engine
       seq_key <= '0;
       ring_read <= '0;
       issue_token <= '0;
-      issue_first <= 1'b0;
       discard_start <= 1'b0;
       issue_pair <= '0;
       issue_odd <= 1'b0;
@@ -435,7 +443,7 @@ module score_engine
       if (issue) begin
         issue_token.slot <= seq_slot;
         issue_token.bank <= slot_bank[seq_slot];
-        issue_first <= !seq_running;
+        issue_token.first <= !seq_running;
         issue_token.last <= issue_last_key;
         issue_token.in_window <= issue_key_index >= 17'(slot_window_first[seq_slot])
                                  && issue_key_index
@@ -458,7 +466,7 @@ module score_engine
   end
 
   // page-store reads, nine words per key pair: 0 to 3 and 8 for the even key, 4 to 7 for the odd key
-  read_tag_t read_tag [STORE_READ_LATENCY+1];
+  read_tag_t [STORE_READ_LATENCY:0] read_tag;
   logic [3:0] read_count;
   logic [3:0] read_word;
   logic       read_now;
@@ -475,9 +483,11 @@ module score_engine
     end else begin
       store_read_enable <= read_now;
       store_read_address <= {read_word, issue_ring_slot, issue_pair};
-      read_tag[0] <= '{valid: read_now, word: read_word, slot: issue_token.slot,
-                       release_page: issue_release && seq_phase == read_count - 4'd1,
-                       ring_slot: issue_ring_slot};
+      read_tag[0].valid <= read_now;
+      read_tag[0].word <= read_word;
+      read_tag[0].slot <= issue_token.slot;
+      read_tag[0].release_page <= issue_release && seq_phase == read_count - 4'd1;
+      read_tag[0].ring_slot <= issue_ring_slot;
       for (int stage = 1; stage <= STORE_READ_LATENCY; stage++) read_tag[stage] <= read_tag[stage-1];
     end
   end
@@ -542,9 +552,9 @@ module score_engine
         if (conflict_hit[slot]) slot_conflict[slot] <= 1'b1;
       end
 
-      if (prepare_issue) slot_prepare_issued[raw_slot] <= 1'b1;
+      if (prepare_issue) slot_prepare_issued[prepare_next] <= 1'b1;
       if (prepare_done) slot_prepared[prepare_slot] <= 1'b1;
-      if (prepare_skip) slot_prepared[raw_slot] <= 1'b1;
+      if (prepare_skip) slot_prepared[prepare_next] <= 1'b1;
 
       if (fetch_skip) slot_fetch_done[fetch_slot] <= 1'b1;
       if (fetch_accept) begin
@@ -566,7 +576,7 @@ module score_engine
 
       if (softmax_done_valid) slot_scored[softmax_done_slot] <= 1'b1;
 
-      if (result_free) slot_occupied[result_slot] <= 1'b0;
+      if (capture) slot_occupied[result_slot] <= 1'b0;
 
       if (accept) begin
         slot_occupied[accept_slot] <= 1'b1;
@@ -608,27 +618,20 @@ module score_engine
   end
 
   // key token to the select stage, and the strobe that asks the generator for the key's angles
-  key_token_t token_delay [SELECT_DELAY];
-  logic       issue_history [STROBE_DELAY+1];
-  logic       first_history [STROBE_DELAY+1];
-
-  assign token_delay[0] = issue_token;
-  assign issue_history[0] = issue_token.valid;
-  assign first_history[0] = issue_token.valid && issue_first;
+  key_token_t [SELECT_DELAY-1:1] token_delay;
+  logic [STROBE_DELAY:1]         issue_history;
+  logic [STROBE_DELAY-1:1]       first_history;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage < SELECT_DELAY; stage++) token_delay[stage] <= '0;
-      for (int stage = 1; stage <= STROBE_DELAY; stage++) begin
-        issue_history[stage] <= 1'b0;
-        first_history[stage] <= 1'b0;
-      end
+      issue_history <= '0;
+      first_history <= '0;
     end else begin
-      for (int stage = 1; stage < SELECT_DELAY; stage++) token_delay[stage] <= token_delay[stage-1];
-      for (int stage = 1; stage <= STROBE_DELAY; stage++) begin
-        issue_history[stage] <= issue_history[stage-1];
-        first_history[stage] <= first_history[stage-1];
-      end
+      token_delay[1] <= issue_token;
+      for (int stage = 2; stage < SELECT_DELAY; stage++) token_delay[stage] <= token_delay[stage-1];
+      issue_history <= {issue_history[STROBE_DELAY-1:1], issue_token.valid};
+      first_history <= {first_history[STROBE_DELAY-2:1], issue_token.valid && issue_token.first};
     end
   end
 
@@ -637,16 +640,12 @@ module score_engine
 
   assign key_strobe = issue_history[STROBE_DELAY];
   assign angle_start = first_history[STROBE_DELAY-1] || discard_start;
-
-  always_comb begin
-    strobe_pending = 1'b0;
-    for (int stage = 0; stage < STROBE_DELAY; stage++) strobe_pending |= issue_history[stage];
-  end
+  assign strobe_pending = issue_token.valid || (|issue_history[STROBE_DELAY-1:1]);
 
   // select stage, 16 cycles per key
   key_token_t    process_token;
   logic [3:0]    process_cycle;
-  lane_control_t lane_control [DOT_STAGE+1];
+  lane_control_t [DOT_STAGE:1] lane_control;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -661,15 +660,19 @@ module score_engine
     end
   end
 
-  assign lane_control[0] = '{valid: process_token.valid, cycle: process_cycle, slot: process_token.slot,
-                             bank: process_token.bank, last: process_token.last,
-                             in_window: process_token.in_window, window_index: process_token.window_index};
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage <= DOT_STAGE; stage++) lane_control[stage] <= '0;
     end else begin
-      for (int stage = 1; stage <= DOT_STAGE; stage++) lane_control[stage] <= lane_control[stage-1];
+      lane_control[1].valid <= process_token.valid;
+      lane_control[1].cycle <= process_cycle;
+      lane_control[1].slot <= process_token.slot;
+      lane_control[1].bank <= process_token.bank;
+      lane_control[1].first <= process_token.first;
+      lane_control[1].last <= process_token.last;
+      lane_control[1].in_window <= process_token.in_window;
+      lane_control[1].window_index <= process_token.window_index;
+      for (int stage = 2; stage <= DOT_STAGE; stage++) lane_control[stage] <= lane_control[stage-1];
     end
   end
 
@@ -788,6 +791,8 @@ module score_engine
     .prepare_key_count(slot_key_count[prepare_slot]),
     .prepare_query_set(prepare_slot),
     .prepare_done,
+    .rotation_busy,
+    .raw_query_read,
     .raw_query_address_a,
     .raw_query_address_b,
     .raw_query_data_a,
@@ -814,6 +819,7 @@ module score_engine
   logic               score_valid;
   logic [2:0]         score_head;
   logic               score_slot;
+  logic               score_first;
   logic               score_last;
   logic               score_in_window;
   logic [4:0]         score_window_index;
@@ -826,6 +832,7 @@ module score_engine
     .dot,
     .capture_slot(lane_control[DOT_STAGE].slot),
     .capture_bank(lane_control[DOT_STAGE].bank),
+    .capture_first(lane_control[DOT_STAGE].first),
     .capture_last(lane_control[DOT_STAGE].last),
     .capture_in_window(lane_control[DOT_STAGE].in_window),
     .capture_window_index(lane_control[DOT_STAGE].window_index),
@@ -837,6 +844,7 @@ module score_engine
     .score_valid,
     .score_head,
     .score_slot,
+    .score_first,
     .score_last,
     .score_in_window,
     .score_window_index,
@@ -857,12 +865,11 @@ module score_engine
     .score_valid,
     .score_head,
     .score_slot,
+    .score_first,
     .score_last,
     .score,
-    .clear_valid(accept),
-    .clear_slot(accept_slot),
     .result_read(result_state_read),
-    .result_slot,
+    .result_slot(emit_parity),
     .result_head(result_state_head),
     .result_maximum,
     .result_sum,
@@ -880,11 +887,12 @@ module score_engine
     .write_address({score_slot, score_window_index, score_head}),
     .write_data(score),
     .read_enable(window_read_enable),
-    .read_address({result_slot, window_read_index}),
+    .read_address({emit_parity, window_read_index}),
     .read_data(window_read_data)
   );
 
-  // results in acceptance order
+  // results in acceptance order. A finished step is captured when no earlier result is still
+  // leaving: its own fields are copied, its slot is freed, and the memories keep its scores.
   typedef enum logic [1:0] {
     EMIT_HEADER,
     EMIT_HEADS,
@@ -899,15 +907,26 @@ module score_engine
   logic [1:0]    emit_part;
   logic          emit_load;
   logic          emit_ready;
+  logic          result_free;
   logic [31:0]   header_word;
   logic [31:0]   result_status;
   logic [5:0]    result_window_count;
   logic [8:0]    next_index;
 
+  logic [15:0]   captured_tag;
+  logic [31:0]   captured_status;
+  logic [16:0]   captured_key_count;
+  logic [15:0]   captured_window_first;
+  logic [5:0]    captured_window_count;
+  logic          captured_rejected;
+  logic [31:0]   captured_corrected;
+
+  // a rejected step's rotation may still read its raw query half, which the next upload rewrites
   assign emit_ready = slot_occupied[result_slot] && slot_prepared[result_slot]
                       && (slot_scored[result_slot]
                           || (slot_rejected[result_slot] && slot_fetch_done[result_slot]
-                              && slot_issue_done[result_slot]));
+                              && slot_issue_done[result_slot] && !rotation_busy));
+  assign capture = emit_ready && !emit_busy;
   assign emit_load = emit_active && (!result_valid || result_ready);
   assign result_free = result_valid && result_ready && result_last;
   assign result_window_count = slot_rejected[result_slot] ? 6'd0 : slot_window_count[result_slot];
@@ -917,6 +936,18 @@ module score_engine
                             slot_uncorrectable[result_slot], 3'd0, 1'b1};
   assign next_index = emit_index + 1'b1;
   assign window_read_enable = emit_load && (emit_section == EMIT_CORRECTED || emit_section == EMIT_WINDOW);
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      captured_tag <= slot_tag[result_slot];
+      captured_status <= result_status;
+      captured_key_count <= slot_key_count[result_slot];
+      captured_window_first <= slot_window_first[result_slot];
+      captured_window_count <= result_window_count;
+      captured_rejected <= slot_rejected[result_slot];
+      captured_corrected <= slot_rejected[result_slot] ? 32'd0 : slot_corrected[result_slot];
+    end
+  end
 
   // both memories hold their output until the next read, so each is read once, at the load before the
   // first word that needs it
@@ -930,14 +961,14 @@ module score_engine
     case (emit_section)
       EMIT_HEADER: begin
         case (emit_index[1:0])
-          2'd0: header_word = {slot_tag[result_slot], 8'(ENGINE_INDEX), 8'h84};
-          2'd1: header_word = result_status;
-          2'd2: header_word = 32'(slot_key_count[result_slot]);
-          default: header_word = {10'd0, result_window_count, slot_window_first[result_slot]};
+          2'd0: header_word = {captured_tag, 8'(ENGINE_INDEX), 8'h84};
+          2'd1: header_word = captured_status;
+          2'd2: header_word = 32'(captured_key_count);
+          default: header_word = {10'd0, captured_window_count, captured_window_first};
         endcase
       end
       EMIT_HEADS: begin
-        if (!slot_rejected[result_slot]) begin
+        if (!captured_rejected) begin
           case (emit_part)
             2'd0: header_word = result_maximum;
             2'd1: header_word = result_sum[31:0];
@@ -945,7 +976,7 @@ module score_engine
           endcase
         end
       end
-      EMIT_CORRECTED: header_word = slot_rejected[result_slot] ? 32'd0 : slot_corrected[result_slot];
+      EMIT_CORRECTED: header_word = captured_corrected;
       default: header_word = window_read_data;
     endcase
   end
@@ -954,6 +985,8 @@ module score_engine
     if (!rst_n) begin
       emit_section <= EMIT_HEADER;
       emit_active <= 1'b0;
+      emit_busy <= 1'b0;
+      emit_parity <= 1'b0;
       emit_index <= '0;
       emit_total <= '0;
       emit_part <= '0;
@@ -965,8 +998,11 @@ module score_engine
       result_slot <= 1'b0;
       steps_completed <= '0;
     end else begin
-      if (!emit_active && emit_ready && !result_valid) begin
+      if (capture) begin
+        emit_busy <= 1'b1;
         emit_active <= 1'b1;
+        emit_parity <= result_slot;
+        result_slot <= !result_slot;
         emit_section <= EMIT_HEADER;
         emit_index <= '0;
         emit_part <= '0;
@@ -996,7 +1032,7 @@ module score_engine
         result_valid <= 1'b0;
       end
       if (result_free) begin
-        result_slot <= !result_slot;
+        emit_busy <= 1'b0;
         steps_completed <= steps_completed + 1'b1;
       end
     end
@@ -1010,8 +1046,8 @@ module score_engine
     else if (settle_count != 4'd0) settle_count <= settle_count - 1'b1;
   end
 
-  assign clock_request = reg_valid || query_valid || reply_pending || raw_busy || (|slot_occupied)
-                         || settle_count != 4'd0;
+  assign clock_request = reg_valid || query_valid || reply_pending || uploading || (|slot_occupied) || emit_busy
+                         || rotation_busy || settle_count != 4'd0;
 
 `ifndef SYNTHESIS
   // the generator must deliver angles exactly when the rotator uses them, checked
@@ -1027,6 +1063,28 @@ module score_engine
   always_ff @(posedge clk) begin
     if (reset_seen && lane_control[3+ROTATE_DELAY].valid && !angle_valid)
       $error("score_engine %m: angles missing at the rotator");
+  end
+
+  // a key may start before the last rotated pairs of its step are written, so every read of the
+  // rotated queries must find all 16 pairs of its word written since the step's prepare
+  int pairs_written [2][16];
+
+  initial begin
+    for (int set = 0; set < 2; set++)
+      for (int word = 0; word < 16; word++) pairs_written[set][word] = 0;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && lane_control[QUERY_STAGE].valid
+        && pairs_written[lane_control[QUERY_STAGE].slot][lane_control[QUERY_STAGE].cycle] != 16)
+      $error("score_engine %m: rotated query word %0d of set %0d read with %0d of 16 pairs written",
+             lane_control[QUERY_STAGE].cycle, lane_control[QUERY_STAGE].slot,
+             pairs_written[lane_control[QUERY_STAGE].slot][lane_control[QUERY_STAGE].cycle]);
+    if (prepare_valid && prepare_ready)
+      for (int word = 0; word < 16; word++) pairs_written[prepare_slot][word] <= 0;
+    if (rotated_query_write_valid)
+      pairs_written[rotated_query_write_set][rotated_query_write_frequency[4:1]]
+        <= pairs_written[rotated_query_write_set][rotated_query_write_frequency[4:1]] + 1;
   end
 `endif
 

@@ -6,6 +6,7 @@ module score_scaler (
   input  logic [7:0][41:0]   dot,
   input  logic               capture_slot,
   input  logic               capture_bank,
+  input  logic               capture_first,
   input  logic               capture_last,
   input  logic               capture_in_window,
   input  logic [4:0]         capture_window_index,
@@ -20,6 +21,7 @@ module score_scaler (
   output logic               score_valid,
   output logic [2:0]         score_head,
   output logic               score_slot,
+  output logic               score_first,
   output logic               score_last,
   output logic               score_in_window,
   output logic [4:0]         score_window_index,
@@ -33,6 +35,7 @@ module score_scaler (
     logic       valid;
     logic [2:0] head;
     logic       slot;
+    logic       first;
     logic       last;
     logic       in_window;
     logic [4:0] window_index;
@@ -40,7 +43,7 @@ module score_scaler (
 
   // hold the eight dots while the next key accumulates
   logic [7:0][41:0] held;
-  logic             held_slot, held_bank, held_last, held_in_window;
+  logic             held_slot, held_bank, held_first, held_last, held_in_window;
   logic [4:0]       held_window_index;
   logic             active;
   logic [3:0]       phase;
@@ -50,6 +53,7 @@ module score_scaler (
       held <= dot;
       held_slot <= capture_slot;
       held_bank <= capture_bank;
+      held_first <= capture_first;
       held_last <= capture_last;
       held_in_window <= capture_in_window;
       held_window_index <= capture_window_index;
@@ -70,7 +74,7 @@ module score_scaler (
   end
 
   // one head every two cycles
-  tag_t               tag [STAGES+1];
+  tag_t [STAGES:0]    tag;
   logic signed [41:0] operand;
   logic signed [17:0] multiplier;
   logic [5:0]         shift [STAGES];
@@ -79,9 +83,13 @@ module score_scaler (
     if (!rst_n) begin
       for (int stage = 0; stage <= STAGES; stage++) tag[stage] <= '0;
     end else begin
-      tag[0] <= '{valid: active && !phase[0], head: phase[3:1], slot: held_slot,
-                  last: held_last && phase[3:1] == 3'd7, in_window: held_in_window,
-                  window_index: held_window_index};
+      tag[0].valid <= active && !phase[0];
+      tag[0].head <= phase[3:1];
+      tag[0].slot <= held_slot;
+      tag[0].first <= held_first;
+      tag[0].last <= held_last && phase[3:1] == 3'd7;
+      tag[0].in_window <= held_in_window;
+      tag[0].window_index <= held_window_index;
       for (int stage = 1; stage <= STAGES; stage++) tag[stage] <= tag[stage-1];
     end
   end
@@ -122,6 +130,7 @@ module score_scaler (
   assign score_valid = tag[STAGES].valid;
   assign score_head = tag[STAGES].head;
   assign score_slot = tag[STAGES].slot;
+  assign score_first = tag[STAGES].first;
   assign score_last = tag[STAGES].last;
   assign score_in_window = tag[STAGES].in_window;
   assign score_window_index = tag[STAGES].window_index;

@@ -11,11 +11,9 @@ module softmax_unit #(
   input  logic               score_valid,
   input  logic [2:0]         score_head,
   input  logic               score_slot,
+  input  logic               score_first,
   input  logic               score_last,
   input  logic signed [31:0] score,
-
-  input  logic               clear_valid,
-  input  logic               clear_slot,
 
   input  logic               result_read,
   input  logic               result_slot,
@@ -38,14 +36,12 @@ module softmax_unit #(
     logic       last;
   } tag_t;
 
-  // running maximum and sum per step slot and head, read one cycle ahead of the score. An entry
-  // not written since acceptance reads as the initial state, which clears eight heads in one cycle.
-  logic [15:0]        state_written;
+  // running maximum and sum per step slot and head, read one cycle ahead of the score. The first key
+  // of a step starts from the initial state instead, so a slot needs no clearing.
   logic               state_write;
   logic [3:0]         state_write_address;
   logic [71:0]        state_write_data;
   logic [71:0]        state_read_data;
-  logic               state_read_written;
   logic signed [31:0] maximum;
   logic [39:0]        sum;
 
@@ -69,22 +65,20 @@ module softmax_unit #(
     .read_data({result_maximum, result_sum})
   );
 
-  always_ff @(posedge clk) begin
-    if (state_read) state_read_written <= state_written[{state_read_slot, state_read_head}];
-  end
+  assign maximum = score_first ? 32'sh8000_0000 : state_read_data[71:40];
+  assign sum = score_first ? 40'd0 : state_read_data[39:0];
 
-  assign maximum = state_read_written ? state_read_data[71:40] : 32'sh8000_0000;
-  assign sum = state_read_written ? state_read_data[39:0] : 40'd0;
-
-  tag_t tag [STAGES+1];
-
-  assign tag[0] = '{valid: score_valid, head: score_head, slot: score_slot, last: score_last};
+  tag_t [STAGES:1] tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage <= STAGES; stage++) tag[stage] <= '0;
     end else begin
-      for (int stage = 1; stage <= STAGES; stage++) tag[stage] <= tag[stage-1];
+      tag[1].valid <= score_valid;
+      tag[1].head <= score_head;
+      tag[1].slot <= score_slot;
+      tag[1].last <= score_last;
+      for (int stage = 2; stage <= STAGES; stage++) tag[stage] <= tag[stage-1];
     end
   end
 
@@ -177,15 +171,6 @@ module softmax_unit #(
   assign state_write_address = {tag[STAGES].slot, tag[STAGES].head};
   assign state_write_data = {greater[STAGES] ? new_score[STAGES] : old_maximum[STAGES],
                              next_sum > 41'(SUM_LIMIT) ? SUM_LIMIT : next_sum[39:0]};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_written <= '0;
-    end else begin
-      if (state_write) state_written[state_write_address] <= 1'b1;
-      if (clear_valid) state_written[8*clear_slot +: 8] <= '0;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

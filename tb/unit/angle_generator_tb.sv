@@ -1,10 +1,14 @@
 
 module angle_generator_tb;
   import angle_pkg::ANGLE_LATENCY;
+  import angle_pkg::ROTATION_TAIL;
   `include "attn_model_dpi.svh"
 
   localparam int STEPS = 96;
-  localparam int PREPARE_CYCLES = 272;
+  // prepare with the rotator idle at the handshake, one cycle more for a held first evaluation
+  localparam int PREPARE_CYCLES = 239;
+  // successive prepares when the rotator is still busy at the handshake
+  localparam int ROTATION_CYCLES = 256;
   localparam int TIMEOUT_CYCLES = 400000;
 
   logic clk = 1'b0;
@@ -33,8 +37,10 @@ module angle_generator_tb;
   logic [16:0] prepare_key_count = '0;
   logic        prepare_query_set = 1'b0;
   logic        prepare_done;
+  logic        rotation_busy;
 
-  logic [8:0]  raw_query_address_a, raw_query_address_b;
+  logic        raw_query_read;
+  logic [9:0]  raw_query_address_a, raw_query_address_b;
   logic [15:0] raw_query_data_a, raw_query_data_b;
 
   logic        rotated_query_write_valid;
@@ -56,19 +62,21 @@ module angle_generator_tb;
     .reg_hit(other_reg_hit), .reg_read_data(other_reg_read_data),
     .prepare_valid(1'b0), .prepare_ready(), .prepare_bank(1'b0), .prepare_query_position('0),
     .prepare_first_position('0), .prepare_key_count(17'd1), .prepare_query_set(1'b0), .prepare_done(),
-    .raw_query_address_a(), .raw_query_address_b(), .raw_query_data_a('0), .raw_query_data_b('0),
+    .rotation_busy(), .raw_query_read(), .raw_query_address_a(), .raw_query_address_b(), .raw_query_data_a('0), .raw_query_data_b('0),
     .rotated_query_write_valid(), .rotated_query_write_set(), .rotated_query_write_head(),
     .rotated_query_write_frequency(), .rotated_query_write_a(), .rotated_query_write_b(),
     .start(1'b0), .key_strobe(1'b0), .angle_valid(), .angle_cos_0(), .angle_sin_0(), .angle_cos_1(),
     .angle_sin_1()
   );
 
-  // raw query buffer, one cycle read latency
-  logic [15:0] raw_queries [512];
+  // raw query buffer, one half per rotated-query set, one cycle read latency
+  logic [15:0] raw_queries [1024];
 
   always_ff @(posedge clk) begin
-    raw_query_data_a <= raw_queries[raw_query_address_a];
-    raw_query_data_b <= raw_queries[raw_query_address_b];
+    if (raw_query_read) begin
+      raw_query_data_a <= raw_queries[raw_query_address_a];
+      raw_query_data_b <= raw_queries[raw_query_address_b];
+    end
   end
 
   // bank registers as programmed
@@ -194,6 +202,10 @@ module angle_generator_tb;
   int handshake_cycle [STEPS];
   int done_cycle [STEPS];
   int first_write_cycle [STEPS];
+  int last_write_cycle [STEPS];
+  int writes_done [STEPS];
+  int writing = 0;
+  int tail_maximum = 0;
   int rotated_a [2][8][32];
   int rotated_b [2][8][32];
   int write_count [2][8][32];
@@ -264,30 +276,44 @@ module angle_generator_tb;
       if (prepare_valid && prepare_ready) begin
         handshake_cycle[prepare_handshakes] = cycle;
         first_write_cycle[prepare_handshakes] = -1;
+        writes_done[prepare_handshakes] = 0;
         set = prepare_handshakes % 2;
         for (int head = 0; head < 8; head++)
           for (int frequency = 0; frequency < 32; frequency++) write_count[set][head][frequency] = 0;
         prepare_handshakes++;
       end
 
-      // rotated query writes
+      // rotated query writes, in prepare order, the last ones possibly after prepare_done
       if (rotated_query_write_valid) begin
-        if (prepare_handshakes != prepare_dones + 1) begin
+        if (writing >= prepare_handshakes) begin
           writes_outside++;
         end else begin
-          if (first_write_cycle[prepare_dones] < 0) first_write_cycle[prepare_dones] = cycle;
+          if (first_write_cycle[writing] < 0) first_write_cycle[writing] = cycle;
           set = int'(rotated_query_write_set);
-          check(set == prepare_dones % 2, $sformatf("step %0d rotated query written to set %0d", prepare_dones,
-                                                    set));
+          check(set == writing % 2, $sformatf("step %0d rotated query written to set %0d", writing, set));
           write_count[set][rotated_query_write_head][rotated_query_write_frequency]++;
           rotated_a[set][rotated_query_write_head][rotated_query_write_frequency] =
             int'(signed'(rotated_query_write_a));
           rotated_b[set][rotated_query_write_head][rotated_query_write_frequency] =
             int'(signed'(rotated_query_write_b));
+          writes_done[writing]++;
+          if (writes_done[writing] == 256) begin
+            last_write_cycle[writing] = cycle;
+            check_rotated(writing);
+            if (writing < prepare_dones) begin
+              if (cycle - done_cycle[writing] > tail_maximum) tail_maximum = cycle - done_cycle[writing];
+              check(cycle - done_cycle[writing] <= ROTATION_TAIL,
+                    $sformatf("step %0d last rotated pair %0d cycles after prepare_done, at most %0d", writing,
+                              cycle - done_cycle[writing], ROTATION_TAIL));
+            end else begin
+              check(1'b0, $sformatf("step %0d rotated before its prepare_done", writing));
+            end
+            writing++;
+          end
         end
       end
 
-      // prepare done
+      // prepare done, and the writes still to come follow the order in which a key reads the set
       if (prepare_done) begin
         if (prepare_handshakes != prepare_dones + 1) begin
           check(1'b0, "prepare_done without an open prepare");
@@ -296,9 +322,13 @@ module angle_generator_tb;
           duration = cycle - handshake_cycle[prepare_dones];
           if (duration < prepare_minimum) prepare_minimum = duration;
           if (duration > prepare_maximum) prepare_maximum = duration;
-          check(duration <= PREPARE_CYCLES, $sformatf("step %0d prepare took %0d cycles, documented %0d",
-                                                      prepare_dones, duration, PREPARE_CYCLES));
-          check_rotated(prepare_dones);
+          check(duration <= PREPARE_CYCLES ||
+                (prepare_dones > 0 && cycle - done_cycle[prepare_dones - 1] <= ROTATION_CYCLES + 1),
+                $sformatf("step %0d prepare took %0d cycles, documented %0d, or %0d after the step before",
+                          prepare_dones, duration, PREPARE_CYCLES, ROTATION_CYCLES));
+          check(writes_done[prepare_dones] >= 256 - ROTATION_TAIL,
+                $sformatf("step %0d: %0d rotated pairs written at prepare_done", prepare_dones,
+                          writes_done[prepare_dones]));
           prepare_dones++;
         end
       end
@@ -366,7 +396,7 @@ module angle_generator_tb;
           drive_edge();
         repeat (prepare_offset) drive_edge();
       end
-      for (int e = 0; e < 512; e++) raw_queries[e] = 16'(step_queries[s][e]);
+      for (int e = 0; e < 512; e++) raw_queries[512 * (s % 2) + e] = 16'(step_queries[s][e]);
       drive_edge();
       prepare_valid = 1'b1;
       prepare_bank = 1'(step_bank[s]);
@@ -633,8 +663,10 @@ module angle_generator_tb;
     for (int s = 0; s < step_count; s++)
       if (first_write_cycle[s] - handshake_cycle[s] < first_pair_minimum)
         first_pair_minimum = first_write_cycle[s] - handshake_cycle[s];
+    check(writing == step_count, $sformatf("%0d steps rotated of %0d", writing, step_count));
     $display("angle generator: %0d steps, %0d keys checked, prepare %0d to %0d cycles, first rotated pair after %0d",
              step_count, keys_checked, prepare_minimum, prepare_maximum, first_pair_minimum);
+    $display("angle generator: last rotated pair at most %0d cycles after prepare_done", tail_maximum);
     finish_report();
   end
 

@@ -9,8 +9,12 @@ module score_engine_tb;
   localparam int SDRAM_PAGES = 1024;
   localparam int ISSUES = 16384;
   localparam int DEFAULT_TIMEOUT = 40000000;
-  // a step accepted this long before a boundary has its queries rotated (272) and its first page filled (144)
+  // a step accepted this long before a boundary has its queries rotated (240) and its first page filled (144)
   localparam int READY_LEAD = 420;
+  // the shortest steps that run at full rate when each is sent as soon as the engine takes it
+  localparam int FULL_RATE_KEYS = 35;
+  // a step this long hides the rotation of a successor that was accepted before it started
+  localparam int HIDDEN_PREPARE_KEYS = 16;
 
   logic clk = 1'b0;
   // the reset is asserted after time zero so that asynchronous reset branches see an edge even with the
@@ -601,8 +605,19 @@ module score_engine_tb;
                                   mismatch >= 0 ? expected[mismatch] : 0));
   endfunction
 
-  // cycle monitor
+  // cycle monitor. A step's slot is free from the cycle after its capture, one cycle before the first word
+  // of its result, so the queue outputs of each cycle are checked one cycle later.
   int held = 0;
+  int captured = 0;
+  int accepted_before = 0;
+  int bank_accepted [2] = '{0, 0};
+  int bank_accepted_before [2] = '{0, 0};
+  int bank_captured [2] = '{0, 0};
+  bit result_open = 1'b0;
+  bit previous_known = 1'b0;
+  bit previous_upload = 1'b0;
+  logic previous_queue_full, previous_ready;
+  logic [1:0] previous_bank_in_use;
   int handshake_errors = 0;
   bit fetch_pending = 1'b0;
   bit result_pending = 1'b0;
@@ -611,25 +626,42 @@ module score_engine_tb;
   logic [31:0] pending_data;
   logic pending_last;
   bit upload_active = 1'b0;
-  int bank_held [2] = '{0, 0};
 
   always @(negedge clk) begin
     if (rst_n) begin
       int slot, w, key, first_unfetched, last_key, fetch_index;
+      int bank_held [2];
 
-      // queue and bank state from the cycles before this one
-      if (step_queue_full !== (held == 2)) queue_errors++;
-      if (step_accept_ready === 1'b1 && (held == 2 || upload_active)) ready_errors++;
-      if (bank_in_use !== {bank_held[1] != 0, bank_held[0] != 0}) begin
-        bank_errors++;
-        if (bank_errors <= 3)
-          $display("  bank_in_use %02b, expected %0b%0b with %0d steps held", bank_in_use, bank_held[1] != 0,
-                   bank_held[0] != 0, held);
+      // a first result word shows that the slot was free in the cycle before
+      if (result_valid === 1'b1 && !result_open && captured < accepted) begin
+        bank_captured[steps[captured].bank]++;
+        captured++;
+        result_open = 1'b1;
       end
-      if (queue_errors == 1 && step_queue_full !== (held == 2)) begin
-        $display("  step_queue_full %0b with %0d steps held", step_queue_full, held);
-        queue_errors++;
+
+      // queue and bank state of the cycle before this one
+      held = accepted_before - captured;
+      for (int bank = 0; bank < 2; bank++) bank_held[bank] = bank_accepted_before[bank] - bank_captured[bank];
+      if (previous_known) begin
+        if (previous_queue_full !== (held == 2)) begin
+          queue_errors++;
+          if (queue_errors <= 3) $display("  step_queue_full %0b with %0d steps held", previous_queue_full, held);
+        end
+        if (previous_ready === 1'b1 && (held == 2 || previous_upload)) ready_errors++;
+        if (previous_bank_in_use !== {bank_held[1] != 0, bank_held[0] != 0}) begin
+          bank_errors++;
+          if (bank_errors <= 3)
+            $display("  bank_in_use %02b, expected %0b%0b with %0d steps held", previous_bank_in_use,
+                     bank_held[1] != 0, bank_held[0] != 0, held);
+        end
       end
+      previous_known = 1'b1;
+      previous_queue_full = step_queue_full;
+      previous_ready = step_accept_ready;
+      previous_bank_in_use = bank_in_use;
+      previous_upload = upload_active;
+      accepted_before = accepted;
+      bank_accepted_before = bank_accepted;
       enable_low_cycles = engine_enable ? 0 : enable_low_cycles + 1;
 
       // an offered fetch or result word stays until it is taken
@@ -651,7 +683,7 @@ module score_engine_tb;
       if (step_valid) begin
         upload_active = 1'b0;
         steps[accepted].accept_cycle = cycle;
-        bank_held[steps[accepted].bank]++;
+        bank_accepted[steps[accepted].bank]++;
         accepted++;
       end
 
@@ -745,21 +777,26 @@ module score_engine_tb;
           if (result_last) begin
             check_result(results_done);
             result_words.delete();
-            bank_held[steps[results_done].bank]--;
+            result_open = 1'b0;
             results_done++;
             results_since_reset++;
           end
         end
       end
 
-      held = accepted - results_done;
     end else begin
       // a core reset drops every held step, the ring and the memory path's slot counter
       held = 0;
       upload_active = 1'b0;
       fetch_pending = 1'b0;
       result_pending = 1'b0;
-      bank_held = '{0, 0};
+      previous_known = 1'b0;
+      result_open = 1'b0;
+      bank_accepted = '{0, 0};
+      bank_accepted_before = '{0, 0};
+      bank_captured = '{0, 0};
+      captured = accepted;
+      accepted_before = accepted;
       results_done = accepted;
       fetch_cursor = accepted;
       issue_step_cursor = accepted;
@@ -820,6 +857,32 @@ module score_engine_tb;
     check(!required || inner_errors == 0, $sformatf("%s: %0d key gaps other than 16 cycles inside steps", what,
                                                     inner_errors));
     $display("rate %s: %0d keys in %0d cycles, %0.3f cycles per key", what, keys, span, real'(span) / keys);
+  endtask
+
+  // every key of the steps first to last exactly 16 cycles after the one before, across boundaries too
+  task automatic check_full_rate(int first, int last, string what);
+    int gap, keys, idle, boundary_idle;
+    keys = 0;
+    idle = 0;
+    for (int n = 1; n < issue_total; n++) begin
+      if (issue_step[n] < first || issue_step[n] > last || issue_step[n - 1] < first) continue;
+      gap = issue_cycle[n] - issue_cycle[n - 1];
+      if (issue_step[n] != issue_step[n - 1]) begin
+        boundary_idle = gap - 16;
+        $display("  %s: step %0d to %0d, %0d idle cycles at the boundary", what, issue_step[n - 1], issue_step[n],
+                 boundary_idle);
+        check(gap == 16, $sformatf("%s: %0d idle cycles between the last key of step %0d and the first of %0d",
+                                   what, boundary_idle, issue_step[n - 1], issue_step[n]));
+      end
+      idle += gap - 16;
+    end
+    for (int id = first; id <= last; id++) keys += steps[id].key_count;
+    check(steps[last].last_issue + 16 - steps[first].first_issue == 16 * keys,
+          $sformatf("%s: %0d keys in %0d cycles, %0d idle", what, keys,
+                    steps[last].last_issue + 16 - steps[first].first_issue, idle));
+    $display("rate %s: %0d keys in %0d cycles, %0.3f cycles per key", what, keys,
+             steps[last].last_issue + 16 - steps[first].first_issue,
+             real'(steps[last].last_issue + 16 - steps[first].first_issue) / keys);
   endtask
 
   // step vectors written by the model
@@ -933,6 +996,7 @@ module score_engine_tb;
   endtask
 
   int id_a, id_b, id_c, id_d, chain_first, chain_last;
+  int full_rate_keys = FULL_RATE_KEYS;
 
   // register traffic on a bank that no held step names
   bit background = 1'b0;
@@ -956,6 +1020,7 @@ module score_engine_tb;
 
   initial begin
     void'($urandom(32'h5a77_0004));
+    void'($value$plusargs("full_rate_keys=%d", full_rate_keys));
     repeat (4) drive_edge();
     rst_n = 1'b1;
     drive_edge();
@@ -1015,6 +1080,29 @@ module score_engine_tb;
     join_none
     wait_results(chain_last + 1);
     check_rate(chain_first, chain_last, 1'b0, "short steps back to back");
+
+    // a short step whose successor is already held when it starts
+    engine_enable = 1'b0;
+    chain_first = step_total;
+    void'(new_step("hiding the next prepare", 0, HIDDEN_PREPARE_KEYS, 800, 0, 16));
+    void'(new_step("prepared behind a short step", 1, 40, 801, 8, 8));
+    chain_last = step_total - 1;
+    submit_all(chain_first, chain_last);
+    engine_enable = 1'b1;
+    wait_results(chain_last + 1);
+    check_full_rate(chain_first, chain_last, "a short step before a held step");
+
+    // steps of the shortest full-rate length, each sent once step_accept_ready allows it
+    chain_first = step_total;
+    for (int n = 0; n < 8; n++)
+      void'(new_step($sformatf("stream of %0d keys, step %0d", full_rate_keys, n), n % 2, full_rate_keys, 810 + 2 * n,
+                     n, 4 * (n % 3)));
+    chain_last = step_total - 1;
+    fork
+      submit_all(chain_first, chain_last);
+    join_none
+    wait_results(chain_last + 1);
+    check_full_rate(chain_first, chain_last, "shortest steps back to back");
     check_monitors("back-to-back steps");
 
     // dependency met later, across the sequence wrap, with a load on its keys while it waits
