@@ -48,17 +48,23 @@ between reads.
 Organisation
 ------------
 
-The store is 36 block RAMs of 512 x 36 (``sram_sdp``), arranged as 18 rows of two blocks. A row holds
-512 words, the lower block bits 35:0 of the stored word and the upper block bits 71:36. The word address
-is ``w * 1024 + pair`` for word ``w`` (0 to 8) of key pair ``pair`` (0 to 1023), so the address splits
-directly into a row and a location.
+The store is 36 block RAMs of 1,024 x 18 (``sram_sdp``), arranged as 9 rows of four blocks. Row ``w``
+holds word ``w`` (0 to 8) of every key pair, and its four blocks hold bits 17:0, 35:18, 53:36 and 71:54
+of the stored word. The word address is ``w * 1024 + pair`` for key pair ``pair`` (0 to 1023), so the
+address splits directly into a row and a location.
 
 ==================  ============  ==========================================================
 Address bits        Field         Use
 ==================  ============  ==========================================================
-13:9                row           block row 0 to 17, which is ``2w + pair[9]``
-8:0                 location      word within the row, ``pair[8:0]``
+13:10               row           block row 0 to 8, the word index ``w``
+9:0                 location      word within the row, ``pair``
 ==================  ============  ==========================================================
+
+The 18-bit block width halves the block outputs and write-data inputs that the fabric must route,
+compared with 512 x 36 blocks (648 outputs against 1,296), because a block of 1,024 x 18 reads on one
+port only. The rows are taken in three groups of three adjacent rows (``GROUP_ROWS``), and each group has
+its own copy of the write and read-address registers, so that no register drives blocks across the
+whole block RAM row of the device.
 
 Addresses 9216 and above select no row. A write to them is ignored and a read returns zero data with
 no error flag. The stored word is ``{check[7:0], data[63:0]}``, so bit k of the word is data bit k for
@@ -67,9 +73,10 @@ k below 64 and check bit k - 64 otherwise. Error injection uses the same numberi
 Write path
 ----------
 
-A write is registered once, encoded and written into its row in the next cycle. ``page_fill_done_valid``
-goes through the same register, so the valid bit of a page is set one cycle after its last word reaches
-the block, and a read can never overtake the write of a page that has just become valid.
+A write is encoded, registered once in each row group and written into its row in the next cycle.
+``page_fill_done_valid`` goes through a register of the same stage, so the valid bit of a page is set one
+cycle after its last word reaches the block, and a read can never overtake the write of a page that has
+just become valid.
 
 =====================================  ================================================
 Event in cycle 0                       Visible
@@ -91,24 +98,23 @@ Read path
 ---------
 
 ``STORE_READ_LATENCY`` is 6 and is defined in ``rtl/store/page_store_pkg.sv``. Data and flags of a read
-presented in cycle 0 appear in cycle 6. Only the addressed row is enabled. The rows of one store span
-a block RAM row of the device, so the pipeline registers the address before the blocks and registers
-every block output before the row select.
+presented in cycle 0 appear in cycle 6. Only the addressed row is enabled.
 
 =====  ======================================================================================
 Cycle  Stage
 =====  ======================================================================================
-0      read presented, address and one-hot row select registered
+0      read presented, address and one-hot row select registered in each group
 1      block read in the addressed row
-2      every block output registered, cleared in the rows that were not read
-3      OR of the 18 rows registered
+2      OR of the group's three rows, each masked by its select, registered per group
+3      OR of the three group results registered
 4      syndrome registered
 5      correction and flags registered
 6      ``store_read_data``, ``store_read_corrected`` and ``store_read_uncorrectable`` valid
 =====  ======================================================================================
 
-Clearing the unselected block outputs uses the flip-flops' synchronous reset, so the row select leaves
-a plain 18-input OR in the fabric. The store accepts one read every cycle.
+The block outputs of a row that was not read are masked in the group's OR, so the long routes from the
+groups to the final OR carry 216 bits instead of one word for every row. The store accepts one read
+every cycle.
 
 SECDED code
 -----------
@@ -194,15 +200,15 @@ the LFE5U-85F-7BG554C with a 53.3 MHz constraint (``make store-ooc``).
 =====================  ========  ======================================================
 Item                   Result    Budget or note
 =====================  ========  ======================================================
-LUT4, total            1,351     1,600 estimated
-LUT4, logic            1,287
+LUT4, total            1,408     1,600 estimated
+LUT4, logic            1,344
 LUT4, carry            64        the two counters
-flip-flops             1,908     1,296 of them register the block outputs
+flip-flops             940       261 of them are the three groups' write registers
 DP16KD                 36
 MULT18X18D             0
-Fmax                   132 MHz   constraint 53.3 MHz
+Fmax                   104 MHz   constraint 53.3 MHz
 =====================  ========  ======================================================
 
-An out-of-context run places the 36 blocks freely. In the full design they sit in one block RAM row,
-which lengthens the address and output routes, and the registers in cycles 0 and 2 of the read path are
-placed there for that reason.
+An out-of-context run places the 36 blocks freely. In the full design they sit in one or two block RAM
+rows, which lengthens the address and output routes, and the group registers of cycles 0 and 2 are
+placed next to their blocks for that reason.

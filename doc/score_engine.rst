@@ -27,7 +27,7 @@ Port                                  Dir  Use
 ``engine_enable``                     in   CONTROL bit ``ENGINE_INDEX``
 ``step_timeout[31:0]``                in   STEP_TIMEOUT
 ``step_queue_full``                   out  two steps held
-``step_accept_ready``                 out  a slot and the raw query buffer are free
+``step_accept_ready``                 out  the next slot is free and no query upload is open
 ``query_valid``                       in   256 words per step, no backpressure
 ``query_data[31:0]``                  in   elements ``2i`` (bits 15:0) and ``2i + 1`` of word ``i``
 ``step_valid``                        in   one cycle, after the 256th query word
@@ -88,15 +88,18 @@ Step queue
 ----------
 
 The engine holds at most two steps in two slots, taken in turn. A slot is filled when ``step_valid`` is
-accepted and freed when the last word of its result leaves, so a step's own state (softmax maxima and
-sums, status bits, correction count and score window) stays in its slot while the next step streams.
-Steps are fetched, started and answered in acceptance order.
+accepted and freed when the step's result is captured (see Results), so ``step_queue_full`` and the held
+count in ENGINE_STATUS fall one cycle before the first word of the result. Steps are fetched, prepared,
+started and answered in acceptance order.
 
-The raw query buffer holds one step's 256 query words. It is taken by the first ``query_valid`` and
-freed when the generator reports ``prepare_done``. ``step_accept_ready`` is high when a slot is free and
-the buffer is free. The step's ``prepare`` is issued one cycle after acceptance if the other slot is
-empty or its step has started, because the generator keeps a single next-step bank. The generator rotates
-the queries into the rotated query set of the step's slot (``prepare_query_set`` is the slot number).
+The raw query buffer has one half of 256 words per slot. An upload is open from its first ``query_valid``
+until ``step_valid``, and it writes the half of the slot that the step will take. ``step_accept_ready`` is
+high when that slot is free and no upload is open. A held step offers its ``prepare`` one cycle after
+acceptance, in acceptance order, and the generator takes the offer once its next-step bank is free, which
+is in the cycle of the previous step's ``start`` at the latest. The generator reads the step's raw half
+and rotates the queries into the rotated query set of the step's slot (``prepare_query_set`` is the slot
+number). A half is written again only after its slot has been freed, and a slot is freed only after the
+generator has read its half.
 
 A held step's page fetches begin once ``signed(written_sequence - depends_on) >= 0`` has been seen.
 While that is not yet true, the step counts cycles from acceptance, and in the cycle after it has waited
@@ -152,7 +155,14 @@ Lane   Interleaved element       Split-half element                Scale (split-
 
 Interleaved lanes all take scale 0 for ``c < 8`` and scale 1 after. The four lanes are dequantized, the
 two pairs are rotated with the generator's ``(angle_cos_0, angle_sin_0)`` and ``(angle_cos_1,
-angle_sin_1)``, and the four rotated elements are broadcast to eight dot-product columns, one per head.
+angle_sin_1)``, and the four rotated elements go to eight dot-product columns, one per head.
+
+Every multiplier of the rotator and the columns is a ``multiplier`` wrapper. The rotator registers its
+products in the wrapper's output register, and each column multiplier also registers its key and query
+lanes in the wrapper's input registers, which the device view maps onto the MULT18X18D's own registers.
+Each of the 32 column multipliers therefore holds its own copy of the rotated key next to it, and no
+fabric register drives all eight columns. The latency is the one of a broadcast register followed by a
+product register, so the pipeline below is unchanged.
 
 Rotated queries are kept in 16 distributed memories, one per head and frequency parity, each 32 words of
 36 bits at address ``set * 16 + frequency / 2``, holding ``{second, first}``. The generator writes a
@@ -181,7 +191,9 @@ dot product complete                        ``SRL + 33``         39
 score ``x`` of head ``h``                   ``SRL + 39 + 2h``    45 + 2h
 softmax state of head 7 written             ``SRL + 61``         67
 page released (last key of a page)          ``SRL + 5 or 6``     11, 12
+capture of a step's result, slot freed      ``SRL + 62``         68
 first result word after a step's last key   ``SRL + 64``         70
+rotated query word ``c`` read               ``SRL + 12 + c``     18 + c
 ==========================================  ===================  =======
 
 Register reads answer one cycle after the request. The generator's ``start`` comes exactly one cycle
@@ -189,6 +201,16 @@ before the first ``key_strobe`` of its step. At full rate it follows the previou
 15 cycles, so back-to-back steps leave no gap in the key stream. The key issue, page release and fetch
 logic use only the key count and ring counters, so a short last page, a lone even key or a one-key step
 costs no extra cycle.
+
+The capture and first-result offsets hold for a result that does not wait for an earlier one.
+
+The sequencer sees ``prepare_done`` one cycle late, so the first key of a step has ``I`` two cycles after
+``prepare_done`` at the earliest. The generator may still be writing the step's last rotated pairs then,
+at most ``ROTATION_TAIL`` (27) cycles after ``prepare_done``, in the order in which a key reads them. Word
+15 of the set is read at ``prepare_done + 35`` at the earliest and written by ``prepare_done + 27``, so the
+reads never overtake the writes. The engine checks its latency parameters against ``ROTATION_TAIL`` when it
+is elaborated, and in simulation it checks that every rotated query word it reads has all 16 pairs of its
+step written.
 
 Score scaling and softmax
 -------------------------
@@ -200,12 +222,69 @@ SCORE_SHIFT and saturated to 32 bits. The score goes to the window memory when t
 window, and to the softmax unit.
 
 The softmax state of both slots sits in a 16-entry distributed memory, read one cycle before the score
-arrives, with a second copy that the result reads. An entry not written since its step was accepted reads
-as the initial state (maximum ``-2^31``, sum 0), so acceptance clears the eight heads of a slot in one
-cycle. The update takes eight cycles. A head is updated again 16 cycles
-later at the earliest, so the loop needs no bypass. The exp2 table (T1 at 0 to 255, T2 at 256 to 511) is
+arrives, with a second copy that the result reads. The key token carries a first-key bit, and the scores
+of a step's first key start from the initial state (maximum ``-2^31``, sum 0) instead of the memory word,
+so a slot needs no clearing and the previous step of the slot keeps its final state until its result has
+been read. The update takes eight cycles. A head is updated again 16 cycles later at the earliest, so the
+loop needs no bypass. The exp2 table (T1 at 0 to 255, T2 at 256 to 511) is
 one block ROM read on both ports in the same cycle. ``T1 * T2`` uses one multiplier, and the rescale
 ``s * e`` uses three (17, 17 and 6 bits of the sum).
+
+Results
+-------
+
+Results leave in acceptance order. A step is finished when the softmax state of its last key is written,
+or, for a rejected step, when it has been started without keys and the generator's rotation has ended. A
+finished step is captured in the first cycle in which no earlier result is still leaving: its tag, key
+count, window, status and correction count are copied into the result registers and its slot is freed.
+Its maxima, sums and window scores stay in the softmax result memory and the window memory at the
+slot's address. The first result word is valid two cycles after the capture and the words follow at one a
+cycle while ``result_ready`` is high. The next step of the same slot does not issue its first key until
+the last word of the captured result has left, because it would overwrite those memories.
+
+Full rate across step boundaries
+--------------------------------
+
+A step boundary costs no idle cycle when the next step is prepared and its first page is valid 16 cycles
+after the running step's last key. Two cases set the shortest steps that meet this, and the engine unit
+testbench checks both.
+
+A step that starts with the next step already held hides that step's prepare when it has at least 16 keys.
+The generator takes the next step's prepare in the running step's ``start`` cycle, ``I + 13`` after its
+first key, and the prepare takes 238 cycles (:doc:`angle_generator`), so the next step's first key can
+follow at ``I + 253``, three cycles before ``I + 256``. The next step's first page must be valid by then as
+well. Its fetch is issued after the running step's last fetch once its dependency is met, and the memory
+path takes 170 cycles from ``fetch_ready`` to ``page_fill_done_valid`` when it is idle
+(:doc:`memory_path`). When the fills of both engines' steps are requested together, the later pages
+arrive after those of the other engine, and the boundary then waits for the page, not for the prepare.
+
+When each step is sent as soon as ``step_accept_ready`` allows, the step after step ``N`` reuses the slot
+of step ``N - 1`` and has to pass through the following, one after another:
+
+==============================================================  =======
+Interval                                                        Cycles
+==============================================================  =======
+last key of step ``N - 1`` (``I``) to its capture               68
+capture to the first query word of step ``N + 1``               2
+first query word to ``step_valid``                              256
+``step_valid`` to the prepare handshake                         2
+prepare, handshake to ``prepare_done``                          238
+``prepare_done`` to the first key of step ``N + 1`` (``I``)     2
+total                                                           568
+==============================================================  =======
+
+Step ``N`` lasts ``16 K`` cycles and begins 16 cycles after the last key of step ``N - 1``, so the boundary
+after it is at full rate when ``16 K + 16 >= 568``, which is ``K >= 34.5``. A stream of equal steps therefore
+runs at exactly 16 cycles a key from 35 keys a step, with 8 cycles to spare. Shorter steps leave
+``552 - 16 K`` idle cycles at every second boundary (8 at 34 keys, 72 at 30). The interval is fixed by the
+two-step queue, because the 256 query words of step ``N + 1`` can only be sent once the slot of step
+``N - 1`` is free, and that slot is held until step ``N - 1`` has been scored. Steps of 16 keys in a
+continuous stream would need a third held step or an upload that does not wait for a slot, both changes
+at the host port.
+
+A result that is still leaving when the next result is ready delays that capture, and with it the slot.
+At full rate this holds back nothing as long as a result (``29 + 8 * window count`` words at one word a
+cycle with ``result_ready`` high) leaves within the time of one step.
 
 Error marks
 -----------
@@ -218,8 +297,9 @@ never given to the step before it, and a corrupt scale word marks the pair's ste
 Clock request
 -------------
 
-``clock_request`` is high while a slot is held or the raw query buffer is taken, in the cycle of a
-register request and the cycle after it, in the cycle of a ``query_valid`` and for 15 cycles after reset.
+``clock_request`` is high while a slot is held, a query upload is open, a captured result is leaving or
+the generator is rotating queries, in the cycle of a register request and the cycle after it, in the cycle
+of a ``query_valid`` and for 15 cycles after reset.
 It is combinational from ``reg_valid`` and ``query_valid``, so the first cycle of a request reaches the
 engine's flops. When it is low, every pipeline register holds a value that no later cycle uses and every
 counter and accumulator is held by its own valid bit, so a stopped clock loses nothing. Load events, the
@@ -236,7 +316,7 @@ rotate (2 pairs)                    8
 dot product (8 columns)             32
 score scaling                       3
 softmax                             4            exp2 table, one DP16KD (512 x 18 ROM)
-raw query buffer                                 two DP16KD (256 x 32 each, one per generator read port)
+raw query buffer                                 two DP16KD (512 x 32 each, a half per slot, one per generator read port)
 score window                                     one DP16KD (512 x 32, two slots of 32 keys x 8 heads)
 rotated queries                                  16 distributed memories (2 sets x 8 heads x 64 x 18)
 softmax state                                    two distributed memories (16 x 72, update and result)
@@ -247,10 +327,12 @@ The dequantizer builds the 4-by-11-bit product from shifted copies of the mantis
 left-shift overflow with a mask on the value's upper bits, which costs less logic than four multipliers
 would save. The angle generator inside the engine adds its own 18 multipliers and one DP16KD.
 
-Counted without its generator, the engine synthesizes to 5,838 LUT4s of logic, 1,538 carry cells (3,076
-LUT4s), 344 distributed memory cells (1,376 LUT4s and 688 write LUT4s) and 7,996 flip-flops. That is
-10,978 LUT4s against the 11,500 of the requirements' estimate, a margin of 4.5%. With the generator,
-``make engine-ooc`` places 12,810 LUT4s, 9,678 flip-flops, 65 MULT18X18D and 8 DP16KD.
+Counted without its generator, the engine synthesizes to 5,866 LUT4s of logic, 1,586 carry cells (3,172
+LUT4s), 344 distributed memory cells (1,376 LUT4s and 688 write LUT4s) and 8,102 flip-flops. That is
+11,102 LUT4s against the 11,500 of the requirements' estimate, a margin of 3.5%. With the generator, the
+out-of-context run places 13,511 LUT4s, 9,790 flip-flops, 65 MULT18X18D and 8 DP16KD. The figures are
+for the working tree of 2026-12-21 with the committed dot-product column, key rotator and page-store
+package.
 
 Timing
 ------
@@ -261,11 +343,10 @@ on the LFE5U-85F speed grade 7 (``make engine-ooc``).
 =================================  ==========  ==========
 Figure                             Result      Target
 =================================  ==========  ==========
-Fmax, routed, default seed         75.62 MHz   53.3 MHz
-margin over the 40 MHz core clock  89%         33%
-worst path                         13.22 ns    18.76 ns
+Fmax, routed, default seed         77.85 MHz   53.3 MHz
+margin over the 40 MHz core clock  95%         33%
+worst path                         12.85 ns    18.76 ns
 =================================  ==========  ==========
 
-The worst path is the scaler's variable shift and 32-bit saturation. Paths of similar length, 13 to
-14 ns, run from a block RAM or ROM output straight into a multiplier (the exp2 table, and the phase table
-of the generator's seed evaluator), because the wrappers give a one-cycle read with no output register.
+The run is the one described under Resources. The worst path is the softmax rescale's variable shift and
+rounding (4.67 ns of logic, 8.18 ns of routing).

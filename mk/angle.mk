@@ -3,7 +3,7 @@ STORE_BUILD := $(BUILD)/store
 OOC_FREQUENCY := 53.3
 # out-of-context runs take the device view of the wrappers
 WRAPPER_VIEW ?= rtl/fpga
-ooc_sources = $(subst rtl/asic/,$(WRAPPER_VIEW)/,$(shell cat $(1)))
+ooc_sources = flow/ecp5_cells.sv $(subst rtl/asic/,$(WRAPPER_VIEW)/,$(shell cat $(1)))
 
 .PHONY: angle-lint angle-ooc angle-hsiao-check store-lint store-ooc
 

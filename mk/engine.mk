@@ -17,7 +17,7 @@ engine-lint: $(ENGINE_BUILD)/lint.vlt
 	verilator --lint-only -Wall $< $(shell cat rtl/engine/files.f) --top-module score_engine
 
 engine-ooc: | $(ENGINE_BUILD)
-	yosys -q -l $(ENGINE_BUILD)/synth.log -p "read_slang -D SYNTHESIS $(ENGINE_SOURCES); \
+	yosys -q -l $(ENGINE_BUILD)/synth.log -p "read_slang -D SYNTHESIS flow/ecp5_cells.sv $(ENGINE_SOURCES); \
 	  synth_ecp5 -top score_engine -nowidelut -json $(ENGINE_BUILD)/score_engine.json; \
 	  tee -o $(ENGINE_BUILD)/utilization.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq $(ENGINE_FREQUENCY) --threads 2 \

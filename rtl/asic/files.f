@@ -8,3 +8,4 @@ rtl/asic/ddr_out.sv
 rtl/asic/io_in_reg.sv
 rtl/asic/io_out_reg.sv
 rtl/asic/input_delay.sv
+rtl/asic/multiplier.sv

@@ -40,20 +40,13 @@ module dot_product_array (
     end
   end
 
-  // broadcast stage, placed next to the columns
-  logic [7:0][3:0][17:0] query_lane;
-  logic [3:0][17:0]      key_broadcast;
-
-  always_ff @(posedge clk) begin
-    query_lane <= query_word;
-    key_broadcast <= key_lane;
-  end
-
+  // the columns register key and query inside their multipliers, so every
+  // multiplier has its own copy of the key lanes next to it
   for (genvar head = 0; head < 8; head++) begin : g_column
     dot_product_column column (
       .clk,
-      .key_lane(key_broadcast),
-      .query_lane(query_lane[head]),
+      .key_lane,
+      .query_lane(query_word[head]),
       .accumulate,
       .restart,
       .dot(dot[head])

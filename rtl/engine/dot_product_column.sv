@@ -11,9 +11,16 @@ module dot_product_column (
   logic signed [36:0] pair_sum [2];
   logic signed [37:0] lane_sum;
 
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    multiplier #(.INPUT_REGISTERS(1'b1), .OUTPUT_REGISTER(1'b1)) multiply (
+      .clk,
+      .a(key_lane[lane]),
+      .b(query_lane[lane]),
+      .product(product[lane])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++)
-      product[lane] <= $signed(key_lane[lane]) * $signed(query_lane[lane]);
     pair_sum[0] <= 37'(product[0]) + 37'(product[1]);
     pair_sum[1] <= 37'(product[2]) + 37'(product[3]);
     lane_sum <= 38'(pair_sum[0]) + 38'(pair_sum[1]);

@@ -1,5 +1,6 @@
 rtl/asic/sram_sdp.sv
 rtl/asic/sram_rom.sv
+rtl/asic/multiplier.sv
 rtl/store/page_store_pkg.sv
 rtl/angle/angle_pkg.sv
 rtl/angle/angle_registers.sv

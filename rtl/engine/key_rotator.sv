@@ -12,12 +12,10 @@ module key_rotator (
 
   logic signed [35:0] first_cosine, second_sine, first_sine, second_cosine;
 
-  always_ff @(posedge clk) begin
-    first_cosine <= first * cosine;
-    second_sine <= second * sine;
-    first_sine <= first * sine;
-    second_cosine <= second * cosine;
-  end
+  multiplier first_cosine_multiply (.clk, .a(first), .b(cosine), .product(first_cosine));
+  multiplier second_sine_multiply (.clk, .a(second), .b(sine), .product(second_sine));
+  multiplier first_sine_multiply (.clk, .a(first), .b(sine), .product(first_sine));
+  multiplier second_cosine_multiply (.clk, .a(second), .b(cosine), .product(second_cosine));
 
   function automatic logic signed [17:0] round_saturate(input logic signed [36:0] value);
     logic signed [19:0] rounded;

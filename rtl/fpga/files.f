@@ -8,3 +8,4 @@ rtl/fpga/ddr_out.sv
 rtl/fpga/io_in_reg.sv
 rtl/fpga/io_out_reg.sv
 rtl/fpga/input_delay.sv
+rtl/fpga/multiplier.sv

@@ -54,14 +54,16 @@ module page_store
   );
 
   // write stage
-  logic [WORD_BITS-1:0] inject_mask;
-  logic                 write_valid;
-  logic                 write_poison;
-  logic [13:0]          write_address;
-  logic [DATA_BITS-1:0] write_data;
-  logic [WORD_BITS-1:0] write_flip;
-  logic                 fill_done_valid;
-  logic [5:0]           fill_done_slot;
+  // the blocks are 1,024 words of 18 bits, so each word index of a key pair is one row of
+  // four blocks; each group of rows gets its own copy of the write and read registers, so
+  // no register drives blocks across the whole block RAM row of the device
+  localparam int GROUPS = BLOCK_ROWS / GROUP_ROWS;
+
+  logic [WORD_BITS-1:0]  inject_mask;
+  logic [CHECK_BITS-1:0] encoded_check;
+  logic [WORD_BITS-1:0]  encoded_word;
+  logic                  fill_done_valid;
+  logic [5:0]            fill_done_slot;
 
   assign inject_hit = store_write_enable && inject_arm && inject_select == 1'(ENGINE_INDEX)
                       && store_write_address == inject_address;
@@ -72,34 +74,24 @@ module page_store
     if (inject_two && inject_second < 7'(WORD_BITS)) inject_mask[inject_second] = 1'b1;
   end
 
+  secded_encoder encoder (.data(store_write_data), .check(encoded_check));
+
+  // a poisoned word is stored with every check bit inverted, so its syndrome
+  // is 0xFF and every read of it reports an uncorrectable error
+  assign encoded_word = {encoded_check ^ {CHECK_BITS{store_write_poison}}, store_write_data}
+                        ^ (inject_hit ? inject_mask : '0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_valid <= 1'b0;
       fill_done_valid <= 1'b0;
       inject_performed <= 1'b0;
     end else begin
-      write_valid <= store_write_enable;
       fill_done_valid <= page_fill_done_valid;
       inject_performed <= inject_hit;
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_poison <= store_write_poison;
-    write_address <= store_write_address;
-    write_data <= store_write_data;
-    write_flip <= inject_hit ? inject_mask : '0;
-    fill_done_slot <= page_fill_done_slot;
-  end
-
-  logic [CHECK_BITS-1:0] write_check;
-  logic [WORD_BITS-1:0]  write_word;
-
-  secded_encoder encoder (.data(write_data), .check(write_check));
-
-  // a poisoned word is stored with every check bit inverted, so its syndrome
-  // is 0xFF and every read of it reports an uncorrectable error
-  assign write_word = {write_check ^ {CHECK_BITS{write_poison}}, write_data} ^ write_flip;
+  always_ff @(posedge clk) fill_done_slot <= page_fill_done_slot;
 
   // ring valid bits
   // the fill pulse goes through the write stage with the last word, so a page
@@ -114,49 +106,70 @@ module page_store
   end
 
   // read address stage
-  logic                  read_valid;
-  logic [8:0]            read_row;
-  logic [BLOCK_ROWS-1:0] read_select;
+  logic read_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) read_valid <= 1'b0;
     else read_valid <= store_read_enable;
   end
 
-  always_ff @(posedge clk) begin
-    read_row <= store_read_address[8:0];
-    for (int row = 0; row < BLOCK_ROWS; row++)
-      read_select[row] <= store_read_enable && store_read_address[13:9] == 5'(row);
-  end
+  // block groups
+  // every block output is registered and cleared when its row was not read, OR-ed
+  // within its group of adjacent rows, and the group results are OR-ed in the next stage
+  logic [WORD_BITS-1:0] group_output [GROUPS];
 
-  // block array
-  logic [WORD_BITS-1:0] block_data [BLOCK_ROWS];
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic                  write_valid;
+    logic [13:0]           write_address;
+    logic [WORD_BITS-1:0]  write_word;
+    logic [9:0]            read_row;
+    logic [GROUP_ROWS-1:0] read_select;
+    logic [GROUP_ROWS-1:0] select_pipe;
+    logic [WORD_BITS-1:0]  block_data [GROUP_ROWS];
 
-  for (genvar row = 0; row < BLOCK_ROWS; row++) begin : g_row
-    logic block_write;
-    assign block_write = write_valid && write_address[13:9] == 5'(row);
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) write_valid <= 1'b0;
+      else write_valid <= store_write_enable;
+    end
 
-    for (genvar half = 0; half < 2; half++) begin : g_half
-      sram_sdp #(.WIDTH(36), .DEPTH(BLOCK_DEPTH), .LATENCY(1), .KIND("block")) block (
-        .clk,
-        .write_enable(block_write),
-        .write_address(write_address[8:0]),
-        .write_data(write_word[36*half +: 36]),
-        .read_enable(read_select[row]),
-        .read_address(read_row),
-        .read_data(block_data[row][36*half +: 36])
-      );
+    (* keep *) always_ff @(posedge clk) begin
+      write_address <= store_write_address;
+      write_word <= encoded_word;
+      read_row <= store_read_address[9:0];
+      for (int row = 0; row < GROUP_ROWS; row++)
+        read_select[row] <= store_read_enable && store_read_address[13:10] == 4'(GROUP_ROWS * group + row);
+    end
+
+    for (genvar row = 0; row < GROUP_ROWS; row++) begin : g_row
+      logic block_write;
+      assign block_write = write_valid && write_address[13:10] == 4'(GROUP_ROWS * group + row);
+
+      for (genvar slice = 0; slice < WORD_BITS / BLOCK_WIDTH; slice++) begin : g_slice
+        sram_sdp #(.WIDTH(BLOCK_WIDTH), .DEPTH(BLOCK_DEPTH), .LATENCY(1), .KIND("block")) block (
+          .clk,
+          .write_enable(block_write),
+          .write_address(write_address[9:0]),
+          .write_data(write_word[BLOCK_WIDTH*slice +: BLOCK_WIDTH]),
+          .read_enable(read_select[row]),
+          .read_address(read_row),
+          .read_data(block_data[row][BLOCK_WIDTH*slice +: BLOCK_WIDTH])
+        );
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      logic [WORD_BITS-1:0] merged;
+      select_pipe <= read_select;
+      merged = '0;
+      for (int row = 0; row < GROUP_ROWS; row++) merged |= select_pipe[row] ? block_data[row] : '0;
+      group_output[group] <= merged;
     end
   end
 
   // output select
-  // every block output is registered and cleared when its row was not read,
-  // so the row select costs a synchronous reset and leaves a plain OR tree
-  logic [BLOCK_ROWS-1:0] select_pipe;
-  logic [1:0]            valid_pipe;
-  logic [WORD_BITS-1:0]  block_output [BLOCK_ROWS];
-  logic                  word_valid;
-  logic [WORD_BITS-1:0]  word;
+  logic [1:0]           valid_pipe;
+  logic                 word_valid;
+  logic [WORD_BITS-1:0] word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,15 +182,9 @@ module page_store
   end
 
   always_ff @(posedge clk) begin
-    select_pipe <= read_select;
-    for (int row = 0; row < BLOCK_ROWS; row++)
-      block_output[row] <= select_pipe[row] ? block_data[row] : '0;
-  end
-
-  always_ff @(posedge clk) begin
     logic [WORD_BITS-1:0] merged;
     merged = '0;
-    for (int row = 0; row < BLOCK_ROWS; row++) merged |= block_output[row];
+    for (int group = 0; group < GROUPS; group++) merged |= group_output[group];
     word <= merged;
   end
 
