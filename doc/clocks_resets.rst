@@ -71,12 +71,13 @@ be checked against ``ecppll`` with the same command and ``--phase1``.
 Clock gates
 -----------
 
-On silicon ``clock_gate`` is a latch-based integrated clock gate. On the
-device it passes ``clk`` straight to ``gated_clk``, and every register behind
-a gate must also take the gate's ``enable`` as its clock enable. A latch gate
-and a clock enable sampled at the same edge give the same register behaviour,
-so the RTL is identical for both targets and the gate only saves power on
-silicon.
+Each score engine and the trace unit run on a gated copy of ``core_clk`` and
+request their clock only while they have work. On silicon ``clock_gate`` is a
+latch-based integrated clock gate (``rtl/asic/clock_gate.sv``). The device
+view (``rtl/fpga/clock_gate.sv``) passes ``clk`` straight to ``gated_clk``,
+and every register behind a gate also takes the gate's ``enable`` as its
+clock enable. A latch gate and a clock enable sampled at the same edge give
+the same register behaviour, so the RTL is identical for both targets.
 
 A gate built from a DCCA was rejected because nextpnr 0.11 does not time
 through it as one clock. A test design with a register on ``clk`` (150 MHz,
@@ -95,6 +96,26 @@ The 7.19 ns path fails a 6.67 ns period, yet the run passed. Hold between
 the two nets is not checked either, and the DCCA insertion delay would appear
 as skew between them. The pass-through mapping keeps every path through a
 gate inside one clock, timed and hold-checked like any other.
+
+The device pays for this in power. The clock reaches the two engines and the
+trace unit in every cycle, about 16,900 of the 23,274 flip-flops of the
+synthesized subsystem, and they hold their state through their clock enables,
+so the clock tree and their clock pins toggle at 40 MHz while the units idle.
+Power measured on the board therefore shows nothing of the saving of the
+silicon gates. The device view does not test the gate itself either. The
+latch that holds the enable while the clock is high, the insertion delay of
+the gated clock and the hold between gated and free-running registers exist
+only on silicon, where static timing with the library's gate cell covers
+them.
+
+Every RTL simulation that contains a gate uses its silicon view: the
+top-level testbench (its file lists in ``mk/tb.mk`` take ``rtl/asic``), the
+four-state run and the unit benches, so there the engines and the trace unit
+stop their clocks. Two runs use the device view on purpose. The engine bench is built a second time with
+it (``unit-engine_device``) to show that the engine holds its state whenever
+it does not request its clock. The netlist smoke test simulates the subsystem
+as synthesized for the device, so in that run the engines and the trace unit
+run ungated.
 
 Clock dividers
 --------------

@@ -1,5 +1,5 @@
 `verilator_config
 
-// the yosys device library and the generated netlist are not held to the rtl lint rules
-lint_off -file "*/ecp5/*"
-lint_off -file "*/netlist/attn_subsystem.v"
+// the generated netlist and the cell models are not held to the rtl lint rules
+lint_off -file "*/attn_subsystem.v"
+lint_off -file "*flow/netlist_cells.sv"

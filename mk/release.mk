@@ -33,3 +33,6 @@ ci: mutation-check
 
 # full-size runs outside CI, from a clean checkout
 release: model refmodel-full tb-long tb-coverage flow-seeds flow-pack flow-picture
+
+# the smoke test on the synthesized subsystem
+release: tb-netlist-smoke
