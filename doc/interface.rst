@@ -205,7 +205,9 @@ one. A load is written as soon as its frame is received, whatever its length, so
 followed by a dependent step completes with no further traffic.
 
 A step is accepted if its engine holds fewer than two steps, and is answered with exactly one
-STEP_RESULT. Its query rotation starts at once. Its page reads start when LOAD_ACKNOWLEDGED has
+STEP_RESULT. A step stops counting as held when its result is captured inside the engine, 68 core
+cycles after its last key and one cycle before the first word of its result, so ENGINE_STATUS[1:0] and
+the queue-full rejection already count it out while its result is still being sent. Its query rotation starts at once. Its page reads start when LOAD_ACKNOWLEDGED has
 reached its depends-on sequence (serial-number order), and the memory path may read ahead into a
 queued step as soon as that holds. A step still waiting after STEP_TIMEOUT core cycles is rejected.
 Results of one engine are sent in acceptance order. The two engines are independent, so their results
