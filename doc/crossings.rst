@@ -16,7 +16,8 @@ receive frame FIFO (data, committed and     rx, core       block RAM, gray point
 read pointers)
 transmit crossing FIFO                      core, tx       distributed RAM, gray pointers               8 ns
 link status                                 rx to core     ``sync_bit``                                 8 ns
-bridge command and write data FIFOs         core to sdram  block RAM, gray pointers                     8 ns
+bridge command and write data FIFOs         core to sdram  block RAM and its output register, gray      8 ns
+                                                           pointers
 bridge read data FIFO                       sdram to core  block RAM, gray pointers                     8 ns
 write completion count                      sdram to core  gray count, ``sync_bit``                     8 ns
 bridge reset handshake, SDRAM initialised   core, sdram    ``sync_bit``                                 8 ns

@@ -130,23 +130,38 @@ meets a completion.
 Speed bridge
 ------------
 
-=====================  ================  ============  ======  =====================================
-FIFO                   Direction         Width         Depth   Use
-=====================  ================  ============  ======  =====================================
-``command_fifo``       core to sdram     27            512     page reads and load writes, in order
-``write_data_fifo``    core to sdram     32            1,024   load words
-``read_data_fifo``     sdram to core     64            512     page words, two per entry, low first
-=====================  ================  ============  ======  =====================================
+=====================  ================  =====  ======  ==========  ===================================
+FIFO                   Direction         Width  Depth   Block RAMs  Use
+=====================  ================  =====  ======  ==========  ===================================
+``command_fifo``       core to sdram     27     512     2           page reads and load writes, in
+                                                                    order
+``write_data_fifo``    core to sdram     32     1,024   2           load words
+``read_data_fifo``     sdram to core     64     512     2           page words, two per entry, low
+                                                                    first
+=====================  ================  =====  ======  ==========  ===================================
 
-The three FIFOs take five block RAMs. The controller starts a page read only when the read data FIFO
-has room for the whole page (144 entries) beside the entries it has already reserved, so read data is
-never held back on the SDRAM side. The reservation is checked against a level two cycles old, which is
-exact because a page read reaches the check four cycles after it starts and no command lasts less than
-nine cycles. Two entries of margin cover the FIFO's own level latency.
+The controller starts a page read only when the read data FIFO has room for the whole page (144
+entries) beside the entries it has already reserved, so read data is never held back on the SDRAM
+side. The reservation is checked against a level two cycles old, which is exact because a page read
+reaches the check four cycles after it starts and no command lasts less than nine cycles. Two entries
+of margin cover the FIFO's own level latency.
 
-The first register after each block RAM output takes the data straight from the RAM, and every ready
-toward a FIFO comes from a register. A write stream needs one word per cycle, so the controller keeps a
-five-word queue in front of the write port.
+The two FIFOs that are read on ``sdram_clk`` use the output register of their block RAMs
+(``OUTPUT_REGISTER`` of ``async_fifo``), because the RAM's clock-to-output time of about 4.9 ns leaves
+too little of a 6.0 ns period for the route to the next register. Their read side is then a two-stage
+pipeline, the RAM's data latch and its output register, and each stage has its own enable (CEB and
+OCEB of DP16KD). The latch takes the next word while the output register holds the first one, so the
+FIFO still shows its first word with ``read_valid``, moves one word per cycle and resumes without a gap
+after a stall. The empty test of these FIFOs is also registered and uses the write pointer one cycle
+old. A word written into an empty command or write data FIFO therefore reaches ``read_valid`` two
+``sdram_clk`` cycles (16 ns) later than it would without the register, and the throughput is the same.
+The silicon view of ``sram_sdp_2clk`` has the same register with the same enable. Yosys does not map
+the output register of DP16KD, so the device view places these RAMs by hand as 1,024 x 18 tiles, and
+the 27-bit command FIFO takes two tiles where an inferred 512 x 36 RAM would take one. The read data
+FIFO is read on ``core_clk`` and keeps the plain RAM output.
+
+Every ready toward a FIFO comes from a register. A write stream needs one word per cycle, so the
+controller keeps a five-word queue in front of the write port.
 
 SDRAM controller
 ----------------
@@ -160,9 +175,10 @@ A page read opens its row and issues 36 READs of eight words, one every eight cy
 The data bus stays busy for 288 cycles without a gap. While a command runs, the controller looks at the
 next command in the order, and if its bank is idle it opens that row in a free command slot. The next
 page of a sequential stream is therefore ready when the current page ends. A load issues one WRITE per
-word from column 9 x first slot. Every row is closed by PRECHARGE when its command ends. Commands are decided one cycle before they are issued, and no command is decided
-in the cycle of an issue except the next WRITE of a load. The SDRAM then sees at most one command every
-two cycles, apart from write streams.
+word from column 9 x first slot. Every row is closed by PRECHARGE when its command ends. Every command,
+those of the initialisation included, is decided one cycle before it is issued, and no command is
+decided in the cycle of an issue except the next WRITE of a load. The SDRAM then sees at most one
+command every two cycles, apart from write streams.
 
 The waits below are counted between issues and follow from the ISSI IS42S32160F data sheet, AC
 Electrical Characteristics. Figures marked (a) could not be checked against that sheet while this was
@@ -197,15 +213,15 @@ Read data is captured in ``io_in_reg`` on ``sdram_clk`` four edges after the REA
 Latencies
 ---------
 
-Measured in simulation with an idle SDRAM.
+Measured in simulation of the memory path alone with an idle SDRAM, at the working tree of 2026-12-21.
 
 ===============================================================  =====================
 From and to                                                      Cycles of core_clk
 ===============================================================  =====================
 ``fetch_ready`` to the first page-store write                    10
 ``fetch_ready`` to ``page_fill_done_valid``                      170
-last load word to ``load_done_valid``, 1-key load                11
-last load word to ``load_done_valid``, 32-key load               100
+last load word to ``load_done_valid``, 1-key load                12
+last load word to ``load_done_valid``, 32-key load               101
 ===============================================================  =====================
 
 Resets
@@ -383,7 +399,7 @@ The core side limits reads to 288 MB/s (one page per 160 ``core_clk`` cycles) an
    * - reads paced at 183 MB/s, full-page loads at the port rate, averaged over the whole window
      - 169.7 MB/s
      - 159.1 MB/s
-     - 65.8%
+     - 65.7%
 
 Resources and timing
 --------------------
@@ -393,36 +409,54 @@ context on the LFE5U-85F-7BG554C with ``core_clk`` at 53.3 MHz and ``sdram_clk``
 above their running rates (``make mem-ooc``). Out of context the I/O register wrappers use their silicon
 view, because IOLOGIC cannot be packed without pads.
 
+The figures below are from the working tree of 2026-12-21, on nextpnr's default seed.
+
 =====================  ==========  ==================================================================
 Item                   Result      Note
 =====================  ==========  ==================================================================
-LUT4, logic            1,839       5,000 estimated for the memory path
-LUT4, carry            250         125 CCU2C
-flip-flops             1,717
-DP16KD                 5           10 estimated
-``core_clk`` Fmax      80.5 MHz    met, constraint 53.3 MHz
-``sdram_clk`` Fmax     95.4 MHz    not met, constraint 166.7 MHz, and below the 125 MHz running rate
+LUT4, logic            1,951       5,000 estimated for the memory path
+LUT4, carry            292         146 CCU2C
+flip-flops             1,852
+DP16KD                 6           10 estimated
+``core_clk`` Fmax      113.35 MHz  met, constraint 53.3 MHz
+``sdram_clk`` Fmax     185.46 MHz  met, constraint 166.7 MHz
 =====================  ==========  ==================================================================
 
-The ``sdram_clk`` limit is inside ``async_fifo``. Its write side decodes the synchronized gray pointer,
-subtracts it and compares for full in the same cycle in which the result enables the block RAM write,
-about 10.5 ns. With a full flag computed one cycle ahead from the next write pointer the memory path
-reaches 145.6 MHz, and with every FIFO port registered it reaches 148.4 MHz. The remaining limit is the
-block RAM's clock-to-output time (4.85 ns) into the first register, so 166.7 MHz needs the output
-register of DP16KD in the two-clock memory wrapper. These are known issues of the shared FIFO and
-memory wrappers and are not met in this version.
+On seeds 2 and 3 the same netlist reaches 175.01 and 177.84 MHz on ``sdram_clk``. The worst
+``sdram_clk`` paths left are inside the controller. One runs from the issue register through a bank's
+next wait value and its zero test into the registered ready of that bank (5.39 ns on seed 1, five
+LUTs), the other from the initialisation wait counter through its decrement into the state register
+(5.49 ns on seed 3). The bridge FIFOs no longer limit ``sdram_clk``. Their write sides compare the
+write pointer with the read pointer a depth ahead instead of subtracting for full, and the read sides
+on ``sdram_clk`` register their empty test and take the block RAM output register.
 
 Verification
 ------------
 
-Verilator lint with ``-Wall`` is clean (``make mem-lint``). A testbench of the memory path alone, with
-a behavioural SDRAM that checks every wait in the command table, the refresh interval, bus contention
-and the mode register, ran page reads for both engines interleaved with loads of 1 to 32 keys and
-checked every page-store word against the loaded data, including short pages and the zero odd key. It
-also applied a core reset and an sdram reset in mid-traffic, with requests held across the release,
-and checked that every fetched page was filled (poisoned after the sdram reset), that no port accepted
-a transfer while ``memory_ready`` was low, that ``memory_reset_event`` pulsed once and that the pages
-read after the core reset still held their data. A four-state Icarus run showed no unknown control
-output after reset. The interface timing above is a calculation from assumed figures and has not been
-checked on a board or against the full-chip routed delays, and the crossing bounds are not yet checked
-in a routed design.
+Verilator lint with ``-Wall`` is clean (``make mem-lint``). A testbench of the memory path alone, with a
+behavioural SDRAM that checks every wait in the command table, the refresh interval, bus contention and
+the mode register, ran page reads for both engines interleaved with loads of 1 to 32 keys and checked
+every page-store word against the loaded data, including short pages and the zero odd key. It also
+applied a core reset and an sdram reset in mid-traffic, with requests held across the release, and
+checked that every fetched page was filled (poisoned after the sdram reset), that no port accepted a
+transfer while ``memory_ready`` was low, that ``memory_reset_event`` pulsed once and that the pages read
+after the core reset still held their data. That testbench is not kept in the repository. The output
+delay of its SDRAM was set for the earlier read capture edge, so its word checks now fail, with and
+without the FIFO output register alike. At the working tree of 2026-12-21 only its latency and bandwidth
+figures were taken from it, and the page data are checked by the top-level testbench.
+
+The bridge FIFO has a bench of its own (``make mem-fifo-test``). One random stimulus drives two
+``async_fifo`` of 16 words, one with and one without the output register, at several clock ratios. The
+bench is built once with the silicon view of ``sram_sdp_2clk`` and once with the device view on the
+DP16KD model of the netlist run. It checks the order of every word, that a shown word is held under a
+stall, that both FIFOs have moved every word after draining and that the registered one lags by at most
+three words (0.1% more at full load). It also checks that a full FIFO with ``read_ready`` held high
+gives one word every read cycle and that words queued behind a held first word follow it without a gap.
+``make mem-fifo-fault-check`` runs the bench against a read side whose latch cannot take a word while
+the output register is read, and the bench must fail there. The smoke test on the synthesized
+subsystem netlist (``make tb-netlist-smoke``) passed at the working tree of 2026-12-21 with the four
+output-register tiles simulated on the same DP16KD model.
+
+A four-state Icarus run showed no unknown control output after reset. The interface timing above is a
+calculation from assumed figures and has not been checked on a board or against the full-chip routed
+delays, and the crossing bounds are not yet checked in a routed design.

@@ -17,7 +17,7 @@ $(MEM_BUILD)/clocks.py: | $(MEM_BUILD)
 
 # out of context the I/O register wrappers keep their silicon view, because nextpnr
 # cannot pack IOLOGIC without pads. The I/O paths are timed in the full-chip run.
-MEM_OOC_SOURCES = $(shell python3 tools/flow_sources.py rtl/mem/files.f \
+MEM_OOC_SOURCES = flow/ecp5_cells.sv $(shell python3 tools/flow_sources.py rtl/mem/files.f \
   | sed 's#rtl/fpga/io_#rtl/asic/io_#g; s#rtl/fpga/ddr_out#rtl/asic/ddr_out#')
 
 mem-ooc: $(MEM_BUILD)/clocks.py
@@ -27,3 +27,46 @@ mem-ooc: $(MEM_BUILD)/clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --threads 2 \
 	  --json $(MEM_BUILD)/memory_path.json --pre-pack $(MEM_BUILD)/clocks.py \
 	  --report $(MEM_BUILD)/report.json --log $(MEM_BUILD)/nextpnr.log
+
+# both read sides of async_fifo under one stimulus, with the silicon view of the memory and with
+# the device view on the DP16KD model of the netlist run. The fault check runs the bench against a
+# registered read side whose stage cannot refill while the output register is read.
+MEM_FIFO_SOURCES := rtl/common/sync_bit.sv rtl/asic/sram_sdp_2clk.sv rtl/common/async_fifo.sv
+MEM_FIFO_DEVICE_SOURCES := flow/netlist_cells.sv $(subst rtl/asic/,rtl/fpga/,$(MEM_FIFO_SOURCES))
+MEM_FIFO_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Itb/unit -CFLAGS -O1
+MEM_FIFO_BENCH := tb/unit/async_fifo_tb.sv tb/unit/unit_report.svh mk/mem.mk
+
+.PHONY: mem-fifo-test mem-fifo-fault-check
+
+$(MEM_BUILD)/fifo/bench: $(MEM_FIFO_SOURCES) $(MEM_FIFO_BENCH)
+	@mkdir -p $(@D)
+	$(MEM_FIFO_VERILATOR) --Mdir $(@D) --top-module async_fifo_tb -o bench $(MEM_FIFO_SOURCES) \
+	  tb/unit/async_fifo_tb.sv >$(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; rm -f $@; exit 1; }
+
+$(MEM_BUILD)/fifo_device/bench: $(MEM_FIFO_DEVICE_SOURCES) $(MEM_FIFO_BENCH)
+	@mkdir -p $(@D)
+	$(MEM_FIFO_VERILATOR) --Mdir $(@D) --top-module async_fifo_tb -o bench $(MEM_FIFO_DEVICE_SOURCES) \
+	  tb/unit/async_fifo_tb.sv >$(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; rm -f $@; exit 1; }
+
+$(MEM_BUILD)/fifo_fault/bench: $(MEM_FIFO_SOURCES) $(MEM_FIFO_BENCH)
+	@mkdir -p $(@D)
+	sed 's/(!stage_valid || output_enable)/!stage_valid/' rtl/common/async_fifo.sv > $(@D)/async_fifo.sv
+	@! cmp -s rtl/common/async_fifo.sv $(@D)/async_fifo.sv || { echo "error: the fault does not apply" >&2; exit 2; }
+	$(MEM_FIFO_VERILATOR) --Mdir $(@D) --top-module async_fifo_tb -o bench \
+	  $(filter-out rtl/common/async_fifo.sv,$(MEM_FIFO_SOURCES)) $(@D)/async_fifo.sv tb/unit/async_fifo_tb.sv \
+	  >$(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; rm -f $@; exit 1; }
+
+mem-fifo-test:
+	-@$(MAKE) --no-print-directory $(MEM_BUILD)/fifo/bench $(MEM_BUILD)/fifo_device/bench
+	@status=0; \
+	tb/unit/run_bench.sh fifo-silicon $(MEM_BUILD)/fifo/bench $(MEM_BUILD)/fifo/run.log 300 || status=1; \
+	tb/unit/run_bench.sh fifo-device $(MEM_BUILD)/fifo_device/bench $(MEM_BUILD)/fifo_device/run.log 300 || status=1; \
+	exit $$status
+
+mem-fifo-fault-check:
+	@$(MAKE) --no-print-directory $(MEM_BUILD)/fifo_fault/bench
+	@tb/unit/run_bench.sh fifo-fault $(MEM_BUILD)/fifo_fault/bench $(MEM_BUILD)/fifo_fault/run.log 300 \
+	  > $(MEM_BUILD)/fifo_fault/summary.txt; \
+	if grep -q '^FAIL.* gave ' $(MEM_BUILD)/fifo_fault/run.log; then \
+	  grep -m 1 '^FAIL.* gave ' $(MEM_BUILD)/fifo_fault/run.log; echo "fifo fault without stage refill: caught"; \
+	else echo "fifo fault without stage refill: FAIL, not caught" >&2; exit 1; fi

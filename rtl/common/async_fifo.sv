@@ -1,6 +1,7 @@
 module async_fifo #(
   parameter int WIDTH = 32,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter bit OUTPUT_REGISTER = 1'b0
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -31,9 +32,10 @@ module async_fifo #(
 
   // write side
   // level and full are registered, and the write enable only selects between two values
-  // computed from registers, so the pointer arithmetic stays off the write enable path
+  // computed from registers, so the pointer arithmetic stays off the write enable path.
+  // Full compares the write pointer with the read pointer a depth ahead, without a subtraction.
   logic [DEPTH_LOG2:0] write_pointer, write_pointer_plus_one, write_gray;
-  logic [DEPTH_LOG2:0] read_gray_synced, read_pointer_in_write;
+  logic [DEPTH_LOG2:0] read_gray_synced, read_pointer_in_write, full_pointer;
   logic [DEPTH_LOG2:0] level_now, level_after_write;
   logic write_fire, write_full;
 
@@ -41,6 +43,7 @@ module async_fifo #(
   assign write_fire = write_valid && write_ready;
   assign level_now = write_pointer - read_pointer_in_write;
   assign level_after_write = write_pointer_plus_one - read_pointer_in_write;
+  assign full_pointer = read_pointer_in_write ^ (DEPTH_LOG2 + 1)'(DEPTH);
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
@@ -58,45 +61,75 @@ module async_fifo #(
       end
       read_pointer_in_write <= from_gray(read_gray_synced);
       write_level <= write_fire ? level_after_write : level_now;
-      write_full <= write_fire ? level_after_write == (DEPTH_LOG2 + 1)'(DEPTH)
-                               : level_now == (DEPTH_LOG2 + 1)'(DEPTH);
+      write_full <= write_fire ? write_pointer_plus_one == full_pointer : write_pointer == full_pointer;
     end
   end
 
   // read side
   logic [DEPTH_LOG2:0] read_pointer, read_gray, next_read_pointer;
   logic [DEPTH_LOG2:0] write_gray_synced;
-  logic read_fire, fetch;
-  logic memory_has_data;
+  logic read_fire, fetch, output_enable;
 
-  assign memory_has_data = to_gray(read_pointer) != write_gray_synced;
   assign read_fire = read_valid && read_ready;
-  assign fetch = memory_has_data && (!read_valid || read_ready) && read_rst_n;
   assign next_read_pointer = read_pointer + 1'b1;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_pointer <= '0;
       read_gray <= '0;
-      read_valid <= 1'b0;
-    end else begin
-      if (fetch) begin
-        read_pointer <= next_read_pointer;
-        read_gray <= to_gray(next_read_pointer);
-        read_valid <= 1'b1;
-      end else if (read_fire) begin
-        read_valid <= 1'b0;
-      end
+    end else if (fetch) begin
+      read_pointer <= next_read_pointer;
+      read_gray <= to_gray(next_read_pointer);
     end
   end
 
-  sram_sdp_2clk #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
+  // With the output register the memory is a two-stage pipeline, and each stage has its
+  // own enable, so a word read behind a held output is ready when read_ready returns.
+  // The empty test is registered too, against the write pointer a cycle old, which keeps
+  // the pointer compare off the block RAM enable.
+  if (OUTPUT_REGISTER) begin : g_registered_read
+    logic [DEPTH_LOG2:0] read_gray_after_fetch;
+    logic memory_has_data, stage_valid;
+
+    assign output_enable = stage_valid && (!read_valid || read_ready);
+    assign fetch = memory_has_data && (!stage_valid || output_enable) && read_rst_n;
+
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+      if (!read_rst_n) begin
+        read_gray_after_fetch <= to_gray((DEPTH_LOG2 + 1)'(1));
+        memory_has_data <= 1'b0;
+        stage_valid <= 1'b0;
+        read_valid <= 1'b0;
+      end else begin
+        if (fetch) read_gray_after_fetch <= to_gray(next_read_pointer + 1'b1);
+        memory_has_data <= fetch ? read_gray_after_fetch != write_gray_synced : read_gray != write_gray_synced;
+
+        if (fetch) stage_valid <= 1'b1;
+        else if (output_enable) stage_valid <= 1'b0;
+
+        if (output_enable) read_valid <= 1'b1;
+        else if (read_fire) read_valid <= 1'b0;
+      end
+    end
+  end else begin : g_direct_read
+    assign output_enable = 1'b1;
+    assign fetch = read_gray != write_gray_synced && (!read_valid || read_ready) && read_rst_n;
+
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+      if (!read_rst_n) read_valid <= 1'b0;
+      else if (fetch) read_valid <= 1'b1;
+      else if (read_fire) read_valid <= 1'b0;
+    end
+  end
+
+  sram_sdp_2clk #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REGISTER(OUTPUT_REGISTER)) storage (
     .write_clk(write_clk),
     .write_enable(write_fire),
     .write_address(write_pointer[DEPTH_LOG2-1:0]),
     .write_data(write_data),
     .read_clk(read_clk),
     .read_enable(fetch),
+    .read_output_enable(output_enable),
     .read_address(read_pointer[DEPTH_LOG2-1:0]),
     .read_data(read_data)
   );

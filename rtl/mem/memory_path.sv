@@ -96,7 +96,11 @@ module memory_path
   logic [WRITE_DATA_DEPTH_LOG2:0] write_data_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  async_fifo #(.WIDTH($bits(bridge_command_t)), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
+  // the fifos read on sdram_clk take the block RAM output register, because the RAM's own
+  // clock-to-output leaves too little of the sdram_clk period for the route to a register
+  async_fifo #(
+    .WIDTH($bits(bridge_command_t)), .DEPTH_LOG2(COMMAND_DEPTH_LOG2), .OUTPUT_REGISTER(1'b1)
+  ) command_fifo (
     .write_clk(core_clk),
     .write_rst_n(core_fifo_rst_n),
     .write_valid(core_command_valid),
@@ -110,7 +114,7 @@ module memory_path
     .read_data(sdram_command)
   );
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(WRITE_DATA_DEPTH_LOG2)) write_data_fifo (
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(WRITE_DATA_DEPTH_LOG2), .OUTPUT_REGISTER(1'b1)) write_data_fifo (
     .write_clk(core_clk),
     .write_rst_n(core_fifo_rst_n),
     .write_valid(core_write_valid),

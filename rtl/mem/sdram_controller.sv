@@ -87,7 +87,15 @@ module sdram_controller
     ISSUE_REFRESH
   } issue_t;
 
+  typedef enum logic [1:0] {
+    INIT_ISSUE_NONE,
+    INIT_ISSUE_PRECHARGE,
+    INIT_ISSUE_REFRESH,
+    INIT_ISSUE_MODE
+  } init_issue_t;
+
   init_state_t init_state;
+  init_issue_t init_issue;
   logic [14:0] init_wait;
   logic [3:0]  init_refreshes;
 
@@ -150,9 +158,9 @@ module sdram_controller
   assign next_bank = next_command.page[1:0];
   assign next_row = next_command.page[14:2];
 
-  // block RAM outputs are slow (about 4.9 ns to Q), so both bridge outputs land in a
-  // register first and every ready toward the bridge comes from a register. The write
-  // queue holds five words, enough for one word a cycle with a registered ready.
+  // both bridge outputs land in a register first and every ready toward the bridge comes
+  // from a register, which keeps the fifo read enables short. The write queue holds five
+  // words, enough for one word a cycle with a registered ready.
   assign command_ready = bridge_up && !next_valid;
   assign write_data_ready = write_space;
   assign write_delivery = write_data_valid && write_space;
@@ -203,22 +211,28 @@ module sdram_controller
     else if (initialized) power_up_pending <= 1'b0;
   end
 
+  // each initialisation command is decided a cycle before the pads register it, like the
+  // commands after it, which keeps the wait counter off the command output path
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_state <= INIT_POWER_UP;
+      init_issue <= INIT_ISSUE_NONE;
       init_wait <= 15'(POWER_UP - 1);
       init_refreshes <= '0;
     end else begin
       if (init_wait != '0) init_wait <= init_wait - 1'b1;
+      init_issue <= INIT_ISSUE_NONE;
       case (init_state)
         INIT_POWER_UP: if (init_wait == '0 || !power_up_pending) init_state <= INIT_PRECHARGE;
         INIT_PRECHARGE: begin
+          init_issue <= INIT_ISSUE_PRECHARGE;
           init_wait <= 15'(T_RP - 1);
           init_refreshes <= 4'(INIT_REFRESHES);
           init_state <= INIT_REFRESH;
         end
         INIT_REFRESH: begin
           if (init_wait == '0) begin
+            init_issue <= INIT_ISSUE_REFRESH;
             init_wait <= 15'(T_RFC - 1);
             init_refreshes <= init_refreshes - 1'b1;
             if (init_refreshes == 4'd1) init_state <= INIT_MODE;
@@ -226,6 +240,7 @@ module sdram_controller
         end
         INIT_MODE: begin
           if (init_wait == '0) begin
+            init_issue <= INIT_ISSUE_MODE;
             init_wait <= 15'(T_MRD - 1);
             init_state <= INIT_SETTLE;
           end
@@ -517,20 +532,16 @@ module sdram_controller
       sdram_dq_oe <= 1'b0;
       sdram_dqm <= initialized ? 4'h0 : 4'hF;
 
-      case (init_state)
-        INIT_PRECHARGE: begin
+      case (init_issue)
+        INIT_ISSUE_PRECHARGE: begin
           {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_PRECHARGE;
           sdram_address <= 13'h0400;
         end
-        INIT_REFRESH: begin
-          if (init_wait == '0) {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_REFRESH;
-        end
-        INIT_MODE: begin
-          if (init_wait == '0) begin
-            {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_MODE;
-            sdram_ba <= '0;
-            sdram_address <= MODE_REGISTER;
-          end
+        INIT_ISSUE_REFRESH: {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_REFRESH;
+        INIT_ISSUE_MODE: begin
+          {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_MODE;
+          sdram_ba <= '0;
+          sdram_address <= MODE_REGISTER;
         end
         default: ;
       endcase
