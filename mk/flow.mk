@@ -89,10 +89,10 @@ $(FLOW_DIR)/attn.json: $(FLOW_DIR)/synth.stamp
 # the PLLs and the output cells of the forwarded SDRAM clock and TXC
 FLOW_LPF := flow/constraints/pins.lpf flow/constraints/timing.lpf
 FLOW_NO_PATHS := clk_25mhz sdram_clk_forward tx_clk90
-# the floorplan puts each unit's multipliers and block RAMs in the rows the architecture gives it
-FLOW_FLOORPLAN := flow/floorplan.py
-FLOW_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --detailed-timing-report \
-  --pre-place $(FLOW_FLOORPLAN)
+# no region constraints: every floorplan of hard blocks that was tried routed slower
+# (doc/floorplan.rst); router1, because router2 stalls with overused wires left
+FLOW_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --router router1 \
+  --detailed-timing-report
 FLOW_SEED := 1
 FLOW_OTHER_SEEDS := 2 3 4
 FLOW_RUN := $(FLOW_DIR)/seed_$(FLOW_SEED)
@@ -107,7 +107,7 @@ flow-seeds: $(FLOW_DIR)/pins.ok $(foreach seed,$(FLOW_SEED) $(FLOW_OTHER_SEEDS),
 
 $(FLOW_DIR)/seed_%/pnr.stamp: $(FLOW_DIR)/attn.json flow-force
 	@$(FLOW_STAMP) $@ --setting "$(FLOW_PNR) --seed $*" --setting "$(NEXTPNR_VERSION)" \
-	  $(FLOW_DIR)/attn.json $(FLOW_LPF) $(FLOW_FLOORPLAN)
+	  $(FLOW_DIR)/attn.json $(FLOW_LPF)
 
 # The run is recorded even when nextpnr fails, so that flow-seeds can report
 # all four seeds. flow-pnr and flow-seeds decide pass or fail from timing.json.

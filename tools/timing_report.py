@@ -236,6 +236,23 @@ def analyse(args):
             failures.append(f"clock {name} hold slack {worst_hold:.3f} ns")
         rows.append((name, constraint, achieved, setup, worst_hold, status))
 
+    # a crossing's routed delay must stay below one period of the faster clock;
+    # pads and asynchronous inputs (<async>) have no bound
+    bounded = []
+    for (launch, capture), delay in sorted(crossings.items()):
+        if "<async>" in (launch, capture):
+            bounded.append((launch, capture, delay, None))
+            continue
+        for name in (launch, capture):
+            if name not in expected:
+                raise ReportError(f"crossing {launch} -> {capture}: clock {name} has no FREQUENCY constraint")
+        bound = 1000.0 / max(expected[launch], expected[capture])
+        bounded.append((launch, capture, delay, bound))
+        if delay > bound:
+            failures.append(f"crossing {launch} -> {capture}: {delay:.2f} ns above its bound of {bound:.2f} ns")
+    if len([name for name in clocks if name in expected]) > 1 and not any(bound is not None for *_, bound in bounded):
+        failures.append("no clock crossing in the routed log of a design with several clocks")
+
     paths = []
     for path in report["critical_paths"]:
         segments = path.get("path")
@@ -254,7 +271,7 @@ def analyse(args):
         utilization.append((label, entry["used"], entry["available"]))
 
     return {
-        "clocks": rows, "paths": paths, "crossings": sorted(crossings.items()),
+        "clocks": rows, "paths": paths, "crossings": bounded,
         "utilization": utilization, "hold_endpoints": checked,
         "log_errors": log_errors, "failures": failures,
     }
@@ -278,9 +295,10 @@ def format_report(result, title):
         if launch == capture:
             out.append(f"  {launch}: {delay:.2f} ns, {levels} logic levels, {start} -> {end}")
     out.append("")
-    out.append("cross-domain routed delays (bounded by construction, not checked by nextpnr)")
-    for (launch, capture), delay in result["crossings"]:
-        out.append(f"  {launch} -> {capture}: {delay:.2f} ns")
+    out.append("cross-domain routed delays against one period of the faster clock")
+    for launch, capture, delay, bound in result["crossings"]:
+        limit = f"bound {bound:.2f} ns" if bound is not None else "no bound"
+        out.append(f"  {launch} -> {capture}: {delay:.2f} ns, {limit}")
     if result["failures"]:
         out.append("")
         out.append("FAILED")
@@ -291,6 +309,7 @@ def format_report(result, title):
 def summary(directories):
     table = {}
     failed = {}
+    times = {}
     for directory in directories:
         path = os.path.join(directory, "timing.json")
         label = os.path.basename(os.path.normpath(directory))
@@ -299,6 +318,8 @@ def summary(directories):
             table[label] = {}
             continue
         result = json.load(open(path))
+        runtime = os.path.join(directory, "runtime.txt")
+        times[label] = open(runtime).read().strip() if os.path.exists(runtime) else "no run time recorded"
         table[label] = {row[0]: row for row in result["clocks"]}
         failed[label] = "; ".join(result["failures"]) or ""
     clocks = sorted({name for rows in table.values() for name in rows})
@@ -315,6 +336,9 @@ def summary(directories):
                 hold = f"{row[4]:+.3f}" if row[4] is not None else "-"
                 cells.append(f"{row[2]:.2f} {row[3]:+.3f} {hold}")
         out.append(f"{name:<24}" + "".join(f"{cell:>28}" for cell in cells))
+    out.append("")
+    for label in labels:
+        out.append(f"{label}: {times.get(label, 'no run time recorded')}")
     for label in labels:
         out.append(f"{label}: {'FAIL ' + failed[label] if failed[label] else 'PASS'}")
     return "\n".join(out) + "\n", failed
