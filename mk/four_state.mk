@@ -5,10 +5,10 @@ FOUR_STATE_LISTS := rtl/common/files.f rtl/asic/files.f rtl/store/files.f rtl/an
 
 .PHONY: top-four-state
 
-# Icarus 13 rejects a few forms in the engine RTL, so it compiles rewritten copies of those files
-$(FOUR_STATE_BUILD)/files.f: $(FOUR_STATE_LISTS) $(shell cat $(FOUR_STATE_LISTS) 2>/dev/null) tools/icarus_sources.py
+# the sources as written, each once
+$(FOUR_STATE_BUILD)/files.f: $(FOUR_STATE_LISTS) $(shell cat $(FOUR_STATE_LISTS) 2>/dev/null)
 	@mkdir -p $(@D)
-	python3 tools/icarus_sources.py $(@D) $(FOUR_STATE_LISTS)
+	cat $(FOUR_STATE_LISTS) | awk 'NF && !seen[$$0]++' > $@
 
 $(FOUR_STATE_BUILD)/bench.vvp: $(FOUR_STATE_BUILD)/files.f tb/top/four_state_tb.sv mk/four_state.mk
 	iverilog -g2012 -o $@ -s four_state_tb -f $(FOUR_STATE_BUILD)/files.f tb/top/four_state_tb.sv \

@@ -24,10 +24,13 @@ module dot_product_array (
   for (genvar head = 0; head < 8; head++) begin : g_head
     for (genvar parity = 0; parity < 2; parity++) begin : g_parity
       logic [35:0] read_data;
+      logic        write_enable;
+
+      assign write_enable = write_valid && write_head == 3'(head) && write_frequency[0] == 1'(parity);
 
       sram_sdp #(.WIDTH(36), .DEPTH(32), .LATENCY(1), .KIND("distributed")) queries (
         .clk,
-        .write_enable(write_valid && write_head == head && write_frequency[0] == parity),
+        .write_enable,
         .write_address({write_set, write_frequency[4:1]}),
         .write_data({write_second, write_first}),
         .read_enable,
