@@ -82,7 +82,8 @@ Architecture review
      - medium
      - Entries are stored on a qualifier, and a wrap entry is stored whenever the timestamp has wrapped
        since the last entry.
-     - trace unit test, gap of 100,000 cycles with its wrap entry (``make trace-test``)
+     - trace unit test, gap of 100,000 cycles with its wrap entry (``make trace-test``); top-level test
+       ``trace_wrap``
    * - R10
      - A 40-bit accumulator overflows, because 64 products of full-range 18-bit operands reach 2^40.
      - medium
@@ -139,4 +140,4 @@ Second review of the plan
        which can then be taken for a sample.
      - medium
      - A 15-bit timestamp and an entry type bit, with the wrap count in the data field.
-     - trace unit test of wrap entries and their counts (``make trace-test``)
+     - trace unit test of wrap entries and their counts (``make trace-test``); top-level test ``trace_wrap``

@@ -370,6 +370,9 @@ restart removed, the drain start moved by one entry, the post-trigger count not 
 the trigger entry removed. The last one passed at first, and the single-entry post-trigger test was
 added for it. A removed reset of the trigger flag failed the four-state run.
 
-The USB budget above is a calculation from assumed figures and has not been checked against routed
-full-chip delays or a board, and the pad paths are not timed out of context. The unit has not yet run
-in the top-level testbench.
+The USB budget above is a calculation from assumed figures. The routed full-chip figures that nextpnr
+reports at the USB pads are given with it, and the pad paths are not timed out of context. The
+top-level tests ``trace_step``, ``trace_wrap``, ``trace_control`` and ``trace_usb_reset`` run the unit in
+the whole subsystem, set over Ethernet and drained through the FT232H model with TXE# high in mid-burst,
+and check every drained byte against the probe values that the testbench records
+(:doc:`verification`).

@@ -24,6 +24,8 @@ Testbench structure
      - Host agent class: ARP, commands, reply parsing and checking, load bookkeeping
    * - ``tb/top/scoreboard.sv``
      - Scoreboard class: bank register shadow, key history, expected results from the bit-exact model
+   * - ``tb/top/rate_monitor.sv``
+     - Rate monitor of each engine's key issue, with the run figures kept in a package class
    * - ``tb/models/rgmii_phy_model.sv``
      - RGMII PHY at 1000 Mb/s with an MDIO slave
    * - ``tb/models/ft232h_model.sv``
@@ -109,14 +111,21 @@ can be stopped and restarted. TXE# is low while CLKOUT runs and the 1 KiB buffer
 because the host never sends. The model counts bytes written, and flags a write while TXE# is high, a read
 while RXF# is high, and every cycle with OE# or SIWU# low.
 
+The trace tests select the model's throttled mode. TXE# then changes 5 ns after the rising edge, inside the
+datasheet's CLKOUT to TXE# time, and rises for 1 to 6 cycles after every burst of 4 to 40 bytes taken, so it
+goes high while WR# is low. A write refused by TXE# is counted instead of flagged, and WR# pulled low at an
+edge that follows one with TXE# high is an error. A test can also hold TXE# high. ``+usb_flip_byte=<n>``
+inverts bit 0 of the byte received n-th (from 0), a planted fault for the drain checks.
+
 Host agent
 ~~~~~~~~~~
 
 The agent uses MAC ``02:AA:BB:00:00:10``, IP 192.168.1.10 and UDP port 50000, and expects the device at its
-reset addresses. Every request carries a fresh tag. Every received frame is checked: destination and source
-MAC, IPv4 version, header length, checksum, fragment bits, addresses, UDP ports, UDP length against the IPv4
-length, the UDP checksum when it is not zero, reply length, and that the tag is outstanding and the opcode
-matches the request. Step results of one engine must arrive in acceptance order. A result that is skipped
+reset addresses. Every request carries a fresh tag and a UDP checksum over the pseudo-header, UDP header
+and payload, sent as 0xFFFF when it sums to zero. Clearing the agent's ``udp_checksums`` sends zero
+instead. Every received frame is checked: destination and source MAC, IPv4 version, header length,
+checksum, fragment bits, addresses, UDP ports, UDP length against the IPv4 length, the UDP checksum when it
+is not zero, reply length, and that the tag is outstanding and the opcode matches the request. Step results of one engine must arrive in acceptance order. A result that is skipped
 is recorded as missing, and a missing result that arrives later is an error.
 
 Loads are sent with a window of eight frames. When the acknowledged sequence stops moving for 100 us, the
@@ -136,6 +145,87 @@ registers as they stood when the step was sent. Maxima, sums, window scores, the
 the window fields and the corrected-error count are compared bit for bit. Where a test expects a load
 conflict, the result may instead match the newest keys. Keys written straight into the SDRAM model for long
 runs are recorded as sequence 0.
+
+Rate monitor
+~~~~~~~~~~~~
+
+Scoring rates are measured at the engines in core cycles. A monitor per engine samples, on the engine's
+clock, the ``start`` and ``key_strobe`` inputs of its angle generator and the engine's ``step_valid``,
+``query_valid``, ``step_queue_full``, ``written_sequence`` and result ports. ``key_strobe`` is taken because
+the specification ties it to the key issue cycle by a fixed offset (``SRL + 11 - AL``) with one pulse per
+key, and ``start`` marks the first key of each step. The gap between two strobes is therefore the gap
+between two key issues, and the probe does not depend on the engine's internal names. Cycles are counted
+from the simulation time, because the engine's clock stops while it is idle.
+
+A step continues the run of the step before it on the same engine when both issue keys and the engine
+accepted the step (``step_valid``) and saw its dependency met at least 257 cycles before the previous
+step's last key strobe. In that time the prepare is taken one cycle after acceptance and is done within
+256 cycles, the first key issues two cycles after ``prepare_done`` and its strobe follows 14 cycles later,
+which is exactly 16 cycles after the last strobe of the step ahead. A step queued later, or still waiting
+for its dependency, starts a new run, so the first step of a run may wait for its dependency and its
+queries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Figure
+     - Definition
+     - Required
+   * - run cycles
+     - From the run's first key strobe to its last, plus 16
+     - 16 per key of the run
+   * - boundary idle
+     - First key of a step less the last key of the step before it, less 16, for every step inside a run
+     - 0
+   * - idle within steps
+     - Gaps between successive key strobes of one step beyond 16
+     - 0, part of run cycles
+   * - keys issued
+     - Key strobes between a step's ``start`` and the next
+     - the step's key count
+   * - key spacing
+     - Cycles between any two key strobes of an engine
+     - at least 16, in every test
+
+The rate at the engines is 40 MHz times keys over run cycles, summed over both engines, so exactly 16
+cycles a key is 5.0 M keys/s for the pair. The rate from result arrival at the host, with each engine's
+first step left out, is printed beside it but not checked, because a result frame's arrival moves with
+the reply builder's round robin and the link by about 0.1% of a long run. A step that times out before it
+is prepared is never started, and the monitor drops it when its result leaves the engine.
+
+A QUERY_STEP request is a frame of 1,102 bytes and occupies the link for 1,122 byte times (8.98 us) with
+preamble and gap. Both engines at full rate therefore need steps of at least 45 keys (718 core cycles)
+to carry the queries, more than the 35 keys that :doc:`score_engine` (Full rate across step boundaries)
+derives for steps that are in the port as soon as ``step_accept_ready`` allows. A host can only send a
+step once the step two places before it has freed its slot, because a third step is refused as queue
+full. The result frame, the step frame, 256 query words and the rotation must then all fit into the run
+time of the step in between. Short steps therefore run back to back only in pairs, as far as the two slots
+hold them before the first key.
+
+Trace recorder
+~~~~~~~~~~~~~~
+
+The trace tests predict every drained frame from the probe buses. From the arm write on, the testbench
+records on every ``core_clk`` edge the selected group's ``probe_data`` wherever its ``probe_qualifier`` is
+high, with the cycle number, and notes the cycles of the TRACE_CONTROL writes that arm, stop or fire the
+trigger and of the trigger pin pulses. A model of the rules in :doc:`trace` applies the comparators, the
+sequencer, the pre-trigger cut, the post-trigger count and the wrap rule to these samples and gives the
+header and every entry, with its timestamp, wrap count and entry type. The drained bytes must equal them,
+and TRACE_STATUS and TRACE_CAPTURE must agree with them. Every drain runs with TXE# throttled, must show
+TXE# rising in mid-burst at least three times and ends with SIWU# low for three CLKOUT cycles.
+
+The specification starts the timestamp 8 cycles after the arm write without saying whether the write's own
+cycle counts, so the model accepts timestamp zero on the eighth or the ninth cycle after it, and the first
+capture with samples fixes the choice for the rest of the test. It is the eighth at the working tree of
+2026-12-21. A pin event is placed two cycles after the pin rises, and a software trigger or a stop one cycle
+after its write. The tests pulse a pin, fire or stop only while the selected group is quiet, so that the
+latitude the specification leaves there cannot change the capture. ``+trace_wrong_count`` makes the model
+use a second-step count one above the one written, a planted fault for the trigger checks.
+
+With the trace tests, the CI list covers 98.9% of the trace unit's 375 line coverage points and 98.4% of
+the 2,844 under ``rtl/`` (``make tb-coverage`` at the working tree of 2026-12-21). The four trace points
+left are the stop during the 8 arming cycles.
 
 Test inputs
 ~~~~~~~~~~~
@@ -218,6 +308,34 @@ zero after power-up, one per page fetched.
      - CLKOUT starting late, stopped and restarted. The usb_clk present bit follows, the USB strobes stay
        inactive
      - R4
+   * - ``trace_step``
+     - Group, comparators and sequence written over Ethernet. A corrected page-store read (an injected
+       single-bit error) and then the 24th clean read trigger a capture of engine 0's key stream during a
+       64-key step that the scoreboard checks, 40 entries before the trigger and 30 from it. Re-armed on
+       engine 1's result stream, the second capture keeps every entry before the last word of the second
+       result and four after it. ``trigger_out`` follows the trigger and the arm
+     - trace
+   * - ``trace_wrap``
+     - Engine 0 results with gaps of more than one and more than two timestamp wraps, also before the first
+       sample. The trigger is the third result's last word, and the last post-trigger place would need a
+       wrap entry and its sample, so the capture ends at the trigger entry
+     - R9, S6
+   * - ``trace_control``
+     - Reset values and writable bits of the trace registers, unused addresses in the unit's range.
+       Captures triggered by ``trigger_in[1]`` with a pulse on the unselected pin, by the software trigger
+       with the arm and after it, and by a comparator with a post-trigger count of 0, which ends on the
+       trigger entry. Captures stopped before the trigger without automatic drain and after the trigger.
+       A repeated drain, a drain held by TXE# and abandoned, an empty capture, and a new arm that abandons
+       a drain
+     - trace
+   * - ``trace_usb_reset``
+     - A full buffer of 4,096 entries (post-trigger count cut from 4,000 to 3,596) drained through four
+       soft resets of the usb domain alone, each followed by a TRACE_STATUS read at a sweep of offsets and
+       by TXE# low at the first edge after the reset ends, and through a loss of CLKOUT with the last
+       20 bytes still to come. At most one byte is taken inside a reset, WR# is high and the bus
+       released, every cut stream is a prefix of the capture, and the last restart sends the whole
+       capture from its header with nothing before it
+     - requirements, resets
    * - ``reset_core``, ``reset_sdram``, ``reset_rx``, ``reset_tx``, ``reset_usb``
      - The domain reset alone in mid-traffic, first through CONTROL and then through its PLL lock or clock.
        Work in flight survives every reset but the core's, keys loaded before it are still in the SDRAM, and
@@ -236,17 +354,76 @@ zero after power-up, one per page fetched.
      - Register access and a step with receive data at the setup limit and at the hold limit
      - R8
    * - ``long_context``
-     - A 32,768-key context on both engines, steps back to back, with full-rate key loads to other pages. The
-       rate must reach 5.0 M keys/s and the SDRAM use must stay within 350 MB/s
+     - A 32,768-key context on both engines, steps back to back, with full-rate key loads to other pages. Each
+       engine's steps must form one run at 16 cycles a key and the SDRAM use must stay within 350 MB/s
      - R3, rates
    * - ``decode_growth``
-     - Steps whose key count grows by one a step from 1,000 keys on both engines, at 5.0 M keys/s
+     - Steps whose key count grows by one a step from 1,000 keys on both engines, each engine's steps in
+       one run at 16 cycles a key
      - R3
+   * - ``short_steps``
+     - Steps of ``+short_keys`` keys on both engines. The first two of each engine wait for a load of their
+       own, sent for one engine after the other, and must run back to back at 16 cycles a key. Later steps
+       follow the results. ``short_steps`` uses 16 keys, ``short_steps_below`` 15 keys and only reports,
+       and ``short_steps_fed`` uses 96 keys and also requires the steps from the third on to form one run
+       per engine (``+short_single_run``)
+     - R3, rates
+   * - ``udp_checksum``
+     - Requests with computed checksums are answered, including one that sums to zero and one with nonzero
+       padding. A register write with a wrong checksum, a register write whose checksum does not cover a
+       changed source address and a key load with a wrong checksum are dropped, and the register,
+       LOAD_EXPECTED, LOAD_ACKNOWLEDGED and the keys read back unchanged. A zero checksum is accepted for a
+       write, a load and a step
+     - host port
 
-The scoring rate is taken from result arrival times, leaving out each engine's first step. Every test waits for the PHY to leave reset before its first ARP request. The CI list runs
-the smoke test three times: with the PHY reset pin ignored (as in every other CI test, which would otherwise
-spend the device's 13.1 ms PHY reset first), honouring the pin, and with random initial values in every
-flop.
+Every test waits for the PHY to leave reset before its first ARP request. The CI list runs the smoke test
+three times: with the PHY reset pin ignored (as in every other CI test, which would otherwise spend the
+device's 13.1 ms PHY reset first), honouring the pin, and with random initial values in every flop.
+
+Rate figures
+~~~~~~~~~~~~
+
+The long runs and ``short_steps`` print their figures on ``RATE`` lines. At the working tree of 2026-12-21
+with seed 1 they gave the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Run
+     - At the engines, each engine
+     - Result arrival
+     - SDRAM
+   * - ``long_context``
+     - 3 steps in one run, 98,304 keys in 1,572,864 cycles, 16.0000 cycles a key, 5.0000 M keys/s for
+       the pair
+     - 5.0000 M keys/s
+     - 290.8 MB/s
+   * - ``decode_growth``
+     - 24 steps in one run, 24,276 keys in 388,416 cycles, no idle cycle at 23 boundaries, 5.0000 M keys/s
+       for the pair
+     - 4.9985 M keys/s
+     - 176.4 MB/s
+   * - ``short_steps``, 16 keys
+     - the pair in one run, no idle cycle at its boundary
+     -
+     -
+   * - ``short_steps_below``, 15 keys
+     - 13 idle cycles at the boundary of the pair, reported (29 at 14 keys)
+     -
+     -
+   * - ``short_steps_fed``, 96 keys
+     - the ten streamed steps in one run, 16.0000 cycles a key, queued at least 583 cycles ahead
+     -
+     -
+
+At 15 and 14 keys the pair boundary waits for the prepare, which lets the next step's first key follow
+the running step's first key 253 cycles later at the earliest (:doc:`score_engine`, Full rate across step
+boundaries). With 80 keys the streamed steps also stayed in one run. With 64 keys engine 0's ten streamed
+steps fell into eight runs, because most results reached the host too late for the step two places after
+them, and at 16 keys every streamed step began a run of its own. When one load released the pairs of
+both engines, the second step of each 16-key pair waited 64 cycles for its first page, because the four
+page fills were requested together. The test therefore releases the engines one after the other.
 
 Running
 -------
@@ -274,11 +451,79 @@ only, in ``tb/top/tb.vlt`` (width expansion and truncation). The run script pass
 ``+verilator+error+limit`` so that SDRAM model and RTL assertion errors are counted instead of ending the run,
 and it fails any run whose log holds ``%Error``, has no verdict line, or passes its wall-clock limit.
 
+Netlist smoke test
+------------------
+
+The smoke test also runs on the synthesized subsystem. ``make tb-netlist-smoke`` synthesizes
+``attn_subsystem`` alone with the device wrapper views (``synth_ecp5 -top attn_subsystem -nowidelut``),
+writes the netlist with every net split into single bits and builds the top-level testbench with that
+netlist in place of the RTL. The build defines ``NETLIST``, which leaves out the rate monitors because they
+probe the RTL hierarchy. The run is zero delay. The target belongs to ``make release``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Value
+   * - Netlist
+     - ``attn_subsystem``, 52,094 cells: 23,274 TRELLIS_FF, 23,197 LUT4, 4,490 CCU2C, 853 TRELLIS_DPR16X4,
+       132 DP16KD, 130 MULT18X18D, 7 ODDRX1F, 6 DELAYG, 5 IDDRX1F
+   * - Simulator
+     - Verilator 5.046 with the flags of the RTL testbench, the generated code compiled with ``-O0``
+   * - Test
+     - ``smoke`` with ``+phy_reset_ignored``, seed 1
+   * - Result
+     - PASS, 309 us simulated (12,360 core_clk cycles)
+   * - Wall time on 2 cores
+     - 629 s from a clean build folder: synthesis 248 s, netlist writing 7 s, Verilator build 325 s (of which
+       131 s C++ compile), run 47 s
+
+The figures are from the working tree of 2026-12-21. Before this flow the Verilator build of the
+57,532-cell netlist of afef823 used the synthesis library's cell models and vector nets and compiled at
+``-O2``. It produced 127 MB of C++ and had not finished compiling after 20 minutes, and its DP16KD cells were
+black boxes with undriven outputs. With the project's own models and single-bit nets the generated code is
+92 MB, and it compiles in 690 s at ``-O1`` (run 8 s, on a 52,268-cell netlist of the same day) or 131 s
+at ``-O0`` (run 47 s). Splitting the nets
+also removes every false combinational loop through the bits of one vector, so the build reports no
+``UNOPTFLAT`` warning.
+
+The cells are simulated with ``flow/netlist_cells.sv``. The synthesis library declares DP16KD, MULT18X18D,
+IDDRX1F, ODDRX1F and DELAYG only as black boxes, so the project models every cell in the netlist, each as one
+expression or one process, and each stops the build on a setting that it does not model.
+``make netlist-cells-check`` (in CI) drives every model from a small top, ``tb/netlist/cells_tb.sv``, and
+compares it with the cell behaviour that the bench states independently of the models. It covers the LUT4
+truth table, every flip-flop mode in the netlist, the carry chain as an adder, distributed RAM, DP16KD at 9,
+18 and 36 bits with initial contents, byte enables, the three write modes, chip select and the output
+register, the multiplier with signed and unsigned operands and its registers, and the DDR cells against their
+silicon views. The same bench then runs
+with the synthesis library's own LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4. Both pass 45,548 checks.
+Eleven faults planted by hand in copies of the models (among them the LUT4 input order, the asynchronous
+reset of TRELLIS_FF, the CCU2C generate term, the half of a 9-bit DP16KD word, the output register enable and
+the multiplier's clock enable) each made the bench fail. A LUT4 in the register read path of the netlist with
+its INIT inverted made the netlist smoke test fail at its first register read.
+
+The netlist run leaves the following unchecked:
+
+- The device views are what is synthesized, so the clock gates pass the clock and the engines and the trace
+  unit run ungated, unlike in the RTL runs.
+- The DDR cells take the cycle timing of the silicon views, and DELAYG is a wire, so pad timing is not tested.
+- Flip-flops start at their set or reset value, as the device does after configuration. The random initial
+  values of ``smoke_random_init`` are not applied to the netlist.
+- The bench's expected behaviour has not been compared line by line with the ECP5 and ECP5-5G Memory Usage
+  Guide, the ECP5 and ECP5-5G sysDSP Usage Guide and the FPGA Libraries Reference Guide. The DP16KD layout of
+  9-bit and 36-bit words in the array and the CCU2C carry terms follow the synthesis library's mapping and
+  models.
+- The netlist is the subsystem's own synthesis, not the netlist of ``attn_fpga_top`` that is placed and
+  routed.
+
 Not covered
 -----------
 
-- The trace unit is not exercised beyond its idle USB strobes, and the trace test of review finding R9 is not
-  written.
+- The trace tests reach the probe ports and the usb domain reset by their hierarchical names, so they fail
+  on the synthesized netlist. A core reset in mid-drain, a stop within the 8 arming cycles (register frames
+  arrive further apart), ``trigger_in[0]`` as a selected event and a wrap count near saturation are not
+  reached at the top level. The trace unit's own bench covers the core reset and both trigger pins.
 - The PHY reset pin is ignored in most CI runs, so the 13.1 ms PHY reset after a core reset is not waited for
   there.
 - RGMII skew is checked only against the behavioural pad views, which capture any data that is stable at the
@@ -287,3 +532,5 @@ Not covered
   timing checks at one phase.
 - Interface timing of the FT232H (setup and hold at 60 MHz) is not modelled.
 - Corrected-error counts assume each page-store word is read once per step.
+- The rate monitor reaches into the engines' hierarchy, so it is left out of the synthesized netlist's
+  build, where only the smoke test runs.

@@ -3,7 +3,7 @@ TB_TOP_LIST ?= rtl/top/files.f
 TB_RTL_LISTS := rtl/common/files.f rtl/asic/files.f rtl/store/files.f rtl/angle/files.f rtl/engine/files.f \
   rtl/mem/files.f rtl/host/files.f rtl/trace/files.f $(TB_TOP_LIST)
 TB_SOURCES := tb/top/tb_pkg.sv tb/top/scoreboard.sv tb/top/host_agent.sv tb/models/rgmii_phy_model.sv \
-  tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/top/tb_top.sv
+  tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/top/rate_monitor.sv tb/top/tb_top.sv
 TB_HEADERS := $(wildcard tb/top/*.svh) model/attn_model_dpi.svh
 TB_MODEL := model/attn_model.cpp model/attn_model_api.cpp
 TB_LISTS := tests/cases/top/ci.txt

@@ -18,6 +18,9 @@ class host_agent;
   longint reply_timeout_ps = 200_000_000;
   bit pad_frames = 1'b1;
 
+  // requests carry the udp checksum, or zero for none
+  bit udp_checksums = 1'b1;
+
   step_scoreboard scoreboard;
   logic [15:0] identification;
   int tag_counter;
@@ -55,8 +58,28 @@ class host_agent;
   endfunction
 
   function automatic ether_frame command_frame(input int unsigned words[$]);
+    ether_frame frame;
     identification++;
-    return udp_frame(dut_mac, host_mac, host_ip, dut_ip, host_port, dut_port, identification, words, pad_frames);
+    frame = udp_frame(dut_mac, host_mac, host_ip, dut_ip, host_port, dut_port, identification, words, pad_frames);
+    set_udp_checksum(frame, udp_checksums ? udp_checksum(frame) : 16'h0000);
+    return frame;
+  endfunction
+
+  // rfc 768 over the pseudo-header from the frame's own IPv4 header, the udp header and the payload,
+  // with zero sent as all ones
+  function automatic logic [15:0] udp_checksum(ether_frame frame);
+    int udp_length = get16(frame.data, 38);
+    logic [31:0] sum = 32'(get16(frame.data, 26)) + get16(frame.data, 28) + get16(frame.data, 30)
+                       + get16(frame.data, 32) + frame.data[23] + udp_length;
+    for (int i = 34; i < 34 + udp_length; i += 2)
+      if (i != 40) sum += {frame.data[i], i + 1 < 34 + udp_length ? frame.data[i + 1] : 8'h00};
+    while (sum[31:16] != 0) sum = sum[15:0] + sum[31:16];
+    return ~sum[15:0] == 16'h0000 ? 16'hFFFF : ~sum[15:0];
+  endfunction
+
+  function automatic void set_udp_checksum(ether_frame frame, input logic [15:0] checksum);
+    frame.data[40] = checksum[15:8];
+    frame.data[41] = checksum[7:0];
   endfunction
 
   task automatic send_frame(ether_frame frame);

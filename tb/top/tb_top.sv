@@ -227,6 +227,32 @@ module tb_top #(
 
 `include "sdram_board.svh"
 
+  // key issue at the angle generator of each engine, left out of the flat netlist build
+`ifndef NETLIST
+  for (genvar e = 0; e < 2; e++) begin : g_rate
+    rate_monitor #(.ENGINE(e)) monitor (
+      .clk(dut.engine_clk[e]),
+      .rst_n(dut.core_rst_n),
+      .query_valid(dut.query_valid[e]),
+      .step_valid(dut.step_valid[e]),
+      .step_tag(dut.step_tag),
+      .step_key_count(dut.step_key_count),
+      .step_depends_on(dut.step_depends_on),
+      .written_sequence(dut.written_sequence),
+      .step_queue_full(dut.step_queue_full[e]),
+      .start(dut.g_engine[e].engine.angle.start),
+      .key_strobe(dut.g_engine[e].engine.angle.key_strobe),
+      .result_valid(dut.result_valid[e]),
+      .result_ready(dut.result_ready[e]),
+      .result_data(dut.result_data[e]),
+      .result_last(dut.result_last[e])
+    );
+  end
+  bit rate_monitored = 1'b1;
+`else
+  bit rate_monitored = 1'b0;
+`endif
+
   step_scoreboard scoreboard;
   host_agent agent;
 

@@ -253,6 +253,8 @@
 `include "tests_review.svh"
 `include "tests_reset.svh"
 `include "tests_long.svh"
+`include "tests_trace.svh"
+`include "tests_checksum.svh"
 
   task automatic run_test();
     case (test_name)
@@ -281,6 +283,12 @@
       "skew_limits": test_skew_limits();
       "long_context": test_long_context();
       "decode_growth": test_decode_growth();
+      "short_steps": test_short_steps();
+      "udp_checksum": test_udp_checksum();
+      "trace_step": test_trace_step();
+      "trace_wrap": test_trace_wrap();
+      "trace_control": test_trace_control();
+      "trace_usb_reset": test_trace_usb_reset();
       default: tb_error($sformatf("unknown test '%s'", test_name));
     endcase
   endtask

@@ -28,37 +28,50 @@
     end
   endtask
 
-  // rate from result arrivals, which leave out the first step of each engine
+  // rates at the engines from the rate monitor, with the host's view from result arrivals beside them
   task automatic report_rates(ref step_request steps[2][$], input real target_keys, input real ceiling_bytes);
-    real rate = 0.0;
-    real window = 0.0;
+    real host_rate = 0.0;
+    real engine_rate = 0.0;
+    real window;
     real bytes;
     longint start_time = 0;
     longint end_time = 0;
+    if (!rate_monitored) begin
+      tb_error("no rate monitor in this build");
+      return;
+    end
     for (int engine = 0; engine < 2; engine++) begin
-      longint keys = 0;
+      longint keys;
+      longint cycles;
       int last = steps[engine].size() - 1;
+      tb_rate_pkg::report_engine(engine, 0, 1'b1, 1'b1, keys, cycles);
+      if (cycles > 0) engine_rate += real'(keys) * tb_rate_pkg::CORE_HZ / real'(cycles);
       if (last < 1 || steps[engine][0].result == null || steps[engine][last].result == null) begin
         tb_error($sformatf("engine %0d has too few results to measure a rate", engine));
         return;
       end
+      keys = 0;
       for (int i = 1; i <= last; i++) keys += steps[engine][i].key_count;
-      rate += real'(keys) * 1.0e12 / real'(steps[engine][last].result.arrival - steps[engine][0].result.arrival);
+      host_rate += real'(keys) * 1.0e12 / real'(steps[engine][last].result.arrival - steps[engine][0].result.arrival);
       if (engine == 0 || steps[engine][0].result.arrival < start_time) start_time = steps[engine][0].result.arrival;
       if (steps[engine][last].result.arrival > end_time) end_time = steps[engine][last].result.arrival;
     end
     window = real'(end_time - start_time);
     bytes = real'(sdram_bytes_between(start_time, end_time)) * 1.0e12 / window;
-    $display("RATE keys per second %0.4f M against %0.4f M at 40 MHz", rate / 1.0e6, target_keys / 1.0e6);
+    $display("RATE keys per second at the engines %0.4f M against %0.4f M at 40 MHz", engine_rate / 1.0e6,
+             target_keys / 1.0e6);
+    $display("RATE keys per second from result arrival %0.4f M, first step of each engine left out",
+             host_rate / 1.0e6);
     $display("RATE sdram use %0.1f MB/s against %0.1f MB/s (%0.1f%% of 500 MB/s), window %0.1f us",
              bytes / 1.0e6, ceiling_bytes / 1.0e6, bytes / 5.0e6, window / 1.0e6);
-    tb_check(rate >= target_keys, $sformatf("scoring rate %0.4f M keys/s below %0.4f M", rate / 1.0e6, target_keys / 1.0e6));
     tb_check(bytes <= ceiling_bytes, $sformatf("sdram use %0.1f MB/s above %0.1f MB/s", bytes / 1.0e6, ceiling_bytes / 1.0e6));
   endtask
 
-  // keep two steps queued on each engine until every step is sent
-  task automatic stream_steps(ref step_request steps[2][$]);
-    int sent[2];
+  // keep two steps queued on each engine until every step is sent; a step goes out once the result of
+  // the step two before it is in, because a third step would be refused as queue full
+  task automatic stream_steps(ref step_request steps[2][$], input int already_sent = 0,
+                              input longint poll_ps = 2_000_000);
+    int sent[2] = '{already_sent, already_sent};
     int done[2];
     while (done[0] < steps[0].size() || done[1] < steps[1].size()) begin
       for (int engine = 0; engine < 2; engine++) begin
@@ -72,7 +85,7 @@
           done[engine]++;
         end
       end
-      #2_000_000;
+      #(poll_ps);
     end
   endtask
 
@@ -125,4 +138,63 @@
     end
     stream_steps(steps);
     report_rates(steps, 5.0e6, 350.0e6);
+  endtask
+
+  // short steps on both engines. The first two steps of each engine wait for a load of their own, so both
+  // are queued before the first key, and the loads go out one engine after the other so that the memory
+  // path fills one engine's pages at a time. Later steps follow the results as a host would, and the link
+  // carries one step frame in 9 us, so they keep the queue fed only for long enough steps
+  task automatic test_short_steps();
+    step_request steps[2][$];
+    int keys = 16;
+    int count = 12;
+    bit required = 1'b1;
+    bit single_run;
+    int value;
+    int pages;
+    logic [31:0] first_release;
+    logic [31:0] last;
+    if ($value$plusargs("short_keys=%d", value)) keys = value;
+    if ($value$plusargs("short_steps=%d", value)) count = value;
+    if ($test$plusargs("short_report_only")) required = 1'b0;
+    if ($test$plusargs("short_single_run")) single_run = 1'b1;
+    pages = (keys + 31) / 32;
+    bring_up();
+    configure_default_banks();
+    prepare_pages(0, 64 + pages);
+    tb_note($sformatf("%0d steps of %0d keys on each engine, rate %s%s", count, keys, required ? "checked" : "reported",
+                      single_run ? " as one run" : ""));
+
+    first_release = next_sequence;
+    for (int engine = 0; engine < 2; engine++) begin
+      for (int i = 0; i < count; i++) begin
+        step_request step = new_step(engine, engine, (2 * i + engine) * pages % 64, keys);
+        step.depends_on = i < 2 ? first_release + engine : first_release + 1;
+        steps[engine].push_back(step);
+      end
+    end
+
+    // the queued pairs
+    if (!rate_monitored) tb_error("no rate monitor in this build");
+    for (int engine = 0; engine < 2; engine++) begin
+      longint deadline = $time + 100_000_000;
+      for (int i = 0; i < 2; i++) agent.send_step(steps[engine][i]);
+      while ($time < deadline && rate_monitored && tb_rate_pkg::monitor(engine).waiting.size() < 2) #100_000;
+      tb_check(rate_monitored && tb_rate_pkg::monitor(engine).waiting.size() == 2,
+               $sformatf("the first two steps of engine %0d are not both waiting for their load", engine));
+      load_keys(32 * (100 + engine), 1, 0, last, 1'b0);
+      agent.wait_step(steps[engine][1]);
+    end
+
+    // the stream
+    stream_steps(steps, 2, 20_000);
+
+    // every run at full rate, and with +short_single_run the stream from step 2 in one run
+    for (int engine = 0; engine < 2; engine++) begin
+      longint monitored_keys;
+      longint cycles;
+      tb_rate_pkg::report_engine(engine, 0, required, 1'b0, monitored_keys, cycles);
+      if (single_run) tb_rate_pkg::report_engine(engine, 2, required, 1'b1, monitored_keys, cycles);
+    end
+    agent.wait_acknowledged(last);
   endtask
