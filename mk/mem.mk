@@ -38,6 +38,9 @@ MEM_FIFO_BENCH := tb/unit/async_fifo_tb.sv tb/unit/unit_report.svh mk/mem.mk
 
 .PHONY: mem-fifo-test mem-fifo-fault-check
 
+test: mem-fifo-test
+ci: mem-fifo-test mem-fifo-fault-check
+
 $(MEM_BUILD)/fifo/bench: $(MEM_FIFO_SOURCES) $(MEM_FIFO_BENCH)
 	@mkdir -p $(@D)
 	$(MEM_FIFO_VERILATOR) --Mdir $(@D) --top-module async_fifo_tb -o bench $(MEM_FIFO_SOURCES) \
