@@ -263,21 +263,11 @@ module memory_path
     .clk(sdram_clk_forward), .rise_data(1'b1), .fall_data(1'b0), .pad(sdram_clk_out)
   );
 
-  // the command pads take their reset from a flop of their own, so the reset net along the
-  // pad edge starts next to the pads instead of at the domain's synchronizer. It releases one
-  // cycle after the domain, which is inside the controller's power-up wait.
-  logic pad_rst_n;
-
-  (* keep *) always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-    if (!sdram_rst_n) pad_rst_n <= 1'b0;
-    else pad_rst_n <= 1'b1;
-  end
-
   // the pads hold a deselect with CKE high and every byte masked while the domain is in reset,
   // which the part asks for during its power-up wait and which is a legal idle state at any time
   io_out_reg #(.WIDTH(24), .RESET_VALUE({1'b1, 4'b1111, 2'b00, 13'd0, 4'b1111})) command_out (
     .clk(sdram_clk),
-    .rst_n(pad_rst_n),
+    .rst_n(sdram_rst_n),
     .data({command_cke, command_cs_n, command_ras_n, command_cas_n, command_we_n,
            command_ba, command_address, command_dqm}),
     .pad({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
