@@ -281,4 +281,4 @@ The block RAM count is three above the one block RAM estimated per generator. Wi
 distributed RAM the generator takes 2,322 LUT4 and two DP16KD, above its LUT estimate. The remaining
 distributed storage (state, rotation and value tables, 4.6 kbit) is read at 72 or 36 bits a cycle and
 would take one DP16KD for every 36 bits of width. The critical path runs from the phase-increment block
-RAM output through a phase multiplier (11.7 ns). The figures are for the working tree of 2026-12-21.
+RAM output through a phase multiplier (11.7 ns). The figures are for commit a0d7585.

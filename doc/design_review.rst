@@ -39,8 +39,9 @@ Architecture review
      - high
      - Page-granular handoff on a ring of 64 pages with valid bits. Seed evaluator at one value a cycle
        with three banks. Query rotation at one complex rotation a cycle.
-     - long Verilator runs ``long_context`` and ``decode_growth`` (rate reported, outside CI); unit
-       test of the engine rate (16.000 cycles a key); Murphi model ``page_ring``
+     - long Verilator runs ``long_context`` and ``decode_growth`` (rate measured at the engines,
+       outside CI); top-level tests ``short_steps`` and ``short_steps_fed``; engine unit bench of
+       back-to-back 16-key and 35-key steps (no idle cycle at any boundary); Murphi model ``page_ring``
    * - R4
      - The receive-clock presence detector watches a flop that is held by the reset it should release,
        so the port never leaves reset.
@@ -68,7 +69,8 @@ Architecture review
      - medium
      - The SDRAM clock is forwarded on a shifted phase and read data is captured in the I/O registers on
        sdram_clk itself.
-     - SDRAM interface budget in :doc:`memory_path`; routed timing of the capture path
+     - SDRAM interface budget in :doc:`memory_path`, with the routed figures at the SDRAM pads; the
+       timing report of every place-and-route run fails if an SDRAM pad is driven from the fabric
    * - R8
      - RGMII receive through the primary clock tree with no data delay has about 0.7 ns of hold margin
        for an unknown tree delay that nextpnr does not report.

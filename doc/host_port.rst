@@ -471,6 +471,12 @@ setup margin: 1.2 - 0.1 - 0.353 - 0.5                           0.25 ns
 hold margin: 1.2 - 0.1 - 0.215 - 0.5                            0.39 ns
 ==============================================================  ========  ===
 
+On the routed design, the committed seed 1 of the netlist of 74966c9 (``runs/2026-12-21-pnr-3``), RXD and RX_CTL
+reach their IDDRX1F cells from the delay cells in 0.600 ns. That is nextpnr's figure for the connection,
+and whether it counts the 80 programmed steps is not known. The captured nibbles reach the fabric in
+1.38 to 2.10 ns and transmit data reaches its ODDRX1F cells in 1.16 to 2.56 ns, each timed within its
+clock. The RXC insertion delay is not reported, so the assumed lines above stay.
+
 The transmit interface is centred by the device: data leaves ODDRX1F cells on ``tx_clk`` and TXC leaves
 an ODDRX1F on ``tx_clk90`` with constant data, so each TXC edge comes a quarter period (2.0 ns) after the
 data changes. The PHY's own TXC delay must be off. With a PHY whose TXC delay cannot be disabled, TXC
@@ -508,7 +514,7 @@ Clock           Target    Seed 1  Seed 2  Seed 3
 ``tx_clk``      166.7     181.7   182.4   164.8
 ==============  ========  ======  ======  ======
 
-Frequencies are in MHz, at the working tree of 2026-12-21. ``core_clk`` and ``rx_clk`` meet their
+Frequencies are in MHz, at commit 2de17db. ``core_clk`` and ``rx_clk`` meet their
 targets on all three seeds. ``tx_clk`` misses its target on seed 3 by 0.07 ns, on the path from the
 crossing's synchronized write pointer through the MAC's ``word_ready`` to the enable of the crossing
 read pointer, which the UDP check does not change. The port as it was before the check gave 167.8,

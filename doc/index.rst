@@ -17,5 +17,6 @@ Rotary query-key score subsystem
    clocks_resets
    crossings
    pins
+   floorplan
    verification
    design_review

@@ -147,7 +147,7 @@ reaches the check four cycles after it starts and no command lasts less than nin
 of margin cover the FIFO's own level latency.
 
 The two FIFOs that are read on ``sdram_clk`` use the output register of their block RAMs
-(``OUTPUT_REGISTER`` of ``async_fifo``), because the RAM's clock-to-output time of about 4.9 ns leaves
+(``OUTPUT_REGISTER`` of ``async_fifo``), because the RAM's clock-to-output time of about 4.8 ns leaves
 too little of a 6.0 ns period for the route to the next register. Their read side is then a two-stage
 pipeline, the RAM's data latch and its output register, and each stage has its own enable (CEB and
 OCEB of DP16KD). The latch takes the next word while the output register holds the first one, so the
@@ -213,7 +213,7 @@ Read data is captured in ``io_in_reg`` on ``sdram_clk`` four edges after the REA
 Latencies
 ---------
 
-Measured in simulation of the memory path alone with an idle SDRAM, at the working tree of 2026-12-21.
+Measured in simulation of the memory path alone with an idle SDRAM, at commit 74966c9.
 
 ===============================================================  =====================
 From and to                                                      Cycles of core_clk
@@ -358,6 +358,32 @@ The SDRAM releases DQ at 3.0 + 4.0 + 0.5 + 11 x 8.0 + 5.4 = 100.9 ns after the l
 and the first write word reaches the SDRAM 13 cycles after that READ, at 104.0 + 3.0 + 0.5 = 107.5 ns.
 With 12 cycles it would arrive at 99.5 ns and overlap the released bus.
 
+On the routed design every SDRAM command, address, DQM and DQ output leaves from an I/O register and
+every DQ input is captured in an I/O register on ``sdram_clk``. The timing report finds no SDRAM pad
+driven from the fabric, so the read capture of review row R7 is built as specified. nextpnr reports
+neither the pad delays nor the clock tree, so the lines marked (a) stay assumed. The routed paths that
+it does report at the SDRAM pads are below, from the committed seed 1 of the netlist of 74966c9
+(``runs/2026-12-21-pnr-3``). Each is timed within one ``sdram_clk`` period.
+
+==============================================  ==============
+Routed path                                     Delay
+==============================================  ==============
+captured DQ, I/O register to the fabric         1.21-3.10 ns
+fabric to the output I/O registers              1.20-3.45 ns
+DQ output enable, LUT to the tristate control   2.36-4.16 ns
+command pad reset from the domain synchronizer  3.81-5.70 ns
+==============================================  ==============
+
+The pad reset is the worst ``sdram_clk`` path of seed 4 of the same netlist (7.61 ns against 8.0 ns),
+because it runs from the domain's synchronizer across the die. On seed 1 the worst is the controller's
+bank logic (7.21 ns).
+
+The DQ output enable has no I/O register, so it reaches the pads up to about 4.8 ns after the
+``sdram_clk`` edge (0.46 ns clock to output, one LUT of 0.21 ns and the routing above), against 3.0 to
+4.0 ns (a) for the data. The bus is turned towards a write at 107.5 ns against the SDRAM's release at
+100.9 ns, so the later enable costs no margin, and it is released at least 24 ns before the data of the
+next READ arrives.
+
 Bandwidth
 ---------
 
@@ -409,7 +435,7 @@ context on the LFE5U-85F-7BG554C with ``core_clk`` at 53.3 MHz and ``sdram_clk``
 above their running rates (``make mem-ooc``). Out of context the I/O register wrappers use their silicon
 view, because IOLOGIC cannot be packed without pads.
 
-The figures below are from the working tree of 2026-12-21, on nextpnr's default seed.
+The figures below are from commit 74966c9, on nextpnr's default seed.
 
 =====================  ==========  ==================================================================
 Item                   Result      Note
@@ -442,7 +468,7 @@ checked that every fetched page was filled (poisoned after the sdram reset), tha
 transfer while ``memory_ready`` was low, that ``memory_reset_event`` pulsed once and that the pages read
 after the core reset still held their data. That testbench is not kept in the repository. The output
 delay of its SDRAM was set for the earlier read capture edge, so its word checks now fail, with and
-without the FIFO output register alike. At the working tree of 2026-12-21 only its latency and bandwidth
+without the FIFO output register alike. At commit 74966c9 only its latency and bandwidth
 figures were taken from it, and the page data are checked by the top-level testbench.
 
 The bridge FIFO has a bench of its own (``make mem-fifo-test``). One random stimulus drives two
@@ -454,7 +480,7 @@ three words (0.1% more at full load). It also checks that a full FIFO with ``rea
 gives one word every read cycle and that words queued behind a held first word follow it without a gap.
 ``make mem-fifo-fault-check`` runs the bench against a read side whose latch cannot take a word while
 the output register is read, and the bench must fail there. The smoke test on the synthesized
-subsystem netlist (``make tb-netlist-smoke``) passed at the working tree of 2026-12-21 with the four
+subsystem netlist (``make tb-netlist-smoke``) passed at commit 74966c9 with the four
 output-register tiles simulated on the same DP16KD model.
 
 A four-state Icarus run showed no unknown control output after reset. The interface timing above is a

@@ -328,11 +328,11 @@ left-shift overflow with a mask on the value's upper bits, which costs less logi
 would save. The angle generator inside the engine adds its own 18 multipliers and one DP16KD.
 
 Counted without its generator, the engine synthesizes to 5,866 LUT4s of logic, 1,586 carry cells (3,172
-LUT4s), 344 distributed memory cells (1,376 LUT4s and 688 write LUT4s) and 8,102 flip-flops. That is
-11,102 LUT4s against the 11,500 of the requirements' estimate, a margin of 3.5%. With the generator, the
-out-of-context run places 13,511 LUT4s, 9,790 flip-flops, 65 MULT18X18D and 8 DP16KD. The figures are
-for the working tree of 2026-12-21 with the committed dot-product column, key rotator and page-store
-package.
+LUT4s), 344 distributed memory cells (1,376 LUT4s and 688 write LUT4s) and 8,102 flip-flops at a0d7585.
+That is 11,102 LUT4s against the 11,500 of the requirements' estimate, a margin of 3.5%. The multiplier
+registers of 52b4fef moved 2,088 of those flip-flops into the multipliers and left the LUT count as it
+was. With the generator, the out-of-context run at 52b4fef places 13,552 LUT cells, 7,702 flip-flops,
+65 MULT18X18D and 8 DP16KD.
 
 Timing
 ------
@@ -343,10 +343,10 @@ on the LFE5U-85F speed grade 7 (``make engine-ooc``).
 =================================  ==========  ==========
 Figure                             Result      Target
 =================================  ==========  ==========
-Fmax, routed, default seed         77.85 MHz   53.3 MHz
-margin over the 40 MHz core clock  95%         33%
-worst path                         12.85 ns    18.76 ns
+Fmax, routed, default seed         76.10 MHz   53.3 MHz
+margin over the 40 MHz core clock  90%         33%
+worst path                         13.14 ns    18.76 ns
 =================================  ==========  ==========
 
-The run is the one described under Resources. The worst path is the softmax rescale's variable shift and
-rounding (4.67 ns of logic, 8.18 ns of routing).
+The run is the one at 52b4fef described under Resources. The worst path is the softmax rescale's
+variable shift and rounding (4.76 ns of logic, 8.38 ns of routing).

@@ -47,8 +47,8 @@ zero-extended to 128 bits. The scores and softmax state inside an engine are see
 =====  =======================================================================  ============================
 Group  Fields                                                                   Qualifier
 =====  =======================================================================  ============================
-0, 1   engine 0 or 1 key stream: page-store read address, corrected, uncorrect-  page-store read data valid
-       able, 64-bit read data
+0, 1   engine 0 or 1 key stream: page-store read address, corrected,             page-store read data valid
+       uncorrectable, 64-bit read data
 2, 3   engine 0 or 1 result stream: last, ready, 32-bit result word              result word accepted
 4      page fetch, fill and release of both engines, load write events          any of those handshakes
 5      load commands and data toward the memory path, load done, memory ready   any of those handshakes
@@ -185,8 +185,7 @@ seen low. Data, WR# and SIWU# leave from I/O flops (``io_out_reg``) and TXE# pas
 drives the bus.
 
 The budget below uses the figures of Table 4.1 of the same datasheet (D) and assumed board and device
-figures (A). The device figures match those assumed for the RGMII receive budget in :doc:`host_port`
-and must be replaced by the routed full-chip delays.
+figures (A). The device figures match those assumed for the RGMII receive budget in :doc:`host_port`.
 
 =============================================================  =========  ====
 Item                                                           Value      Kind
@@ -209,6 +208,13 @@ TXE# hold slack, (0.5 + 0.8 + 2.0 + 1.0) - (0.5 + 2.0)         1.8 ns
 
 The TXE# setup is taken against the next edge at the flops, 16.67 + 0.5 + 2.0 = 19.17 ns after the
 CLKOUT edge at the chip. Without the delay cell the TXE# hold slack is -0.2 ns on these figures.
+
+On the routed design, the committed seed 1 of the netlist of 74966c9 (``runs/2026-12-21-pnr-3``), data, WR# and
+SIWU# reach their I/O flops from the fabric in 1.49 to 4.73 ns, and the data bus output enable reaches
+the pads' tristate control in 1.35 to 2.40 ns, both timed within one ``usb_clk`` period. nextpnr gives
+2.85 ns as its longest delay from an input pad to a ``usb_clk`` flop, below the 3.0 ns assumed for the
+routing and LUTs after TXE#'s delay cell, but it reports neither the clock tree nor whether the delay
+cell's programmed steps are counted, so the assumed lines above stay.
 
 Registers
 ---------

@@ -217,14 +217,14 @@ TXE# rising in mid-burst at least three times and ends with SIWU# low for three 
 
 The specification starts the timestamp 8 cycles after the arm write without saying whether the write's own
 cycle counts, so the model accepts timestamp zero on the eighth or the ninth cycle after it, and the first
-capture with samples fixes the choice for the rest of the test. It is the eighth at the working tree of
-2026-12-21. A pin event is placed two cycles after the pin rises, and a software trigger or a stop one cycle
+capture with samples fixes the choice for the rest of the test. It is the eighth at
+75470f2. A pin event is placed two cycles after the pin rises, and a software trigger or a stop one cycle
 after its write. The tests pulse a pin, fire or stop only while the selected group is quiet, so that the
 latitude the specification leaves there cannot change the capture. ``+trace_wrong_count`` makes the model
 use a second-step count one above the one written, a planted fault for the trigger checks.
 
 With the trace tests, the CI list covers 98.9% of the trace unit's 375 line coverage points and 98.4% of
-the 2,844 under ``rtl/`` (``make tb-coverage`` at the working tree of 2026-12-21). The four trace points
+the 2,847 under ``rtl/`` (``make tb-coverage`` at c075777). The four trace points
 left are the stop during the 8 arming cycles.
 
 Test inputs
@@ -383,8 +383,8 @@ device's 13.1 ms PHY reset first), honouring the pin, and with random initial va
 Rate figures
 ~~~~~~~~~~~~
 
-The long runs and ``short_steps`` print their figures on ``RATE`` lines. At the working tree of 2026-12-21
-with seed 1 they gave the following.
+The long runs and ``short_steps`` print their figures on ``RATE`` lines. At 75470f2 with seed 1 they gave
+the following, and the long runs gave the same at c075777 (``runs/2026-12-21-release.md``).
 
 .. list-table::
    :header-rows: 1
@@ -467,19 +467,20 @@ probe the RTL hierarchy. The run is zero delay. The target belongs to ``make rel
    * - Item
      - Value
    * - Netlist
-     - ``attn_subsystem``, 52,094 cells: 23,274 TRELLIS_FF, 23,197 LUT4, 4,490 CCU2C, 853 TRELLIS_DPR16X4,
-       132 DP16KD, 130 MULT18X18D, 7 ODDRX1F, 6 DELAYG, 5 IDDRX1F
+     - ``attn_subsystem`` at c075777, 52,051 cells: 23,275 TRELLIS_FF, 23,164 LUT4, 4,479 CCU2C, 853
+       TRELLIS_DPR16X4, 132 DP16KD, 130 MULT18X18D, 7 ODDRX1F, 6 DELAYG, 5 IDDRX1F
    * - Simulator
      - Verilator 5.046 with the flags of the RTL testbench, the generated code compiled with ``-O0``
    * - Test
      - ``smoke`` with ``+phy_reset_ignored``, seed 1
    * - Result
-     - PASS, 309 us simulated (12,360 core_clk cycles)
+     - PASS at c075777 from a clean checkout, 309 us simulated (12,360 core_clk cycles), run 44 s
    * - Wall time on 2 cores
      - 629 s from a clean build folder: synthesis 248 s, netlist writing 7 s, Verilator build 325 s (of which
        131 s C++ compile), run 47 s
 
-The figures are from the working tree of 2026-12-21. Before this flow the Verilator build of the
+The wall times are from the first passing run, on the working tree of the same day with 52,094 cells.
+Before this flow the Verilator build of the
 57,532-cell netlist of afef823 used the synthesis library's cell models and vector nets and compiled at
 ``-O2``. It produced 127 MB of C++ and had not finished compiling after 20 minutes, and its DP16KD cells were
 black boxes with undriven outputs. With the project's own models and single-bit nets the generated code is

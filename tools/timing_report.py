@@ -39,8 +39,61 @@ PAD_TYPES = {"TRELLIS_IO"}
 IO_LOGIC = {"IOLOGIC", "SIOLOGIC"}
 
 
+# pad groups of the external interfaces, for the routed figures of their budgets
+INTERFACES = ("sdram", "rgmii", "usb")
+
+
 class ReportError(Exception):
     pass
+
+
+def interface_group(cell_name):
+    for group in INTERFACES:
+        if group in cell_name:
+            return group
+    return None
+
+
+def interface_paths(report, cells, failures):
+    """Routed delays of the nets at each interface's pads, by kind of connection."""
+    io_cells = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC"}
+    paths = {}
+    # an out-of-context run has no pads
+    if not any(cell.get("type") == "TRELLIS_IO" for cell in cells.values()):
+        return []
+    for net in report["detailed_net_timings"]:
+        driver = net["driver"]
+        driver_type = cells.get(driver, {}).get("type")
+        for endpoint in net["endpoints"]:
+            sink_type = cells.get(endpoint["cell"], {}).get("type")
+            if driver_type not in io_cells and sink_type not in io_cells:
+                continue
+            group = interface_group(endpoint["cell"] if sink_type in io_cells else driver)
+            if group is None:
+                continue
+            if driver_type in io_cells and sink_type in io_cells:
+                kind = "pad to I/O register"
+            elif driver_type in io_cells:
+                kind = "I/O register to fabric"
+            elif endpoint["port"] == "LSR":
+                kind = "reset to I/O register"
+            elif endpoint["port"] == "T":
+                kind = "fabric to pad output enable"
+            elif sink_type == "TRELLIS_IO":
+                kind = "fabric to pad, no I/O register"
+                failures.append(f"{group} pad {endpoint['cell']} is driven from the fabric by {driver}")
+            else:
+                kind = "fabric to I/O register"
+            delay = endpoint["delay"]
+            low, high = (delay[0], delay[-1]) if isinstance(delay, list) else (delay, delay)
+            entry = paths.setdefault((group, kind), [low, high, 0])
+            entry[0] = min(entry[0], low)
+            entry[1] = max(entry[1], high)
+            entry[2] += 1
+    for group in INTERFACES:
+        if not any(key[0] == group for key in paths):
+            failures.append(f"no routed net at the {group} pads")
+    return sorted((group, kind, low, high, count) for (group, kind), (low, high, count) in paths.items())
 
 
 def clock_name(name):
@@ -253,6 +306,8 @@ def analyse(args):
     if len([name for name in clocks if name in expected]) > 1 and not any(bound is not None for *_, bound in bounded):
         failures.append("no clock crossing in the routed log of a design with several clocks")
 
+    interfaces = interface_paths(report, cells, failures)
+
     paths = []
     for path in report["critical_paths"]:
         segments = path.get("path")
@@ -271,7 +326,7 @@ def analyse(args):
         utilization.append((label, entry["used"], entry["available"]))
 
     return {
-        "clocks": rows, "paths": paths, "crossings": bounded,
+        "clocks": rows, "paths": paths, "crossings": bounded, "interfaces": interfaces,
         "utilization": utilization, "hold_endpoints": checked,
         "log_errors": log_errors, "failures": failures,
     }
@@ -299,6 +354,10 @@ def format_report(result, title):
     for launch, capture, delay, bound in result["crossings"]:
         limit = f"bound {bound:.2f} ns" if bound is not None else "no bound"
         out.append(f"  {launch} -> {capture}: {delay:.2f} ns, {limit}")
+    out.append("")
+    out.append("routed delays at the interface pads (ns), for the interface budgets")
+    for group, kind, low, high, count in result["interfaces"]:
+        out.append(f"  {group:<6} {kind:<32} {low:6.3f} to {high:6.3f}  {count} nets")
     if result["failures"]:
         out.append("")
         out.append("FAILED")

@@ -1,0 +1,101 @@
+Floorplan
+=========
+
+The subsystem is placed on the LFE5U-85F-7BG554C without region constraints. The placer puts each
+unit next to its hard blocks and pins, and the pin plan fixes the sides. This chapter derives that
+arrangement from the device's multiplier and block RAM rows and records why no unit is confined to a
+region.
+
+Device rows and pin sides
+-------------------------
+
+In nextpnr's grid of the device (tile rows y, counted from the top edge) the hard blocks sit in full
+rows that span the die:
+
+==================  =========================  ==========  ========================================
+Resource            Rows (y)                   Per row     Used by the subsystem
+==================  =========================  ==========  ========================================
+MULT18X18D          10, 34, 58                 52          130 of 156 (83%)
+DP16KD              22, 46, 70, 82             52          132 of 208 (63%)
+==================  =========================  ==========  ========================================
+
+The board fixes three pin sides at 3.3 V (:doc:`pins`): the RGMII PHY on the left (bank 6), the SDRAM on
+the right (banks 2 and 3) and the FT232H bridge on the top (banks 0 and 1).
+
+Demand by unit
+--------------
+
+====================================  ===========  ========  ==========================================
+Unit                                  Multipliers  DP16KD    Connects mostly to
+====================================  ===========  ========  ==========================================
+score engine with its generator (x2)  65           8         its page store, the multiplier rows
+page store (x2)                       0            36        its engine's key select
+memory path                           0            6         the SDRAM pins on the right
+host port                             0            6         the PHY pins on the left
+trace unit                            0            32        the probe buses, and the USB pins on top
+====================================  ===========  ========  ==========================================
+
+An engine needs more multipliers than one row holds with its generator (65 against 52), and a page
+store needs most of a block RAM row (36 of 52), so neither can be given a row of its own without the
+other units' blocks going elsewhere. The engines share the multiplier rows, and a page store spreads
+over two or three block RAM rows.
+
+Placement
+---------
+
+The picture below is the placement of the committed seed 1 of the netlist of 74966c9, which met every
+clock (``runs/2026-12-21-pnr-3``), drawn by ``tools/placement_png.py`` from the routed netlist. Engine 0
+is orange, engine 1 blue, the host port green, the memory path red, the trace unit purple and the pads
+and top level brown.
+
+.. image:: floorplan_placement.png
+
+The hard blocks of that route lie as follows (row y and count):
+
+==============================  ===============================  =================================
+Unit                            MULT18X18D                       DP16KD
+==============================  ===============================  =================================
+engine 0 with its generator     10: 18, 34: 26, 58: 21           46: 4, 70: 4
+page store 0                                                     70: 4, 82: 32
+engine 1 with its generator     10: 12, 34: 22, 58: 31           22: 1, 46: 6, 70: 1
+page store 1                                                     46: 19, 70: 17
+memory path                                                      22: 2, 46: 2, 70: 2
+host port                                                        46: 5, 70: 1
+trace unit                                                       22: 32
+==============================  ===============================  =================================
+
+The trace unit takes the top of the die next to the USB pins and most of the top block RAM row. The
+memory path's logic sits along the right edge next to the SDRAM pins, and the host port's receive and
+transmit logic at the left next to the PHY, with its command processor towards the middle, where the
+loads and steps leave for the memory path and the engines. The engines interleave in bands and share
+all three multiplier rows. Each page store takes most of one block RAM row and part of the next, below
+the trace unit's row, and its key path to its engine's multipliers runs in the cycles that the read
+pipeline gives it. Seed 4 of the same netlist, which also met every clock, places the two page stores
+in other rows but keeps the trace unit, the memory path and the host port where they are here.
+
+Region constraints that were tried
+----------------------------------
+
+Three sets of region constraints for the hard blocks were placed and routed with router1 and
+compared with the free placement of the same netlist and seed, by the arcs still unrouted after the
+same routing time (``runs/2026-12-21-congestion``; these routes shared the machine with other jobs).
+
+=========================================================  =========================================
+Constraint set                                             Arcs left, constrained against free
+=========================================================  =========================================
+every unit's multipliers and block RAMs in their own rows  163,853 against 111,806 after 785 s
+memory path, host port and trace block RAMs by their pins  127,961 against 101,583 after 1,620 s
+(trace at the bottom)
+the same with the trace block RAMs in the top row          140,945 against 105,053 after 1,510 s
+=========================================================  =========================================
+
+Confining an engine's 47 multipliers to one row and its page store to one block RAM row puts all of
+the engine's product and block RAM output nets into a few tile rows, which are the most congested
+wires of the device in every run (``runs/2026-12-21-congestion``). The free placement spreads them over
+more rows, so the flow uses no region constraint.
+
+A fourth set, the memory path's and the host port's block RAMs alone in regions next to their pins,
+was placed and routed in one full run at 74966c9 (seed 1). It routed in 2,155 s, where seed 1 without
+constraints took 6,443 s, but it missed sdram_clk by 0.416 ns on the SDRAM reset path to the
+command pads, and one seed cannot separate its effect from the spread between seeds (seed 4 without
+constraints routed in 2,516 s). It is not used.

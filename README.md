@@ -36,7 +36,7 @@ for the device and packs it. Full-size runs are outside CI:
 | `make model` | Murphi models of the protocols (needs the Debian package rumur) |
 | `make refmodel-full` | the bit-exact model over a full 32,768-key context against the reference |
 | `make tb-long` | full-length Verilator runs with the rates |
-| `make release` | place-and-route on the committed seed and three others, timing reports and bitstream |
+| `make release` | the model checks, the full-context model run, the long runs, coverage, the four-state run, the netlist smoke test, and place-and-route on the committed seed and three others with their timing reports, placement picture and bitstream |
 
 `build/` holds every output and is never committed.
 
@@ -47,62 +47,87 @@ Figures below name the commit and the run that produced them. Runs outside CI ar
 
 | Requirement or target | State | Figure | Commit, run |
 |---|---|---|---|
-| bit-exact model, bounds fixed before the score-path RTL | met | angle error 3.56e-4 rad (bound 6.0e-4), score 1.49e-2 log2 (3.0e-2), maximum 9.67e-3 (2.0e-2), sum 2.59e-3 relative (5.0e-3), 144 steps of 32,768 keys | 08e1995, `make refmodel-full` |
-| protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 62 s, page ring 203,328 states in 56 s, seven planted faults caught | 42090ed, `runs/2026-12-21-murphi.md` |
-| RTL matches the model bit for bit | met in simulation | unit benches: angle generator 30,508 checks, page store 419, score engine 2,961 with each clock-gate view; top level 27 of 27 CI runs | ef890f1, `make unit-test`, `make tb-top` |
-| a key cache loaded over Ethernet, scored by both engines, results back over Ethernet | met in simulation | every STEP_RESULT word compared with the model | ef890f1, `make tb-top` |
-| each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb pass | ef890f1, `make tb-top` |
-| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met on a full context, missed by 0.03% on growing decode | full 32,768-key context with full-rate loads: 5.0000 M keys/s, SDRAM 291.0 MB/s (58.2% of 500); decode with the key count growing by one a step: 4.9985 M keys/s, SDRAM 176.4 MB/s | ef890f1, `make tb-long`, `runs/2026-12-21-long.md` |
-| device fits, 100 pins on their banks, LVCMOS33 | met | 38,589 LUT cells, 28,809 flip-flops, 131 of 208 DP16KD, 130 of 156 MULT18X18D, 100 I/O | db231cb, `make flow-pack-check` |
-| core_clk 40 MHz on the device | met on one seed | 69.42 MHz, hold +0.237 ns | 79eba65, `runs/2026-12-21-pnr-1` |
-| rx_clk, tx_clk 125 MHz on the device | met on one seed | 188.15 and 130.92 MHz | 79eba65, `runs/2026-12-21-pnr-1` |
-| sdram_clk 125 MHz on the device | not met | 106.75 MHz (-1.368 ns); the failing path was changed in 8a175c4 and not yet rerouted | 79eba65, `runs/2026-12-21-pnr-1` |
-| every clock on the committed seed and one of three others | not met | only seed 1 routed | |
-| each unit alone, out of context, a third faster than its clock | met except the memory path's sdram_clk | score engine with its generator 75.6 MHz, angle generator 87.8, page store 115.6, host port core 78.2 / rx 184.5 / tx 180.2, trace 61.6 / usb 224.9, memory path core 80.5 against 53.3 MHz; memory path sdram_clk 139.2 MHz against 166.7 | unit commits 15a7500, d3350db, c95e9fc, c8e2b75; memory path at 0f19189, not remeasured after 8a175c4 |
-| clock crossings bounded in the routed delays | met on one seed | largest 2.09 ns against 8 ns | 79eba65, `runs/2026-12-21-pnr-1` |
-| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 11 minutes; three RTL faults and one constraint fault planted, each caught by its check | ef890f1 |
-| the testbench covers 90% of the RTL's lines | met | 93.4% of 2,725 line coverage points, lowest the trace unit at 54% to 75% | ef890f1, `make tb-coverage`, `runs/2026-12-21-coverage.md` |
-| a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks (found and fixed an unknown USB data bus) | a851609, `make top-four-state` |
-| the smoke test passes on the synthesized netlist | not run | `make tb-netlist-smoke` exists; the Verilator build of the 57,532-cell netlist had not finished after 20 minutes | |
+| bit-exact model, bounds fixed before the score-path RTL | met | angle error 3.56e-4 rad (bound 6.0e-4), score 1.49e-2 log2 (3.0e-2), maximum 9.67e-3 (2.0e-2), sum 2.59e-3 relative (5.0e-3), 144 steps of 32,768 keys | 08e1995, `make refmodel-full`; the same figures again at c075777 from a clean checkout |
+| protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 62 s, page ring 203,328 states in 56 s, seven planted faults caught | 42090ed, `runs/2026-12-21-murphi.md`; again at c075777 (59 s and 51 s), `make model` |
+| RTL matches the model bit for bit | met in simulation | unit benches 37,173 checks (angle generator 30,688, page store 419, score engine 3,033 with each clock-gate view); top level 35 of 35 CI runs | 9eef6cf, `make unit-test`, `make tb-top` in CI |
+| a key cache loaded over Ethernet, scored by both engines, results back over Ethernet | met in simulation | every STEP_RESULT word compared with the model | c075777, `make tb-top` |
+| each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb and trace_usb_reset (USB reset in mid-drain) pass | c075777, `make tb-top` |
+| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 290.8 MB/s, 58.2% of 500) and on decode with the key count growing by one a step (SDRAM 176.4 MB/s) | c075777, `make tb-long`, `runs/2026-12-21-release.md` |
+| shortest step at full rate | 16 keys for a step queued behind the running one, 96 keys for steps streamed over the link | short_steps, short_steps_fed pass; below 16 keys, 13 idle cycles at 15 keys | c075777, `make tb-top`, `doc/score_engine.rst` |
+| device fits, 100 pins on their banks, LVCMOS33 | met | 39,111 LUT cells (46.8%), 23,175 flip-flops, 853 LUT RAM, 132 of 208 DP16KD, 130 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6 | netlist of 74966c9, `make flow-seeds`, `runs/2026-12-21-pnr-3` |
+| every clock, hold too, on the committed seed and one of three others | met on seeds 1 (committed) and 4; seed 3 still routing at this commit; seed 2 stopped unfinished | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 60.19 / 138.77 / 192.42 / 201.45 / 207.17, hold +0.372 ns; seed 4 62.77 / 131.42 / 193.57 / 193.87 / 234.85, hold +0.372 ns; seed 3 had 19,183 of 176,962 arcs left after 8,049 s of routing; seed 2 stopped after 4,234 s with 99,267 arcs left | netlist of 74966c9 with the flow of cf60def, `runs/2026-12-21-pnr-3` |
+| each unit alone, out of context, a third faster than its clock | met except the host port's tx_clk on one of three seeds | score engine with its generator 76.1 MHz, angle generator 85.4, page store 104.2, host port core 81.2 / rx 176.2 / tx 181.7 (seed 3: tx 164.8 against 166.7), trace 61.6 / usb 224.9, memory path core 113.4 / sdram 185.5 (seeds 2 and 3: 175.0, 177.8) against 53.3 and 166.7 MHz | engine and store 52b4fef, generator a0d7585, host 2de17db, memory path 74966c9, trace c8e2b75 |
+| clock crossings bounded in the routed delays | met on seeds 1 and 4 | largest 1.91 ns against 8.0 ns (seed 4); the report fails any crossing above one period of the faster clock | netlist of 74966c9, `runs/2026-12-21-pnr-3` |
+| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 22 min 50 s, on a machine shared with one place-and-route run; four planted faults (three RTL, one constraint) each caught | 9eef6cf |
+| the testbench covers 90% of the RTL's lines | met | 98.4% of 2,847 line coverage points; the trace unit 98.9%, the lowest unit the angle generator at 96.3% | c075777, `make tb-coverage`, `runs/2026-12-21-release.md` |
+| a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks, on the RTL as written | c075777, `make top-four-state` |
+| the smoke test passes on the synthesized netlist | met | smoke passes on the 52,051-cell netlist of the subsystem, 309 us simulated, Verilator build about 5 minutes | c075777, `make tb-netlist-smoke`, `runs/2026-12-21-release.md`, `doc/verification.rst` |
+| the bitstream packs from the committed seed's route | met | 1,284,371 bytes, compressed | netlist of 74966c9, `make flow-pack` |
+
+`make release` has not yet been run as one command from a clean checkout of one commit, so the
+release is not tagged. Its simulation and model targets ran from a clean export of c075777
+(`runs/2026-12-21-release.md`) and its place-and-route targets from a clean export of 74966c9
+(`runs/2026-12-21-pnr-3`). The RTL of the current commit differs from 74966c9 only by a rewrite of
+one expression in `rtl/engine/dot_product_array.sv`, proven equal with Yosys's equivalence checker
+(645b9aa), and from c075777 by the reverted pad reset flop of known issue 2.
 
 ## Known issues
 
-1. sdram_clk missed 125 MHz in the only completed full place-and-route (106.75 MHz). The path that
-   failed, the bridge FIFO's write-side arithmetic, was restructured afterwards; the full design has
-   not been routed since, so the fix is unconfirmed on the device.
-2. Routing the full design with router1 took about an hour, because the unconstrained placer
-   interleaved the two engines across the die. A floorplan of multipliers and block RAMs by unit is in
-   the flow (`flow/floorplan.py`); its first routed run was not finished when this status was written.
-3. Only seed 1 has been routed. The release criterion of the committed seed and one of three others,
-   all four reported, is open.
-4. Query rotation takes 265 cycles of the angle generator against the 256 that would hide it behind a
-   16-key step, and a queue slot frees only when its result has left, so steps shorter than about 40
-   keys back to back do not reach 16 cycles a key (31.8 cycles a key measured for steps of 1 to 33
-   keys in the engine unit bench). Steps of 40 keys or more run at exactly 16 cycles a key.
-5. The decode run with a key count growing by one a step measured 4.9985 M keys/s against 5.0 M keys/s.
-   The rate is taken from result arrival at the host, which is good to about 0.1%, so the shortfall is
-   not proven, but the test stays a failure.
-6. The SDRAM, RGMII and FT232H interface budgets rest on assumed figures (marked in each chapter): the
-   IS42S32160F AC table beyond tAC and the ECP5 generic I/O figures were not available. The
-   testbench's pad delays are the memory path budget's assumed 3.5 ns out and 0.9 ns in.
-7. The smoke test has not been run on the synthesized netlist: its Verilator build takes over 20
-   minutes and did not finish in this session, and the models of MULT18X18D, IDDRX1F, ODDRX1F and
-   DELAYG in `flow/netlist_cells.sv` have only been checked on a small test top. The four-state Icarus run compiles copies
-   of four engine files rewritten by `tools/icarus_sources.py` into equivalent forms, because Icarus 13
-   rejects named struct patterns, field selects of array elements outside a process and a genvar in a
-   port expression; the RTL itself could be written in those forms instead. Four-state runs exist for the trace unit (`make trace-four-state`).
-8. The device view of the clock gate passes the clock, because nextpnr does not time through a DCCA.
-   The engines and trace capture therefore run ungated on the device. The engine bench passes with
-   both gate views.
-9. Multipliers: 130 of 156 (47 per engine, 18 per angle generator) against 116 estimated, because the
-   score scaling and softmax take 7 per engine and the seed evaluator builds its phase multiply from 3.
-   Block RAMs: 4 per angle generator against 1.
-10. The trace unit's bench was written by the same author as the unit. No top-level trace test exists.
-11. No independent unit bench exists for the host port and the memory path; they are tested through the
-    top-level testbench.
-12. The host port does not check UDP checksums of requests and supports 1000 Mb/s only.
-13. The memory path alone reaches 139.2 MHz on sdram_clk out of context, short of the 166.7 MHz that
-    leaves a third of margin. The remaining limit is the block RAM's clock-to-output into the bridge
-    FIFO's first register, which the device's output register would remove.
-14. CI runs the top-level tests with the PHY reset pin ignored, except `smoke_phy_reset`, because the
+1. Place-and-route takes 53 minutes to more than two hours a seed (seed 4 3,201 s, seed 1 7,199 s,
+   seed 3 still routing after 8,049 s of routing, seed 2 stopped after 4,234 s with 99,267 of 177,224
+   arcs left), against the aim of well under two hours, so four seeds side by side do not land within
+   a working day. Router2 stalls at about 12,000 overused wires. The remaining congestion is at the
+   multiplier outputs in the multiplier rows, which are 83% used (`runs/2026-12-21-congestion`). The
+   runs shared the machine with simulations, which slows nextpnr. Two of the four seeds therefore have
+   no result.
+2. The SDRAM domain reset to the command pads' I/O registers is the worst sdram_clk path of seed 4
+   (7.61 ns against 8.0 ns). Giving the pads a reset flop of their own (c075777) was reverted for this
+   release because its routes could not finish in time (`runs/2026-12-21-pnr-3`).
+3. Back-to-back steps of 16 keys run at 16 cycles a key only when the next step is already queued
+   behind the running one. Over the link, a step request takes 8.98 us on the wire and the queue holds
+   two steps, so a stream of steps sent as results arrive needs about 80 keys a step (96 is the CI
+   figure, `short_steps_fed`); a continuous stream of short steps would need a third held step or a
+   query upload that does not wait for a free slot. When one load releases both engines, the second
+   16-key step of each waits 64 cycles for its first page, because the memory path fills the four
+   requested pages one after another.
+4. The SDRAM, RGMII and FT232H interface budgets rest on assumed pad, I/O cell and clock-insertion
+   figures (marked in each chapter), because the IS42S32160F AC table beyond tAC and the ECP5 generic
+   I/O figures were not available, and nextpnr times neither the pads nor the clock trees. The routed
+   figures that nextpnr does report at the pads are in the budgets.
+5. The netlist smoke test runs the subsystem synthesized alone, not the placed `attn_fpga_top`, with
+   zero delay, and its cell models (`flow/netlist_cells.sv`) are checked against the project's own
+   reading of the device behaviour, because the Lattice usage guides were not available. The trace
+   tests need the RTL hierarchy and do not run on the netlist.
+6. The device view of the clock gate passes the clock, because nextpnr does not time through a DCCA
+   (`doc/clocks_resets.rst`). The engines and trace capture run ungated on the device.
+7. Multipliers: 130 of 156 (47 per engine, 18 per angle generator) against 104 in the requirements'
+   estimate, because score scaling and the softmax take 7 per engine and the seed evaluator 5. Block
+   RAMs: 4 per angle generator against 1. The host port takes 4,344 logic cells against its estimate
+   of 4,000. The 83% use of the multipliers is what still congests the multiplier rows
+   (`runs/2026-12-21-congestion`).
+8. Out of context the host port's tx_clk path from the crossing's synchronized write pointer through
+   `word_ready` to the read-pointer enable reaches 164.8 MHz on seed 3 against 166.7 MHz (seeds 1 and
+   2: 181.7, 182.4).
+9. The memory path has no unit bench of its own in the repository. The latency and bandwidth figures
+   in its chapter come from a bench that is not kept, whose data checks no longer pass since the read
+   capture moved one edge earlier. The bridge FIFO and the host port's UDP check have benches; the
+   rest of both units is tested through the top-level testbench.
+10. The host port runs at 1000 Mb/s only (`doc/host_port.rst`).
+11. CI runs the top-level tests with the PHY reset pin ignored, except `smoke_phy_reset`, because the
     port holds the PHY in reset for 13.1 ms.
+12. In most top-level tests the first key load after bring-up is resent once, after the host agent's
+    100 us time-out. The bring-up does not wait for STATUS[6] (memory ready); that this is the cause
+    has not been confirmed.
+13. Parts of the trace specification are open: whether the arm write's own cycle counts in the 8 cycles
+    before storing starts (the tests accept either), the latency of a software trigger or a stop, the
+    crossing FIFO's content after an abort and the read-back of TRACE_CONTROL bits 0 to 3. A stop during
+    arming, a core reset in mid-drain, `trigger_in[0]` as a selected event and wrap-count saturation are
+    not reached by the top-level tests.
+14. The DP16KD output register and the MULT18X18D register behaviour that the design relies on are
+    checked only against the project's own cell models.
+15. The rate monitor counts a step as continuing a run only when it was queued 257 cycles before the
+    previous step's last key, from a 256-cycle rotation (the generator's is 238), so steps queued 239
+    to 256 cycles ahead are not checked. It reaches the engines by instance names that the
+    specification does not fix.
+16. CI takes about 23 minutes against its aim of 20. Most of it is the planted-fault check, which
+    rebuilds the top-level testbench for each RTL fault (up to 1,042 s for one).
