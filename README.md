@@ -58,7 +58,7 @@ Figures below name the commit and the run that produced them. Runs outside CI ar
 | every clock, hold too, on the committed seed and one of three others | met on seeds 1 (committed) and 4; seed 3 still routing at this commit; seed 2 stopped unfinished | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 60.19 / 138.77 / 192.42 / 201.45 / 207.17, hold +0.372 ns; seed 4 62.77 / 131.42 / 193.57 / 193.87 / 234.85, hold +0.372 ns; seed 3 had 19,183 of 176,962 arcs left after 8,049 s of routing; seed 2 stopped after 4,234 s with 99,267 arcs left | netlist of 74966c9 with the flow of cf60def, `runs/2026-12-21-pnr-3` |
 | each unit alone, out of context, a third faster than its clock | met except the host port's tx_clk on one of three seeds | score engine with its generator 76.1 MHz, angle generator 85.4, page store 104.2, host port core 81.2 / rx 176.2 / tx 181.7 (seed 3: tx 164.8 against 166.7), trace 61.6 / usb 224.9, memory path core 113.4 / sdram 185.5 (seeds 2 and 3: 175.0, 177.8) against 53.3 and 166.7 MHz | engine and store 52b4fef, generator a0d7585, host 2de17db, memory path 74966c9, trace c8e2b75 |
 | clock crossings bounded in the routed delays | met on seeds 1 and 4 | largest 1.91 ns against 8.0 ns (seed 4); the report fails any crossing above one period of the faster clock | netlist of 74966c9, `runs/2026-12-21-pnr-3` |
-| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 22 min 50 s, on a machine shared with one place-and-route run; four planted faults (three RTL, one constraint) each caught | 9eef6cf |
+| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 23 min 20 s (22 min 50 s at 9eef6cf), on a machine shared with one place-and-route run; four planted faults (three RTL, one constraint) each caught | 29048f4 |
 | the testbench covers 90% of the RTL's lines | met | 98.4% of 2,847 line coverage points; the trace unit 98.9%, the lowest unit the angle generator at 96.3% | c075777, `make tb-coverage`, `runs/2026-12-21-release.md` |
 | a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks, on the RTL as written | c075777, `make top-four-state` |
 | the smoke test passes on the synthesized netlist | met | smoke passes on the 52,051-cell netlist of the subsystem, 309 us simulated, Verilator build about 5 minutes | c075777, `make tb-netlist-smoke`, `runs/2026-12-21-release.md`, `doc/verification.rst` |
