@@ -95,6 +95,10 @@ FLOW_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --ro
   --detailed-timing-report
 FLOW_SEED := 1
 FLOW_OTHER_SEEDS := 2 3 4
+
+# a seed still routing after three hours is stopped and reported as failed, so
+# that a release run always ends with all four seeds in its report
+FLOW_PNR_LIMIT := 10800
 FLOW_RUN := $(FLOW_DIR)/seed_$(FLOW_SEED)
 
 flow-pnr: $(FLOW_DIR)/pins.ok $(FLOW_RUN)/timing.json
@@ -106,7 +110,7 @@ flow-seeds: $(FLOW_DIR)/pins.ok $(foreach seed,$(FLOW_SEED) $(FLOW_OTHER_SEEDS),
 	  --summary $(foreach seed,$(FLOW_SEED) $(FLOW_OTHER_SEEDS),$(FLOW_DIR)/seed_$(seed))
 
 $(FLOW_DIR)/seed_%/pnr.stamp: $(FLOW_DIR)/attn.json flow-force
-	@$(FLOW_STAMP) $@ --setting "$(FLOW_PNR) --seed $*" --setting "$(NEXTPNR_VERSION)" \
+	@$(FLOW_STAMP) $@ --setting "$(FLOW_PNR) --seed $* --limit $(FLOW_PNR_LIMIT)" --setting "$(NEXTPNR_VERSION)" \
 	  $(FLOW_DIR)/attn.json $(FLOW_LPF)
 
 # The run is recorded even when nextpnr fails, so that flow-seeds can report
@@ -114,10 +118,12 @@ $(FLOW_DIR)/seed_%/pnr.stamp: $(FLOW_DIR)/attn.json flow-force
 $(FLOW_DIR)/seed_%/nextpnr.log: $(FLOW_DIR)/seed_%/pnr.stamp
 	rm -f $@ $(@D)/report.json $(@D)/routed.json $(@D)/attn.config
 	start=$$(date +%s); \
-	$(FLOW_PNR) --seed $* --json $(FLOW_DIR)/attn.json $(addprefix --lpf ,$(FLOW_LPF)) \
+	timeout $(FLOW_PNR_LIMIT) $(FLOW_PNR) --seed $* --json $(FLOW_DIR)/attn.json $(addprefix --lpf ,$(FLOW_LPF)) \
 	  --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/attn.config \
 	  -q -l $@.partial > /dev/null 2>&1; \
-	echo "nextpnr exit $$?, $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
+	status=$$?; elapsed=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 124 ]; then echo "nextpnr stopped at the $(FLOW_PNR_LIMIT) s limit" > $(@D)/runtime.txt; \
+	else echo "nextpnr exit $$status, $$elapsed s" > $(@D)/runtime.txt; fi
 	test -f $@.partial || echo "ERROR: nextpnr wrote no log" > $@.partial
 	mv $@.partial $@
 

@@ -12,6 +12,8 @@ SDC_CLOCK = re.compile(r"^\s*create_clock\s+-period\s+([\d.]+)\s+(?:-name\s+\S+\
 FMAX_LINE = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'(.+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)$")
 DELAY_LINE = re.compile(r"^Info: Max delay (.+?)\s+-> (.+?)\s*: (-?[\d.]+) ns$")
 ROUTED_MARK = "Info: Routing complete."
+ROUTING_TOTAL = re.compile(r"^Info: Routing (\d+) arcs\.$")
+ROUTER1_PROGRESS = re.compile(r"^Info:\s+(\d+) \|\s+\d+\s+\d+ \|\s+\d+\s+\d+ \|\s+(\d+)\|\s+[\d.]+\s+([\d.]+)\|$")
 
 RESOURCES = [
     ("LUT", "TRELLIS_COMB"),
@@ -195,6 +197,27 @@ def log_only(path):
                 rows[clock_name(match.group(1))] = (clock_name(match.group(1)), target, achieved,
                                                     1000.0 / target - 1000.0 / achieved, None, "FAIL")
     return [rows[name] for name in sorted(rows)]
+
+
+def routing_progress(path):
+    """Arcs still unrouted at the last progress line of a route that did not finish."""
+    total = left = spent = None
+    if os.path.exists(path):
+        for line in open(path, errors="replace"):
+            line = line.rstrip("\n")
+            if line == ROUTED_MARK:
+                return None
+            match = ROUTING_TOTAL.match(line)
+            if match:
+                total = int(match.group(1))
+            match = ROUTER1_PROGRESS.match(line)
+            if match:
+                left, spent = int(match.group(2)), float(match.group(3))
+    if total is None:
+        return "routing not started"
+    if left is None:
+        return f"routing of {total} arcs started, no progress line"
+    return f"routing unfinished, {left} of {total} arcs left after {spent:.0f} s"
 
 
 def analyse(args):
@@ -445,11 +468,17 @@ def main():
         result = analyse(args)
     except (ReportError, KeyError, ValueError, TypeError, IndexError) as error:
         print(f"timing_report: {error}", file=sys.stderr)
+        failures = [str(error)]
+        if args.log:
+            progress = routing_progress(args.log)
+            if progress:
+                failures.append(progress)
+                print(f"timing_report: {progress}", file=sys.stderr)
         if args.output:
-            record = {"clocks": log_only(args.log), "failures": [str(error)]}
+            record = {"clocks": log_only(args.log), "failures": failures}
             json.dump(record, open(os.path.join(args.output, "timing.json"), "w"), indent=1)
             open(os.path.join(args.output, "timing.txt"), "w").write(
-                f"{args.title}\n\nFAILED\n  {error}\n")
+                f"{args.title}\n\nFAILED\n" + "".join(f"  {failure}\n" for failure in failures))
         return 1
     text = format_report(result, args.title)
     sys.stdout.write(text)
