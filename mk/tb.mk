@@ -10,9 +10,11 @@ TB_LISTS := tests/cases/top/ci.txt
 TB_LONG_LISTS := tests/cases/top/long.txt
 SEED ?= 1
 
-# -O2 for the generated code too, and never a host-specific -march
+# -O2 for the generated design code, the test code as tb/top/build_flags.mk sets it, and never a
+# host-specific -march
 TB_VERILATOR_FLAGS := --binary --timing --assert -O2 --sched-zero-delay --x-initial unique --timescale 1ps/1ps -j 2 \
-  -Itb/top -Imodel --top-module tb_top -CFLAGS "-O2 -std=c++17" -MAKEFLAGS "OPT_FAST=-O2"
+  -Itb/top -Imodel --top-module tb_top -CFLAGS "-std=c++17" \
+  -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2 -f $(CURDIR)/tb/top/build_flags.mk"
 
 .PHONY: tb-top tb-top-test tb-long tb-coverage tb-build
 
@@ -23,7 +25,7 @@ $(TB_BUILD)/rtl_files.f: $(TB_RTL_LISTS) mk/tb.mk | $(TB_BUILD)
 	cat $(TB_RTL_LISTS) | awk 'NF && !seen[$$0]++' > $@
 
 $(TB_BUILD)/obj/tb_top: $(TB_BUILD)/rtl_files.f $(shell cat $(TB_RTL_LISTS) 2>/dev/null) $(TB_SOURCES) $(TB_HEADERS) \
-    $(TB_MODEL) tb/top/tb.vlt
+    $(TB_MODEL) tb/top/tb.vlt tb/top/build_flags.mk
 	verilator $(TB_VERILATOR_FLAGS) -Mdir $(TB_BUILD)/obj -o tb_top tb/top/tb.vlt -f $(TB_BUILD)/rtl_files.f \
 	  $(TB_SOURCES) $(TB_MODEL)
 
