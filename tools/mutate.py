@@ -34,6 +34,13 @@ OPERATORS = [
 RTL_CHECK = "make tb-top"
 CONSTRAINT_CHECK = "make flow-constraints-check"
 
+# a failing check counts only when its log shows that the check itself failed, not its build
+CAUGHT_EVIDENCE = {
+    RTL_CHECK: re.compile(r"^\d+ passed, [1-9]\d* failed$", re.MULTILINE),
+    CONSTRAINT_CHECK: re.compile(r"^(?:\S+ \S+ differ: byte \d+|constraints: \d+ clocks and \d+ pins checked, [1-9]\d* errors)",
+                                 re.MULTILINE),
+}
+
 
 def repository_root():
     return subprocess.check_output(["git", "rev-parse", "--show-toplevel"], text=True).strip()
@@ -162,7 +169,8 @@ def run_one(row, keep):
         with open(path, "w") as handle:
             handle.write("\n".join(lines))
         started = time.time()
-        result = subprocess.run(row["check"], shell=True, cwd=workspace,
+        # a mutant counts as caught at its first failing run
+        result = subprocess.run(row["check"], shell=True, cwd=workspace, env=dict(os.environ, TB_FAIL_FAST="1"),
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         elapsed = time.time() - started
         log = os.path.join(os.environ.get("MUTATION_LOG_DIR", workspace), f"mutant{row['id']}.log")
@@ -170,7 +178,13 @@ def run_one(row, keep):
         with open(log, "w") as handle:
             handle.write(result.stdout)
         if result.returncode != 0:
-            return "caught", f"check failed with exit {result.returncode} after {elapsed:.0f} s ({log})"
+            evidence = CAUGHT_EVIDENCE.get(row["check"])
+            if evidence is None:
+                return "error", f"no rule for what a failing {row['check']} shows"
+            shown = evidence.search(result.stdout)
+            if shown is None:
+                return "error", f"check failed with exit {result.returncode} but did not run to a verdict ({log})"
+            return "caught", f"{shown.group(0)} after {elapsed:.0f} s ({log})"
         return "missed", f"check passed after {elapsed:.0f} s ({log})"
     finally:
         if not keep:

@@ -15,6 +15,7 @@ jobs=${TB_JOBS:-2}
 TB_COVERAGE=${TB_COVERAGE:-}
 TB_PLUSARGS=${TB_PLUSARGS:-}
 wall_limit=${TB_WALL_LIMIT:-1200}
+TB_FAIL_FAST=${TB_FAIL_FAST:-}
 
 if [ ! -x "$binary" ]; then
   echo "testbench binary $binary missing"
@@ -67,11 +68,16 @@ run_one() {
     verdict="$verdict [$simulator_errors simulator error lines]"
   fi
   echo "$verdict ($((SECONDS - start)) s)"
+
+  # exit 255 makes xargs start no further run once the running ones end
+  if [ -n "$TB_FAIL_FAST" ] && [ "${verdict#FAIL}" != "$verdict" ]; then
+    return 255
+  fi
 }
 export -f run_one
-export binary log_dir seed wall_limit TB_COVERAGE TB_PLUSARGS
+export binary log_dir seed wall_limit TB_COVERAGE TB_PLUSARGS TB_FAIL_FAST
 
-echo "$runs" | xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' _ | tee "$log_dir/summary.txt"
+echo "$runs" | xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' _ 2> /dev/null | tee "$log_dir/summary.txt"
 
 passed=$(grep -c '^PASS' "$log_dir/summary.txt")
 failed=$(grep -c '^FAIL' "$log_dir/summary.txt")
