@@ -201,7 +201,12 @@ status 0 once its last word is written. Acknowledgements are cumulative and in o
 sequence was already accepted (serial-number order, before LOAD_EXPECTED) is never written again and
 is answered at once with status 1. A load beyond LOAD_EXPECTED is dropped and answered with status 2.
 After a dropped link or a lost receive clock the host resends from the load after the acknowledged
-one. A load is written as soon as its frame is received, whatever its length, so a single-key load
+one.
+
+After a reset of the core or sdram domain the host waits for STATUS[6] (memory ready) before its first
+load. The SDRAM's power-up wait keeps it low for about 200 us. A load received earlier is held in the
+port until the memory path is ready, and frames that arrive meanwhile can be dropped when the receive
+FIFO fills. They are then recovered by the resend rule above. A load is written as soon as its frame is received, whatever its length, so a single-key load
 followed by a dependent step completes with no further traffic.
 
 A step is accepted if its engine holds fewer than two steps, and is answered with exactly one

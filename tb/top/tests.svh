@@ -133,6 +133,18 @@
     finish_step(step, expected_status);
   endtask
 
+  // STATUS[6] rises after the SDRAM's power-up wait, about 200 us after reset
+  task automatic wait_memory_ready(input longint limit_ps = 500_000_000);
+    longint deadline = $time + limit_ps;
+    logic [31:0] value;
+    agent.read_register(STATUS, value);
+    while (!value[6] && $time < deadline) begin
+      #5_000_000;
+      agent.read_register(STATUS, value);
+    end
+    tb_check(value[6] === 1'b1, "bring-up: STATUS[6] memory ready still low");
+  endtask
+
   task automatic bring_up();
     bit resolved;
     wait (pll_locked == 3'b111 && reset_button_n);
@@ -142,6 +154,7 @@
       if (attempt > 0) tb_note($sformatf("bring-up: ARP attempt %0d", attempt + 1));
       agent.arp(resolved);
     end
+    wait_memory_ready();
   endtask
 
   task automatic wait_idle_engines(input longint limit_ps = 50_000_000);
