@@ -37,7 +37,7 @@ CONSTRAINT_CHECK = "make flow-constraints-check"
 # a failing check counts only when its log shows that the check itself failed, not its build
 CAUGHT_EVIDENCE = {
     RTL_CHECK: re.compile(r"^\d+ passed, [1-9]\d* failed$", re.MULTILINE),
-    CONSTRAINT_CHECK: re.compile(r"^(?:\S+ \S+ differ: byte \d+|constraints: \d+ clocks and \d+ pins checked, [1-9]\d* errors)",
+    CONSTRAINT_CHECK: re.compile(r"^(?:\S+ \S+ differ: (?:byte|char) \d+|constraints: \d+ clocks and \d+ pins checked, [1-9]\d* errors)",
                                  re.MULTILINE),
 }
 
