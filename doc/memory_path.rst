@@ -260,6 +260,11 @@ the reset keeps the words already written and poisons the rest of its pairs. The
 command was accepted before the reset are still taken from the host port and dropped, so the host
 port's data stream stays aligned.
 
+The memory path registers ``sdram_rst_n`` once on ``sdram_clk`` and resets its sdram domain, the
+command pads included, from that register, so assertion and release take effect one edge after the
+port. The register drives all 600 reset pins of the domain and is placed among them. ``sdram_rst_n``
+is asserted synchronously, so the register adds no asynchronous change.
+
 ``memory_ready``, ``load_command_ready`` and ``fetch_ready`` are low while either domain is in reset and
 until the handshake and, after an sdram reset, the initialisation are complete. A request held from the
 first cycle after a reset ends is taken as soon as ``memory_ready`` rises. After a core reset the

@@ -376,7 +376,8 @@ zero after power-up, one per page fetched.
        write, a load and a step
      - host port
 
-Every test waits for the PHY to leave reset before its first ARP request. The CI list runs the smoke test
+Every test waits for the PHY to leave reset before its first ARP request, and after the ARP reply for
+STATUS[6] (memory ready) before its first load, as host software must. The CI list runs the smoke test
 three times: with the PHY reset pin ignored (as in every other CI test, which would otherwise spend the
 device's 13.1 ms PHY reset first), honouring the pin, and with random initial values in every flop.
 
@@ -446,7 +447,11 @@ Running
 
 ``SEED=<n>`` changes the inputs, and ``TB_PLUSARGS`` adds plusargs to every run of a list (for example
 ``TB_PLUSARGS=+sdram_phase_ps=5500``). Logs go to ``build/tb/logs``. The build uses Verilator with ``--timing
---assert -O2`` and the generated code is compiled with ``-O2``. Two lint rules are waived for testbench files
+--assert -O2``. The generated code of the design and the models is compiled with ``-O2`` and the testbench's
+own class with ``-O0`` (``tb/top/build_flags.mk``), because that class holds every test in one coroutine,
+which gcc took about 13 minutes to compile at ``-O2``. The build then takes about 2 minutes and the runs
+are as fast within 10%. With ``TB_FAIL_FAST=1`` the run script starts no further run after the first
+failure, which the planted-fault check uses. Two lint rules are waived for testbench files
 only, in ``tb/top/tb.vlt`` (width expansion and truncation). The run script passes
 ``+verilator+error+limit`` so that SDRAM model and RTL assertion errors are counted instead of ending the run,
 and it fails any run whose log holds ``%Error``, has no verdict line, or passes its wall-clock limit.
@@ -517,6 +522,18 @@ The netlist run leaves the following unchecked:
   models.
 - The netlist is the subsystem's own synthesis, not the netlist of ``attn_fpga_top`` that is placed and
   routed.
+
+Planted faults
+--------------
+
+``make mutation-check`` (in CI) applies each live row of ``tests/mutations.csv`` to a copy of the tracked
+files and runs the row's check there: ``make tb-top`` for a fault in the RTL, ``make flow-constraints-check``
+for one in the constraints. ``tools/mutate.py draw`` picks the lines and draws each fault from a fixed list of
+operators, and later draws only add rows. A row follows its line by the recorded anchor text, and a row whose
+anchor or operator no longer applies is an error. A fault counts as caught only when the check's log shows
+the check itself failing, a summary with at least one failed run or a constraint error, so a copy that does
+not build is an error and not a catch. The top-level runs stop at the first failing run
+(``TB_FAIL_FAST=1``). Each of the three RTL faults then takes about 2.5 minutes, most of it the build.
 
 Not covered
 -----------

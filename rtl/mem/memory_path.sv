@@ -61,13 +61,20 @@ module memory_path
   logic core_fifo_rst_n, core_up;
   logic sdram_fifo_rst_n, sdram_up, sdram_idle, initialized, initialized_synced;
 
+  // the domain reset is registered once more so that the flop driving its 600 reset pins is
+  // placed among them and the net from the synchronizer has a whole cycle. The reset is
+  // asserted on an sdram_clk edge, so this only delays assertion and release by one edge.
+  logic domain_rst_n;
+
+  always_ff @(posedge sdram_clk) domain_rst_n <= sdram_rst_n;
+
   bridge_reset bridge (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .core_fifo_rst_n(core_fifo_rst_n),
     .core_up(core_up),
     .sdram_clk(sdram_clk),
-    .sdram_rst_n(sdram_rst_n),
+    .sdram_rst_n(domain_rst_n),
     .sdram_idle(sdram_idle),
     .sdram_fifo_rst_n(sdram_fifo_rst_n),
     .sdram_up(sdram_up)
@@ -231,7 +238,7 @@ module memory_path
 
   sdram_controller #(.POWER_UP(POWER_UP)) controller (
     .clk(sdram_clk),
-    .rst_n(sdram_rst_n),
+    .rst_n(domain_rst_n),
     .power_rst_n(sdram_power_rst_n),
     .bridge_up(sdram_up),
     .idle(sdram_idle),
@@ -267,7 +274,7 @@ module memory_path
   // which the part asks for during its power-up wait and which is a legal idle state at any time
   io_out_reg #(.WIDTH(24), .RESET_VALUE({1'b1, 4'b1111, 2'b00, 13'd0, 4'b1111})) command_out (
     .clk(sdram_clk),
-    .rst_n(sdram_rst_n),
+    .rst_n(domain_rst_n),
     .data({command_cke, command_cs_n, command_ras_n, command_cas_n, command_we_n,
            command_ba, command_address, command_dqm}),
     .pad({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
