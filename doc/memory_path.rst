@@ -24,7 +24,8 @@ Port                             Dir  Width  Function
 ``core_rst_n``                   in   1      core reset, asynchronous assert
 ``sdram_clk``                    in   1      125 MHz controller clock
 ``sdram_clk_forward``            in   1      PLL B output at the forwarded phase, clocks only ``sdram_clk_out``
-``sdram_rst_n``                  in   1      sdram reset, asynchronous assert
+``sdram_rst_n``                  in   1      sdram reset, asserted and released on sdram_clk edges
+``sdram_power_rst_n``            in   1      board reset alone, on sdram_clk, starts the power-up wait
 ``load_command_valid``           in   1      load command offered
 ``load_command_ready``           out  1      load command taken when both are high
 ``load_command_sequence``        in   32     load sequence number
@@ -43,6 +44,7 @@ Port                             Dir  Width  Function
 ``load_write_event_page``        out  15     page of that load
 ``load_write_event_first_slot``  out  5      first slot of that load
 ``load_write_event_count``       out  6      key count of that load
+``load_write_event_sequence``    out  32     sequence of that load
 ``memory_ready``                 out  1      bridge up and SDRAM initialised
 ``memory_reset_event``           out  1      one cycle when an sdram reset dropped accepted loads
 ``fetch_valid``                  in   2      page fetch offered, per engine
@@ -166,8 +168,9 @@ controller keeps a five-word queue in front of the write port.
 SDRAM controller
 ----------------
 
-After ``sdram_rst_n`` the controller waits ``POWER_UP`` cycles with the clock running, CKE high and DQM
-high, then issues PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE REGISTER with 0x233 (burst
+After ``sdram_rst_n`` the controller initialises the SDRAM. After a board reset
+(``sdram_power_rst_n``) it first waits ``POWER_UP`` cycles with the clock running, CKE high and DQM high.
+After any other sdram reset it skips that wait. It then issues PRECHARGE ALL, eight AUTO REFRESH commands and LOAD MODE REGISTER with 0x233 (burst
 length 8, sequential, CAS latency 3, single-location writes). ``memory_ready`` rises once this is done
 and the bridge is up.
 
@@ -213,13 +216,14 @@ Read data is captured in ``io_in_reg`` on ``sdram_clk`` four edges after the REA
 Latencies
 ---------
 
-Measured in simulation of the memory path alone with an idle SDRAM, at commit 74966c9.
+Measured by the memory path's bench (``make mem-path-test``) with an idle SDRAM, at every phase of the
+two clocks.
 
 ===============================================================  =====================
 From and to                                                      Cycles of core_clk
 ===============================================================  =====================
-``fetch_ready`` to the first page-store write                    10
-``fetch_ready`` to ``page_fill_done_valid``                      170
+``fetch_ready`` to the first page-store write                    11
+``fetch_ready`` to ``page_fill_done_valid``                      171
 last load word to ``load_done_valid``, 1-key load                12
 last load word to ``load_done_valid``, 32-key load               101
 ===============================================================  =====================
@@ -269,8 +273,9 @@ is asserted synchronously, so the register adds no asynchronous change.
 until the handshake and, after an sdram reset, the initialisation are complete. A request held from the
 first cycle after a reset ends is taken as soon as ``memory_ready`` rises. After a core reset the
 handshake takes about 15 ``core_clk`` cycles plus the rest of the SDRAM command that was running, at
-most about 2.5 us. After an sdram reset ``memory_ready`` stays low for the power-up wait and about
-0.6 us more (4.2 us in all in simulation, with a 2 us reset and a 200-cycle wait).
+most about 2.5 us (1.85 us in the bench). After a soft sdram reset ``memory_ready`` rises about
+0.7 us after the release. After a board reset it stays low for the power-up wait and about 0.7 us more
+(4.3 us in all in the bench, with a 2 us reset and a 200-cycle wait).
 
 Clock crossings
 ---------------
@@ -427,10 +432,18 @@ The core side limits reads to 288 MB/s (one page per 160 ``core_clk`` cycles) an
      - 287.9 MB/s
      - none
      - 57.6%
-   * - reads paced at 183 MB/s, full-page loads at the port rate, averaged over the whole window
-     - 169.7 MB/s
-     - 159.1 MB/s
-     - 65.7%
+   * - both engines fetching without pause, full-page loads at the port rate
+     - 288.3 MB/s
+     - 159.0 MB/s
+     - 89.5%
+   * - reads paced at 183 MB/s, full-page loads at the port rate
+     - 183.2 MB/s
+     - 159.0 MB/s
+     - 68.4%
+   * - reads paced at 183 MB/s, one-key loads at 1.06 M loads/s
+     - 182.7 MB/s
+     - 38.2 MB/s
+     - 44.2%
 
 Resources and timing
 --------------------
@@ -464,17 +477,28 @@ on ``sdram_clk`` register their empty test and take the block RAM output registe
 Verification
 ------------
 
-Verilator lint with ``-Wall`` is clean (``make mem-lint``). A testbench of the memory path alone, with a
-behavioural SDRAM that checks every wait in the command table, the refresh interval, bus contention and
-the mode register, ran page reads for both engines interleaved with loads of 1 to 32 keys and checked
-every page-store word against the loaded data, including short pages and the zero odd key. It also
-applied a core reset and an sdram reset in mid-traffic, with requests held across the release, and
-checked that every fetched page was filled (poisoned after the sdram reset), that no port accepted a
-transfer while ``memory_ready`` was low, that ``memory_reset_event`` pulsed once and that the pages read
-after the core reset still held their data. That testbench is not kept in the repository. The output
-delay of its SDRAM was set for the earlier read capture edge, so its word checks now fail, with and
-without the FIFO output register alike. At commit 74966c9 only its latency and bandwidth
-figures were taken from it, and the page data are checked by the top-level testbench.
+Verilator lint with ``-Wall`` is clean (``make mem-lint``). The memory path's bench
+(``tb/unit/memory_path_tb.sv``, ``make mem-path-test``, in CI) runs the path alone with ``core_clk``
+160 ppm slow against an independent ``sdram_clk``, the forwarded clock 3 ns late, and the pad and trace
+delays of the top-level board between the pins and the SDRAM model, which checks every wait of the
+command table, the refresh interval, bus contention and the mode register. ``POWER_UP`` is 200 cycles.
+Page reads for both engines run interleaved with loads of 1 to 32 keys at any first slot, and every
+page-store word is checked against the loaded data in the pair layout, short pages and the zero odd key
+included. The bench checks the command order (36 READs eight cycles apart in every page read), the load
+acknowledgements and write events, LOAD_EXPECTED writes, that no port accepts a transfer while
+``memory_ready`` is low or its domain is in reset, and a transfer in the first cycle after a core reset
+and after a board reset. A core reset, a soft sdram reset and a board reset are each applied in
+mid-traffic with requests held across the release. It measures the latencies and bus figures of this
+chapter and checks them against their budgets. At the commit that added it the bench made 2,614,781
+checks and passed. ``make mem-path-fault-check`` (in CI) builds it against a page DMA that keeps the odd
+key of the last pair of a page with an odd key count, and the bench must report page data errors there.
+
+The bench found one fault in the controller, now fixed: about 4% of page reads had one READ nine cycles
+after the one before, because a row opening for the next command was decided in the cycle before the
+READ's slot and no command is decided in the cycle of an issue. The controller now decides nothing else
+in that cycle. The bench does not reach a core reset during a running page read, a full command FIFO,
+illegal command fields, a LOAD_EXPECTED write while a load is in flight, the loss of SDRAM contents after
+a board reset, or varying clock drift and pad delays.
 
 The bridge FIFO has a bench of its own (``make mem-fifo-test``). One random stimulus drives two
 ``async_fifo`` of 16 words, one with and one without the output register, at several clock ratios. The

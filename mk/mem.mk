@@ -73,3 +73,46 @@ mem-fifo-fault-check:
 	if grep -q '^FAIL.* gave ' $(MEM_BUILD)/fifo_fault/run.log; then \
 	  grep -m 1 '^FAIL.* gave ' $(MEM_BUILD)/fifo_fault/run.log; echo "fifo fault without stage refill: caught"; \
 	else echo "fifo fault without stage refill: FAIL, not caught" >&2; exit 1; fi
+
+# the memory path alone behind the board delays of the top-level bench, with both clocks from
+# their own sources. The fault check keeps the odd key of the last pair of a page with an odd key
+# count, which the page layout must write as zero.
+MEM_PATH_SOURCES := $(shell cat rtl/mem/files.f) tb/models/sdram_model.sv
+MEM_PATH_BENCH := tb/unit/memory_path_tb.sv tb/unit/unit_report.svh rtl/mem/files.f mk/mem.mk
+MEM_PATH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Itb/unit \
+  -CFLAGS -O1 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
+MEM_PATH_TIMEOUT := 120
+
+.PHONY: mem-path-test mem-path-fault-check
+
+test: mem-path-test
+ci: mem-path-test mem-path-fault-check
+
+$(MEM_BUILD)/path/bench: $(MEM_PATH_SOURCES) $(MEM_PATH_BENCH)
+	@mkdir -p $(@D)
+	$(MEM_PATH_VERILATOR) --Mdir $(@D) --top-module memory_path_tb -o bench $(MEM_PATH_SOURCES) \
+	  tb/unit/memory_path_tb.sv >$(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; rm -f $@; exit 1; }
+
+$(MEM_BUILD)/path_fault/bench: $(MEM_PATH_SOURCES) $(MEM_PATH_BENCH)
+	@mkdir -p $(@D)
+	sed 's/\(pair, 1.b1}\) < \(head.count\)/\1 <= \2/' rtl/mem/page_dma.sv > $(@D)/page_dma.sv
+	@! cmp -s rtl/mem/page_dma.sv $(@D)/page_dma.sv || { echo "error: the fault does not apply" >&2; exit 2; }
+	$(MEM_PATH_VERILATOR) --Mdir $(@D) --top-module memory_path_tb -o bench \
+	  $(filter-out rtl/mem/page_dma.sv,$(MEM_PATH_SOURCES)) $(@D)/page_dma.sv tb/unit/memory_path_tb.sv \
+	  >$(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; rm -f $@; exit 1; }
+
+mem-path-test:
+	@mkdir -p $(MEM_BUILD)/path
+	-@$(MAKE) --no-print-directory $(MEM_BUILD)/path/bench
+	@tb/unit/run_bench.sh mem-path $(MEM_BUILD)/path/bench $(MEM_BUILD)/path/run.log $(MEM_PATH_TIMEOUT) \
+	  > $(MEM_BUILD)/path/summary.txt; status=$$?; \
+	grep -E '^PASS ' $(MEM_BUILD)/path/run.log; cat $(MEM_BUILD)/path/summary.txt; exit $$status
+
+mem-path-fault-check:
+	@$(MAKE) --no-print-directory $(MEM_BUILD)/path_fault/bench
+	@tb/unit/run_bench.sh mem-path-fault $(MEM_BUILD)/path_fault/bench $(MEM_BUILD)/path_fault/run.log \
+	  $(MEM_PATH_TIMEOUT) > $(MEM_BUILD)/path_fault/summary.txt; \
+	if grep -q '^FAIL page data' $(MEM_BUILD)/path_fault/run.log; then \
+	  grep -m 1 '^FAIL \[cycle [0-9]*\] page data' $(MEM_BUILD)/path_fault/run.log; \
+	  echo "memory path fault with the odd key of the last pair kept: caught"; \
+	else echo "memory path fault with the odd key of the last pair kept: FAIL, not caught" >&2; exit 1; fi

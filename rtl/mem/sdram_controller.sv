@@ -129,6 +129,7 @@ module sdram_controller
   logic [3:0]      active_ready, precharge_ready;
   logic [3:0]      row_to_row_wait, read_read_wait, read_write_wait;
   logic            row_to_row_ready, read_read_ready, read_write_ready;
+  logic            read_read_soon, read_slot_next;
 
   // refresh
   logic [9:0] refresh_timer;
@@ -285,6 +286,10 @@ module sdram_controller
   assign write_candidate = current_active && current_write && current_open && current_access_ready
                            && read_write_ready && write_data_ok;
   assign precharge_candidate = closing_ready;
+
+  // no other command is decided in the cycle before a page read's next READ, because the cycle
+  // after any issue decides nothing and the READ would slip by one
+  assign read_slot_next = read_read_soon && current_active && !current_write && current_open;
   assign activate_current_candidate = current_active && !current_open && current_bank_free
                                       && row_to_row_ready;
   assign refresh_candidate = refresh_pending && !current_active && all_closed && all_active_ready;
@@ -298,6 +303,7 @@ module sdram_controller
     if (write_candidate && (issue_free || write_follows)) decision = ISSUE_WRITE;
     else if (!issue_free) decision = ISSUE_NONE;
     else if (read_candidate) decision = ISSUE_READ;
+    else if (read_slot_next) decision = ISSUE_NONE;
     else if (precharge_candidate) decision = ISSUE_PRECHARGE;
     else if (activate_current_candidate) decision = ISSUE_ACTIVE_CURRENT;
     else if (precharge_all_candidate) decision = ISSUE_PRECHARGE_ALL;
@@ -494,6 +500,7 @@ module sdram_controller
       read_write_wait <= '0;
       row_to_row_ready <= 1'b1;
       read_read_ready <= 1'b1;
+      read_read_soon <= 1'b0;
       read_write_ready <= 1'b1;
     end else begin
       logic [3:0] row_next, read_next, turnaround_next;
@@ -512,6 +519,7 @@ module sdram_controller
       read_write_wait <= turnaround_next;
       row_to_row_ready <= row_next == '0;
       read_read_ready <= read_next == '0;
+      read_read_soon <= read_next == 4'd1;
       read_write_ready <= turnaround_next == '0;
     end
   end
