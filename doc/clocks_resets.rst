@@ -151,8 +151,8 @@ units and is given in the specification.
 The SDRAM reset is also asserted synchronously, because the command pads
 reset to a deselect through their I/O flops and must only change on an
 sdram_clk edge to keep their setup and hold at the SDRAM. The memory path
-applies it one sdram_clk edge later, from a register of its own that is placed
-among the domain's reset pins. A second
+applies it one sdram_clk edge later, from a register of its own, so the net
+from the synchronizer to the memory path has a whole cycle. A second
 synchronizer on sdram_clk carries the board reset alone
 (``sdram_power_rst_n``), so the SDRAM controller runs the part's full
 power-up wait only after the board reset and not after a soft reset or a

@@ -43,10 +43,10 @@ over two or three block RAM rows.
 Placement
 ---------
 
-The picture below is the placement of the committed seed 1 of the netlist of 74966c9, which met every
-clock (``runs/2026-12-21-pnr-3``), drawn by ``tools/placement_png.py`` from the routed netlist. Engine 0
-is orange, engine 1 blue, the host port green, the memory path red, the trace unit purple and the pads
-and top level brown.
+The picture below is the placement of the committed seed 1 of release 1.0, the netlist of 1c642ed,
+which met every clock (``runs/2026-12-21-release-1.0``), drawn by ``tools/placement_png.py`` from the
+routed netlist. Engine 0 is blue, engine 1 orange, the host port green, the trace unit red, the memory
+path purple and the pads and top level brown.
 
 .. image:: floorplan_placement.png
 
@@ -55,23 +55,26 @@ The hard blocks of that route lie as follows (row y and count):
 ==============================  ===============================  =================================
 Unit                            MULT18X18D                       DP16KD
 ==============================  ===============================  =================================
-engine 0 with its generator     10: 18, 34: 26, 58: 21           46: 4, 70: 4
-page store 0                                                     70: 4, 82: 32
-engine 1 with its generator     10: 12, 34: 22, 58: 31           22: 1, 46: 6, 70: 1
-page store 1                                                     46: 19, 70: 17
-memory path                                                      22: 2, 46: 2, 70: 2
-host port                                                        46: 5, 70: 1
+engine 0 with its generator     10: 38, 34: 27                   22: 3, 46: 5
+page store 0                                                     46: 29, 70: 7
+engine 1 with its generator     34: 13, 58: 52                   46: 2, 70: 6
+page store 1                                                     70: 6, 82: 30
+memory path                                                      22: 2, 46: 1, 70: 3
+host port                                                        46: 6
 trace unit                                                       22: 32
 ==============================  ===============================  =================================
 
 The trace unit takes the top of the die next to the USB pins and most of the top block RAM row. The
 memory path's logic sits along the right edge next to the SDRAM pins, and the host port's receive and
 transmit logic at the left next to the PHY, with its command processor towards the middle, where the
-loads and steps leave for the memory path and the engines. The engines interleave in bands and share
-all three multiplier rows. Each page store takes most of one block RAM row and part of the next, below
-the trace unit's row, and its key path to its engine's multipliers runs in the cycles that the read
-pipeline gives it. Seed 4 of the same netlist, which also met every clock, places the two page stores
-in other rows but keeps the trace unit, the memory path and the host port where they are here.
+loads and steps leave for the memory path and the engines. On this seed the engines take a half of
+the die each, engine 0 the upper half with the top multiplier row and most of the middle one, and
+engine 1 the lower half with the whole bottom multiplier row. Each page store takes most of the block
+RAM row next to its engine's multipliers and part of the next, and its key path to its engine's
+multipliers runs in the cycles that the read pipeline gives it. Other seeds of the same netlist
+interleave the two engines in bands over all three multiplier rows (seed 1 of 3b997e9,
+``runs/2026-12-21-pnr-4``), and keep the trace unit at the top, the memory path at the right edge and
+the host port at the left.
 
 Region constraints that were tried
 ----------------------------------

@@ -266,8 +266,10 @@ port's data stream stays aligned.
 
 The memory path registers ``sdram_rst_n`` once on ``sdram_clk`` and resets its sdram domain, the
 command pads included, from that register, so assertion and release take effect one edge after the
-port. The register drives all 600 reset pins of the domain and is placed among them. ``sdram_rst_n``
-is asserted synchronously, so the register adds no asynchronous change.
+port. The register's only load is the inverter that synthesis adds for the flops' active-high reset,
+which drives the domain's 600 reset pins, so the net from the synchronizer, which sits with the clock
+and reset unit, has a whole cycle to cross the die. ``sdram_rst_n`` is asserted synchronously, so the
+register adds no asynchronous change.
 
 ``memory_ready``, ``load_command_ready`` and ``fetch_ready`` are low while either domain is in reset and
 until the handshake and, after an sdram reset, the initialisation are complete. A request held from the
@@ -372,23 +374,24 @@ On the routed design every SDRAM command, address, DQM and DQ output leaves from
 every DQ input is captured in an I/O register on ``sdram_clk``. The timing report finds no SDRAM pad
 driven from the fabric, so the read capture of review row R7 is built as specified. nextpnr reports
 neither the pad delays nor the clock tree, so the lines marked (a) stay assumed. The routed paths that
-it does report at the SDRAM pads are below, from the committed seed 1 of the netlist of 74966c9
-(``runs/2026-12-21-pnr-3``). Each is timed within one ``sdram_clk`` period.
+it does report at the SDRAM pads are below, from the committed seed 1 of release 1.0, the netlist of
+1c642ed (``runs/2026-12-21-release-1.0``). Each is timed within one ``sdram_clk`` period.
 
 ==============================================  ==============
 Routed path                                     Delay
 ==============================================  ==============
-captured DQ, I/O register to the fabric         1.21-3.10 ns
-fabric to the output I/O registers              1.20-3.45 ns
-DQ output enable, LUT to the tristate control   2.36-4.16 ns
-command pad reset from the domain synchronizer  3.81-5.70 ns
+captured DQ, I/O register to the fabric         1.45-3.03 ns
+fabric to the output I/O registers              0.99-3.38 ns
+DQ output enable, LUT to the tristate control   1.94-3.89 ns
+command pad reset from the domain's register    3.76-5.83 ns
 ==============================================  ==============
 
-The pad reset is the worst ``sdram_clk`` path of seed 4 of the same netlist (7.61 ns against 8.0 ns),
-because it runs from the domain's synchronizer across the die. On seed 1 the worst is the controller's
-bank logic (7.21 ns).
+Before the memory path took its domain reset from a register of its own, the pad reset ran from the
+domain's synchronizer across the die and was the worst ``sdram_clk`` path of most routes (9.42 ns on
+seed 2 of 3b997e9, ``runs/2026-12-21-pnr-4``). On seed 1 of release 1.0 the worst is the controller's
+issue logic (7.28 ns).
 
-The DQ output enable has no I/O register, so it reaches the pads up to about 4.8 ns after the
+The DQ output enable has no I/O register, so it reaches the pads up to about 4.6 ns after the
 ``sdram_clk`` edge (0.46 ns clock to output, one LUT of 0.21 ns and the routing above), against 3.0 to
 4.0 ns (a) for the data. The bus is turned towards a write at 107.5 ns against the SDRAM's release at
 100.9 ns, so the later enable costs no margin, and it is released at least 24 ns before the data of the
@@ -509,9 +512,9 @@ three words (0.1% more at full load). It also checks that a full FIFO with ``rea
 gives one word every read cycle and that words queued behind a held first word follow it without a gap.
 ``make mem-fifo-fault-check`` runs the bench against a read side whose latch cannot take a word while
 the output register is read, and the bench must fail there. The smoke test on the synthesized
-subsystem netlist (``make tb-netlist-smoke``) passed at commit 74966c9 with the four
+subsystem netlist (``make tb-netlist-smoke``) passed in the release run of 1c642ed with the four
 output-register tiles simulated on the same DP16KD model.
 
 A four-state Icarus run showed no unknown control output after reset. The interface timing above is a
-calculation from assumed figures and has not been checked on a board or against the full-chip routed
-delays, and the crossing bounds are not yet checked in a routed design.
+calculation from assumed figures and the routed figures that nextpnr reports, and has not been checked
+on a board. The timing report checks the crossing bounds on every routed seed.

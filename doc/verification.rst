@@ -224,7 +224,7 @@ latitude the specification leaves there cannot change the capture. ``+trace_wron
 use a second-step count one above the one written, a planted fault for the trigger checks.
 
 With the trace tests, the CI list covers 98.9% of the trace unit's 375 line coverage points and 98.4% of
-the 2,847 under ``rtl/`` (``make tb-coverage`` at c075777). The four trace points
+the 2,848 under ``rtl/`` (``make tb-coverage`` in the release run of 1c642ed). The four trace points
 left are the stop during the 8 arming cycles.
 
 Test inputs
@@ -385,7 +385,8 @@ Rate figures
 ~~~~~~~~~~~~
 
 The long runs and ``short_steps`` print their figures on ``RATE`` lines. At 75470f2 with seed 1 they gave
-the following, and the long runs gave the same at c075777 (``runs/2026-12-21-release.md``).
+the following, and the long runs gave the same at c075777 (``runs/2026-12-21-release.md``) and in the
+release run of 1c642ed.
 
 .. list-table::
    :header-rows: 1
@@ -472,14 +473,15 @@ probe the RTL hierarchy. The run is zero delay. The target belongs to ``make rel
    * - Item
      - Value
    * - Netlist
-     - ``attn_subsystem`` at c075777, 52,051 cells: 23,275 TRELLIS_FF, 23,164 LUT4, 4,479 CCU2C, 853
+     - ``attn_subsystem`` at 1c642ed, 52,071 cells: 23,276 TRELLIS_FF, 23,183 LUT4, 4,479 CCU2C, 853
        TRELLIS_DPR16X4, 132 DP16KD, 130 MULT18X18D, 7 ODDRX1F, 6 DELAYG, 5 IDDRX1F
    * - Simulator
      - Verilator 5.046 with the flags of the RTL testbench, the generated code compiled with ``-O0``
    * - Test
      - ``smoke`` with ``+phy_reset_ignored``, seed 1
    * - Result
-     - PASS at c075777 from a clean checkout, 309 us simulated (12,360 core_clk cycles), run 44 s
+     - PASS in the release run of 1c642ed from a clean checkout, 491 us simulated (the smoke test now
+       waits for memory ready before its first load), run 51 s
    * - Wall time on 2 cores
      - 629 s from a clean build folder: synthesis 248 s, netlist writing 7 s, Verilator build 325 s (of which
        131 s C++ compile), run 47 s
