@@ -392,6 +392,7 @@ def summary(directories):
     table = {}
     failed = {}
     times = {}
+    estimated = []
     for directory in directories:
         path = os.path.join(directory, "timing.json")
         label = os.path.basename(os.path.normpath(directory))
@@ -404,6 +405,8 @@ def summary(directories):
         times[label] = open(runtime).read().strip() if os.path.exists(runtime) else "no run time recorded"
         table[label] = {row[0]: row for row in result["clocks"]}
         failed[label] = "; ".join(result["failures"]) or ""
+        if result.get("estimated"):
+            estimated.append(label)
     clocks = sorted({name for rows in table.values() for name in rows})
     labels = list(table)
     out = ["Fmax in MHz, then setup and hold slack in ns", ""]
@@ -419,6 +422,8 @@ def summary(directories):
                 cells.append(f"{row[2]:.2f} {row[3]:+.3f} {hold}")
         out.append(f"{name:<24}" + "".join(f"{cell:>28}" for cell in cells))
     out.append("")
+    for label in estimated:
+        out.append(f"{label}: no routed result, the figures are the last estimates in its log")
     for label in labels:
         out.append(f"{label}: {times.get(label, 'no run time recorded')}")
     for label in labels:
@@ -475,7 +480,7 @@ def main():
                 failures.append(progress)
                 print(f"timing_report: {progress}", file=sys.stderr)
         if args.output:
-            record = {"clocks": log_only(args.log), "failures": failures}
+            record = {"clocks": log_only(args.log), "failures": failures, "estimated": True}
             json.dump(record, open(os.path.join(args.output, "timing.json"), "w"), indent=1)
             open(os.path.join(args.output, "timing.txt"), "w").write(
                 f"{args.title}\n\nFAILED\n" + "".join(f"  {failure}\n" for failure in failures))

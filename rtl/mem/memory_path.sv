@@ -61,9 +61,9 @@ module memory_path
   logic core_fifo_rst_n, core_up;
   logic sdram_fifo_rst_n, sdram_up, sdram_idle, initialized, initialized_synced;
 
-  // the domain reset is registered once more so that the flop driving its 600 reset pins is
-  // placed among them and the net from the synchronizer has a whole cycle. The reset is
-  // asserted on an sdram_clk edge, so this only delays assertion and release by one edge.
+  // the domain reset is registered once more, so the net from the synchronizer across the die
+  // has a whole cycle. The reset is asserted on an sdram_clk edge, so this only delays its
+  // assertion and release by one edge.
   logic domain_rst_n;
 
   always_ff @(posedge sdram_clk) domain_rst_n <= sdram_rst_n;

@@ -51,7 +51,8 @@ and 804 after 4,757 s.
 
 The seed summary of this run (`seeds.txt`) prints, for seed 3, the last post-placement estimates from
 its log beside the routed figures of the other seeds without marking them as estimates. Those
-figures (sdram_clk 113.40 MHz, for example) are not routed results.
+figures (sdram_clk 113.40 MHz, for example) are not routed results. The summary marks such a seed
+since the commit after release 1.0.
 
 `make release` ended with exit 0: the committed seed and seed 4 pass, and `ecppack --compress` packed
 seed 1's route into 1,293,336 bytes.

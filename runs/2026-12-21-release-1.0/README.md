@@ -78,8 +78,9 @@ usb    reset to I/O register             2.624 to  3.213  10 nets
 - Routing time: three seeds took 74, 99 and 162 minutes and seed 4 was stopped at three hours, against
   the aim of well under two hours. Router1 spends most of its time on the last 20,000 arcs: seed 2 had
   23,830 arcs left after 6,078 s of routing and finished at 9,117 s.
-- The seed summary prints the post-placement estimates of a seed whose route did not finish beside
-  the routed figures of the others without marking them (`runs/2026-12-21-pnr-4`).
+- The seed summary printed the post-placement estimates of seed 4, whose route did not finish, beside
+  the routed figures of the others without marking them (sdram_clk 85.66 MHz, for example). Those are
+  not routed results. The summary marks such a seed since the commit after the release.
 - The pad, I/O cell and clock-insertion figures of the interface budgets stay assumed; nextpnr does
   not report them.
 
