@@ -45,8 +45,10 @@ runs are outside CI:
 
 Release 1.0 is the commit tagged `v1.0`. `make release` ran as one command from a clean export of
 1c642ed into an empty build folder (`runs/2026-12-21-release-1.0`), and the tagged commit differs from
-1c642ed only in documents: this file, `doc/` and `runs/`. Figures below name the commit and the run that produced
-them. Runs outside CI are recorded under `runs/`.
+1c642ed only in documents: this file, `doc/` and `runs/`. Since the tag, 850c638 marks a seed without
+a routed result in the seed summary of the timing report and rewords one comment in
+`rtl/mem/memory_path.sv`. Figures below name the commit and the run that produced them. Runs outside
+CI are recorded under `runs/`.
 
 | Requirement or target | State | Figure | Commit, run |
 |---|---|---|---|
@@ -63,7 +65,7 @@ them. Runs outside CI are recorded under `runs/`.
 | each seed routes in well under two hours | not met | release 1.0: seed 3 4,421 s, seed 1 5,947 s, seed 2 9,725 s, seed 4 stopped at 10,800 s; at 3b997e9: seed 2 3,607 s, seed 1 5,432 s, seed 4 6,278 s, seed 3 stopped at 10,800 s | 1c642ed, `runs/2026-12-21-release-1.0`; 3b997e9, `runs/2026-12-21-pnr-4` |
 | each unit alone, out of context, a third faster than its clock | met except the host port's tx_clk on one of three seeds | score engine with its generator 76.1 MHz, angle generator 85.4, page store 104.2, host port core 81.2 / rx 176.2 / tx 181.7 (seed 3: tx 164.8 against 166.7), trace 61.6 / usb 224.9, memory path core 113.4 / sdram 185.5 (seeds 2 and 3: 175.0, 177.8) against 53.3 and 166.7 MHz | engine and store 52b4fef, generator a0d7585, host 2de17db, memory path 74966c9, trace c8e2b75 |
 | clock crossings bounded in the routed delays | met on seeds 1, 2 and 3 | largest 2.31 ns against 8.0 ns (seed 3); the report fails any crossing above one period of the faster clock | 1c642ed, `runs/2026-12-21-release-1.0` |
-| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 9 min 52 s, on a machine shared with two release runs; four planted faults (three RTL, one constraint) each caught, and the memory path bench's planted fault | 1c642ed |
+| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 10 min 31 s (9 min 52 s at 1c642ed, on a machine shared with two release runs); four planted faults (three RTL, one constraint) each caught, and the planted faults of the unit benches | 850c638 |
 | the testbench covers 90% of the RTL's lines | met | 98.4% of 2,848 line coverage points; the lowest unit the angle generator at 96.3% | 1c642ed, `make release` (`make tb-coverage`) |
 | a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks, on the RTL as written | 1c642ed, `make release` (`make top-four-state`) |
 | the smoke test passes on the synthesized netlist | met | smoke passes on the 52,071-cell netlist of the subsystem, 491 us simulated | 1c642ed, `make release` (`make tb-netlist-smoke`) |
