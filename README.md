@@ -63,7 +63,7 @@ CI are recorded under `runs/`.
 | device fits, 100 pins on their banks, LVCMOS33 | met | 39,075 LUT cells (46.7%), 23,177 flip-flops, 853 LUT RAM, 132 of 208 DP16KD, 130 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6 | 1c642ed, `runs/2026-12-21-release-1.0` |
 | every clock, hold too, on the committed seed and one of three others | met on seeds 1 (committed), 2 and 3; seed 4 stopped at the three-hour limit | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 61.14 / 137.34 / 173.31 / 198.29 / 178.09, hold +0.237 ns; seed 2 59.95 / 128.87 / 168.15 / 189.04 / 201.37, hold +0.372 ns; seed 3 56.92 / 138.35 / 173.94 / 192.86 / 195.05, hold +0.372 ns; seed 4 had 12,050 of 177,007 arcs left after 10,232 s of routing | 1c642ed, `runs/2026-12-21-release-1.0` |
 | each seed routes in well under two hours | not met | release 1.0: seed 3 4,421 s, seed 1 5,947 s, seed 2 9,725 s, seed 4 stopped at 10,800 s; at 3b997e9: seed 2 3,607 s, seed 1 5,432 s, seed 4 6,278 s, seed 3 stopped at 10,800 s | 1c642ed, `runs/2026-12-21-release-1.0`; 3b997e9, `runs/2026-12-21-pnr-4` |
-| each unit alone, out of context, a third faster than its clock | met except the host port's tx_clk on one of three seeds | score engine with its generator 76.1 MHz, angle generator 85.4, page store 104.2, host port core 81.2 / rx 176.2 / tx 181.7 (seed 3: tx 164.8 against 166.7), trace 61.6 / usb 224.9, memory path core 113.4 / sdram 185.5 (seeds 2 and 3: 175.0, 177.8) against 53.3 and 166.7 MHz | engine and store 52b4fef, generator a0d7585, host 2de17db, memory path 74966c9, trace c8e2b75 |
+| each unit alone, out of context, a third faster than its clock | met except the host port's tx_clk on one of three seeds | score engine with its generator 76.1 MHz, angle generator 85.4, page store 104.2, host port core 81.2 / rx 176.2 / tx 181.7 (seed 3: tx 164.8 against 166.7), trace 61.6 / usb 224.9, memory path core 112.7 / sdram 175.2 after its reset register and READ-slot change (113.4 / 185.5 at 74966c9) against 53.3 and 166.7 MHz | engine and store 52b4fef, generator a0d7585, host 2de17db, memory path 850c638 (`make mem-ooc`, default seed), trace c8e2b75 |
 | clock crossings bounded in the routed delays | met on seeds 1, 2 and 3 | largest 2.31 ns against 8.0 ns (seed 3); the report fails any crossing above one period of the faster clock | 1c642ed, `runs/2026-12-21-release-1.0` |
 | CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 10 min 31 s (9 min 52 s at 1c642ed, on a machine shared with two release runs); four planted faults (three RTL, one constraint) each caught, and the planted faults of the unit benches | 850c638 |
 | the testbench covers 90% of the RTL's lines | met | 98.4% of 2,848 line coverage points; the lowest unit the angle generator at 96.3% | 1c642ed, `make release` (`make tb-coverage`) |
