@@ -469,7 +469,9 @@ DP16KD                 6           10 estimated
 ``sdram_clk`` Fmax     185.46 MHz  met, constraint 166.7 MHz
 =====================  ==========  ==================================================================
 
-On seeds 2 and 3 the same netlist reaches 175.01 and 177.84 MHz on ``sdram_clk``. The worst
+On seeds 2 and 3 the same netlist reaches 175.01 and 177.84 MHz on ``sdram_clk``. After the domain's
+reset register and the READ-slot rule of the controller (1c642ed) the default seed reaches 112.68 MHz
+on ``core_clk`` and 175.16 MHz on ``sdram_clk``. The worst
 ``sdram_clk`` paths left are inside the controller. One runs from the issue register through a bank's
 next wait value and its zero test into the registered ready of that bank (5.39 ns on seed 1, five
 LUTs), the other from the initialisation wait counter through its decrement into the state register
