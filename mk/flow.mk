@@ -89,11 +89,12 @@ $(FLOW_DIR)/attn.json: $(FLOW_DIR)/synth.stamp
 # the PLLs and the output cells of the forwarded SDRAM clock and TXC
 FLOW_LPF := flow/constraints/pins.lpf flow/constraints/timing.lpf
 FLOW_NO_PATHS := clk_25mhz sdram_clk_forward tx_clk90
-# the column multipliers are bound one column to a DSP block and every other cell is
-# placed freely (doc/floorplan.rst); router1, because router2 stalls with overused wires left
-FLOW_COLUMN_PLACEMENT := flow/column_placement.py
+# the column multipliers are bound one column to a DSP block and the memory path's and host
+# port's block RAMs next to their pins, every other cell is placed freely (doc/floorplan.rst);
+# router1, because router2 stalls with overused wires left
+FLOW_HARD_BLOCKS := flow/hard_blocks.py
 FLOW_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --router router1 \
-  --detailed-timing-report --pre-place $(FLOW_COLUMN_PLACEMENT)
+  --detailed-timing-report --pre-place $(FLOW_HARD_BLOCKS)
 FLOW_SEED := 1
 FLOW_OTHER_SEEDS := 2 3 4
 
@@ -112,7 +113,7 @@ flow-seeds: $(FLOW_DIR)/pins.ok $(foreach seed,$(FLOW_SEED) $(FLOW_OTHER_SEEDS),
 
 $(FLOW_DIR)/seed_%/pnr.stamp: $(FLOW_DIR)/attn.json flow-force
 	@$(FLOW_STAMP) $@ --setting "$(FLOW_PNR) --seed $* --limit $(FLOW_PNR_LIMIT)" --setting "$(NEXTPNR_VERSION)" \
-	  $(FLOW_DIR)/attn.json $(FLOW_LPF) $(FLOW_COLUMN_PLACEMENT)
+	  $(FLOW_DIR)/attn.json $(FLOW_LPF) $(FLOW_HARD_BLOCKS)
 
 # The run is recorded even when nextpnr fails, so that flow-seeds can report
 # all four seeds. flow-pnr and flow-seeds decide pass or fail from timing.json.
