@@ -338,6 +338,13 @@ module sdram_controller
     if (reset_seen && (issue_free != (issue == ISSUE_NONE) || write_follows != (issue == ISSUE_WRITE)))
       $error("sdram_controller %m: issue flags differ from the issue register");
   end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (reset_seen && (active_ready[b] != (active_wait[b] == '0) || precharge_ready[b] != (precharge_wait[b] == '0)))
+        $error("sdram_controller %m: the ready flags of bank %0d differ from its waits", b);
+    end
+  end
 `endif
 
   always_comb begin
@@ -505,8 +512,23 @@ module sdram_controller
         active_wait[b] <= active_next;
         access_wait[b] <= access_next;
         precharge_wait[b] <= precharge_next;
-        active_ready[b] <= active_next == '0;
-        precharge_ready[b] <= precharge_next == '0;
+
+        // each ready equals its next wait being zero, taken from the wait register and the
+        // issue decode rather than from the next wait, which keeps the bank compare off a
+        // chain of subtract, compare and select: the next wait is zero when the count reaches
+        // zero and no issue loads a nonzero wait, or when an issue loads a zero wait
+        active_ready[b] <= (issue == ISSUE_ACTIVE_CURRENT || issue == ISSUE_ACTIVE_NEXT) && this_bank
+                           ? WAIT_ROW_CYCLE == '0
+                           : issue == ISSUE_REFRESH
+                           ? WAIT_REFRESH == '0
+                           : active_wait[b] <= 4'd1
+                             && !(issue == ISSUE_PRECHARGE && this_bank && WAIT_PRECHARGE != '0)
+                             && !(issue == ISSUE_PRECHARGE_ALL && WAIT_PRECHARGE != '0);
+        precharge_ready[b] <= (issue == ISSUE_ACTIVE_CURRENT || issue == ISSUE_ACTIVE_NEXT) && this_bank
+                              ? WAIT_ROW_ACTIVE == '0
+                              : precharge_wait[b] <= 4'd1
+                                && !(issue == ISSUE_READ && this_bank && WAIT_READ_PRECHARGE != '0)
+                                && !(issue == ISSUE_WRITE && this_bank && WAIT_WRITE_PRECHARGE != '0);
       end
     end
   end
