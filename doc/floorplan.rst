@@ -1,10 +1,12 @@
 Floorplan
 =========
 
-The subsystem is placed on the LFE5U-85F-7BG554C without region constraints. The placer puts each
-unit next to its hard blocks and pins, and the pin plan fixes the sides. This chapter derives that
-arrangement from the device's multiplier and block RAM rows and records why no unit is confined to a
-region.
+The subsystem is placed on the LFE5U-85F-7BG554C with 76 hard blocks bound to their sites and every
+other cell placed freely. A pre-place script of nextpnr (``flow/hard_blocks.py``) binds the four
+multipliers of each dot-product column to one DSP block and the memory path's and host port's block
+RAMs next to their pins. The placer puts each unit next to its hard blocks and pins, and the pin plan
+fixes the sides. This chapter derives that arrangement from the device's multiplier and block RAM
+rows and records why no unit is confined to a region.
 
 Device rows and pin sides
 -------------------------
@@ -18,6 +20,11 @@ Resource            Rows (y)                   Per row     Used by the subsystem
 MULT18X18D          10, 34, 58                 52          130 of 156 (83%)
 DP16KD              22, 46, 70, 82             52          164 of 208 (79%)
 ==================  =========================  ==========  ========================================
+
+A multiplier row holds 13 DSP blocks, each of two slices with two MULT18X18D sites and an ALU54B site.
+The multiplier sites of a block lie at x, x+1, x+4 and x+5 of the block (site z 0, 1, 4 and 5), with
+blocks starting at x 4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105 and 114. A block RAM row has one
+DP16KD site at each of 52 x positions.
 
 The board fixes three pin sides at 3.3 V (:doc:`pins`): the RGMII PHY on the left (bank 6), the SDRAM on
 the right (banks 2 and 3) and the FT232H bridge on the top (banks 0 and 1).
@@ -40,11 +47,45 @@ store needs most of a block RAM row (36 of 52), so neither can be given a row of
 other units' blocks going elsewhere. The engines share the multiplier rows, and a page store spreads
 over two or three block RAM rows.
 
+Bound hard blocks
+-----------------
+
+============================================  ================================================
+Cells                                         Sites
+============================================  ================================================
+engine 1, dot-product columns 0 to 7          one DSP block each, blocks at x 31 to 96 of row 10
+engine 0, dot-product columns 0 to 7          the same blocks of row 58
+memory path command FIFO, 2 blocks            row 22, x 118 and 120
+memory path write data FIFO, 2 blocks         row 46, x 118 and 120
+memory path read data FIFO, 2 blocks          row 70, x 118 and 120
+host port receive buffer, 4 blocks            row 46, x 4, 6, 8 and 10
+host port transmit buffer, 2 blocks           row 46, x 13 and 15
+============================================  ================================================
+
+A column's lanes 0 and 1, whose products are summed first, share one DSP slice, and lanes 2 and 3 the
+other. Each column sums its four 36-bit products in one adder tree, and placed freely the four
+multipliers lay up to 105 tiles and two multiplier rows apart, so 144 product bits a column crossed
+the tiles next to the multiplier rows, where router1 spent the last hours of every slow seed. With
+each column in one block, the placer puts its adders next to it. The middle eight blocks of a row
+leave five blocks of the row, and the whole of row 34, to the rotators, the score scaling, the
+softmax and the angle generators, whose 66 multipliers are placed freely.
+
+The static placer legalises the block RAMs before the logic has spread, and on some seeds it put a
+block of the memory path's FIFOs on the far side of the die and spread the host port's receive buffer
+over most of a row, each on a failing or slow path (``runs/2026-12-22-release-1.1``). Their twelve
+blocks are bound at the ends of the rows nearest their pins: the SDRAM pins on the right edge, the PHY
+pins on the left edge between y 47 and 71. The script stops the run if a bound cell is missing or its
+site is taken.
+
+With these bindings the four seeds of e6c3dce routed in 17 to 23 minutes of nextpnr and met every
+clock, where the free placement of the netlist before it took from 29 minutes to more than two hours
+a seed.
+
 Placement
 ---------
 
-The picture below is the placement of the committed seed 1 of dd2a362, which met every clock
-(``runs/2026-12-22-masking-closure``), drawn by ``tools/placement_png.py`` from the routed netlist.
+The picture below is the placement of the committed seed 1 of release 1.1, e6c3dce, which met every
+clock (``runs/2026-12-22-release-1.1``), drawn by ``tools/placement_png.py`` from the routed netlist.
 Engine 0 is blue, engine 1 orange, the host port green, the trace unit red, the memory path purple and
 the pads and top level brown.
 
@@ -55,25 +96,22 @@ The hard blocks of that route lie as follows (row y and count):
 ==============================  ===============================  =================================
 Unit                            MULT18X18D                       DP16KD
 ==============================  ===============================  =================================
-engine 0 with its generator     10: 6, 34: 15, 58: 44            46: 10, 70: 12, 82: 2
-page store 0                                                     46: 22, 70: 14
-engine 1 with its generator     10: 22, 34: 37, 58: 6            22: 18, 46: 6
-page store 1                                                     70: 5, 82: 31
+engine 0 with its generator     34: 17, 58: 48                   46: 7, 70: 10, 82: 7
+page store 0                                                     70: 13, 82: 23
+engine 1 with its generator     10: 35, 34: 30                   22: 20, 46: 4
+page store 1                                                     46: 24, 70: 12
 memory path                                                      22: 2, 46: 2, 70: 2
 host port                                                        46: 6
-trace unit                                                       22: 32
+trace unit                                                       22: 30, 46: 2
 ==============================  ===============================  =================================
 
 The trace unit takes the top of the die next to the USB pins and most of the top block RAM row. The
 memory path's logic sits along the right edge next to the SDRAM pins, and the host port's receive and
 transmit logic at the left next to the PHY, with its command processor towards the middle, where the
-loads and steps leave for the memory path and the engines. On this seed engine 1 takes the upper half
-of the die with most of the top two multiplier rows, and engine 0 the lower half with most of the
-bottom one. The 16 block RAMs of an engine's rotated queries sit in the block RAM rows on either side
-of its multipliers, and each page store takes most of one block RAM row and part of the next. The
-release 1.0 route of 1c642ed had the engines the other way round, with the same arrangement of the
-other units (``runs/2026-12-21-release-1.0``), and other seeds interleave the two engines in bands
-over all three multiplier rows (seed 1 of 3b997e9, ``runs/2026-12-21-pnr-4``).
+loads and steps leave for the memory path and the engines. Engine 1 takes the upper half of the die
+with its columns on row 10 and its other multipliers on row 34, and engine 0 the lower half with its
+columns on row 58. The 16 block RAMs of an engine's rotated queries sit in the block RAM rows next to
+its columns, and each page store takes most of one block RAM row and part of the next.
 
 Region constraints that were tried
 ----------------------------------
@@ -96,8 +134,16 @@ the engine's product and block RAM output nets into a few tile rows, which are t
 wires of the device in every run (``runs/2026-12-21-congestion``). The free placement spreads them over
 more rows, so the flow uses no region constraint.
 
+Region constraints of one DSP block for each dot-product column were tried on dd2a362 before the
+columns were bound to their sites. Two seeds placed and routed in 1,445 and 1,560 s, but on the other
+two the static placer did not end: the multipliers' overlap stayed at 16.5%, above the 15% at which it
+legalises the hard blocks, past iteration 4,200 (``runs/2026-12-22-release-1.1``). Bound cells take no
+part in the spreading, so the flow binds them instead.
+
 A fourth set, the memory path's and the host port's block RAMs alone in regions next to their pins,
 was placed and routed in one full run at 74966c9 (seed 1). It routed in 2,155 s, where seed 1 without
 constraints took 6,443 s, but it missed sdram_clk by 0.416 ns on the SDRAM reset path to the
 command pads, and one seed cannot separate its effect from the spread between seeds (seed 4 without
-constraints routed in 2,516 s). It is not used.
+constraints routed in 2,516 s). The flow binds the same twelve blocks to sites instead (above); the
+SDRAM reset path has had a register of its own in the memory path since 1c642ed
+(:doc:`memory_path`).

@@ -475,11 +475,11 @@ setup margin: 1.2 - 0.1 - 0.353 - 0.5                           0.25 ns
 hold margin: 1.2 - 0.1 - 0.215 - 0.5                            0.39 ns
 ==============================================================  ========  ===
 
-On the routed design, the committed seed 1 of release 1.0, the netlist of 1c642ed
-(``runs/2026-12-21-release-1.0``), RXD and RX_CTL reach their IDDRX1F cells from the delay cells in
+On the routed design, the committed seed 1 of release 1.1, the netlist of e6c3dce
+(``runs/2026-12-22-release-1.1``), RXD and RX_CTL reach their IDDRX1F cells from the delay cells in
 0.600 ns. That is nextpnr's figure for the connection, and whether it counts the 80 programmed steps is
-not known. The captured nibbles reach the fabric in 1.49 to 1.97 ns and transmit data reaches its
-ODDRX1F cells in 1.02 to 2.32 ns, each timed within its
+not known. The captured nibbles reach the fabric in 1.15 to 1.74 ns and transmit data reaches its
+ODDRX1F cells in 1.17 to 2.35 ns, each timed within its
 clock. The RXC insertion delay is not reported, so the assumed lines above stay.
 
 The transmit interface is centred by the device: data leaves ODDRX1F cells on ``tx_clk`` and TXC leaves

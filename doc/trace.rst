@@ -209,10 +209,10 @@ TXE# hold slack, (0.5 + 0.8 + 2.0 + 1.0) - (0.5 + 2.0)         1.8 ns
 The TXE# setup is taken against the next edge at the flops, 16.67 + 0.5 + 2.0 = 19.17 ns after the
 CLKOUT edge at the chip. Without the delay cell the TXE# hold slack is -0.2 ns on these figures.
 
-On the routed design, the committed seed 1 of release 1.0, the netlist of 1c642ed
-(``runs/2026-12-21-release-1.0``), data, WR# and SIWU# reach their I/O flops from the fabric in 1.49 to
-5.52 ns, and the data bus output enable reaches the pads' tristate control in 2.67 to 3.18 ns, both timed
-within one ``usb_clk`` period. nextpnr gives 2.33 ns as its longest delay from an input pad to a
+On the routed design, the committed seed 1 of release 1.1, the netlist of e6c3dce
+(``runs/2026-12-22-release-1.1``), data, WR# and SIWU# reach their I/O flops from the fabric in 1.60 to
+4.15 ns, and the data bus output enable reaches the pads' tristate control in 1.72 to 2.25 ns, both timed
+within one ``usb_clk`` period. nextpnr gives 2.90 ns as its longest delay from an input pad to a
 ``usb_clk`` flop, below the 3.0 ns assumed for the
 routing and LUTs after TXE#'s delay cell, but it reports neither the clock tree nor whether the delay
 cell's programmed steps are counted, so the assumed lines above stay.

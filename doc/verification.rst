@@ -239,7 +239,7 @@ latitude the specification leaves there cannot change the capture. ``+trace_wron
 use a second-step count one above the one written, a planted fault for the trigger checks.
 
 With the trace tests, the CI list covers 98.9% of the trace unit's 375 line coverage points and 99.1% of
-the 2,870 under ``rtl/`` (``make tb-coverage`` at dd2a362). The four trace points left are the stop during
+the 2,882 under ``rtl/`` (``make tb-coverage`` in the release run of e6c3dce). The four trace points left are the stop during
 the 8 arming cycles.
 
 Test inputs
@@ -550,15 +550,15 @@ probe the RTL hierarchy. The run is zero delay. The target belongs to ``make rel
    * - Item
      - Value
    * - Netlist
-     - ``attn_subsystem`` at 1c642ed, 52,071 cells: 23,276 TRELLIS_FF, 23,183 LUT4, 4,479 CCU2C, 853
-       TRELLIS_DPR16X4, 132 DP16KD, 130 MULT18X18D, 7 ODDRX1F, 6 DELAYG, 5 IDDRX1F
+     - ``attn_subsystem`` at e6c3dce, 49,620 cells: 22,274 TRELLIS_FF, 22,201 LUT4, 4,532 CCU2C, 301
+       TRELLIS_DPR16X4, 164 DP16KD, 130 MULT18X18D, 7 ODDRX1F, 6 DELAYG, 5 IDDRX1F
    * - Simulator
      - Verilator 5.046 with the flags of the RTL testbench, the generated code compiled with ``-O0``
    * - Test
      - ``smoke`` with ``+phy_reset_ignored``, seed 1
    * - Result
-     - PASS in the release run of 1c642ed from a clean checkout, 491 us simulated (the smoke test now
-       waits for memory ready before its first load), run 51 s
+     - PASS in the release run of e6c3dce from a clean checkout, 491 us simulated, run 69 s (first
+       passed in the release run of 1c642ed, 52,071 cells)
    * - Wall time on 2 cores
      - 629 s from a clean build folder: synthesis 248 s, netlist writing 7 s, Verilator build 325 s (of which
        131 s C++ compile), run 47 s

@@ -44,55 +44,51 @@ runs are outside CI:
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0` (`runs/2026-12-21-release-1.0`). Since then the score engines
-mask keys by position (causal and sliding window, VERSION 1.1.0), the rotated queries sit in block RAM,
-and three faults were fixed: a load cut by an sdram reset in mid-transfer stopped all later loads
-(83631bd), a load checked in the cycle of an sdram reset was accepted against the rolled-back sequence
-(d8a5198), and seed 3 of the first masking route missed sdram_clk on a shared decision LUT (d011b98).
-The design is closed again at dd2a362 on the committed seed and one other
-(`runs/2026-12-22-masking-closure`). `make release` has not run as one command on that commit: its
-place-and-route and its simulations ran from two clean exports, and the one-command run of d011b98
-did not finish its committed seed within the three-hour limit. No new release is tagged. Figures
-below name the commit and the run that produced them.
+Release 1.1 is the commit tagged `v1.1`: `make release` passed as one command at e6c3dce in 27
+minutes (`runs/2026-12-22-release-1.1`), and every figure below with that commit comes from that run.
+Against release 1.0 (tag `v1.0`, `runs/2026-12-21-release-1.0`) the score engines mask keys by position
+(causal and sliding window, VERSION 1.1.0), the rotated queries sit in block RAM, the flow binds each
+dot-product column's multipliers to one DSP block and the memory path's and host port's block RAMs
+next to their pins, and four faults were fixed: a load cut by an sdram reset in mid-transfer stopped
+all later loads (83631bd), a load checked in the cycle of an sdram reset was accepted against the
+rolled-back sequence (d8a5198), seed 3 of the first masking route missed sdram_clk on a shared
+decision LUT (d011b98), and trial seeds missed sdram_clk on the bank-ready logic of the SDRAM
+controller (e6c3dce). Figures below name the commit and the run that produced them.
 
 | Requirement or target | State | Figure | Commit, run |
 |---|---|---|---|
-| bit-exact model, bounds fixed before the score-path RTL | met | angle error 3.56e-4 rad (bound 6.0e-4), score 1.49e-2 log2 (3.0e-2), maximum 9.67e-3 (2.0e-2), sum 2.59e-3 relative (5.0e-3), 144 steps of 32,768 keys, and 48 masked steps at most 1.08e-2, 7.88e-3 and 2.56e-3 | dd2a362, `make refmodel-full` (`runs/2026-12-22-masking-closure`) |
-| protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 64 s, page ring 203,328 states in 53 s; seven planted faults caught at 42090ed (`runs/2026-12-21-murphi.md`) | dd2a362, `make model` |
+| bit-exact model, bounds fixed before the score-path RTL | met | angle error 3.56e-4 rad (bound 6.0e-4), score 1.49e-2 log2 (3.0e-2), maximum 9.67e-3 (2.0e-2), sum 2.59e-3 relative (5.0e-3), 144 steps of 32,768 keys, and 48 masked steps at most 1.08e-2, 7.88e-3 and 2.56e-3 | e6c3dce, `make refmodel-full` (`runs/2026-12-22-release-1.1`) |
+| protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 62 s, page ring 203,328 states in 54 s; seven planted faults caught at 42090ed (`runs/2026-12-21-murphi.md`) | e6c3dce, `make model` |
 | causal and sliding-window masking by key position | met in simulation | plan reviewed first (`doc/design_review.rst`, M1 to M10); model 238 checks with seven masked vectors; engine unit bench 26 masked steps of 92, 16.000 cycles a key back to back; 12 top-level tests, every STEP_RESULT word compared with the model | 334ccf0 and later, `make refmodel-test`, `make unit-test`, `make tb-top` in CI |
 | RTL matches the model bit for bit | met in simulation | unit benches 52,236 checks (angle generator 43,931, page store 419, score engine 3,943 with each clock-gate view); top level 51 of 51 CI runs | dd2a362, `make unit-test`, `make tb-top` in CI |
-| the memory path alone against its specification | met in simulation | 2,614,781 checks: every page-store word, the command order, loads, each reset in mid-traffic, latency and bus figures | dd2a362, `make mem-path-test` in CI |
+| the memory path alone against its specification | met in simulation | 2,614,781 checks: every page-store word, the command order, loads, each reset in mid-traffic, latency and bus figures; the controller of e6c3dce proven equal to the one before it | e6c3dce, `make mem-path-test` in CI, `runs/2026-12-22-release-1.1` |
 | loads meeting an sdram reset | met in simulation | the command processor and DMA bench, 15 checks, of which the RTL before d8a5198 fails 5; top-level tests `load_cut_reset` and `load_held_reset` | dd2a362, `make host-load-reset-test`, `make tb-top` in CI |
 | a key cache loaded over Ethernet, scored by both engines, results back over Ethernet | met in simulation | every STEP_RESULT word compared with the model | dd2a362, `make tb-top` |
 | each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb and trace_usb_reset (USB reset in mid-drain) pass; the memory path bench resets each of its domains in mid-traffic | dd2a362, `make tb-top`, `make mem-path-test` |
-| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 290.8 MB/s, 58.2% of 500) and on decode with the key count growing by one a step (SDRAM 176.4 MB/s) | dd2a362, `make tb-long` |
+| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 290.8 MB/s, 58.2% of 500) and on decode with the key count growing by one a step (SDRAM 176.4 MB/s) | e6c3dce, `make tb-long` |
 | shortest step at full rate | 16 keys for a step queued behind the running one, 96 keys for steps streamed over the link | short_steps, short_steps_fed pass; below 16 keys, 13 idle cycles at 15 keys | dd2a362, `make tb-top`, `doc/score_engine.rst` |
-| device fits, 100 pins on their banks, LVCMOS33 | met | 34,809 LUT cells (41.6%), 22,175 flip-flops, 301 LUT RAM, 164 of 208 DP16KD, 130 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6 | dd2a362, `runs/2026-12-22-masking-closure` |
-| every clock, hold too, on the committed seed and one of three others | met on seeds 1 (committed) and 4 of dd2a362; seeds 2 and 3 were stopped unfinished at landing | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 63.91 / 132.01 / 189.50 / 169.92 / 215.56, hold +0.437 ns; seed 4 62.64 / 127.99 / 181.98 / 179.92 / 210.00, hold +0.462 ns. At d011b98 seed 3 met every clock (64.54 / 143.62 / 180.86 / 180.34 / 211.06), and its seeds 1, 2 and 4 were stopped at the three-hour limit | dd2a362 and d011b98, `runs/2026-12-22-masking-closure` |
-| each seed routes in well under two hours | not met after three attempts | dd2a362: seed 1 1,724 s, seed 4 5,515 s, seeds 2 and 3 stopped at 8,041 s with 17,438 and 47,007 arcs left; d011b98: seed 3 1,496 s, seeds 1, 2 and 4 stopped at 10,800 s with 4,319, 2,048 and 12,511 arcs left | `runs/2026-12-22-masking-closure`, `runs/2026-12-22-masking-pnr`, `runs/2026-12-21-congestion` |
-| each unit alone, out of context, a third faster than its clock | met except the host port's tx_clk on one of three seeds | score engine with its generator 64.8 MHz, angle generator 85.4, page store 104.2, host port core 81.2 / rx 176.2 / tx 181.7 (seed 3: tx 164.8 against 166.7), trace 61.6 / usb 224.9, memory path core 111.8 / sdram 170.1, against 53.3 and 166.7 MHz | engine f9461b0 (`make engine-ooc`), memory path d011b98 (`make mem-ooc`), store 52b4fef, generator a0d7585, host 2de17db, trace c8e2b75 |
-| clock crossings bounded in the routed delays | met on the finished seeds | largest 2.50 ns against 8.0 ns (seed 4 of dd2a362); the report fails any crossing above one period of the faster clock | dd2a362, `runs/2026-12-22-masking-closure` |
+| device fits, 100 pins on their banks, LVCMOS33 | met | 34,797 LUT cells (41.6%), 22,175 flip-flops, 301 LUT RAM, 164 of 208 DP16KD, 130 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6 | e6c3dce, `runs/2026-12-22-release-1.1` |
+| every clock, hold too, on the committed seed and one of three others | met on all four seeds of e6c3dce | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 59.40 / 149.25 / 192.49 / 178.13 / 232.02; seed 2 59.07 / 152.65 / 191.02 / 170.74 / 222.77; seed 3 61.17 / 150.08 / 170.04 / 192.38 / 225.12; seed 4 59.63 / 148.63 / 183.32 / 182.52 / 224.37; hold +0.372 ns on each | e6c3dce, `make release` (`runs/2026-12-22-release-1.1`) |
+| each seed routes in well under two hours | met on the four seeds of e6c3dce | 1,219 s, 1,365 s, 1,262 s and 1,006 s of nextpnr (routing 795, 827, 733 and 530 s), side by side with the release simulations and four trial routes; before the hard-block bindings the seeds of dd2a362 took 1,724 s to more than 8,000 s | e6c3dce, `runs/2026-12-22-release-1.1` |
+| each unit alone, out of context, a third faster than its clock | met except the host port's tx_clk on one of three seeds | score engine with its generator 64.8 MHz, angle generator 85.4, page store 104.2, host port core 81.2 / rx 176.2 / tx 181.7 (seed 3: tx 164.8 against 166.7), trace 61.6 / usb 224.9, memory path core 111.9 / sdram 173.6, against 53.3 and 166.7 MHz | engine f9461b0 (`make engine-ooc`), memory path e6c3dce (`make mem-ooc`), store 52b4fef, generator a0d7585, host 2de17db, trace c8e2b75 |
+| clock crossings bounded in the routed delays | met on every seed | largest 2.04 ns against 8.0 ns (seed 4 of e6c3dce); the report fails any crossing above one period of the faster clock | e6c3dce, `runs/2026-12-22-release-1.1` |
 | CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 11 min 41 s at dd2a362, on a machine shared with eight place-and-route runs, and in 11 min 23 s at fd866dc; four planted faults (three RTL, one constraint) each caught, and the planted faults of the unit benches and the model | dd2a362, fd866dc |
-| the testbench covers 90% of the RTL's lines | met | 99.1% of 2,870 line coverage points, 51 of 51 runs | dd2a362, `make tb-coverage` |
-| a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks, on the RTL as written | dd2a362, `make top-four-state` |
-| the smoke test passes on the synthesized netlist | met | smoke passes on the 49,553-cell netlist of the subsystem, 491 us simulated | dd2a362, `make tb-netlist-smoke` |
-| the bitstream packs from the committed seed's route | met | 1,291,799 bytes, compressed | dd2a362, `make flow-pack` |
+| the testbench covers 90% of the RTL's lines | met | 99.1% of 2,882 line coverage points, 51 of 51 runs | e6c3dce, `make tb-coverage` |
+| a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks, on the RTL as written | e6c3dce, `make top-four-state` |
+| the smoke test passes on the synthesized netlist | met | smoke passes on the 49,620-cell netlist of the subsystem, 491 us simulated | e6c3dce, `make tb-netlist-smoke` |
+| the bitstream packs from the committed seed's route | met | 1,287,323 bytes, compressed | e6c3dce, `make flow-pack` |
 
 ## Known issues
 
-1. Place-and-route of a seed does not take well under two hours on every seed. Three attempts are
-   recorded: region constraints for the hard blocks, which routed slower in every trial
-   (`runs/2026-12-21-congestion`); the multiplier registers and page-store row groups, which brought the
-   seeds from no finished route to 74 to 162 minutes (`runs/2026-12-21-release-1.0`); and the rotated
-   queries in block RAM, which removed 14% of the arcs but left seed 3 slower
-   (`runs/2026-12-22-masking-pnr`). At dd2a362 seed 1 took 1,724 s and seed 4 5,515 s, and seeds 2 and 3
-   were stopped at landing after 8,041 s; at d011b98 seed 3 took 1,496 s and seeds 1, 2 and 4 were
-   stopped at the three-hour limit with 2,048 to 12,511 arcs left (`runs/2026-12-22-masking-closure`).
-   Router1 spends most of its time on the last arcs near the multiplier rows, which are 83% used, and
-   router2 stalls at about 12,000 overused wires. Summing the column products in the ALU54B cells next
-   to the multipliers, and keeping each column's four multipliers together (the placer spreads them up
-   to 135 tiles apart), have not been tried; the ALU54B needs a behaviour model that the repository does
-   not have. The runs shared the machine with each other and with simulations.
+1. The routing time of well under two hours a seed rests on the hard-block bindings of
+   `flow/hard_blocks.py` and is shown on the four seeds of one netlist, e6c3dce (17 to 23 minutes,
+   `runs/2026-12-22-release-1.1`), and on four seeds of dd2a362 in a trial. Without them the seeds of
+   dd2a362 took 29 minutes to more than two hours. The bindings name cells and sites of this netlist
+   and device; a change of the column count or of those cell names stops the run at the script, and
+   the sites then have to be chosen again (`doc/floorplan.rst`). Router2 still stalls on the free
+   placement (2,367 overused wires at its best iteration, seed 1 of dd2a362), so the flow keeps
+   router1. Summing the column products in the ALU54B cells has not been tried. The runs shared the
+   machine with the release simulations and trial routes.
 2. Back-to-back steps of 16 keys run at 16 cycles a key only when the next step is already queued
    behind the running one. Over the link, a step request takes 8.98 us on the wire and the queue holds
    two steps, so a stream of steps sent as results arrive needs about 80 keys a step (96 is the CI
@@ -103,7 +99,8 @@ below name the commit and the run that produced them.
 3. The SDRAM, RGMII and FT232H interface budgets rest on assumed pad, I/O cell and clock-insertion
    figures (marked in each chapter), because the IS42S32160F AC table beyond tAC and the ECP5 generic
    I/O figures were not available, and nextpnr times neither the pads nor the clock trees. The routed
-   figures that nextpnr does report at the pads are in the budgets, from the release 1.0 route.
+   figures that nextpnr does report at the pads are in the budgets, from the committed seed of release
+   1.1 (`runs/2026-12-22-release-1.1`).
 4. The netlist smoke test runs the subsystem synthesized alone, not the placed `attn_fpga_top`, with
    zero delay, and its cell models (`flow/netlist_cells.sv`) are checked against the project's own
    reading of the device behaviour, because the Lattice usage guides were not available. The trace
@@ -114,8 +111,7 @@ below name the commit and the run that produced them.
    estimate, because score scaling and the softmax take 7 per engine and the seed evaluator 5. Block
    RAMs: 164 of 208 against 132, because each engine keeps its rotated queries in 16 DP16KD (20 per
    engine against 4) and each angle generator takes 4 against 1. The host port took 4,344 logic cells
-   against its estimate of 4,000 at 1c642ed. The 83% use of the multipliers is what still congests the
-   multiplier rows.
+   against its estimate of 4,000 at 1c642ed.
 7. Out of context the host port's tx_clk path from the crossing's synchronized write pointer through
    `word_ready` to the read-pointer enable reaches 164.8 MHz on seed 3 against 166.7 MHz (seeds 1 and
    2: 181.7, 182.4).
