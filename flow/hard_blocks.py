@@ -7,7 +7,7 @@
 # (doc/floorplan.rst).
 #
 # Column multipliers: placed freely, the four multipliers of one dot-product column lay up
-# to 97 tiles and two multiplier rows apart, and the column's four 36-bit products crossed
+# to 105 tiles and two multiplier rows apart, and the column's four 36-bit products crossed
 # the congested tiles next to the multiplier rows to reach its adders. Each column is
 # bound to one DSP block: engine 1's eight columns on the middle eight blocks of row 10,
 # engine 0's on the same blocks of row 58. Lanes 0 and 1, whose products are summed first,
@@ -16,9 +16,9 @@
 # Interface block RAMs: the static placer legalises the block RAMs before the logic has
 # spread, and it put a block of the memory path's command FIFO 112 tiles from the SDRAM
 # pins and the host port's receive buffer over 65 tiles of its row, each on a failing or
-# slow path. The memory path's six blocks are bound at the right end of three block RAM
-# rows next to the SDRAM pins (x 126, y 11 to 86) and the host port's six at the left end
-# of row 46 next to the PHY pins (x 0, y 47 to 71).
+# slow path (runs/2026-12-22-release-1.1). The memory path's six blocks are bound at the
+# right end of three block RAM rows next to the SDRAM pins (x 126, y 11 to 86) and the host
+# port's six at the left end of row 46 next to the PHY pins (x 0, y 47 to 71).
 
 DSP_BLOCKS = [4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114]
 FIRST_BLOCK = 3

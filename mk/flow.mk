@@ -203,3 +203,27 @@ $(FLOW_OOC_DIR)/timing.json: $(FLOW_OOC_DIR)/report.stamp
 	test -f $@
 
 flow-force:
+
+# the pre-place script on the synthesized netlist, stopped after binding: every bound cell
+# and site is found, so a renamed cell fails here rather than at the start of a release
+# route; and on a netlist without cells, where the script must stop the run
+FLOW_HARD_BLOCKS_PROBE := $(FLOW_DIR)/hard_blocks_probe
+.PHONY: flow-hard-blocks-check
+ci: flow-hard-blocks-check
+
+flow-hard-blocks-check: $(FLOW_DIR)/attn.json $(FLOW_HARD_BLOCKS)
+	@mkdir -p $(FLOW_HARD_BLOCKS_PROBE)
+	@rm -f $(FLOW_HARD_BLOCKS_PROBE)/bound.txt
+	@printf 'exec(open("%s").read())\nopen("%s/bound.txt", "w").write("bound\\n")\nraise SystemExit("hard blocks probe: stopped after binding")\n' \
+	  $(FLOW_HARD_BLOCKS) $(FLOW_HARD_BLOCKS_PROBE) > $(FLOW_HARD_BLOCKS_PROBE)/probe.py
+	@nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FLOW_DIR)/attn.json $(addprefix --lpf ,$(FLOW_LPF)) \
+	  --pre-place $(FLOW_HARD_BLOCKS_PROBE)/probe.py -q > $(FLOW_HARD_BLOCKS_PROBE)/design.log 2>&1; \
+	if test -f $(FLOW_HARD_BLOCKS_PROBE)/bound.txt \
+	  && grep -q '^hard blocks: 64 column multipliers and 12 block RAMs bound$$' $(FLOW_HARD_BLOCKS_PROBE)/design.log; then \
+	  echo "flow-hard-blocks-check: design: 64 column multipliers and 12 block RAMs bound"; \
+	else cat $(FLOW_HARD_BLOCKS_PROBE)/design.log; echo "flow-hard-blocks-check: design: FAIL" >&2; exit 1; fi
+	@nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json tests/cases/flow/empty_netlist.json \
+	  --pre-place $(FLOW_HARD_BLOCKS) -q > $(FLOW_HARD_BLOCKS_PROBE)/empty.log 2>&1; status=$$?; \
+	if test $$status -ne 0 && grep -q 'hard blocks: no multiplier cell' $(FLOW_HARD_BLOCKS_PROBE)/empty.log; then \
+	  echo "flow-hard-blocks-check: netlist without cells: stopped as it must be"; \
+	else cat $(FLOW_HARD_BLOCKS_PROBE)/empty.log; echo "flow-hard-blocks-check: netlist without cells: FAIL, not stopped" >&2; exit 1; fi

@@ -30,7 +30,8 @@ The test command, run by `.ci/run`, is
     make ci
 
 It lints the RTL, runs the model tests, the unit benches and the top-level testbench, checks that
-every planted fault is caught, synthesizes the whole design for the device and packs it. Full-size
+every planted fault is caught, synthesizes the whole design for the device, checks that the
+place-and-route script binds its hard blocks, and packs it. Full-size
 runs are outside CI:
 
 | Command | What it runs |
