@@ -60,20 +60,20 @@ controller (e6c3dce). Figures below name the commit and the run that produced th
 |---|---|---|---|
 | bit-exact model, bounds fixed before the score-path RTL | met | angle error 3.56e-4 rad (bound 6.0e-4), score 1.49e-2 log2 (3.0e-2), maximum 9.67e-3 (2.0e-2), sum 2.59e-3 relative (5.0e-3), 144 steps of 32,768 keys, and 48 masked steps at most 1.08e-2, 7.88e-3 and 2.56e-3 | e6c3dce, `make refmodel-full` (`runs/2026-12-22-release-1.1`) |
 | protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 62 s, page ring 203,328 states in 54 s; seven planted faults caught at 42090ed (`runs/2026-12-21-murphi.md`) | e6c3dce, `make model` |
-| causal and sliding-window masking by key position | met in simulation | plan reviewed first (`doc/design_review.rst`, M1 to M10); model 238 checks with seven masked vectors; engine unit bench 26 masked steps of 92, 16.000 cycles a key back to back; 12 top-level tests, every STEP_RESULT word compared with the model | 334ccf0 and later, `make refmodel-test`, `make unit-test`, `make tb-top` in CI |
-| RTL matches the model bit for bit | met in simulation | unit benches 52,236 checks (angle generator 43,931, page store 419, score engine 3,943 with each clock-gate view); top level 51 of 51 CI runs | dd2a362, `make unit-test`, `make tb-top` in CI |
+| causal and sliding-window masking by key position | met in simulation | plan reviewed first (`doc/design_review.rst`, M1 to M10); model 238 checks with seven masked vectors; engine unit bench 26 masked steps of 92, 16.000 cycles a key back to back; 12 top-level tests, every STEP_RESULT word compared with the model | c7c738d, `make refmodel-test`, `make unit-test`, `make tb-top` in CI |
+| RTL matches the model bit for bit | met in simulation | unit benches 52,236 checks (angle generator 43,931, page store 419, score engine 3,943 with each clock-gate view); top level 51 of 51 CI runs | c7c738d, `make unit-test`, `make tb-top` in CI |
 | the memory path alone against its specification | met in simulation | 2,614,781 checks: every page-store word, the command order, loads, each reset in mid-traffic, latency and bus figures; the controller of e6c3dce proven equal to the one before it | e6c3dce, `make mem-path-test` in CI, `runs/2026-12-22-release-1.1` |
-| loads meeting an sdram reset | met in simulation | the command processor and DMA bench, 15 checks, of which the RTL before d8a5198 fails 5; top-level tests `load_cut_reset` and `load_held_reset` | dd2a362, `make host-load-reset-test`, `make tb-top` in CI |
-| a key cache loaded over Ethernet, scored by both engines, results back over Ethernet | met in simulation | every STEP_RESULT word compared with the model | dd2a362, `make tb-top` |
-| each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb and trace_usb_reset (USB reset in mid-drain) pass; the memory path bench resets each of its domains in mid-traffic | dd2a362, `make tb-top`, `make mem-path-test` |
+| loads meeting an sdram reset | met in simulation | the command processor and DMA bench, 15 checks, of which the RTL before d8a5198 fails 5; top-level tests `load_cut_reset` and `load_held_reset` | c7c738d, `make host-load-reset-test`, `make tb-top` in CI |
+| a key cache loaded over Ethernet, scored by both engines, results back over Ethernet | met in simulation | every STEP_RESULT word compared with the model | c7c738d, `make tb-top` |
+| each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb and trace_usb_reset (USB reset in mid-drain) pass; the memory path bench resets each of its domains in mid-traffic | c7c738d, `make tb-top`, `make mem-path-test` |
 | 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 290.8 MB/s, 58.2% of 500) and on decode with the key count growing by one a step (SDRAM 176.4 MB/s) | e6c3dce, `make tb-long` |
-| shortest step at full rate | 16 keys for a step queued behind the running one, 96 keys for steps streamed over the link | short_steps, short_steps_fed pass; below 16 keys, 13 idle cycles at 15 keys | dd2a362, `make tb-top`, `doc/score_engine.rst` |
+| shortest step at full rate | 16 keys for a step queued behind the running one, 96 keys for steps streamed over the link | short_steps, short_steps_fed pass; below 16 keys, 13 idle cycles at 15 keys | c7c738d, `make tb-top`, `doc/score_engine.rst` |
 | device fits, 100 pins on their banks, LVCMOS33 | met | 34,797 LUT cells (41.6%), 22,175 flip-flops, 301 LUT RAM, 164 of 208 DP16KD, 130 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6 | e6c3dce, `runs/2026-12-22-release-1.1` |
 | every clock, hold too, on the committed seed and one of three others | met on all four seeds of e6c3dce | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 59.40 / 149.25 / 192.49 / 178.13 / 232.02; seed 2 59.07 / 152.65 / 191.02 / 170.74 / 222.77; seed 3 61.17 / 150.08 / 170.04 / 192.38 / 225.12; seed 4 59.63 / 148.63 / 183.32 / 182.52 / 224.37; hold +0.372 ns on each | e6c3dce, `make release` (`runs/2026-12-22-release-1.1`) |
 | each seed routes in well under two hours | met on the four seeds of e6c3dce | 1,219 s, 1,365 s, 1,262 s and 1,006 s of nextpnr (routing 795, 827, 733 and 530 s), side by side with the release simulations and four trial routes; before the hard-block bindings the seeds of dd2a362 took 1,724 s to more than 8,000 s | e6c3dce, `runs/2026-12-22-release-1.1` |
 | each unit alone, out of context, a third faster than its clock | met except the host port's tx_clk on one of three seeds | score engine with its generator 64.8 MHz, angle generator 85.4, page store 104.2, host port core 81.2 / rx 176.2 / tx 181.7 (seed 3: tx 164.8 against 166.7), trace 61.6 / usb 224.9, memory path core 111.9 / sdram 173.6, against 53.3 and 166.7 MHz | engine f9461b0 (`make engine-ooc`), memory path e6c3dce (`make mem-ooc`), store 52b4fef, generator a0d7585, host 2de17db, trace c8e2b75 |
 | clock crossings bounded in the routed delays | met on every seed | largest 2.04 ns against 8.0 ns (seed 4 of e6c3dce); the report fails any crossing above one period of the faster clock | e6c3dce, `runs/2026-12-22-release-1.1` |
-| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 11 min 41 s at dd2a362, on a machine shared with eight place-and-route runs, and in 11 min 23 s at fd866dc; four planted faults (three RTL, one constraint) each caught, and the planted faults of the unit benches and the model | dd2a362, fd866dc |
+| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 11 min 41 s at dd2a362, on a machine shared with eight place-and-route runs, in 11 min 23 s at fd866dc, and in 8 min 21 s at c7c738d with the hard-block check; four planted faults (three RTL, one constraint) each caught, and the planted faults of the unit benches and the model | dd2a362, fd866dc, c7c738d |
 | the testbench covers 90% of the RTL's lines | met | 99.1% of 2,882 line coverage points, 51 of 51 runs | e6c3dce, `make tb-coverage` |
 | a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks, on the RTL as written | e6c3dce, `make top-four-state` |
 | the smoke test passes on the synthesized netlist | met | smoke passes on the 49,620-cell netlist of the subsystem, 491 us simulated | e6c3dce, `make tb-netlist-smoke` |
