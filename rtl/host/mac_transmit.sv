@@ -32,22 +32,26 @@ module mac_transmit
   logic        needs_pad, last_now;
   logic [1:0]  lane;
   logic [31:0] word, crc;
-  logic        next_word, starved;
+  logic        next_word, starved, idle;
   logic        stage_enable, stage_error, stage_check, stage_frame_check;
   logic [1:0]  stage_check_index;
   logic [7:0]  stage_byte;
   logic        enable_out, error_out;
   logic [7:0]  byte_out;
 
-  // words that do not start a frame are dropped while idle
-  assign next_word = state == BODY && lane == 2'd3 && !last_now;
+  // Words that do not start a frame are dropped while idle. word_ready enables
+  // the crossing's read pointer, so it is taken from two registers kept beside
+  // the state: idle is state == IDLE and next_word is state == BODY, lane 3 and
+  // not the last byte, formed a cycle ahead (the check below holds both equal).
   assign starved = !word_valid || word_first;
-  assign word_ready = (state == IDLE && word_valid && (!word_first || word_level >= (CROSSING_LOG2 + 1)'(START_LEVEL)))
+  assign word_ready = (idle && word_valid && (!word_first || word_level >= (CROSSING_LOG2 + 1)'(START_LEVEL)))
                       || (next_word && !starved);
 
   always_ff @(posedge tx_clk) begin
     if (!tx_rst_n) begin
       state <= IDLE;
+      idle <= 1'b1;
+      next_word <= 1'b0;
       count <= '0;
       length <= '0;
       last_byte <= '0;
@@ -67,6 +71,8 @@ module mac_transmit
       stage_check <= 1'b0;
       stage_frame_check <= 1'b0;
       stage_error <= 1'b0;
+      // lane 3 follows lane 2 in BODY unless the frame's last byte ends it
+      next_word <= state == BODY && lane == 2'd2 && !last_now && sent != before_last_byte;
 
       case (state)
         IDLE: begin
@@ -77,6 +83,7 @@ module mac_transmit
             word <= word_data;
             length <= word_data[10:0];
             state <= PREAMBLE;
+            idle <= 1'b0;
           end
         end
 
@@ -142,14 +149,25 @@ module mac_transmit
           count <= count + 1'b1;
           if (count == 4'(GAP_BYTES - 1)) begin
             state <= IDLE;
+            idle <= 1'b1;
             count <= '0;
           end
         end
 
-        default: state <= IDLE;
+        default: begin
+          state <= IDLE;
+          idle <= 1'b1;
+        end
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst_n && (idle != (state == IDLE) || next_word != (state == BODY && lane == 2'd3 && !last_now)))
+      $error("mac_transmit %m: idle or next_word differs from the state");
+  end
+`endif
 
   // the check runs a byte behind the selected byte, so its four bytes are
   // inserted on the way to the pads, where they line up with the data again
