@@ -79,13 +79,14 @@ site is taken.
 
 With these bindings the four seeds of e6c3dce routed in 17 to 23 minutes of nextpnr and met every
 clock, where the free placement of the netlist before it took from 29 minutes to more than two hours
-a seed.
+a seed. The four seeds of e859218 took 16 to 19 minutes and met every clock
+(``runs/2026-12-22-release-1.2``).
 
 Placement
 ---------
 
-The picture below is the placement of the committed seed 1 of release 1.1, e6c3dce, which met every
-clock (``runs/2026-12-22-release-1.1``), drawn by ``tools/placement_png.py`` from the routed netlist.
+The picture below is the placement of the committed seed 1 of release 1.2, e859218, which met every
+clock (``runs/2026-12-22-release-1.2``), drawn by ``tools/placement_png.py`` from the routed netlist.
 Engine 0 is blue, engine 1 orange, the host port green, the trace unit red, the memory path purple and
 the pads and top level brown.
 
@@ -96,21 +97,21 @@ The hard blocks of that route lie as follows (row y and count):
 ==============================  ===============================  =================================
 Unit                            MULT18X18D                       DP16KD
 ==============================  ===============================  =================================
-engine 0 with its generator     34: 17, 58: 48                   46: 7, 70: 10, 82: 7
-page store 0                                                     70: 13, 82: 23
-engine 1 with its generator     10: 35, 34: 30                   22: 20, 46: 4
-page store 1                                                     46: 24, 70: 12
+engine 0 with its generator     34: 18, 58: 47                   46: 11, 70: 9, 82: 4
+page store 0                                                     70: 14, 82: 22
+engine 1 with its generator     10: 38, 34: 26, 58: 1            22: 21, 46: 3
+page store 1                                                     46: 23, 70: 13
 memory path                                                      22: 2, 46: 2, 70: 2
 host port                                                        46: 6
-trace unit                                                       22: 30, 46: 2
+trace unit                                                       22: 29, 46: 3
 ==============================  ===============================  =================================
 
 The trace unit takes the top of the die next to the USB pins and most of the top block RAM row. The
 memory path's logic sits along the right edge next to the SDRAM pins, and the host port's receive and
 transmit logic at the left next to the PHY, with its command processor towards the middle, where the
 loads and steps leave for the memory path and the engines. Engine 1 takes the upper half of the die
-with its columns on row 10 and its other multipliers on row 34, and engine 0 the lower half with its
-columns on row 58. The 16 block RAMs of an engine's rotated queries sit in the block RAM rows next to
+with its columns on row 10 and all but one of its other multipliers on row 34, and engine 0 the lower
+half with its columns on row 58. The 16 block RAMs of an engine's rotated queries sit in the block RAM rows next to
 its columns, and each page store takes most of one block RAM row and part of the next.
 
 Region constraints that were tried

@@ -475,11 +475,11 @@ setup margin: 1.2 - 0.1 - 0.353 - 0.5                           0.25 ns
 hold margin: 1.2 - 0.1 - 0.215 - 0.5                            0.39 ns
 ==============================================================  ========  ===
 
-On the routed design, the committed seed 1 of release 1.1, the netlist of e6c3dce
-(``runs/2026-12-22-release-1.1``), RXD and RX_CTL reach their IDDRX1F cells from the delay cells in
+On the routed design, the committed seed 1 of release 1.2, the netlist of e859218
+(``runs/2026-12-22-release-1.2``), RXD and RX_CTL reach their IDDRX1F cells from the delay cells in
 0.600 ns. That is nextpnr's figure for the connection, and whether it counts the 80 programmed steps is
-not known. The captured nibbles reach the fabric in 1.15 to 1.74 ns and transmit data reaches its
-ODDRX1F cells in 1.17 to 2.35 ns, each timed within its
+not known. The captured nibbles reach the fabric in 1.36 to 1.74 ns and transmit data reaches its
+ODDRX1F cells in 1.26 to 2.35 ns, each timed within its
 clock. The RXC insertion delay is not reported, so the assumed lines above stay.
 
 The transmit interface is centred by the device: data leaves ODDRX1F cells on ``tx_clk`` and TXC leaves
@@ -511,35 +511,38 @@ the static placer by ``make host-ooc`` (``HOST_SEED`` selects the seed) against 
 than their own. Out of context the pad cells take their silicon view, because DELAYG, IDDRX1F and ODDRX1F
 need a top-level pin.
 
-==============  ========  ======  ======  ======
-Clock           Target    Seed 1  Seed 2  Seed 3
-==============  ========  ======  ======  ======
-``core_clk``    53.3      81.2    78.8    79.0
-``rx_clk``      166.7     176.2   193.0   190.9
-``tx_clk``      166.7     181.7   182.4   164.8
-==============  ========  ======  ======  ======
+==============  ========  ======  ======  ======  ======  ======
+Clock           Target    Seed 1  Seed 2  Seed 3  Seed 4  Seed 5
+==============  ========  ======  ======  ======  ======  ======
+``core_clk``    53.3      81.0    79.5    76.6    80.5    78.7
+``rx_clk``      166.7     180.3   200.8   187.0   184.2   193.7
+``tx_clk``      166.7     188.1   199.2   204.4   190.0   187.4
+==============  ========  ======  ======  ======  ======  ======
 
-Frequencies are in MHz, at commit 2de17db. ``core_clk`` and ``rx_clk`` meet their
-targets on all three seeds. ``tx_clk`` misses its target on seed 3 by 0.07 ns, on the path from the
-crossing's synchronized write pointer through the MAC's ``word_ready`` to the enable of the crossing
-read pointer, which the UDP check does not change. The port as it was before the check gave 167.8,
-177.0 and 180.8 MHz on ``tx_clk`` on the same seeds, so the margin of that path depends on the
-placement. The largest
-routed delay between any two of the port's domains is 1.31 ns, well inside every crossing bound.
+Frequencies are in MHz, at commit e859218 (``make host-ooc HOST_SEED=1``, and the same nextpnr command on
+its netlist for seeds 2 to 5). Every clock meets its target on all five seeds. Before e859218 the MAC's
+``word_ready``, which enables the transmit crossing's read pointer and the MAC's word register, was five
+LUT levels from the state, lane and last-byte registers, and ``tx_clk`` reached 192.7, 184.5, 182.9,
+164.0 and 197.4 MHz on the same seeds (da12784), missing its target on seed 4. It is now taken from two
+registers kept beside the state, ``idle`` (the state is IDLE) and ``next_word`` (BODY, lane 3 and not
+the last byte, formed a cycle ahead), two levels from registers. ``make equiv-check`` proves the MAC
+equal to the one of da12784, and a simulation check in the MAC holds both registers equal to the state
+they stand for. The largest routed delay between any two of the port's domains is 1.60 ns, well inside
+every crossing bound.
 
 =================================  ======
 Resource (seed 1)                  Count
 =================================  ======
-logic cells (``TRELLIS_COMB``)     4,344
-LUT4 after synthesis               3,018
+logic cells (``TRELLIS_COMB``)     4,418
+LUT4 after synthesis               3,092
 CCU2C after synthesis              471
 distributed RAM (DPR16X4)          13
-flip-flops                         2,516
+flip-flops                         2,518
 block RAM (DP16KD)                 6
 multipliers                        0
 =================================  ======
 
 The block RAMs are the receive FIFO (4) and the transmit frame store (2). The distributed RAM holds the
 transmit crossing (9) and the load tag queue (4). The UDP check added 116 LUT4, 20 CCU2C and 155
-flip-flops. The logic is about 9% above the 4,000 LUTs estimated for the port and
+flip-flops. The logic, 4,418 cells on seed 1 of e859218, is about 10% above the 4,000 LUTs estimated for the port and
 register bus.

@@ -374,25 +374,26 @@ On the routed design every SDRAM command, address, DQM and DQ output leaves from
 every DQ input is captured in an I/O register on ``sdram_clk``. The timing report finds no SDRAM pad
 driven from the fabric, so the read capture of review row R7 is built as specified. nextpnr reports
 neither the pad delays nor the clock tree, so the lines marked (a) stay assumed. The routed paths that
-it does report at the SDRAM pads are below, from the committed seed 1 of release 1.1, the netlist of
-e6c3dce (``runs/2026-12-22-release-1.1``). Each is timed within one ``sdram_clk`` period.
+it does report at the SDRAM pads are below, from the committed seed 1 of release 1.2, the netlist of
+e859218 (``runs/2026-12-22-release-1.2``). Each is timed within one ``sdram_clk`` period.
 
 ==============================================  ==============
 Routed path                                     Delay
 ==============================================  ==============
-captured DQ, I/O register to the fabric         1.39-2.71 ns
-fabric to the output I/O registers              0.99-3.10 ns
-DQ output enable, LUT to the tristate control   2.17-4.09 ns
-command pad reset from the domain's register    2.32-5.24 ns
+captured DQ, I/O register to the fabric         1.21-2.90 ns
+fabric to the output I/O registers              1.21-3.19 ns
+DQ output enable, LUT to the tristate control   2.30-4.01 ns
+command pad reset from the domain's register    2.75-5.44 ns
 ==============================================  ==============
 
 Before the memory path took its domain reset from a register of its own, the pad reset ran from the
 domain's synchronizer across the die and was the worst ``sdram_clk`` path of most routes (9.42 ns on
 seed 2 of 3b997e9, ``runs/2026-12-21-pnr-4``). On seed 1 of release 1.0 the worst was the controller's
-issue logic (7.28 ns), and on seed 1 of release 1.1 it is the controller's closing-bank selection into
-the bridge acknowledge (6.70 ns, seven LUTs).
+issue logic (7.28 ns), on seed 1 of release 1.1 the controller's closing-bank selection into the
+bridge acknowledge (6.70 ns, seven LUTs), and on seed 1 of release 1.2 the same selection into its own
+register (6.78 ns, seven LUTs).
 
-The DQ output enable has no I/O register, so it reaches the pads up to about 4.8 ns after the
+The DQ output enable has no I/O register, so it reaches the pads up to about 4.7 ns after the
 ``sdram_clk`` edge (0.46 ns clock to output, one LUT of 0.21 ns and the routing above), against 3.0 to
 4.0 ns (a) for the data. The bus is turned towards a write at 107.5 ns against the SDRAM's release at
 100.9 ns, so the later enable costs no margin, and it is released at least 24 ns before the data of the
@@ -478,8 +479,9 @@ the issue bank select, the bank compare and a bank's next wait (subtract, compar
 wait, select) into that bank's ready flag missed ``sdram_clk`` on two trial seeds (101.26 and
 117.32 MHz, ``runs/2026-12-22-release-1.1``). Since e6c3dce each ready is formed from its wait register
 and the issue decode: the next wait is zero when the count reaches zero and no issue loads a nonzero
-wait into the bank, or when an issue loads a zero wait. A Yosys equivalence proof showed the
-controller unchanged in behaviour, and a simulation check compares every ready with its wait. The
+wait into the bank, or when an issue loads a zero wait. ``make equiv-check`` (in CI) proves the
+controller equal to the one of dd2a362 with Yosys, and a simulation check compares every ready with
+its wait. The
 default seed then reaches 111.86 MHz on ``core_clk`` and 173.61 MHz on ``sdram_clk``; its limit is a
 5.76 ns path of six LUTs from the command start logic into the closing-bank selection. The worst
 ``sdram_clk`` paths left are inside the controller. The bridge FIFOs no longer limit ``sdram_clk``. Their write sides compare the
@@ -521,7 +523,7 @@ three words (0.1% more at full load). It also checks that a full FIFO with ``rea
 gives one word every read cycle and that words queued behind a held first word follow it without a gap.
 ``make mem-fifo-fault-check`` runs the bench against a read side whose latch cannot take a word while
 the output register is read, and the bench must fail there. The smoke test on the synthesized
-subsystem netlist (``make tb-netlist-smoke``) passed in the release runs of 1c642ed and e6c3dce with the four
+subsystem netlist (``make tb-netlist-smoke``) passed in the release runs of 1c642ed, e6c3dce and e859218 with the four
 output-register tiles simulated on the same DP16KD model.
 
 A four-state Icarus run showed no unknown control output after reset. The interface timing above is a

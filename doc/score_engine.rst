@@ -367,13 +367,19 @@ on the LFE5U-85F speed grade 7 (``make engine-ooc``).
 =================================  ==========  ==========
 Figure                             Result      Target
 =================================  ==========  ==========
-Fmax, routed, default seed         64.81 MHz   53.3 MHz
-margin over the 40 MHz core clock  62%         33%
-period at Fmax                     15.43 ns    18.76 ns
+Fmax, routed, default seed         69.82 MHz   53.3 MHz
+margin over the 40 MHz core clock  75%         33%
+period at Fmax                     14.32 ns    18.76 ns
 =================================  ==========  ==========
 
-The run is the one at f9461b0 described under Resources. The worst path runs from the exp2 table's
+The run is ``make engine-ooc`` at e859218; the engine and generator RTL is unchanged since f9461b0,
+and the netlist has the resource counts above. nextpnr prints a first Fmax after placement, an estimate
+of 64.81 MHz, and the routed figure after routing. The worst routed path runs from the exp2 table's
 block RAM to the multiplier of ``T1 * T2`` and on to its product register, which the critical path
 report lists with 8.35 ns of logic and 5.97 ns of routing between the block RAM row and the multiplier
-row. With the rotated queries still in LUT RAM
-(334ccf0) the same run gave 78.63 MHz, with the softmax rescale's shift and rounding as the worst path.
+row. With the rotated queries still in LUT RAM (334ccf0) the same target gives 72.39 MHz routed
+(67.61 MHz estimated after placement), limited by a path of the same kind in the angle generator's seed
+evaluator: the phase table's block RAM into a multiplier and on to the cross-product register, 8.54 ns
+of logic and 5.27 ns of routing. A figure of 78.63 MHz recorded earlier for that commit, with the softmax
+rescale's shift and rounding as the worst path, does not come out of the present tools and is not
+relied on.

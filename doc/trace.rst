@@ -209,12 +209,14 @@ TXE# hold slack, (0.5 + 0.8 + 2.0 + 1.0) - (0.5 + 2.0)         1.8 ns
 The TXE# setup is taken against the next edge at the flops, 16.67 + 0.5 + 2.0 = 19.17 ns after the
 CLKOUT edge at the chip. Without the delay cell the TXE# hold slack is -0.2 ns on these figures.
 
-On the routed design, the committed seed 1 of release 1.1, the netlist of e6c3dce
-(``runs/2026-12-22-release-1.1``), data, WR# and SIWU# reach their I/O flops from the fabric in 1.60 to
-4.15 ns, and the data bus output enable reaches the pads' tristate control in 1.72 to 2.25 ns, both timed
-within one ``usb_clk`` period. nextpnr gives 2.90 ns as its longest delay from an input pad to a
-``usb_clk`` flop, below the 3.0 ns assumed for the
-routing and LUTs after TXE#'s delay cell, but it reports neither the clock tree nor whether the delay
+On the routed design, the committed seed 1 of release 1.2, the netlist of e859218
+(``runs/2026-12-22-release-1.2``), data, WR# and SIWU# reach their I/O flops from the fabric in 1.83 to
+4.76 ns, and the data bus output enable reaches the pads' tristate control in 1.27 to 2.37 ns, both timed
+within one ``usb_clk`` period. nextpnr gives 3.38 ns as its longest delay from an input pad to a
+``usb_clk`` flop, on the reset button's path into the usb reset synchronizer, so TXE#'s path is no longer.
+That is above the 3.0 ns assumed for the routing and LUTs after TXE#'s delay cell; taken in its place, the
+TXE# setup slack is 19.17 - (9.0 + 0.5 + 1.0 + 2.0 + 3.38) = 3.29 ns (2.37 ns with the 4.30 ns of seed 4, the
+largest of the four seeds, also on the reset button's path). nextpnr reports neither the clock tree nor whether the delay
 cell's programmed steps are counted, so the assumed lines above stay.
 
 Registers
@@ -302,8 +304,8 @@ is one ``usb_clk`` period, so a gray-coded pointer never has two bits in flight.
 ===============================  ============  ====================================  =======  =======
 Signal                           From, to      Synchronizer                          Bound    Routed
 ===============================  ============  ====================================  =======  =======
-FIFO write pointer, 5 bits       core to usb   gray code, ``sync_bit``, 2 stages     16.7 ns  1.08 ns
-FIFO read pointer, 5 bits        usb to core   gray code, ``sync_bit``, 2 stages     16.7 ns  1.13 ns
+FIFO write pointer, 5 bits       core to usb   gray code, ``sync_bit``, 2 stages     16.7 ns  1.11 ns
+FIFO read pointer, 5 bits        usb to core   gray code, ``sync_bit``, 2 stages     16.7 ns  1.32 ns
 FIFO data, 17 bits               core to usb   distributed RAM, read only after its  none
                                                pointer has crossed
 handshake request                core to usb   ``sync_bit``, 2 stages                16.7 ns
@@ -311,8 +313,8 @@ handshake acknowledge, fresh     usb to core   ``sync_bit``, 2 stages           
 ``trigger_in[1:0]``              pins to core  ``sync_bit``, 2 stages                none
 ===============================  ============  ====================================  =======  =======
 
-The routed figures are the largest delays between the two clocks in the out-of-context run, which
-includes the handshake bits. Each FIFO end is reset by a register in its own domain.
+The routed figures are the largest delays between the two clocks in the out-of-context runs of
+e859218 (seeds 1 to 3), which include the handshake bits. Each FIFO end is reset by a register in its own domain.
 
 Resources and timing
 --------------------
@@ -326,24 +328,25 @@ use their silicon view, because nextpnr cannot pack I/O logic without pads.
 =====================  ==========  =============================================================
 Item                   Result      Note
 =====================  ==========  =============================================================
-LUT4, logic            2,825       4,500 estimated for the trace unit
-LUT4, carry            328         164 CCU2C
-placed LUT cells       3,305       TRELLIS_COMB, including the 8 distributed RAM blocks
-flip-flops             1,680
+LUT4, logic            2,841       4,500 estimated for the trace unit
+LUT4, carry            334         167 CCU2C
+placed LUT cells       3,331       TRELLIS_COMB, including the 8 distributed RAM blocks
+flip-flops             1,693
 DP16KD                 32          32 estimated
 =====================  ==========  =============================================================
 
 =====  ===============  =============  ==============  =============
 Seed   ``core_clk``     setup, hold    ``usb_clk``     setup, hold
 =====  ===============  =============  ==============  =============
-1      67.7 MHz         3.98, 0.44 ns  224.9 MHz       8.05, 0.47 ns
-2      63.6 MHz         3.02, 0.46 ns  227.7 MHz       8.11, 0.58 ns
-3      61.6 MHz         2.51, 0.47 ns  235.8 MHz       8.26, 0.48 ns
+1      66.2 MHz         3.65, 0.47 ns  244.2 MHz       8.41, 0.47 ns
+2      66.6 MHz         3.75, 0.44 ns  243.2 MHz       8.39, 0.48 ns
+3      63.1 MHz         2.89, 0.44 ns  242.5 MHz       8.38, 0.47 ns
 =====  ===============  =============  ==============  =============
 
-Every run meets both clocks, setup and hold. The ``core_clk`` limit is the trigger-cycle arithmetic
+The resources and the three seeds are those of commit e859218 (``make trace-ooc TRACE_SEED=1``, 2 and
+3). Every run meets both clocks, setup and hold. The ``core_clk`` limit is the trigger-cycle arithmetic
 that cuts the pre-trigger entries to TRACE_PRE_TRIGGER and the post-trigger count to the room left,
-14.8 ns on seed 1.
+15.1 ns on seed 1 (43 logic levels).
 
 Verification
 ------------

@@ -238,8 +238,8 @@ after its write. The tests pulse a pin, fire or stop only while the selected gro
 latitude the specification leaves there cannot change the capture. ``+trace_wrong_count`` makes the model
 use a second-step count one above the one written, a planted fault for the trigger checks.
 
-With the trace tests, the CI list covers 98.9% of the trace unit's 375 line coverage points and 99.1% of
-the 2,882 under ``rtl/`` (``make tb-coverage`` in the release run of e6c3dce). The four trace points left are the stop during
+With the trace tests, the CI list covers 98.9% of the trace unit's 375 line coverage points and 99.0% of
+the 2,891 under ``rtl/`` (``make tb-coverage`` in the release run of e859218). The four trace points left are the stop during
 the 8 arming cycles.
 
 Test inputs
@@ -550,14 +550,14 @@ probe the RTL hierarchy. The run is zero delay. The target belongs to ``make rel
    * - Item
      - Value
    * - Netlist
-     - ``attn_subsystem`` at e6c3dce, 49,620 cells: 22,274 TRELLIS_FF, 22,201 LUT4, 4,532 CCU2C, 301
+     - ``attn_subsystem`` at e859218, 49,530 cells: 22,276 TRELLIS_FF, 22,087 LUT4, 4,554 CCU2C, 301
        TRELLIS_DPR16X4, 164 DP16KD, 130 MULT18X18D, 7 ODDRX1F, 6 DELAYG, 5 IDDRX1F
    * - Simulator
      - Verilator 5.046 with the flags of the RTL testbench, the generated code compiled with ``-O0``
    * - Test
      - ``smoke`` with ``+phy_reset_ignored``, seed 1
    * - Result
-     - PASS in the release run of e6c3dce from a clean checkout, 491 us simulated, run 69 s (first
+     - PASS in the release run of e859218 from a clean checkout, 491 us simulated, run 88 s in its repeat (first
        passed in the release run of 1c642ed, 52,071 cells)
    * - Wall time on 2 cores
      - 629 s from a clean build folder: synthesis 248 s, netlist writing 7 s, Verilator build 325 s (of which
@@ -615,6 +615,23 @@ load is taken to its last word and the next load accepted, and that the port and
 sequences after the write. The RTL before d8a5198 fails 5 of its 15 checks, and
 ``make host-load-reset-fault-check`` plants the first of those faults again and passes only when the
 bench fails.
+
+Sequential equivalence
+----------------------
+
+Two modules were rewritten for timing with the intent of leaving their behaviour unchanged: the SDRAM
+controller's bank readies (e6c3dce) and the transmit MAC's ``word_ready`` (e859218). ``make
+equiv-check`` (in CI, about 10 s) proves each equal to its reference in ``tests/cases/equiv``, the
+module as it was before the rewrite, with only its name changed (and, in the MAC's reference, one kept
+wire that names ``state == IDLE`` so that the new ``idle`` register has a partner). ``formal/equiv.sh``
+reads both with ``read_slang``, pairs registers and wires by name (``equiv_make``), proves the pairs over
+two steps (``equiv_simple -seq 2``) and then by induction (``equiv_induct -seq 2``), and passes only when
+``equiv_status -assert`` finds no unproven pair. The DDR output cell is replaced by a function of its
+inputs, which are registers paired by name. On e859218 the MAC proves 173 of 173 pairs and the controller
+617 of 617. The target also plants one change in a copy of each revised module (``next_word`` formed
+without its last-byte test; one bank ready bound from 1 to 2) and passes only when the proof rejects it
+(1 and 4 pairs unproven). Each rewritten module also keeps a simulation check that compares its new
+registers with what they stand for in every bench.
 
 Planted faults
 --------------

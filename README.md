@@ -30,7 +30,8 @@ The test command, run by `.ci/run`, is
     make ci
 
 It lints the RTL, runs the model tests, the unit benches and the top-level testbench, checks that
-every planted fault is caught, synthesizes the whole design for the device, checks that the
+every planted fault is caught, proves the two modules rewritten for timing equal to the modules
+they replace (`make equiv-check`), synthesizes the whole design for the device, checks that the
 place-and-route script binds its hard blocks, and packs it. Full-size
 runs are outside CI:
 
@@ -39,57 +40,65 @@ runs are outside CI:
 | `make model` | Murphi models of the protocols (needs the Debian package rumur) |
 | `make refmodel-full` | the bit-exact model over a full 32,768-key context against the reference |
 | `make tb-long` | full-length Verilator runs with the rates |
-| `make release` | the model checks, the full-context model run, the long runs, coverage, the four-state run, the netlist smoke test, and place-and-route on the committed seed and three others side by side, each stopped after three hours of nextpnr, with their timing reports, placement picture and bitstream |
+| `make release` | (needs rumur) the model checks, the full-context model run, the long runs, coverage, the four-state run, the netlist smoke test, and place-and-route on the committed seed and three others side by side, each stopped after three hours of nextpnr, with their timing reports, placement picture and bitstream |
 
 `build/` holds every output and is never committed.
 
 ## Status
 
-Release 1.1 is the commit tagged `v1.1`: `make release` passed as one command at e6c3dce in 27
-minutes (`runs/2026-12-22-release-1.1`), and every figure below with that commit comes from that run.
-Against release 1.0 (tag `v1.0`, `runs/2026-12-21-release-1.0`) the score engines mask keys by position
-(causal and sliding window, VERSION 1.1.0), the rotated queries sit in block RAM, the flow binds each
-dot-product column's multipliers to one DSP block and the memory path's and host port's block RAMs
-next to their pins, and four faults were fixed: a load cut by an sdram reset in mid-transfer stopped
-all later loads (83631bd), a load checked in the cycle of an sdram reset was accepted against the
-rolled-back sequence (d8a5198), seed 3 of the first masking route missed sdram_clk on a shared
-decision LUT (d011b98), and trial seeds missed sdram_clk on the bank-ready logic of the SDRAM
-controller (e6c3dce). Figures below name the commit and the run that produced them.
+Release 1.2 is commit e859218 with the records of its run: `make release` passed as one command from a
+clean export of e859218 in 21 min 48 s (`runs/2026-12-22-release-1.2`), and every figure below with
+that commit comes from that run. Repeated on a second machine of the same size, the same command gave
+the same timing, coverage, cell counts and bitstream size in 28 min 0 s. Against release 1.1
+(e6c3dce, `runs/2026-12-22-release-1.1`) the transmit MAC takes `word_ready` from two registers kept
+beside its state, which brings the host port's tx_clk out of context above its target on five seeds,
+and `make equiv-check` (in CI) proves the rewritten MAC and SDRAM controller equal to the modules they
+replace. Release 1.1 (e6c3dce) added, against release 1.0 (e919b63, `runs/2026-12-21-release-1.0`),
+masking by key position (causal and sliding window, VERSION 1.1.0), the rotated queries in block RAM,
+the flow's bindings of each dot-product column's multipliers to one DSP block and of the memory
+path's and host port's block RAMs next to their pins, and four fixes: a load cut by an sdram reset in
+mid-transfer stopped all later loads (83631bd), a load checked in the cycle of an sdram reset was
+accepted against the rolled-back sequence (d8a5198), seed 3 of the first masking route missed
+sdram_clk on a shared decision LUT (d011b98), and trial seeds missed sdram_clk on the bank-ready logic
+of the SDRAM controller (e6c3dce). The release commits are named here rather than by tag, because a
+clone need not carry tags. Figures below name the commit and the run that produced them.
 
 | Requirement or target | State | Figure | Commit, run |
 |---|---|---|---|
-| bit-exact model, bounds fixed before the score-path RTL | met | angle error 3.56e-4 rad (bound 6.0e-4), score 1.49e-2 log2 (3.0e-2), maximum 9.67e-3 (2.0e-2), sum 2.59e-3 relative (5.0e-3), 144 steps of 32,768 keys, and 48 masked steps at most 1.08e-2, 7.88e-3 and 2.56e-3 | e6c3dce, `make refmodel-full` (`runs/2026-12-22-release-1.1`) |
-| protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 62 s, page ring 203,328 states in 54 s; seven planted faults caught at 42090ed (`runs/2026-12-21-murphi.md`) | e6c3dce, `make model` |
+| bit-exact model, bounds fixed before the score-path RTL | met | angle error 3.56e-4 rad (bound 6.0e-4), score 1.49e-2 log2 (3.0e-2), maximum 9.67e-3 (2.0e-2), sum 2.59e-3 relative (5.0e-3), 144 steps of 32,768 keys, and 48 masked steps at most 1.08e-2, 7.88e-3 and 2.56e-3 | e859218, `make refmodel-full` (`runs/2026-12-22-release-1.2`) |
+| protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 42 s, page ring 203,328 states in 44 s; seven planted faults caught at 42090ed (`runs/2026-12-21-murphi.md`) | e859218, `make model` (`runs/2026-12-22-release-1.2`) |
 | causal and sliding-window masking by key position | met in simulation | plan reviewed first (`doc/design_review.rst`, M1 to M10); model 238 checks with seven masked vectors; engine unit bench 26 masked steps of 92, 16.000 cycles a key back to back; 12 top-level tests, every STEP_RESULT word compared with the model | c7c738d, `make refmodel-test`, `make unit-test`, `make tb-top` in CI |
 | RTL matches the model bit for bit | met in simulation | unit benches 52,236 checks (angle generator 43,931, page store 419, score engine 3,943 with each clock-gate view); top level 51 of 51 CI runs | c7c738d, `make unit-test`, `make tb-top` in CI |
-| the memory path alone against its specification | met in simulation | 2,614,781 checks: every page-store word, the command order, loads, each reset in mid-traffic, latency and bus figures; the controller of e6c3dce proven equal to the one before it | e6c3dce, `make mem-path-test` in CI, `runs/2026-12-22-release-1.1` |
+| the memory path alone against its specification | met in simulation | 2,614,781 checks: every page-store word, the command order, loads, each reset in mid-traffic, latency and bus figures; the controller of e6c3dce proven equal to the one of dd2a362, 617 of 617 pairs | e6c3dce, `make mem-path-test` in CI; e859218, `make equiv-check` in CI |
+| modules rewritten for timing keep their behaviour | met | sequential equivalence by Yosys: transmit MAC 173 of 173 pairs against da12784, SDRAM controller 617 of 617 against dd2a362; one planted change in each rejected | e859218, `make equiv-check` in CI |
 | loads meeting an sdram reset | met in simulation | the command processor and DMA bench, 15 checks, of which the RTL before d8a5198 fails 5; top-level tests `load_cut_reset` and `load_held_reset` | c7c738d, `make host-load-reset-test`, `make tb-top` in CI |
 | a key cache loaded over Ethernet, scored by both engines, results back over Ethernet | met in simulation | every STEP_RESULT word compared with the model | c7c738d, `make tb-top` |
 | each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb and trace_usb_reset (USB reset in mid-drain) pass; the memory path bench resets each of its domains in mid-traffic | c7c738d, `make tb-top`, `make mem-path-test` |
-| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 290.8 MB/s, 58.2% of 500) and on decode with the key count growing by one a step (SDRAM 176.4 MB/s) | e6c3dce, `make tb-long` |
+| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 290.8 MB/s, 58.2% of 500) and on decode with the key count growing by one a step (SDRAM 176.4 MB/s) | e859218, `make tb-long` (`runs/2026-12-22-release-1.2`) |
 | shortest step at full rate | 16 keys for a step queued behind the running one, 96 keys for steps streamed over the link | short_steps, short_steps_fed pass; below 16 keys, 13 idle cycles at 15 keys | c7c738d, `make tb-top`, `doc/score_engine.rst` |
-| device fits, 100 pins on their banks, LVCMOS33 | met | 34,797 LUT cells (41.6%), 22,175 flip-flops, 301 LUT RAM, 164 of 208 DP16KD, 130 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6 | e6c3dce, `runs/2026-12-22-release-1.1` |
-| every clock, hold too, on the committed seed and one of three others | met on all four seeds of e6c3dce | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 59.40 / 149.25 / 192.49 / 178.13 / 232.02; seed 2 59.07 / 152.65 / 191.02 / 170.74 / 222.77; seed 3 61.17 / 150.08 / 170.04 / 192.38 / 225.12; seed 4 59.63 / 148.63 / 183.32 / 182.52 / 224.37; hold +0.372 ns on each | e6c3dce, `make release` (`runs/2026-12-22-release-1.1`) |
-| each seed routes in well under two hours | met on the four seeds of e6c3dce | 1,219 s, 1,365 s, 1,262 s and 1,006 s of nextpnr (routing 795, 827, 733 and 530 s), side by side with the release simulations and four trial routes; before the hard-block bindings the seeds of dd2a362 took 1,724 s to more than 8,000 s | e6c3dce, `runs/2026-12-22-release-1.1` |
-| each unit alone, out of context, a third faster than its clock | met except the host port's tx_clk on one of three seeds | score engine with its generator 64.8 MHz, angle generator 85.4, page store 104.2, host port core 81.2 / rx 176.2 / tx 181.7 (seed 3: tx 164.8 against 166.7), trace 61.6 / usb 224.9, memory path core 111.9 / sdram 173.6, against 53.3 and 166.7 MHz | engine f9461b0 (`make engine-ooc`), memory path e6c3dce (`make mem-ooc`), store 52b4fef, generator a0d7585, host 2de17db, trace c8e2b75 |
-| clock crossings bounded in the routed delays | met on every seed | largest 2.04 ns against 8.0 ns (seed 4 of e6c3dce); the report fails any crossing above one period of the faster clock | e6c3dce, `runs/2026-12-22-release-1.1` |
+| device fits, 100 pins on their banks, LVCMOS33 | met | 34,829 LUT cells (41.6%), 22,177 flip-flops, 301 LUT RAM, 164 of 208 DP16KD, 130 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6 | e859218, `runs/2026-12-22-release-1.2` |
+| every clock, hold too, on the committed seed and one of three others | met on all four seeds of e859218 | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 59.59 / 147.41 / 194.06 / 166.86 / 205.59; seed 2 61.63 / 150.26 / 197.75 / 186.57 / 200.28; seed 3 52.07 / 150.72 / 191.06 / 173.58 / 214.18; seed 4 62.35 / 155.30 / 188.18 / 181.49 / 225.48; least setup slack 1.216 ns (sdram_clk, seed 1), hold +0.372 ns on each | e859218, `make release` (`runs/2026-12-22-release-1.2`) |
+| each seed routes in well under two hours | met on the four seeds of e859218 and of e6c3dce | e859218: 1,126 s, 1,112 s, 973 s and 1,067 s of nextpnr (routing 663, 688, 519 and 592 s), side by side with the release simulations; 1,444 s to 1,487 s in the repeat on a second machine; e6c3dce: 1,006 s to 1,365 s; before the hard-block bindings the seeds of dd2a362 took 1,724 s to more than 8,000 s | e859218, `runs/2026-12-22-release-1.2`; e6c3dce, `runs/2026-12-22-release-1.1` |
+| each unit alone, out of context, a third faster than its clock | met on every unit at e859218 | routed Fmax in MHz: score engine with its generator 69.8, angle generator 85.4, page store 104.2, host port core 81.0 / rx 180.3 / tx 188.1 (tx 187.4 to 204.4 on seeds 2 to 5, where da12784 reached 164.0 on seed 4), trace 66.2 / usb 244.2 (seeds 2 and 3: 66.6 / 243.2, 63.1 / 242.5), memory path core 111.9 / sdram 173.6; against 53.3 MHz for core_clk, 166.7 for sdram, rx and tx, 80.0 for usb | e859218: `make engine-ooc`, `angle-ooc`, `store-ooc`, `host-ooc` (seeds 2 to 5 by the same nextpnr command), `trace-ooc`, `mem-ooc` |
+| clock crossings bounded in the routed delays | met on every seed | largest 2.29 ns against 8.0 ns (seed 4 of e859218); the report fails any crossing above one period of the faster clock | e859218, `runs/2026-12-22-release-1.2` |
 | CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 11 min 41 s at dd2a362, on a machine shared with eight place-and-route runs, in 11 min 23 s at fd866dc, and in 8 min 21 s at c7c738d with the hard-block check; four planted faults (three RTL, one constraint) each caught, and the planted faults of the unit benches and the model | dd2a362, fd866dc, c7c738d |
-| the testbench covers 90% of the RTL's lines | met | 99.1% of 2,882 line coverage points, 51 of 51 runs | e6c3dce, `make tb-coverage` |
-| a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks, on the RTL as written | e6c3dce, `make top-four-state` |
-| the smoke test passes on the synthesized netlist | met | smoke passes on the 49,620-cell netlist of the subsystem, 491 us simulated | e6c3dce, `make tb-netlist-smoke` |
-| the bitstream packs from the committed seed's route | met | 1,287,323 bytes, compressed | e6c3dce, `make flow-pack` |
+| the testbench covers 90% of the RTL's lines | met | 99.0% of 2,891 line coverage points, 51 of 51 runs | e859218, `make tb-coverage` (`runs/2026-12-22-release-1.2`) |
+| a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks, on the RTL as written | e859218, `make top-four-state` (`runs/2026-12-22-release-1.2`) |
+| the smoke test passes on the synthesized netlist | met | smoke passes on the 49,530-cell netlist of the subsystem, 491 us simulated | e859218, `make tb-netlist-smoke` (`runs/2026-12-22-release-1.2`) |
+| the bitstream packs from the committed seed's route | met | 1,283,294 bytes, compressed, from seed 1's route | e859218, `make flow-pack` (`runs/2026-12-22-release-1.2`) |
 
 ## Known issues
 
 1. The routing time of well under two hours a seed rests on the hard-block bindings of
-   `flow/hard_blocks.py` and is shown on the four seeds of one netlist, e6c3dce (17 to 23 minutes,
-   `runs/2026-12-22-release-1.1`), and on four seeds of dd2a362 in a trial. Without them the seeds of
+   `flow/hard_blocks.py` and is shown on the four seeds of two netlists, e6c3dce (17 to 23 minutes,
+   `runs/2026-12-22-release-1.1`) and e859218 (16 to 19 minutes, `runs/2026-12-22-release-1.2`), and on
+   four seeds of dd2a362 in a trial. Without them the seeds of
    dd2a362 took 29 minutes to more than two hours. The bindings name cells and sites of this netlist
    and device; a change of the column count or of those cell names stops the run at the script, and
    the sites then have to be chosen again (`doc/floorplan.rst`). Router2 still stalls on the free
    placement (2,367 overused wires at its best iteration, seed 1 of dd2a362), so the flow keeps
-   router1. Summing the column products in the ALU54B cells has not been tried. The runs shared the
-   machine with the release simulations and trial routes.
+   router1 (router2 was not run again on the bound placement). Summing the column products in the
+   ALU54B cells has not been tried. The runs shared the machine with the release simulations.
 2. Back-to-back steps of 16 keys run at 16 cycles a key only when the next step is already queued
    behind the running one. Over the link, a step request takes 8.98 us on the wire and the queue holds
    two steps, so a stream of steps sent as results arrive needs about 80 keys a step (96 is the CI
@@ -101,7 +110,7 @@ controller (e6c3dce). Figures below name the commit and the run that produced th
    figures (marked in each chapter), because the IS42S32160F AC table beyond tAC and the ECP5 generic
    I/O figures were not available, and nextpnr times neither the pads nor the clock trees. The routed
    figures that nextpnr does report at the pads are in the budgets, from the committed seed of release
-   1.1 (`runs/2026-12-22-release-1.1`).
+   1.2 (`runs/2026-12-22-release-1.2`).
 4. The netlist smoke test runs the subsystem synthesized alone, not the placed `attn_fpga_top`, with
    zero delay, and its cell models (`flow/netlist_cells.sv`) are checked against the project's own
    reading of the device behaviour, because the Lattice usage guides were not available. The trace
@@ -111,38 +120,39 @@ controller (e6c3dce). Figures below name the commit and the run that produced th
 6. Multipliers: 130 of 156 (47 per engine, 18 per angle generator) against 104 in the requirements'
    estimate, because score scaling and the softmax take 7 per engine and the seed evaluator 5. Block
    RAMs: 164 of 208 against 132, because each engine keeps its rotated queries in 16 DP16KD (20 per
-   engine against 4) and each angle generator takes 4 against 1. The host port took 4,344 logic cells
-   against its estimate of 4,000 at 1c642ed.
-7. Out of context the host port's tx_clk path from the crossing's synchronized write pointer through
-   `word_ready` to the read-pointer enable reaches 164.8 MHz on seed 3 against 166.7 MHz (seeds 1 and
-   2: 181.7, 182.4).
-8. The memory path bench does not reach a core reset during a running page read, a full command FIFO,
+   engine against 4) and each angle generator takes 4 against 1. The host port takes 4,418 logic cells
+   against its estimate of 4,000 (seed 1 out of context at e859218).
+7. The memory path bench does not reach a core reset during a running page read, a full command FIFO,
    illegal command fields, a LOAD_EXPECTED write while a load is in flight, the loss of SDRAM contents
    after a board reset, or varying clock drift and pad delays (`doc/memory_path.rst`). In one of its
    checks Verilator 5.046 dropped a class-handle comparison with `null` from a compound condition, so
    the bench avoids that form.
-9. The host port runs at 1000 Mb/s only (`doc/host_port.rst`).
-10. CI runs the top-level tests with the PHY reset pin ignored, except `smoke_phy_reset`, because the
-    port holds the PHY in reset for 13.1 ms.
-11. Parts of the trace specification are open: whether the arm write's own cycle counts in the 8 cycles
+8. The host port runs at 1000 Mb/s only (`doc/host_port.rst`).
+9. CI runs the top-level tests with the PHY reset pin ignored, except `smoke_phy_reset`, because the
+   port holds the PHY in reset for 13.1 ms.
+10. Parts of the trace specification are open: whether the arm write's own cycle counts in the 8 cycles
     before storing starts (the tests accept either), the latency of a software trigger or a stop, the
     crossing FIFO's content after an abort and the read-back of TRACE_CONTROL bits 0 to 3. A stop during
     arming, a core reset in mid-drain, `trigger_in[0]` as a selected event and wrap-count saturation are
     not reached by the top-level tests.
-12. The DP16KD output register, the 32-word DP16KD memories of the rotated queries and the MULT18X18D
+11. The DP16KD output register, the 32-word DP16KD memories of the rotated queries and the MULT18X18D
     register behaviour that the design relies on are checked only against the project's own cell
     models.
-13. The rate monitor counts a step as continuing a run only when it was queued 257 cycles before the
+12. The rate monitor counts a step as continuing a run only when it was queued 257 cycles before the
     previous step's last key, from a 256-cycle rotation (the generator's is 238), so steps queued 239
     to 256 cycles ahead are not checked. It reaches the engines by instance names that the
     specification does not fix.
-14. The top-level tests cover 85.5% of `rtl/angle/query_rotator.sv` (65 of 76 points). Lines 95 to 106,
+13. The top-level tests cover 85.5% of `rtl/angle/query_rotator.sv` (65 of 76 points). Lines 95 to 106,
     the next step waiting behind a running rotation, cannot be reached from the port: by cycle count the
     next handshake comes at least 261 cycles after the previous one, exactly when the rotator takes its
     ordinary path. The angle generator's unit bench covers all 76 lines. Lines 535 to 537 of
     `rtl/host/command_processor.sv` (a step waiting out `STEP_WAIT_CYCLES`) cannot be reached either,
     because an engine that is not full is always ready in the first wait cycle.
-15. Masked steps at the top level have at most 100 keys, so no mask runs over a long context there, and
+14. Masked steps at the top level have at most 100 keys, so no mask runs over a long context there, and
     the rate of masked steps is checked only in the engine unit bench (16.000 cycles a key). A step with
     a sliding-window length of 0 sent to a full queue is rejected as a bad argument by the order of the
     host port's checks, with no test.
+15. `make equiv-check` pairs registers and wires by name and covers only the transmit MAC and the SDRAM
+    controller, the two modules rewritten with the intent of keeping their behaviour; the pipeline
+    stages added elsewhere change the schedule and are checked by simulation against the bit-exact
+    model only.
