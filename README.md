@@ -46,14 +46,15 @@ runs are outside CI:
 
 ## Status
 
-Release 1.2 is commit e859218 with the records of its run: `make release` passed as one command from a
-clean export of e859218 in 21 min 48 s (`runs/2026-12-22-release-1.2`), and every figure below with
-that commit comes from that run. Repeated on a second machine of the same size, the same command gave
+Release 1.2 is the RTL, flow and tests of commit e859218; the commits after it change only documents
+and run records. `make release` passed as one command from a clean export of e859218 in 21 min 48 s
+(`runs/2026-12-22-release-1.2`), and every figure below with that commit comes from that run. Repeated on a second machine of the same size, the same command gave
 the same timing, coverage, cell counts and bitstream size in 28 min 0 s. Against release 1.1
 (e6c3dce, `runs/2026-12-22-release-1.1`) the transmit MAC takes `word_ready` from two registers kept
 beside its state, which brings the host port's tx_clk out of context above its target on five seeds,
 and `make equiv-check` (in CI) proves the rewritten MAC and SDRAM controller equal to the modules they
-replace. Release 1.1 (e6c3dce) added, against release 1.0 (e919b63, `runs/2026-12-21-release-1.0`),
+replace. Release 1.1 (the run of e6c3dce, recorded in 6ca4bf7) added, against release 1.0 (the run of 1c642ed,
+recorded in e919b63, `runs/2026-12-21-release-1.0`),
 masking by key position (causal and sliding window, VERSION 1.1.0), the rotated queries in block RAM,
 the flow's bindings of each dot-product column's multipliers to one DSP block and of the memory
 path's and host port's block RAMs next to their pins, and four fixes: a load cut by an sdram reset in
