@@ -275,6 +275,9 @@
 `include "tests_mask.svh"
 `include "tests_coverage.svh"
 `include "tests_readonly.svh"
+`include "tests_trace_drain.svh"
+`include "tests_constants.svh"
+`include "tests_memory.svh"
 `include "bridge.svh"
 
   task automatic run_test();
@@ -331,6 +334,12 @@
       "load_cut_reset": test_load_cut_reset();
       "readonly_writes": test_readonly_writes();
       "bridge": test_bridge();
-      default: tb_error($sformatf("unknown test '%s'", test_name));
+      default: begin
+        bit known = 1'b0;
+        run_trace_drain_test(test_name, known);
+        if (!known) run_constants_test(test_name, known);
+        if (!known) run_memory_test(test_name, known);
+        if (!known) tb_error($sformatf("unknown test '%s'", test_name));
+      end
     endcase
   endtask
