@@ -78,7 +78,7 @@ The two fixed routes are identical byte for byte (`routed.json`, `attn.config` a
 their `timing.txt` differs only in the run time. Against release 1.2 the text configuration is the
 same, and so are the site of every cell and the wires of every net by name. `routed.json` itself
 differs only by the `threads` setting that nextpnr writes into it and by the bit numbers of the nets
-that follow from it. The run times include other engineers' jobs on the machine.
+that follow from it. The run times include other jobs on the machine.
 
 Both fixed routes pass `tools/timing_report.py`:
 
