@@ -21,7 +21,7 @@ bridge command and write data FIFOs         core to sdram  block RAM and its out
 bridge read data FIFO                       sdram to core  block RAM, gray pointers                       8 ns
 write completion count                      sdram to core  gray count, ``sync_bit``                       8 ns
 bridge reset handshake, SDRAM initialised   core, sdram    ``sync_bit``                                   8 ns
-trace drain FIFO and its handshake          core, usb      distributed RAM, gray pointers, ``sync_bit``   16.7 ns
+trace drain FIFO, handshake and delivered   core, usb      distributed RAM, gray pointers, ``sync_bit``   16.7 ns
 trace trigger pins                          pins to core   ``sync_bit``                                   none
 divided rx_clk and usb_clk (presence)       rx, usb to     ``sync_bit``                                   none
                                             core

@@ -68,6 +68,25 @@ timestamp and starts storing. From then on every cycle in which the selected gro
 stores one sample entry. The timestamp is a 15-bit count of core cycles from the start of storing, so
 it wraps every 32,768 cycles (819.2 us at 40 MHz).
 
+The timing of the control bits is counted in core cycles at the unit's ports. Cycle w is the cycle in
+which ``reg_valid`` presents the write of TRACE_CONTROL, and a probe value belongs to the cycle in which
+it is at ``probe_data`` and ``probe_qualifier``. The write's own cycle is the first of the 8 arming
+cycles.
+
+=================================  ===================================================================
+Write in cycle w                   Effect on the probe values
+=================================  ===================================================================
+arm (bit 0)                        cycles w to w + 7 are the arming cycles, and the value of cycle
+                                   w + 8 is the first that can be stored, with timestamp 0
+software trigger (bit 2)           the trigger fires in cycle w, so the trigger entry is the sample of
+                                   cycle w when its qualifier is high, otherwise the next entry stored
+software trigger with the arm, or  the trigger fires in the first storing cycle, arm + 8
+during the arming cycles
+stop (bit 1)                       values up to cycle w - 1 are stored, none from cycle w on, so a stop
+                                   written in cycles arm to arm + 8 leaves an empty capture
+stop with software trigger         the stop wins, and the capture is stopped and not triggered
+=================================  ===================================================================
+
 ==========  ==========================================================================
 Bits        Content
 ==========  ==========================================================================
@@ -94,9 +113,9 @@ the qualifier is high, otherwise the next entry stored. A wrap entry written in 
 counts as a pre-trigger entry. If the last free post-trigger place would have to take both a wrap
 entry and its sample, neither is stored and the capture stops.
 
-A write of 1 to TRACE_CONTROL bit 1 (stop) ends a capture at once. A capture stopped before its
-trigger keeps the last 4,096 entries, or all of them if fewer were stored, and reports no trigger
-index. A new arm abandons the capture and any drain of it.
+A write of 1 to TRACE_CONTROL bit 1 (stop) ends a capture at the cycle given above. A capture stopped
+before its trigger keeps the last 4,096 entries, or all of them if fewer were stored, and reports no
+trigger index. A new arm abandons the capture and any drain of it.
 
 =====  ===================  ============================================================
 Code   Capture state        Meaning
@@ -156,20 +175,66 @@ serializer and writes one 16-bit word a cycle, with a last-word flag, into a 16-
 (60 MB/s), so the rate is set by how fast the host empties the FT232H. SIWU# is strobed low for three
 CLKOUT cycles once the last byte of a drain is known to be taken, so the chip sends its partial packet
 at once instead of waiting for its latency timer. The data sheet gives no minimum width for the strobe.
-The drain is complete (TRACE_STATUS bit 6 low) when the FIFO is empty, at which point at most six bytes
-are still in the FIFO's output register and the USB writer.
 
 =====  ==========================================================
 Code   Drain state
 =====  ==========================================================
 0      idle
 1      waiting for the USB side's acknowledge of an earlier round to clear
-2      flush requested
+2      flush requested, waiting for the acknowledge
 3      clearing the core end of the FIFO
-4      waiting for the USB side to come up
+4      waiting for the acknowledge to fall
 5      sending
-6      waiting for the FIFO to empty
+6      waiting for the chip to take the last byte
 =====  ==========================================================
+
+Completion
+~~~~~~~~~~
+
+A drain is complete only when the chip has taken its last byte. The writer holds a level
+(``delivered``) that it sets at the fourth CLKOUT edge after the edge at which the chip takes the byte
+marked last, the edge that loads the last low of the SIWU# strobe. It clears the level when it
+acknowledges a link request and during a usb reset. The level crosses to ``core_clk`` through the
+handshake's ``sync_bit``, and the drain leaves state 6 for idle when the FIFO is empty on the core side
+and the synchronized level is set. TRACE_STATUS bit 6 falls at the third or fourth ``core_clk`` edge
+after the level is set. When bit 6 is low after a drain, the FIFO and the writer hold nothing and the
+SIWU# strobe is over, so a usb reset, an abandon or a second drain issued in the next cycle loses
+nothing of the completed drain.
+
+While TXE# is held high, the last bytes wait in the writer and bit 6 stays high for as long as TXE# does,
+with ``clock_request`` high so that the level is seen when it arrives. A usb reset before the core has
+seen the level finds the drain incomplete, so the drain starts again from its header once the USB side
+is up. When the reset falls between the last byte and the core's view of the level, the host therefore
+receives the whole capture and then a second copy of it.
+
+Abandon
+~~~~~~~
+
+A write of 1 to TRACE_CONTROL bit 4, or a new arm, abandons a drain in progress. The drain then runs
+the link handshake of states 1 to 4 once more, with TRACE_STATUS bit 11 high, and goes idle. The USB
+side clears its ring and holds its end of the FIFO in reset from the CLKOUT edge at which it raises the
+acknowledge, and the core side clears its end before it drops the request. After an abandon, the FIFO
+and the writer hold nothing, and once bit 6 is low nothing more of the abandoned drain leaves the chip.
+
+The chip can take bytes of the abandoned drain at the first five CLKOUT edges after the ``core_clk`` edge
+that ends cycle w + 1 of the write, and at none after them. These bytes continue the drain's stream in
+order, and no SIWU# strobe follows them unless the last byte of the drain is among them. With TXE# high
+from before the write until bit 6 falls, no byte leaves. Bit 6 falls within 20 core cycles of the write.
+When the USB side is in reset or has not answered a request since its reset (``fresh``), its writer is
+already empty and its FIFO end is held cleared, so the drain does not wait for the acknowledge. It
+clears the core end and goes idle within 10 core cycles of the write, without CLKOUT.
+
+A new arm abandons the drain in the same way while the capture arms and stores, because the handshake
+does not read the buffer. A capture that finishes while the abandon runs is drained automatically once
+it ends, when bit 8 is set. A drain write (bit 3) is ignored while a drain sends, and one written during
+an abandon, or in the same write as bit 4, starts a drain of the stored capture when the abandon ends.
+Bit 4 alone while no drain runs has no effect.
+
+The host receives an abandoned drain as a prefix of its stream, possibly ending inside a frame, and the
+next drain starts with a header. By default ``attnctl trace decode`` stops at the next header with a
+cut-drain error. With ``--resync`` it lists the abandoned drain as cut, with its whole entries and the
+bytes of the partial frame counted but none of its entries written to the CSV or VCD file, and decodes
+the drains that follow (:doc:`trace_host`, Cut drains).
 
 USB write
 ~~~~~~~~~
@@ -220,11 +285,6 @@ costs two low edges (f and f + 1) before the writer presents again, about 0.4% o
 per 510 bytes. For the same reason the writer makes progress only when TXE# stays low for at least three
 edges in a row: a byte lands two edges after TXE# was seen low, so a chip that toggled TXE# high for two
 edges and low for one or two would take no byte or almost none.
-
-The drain reports itself complete (TRACE_STATUS bit 6 low) once the crossing FIFO is empty on the core
-side, while up to six bytes can still sit in the FIFO's output register and the writer's ring, waiting
-for TXE#. They are sent when the chip takes them. A usb reset in that window loses them, and a second
-drain requested in it cuts them, because its link handshake clears the ring. Neither case is restarted.
 
 The budget below uses the figures of Table 4.1 of the same datasheet (D), of nextpnr's timing database
 of the device at speed grade 7 (T) and assumed board and device figures (A). The assumed device figures
@@ -300,7 +360,8 @@ Addr    Name                    Access  Content
                                         [8] automatic drain (reset 1)
 0x0104  TRACE_STATUS            RO      [2:0] capture state, [4] triggered, [5] stopped by register,
                                         [6] drain active, [7] drain waiting for the USB side,
-                                        [10:8] drain state, [31:16] capture number
+                                        [10:8] drain state, [11] drain being abandoned,
+                                        [31:16] capture number
 0x0108  TRACE_GROUP             RW      [2:0] probe group (reset 0)
 0x010C  TRACE_PRE_TRIGGER       RW      [11:0] entries kept before the trigger entry (reset 1,024)
 0x0110  TRACE_POST_TRIGGER      RW      [12:0] entries stored from the trigger entry on (reset 3,072)
@@ -340,23 +401,26 @@ that it has been reset since the last handshake, and a drain in progress then st
      - Cleared
      - Kept, and what the other side sees
    * - ``core_rst_n`` alone
-     - Registers (to their reset values), capture, drain and capture number.
-     - The buffer contents, no longer reachable. The USB side sends the words already in the FIFO and
-       the bytes in the writer, at most 38 bytes, so the host sees the stream end before the count in
-       its header, possibly inside an entry, and discards it. The next drain starts with a new header.
+     - Registers (to their reset values), capture, drain and capture number. The link request is high
+       during the reset, and the drain abandons after it as for bit 4.
+     - The buffer contents, no longer reachable. The chip can take bytes of a drain in progress at the
+       first five CLKOUT edges after the reset asserts, in order, and none after them, so the host sees
+       the stream end before the count in its header, possibly inside an entry. The next drain starts
+       whole with a new header.
    * - ``usb_rst_n`` alone
      - The USB writer. The USB end of the FIFO is held in reset until the next handshake.
      - The capture and the buffer. A drain in progress starts again from its header once the USB side
        is up, so the host receives the whole capture after the cut stream.
 
-A register access in the first cycle after a core reset ends is answered normally. After a usb reset
-ends, the restarted drain completes its handshake and sends the header first, and no byte is offered
-before that.
+A register access in the first cycle after a core reset ends is answered normally. TRACE_STATUS then
+shows the abandon (bits 6 and 11, drain states 2 to 4) until the handshake ends, within 20 core cycles
+with CLKOUT running and within 10 when the USB side is fresh. After a usb reset ends, the restarted
+drain completes its handshake and sends the header first, and no byte is offered before that.
 
 Clock request
 -------------
 
-``clock_request`` is high in the cycle of a register request and the one after it, from the arm to the
+``clock_request`` is high in the cycle of a register request and the two after it, from the arm to the
 end of the capture, in the cycle after a capture finishes, throughout a drain and for 15 cycles after
 reset. When it is low the unit is idle, the capture is done or idle and no drain runs. A stopped clock
 then loses nothing: the probe pipeline and the synchronizers hold values that are refreshed before use
@@ -377,12 +441,14 @@ FIFO read pointer, 5 bits        usb to core   gray code, ``sync_bit``, 2 stages
 FIFO data, 17 bits               core to usb   distributed RAM, read only after its  none
                                                pointer has crossed
 handshake request                core to usb   ``sync_bit``, 2 stages                16.7 ns
-handshake acknowledge, fresh     usb to core   ``sync_bit``, 2 stages                16.7 ns
+acknowledge, fresh, delivered    usb to core   ``sync_bit``, 2 stages                16.7 ns
 ``trigger_in[1:0]``              pins to core  ``sync_bit``, 2 stages                none
 ===============================  ============  ====================================  =======  =======
 
 The routed figures are the largest delays between the two clocks in the out-of-context runs of
-e859218 (seeds 1 to 3), which include the handshake bits. Each FIFO end is reset by a register in its own domain.
+e859218 (seeds 1 to 3), which include the handshake bits. With the delivered level (this change, the
+same seeds) the largest are 1.30 ns from ``core_clk`` to ``usb_clk`` and 1.29 ns back. Each FIFO end is
+reset by a register in its own domain.
 
 Resources and timing
 --------------------
@@ -396,27 +462,31 @@ on every register endpoint from the routed design. Out of context ``io_in_reg``,
 =====================  ==========  =============================================================
 Item                   Result      Note
 =====================  ==========  =============================================================
-LUT4, logic            2,872       4,500 estimated for the trace unit
+LUT4, logic            2,898       4,500 estimated for the trace unit
 LUT4, carry            334         167 CCU2C
-placed LUT cells       3,344       TRELLIS_COMB, including the 5 distributed RAM blocks
-flip-flops             1,726
+placed LUT cells       3,370       TRELLIS_COMB, including the 5 distributed RAM blocks
+flip-flops             1,733
 DP16KD                 32          32 estimated
 =====================  ==========  =============================================================
 
 =====  ===============  =============  ==============  =============
 Seed   ``core_clk``     setup, hold    ``usb_clk``     setup, hold
 =====  ===============  =============  ==============  =============
-1      63.6 MHz         3.04, 0.44 ns  201.1 MHz       7.53, 0.47 ns
-2      66.1 MHz         3.62, 0.47 ns  222.9 MHz       8.01, 0.47 ns
-3      64.5 MHz         3.26, 0.44 ns  194.7 MHz       7.36, 0.47 ns
+1      65.5 MHz         3.49, 0.44 ns  191.2 MHz       7.27, 0.48 ns
+2      64.4 MHz         3.21, 0.44 ns  211.3 MHz       7.77, 0.61 ns
+3      65.5 MHz         3.48, 0.44 ns  225.8 MHz       8.07, 0.48 ns
 =====  ===============  =============  ==============  =============
 
-The resources and the three seeds are those of the working tree of 2026-12-22 (``make trace-ooc
-TRACE_SEED=1``, 2 and 3). Every run meets both clocks, setup and hold. The ``core_clk`` limit is the
-trigger-cycle arithmetic that cuts the pre-trigger entries to TRACE_PRE_TRIGGER and the post-trigger
-count to the room left, 15.71 ns on seed 1 (38 logic levels). The ``usb_clk`` limit runs from the
-writer's ring pointers through its FIFO read enable into the FIFO's read pointer, 4.49 to 5.14 ns (5 or
-6 logic levels). At commit e859218, whose writer used TXE# before a register, the same three seeds gave
+The resources and the three seeds are those of this change, with the delivered level, the abandon
+handshake and the delayed stop (``make trace-ooc TRACE_SEED=1``, 2 and 3). Every run meets both clocks,
+setup and hold. On the working tree of 2026-12-22 the same seeds gave 63.6 to 66.1 MHz for ``core_clk``
+and 194.7 to 222.9 MHz for ``usb_clk``, with 2,872 logic LUT4 and 1,726 flip-flops.
+
+The ``core_clk`` limit is the trigger-cycle arithmetic that cuts the pre-trigger entries to
+TRACE_PRE_TRIGGER and the post-trigger count to the room left. It starts at the sample qualifier and
+runs through ``wrap_now`` and the depth carry chains, 15.26 to 15.54 ns (38 to 46 logic levels). The
+``usb_clk`` limit runs from the registered TXE# through the writer's pointers, 4.43 to 5.23 ns (6 logic
+levels). At commit e859218, whose writer used TXE# before a register, the same three seeds gave
 242.5 to 244.2 MHz for ``usb_clk``.
 
 Verification
@@ -440,12 +510,28 @@ the wrap count plus the timestamp difference. The tests cover:
 * a full buffer of 4,096 entries with a wrap inside it, drained byte for byte through TXE# throttling,
   with one SIWU# strobe;
 * a usb reset in mid-drain with CLKOUT stopped for 3 us, after which the whole capture is sent again,
-  and a core reset in mid-drain, a register access in the first cycle after it and a new capture;
+  and a core reset in mid-drain, with at most five bytes after it, the abandon after it in TRACE_STATUS,
+  a register access in the first cycle after it and a new capture drained whole;
 * the registers, manual and repeated drains, and ``clock_request`` low when idle;
 * TXE# rises of 2 to 40 edges on the first, second and a middle byte of a drain, the first byte of an
   entry and of a burst, the last byte of a burst and of the drain, back to back after one to three low
   edges, and at random, each drain compared byte for byte with one drained with TXE# low throughout and
-  ended by a single SIWU# strobe after its last byte.
+  ended by a single SIWU# strobe after its last byte;
+* the control timing: the first sample from cycle w + 8 of the arm with timestamp 0, the last from
+  cycle w - 1 of a stop, the trigger entry from cycle w of a software trigger, stops at arm + 2, arm + 8
+  and arm + 9 (0, 0 and 1 entries), and a stop written with the software trigger;
+* ``trigger_in[0]`` selected alone in the second step with a count of two, ``trigger_in[1]`` pulsed and
+  not selected;
+* wrap-count saturation, with the count set to 2^32 - 2 inside a gap of three wraps, because 2^32 wraps
+  (39 hours at 40 MHz) cannot be simulated;
+* completion: TXE# high over the last three bytes holding bit 6 and ``clock_request`` for 1,000 edges, a
+  usb reset in the first cycle after completion with the whole drain received and no restart, and a
+  second drain written in the first cycle after completion, received as two whole copies;
+* abandons: with TXE# held high (no byte after the write, bit 11 seen, over within 20 cycles, writer and
+  FIFO empty), while bytes flow (a prefix of the drain, the last byte within five edges), with bit 3 in
+  the same write (the new drain whole), with the usb side in reset and CLKOUT stopped (over within 10
+  cycles, nothing sent once it is up), and by a new arm whose capture, stopped during arming, is drained
+  after the abandon.
 
 ``make trace-four-state`` runs a short Icarus testbench that shows no unknown control output after reset
 and drains a capture of four entries. ``make trace-fault-check`` builds the testbench with a byte
@@ -455,12 +541,25 @@ usb restart removed, the drain start moved by one entry, the post-trigger count 
 the trigger entry removed. The last one passed at first, and the single-entry post-trigger test was added
 for it. A removed reset of the trigger flag failed the four-state run.
 
-With the registered TXE# input (the working tree of 2026-12-22) the unit testbench passes 952 checks
-and the four-state run 6, and the planted byte is caught. The top-level trace tests ``trace_step``,
-``trace_wrap``, ``trace_usb_reset``, ``trace_txe``, ``trace_txe_starved`` and ``trace_txe_random`` pass.
-``trace_control`` fails one check, because 38 bytes leave after an abandoned drain held by TXE# where it
-allows 37: the 16 FIFO words, the word in the FIFO's output register and the four bytes of the writer's
-ring, where the previous writer held three.
+On this change the unit testbench passes 1,198 checks, the four-state run 6 and the TXE# tests 571 on the
+writer in place, and the planted byte and both planted writers are caught (``make trace-test``,
+``trace-four-state``, ``trace-fault-check``, ``trace-writer-fault-check``). The figures of the control
+timing, the abandon and the core reset above are those the testbench measured: 11 cycles from the end of
+a core reset to the end of its abandon, 15 cycles from an abandon write with CLKOUT running and 8 with
+the usb side fresh, and the last byte of an abandoned drain 4 edges after the edge that ends cycle
+w + 1. The top-level trace tests ``trace_step``, ``trace_wrap``, ``trace_control``, ``trace_usb_reset``,
+``trace_txe``, ``trace_txe_starved`` and ``trace_txe_random`` pass, and ``trace_control`` now requires
+that no byte leaves after an abandon held by TXE#. Built with the abandon going idle from the sending
+states without the handshake, ``trace_control`` fails with 38 bytes sent after the abort.
+
+By hand, each of these changes to this RTL failed the unit testbench: completion on an empty FIFO
+alone, the delivered level set by any byte taken, the abandon going idle from the sending states
+without the handshake, no abandon after a core reset, the stop acting on its pulse (a cycle earlier),
+no saturation of the wrap count and no drain pending during an abandon. Two changes passed. The abandon
+going idle without waiting for the acknowledge to fall is equivalent at the ports, because the USB side
+is then already empty and the next drain waits for the acknowledge. The delivered level set at the first
+low of the SIWU# strobe passed because the synchronizer delays the core's view by about as long as the
+strobe lasts. The level is set at the last low so that the strobe has ended with a margin.
 
 The USB budget above is a calculation from assumed figures, and the pad paths are not timed out of
 context. The top-level trace tests run the unit in the whole subsystem, set over Ethernet and drained

@@ -91,10 +91,12 @@ Name                  Value
 ====================  =======================================================================
 
 ``trace wait [--timeout SECONDS]`` returns once two reads of TRACE_STATUS in a row show the capture
-state done and no drain active. One read is not enough, because a read can fall in the cycle between
-the end of a capture and the start of its automatic drain. With the automatic drain off, the command
+state done and no drain active. A drain is no longer active once the chip has taken its last byte
+(:doc:`trace`, Completion). One read is not enough, because a read can fall in the cycle between the
+end of a capture and the start of its automatic drain. With the automatic drain off, the command
 returns as soon as the capture is done. It reads TRACE_STATUS about every millisecond, fails at once
-when the capture state is idle, and fails after the time-out (60 s of wall-clock time by default) with
+when the capture state is idle, reads again after a read that timed out (a dropped link does not stop
+the drain, which goes over USB), and fails after the time-out (60 s of wall-clock time by default) with
 the capture and drain states and whether the drain is waiting for the USB side. In co-simulation the
 time-out is still wall-clock time, so it stands for much less simulated time than on a board.
 
@@ -516,5 +518,6 @@ No stream of these runs is kept in the project. ``make host-software-cosim-test`
 a capture of group 0 with 300 samples after a comparator trigger is drained through the bridge, decoded by
 ``attnctl trace decode`` and matched sample by sample, with its cycle differences, to the bus record.
 
-Cut drains cannot be produced through the bridge, which has no usb reset, so the resync rule was
-checked only on streams spliced from a co-simulated one. No board was used.
+``make host-software-edge-test`` cuts drains in co-simulation, once by stopping the FT232H model's
+clock in mid-drain and once by shortening a drained file at five offsets, and checks that ``--resync``
+gives exactly the whole entries of each cut drain (:doc:`verification`). No board was used.

@@ -244,7 +244,12 @@ int command_wait(attn_board* board, int argc, char** argv) {
   int quiet = 0;
   uint32_t status = 0;
   while (true) {
+    // the drain goes on over USB while the link is down, so a read that times out is polled again
     attn_result result = read_status(board, status);
+    if (result == ATTN_ERROR_TIMEOUT) {
+      std::chrono::duration<double> waited = std::chrono::steady_clock::now() - start;
+      if (waited.count() <= timeout) continue;
+    }
     if (result != ATTN_OK) return library_error(board, "read TRACE_STATUS", result);
     bool done = capture_state(status) == ATTN_TRACE_STATUS_CAPTURE_STATE_DONE &&
                 !(status & ATTN_TRACE_STATUS_DRAIN_ACTIVE);

@@ -77,6 +77,15 @@ module trace_capture
     end
   end
 
+  // the stop acts a cycle after its pulse, on the sample of the write's own cycle, as the
+  // software trigger does
+  logic stop_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) stop_now <= 1'b0;
+    else stop_now <= stop;
+  end
+
   // sequencer conditions
   logic [TIMESTAMP_WIDTH-1:0] timestamp;
   logic [WRAP_COUNT_WIDTH-1:0] wrap_count;
@@ -103,7 +112,7 @@ module trace_capture
   assign trigger_now = (state == CAPTURE_FIRST || state == CAPTURE_SECOND)
                        && (trigger_pending || (state == CAPTURE_SECOND && second_met && second_remaining == 16'd1));
   assign post_fits = (ADDRESS_WIDTH + 1)'(entries_now) <= post_remaining;
-  assign commit = storing && !arm && !stop && (state != CAPTURE_POST || post_fits);
+  assign commit = storing && !arm && !stop_now && (state != CAPTURE_POST || post_fits);
 
   // depths at the trigger
   logic [ADDRESS_WIDTH:0] pre_total, pre_kept_now, post_wanted, post_room, post_limit;
@@ -177,7 +186,7 @@ module trace_capture
             post_stored <= '0;
             second_remaining <= second_count == '0 ? 16'd1 : second_count;
             settle_count <= settle_count - 1'b1;
-            if (stop) begin
+            if (stop_now) begin
               state <= CAPTURE_DONE;
               stopped <= 1'b1;
               finished <= 1'b1;
@@ -187,7 +196,7 @@ module trace_capture
           end
 
           CAPTURE_FIRST, CAPTURE_SECOND: begin
-            if (stop) begin
+            if (stop_now) begin
               state <= CAPTURE_DONE;
               stopped <= 1'b1;
               finished <= 1'b1;
@@ -213,7 +222,7 @@ module trace_capture
           end
 
           CAPTURE_POST: begin
-            if (stop) begin
+            if (stop_now) begin
               state <= CAPTURE_DONE;
               stopped <= 1'b1;
               finished <= 1'b1;

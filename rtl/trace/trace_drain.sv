@@ -30,10 +30,12 @@ module trace_drain
   output logic                       link_request,
   input  logic                       link_acknowledge,
   input  logic                       usb_fresh,
+  input  logic                       usb_delivered,
 
   output drain_state_t               state,
   output logic                       active,
-  output logic                       link_waiting
+  output logic                       link_waiting,
+  output logic                       abandon
 );
 
   logic [ENTRY_WIDTH-1:0] frame, header;
@@ -42,6 +44,7 @@ module trace_drain
   logic [1:0] clear_count;
   logic [ADDRESS_WIDTH:0] reads_left, frames_left;
   logic push, frame_done, load, sending;
+  logic wanted, start, quit, abandoning, pending;
   drain_state_t next_state;
 
   // header frame
@@ -67,39 +70,54 @@ module trace_drain
   assign fifo_write_data = {frame_last && half == 4'(HALF_WORDS - 1), frame[16 * half +: 16]};
 
   // link handshake and drain sequence
+  // An abandon runs the handshake once more, so that the writer and both fifo ends are empty when it
+  // ends. A fresh usb side is already empty and may have no clock, so the acknowledge is not awaited.
+  assign wanted = capture_done && ((finished && automatic_drain) || drain);
+  assign start = state == DRAIN_IDLE && capture_done && (pending || wanted);
+  assign quit = state != DRAIN_IDLE && !abandon && (abort_drain || !capture_done);
+  assign abandoning = abandon || quit;
+
   always_comb begin
     next_state = state;
     case (state)
       DRAIN_IDLE:
-        if (capture_done && ((finished && automatic_drain) || drain)) next_state = DRAIN_LINK_WAIT;
+        if (start) next_state = DRAIN_LINK_WAIT;
       DRAIN_LINK_WAIT:
         if (!link_acknowledge) next_state = DRAIN_LINK_REQUEST;
       DRAIN_LINK_REQUEST:
-        if (link_acknowledge) next_state = DRAIN_LINK_CLEAR;
+        if (link_acknowledge || (abandoning && usb_fresh)) next_state = DRAIN_LINK_CLEAR;
       DRAIN_LINK_CLEAR:
         if (&clear_count) next_state = DRAIN_LINK_RELEASE;
       DRAIN_LINK_RELEASE:
-        if (!link_acknowledge) next_state = DRAIN_SEND;
+        if (!link_acknowledge && abandoning) next_state = DRAIN_IDLE;
+        else if (!link_acknowledge) next_state = DRAIN_SEND;
       DRAIN_SEND:
-        if (usb_fresh) next_state = DRAIN_LINK_WAIT;
+        if (abandoning) next_state = DRAIN_LINK_REQUEST;
+        else if (usb_fresh) next_state = DRAIN_LINK_WAIT;
         else if (frame_done && frame_last) next_state = DRAIN_EMPTY;
       DRAIN_EMPTY:
-        if (usb_fresh) next_state = DRAIN_LINK_WAIT;
-        else if (fifo_write_level == '0) next_state = DRAIN_IDLE;
+        if (abandoning) next_state = DRAIN_LINK_REQUEST;
+        else if (fifo_write_level == '0 && usb_delivered) next_state = DRAIN_IDLE;
+        else if (usb_fresh) next_state = DRAIN_LINK_WAIT;
       default: next_state = DRAIN_IDLE;
     endcase
-    if (state != DRAIN_IDLE && (abort_drain || !capture_done)) next_state = DRAIN_IDLE;
   end
 
+  // the request is held through a core reset, and the abandon that follows it clears the core end
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= DRAIN_IDLE;
-      link_request <= 1'b0;
+      state <= DRAIN_LINK_REQUEST;
+      abandon <= 1'b1;
+      link_request <= 1'b1;
       clear_count <= '0;
+      pending <= 1'b0;
     end else begin
       state <= next_state;
+      abandon <= abandoning && next_state != DRAIN_IDLE;
       link_request <= next_state == DRAIN_LINK_REQUEST || next_state == DRAIN_LINK_CLEAR;
       clear_count <= state == DRAIN_LINK_CLEAR ? clear_count + 1'b1 : '0;
+      if (!capture_done || start || (abort_drain && !drain)) pending <= 1'b0;
+      else if (wanted && abandoning) pending <= 1'b1;
     end
   end
 
@@ -148,7 +166,8 @@ module trace_drain
     else if (load) frame <= read_data;
   end
 
-  assign active = state != DRAIN_IDLE;
+  // a drain waiting for an abandon to end stays active, and keeps the clock
+  assign active = state != DRAIN_IDLE || pending;
   assign link_waiting = state == DRAIN_LINK_WAIT || state == DRAIN_LINK_REQUEST || state == DRAIN_LINK_RELEASE;
 
 endmodule

@@ -32,6 +32,7 @@ module trace_registers
   input  drain_state_t               drain_state,
   input  logic                       drain_active,
   input  logic                       link_waiting,
+  input  logic                       drain_abandon,
   input  logic [15:0]                capture_number,
   input  logic [ADDRESS_WIDTH:0]     capture_count,
   input  logic [ADDRESS_WIDTH-1:0]   trigger_index
@@ -128,6 +129,7 @@ module trace_registers
         read_value[6] = drain_active;
         read_value[7] = link_waiting;
         read_value[10:8] = drain_state;
+        read_value[11] = drain_abandon;
         read_value[31:16] = capture_number;
       end
       TRACE_GROUP: read_value[2:0] = group_select;

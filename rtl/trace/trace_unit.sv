@@ -48,7 +48,7 @@ module trace_unit
   logic [ADDRESS_WIDTH:0] capture_count;
 
   drain_state_t drain_state;
-  logic capture_done, drain_active, link_waiting;
+  logic capture_done, drain_active, link_waiting, drain_abandon;
 
   trace_registers registers (
     .clk(core_clk),
@@ -79,6 +79,7 @@ module trace_unit
     .drain_state(drain_state),
     .drain_active(drain_active),
     .link_waiting(link_waiting),
+    .drain_abandon(drain_abandon),
     .capture_number(capture_number),
     .capture_count(capture_count),
     .trigger_index(trigger_index)
@@ -149,7 +150,8 @@ module trace_unit
   logic core_fifo_reset_n, fifo_write_valid, fifo_write_ready;
   logic [16:0] fifo_write_data;
   logic [FIFO_DEPTH_LOG2:0] fifo_write_level;
-  logic link_request, link_acknowledge, usb_fresh, link_acknowledge_synced, usb_fresh_synced;
+  logic link_request, link_acknowledge, usb_fresh, usb_delivered;
+  logic link_acknowledge_synced, usb_fresh_synced, usb_delivered_synced;
 
   assign capture_done = capture_state == CAPTURE_DONE;
 
@@ -179,16 +181,18 @@ module trace_unit
     .link_request(link_request),
     .link_acknowledge(link_acknowledge_synced),
     .usb_fresh(usb_fresh_synced),
+    .usb_delivered(usb_delivered_synced),
     .state(drain_state),
     .active(drain_active),
-    .link_waiting(link_waiting)
+    .link_waiting(link_waiting),
+    .abandon(drain_abandon)
   );
 
-  sync_bit #(.WIDTH(2)) link_sync (
+  sync_bit #(.WIDTH(3)) link_sync (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .async_in({usb_fresh, link_acknowledge}),
-    .sync_out({usb_fresh_synced, link_acknowledge_synced})
+    .async_in({usb_delivered, usb_fresh, link_acknowledge}),
+    .sync_out({usb_delivered_synced, usb_fresh_synced, link_acknowledge_synced})
   );
 
   // clock crossing
@@ -216,6 +220,7 @@ module trace_unit
     .link_request(link_request),
     .link_acknowledge(link_acknowledge),
     .fresh(usb_fresh),
+    .delivered(usb_delivered),
     .fifo_reset_n(usb_fifo_reset_n),
     .fifo_read_valid(fifo_read_valid),
     .fifo_read_ready(fifo_read_ready),
@@ -232,22 +237,22 @@ module trace_unit
   );
 
   // clock request
-  // the request covers the cycle of a register access and the one after it, when the
-  // response and any command pulse are clocked, and the cycle of the finished pulse
-  logic register_pending;
+  // the request covers the cycle of a register access and the two after it, when the response,
+  // any command pulse and the delayed stop are clocked, and the cycle of the finished pulse
+  logic [1:0] register_pending;
   logic [3:0] settle_count;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      register_pending <= 1'b0;
+      register_pending <= '0;
       settle_count <= 4'd15;
     end else begin
-      register_pending <= reg_valid;
+      register_pending <= {register_pending[0], reg_valid};
       if (settle_count != '0) settle_count <= settle_count - 1'b1;
     end
   end
 
-  assign clock_request = reg_valid || register_pending || capture_busy || finished || drain_active
+  assign clock_request = reg_valid || register_pending != '0 || capture_busy || finished || drain_active
                          || settle_count != '0;
 
 endmodule

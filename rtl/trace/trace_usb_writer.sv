@@ -7,6 +7,7 @@ module trace_usb_writer
   input  logic        link_request,
   output logic        link_acknowledge,
   output logic        fresh,
+  output logic        delivered,
 
   output logic        fifo_reset_n,
   input  logic        fifo_read_valid,
@@ -152,6 +153,12 @@ module trace_usb_writer
     if (!usb_rst_n) immediate_count <= '0;
     else if (up && taken && ring[acknowledge_pointer[WRITER_RING_LOG2-1:0]][8]) immediate_count <= 2'd3;
     else if (immediate_count != '0) immediate_count <= immediate_count - 1'b1;
+  end
+
+  // the drain is delivered once the last strobe low is loaded; an acknowledge clears it
+  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) delivered <= 1'b0;
+    else delivered <= up && (delivered || immediate_count == 2'd1);
   end
 
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin

@@ -363,11 +363,8 @@
     logic [31:0] status;
     logic [31:0] capture;
     string difference;
-    string nominal_difference;
-    int nominal_errors;
-    longint found = -1;
+    int errors;
     byte unsigned stream[$];
-    longint offsets[$];
 `ifdef NETLIST
     tb_error("trace checks need the probe ports, which the netlist does not have");
 `else
@@ -383,30 +380,11 @@
     trace_status(status);
     agent.read_register(TRACE_CAPTURE, capture);
 
-    // timestamp zero falls on the eighth or ninth cycle after the arm write's own cycle, depending on
-    // whether that cycle counts among the 8 arming cycles; the first capture with samples decides
-    if (storing_offset >= 0) offsets.push_back(storing_offset);
-    else offsets = '{8, 9};
-    foreach (offsets[i]) begin
-      model.predict(model.arm_cycle + offsets[i]);
-      if (model.compare(stream, first, difference) == 0) begin
-        found = offsets[i];
-        break;
-      end
-    end
-    if (found < 0) begin
-      model.predict(model.arm_cycle + (storing_offset >= 0 ? storing_offset : 8));
-      nominal_errors = model.compare(stream, first, nominal_difference);
-      tb_error($sformatf("%s: %0d of %0d drained frames differ, first: %s", label, nominal_errors,
-                         model.entries.size() + 1, nominal_difference));
-    end else if (model.entries.size() != 0) begin
-      if (storing_offset < 0) begin
-        storing_offset = found;
-        tb_note($sformatf("trace timestamps count from %0d cycles after the arm write", found));
-      end
-      tb_check(found == storing_offset, $sformatf("%s: storing starts %0d cycles after the arm write, %0d before",
-                                                  label, found, storing_offset));
-    end
+    // timestamp zero falls on the probe value of the eighth cycle after the arm write's own cycle
+    model.predict(model.arm_cycle + (storing_offset >= 0 ? storing_offset : 8));
+    errors = model.compare(stream, first, difference);
+    tb_check(errors == 0, $sformatf("%s: %0d of %0d drained frames differ, first: %s", label, errors,
+                                    model.entries.size() + 1, difference));
     tb_check(!model.ambiguous, $sformatf("%s: prediction not unique, %s", label, model.ambiguity));
 
     tb_check(status[2:0] == TRACE_DONE && status[4] == model.triggered && status[5] == model.stopped
@@ -669,8 +647,8 @@
              $sformatf("drain still active after the abort: TRACE_STATUS 0x%08h", status));
     usb_bridge.held_full = 1'b0;
     #5_000_000;
-    tb_check(usb_bridge.received.size() - held_at <= 38, $sformatf("%0d bytes sent after the abort",
-                                                                   usb_bridge.received.size() - held_at));
+    tb_check(usb_bridge.received.size() == held_at, $sformatf("%0d bytes sent after the abort",
+                                                              usb_bridge.received.size() - held_at));
     first = usb_bridge.received.size();
     wake = usb_bridge.wake_strobes;
     pauses = usb_bridge.pauses_in_burst;

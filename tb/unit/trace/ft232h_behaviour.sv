@@ -36,6 +36,9 @@ module ft232h_behaviour (
   int host_period = 2;
   int block_percent = 10;
 
+  // TXE# held high by the test, with no rise of its own counted
+  bit held;
+
   // every rise of TXE# lasts this many edges, the writer's assumed minimum
   int txe_high_minimum = 2;
 
@@ -183,7 +186,7 @@ module ft232h_behaviour (
 
     // a rise of the buffer or of the random throttle lasts the minimum too
     if ((full || blocked) && txe_n === 1'b0) high_left = txe_high_minimum;
-    txe_n = planned || full || blocked || high_left > 0;
+    txe_n = held || planned || full || blocked || high_left > 0;
     if (high_left > 0) high_left--;
   end
 

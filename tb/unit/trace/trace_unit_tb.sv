@@ -655,7 +655,8 @@ module trace_unit_tb;
     longint cycles[$];
     logic [31:0] value;
     bit hit;
-    int sent;
+    int sent, waited;
+    longint reset_edge;
     qualifier_percent = '{default: 100};
     configure(5, 500, 500, 4'b0000, 4'b0000, 1);
     arm();
@@ -665,12 +666,16 @@ module trace_unit_tb;
     wait_bytes(5000, 200000);
     @(negedge free_clk);
     core_rst_n = 1'b0;
+    reset_edge = usb.edges;
     sent = usb.received.size();
     register_access(1'b0, TRACE_PRE_TRIGGER, '0, value, hit);
     check(!hit, "core reset: register bus not answered in reset");
     repeat (5000) @(negedge free_clk);
-    check(usb.received.size() - sent <= 40 && usb.received.size() < 18 * 1001,
-          $sformatf("core reset: drain stops within the fifo (%0d bytes more)", usb.received.size() - sent));
+    check(usb.last_take_edge <= reset_edge + 5 && usb.received.size() - sent <= 5,
+          $sformatf("core reset: %0d bytes taken after the reset, the last at edge %0d of it",
+                    usb.received.size() - sent, usb.last_take_edge - reset_edge));
+    check(dut.writer.fill_pointer == dut.writer.acknowledge_pointer && !dut.fifo_read_valid,
+          "core reset: writer and fifo hold nothing");
     parse("core reset", usb.received, 0, header, entries);
     check(header.count == 1000 && entries.size() < 1000, "core reset: stream cut short");
     check_entries("core reset", entries, cycles);
@@ -685,7 +690,18 @@ module trace_unit_tb;
     value = reg_read_data;
     check(hit && value == 32'd1024, "core reset: register read in the first cycle after reset");
     read_register(TRACE_STATUS, value);
+    check(value == 32'h0000_0ac0 || value == 32'h0000_0b40 || value == 32'h0000_0cc0,
+          $sformatf("core reset: the drain abandons after the reset (status %h)", value));
+    waited = 3;
+    while (dut.drain_active && waited < 100) begin
+      @(negedge free_clk);
+      waited++;
+    end
+    $display("core reset: abandon over %0d cycles after the reset", waited);
+    check(waited <= 20, $sformatf("core reset: abandon over within 20 cycles (%0d)", waited));
+    read_register(TRACE_STATUS, value);
     check(value == 32'h0, "core reset: capture and drain idle, capture count cleared");
+    check(usb.received.size() - sent <= 5, "core reset: nothing more of the cut drain");
     capture_number = 0;
 
     // the next capture drains whole through a cleared fifo
@@ -698,6 +714,377 @@ module trace_unit_tb;
     parse("after core reset", usb.received, 0, header, entries);
     check(header.count == 20 && header.number == 1, "after core reset: new capture complete");
     check_entries("after core reset", entries, cycles);
+  endtask
+
+  // two control writes, the second a chosen number of cycles after the first (none for a gap of 0);
+  // the cycle of the first is the one in which reg_valid presents it
+  task automatic control_writes(logic [31:0] first, int gap, logic [31:0] second, output longint at);
+    @(negedge free_clk);
+    reg_valid = 1'b1;
+    reg_write = 1'b1;
+    reg_address = TRACE_CONTROL;
+    reg_write_data = first;
+    at = cycle;
+    for (int k = 1; k <= gap; k++) begin
+      @(negedge free_clk);
+      reg_valid = k == gap;
+      reg_write_data = second;
+    end
+    @(negedge free_clk);
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+  endtask
+
+  function automatic longint sample_cycle(entry_t entry);
+    return longint'(entry.data[63:0]);
+  endfunction
+
+  task automatic test_control_timing();
+    header_t header;
+    entry_t entries[$];
+    longint cycles[$], armed, at;
+    logic [31:0] value;
+    qualifier_percent = '{default: 100};
+
+    // the arm write's own cycle is the first arming cycle, and a stop acts on its own cycle
+    configure(1, 4095, 4096, 4'b0000, 4'b0000, 1);
+    clear_log();
+    usb.received.delete();
+    control_writes(32'h101, 20, 32'h102, armed);
+    capture_number++;
+    wait_capture_state(CAPTURE_DONE, 200, "arm timing");
+    wait_drained(12, 5000, "arm timing");
+    parse("arm timing", usb.received, 0, header, entries);
+    check_entries("arm timing", entries, cycles);
+    check(header.count == 12 && header.stopped && !header.triggered, $sformatf("arm timing: %0d entries", header.count));
+    if (entries.size() == 12) begin
+      $display("control timing: first sample from cycle w + %0d, last from stop w + %0d", sample_cycle(entries[0]) - armed,
+               sample_cycle(entries[11]) - (armed + 20));
+      check(sample_cycle(entries[0]) == armed + 8 && entries[0].timestamp == 0,
+            "arm timing: the sample of cycle w + 8 is stored first, with timestamp 0");
+      check(sample_cycle(entries[11]) == armed + 19, "stop timing: the last sample stored is from cycle w - 1");
+    end
+
+    // software trigger on the sample of its own cycle
+    configure(1, 5, 3, 4'b0000, 4'b0000, 1);
+    arm();
+    capture_number++;
+    repeat (40) @(negedge free_clk);
+    control_writes(32'h104, 0, 32'h0, at);
+    wait_drained(8, 5000, "software trigger timing");
+    parse("software trigger timing", usb.received, 0, header, entries);
+    check_entries("software trigger timing", entries, cycles);
+    check(header.trigger_index == 5 && cycles.size() == 8 && cycles[5] == at,
+          $sformatf("software trigger timing: trigger entry from cycle w + %0d", cycles.size() == 8 ? cycles[5] - at : -99));
+
+    // stops during arming and at its edge leave an empty capture, one later keeps the first sample
+    for (int gap = 2; gap <= 9; gap++) begin
+      if (gap > 2 && gap < 8) continue;
+      configure(1, 100, 100, 4'b0000, 4'b0000, 1);
+      clear_log();
+      usb.received.delete();
+      control_writes(32'h101, gap, 32'h102, armed);
+      capture_number++;
+      wait_capture_state(CAPTURE_DONE, 200, $sformatf("stop at arm + %0d", gap));
+      read_register(TRACE_STATUS, value);
+      check(value[5] && !value[4], $sformatf("stop at arm + %0d: stopped, not triggered", gap));
+      wait_drained(gap == 9, 5000, $sformatf("stop at arm + %0d", gap));
+      parse($sformatf("stop at arm + %0d", gap), usb.received, 0, header, entries);
+      check(header.count == (gap == 9) && header.stopped && header.trigger_index == -1
+            && (gap != 9 || sample_cycle(entries[0]) == armed + 8),
+            $sformatf("stop at arm + %0d: %0d entries", gap, header.count));
+    end
+
+    // a stop written with the software trigger wins
+    configure(1, 5, 3, 4'b0000, 4'b0000, 1);
+    arm();
+    capture_number++;
+    repeat (40) @(negedge free_clk);
+    control_writes(32'h106, 0, 32'h0, at);
+    wait_capture_state(CAPTURE_DONE, 200, "stop with trigger");
+    read_register(TRACE_STATUS, value);
+    check(value[5] && !value[4], "stop with trigger: stopped and not triggered");
+    wait_header("stop with trigger", header);
+    wait_drained(header.count, 5000, "stop with trigger");
+    parse("stop with trigger", usb.received, 0, header, entries);
+    check_entries("stop with trigger", entries, cycles);
+    check(cycles.size() > 0 && cycles[cycles.size() - 1] == at - 1, "stop with trigger: last sample from cycle w - 1");
+  endtask
+
+  // trigger_in[0] as the second step's event, counted twice; pin 1 is not selected
+  task automatic test_external_zero();
+    header_t header;
+    entry_t entries[$];
+    longint cycles[$], pulse;
+    logic [31:0] value;
+    qualifier_percent = '{default: 100};
+    configure(4, 4, 4, 4'b0000, SOURCE_EXTERNAL_0, 2);
+    arm();
+    capture_number++;
+    repeat (50) @(negedge free_clk);
+    #7.3 trigger_in[1] = 1'b1;
+    repeat (3) @(negedge free_clk);
+    trigger_in[1] = 1'b0;
+    repeat (20) @(negedge free_clk);
+    #7.3 trigger_in[0] = 1'b1;
+    repeat (3) @(negedge free_clk);
+    trigger_in[0] = 1'b0;
+    repeat (20) @(negedge free_clk);
+    read_register(TRACE_STATUS, value);
+    check(value[2:0] == 3'(CAPTURE_SECOND) && !trigger_out, "trigger_in[0]: one pulse of two, no trigger yet");
+    #7.3 trigger_in[0] = 1'b1;
+    pulse = cycle;
+    repeat (3) @(negedge free_clk);
+    trigger_in[0] = 1'b0;
+    wait_drained(8, 5000, "trigger_in[0]");
+    parse("trigger_in[0]", usb.received, 0, header, entries);
+    check_entries("trigger_in[0]", entries, cycles);
+    check(header.trigger_index == 4 && cycles.size() == 8 && cycles[4] - pulse >= 2 && cycles[4] - pulse <= 3,
+          $sformatf("trigger_in[0]: second pulse triggers, entry %0d cycles after it",
+                    cycles.size() == 8 ? cycles[4] - pulse : -1));
+    check(trigger_out, "trigger_in[0]: trigger output high");
+  endtask
+
+  // the wrap count is set close to its limit inside a long gap, because 2^32 wraps cannot be simulated
+  task automatic test_wrap_saturation();
+    header_t header;
+    entry_t entries[$];
+    qualifier_percent = '{default: 100};
+    configure(0, 4095, 4096, 4'b0000, 4'b0000, 1);
+    arm();
+    capture_number++;
+    repeat (40) @(negedge free_clk);
+    force_off = 1'b1;
+    repeat (40000) @(negedge free_clk);
+    force dut.capture.wrap_count = 32'hFFFF_FFFE;
+    @(negedge free_clk);
+    release dut.capture.wrap_count;
+    repeat (70000) @(negedge free_clk);
+    force_off = 1'b0;
+    repeat (10) @(negedge free_clk);
+    write_register(TRACE_CONTROL, 32'h102);
+    wait_capture_state(CAPTURE_DONE, 200, "wrap saturation");
+    wait_header("wrap saturation", header);
+    wait_drained(header.count, 20000, "wrap saturation");
+    parse("wrap saturation", usb.received, 0, header, entries);
+    check(count_wraps(entries) == 1, $sformatf("wrap saturation: %0d wrap entries", count_wraps(entries)));
+    foreach (entries[i])
+      if (entries[i].is_wrap)
+        check(entries[i].data[31:0] == 32'hFFFF_FFFF, $sformatf("wrap saturation: count %h", entries[i].data[31:0]));
+  endtask
+
+  // drain completion, abandons and a new arm during a drain
+  task automatic capture_reference(int entries);
+    header_t header;
+    entry_t parsed[$];
+    longint cycles[$];
+    qualifier_percent = '{default: 100};
+    configure(4, entries / 2, entries - entries / 2, 4'b0000, 4'b0000, 1);
+    arm();
+    capture_number++;
+    repeat (entries + 40) @(negedge free_clk);
+    write_register(TRACE_CONTROL, 32'h104);
+    wait_drained(entries, 40000, "completion reference");
+    parse("completion reference", usb.received, 0, header, parsed);
+    check_entries("completion reference", parsed, cycles);
+    reference = usb.received;
+  endtask
+
+  // cycles from now until the drain is idle
+  task automatic wait_idle(int limit, output int waited);
+    waited = 0;
+    while (dut.drain_active && waited < limit) begin
+      @(negedge free_clk);
+      waited++;
+    end
+  endtask
+
+  function automatic bit stream_prefix(byte unsigned stream[$], longint first, byte unsigned expected[$]);
+    if (stream.size() - first > expected.size()) return 1'b0;
+    for (longint k = first; k < stream.size(); k++) if (stream[k] != expected[k - first]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic test_drain_completion();
+    longint first, at, edge_at;
+    logic [31:0] value;
+    int waited, strobes, total;
+    bit abandon_seen;
+    string difference, stream_path;
+    usb.block_percent = 0;
+    usb.host_period = 1;
+    capture_reference(60);
+    total = reference.size();
+
+    // TXE# high over the last three bytes holds bit 6 and the clock request
+    begin_drain(first);
+    usb.plan_at_byte(first + total - 3, 3000);
+    write_register(TRACE_CONTROL, 32'h108);
+    wait_usb(first + total - 3, 20000);
+    repeat (1000) @(posedge usb_clk);
+    read_register(TRACE_STATUS, value);
+    check(value[6] && value[10:8] == 3'(DRAIN_EMPTY) && clock_request && usb.received.size() == first + total - 3,
+          $sformatf("held at the end: bit 6 high with %0d bytes waiting (status %h)",
+                    first + total - usb.received.size(), value));
+    finish_drain("held at the end", first);
+
+    // a usb reset in the first cycle after completion loses nothing and restarts nothing
+    begin_drain(first);
+    strobes = usb.siwu_strobes;
+    write_register(TRACE_CONTROL, 32'h108);
+    wait_usb(first + 100, 20000);
+    wait_idle(20000, waited);
+    usb_rst_n = 1'b0;
+    check(usb.received.size() == first + total && usb.siwu_strobes == strobes + 1,
+          $sformatf("usb reset after completion: %0d of %0d bytes and the strobe taken when bit 6 fell",
+                    usb.received.size() - first, total));
+    repeat (20) @(negedge usb_clk);
+    usb_rst_n = 1'b1;
+    repeat (2000) @(negedge free_clk);
+    read_register(TRACE_STATUS, value);
+    check(usb.received.size() == first + total && value[10:6] == '0,
+          $sformatf("usb reset after completion: no restart (%0d bytes, status %h)", usb.received.size() - first, value));
+    check(stream_difference(usb.received, first, reference) == "", "usb reset after completion: stream whole");
+    usb.expected_end = -1;
+
+    // a second drain written in the first cycle after completion
+    first = usb.received.size();
+    write_register(TRACE_CONTROL, 32'h108);
+    wait_usb(first + 100, 20000);
+    wait_idle(20000, waited);
+    reg_valid = 1'b1;
+    reg_write = 1'b1;
+    reg_address = TRACE_CONTROL;
+    reg_write_data = 32'h108;
+    @(negedge free_clk);
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+    check(usb.received.size() == first + total, "second drain at once: first drain whole at completion");
+    wait_usb(first + 2 * total, 40000);
+    wait_idle(20000, waited);
+    repeat (200) @(negedge free_clk);
+    difference = stream_difference(usb.received, first, {reference, reference});
+    check(difference == "", $sformatf("second drain at once: two whole copies, %s", difference));
+
+    // an abandon with TXE# high sends nothing more and leaves the writer and the fifo empty
+    begin_drain(first);
+    usb.plan_at_byte(first + 500, 4000);
+    write_register(TRACE_CONTROL, 32'h108);
+    wait_usb(first + 500, 20000);
+    repeat (100) @(posedge usb_clk);
+    control_writes(32'h110, 0, 32'h0, at);
+    abandon_seen = 1'b0;
+    waited = 2;
+    while (dut.drain_active && waited < 100) begin
+      abandon_seen |= dut.drain_abandon;
+      @(negedge free_clk);
+      waited++;
+    end
+    $display("abandon: over %0d cycles after the write with CLKOUT running", waited);
+    check(abandon_seen && waited <= 20, $sformatf("abandon held: bit 11 seen, over in %0d cycles", waited));
+    check(dut.writer.fill_pointer == dut.writer.acknowledge_pointer && !dut.fifo_read_valid
+          && dut.fifo_write_level == '0, "abandon held: writer and fifo empty");
+    wait_usb(first + 501, 5000);
+    check(usb.received.size() == first + 500, $sformatf("abandon held: %0d bytes after the abandon",
+                                                         usb.received.size() - first - 500));
+    usb.plan.delete();
+    usb.expected_end = -1;
+
+    // an abandon while bytes flow: bytes on at most five edges after the edge ending cycle w + 1
+    first = usb.received.size();
+    write_register(TRACE_CONTROL, 32'h108);
+    wait_usb(first + 300, 20000);
+    control_writes(32'h110, 0, 32'h0, at);
+    wait_idle(100, waited);
+    repeat (300) @(negedge free_clk);
+    check(stream_prefix(usb.received, first, reference), "abandon flowing: a prefix of the drain");
+    check(usb.received.size() > first + 300 && usb.received.size() < first + total,
+          "abandon flowing: cut inside the drain");
+    edge_at = abandon_edge;
+    $display("abandon: last byte taken %0d edges after the edge ending cycle w + 1", usb.last_take_edge - edge_at);
+    check(usb.last_take_edge <= edge_at + 5, $sformatf("abandon flowing: last byte %0d edges after the abandon",
+                                                        usb.last_take_edge - edge_at));
+
+    // abort and drain in one write: the drain starts whole after the abandon
+    first = usb.received.size();
+    write_register(TRACE_CONTROL, 32'h108);
+    wait_usb(first + 400, 20000);
+    write_register(TRACE_CONTROL, 32'h118);
+    at = usb.received.size();
+    wait_usb(at + total + 10, 40000);
+    wait_idle(20000, waited);
+    repeat (300) @(negedge free_clk);
+    check(usb.received.size() >= at + total, "abort with drain: a new drain follows");
+    if (usb.received.size() >= at + total)
+      check(stream_difference(usb.received, usb.received.size() - total, reference) == "",
+            "abort with drain: the new drain whole");
+
+    // an abandon with the usb side in reset and CLKOUT stopped needs no acknowledge
+    first = usb.received.size();
+    write_register(TRACE_CONTROL, 32'h108);
+    wait_usb(first + 200, 20000);
+    @(negedge usb_clk);
+    usb_rst_n = 1'b0;
+    repeat (2) @(negedge usb_clk);
+    usb.running = 1'b0;
+    repeat (10) @(negedge free_clk);
+    control_writes(32'h110, 0, 32'h0, at);
+    waited = 2;
+    while (dut.drain_active && waited < 100) begin
+      @(negedge free_clk);
+      waited++;
+    end
+    $display("abandon: over %0d cycles after the write with the usb side fresh", waited);
+    check(waited <= 10, $sformatf("abandon fresh: over in %0d cycles without CLKOUT", waited));
+    usb.running = 1'b1;
+    repeat (10) @(negedge usb_clk);
+    usb_rst_n = 1'b1;
+    at = usb.received.size();
+    repeat (500) @(negedge free_clk);
+    check(usb.received.size() == at, "abandon fresh: nothing sent after the usb side is up");
+    begin_drain(first);
+    write_register(TRACE_CONTROL, 32'h108);
+    finish_drain("drain after a fresh abandon", first);
+
+    // a new arm abandons a drain held by TXE#, and the capture that it stops in arming is drained after
+    begin_drain(first);
+    usb.plan_at_byte(first + 250, 6000);
+    write_register(TRACE_CONTROL, 32'h108);
+    wait_usb(first + 250, 20000);
+    repeat (100) @(posedge usb_clk);
+    control_writes(32'h101, 2, 32'h102, at);
+    capture_number++;
+    repeat (500) @(negedge free_clk);
+    read_register(TRACE_STATUS, value);
+    check(usb.received.size() == first + 250 && value[6] && !value[11] && value[10:8] >= 3'(DRAIN_SEND),
+          $sformatf("arm in a drain: nothing more of the abandoned drain, the new one waits (status %h)", value));
+    usb.plan.delete();
+    wait_usb(first + 250 + 18, 20000);
+    wait_idle(3000, waited);
+    repeat (300) @(negedge free_clk);
+    read_register(TRACE_STATUS, value);
+    check(usb.received.size() == first + 268 && value[10:6] == '0 && value[5] && value[2:0] == 3'(CAPTURE_DONE),
+          $sformatf("arm in a drain: the empty capture stopped in arming drained after the abandon (%0d bytes, status %h)",
+                    usb.received.size() - first - 250, value));
+    if (usb.received.size() >= first + 268) begin
+      header_t header;
+      entry_t entries[$];
+      byte unsigned after[$];
+      for (int i = first + 250; i < usb.received.size(); i++) after.push_back(usb.received[i]);
+      parse("arm in a drain", after, 0, header, entries);
+      check(header.count == 0 && header.stopped && header.number == capture_number,
+            "arm in a drain: header of the new capture");
+    end
+    usb.expected_end = -1;
+    usb.block_percent = 10;
+    usb.host_period = 2;
+
+    // the stream of these drains, cut ones included, for the host decoder
+    if ($value$plusargs("stream=%s", stream_path)) begin
+      int file = $fopen(stream_path, "wb");
+      foreach (usb.received[i]) $fwrite(file, "%c", usb.received[i]);
+      $fclose(file);
+    end
   endtask
 
   task automatic test_manual_drain();
@@ -728,6 +1115,11 @@ module trace_unit_tb;
     repeat (20) @(negedge free_clk);
     check(!clock_request, "idle: clock not requested after the drain");
   endtask
+
+  // the usb edge count at the core edge that ends the cycle of an abort pulse
+  longint abandon_edge;
+
+  always @(posedge core_clk) if (dut.abort_drain) abandon_edge = usb.edges;
 
   // words handed to the usb side since the fifo was last cleared, two bytes each
   longint words_pushed;
@@ -1000,6 +1392,10 @@ module trace_unit_tb;
     test_usb_reset();
     test_core_reset();
     test_manual_drain();
+    test_control_timing();
+    test_external_zero();
+    test_wrap_saturation();
+    test_drain_completion();
 `endif
     test_txe_rises();
 
