@@ -74,10 +74,12 @@ Address                 Name                 Content used here
 0x1100 + 0x200 b + 4 i  PHASE_INCREMENT_b_i  u32, frequency i of bank b
 ======================  ===================  ==================================
 
-Reset clears ``PAIRING_b`` and every control state, so no step is prepared or running, and marks every
-rotation constant of both banks as pending (see Rotation CORDIC). The phase increments are held in a
-64 x 32 block RAM (one DP16KD), which has no reset value, so the host must write all 32 increments of a
-bank before the first step that names it. A register read of an increment uses the RAM's read port for
+Reset clears ``PAIRING_b`` and every control state, so no step is prepared or running, and leaves no
+rotation constant pending (see Rotation CORDIC). The phase increments are held in a 64 x 32 block RAM
+(one DP16KD), which has no reset value, so the host must write all 32 increments of a bank before the
+first step that names it. The host port keeps that rule: it rejects a step whose bank has not had all
+32 increments written since the last core reset (:doc:`interface`), so such a step never reaches the
+generator. A register read of an increment uses the RAM's read port for
 one cycle, and the seed evaluator and the CORDIC hold their reads in that cycle. Writes use the separate
 write port and never hold the evaluator. Each write marks the constant of its increment for computation.
 The host cannot write a bank that a queued or running step uses, so an evaluation never reads a value
@@ -95,9 +97,12 @@ time). ``prepare_ready`` stays low from the handshake until the step is started,
 the cycle of ``start``, so the following step can be offered in that cycle.
 
 ``prepare_ready`` is also low while the bank named by ``prepare_bank`` has a rotation constant that is
-pending or being computed, so a step never starts with the constant of an older increment. The offer then
-waits at most the bank wait below after the later of the offer and the bank's last increment write, plus
-the held reads counted in Rotation CORDIC. The prepare figures count from the handshake.
+pending or being computed, from the cycle after the increment's write, so a step never starts with the
+constant of an older increment. An offer must therefore come no earlier than the cycle after the bank's
+last increment write, which the host port ensures because it executes requests in order and refuses a
+write to a bank that a held step names. The offer then waits at most the bank wait below after the later
+of the offer and the bank's last increment write, plus the held reads counted in Rotation CORDIC. The
+prepare figures count from the handshake.
 
 ``start`` makes the prepared step the running one. From then on every ``key_strobe`` stands for the next
 key of the step, in order from key 0, and exactly ``ANGLE_LATENCY`` cycles after the strobe
@@ -206,34 +211,52 @@ truncated shifts can carry it a few units beyond. At a quadrant boundary the rou
 reaches 2^24 and is saturated to 2^24 - 1 (F = 0 gives (16,777,215, 0)). The next constant can be loaded
 in cycle 26, so the CORDIC takes 26 cycles a constant.
 
-Each of the 64 (bank, frequency) entries has a pending bit. A write of ``PHASE_INCREMENT_b_i`` goes
-straight into the CORDIC with the write data when the CORDIC is free and no bit is set. Otherwise it
-sets the bit of (b, i). Pending constants are taken from the bank of the last offered step first, each
-bank in frequency order, and the next one is chosen a cycle ahead of its read to keep the choice off the
-RAM's address path. The CORDIC reads the increment from the RAM's read port, which clears the bit, in
-its last iteration or while it is idle, so the increment arrives as the CORDIC frees. It skips a cycle
-in which the evaluator issues, a register read takes the port or an increment is written, the last so
-that no address is read while it is written. A write to the increment whose constant is being
-computed sets its bit again, and the constant is computed once more from the new value, so the table
-always ends with the constant of the last value written.
+Each of the 64 (bank, frequency) entries has a pending bit, which a write of ``PHASE_INCREMENT_b_i``
+sets. Pending constants are taken from the bank of the last offered step first, each bank in frequency
+order. The choice is made in two register stages, so that it stays off the paths into the RAM's read
+address and the CORDIC's load. The first registers, for each quarter of 16 entries, whether one is
+pending and the lowest pending frequency. The second takes the preferred bank if it has a pending
+quarter, and the lower quarter of the bank first, and registers the entry to read. The CORDIC reads the
+increment from the RAM's read port, which clears the bit, in its last iteration or while it is idle, so
+the increment arrives as the CORDIC frees. It skips a cycle in which the evaluator issues, a register
+read takes the port or an increment is written, the last so that no address is read while it is
+written. A write with nothing pending is read three cycles after it and loaded in the fourth. A write to
+the increment whose constant is being computed sets its bit again, and the constant is computed once
+more from the new value, so the table always ends with the constant of the last value written.
 
-A bank waits while one of its bits is set or one of its constants is between its read or direct load
-and its table write, and ``prepare_ready`` is low for a step of a waiting bank. The longest wait of an
-offer is 2 + 26 + 31 x 26 + 27 + 1 = 862 cycles after the later of the offer and the bank's last
-increment write. The preference reaches a read two cycles after the offer, the constant of the other
-bank read in the cycle before takes 26 cycles, the bank's 32 constants follow 26 cycles apart, and the last is
-written 27 cycles after its load, one cycle before ``prepare_ready`` rises. Each cycle in which the CORDIC
-needs the read port but skips it adds one cycle. While an offer waits, the evaluator can take the port
-for the previous step's prepare job (64 cycles) and for page jobs of 32 cycles, which start at a page
-turn or at ``start``, at most four in the wait. A register access to an increment takes one cycle, and
-the link carries at most one request every 27 cycles (41 in the wait). An offer in the score engine
-therefore waits at most 862 + 64 + 128 + 41 = 1,095 cycles.
+The choice lags the pending bits by two cycles. This is safe because reads are at least 26 cycles
+apart. The entry chosen for a read is therefore always still pending, because only a read clears a bit,
+and a bit that a read cleared has left the choice long before the next read. An assertion in the RTL
+checks the first at every read. A later write is only seen two cycles late, which delays its read and never
+loses it, because its bit stays set until it is read.
 
-Reset sets every pending bit, so both banks are computed from whatever the increment RAM holds. The 64
-constants are written 1,668 cycles after the end of reset when no read is held (26 x 64 + 4). A step
-that names a bank never written therefore waits a bounded time like any other and then runs with those
-constants. The host must still write all 32 increments of a bank before its first step, because the RAM
-has no reset value.
+A bank waits while one of its quarters shows a pending bit, one of its constants is between its read and
+its table write, or one of its increments was written in the cycle before. The last term covers the
+cycle in which the quarter bits do not yet show a new write. ``prepare_ready`` is low for a step of a
+waiting bank. The longest wait of an offer is 2 + 26 + 31 x 26 + 27 + 1 = 862 cycles after the later of
+the offer and the bank's last increment write. The preference reaches a read two cycles after the
+offer, the constant of the other bank read in the cycle before takes 26 cycles, the bank's 32 constants
+follow 26 cycles apart, and the last is written 27 cycles after its load, one cycle before
+``prepare_ready`` rises. Each cycle in which the CORDIC needs the read port but skips it adds one cycle.
+While an offer waits, the evaluator can take the port for the previous step's prepare job (64 cycles)
+and for page jobs of 32 cycles, which start at a page turn or at ``start``, at most four in the wait. A
+register access to an increment takes one cycle, and the link carries at most one request every 27
+cycles (41 in the wait). An offer in the score engine therefore waits at most 862 + 64 + 128 + 41 =
+1,095 cycles. The engine offers a step two cycles after it takes it (``step_valid``), so a step handed
+to an engine that holds no step waiting to start reaches its prepare handshake at most 1,097 cycles
+after ``step_valid``, the figure that :doc:`interface` gives.
+
+Reset clears every pending bit, so nothing is computed until an increment is written, and the constant
+table keeps no defined value. A bank whose 32 increments have all been written since the reset has
+every constant of its last written values once it stops waiting. A step on any other bank is rejected
+by the host port.
+
+The unit bench (``make unit-angle``) measures the bank wait of every offer against 862 cycles plus the
+skipped reads. Its longest case offers a step in the first cycle after its bank's 32 increments were
+written one a cycle, while a constant of the other bank is read in that cycle, and waits 861 cycles
+(working tree of this change). It also checks that every increment write is followed by the table write
+of the constant of the entry's last written value before the bank stops waiting, and that nothing is
+computed after a reset until a write.
 
 Prepare time
 ------------
@@ -361,23 +384,26 @@ Resources and timing
 --------------------
 
 The generator was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed out of
-context on the LFE5U-85F-7BG554C with a 53.3 MHz constraint (``make angle-ooc``). The column Unrolled
-gives the same run for the earlier form of the generator, whose unrolled 26-stage CORDIC computed the 32
-constants in every prepare job (working tree of 2026-12-23 before the change).
+context on the LFE5U-85F-7BG554C with a 53.3 MHz constraint (``make angle-ooc``). The column Result is
+the run on the working tree of this change, with the choice of the next constant in two register stages.
+The column Release 1.4 is the run of the release 1.4 record at c0b1167, whose choice scanned the 64
+pending bits in one cycle and whose writes could load the CORDIC directly. The column Unrolled gives the
+earlier form of the generator, whose unrolled 26-stage CORDIC computed the 32 constants in every prepare
+job (working tree of 2026-12-23 before c0b1167).
 
-=====================  ==========  ==========  ==============================================
-Item                   Result      Unrolled    Budget or note
-=====================  ==========  ==========  ==============================================
-LUT4, total            5,778       7,462       2,000 estimated
-LUT4, logic            3,186       3,156
-LUT4, carry            2,040       3,766       1,020 CCU2C
-LUT4, RAM and RAMW     552         540         92 distributed RAMs of 16 x 4
-flip-flops             2,615       4,594
-DP16KD                 4           4           quarter-wave table, phase increments, seed table
-                                               (two)
-MULT18X18D             26          26          16 recurrence, 6 evaluator, 4 query rotation
-Fmax                   83.9 MHz    87.7 MHz    constraint 53.3 MHz
-=====================  ==========  ==========  ==============================================
+=====================  ==========  ===========  ==========  ==========================================
+Item                   Result      Release 1.4  Unrolled    Budget or note
+=====================  ==========  ===========  ==========  ==========================================
+LUT4, total            5,695       5,778        7,462       2,000 estimated
+LUT4, logic            3,127       3,186        3,156
+LUT4, carry            2,016       2,040        3,766       1,008 CCU2C
+LUT4, RAM and RAMW     552         552          540         92 distributed RAMs of 16 x 4
+flip-flops             2,637       2,615        4,594
+DP16KD                 4           4            4           quarter-wave table, phase increments,
+                                                            seed table (two)
+MULT18X18D             26          26           26          16 recurrence, 6 evaluator, 4 query rotation
+Fmax                   85.7 MHz    83.9 MHz     87.7 MHz    constraint 53.3 MHz
+=====================  ==========  ===========  ==========  ==========================================
 
 Synthesized alone, the iterative CORDIC takes 960 LUT4 (133 CCU2C and 694 logic LUT4s) and 195
 flip-flops, against 3,042 LUT4 and 2,188 flip-flops for the unrolled one. The pending bits, the choice of
@@ -388,8 +414,12 @@ fabric products take about 800 LUT4s.
 
 The block RAM count is three above the one block RAM estimated per generator. The distributed storage
 (state, constant and value tables, 5.6 kbit) is read at 88, 100 or 36 bits a cycle and would take one
-DP16KD for every 36 bits of width. The critical path (11.9 ns) runs from the pending bits through the
-direct-load decision into the CORDIC's registers, and the path from the quarter-wave block RAM output
-through a correction multiplier of the evaluator (11.4 ns) is next. The Result column is the
-``make angle-ooc`` of the release 1.4 run at c0b1167, which gave the same counts and 83.86 MHz as the run
-on the working tree before that commit.
+DP16KD for every 36 bits of width. In release 1.4 the critical path (11.9 ns) ran from the pending bits
+through the direct-load decision into the CORDIC's registers. With the choice registered, the critical
+path (11.66 ns, 85.74 MHz) runs from the phase increment RAM's output (``phase_read_data``) through a
+multiplier of the seed evaluator (``low_product``), 3.50 ns of it in the multiplier and 4.85 ns in the
+block RAM's clock-to-output, so no path through the pending bits or the choice is the longest. Out of
+context the score engine with its generator (``make engine-ooc``, same working tree) reaches 70.44 MHz
+against 73.71 MHz in release 1.4. Its longest path (14.20 ns) also starts at the phase increment RAM
+and ends in a seed evaluator multiplier (``cross_product_high``), with 5.84 ns of routing across the
+placement.

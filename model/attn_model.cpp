@@ -334,8 +334,20 @@ bool valid_step(const StepInput& input) {
   return input.queries != nullptr && input.records != nullptr;
 }
 
+// the status of a step rejected at acceptance, or 0. The arguments go first, the bank second.
+uint32_t acceptance_status(uint32_t increments_written, int key_count, int base_page, int window_first,
+                           int window_count, int causal, int sliding_window, uint32_t sliding_length) {
+  if (key_count < 1 || key_count > max_key_count) return status_bad_argument;
+  if (window_count < 0 || window_count > window_limit) return status_bad_argument;
+  if (window_first < 0 || window_first + window_count > key_count) return status_bad_argument;
+  if (base_page < 0 || base_page + (key_count + page_keys - 1) / page_keys > page_limit) return status_bad_argument;
+  if (!valid_mask(causal, sliding_window, sliding_length)) return status_bad_argument;
+  if (increments_written != all_increments_written) return status_bank_not_set;
+  return 0;
+}
+
 bool run_step(const StepInput& input, StepOutput& output, bool keep_all) {
-  if (!valid_step(input)) return false;
+  if (!valid_step(input) || input.bank.increments_written != all_increments_written) return false;
   const Bank& bank = input.bank;
   int32_t queries[heads * elements];
   int exponents[heads];

@@ -26,6 +26,10 @@ constexpr int cordic_fraction = 30;
 constexpr int max_query_exponent = 15;
 constexpr uint32_t max_sliding_length = 65535;
 constexpr int32_t masked_score = INT32_MIN;
+constexpr uint32_t all_increments_written = 0xffffffff;
+constexpr uint32_t status_bad_argument = 1u << 3;
+constexpr uint32_t status_bank_not_set = 1u << 7;
+constexpr int page_limit = 32768;
 
 int64_t round_shift(int64_t value, int shift);
 __int128 round_shift_wide(__int128 value, int shift);
@@ -67,6 +71,8 @@ struct Bank {
   int32_t score_multiplier = 0;
   int score_shift = 0;
   uint32_t phase_increment[frequencies] = {};
+  // bit i: PHASE_INCREMENT_i written since the last core reset
+  uint32_t increments_written = all_increments_written;
 };
 
 class AngleGenerator {
@@ -136,6 +142,8 @@ struct StepOutput {
 bool valid_mask(int causal, int sliding_window, uint32_t sliding_length);
 bool key_masked(const StepInput& input, int key_index);
 bool valid_step(const StepInput& input);
+uint32_t acceptance_status(uint32_t increments_written, int key_count, int base_page, int window_first,
+                           int window_count, int causal, int sliding_window, uint32_t sliding_length);
 bool run_step(const StepInput& input, StepOutput& output, bool keep_all = false);
 
 }

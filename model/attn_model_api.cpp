@@ -101,6 +101,12 @@ int attn_model_key_masked(int query_position, int first_position, int key_index,
   return key_masked(input, key_index) ? 1 : 0;
 }
 
+int attn_model_acceptance_status(int increments_written, int key_count, int base_page, int window_first,
+                                 int window_count, int causal, int sliding_window, int sliding_length) {
+  return int(acceptance_status(uint32_t(increments_written), key_count, base_page, window_first, window_count, causal,
+                               sliding_window, uint32_t(sliding_length)));
+}
+
 int attn_model_stream_begin(int context_index, int pairing, int key_fraction, int score_multiplier,
                             int score_shift, const int phase_increments[32], const int queries[512],
                             int query_position, int first_position) {

@@ -20,6 +20,11 @@ int attn_model_step_masked(int pairing, int key_fraction, int score_multiplier, 
                            int window_scores[256], int causal, int sliding_window, int sliding_length);
 int attn_model_key_masked(int query_position, int first_position, int key_index, int causal, int sliding_window,
                           int sliding_length);
+// STEP_RESULT status of a step rejected at acceptance (bad argument, bank not set), or 0 when accepted.
+// increments_written has bit i set when PHASE_INCREMENT_i of the step's bank was written since the
+// last core reset.
+int attn_model_acceptance_status(int increments_written, int key_count, int base_page, int window_first,
+                                 int window_count, int causal, int sliding_window, int sliding_length);
 
 int attn_model_stream_begin(int context_index, int pairing, int key_fraction, int score_multiplier,
                             int score_shift, const int phase_increments[32], const int queries[512],

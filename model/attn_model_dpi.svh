@@ -14,6 +14,9 @@ import "DPI-C" function int attn_model_step_masked(
 import "DPI-C" function int attn_model_key_masked(
   input int query_position, input int first_position, input int key_index, input int causal,
   input int sliding_window, input int sliding_length);
+import "DPI-C" function int attn_model_acceptance_status(
+  input int increments_written, input int key_count, input int base_page, input int window_first,
+  input int window_count, input int causal, input int sliding_window, input int sliding_length);
 
 import "DPI-C" function int attn_model_stream_begin(
   input int context_index, input int pairing, input int key_fraction, input int score_multiplier,

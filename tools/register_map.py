@@ -285,9 +285,11 @@ def check_rtl(definition, replace, report):
     if not status:
         report.missing("register STATUS read concatenation", source)
     else:
-        widths = {"pll_locked": 3, "rx_clk_present": 1, "usb_clk_present": 1, "link_up": 1, "memory_ready": 1}
+        widths = {"pll_locked": 3, "rx_clk_present": 1, "usb_clk_present": 1, "link_up": 1, "memory_ready": 1,
+                  "cache_invalid": 1}
         names = {"pll_locked": ["PLL_A_LOCKED", "PLL_B_LOCKED", "PLL_C_LOCKED"], "rx_clk_present": ["RX_CLOCK_PRESENT"],
-                 "usb_clk_present": ["USB_CLOCK_PRESENT"], "link_up": ["LINK_UP"], "memory_ready": ["MEMORY_READY"]}
+                 "usb_clk_present": ["USB_CLOCK_PRESENT"], "link_up": ["LINK_UP"], "memory_ready": ["MEMORY_READY"],
+                 "cache_invalid": ["KEY_CACHE_NOT_VALID"]}
         bit = 0
         fields = {field["name"]: bit_range(field["bits"]) for field in registers["STATUS"]["fields"]}
         for part in reversed([part.strip() for part in status.group(1).split(",")]):
@@ -530,6 +532,10 @@ def check_command_processor(definition, text, source, report):
         ("STEP_RESULT bit BAD_ARGUMENT mask", 1 << bits["BAD_ARGUMENT"], r"end else if \(step_bad\) begin\s*reply_word\[1\] <= 32'd(\d+);"),
         ("STEP_RESULT bit QUEUE_FULL mask", 1 << bits["QUEUE_FULL"],
          r"end else if \(step_queue_full\[engine_field\[0\]\]\) begin\s*reply_word\[1\] <= 32'd(\d+);"),
+        ("STEP_RESULT bit BANK_NOT_SET mask", 1 << bits["BANK_NOT_SET"],
+         r"end else if \(!bank_set\[step_bank\]\) begin\s*reply_word\[1\] <= 32'd(\d+);"),
+        ("STEP_RESULT bit CACHE_NOT_LOADED mask", 1 << bits["CACHE_NOT_LOADED"],
+         r"end else if \(cache_invalid\) begin\s*reply_word\[1\] <= 32'd(\d+);"),
         ("ERROR status UNKNOWN_OPCODE", definition["error_status"]["UNKNOWN_OPCODE"],
          r"default: begin\s*reply_word\[0\]\[7:0\] <= OPCODE_ERROR;\s*reply_word\[1\] <= 32'd(\d+);"),
         ("reply STATUS word ENGINES", "{27'd0, LINK_UP[4], ENGINE_1_STEPS[3:2], ENGINE_0_STEPS[1:0]}",

@@ -69,6 +69,7 @@
 #define ATTN_CONTROL_RESET_RX                      (1u << 10)
 #define ATTN_CONTROL_RESET_TX                      (1u << 11)
 #define ATTN_CONTROL_RESET_USB                     (1u << 12)
+#define ATTN_CONTROL_KEY_CACHE_VALID               (1u << 16)
 #define ATTN_STATUS_PLL_A_LOCKED                   (1u << 0)
 #define ATTN_STATUS_PLL_B_LOCKED                   (1u << 1)
 #define ATTN_STATUS_PLL_C_LOCKED                   (1u << 2)
@@ -76,6 +77,7 @@
 #define ATTN_STATUS_USB_CLOCK_PRESENT              (1u << 4)
 #define ATTN_STATUS_LINK_UP                        (1u << 5)
 #define ATTN_STATUS_MEMORY_READY                   (1u << 6)
+#define ATTN_STATUS_KEY_CACHE_NOT_VALID            (1u << 7)
 #define ATTN_MAC_LOW_BYTE_5_SHIFT                  0
 #define ATTN_MAC_LOW_BYTE_5_MASK                   0x000000FFu
 #define ATTN_MAC_LOW_BYTE_4_SHIFT                  8
@@ -145,6 +147,7 @@
 #define ATTN_TRACE_STATUS_DRAIN_STATE_LINK_RELEASE 4u
 #define ATTN_TRACE_STATUS_DRAIN_STATE_SEND         5u
 #define ATTN_TRACE_STATUS_DRAIN_STATE_EMPTY        6u
+#define ATTN_TRACE_STATUS_DRAIN_ABANDON            (1u << 11)
 #define ATTN_TRACE_STATUS_CAPTURE_NUMBER_SHIFT     16
 #define ATTN_TRACE_STATUS_CAPTURE_NUMBER_MASK      0xFFFF0000u
 #define ATTN_TRACE_GROUP_GROUP_SHIFT               0
@@ -322,11 +325,13 @@
 #define ATTN_STEP_UNCORRECTABLE          (1u << 4)
 #define ATTN_STEP_LOAD_CONFLICT          (1u << 5)
 #define ATTN_STEP_CORRECTED              (1u << 6)
-#define ATTN_STEP_REJECTED               (ATTN_STEP_QUEUE_FULL | ATTN_STEP_TIMED_OUT | ATTN_STEP_BAD_ARGUMENT)
+#define ATTN_STEP_BANK_NOT_SET           (1u << 7)
+#define ATTN_STEP_CACHE_NOT_LOADED       (1u << 8)
+#define ATTN_STEP_REJECTED               (ATTN_STEP_QUEUE_FULL | ATTN_STEP_TIMED_OUT | ATTN_STEP_BAD_ARGUMENT | ATTN_STEP_BANK_NOT_SET | ATTN_STEP_CACHE_NOT_LOADED)
 
 /* constants */
 #define ATTN_ID_VALUE         0x5A770001u
-#define ATTN_VERSION_VALUE    0x00010200u
+#define ATTN_VERSION_VALUE    0x00010300u
 #define ATTN_KEY_RECORD_WORDS 9u
 #define ATTN_MASKED_SCORE     0x80000000u
 

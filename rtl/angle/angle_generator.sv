@@ -345,99 +345,121 @@ module angle_generator
   assign last_prepare_written = pair_write && pair_tag.prepare_last;
 
   // rotation constants by bank
-  // every constant is pending after reset, so both banks are computed from whatever the increment RAM
-  // holds and a step that names a bank never written waits for a bounded time only
+  // a constant is computed only after a write of its increment, so nothing is pending after reset and a
+  // bank is complete once all 32 increments are written. Steps on other banks never reach the generator.
   logic [63:0]     constant_pending;
+  logic [3:0]      quarter_pending;
+  logic [3:0][3:0] quarter_first;
   logic [1:0]      bank_pending;
   logic            preferred_bank;
   logic            selected_bank;
-  logic [31:0]     candidates;
-  logic [31:0]     selected;
-  logic [4:0]      selected_frequency;
+  logic            selected_half;
   logic            next_valid;
   logic [5:0]      next_address;
   logic            constant_read;
   logic            constant_read_returning;
   logic [5:0]      constant_read_address;
-  logic            write_load;
-  logic            constant_load;
   logic            cordic_busy;
   logic            cordic_ending;
   logic            constant_valid;
   logic [5:0]      constant_address;
   constant_value_t constant_value;
   logic [1:0][1:0] constants_in_flight;
+  logic [1:0]      bank_written;
 
-  assign bank_pending = {|constant_pending[63:32], |constant_pending[31:0]};
-
-  // the bank of the last offered step goes first, the lowest pending frequency within a bank
-  assign selected_bank = bank_pending[preferred_bank] ? preferred_bank : !preferred_bank;
-  assign candidates = selected_bank ? constant_pending[63:32] : constant_pending[31:0];
-  assign selected = candidates & -candidates;
-
-  always_comb begin
-    selected_frequency = '0;
-    for (int frequency = 0; frequency < 32; frequency++)
-      selected_frequency |= selected[frequency] ? 5'(frequency) : 5'd0;
-  end
-
-  // an increment written while the CORDIC is free and nothing is pending goes straight in, so a bank
-  // that a step waits for is never overtaken. Any other is read back from the RAM in a cycle that
-  // neither the evaluator nor a register access uses, timed to arrive as the CORDIC frees. Write
-  // cycles are skipped to avoid reading the address being written.
-  assign write_load = phase_write && !cordic_busy && !constant_read_returning && bank_pending == 2'b00;
-  assign constant_read = next_valid && !issue_valid && !phase_busy && !phase_write
-                         && ((!cordic_busy && !constant_read_returning) || cordic_ending);
-  assign constant_load = constant_read_returning || write_load;
-
-  assign phase_read_enable = issue_valid || constant_read;
-  assign phase_read_address = issue_valid ? issue_read_address : next_address;
-
-  // the entry to read is chosen a cycle ahead, to keep the choice off the RAM address path. Reads
-  // are never in successive cycles, so the choice always sees the bit that the read before cleared.
+  // choice of the next constant, two register stages
+  // the lowest pending frequency of each 16-entry quarter is registered first, then the bank of the
+  // last offered step is preferred and its lower half taken first. The choice lags the pending bits
+  // by two cycles, which is safe because reads are 26 cycles apart, so a read always finds its bit
+  // still set and the bit that the read before cleared already gone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      constant_pending <= '1;
-      constant_read_returning <= 1'b0;
-      preferred_bank <= 1'b0;
-      next_valid <= 1'b0;
+      quarter_pending <= '0;
     end else begin
-      constant_read_returning <= constant_read;
-      if (prepare_valid) preferred_bank <= prepare_bank;
+      for (int quarter = 0; quarter < 4; quarter++)
+        quarter_pending[quarter] <= |constant_pending[16*quarter +: 16];
+    end
+  end
+
+  function automatic logic [3:0] lowest_set(input logic [15:0] bits);
+    lowest_set = '0;
+    for (int index = 15; index >= 0; index--)
+      if (bits[index]) lowest_set = 4'(index);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int quarter = 0; quarter < 4; quarter++)
+      quarter_first[quarter] <= lowest_set(constant_pending[16*quarter +: 16]);
+  end
+
+  assign bank_pending = {|quarter_pending[3:2], |quarter_pending[1:0]};
+  assign selected_bank = bank_pending[preferred_bank] ? preferred_bank : !preferred_bank;
+  assign selected_half = !quarter_pending[{selected_bank, 1'b0}];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      preferred_bank <= 1'b0;
+    end else begin
       next_valid <= bank_pending != 2'b00;
-      if (constant_read) constant_pending[next_address] <= 1'b0;
-      // a rewrite of an increment in the CORDIC marks it again, so it is computed once more
-      if (phase_write) constant_pending[phase_write_address] <= !write_load;
+      if (prepare_valid) preferred_bank <= prepare_bank;
     end
   end
 
   always_ff @(posedge clk) begin
-    next_address <= {selected_bank, selected_frequency};
+    next_address <= {selected_bank, selected_half, quarter_first[{selected_bank, selected_half}]};
     if (constant_read) constant_read_address <= next_address;
   end
 
-  // a bank waits from the read or load of a constant until its table write
+  // increment read
+  // the CORDIC reads its increment in its last iteration or while idle, in a cycle that neither the
+  // evaluator nor a register access uses, so it never delays them. Write cycles are skipped to avoid
+  // reading the address being written.
+  assign constant_read = next_valid && !issue_valid && !phase_busy && !phase_write
+                         && ((!cordic_busy && !constant_read_returning) || cordic_ending);
+
+  assign phase_read_enable = issue_valid || constant_read;
+  assign phase_read_address = issue_valid ? issue_read_address : next_address;
+
+  // a rewrite of an increment whose constant is being computed marks it again, so the table always ends
+  // with the constant of the last value written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      constant_pending <= '0;
+      constant_read_returning <= 1'b0;
+    end else begin
+      constant_read_returning <= constant_read;
+      if (constant_read) constant_pending[next_address] <= 1'b0;
+      if (phase_write) constant_pending[phase_write_address] <= 1'b1;
+    end
+  end
+
+  // bank wait
+  // a bank waits from the write of an increment until the table write of its constant. The quarter
+  // bits show a write from the second cycle after it, so the registered write covers the first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       constants_in_flight <= '0;
+      bank_written <= '0;
     end else begin
-      for (int bank = 0; bank < 2; bank++)
+      for (int bank = 0; bank < 2; bank++) begin
         constants_in_flight[bank] <= constants_in_flight[bank]
                                      + 2'(constant_read && next_address[5] == 1'(bank))
-                                     + 2'(write_load && phase_write_address[5] == 1'(bank))
                                      - 2'(constant_valid && constant_address[5] == 1'(bank));
+        bank_written[bank] <= phase_write && phase_write_address[5] == 1'(bank);
+      end
     end
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_waiting
-    assign bank_waiting[bank] = bank_pending[bank] || constants_in_flight[bank] != 2'd0;
+    assign bank_waiting[bank] = bank_pending[bank] || constants_in_flight[bank] != 2'd0 || bank_written[bank];
   end
 
   rotation_cordic #(.TAG_BITS(6)) cordic (
     .clk, .rst_n,
-    .load(constant_load),
-    .load_tag(constant_read_returning ? constant_read_address : phase_write_address),
-    .phase_increment(constant_read_returning ? phase_read_data : reg_write_data),
+    .load(constant_read_returning),
+    .load_tag(constant_read_address),
+    .phase_increment(phase_read_data),
     .busy(cordic_busy),
     .ending(cordic_ending),
     .result_valid(constant_valid),
@@ -513,6 +535,8 @@ module angle_generator
       $error("angle_generator %m: angles do not follow key_strobe by ANGLE_LATENCY");
     if (reset_seen && start && !prepared)
       $error("angle_generator %m: start without a prepared step");
+    if (reset_seen && constant_read && !constant_pending[next_address])
+      $error("angle_generator %m: constant %0d read without its pending bit", next_address);
   end
 `endif
 

@@ -43,6 +43,7 @@ module command_processor
   input  logic [1:0]  step_queue_full,
   input  logic [1:0]  step_accept_ready,
   input  logic [1:0]  bank_in_use,
+  input  logic        cache_invalid,
   output logic [1:0]  query_valid,
   output logic [31:0] query_data,
   output logic [1:0]  step_valid,
@@ -261,6 +262,22 @@ module command_processor
   assign bank_address = argument[1][15:10] == 6'b000100;
   assign bank_refused = bank_address && bank_in_use[argument[1][9]];
 
+  // increments written since reset
+  // a bank is set once all 32 PHASE_INCREMENT_i have been written on the bus, at the generators' decode
+  logic [1:0][31:0] increment_written;
+  logic [1:0]       bank_set;
+  logic             increment_write;
+
+  assign increment_write = reg_valid && reg_write && reg_address[15:10] == 6'b000100 && reg_address[8:7] == 2'b10
+                           && reg_address[1:0] == 2'b00;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) increment_written <= '0;
+    else if (increment_write) increment_written[reg_address[9]][reg_address[6:2]] <= 1'b1;
+  end
+
+  assign bank_set = {&increment_written[1], &increment_written[0]};
+
   // outputs to the memory path and engines
   assign load_command_sequence = load_sequence;
   assign load_command_page = load_first_key[19:5];
@@ -466,8 +483,12 @@ module command_processor
                 reply_length <= 9'd2;
               end else if (step_bad) begin
                 reply_word[1] <= 32'd8;
+              end else if (!bank_set[step_bank]) begin
+                reply_word[1] <= 32'd128;
               end else if (step_queue_full[engine_field[0]]) begin
                 reply_word[1] <= 32'd2;
+              end else if (cache_invalid) begin
+                reply_word[1] <= 32'd256;
               end else begin
                 state <= STEP_WAIT;
               end

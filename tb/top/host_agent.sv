@@ -540,14 +540,14 @@ class host_agent;
     step_results[tag] = result;
     tb_check(engine == step.engine, $sformatf("agent: STEP_RESULT for tag %0d names engine %0d", tag, engine));
 
-    // results leave each engine in acceptance order, and queue-full or argument rejections skip it
+    // results leave each engine in acceptance order, and rejections at acceptance skip it
     position = -1;
     foreach (step_order[step.engine & 1][i]) if (step_order[step.engine & 1][i] == tag) position = i;
     if (position < 0) begin
       tb_error($sformatf("agent: STEP_RESULT for tag %0d arrived after a later step's result", tag));
       return;
     end
-    if (result.status[1] || result.status[3]) begin
+    if (result.status[1] || result.status[3] || result.status[7] || result.status[8]) begin
       step_order[step.engine & 1].delete(position);
       return;
     end

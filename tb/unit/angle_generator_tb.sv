@@ -9,11 +9,11 @@ module angle_generator_tb;
   localparam int PREPARE_CYCLES = 239;
   // successive prepares when the rotator is still busy at the handshake
   localparam int ROTATION_CYCLES = 256;
-  // a bank's 32 constants after the later of the offer and the bank's last increment write, and both
-  // banks after a reset, each plus the cycles in which the CORDIC waits for the read port
-  localparam int CONSTANT_CYCLES = 26;
+  // a bank's 32 constants after the later of the offer and the bank's last increment write, plus the
+  // cycles in which the CORDIC waits for the read port
   localparam int BANK_WAIT_CYCLES = 862;
-  localparam int RESET_SWEEP_CYCLES = 1668;
+  // from the write of an increment with nothing pending to the first cycle of its CORDIC iterations
+  localparam int WRITE_TO_CORDIC = 4;
   localparam int TIMEOUT_CYCLES = 600000;
 
   logic clk = 1'b0;
@@ -135,6 +135,8 @@ module angle_generator_tb;
   int prepare_delay_keys = 0;
   int prepare_at_key = -1;
   int prepare_offset = 0;
+  // the first prepare of a group offered in the cycle after the group is requested
+  bit prepare_at_once = 1'b0;
 
   task automatic drive_edge();
     @(posedge clk);
@@ -433,8 +435,10 @@ module angle_generator_tb;
 
   // rotation constants as stored. Each is the CORDIC's value of an increment that its entry held
   // since the entry's previous store, and none goes into the bank of a prepared step or of a key
-  // in flight. A bank that stops waiting holds the constants of its increments, and a handshake
-  // finds those of its step.
+  // in flight. Every increment write is followed by a store of the constant of the entry's last
+  // written value, before its bank stops waiting. A bank whose 32 entries were written since the
+  // reset holds the constants of its increments when it stops waiting, and a handshake finds those
+  // of its step. Nothing is computed after a reset until an increment is written.
   int entry_history [64][$];
   int constants_stored = 0;
   int table_handshakes = 0;
@@ -450,11 +454,11 @@ module angle_generator_tb;
   int read_holds = 0;
   int bank_waits = 0;
   int bank_wait_maximum = 0;
-  int reset_release = 0;
-  int reset_holds = 0;
-  int reset_rewrites = 0;
-  bit reset_sweeping = 1'b0;
-  int reset_sweep_maximum = 0;
+  int last_bank_wait = 0;
+  bit [63:0] entry_written = '0;
+  bit [63:0] entry_stale = '0;
+  bit reset_quiet = 1'b0;
+  int reset_quiet_cycles = 0;
 
   function automatic void constant_of(int increment, output int cos_value, output int sin_value);
     int single [32], cos_values [32], sin_values [32];
@@ -491,12 +495,11 @@ module angle_generator_tb;
       table_starts = table_handshakes;
       table_running = -1;
       table_keys_left = 0;
-      bank_was_waiting = 2'b11;
+      bank_was_waiting = 2'b00;
       offer_start = -1;
-      reset_sweeping = 1'b1;
-      reset_release = cycle + 1;
-      reset_holds = 0;
-      reset_rewrites = 0;
+      entry_written = '0;
+      entry_stale = '0;
+      reset_quiet = 1'b1;
     end else begin
       int entry, bank, frequency, cos_value, sin_value, found, delay;
       int values [32];
@@ -516,6 +519,9 @@ module angle_generator_tb;
         end
         ok = found >= 0;
         if (ok) repeat (found) void'(entry_history[entry].pop_front());
+        constant_of(entry_history[entry][$], cos_value, sin_value);
+        if (int'(signed'(value[49:25])) == cos_value && int'(signed'(value[24:0])) == sin_value)
+          entry_stale[entry] = 1'b0;
         check(ok, $sformatf("constant of bank %0d frequency %0d (%0d, %0d) belongs to no increment it held",
                             bank, entry % 32, signed'(value[49:25]), signed'(value[24:0])));
         check(!(table_handshakes > table_starts && step_bank[table_handshakes - 1] == bank)
@@ -530,36 +536,36 @@ module angle_generator_tb;
         entry = int'(dut.phase_write_address);
         entry_history[entry].push_back(int'(reg_write_data));
         last_increment_write[entry / 32] = cycle;
-        // a write to an entry already computed costs one more constant
-        if (reset_sweeping && !dut.constant_pending[entry]) reset_rewrites++;
+        entry_written[entry] = 1'b1;
+        entry_stale[entry] = 1'b1;
+      end
+
+      // after a reset, until the first increment write
+      if (reset_quiet && dut.phase_write) reset_quiet = 1'b0;
+      if (reset_quiet) begin
+        check(dut.constant_pending == '0 && dut.bank_waiting == 2'b00 && !dut.constant_valid && !dut.constant_read,
+              "a constant pending or computed after a reset with no increment written");
+        reset_quiet_cycles++;
       end
 
       // a bank that stops waiting
       for (bank = 0; bank < 2; bank++) begin
         if (bank_was_waiting[bank] && !dut.bank_waiting[bank]) begin
-          for (int f = 0; f < 32; f++) values[f] = int'(dut.registers.phase_table.memory[32 * bank + f]);
-          found = table_mismatch(bank, values);
-          check(found < 0, $sformatf("bank %0d ready with a stale constant at frequency %0d", bank, found));
+          check(entry_stale[32 * bank +: 32] == '0,
+                $sformatf("bank %0d ready before the constant of its last write at frequency %0d", bank,
+                          $clog2(entry_stale[32 * bank +: 32] & -entry_stale[32 * bank +: 32])));
+          if (&entry_written[32 * bank +: 32]) begin
+            for (int f = 0; f < 32; f++) values[f] = int'(dut.registers.phase_table.memory[32 * bank + f]);
+            found = table_mismatch(bank, values);
+            check(found < 0, $sformatf("bank %0d ready with a stale constant at frequency %0d", bank, found));
+          end
           bank_ready_checks++;
         end
       end
 
       // cycles in which the CORDIC could take an increment but the read port is taken
       wanting = dut.next_valid && ((!dut.cordic_busy && !dut.constant_read_returning) || dut.cordic_ending);
-      if (wanting && !dut.constant_read) begin
-        read_holds++;
-        if (reset_sweeping) reset_holds++;
-      end
-
-      // the sweep after a reset, from the first cycle after it
-      if (reset_sweeping && dut.bank_waiting == 2'b00) begin
-        reset_sweeping = 1'b0;
-        delay = cycle - reset_release;
-        if (delay > reset_sweep_maximum) reset_sweep_maximum = delay;
-        check(delay <= RESET_SWEEP_CYCLES + reset_holds + CONSTANT_CYCLES * reset_rewrites,
-              $sformatf("both banks ready %0d cycles after the reset, at most %0d with %0d cycles held", delay,
-                        RESET_SWEEP_CYCLES + reset_holds + CONSTANT_CYCLES * reset_rewrites, reset_holds));
-      end
+      if (wanting && !dut.constant_read) read_holds++;
 
       // the wait of an offered prepare for its bank, from the offer or the bank's last write
       if (prepare_valid && offer_start < 0) begin
@@ -572,7 +578,8 @@ module angle_generator_tb;
         delay = offer_ready - offer_start;
         if (delay > 0) begin
           bank_waits++;
-          if (!reset_sweeping && delay > bank_wait_maximum) bank_wait_maximum = delay;
+          last_bank_wait = delay;
+          if (delay > bank_wait_maximum) bank_wait_maximum = delay;
           check(delay <= BANK_WAIT_CYCLES + read_holds - offer_holds,
                 $sformatf("bank %0d ready %0d cycles after the offer or its last write, at most %0d with %0d cycles held",
                           prepare_bank, delay, BANK_WAIT_CYCLES + read_holds - offer_holds, read_holds - offer_holds));
@@ -588,7 +595,8 @@ module angle_generator_tb;
       if (key_strobe && table_keys_left > 0) table_keys_left--;
       if (prepare_valid && prepare_ready) begin
         bank = int'(prepare_bank);
-        check(!dut.bank_waiting[bank] && dut.constant_pending[32 * bank +: 32] == '0,
+        check(!dut.bank_waiting[bank] && dut.constant_pending[32 * bank +: 32] == '0
+              && entry_stale[32 * bank +: 32] == '0,
               $sformatf("step %0d handed over while bank %0d waits", table_handshakes, bank));
         found = table_mismatch(bank, step_increments[table_handshakes]);
         check(found < 0, $sformatf("step %0d handed over with bank %0d constant %0d not its own", table_handshakes,
@@ -780,7 +788,7 @@ module angle_generator_tb;
         repeat (prepare_offset) drive_edge();
       end
       for (int e = 0; e < 512; e++) raw_queries[512 * (s % 2) + e] = 16'(step_queries[s][e]);
-      drive_edge();
+      if (!(prepare_at_once && s == first)) drive_edge();
       prepare_valid = 1'b1;
       prepare_bank = 1'(step_bank[s]);
       prepare_query_position = step_query_position[s];
@@ -1056,7 +1064,7 @@ module angle_generator_tb;
   // steps offered while their bank's constants are still computed
   task automatic constant_cases();
     int entries [$], values [$];
-    int waits_before, waited, group_start;
+    int waits_before, waited, group_start, other_bank;
 
     // all 32 increments of bank 0 one a cycle, its step offered at once
     for (int f = 0; f < 32; f++) begin
@@ -1089,11 +1097,12 @@ module angle_generator_tb;
     run_group(group_start, step_count - 1);
     check(bank_waits >= waits_before + 2, "the steps after a burst of both banks did not wait");
 
-    // a rewrite of the increment in the CORDIC, which took the first write straight in
+    // a rewrite of the increment in the CORDIC
     check(dut.bank_waiting == 2'b00, "constants still pending before the rewrite cases");
     write_increment(7, int'($urandom()));
     wait_for_constant(7, waited);
-    check(waited == 0, $sformatf("a write with nothing pending reached the CORDIC after %0d cycles", waited));
+    check(waited == WRITE_TO_CORDIC, $sformatf("a write with nothing pending reached the CORDIC after %0d cycles, expected %0d",
+                                               waited, WRITE_TO_CORDIC));
     repeat (10) drive_edge();
     write_increment(7, int'($urandom()));
     group_start = step_count;
@@ -1152,6 +1161,39 @@ module angle_generator_tb;
     background_gap = 100;
     check(background_accesses > 50, $sformatf("%0d register accesses beside the steps", background_accesses));
     program_bank(1, 1, 3);
+
+    // the longest wait: a step offered in the first cycle after its bank's 32 increments were written
+    // one a cycle, while a constant of the other bank, preferred until the offer, is read in that cycle
+    while (dut.bank_waiting != 2'b00) drive_edge();
+    other_bank = int'(dut.preferred_bank);
+    entries.delete();
+    values.delete();
+    entries.push_back(32 * other_bank);
+    values.push_back(int'($urandom()));
+    for (int f = 0; f < 32; f++) begin
+      entries.push_back(32 * (1 - other_bank) + f);
+      values.push_back(int'($urandom()));
+    end
+    write_burst(entries, values);
+    group_start = step_count;
+    add_step(1 - other_bank, 32'h0001_C000, 32'h0001_BFE0, 40, 0);
+    waits_before = bank_waits;
+    prepare_at_once = 1'b1;
+    run_group(group_start, group_start);
+    prepare_at_once = 1'b0;
+    check(bank_waits == waits_before + 1 && last_bank_wait >= BANK_WAIT_CYCLES - 1,
+          $sformatf("the step after the last write waited %0d cycles, expected %0d or %0d", last_bank_wait,
+                    BANK_WAIT_CYCLES - 1, BANK_WAIT_CYCLES));
+
+    // a single rewrite with nothing else pending, its step offered in the first cycle after it
+    write_increment(32 * (1 - other_bank) + 9, int'($urandom()));
+    group_start = step_count;
+    add_step(1 - other_bank, 32'h0001_D000, 32'h0001_CFE0, 33, 0);
+    waits_before = bank_waits;
+    prepare_at_once = 1'b1;
+    run_group(group_start, group_start);
+    prepare_at_once = 1'b0;
+    check(bank_waits == waits_before + 1, "the step in the first cycle after a single write did not wait");
   endtask
 
   int first_counts [3] = '{64, 100, 33};
@@ -1167,8 +1209,8 @@ module angle_generator_tb;
     rst_n = 1'b1;
     drive_edge();
     @(negedge clk);
-    check(prepare_ready === 1'b0 && angle_valid === 1'b0 && rotated_query_write_valid === 1'b0 &&
-          prepare_done === 1'b0, "outputs after reset");
+    check(angle_valid === 1'b0 && rotated_query_write_valid === 1'b0 && prepare_done === 1'b0,
+          "outputs after reset");
 
     cordic_sweep(4000);
 
@@ -1312,9 +1354,8 @@ module angle_generator_tb;
     reg_address = 16'h1100;
     reg_write_data = 32'h1234_5678;
     @(negedge clk);
-    // every bank waits for its constants after a reset
-    check(prepare_ready === 1'b0 && angle_valid === 1'b0 && rotated_query_write_valid === 1'b0 &&
-          prepare_done === 1'b0, "outputs in the first cycle after a reset");
+    check(angle_valid === 1'b0 && rotated_query_write_valid === 1'b0 && prepare_done === 1'b0,
+          "outputs in the first cycle after a reset");
     drive_edge();
     reg_valid = 1'b0;
     reg_write = 1'b0;
@@ -1325,14 +1366,13 @@ module angle_generator_tb;
           $sformatf("PHASE_INCREMENT_0_0 written in the first cycle after a reset reads %08h", data));
     increments[0][0] = 32'h1234_5678;
 
-    // a step on bank 1, not written since the reset, waits for the constants of what its RAM holds
-    // and runs with them. Its pairing is the reset value.
-    pairing[1] = 0;
-    group_start = step_count;
-    add_step(1, 32'h0000_00C0, 32'h0000_0100, 40, 0);
-    waits_before = bank_waits;
-    run_group(group_start, group_start);
-    check(bank_waits > waits_before, "the step after the reset did not wait for its bank");
+    // a reset with no write after it computes nothing, and a step waits only for written increments
+    #5;
+    rst_n = 1'b0;
+    repeat (3) drive_edge();
+    rst_n = 1'b1;
+    repeat (200) drive_edge();
+    check(reset_quiet && reset_quiet_cycles >= 200, "constants computed after a reset with no increment written");
     program_bank(0, 0, 0);
     program_bank(1, 1, 3);
     group_start = step_count;
@@ -1343,9 +1383,10 @@ module angle_generator_tb;
 
     // totals
     check(state_pending.size() == 0, $sformatf("%0d keys never wrote their recurrence states", state_pending.size()));
-    check(reset_sweep_maximum > 0 && bank_ready_checks > 0, "no reset sweep or bank completion seen");
-    $display("angle generator: %0d constants stored, %0d prepares waited for their bank, at most %0d cycles, reset sweep %0d cycles",
-             constants_stored, bank_waits, bank_wait_maximum, reset_sweep_maximum);
+    check(reset_quiet_cycles > 0 && bank_ready_checks > 0, "no quiet reset or bank completion seen");
+    check(entry_stale == '0, $sformatf("entries %016h never stored the constant of their last write", entry_stale));
+    $display("angle generator: %0d constants stored, %0d prepares waited for their bank, at most %0d cycles, %0d quiet cycles after resets",
+             constants_stored, bank_waits, bank_wait_maximum, reset_quiet_cycles);
     $display("angle generator: %0d keys' recurrence states checked, CORDIC alone %0d increments", states_checked,
              sweep_results);
     check(prepare_dones == step_count, $sformatf("%0d prepares done of %0d", prepare_dones, step_count));

@@ -358,6 +358,32 @@ static void test_step_interfaces() {
   check_value("stream closed", attn_model_stream_key(1, records.data(), scores), -1);
 }
 
+// a bank is set only with all 32 increments written, and a bad argument is reported ahead of it
+static void test_acceptance_status() {
+  const int all = -1;
+  check_value("accepted", attn_model_acceptance_status(all, 40, 3, 8, 32, 1, 1, 100), 0);
+  check_value("bank never written", attn_model_acceptance_status(0, 40, 3, 8, 32, 0, 0, 0), 0x80);
+  check_value("bank without frequency 31", attn_model_acceptance_status(0x7fffffff, 40, 3, 0, 0, 0, 0, 0), 0x80);
+  check_value("bank without frequency 0", attn_model_acceptance_status(-2, 1, 0, 0, 1, 0, 0, 0), 0x80);
+  check_value("bad count before the bank", attn_model_acceptance_status(0, 0, 0, 0, 0, 0, 0, 0), 0x08);
+  check_value("bad window before the bank", attn_model_acceptance_status(0, 40, 0, 30, 11, 0, 0, 0), 0x08);
+  check_value("bad length before the bank", attn_model_acceptance_status(0, 40, 0, 0, 0, 0, 1, 0), 0x08);
+  check_value("last page", attn_model_acceptance_status(all, 33, 32766, 0, 0, 0, 0, 0), 0);
+  check_value("page range", attn_model_acceptance_status(all, 33, 32767, 0, 0, 0, 0, 0), 0x08);
+
+  StepInput input;
+  StepOutput output;
+  std::vector<int16_t> queries(heads * elements, 100);
+  std::vector<uint8_t> records(record_bytes, 0x11);
+  input.queries = queries.data();
+  input.records = records.data();
+  input.key_count = 1;
+  input.window_count = 1;
+  check("step on a set bank", run_step(input, output));
+  input.bank.increments_written = 0xfffeffff;
+  check("no step on a bank not set", !run_step(input, output));
+}
+
 static void test_key_masked() {
   struct Case {
     const char* name;
@@ -663,6 +689,7 @@ int main(int argc, char** argv) {
   test_tables(root);
   test_fp16();
   test_step_interfaces();
+  test_acceptance_status();
   test_key_masked();
   test_masked_steps();
   check("step vectors given", !vector_files.empty());
