@@ -244,7 +244,11 @@ from the synchronizer to the memory path has a whole cycle. A second
 synchronizer on sdram_clk carries the board reset alone
 (``sdram_power_rst_n``), so the SDRAM controller runs the part's full
 power-up wait only after the board reset and not after a soft reset or a
-PLL B lock loss.
+PLL B lock loss. A third synchronizer, on core_clk and asynchronously
+asserted, carries the board reset and a PLL B lock loss to the core domain
+(``core_cache_rst_n``). Its only load is the host port's key cache flag
+(STATUS[7]), which must survive the soft resets and the losses of PLL A and
+PLL C lock.
 
 The receive reset is asserted synchronously (``reset_sync`` with
 ``SYNC_ASSERT``) because the receive frame FIFO keeps its committed frames
@@ -308,6 +312,7 @@ pll_locked         3      none     lock of PLL A, B, C (bits 0, 1, 2)
 reset_button_n     1      none     board reset button
 soft_reset_request 5      core     one-cycle soft reset pulses (core, sdram, rx, tx, usb)
 core_rst_n         1      core     domain reset
+core_cache_rst_n   1      core     board reset or PLL B lock loss, for the key cache flag
 sdram_rst_n        1      sdram    domain reset
 rx_rst_n           1      rx       domain reset, synchronously asserted
 tx_rst_n           1      tx       domain reset

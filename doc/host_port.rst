@@ -39,6 +39,7 @@ Engine signals are indexed by engine (bit 0 is engine 0). The step arguments, ``
 Port                             Dir   Width  Clock  Function
 ===============================  ====  =====  =====  ==========================================================
 ``core_clk``, ``core_rst_n``     in    1      core   core clock and reset
+``core_cache_rst_n``             in    1      core   board reset or PLL B lock loss, sets the key cache flag (STATUS [7])
 ``rx_clk``, ``rx_rst_n``         in    1      rx     RXC and the receive reset, asserted synchronously
 ``tx_clk``, ``tx_rst_n``         in    1      tx     transmit clock (PLL C) and reset
 ``tx_clk90``                     in    1      tx     PLL C output 90 degrees behind ``tx_clk``
@@ -310,8 +311,11 @@ KEY_LOAD      4+9n    Malformed (status 3) unless 1 <= n <= 32, slot + n <= 32 a
 QUERY_STEP    264     Bad argument (status 8) if the engine byte is above 1, the key count is outside 1
                       to 32768, the window count is above 32, the window ends after the key count, base
                       page plus pages used exceeds 32768, or word 1 has the sliding-window bit set with a
-                      length of 0. Queue full (status 2) if ``step_queue_full`` of
-                      the engine is set. Otherwise the port waits up to ``STEP_WAIT_CYCLES`` for
+                      length of 0. Bank not set (status 0x80) unless each of the bank's 32
+                      PHASE_INCREMENT registers has been written on the bus since the core reset (64
+                      flags, cleared by the reset). Queue full (status 2) if ``step_queue_full`` of
+                      the engine is set. Key cache not loaded (status 0x100) while STATUS [7] is set.
+                      Otherwise the port waits up to ``STEP_WAIT_CYCLES`` for
                       ``step_accept_ready``, sends the 256 query words and then ``step_valid``. A wait that
                       runs out is answered with status 2 as well.
 STATUS        1       ENGINE_STATUS_0 and ENGINE_STATUS_1 are read over the bus for the step counts.
@@ -353,10 +357,11 @@ and have no effect.
 Address    Name               Access  Reset         Content
 =========  =================  ======  ============  ========================================================
 0x0000     ID                 RO      0x5A77_0001
-0x0004     VERSION            RO      0x0001_0200
-0x0008     CONTROL            RW      0x0000_0003   [1:0] engine enables, [12:8] soft reset pulses, read as 0
+0x0004     VERSION            RO      0x0001_0300
+0x0008     CONTROL            RW      0x0000_0003   [1:0] engine enables, [12:8] soft reset pulses, [16] key
+                                                    cache valid pulse, both read as 0
 0x000C     STATUS             RO                    [2:0] PLL locks, [3] rx_clk present, [4] usb_clk present,
-                                                    [5] link up, [6] memory ready
+                                                    [5] link up, [6] memory ready, [7] key cache not valid
 0x0010     MAC_LOW            RW      0x0000_0001   MAC bytes 2 to 5, byte 5 in [7:0]
 0x0014     MAC_HIGH           RW      0x0000_0200   MAC bytes 0 and 1, byte 0 in [15:8]
 0x0018     IP_ADDRESS         RW      0xC0A8_0164   first address byte in [31:24]
@@ -371,6 +376,8 @@ Address    Name               Access  Reset         Content
 
 A write of MDIO_COMMAND while MDIO_STATUS busy is set is ignored. A write of CONTROL that asks for a
 core or transmit soft reset resets the logic that would carry its reply, so that reply can be lost.
+STATUS [7] is a flop of its own whose only reset is ``core_cache_rst_n``, and a CONTROL write with
+bit 16 set clears it one cycle after the write.
 
 MDIO
 ----

@@ -81,11 +81,13 @@ register status 0.
 Addr    Name                    Access  Content
 ======  ======================  ======  =====================================================================
 0x0000  ID                      RO      0x5A77_0001
-0x0004  VERSION                 RO      0x0001_0200: [31:16] major, [15:8] minor, [7:0] patch (1.2.0)
+0x0004  VERSION                 RO      0x0001_0300: [31:16] major, [15:8] minor, [7:0] patch (1.3.0)
 0x0008  CONTROL                 RW      [0] engine 0 enable, [1] engine 1 enable (reset 1). [12:8] soft reset of
-                                        core, sdram, rx, tx, usb (write 1, read 0)
+                                        core, sdram, rx, tx, usb (write 1, read 0). [16] key cache valid (write 1,
+                                        read 0), declares the key cache loaded
 0x000C  STATUS                  RO      [0] PLL A lock, [1] PLL B lock, [2] PLL C lock, [3] rx_clk present,
-                                        [4] usb_clk present, [5] link up, [6] memory ready
+                                        [4] usb_clk present, [5] link up, [6] memory ready, [7] key cache not
+                                        valid (set by the board reset and a PLL B lock loss)
 0x0010  MAC_LOW                 RW      MAC address bytes 2 to 5, byte 5 in [7:0] (reset 0x0000_0001)
 0x0014  MAC_HIGH                RW      MAC address bytes 0 and 1 (reset 0x0000_0200)
 0x0018  IP_ADDRESS              RW      reset 0xC0A8_0164 (192.168.1.100)
@@ -93,8 +95,8 @@ Addr    Name                    Access  Content
 0x0020  STEP_TIMEOUT            RW      core cycles a step may wait for its dependency (reset 40,000,000)
 0x0024  LOAD_ACKNOWLEDGED       RO      last load sequence written to the SDRAM together with all earlier ones
 0x0028  LOAD_EXPECTED           RW      next load sequence accepted (reset 1). A write also sets
-                                        LOAD_ACKNOWLEDGED to the value minus 1. Refused while a load is in
-                                        flight or a step is queued
+                                        LOAD_ACKNOWLEDGED to the value minus 1. Refused with status 3 while a
+                                        load is in flight or a step is held (Loads and steps)
 0x0040  INJECT_CONTROL          RW      [0] arm, cleared after the injected write. [1] flip two bits.
                                         [2] page store (engine) select
 0x0044  INJECT_ADDRESS          RW      [13:0] page-store word address of the injected write
@@ -113,7 +115,8 @@ Addr    Name                    Access  Content
 
 Version 1.1 added the masking fields of QUERY_STEP. In version 1.2 the rotation constants and the
 recurrence state are held to more fraction bits (:doc:`numerics`), so its scores, maxima and sums differ
-from those of 1.1 for the same keys and queries.
+from those of 1.1 for the same keys and queries. Version 1.3 rejects a step whose bank is not set
+(status bit 7, Loads and steps), which 1.2 scored with undefined rotation constants.
 
 The per-model registers come in two banks, b = 0 and 1, at 0x1000 + 0x200 b.
 
@@ -198,6 +201,8 @@ Bit  Meaning
 4    a key of this step had an uncorrectable error (the engine's key-value head is flagged)
 5    load conflict: a load wrote a key of this step before the step's read of that key
 6    corrected single-bit errors were seen in this step's keys (count in word 28)
+7    rejected, the bank's phase increments have not all been written since the last core reset
+8    rejected, the key cache has not been declared loaded since the board reset (STATUS[7])
 ===  ==========================================================================================
 
 A rejected step gets a STEP_RESULT with bit 0 clear, no window scores, and zero maxima and sums. Words 2
@@ -213,6 +218,17 @@ sequence was already accepted (serial-number order, before LOAD_EXPECTED) is nev
 is answered at once with status 1. A load beyond LOAD_EXPECTED is dropped and answered with status 2.
 After a dropped link or a lost receive clock the host resends from the load after the acknowledged
 one.
+
+A write of LOAD_EXPECTED is checked when the host port executes its REG_WRITE, after every frame
+received before it. It is refused with register status 3 while a load is in flight or either engine
+holds a step. A load is in flight from the cycle in which the memory path takes its command, after which
+LOAD_EXPECTED has advanced past it, up to and including the cycle in which its write is reported done,
+after which LOAD_ACKNOWLEDGED has reached it. The host sees the window as LOAD_ACKNOWLEDGED + 1
+differing from LOAD_EXPECTED, and a REG_WRITE sent right behind a load is refused unless the load is
+written first. A load dropped by an sdram reset leaves the window after the cycle of the drop, in which
+LOAD_EXPECTED returns to LOAD_ACKNOWLEDGED + 1. The refused write changes nothing. The load is written
+and acknowledged with LOAD_ACK status 0, and LOAD_EXPECTED, LOAD_ACKNOWLEDGED and the sequence that the
+engines wait on move only with the loads.
 
 After a reset of the core or sdram domain the host waits for STATUS[6] (memory ready) before its first
 load. The SDRAM's power-up wait keeps it low for about 200 us. A load received earlier is held in the
@@ -230,21 +246,57 @@ may read ahead into a queued step as soon as that holds. A step still waiting af
 Results of one engine are sent in acceptance order. The two engines are independent, so their results
 interleave in any order.
 
-Every write of PHASE_INCREMENT_i starts the computation of that frequency's rotation constant in both
-engines, one constant at a time and 26 core cycles each. A step waits before its query rotation until
-every constant of its bank is computed, so a step accepted right after the increments of its bank were
-written can start up to 1,095 core cycles (27.4 us) later than it would otherwise (:doc:`angle_generator`
-derives the figure). Nothing else changes. The step is held, counted and answered like any other, and
-STEP_TIMEOUT, which covers only the wait for the dependency, does not apply to this wait.
+A bank is set once each of its 32 PHASE_INCREMENT registers has been written since the last core
+reset. Writes of its other registers do not count, and a write refused with register status 1 changes
+nothing. A step that names a bank not set is rejected at acceptance with status bit 7 and the words of
+a rejected step, and it never reaches an engine. Bit 7 is given alone. The arguments are checked first,
+so a step with a bad argument gets bit 3 instead, and the bank is checked before the queue, so a step on
+a bank not set gets bit 7 also when the engine's queue is full.
 
-A core reset clears no increment, because the increment memory has no reset value, and every constant of
-both banks is computed again from what the memory holds, which takes about 1,700 core cycles. The host
-must still write all 32 increments of a bank before the first step that names it. A step that
-names a bank never written is not held for ever. It waits like any other step and is then scored with
-the constants and seeds of whatever the memory holds, so its maxima, sums and scores are undefined.
+Every accepted write of PHASE_INCREMENT_i starts the computation of that frequency's rotation constant
+in both engines, one constant at a time and 26 cycles each of the engine's clock. An engine's clock runs
+only while the engine requests it (:doc:`clocks_resets`), and a pending constant does not, so a constant
+written while an engine is idle is computed once the next step holds its clock, and the wait below
+applies to the first step after the write however late it comes. A step's query rotation starts once its
+engine holds no earlier step that still waits to be started and every constant of the step's bank is
+computed. A write to a bank that a held step names is refused, and the port executes requests in order,
+so the last increment write of a bank always comes before the step. On an engine that holds no other
+step, or whose other step has started, the query rotation of a step starts at most 1,097 core cycles
+(27.5 us) after the step is handed to the engine. This holds however close the last increment write
+comes before the hand-over, down to a hand-over in the first core cycle after it. The figure is measured from
+the cycle of the engine's ``step_valid`` to the prepare handshake of its angle generator (``prepare_valid``
+and ``prepare_ready``), and :doc:`angle_generator` derives it. Nothing else changes. The step is held,
+counted and answered like any other, and STEP_TIMEOUT, which covers only the wait for the dependency,
+does not apply to this wait.
+
+A core reset leaves both banks not set and returns PAIRING, KEY_FRACTION, SCORE_MULTIPLIER and
+SCORE_SHIFT of both banks to their reset values. The increment memory has no reset value and keeps what
+it held, but a constant is computed only after a write of its increment, so no computation follows the
+reset. Before the first step that names a bank after a core reset, the host writes all of the bank's
+registers again, the 32 increments included.
 
 Key k (0 to count - 1) of a step is record k mod 32 of SDRAM page base page + k / 32, and its position
 is the first-key position plus k.
+
+Key cache after a board reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The board reset runs the SDRAM's power-up sequence, so the key cache is lost. It sets STATUS[7], which
+stays set until the host writes 1 to CONTROL[16]. A loss of PLL B lock sets it too, because the refresh
+stops with sdram_clk and the device does not time the loss (the contents last about 5 ms without
+refresh, :doc:`memory_path`). The flag also reads 1 after the device is configured, because the flop's
+reset value is its configuration value (not checked on a board). A soft reset of any domain and a loss
+of PLL A or PLL C lock leave STATUS[7] as it was, because the SDRAM contents are kept across them. While
+STATUS[7] is
+set, every step is rejected at acceptance with STEP_RESULT status bit 8 and the words of a rejected
+step, and it never reaches an engine. Loads, register accesses and LOAD_EXPECTED writes are taken as
+usual. The host loads every page that its steps will read again, waits for the last LOAD_ACK and then
+writes CONTROL[16] (0x0001_0003 keeps both engines enabled). The device does not check that the pages
+were loaded, so a step accepted after that write reads whatever the SDRAM holds.
+
+Bit 8 is given alone and only when no other rejection applies. A step with a bad argument gets bit 3
+and a step that names a bank not set gets bit 7 instead. No step is held while STATUS[7] is set, so
+bit 8 never meets a full queue.
 
 Masking
 ~~~~~~~
@@ -300,6 +352,11 @@ a LOAD_EXPECTED write and an sdram reset      The write wins: LOAD_EXPECTED take
                                               LOAD_ACKNOWLEDGED the value minus 1
 a bad argument and a full queue               Status 0x08 alone. The arguments are checked before the
                                               queue, and the held steps are not affected
+a LOAD_EXPECTED write and a load in flight    The write is refused with status 3 and changes nothing.
+                                              The load is written and acknowledged as usual
+a step and CONTROL[16] after a board reset    Frame order decides. A step executed before the write is
+                                              rejected with status bit 8, one executed after it is
+                                              accepted
 ============================================  ===========================================================
 
 Resets
@@ -313,18 +370,20 @@ the first cycle after a reset ends is accepted normally.
 =========  =======================================  ==========================================================
 Domain     Cleared                                  Kept, and what the other side sees
 =========  =======================================  ==========================================================
-core       engines, step queues, page rings,        SDRAM contents and refresh. Receive FIFO frames already
-           DMA, command processor, registers        committed are discarded by draining. LOAD_EXPECTED returns
-           (to reset values)                        to 1, so the host restarts its sequence
-sdram      controller, memory side of the bridge    After a soft reset or a PLL B lock loss the controller
-                                                    skips the power-up wait and refreshes again within
-                                                    about 1 us, so the SDRAM contents are kept while its
-                                                    clock kept running. After the board reset it runs the
-                                                    full power-up sequence and the contents are not
-                                                    guaranteed. Page reads in flight complete as poisoned
-                                                    pages (status bit 4), unwritten loads are not
-                                                    acknowledged and LOAD_EXPECTED rolls back to
-                                                    LOAD_ACKNOWLEDGED + 1
+core       engines, step queues, page rings,        SDRAM contents and refresh, and STATUS[7]. Receive FIFO
+           DMA, command processor, registers        frames already committed are discarded by draining.
+           (to reset values), the set state of     LOAD_EXPECTED returns to 1, so the host restarts its
+           both banks                               sequence. The host writes both banks again before their
+                                                    steps (Loads and steps)
+sdram      controller, memory side of the bridge    After a soft reset the controller skips the power-up
+                                                    wait and refreshes again within about 1 us, so the
+                                                    SDRAM contents are kept. A PLL B lock loss resets the
+                                                    domain the same way, and also sets STATUS[7], because
+                                                    the contents are kept only if it ends within 5 ms
+                                                    (:doc:`memory_path`). Page reads in flight complete
+                                                    as poisoned pages (status bit 4), unwritten loads are
+                                                    not acknowledged and LOAD_EXPECTED rolls back to
+                                                    LOAD_ACKNOWLEDGED + 1. A soft reset keeps STATUS[7]
 rx         MAC receive, frame in flight             Committed frames and the FIFO's committed pointer. The
                                                     reset is also asserted synchronously to rx_clk, so a clock
                                                     that stops resets the domain on its first returning edges
@@ -333,6 +392,11 @@ tx         MAC transmit, frame in flight            The transmit FIFO's unsent f
 usb        drain writer and the USB side of the     Capture is kept. A drain in progress restarts from its
            crossing FIFO                            header once the domain leaves reset
 =========  =======================================  ==========================================================
+
+The board reset (``reset_button_n``) resets every domain at once. The SDRAM controller then runs the
+part's full power-up sequence, the SDRAM contents are lost, and STATUS[7] is set until the host declares
+the key cache loaded again (Key cache after a board reset). STATUS[7] is held by a reset of its own that
+only the board reset and a PLL B lock loss assert.
 
 Trace entries
 -------------

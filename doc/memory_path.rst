@@ -129,6 +129,66 @@ write of LOAD_EXPECTED sets it to the value written minus 1, as it does LOAD_ACK
 engines wait on this copy. The host port refuses that write while a load is in flight, so it never
 meets a completion.
 
+Flow control
+------------
+
+The command FIFO has 512 entries, but a page read is committed only while fewer than four are in
+flight (from ``fetch_ready`` to the last page-store write of the page) and a load only while fewer than
+eight are in the order and not yet written. The FIFO therefore never holds more than 12 commands, and
+its full flag never stops a commit. A simulation check in ``memory_path`` reports a level above 12. If
+the FIFO were full all the same, commits would stop until it had room, and every port below holds its
+request until it is taken, so nothing is lost or reordered.
+
+=======================  ==========================================================================
+Ready                    Low while
+=======================  ==========================================================================
+``fetch_ready[e]``       ``memory_ready`` is low, four page reads are in flight, the command FIFO is
+                         full, or the other engine is taken in the same cycle
+``load_command_ready``   ``memory_ready`` is low, or a load is receiving data (from the cycle after
+                         its command is taken to the cycle of its last word)
+``load_data_ready``      no load is receiving data, the write data FIFO is full (1,024 words), or the
+                         word is the last of a load while the finished load before it still waits for
+                         the command order
+=======================  ==========================================================================
+
+A finished load waits for the command order while eight loads are in it and not yet written, and in
+every cycle in which an engine's fetch can be committed. The write data FIFO holds 1,024 words, a
+little more than three full loads, so while the SDRAM is busy with page reads the host port sees
+``load_data_ready`` fall in the middle of a load. The host port then stops reading its receive FIFO,
+which drops whole frames once it is full, and the host resends them by the load protocol's rule.
+
+Command fields
+--------------
+
+The command processor rejects every illegal field of a request before it reaches the memory path
+(:doc:`interface`), so the ports carry only legal values. The path still gives each illegal value a
+defined outcome, so that a missed check can neither write outside the page nor stall the controller.
+
+===============================  =====================  ====================  ===========================================
+Field                            Legal                  Rejected upstream     Illegal value at the port
+===============================  =====================  ====================  ===========================================
+``load_command_page``,           every value            first key at or       none. The 32,768 pages of 288 words fill
+``fetch_page``                                          above 2^20 (LOAD_ACK  the 8,192 rows of the four banks, so no
+                                                        3), pages beyond      15-bit page lies beyond the SDRAM
+                                                        32,767 (bit 3)
+``load_command_first_slot``      every value            none                  none
+``load_command_count``           1 to 32, first slot    LOAD_ACK status 3     the command is taken and its 9 x count
+                                 + count at most 32                           words are taken and dropped, none for a
+                                                                              count of 0. The load is not written,
+                                                                              raises neither ``load_write_event_valid``
+                                                                              nor ``load_done_valid`` and leaves
+                                                                              ``written_sequence`` as it was
+``load_command_sequence``        every value            order checked by the  none, ``written_sequence`` takes the
+                                                        command processor     value when the load is written
+``fetch_key_count``              1 to 32                STEP_RESULT bit 3     the page is still read whole. A count of
+                                                                              0 writes no word of the slot, 33 to 63
+                                                                              write it like 32, and
+                                                                              ``page_fill_done_valid`` follows as usual
+``load_expected_write_valid``    no load in flight      REG_WRITE status 3    applied at once. A load written later
+                                                                              still sets ``written_sequence`` to its
+                                                                              own sequence
+===============================  =====================  ====================  ===========================================
+
 Speed bridge
 ------------
 
@@ -258,9 +318,26 @@ same round. The FIFO resets are plain registers driven by the handshake, with no
      - The DMA, the ring slot counters and ``written_sequence``. The poisoned pages still fill, so the
        steps that read them end with the uncorrectable status. The host rolls its expected sequence back
        to the acknowledged one + 1.
+   * - board reset (``reset_button_n``)
+     - Both rows above, and the controller waits ``POWER_UP`` cycles before it initialises the SDRAM.
+     - Nothing of the SDRAM contents. The host port reports the loss in STATUS[7] until the host
+       declares the cache loaded again (:doc:`interface`).
 
-After an sdram reset the SDRAM contents are not guaranteed, because refresh stopped. A page read cut by
-the reset keeps the words already written and poisons the rest of its pairs. The words of a load whose
+A core reset in the middle of a page read stops the page-store writes in the same cycle, so the slot
+keeps a mix of its old words and the new page's first pairs. The engines are reset in the same cycle
+and clear every page valid bit, and a slot becomes valid again only through ``page_fill_done_valid``,
+so the half page is never scored. The SDRAM side is not cut: it issues the rest of the page's 36 READs,
+closes the row and writes the data into the read data FIFO, and the handshake then clears both ends of
+that FIFO, so none of it reaches a page store. Fetches queued behind it are dropped with the command
+FIFO. The ring slot counters restart at 0 together with the engines' rings, and every page read
+committed after ``memory_ready`` rises again is whole.
+
+A soft sdram reset keeps the SDRAM contents, because refresh stops only for the reset and the
+initialisation after it, about 1 us. A loss of PLL B lock resets the domain like a soft sdram reset, and the
+contents are kept only if the domain leaves reset within 5 ms, the margin between the data sheet's 64 ms
+and 8,192 refresh intervals of at most 7.16 us. The device does not time the loss, so a PLL B lock loss
+marks the contents as lost (STATUS[7]) whatever its length, as the board reset does. A page read cut by an sdram reset keeps the words already
+written and poisons the rest of its pairs. The words of a load whose
 command was accepted before the reset are still taken from the host port and dropped, so the host
 port's data stream stays aligned.
 
@@ -488,6 +565,18 @@ default seed then reaches 111.86 MHz on ``core_clk`` and 173.61 MHz on ``sdram_c
 write pointer with the read pointer a depth ahead instead of subtracting for full, and the read sides
 on ``sdram_clk`` register their empty test and take the block RAM output register.
 
+The checks of the load command fields (this change) add 4 CCU2C and one flip-flop on ``core_clk``, and
+placement moved with them. On the default seed ``sdram_clk`` then missed at 158.96 MHz, on a 6.29 ns
+path of six LUTs from a bank bit of the staged command through the issue bank select into a bank's
+closing flag. The controller now names the bank of each issue by its own field (the precharge bank, the
+current bank or the next bank) where it marks banks open or closed, loads their waits and drives BA, so
+no three-way bank select precedes the compare. ``make equiv-check`` proves it equal to the same
+reference, which was not changed. The memory path then takes 1,976 LUT4, 150 CCU2C and 1,857
+flip-flops. With both changes the default seed reaches 118.34 MHz on ``core_clk``
+and 172.83 MHz on ``sdram_clk`` (``make mem-ooc``). The same netlist placed by hand with nextpnr's
+``--seed`` reaches 177.46 MHz on seed 2 and 166.44 MHz on seed 3, 0.28 MHz short of the
+constraint on a path of seven LUTs inside the controller, so its margin still depends on placement.
+
 Verification
 ------------
 
@@ -510,9 +599,84 @@ key of the last pair of a page with an odd key count, and the bench must report 
 The bench found one fault in the controller, now fixed: about 4% of page reads had one READ nine cycles
 after the one before, because a row opening for the next command was decided in the cycle before the
 READ's slot and no command is decided in the cycle of an issue. The controller now decides nothing else
-in that cycle. The bench does not reach a core reset during a running page read, a full command FIFO,
-illegal command fields, a LOAD_EXPECTED write while a load is in flight, the loss of SDRAM contents after
-a board reset, or varying clock drift and pad delays.
+in that cycle.
+
+Every beat of every READ is also checked where ``io_in_reg`` captures it, four ``sdram_clk`` edges after
+the READ leaves the pads. It must equal the word that the memory holds and be stable for 0.8 ns before
+and after the edge, the register's assumed setup and hold of 0.5 ns each plus 0.3 ns of clock skew. A
+beat that the reset pads mask during an sdram reset is checked for timing only.
+
+The bench also drives the edges of this chapter that the host port cannot reach, each in a phase of its
+own:
+
+* Command fields. The command processor passes only legal fields, so the bench offers them at the
+  ports. Loads of 0, 33 and 63 keys and loads that run past slot 31 must be taken with all their words
+  and never written, with no write event, no ``load_done_valid`` and ``written_sequence`` unchanged, and
+  the load after each must be written whole. Fetches of 0, 40 and 63 keys must read the page whole, 0
+  must write nothing and the others must write like 32.
+* LOAD_EXPECTED while a load is in flight. The host port refuses that write, so the bench makes it
+  once while a load receives data and once while a load waits in the order. ``written_sequence`` must
+  take the value at once and the load's own sequence when the load is written.
+* A core reset during a running page read. A soft core reset from the host port lands at a cycle that
+  the host cannot choose, so the bench asserts ``core_rst_n`` while the SDRAM streams one page and the
+  page store holds part of another (21 of 36 READs and 41 of 144 words at (this change)). The running
+  page must still receive all its READs, no page-store write may follow until a new fetch, and the
+  ring slots restart at 0.
+* A full command FIFO. The ports never commit more than 12 commands, so the FIFO cannot fill, and the
+  bench holds the SDRAM side instead by stopping ``sdram_clk`` with the controller idle, for 15 us and
+  then 33 us. With six fetches per engine and twelve 1-key loads offered, exactly four page reads and
+  eight loads must be committed, a ninth load must wait with its words taken and a tenth must be held
+  at its last word. With six full-page loads offered, exactly 1,024 words must be taken and three loads
+  committed, and the fourth must be held by the full write data FIFO. Once the clock runs again every
+  command must be executed in commit order with every word checked.
+
+The loss of the SDRAM contents after a board reset and a LOAD_EXPECTED write from the host port are
+tested at the top level (``board_reset_cache`` and ``load_expected_in_flight``, :doc:`verification`). At
+(this change) the bench made 4,120,775 checks and passed.
+
+``make mem-path-sweep`` (in CI) runs the bench with a short traffic mix (power-up, a load of each of the
+24 pages and random traffic of both engines with loads of every size, 402,823 checks) at the 25 corners
+of ``tests/cases/mem/sweep.txt``, side by side under ``make -j``. There ``core_clk`` is locked to
+``sdram_clk`` at the ratio of their PLLs, 25 periods to 8, with its first edge 0, 2, 4 or 6 ns after an
+edge of ``sdram_clk`` (0, 90, 180 and 270 degrees) or 0.1, 0.5 or 0.9 ns after it. Because 25 core
+periods span 8 sdram periods, a core edge falls on every whole nanosecond of the sdram period. The
+quarter steps therefore give the same pairs of edges in another order, and only the offsets below 1 ns
+give other pairs. Each phase runs with three sets of the budget's figures, each given by a plusarg of
+its own: min (forwarded clock 0.2 ns early, output pads 3.0 ns, input pads 0.8 ns), mid (3.0 ns, 3.5 ns
+and 0.9 ns) and max (0.2 ns late, 4.0 ns and 1.0 ns), with every trace at 0.5 ns. Two more corners put
+the clock pad 0.5 ns ahead of and behind the other outputs, against the SDRAM's input setup and hold. The
+slack below is measured beyond the 0.8 ns of setup or hold and skew, with ``make mem-path-sweep`` at
+(this change). It does not depend on the phase of ``core_clk``.
+
+=============================  ===============  ===============  =============================
+Corner                         Read setup       Read hold        Outcome
+=============================  ===============  ===============  =============================
+min                            2.20 ns          1.30 ns          passes at every phase
+mid                            1.40 ns          2.10 ns          passes at every phase
+max                            0.60 ns          2.90 ns          passes at every phase
+clock pad 0.5 ns early         2.20 ns          1.30 ns          passes
+clock pad 0.5 ns late          0.60 ns          2.90 ns          passes
+max, input pads 1.5 ns         0.10 ns          3.40 ns          passes
+max, input pads 1.7 ns         -0.10 ns         3.60 ns          fails in the read capture, as
+                                                                 the target requires
+=============================  ===============  ===============  =============================
+
+The bench therefore fails where the budget puts the edge of the read window, to 0.1 ns. The budget's
+read margins of 0.8 and 1.5 ns leave out the PLL's phase error, and with it the max and min sets keep
+0.6 and 1.3 ns. The sweep has no corner outside the budget on the hold side, which keeps at least 1.3
+ns, nor for the command pins, whose setup and hold the SDRAM model checks at every corner. The pads and
+traces are transport delays, and the simulator takes the value of a delayed assignment when the delay
+ends, so the forwarded clock passes two stages of under half a period each.
+
+Each new check was seen to fail once on a planted fault, built by hand at (this change) and not in
+CI: a page DMA that writes loads with an illegal count (command fields), one that lets nine loads into
+the order (flow control), one that ignores LOAD_EXPECTED while a load is in the order (command fields
+and the ``written_sequence`` check), and a controller that drops the running page read at a core flush
+(core reset, and the bench then times out). A forwarded clock 6 ns late made the capture check report
+wrong words and hold failures. At the top level a command processor that takes LOAD_EXPECTED while a
+load is in flight failed ``load_expected_in_flight``, and one that never rejects a step for STATUS[7]
+failed ``board_reset_cache``, where the step over a page lost in the board reset scored differently from
+the model.
 
 The bridge FIFO has a bench of its own (``make mem-fifo-test``). One random stimulus drives two
 ``async_fifo`` of 16 words, one with and one without the output register, at several clock ratios. The

@@ -101,9 +101,10 @@ $(MEM_BUILD)/path_fault/bench: $(MEM_PATH_SOURCES) $(MEM_PATH_BENCH)
 	  $(filter-out rtl/mem/page_dma.sv,$(MEM_PATH_SOURCES)) $(@D)/page_dma.sv tb/unit/memory_path_tb.sv \
 	  >$(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; rm -f $@; exit 1; }
 
+# mem-path-test and mem-path-sweep share the bench, so under make -j the build takes a lock
 mem-path-test:
 	@mkdir -p $(MEM_BUILD)/path
-	-@$(MAKE) --no-print-directory $(MEM_BUILD)/path/bench
+	-@flock $(MEM_BUILD)/path/build.lock $(MAKE) --no-print-directory $(MEM_BUILD)/path/bench
 	@tb/unit/run_bench.sh mem-path $(MEM_BUILD)/path/bench $(MEM_BUILD)/path/run.log $(MEM_PATH_TIMEOUT) \
 	  > $(MEM_BUILD)/path/summary.txt; status=$$?; \
 	grep -E '^PASS ' $(MEM_BUILD)/path/run.log; cat $(MEM_BUILD)/path/summary.txt; exit $$status
@@ -116,3 +117,39 @@ mem-path-fault-check:
 	  grep -m 1 '^FAIL \[cycle [0-9]*\] page data' $(MEM_BUILD)/path_fault/run.log; \
 	  echo "memory path fault with the odd key of the last pair kept: caught"; \
 	else echo "memory path fault with the odd key of the last pair kept: FAIL, not caught" >&2; exit 1; fi
+
+# the bench's short traffic mix at every corner of tests/cases/mem/sweep.txt, side by side under
+# make -j. A corner whose outcome is capture-setup passes only when the bench reports read data
+# that changes inside the setup window of io_in_reg.
+MEM_SWEEP_LIST := tests/cases/mem/sweep.txt
+MEM_SWEEP_CORNERS := $(shell awk '!/^\#/ && NF {print $$1}' $(MEM_SWEEP_LIST) 2>/dev/null)
+MEM_SWEEP_RESULTS := $(patsubst %,$(MEM_BUILD)/sweep/%.result,$(MEM_SWEEP_CORNERS))
+
+.PHONY: mem-path-sweep
+
+ci: mem-path-sweep
+
+$(MEM_BUILD)/sweep/%.result:
+	@mkdir -p $(@D)
+	@set -- $$(awk -v name='$*' '$$1 == name' $(MEM_SWEEP_LIST)); outcome=$$2; shift 2; \
+	log=$(@D)/$*.log; \
+	timeout 60 $(MEM_BUILD)/path/bench +short_traffic "$$@" > $$log 2>&1; status=$$?; \
+	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
+	slack=$$(sed -n 's/^read capture: .*setup slack at least \([-0-9.]*\) ns and hold slack at least \([-0-9.]*\) ns.*/, setup slack \1 ns, hold slack \2 ns/p' $$log); \
+	verdict=FAIL; \
+	case $$outcome in \
+	  pass) if [ $$status -eq 0 ] && echo "$$summary" | grep -qE '^[1-9][0-9]* passed, 0 failed$$'; then verdict=PASS; fi ;; \
+	  capture-setup) if grep -qE '^FAIL .*read capture: read data at io_in_reg changed .* before the capture edge' $$log; then verdict=PASS; fi ;; \
+	esac; \
+	echo "$$verdict $*: $$outcome expected, $${summary:-no summary line (exit status $$status)}$$slack" > $@
+
+mem-path-sweep:
+	@rm -rf $(MEM_BUILD)/sweep
+	@mkdir -p $(MEM_BUILD)/path
+	-@flock $(MEM_BUILD)/path/build.lock $(MAKE) --no-print-directory $(MEM_BUILD)/path/bench
+	@$(MAKE) --no-print-directory $(MEM_SWEEP_RESULTS)
+	@results=$$(cat $(MEM_BUILD)/sweep/*.result 2>/dev/null | wc -l); cat $(MEM_BUILD)/sweep/*.result 2>/dev/null; \
+	if [ "$$results" -eq 0 ] || [ "$$results" -ne $(words $(MEM_SWEEP_CORNERS)) ]; then \
+	  echo "mem-path-sweep: $$results results for $(words $(MEM_SWEEP_CORNERS)) corners" >&2; exit 1; fi; \
+	failed=$$(cat $(MEM_BUILD)/sweep/*.result | grep -c '^FAIL'); \
+	echo "mem-path-sweep: $$((results - failed)) of $$results corners as expected"; [ "$$failed" -eq 0 ]

@@ -7,6 +7,7 @@ module host_port
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_cache_rst_n,
   input  logic        rx_clk,
   input  logic        rx_rst_n,
   input  logic        tx_clk,
@@ -167,6 +168,7 @@ module host_port
   logic [31:0] load_expected, load_acknowledged;
   logic        mdio_start, mdio_busy;
   logic [26:0] mdio_command;
+  logic        cache_invalid;
   logic [15:0] mdio_read_data;
 
   assign bus_hit = reg_hit || own_hit;
@@ -175,6 +177,7 @@ module host_port
   host_registers registers (
     .core_clk(core_clk),
     .core_rst_n(core_local_rst_n),
+    .core_cache_rst_n(core_cache_rst_n),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_address(reg_address),
@@ -199,7 +202,8 @@ module host_port
     .load_expected_write_valid(load_expected_write_valid),
     .load_expected_write_data(load_expected_write_data),
     .mdio_start(mdio_start),
-    .mdio_command(mdio_command)
+    .mdio_command(mdio_command),
+    .cache_invalid(cache_invalid)
   );
 
   // command protocol
@@ -246,6 +250,7 @@ module host_port
     .step_queue_full(step_queue_full),
     .step_accept_ready(step_accept_ready),
     .bank_in_use(bank_in_use),
+    .cache_invalid(cache_invalid),
     .query_valid(query_valid),
     .query_data(query_data),
     .step_valid(step_valid),

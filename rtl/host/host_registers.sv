@@ -3,6 +3,7 @@ module host_registers
 (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_cache_rst_n,
 
   input  logic        reg_valid,
   input  logic        reg_write,
@@ -30,12 +31,13 @@ module host_registers
   output logic        load_expected_write_valid,
   output logic [31:0] load_expected_write_data,
   output logic        mdio_start,
-  output logic [26:0] mdio_command
+  output logic [26:0] mdio_command,
+  output logic        cache_invalid
 );
 
   logic [31:0] mac_low;
   logic [15:0] mac_high;
-  logic        write;
+  logic        write, cache_valid_request;
 
   assign mac_address = {mac_high, mac_low};
   assign write = reg_valid && reg_write;
@@ -45,6 +47,7 @@ module host_registers
     if (!core_rst_n) begin
       engine_enable <= 2'b11;
       soft_reset_request <= '0;
+      cache_valid_request <= 1'b0;
       step_timeout <= 32'd40_000_000;
       mac_low <= 32'h0000_0001;
       mac_high <= 16'h0200;
@@ -56,6 +59,7 @@ module host_registers
       mdio_command <= '0;
     end else begin
       soft_reset_request <= '0;
+      cache_valid_request <= 1'b0;
       load_expected_write_valid <= 1'b0;
       mdio_start <= 1'b0;
 
@@ -64,6 +68,7 @@ module host_registers
           ADDRESS_CONTROL: begin
             engine_enable <= reg_write_data[1:0];
             soft_reset_request <= reg_write_data[12:8];
+            cache_valid_request <= reg_write_data[16];
           end
           ADDRESS_MAC_LOW: mac_low <= reg_write_data;
           ADDRESS_MAC_HIGH: mac_high <= reg_write_data[15:0];
@@ -87,6 +92,13 @@ module host_registers
     end
   end
 
+  // key cache flag, which survives the soft resets, because only the board reset and a PLL B lock
+  // loss can lose the SDRAM contents
+  always_ff @(posedge core_clk or negedge core_cache_rst_n) begin
+    if (!core_cache_rst_n) cache_invalid <= 1'b1;
+    else if (cache_valid_request) cache_invalid <= 1'b0;
+  end
+
   // read response, one cycle after the request
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -102,8 +114,8 @@ module host_registers
           ADDRESS_VERSION: own_read_data <= reg_write ? '0 : VERSION_VALUE;
           ADDRESS_CONTROL: own_read_data <= reg_write ? '0 : {30'd0, engine_enable};
           ADDRESS_STATUS:
-            own_read_data <= reg_write ? '0 : {25'd0, memory_ready, link_up, usb_clk_present,
-                                               rx_clk_present, pll_locked};
+            own_read_data <= reg_write ? '0 : {24'd0, cache_invalid, memory_ready, link_up,
+                                               usb_clk_present, rx_clk_present, pll_locked};
           ADDRESS_MAC_LOW: own_read_data <= reg_write ? '0 : mac_low;
           ADDRESS_MAC_HIGH: own_read_data <= reg_write ? '0 : {16'd0, mac_high};
           ADDRESS_IP_ADDRESS: own_read_data <= reg_write ? '0 : ip_address;

@@ -154,6 +154,12 @@ module memory_path
   always @(posedge sdram_clk) begin
     if (sdram_read_valid && !sdram_read_ready) $error("memory_path: read data pushed into a full bridge");
   end
+
+  // the in-flight limits of the dma keep the command fifo far from full
+  always @(posedge core_clk) begin
+    if (core_up && command_level > (COMMAND_DEPTH_LOG2 + 1)'(READS_IN_FLIGHT + LOADS_IN_FLIGHT))
+      $error("memory_path: %0d commands in the bridge, more than the in-flight limits", command_level);
+  end
 `endif
 
   // write completions as a gray count

@@ -74,8 +74,8 @@ module page_dma
   end
 
   // load intake
-  logic        load_active, load_discard;
-  logic [8:0]  load_words_left;
+  logic        load_active, load_discard, load_command_legal;
+  logic [9:0]  load_words_left;
   logic [31:0] load_sequence;
   logic [14:0] load_page;
   logic [4:0]  load_slot;
@@ -87,7 +87,9 @@ module page_dma
   logic [5:0]  pending_count;
   logic        load_last_word, load_data_fire, load_command_fire;
 
-  assign load_last_word = load_words_left == 9'd1;
+  assign load_last_word = load_words_left == 10'd1;
+  assign load_command_legal = load_command_count != '0
+                              && {2'b00, load_command_first_slot} + {1'b0, load_command_count} <= 7'd32;
   assign load_command_ready = memory_ready && !load_active;
   assign load_command_fire = load_command_valid && load_command_ready;
   assign load_data_ready = load_active
@@ -159,10 +161,12 @@ module page_dma
     end else begin
       memory_reset_event <= abort;
 
+      // an illegal count is taken with its words and dropped whole, so it can neither write
+      // past its page nor leave the controller waiting for words that never come
       if (load_command_fire) begin
-        load_active <= 1'b1;
-        load_discard <= 1'b0;
-        load_words_left <= {load_command_count, 3'b000} + 9'(load_command_count);
+        load_active <= load_command_count != '0;
+        load_discard <= !load_command_legal;
+        load_words_left <= {1'b0, load_command_count, 3'b000} + 10'(load_command_count);
         load_sequence <= load_command_sequence;
         load_page <= load_command_page;
         load_slot <= load_command_first_slot;

@@ -137,7 +137,7 @@ module sdram_controller
 
   // decision and issue
   issue_t      decision, issue;
-  logic [1:0]  issue_bank, precharge_bank;
+  logic [1:0]  precharge_bank;
   logic        issue_free, write_follows;
   logic        closing_ready;
   logic [1:0]  closing_bank;
@@ -347,14 +347,6 @@ module sdram_controller
   end
 `endif
 
-  always_comb begin
-    case (issue)
-      ISSUE_PRECHARGE: issue_bank = precharge_bank;
-      ISSUE_ACTIVE_NEXT: issue_bank = next_bank;
-      default: issue_bank = current_bank;
-    endcase
-  end
-
   // issue: command state and waits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -439,19 +431,19 @@ module sdram_controller
           end
         end
         ISSUE_PRECHARGE: begin
-          bank_open[issue_bank] <= 1'b0;
-          bank_closing[issue_bank] <= 1'b0;
+          bank_open[precharge_bank] <= 1'b0;
+          bank_closing[precharge_bank] <= 1'b0;
         end
         ISSUE_ACTIVE_CURRENT: begin
-          bank_open[issue_bank] <= 1'b1;
+          bank_open[current_bank] <= 1'b1;
           current_open <= 1'b1;
           current_access_wait <= WAIT_ROW_TO_COLUMN;
           current_access_ready <= WAIT_ROW_TO_COLUMN == '0;
         end
         ISSUE_ACTIVE_NEXT: begin
-          bank_open[issue_bank] <= 1'b1;
+          bank_open[next_bank] <= 1'b1;
           if (bridge_up) next_opened <= 1'b1;
-          else bank_closing[issue_bank] <= 1'b1;
+          else bank_closing[next_bank] <= 1'b1;
         end
         ISSUE_PRECHARGE_ALL: begin
           bank_open <= '0;
@@ -478,29 +470,32 @@ module sdram_controller
     end else begin
       for (int b = 0; b < 4; b++) begin
         logic [3:0] active_next, access_next, precharge_next;
-        logic       this_bank;
+        logic       opened, accessed, precharged;
 
-        this_bank = issue_bank == 2'(b);
+        // each issue names its bank by its own field, so no bank select sits in front of the compare
+        opened = issue == ISSUE_ACTIVE_NEXT ? next_bank == 2'(b) : current_bank == 2'(b);
+        accessed = current_bank == 2'(b);
+        precharged = precharge_bank == 2'(b);
         active_next = active_wait[b] - 4'(active_wait[b] != '0);
         access_next = access_wait[b] - 4'(access_wait[b] != '0);
         precharge_next = precharge_wait[b] - 4'(precharge_wait[b] != '0);
 
         case (issue)
           ISSUE_ACTIVE_CURRENT, ISSUE_ACTIVE_NEXT: begin
-            if (this_bank) begin
+            if (opened) begin
               active_next = WAIT_ROW_CYCLE;
               access_next = WAIT_ROW_TO_COLUMN;
               precharge_next = WAIT_ROW_ACTIVE;
             end
           end
           ISSUE_READ: begin
-            if (this_bank && precharge_next < WAIT_READ_PRECHARGE) precharge_next = WAIT_READ_PRECHARGE;
+            if (accessed && precharge_next < WAIT_READ_PRECHARGE) precharge_next = WAIT_READ_PRECHARGE;
           end
           ISSUE_WRITE: begin
-            if (this_bank && precharge_next < WAIT_WRITE_PRECHARGE) precharge_next = WAIT_WRITE_PRECHARGE;
+            if (accessed && precharge_next < WAIT_WRITE_PRECHARGE) precharge_next = WAIT_WRITE_PRECHARGE;
           end
           ISSUE_PRECHARGE: begin
-            if (this_bank && active_next < WAIT_PRECHARGE) active_next = WAIT_PRECHARGE;
+            if (precharged && active_next < WAIT_PRECHARGE) active_next = WAIT_PRECHARGE;
           end
           ISSUE_PRECHARGE_ALL: begin
             if (active_next < WAIT_PRECHARGE) active_next = WAIT_PRECHARGE;
@@ -517,18 +512,18 @@ module sdram_controller
         // issue decode rather than from the next wait, which keeps the bank compare off a
         // chain of subtract, compare and select: the next wait is zero when the count reaches
         // zero and no issue loads a nonzero wait, or when an issue loads a zero wait
-        active_ready[b] <= (issue == ISSUE_ACTIVE_CURRENT || issue == ISSUE_ACTIVE_NEXT) && this_bank
+        active_ready[b] <= (issue == ISSUE_ACTIVE_CURRENT || issue == ISSUE_ACTIVE_NEXT) && opened
                            ? WAIT_ROW_CYCLE == '0
                            : issue == ISSUE_REFRESH
                            ? WAIT_REFRESH == '0
                            : active_wait[b] <= 4'd1
-                             && !(issue == ISSUE_PRECHARGE && this_bank && WAIT_PRECHARGE != '0)
+                             && !(issue == ISSUE_PRECHARGE && precharged && WAIT_PRECHARGE != '0)
                              && !(issue == ISSUE_PRECHARGE_ALL && WAIT_PRECHARGE != '0);
-        precharge_ready[b] <= (issue == ISSUE_ACTIVE_CURRENT || issue == ISSUE_ACTIVE_NEXT) && this_bank
+        precharge_ready[b] <= (issue == ISSUE_ACTIVE_CURRENT || issue == ISSUE_ACTIVE_NEXT) && opened
                               ? WAIT_ROW_ACTIVE == '0
                               : precharge_wait[b] <= 4'd1
-                                && !(issue == ISSUE_READ && this_bank && WAIT_READ_PRECHARGE != '0)
-                                && !(issue == ISSUE_WRITE && this_bank && WAIT_WRITE_PRECHARGE != '0);
+                                && !(issue == ISSUE_READ && accessed && WAIT_READ_PRECHARGE != '0)
+                                && !(issue == ISSUE_WRITE && accessed && WAIT_WRITE_PRECHARGE != '0);
       end
     end
   end
@@ -610,12 +605,12 @@ module sdram_controller
         end
         ISSUE_PRECHARGE: begin
           {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_PRECHARGE;
-          sdram_ba <= issue_bank;
+          sdram_ba <= precharge_bank;
           sdram_address <= 13'h0000;
         end
         ISSUE_ACTIVE_CURRENT, ISSUE_ACTIVE_NEXT: begin
           {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_ACTIVE;
-          sdram_ba <= issue_bank;
+          sdram_ba <= issue == ISSUE_ACTIVE_NEXT ? next_bank : current_bank;
           sdram_address <= issue == ISSUE_ACTIVE_NEXT ? next_row : current_row;
         end
         ISSUE_PRECHARGE_ALL: begin

@@ -49,7 +49,7 @@ module attn_subsystem (
 );
 
   // clocks and resets
-  logic core_rst_n, sdram_rst_n, sdram_power_rst_n, rx_rst_n, tx_rst_n, usb_rst_n;
+  logic core_rst_n, core_cache_rst_n, sdram_rst_n, sdram_power_rst_n, rx_rst_n, tx_rst_n, usb_rst_n;
   logic rx_clk_present, usb_clk_present;
   logic [2:0] pll_locked_core;
   logic [4:0] soft_reset_request;
@@ -64,6 +64,7 @@ module attn_subsystem (
     .reset_button_n(reset_button_n),
     .soft_reset_request(soft_reset_request),
     .core_rst_n(core_rst_n),
+    .core_cache_rst_n(core_cache_rst_n),
     .sdram_rst_n(sdram_rst_n),
     .sdram_power_rst_n(sdram_power_rst_n),
     .rx_rst_n(rx_rst_n),
@@ -159,6 +160,7 @@ module attn_subsystem (
   host_port host (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
+    .core_cache_rst_n(core_cache_rst_n),
     .rx_clk(rgmii_rxc),
     .rx_rst_n(rx_rst_n),
     .tx_clk(tx_clk),

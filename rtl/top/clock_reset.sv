@@ -15,6 +15,7 @@ module clock_reset #(
   input  logic [4:0] soft_reset_request,
 
   output logic       core_rst_n,
+  output logic       core_cache_rst_n,
   output logic       sdram_rst_n,
   output logic       sdram_power_rst_n,
   output logic       rx_rst_n,
@@ -140,6 +141,14 @@ module clock_reset #(
     .clk(core_clk),
     .async_rst_n(reset_button_n && pll_locked[0] && release_request[CORE]),
     .rst_n(core_rst_n)
+  );
+
+  // the board reset and a PLL B lock loss on core_clk, for the key cache flag. Either can stop the
+  // refresh for longer than the SDRAM keeps its contents, and a lock loss is not timed
+  reset_sync #(.STAGES(RESET_STAGES)) core_cache_reset (
+    .clk(core_clk),
+    .async_rst_n(reset_button_n && pll_locked[1]),
+    .rst_n(core_cache_rst_n)
   );
 
   // asserted on an sdram_clk edge as well, so the command pads, which reset to a deselect,

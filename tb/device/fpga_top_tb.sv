@@ -229,6 +229,7 @@ module fpga_top_tb #(
   end
 
   // test
+  localparam logic [31:0] CONTROL = 32'h0008;
   localparam logic [31:0] STATUS = 32'h000C;
   localparam logic [31:0] MDIO_COMMAND = 32'h0060;
   localparam logic [31:0] MDIO_STATUS = 32'h0064;
@@ -289,6 +290,7 @@ module fpga_top_tb #(
     tb_check(value[2:0] == 3'b111, $sformatf("bring-up: STATUS[2:0] PLL lock bits %03b", value[2:0]));
     tb_check(value[6] === 1'b1, "bring-up: STATUS[6] memory ready still low");
     tb_note($sformatf("bring-up: PLLs locked and memory ready, STATUS 0x%08h", value));
+    agent.write_register(CONTROL, 32'h0001_0003);
   endtask
 
   // a clause 22 read of PHY register 2 through the register bus, so MDIO is driven by both ends in turn

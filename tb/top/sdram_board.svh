@@ -94,6 +94,19 @@
     tb_note($sformatf("sdram contents: %0d words of acknowledged keys compared, %0d differ", checked, mismatches));
   endfunction
 
+  // The board reset stops refresh for the whole power-up wait, so the part loses what it held. A
+  // test that presses the button overwrites every stored word and makes the model expect the full
+  // initialisation again, with the refresh count starting afresh.
+  function automatic void sdram_lose_contents();
+    foreach (sdram.storage[i]) sdram.storage[i] = $urandom();
+    sdram.initialized = 1'b0;
+    sdram.init_precharged = 1'b0;
+    sdram.init_refreshes = 0;
+    sdram.mode_loaded = 1'b0;
+    sdram.refresh_debt = 0;
+    sdram.refresh_elapsed_ps = 0;
+  endfunction
+
   // page p is row p[14:2] of bank p[1:0], record r at columns 9r to 9r+8
   function automatic void sdram_write_record(input int page, input int slot, input logic [287:0] record);
     for (int w = 0; w < 9; w++) sdram.write_word(page & 3, page >> 2, 9 * slot + w, record[32*w +: 32], 4'b0000);

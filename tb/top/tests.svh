@@ -155,6 +155,8 @@
       agent.arp(resolved);
     end
     wait_memory_ready();
+    // every test loads its pages before its first step, so the key cache is declared at once
+    agent.write_register(CONTROL, 32'h0001_0003);
   endtask
 
   task automatic wait_idle_engines(input longint limit_ps = 50_000_000);

@@ -199,6 +199,12 @@
   end
 `endif
 
+  task automatic expect_cache_lost();
+    logic [31:0] value;
+    agent.read_register(STATUS, value);
+    tb_check(value[7], $sformatf("STATUS 0x%08h after a PLL B lock loss, bit 7 should be set", value));
+  endtask
+
   task automatic memory_lock_loss();
     pll_locked[1] = 1'b0;
     #2_000_000;
@@ -262,6 +268,8 @@
     // a step behind a load that was never written would only time out
     if (error_count != 0) return;
 
+    expect_cache_lost();
+    agent.write_register(CONTROL, 32'h0001_0003);
     configure_default_banks();
     step = new_step(0, 0, 5, 32);
     step.depends_on = next_sequence - 1;
@@ -291,6 +299,10 @@
     // a step behind a load that was never written would only time out
     if (error_count != 0) return;
 
+    // the lock loss marks the key cache lost. It lasted 2 us, so the SDRAM kept its contents and the
+    // declaration alone makes the pages usable again
+    expect_cache_lost();
+    agent.write_register(CONTROL, 32'h0001_0003);
     step = new_step(1, 1, 0, 96);
     step.depends_on = next_sequence - 1;
     run_step(step);

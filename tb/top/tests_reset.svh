@@ -26,7 +26,8 @@
 
   // work in flight when the core resets may be lost; every other domain's reset loses none of it,
   // except frames that the receive or transmit reset cuts on the wire
-  task automatic settle_traffic(input int domain, ref step_request steps[$], ref key_load loads[$]);
+  task automatic settle_traffic(input int domain, ref step_request steps[$], ref key_load loads[$],
+                                input bit cache_lost = 1'b0);
     bit arrived;
     foreach (steps[i]) begin
       agent.wait_tag(steps[i].tag, 600_000_000, arrived);
@@ -34,6 +35,8 @@
         wait_dependency(steps[i]);
         // a page read in flight across an sdram reset comes back poisoned, which the step reports
         if (domain == RESET_SDRAM && steps[i].result.status[4]) scoreboard.check_step(steps[i], SCORED | 32'h10);
+        // steps that reach the port after a PLL B lock loss are rejected until the cache is declared
+        else if (cache_lost && steps[i].result.status == 32'h100) scoreboard.check_rejected(steps[i], 32'h100);
         else scoreboard.check_step(steps[i], SCORED);
       end else if (domain != RESET_CORE) begin
         tb_error($sformatf("no result for step tag %0d across a %s reset", steps[i].tag, domain_name(domain)));
@@ -187,8 +190,14 @@
     endcase
     #20_000_000;
     phy.accept_cut_transmit = 1'b0;
-    settle_traffic(domain, steps, loads);
-    agent.expect_register(STATUS, 32'h3F, 32'h3F);
+    settle_traffic(domain, steps, loads, domain == RESET_SDRAM);
+    if (domain == RESET_SDRAM) begin
+      // the lock loss marks the key cache lost, and the 2 us loss kept the contents, so the
+      // declaration alone makes the pages usable again
+      agent.expect_register(STATUS, 32'h80, 32'h80);
+      agent.write_register(CONTROL, 32'h0001_0003);
+    end
+    agent.expect_register(STATUS, 32'hBF, 32'h3F);
     verify_after_reset(domain, 20);
 
     // accesses in the first cycles after the reset ends

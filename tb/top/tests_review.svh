@@ -286,6 +286,7 @@
     for (int attempt = 0; attempt < 3 && !resolved; attempt++) agent.arp(resolved);
     agent.read_register(STATUS, value);
     tb_check(value[3] && value[5], $sformatf("STATUS 0x%02h after RXC starts late", value));
+    agent.write_register(CONTROL, 32'h0001_0003);
     configure_default_banks();
     load_pages(0, 1);
     run_step(new_step(0, 0, 0, 32));

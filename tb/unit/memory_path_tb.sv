@@ -11,6 +11,7 @@ package memory_path_tb_pkg;
     int count;
     logic [31:0] words [$];
     bit discard;
+    bit illegal;
     bit hold_last;
     bit written;
     int last_word_cycle = -1;
@@ -79,6 +80,7 @@ module memory_path_tb;
   localparam int PAGE_WORDS = 288;
   localparam int READS_IN_FLIGHT = 4;
   localparam int LOADS_IN_FLIGHT = 8;
+  localparam int WRITE_DATA_DEPTH = 1024;
   localparam int PAGE_SET_SIZE = 24;
 
   // latency, bus and refresh figures
@@ -111,17 +113,53 @@ module memory_path_tb;
   localparam int CLOSE_LIMIT = 12;
 
   // sdram_clk from one source, core_clk from another 160 ppm slow, so the phase between the
-  // domains slides through a whole sdram_clk period about every 2,000 core_clk cycles
+  // domains slides through a whole sdram_clk period about every 2,000 core_clk cycles.
+  // +core_phase_ps locks core_clk to the ratio of the two PLLs instead (25 core periods in 8
+  // sdram periods), with its first edge that long after an edge of sdram_clk.
   localparam realtime SDRAM_HALF = 4.0;
   localparam realtime SDRAM_PERIOD = 8.0;
-  localparam realtime FORWARD_DELAY = 3.0;
-  localparam realtime CORE_HALF = 12.502;
+  realtime forward_delay = 3.0;
+  realtime core_half = 12.502;
+  realtime core_start = 2.7;
 
-  // board, the assumed pad figures of the interface budget and the traces of the top-level bench
-  localparam realtime OUTPUT_PAD = 3.5;
-  localparam realtime INPUT_PAD = 0.9;
-  localparam realtime CLOCK_TRACE = 0.45;
-  localparam realtime SIGNAL_TRACE = 0.5;
+  // board, the assumed pad figures of the interface budget and the traces of the top-level bench,
+  // each set by a plusarg in picoseconds for the sweep over the budget's range
+  realtime clock_pad = 3.5;
+  realtime output_pad = 3.5;
+  realtime input_pad = 0.9;
+  realtime clock_trace = 0.45;
+  realtime signal_trace = 0.5;
+
+  // +short_traffic runs power-up, the loads of every page and random traffic only
+  bit short_traffic = 1'b0;
+
+  function automatic realtime picoseconds_plusarg(string format, realtime value);
+    int picoseconds;
+    if ($value$plusargs(format, picoseconds)) return picoseconds / 1000.0;
+    return value;
+  endfunction
+
+  initial begin
+    int phase;
+    forward_delay = picoseconds_plusarg("forward_ps=%d", forward_delay);
+    clock_pad = picoseconds_plusarg("clock_pad_ps=%d", clock_pad);
+    output_pad = picoseconds_plusarg("output_pad_ps=%d", output_pad);
+    input_pad = picoseconds_plusarg("input_pad_ps=%d", input_pad);
+    clock_trace = picoseconds_plusarg("clock_trace_ps=%d", clock_trace);
+    signal_trace = picoseconds_plusarg("signal_trace_ps=%d", signal_trace);
+    if ($value$plusargs("core_phase_ps=%d", phase)) begin
+      core_half = 12.5;
+      core_start = 1.0 + phase / 1000.0;
+    end
+    short_traffic = $test$plusargs("short_traffic");
+    $display("clocks and board: core_clk %s, forwarded clock %0.2f ns, pads %0.2f ns clock, %0.2f ns out, %0.2f ns in, traces %0.2f ns clock, %0.2f ns signals",
+             phase_name(), forward_delay, clock_pad, output_pad, input_pad, clock_trace, signal_trace);
+  end
+
+  function automatic string phase_name();
+    if (core_half == 12.5) return $sformatf("locked, first edge %0.3f ns after sdram_clk", core_start - 1.0);
+    return "160 ppm slow";
+  endfunction
 
   // synchronized resets change this long after their clock edge, as a synchronizer output does
   localparam realtime RESET_DELAY = 0.1;
@@ -135,10 +173,13 @@ module memory_path_tb;
   logic sdram_clk = 1'b0;
   logic sdram_clk_forward = 1'b0;
 
+  // the sdram_clk hold stops the controller with the clock low, while the forwarded clock runs on
+  bit sdram_clock_held = 1'b0;
+
   initial begin
     #1.0;
     forever begin
-      sdram_clk = 1'b1;
+      sdram_clk = !sdram_clock_held;
       #(SDRAM_HALF);
       sdram_clk = 1'b0;
       #(SDRAM_HALF);
@@ -146,7 +187,9 @@ module memory_path_tb;
   end
 
   initial begin
-    #(1.0 + FORWARD_DELAY);
+    // the plusargs are read at time 0
+    #0.001;
+    #(1.0 + forward_delay - 0.001);
     forever begin
       sdram_clk_forward = 1'b1;
       #(SDRAM_HALF);
@@ -156,12 +199,14 @@ module memory_path_tb;
   end
 
   initial begin
-    #2.7;
+    // the plusargs are read at time 0
+    #0.001;
+    #(core_start - 0.001);
     forever begin
       core_clk = 1'b1;
-      #(CORE_HALF);
+      #(core_half);
       core_clk = 1'b0;
-      #(CORE_HALF);
+      #(core_half);
     end
   end
 
@@ -173,12 +218,13 @@ module memory_path_tb;
   // check groups
   typedef enum int {
     G_INIT, G_PAGE, G_ORDER, G_REFRESH, G_LOADS, G_HANDSHAKE, G_CORE_RESET, G_SDRAM_RESET,
-    G_LATENCY, G_BANDWIDTH, G_INTERFACE, GROUPS
+    G_LATENCY, G_BANDWIDTH, G_INTERFACE, G_CAPTURE, G_FLOW, G_FIELDS, GROUPS
   } group_t;
 
   string group_name [GROUPS] = '{
     "initialisation", "page data", "command order", "refresh", "loads", "handshake", "core reset",
-    "sdram reset", "latency", "bandwidth", "sdram interface"
+    "sdram reset", "latency", "bandwidth", "sdram interface", "read capture", "flow control",
+    "command fields"
   };
   int group_passed [GROUPS];
   int group_failed [GROUPS];
@@ -289,23 +335,27 @@ module memory_path_tb;
   int unsigned model_errors;
 
   // transport delays, because a pad and trace delay near half a period would swallow clock
-  // pulses as an inertial delay
-  always @(sdram_clk_out) memory_clk <= #(OUTPUT_PAD + CLOCK_TRACE) sdram_clk_out;
+  // pulses as an inertial delay. The simulator takes the value of a delayed assignment when the
+  // delay ends, which is right only while the source holds, so the clock path has two stages,
+  // each shorter than half a period.
+  logic clock_at_pad = 1'b0;
+  always @(sdram_clk_out) clock_at_pad <= #((clock_pad + clock_trace) / 2.0) sdram_clk_out;
+  always @(clock_at_pad) memory_clk <= #((clock_pad + clock_trace) / 2.0) clock_at_pad;
 
   always @(sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_address, sdram_dqm) begin
-    memory_cke <= #(OUTPUT_PAD + SIGNAL_TRACE) sdram_cke;
-    memory_cs_n <= #(OUTPUT_PAD + SIGNAL_TRACE) sdram_cs_n;
-    memory_ras_n <= #(OUTPUT_PAD + SIGNAL_TRACE) sdram_ras_n;
-    memory_cas_n <= #(OUTPUT_PAD + SIGNAL_TRACE) sdram_cas_n;
-    memory_we_n <= #(OUTPUT_PAD + SIGNAL_TRACE) sdram_we_n;
-    memory_ba <= #(OUTPUT_PAD + SIGNAL_TRACE) sdram_ba;
-    memory_address <= #(OUTPUT_PAD + SIGNAL_TRACE) sdram_address;
-    memory_dqm <= #(OUTPUT_PAD + SIGNAL_TRACE) sdram_dqm;
+    memory_cke <= #(output_pad + signal_trace) sdram_cke;
+    memory_cs_n <= #(output_pad + signal_trace) sdram_cs_n;
+    memory_ras_n <= #(output_pad + signal_trace) sdram_ras_n;
+    memory_cas_n <= #(output_pad + signal_trace) sdram_cas_n;
+    memory_we_n <= #(output_pad + signal_trace) sdram_we_n;
+    memory_ba <= #(output_pad + signal_trace) sdram_ba;
+    memory_address <= #(output_pad + signal_trace) sdram_address;
+    memory_dqm <= #(output_pad + signal_trace) sdram_dqm;
   end
 
   always @(sdram_dq_out, sdram_dq_oe) begin
-    device_dq <= #(OUTPUT_PAD + SIGNAL_TRACE) sdram_dq_out;
-    device_dq_oe <= #(OUTPUT_PAD + SIGNAL_TRACE) sdram_dq_oe;
+    device_dq <= #(output_pad + signal_trace) sdram_dq_out;
+    device_dq_oe <= #(output_pad + signal_trace) sdram_dq_oe;
   end
 
   // an undriven bus reads as a fixed pattern, so a capture outside the data window is seen
@@ -316,7 +366,7 @@ module memory_path_tb;
       dq_at_device[8*b +: 8] = memory_dq_enable[b] ? memory_dq_out[8*b +: 8] : dq_at_memory[8*b +: 8];
   end
 
-  always @(dq_at_device) sdram_dq_in <= #(SIGNAL_TRACE + INPUT_PAD) dq_at_device;
+  always @(dq_at_device) sdram_dq_in <= #(signal_trace + input_pad) dq_at_device;
 
   // every pad output leaves an I/O register on sdram_clk, and the pads reset with the domain
   realtime sdram_edge_time = -1.0;
@@ -341,6 +391,68 @@ module memory_path_tb;
       fail_check(G_INTERFACE, $sformatf("DQ driven by the device and the memory at once at %0.3f ns", $realtime));
       contention_seen = 1'b1;
     end
+  end
+
+  // read capture in io_in_reg, four sdram_clk edges after the READ leaves its I/O register. Every
+  // beat must be stable for the register's setup and hold, each widened by the skew between the
+  // clock at the DDR cell and at the input registers (0.5 + 0.3 ns, assumed in the budget), and
+  // must equal the word that the memory holds.
+  localparam realtime CAPTURE_SETUP = 0.8;
+  localparam realtime CAPTURE_HOLD = 0.8;
+
+  longint sdram_edges = 0;
+  longint capture_edges [$];
+  logic [31:0] read_words [$];
+  bit read_known [$];
+  realtime dq_in_change = -100.0;
+  realtime capture_time = -100.0;
+  bit hold_open = 1'b0;
+  realtime setup_slack_minimum = 100.0;
+  realtime hold_slack_minimum = 100.0;
+  int captures = 0;
+
+  function automatic void capture_check();
+    realtime setup = $realtime - dq_in_change;
+    hold_open = 1'b0;
+    `VERIFY(G_CAPTURE, setup >= CAPTURE_SETUP, ("read data at io_in_reg changed %0.3f ns before the capture edge, %0.1f ns of setup and skew needed",
+                                                setup, CAPTURE_SETUP))
+    if (setup - CAPTURE_SETUP < setup_slack_minimum) setup_slack_minimum = setup - CAPTURE_SETUP;
+    if (read_words.size() == 0) begin
+      fail_check(G_CAPTURE, "read data captured with no READ beat at the memory");
+    end else begin
+      logic [31:0] word = read_words.pop_front();
+      bit known = read_known.pop_front();
+      // the reset pads mask every byte, so the memory stops driving the rest of a cut read
+      if (known && !sdram_in_reset)
+        `VERIFY(G_CAPTURE, sdram_dq_in == word, ("io_in_reg captured 0x%08h, the memory returns 0x%08h", sdram_dq_in, word))
+    end
+    capture_time = $realtime;
+    hold_open = 1'b1;
+    captures++;
+  endfunction
+
+  always @(posedge sdram_clk) begin
+    sdram_edges++;
+    if (capture_edges.size() != 0 && capture_edges[0] == sdram_edges) begin
+      void'(capture_edges.pop_front());
+      capture_check();
+    end
+  end
+
+  always @(negedge sdram_clk)
+    if (!sdram_cs_n && sdram_ras_n && !sdram_cas_n && sdram_we_n)
+      for (int i = 4; i < 12; i++) capture_edges.push_back(sdram_edges + i);
+
+  always @(sdram_dq_in) begin
+    realtime hold;
+    if (hold_open) begin
+      hold = $realtime - capture_time;
+      `VERIFY(G_CAPTURE, hold >= CAPTURE_HOLD, ("read data at io_in_reg changed %0.3f ns after the capture edge, %0.1f ns of hold and skew needed",
+                                               hold, CAPTURE_HOLD))
+      if (hold - CAPTURE_HOLD < hold_slack_minimum) hold_slack_minimum = hold - CAPTURE_HOLD;
+      hold_open = 1'b0;
+    end
+    dq_in_change = $realtime;
   end
 
   sdram_model #(.POWER_UP_PS(MODEL_POWER_UP_PS)) sdram (
@@ -404,6 +516,7 @@ module memory_path_tb;
   longint closing_cycle [4];
   order_entry order [$];
   order_entry completed [$];
+  int completed_reads = 0;
   logic [31:0] image [int];
   bit cke_failed = 1'b0;
 
@@ -515,6 +628,10 @@ module memory_path_tb;
     `VERIFY(G_ORDER, !memory_address[10], ("%s with auto precharge", command_name(command)))
     if (command == COMMAND_READ) begin
       read_beats += 8;
+      for (int i = 0; i < 8; i++) begin
+        read_known.push_back(image.exists(page * 512 + column + i));
+        read_words.push_back(image.exists(page * 512 + column + i) ? image[page * 512 + column + i] : 32'h0);
+      end
     end else begin
       write_beats++;
       image[page * 512 + column] = dq_at_memory;
@@ -558,6 +675,7 @@ module memory_path_tb;
       completed.push_back(entry);
       if (completed.size() > 64) void'(completed.pop_front());
       if (entry.write) entry.load.written = 1'b1;
+      else completed_reads++;
       closing_pending[bank] = 1'b1;
       closing_cycle[bank] = memory_cycle;
     end
@@ -698,6 +816,7 @@ module memory_path_tb;
   int load_events = 0;
   int expected_writes = 0;
   int discarded_loads = 0;
+  int illegal_words_taken = 0;
   int max_loads_in_order = 0;
 
   function automatic key_load new_load(int page, int first_slot, int count);
@@ -765,7 +884,7 @@ module memory_path_tb;
     order_entry entry = new;
     fill.engine = engine;
     fill.slot = ring[engine];
-    fill.count = fetch_key_count[engine];
+    fill.count = fetch_key_count[engine] > 32 ? 32 : fetch_key_count[engine];
     fill.page = fetch_page[engine];
     fill.commit_cycle = cycle;
     ring[engine] = (ring[engine] + 1) % 64;
@@ -1054,10 +1173,11 @@ module memory_path_tb;
         fail_check(G_LOADS, "load word taken with no load receiving data");
       end else begin
         receiving_words++;
-        if (!receiving.discard) load_words_taken++;
+        if (receiving.illegal) illegal_words_taken++;
+        else if (!receiving.discard) load_words_taken++;
         if (receiving_words == receiving.words.size()) begin
           receiving.last_word_cycle = cycle;
-          if (!receiving.discard) finished_loads.push_back(receiving);
+          if (!receiving.discard && !receiving.illegal) finished_loads.push_back(receiving);
           receiving = null;
         end
       end
@@ -1068,7 +1188,8 @@ module memory_path_tb;
       receiving = offered_load;
       receiving_words = 0;
       offered_load = null;
-      unacked.push_back(receiving);
+      if (!receiving.illegal) unacked.push_back(receiving);
+      else if (receiving.words.size() == 0) receiving = null;
       loads_accepted++;
     end else if (memory_ready && load_command_valid && port_idle) begin
       fail_check(G_LOADS, "load command not taken with memory_ready high and no load receiving data");
@@ -1472,14 +1593,14 @@ module memory_path_tb;
   endtask
 
   // traffic in flight on both ports when a reset starts
-  task automatic start_reset_traffic(group_t group, string phase, bit load_running = 1'b0);
+  task automatic start_reset_traffic(group_t group, string phase, bit load_running = 1'b0, bit page_running = 1'b0);
     int waited = 0;
     fetch_mode = FETCH_STREAM;
     load_mode = LOADS_RANDOM;
     load_percent = 50;
     load_stall_percent = 60;
     while (!(load_midway() && order_loads.size() != 0 && fills[0].size() + fills[1].size() >= 3 && order.size() >= 2
-             && (!load_running || load_streaming())) && waited < 50_000) begin
+             && (!load_running || load_streaming()) && (!page_running || page_streaming())) && waited < 50_000) begin
       @(posedge core_clk);
       waited++;
     end
@@ -1511,6 +1632,22 @@ module memory_path_tb;
     `VERIFY(group, waited < 50_000, ("%s: the load and page reads did not line up", phase))
   endtask
 
+  // the SDRAM streams a page read while the page store takes the words of an earlier one
+  function automatic bit page_streaming();
+    bit storing = 1'b0;
+    if (order.size() == 0) return 1'b0;
+    if (order[0].write || order[0].accesses == 0 || order[0].accesses + 4 > order[0].total) return 1'b0;
+    for (int e = 0; e < 2; e++)
+      if (fills[e].size() != 0) storing |= fills[e][0].first_write_cycle >= 0 && fills[e][0].first_write_cycle < cycle - 20;
+    return storing;
+  endfunction
+
+  function automatic int words_written(page_fill fill);
+    int count = 0;
+    foreach (fill.written[q, w]) if (fill.written[q][w]) count++;
+    return count;
+  endfunction
+
   function automatic bit fetches_waiting();
     return fills[0].size() != 0 && fills[1].size() != 0 && order.size() >= 3;
   endfunction
@@ -1522,8 +1659,15 @@ module memory_path_tb;
     wait_idle(G_PAGE, phase);
   endtask
 
-  task automatic core_reset_phase();
+  // with page_running the reset falls while the SDRAM streams a page and the page store takes
+  // another, otherwise while a load streams
+  task automatic core_reset_phase(bit page_running);
+    string phase = page_running ? "core reset in a page read" : "core reset";
     int events_before = memory_reset_events;
+    int fetch_tests = first_cycle_fetches;
+    int load_tests = first_cycle_loads;
+    page_fill storing;
+    int stored = 0;
     realtime released;
     int poisoned_before = poisoned_words;
     int filled_before;
@@ -1531,10 +1675,13 @@ module memory_path_tb;
     int queued;
     bit whole;
 
-    start_reset_traffic(G_CORE_RESET, "core reset", 1'b1);
+    start_reset_traffic(G_CORE_RESET, phase, !page_running, page_running);
     @(posedge core_clk);
     #7.3;
     core_rst_n = 1'b0;
+    for (int e = 0; e < 2; e++)
+      if (fills[e].size() != 0 && fills[e][0].first_write_cycle >= 0 && storing == null) storing = fills[e][0];
+    if (storing != null) stored = words_written(storing);
     running = order.size() != 0 ? order[0] : null;
     queued = order.size();
     if (order.size() != 0) running.accesses_at_reset = running.accesses;
@@ -1569,22 +1716,31 @@ module memory_path_tb;
     `VERIFY(G_CORE_RESET, written_sequence == 32'h0000_0FFF, ("written_sequence %0d after LOAD_EXPECTED in the first cycle after the core reset",
                                                              written_sequence))
 
-    wait_memory_ready(G_CORE_RESET, "core reset");
-    `VERIFY(G_CORE_RESET, first_cycle_fetches == 1 && first_cycle_loads == 1,
+    wait_memory_ready(G_CORE_RESET, phase);
+    `VERIFY(G_CORE_RESET, first_cycle_fetches == fetch_tests + 1 && first_cycle_loads == load_tests + 1,
             ("requests held across the core reset were not offered when memory_ready rose"))
     if (running != null) begin
       string kind = running.write ? "load" : "page read";
-      $display("core reset: memory_ready %0.0f ns after the release, %0d commands in the order, the first a %s with %0d of %0d accesses made at the reset and %0d in all",
-               memory_ready_rise_time - released, queued, kind, running.accesses_at_reset, running.total,
+      $display("%s: memory_ready %0.0f ns after the release, %0d commands in the order, the first a %s with %0d of %0d accesses made at the reset and %0d in all",
+               phase, memory_ready_rise_time - released, queued, kind, running.accesses_at_reset, running.total,
                running.accesses);
     end
     whole = 1'b0;
-    if (running != null) whole = running.write && running.accesses == running.total;
-    `VERIFY(G_CORE_RESET, whole, ("the load being written at the core reset was not written whole"))
+    if (running != null) whole = running.write != page_running && running.accesses == running.total;
+    `VERIFY(G_CORE_RESET, whole, ("the %s running at the core reset was not completed at the SDRAM", page_running ? "page read" : "load"))
+
+    // the page store stops in the cycle of the reset, with part of the page written
+    if (page_running) begin
+      `VERIFY(G_CORE_RESET, storing != null && stored > 0 && stored < 9 * ((storing.count + 1) / 2),
+              ("no page-store fill was part written at the core reset"))
+      if (storing != null)
+        $display("%s: the page store had taken %0d of the %0d words of page 0x%04h", phase, stored,
+                 9 * ((storing.count + 1) / 2), storing.page);
+    end
     `VERIFY(G_CORE_RESET, memory_ready_rise_time - released <= CORE_RESET_READY_LIMIT,
             ("memory_ready %0.0f ns after the core reset, at most about %0.0f ns", memory_ready_rise_time - released,
              CORE_RESET_READY_LIMIT))
-    after_reset_traffic("after the core reset");
+    after_reset_traffic($sformatf("after the %s", phase));
 
     // every page keeps what was written to it
     filled_before = fills_done;
@@ -1787,9 +1943,157 @@ module memory_path_tb;
              max_loads_in_order, short_loads);
   endtask
 
+  // illegal values at the ports, which the command processor never passes on
+  task automatic fields_phase();
+    int counts [5] = '{0, 33, 63, 2, 32};
+    int slots [5] = '{0, 0, 5, 31, 1};
+    int fetch_counts [3] = '{0, 40, 63};
+    key_load held;
+    fetch_mode = FETCH_QUEUE;
+    load_mode = LOADS_OFF;
+    wait_idle(G_FIELDS, "before the command fields");
+
+    // a load with an illegal count is taken with its words and never written
+    foreach (counts[i]) begin
+      int taken_before = illegal_words_taken;
+      int events_before = load_events;
+      int done_before = loads_done;
+      int accepted_before = loads_accepted;
+      logic [31:0] written_before = written_sequence;
+      key_load illegal = new(32'hBAD0_0000 + i, page_set[i], slots[i], counts[i]);
+      key_load legal;
+      for (int w = 0; w < 9 * counts[i]; w++) illegal.words.push_back($urandom());
+      illegal.illegal = 1'b1;
+      load_queue.push_back(illegal);
+      wait_idle(G_FIELDS, $sformatf("load of %0d keys from slot %0d", counts[i], slots[i]));
+      wait_core(200);
+      `VERIFY(G_FIELDS, loads_accepted - accepted_before == 1 && illegal_words_taken - taken_before == 9 * counts[i],
+              ("load of %0d keys from slot %0d: %0d commands and %0d of %0d words taken", counts[i], slots[i],
+               loads_accepted - accepted_before, illegal_words_taken - taken_before, 9 * counts[i]))
+      `VERIFY(G_FIELDS, load_events == events_before && loads_done == done_before && written_sequence == written_before,
+              ("load of %0d keys from slot %0d: %0d write events, %0d done, written_sequence %0d to %0d", counts[i],
+               slots[i], load_events - events_before, loads_done - done_before, written_before, written_sequence))
+
+      // the next load finds the data stream aligned
+      legal = new_load(page_set[i], 0, 32);
+      load_queue.push_back(legal);
+      wait_idle(G_FIELDS, "load after an illegal one");
+      `VERIFY(G_FIELDS, loads_done == done_before + 1 && written_sequence == legal.sequence_number,
+              ("load after one of %0d keys: %0d done, written_sequence %0d, expected %0d", counts[i],
+               loads_done - done_before, written_sequence, legal.sequence_number))
+    end
+
+    // a page is read whole whatever its count, 0 writes nothing and above 32 writes like 32
+    foreach (fetch_counts[i]) begin
+      int done_before = fills_done;
+      int commands_before = completed_reads;
+      request_fetch(i % 2, page_set[5 + i], fetch_counts[i]);
+      wait_idle(G_FIELDS, $sformatf("page read of %0d keys", fetch_counts[i]));
+      `VERIFY(G_FIELDS, fills_done == done_before + 1 && completed_reads == commands_before + 1,
+              ("page read of %0d keys: %0d fills done, %0d reads of 36 READs", fetch_counts[i], fills_done - done_before,
+               completed_reads - commands_before))
+    end
+
+    // LOAD_EXPECTED is applied at once, and a load in flight still sets its own sequence
+    for (int stage = 0; stage < 2; stage++) begin
+      int events_before = load_events;
+      string where = "receiving data";
+      held = new_load(page_set[6 + stage], 0, 32);
+      held.hold_last = stage == 0;
+      if (stage == 1) where = "in the order";
+      load_queue.push_back(held);
+      if (stage == 0) while (!load_nearly_received(9 * 32 - 1)) @(posedge core_clk);
+      else while (load_events == events_before) @(posedge core_clk);
+      write_load_expected(32'h0000_5000 + stage, 1'b1);
+      `VERIFY(G_FIELDS, written_sequence == 32'h0000_4FFF + stage && !held.written,
+              ("written_sequence %0d after LOAD_EXPECTED %0d with a load %s", written_sequence, 32'h0000_5000 + stage,
+               where))
+      held.hold_last = 1'b0;
+      wait_idle(G_FIELDS, "load behind a LOAD_EXPECTED write");
+      `VERIFY(G_FIELDS, written_sequence == held.sequence_number,
+              ("written_sequence %0d after the load %0d in flight at a LOAD_EXPECTED write was written",
+               written_sequence, held.sequence_number))
+    end
+  endtask
+
+  // the SDRAM side held by stopping sdram_clk while the controller is idle, so commits stop only at
+  // the limits of the ports
+  task automatic hold_sdram_clock();
+    stop_traffic();
+    wait_idle(G_FLOW, "before the sdram_clk hold");
+    wait_refresh();
+    wait_core(20);
+    @(negedge sdram_clk);
+    sdram_clock_held = 1'b1;
+  endtask
+
+  task automatic release_sdram_clock();
+    sdram_clock_held = 1'b0;
+    refresh_interval_valid = 1'b0;
+  endtask
+
+  task automatic flow_phase();
+    int fetches_before, events_before, done_before, fills_before;
+    int words_before;
+
+    // four page reads and eight 1-key loads fill the order, a ninth load waits with its data
+    // received and a tenth holds its last word
+    hold_sdram_clock();
+    fetches_before = fetches_committed;
+    events_before = load_events;
+    done_before = loads_done;
+    fills_before = fills_done;
+    for (int i = 0; i < 12; i++) request_fetch(i % 2, page_set[i], 32);
+    for (int i = 0; i < 12; i++) load_queue.push_back(new_load(page_set[16 + i % 8], (5 * i) % 32, 1));
+    wait_core(600);
+    `VERIFY(G_FLOW, fetches_committed - fetches_before == READS_IN_FLIGHT && load_events - events_before == LOADS_IN_FLIGHT,
+            ("%0d page reads and %0d loads committed with the SDRAM side held, %0d and %0d expected",
+             fetches_committed - fetches_before, load_events - events_before, READS_IN_FLIGHT, LOADS_IN_FLIGHT))
+    `VERIFY(G_FLOW, fetch_valid == 2'b11 && fetch_ready == 0 && !load_command_ready,
+            ("fetch_valid 0b%b fetch_ready 0b%b load_command_ready %b with the SDRAM side held", fetch_valid, fetch_ready,
+             load_command_ready))
+    `VERIFY(G_FLOW, finished_loads.size() == 1 && load_nearly_received(8) && !load_data_ready,
+            ("%0d finished loads wait for the order, the next has %0d words taken with load_data_ready %b",
+             finished_loads.size(), receiving_words, load_data_ready))
+    $display("flow control: sdram_clk held, %0d page reads and %0d loads committed, %0d finished load waiting, the next holding its last word",
+             fetches_committed - fetches_before, load_events - events_before, finished_loads.size());
+    release_sdram_clock();
+    wait_idle(G_FLOW, "traffic behind the sdram_clk hold");
+    `VERIFY(G_FLOW, fills_done - fills_before == 12 && loads_done - done_before == 12,
+            ("%0d of 12 page reads and %0d of 12 loads done after the hold", fills_done - fills_before,
+             loads_done - done_before))
+
+    // full-page loads fill the write data FIFO in the middle of the fourth load
+    hold_sdram_clock();
+    events_before = load_events;
+    done_before = loads_done;
+    words_before = load_words_taken;
+    for (int i = 0; i < 6; i++) load_queue.push_back(new_load(page_set[8 + i], 0, 32));
+    wait_core(1300);
+    `VERIFY(G_FLOW, load_words_taken - words_before == WRITE_DATA_DEPTH && load_events - events_before == 3,
+            ("%0d load words taken and %0d loads committed with the SDRAM side held, %0d and 3 expected",
+             load_words_taken - words_before, load_events - events_before, WRITE_DATA_DEPTH))
+    `VERIFY(G_FLOW, receiving != null && !load_data_ready && load_data_valid,
+            ("the fourth load is not held by a full write data FIFO"))
+    $display("flow control: sdram_clk held, %0d load words taken, %0d full-page loads committed", load_words_taken - words_before,
+             load_events - events_before);
+    release_sdram_clock();
+    wait_idle(G_FLOW, "loads behind the sdram_clk hold");
+    `VERIFY(G_FLOW, loads_done - done_before == 6, ("%0d of 6 loads done after the hold", loads_done - done_before))
+  endtask
+
+  // the short mix leaves out the reset, latency, bandwidth, flow control and field phases
+  function automatic bit in_short_mix(int group);
+    return !(group inside {G_SDRAM_RESET, G_LATENCY, G_BANDWIDTH, G_FLOW, G_FIELDS});
+  endfunction
+
   task automatic report_groups();
     for (int g = 0; g < GROUPS; g++) begin
-      if (group_passed[g] + group_failed[g] == 0) begin
+      if (short_traffic && !in_short_mix(g)) begin
+        $display("NOTE %s: not part of the short traffic mix, %0d checks", group_name[g], group_passed[g] + group_failed[g]);
+        if (group_failed[g] != 0) $display("FAIL %s: %0d of %0d checks failed", group_name[g], group_failed[g],
+                                           group_passed[g] + group_failed[g]);
+      end else if (group_passed[g] + group_failed[g] == 0) begin
         $display("FAIL %s: no check ran", group_name[g]);
         check(1'b0, {group_name[g], ": no check ran"});
       end else if (group_failed[g] == 0) begin
@@ -1814,7 +2118,12 @@ module memory_path_tb;
     `VERIFY(G_INTERFACE, !pad_timing_failed && !contention_seen, ("SDRAM pad timing or bus contention"))
     `VERIFY(G_PAGE, fills[0].size() == 0 && fills[1].size() == 0, ("page reads never filled"))
     `VERIFY(G_LOADS, loads_done > 0 && unacked.size() == 0, ("%0d loads never acknowledged", unacked.size()))
-    `VERIFY(G_REFRESH, refresh_intervals > 100, ("only %0d refresh intervals seen", refresh_intervals))
+    `VERIFY(G_REFRESH, refresh_intervals > (short_traffic ? 20 : 100), ("only %0d refresh intervals seen", refresh_intervals))
+    `VERIFY(G_CAPTURE, captures > 0 && captures == read_beats && read_words.size() == 0 && capture_edges.size() == 0,
+            ("%0d words captured of %0d read beats, %0d beats and %0d captures left over", captures, read_beats,
+             read_words.size(), capture_edges.size()))
+    $display("read capture: %0d words, setup slack at least %0.3f ns and hold slack at least %0.3f ns beyond %0.1f ns each",
+             captures, setup_slack_minimum, hold_slack_minimum, CAPTURE_SETUP);
     $display("refresh: %0d intervals of %0d to %0d cycles", refresh_intervals, refresh_minimum, refresh_maximum);
     $display("memory path: %0d page reads filled, %0d loads acknowledged, %0d LOAD_EXPECTED writes, %0d poisoned words",
              fills_done, loads_done, expected_writes, poisoned_words);
@@ -1827,15 +2136,23 @@ module memory_path_tb;
 `endif
     power_up();
     load_every_page();
-    latency_phase();
-    page_pair_phase();
-    random_phase("random traffic", 300, 4);
-    core_reset_phase();
-    random_phase("random traffic after the core reset", 60, 1);
-    sdram_reset_phase(1'b0);
-    random_phase("random traffic after the sdram reset", 60, 1);
-    sdram_reset_phase(1'b1);
-    bandwidth_phase();
+    if (short_traffic) begin
+      random_phase("random traffic", 120, 2);
+    end else begin
+      latency_phase();
+      page_pair_phase();
+      random_phase("random traffic", 300, 4);
+      core_reset_phase(1'b0);
+      random_phase("random traffic after the core reset", 60, 1);
+      core_reset_phase(1'b1);
+      random_phase("random traffic after the core reset in a page read", 60, 1);
+      fields_phase();
+      flow_phase();
+      sdram_reset_phase(1'b0);
+      random_phase("random traffic after the sdram reset", 60, 1);
+      sdram_reset_phase(1'b1);
+      bandwidth_phase();
+    end
     stop_traffic();
     wait_idle(G_PAGE, "end");
     final_checks();
