@@ -36,6 +36,13 @@ UDP checksum, and queued for the PHY model. The PHY sends the queued frames back
 minimum gap of 12 bytes, at the wire rate of 1000 Mb/s. A payload that is not a whole number of
 32-bit words is sent with exactly its own length, so malformed requests reach the device unchanged.
 
+Every frame built is checked before it is queued by a second implementation in ``bridge_socket.cpp``,
+which shares no code with the agent's builder: the Ethernet type, the IPv4 version, header length,
+protocol, fragment bits and time to live, both lengths against the datagram's, the IPv4 header
+checksum, a nonzero UDP checksum over the pseudo-header with an odd last byte padded with zero, the
+payload against the datagram, and zero padding up to the minimum frame. A failed check is a testbench
+error, and the number of frames checked is printed at the end of the run.
+
 ============================  ====================================  ==========
 Field                         Host side (testbench)                 Device
 ============================  ====================================  ==========
@@ -75,24 +82,40 @@ Running
 ``make tb-build`` builds the binary. Every plusarg of the testbench and its models keeps its meaning,
 for example ``+rx_ppm`` or ``+usb_start_us``.
 
-=========================  ===========================================================================
-Plusarg                    Effect
-=========================  ===========================================================================
-``+bridge_port=P``         data port P and control port P + 1 on 127.0.0.1, required
-``+usb_stream=FILE``       every byte that the FT232H model takes is appended raw to FILE
-``+bus_record=FILE``       one line per stored trace sample, see Trace outputs
-``+bridge_wall_s=N``       the run ends as a failure after N seconds of wall time (1,800 by default)
-``+phy_reset_honoured``    the PHY model obeys its reset pin
-``+timeout_us=N``          an additional limit in simulated time, none by default in this test
-=========================  ===========================================================================
+===============================  =======================================================================
+Plusarg                          Effect
+===============================  =======================================================================
+``+bridge_port=P``               data port P and control port P + 1 on 127.0.0.1, required
+``+usb_stream=FILE``             every byte that the FT232H model takes is appended raw to FILE
+``+bus_record=FILE``             one line per stored trace sample, see Trace outputs
+``+bridge_wall_s=N``             the run ends as a failure after N seconds of wall time (1,800 by default)
+``+phy_reset_honoured``          the PHY model obeys its reset pin
+``+timeout_us=N``                an additional limit in simulated time, none by default in this test
+``+bridge_plant_checksum=KIND``  spoils the UDP (``udp``) or IPv4 header (``ip``) checksum of the first
+                                 frame built, which the frame check must report
+===============================  =======================================================================
 
 ``make bridge-smoke`` runs ``tests/cases/bridge/bridge_smoke.py`` on the testbench binary with ports
 31100 and 31101. The script starts the binary, waits for ``BRIDGE READY``, checks that simulated time
 advances while nothing is sent, that an unknown control request gets ``error``, that a request dropped
 with ``drop_next 1`` gets no reply within 200 us of simulated time, and that ID reads 0x5A770001. It
-then sends ``finish`` and requires exit status 0, ``PASS bridge`` and the ``RATE`` lines. The target
+then sends ``finish`` and requires exit status 0, ``PASS bridge``, the ``RATE`` lines and two frames
+built and checked. The target
 runs the script a second time on ports 31102 and 31103 with a wrong ID expectation and fails unless
 that run fails. ``BRIDGE_PORT`` moves both pairs of ports.
+
+The host library's own tests run on the bridge too (``mk/host_software_test.mk``, listed in
+:doc:`verification`). ``make host-software-cosim-test`` runs a generated workload, loads cut by
+``rx_clock_stop`` and ``link_down`` and a trace capture (``tests/host/cosim_test.py``). ``make
+host-software-edge-test`` runs ``tests/host/cosim_reset_test.py`` with a driver linked with the library
+(``tests/host/cosim_driver.cpp``) in five bridge runs side by side: a core reset in mid-load and in
+mid-step, an sdram reset in mid-load and in mid-step, a board reset between steps, loads that rewrite
+the pages of a running step, a drain across a ``link_down``, and drains cut by ``usb_clock_stop`` and
+by a shortened file.
+Two more runs of ``bridge_smoke.py`` with ``--plant-checksum udp`` and ``ip`` must each end with the
+frame check's error and no other, and an sdram run with a driver that sends loads one sequence late
+must fail. The eight runs took 53 s of wall time, four at a time, on the shared 15-core machine (this
+change, ``make host-software-edge-test`` without the testbench build).
 
 Control port
 ------------
@@ -108,6 +131,13 @@ Command                   Reply                               Effect
 ``rx_clock_stop <us>``    ``ok``                              the PHY's receive clock stops for that long
 ``link_down <us>``        ``ok``                              the PHY reports the link down for that long
 ``drop_next <n>``         ``ok``                              the next n host datagrams are dropped
+``soft_reset <domain>``   ``ok``                              the soft reset request of ``core``, ``sdram``,
+                                                              ``rx``, ``tx`` or ``usb`` is forced high for one
+                                                              core cycle, as a CONTROL write raises it
+``board_reset <us>``      ``ok``                              reset_button_n is held low for that long, and
+                                                              the SDRAM model loses its contents
+``usb_clock_stop <us>``   ``ok``                              the FT232H model's CLKOUT stops for that long,
+                                                              and the bytes drained so far are noted
 ``storing``               ``storing <s> <c> <b> <n>``         trace capture state, see Trace outputs
 ``finish``                ``ok``                              the run ends with the rate report and its verdict
 anything else             ``error``                           none
@@ -223,6 +253,8 @@ Limits
   not know the host's keys and queries. ``attnctl compare`` does that on the host.
 - The netlist build (``+define+NETLIST``) compiles the bridge and runs it, but has neither the rate
   monitor nor the trace unit's hierarchy: it prints ``RATE unavailable: no rate monitor in this
-  build``, answers ``storing`` with ``error`` and fails a run given ``+bus_record``.
+  build``, answers ``storing`` and ``soft_reset`` with ``error`` and fails a run given ``+bus_record``.
+- ``soft_reset`` forces a signal inside the device top (``dut.soft_reset_request``), so it depends on
+  that name.
 - The ports are fixed by the plusarg. Two runs with the same port fail at start with an error from the
   bind.

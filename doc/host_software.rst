@@ -92,6 +92,10 @@ Function                         Behaviour
 ``attn_submit_step``             checks and sends a step, returns its identity
 ``attn_next_result``             the next completed step in arrival order
 ``attn_steps_outstanding``       steps submitted and not yet returned by ``attn_next_result``
+``attn_declare_cache_valid``     waits for every load, then declares the key cache valid (CONTROL[16])
+``attn_numerics_rule``           the host settings of the numerics rule for given key and query scales
+``attn_numerics_check``          compares a bank's KEY_FRACTION and a step's queries with that rule
+``attn_next_numerics_warning``   the oldest warning that ``attn_submit_step`` kept, if any
 ===============================  ==================================================================
 
 Opening a board
@@ -130,7 +134,7 @@ ERROR (opcode 0xFF), any status     ``ATTN_ERROR_REPLY``
 ==================================  ===========================
 
 ``attn_read_status`` fills ``attn_board_status`` from the STATUS register (lock bits, clock presence,
-link up, memory ready) and from the STATUS packet (acknowledged and expected sequences, steps held per
+link up, memory ready, and ``key_cache_valid``, which is 1 while STATUS[7] is clear) and from the STATUS packet (acknowledged and expected sequences, steps held per
 engine).
 
 ``attn_wait_ready`` reads STATUS with one attempt per poll, until PLL A, B and C are locked, the link
@@ -143,6 +147,10 @@ multiplier (-131,072 to 131,071) and score shift (0 to 63), then writes PAIRING,
 SCORE_MULTIPLIER (its low 18 bits), SCORE_SHIFT and the 32 phase increments, stopping at the first
 refusal. A bank named by a queued or running step is refused with ``ATTN_ERROR_BANK_IN_USE``.
 ``attn_read_bank`` sign-extends the multiplier from 18 bits.
+
+The handle notes every KEY_FRACTION and PHASE_INCREMENT write that the board accepts, whether made by
+``attn_write_bank`` or ``attn_write_register``. A bank is set on the handle once all 32 of its increments
+have been written through it (Resets and recovery).
 
 Quantization rule
 -----------------
@@ -167,6 +175,58 @@ little-endian. ``attn_dequantize_key`` returns ``q * s`` with ``s`` decoded by t
 
 ``attn_query_element(value, fraction)`` is ``clamp(round_half_away(value * 2^fraction), -32768, 32767)``,
 and 0 for NaN.
+
+Numerics rule
+-------------
+
+The error bounds of :doc:`numerics` were measured only with the host settings of that chapter, and the
+largest error term left, key dequantization and rotation, depends on KEY_FRACTION.
+``attn_numerics_rule(key_scale_max, query_max, settings)`` gives those settings for the largest key scale
+magnitude and the largest query magnitude of a model.
+
+==================  ===========================================================================
+Setting             Rule
+==================  ===========================================================================
+KEY_FRACTION        the largest ``kf`` from 0 to 24 with ``7 * sqrt(2) * key_scale_max * 2^kf <= 131071``
+query fraction      ``qf = floor(log2(32767 / query_max))``, so that the largest query element
+                    lies between 16,384 and 32,767
+SCORE_SHIFT         ``kf + qf + 3``
+SCORE_MULTIPLIER    94,548
+==================  ===========================================================================
+
+The last two solve ``SCORE_MULTIPLIER / 2^SCORE_SHIFT = log2(e) / 8 * 2^(16 - kf - qf)`` with the
+multiplier between 2^16 and 2^17, as the model's workloads do. The call returns ``ATTN_ERROR_ARGUMENT``
+when an argument is not finite and positive, when the key scale exceeds ``131071 / (7 * sqrt(2))``
+(about 13,240), for which every KEY_FRACTION saturates, and when the shift falls outside 0 to 63.
+
+``attn_numerics_check(bank, key_fraction, key_scale_max, query_largest, warning)`` returns the number of
+findings below and fills ``attn_numerics_warning`` with the numbers and one line of text, the findings
+joined by ``; ``. A ``key_scale_max`` of 0 skips the KEY_FRACTION check, and a ``query_largest`` (the
+largest query element magnitude, -32,768 counting as 32,768) of 0 or less skips the query check.
+
+====================================  ========================================================================
+Finding                               Text
+====================================  ========================================================================
+KEY_FRACTION below the rule's         ``bank 0: KEY_FRACTION 10 is below 14, the numerics rule for key
+                                      scales up to 0.75``
+KEY_FRACTION above the rule's         ``bank 0: KEY_FRACTION 15 is above 14, the numerics rule for key
+                                      scales up to 0.75, so rotated keys can saturate``
+largest query element below 16,384    ``bank 0: the largest query element is 1000, below 16384, so the
+                                      queries are scaled 5 bits below the numerics rule``
+====================================  ========================================================================
+
+The key scale is printed with ``%g``, and the number of bits is ``floor(log2(32767 / query_largest))``.
+
+``attn_submit_step`` runs the check for every step that it sends, with the bank's KEY_FRACTION as last
+written through the handle, the largest scale magnitude (decoded as in :doc:`numerics`, Scale format)
+loaded through the handle into the step's pages, and the step's own queries. The step is sent whatever
+the outcome. A warning is kept when the findings of its bank differ from those of the bank's previous
+step, up to 64 waiting, and ``attn_next_numerics_warning(board, warning)`` returns 1 with the oldest, or
+0. No check is made for a bank whose KEY_FRACTION was never written through the handle. A page's
+largest scale starts again at every load of the whole page and otherwise only grows, and pages loaded
+by another handle count as unknown. Because the library sees one step at a time, a step whose queries
+are less than half the largest of its workload is reported even when the workload's query fraction
+follows the rule.
 
 Cache layout
 ------------
@@ -234,11 +294,11 @@ Board reset detection
 Every LOAD_ACK and STATUS reply to this handle is checked against what the handle has seen. With
 ``A`` the handle's acknowledged sequence and ``L`` its last sequence sent, the board's acknowledged
 sequence must lie in ``[A, L]`` and its expected sequence in ``[A + 1, L + 1]``, both as unsigned
-offsets from ``A``. Anything else means that the board was reset under the handle: a core reset returns
-LOAD_EXPECTED to 1, and an sdram reset could roll it back past a load that the handle saw
-acknowledged. The handle then fails every outstanding load and step with ``ATTN_ERROR_LOAD`` and the
-text ``board reset detected``, and sends nothing again. Its sequences no longer match the board, so the
-caller closes it and opens a new handle, which reads LOAD_EXPECTED afresh, and loads the cache again.
+offsets from ``A``. Anything else means that the board was reset under the handle, because a core or board reset returns
+LOAD_EXPECTED to 1. An sdram reset rolls LOAD_EXPECTED back only to LOAD_ACKNOWLEDGED + 1, which stays
+in range, so it is handled by the resend rule. On a detected reset the handle fails every outstanding
+load and step with ``ATTN_ERROR_LOAD`` and a text that contains ``board reset detected``, and the
+recovery of Resets and recovery follows.
 
 Load failures are kept until reported: ``attn_load_records``, ``attn_load_flush`` and
 ``attn_resume_loads`` return the failure, whichever comes first, and keep returning it.
@@ -298,8 +358,9 @@ Result                        Meaning
 ============================  ===========================================================================
 ``ATTN_OK``                   scored. Status bits 4 (uncorrectable), 5 (load conflict) and 6 (corrected)
                               are the caller's to read
-``ATTN_ERROR_STEP_REJECTED``  status bit 1 (queue full), 2 (dependency not written within STEP_TIMEOUT)
-                              or 3 (bad argument), and ``window_count`` is 0
+``ATTN_ERROR_STEP_REJECTED``  status bit 1 (queue full), 2 (dependency not written within STEP_TIMEOUT),
+                              3 (bad argument), 7 (bank not set since the last core reset) or 8 (key
+                              cache not declared valid since the board reset), and ``window_count`` is 0
 ``ATTN_ERROR_TIMEOUT``        with ``step_id`` 0, nothing completed in time and the steps are still
                               outstanding. With a step identity, that step was given up after its
                               resends
@@ -322,6 +383,92 @@ frame (68 cycles, and 9.4 us on the wire for a window of 32 keys), the host's tu
 request on the wire (8.98 us) and its 256 query words into the engine (6.4 us), about 25 to 33 us in
 all plus the host's turnaround. At 400 ns a key, steps of about 150 keys keep an engine full with a
 turnaround of 30 us, and shorter steps run below the full rate.
+
+Resets and recovery
+-------------------
+
+The library learns of a reset of the board from the sequences in LOAD_ACK and STATUS replies and from
+STEP_RESULT status bits 7 and 8. It resumes by itself only where the board kept every acknowledged load
+and its sequence. Otherwise it reports, and the caller recovers, because only the caller knows which
+banks and pages the board should hold. The library never rewrites a bank, reloads a page or declares
+the key cache valid on its own, so a reset that lost steps is never hidden behind a replay.
+
+============================  ====================================  ======================================
+Event                         Library                               Caller
+============================  ====================================  ======================================
+link drop in mid-load         resumes: the resend rule sends the    sees nothing
+                              loads after the acknowledged one, as
+                              after a lost receive clock
+sdram reset in mid-load       resumes: the board drops its          sees nothing
+                              unacknowledged loads and expects
+                              LOAD_ACKNOWLEDGED + 1, which the
+                              resend rule sends
+sdram reset in mid-step       reports: a page read in flight        submits the step again, because the
+                              completes poisoned, and the step      SDRAM kept its keys
+                              returns ``ATTN_OK`` with status bit
+                              4
+core reset in mid-load        reports ``board reset detected`` at   ``ATTN_ERROR_LOAD`` from the load
+                              the next LOAD_ACK or STATUS reply     calls and for every outstanding step,
+                                                                    then recovers (below)
+core reset in mid-step        reports ``board reset detected``      ``ATTN_ERROR_LOAD`` for the steps,
+                              once the step's deadline sends        then recovers
+                              STATUS, or when the step sent again
+                              is answered with bit 7
+board reset between steps     reports: the next step is answered    that step as
+                              with bit 7, and a bank set on this    ``ATTN_ERROR_STEP_REJECTED`` with bit
+                              handle proves the reset, as does the  7, every other outstanding load and
+                              next LOAD_ACK or STATUS reply         step with ``ATTN_ERROR_LOAD``, then
+                                                                    recovers with the whole cache
+step rejected with bit 7      reports, and detects a board reset    writes the bank with
+                              when the bank was set on this handle  ``attn_write_bank`` and submits the
+                                                                    step again, or recovers after a
+                                                                    detected reset
+step rejected with bit 8      reports, and detects a board reset    loads every page that its steps read,
+                              when this handle declared the key     calls ``attn_declare_cache_valid`` and
+                              cache valid                           submits the step again
+link drop in mid trace drain  nothing to resume: register requests  ``attnctl trace wait`` keeps polling
+                              time out after their retries, and     until the link returns or its own
+                              the drain goes on over the USB        time-out passes, and the capture file
+                              bridge                                receives the whole drain
+============================  ====================================  ======================================
+
+A write of CONTROL with the core reset bit through the handle counts as a detected reset, whether or
+not its reply arrives, because the reset can act before the reply is sent.
+
+A handle that detected a reset keeps answering register and STATUS calls, so the caller can look at the
+board, but ``attn_load_records``, ``attn_load_flush``, ``attn_resume_loads``, ``attn_submit_step`` and
+``attn_declare_cache_valid`` return ``ATTN_ERROR_LOAD`` with the detection text, because its sequences
+no longer match the board. The recovery is:
+
+#. ``attn_close`` the handle and ``attn_open`` a new one, which reads LOAD_EXPECTED afresh. The open can
+   time out for a while, because the host port holds the PHY in reset for 13.1 ms after a core reset.
+   IP_ADDRESS and UDP_PORT are back at their reset values.
+#. ``attn_wait_ready``, then ``attn_read_status``. ``key_cache_valid`` 0 means that the board was reset
+   and the SDRAM contents are lost.
+#. ``attn_write_bank`` for every bank in use, and STEP_TIMEOUT if it was changed.
+#. After a core reset the SDRAM kept every acknowledged load, so the loads after the old handle's
+   ``attn_acknowledged_sequence`` are sent again. After a board reset, and when
+   ``attn_declare_cache_valid`` itself returned the detection, the whole cache is loaded. A
+   caller that keeps no record of its loads loads the whole cache, as ``attnctl load`` does.
+#. After a board reset, ``attn_declare_cache_valid``.
+#. The steps that came back with ``ATTN_ERROR_LOAD`` are submitted again.
+
+The deadline of a step is at least ``step_timeout_s``, so a reset under steps alone is found no sooner.
+When nothing was acknowledged on the handle and it started at sequence 1, a core reset in mid-load
+leaves sequences that cannot be told from lost loads. The resend rule then sends the loads from 1 again
+and the board writes them, and the reset shows only at the next step, as bit 7.
+
+``attn_declare_cache_valid`` waits like ``attn_load_flush`` until every load sent is acknowledged, reads
+CONTROL and writes it back with bit 16 set, which keeps the engine enables. It then sends STATUS, whose
+sequences must still be the handle's. A board reset between the flush and the write, or a write resent
+after a lost reply that reaches a board reset in between, declares a board that has lost its cache, and
+the STATUS reply shows the reset. The call then returns ``ATTN_ERROR_LOAD`` with the detection text, and
+the caller loads the whole cache on the new handle whatever ``key_cache_valid`` reads, because the
+write may have cleared the flag after the reset. A board reset after the STATUS reply sets the flag
+again, so nothing is lost there. The board does not check
+the pages, so the caller declares only after loading every page that its steps read. ``attnctl load``
+declares after its flush. ``attnctl run --keys`` declares before its first step, because each of its
+steps depends on the loads of its own pages, which the run sends before the step.
 
 File formats
 ------------
@@ -440,35 +587,39 @@ fields of the same name (``--wall-limit`` sets ``wall_limit_s``). The exit statu
 a mismatch or an error returned by the library, and 2 on bad usage. Every library error is printed
 with ``attn_result_text`` and ``attn_last_error``.
 
-==============  =====================================================================================
-Command         Action
-==============  =====================================================================================
-``status``      ``attn_read_status``, one ``name value`` line each
-``read``        ``read ADDRESS`` prints the register as 8 hexadecimal digits
-``write``       ``write ADDRESS VALUE`` writes the register
-``version``     prints VERSION raw and as major.minor.patch
-``wait-ready``  opens the board, retrying until ``ready_timeout_s`` on the simulation clock, then
-                ``attn_wait_ready`` and the lines of ``status``
-``load``        ``load KEYFILE`` quantizes float keys, loads every key by the cache layout in cache-key
-                order, flushes, and prints the loads, sequences and rate
-``run``         ``run WORKFILE --results OUT.csv [--keys KEYFILE] [--trace-arm]`` writes both banks,
-                runs every step, writes the results and prints the rate seen from the host
-``compare``     ``compare WORKFILE KEYFILE RESULTS.csv`` checks the results against the model and the
-                reference
-``generate``    ``generate --seed S --context N --steps M [--masked] [--origin P] --keys OUT.keys
-                --work OUT.work`` writes a key file and a workload file
-``trace``       the trace commands of :doc:`trace_host`
-==============  =====================================================================================
+===================  ================================================================================
+Command              Action
+===================  ================================================================================
+``status``           ``attn_read_status``, one ``name value`` line each
+``read``             ``read ADDRESS`` prints the register as 8 hexadecimal digits
+``write``            ``write ADDRESS VALUE`` writes the register
+``version``          prints VERSION raw and as major.minor.patch
+``wait-ready``       opens the board, retrying until ``ready_timeout_s`` on the simulation clock, then
+                     ``attn_wait_ready`` and the lines of ``status``
+``load``             ``load KEYFILE`` quantizes float keys, loads every key by the cache layout in cache-key
+                     order, flushes, declares the key cache valid and prints the loads, sequences and
+                     rate
+``run``              ``run WORKFILE --results OUT.csv [--keys KEYFILE] [--trace-arm]`` writes both banks,
+                     runs every step, writes the results and prints the rate seen from the host
+``compare``          ``compare WORKFILE KEYFILE RESULTS.csv`` checks the results against the model and the
+                     reference
+``generate``         ``generate --seed S --context N --steps M [--masked] [--origin P] --keys OUT.keys
+                     --work OUT.work`` writes a key file and a workload file
+``numerics-rule``    ``numerics-rule --key-scale-max X --query-max Y`` prints the settings of
+                     ``attn_numerics_rule`` and needs no board
+``trace``            the trace commands of :doc:`trace_host`
+===================  ================================================================================
 
 run
 ~~~
 
 ``run`` keeps one queue of steps per engine and always sends the earliest waiting step of an engine that
-holds fewer than two, so a full engine never holds back the other. With ``--keys`` the cache is loaded
-beside the steps: before each step every key of its range not yet loaded is sent, and the rest of the
+holds fewer than two, so a full engine never holds back the other. With ``--keys`` the key cache is
+declared valid after the banks are written, and the cache is loaded beside the steps: before each step every key of its range not yet loaded is sent, and the rest of the
 file after the last step. Each step depends on ``attn_pages_sequence`` of its own pages. A step rejected
 with status bit 2 (its dependency came late) is sent once more after every load is acknowledged and
-counted as sent again. ``--trace-arm`` arms the trace (``attnctl trace arm``) after the banks are
+counted as sent again. Every warning of ``attn_next_numerics_warning`` is printed as ``attnctl: warning:``
+and its text, and leaves the exit status as it is. ``--trace-arm`` arms the trace (``attnctl trace arm``) after the banks are
 written, so that no second process talks to the board during the run.
 
 The rate printed is the keys of every scored step divided by the time from the first step sent to the
@@ -538,3 +689,5 @@ Limits
   leave room for any run, but a handle that loses replies for a very long time should be reopened.
 * A STATUS reply with the link down is not waited out beyond ``ready_timeout_s``. The round then counts
   as one without progress.
+* A core or board reset under a handle that has loaded nothing, has no step outstanding and sends no
+  further step is not noticed by that handle.

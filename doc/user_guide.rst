@@ -50,12 +50,17 @@ the status:
 .. code-block:: console
 
    $ attnctl wait-ready
-   status_register 0x0000007F
+   status_register 0x000000FF
    pll_locked A 1 B 1 C 1
    ...
    link_up 1
    memory_ready 1
+   key_cache_valid 0
    ...
+
+STATUS bit 7 (``key_cache_valid 0``) says that the key cache has not been loaded since the board reset,
+which includes power-up. Every step is rejected until the cache is loaded and declared valid, which
+``attnctl load`` does.
 
 The VERSION register must have major version 1, and masking by key position needs version 1.1 or
 later:
@@ -63,7 +68,7 @@ later:
 .. code-block:: console
 
    $ attnctl version
-   VERSION 0x00010200 (1.2.0)
+   VERSION 0x00010300 (1.3.0)
 
 ``attnctl read`` and ``attnctl write`` reach any register of :doc:`interface`. ID reads 0x5A77_0001:
 
@@ -85,18 +90,42 @@ model's workloads, here 256 keys a head and eight steps, half of them masked:
    $ attnctl generate --seed 1 --context 256 --steps 8 --masked --keys build/guide/cache.keys --work build/guide/steps.work
    512 keys (heads 0 and 1, positions 0 to 255), 8 steps, ...
 
-``attnctl load`` quantizes the keys, sends them as loads of at most one page, resends whatever was lost
-and returns once the board has acknowledged every load:
+``attnctl load`` quantizes the keys, sends them as loads of at most one page, resends whatever was lost,
+waits until the board has acknowledged every load and then declares the key cache valid (CONTROL[16]):
 
 .. code-block:: console
 
    $ attnctl load build/guide/cache.keys
    loaded 512 keys in 16 loads ...
+   ...
+   key cache declared valid
 
 A load that the board has acknowledged is in the SDRAM. The acknowledged sequence survives a dropped
-link or a lost receive clock, and the library resends only the loads after it. It does not survive a
-core reset, which returns LOAD_EXPECTED to 1. The library reports that as ``board reset detected``,
-and the cache must then be loaded again from a new ``attnctl`` command.
+link, a lost receive clock and an sdram reset, and the library resends only the loads after it. It does
+not survive a core reset or a board reset, which return LOAD_EXPECTED to 1 (After a reset, below).
+
+Fixed-point settings
+--------------------
+
+The error bounds of :doc:`numerics` hold for the KEY_FRACTION, query scaling and score scaling of that
+chapter's host rule. ``attnctl numerics-rule`` computes them from the largest key scale (the largest
+group magnitude divided by 7) and the largest query magnitude of a model:
+
+.. code-block:: console
+
+   $ attnctl numerics-rule --key-scale-max 0.5 --query-max 3.2
+   KEY_FRACTION 14
+   query fraction 13
+   SCORE_MULTIPLIER 94548
+   SCORE_SHIFT 30
+   largest rotated key element 81097 of 131071, largest query element 26214 of 32767
+
+``attnctl generate`` writes workloads with these settings. ``attnctl run`` prints a warning such as
+``attnctl: warning: bank 0: KEY_FRACTION 10 is below 14, the numerics rule for key scales up to 0.5``
+when a step's bank or queries fall below the rule, with the numbers. A KEY_FRACTION above the rule is
+reported too, because the rotated keys can then saturate. The check of KEY_FRACTION needs the keys of
+the same run (``--keys``). The results are still computed and compared, but the bounds of
+:doc:`numerics` were not measured for such settings.
 
 Running steps
 -------------
@@ -176,10 +205,11 @@ hardware.
 The FT232H's EEPROM must select 245 FIFO mode. It is programmed once, for example with ``ftdi_eeprom``
 from the Debian package ftdi-eeprom, and the chip is then reconnected, because it reads its EEPROM only
 at power-up. The user also needs access to the chip's USB device (vendor 0403, product 6014). The
-capture is started before the trace is armed and stopped with SIGINT some time after ``attnctl trace
-wait`` has returned, so that no drain is cut at either end. The wait can return while the last few bytes
-of a drain are still on their way to the chip (:doc:`trace`, USB write), so the example waits one second
-more:
+capture is started before the trace is armed and stopped with SIGINT after ``attnctl trace wait`` has
+returned, so that no drain is cut at either end. The wait returns only once the chip has taken the last
+byte of the drain and has been told to send it at once (:doc:`trace`, Completion). ``attn_capture``
+stops at the signal without another read, so the example waits one second for the chip's last USB
+packet to be read:
 
 .. code-block:: none
 
@@ -217,12 +247,27 @@ Result                            Meaning and usual cause
 ``port busy``                     LOAD_EXPECTED written while a load is in flight or a step is queued
 ``error reply``                   the board answered ERROR (unknown opcode or malformed request)
 ``load failed``                   loads not acknowledged after every resend round, a malformed
-                                  load, or ``board reset detected``
+                                  load, or ``board reset detected`` (After a reset, above)
 ``step rejected``                 status bit 1 (queue full, another client), 2 (dependency not
-                                  written within STEP_TIMEOUT) or 3 (bad argument)
+                                  written within STEP_TIMEOUT), 3 (bad argument), 7 (bank not
+                                  written since a core reset) or 8 (key cache not loaded since a
+                                  board reset)
 ``file error``, ``mismatch``      a key, workload or results file that cannot be read, or results
                                   that differ from the model
 ================================  =================================================================
+
+After a reset
+-------------
+
+``attnctl load`` and ``attnctl run`` report a core reset or a board reset under them as ``load failed``
+with a text that contains ``board reset detected`` (:doc:`host_software`, Resets and recovery). An
+sdram reset and a dropped link are resumed without a report. A step cut by an sdram reset comes back
+with status bit 4, and its keys are still in the SDRAM, so it is run again. After a core reset the
+acknowledged loads are still in the SDRAM. After a board reset ``attnctl status`` shows
+``key_cache_valid 0`` and the cache is gone. In both cases the session goes on with ``attnctl
+wait-ready``, ``attnctl load`` of the whole key file, which declares the cache valid again, and
+``attnctl run``, which writes both banks again. ``attnctl trace wait`` rides out a dropped link, because
+the drain goes on over USB, and returns once the link is back.
 
 A step rejected with bit 2 usually means that its loads were lost and not resent within STEP_TIMEOUT
 (1 s by default). ``attnctl run`` sends such a step once more after every load is acknowledged.

@@ -6,13 +6,16 @@ HOST_TEST_CXX := g++ -std=c++17 -O2 -Wall -Wextra -Werror
 HOST_TEST_INCLUDES := -Ihost/include -Itests/host -Imodel
 HOST_TEST_HEADERS := host/include/attn_host.h host/include/attn_registers.h tests/host/check.h tests/host/fake_board.h
 HOST_TEST_MODEL := model/attn_model.cpp model/attn_model_api.cpp
-HOST_TEST_WRAPS := -Wl,--wrap=attn_quantize_key,--wrap=send,--wrap=sendto,--wrap=sendmsg,--wrap=write
+HOST_TEST_WRAPS := -Wl,--wrap=attn_quantize_key,--wrap=send,--wrap=sendto,--wrap=sendmsg,--wrap=write \
+  -Wl,--wrap=attn_numerics_rule,--wrap=attn_numerics_check
+HOST_TEST_NUMERICS_FAULTS := rule warning
 HOST_TEST_TIMEOUT := timeout -k 10
 
 .PHONY: host-software-unit-test host-software-protocol-test host-software-cosim-test host-software-guide-test \
   host-software-release host-software-test-build host-software-fault-check
 
-ci: host-software-unit-test host-software-protocol-test host-software-cosim-test host-software-guide-test
+ci: host-software-unit-test host-software-protocol-test host-software-cosim-test host-software-guide-test \
+  host-software-edge-test
 release-parts: host-software-release
 
 # objects
@@ -41,6 +44,16 @@ $(HOST_TEST_BUILD)/unit_c_planted: $(HOST_TEST_BUILD)/unit_c.o tests/host/plante
 $(HOST_TEST_BUILD)/unit_test: tests/host/unit_test.cpp $(HOST_TEST_BUILD)/fake_board.o $(HOST_TEST_BUILD)/model.a \
     $(HOST_TEST_HEADERS) $(HOST_TEST_LIBRARY)
 	$(HOST_TEST_CXX) $(HOST_TEST_INCLUDES) -o $@ $< $(HOST_TEST_BUILD)/fake_board.o $(HOST_TEST_LIBRARY) \
+	  $(HOST_TEST_BUILD)/model.a -lpthread
+
+$(HOST_TEST_BUILD)/unit_c_numerics_%: $(HOST_TEST_BUILD)/unit_c.o tests/host/planted_faults.cpp $(HOST_TEST_LIBRARY)
+	$(HOST_TEST_CXX) -DPLANT_NUMERICS_$(shell echo $* | tr a-z A-Z) -o $@ $< tests/host/planted_faults.cpp \
+	  $(HOST_TEST_WRAPS) $(HOST_TEST_LIBRARY)
+
+$(HOST_TEST_BUILD)/unit_test_numerics_%: tests/host/unit_test.cpp tests/host/planted_faults.cpp \
+    $(HOST_TEST_BUILD)/fake_board.o $(HOST_TEST_BUILD)/model.a $(HOST_TEST_HEADERS) $(HOST_TEST_LIBRARY)
+	$(HOST_TEST_CXX) $(HOST_TEST_INCLUDES) -DPLANT_NUMERICS_$(shell echo $* | tr a-z A-Z) -o $@ $< \
+	  tests/host/planted_faults.cpp $(HOST_TEST_WRAPS) $(HOST_TEST_BUILD)/fake_board.o $(HOST_TEST_LIBRARY) \
 	  $(HOST_TEST_BUILD)/model.a -lpthread
 
 $(HOST_TEST_BUILD)/protocol_test: tests/host/protocol_test.cpp $(HOST_TEST_BUILD)/fake_board.o \
@@ -84,7 +97,9 @@ $(HOST_TEST_BUILD)/api_link: tests/host/api_link.c $(HOST_TEST_HEADERS) host/inc
 host-software-test-build: host-software
 	-$(MAKE) -k $(HOST_TEST_BUILD)/api_link $(HOST_TEST_BUILD)/unit_c $(HOST_TEST_BUILD)/unit_c_planted $(HOST_TEST_BUILD)/unit_test \
 	  $(HOST_TEST_BUILD)/protocol_test $(HOST_TEST_BUILD)/protocol_test_query_order \
-	  $(HOST_TEST_BUILD)/protocol_test_load_sequence $(HOST_TEST_BUILD)/fake_board
+	  $(HOST_TEST_BUILD)/protocol_test_load_sequence $(HOST_TEST_BUILD)/fake_board \
+	  $(foreach fault,$(HOST_TEST_NUMERICS_FAULTS),$(HOST_TEST_BUILD)/unit_c_numerics_$(fault) \
+	    $(HOST_TEST_BUILD)/unit_test_numerics_$(fault))
 
 # unit tests, the file formats through attnctl against the fake board, and the planted quantizer fault
 host-software-unit-test: host-software-test-build
@@ -104,6 +119,13 @@ host-software-unit-test: host-software-test-build
 	  echo "planted scale byte-order fault caught: $$caught quantizer checks failed"; \
 	else echo "FAIL host-software-unit-test: the planted scale byte-order fault failed no more checks than the library"; \
 	  status=1; fi; \
+	for fault in $(HOST_TEST_NUMERICS_FAULTS); do for suite in unit_c unit_test; do \
+	  $(HOST_TEST_TIMEOUT) 120 $(HOST_TEST_BUILD)/$${suite}_numerics_$$fault > $(HOST_TEST_BUILD)/logs/$${suite}_numerics_$$fault.log 2>&1; \
+	  caught=$$(grep -c '^ *FAIL numerics' $(HOST_TEST_BUILD)/logs/$${suite}_numerics_$$fault.log); \
+	  if [ "$$caught" -gt "$$(grep -c '^ *FAIL numerics' $(HOST_TEST_BUILD)/logs/$$suite.log)" ]; then \
+	    echo "planted numerics $$fault fault caught by $$suite: $$caught checks failed"; \
+	  else echo "FAIL host-software-unit-test: the planted numerics $$fault fault failed no more $$suite checks than the library"; \
+	    status=1; fi; done; done; \
 	exit $$status
 
 host-software-protocol-test: host-software-test-build
@@ -147,6 +169,57 @@ host-cosim-resume:
 	$(HOST_TEST_COSIM) resume --port 31404 --proxy-port 31450 --work $(HOST_TEST_BUILD)/cosim/resume \
 	  > $(HOST_TEST_BUILD)/logs/cosim_resume.log 2>&1; status=$$?; cat $(HOST_TEST_BUILD)/logs/cosim_resume.log; exit $$status
 
+# resets, rewritten pages and cut drains under the library, and planted checksums in the bridge, side by side
+HOST_TEST_EDGE := $(HOST_TEST_TIMEOUT) 420 python3 tests/host/cosim_reset_test.py --tb $(HOST_TEST_TB) \
+  --attnctl $(HOST_TEST_ATTNCTL) --driver $(HOST_TEST_BUILD)/cosim_driver --wall-s 380
+HOST_TEST_EDGE_RUNS := host-edge-core host-edge-sdram host-edge-board host-edge-conflict host-edge-drain \
+  host-edge-sdram-planted host-edge-checksum-udp host-edge-checksum-ip
+
+.PHONY: host-software-edge-test $(HOST_TEST_EDGE_RUNS)
+
+$(HOST_TEST_BUILD)/cosim_driver: tests/host/cosim_driver.cpp $(HOST_TEST_HEADERS) $(HOST_TEST_LIBRARY)
+	@mkdir -p $(@D)
+	$(HOST_TEST_CXX) -Ihost/include -o $@ $< $(HOST_TEST_LIBRARY)
+
+$(HOST_TEST_BUILD)/cosim_driver_load_sequence: tests/host/cosim_driver.cpp tests/host/planted_faults.cpp \
+    $(HOST_TEST_HEADERS) $(HOST_TEST_LIBRARY)
+	@mkdir -p $(@D)
+	$(HOST_TEST_CXX) -Ihost/include -DPLANT_LOAD_SEQUENCE -o $@ $< tests/host/planted_faults.cpp $(HOST_TEST_WRAPS) \
+	  $(HOST_TEST_LIBRARY)
+
+host-software-edge-test: host-software $(HOST_TEST_TB) $(HOST_TEST_BUILD)/cosim_driver \
+    $(HOST_TEST_BUILD)/cosim_driver_load_sequence
+	@mkdir -p $(HOST_TEST_BUILD)/logs
+	$(MAKE) -j4 -k --no-print-directory $(HOST_TEST_EDGE_RUNS)
+
+host-edge-core host-edge-board host-edge-conflict host-edge-drain: host-edge-%:
+	$(HOST_TEST_EDGE) $* --port $(HOST_EDGE_PORT_$*) --work $(HOST_TEST_BUILD)/edge/$* \
+	  > $(HOST_TEST_BUILD)/logs/edge_$*.log 2>&1; status=$$?; cat $(HOST_TEST_BUILD)/logs/edge_$*.log; exit $$status
+
+host-edge-sdram:
+	$(HOST_TEST_EDGE) sdram --port 31412 --proxy-port 31452 --work $(HOST_TEST_BUILD)/edge/sdram \
+	  > $(HOST_TEST_BUILD)/logs/edge_sdram.log 2>&1; status=$$?; cat $(HOST_TEST_BUILD)/logs/edge_sdram.log; exit $$status
+
+# the driver linked with every load after the second sent one sequence late must fail the sdram run
+host-edge-sdram-planted:
+	$(HOST_TEST_EDGE) sdram --driver $(HOST_TEST_BUILD)/cosim_driver_load_sequence --port 31424 --proxy-port 31454 \
+	  --work $(HOST_TEST_BUILD)/edge/sdram_planted > $(HOST_TEST_BUILD)/logs/edge_sdram_planted.log 2>&1; \
+	  status=$$?; grep -v '^  ok' $(HOST_TEST_BUILD)/logs/edge_sdram_planted.log | tail -12; \
+	  if [ $$status -eq 0 ]; then echo "FAIL host-edge-sdram-planted: the planted load sequence fault passed"; exit 1; \
+	  else echo "host-edge-sdram-planted: the planted load sequence fault fails the run as it must"; fi
+
+HOST_EDGE_PORT_core := 31410
+HOST_EDGE_PORT_board := 31414
+HOST_EDGE_PORT_conflict := 31416
+HOST_EDGE_PORT_drain := 31418
+
+# a frame built with a wrong checksum must fail the run, reported by the bridge's own check
+host-edge-checksum-udp host-edge-checksum-ip: host-edge-checksum-%:
+	$(HOST_TEST_TIMEOUT) 300 python3 tests/cases/bridge/bridge_smoke.py $(HOST_TEST_TB) \
+	  --port $(if $(filter udp,$*),31420,31422) --plant-checksum $* --log $(HOST_TEST_BUILD)/logs/edge_checksum_$*_tb.log \
+	  > $(HOST_TEST_BUILD)/logs/edge_checksum_$*.log 2>&1; status=$$?; cat $(HOST_TEST_BUILD)/logs/edge_checksum_$*.log; \
+	  exit $$status
+
 $(HOST_TEST_BUILD)/release_run: tests/host/release_run.cpp $(HOST_TEST_HEADERS) $(HOST_TEST_LIBRARY)
 	@mkdir -p $(@D)
 	$(HOST_TEST_CXX) -Ihost/include -o $@ $< $(HOST_TEST_LIBRARY)
@@ -165,6 +238,6 @@ host-software-guide-test: host-software $(HOST_TEST_TB)
 	python3 tests/host/guide_test.py selftest > $(HOST_TEST_BUILD)/logs/guide_selftest.log 2>&1; \
 	  status=$$?; tail -1 $(HOST_TEST_BUILD)/logs/guide_selftest.log; exit $$status
 	rm -rf $(HOST_TEST_BUILD)/guide
-	$(HOST_TEST_TIMEOUT) 900 python3 tests/host/guide_test.py doc/user_guide.rst --tb $(HOST_TEST_TB) --root . \
+	$(HOST_TEST_TIMEOUT) 900 python3 tests/host/guide_test.py doc/user_guide.rst --tb $(HOST_TEST_TB) --root . --bin $(BUILD)/host \
 	  --port 31406 --work $(HOST_TEST_BUILD)/guide > $(HOST_TEST_BUILD)/logs/guide.log 2>&1; \
 	  status=$$?; cat $(HOST_TEST_BUILD)/logs/guide.log; exit $$status

@@ -58,6 +58,7 @@ typedef struct attn_board_status {
   int usb_clock_present;
   int link_up;
   int memory_ready;
+  int key_cache_valid;
   uint32_t load_acknowledged;
   uint32_t load_expected;
   int steps_held[ATTN_ENGINES];
@@ -102,6 +103,26 @@ typedef struct attn_step_result {
   attn_result error;
 } attn_step_result;
 
+// the host settings of the numerics rule, and what a bank or step does against them
+typedef struct attn_numerics_settings {
+  int key_fraction;
+  int query_fraction;
+  int32_t score_multiplier;
+  int score_shift;
+} attn_numerics_settings;
+
+#define ATTN_NUMERICS_TEXT 400
+
+typedef struct attn_numerics_warning {
+  int bank;
+  int key_fraction;
+  int rule_key_fraction;
+  double key_scale_max;
+  int query_largest;
+  int query_bits_below;
+  char text[ATTN_NUMERICS_TEXT];
+} attn_numerics_warning;
+
 void attn_default_options(attn_options* options);
 const char* attn_result_text(attn_result result);
 const char* attn_last_error(const attn_board* board);
@@ -136,6 +157,13 @@ uint32_t attn_pages_sequence(const attn_board* board, uint32_t base_page, uint32
 attn_result attn_submit_step(attn_board* board, const attn_step* step, uint64_t* step_id);
 attn_result attn_next_result(attn_board* board, attn_step_result* result);
 size_t attn_steps_outstanding(const attn_board* board);
+
+// recovery and numerics
+attn_result attn_declare_cache_valid(attn_board* board);
+attn_result attn_numerics_rule(double key_scale_max, double query_max, attn_numerics_settings* settings);
+int attn_numerics_check(int bank, int key_fraction, double key_scale_max, int query_largest,
+                        attn_numerics_warning* warning);
+int attn_next_numerics_warning(attn_board* board, attn_numerics_warning* warning);
 
 #ifdef __cplusplus
 }

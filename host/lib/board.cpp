@@ -378,6 +378,7 @@ attn_result attn_open(const char* address, uint16_t port, const attn_options* op
   handle->next_sequence = expected;
   handle->acknowledged = expected - 1;
   handle->page_sequences.assign(ATTN_CONTEXT_KEYS, expected - 1);
+  handle->page_scales.assign(ATTN_CONTEXT_KEYS, 0.0f);
   *board = handle;
   return ATTN_OK;
 }

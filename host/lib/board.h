@@ -28,6 +28,7 @@ struct Load {
 struct Step {
   uint64_t id;
   int engine;
+  int bank;
   uint32_t key_count;
   std::vector<uint32_t> words;
   uint16_t tag;
@@ -93,6 +94,19 @@ struct attn_board {
   uint64_t next_step_id = 1;
   std::map<uint64_t, attn_host::Step> steps;
   std::deque<attn_step_result> completed;
+
+  // what this handle set on the board, and whether the board was reset under it
+  bool key_fraction_known[2] = {false, false};
+  int key_fraction[2] = {0, 0};
+  uint32_t increments_written[2] = {0, 0};
+  bool cache_declared = false;
+  bool board_reset = false;
+  std::string reset_text;
+
+  // largest key scale magnitude loaded into each page, and the numerics warnings kept
+  std::vector<float> page_scales;
+  std::deque<attn_numerics_warning> numerics_warnings;
+  std::string numerics_findings[2];
 };
 
 namespace attn_host {
@@ -120,5 +134,8 @@ void advance_acknowledged(attn_board* board, uint32_t acknowledged);
 bool sequences_plausible(attn_board* board, uint32_t acknowledged, uint32_t expected);
 attn_result recovery_status(attn_board* board, std::vector<uint32_t>& reply, const std::vector<CoveredStep>* coverage);
 void fail_all_steps(attn_board* board, attn_result error);
+void detect_board_reset(attn_board* board, const std::string& text);
+double scale_magnitude(uint16_t bits);
+void check_step_numerics(attn_board* board, const attn_step& step);
 
 }

@@ -1,5 +1,6 @@
 #include "board.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace attn_host {
@@ -22,8 +23,21 @@ void advance_acknowledged(attn_board* board, uint32_t acknowledged) {
     board->loads.pop_front();
 }
 
+// after a reset the handle's sequences no longer match the board, so everything outstanding fails
+void detect_board_reset(attn_board* board, const std::string& text) {
+  if (board->board_reset) return;
+  board->board_reset = true;
+  board->reset_text = text + "; open the board again, write its banks and load the cache again";
+  board->load_failure = ATTN_OK;
+  set_load_failure(board, ATTN_ERROR_LOAD, board->reset_text.c_str());
+  board->loads.clear();
+  fail_all_steps(board, ATTN_ERROR_LOAD);
+  board->error = board->reset_text;
+}
+
 // a board whose sequences fall outside what this handle has seen was reset under it
 bool sequences_plausible(attn_board* board, uint32_t acknowledged, uint32_t expected) {
+  if (board->board_reset) return false;
   uint32_t span = last_sent(board) - board->acknowledged;
   uint32_t acknowledged_offset = acknowledged - board->acknowledged;
   uint32_t expected_offset = expected - board->acknowledged;
@@ -35,11 +49,7 @@ bool sequences_plausible(attn_board* board, uint32_t acknowledged, uint32_t expe
                 "acknowledged and sent up to %u; %zu loads and %zu steps were outstanding",
                 unsigned(acknowledged), unsigned(expected), unsigned(board->acknowledged), unsigned(last_sent(board)),
                 board->loads.size(), board->steps.size());
-  board->load_failure = ATTN_OK;
-  set_load_failure(board, ATTN_ERROR_LOAD, text);
-  board->loads.clear();
-  fail_all_steps(board, ATTN_ERROR_LOAD);
-  board->error = text;
+  detect_board_reset(board, text);
   return false;
 }
 
@@ -133,6 +143,18 @@ attn_result resend_loads(attn_board* board) {
   return ATTN_OK;
 }
 
+// a load of the whole page replaces the page's largest scale, a partial one can only raise it
+static void note_page_scales(attn_board* board, uint32_t key, uint32_t keys, const uint8_t* records) {
+  float largest = 0;
+  for (uint32_t k = 0; k < keys; ++k)
+    for (int group = 0; group < 2; ++group) {
+      const uint8_t* scale = records + 36 * size_t(k) + 32 + 2 * group;
+      largest = std::max(largest, float(scale_magnitude(uint16_t(scale[0] | scale[1] << 8))));
+    }
+  float& page = board->page_scales[key / ATTN_PAGE_KEYS];
+  page = key % ATTN_PAGE_KEYS == 0 && keys == ATTN_PAGE_KEYS ? largest : std::max(page, largest);
+}
+
 static attn_result report_load_failure(attn_board* board) {
   return fail(board, board->load_failure, "%s", board->load_failure_text.c_str());
 }
@@ -177,6 +199,7 @@ attn_result attn_load_records(attn_board* board, uint32_t first_key, uint32_t co
     ++board->next_sequence;
     if (board->loads.empty()) board->progress_at = now(board);
     board->page_sequences[key / ATTN_PAGE_KEYS] = load.sequence;
+    note_page_scales(board, key, keys, record - 36 * size_t(keys));
     board->loads.push_back(load);
     attn_result result = send_load(board, board->loads.back());
     if (result != ATTN_OK) return result;
@@ -204,6 +227,7 @@ attn_result attn_load_flush(attn_board* board) {
 
 attn_result attn_resume_loads(attn_board* board) {
   if (!board) return ATTN_ERROR_ARGUMENT;
+  if (board->board_reset) return fail(board, ATTN_ERROR_LOAD, "%s", board->reset_text.c_str());
   begin_call(board);
   board->load_failure = ATTN_OK;
   board->load_failure_text.clear();

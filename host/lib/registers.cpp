@@ -28,6 +28,20 @@ static attn_result read_once(attn_board* board, uint32_t address, uint32_t* valu
   return register_status(board, "read of", address, reply[3]);
 }
 
+// KEY_FRACTION and the phase increments written through this handle, for the numerics check and for
+// telling a bank the board forgot from one never set
+static void note_bank_write(attn_board* board, uint32_t address, uint32_t value) {
+  for (int bank = 0; bank < 2; ++bank) {
+    uint32_t base = ATTN_BANK_BASE(bank);
+    if (address == base + ATTN_BANK_KEY_FRACTION) {
+      board->key_fraction_known[bank] = true;
+      board->key_fraction[bank] = int(value & 0x1F);
+    }
+    for (int i = 0; i < ATTN_FREQUENCIES; ++i)
+      if (address == base + ATTN_BANK_PHASE_INCREMENT(i)) board->increments_written[bank] |= 1u << i;
+  }
+}
+
 static attn_result read_status_packet(attn_board* board, std::vector<uint32_t>& reply) {
   return request(board, ATTN_OP_STATUS, {}, 4, reply);
 }
@@ -51,11 +65,21 @@ attn_result attn_write_register(attn_board* board, uint32_t address, uint32_t va
   if (address > 0xFFFF) return fail(board, ATTN_ERROR_ARGUMENT, "address 0x%X is wider than 16 bits", unsigned(address));
   std::vector<uint32_t> reply;
   attn_result result = request(board, ATTN_OP_REG_WRITE, {address, value}, 4, reply);
+
+  // the core reset may act even when its reply is lost, so the handle takes it as done either way
+  if (address == ATTN_REG_CONTROL && (value & ATTN_CONTROL_RESET_CORE)) {
+    std::string text = board->error;
+    detect_board_reset(board, "board reset detected: this handle wrote the core reset bit of CONTROL");
+    if (result != ATTN_OK) board->error = text;
+  }
   if (result != ATTN_OK) return result;
   result = register_status(board, "write of", address, reply[3]);
 
   // step deadlines follow a STEP_TIMEOUT written through this handle
   if (result == ATTN_OK && address == ATTN_REG_STEP_TIMEOUT) board->step_timeout_cycles = value;
+  if (result == ATTN_OK) note_bank_write(board, address, value);
+  if (result == ATTN_OK && address == ATTN_REG_CONTROL && (value & ATTN_CONTROL_KEY_CACHE_VALID))
+    board->cache_declared = true;
   return result;
 }
 
@@ -77,6 +101,7 @@ attn_result attn_read_status(attn_board* board, attn_board_status* status) {
   status->usb_clock_present = (value & ATTN_STATUS_USB_CLOCK_PRESENT) != 0;
   status->link_up = (value & ATTN_STATUS_LINK_UP) != 0;
   status->memory_ready = (value & ATTN_STATUS_MEMORY_READY) != 0;
+  status->key_cache_valid = (value & ATTN_STATUS_KEY_CACHE_NOT_VALID) == 0;
   status->load_acknowledged = reply[1];
   status->load_expected = reply[2];
   status->steps_held[0] = int(reply[3] & 3);
@@ -174,6 +199,30 @@ attn_result attn_read_bank(attn_board* board, int bank, attn_bank_config* config
   read.score_shift = int(shift & 0x3F);
   *config = read;
   return ATTN_OK;
+}
+
+attn_result attn_declare_cache_valid(attn_board* board) {
+  if (!board) return ATTN_ERROR_ARGUMENT;
+  if (board->board_reset) return fail(board, ATTN_ERROR_LOAD, "%s", board->reset_text.c_str());
+  attn_result result = attn_load_flush(board);
+  uint32_t control = 0;
+  if (result == ATTN_OK) result = attn_read_register(board, ATTN_REG_CONTROL, &control);
+
+  // CONTROL holds the engine enables beside the pulse bits, so they are written back as read
+  uint32_t enables = ATTN_CONTROL_ENGINE_0_ENABLE | ATTN_CONTROL_ENGINE_1_ENABLE;
+  if (result == ATTN_OK)
+    result = attn_write_register(board, ATTN_REG_CONTROL, (control & enables) | ATTN_CONTROL_KEY_CACHE_VALID);
+
+  // A board reset between the flush and the write, or a resend of a write whose reply was lost,
+  // declares a board that has lost its cache. The STATUS reply after the write still carries the
+  // sequences the handle saw only if no reset came first, so a reset is reported here instead.
+  std::vector<uint32_t> reply;
+  if (result == ATTN_OK) result = read_status_packet(board, reply);
+  if (result == ATTN_OK && board->board_reset) {
+    board->cache_declared = false;
+    return fail(board, ATTN_ERROR_LOAD, "%s", board->reset_text.c_str());
+  }
+  return result;
 }
 
 }

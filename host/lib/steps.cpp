@@ -1,10 +1,11 @@
 #include "board.h"
 
+#include <cstdio>
 #include <vector>
 
 namespace attn_host {
 
-static const uint32_t rejected_bits = ATTN_STEP_QUEUE_FULL | ATTN_STEP_TIMED_OUT | ATTN_STEP_BAD_ARGUMENT;
+static const uint32_t rejected_bits = ATTN_STEP_REJECTED;
 
 // 16 core cycles of 25 ns a key
 static double step_seconds(uint32_t keys) { return 400e-9 * keys; }
@@ -99,8 +100,25 @@ void dispatch_step_result(attn_board* board, const std::vector<uint32_t>& words)
   for (uint32_t index = 0; index < 8 * result.window_count; ++index)
     result.window_scores[index] = int32_t(words[29 + index]);
   result.error = result.status & rejected_bits ? ATTN_ERROR_STEP_REJECTED : ATTN_OK;
+  int bank = step.bank;
   board->completed.push_back(result);
   board->steps.erase(entry);
+
+  // a bank or a key cache that this handle set and the board no longer has proves a reset
+  char text[240];
+  if ((result.status & ATTN_STEP_BANK_NOT_SET) && board->increments_written[bank] == 0xFFFFFFFFu) {
+    std::snprintf(text, sizeof text,
+                  "board reset detected: step %llu was rejected with bank %d not set, although this handle wrote "
+                  "all 32 of its phase increments",
+                  (unsigned long long)result.step_id, bank);
+    detect_board_reset(board, text);
+  } else if ((result.status & ATTN_STEP_CACHE_NOT_LOADED) && board->cache_declared) {
+    std::snprintf(text, sizeof text,
+                  "board reset detected: step %llu was rejected with the key cache not valid, although this handle "
+                  "declared it valid",
+                  (unsigned long long)result.step_id);
+    detect_board_reset(board, text);
+  }
 }
 
 // a STATUS reply with no step held on an engine proves that no reply can come for the steps it covers
@@ -161,6 +179,19 @@ attn_result check_steps(attn_board* board) {
   return ATTN_OK;
 }
 
+static const char* rejection_text(uint32_t status) {
+  if (status & ATTN_STEP_BAD_ARGUMENT) return ": bad argument";
+  if (status & ATTN_STEP_BANK_NOT_SET)
+    return ": the bank's 32 phase increments have not all been written since the last core reset (write the bank "
+           "and submit the step again)";
+  if (status & ATTN_STEP_CACHE_NOT_LOADED)
+    return ": the key cache has not been declared valid since the board reset (load the cache, declare it valid "
+           "and submit the step again)";
+  if (status & ATTN_STEP_QUEUE_FULL) return ": the engine's queue was full";
+  if (status & ATTN_STEP_TIMED_OUT) return ": its dependency was not written within STEP_TIMEOUT";
+  return "";
+}
+
 }
 
 using namespace attn_host;
@@ -192,16 +223,20 @@ attn_result attn_submit_step(attn_board* board, const attn_step* step, uint64_t*
     return fail(board, ATTN_ERROR_ARGUMENT, "base page %u and %u pages run past page 32,767",
                 unsigned(step->base_page), unsigned(pages));
 
+  if (board->board_reset) return fail(board, ATTN_ERROR_LOAD, "%s", board->reset_text.c_str());
+
   begin_call(board);
   while (on_board(board, step->engine) >= 2) {
     attn_result result = wait_slice(board, now(board) + 0.01);
     if (result == ATTN_OK) result = service(board);
     if (result != ATTN_OK) return result;
+    if (board->board_reset) return fail(board, ATTN_ERROR_LOAD, "%s", board->reset_text.c_str());
   }
 
   Step entry{};
   entry.id = board->next_step_id++;
   entry.engine = step->engine;
+  entry.bank = step->bank;
   entry.key_count = step->key_count;
   entry.words.assign(264, 0);
   entry.words[1] = uint32_t(step->bank) | uint32_t(step->causal) << 1 | uint32_t(step->sliding_window) << 2 |
@@ -222,6 +257,7 @@ attn_result attn_submit_step(attn_board* board, const attn_step* step, uint64_t*
     return result;
   }
   if (step_id) *step_id = entry.id;
+  check_step_numerics(board, *step);
   return ATTN_OK;
 }
 
@@ -247,13 +283,14 @@ attn_result attn_next_result(attn_board* board, attn_step_result* result) {
   switch (result->error) {
     case ATTN_OK: return ATTN_OK;
     case ATTN_ERROR_STEP_REJECTED:
-      return fail(board, ATTN_ERROR_STEP_REJECTED, "step %llu rejected with status 0x%02X",
-                  (unsigned long long)result->step_id, unsigned(result->status));
+      return fail(board, ATTN_ERROR_STEP_REJECTED, "step %llu rejected with status 0x%02X%s",
+                  (unsigned long long)result->step_id, unsigned(result->status), rejection_text(result->status));
     case ATTN_ERROR_TIMEOUT:
       return fail(board, ATTN_ERROR_TIMEOUT, "step %llu gave no result after %d time-outs",
                   (unsigned long long)result->step_id, board->options.retries + 1);
     case ATTN_ERROR_LOAD:
-      return fail(board, ATTN_ERROR_LOAD, "step %llu abandoned: board reset detected", (unsigned long long)result->step_id);
+      return fail(board, ATTN_ERROR_LOAD, "step %llu abandoned: %s", (unsigned long long)result->step_id,
+                  board->reset_text.empty() ? "board reset detected" : board->reset_text.c_str());
     default:
       return fail(board, result->error, "step %llu answered with a malformed result or ERROR status %u",
                   (unsigned long long)result->step_id, unsigned(result->status));

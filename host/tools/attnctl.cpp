@@ -24,6 +24,7 @@ static const char* const usage_text =
     "  run WORKFILE [--keys KEYFILE] --results OUT.csv [--trace-arm]\n"
     "  compare WORKFILE KEYFILE RESULTS.csv\n"
     "  generate --seed S --context N --steps M [--masked] [--origin P] --keys OUT.keys --work OUT.work\n"
+    "  numerics-rule --key-scale-max X --query-max Y\n"
     "  trace ...\n"
     "ATTN_BOARD and ATTN_SIM_CLOCK stand in for --board and --sim-clock.\n";
 
@@ -82,6 +83,7 @@ static int command_status(ToolContext& context) {
   std::printf("usb_clock_present %d\n", status.usb_clock_present);
   std::printf("link_up %d\n", status.link_up);
   std::printf("memory_ready %d\n", status.memory_ready);
+  std::printf("key_cache_valid %d\n", status.key_cache_valid);
   std::printf("load_acknowledged %u\n", unsigned(status.load_acknowledged));
   std::printf("load_expected %u\n", unsigned(status.load_expected));
   std::printf("steps_held engine 0 %d engine 1 %d\n", status.steps_held[0], status.steps_held[1]);
@@ -138,6 +140,7 @@ int main(int argc, char** argv) {
 
   if (command == "generate") return command_generate(rest_count, rest);
   if (command == "compare") return command_compare(rest_count, rest);
+  if (command == "numerics-rule") return command_numerics_rule(rest_count, rest);
   if (command == "help" || command == "--help") {
     std::fputs(usage_text, stdout);
     return 0;

@@ -19,3 +19,7 @@ int command_load(ToolContext& context, int argc, char** argv);
 int command_run(ToolContext& context, int argc, char** argv);
 int command_compare(int argc, char** argv);
 int command_generate(int argc, char** argv);
+int command_numerics_rule(int argc, char** argv);
+
+// prints the numerics warnings that the library has kept
+void print_numerics_warnings(attn_board* board);

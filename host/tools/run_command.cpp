@@ -42,6 +42,11 @@ attn_result load_range(attn_board* board, const KeyCache& cache, std::set<uint32
 
 }
 
+void print_numerics_warnings(attn_board* board) {
+  attn_numerics_warning warning;
+  while (attn_next_numerics_warning(board, &warning)) std::fprintf(stderr, "attnctl: warning: %s\n", warning.text);
+}
+
 int command_load(ToolContext& context, int argc, char** argv) {
   if (argc != 1) return usage_error("load takes one key file");
   KeyFile file;
@@ -61,6 +66,8 @@ int command_load(ToolContext& context, int argc, char** argv) {
   if (result == ATTN_OK) result = attn_load_flush(context.board);
   double seconds = attnctl_clock(context) - start;
   if (result != ATTN_OK) return report_error(context, result, "load");
+  result = attn_declare_cache_valid(context.board);
+  if (result != ATTN_OK) return report_error(context, result, "declare the key cache valid");
 
   uint32_t last = attn_last_sequence(context.board);
   if (keys)
@@ -73,6 +80,7 @@ int command_load(ToolContext& context, int argc, char** argv) {
     std::printf("load time %.6f s %s, %.0f keys/s, %.2f MB/s of records\n", seconds,
                 context.simulated_clock ? "simulated" : "wall", double(keys) / seconds,
                 double(keys) * ATTN_RECORD_BYTES / seconds / 1e6);
+  std::printf("key cache declared valid\n");
   return 0;
 }
 
@@ -107,6 +115,12 @@ int command_run(ToolContext& context, int argc, char** argv) {
   for (int bank = 0; bank < 2; ++bank) {
     attn_result result = attn_write_bank(context.board, bank, &work.banks[bank]);
     if (result != ATTN_OK) return report_error(context, result, "bank configuration");
+  }
+
+  // every step depends on the loads of its own pages, which the run sends before the step
+  if (!cache.empty()) {
+    attn_result result = attn_declare_cache_valid(context.board);
+    if (result != ATTN_OK) return report_error(context, result, "declare the key cache valid");
   }
   if (trace_arm) {
     char trace_word[] = "trace", arm_word[] = "arm";
@@ -170,6 +184,7 @@ int command_run(ToolContext& context, int argc, char** argv) {
       }
       step_index[id] = index;
       ++outstanding[engine];
+      print_numerics_warnings(context.board);
       continue;
     }
 

@@ -12,6 +12,8 @@
   import "DPI-C" function void bridge_counts(output longint datagrams_in, output longint datagrams_out,
                                              output longint controls, output longint usb_bytes);
   import "DPI-C" function void bridge_close();
+  import "DPI-C" function string bridge_frame_fault(input byte unsigned frame[4096], input int frame_length,
+                                                    input byte unsigned payload[2048], input int payload_length);
 
   localparam longint BRIDGE_POLL_PS = 1_000_000;
   localparam int BRIDGE_RX_CLOCK_STOP = 1;
@@ -19,6 +21,9 @@
   localparam int BRIDGE_DROP_NEXT = 3;
   localparam int BRIDGE_FINISH = 4;
   localparam int BRIDGE_STORING = 5;
+  localparam int BRIDGE_SOFT_RESET = 6;
+  localparam int BRIDGE_BOARD_RESET = 7;
+  localparam int BRIDGE_USB_CLOCK_STOP = 8;
 
   int bridge_port;
   int bridge_wall_limit_s = 1800;
@@ -33,6 +38,10 @@
   longint bridge_frames_out;
   longint bridge_rx_clock_until;
   longint bridge_link_until;
+  longint bridge_usb_clock_until;
+  longint bridge_board_reset_until;
+  longint bridge_frames_checked;
+  string bridge_plant_checksum;
   bit bridge_usb_recording;
   int bridge_usb_written;
   int bus_record_file;
@@ -157,6 +166,19 @@
     end
   endtask
 
+  // a planted fault spoils one checksum of the first frame built, which the check must report
+  function automatic void bridge_check_frame(ether_frame frame, input byte unsigned payload[2048], input int length);
+    byte unsigned bytes[4096];
+    string fault;
+    if (bridge_frames_checked == 0 && bridge_plant_checksum == "udp") frame.data[41] ^= 8'h01;
+    if (bridge_frames_checked == 0 && bridge_plant_checksum == "ip") frame.data[25] ^= 8'h01;
+    foreach (frame.data[i]) if (i < 4096) bytes[i] = frame.data[i];
+    fault = bridge_frame_fault(bytes, frame.data.size(), payload, length);
+    bridge_frames_checked++;
+    if (fault != "") tb_error($sformatf("bridge: frame %0d built for a host datagram of %0d bytes: %s",
+                                        bridge_frames_checked, length, fault));
+  endfunction
+
   // host datagrams
   function automatic bit bridge_outage();
     return $time < bridge_rx_clock_until || $time < bridge_link_until;
@@ -177,7 +199,9 @@
       end else if (bridge_outage()) begin
         bridge_outage_dropped++;
       end else begin
-        agent.send_frame(bridge_frame(payload, length));
+        ether_frame frame = bridge_frame(payload, length);
+        bridge_check_frame(frame, payload, length);
+        agent.send_frame(frame);
         bridge_frames_in++;
       end
     end
@@ -214,6 +238,45 @@
     join_none
   endtask
 
+  // one core cycle of the soft reset request, as a CONTROL write gives it
+  task automatic bridge_soft_reset(input int domain);
+`ifndef NETLIST
+    force dut.soft_reset_request = 5'(1 << domain);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    release dut.soft_reset_request;
+`endif
+    tb_note($sformatf("bridge: soft reset of the %s domain", domain_name(RESET_CORE + domain)));
+  endtask
+
+  task automatic bridge_board_reset(input longint duration_ps);
+    if ($time + duration_ps > bridge_board_reset_until) bridge_board_reset_until = $time + duration_ps;
+    reset_button_n = 1'b0;
+    sdram_lose_contents();
+    tb_note($sformatf("bridge: board reset for %0d us, sdram contents lost", duration_ps / 1_000_000));
+    fork
+      begin
+        #(duration_ps);
+        if ($time >= bridge_board_reset_until) reset_button_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  // the drained bytes taken so far are noted, so the host knows where the stream was cut
+  task automatic bridge_usb_clock_stop(input longint duration_ps);
+    if ($time + duration_ps > bridge_usb_clock_until) bridge_usb_clock_until = $time + duration_ps;
+    usb_bridge.stop_clock();
+    bridge_copy_usb();
+    tb_note($sformatf("bridge: usb clock stopped for %0d us after %0d drained bytes", duration_ps / 1_000_000,
+                      usb_bridge.received.size()));
+    fork
+      begin
+        #(duration_ps);
+        if ($time >= bridge_usb_clock_until) usb_bridge.start_clock();
+      end
+    join_none
+  endtask
+
   task automatic bridge_take_controls();
     longint argument;
     int kind;
@@ -224,6 +287,16 @@
         BRIDGE_RX_CLOCK_STOP: bridge_rx_clock_stop(argument * 1_000_000);
         BRIDGE_LINK_DOWN: bridge_link_down(argument * 1_000_000);
         BRIDGE_DROP_NEXT: bridge_drop_next = int'(argument);
+        BRIDGE_BOARD_RESET: bridge_board_reset(argument * 1_000_000);
+        BRIDGE_USB_CLOCK_STOP: bridge_usb_clock_stop(argument * 1_000_000);
+        BRIDGE_SOFT_RESET: begin
+`ifndef NETLIST
+          bridge_soft_reset(int'(argument));
+`else
+          bridge_control_reply("error");
+          continue;
+`endif
+        end
         BRIDGE_STORING: begin
 `ifndef NETLIST
           bridge_control_reply($sformatf("storing %0d %0d %0d %0d", trace_storing, core_cycles, trace_storing_cycle,
@@ -322,6 +395,8 @@
     tb_note($sformatf("bridge: %0d host datagrams (%0d sent as frames, %0d dropped on command, %0d in outages), %0d replies passed on, %0d control requests",
                       datagrams_in, bridge_frames_in, bridge_dropped, bridge_outage_dropped, bridge_frames_out,
                       controls));
+    tb_note($sformatf("bridge: %0d frames built, each with its IPv4 header and UDP checksums checked",
+                      bridge_frames_checked));
     if (bridge_usb_recording) tb_note($sformatf("bridge: %0d drained bytes written", usb_bytes));
     if (bus_record_file != 0) begin
       tb_note($sformatf("bridge: %0d bus record lines", bus_record_lines));
@@ -364,6 +439,11 @@
       return;
     end
     if ($value$plusargs("bridge_wall_s=%d", value)) bridge_wall_limit_s = value;
+    if ($value$plusargs("bridge_plant_checksum=%s", bridge_plant_checksum) &&
+        bridge_plant_checksum != "udp" && bridge_plant_checksum != "ip") begin
+      tb_error({"bridge: +bridge_plant_checksum takes udp or ip, not ", bridge_plant_checksum});
+      return;
+    end
 
     // the pin is ignored as in the ci runs, because the port holds the PHY in reset for 13.1 ms
     if (!$test$plusargs("phy_reset_honoured")) phy.reset_ignored = 1'b1;

@@ -19,8 +19,14 @@ enum control_kind {
   CONTROL_LINK_DOWN = 2,
   CONTROL_DROP_NEXT = 3,
   CONTROL_FINISH = 4,
-  CONTROL_STORING = 5
+  CONTROL_STORING = 5,
+  CONTROL_SOFT_RESET = 6,
+  CONTROL_BOARD_RESET = 7,
+  CONTROL_USB_CLOCK_STOP = 8
 };
+
+// domains in the order of the soft reset bits of CONTROL
+const char* const reset_domains[] = {"core", "sdram", "rx", "tx", "usb"};
 
 struct bridge_state {
   int data_socket = -1;
@@ -79,7 +85,57 @@ bool parse_argument(const char* text, long long* value) {
   return true;
 }
 
+unsigned ones_complement_sum(const unsigned char* data, int length, unsigned sum) {
+  for (int i = 0; i < length; i += 2) sum += unsigned(data[i]) << 8 | (i + 1 < length ? data[i + 1] : 0);
+  while (sum >> 16) sum = (sum & 0xFFFF) + (sum >> 16);
+  return sum;
+}
+
+unsigned get16(const unsigned char* data) { return unsigned(data[0]) << 8 | data[1]; }
+
+std::string frame_fault;
+
 }  // namespace
+
+// the frame built for a host datagram, checked apart from the testbench's own frame builder: the
+// IPv4 header and its checksum, the UDP header, a nonzero UDP checksum over the pseudo-header and an
+// odd last byte padded with zero, the payload, and zero padding up to the minimum frame
+extern "C" const char* bridge_frame_fault(const unsigned char* frame, int frame_length, const unsigned char* payload,
+                                          int payload_length) {
+  char text[160];
+  frame_fault.clear();
+  if (frame_length < 42 + payload_length || frame_length < 60) {
+    std::snprintf(text, sizeof text, "frame of %d bytes for a datagram of %d", frame_length, payload_length);
+    return (frame_fault = text).c_str();
+  }
+  const unsigned char* ip = frame + 14;
+  const unsigned char* udp = frame + 34;
+  unsigned ip_length = get16(ip + 2);
+  unsigned udp_length = get16(udp + 4);
+  if (get16(frame + 12) != 0x0800 || ip[0] != 0x45 || ip[9] != 17 || (get16(ip + 6) & 0x3FFF) != 0 || ip[8] == 0) {
+    std::snprintf(text, sizeof text, "type %04x, IPv4 byte %02x, protocol %u, fragment %04x, time to live %u",
+                  get16(frame + 12), ip[0], ip[9], get16(ip + 6), ip[8]);
+    return (frame_fault = text).c_str();
+  }
+  if (ip_length != 28u + unsigned(payload_length) || udp_length != 8u + unsigned(payload_length)) {
+    std::snprintf(text, sizeof text, "IPv4 length %u, UDP length %u for a datagram of %d", ip_length, udp_length,
+                  payload_length);
+    return (frame_fault = text).c_str();
+  }
+  if (ones_complement_sum(ip, 20, 0) != 0xFFFF) {
+    std::snprintf(text, sizeof text, "IPv4 header checksum %04x wrong", get16(ip + 10));
+    return (frame_fault = text).c_str();
+  }
+  unsigned pseudo = get16(ip + 12) + get16(ip + 14) + get16(ip + 16) + get16(ip + 18) + 17 + udp_length;
+  if (get16(udp + 6) == 0 || ones_complement_sum(udp, int(udp_length), pseudo) != 0xFFFF) {
+    std::snprintf(text, sizeof text, "UDP checksum %04x wrong", get16(udp + 6));
+    return (frame_fault = text).c_str();
+  }
+  if (std::memcmp(udp + 8, payload, size_t(payload_length)) != 0) return (frame_fault = "payload differs").c_str();
+  for (int i = 14 + int(ip_length); i < frame_length; i++)
+    if (frame[i] != 0) return (frame_fault = "nonzero padding").c_str();
+  return "";
+}
 
 extern "C" int bridge_open(int port) {
   bridge.start = std::chrono::steady_clock::now();
@@ -173,7 +229,15 @@ extern "C" int bridge_control(long long time_ps, long long* argument) {
     if (word == "rx_clock_stop") return CONTROL_RX_CLOCK_STOP;
     if (word == "link_down") return CONTROL_LINK_DOWN;
     if (word == "drop_next") return CONTROL_DROP_NEXT;
+    if (word == "board_reset" && *argument > 0) return CONTROL_BOARD_RESET;
+    if (word == "usb_clock_stop" && *argument > 0) return CONTROL_USB_CLOCK_STOP;
   }
+  if (word == "soft_reset")
+    for (long long domain = 0; domain < 5; domain++)
+      if (std::strcmp(rest, reset_domains[domain]) == 0) {
+        *argument = domain;
+        return CONTROL_SOFT_RESET;
+      }
   control_send("error");
   return CONTROL_NONE;
 }

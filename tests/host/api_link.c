@@ -19,7 +19,8 @@ static const function functions[] = {
     (function)attn_steps_outstanding, (function)attn_clock,          (function)attn_trace_status_text,
     (function)attn_trace_group,      (function)attn_trace_field_value, (function)attn_trace_decode,
     (function)attn_trace_decode_file, (function)attn_trace_free,     (function)attn_trace_write_csv,
-    (function)attn_trace_write_vcd,
+    (function)attn_trace_write_vcd,  (function)attn_declare_cache_valid, (function)attn_numerics_rule,
+    (function)attn_numerics_check,   (function)attn_next_numerics_warning,
 };
 
 int main(void) {

@@ -116,6 +116,7 @@ def main():
     parser.add_argument("guide")
     parser.add_argument("--tb", required=True)
     parser.add_argument("--root", required=True)
+    parser.add_argument("--bin", help="folder of attnctl, by default build/host under the root")
     parser.add_argument("--port", type=int, required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--wall-s", type=float, default=900)
@@ -150,7 +151,8 @@ def main():
             continue
         os.symlink(os.path.join(root, entry), link)
     environment = dict(os.environ)
-    environment["PATH"] = os.path.join(root, "build", "host") + os.pathsep + environment["PATH"]
+    programs = os.path.abspath(options.bin) if options.bin else os.path.join(root, "build", "host")
+    environment["PATH"] = programs + os.pathsep + environment["PATH"]
 
     failures = []
     bridge = None

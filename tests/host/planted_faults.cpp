@@ -10,6 +10,8 @@
 #include <utility>
 #include <vector>
 
+#include "../../host/include/attn_host.h"
+
 // faults planted in the library's behaviour at link time (-Wl,--wrap), so that the library's sources
 // stay untouched. Exactly one PLANT_* macro is defined for each faulty build.
 
@@ -68,6 +70,9 @@ void plant(std::vector<uint8_t>& datagram) {
 extern "C" {
 
 int __real_attn_quantize_key(const float* elements, uint8_t* record);
+attn_result __real_attn_numerics_rule(double key_scale_max, double query_max, attn_numerics_settings* settings);
+int __real_attn_numerics_check(int bank, int key_fraction, double key_scale_max, int query_largest,
+                               attn_numerics_warning* warning);
 ssize_t __real_send(int descriptor, const void* buffer, size_t length, int flags);
 ssize_t __real_sendto(int descriptor, const void* buffer, size_t length, int flags, const sockaddr* to,
                       socklen_t to_length);
@@ -81,6 +86,32 @@ int __wrap_attn_quantize_key(const float* elements, uint8_t* record) {
   std::swap(record[34], record[35]);
 #endif
   return result;
+}
+
+attn_result __wrap_attn_numerics_rule(double key_scale_max, double query_max, attn_numerics_settings* settings) {
+  attn_result result = __real_attn_numerics_rule(key_scale_max, query_max, settings);
+#ifdef PLANT_NUMERICS_RULE
+  // the key fraction bounded by 7 * scale alone, without the rotation's growth of sqrt(2)
+  if (result == ATTN_OK && settings->key_fraction < 24 &&
+      7 * key_scale_max * double(1 << (settings->key_fraction + 1)) <= 131071) {
+    ++settings->key_fraction;
+    ++settings->score_shift;
+  }
+#endif
+  return result;
+}
+
+int __wrap_attn_numerics_check(int bank, int key_fraction, double key_scale_max, int query_largest,
+                               attn_numerics_warning* warning) {
+#ifdef PLANT_NUMERICS_WARNING
+  // queries held to half the bound, 8,192 instead of 16,384
+  if (query_largest >= 8192 && query_largest < 16384) {
+    int findings = __real_attn_numerics_check(bank, key_fraction, key_scale_max, 16384, warning);
+    if (warning) warning->query_largest = query_largest;
+    return findings;
+  }
+#endif
+  return __real_attn_numerics_check(bank, key_fraction, key_scale_max, query_largest, warning);
 }
 
 ssize_t __wrap_send(int descriptor, const void* buffer, size_t length, int flags) {

@@ -120,7 +120,7 @@ TEST(open_reads_identity_and_expected_sequence) {
   expect(attn_pages_sequence(session.handle, 0, 2048) == 40, "attn_pages_sequence before any load is 40");
   uint32_t version = 0;
   expect_result(attn_version(session.handle, &version), ATTN_OK, "attn_version");
-  expect(version == 0x00010200, "VERSION read back");
+  expect(version == 0x00010300, "VERSION read back");
   auto records = check::random_records(1, 3);
   expect_result(attn_load_records(session.handle, 5, 1, records.data()), ATTN_OK, "one-key load", session.handle);
   expect_result(attn_load_flush(session.handle), ATTN_OK, "flush", session.handle);
@@ -1089,6 +1089,33 @@ TEST(wall_limit_and_clock_failure) {
       result = attn_read_register(session.handle, 0x0000, &value);
     expect_result(result, ATTN_ERROR_SOCKET, "a clock that fails", session.handle);
   }
+}
+
+TEST(board_reset_under_the_declaration) {
+  check::Session session(false);
+  if (!expect_result(session.open(), ATTN_OK, "open", session.handle)) return;
+  std::vector<uint8_t> records(36 * 32, 0);
+  expect_result(attn_load_records(session.handle, 0, 32, records.data()), ATTN_OK, "load", session.handle);
+  expect_result(attn_load_flush(session.handle), ATTN_OK, "flush", session.handle);
+
+  // the first CONTROL[16] write is lost and the board is reset under it, so the resend declares a
+  // board that has lost its cache
+  int declarations = 0;
+  session.configure([&] {
+    session.board.drop_request = [&](const Words& request) {
+      if (fake::opcode_of(request) != fake::opcode_register_write || request[1] != 0x0008 || !(request[2] & 0x10000))
+        return false;
+      if (declarations++ != 0) return false;
+      session.board.expected = 1;
+      session.board.acknowledged = 0;
+      return true;
+    };
+  });
+  attn_result result = attn_declare_cache_valid(session.handle);
+  expect(declarations == 2, "the declaration was resent once after its lost reply");
+  expect(result == ATTN_ERROR_LOAD, "a declaration whose write crossed a board reset returns ATTN_ERROR_LOAD");
+  expect(std::strstr(attn_last_error(session.handle), "board reset detected") != nullptr,
+         "the declaration reports the board reset");
 }
 
 int main(int argc, char** argv) { return check::run(argc, argv, "host protocol"); }

@@ -273,8 +273,10 @@ static void test_constants(void) {
   check(ATTN_ID_VALUE == 0x5A770001u, "ID value");
   check(ATTN_STEP_SCORED == 1 && ATTN_STEP_QUEUE_FULL == 2 && ATTN_STEP_TIMED_OUT == 4 &&
             ATTN_STEP_BAD_ARGUMENT == 8 && ATTN_STEP_UNCORRECTABLE == 16 && ATTN_STEP_LOAD_CONFLICT == 32 &&
-            ATTN_STEP_CORRECTED == 64,
+            ATTN_STEP_CORRECTED == 64 && ATTN_STEP_BANK_NOT_SET == 128 && ATTN_STEP_CACHE_NOT_LOADED == 256,
         "STEP_RESULT status bits");
+  check(ATTN_STATUS_KEY_CACHE_NOT_VALID == 0x80 && ATTN_CONTROL_KEY_CACHE_VALID == 0x10000,
+        "key cache bits of STATUS and CONTROL");
   check(ATTN_LOAD_STATUS_WRITTEN == 0 && ATTN_LOAD_STATUS_REPEATED == 1 && ATTN_LOAD_STATUS_OUT_OF_ORDER == 2 &&
             ATTN_LOAD_STATUS_MALFORMED == 3,
         "LOAD_ACK status codes");
@@ -282,6 +284,106 @@ static void test_constants(void) {
             ATTN_REGISTER_STATUS_NO_REGISTER == 2 && ATTN_REGISTER_STATUS_PORT_BUSY == 3,
         "register status codes");
   check(ATTN_STATUS_MEMORY_READY == 0x40 && ATTN_STATUS_LINK_UP == 0x20, "STATUS register bits");
+}
+
+// worked by hand: kf is the largest of 0 to 24 with 7 * sqrt(2) * scale * 2^kf <= 131071, qf is
+// floor(log2(32767 / query)), the shift kf + qf + 3 and the multiplier round(log2(e) / 8 * 2^19)
+static void test_numerics_rule(void) {
+  static const struct {
+    double key_scale;
+    double query;
+    int key_fraction;
+    int query_fraction;
+    int shift;
+  } cases[] = {
+      {0.75, 3.2, 14, 13, 30},          {1.0, 1.0, 13, 14, 30},
+      {1e-6, 1e-5, 24, 31, 58},         {10000.0, 32767.0, 0, 0, 3},
+      {10000.0, 40000.0, 0, -1, 2},     {13240.0, 1.0, 0, 14, 17},
+      {0.75, 32767.0 / 16384, 14, 14, 31}, {0.75, 2.0, 14, 13, 30},
+      {4.0, 0.001, 11, 24, 38},
+  };
+  char what[200];
+  for (size_t c = 0; c < sizeof cases / sizeof cases[0]; ++c) {
+    attn_numerics_settings settings;
+    memset(&settings, 0x5A, sizeof settings);
+    attn_result result = attn_numerics_rule(cases[c].key_scale, cases[c].query, &settings);
+    snprintf(what, sizeof what,
+             "numerics rule for key scale %g, query %.17g: result %d, KEY_FRACTION %d, query fraction %d, "
+             "SCORE_MULTIPLIER %d, SCORE_SHIFT %d, expected %d %d 94548 %d",
+             cases[c].key_scale, cases[c].query, (int)result, settings.key_fraction, settings.query_fraction,
+             (int)settings.score_multiplier, settings.score_shift, cases[c].key_fraction, cases[c].query_fraction,
+             cases[c].shift);
+    check(result == ATTN_OK && settings.key_fraction == cases[c].key_fraction &&
+              settings.query_fraction == cases[c].query_fraction && settings.score_multiplier == 94548 &&
+              settings.score_shift == cases[c].shift,
+          what);
+  }
+
+  static const struct {
+    double key_scale;
+    double query;
+  } refused[] = {{0.0, 1.0}, {-1.0, 1.0}, {1.0, 0.0}, {1.0, -2.0}, {NAN, 1.0}, {1.0, NAN},
+                 {INFINITY, 1.0}, {1.0, INFINITY}, {13241.0, 1.0}, {1e-6, 1e-7}, {10000.0, 1e6}};
+  for (size_t c = 0; c < sizeof refused / sizeof refused[0]; ++c) {
+    attn_numerics_settings settings;
+    snprintf(what, sizeof what, "numerics rule refuses key scale %g with query %g", refused[c].key_scale,
+             refused[c].query);
+    check(attn_numerics_rule(refused[c].key_scale, refused[c].query, &settings) == ATTN_ERROR_ARGUMENT, what);
+  }
+  check(attn_numerics_rule(1.0, 1.0, NULL) == ATTN_ERROR_ARGUMENT, "numerics rule refuses NULL settings");
+}
+
+static void test_numerics_check(void) {
+  static const struct {
+    int bank;
+    int key_fraction;
+    double key_scale;
+    int query_largest;
+    int findings;
+    int rule_key_fraction;
+    int bits_below;
+    const char* text;
+  } cases[] = {
+      {0, 10, 0.75, 20000, 1, 14, 0,
+       "bank 0: KEY_FRACTION 10 is below 14, the numerics rule for key scales up to 0.75"},
+      {1, 15, 0.75, 20000, 1, 14, 0,
+       "bank 1: KEY_FRACTION 15 is above 14, the numerics rule for key scales up to 0.75, so rotated keys can "
+       "saturate"},
+      {0, 14, 0.75, 1000, 1, 14, 5,
+       "bank 0: the largest query element is 1000, below 16384, so the queries are scaled 5 bits below the "
+       "numerics rule"},
+      {0, 14, 0.75, 16383, 1, 14, 1,
+       "bank 0: the largest query element is 16383, below 16384, so the queries are scaled 1 bit below the "
+       "numerics rule"},
+      {1, 12, 3.0, 3, 1, 12, 13,
+       "bank 1: the largest query element is 3, below 16384, so the queries are scaled 13 bits below the numerics "
+       "rule"},
+      {1, 10, 0.75, 1000, 2, 14, 5,
+       "bank 1: KEY_FRACTION 10 is below 14, the numerics rule for key scales up to 0.75; bank 1: the largest query "
+       "element is 1000, below 16384, so the queries are scaled 5 bits below the numerics rule"},
+      {0, 14, 0.75, 16384, 0, 14, 0, ""},
+      {0, 14, 0.75, 32768, 0, 14, 0, ""},
+      {0, 3, 0.0, 20000, 0, -1, 0, ""},
+      {0, 14, 0.75, 0, 0, 14, 0, ""},
+      {0, 14, 0.75, -1, 0, 14, 0, ""},
+      {0, 24, 1e-6, 20000, 0, 24, 0, ""},
+  };
+  char what[600];
+  for (size_t c = 0; c < sizeof cases / sizeof cases[0]; ++c) {
+    attn_numerics_warning warning;
+    memset(&warning, 0x5A, sizeof warning);
+    int findings = attn_numerics_check(cases[c].bank, cases[c].key_fraction, cases[c].key_scale,
+                                       cases[c].query_largest, &warning);
+    int good = findings == cases[c].findings && warning.bank == cases[c].bank &&
+               warning.key_fraction == cases[c].key_fraction &&
+               warning.rule_key_fraction == cases[c].rule_key_fraction && warning.key_scale_max == cases[c].key_scale &&
+               warning.query_largest == cases[c].query_largest && warning.query_bits_below == cases[c].bits_below &&
+               strcmp(warning.text, cases[c].text) == 0;
+    snprintf(what, sizeof what, "numerics check case %d: %d findings, rule KEY_FRACTION %d, %d bits below, \"%s\"",
+             (int)c, findings, warning.rule_key_fraction, warning.query_bits_below, warning.text);
+    check(good, what);
+  }
+  check(attn_numerics_check(0, 10, 0.75, 1000, NULL) == 2, "numerics check counts findings without a warning");
 }
 
 int main(void) {
@@ -293,6 +395,8 @@ int main(void) {
   test_cache_layout();
   test_options();
   test_constants();
+  test_numerics_rule();
+  test_numerics_check();
   printf("%s host unit (C): %d checks, %d failed\n", failures ? "FAIL" : "PASS", checks, failures);
   return failures ? 1 : 0;
 }

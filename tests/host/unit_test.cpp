@@ -193,4 +193,132 @@ TEST(null_and_closed_arguments) {
   attn_close(nullptr);
 }
 
+// the rule by its definitions: the largest KEY_FRACTION and query fraction that keep the rotated key and
+// the query element in range, found by stepping up from the smallest
+TEST(numerics_rule_against_a_second_computation) {
+  std::mt19937 random(5);
+  std::uniform_real_distribution<double> exponent(-24.0, 17.0);
+  int mismatches = 0, refusals = 0, cases = 20000;
+  for (int c = 0; c < cases; ++c) {
+    double key_scale = std::exp2(exponent(random) * 0.6);
+    double query = std::exp2(exponent(random));
+    int key_fraction = 0;
+    while (key_fraction < 24 && key_scale * 7 * std::sqrt(2.0) * std::exp2(key_fraction + 1) <= 131071) ++key_fraction;
+    int query_fraction = -64;
+    while (query * std::exp2(query_fraction + 1) <= 32767) ++query_fraction;
+    int shift = key_fraction + query_fraction + 3;
+    bool legal = key_scale * 7 * std::sqrt(2.0) <= 131071 && shift >= 0 && shift <= 63;
+
+    attn_numerics_settings settings{};
+    attn_result result = attn_numerics_rule(key_scale, query, &settings);
+    bool good = legal ? result == ATTN_OK && settings.key_fraction == key_fraction &&
+                            settings.query_fraction == query_fraction && settings.score_shift == shift &&
+                            settings.score_multiplier == 94548
+                      : result == ATTN_ERROR_ARGUMENT;
+    refusals += !legal;
+    if (!good && ++mismatches <= 3)
+      printf("  key scale %.17g query %.17g: library %d %d %d %d %d, expected %d %d %d %d\n", key_scale, query,
+             int(result), settings.key_fraction, settings.query_fraction, int(settings.score_multiplier),
+             settings.score_shift, key_fraction, query_fraction, int(94548), shift);
+  }
+  expect(refusals > 0 && refusals < cases / 2, "numerics rule: " + std::to_string(refusals) + " of " +
+                                                    std::to_string(cases) + " cases outside the settings' ranges");
+  expect(mismatches == 0, "numerics rule: " + std::to_string(mismatches) + " of " + std::to_string(cases) +
+                              " random scales differ from the second computation");
+
+  // the multiplier is the one the model's workloads use, log2(e) / 8 * 2^19 rounded
+  attn_numerics_settings settings{};
+  expect(attn_numerics_rule(1.0, 1.0, &settings) == ATTN_OK &&
+             std::fabs(settings.score_multiplier / std::exp2(19) - std::log2(std::exp(1.0)) / 8) < std::exp2(-20),
+         "numerics rule: SCORE_MULTIPLIER / 2^19 is log2(e) / 8");
+}
+
+// the numbers behind the text: a finding exactly at each side of both bounds
+TEST(numerics_check_bounds) {
+  for (int key_fraction = 0; key_fraction <= 24; ++key_fraction) {
+    // the largest scale for which key_fraction still meets the rule, and a scale just above it
+    double limit = 131071 / (7 * std::sqrt(2.0) * std::exp2(key_fraction));
+    double inside = std::nextafter(limit, 0.0), outside = std::nextafter(limit, 1e9);
+    attn_numerics_warning warning;
+    int findings = attn_numerics_check(0, key_fraction, inside, 20000, &warning);
+    expect(findings == 0 && warning.rule_key_fraction == key_fraction,
+           "numerics check: KEY_FRACTION " + std::to_string(key_fraction) + " at the largest key scale it allows, " +
+               std::to_string(findings) + " findings: " + warning.text);
+    if (key_fraction > 0) {
+      findings = attn_numerics_check(0, key_fraction, outside, 20000, &warning);
+      expect(findings == 1 && warning.rule_key_fraction == key_fraction - 1 && strstr(warning.text, "is above"),
+             "numerics check: KEY_FRACTION " + std::to_string(key_fraction) + " just above its key scale: " +
+                 warning.text);
+    }
+  }
+  for (int largest : {1, 2, 3, 4095, 4096, 8191, 8192, 16383, 16384, 32767, 32768}) {
+    attn_numerics_warning warning;
+    int findings = attn_numerics_check(1, 14, 0.75, largest, &warning);
+    int bits = largest < 16384 ? int(std::floor(std::log2(32767.0 / largest))) : 0;
+    bool scaled_up_fits = largest < 16384 && largest * std::exp2(bits) <= 32767 && largest * std::exp2(bits + 1) > 32767;
+    expect(findings == (largest < 16384) && warning.query_bits_below == bits && (largest >= 16384 || scaled_up_fits),
+           "numerics check: largest query element " + std::to_string(largest) + ", " + std::to_string(findings) +
+               " findings, " + std::to_string(warning.query_bits_below) + " bits below");
+  }
+}
+
+TEST(numerics_warnings_of_a_handle) {
+  check::Session session(false);
+  if (!expect_result(session.open(), ATTN_OK, "numerics: open", session.handle)) return;
+  attn_numerics_warning warning;
+  expect(attn_next_numerics_warning(session.handle, &warning) == 0, "numerics: no warning after open");
+
+  attn_bank_config bank;
+  memset(&bank, 0, sizeof bank);
+  bank.key_fraction = 10;
+  bank.score_multiplier = 94548;
+  bank.score_shift = 26;
+  expect_result(attn_write_bank(session.handle, 0, &bank), ATTN_OK, "numerics: write bank 0", session.handle);
+
+  // page 0 with scales of 0.75 (0x3A00) and page 1 with 3.0 (0x4200), both whole pages
+  std::vector<uint8_t> records(64 * 36, 0x11);
+  for (int key = 0; key < 64; ++key)
+    for (int group = 0; group < 2; ++group) {
+      records[size_t(key) * 36 + 32 + 2 * group] = 0x00;
+      records[size_t(key) * 36 + 33 + 2 * group] = key < 32 ? 0x3A : 0x42;
+    }
+  records[32 * 36 + 35] = 0xC2;
+  expect_result(attn_load_records(session.handle, 0, 64, records.data()), ATTN_OK, "numerics: load", session.handle);
+
+  auto submit = [&](int bank_number, uint32_t base_page, int largest) {
+    attn_step step = check::make_step(0, 0, 32, attn_last_sequence(session.handle), 3);
+    step.bank = bank_number;
+    step.base_page = base_page;
+    for (auto& query : step.queries) query = int16_t(query % largest);
+    step.queries[77] = int16_t(-largest);
+    uint64_t step_id = 0;
+    expect_result(attn_submit_step(session.handle, &step, &step_id), ATTN_OK, "numerics: submit", session.handle);
+  };
+  submit(0, 0, 20000);
+  int kept = attn_next_numerics_warning(session.handle, &warning);
+  expect(kept == 1 && warning.bank == 0 && warning.key_fraction == 10 && warning.rule_key_fraction == 14 &&
+             warning.key_scale_max == 0.75 && warning.query_largest == 20000 &&
+             std::string(warning.text) == "bank 0: KEY_FRACTION 10 is below 14, the numerics rule for key scales up to 0.75",
+         std::string("numerics: the step over page 0 warns with the numbers: ") + (kept ? warning.text : "none"));
+  submit(0, 0, 20000);
+  expect(attn_next_numerics_warning(session.handle, &warning) == 0, "numerics: the same findings warn once");
+
+  // page 1 holds a negative scale of 3.0, which the rule takes by its magnitude
+  submit(0, 1, 1000);
+  kept = attn_next_numerics_warning(session.handle, &warning);
+  expect(kept == 1 && warning.rule_key_fraction == 12 && warning.key_scale_max == 3.0 && warning.query_bits_below == 5 &&
+             std::string(warning.text) ==
+                 "bank 0: KEY_FRACTION 10 is below 12, the numerics rule for key scales up to 3; bank 0: the largest "
+                 "query element is 1000, below 16384, so the queries are scaled 5 bits below the numerics rule",
+         std::string("numerics: the step over page 1 with small queries: ") + (kept ? warning.text : "none"));
+  submit(1, 0, 1000);
+  expect(attn_next_numerics_warning(session.handle, &warning) == 0,
+         "numerics: no check of a bank whose KEY_FRACTION this handle never wrote");
+
+  attn_step_result result;
+  while (attn_steps_outstanding(session.handle) > 0)
+    if (attn_next_result(session.handle, &result) == ATTN_ERROR_TIMEOUT && result.step_id == 0) break;
+  session.no_violations("numerics warnings");
+}
+
 int main(int argc, char** argv) { return check::run(argc, argv, "host unit (C++)"); }

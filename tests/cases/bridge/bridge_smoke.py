@@ -63,10 +63,13 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--expect-id", type=lambda text: int(text, 0), default=0x5A770001)
     parser.add_argument("--wall-s", type=float, default=300.0)
+    parser.add_argument("--plant-checksum", choices=["udp", "ip"])
     arguments = parser.parse_args()
 
     command = [arguments.binary, "+test=bridge", f"+bridge_port={arguments.port}",
                f"+bridge_wall_s={int(arguments.wall_s)}"]
+    if arguments.plant_checksum:
+        command.append(f"+bridge_plant_checksum={arguments.plant_checksum}")
     log = open(arguments.log, "w")
     process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     lines = []
@@ -99,6 +102,11 @@ def main():
             raise Failure(f"simulated time did not advance: {first} then {second} ps")
         print(f"bridge-smoke: time {first} ps, {second} ps after 0.5 s of wall time")
 
+        # the first frame built carries the planted checksum: the device drops it, and the bridge's
+        # own check must report it
+        if arguments.plant_checksum and read_register(data, clock, ID, 9) is not None:
+            raise Failure(f"a request with a planted {arguments.plant_checksum} checksum was answered")
+
         reply = control(clock, "bogus")
         if reply != "error":
             raise Failure(f"unknown control request answered '{reply}'")
@@ -121,6 +129,17 @@ def main():
             raise Failure("finish not acknowledged")
         process.wait(timeout=arguments.wall_s)
         reader.join(timeout=10)
+        built = next((int(m.group(1)) for l in lines for m in [re.search(r"bridge: (\d+) frames built, each with", l)] if m), 0)
+        if built != (3 if arguments.plant_checksum else 2):
+            raise Failure(f"{built} frames built and checked, one for each datagram not dropped on command")
+        if arguments.plant_checksum:
+            verdict = next((l for l in lines if l.startswith("FAIL bridge")), "")
+            wanted = "UDP checksum" if arguments.plant_checksum == "udp" else "IPv4 header checksum"
+            if "PASS bridge" in lines or not re.search(rf"1 errors, first: bridge: frame 1 .*{wanted} [0-9a-f]{{4}} wrong",
+                                                       verdict):
+                raise Failure(f"the planted {wanted} fault was not caught alone: '{verdict}'")
+            print(f"PASS bridge-smoke: the planted {wanted} fault is caught ({verdict})")
+            return 0
         if process.returncode != 0:
             raise Failure(f"testbench exit status {process.returncode}")
         if "PASS bridge" not in lines:
