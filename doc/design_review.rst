@@ -468,3 +468,164 @@ model that takes a byte when WR# and TXE# are low at an edge.
      - low
      - The chapter gives the insertion range that each line tolerates.
      - the budget in :doc:`trace`
+
+Release 1.5 review
+------------------
+
+The changes of release 1.5 (drain completion, the decided trace timing, bank-set and key-cache
+rejection, the registered choice of the next rotation constant, the edges of the memory path and the
+host library's reset handling) were reviewed after their tests passed, against the chapters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Release 1.4 let TRACE_STATUS bit 6 fall while up to six bytes wait in the FIFO's output register
+       and the writer (rows W1 and W2). A usb reset, an abandon or a second drain in that window loses or
+       cuts them.
+     - medium
+     - Fixed. The writer sets ``delivered`` at the fourth CLKOUT edge after the chip takes the byte
+       marked last and clears it at every acknowledge. The level crosses through the handshake's
+       ``sync_bit``, and state 6 goes idle only on an empty FIFO and the level. A usb reset before the
+       core sees the level restarts the drain, so the host then receives a second whole copy, as the
+       chapter states.
+     - ``trace_drain_usb_reset_after``, ``trace_drain_second_at_once``, ``trace_drain_txe_end`` (all fail
+       on c0b1167), ``make trace-test``
+   * - D2
+     - An abandon (bit 4 or a new arm) in each drain state. From states 5 and 6 the drain runs the
+       handshake again, from 1 to 4 it finishes the one it is in, and with a fresh usb side it skips the
+       acknowledge. With CLKOUT running and the usb side leaving reset just as the abandon clears the
+       core end, the writer can raise its acknowledge after the abandon has gone idle, and a drain
+       pending from the same write (0x118) then starts at once.
+     - low
+     - No change needed. The pending drain's state 1 sees the late acknowledge and waits for it to fall.
+       A variant of the trace unit bench built by hand at (this change), not in CI, released the usb
+       reset from 8 core cycles before to 16 after a 0x118 write. Twice the abandon ended with the writer
+       still acknowledging, and every one of the 25 drains that followed was received whole. The same
+       variant pulsed the usb reset 0 to 30 core cycles after a drain write, through every handshake
+       state and into sending, and each of the 31 drains ended with a whole copy. With the pending drain
+       removed the first sweep failed at all 25 offsets, and with the restart from state 5 removed the
+       second failed at 15 of 31.
+     - ``trace_drain_abandon``, ``make trace-test`` (abandon cases); both sweeps are not in CI
+   * - D3
+     - A core reset in mid-drain let the USB side send up to 38 more bytes from the FIFO and the writer
+       in release 1.4.
+     - low
+     - Fixed. ``link_request`` resets to 1, so the writer acknowledges and clears its ring while the core
+       is held, and the drain leaves reset in state 2 with the abandon set. At most five CLKOUT edges
+       take bytes after the reset asserts, and bit 6 falls 11 cycles after the reset ends.
+     - ``trace_drain_core_reset``, ``make trace-test`` (core reset)
+   * - D4
+     - A stop acted on its pulse, a cycle after the write, and so on a different sample from the software
+       trigger. Delayed by a flop, it is clocked one cycle later than the other command pulses.
+     - low
+     - Fixed. ``stop_now`` delays the stop, and ``clock_request`` covers the two cycles after a register
+       access, so the flop is cleared before the clock stops. A stop left set by a gated clock would be
+       cleared at the next clocked edge, before an arm pulse can meet it. The stop written with the
+       software trigger wins.
+     - ``trace_drain_control_timing``, ``make trace-test`` (control timing)
+   * - D5
+     - The choice of the next constant now lags the pending bits by two cycles. A write in cycle t
+       shows in the quarter bits only from t + 2, so a prepare in t + 1 could start on a bank with a
+       stale constant. A read of a bit that the previous read cleared would compute a constant twice.
+     - medium
+     - Fixed. ``bank_written`` holds ``bank_waiting`` in t + 1, the in-flight count covers the read to
+       the table write, and reads are 26 cycles apart, so a read never meets a cleared bit. A simulation
+       assertion reports a read without its pending bit. The direct load of a written increment into the
+       CORDIC is removed, so every constant goes through the same choice, which prefers the bank of the
+       last offered step.
+     - ``make unit-angle`` (173,199 checks at (this change)), ``constants_first_cycle``
+   * - D6
+     - A step on a bank whose increments were never written after a core reset was scored with undefined
+       constants (README known issue 14).
+     - medium
+     - Fixed. The command processor counts the 32 increment writes that reach the bus, so a write
+       refused with status 1 does not count. Rejection order is bad argument (bit 3), bank not set
+       (bit 7), queue full (bit 1), key cache not valid (bit 8), and the host library gives the text of
+       each.
+     - ``constants_unset_bank``, ``make host-software-unit-test``
+   * - D7
+     - A step accepted in the cycle in which STATUS[7] clears, and a board reset while a write of
+       CONTROL[16] is inside the device.
+     - low
+     - No change needed. The flag clears two cycles after the write's bus cycle, and the command
+       processor executes one request a frame, so the next step is checked at least 15 cycles later. The
+       board reset clears the write's pulse and sets the flag in the same instant.
+     - ``board_reset_cache``
+   * - D8
+     - A board reset while ``attn_declare_cache_valid`` waits for the reply of its CONTROL write. The
+       library retries the write (5 retries of 0.2 s by default), the retry reaches the reset board at its
+       reset addresses, and STATUS[7] clears over lost SDRAM contents. The next step fails with bit 7,
+       the handle reports a board reset, and the recovery of :doc:`host_software` reads
+       ``key_cache_valid`` 1, recovers as after a core reset and scores the steps over the lost
+       contents without an error.
+     - high
+     - Fixed. ``attn_declare_cache_valid`` sends STATUS after its write and returns ``ATTN_ERROR_LOAD``
+       with the detection text when the sequences show a reset, and the recovery then loads the whole
+       cache whatever ``key_cache_valid`` reads. A reset after that STATUS reply sets the flag again. A
+       copy of the write delayed in the network past a later reset is not covered.
+     - host protocol test ``board_reset_under_the_declaration`` (the first CONTROL[16] write lost and the
+       board's sequences reset under it), which fails on the library without the STATUS check
+   * - D9
+     - A loss of PLL B lock longer than 5 ms, or of the board oscillator, stops refresh without a board
+       reset. STATUS[7] stays clear and steps are scored over SDRAM contents that may be lost.
+     - medium
+     - Fixed. A loss of PLL B lock asserts ``core_cache_rst_n`` as the board reset does, so STATUS[7] is
+       set whatever the length of the loss and the host reloads after it. An oscillator loss takes PLL B
+       lock too. A loss of PLL A lock alone keeps sdram_clk and the refresh, so it leaves the flag.
+     - top-level test ``board_reset_cache`` (PLL B lock dropped for 2 us)
+   * - D10
+     - An illegal count or first slot that reaches the page DMA would write past its page or leave the
+       controller waiting for words.
+     - low
+     - Fixed. The DMA takes the 9 x count words and drops the load whole, none for a count of 0, with no
+       write event and no completion. The command processor still rejects these fields first with
+       LOAD_ACK status 3.
+     - ``make mem-path-test`` (command fields)
+   * - D11
+     - A LOAD_EXPECTED write while a load is in flight moved ``written_sequence`` under the load.
+     - medium
+     - Fixed. The write is refused with status 3 from the cycle in which the memory path takes a load
+       to the cycle in which its write is reported done, and while either engine holds a step. The check
+       is made at the REG_WRITE's execution, and loads and steps come from the same command processor,
+       so neither can enter the window before the bus write.
+     - ``load_expected_in_flight``, ``make mem-path-test``
+   * - D12
+     - The SDRAM controller's issue-bank select was rewritten as three named bank fields to recover
+       ``sdram_clk`` timing. An issue that named the wrong bank would open, close or time the wrong bank.
+     - medium
+     - Checked. Each case keeps the bank that the select gave it, the current bank for READ and WRITE,
+       and BA follows the same fields. ``make equiv-check`` proves the controller equal to its unchanged
+       reference, 615 points proven and none unproven at (this change), and its planted fault is caught.
+     - ``make equiv-check``, ``make mem-path-test``, ``make mem-path-sweep``
+   * - D13
+     - STATUS[7] must survive the soft and lock resets and be set by the board reset alone, and at
+       configuration.
+     - low
+     - Fixed. ``core_cache_rst_n`` is synchronized from ``reset_button_n`` only, and the flop's reset
+       value of 1 is its configuration value (not checked on a board). A CONTROL write with bit 16 and
+       bits 1 and 0 clear disables both engines, so the chapter and the library write the enables back.
+     - ``board_reset_cache``
+   * - D14
+     - The host library learned of a reset only from the sequences, which cannot show a core reset
+       while nothing was acknowledged since sequence 1, so the steps after it ran with the bank registers
+       at their reset values.
+     - low
+     - Fixed as far as the sequences allow. The handle takes its own write of the core reset bit as a
+       reset, and a step rejected with bit 7 or 8 on a bank or cache that the handle set proves one, so
+       such a reset now shows at the next step.
+     - ``make host-software-edge-test``, ``make host-software-unit-test``
+   * - D15
+     - The numerics warning keeps the largest key scale of each page. A partial reload with smaller
+       scales leaves the larger one, so the rule's KEY_FRACTION comes out lower and a correct setting is
+       reported as above the rule.
+     - low
+     - Not fixed: known issue. The chapter states that a page's scale grows until the whole page is
+       loaded again. The step is sent whatever the outcome.
+     - ``make host-software-unit-test``

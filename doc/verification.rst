@@ -68,8 +68,8 @@ comes from the PHY and drifts against them.
      - from the PHY model, with offset and wander
 
 ``reset_button_n`` is high for 1 ps and then held low until 1 us, so that every asynchronously asserted reset
-sees an edge before the first clock. ``pll_locked`` rises at 3 us (``+pll_lock_us``). ``trigger_in`` is tied
-low. The MDIO line has a pull-up, and the testbench fails on any cycle in which both ends drive it.
+sees an edge before the first clock. ``pll_locked`` rises at 3 us (``+pll_lock_us``). ``trigger_in`` is low
+except where a trace test pulses it. The MDIO line has a pull-up, and the testbench fails on any cycle in which both ends drive it.
 
 The SDRAM traces delay the forwarded clock by 450 ps and commands, addresses, DQM and data each way by 500 ps.
 The device's own pads add 3.5 ns on the way out and 0.9 ns on the way in, the assumed figures of the memory
@@ -237,13 +237,27 @@ header and every entry, with its timestamp, wrap count and entry type. The drain
 and TRACE_STATUS and TRACE_CAPTURE must agree with them. Every drain runs with TXE# throttled, must show
 TXE# rising in mid-burst at least three times and ends with SIWU# low for three CLKOUT cycles.
 
-The specification starts the timestamp 8 cycles after the arm write without saying whether the write's own
-cycle counts, so the model accepts timestamp zero on the eighth or the ninth cycle after it, and the first
-capture with samples fixes the choice for the rest of the test. It is the eighth at
-75470f2. A pin event is placed two cycles after the pin rises, and a software trigger or a stop one cycle
-after its write. The tests pulse a pin, fire or stop only while the selected group is quiet, so that the
-latitude the specification leaves there cannot change the capture. ``+trace_wrong_count`` makes the model
-use a second-step count one above the one written, a planted fault for the trigger checks.
+The model places timestamp zero on the eighth cycle after the arm write's own cycle, as :doc:`trace`
+specifies. It places a pin event two cycles after the pin rises and a software trigger or a stop one cycle
+after its write, which is one cycle later than the chapter for the trigger and the stop and one cycle
+early for a pin that rises 5 ns after an edge. The tests of ``tests_trace.svh`` pulse a pin, fire or stop
+only while the selected group is quiet, so these offsets cannot change their captures, and the
+``trace_drain_*`` tests below check the latencies exactly. ``+trace_wrong_count`` makes the model use a
+second-step count one above the one written, a planted fault for the trigger checks.
+
+The ``trace_drain_*`` tests place their TRACE_CONTROL, CONTROL and register reads in chosen core cycles
+by forcing the register bus at the top of the subsystem for one cycle each, while the host port is idle
+and ignores the responses, because a request sent over Ethernet cannot be placed to a cycle. They check
+the decided figures of :doc:`trace` exactly: the model's timestamp zero is fixed at the eighth cycle after
+the arm write's own cycle (``+trace_arming_nine`` moves it to the ninth, a planted fault), and a software
+trigger and a stop act on the sample of their write's cycle. A monitor on every ``core_clk`` edge records
+the bytes that the FT232H model has taken when TRACE_STATUS bit 6 falls. The cut streams of an abandon or
+a core reset are compared byte by byte, and ``attnctl trace decode`` is not run on them. The wrap count
+saturates only after 2^32 wraps of 32,768 cycles, about 41 days at 40 MHz, so its saturation is tested in
+the trace unit's bench. On this change the seven tests pass with seeds 1 to 3 (``make tb-top-test
+TEST=<name>``), and a TRACE_STATUS read sees bit 6 low from cycle w + 14 after an abandon write, w + 7
+with the usb side in reset, and 11 cycles after a core reset ends. Built against the RTL of release 1.4
+(c0b1167) every one of them fails.
 
 With the trace tests, the CI list covers 98.9% of the trace unit's 375 line coverage points and 99.0% of
 the 2,891 under ``rtl/`` (``make tb-coverage`` in the release run of e859218). The four trace points left are the stop during
@@ -300,6 +314,27 @@ zero after power-up, one per page fetched.
    * - ``bank_write``
      - Writes to a bank used by a running or a queued step are refused, in both pairings and on both
        engines, and the steps score with the old bank. LOAD_EXPECTED is refused while a step is queued
+     - R2
+   * - ``constants_unset_bank``
+     - Steps on both banks and both engines before any increment is written, with 31 of bank 0's 32
+       increments written (one of them twice), behind a full queue and after a core reset are answered
+       with status 0x80 alone and the words of a rejected step, and none reaches an engine. A bad argument
+       on an unset bank gets 0x08. Once the last increment is written the bank scores bit-exact while the
+       other bank is still refused, and after the core reset PAIRING and KEY_FRACTION read their reset
+       values
+     - R2, resets
+   * - ``constants_first_cycle``
+     - All 32 increments of bank 0 replaced by different values, with the last write and a step on the bank
+       in consecutive frames, so that ``step_valid`` follows the write by at most 639 core cycles. The port
+       takes one request a frame and hands a step over after its 256 query words. Only with both frames
+       waiting in the receive FIFO behind a held request would the gap shrink, to about 280 cycles, and the
+       test does not arrange that, so the first cycle after the write is not reached. The step scores
+       bit-exact with the new increments and waits at most 1,097 cycles from ``step_valid`` to its prepare
+       handshake, also with both banks rewritten and the engine's last step on the other bank. It is counted
+       in ENGINE_STATUS_0 while it waits, and a STEP_TIMEOUT of 200 cycles does not reject it. A step on
+       bank 1 of the other engine, handed over while bank 0 still waits, takes the same 2 cycles as a step
+       with nothing to compute. At this change, ``make tb-top-test TEST=constants_first_cycle`` with
+       seeds 1 to 3 measured a gap of 620 or 621 cycles and waits of 518 and 844 cycles
      - R2
    * - ``ecc_errors``
      - Double-bit errors in the last word of one step and the first word of the next flag only the step that
@@ -358,6 +393,47 @@ zero after power-up, one per page fetched.
        released, every cut stream is a prefix of the capture, and the last restart sends the whole
        capture from its header with nothing before it
      - requirements, resets
+   * - ``trace_drain_usb_reset_after``
+     - TXE# rises for 24 edges at the fourth last byte of a 2,718-byte drain, and a CONTROL write that
+       resets the usb domain lands in the first core cycle in which a TRACE_STATUS read shows bit 6 low.
+       Bit 6 falls with all 2,718 bytes taken, and the chip has received the whole drain and nothing after it
+     - trace, resets
+   * - ``trace_drain_second_at_once``
+     - The same end of a drain, with a drain write in the first cycle after completion. Both drains arrive
+       whole and in order, each followed by its SIWU# strobe, and bit 6 falls after the last byte of each
+     - trace
+   * - ``trace_drain_txe_end``
+     - TXE# held high while the last three bytes, and in a second drain the last byte, wait. A TRACE_STATUS
+       read shows bit 6 high, bit 6 stays high in every core cycle until TXE# falls and the chip takes the
+       last byte, and the bytes and the SIWU# strobe are whole
+     - trace
+   * - ``trace_drain_control_timing``
+     - Captures of group 7 while a register request is driven onto the bus in every cycle, each tagged by
+       its write data, with the TRACE_CONTROL writes among them. The first entry is the request of the arm
+       write's cycle plus 8, at timestamp 0. A software trigger at arm + 20 and a stop at arm + 30 give 22
+       entries with trigger index 12. A trigger in the arming cycles or with the arm takes the first stored
+       sample, a stop at arm + 4 or arm + 8 leaves an empty capture and one at arm + 9 a single entry, and a
+       stop written together with the trigger leaves the capture stopped and not triggered
+     - trace
+   * - ``trace_drain_pin_event``
+     - ``trigger_in[0]`` selected in the second step, after a pulse on the unselected ``trigger_in[1]``, with
+       the pins rising 5 ns and 20 ns after a ``core_clk`` edge while requests fill every cycle. The trigger
+       entry is the sample of the third rising edge after the pin rises
+     - trace
+   * - ``trace_drain_abandon``
+     - A drain abandoned through TRACE_CONTROL bit 4 in cycle w with TXE# held high sends nothing once
+       TXE# falls, and one abandoned while sending has no byte taken after the fifth CLKOUT edge that
+       follows the end of cycle w + 1. In both, a TRACE_STATUS read shows bit 6 low by cycle w + 20 and no
+       SIWU# strobe follows. Bit 3 written with bit 4 starts a whole drain after the abandon. With CLKOUT
+       stopped and the usb side in reset, bit 6 is low by cycle w + 10 and nothing is sent once CLKOUT is
+       back. Every cut stream is a prefix of the drain, and the drain after them is whole
+     - trace
+   * - ``trace_drain_core_reset``
+     - A core reset written in mid-drain. No byte is taken after the fifth CLKOUT edge after the reset
+       asserts, and the cut stream is a prefix of the drain. A TRACE_STATUS read in the first cycle after
+       the reset shows the abandon (bits 6 and 11, drain state 2 to 4), and bit 6 is low within 20 cycles. A
+       capture after it drains whole as capture 1
+     - trace, resets
    * - ``reset_core``, ``reset_sdram``, ``reset_rx``, ``reset_tx``, ``reset_usb``
      - The domain reset alone in mid-traffic, first through CONTROL and then through its PLL lock or clock.
        Work in flight survives every reset but the core's, keys loaded before it are still in the SDRAM, and
@@ -444,7 +520,7 @@ zero after power-up, one per page fetched.
        completed two steps
      - masking, M4
    * - ``mask_version``
-     - VERSION reads 0x0001_0200
+     - VERSION reads 0x0001_0300
      - masking
    * - ``mask_uncorrectable``
      - A double-bit error in a masked key sets status bit 4 and is counted, while the maxima, sums and window
@@ -474,6 +550,20 @@ zero after power-up, one per page fetched.
        never acknowledged, LOAD_EXPECTED returns to LOAD_ACKNOWLEDGED + 1, and the load sent again must
        be written and scored by a step over it and two earlier pages
      - requirements, resets
+   * - ``load_expected_in_flight``
+     - A LOAD_EXPECTED write right behind four full-page loads, and one while a step waits for its load,
+       are refused with status 3 and change neither LOAD_EXPECTED nor LOAD_ACKNOWLEDGED. The loads are
+       acknowledged with status 0 and the held step scores. With nothing in flight the write is taken,
+       and a step over loads from both sides of it scores
+     - memory path, interface
+   * - ``board_reset_cache``
+     - ``reset_button_n`` is pressed after two pages are loaded and before their step. The SDRAM model
+       loses its contents and expects its initialisation again. STATUS[7] is set and survives a soft core
+       reset, and steps are rejected with status 0x100 alone (0x08 for a bad argument) and reach no
+       engine, also after the pages are loaded again, until CONTROL[16] is written. Of two steps sent
+       just before and just after that write, the first is rejected and the second scores. Steps over
+       the reloaded pages then score, and a soft sdram reset leaves STATUS[7] clear
+     - interface, resets
 
 Every test waits for the PHY to leave reset before its first ARP request, and after the ARP reply for
 STATUS[6] (memory ready) before its first load, as host software must. The CI list runs the smoke test
@@ -680,8 +770,10 @@ The host library (``libattnhost.a``) and ``attnctl`` are tested from their speci
        range, below the smallest subnormal, saturation at 65504, half-way elements of both signs,
        negative maximum, outlier channel), the record bytes of the key record table, non-finite
        elements refused, dequantization by the numerics decode rule, query conversion and the cache
-       layout, all in C (``unit_c.c``); 20,000 random keys against a second implementation of the
-       rule, the argument checks of ``attn_submit_step`` (13 bad fields refused without a packet, 10
+       layout, the numerics rule (9 settings and 12 refusals) and its warning texts worked by hand, all in
+       C (``unit_c.c``); 20,000 random keys against a second implementation of the
+       rule, 20,000 random key and query scales against the rule's definition, the warning at both sides
+       of each bound, the warnings that ``attn_submit_step`` keeps, the argument checks of ``attn_submit_step`` (13 bad fields refused without a packet, 10
        boundary steps accepted) in C++ (``unit_test.cpp``); the key, workload and results files
        written from their tables (float and record keys, a replaced entry, an origin near 2^32) and read
        by ``attnctl load``, ``run`` and ``compare`` against the fake board, the files of ``attnctl
@@ -707,6 +799,24 @@ The host library (``libattnhost.a``) and ``attnctl`` are tested from their speci
        again with the scale byte-order fault; loads cut by ``rx_clock_stop`` and by ``link_down`` after
        their fifth load, with every datagram recorded by a relay; a capture of the engine 0 key stream
        set, armed and drained with ``attnctl trace``, decoded, and matched to the bus record
+   * - ``host-software-edge-test``
+     - CI
+     - six bridge runs and two smoke runs, four at a time (``cosim_reset_test.py``, with
+       ``cosim_driver.cpp`` running scripts of library calls and bridge control requests). A core
+       reset after the sixth of 16 loads and under four held steps, and an sdram reset after the sixth
+       load and under four held steps, each checked against the rule of :doc:`host_software` (Resets
+       and recovery): what each call returns, the loads sent again after the old handle's
+       acknowledged one, the resend seen by a relay, and every later step compared with the model. A
+       board reset between steps: bit 7 on the old handle, STATUS[7] on the new one, bit 8 before the
+       reload and again before ``attn_declare_cache_valid``, then every step compared with the model.
+       A step of 4,096 keys with a load after its dependency to page 120, which it has not read (bit
+       5, new keys), and to page 2, which it has (old keys), a step depending on those loads and a
+       step sent ahead of its own dependency, each compared with the model on the keys that the
+       ordering table of :doc:`interface` names, and required to differ from the keys before the
+       rewrite. A drain across ``link_down``, whole and equal to the bus record; a drain cut by
+       ``usb_clock_stop``, decoded with ``--resync`` to the whole entries before the stop, followed by
+       its repeat from the header; the first drain cut at 10, 18, 149, 378 and 5,417 bytes. The
+       bridge's frame check on every frame built
    * - ``host-software-guide-test``
      - CI
      - every ``$`` command of the console blocks of :doc:`user_guide`, in order, against one bridge run
@@ -736,7 +846,9 @@ Each check was seen to fail on a bad input:
      - Planted input
    * - unit tests
      - the library linked with both scales of every record byte-swapped (``--wrap``), every run of the
-       target; the C quantizer cases fail
+       target; the C quantizer cases fail. The numerics rule without the rotation's ``sqrt(2)``, and the
+       query warning at 8,192 instead of 16,384, each linked to both the C and the C++ tests; more
+       numerics checks fail than with the library as built
    * - protocol cases
      - the library linked with the two query elements of each word swapped, and with every load after
        the second sent one sequence late, every run of the target; more cases fail than with the
@@ -750,6 +862,20 @@ Each check was seen to fail on a bad input:
      - ``cosim_test.py selftest``: a resume one load late, an acknowledged load sent again, a load
        never acknowledged, a trace one cycle off or with a flipped bit, 16.01 cycles a key, idle
        cycles, 350.2 MB/s and a missing ``RATE`` line
+   * - resets under the library
+     - ``cosim_driver`` linked with every load after the second sent one sequence late, every run of
+       ``host-software-edge-test``; the sdram run must fail. By hand, once each: the core run without
+       the banks written again (steps rejected with bit 7, six checks fail), the board run without
+       ``attn_declare_cache_valid`` (bit 8 stays, three checks fail) and without the reload (the
+       scores of the lost SDRAM contents differ from the model)
+   * - frame check of the bridge
+     - the UDP checksum and, in a second run, the IPv4 header checksum of the first frame built spoiled
+       (``+bridge_plant_checksum``), every run; each run must end with that check's error and no other
+   * - rewritten pages
+     - every run: each step compared with the keys before the rewrite must fail
+   * - cut drains
+     - every run: the cut check on a stream one byte shorter than it expects, and the usb-cut drain
+       expected one entry longer, must fail
    * - guide extraction and matching
      - ``guide_test.py selftest``: continuation lines, address substitution, a changed output line
    * - file formats
@@ -761,11 +887,11 @@ Each check was seen to fail on a bad input:
 A missing binary, a program that does not link, a bridge that does not print ``BRIDGE READY`` and a
 time-out each fail the target.
 
-Not covered: the library against a board, the UDP checksum and frames that the bridge builds, two
-processes on one board, more than one load window size in co-simulation, a core or sdram reset of
-the device under the library (the fake board covers the library's side), ``attnctl trace`` options
-other than the group, pre-trigger and post-trigger counts, sequence and comparator A, cut drains
-(the bridge has no usb reset), and the beside-load of the release run rewriting pages that steps read.
+Not covered: the library against a board, two processes on one board, more than one load window size
+in co-simulation, a core reset through a CONTROL write of the handle, resets of the rx, tx and usb
+domains under the library, a board reset in mid-load or mid-step, ``attnctl trace`` options other
+than the group, pre-trigger and post-trigger counts, sequence and comparator A, a capture file cut by
+``attn_capture`` itself, and the beside-load of the release run rewriting pages that steps read.
 
 Planted faults
 --------------
@@ -782,10 +908,9 @@ not build is an error and not a catch. The top-level runs stop at the first fail
 Not covered
 -----------
 
-- The trace tests reach the probe ports and the usb domain reset by their hierarchical names, so they fail
-  on the synthesized netlist. A core reset in mid-drain, a stop within the 8 arming cycles (register frames
-  arrive further apart), ``trigger_in[0]`` as a selected event and a wrap count near saturation are not
-  reached at the top level. The trace unit's own bench covers the core reset and both trigger pins.
+- The trace tests reach the probe ports, the register bus and the usb domain reset by their hierarchical
+  names, so they fail on the synthesized netlist. A wrap count near saturation is not reached at the top
+  level.
 - The PHY reset pin is ignored in most CI runs, so the 13.1 ms PHY reset after a core reset is not waited for
   there.
 - RGMII skew is checked only against the behavioural pad views, which capture any data that is stable at the
