@@ -254,7 +254,7 @@ by the host port.
 The unit bench (``make unit-angle``) measures the bank wait of every offer against 862 cycles plus the
 skipped reads. Its longest case offers a step in the first cycle after its bank's 32 increments were
 written one a cycle, while a constant of the other bank is read in that cycle, and waits 861 cycles
-(working tree of this change). It also checks that every increment write is followed by the table write
+(at 01a2a88). It also checks that every increment write is followed by the table write
 of the constant of the entry's last written value before the bank stops waiting, and that nothing is
 computed after a reset until a write.
 
@@ -385,7 +385,7 @@ Resources and timing
 
 The generator was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed out of
 context on the LFE5U-85F-7BG554C with a 53.3 MHz constraint (``make angle-ooc``). The column Result is
-the run on the working tree of this change, with the choice of the next constant in two register stages.
+the run at 01a2a88, with the choice of the next constant in two register stages.
 The column Release 1.4 is the run of the release 1.4 record at c0b1167, whose choice scanned the 64
 pending bits in one cycle and whose writes could load the CORDIC directly. The column Unrolled gives the
 earlier form of the generator, whose unrolled 26-stage CORDIC computed the 32 constants in every prepare

@@ -505,7 +505,7 @@ host library's reset handling) were reviewed after their tests passed, against t
        pending from the same write (0x118) then starts at once.
      - low
      - No change needed. The pending drain's state 1 sees the late acknowledge and waits for it to fall.
-       A variant of the trace unit bench built by hand at (this change), not in CI, released the usb
+       A variant of the trace unit bench built by hand at 01a2a88, not in CI, released the usb
        reset from 8 core cycles before to 16 after a 0x118 write. Twice the abandon ended with the writer
        still acknowledging, and every one of the 25 drains that followed was received whole. The same
        variant pulsed the usb reset 0 to 30 core cycles after a drain write, through every handshake
@@ -540,7 +540,7 @@ host library's reset handling) were reviewed after their tests passed, against t
        assertion reports a read without its pending bit. The direct load of a written increment into the
        CORDIC is removed, so every constant goes through the same choice, which prefers the bank of the
        last offered step.
-     - ``make unit-angle`` (173,199 checks at (this change)), ``constants_first_cycle``
+     - ``make unit-angle`` (173,199 checks at 01a2a88), ``constants_first_cycle``
    * - D6
      - A step on a bank whose increments were never written after a core reset was scored with undefined
        constants (README known issue 14).
@@ -602,7 +602,7 @@ host library's reset handling) were reviewed after their tests passed, against t
      - medium
      - Checked. Each case keeps the bank that the select gave it, the current bank for READ and WRITE,
        and BA follows the same fields. ``make equiv-check`` proves the controller equal to its unchanged
-       reference, 615 points proven and none unproven at (this change), and its planted fault is caught.
+       reference, 615 points proven and none unproven at 01a2a88, and its planted fault is caught.
      - ``make equiv-check``, ``make mem-path-test``, ``make mem-path-sweep``
    * - D13
      - STATUS[7] must survive the soft and lock resets and be set by the board reset alone, and at

@@ -565,7 +565,7 @@ default seed then reaches 111.86 MHz on ``core_clk`` and 173.61 MHz on ``sdram_c
 write pointer with the read pointer a depth ahead instead of subtracting for full, and the read sides
 on ``sdram_clk`` register their empty test and take the block RAM output register.
 
-The checks of the load command fields (this change) add 4 CCU2C and one flip-flop on ``core_clk``, and
+The checks of the load command fields (01a2a88) add 4 CCU2C and one flip-flop on ``core_clk``, and
 placement moved with them. On the default seed ``sdram_clk`` then missed at 158.96 MHz, on a 6.29 ns
 path of six LUTs from a bank bit of the staged command through the issue bank select into a bank's
 closing flag. The controller now names the bank of each issue by its own field (the precharge bank, the
@@ -619,7 +619,7 @@ own:
   take the value at once and the load's own sequence when the load is written.
 * A core reset during a running page read. A soft core reset from the host port lands at a cycle that
   the host cannot choose, so the bench asserts ``core_rst_n`` while the SDRAM streams one page and the
-  page store holds part of another (21 of 36 READs and 41 of 144 words at (this change)). The running
+  page store holds part of another (21 of 36 READs and 41 of 144 words at 01a2a88). The running
   page must still receive all its READs, no page-store write may follow until a new fetch, and the
   ring slots restart at 0.
 * A full command FIFO. The ports never commit more than 12 commands, so the FIFO cannot fill, and the
@@ -632,7 +632,7 @@ own:
 
 The loss of the SDRAM contents after a board reset and a LOAD_EXPECTED write from the host port are
 tested at the top level (``board_reset_cache`` and ``load_expected_in_flight``, :doc:`verification`). At
-(this change) the bench made 4,120,775 checks and passed.
+01a2a88 the bench made 4,120,775 checks and passed.
 
 ``make mem-path-sweep`` (in CI) runs the bench with a short traffic mix (power-up, a load of each of the
 24 pages and random traffic of both engines with loads of every size, 402,823 checks) at the 25 corners
@@ -646,7 +646,7 @@ its own: min (forwarded clock 0.2 ns early, output pads 3.0 ns, input pads 0.8 n
 and 0.9 ns) and max (0.2 ns late, 4.0 ns and 1.0 ns), with every trace at 0.5 ns. Two more corners put
 the clock pad 0.5 ns ahead of and behind the other outputs, against the SDRAM's input setup and hold. The
 slack below is measured beyond the 0.8 ns of setup or hold and skew, with ``make mem-path-sweep`` at
-(this change). It does not depend on the phase of ``core_clk``.
+01a2a88. It does not depend on the phase of ``core_clk``.
 
 =============================  ===============  ===============  =============================
 Corner                         Read setup       Read hold        Outcome
@@ -668,7 +668,7 @@ ns, nor for the command pins, whose setup and hold the SDRAM model checks at eve
 traces are transport delays, and the simulator takes the value of a delayed assignment when the delay
 ends, so the forwarded clock passes two stages of under half a period each.
 
-Each new check was seen to fail once on a planted fault, built by hand at (this change) and not in
+Each new check was seen to fail once on a planted fault, built by hand at 01a2a88 and not in
 CI: a page DMA that writes loads with an illegal count (command fields), one that lets nine loads into
 the order (flow control), one that ignores LOAD_EXPECTED while a load is in the order (command fields
 and the ``written_sequence`` check), and a controller that drops the running page read at a core flush

@@ -446,7 +446,7 @@ acknowledge, fresh, delivered    usb to core   ``sync_bit``, 2 stages           
 ===============================  ============  ====================================  =======  =======
 
 The routed figures are the largest delays between the two clocks in the out-of-context runs of
-e859218 (seeds 1 to 3), which include the handshake bits. With the delivered level (this change, the
+e859218 (seeds 1 to 3), which include the handshake bits. With the delivered level (01a2a88, the
 same seeds) the largest are 1.30 ns from ``core_clk`` to ``usb_clk`` and 1.29 ns back. Each FIFO end is
 reset by a register in its own domain.
 
@@ -477,7 +477,7 @@ Seed   ``core_clk``     setup, hold    ``usb_clk``     setup, hold
 3      65.5 MHz         3.48, 0.44 ns  225.8 MHz       8.07, 0.48 ns
 =====  ===============  =============  ==============  =============
 
-The resources and the three seeds are those of this change, with the delivered level, the abandon
+The resources and the three seeds are those of 01a2a88, with the delivered level, the abandon
 handshake and the delayed stop (``make trace-ooc TRACE_SEED=1``, 2 and 3). Every run meets both clocks,
 setup and hold. On the working tree of 2026-12-22 the same seeds gave 63.6 to 66.1 MHz for ``core_clk``
 and 194.7 to 222.9 MHz for ``usb_clk``, with 2,872 logic LUT4 and 1,726 flip-flops.
@@ -541,7 +541,7 @@ usb restart removed, the drain start moved by one entry, the post-trigger count 
 the trigger entry removed. The last one passed at first, and the single-entry post-trigger test was added
 for it. A removed reset of the trigger flag failed the four-state run.
 
-On this change the unit testbench passes 1,198 checks, the four-state run 6 and the TXE# tests 571 on the
+At 01a2a88 the unit testbench passes 1,198 checks, the four-state run 6 and the TXE# tests 571 on the
 writer in place, and the planted byte and both planted writers are caught (``make trace-test``,
 ``trace-four-state``, ``trace-fault-check``, ``trace-writer-fault-check``). The figures of the control
 timing, the abandon and the core reset above are those the testbench measured: 11 cycles from the end of

@@ -254,7 +254,7 @@ trigger and a stop act on the sample of their write's cycle. A monitor on every 
 the bytes that the FT232H model has taken when TRACE_STATUS bit 6 falls. The cut streams of an abandon or
 a core reset are compared byte by byte, and ``attnctl trace decode`` is not run on them. The wrap count
 saturates only after 2^32 wraps of 32,768 cycles, about 41 days at 40 MHz, so its saturation is tested in
-the trace unit's bench. On this change the seven tests pass with seeds 1 to 3 (``make tb-top-test
+the trace unit's bench. At 01a2a88 the seven tests pass with seeds 1 to 3 (``make tb-top-test
 TEST=<name>``), and a TRACE_STATUS read sees bit 6 low from cycle w + 14 after an abandon write, w + 7
 with the usb side in reset, and 11 cycles after a core reset ends. Built against the RTL of release 1.4
 (c0b1167) every one of them fails.
@@ -333,7 +333,7 @@ zero after power-up, one per page fetched.
        handshake, also with both banks rewritten and the engine's last step on the other bank. It is counted
        in ENGINE_STATUS_0 while it waits, and a STEP_TIMEOUT of 200 cycles does not reject it. A step on
        bank 1 of the other engine, handed over while bank 0 still waits, takes the same 2 cycles as a step
-       with nothing to compute. At this change, ``make tb-top-test TEST=constants_first_cycle`` with
+       with nothing to compute. At 01a2a88, ``make tb-top-test TEST=constants_first_cycle`` with
        seeds 1 to 3 measured a gap of 620 or 621 cycles and waits of 518 and 844 cycles
      - R2
    * - ``ecc_errors``

@@ -264,19 +264,19 @@ module command_processor
 
   // increments written since reset
   // a bank is set once all 32 PHASE_INCREMENT_i have been written on the bus, at the generators' decode
-  logic [1:0][31:0] increment_written;
-  logic [1:0]       bank_set;
-  logic             increment_write;
+  logic [63:0] increment_written;
+  logic [1:0]  bank_set;
+  logic        increment_write;
 
   assign increment_write = reg_valid && reg_write && reg_address[15:10] == 6'b000100 && reg_address[8:7] == 2'b10
                            && reg_address[1:0] == 2'b00;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) increment_written <= '0;
-    else if (increment_write) increment_written[reg_address[9]][reg_address[6:2]] <= 1'b1;
+    else if (increment_write) increment_written[{reg_address[9], reg_address[6:2]}] <= 1'b1;
   end
 
-  assign bank_set = {&increment_written[1], &increment_written[0]};
+  assign bank_set = {&increment_written[63:32], &increment_written[31:0]};
 
   // outputs to the memory path and engines
   assign load_command_sequence = load_sequence;
