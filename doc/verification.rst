@@ -728,6 +728,21 @@ sequences after the write. The RTL before d8a5198 fails 5 of its 15 checks, and
 ``make host-load-reset-fault-check`` plants the first of those faults again and passes only when the
 bench fails.
 
+Memory path edges
+-----------------
+
+The memory path bench (``make mem-path-test``, in CI) also runs a core reset during a running page read,
+the command path held by a stopped sdram_clk until its commit limits are reached, every illegal load
+field, and a LOAD_EXPECTED write while a load is in flight, and checks the outcomes that
+:doc:`memory_path` states. ``make mem-path-sweep`` (in CI) runs a short traffic mix at 25 corners of clock
+phase and pad delay across the SDRAM budget and checks every word at the read capture register. One corner
+lies outside the budget and must fail on read setup. The cases that the host port can cause are
+top-level tests (``load_expected_in_flight``, ``board_reset_cache``). The faults planted for the new bench
+cases (a DMA that writes an illegal count, nine loads in the command order, a LOAD_EXPECTED ignored in
+flight, a page read dropped at a core flush, a forwarded clock 6 ns late) were each caught in runs made
+by hand at 01a2a88, and are not in CI. Which bench case covers which rule, and why each runs in the bench,
+is in the chapter's Verification section.
+
 Sequential equivalence
 ----------------------
 

@@ -176,25 +176,40 @@ not carry tags. Figures below name the commit and the run that produced them.
    5,778 LUT4 out of context against its estimate of 2,000 (the recurrence's wider products 3,290 of
    them, the CORDIC 960), an engine with its generator 14,722 against 13,500, and the host port 4,418
    logic cells against 4,000 (out of context at e859218).
-7. The memory path bench does not reach a core reset during a running page read, a full command FIFO,
-   illegal command fields, a LOAD_EXPECTED write while a load is in flight, the loss of SDRAM contents
-   after a board reset, or varying clock drift and pad delays (`doc/memory_path.rst`). In one of its
-   checks Verilator 5.046 dropped a class-handle comparison with `null` from a compound condition, so
-   the bench avoids that form.
+7. The memory path bench reaches a core reset in a running page read, illegal load fields, a
+   LOAD_EXPECTED write while a load is in flight and the board reset, and `make mem-path-sweep` runs it at
+   25 corners of clock phase and pad delay across the SDRAM budget (`doc/memory_path.rst`). The command
+   FIFO cannot fill from the ports, because at most 12 commands are in flight, so the bench holds the
+   command path by stopping sdram_clk instead. The bench's read capture window (0.5 ns setup or hold and
+   0.3 ns skew) is not the budget's, so its corner outside the budget fails only with the input pad 0.7 ns
+   past the budget's largest figure (1.7 ns fails, 1.5 ns passes). There is no corner outside the budget
+   for read hold or for the command pins, the budget's read margins leave out the PLL phase error (0.6 and
+   1.3 ns remain with it at the largest and smallest delays), and the phase of core_clk changes no read
+   slack. The faults planted in the new bench cases were run by hand, not in CI. Verilator evaluates a
+   delayed assignment's value when the delay ends, so a single delay above half a period shifts the
+   forwarded clock by half a period; the bench delays it in two stages, and the top-level testbench's
+   3.95 ns in one stage stays below that. In one of its checks Verilator 5.046 dropped a class-handle
+   comparison with `null` from a compound condition, so the bench avoids that form. Out of context the
+   memory path meets 166.7 MHz on sdram_clk on the default seed (172.83 MHz) and on seed 2 (177.46) but
+   not on seed 3 (166.44), run by hand at 01a2a88, so its margin depends on placement.
 8. The host port runs at 1000 Mb/s only (`doc/host_port.rst`).
 9. CI runs the top-level tests, the co-simulation and the device-top smoke test with the PHY reset pin
    ignored, except `smoke_phy_reset`, because the port holds the PHY in reset for 13.1 ms.
-10. Parts of the trace specification are open: whether the arm write's own cycle counts in the 8 cycles
-    before storing starts (the tests accept either), the latency of a software trigger or a stop, and the
-    crossing FIFO's content after an abort (up to 38 bytes still leave). A stop during arming, a core
-    reset in mid-drain, `trigger_in[0]` as a selected event and wrap-count saturation are not reached by
-    the top-level tests. The FT232H models decide each TXE# rise after seeing WR# for the next edge, so
-    they act as a worst-case chip, and the tests of a starved writer stop the core clock and read three
-    trace-unit signals by name. The review of the USB writer (`doc/design_review.rst`, W1 to W4) found
-    that the drain reports itself complete while up to six bytes still wait in the FIFO's output register
-    and the writer's ring: a usb reset in that window loses them and a second drain cuts them, and neither
-    is restarted (not fixed; the chapter states the window and the user guide lets a capture run on
-    after `attnctl trace wait`). The writer also needs TXE# low for three edges in a row to make progress.
+10. The trace chapter's figures (the arming cycles, the trigger and stop latencies, an abandon and a
+    core reset in mid-drain) are tested exactly by the `trace_drain_*` tests, which force the register bus
+    for one cycle to place a write in a chosen core cycle, so they need the RTL hierarchy and do not run
+    on a netlist. The bounds after an abandon or a core reset (at most 5 CLKOUT edges with a byte taken,
+    TRACE_STATUS bit 6 low within 20 core cycles, 10 with the usb side fresh) are derived in the chapter
+    and were measured at one clock alignment each. Those tests compare the cut streams byte for byte
+    without running the decoder; the co-simulation decodes cut drains with `--resync`. A usb reset before
+    the core has seen the delivered level restarts the drain, so the host can receive a second whole copy.
+    The model of the older trace tests places a software trigger and a stop one cycle after the write,
+    and a pin event one cycle early for a pin that rises 5 ns after an edge; those tests act only while
+    the selected group is quiet. The FT232H models decide each TXE# rise after seeing WR# for the next
+    edge, so they act as a worst-case chip, and the tests of a starved writer stop the core clock and read
+    three trace-unit signals by name. The writer needs TXE# low for three edges in a row to make progress.
+    The crossing check classifies pad inputs; the delivered level is a core to usb_clk crossing covered by
+    the routed delay bound of that clock pair and its row in `doc/crossings.rst`.
 11. The DP16KD output register, the 32-word DP16KD memories of the rotated queries and the MULT18X18D
     register behaviour that the design relies on are checked only against the project's own cell
     models.
@@ -202,7 +217,7 @@ not carry tags. Figures below name the commit and the run that produced them.
     previous step's last key, from a 256-cycle rotation (the generator's is 238), so steps queued 239
     to 256 cycles ahead are not checked. It reaches the engines by instance names that the
     specification does not fix.
-13. Lines 535 to 537 of `rtl/host/command_processor.sv` (a step waiting out `STEP_WAIT_CYCLES`) cannot be
+13. Lines 559 to 561 of `rtl/host/command_processor.sv` (a step waiting out `STEP_WAIT_CYCLES`) cannot be
     reached from the port, because an engine that is not full is always ready in the first wait cycle.
     The top-level coverage counts 50 of 75 points of `rtl/angle/rotation_cordic.sv`: the 25 lines of its
     arctangent table are not counted as hit, although every constant of the generator's unit bench (4,096
@@ -212,14 +227,19 @@ not carry tags. Figures below name the commit and the run that produced them.
     (`dut.recurrence`, `dut.prepare_*`), so renaming them stops the benches from building.
 14. The largest source of error left is key dequantization and rotation (6.50e-3 in score on the failing
     step of release 1.3, alone): its rounding depends on KEY_FRACTION, which the host chooses, and on the
-    18-bit rotated key that the dot-product multipliers take. A host that sets KEY_FRACTION below the
-    rule of `doc/numerics.rst` loses precision there; the long runs use 10 and 12 where the rule gives 14.
-    The bounds hold on every measured step, but they were measured on the workloads of the chapter only.
-    A step accepted right after the increments of its bank were written waits up to 1,095 core cycles for
-    the bank's rotation constants, which STEP_TIMEOUT does not cover, and a step naming a bank never
-    written is scored with undefined constants (`doc/interface.rst`). The core clock's longest path on
-    seeds 1 and 2 now runs through the generator's choice of the next constant to compute (seed 2 at
-    45.45 MHz, 12 logic levels).
+    18-bit rotated key that the dot-product multipliers take. The long runs use KEY_FRACTION 10 and 12
+    where the rule of `doc/numerics.rst` gives 14. The bounds hold on every measured step, but they were
+    measured on the workloads of the chapter only. The library and `attnctl` warn with the numbers when a
+    bank or step is below the rule (or KEY_FRACTION above it), and `attnctl numerics-rule` computes its
+    settings. The query check is made per step, so a step whose queries are below half the workload's
+    largest is warned about although the workload follows the rule, and the KEY_FRACTION check knows only
+    the keys loaded through the same handle, keeping each page's largest scale until the page is loaded
+    whole again (review row D15). A step waits up to 1,097 core cycles from its hand-over for its bank's
+    rotation constants, outside STEP_TIMEOUT. An engine's clock does not run for a pending constant, so
+    the first step after an increment write pays the wait however late it comes. From the port the least
+    gap between the last increment write and the step is 620 cycles (consecutive frames), so the
+    top-level test does not reach the first cycle after the write; the angle generator's unit bench does
+    (861 cycles), and `constants_first_cycle` passes on release 1.4's RTL too.
 15. `make equiv-check` pairs registers and wires by name and covers only the transmit MAC and the SDRAM
     controller, the two modules rewritten with the intent of keeping their behaviour; the pipeline
     stages added elsewhere change the schedule and are checked by simulation against the bit-exact
@@ -231,10 +251,20 @@ not carry tags. Figures below name the commit and the run that produced them.
     and a run should cover whole drains (a cut drain decodes with `--resync`). The time limit is checked
     between reads, which can take up to libftdi's 5 s time-out when the chip stops answering, and the
     RTS/CTS flow control follows FTDI's application note without a check of its effect under libftdi.
-    Only one host process may talk to a board at a time. The tests do not cover the UDP checksum of the
-    frames the bridge builds, a core or sdram reset of the co-simulated device under the library (only
-    against the fake board), cut trace drains, or a load beside the release run that rewrites pages being
-    read.
+    Only one host process may talk to a board at a time. The co-simulation covers core and sdram resets in
+    mid-load and mid-step, a board reset between steps, a link drop in mid-drain, cut drains, a load that
+    rewrites pages being read, and the checksums of every bridge frame (`make host-software-edge-test`),
+    but not a board reset in mid-load or mid-step, resets of the rx, tx and usb domains under the library,
+    or the content of a cut drain's whole entries (`attnctl` prints only their count). The bridge's soft
+    reset forces an internal signal for one cycle instead of writing CONTROL, the mid-step and page
+    conflict cases depend on timing margins (the reset 20 us after the steps, page 120 unread because the
+    ring is full), and the co-simulation ports are fixed (31400 to 31424, 31450 to 31454), so two runs on
+    one machine collide. In one of eight runs of the planted UDP checksum the device answered the frame
+    with the bad checksum; it was not reproduced in seven later runs, and a run of another job on the same
+    port is the suspected cause. A reset under a handle with no loads and no steps is not noticed, and
+    one under steps alone only after their deadline. The fake board rejects with neither bit 7 nor bit 8,
+    so the library's detection through them is tested only in co-simulation. A copy of the key cache
+    declaration delayed in the network past a later board reset is not covered (review row D8).
 17. The register-map check reads the RTL by fixed patterns, so a rewritten decode stops it until the
     pattern is updated. It does not compare the element order inside a QUERY_STEP query word, which is
     decided in the engine's query upload, the clause-22 opcode values and the shift order of the MDIO
@@ -252,3 +282,9 @@ not carry tags. Figures below name the commit and the run that produced them.
     does not say which arrival belongs to which clock. The port classes follow nextpnr 0.11, whose change
     would show as a failed cross-check, and the I/O registers' clock-to-output and hold figures are
     nextpnr's constants rather than the timing database's.
+20. Two observations are not explained. On release 1.4's RTL the co-simulated core reset test found that
+    after a core reset with steps of bank 0 running and steps of bank 1 queued, the steps of bank 1 scored
+    zero on both engines until bank 1 was written a second time; it passes on release 1.5's RTL, whose
+    generator no longer computes constants after a reset, but its cause in release 1.4 was not traced. A
+    debug build of the testbench with a passive `bind` monitor on the angle generator scored every step
+    as zero, while the same tree without the monitor passes.
