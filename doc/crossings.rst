@@ -73,6 +73,7 @@ core_pll               PLL lock        in         subsystem.clocks.core_reset,  
                                                   subsystem.clocks.monitor_reset,
                                                   subsystem.clocks.lock_sync
 sdram_pll              PLL lock        in         subsystem.clocks.sdram_reset,                        none
+                                                  subsystem.clocks.core_cache_reset,
                                                   subsystem.clocks.lock_sync
 tx_pll                 PLL lock        in         subsystem.clocks.tx_reset,                           none
                                                   subsystem.clocks.lock_sync

@@ -286,10 +286,20 @@ def async_paths(report, netlist, table, crossings_log, failures):
         elif cell["type"] == "EHXPLLL" and netlist.bit(name, "LOCK") is not None:
             sources.append((name, name, "LOCK"))
     known = {cell for _, cell, _ in sources}
+    # A LUT whose inputs all come from those sources, such as the board reset and a PLL lock combined
+    # into one reset, is timed by nextpnr as an asynchronous start of its own. Its paths are walked
+    # from the sources through it, so it is not a source again.
+    pads_and_locks = set(known)
     for net in report["detailed_net_timings"]:
         if net.get("event") == "<async>" and net["driver"] not in known:
-            sources.append((net["driver"], net["driver"], net["port"]))
-            known.add(net["driver"])
+            driver = net["driver"]
+            if driver in netlist.cells and netlist.cells[driver]["type"] == "TRELLIS_COMB":
+                launches = netlist.backward(netlist.bit(driver, net["port"]))
+                if launches and set(launches) <= pads_and_locks:
+                    known.add(driver)
+                    continue
+            sources.append((driver, driver, net["port"]))
+            known.add(driver)
 
     paths = []
     for signal, cell, port in sources:

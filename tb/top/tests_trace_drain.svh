@@ -392,6 +392,8 @@
                                      output int late, output int cycles);
     cut = usb_bridge.received.size();
     late = 0;
+    cycles = 0;
+`ifndef NETLIST
     @(negedge core_clk);
     bus_take();
     bus_request(1'b1, TRACE_CONTROL, value);
@@ -411,6 +413,7 @@
       end
     join
     bus_give_back();
+`endif
   endtask
 
   // abandons with TXE# held high, while bytes flow, with a drain in the same write and with the usb side
