@@ -43,12 +43,13 @@ The test command, run by `.ci/run`, is
 
     make ci
 
-It lints the RTL, runs the model tests, the unit benches and the top-level testbench, checks that
+It lints the RTL, runs the model tests, the unit benches (the memory path's also across clock phases and
+pad delays) and the top-level testbench, checks that
 every planted fault is caught, proves the two modules rewritten for timing equal to the modules
 they replace (`make equiv-check`), checks the register map against the RTL, the C header and the
 chapters' tables, checks the crossing classification and the hold check on route excerpts, builds and
 tests the host library and tools (unit tests, a fake board, co-simulated loads, steps, resume and trace,
-and the user guide's sessions), builds the capture program and tests its stream handling, simulates the
+resets under the library, and the user guide's sessions), builds the capture program and tests its stream handling, simulates the
 device top with its PLLs and pads, synthesizes the whole design for the device, checks that the
 place-and-route script binds its hard blocks, and packs it. Full-size runs are outside CI:
 
@@ -65,29 +66,36 @@ place-and-route script binds its hard blocks, and packs it. Full-size runs are o
 
 ## Status
 
-Release 1.4 is the RTL, flow, host software and tests of commit c0b1167, with the hold check of b7a11d0;
-the commits after them change only documents, run records and that check. `make release` ran as one
-command in a fresh clone of c0b1167 in 53 min 59 s and exited with status 0, every part passed, and the
-four timing reports were then made again at b7a11d0 from the same routes
-(`runs/2026-12-23-release-1.4`). Every figure below with those commits comes from that run. Release 1.4
-adds:
+Release 1.5 is the RTL, flow, host software and tests of commit 4a81397, with the crossing report and the
+netlist build of the testbench of 6445276; the commits after 4a81397 change only documents, run records,
+that report and the netlist guard of one test task. `make release` ran as one command in a fresh clone
+of 4a81397 in 59 min 10 s. Every simulation, model, coverage, unit and route part passed, and the crossing
+classification and the netlist smoke test failed on those two checks, which 6445276 corrects; the four
+timing reports, the bitstream and the netlist smoke test were then made again at 6445276 from the same
+routes (`runs/2026-12-23-release-1.5`). Every figure below with those commits comes from that run. Release
+1.5 adds:
 
-- rotation arithmetic that meets every reference bound on steps that a few keys dominate: rotation
-  constants in Q1.24 by a CORDIC, computed once per bank when the increments are written, a Q1.21
-  recurrence state, and a query exponent per head with a guard bit (VERSION 1.2.0). The numerics chapter
-  splits the error by source before and after (`make numerics-decompose`), and the plan was reviewed
-  first (`doc/design_review.rst`, N1 to N5);
-- model workloads that a few sink and recent keys dominate, and the step that failed in release 1.3 as a
-  fixed case;
-- a USB write path whose TXE# enters its own input flop, with WR# and the data driven from registered
-  state, and tests that raise TXE# at every phase of a drain;
-- the capture program `attn_capture` for the FT232H on a board;
-- status 0 for a write to every read-only register, and a register-map check that also covers the MDIO
-  fields, the soft-reset order, the read-back paths and the request word positions;
-- routes that depend only on the committed files and the seed (nextpnr with one thread), hard-block
-  bindings found by instance path and type, and a hold check over every register output.
+- a trace drain that reports completion only once the FT232H has taken its last byte, so a usb reset, an
+  abandon or a second drain at once after it loses nothing; an abandon, a new arm and a core reset that
+  empty the crossing FIFO and the writer through the link handshake; and the arming, trigger and stop
+  figures decided (`doc/trace.rst`), each tested exactly at the top level, with tests that fail on
+  release 1.4;
+- a step on a bank whose 32 increments were not all written since the core reset rejected with status
+  bit 7, the wait for a bank's rotation constants bounded at 1,097 core cycles, and the choice of the next
+  constant registered, so that it is off the core's longest paths (least core Fmax 58.76 MHz, 45.45 in
+  release 1.4);
+- a key cache flag (STATUS[7]) set by the board reset and a PLL B lock loss, with steps rejected with bit 8
+  until the host declares the cache loaded (CONTROL[16]); illegal load fields dropped whole in the DMA;
+  the memory path bench at the edges of its specification and across 25 corners of clock phase and pad
+  delay (VERSION 1.3.0);
+- the host library's rule for each reset, tested in co-simulation with core, sdram and board resets, a
+  link drop in mid-drain, cut drains, rewritten pages and every bridge frame's checksums, and warnings
+  with the numbers below the numerics rule, with `attnctl numerics-rule`;
+- the review of these changes (`doc/design_review.rst`, D1 to D15).
 
-Release 1.3 (the run of b5c2d50, `runs/2026-12-22-release-1.3`) added the host software, the co-simulation
+Release 1.4 (the run of c0b1167 with the reports of b7a11d0, `runs/2026-12-23-release-1.4`) added the
+CORDIC rotation constants and wider recurrence, the USB writer with TXE# in its own input flop, the
+capture program and single-thread routes. Release 1.3 (the run of b5c2d50, `runs/2026-12-22-release-1.3`) added the host software, the co-simulation
 bridge, the masked full-context long runs and the device-top simulation. Release 1.2 (the run of e859218,
 recorded in 28efd6b, `runs/2026-12-22-release-1.2`) took `word_ready` of the transmit MAC from two registers
 and added `make equiv-check`. Release 1.1 (the run of e6c3dce, recorded in 6ca4bf7) added masking by key
@@ -97,41 +105,41 @@ not carry tags. Figures below name the commit and the run that produced them.
 
 | Requirement or target | State | Figure | Commit, run |
 |---|---|---|---|
-| bit-exact model, bounds fixed before the score-path RTL | met | angle error 1.95e-5 rad (bound 6.0e-4), magnitude 1.98e-5 (6.0e-4), score 5.93e-3 log2 (3.0e-2), maximum 2.65e-3 (2.0e-2), sum 1.53e-3 relative (5.0e-3) over 144 steps of 32,768 keys; 48 masked steps at most 5.21e-3, 1.17e-3 and 6.74e-4; the angle and magnitude also within their analytical ceiling of 2.9e-5; release 1.3 gave 3.56e-4, 3.95e-4, 1.49e-2, 9.67e-3 and 2.59e-3 | c0b1167, `make refmodel-full` (`runs/2026-12-23-release-1.4`) |
-| every reference bound on steps that a few keys dominate | met | 72 dominated steps (random fp16 scales, two sink and two recent keys, heads of eightfold different amplitude, masked and unmasked, three schedules, both pairings) at most score 3.47e-3, maximum 9.51e-4, sum 2.82e-4, where the arithmetic of release 1.3 leaves a bound on all 18 runs of them; the step that failed in release 1.3, sum 5.765e-3, now 1.156e-3 in the model and in `long_mask_causal` | c0b1167, `make refmodel-full`, `make tb-long` (`runs/2026-12-23-release-1.4`) |
-| protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 98 s, page ring 203,328 states in 67 s; seven planted faults caught at 42090ed (`runs/2026-12-21-murphi.md`) | c0b1167, `make model` (`runs/2026-12-23-release-1.4`) |
-| causal and sliding-window masking by key position | met in simulation | plan reviewed first (`doc/design_review.rst`, M1 to M10); model tests with seven masked vectors; engine unit bench 16.000 cycles a key back to back on masked steps; 13 masked top-level tests, every STEP_RESULT word compared with the model; three full-context masked long runs beside full-rate loads, 12 masked 32,768-key steps compared with the model bit for bit and with the reference (worst sum 1.659e-3), at 16.0000 cycles a key | c0b1167, `make tb-top` in CI, `make tb-long` (`runs/2026-12-23-release-1.4`) |
-| RTL matches the model bit for bit | met in simulation | unit benches 75,563 checks (angle generator 64,910, page store 419, score engine 5,117 with each clock-gate view); top level 56 of 56 CI runs | c0b1167, `make unit-test`; `make tb-top` in CI |
-| the memory path alone against its specification | met in simulation | 2,614,781 checks: every page-store word, the command order, loads, each reset in mid-traffic, latency and bus figures; the controller of e6c3dce proven equal to the one of dd2a362, 617 of 617 pairs | e6c3dce, `make mem-path-test` in CI; e859218, `make equiv-check` in CI |
+| bit-exact model, bounds fixed before the score-path RTL | met | angle error 1.95e-5 rad (bound 6.0e-4), magnitude 1.98e-5 (6.0e-4), score 5.93e-3 log2 (3.0e-2), maximum 2.65e-3 (2.0e-2), sum 1.53e-3 relative (5.0e-3) over 144 steps of 32,768 keys; 48 masked steps at most 5.21e-3, 1.17e-3 and 6.74e-4; the angle and magnitude also within their analytical ceiling of 2.9e-5; release 1.3 gave 3.56e-4, 3.95e-4, 1.49e-2, 9.67e-3 and 2.59e-3 | 4a81397, `make refmodel-full` (`runs/2026-12-23-release-1.5`), equal to c0b1167's, because the arithmetic did not change |
+| every reference bound on steps that a few keys dominate | met | 72 dominated steps (random fp16 scales, two sink and two recent keys, heads of eightfold different amplitude, masked and unmasked, three schedules, both pairings) at most score 3.47e-3, maximum 9.51e-4, sum 2.82e-4, where the arithmetic of release 1.3 leaves a bound on all 18 runs of them; the step that failed in release 1.3, sum 5.765e-3, now 1.156e-3 in the model and in `long_mask_causal` | c0b1167 and 4a81397, `make refmodel-full`, `make tb-long` (`runs/2026-12-23-release-1.5`) |
+| protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 85 s, page ring 203,328 states in 66 s; seven planted faults caught at 42090ed (`runs/2026-12-21-murphi.md`) | 4a81397, `make model` (`runs/2026-12-23-release-1.5`) |
+| causal and sliding-window masking by key position | met in simulation | plan reviewed first (`doc/design_review.rst`, M1 to M10); model tests with seven masked vectors; engine unit bench 16.000 cycles a key back to back on masked steps; 13 masked top-level tests, every STEP_RESULT word compared with the model; three full-context masked long runs beside full-rate loads, 12 masked 32,768-key steps compared with the model bit for bit and with the reference (worst sum 1.659e-3), at 16.0000 cycles a key | 4a81397, `make tb-top` in CI, `make tb-long` (`runs/2026-12-23-release-1.5`) |
+| RTL matches the model bit for bit | met in simulation | unit benches 183,852 checks (angle generator 173,199, page store 419, score engine 5,117 with each clock-gate view); top level 67 of 67 CI runs | 4a81397, `make unit-test`, `make tb-top` in CI |
+| the memory path alone against its specification | met in simulation | 4,120,775 checks: every page-store word, the command order, loads, each reset in mid-traffic, a core reset in a running page read, illegal load fields, a LOAD_EXPECTED write in flight, the command path held at its commit limits, latency and bus figures; 25 corners of clock phase and pad delay across the SDRAM budget with 402,823 checks each, least read setup slack 0.60 ns and hold 1.30 ns beyond the bench's window, and a corner outside the budget that fails as required; the controller of e6c3dce proven equal to the one of dd2a362, 615 of 615 points | 4a81397, `make mem-path-test`, `make mem-path-sweep` in CI; `make equiv-check` in CI |
 | modules rewritten for timing keep their behaviour | met | sequential equivalence by Yosys: transmit MAC 173 of 173 pairs against da12784, SDRAM controller 617 of 617 against dd2a362; one planted change in each rejected | e859218, `make equiv-check` in CI |
-| loads meeting an sdram reset | met in simulation | the command processor and DMA bench, 15 checks, of which the RTL before d8a5198 fails 5; top-level tests `load_cut_reset` and `load_held_reset` | c7c738d, `make host-load-reset-test`; c0b1167, `make tb-top` in CI |
-| a key cache loaded over Ethernet, scored by both engines, results back over Ethernet | met in simulation | every STEP_RESULT word compared with the model; through the host library in co-simulation, a full context of both heads (65,536 keys) and 8 decode steps compared with the model by `attnctl compare` | c0b1167, `make tb-top`, `make host-software-release` (`runs/2026-12-23-release-1.4`) |
-| each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb and trace_usb_reset (USB reset in mid-drain) pass; the memory path bench resets each of its domains in mid-traffic | c0b1167, `make tb-top` in CI; `make mem-path-test` |
-| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 291.0 MB/s, 58.2% of 500), on decode with the key count growing by one a step (176.1 MB/s), on the three masked full-context runs (291.0 MB/s), and with the host library keeping both engines full over a full context beside loads at 100.0% of the link rate (296.5 MB/s) | c0b1167, `make tb-long`, `make host-software-release` (`runs/2026-12-23-release-1.4`) |
+| loads meeting an sdram reset, a board reset or a PLL B lock loss | met in simulation | the command processor and DMA bench, 15 checks, of which the RTL before d8a5198 fails 5; top-level tests `load_cut_reset`, `load_held_reset` and `board_reset_cache`: after a board reset or a PLL B lock loss STATUS[7] is set and every step is rejected with bit 8 until the cache is declared, and no step reads a stale page as loaded | c7c738d, `make host-load-reset-test`; 4a81397, `make tb-top` in CI |
+| a key cache loaded over Ethernet, scored by both engines, results back over Ethernet | met in simulation | every STEP_RESULT word compared with the model; through the host library in co-simulation, a full context of both heads (65,536 keys) and 8 decode steps compared with the model by `attnctl compare` | 4a81397, `make tb-top`, `make host-software-release` (`runs/2026-12-23-release-1.5`) |
+| each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb and trace_usb_reset (USB reset in mid-drain) pass; the memory path bench resets each of its domains in mid-traffic | 4a81397, `make tb-top` in CI; `make mem-path-test` |
+| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 291.0 MB/s, 58.2% of 500), on decode with the key count growing by one a step (176.1 MB/s), on the three masked full-context runs (291.0 MB/s), and with the host library keeping both engines full over a full context beside loads at 100.0% of the link rate (296.5 MB/s) | 4a81397, `make tb-long`, `make host-software-release` (`runs/2026-12-23-release-1.5`) |
 | shortest step at full rate | 16 keys for a step queued behind the running one, 96 keys for steps streamed over the link | short_steps, short_steps_fed pass; below 16 keys, 13 idle cycles at 15 keys | c0b1167, `make tb-top`, `doc/score_engine.rst` |
-| device fits, 100 pins on their banks, LVCMOS33 | met | 43,181 LUT cells (51.6%), 24,287 flip-flops, 338 LUT RAM, 164 of 208 DP16KD, 146 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6; under the requirements' total of about 46,000 LUTs | c0b1167, `runs/2026-12-23-release-1.4` |
-| every clock, hold too, on the committed seed and one of three others | met on all four seeds of c0b1167 | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 57.14 / 148.72 / 184.30 / 172.03 / 201.13; seed 2 45.45 / 148.26 / 178.25 / 202.18 / 208.07; seed 3 54.66 / 148.83 / 166.03 / 194.36 / 199.92; seed 4 52.96 / 156.69 / 185.87 / 179.89 / 202.27; least setup slack 1.255 ns (sdram_clk, seed 2); least hold slack +0.372 ns (seeds 1 and 2), over 61,260 register endpoints a seed | c0b1167 routes, b7a11d0 reports (`runs/2026-12-23-release-1.4`) |
-| each seed routes in well under two hours | met on the four seeds of c0b1167 | 2,352 s, 2,786 s, 1,754 s and 2,082 s of nextpnr with one thread (routing 1,394, 1,666, 866 and 1,003 s), side by side with the release simulations, a CI run and a second route | c0b1167, `runs/2026-12-23-release-1.4` |
+| device fits, 100 pins on their banks, LVCMOS33 | met | 43,226 LUT cells (51.7%), 24,404 flip-flops, 338 LUT RAM, 164 of 208 DP16KD, 146 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6; under the requirements' total of about 46,000 LUTs | 4a81397, `runs/2026-12-23-release-1.5` |
+| every clock, hold too, on the committed seed and one of three others | met on all four seeds of 4a81397 | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 58.76 / 157.06 / 186.43 / 183.86 / 203.96; seed 2 61.20 / 156.64 / 185.56 / 193.05 / 193.20; seed 3 61.25 / 147.75 / 184.64 / 202.02 / 206.48; seed 4 60.16 / 150.90 / 188.47 / 180.47 / 220.70; least setup slack 1.232 ns (sdram_clk, seed 3); least hold slack +0.237 ns (core_clk, seeds 2 and 3), over 61,556 register endpoints a seed. The core's longest path is in the seed evaluator (seed 1) or the trace capture's wrap count (seeds 2 to 4), no longer the choice of the next rotation constant (seed 2 of release 1.4 at 45.45 MHz) | 4a81397 routes, 6445276 reports (`runs/2026-12-23-release-1.5`) |
+| each seed routes in well under two hours | met on the four seeds of 4a81397 | 2,503 s, 3,175 s, 3,180 s and 2,603 s of nextpnr with one thread (routing 1,562, 2,358, 2,236 and 1,708 s), side by side with the release simulations and a CI run | 4a81397, `runs/2026-12-23-release-1.5` |
 | a route depends only on the committed files and the seed | met | seed 1 routed from two clean clones in different folders: `routed.json`, `report.json` and the bitstream configuration identical byte for byte; the cause of the earlier difference was a race in nextpnr's static placer, avoided with one thread | c0b1167, `runs/2026-12-23-release-1.4`; `runs/2026-12-23-route-repeatability.md` |
-| each unit alone, out of context, a third faster than its clock | met on every unit | routed Fmax in MHz: score engine with its generator 73.7, angle generator 83.9, page store 104.2, host port core 81.1 / rx 193.7 / tx 176.6, trace 63.6 / usb 201.1, memory path core 111.9 / sdram 173.6; against 53.3 MHz for core_clk, 166.7 for sdram, rx and tx, 80.0 for usb | c0b1167, `make release` (`runs/2026-12-23-release-1.4`) |
-| clock crossings listed, synchronized and bounded in the routed delays | met on every seed | largest 2.45 ns against 8.0 ns (seed 2); the report fails any crossing above one period of the faster clock. Every asynchronous input, TXE# included, ends in a synchronizer of `doc/crossings.rst` or its own I/O register, and every fabric-driven output pad is within its bound, on all four seeds; a planted unsynchronized trigger input and a planted TXE# path into fabric are caught | c0b1167 routes, b7a11d0 reports; `make crossings-check-test` in CI |
-| the USB write path timed and budgeted | met, on assumed pad and chip figures | TXE# into its I/O register in 0.60 ns on every seed; data, WR# and SIWU# from registers, largest arrival 4.51 ns (seed 2) against the 16.67 ns period; the budget of `doc/trace.rst` worked again (output setup 2.67 ns, TXE# setup 5.29 ns and hold 1.52 ns); no byte lost, repeated or reordered when TXE# rises at any phase of a drain, and generated copies of the writer that drop or repeat the in-flight byte caught | c0b1167, `make trace-test`, `trace-writer-fault-check`, `make tb-top` in CI; `runs/2026-12-23-release-1.4` |
-| hold checked on every register output | met | the routed netlist walked with nextpnr's port classes, matching every endpoint of nextpnr's report; 61,260 endpoints a seed; five planted faults on a route excerpt caught | b7a11d0, `make hold-check-test` |
+| each unit alone, out of context, a third faster than its clock | met on every unit on the default seed | routed Fmax in MHz: score engine with its generator 70.4, angle generator 85.7, page store 104.2, host port core 79.5 / rx 186.7 / tx 193.5, trace 65.5 / usb 191.2, memory path core 118.3 / sdram 172.8; against 53.3 MHz for core_clk, 166.7 for sdram, rx and tx, 80.0 for usb. The memory path misses 166.7 MHz on seed 3 (166.44, known issue 7) | 4a81397, `make release` (`runs/2026-12-23-release-1.5`) |
+| clock crossings listed, synchronized and bounded in the routed delays | met on every seed | largest 2.14 ns against 8.0 ns (seed 4); the report fails any crossing above one period of the faster clock. Every asynchronous input, TXE# included, ends in a synchronizer of `doc/crossings.rst` or its own I/O register, the PLL B lock also in the key cache flag's reset synchronizer, and every fabric-driven output pad is within its bound, on all four seeds; a planted unsynchronized trigger input and a planted TXE# path into fabric are caught | 4a81397 routes, 6445276 reports; `make crossings-check-test` in CI |
+| the USB write path timed and budgeted | met, on assumed pad and chip figures | TXE# into its I/O register in 0.60 ns on every seed; data, WR# and SIWU# from registers, largest arrival 4.51 ns (seed 2) against the 16.67 ns period; the budget of `doc/trace.rst` worked again (output setup 2.67 ns, TXE# setup 5.29 ns and hold 1.52 ns); no byte lost, repeated or reordered when TXE# rises at any phase of a drain, and generated copies of the writer that drop or repeat the in-flight byte caught | c0b1167 and 4a81397, `make trace-test`, `trace-writer-fault-check`, `make tb-top` in CI; `runs/2026-12-23-release-1.4`, `runs/2026-12-23-release-1.5` |
+| hold checked on every register output | met | the routed netlist walked with nextpnr's port classes, matching every endpoint of nextpnr's report; 61,260 endpoints a seed at c0b1167, 61,556 at 4a81397; five planted faults on a route excerpt caught | b7a11d0, `make hold-check-test`; 6445276 reports |
 | CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 17 min 44 s at a4ae663 with nothing else running, and in 19 min 37 s at c0b1167 side by side with the release run and a second route; earlier, 15 min 42 s at b5c2d50; the planted faults of the RTL, constraints, model, unit benches, register map, crossing and hold checks, PLL and device-top checks, the host library, the capture program's stream code and the USB writer each caught | a4ae663, c0b1167, b5c2d50 |
-| the testbench covers 90% of the RTL's lines | met | 98.6% of 3,044 line coverage points, 56 of 56 runs | c0b1167, `make tb-coverage` (`runs/2026-12-23-release-1.4`) |
-| a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks, on the RTL as written | c0b1167, `make top-four-state` (`runs/2026-12-23-release-1.4`) |
+| the testbench covers 90% of the RTL's lines | met | 98.8% of 3,083 line coverage points, 67 of 67 runs | 4a81397, `make tb-coverage` (`runs/2026-12-23-release-1.5`) |
+| a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks, on the RTL as written | 4a81397, `make top-four-state` (`runs/2026-12-23-release-1.5`) |
 | the smoke test passes on the synthesized netlist | met | smoke passes on the 57,989-cell netlist of the subsystem, 491 us simulated; the device top's smoke test (PLL lock, one load, a step on each engine compared with the model) passes on the RTL of `attn_fpga_top` and on seed 1's routed netlist, at zero delay | c0b1167, `make tb-netlist-smoke`, `make device-top-routed-smoke` (`runs/2026-12-23-release-1.4`); `make device-top-smoke` in CI |
-| the bitstream packs from the committed seed's route | met | 1,406,317 bytes, compressed, from seed 1's route | c0b1167, `make flow-pack` (`runs/2026-12-23-release-1.4`) |
-| host library and tools for the board, tested from the specification | met against a fake board and in co-simulation | C API usable from C; unit tests 110 (C) and 66 (C++) checks and 405 file-format checks; 32 protocol cases, 342 checks; co-simulated masked and unmasked steps with both pairings equal to the model; resume after a receive-clock stop and a link drop in mid-load from the last acknowledged load; a trace capture decoded and matched to the recorded bus; 18 user guide commands; planted library faults caught | c0b1167, `make host-software-unit-test`, `host-software-protocol-test`, `host-software-cosim-test`, `host-software-guide-test` in CI |
+| the bitstream packs from the committed seed's route | met | 1,402,098 bytes, compressed, from seed 1's route | 4a81397 route, `make flow-pack` at 6445276 (`runs/2026-12-23-release-1.5`) |
+| host library and tools for the board, tested from the specification | met against a fake board and in co-simulation | C API usable from C; unit tests 145 (C) and 142 (C++) checks and 405 file-format checks; 33 protocol cases, 348 checks, among them a board reset under the key cache declaration; co-simulated masked and unmasked steps with both pairings equal to the model; resume after a receive-clock stop and a link drop in mid-load from the last acknowledged load; a trace capture decoded and matched to the recorded bus; 19 user guide commands, `attnctl numerics-rule` among them; in co-simulation (`host-software-edge-test`) core and sdram resets in mid-load and mid-step, a board reset between steps, a link drop in mid-drain, cut drains decoded with `--resync`, a load rewriting pages being read, and the UDP and IPv4 checksums of every frame the bridge builds, each later result compared with the model; planted library, driver and checksum faults caught | 4a81397 and 6445276, `make host-software-unit-test`, `host-software-protocol-test`, `host-software-cosim-test`, `host-software-edge-test`, `host-software-guide-test` in CI |
 | a capture program for the FT232H on the board | built and tested against a stand-in, not run on hardware | `attn_capture` with libftdi1: time and byte limits, exit statuses for no device, wrong EEPROM mode, a lost device and output errors; 11 cases of its stream handling (151 checks) against a stand-in for the library's read call, 13 planted faults caught | c0b1167, `make capture-build-check`, `capture-stream-test`, `capture-stream-fault-check` in CI |
-| register map and packet layouts with one definition | met | `attn_registers.h` generated from `tools/register_map.json`; 653 comparisons with the RTL decodes and read-back paths, the header and the register tables of five chapters; 20 planted changes, each caught; a write to every read-only register answered with status 0 and changing nothing (`readonly_writes`) | c0b1167, `make register-map-check`, `register-map-fault-check`, `make tb-top` in CI |
+| register map and packet layouts with one definition | met | `attn_registers.h` generated from `tools/register_map.json`; 661 comparisons with the RTL decodes and read-back paths, the header and the register tables of five chapters; 24 planted changes, each caught; a write to every read-only register answered with status 0 and changing nothing (`readonly_writes`) | 4a81397, `make register-map-check`, `register-map-fault-check`, `make tb-top` in CI |
 | the device top's PLLs, pads, DDR and delay cells | met in simulation | project cell models 13,001 checks; each PLL's five clocks, phases and VCO against `doc/clocks_resets.rst`, six planted settings caught; four planted pad faults caught by the device-top smoke test | c0b1167, `make device-cells-check`, `device-pll-check`, `device-pll-faults`, `device-top-smoke-faults` in CI |
 
 ## Known issues
 
 1. The routing time of well under two hours a seed rests on the hard-block bindings of
-   `flow/hard_blocks.py`. With one nextpnr thread the four seeds of release 1.4 took 29 to 46 minutes on a
-   loaded machine (`runs/2026-12-23-release-1.4`); earlier netlists took 16 to 29 minutes with eight
+   `flow/hard_blocks.py`. With one nextpnr thread the four seeds of release 1.5 took 42 to 53 minutes on a
+   machine shared with a CI run (`runs/2026-12-23-release-1.5`), those of release 1.4 29 to 46 minutes; earlier netlists took 16 to 29 minutes with eight
    threads, and without the bindings the seeds of dd2a362 took 29 minutes to more than two hours. The
    script finds the cells it binds by instance path and type and stops with the expected and found cells
    when a group changes; the sites then have to be chosen again (`doc/floorplan.rst`), and the committed
@@ -172,9 +180,10 @@ not carry tags. Figures below name the commit and the run that produced them.
    which 16 are the recurrence's two multipliers a product) against 104 in the requirements' estimate,
    so 10 are left. Block RAMs: 164 of 208 against 132, because each engine keeps its rotated queries in
    16 DP16KD (20 per engine against 4) and each angle generator takes 4 against 1. Logic: the design
-   takes 43,181 LUT cells, under the requirements' total of about 46,000, but an angle generator takes
-   5,778 LUT4 out of context against its estimate of 2,000 (the recurrence's wider products 3,290 of
-   them, the CORDIC 960), an engine with its generator 14,722 against 13,500, and the host port 4,418
+   takes 43,226 LUT cells (release 1.5), under the requirements' total of about 46,000, but an angle
+   generator takes 5,695 LUT4 out of context against its estimate of 2,000 (at 01a2a88; the recurrence's
+   wider products about 3,290 of them, the CORDIC 960), an engine with its generator 14,722 against
+   13,500 (at c0b1167), and the host port 4,418
    logic cells against 4,000 (out of context at e859218).
 7. The memory path bench reaches a core reset in a running page read, illegal load fields, a
    LOAD_EXPECTED write while a load is in flight and the board reset, and `make mem-path-sweep` runs it at
