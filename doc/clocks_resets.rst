@@ -335,6 +335,7 @@ Signal                        From              To               Synchronizer
 reset_button_n                pin               every domain     ``reset_sync`` of the domain
 pll_locked[0]                 PLL A             core_clk         ``reset_sync`` (core and monitor resets)
 pll_locked[1]                 PLL B             sdram_clk        ``reset_sync``
+pll_locked[1]                 PLL B             core_clk         ``reset_sync`` (key cache flag reset)
 pll_locked[2]                 PLL C             tx_clk           ``reset_sync``
 pll_locked[2:0]               PLLs              core_clk         ``sync_bit``, 2 stages (status)
 release_request[sdram]        core_clk          sdram_clk        ``reset_sync``

@@ -495,8 +495,9 @@ host library's reset handling) were reviewed after their tests passed, against t
        ``sync_bit``, and state 6 goes idle only on an empty FIFO and the level. A usb reset before the
        core sees the level restarts the drain, so the host then receives a second whole copy, as the
        chapter states.
-     - ``trace_drain_usb_reset_after``, ``trace_drain_second_at_once``, ``trace_drain_txe_end`` (all fail
-       on c0b1167), ``make trace-test``
+     - ``trace_drain_usb_reset_after``, ``trace_drain_second_at_once``, ``trace_drain_txe_end``, each
+       failing when built against the RTL of c0b1167 (the run and its first errors are in the release
+       1.5 record, ``runs/2026-12-23-release-1.5``), ``make trace-test``
    * - D2
      - An abandon (bit 4 or a new arm) in each drain state. From states 5 and 6 the drain runs the
        handshake again, from 1 to 4 it finishes the one it is in, and with a fresh usb side it skips the
@@ -569,16 +570,23 @@ host library's reset handling) were reviewed after their tests passed, against t
      - Fixed. ``attn_declare_cache_valid`` sends STATUS after its write and returns ``ATTN_ERROR_LOAD``
        with the detection text when the sequences show a reset, and the recovery then loads the whole
        cache whatever ``key_cache_valid`` reads. A reset after that STATUS reply sets the flag again. A
-       copy of the write delayed in the network past a later reset is not covered.
+       core reset in the window returns the sequences to 1 as well and is reported the same way, which
+       costs a reload but loses nothing. A copy of the write delayed in the network past a later reset is
+       not covered, nor is a handle that has acknowledged nothing since sequence 1 (D18), nor a PLL B
+       lock loss, which leaves the sequences in range (D17).
      - host protocol test ``board_reset_under_the_declaration`` (the first CONTROL[16] write lost and the
        board's sequences reset under it), which fails on the library without the STATUS check
    * - D9
      - A loss of PLL B lock longer than 5 ms, or of the board oscillator, stops refresh without a board
        reset. STATUS[7] stays clear and steps are scored over SDRAM contents that may be lost.
      - medium
-     - Fixed. A loss of PLL B lock asserts ``core_cache_rst_n`` as the board reset does, so STATUS[7] is
-       set whatever the length of the loss and the host reloads after it. An oscillator loss takes PLL B
-       lock too. A loss of PLL A lock alone keeps sdram_clk and the refresh, so it leaves the flag.
+     - Fixed for steps accepted after the loss. A loss of PLL B lock asserts ``core_cache_rst_n`` as the
+       board reset does, so STATUS[7] is set whatever the length of the loss and later steps are
+       rejected with bit 8. Steps accepted before the loss (D16) and a loss during a reload (D17) are
+       still scored over the lost contents. An oscillator loss is assumed to take PLL B lock too, which
+       is not checked on a device, and a lock detector clocked by the reference can hold its last
+       state when the reference stops. A loss of PLL A lock alone keeps sdram_clk and the refresh, so
+       it leaves the flag.
      - top-level test ``board_reset_cache`` (PLL B lock dropped for 2 us)
    * - D10
      - An illegal count or first slot that reaches the page DMA would write past its page or leave the
@@ -605,13 +613,15 @@ host library's reset handling) were reviewed after their tests passed, against t
        reference, 615 points proven and none unproven at 01a2a88, and its planted fault is caught.
      - ``make equiv-check``, ``make mem-path-test``, ``make mem-path-sweep``
    * - D13
-     - STATUS[7] must survive the soft and lock resets and be set by the board reset alone, and at
-       configuration.
+     - STATUS[7] must survive the soft resets and the losses of PLL A and PLL C lock, and be set by the
+       board reset, a PLL B lock loss (D9) and configuration.
      - low
-     - Fixed. ``core_cache_rst_n`` is synchronized from ``reset_button_n`` only, and the flop's reset
-       value of 1 is its configuration value (not checked on a board). A CONTROL write with bit 16 and
-       bits 1 and 0 clear disables both engines, so the chapter and the library write the enables back.
-     - ``board_reset_cache``
+     - Fixed. ``core_cache_rst_n`` is synchronized from ``reset_button_n`` and ``pll_locked[1]``, and
+       the flop's reset value of 1 is its configuration value (not checked on a board). A CONTROL write
+       with bit 16 and bits 1 and 0 clear disables both engines, so the chapter and the library write
+       the enables back.
+     - ``board_reset_cache``, ``reset_core`` and ``reset_tx`` (STATUS[7] still clear after their lock
+       losses)
    * - D14
      - The host library learned of a reset only from the sequences, which cannot show a core reset
        while nothing was acknowledged since sequence 1, so the steps after it ran with the bank registers
@@ -629,3 +639,75 @@ host library's reset handling) were reviewed after their tests passed, against t
      - Not fixed: known issue. The chapter states that a page's scale grows until the whole page is
        loaded again. The step is sent whatever the outcome.
      - ``make host-software-unit-test``
+   * - D16
+     - A PLL B lock loss longer than 5 ms while an engine holds a step whose dependency is written and
+       that has no page read in flight at the loss, such as the second step of a queue. The page DMA
+       poisons only the reads already committed and holds the others until ``memory_ready`` rises
+       again, then reads the SDRAM after the loss. The page store encodes the words as it writes them,
+       so the step is scored with status 0x001 over the lost contents. STATUS[7] is checked only at
+       acceptance, and the library sees no bit 8 for that step.
+     - medium
+     - Not fixed. The page DMA should poison every page read that it commits while STATUS[7] is set, so
+       such a step ends with bit 4 and its resubmission meets bit 8. Found in the RTL (``page_dma``
+       ``commit_allowed``), not run, because the testbench's SDRAM model keeps its contents without
+       refresh.
+     - none yet; a top-level test needs an SDRAM model that loses its contents
+   * - D17
+     - A PLL B lock loss during a reload, after the first load and before the CONTROL[16] write. The
+       flag is already set by the board reset that the reload answers, the sdram reset returns
+       LOAD_EXPECTED only to LOAD_ACKNOWLEDGED + 1, inside the handle's range, and the resend rule
+       writes the dropped loads again. ``attn_declare_cache_valid`` then clears the flag and its STATUS
+       check passes, so the pages written before a loss longer than 5 ms are declared valid. The window
+       is the whole reload.
+     - medium
+     - Not fixed. The host cannot tell this loss from the reset that it answers. A count of key cache
+       resets in a register, read by the library before its first load after a detected reset and
+       compared after the declaration, would show it (RTL, library and both chapters).
+     - none yet
+   * - D18
+     - ``attn_declare_cache_valid`` on a handle that has acknowledged nothing since sequence 1, for
+       example after a core reset that followed loads of an earlier handle. A board reset between the
+       flush and the write leaves the board at the handle's own sequences (0 and 1), so the STATUS
+       check passes and the flag is cleared over lost contents. The next step meets bit 7 and the
+       recovery reads ``key_cache_valid`` 1, so it takes the reset for a core reset and does not reload.
+     - low
+     - Not fixed: known issue. It needs a board reset just after a core reset, inside one declaration.
+       ``attnctl run --keys`` is not affected, because its steps read only pages that it loads after its
+       declaration. The count of D17 would cover it.
+     - none; found from ``sequences_plausible``
+   * - D19
+     - The crossing report skips an ``<async>`` LUT when the cells found by ``backward`` are all pads and
+       PLLs. It compares cells, not ports, so a LUT driven by a PLL's clock output (CLKOP used as data)
+       is skipped, and the forward walks from the pads and from LOCK never reach it. A case built by
+       hand from the crossings excerpt, with such a LUT into a plain flop of ``subsystem.trace.capture``,
+       passes with the script of 6445276 and fails with the script before it (not listed). The excerpt
+       of ``crossings-check-test`` has no LUT of pads and locks, so CI never takes the new branch.
+     - medium
+     - Fixed. The LUT is skipped only when every pin that launches it through LUTs is a pad's O or a
+       PLL's LOCK, the pins the sources are walked from. ``tests/cases/flow/crossings_cases.py`` writes
+       both cases, and ``crossings-check-test`` must catch the LUT of the PLL clock as a source not listed
+       and the LUT of ``reset_button_n`` and a lock under the reset button; the first passes with the
+       script of 6445276. The seeds' reports were made again with the corrected script and pass.
+     - ``make crossings-check-test``
+   * - D20
+     - In ``reset_sdram`` the two steps of ``start_traffic`` are accepted about 20 us before the PLL B
+       lock loss, so no correct design rejects them, yet ``settle_traffic`` accepts status 0x100 for
+       them. A design that rejected them, for example with STATUS[7] set before the loss, would pass
+       with no step scored across the loss. In
+       ``load_held_reset`` the cache was never declared before the loss, so ``expect_cache_lost`` passes
+       without the lock reaching the flag. Built by hand with ``core_cache_reset`` on ``reset_button_n``
+       alone, ``load_held_reset`` passed, while ``load_cut_reset`` and ``reset_sdram`` failed on STATUS[7].
+     - low
+     - Fixed. ``settle_traffic`` accepts 0x100 only for a step sent at most 12 us before the loss began
+       (one step frame on the wire and the port's walk of it) or after it, so none of the steps of
+       ``start_traffic`` may be rejected. ``load_held_reset`` no longer reads STATUS[7], because its
+       cache was never declared, and keeps its declaration and score. ``load_cut_reset`` declares in
+       ``bring_up`` and needs a score after its declaration, so its check of the flag is exact.
+     - ``reset_sdram``, ``load_held_reset``, ``load_cut_reset``
+   * - D21
+     - The clock and reset chapter lists ``pll_locked[1]`` as crossing to sdram_clk only, and not to
+       core_clk through ``core_cache_reset``, which :doc:`crossings` and the Resets prose of the same
+       chapter give.
+     - low
+     - Fixed. The line is in the chapter's crossing table.
+     - ``make crossings-check-test`` checks :doc:`crossings` only

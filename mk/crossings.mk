@@ -2,6 +2,9 @@
 # tools/timing_report.py. This test runs that check on an excerpt of seed 1's route and on two copies cut
 # from the same route: one in which trigger_in[1] enters a capture flop instead of its synchronizer, and
 # one with the USB writer that route had, in which usb_txe_n reaches the writer's flops through LUTs.
+# tests/cases/flow/crossings_cases.py adds two copies with a LUT into a capture flop: one fed by the
+# reset pad and a PLL lock, which must fail on both sources, and one fed by a PLL clock output, which
+# must fail as a source of its own.
 CROSSINGS_CASE := tests/cases/flow/crossings
 CROSSINGS_BUILD := $(BUILD)/crossings
 
@@ -21,7 +24,17 @@ crossings-check-test:
 	    echo "crossings planted $$2: caught ($$(grep -m1 "ends in $$4" $(CROSSINGS_BUILD)/planted_$$2.txt | sed 's/^ *//'))"; \
 	  else echo "crossings planted $$2: failed for another reason"; cat $(CROSSINGS_BUILD)/planted_$$2.txt; return 1; fi; }; \
 	planted report.json routed_unsynchronized.json 'trigger_in\[1\]' subsystem.trace.capture && \
-	planted report_txe_fabric.json routed_txe_fabric.json usb_txe_n subsystem.trace.writer
+	planted report_txe_fabric.json routed_txe_fabric.json usb_txe_n subsystem.trace.writer || exit 1; \
+	python3 tests/cases/flow/crossings_cases.py $(CROSSINGS_CASE) $(CROSSINGS_BUILD) || exit 1; \
+	lut() { \
+	  if python3 tools/timing_report.py --async-only --log $(CROSSINGS_CASE)/nextpnr.log \
+	    --report $(CROSSINGS_BUILD)/report_$$1.json --routed $(CROSSINGS_BUILD)/routed_$$1.json \
+	    > $(CROSSINGS_BUILD)/planted_$$1.txt 2>&1; then \
+	    echo "crossings planted $$1: NOT caught"; cat $(CROSSINGS_BUILD)/planted_$$1.txt; return 1; \
+	  elif grep -q "$$2" $(CROSSINGS_BUILD)/planted_$$1.txt; then echo "crossings planted $$1: caught ($$2)"; \
+	  else echo "crossings planted $$1: failed for another reason"; cat $(CROSSINGS_BUILD)/planted_$$1.txt; return 1; fi; }; \
+	lut button_lock 'input reset_button_n (reset button) ends in subsystem.trace.capture' && \
+	lut pll_clock 'input subsystem.trace.capture.planted_LUT4_Z (other) into subsystem.trace.capture is not listed'
 
 ci: crossings-check-test
 

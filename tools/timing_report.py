@@ -246,6 +246,26 @@ class Netlist:
                         frontier.append((next_bit, next_levels))
         return ends
 
+    def launch_pins(self, bit):
+        """Output pins that launch a net, through LUTs."""
+        pins = set()
+        frontier = [bit]
+        seen = {bit}
+        while frontier:
+            driver = self.drivers.get(frontier.pop())
+            if driver is None:
+                continue
+            cell, port = driver
+            if self.cells[cell]["type"] == "TRELLIS_COMB" and port in COMB_OUTPUTS:
+                for name in COMB_INPUTS:
+                    previous = self.bit(cell, name)
+                    if previous is not None and previous not in seen:
+                        seen.add(previous)
+                        frontier.append(previous)
+            else:
+                pins.add(driver)
+        return pins
+
     def backward(self, bit):
         """Launching cells of a net, through LUTs."""
         starts = {}
@@ -286,17 +306,17 @@ def async_paths(report, netlist, table, crossings_log, failures):
         elif cell["type"] == "EHXPLLL" and netlist.bit(name, "LOCK") is not None:
             sources.append((name, name, "LOCK"))
     known = {cell for _, cell, _ in sources}
-    # A LUT whose inputs all come from those sources, such as the board reset and a PLL lock combined
-    # into one reset, is timed by nextpnr as an asynchronous start of its own. Its paths are walked
-    # from the sources through it, so it is not a source again.
-    pads_and_locks = set(known)
+    # A LUT whose inputs all come from those source pins, such as the board reset and a PLL lock
+    # combined into one reset, is timed by nextpnr as an asynchronous start of its own. Its paths are
+    # walked from the sources through it, so it is not a source again. Any other pin of a pad or PLL
+    # among its inputs (a PLL clock used as data) keeps it a source.
+    source_pins = {(cell, port) for _, cell, port in sources}
     for net in report["detailed_net_timings"]:
         if net.get("event") == "<async>" and net["driver"] not in known:
             driver = net["driver"]
             if driver in netlist.cells and netlist.cells[driver]["type"] == "TRELLIS_COMB":
-                launches = netlist.backward(netlist.bit(driver, net["port"]))
-                if launches and set(launches) <= pads_and_locks:
-                    known.add(driver)
+                launches = netlist.launch_pins(netlist.bit(driver, net["port"]))
+                if launches and launches <= source_pins:
                     continue
             sources.append((driver, driver, net["port"]))
             known.add(driver)

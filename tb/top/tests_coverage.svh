@@ -268,7 +268,6 @@
     // a step behind a load that was never written would only time out
     if (error_count != 0) return;
 
-    expect_cache_lost();
     agent.write_register(CONTROL, 32'h0001_0003);
     configure_default_banks();
     step = new_step(0, 0, 5, 32);

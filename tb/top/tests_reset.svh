@@ -27,7 +27,7 @@
   // work in flight when the core resets may be lost; every other domain's reset loses none of it,
   // except frames that the receive or transmit reset cuts on the wire
   task automatic settle_traffic(input int domain, ref step_request steps[$], ref key_load loads[$],
-                                input bit cache_lost = 1'b0);
+                                input longint cache_lost_ps = -1);
     bit arrived;
     foreach (steps[i]) begin
       agent.wait_tag(steps[i].tag, 600_000_000, arrived);
@@ -35,8 +35,11 @@
         wait_dependency(steps[i]);
         // a page read in flight across an sdram reset comes back poisoned, which the step reports
         if (domain == RESET_SDRAM && steps[i].result.status[4]) scoreboard.check_step(steps[i], SCORED | 32'h10);
-        // steps that reach the port after a PLL B lock loss are rejected until the cache is declared
-        else if (cache_lost && steps[i].result.status == 32'h100) scoreboard.check_rejected(steps[i], 32'h100);
+        // steps that reach the port after a PLL B lock loss began are rejected until the cache is
+        // declared; a step frame takes 9 us on the wire and the port walks it in 3 us more
+        else if (cache_lost_ps >= 0 && steps[i].sent_time >= cache_lost_ps - 12_000_000
+                 && steps[i].result.status == 32'h100)
+          scoreboard.check_rejected(steps[i], 32'h100);
         else scoreboard.check_step(steps[i], SCORED);
       end else if (domain != RESET_CORE) begin
         tb_error($sformatf("no result for step tag %0d across a %s reset", steps[i].tag, domain_name(domain)));
@@ -139,6 +142,7 @@
     int tag;
     logic [31:0] value;
     int status;
+    longint lock_lost_ps;
 
     allow_missing_results = domain == RESET_CORE;
     bring_up();
@@ -160,6 +164,7 @@
     // the same domain reset by its clock source in mid-traffic
     start_traffic(steps, loads, 16);
     #20_000_000;
+    lock_lost_ps = $time;
     case (domain)
       RESET_CORE: begin
         pll_locked[0] = 1'b0;
@@ -190,7 +195,7 @@
     endcase
     #20_000_000;
     phy.accept_cut_transmit = 1'b0;
-    settle_traffic(domain, steps, loads, domain == RESET_SDRAM);
+    settle_traffic(domain, steps, loads, domain == RESET_SDRAM ? lock_lost_ps : -1);
     if (domain == RESET_SDRAM) begin
       // the lock loss marks the key cache lost, and the 2 us loss kept the contents, so the
       // declaration alone makes the pages usable again

@@ -297,3 +297,15 @@ not carry tags. Figures below name the commit and the run that produced them.
     generator no longer computes constants after a reset, but its cause in release 1.4 was not traced. A
     debug build of the testbench with a passive `bind` monitor on the angle generator scored every step
     as zero, while the same tree without the monitor passes.
+21. The key cache flag (STATUS[7]) is checked only when a step is accepted. A PLL B lock loss longer than
+    5 ms while an engine holds a step that has no page read in flight lets that step read the SDRAM
+    after the loss and score it with status 0x001; the page DMA should poison the reads it commits
+    while the flag is set (review row D16, found in the RTL and not run, because the SDRAM model keeps
+    its contents without refresh). A PLL B lock loss during a reload, before the declaration, is not
+    seen by the host, whose flag is already set by the reset it answers, so pages written before the
+    loss are declared valid; a register counting key cache resets, compared by the library around the
+    reload, would show it (D17). A board reset inside the declaration of a handle that has acknowledged
+    nothing since sequence 1 is not detected by its STATUS check (D18). Whether the ECP5 PLL drops its
+    lock when the board oscillator stops was not checked on a device, and the flag relies on it for an
+    oscillator loss (D9).
+
