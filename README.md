@@ -66,14 +66,13 @@ place-and-route script binds its hard blocks, and packs it. Full-size runs are o
 
 ## Status
 
-Release 1.5 is the RTL, flow, host software and tests of commit 4a81397, with the crossing report and the
-netlist build of the testbench of 6445276; the commits after 4a81397 change only documents, run records,
-that report and the netlist guard of one test task. `make release` ran as one command in a fresh clone
-of 4a81397 in 59 min 10 s. Every simulation, model, coverage, unit and route part passed, and the crossing
-classification and the netlist smoke test failed on those two checks, which 6445276 corrects; the four
-timing reports, the bitstream and the netlist smoke test were then made again at 6445276 from the same
-routes (`runs/2026-12-23-release-1.5`). Every figure below with those commits comes from that run. Release
-1.5 adds:
+Release 1.5 is the RTL, flow, host software and tests of commit 8f7f709, with the crossing report and the
+tests of de5bdef; the commits after 8f7f709 change only documents, run records, that report and its check,
+and two top-level tests. `make release` ran as one command in a fresh clone of 8f7f709 in 68 min 50 s and exited
+with status 0, every part passed, and the four timing reports were then made again at de5bdef from the
+same routes (`runs/2026-12-23-release-1.5`). Every figure below with those commits comes from that run. An
+earlier run at 4a81397, with the same RTL and routes identical byte for byte, failed the crossing
+classification and the netlist smoke test's build, both checks corrected in 6445276. Release 1.5 adds:
 
 - a trace drain that reports completion only once the FT232H has taken its last byte, so a usb reset, an
   abandon or a second drain at once after it loses nothing; an abandon, a new arm and a core reset that
@@ -105,34 +104,34 @@ not carry tags. Figures below name the commit and the run that produced them.
 
 | Requirement or target | State | Figure | Commit, run |
 |---|---|---|---|
-| bit-exact model, bounds fixed before the score-path RTL | met | angle error 1.95e-5 rad (bound 6.0e-4), magnitude 1.98e-5 (6.0e-4), score 5.93e-3 log2 (3.0e-2), maximum 2.65e-3 (2.0e-2), sum 1.53e-3 relative (5.0e-3) over 144 steps of 32,768 keys; 48 masked steps at most 5.21e-3, 1.17e-3 and 6.74e-4; the angle and magnitude also within their analytical ceiling of 2.9e-5; release 1.3 gave 3.56e-4, 3.95e-4, 1.49e-2, 9.67e-3 and 2.59e-3 | 4a81397, `make refmodel-full` (`runs/2026-12-23-release-1.5`), equal to c0b1167's, because the arithmetic did not change |
-| every reference bound on steps that a few keys dominate | met | 72 dominated steps (random fp16 scales, two sink and two recent keys, heads of eightfold different amplitude, masked and unmasked, three schedules, both pairings) at most score 3.47e-3, maximum 9.51e-4, sum 2.82e-4, where the arithmetic of release 1.3 leaves a bound on all 18 runs of them; the step that failed in release 1.3, sum 5.765e-3, now 1.156e-3 in the model and in `long_mask_causal` | c0b1167 and 4a81397, `make refmodel-full`, `make tb-long` (`runs/2026-12-23-release-1.5`) |
-| protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 85 s, page ring 203,328 states in 66 s; seven planted faults caught at 42090ed (`runs/2026-12-21-murphi.md`) | 4a81397, `make model` (`runs/2026-12-23-release-1.5`) |
-| causal and sliding-window masking by key position | met in simulation | plan reviewed first (`doc/design_review.rst`, M1 to M10); model tests with seven masked vectors; engine unit bench 16.000 cycles a key back to back on masked steps; 13 masked top-level tests, every STEP_RESULT word compared with the model; three full-context masked long runs beside full-rate loads, 12 masked 32,768-key steps compared with the model bit for bit and with the reference (worst sum 1.659e-3), at 16.0000 cycles a key | 4a81397, `make tb-top` in CI, `make tb-long` (`runs/2026-12-23-release-1.5`) |
-| RTL matches the model bit for bit | met in simulation | unit benches 183,852 checks (angle generator 173,199, page store 419, score engine 5,117 with each clock-gate view); top level 67 of 67 CI runs | 4a81397, `make unit-test`, `make tb-top` in CI |
-| the memory path alone against its specification | met in simulation | 4,120,775 checks: every page-store word, the command order, loads, each reset in mid-traffic, a core reset in a running page read, illegal load fields, a LOAD_EXPECTED write in flight, the command path held at its commit limits, latency and bus figures; 25 corners of clock phase and pad delay across the SDRAM budget with 402,823 checks each, least read setup slack 0.60 ns and hold 1.30 ns beyond the bench's window, and a corner outside the budget that fails as required; the controller of e6c3dce proven equal to the one of dd2a362, 615 of 615 points | 4a81397, `make mem-path-test`, `make mem-path-sweep` in CI; `make equiv-check` in CI |
+| bit-exact model, bounds fixed before the score-path RTL | met | angle error 1.95e-5 rad (bound 6.0e-4), magnitude 1.98e-5 (6.0e-4), score 5.93e-3 log2 (3.0e-2), maximum 2.65e-3 (2.0e-2), sum 1.53e-3 relative (5.0e-3) over 144 steps of 32,768 keys; 48 masked steps at most 5.21e-3, 1.17e-3 and 6.74e-4; the angle and magnitude also within their analytical ceiling of 2.9e-5; release 1.3 gave 3.56e-4, 3.95e-4, 1.49e-2, 9.67e-3 and 2.59e-3 | 8f7f709, `make refmodel-full` (`runs/2026-12-23-release-1.5`), equal to c0b1167's, because the arithmetic did not change |
+| every reference bound on steps that a few keys dominate | met | 72 dominated steps (random fp16 scales, two sink and two recent keys, heads of eightfold different amplitude, masked and unmasked, three schedules, both pairings) at most score 3.47e-3, maximum 9.51e-4, sum 2.82e-4, where the arithmetic of release 1.3 leaves a bound on all 18 runs of them; the step that failed in release 1.3, sum 5.765e-3, now 1.156e-3 in the model and in `long_mask_causal` | c0b1167 and 8f7f709, `make refmodel-full`, `make tb-long` (`runs/2026-12-23-release-1.5`) |
+| protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 85 s, page ring 203,328 states in 66 s; seven planted faults caught at 42090ed (`runs/2026-12-21-murphi.md`) | 8f7f709, `make model` (`runs/2026-12-23-release-1.5`) |
+| causal and sliding-window masking by key position | met in simulation | plan reviewed first (`doc/design_review.rst`, M1 to M10); model tests with seven masked vectors; engine unit bench 16.000 cycles a key back to back on masked steps; 13 masked top-level tests, every STEP_RESULT word compared with the model; three full-context masked long runs beside full-rate loads, 12 masked 32,768-key steps compared with the model bit for bit and with the reference (worst sum 1.659e-3), at 16.0000 cycles a key | 8f7f709, `make tb-top` in CI, `make tb-long` (`runs/2026-12-23-release-1.5`) |
+| RTL matches the model bit for bit | met in simulation | unit benches 183,852 checks (angle generator 173,199, page store 419, score engine 5,117 with each clock-gate view); top level 67 of 67 CI runs | de5bdef, `make unit-test`, `make tb-top` in CI |
+| the memory path alone against its specification | met in simulation | 4,120,775 checks: every page-store word, the command order, loads, each reset in mid-traffic, a core reset in a running page read, illegal load fields, a LOAD_EXPECTED write in flight, the command path held at its commit limits, latency and bus figures; 25 corners of clock phase and pad delay across the SDRAM budget with 402,823 checks each, least read setup slack 0.60 ns and hold 1.30 ns beyond the bench's window, and a corner outside the budget that fails as required; the controller of e6c3dce proven equal to the one of dd2a362, 615 of 615 points | de5bdef, `make mem-path-test`, `make mem-path-sweep` in CI; `make equiv-check` in CI |
 | modules rewritten for timing keep their behaviour | met | sequential equivalence by Yosys: transmit MAC 173 of 173 pairs against da12784, SDRAM controller 617 of 617 against dd2a362; one planted change in each rejected | e859218, `make equiv-check` in CI |
-| loads meeting an sdram reset, a board reset or a PLL B lock loss | met in simulation | the command processor and DMA bench, 15 checks, of which the RTL before d8a5198 fails 5; top-level tests `load_cut_reset`, `load_held_reset` and `board_reset_cache`: after a board reset or a PLL B lock loss STATUS[7] is set and every step is rejected with bit 8 until the cache is declared, and no step reads a stale page as loaded | c7c738d, `make host-load-reset-test`; 4a81397, `make tb-top` in CI |
-| a key cache loaded over Ethernet, scored by both engines, results back over Ethernet | met in simulation | every STEP_RESULT word compared with the model; through the host library in co-simulation, a full context of both heads (65,536 keys) and 8 decode steps compared with the model by `attnctl compare` | 4a81397, `make tb-top`, `make host-software-release` (`runs/2026-12-23-release-1.5`) |
-| each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb and trace_usb_reset (USB reset in mid-drain) pass; the memory path bench resets each of its domains in mid-traffic | 4a81397, `make tb-top` in CI; `make mem-path-test` |
-| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 291.0 MB/s, 58.2% of 500), on decode with the key count growing by one a step (176.1 MB/s), on the three masked full-context runs (291.0 MB/s), and with the host library keeping both engines full over a full context beside loads at 100.0% of the link rate (296.5 MB/s) | 4a81397, `make tb-long`, `make host-software-release` (`runs/2026-12-23-release-1.5`) |
+| loads meeting an sdram reset, a board reset or a PLL B lock loss | met in simulation | the command processor and DMA bench, 15 checks, of which the RTL before d8a5198 fails 5; top-level tests `load_cut_reset`, `load_held_reset` and `board_reset_cache`: after a board reset or a PLL B lock loss STATUS[7] is set and every step is rejected with bit 8 until the cache is declared, and no step reads a stale page as loaded | c7c738d, `make host-load-reset-test`; de5bdef, `make tb-top` in CI |
+| a key cache loaded over Ethernet, scored by both engines, results back over Ethernet | met in simulation | every STEP_RESULT word compared with the model; through the host library in co-simulation, a full context of both heads (65,536 keys) and 8 decode steps compared with the model by `attnctl compare` | 8f7f709, `make tb-top`, `make host-software-release` (`runs/2026-12-23-release-1.5`) |
+| each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb and trace_usb_reset (USB reset in mid-drain) pass; the memory path bench resets each of its domains in mid-traffic | de5bdef, `make tb-top` in CI; `make mem-path-test` |
+| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 291.0 MB/s, 58.2% of 500), on decode with the key count growing by one a step (176.1 MB/s), on the three masked full-context runs (291.0 MB/s), and with the host library keeping both engines full over a full context beside loads at 100.0% of the link rate (296.5 MB/s) | 8f7f709, `make tb-long`, `make host-software-release` (`runs/2026-12-23-release-1.5`) |
 | shortest step at full rate | 16 keys for a step queued behind the running one, 96 keys for steps streamed over the link | short_steps, short_steps_fed pass; below 16 keys, 13 idle cycles at 15 keys | c0b1167, `make tb-top`, `doc/score_engine.rst` |
-| device fits, 100 pins on their banks, LVCMOS33 | met | 43,226 LUT cells (51.7%), 24,404 flip-flops, 338 LUT RAM, 164 of 208 DP16KD, 146 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6; under the requirements' total of about 46,000 LUTs | 4a81397, `runs/2026-12-23-release-1.5` |
-| every clock, hold too, on the committed seed and one of three others | met on all four seeds of 4a81397 | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 58.76 / 157.06 / 186.43 / 183.86 / 203.96; seed 2 61.20 / 156.64 / 185.56 / 193.05 / 193.20; seed 3 61.25 / 147.75 / 184.64 / 202.02 / 206.48; seed 4 60.16 / 150.90 / 188.47 / 180.47 / 220.70; least setup slack 1.232 ns (sdram_clk, seed 3); least hold slack +0.237 ns (core_clk, seeds 2 and 3), over 61,556 register endpoints a seed. The core's longest path is in the seed evaluator (seed 1) or the trace capture's wrap count (seeds 2 to 4), no longer the choice of the next rotation constant (seed 2 of release 1.4 at 45.45 MHz) | 4a81397 routes, 6445276 reports (`runs/2026-12-23-release-1.5`) |
-| each seed routes in well under two hours | met on the four seeds of 4a81397 | 2,503 s, 3,175 s, 3,180 s and 2,603 s of nextpnr with one thread (routing 1,562, 2,358, 2,236 and 1,708 s), side by side with the release simulations and a CI run | 4a81397, `runs/2026-12-23-release-1.5` |
+| device fits, 100 pins on their banks, LVCMOS33 | met | 43,226 LUT cells (51.7%), 24,404 flip-flops, 338 LUT RAM, 164 of 208 DP16KD, 146 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6; under the requirements' total of about 46,000 LUTs | 8f7f709, `runs/2026-12-23-release-1.5` |
+| every clock, hold too, on the committed seed and one of three others | met on all four seeds of 8f7f709 | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 58.76 / 157.06 / 186.43 / 183.86 / 203.96; seed 2 61.20 / 156.64 / 185.56 / 193.05 / 193.20; seed 3 61.25 / 147.75 / 184.64 / 202.02 / 206.48; seed 4 60.16 / 150.90 / 188.47 / 180.47 / 220.70; least setup slack 1.232 ns (sdram_clk, seed 3); least hold slack +0.237 ns (core_clk, seeds 2 and 3), over 61,556 register endpoints a seed. The core's longest path is in the seed evaluator (seed 1) or the trace capture's wrap count (seeds 2 to 4), no longer the choice of the next rotation constant (seed 2 of release 1.4 at 45.45 MHz) | 8f7f709 routes, de5bdef reports (`runs/2026-12-23-release-1.5`) |
+| each seed routes in well under two hours | met on the four seeds of 8f7f709 | 2,793 s, 3,677 s, 3,659 s and 3,265 s of nextpnr with one thread (routing 1,699, 2,741, 2,549 and 2,252 s), side by side with the release simulations, a CI run and testbench builds | 8f7f709, `runs/2026-12-23-release-1.5` |
 | a route depends only on the committed files and the seed | met | seed 1 routed from two clean clones in different folders: `routed.json`, `report.json` and the bitstream configuration identical byte for byte; the cause of the earlier difference was a race in nextpnr's static placer, avoided with one thread | c0b1167, `runs/2026-12-23-release-1.4`; `runs/2026-12-23-route-repeatability.md` |
-| each unit alone, out of context, a third faster than its clock | met on every unit on the default seed | routed Fmax in MHz: score engine with its generator 70.4, angle generator 85.7, page store 104.2, host port core 79.5 / rx 186.7 / tx 193.5, trace 65.5 / usb 191.2, memory path core 118.3 / sdram 172.8; against 53.3 MHz for core_clk, 166.7 for sdram, rx and tx, 80.0 for usb. The memory path misses 166.7 MHz on seed 3 (166.44, known issue 7) | 4a81397, `make release` (`runs/2026-12-23-release-1.5`) |
-| clock crossings listed, synchronized and bounded in the routed delays | met on every seed | largest 2.14 ns against 8.0 ns (seed 4); the report fails any crossing above one period of the faster clock. Every asynchronous input, TXE# included, ends in a synchronizer of `doc/crossings.rst` or its own I/O register, the PLL B lock also in the key cache flag's reset synchronizer, and every fabric-driven output pad is within its bound, on all four seeds; a planted unsynchronized trigger input and a planted TXE# path into fabric are caught | 4a81397 routes, 6445276 reports; `make crossings-check-test` in CI |
-| the USB write path timed and budgeted | met, on assumed pad and chip figures | TXE# into its I/O register in 0.60 ns on every seed; data, WR# and SIWU# from registers, largest arrival 4.51 ns (seed 2) against the 16.67 ns period; the budget of `doc/trace.rst` worked again (output setup 2.67 ns, TXE# setup 5.29 ns and hold 1.52 ns); no byte lost, repeated or reordered when TXE# rises at any phase of a drain, and generated copies of the writer that drop or repeat the in-flight byte caught | c0b1167 and 4a81397, `make trace-test`, `trace-writer-fault-check`, `make tb-top` in CI; `runs/2026-12-23-release-1.4`, `runs/2026-12-23-release-1.5` |
-| hold checked on every register output | met | the routed netlist walked with nextpnr's port classes, matching every endpoint of nextpnr's report; 61,260 endpoints a seed at c0b1167, 61,556 at 4a81397; five planted faults on a route excerpt caught | b7a11d0, `make hold-check-test`; 6445276 reports |
-| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 17 min 44 s at a4ae663 with nothing else running, and in 19 min 37 s at c0b1167 side by side with the release run and a second route; earlier, 15 min 42 s at b5c2d50; the planted faults of the RTL, constraints, model, unit benches, register map, crossing and hold checks, PLL and device-top checks, the host library, the capture program's stream code and the USB writer each caught | a4ae663, c0b1167, b5c2d50 |
-| the testbench covers 90% of the RTL's lines | met | 98.8% of 3,083 line coverage points, 67 of 67 runs | 4a81397, `make tb-coverage` (`runs/2026-12-23-release-1.5`) |
-| a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks, on the RTL as written | 4a81397, `make top-four-state` (`runs/2026-12-23-release-1.5`) |
+| each unit alone, out of context, a third faster than its clock | met on every unit on the default seed | routed Fmax in MHz: score engine with its generator 70.4, angle generator 85.7, page store 104.2, host port core 79.5 / rx 186.7 / tx 193.5, trace 65.5 / usb 191.2, memory path core 118.3 / sdram 172.8; against 53.3 MHz for core_clk, 166.7 for sdram, rx and tx, 80.0 for usb. The memory path misses 166.7 MHz on seed 3 (166.44, known issue 7) | 8f7f709, `make release` (`runs/2026-12-23-release-1.5`) |
+| clock crossings listed, synchronized and bounded in the routed delays | met on every seed | largest 2.14 ns against 8.0 ns (seed 4); the report fails any crossing above one period of the faster clock. Every asynchronous input, TXE# included, ends in a synchronizer of `doc/crossings.rst` or its own I/O register, the PLL B lock also in the key cache flag's reset synchronizer, and every fabric-driven output pad is within its bound, on all four seeds; a planted unsynchronized trigger input and a planted TXE# path into fabric are caught | de5bdef routes, de5bdef reports; `make crossings-check-test` in CI |
+| the USB write path timed and budgeted | met, on assumed pad and chip figures | TXE# into its I/O register in 0.60 ns on every seed; data, WR# and SIWU# from registers, largest arrival 4.51 ns (seed 2) against the 16.67 ns period; the budget of `doc/trace.rst` worked again (output setup 2.67 ns, TXE# setup 5.29 ns and hold 1.52 ns); no byte lost, repeated or reordered when TXE# rises at any phase of a drain, and generated copies of the writer that drop or repeat the in-flight byte caught | c0b1167 and 8f7f709, `make trace-test`, `trace-writer-fault-check`, `make tb-top` in CI; `runs/2026-12-23-release-1.4`, `runs/2026-12-23-release-1.5` |
+| hold checked on every register output | met | the routed netlist walked with nextpnr's port classes, matching every endpoint of nextpnr's report; 61,260 endpoints a seed at c0b1167, 61,556 at 8f7f709; five planted faults on a route excerpt caught | b7a11d0, `make hold-check-test`; de5bdef reports |
+| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 23 min 15 s at de5bdef, 27 min 5 s at 6445276 and 20 min 59 s at 4a81397, each side by side with a release run; in release 1.4, 17 min 44 s at a4ae663 with nothing else running. The CI now also runs the memory path sweep and the co-simulated resets, and is above its twenty-minute aim on a loaded machine (known issue 22). The planted faults of the RTL, constraints, model, unit benches, register map, crossing and hold checks, PLL and device-top checks, the host library, the co-simulation driver and bridge checksums, the capture program's stream code and the USB writer each caught | de5bdef, 6445276, 4a81397, a4ae663 |
+| the testbench covers 90% of the RTL's lines | met | 98.8% of 3,083 line coverage points, 67 of 67 runs | 8f7f709, `make tb-coverage` (`runs/2026-12-23-release-1.5`) |
+| a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks, on the RTL as written | 8f7f709, `make top-four-state` (`runs/2026-12-23-release-1.5`) |
 | the smoke test passes on the synthesized netlist | met | smoke passes on the 57,989-cell netlist of the subsystem, 491 us simulated; the device top's smoke test (PLL lock, one load, a step on each engine compared with the model) passes on the RTL of `attn_fpga_top` and on seed 1's routed netlist, at zero delay | c0b1167, `make tb-netlist-smoke`, `make device-top-routed-smoke` (`runs/2026-12-23-release-1.4`); `make device-top-smoke` in CI |
-| the bitstream packs from the committed seed's route | met | 1,402,098 bytes, compressed, from seed 1's route | 4a81397 route, `make flow-pack` at 6445276 (`runs/2026-12-23-release-1.5`) |
-| host library and tools for the board, tested from the specification | met against a fake board and in co-simulation | C API usable from C; unit tests 145 (C) and 142 (C++) checks and 405 file-format checks; 33 protocol cases, 348 checks, among them a board reset under the key cache declaration; co-simulated masked and unmasked steps with both pairings equal to the model; resume after a receive-clock stop and a link drop in mid-load from the last acknowledged load; a trace capture decoded and matched to the recorded bus; 19 user guide commands, `attnctl numerics-rule` among them; in co-simulation (`host-software-edge-test`) core and sdram resets in mid-load and mid-step, a board reset between steps, a link drop in mid-drain, cut drains decoded with `--resync`, a load rewriting pages being read, and the UDP and IPv4 checksums of every frame the bridge builds, each later result compared with the model; planted library, driver and checksum faults caught | 4a81397 and 6445276, `make host-software-unit-test`, `host-software-protocol-test`, `host-software-cosim-test`, `host-software-edge-test`, `host-software-guide-test` in CI |
+| the bitstream packs from the committed seed's route | met | 1,402,098 bytes, compressed, from seed 1's route | 8f7f709 route, `make flow-pack` (`runs/2026-12-23-release-1.5`) |
+| host library and tools for the board, tested from the specification | met against a fake board and in co-simulation | C API usable from C; unit tests 145 (C) and 142 (C++) checks and 405 file-format checks; 33 protocol cases, 348 checks, among them a board reset under the key cache declaration; co-simulated masked and unmasked steps with both pairings equal to the model; resume after a receive-clock stop and a link drop in mid-load from the last acknowledged load; a trace capture decoded and matched to the recorded bus; 19 user guide commands, `attnctl numerics-rule` among them; in co-simulation (`host-software-edge-test`) core and sdram resets in mid-load and mid-step, a board reset between steps, a link drop in mid-drain, cut drains decoded with `--resync`, a load rewriting pages being read, and the UDP and IPv4 checksums of every frame the bridge builds, each later result compared with the model; planted library, driver and checksum faults caught | de5bdef, `make host-software-unit-test`, `host-software-protocol-test`, `host-software-cosim-test`, `host-software-edge-test`, `host-software-guide-test` in CI |
 | a capture program for the FT232H on the board | built and tested against a stand-in, not run on hardware | `attn_capture` with libftdi1: time and byte limits, exit statuses for no device, wrong EEPROM mode, a lost device and output errors; 11 cases of its stream handling (151 checks) against a stand-in for the library's read call, 13 planted faults caught | c0b1167, `make capture-build-check`, `capture-stream-test`, `capture-stream-fault-check` in CI |
-| register map and packet layouts with one definition | met | `attn_registers.h` generated from `tools/register_map.json`; 661 comparisons with the RTL decodes and read-back paths, the header and the register tables of five chapters; 24 planted changes, each caught; a write to every read-only register answered with status 0 and changing nothing (`readonly_writes`) | 4a81397, `make register-map-check`, `register-map-fault-check`, `make tb-top` in CI |
+| register map and packet layouts with one definition | met | `attn_registers.h` generated from `tools/register_map.json`; 661 comparisons with the RTL decodes and read-back paths, the header and the register tables of five chapters; 24 planted changes, each caught; a write to every read-only register answered with status 0 and changing nothing (`readonly_writes`) | de5bdef, `make register-map-check`, `register-map-fault-check`, `make tb-top` in CI |
 | the device top's PLLs, pads, DDR and delay cells | met in simulation | project cell models 13,001 checks; each PLL's five clocks, phases and VCO against `doc/clocks_resets.rst`, six planted settings caught; four planted pad faults caught by the device-top smoke test | c0b1167, `make device-cells-check`, `device-pll-check`, `device-pll-faults`, `device-top-smoke-faults` in CI |
 
 ## Known issues
@@ -308,4 +307,7 @@ not carry tags. Figures below name the commit and the run that produced them.
     nothing since sequence 1 is not detected by its STATUS check (D18). Whether the ECP5 PLL drops its
     lock when the board oscillator stops was not checked on a device, and the flag relies on it for an
     oscillator loss (D9).
-
+22. CI (`bash .ci/run`, `make -j4 ci`) took 20 min 59 s to 27 min 5 s from fresh clones of release 1.5's
+    commits, each side by side with a release run on the same 15 cores, against its aim of twenty
+    minutes; it was not timed on an idle machine at these commits. The memory path sweep (51 s at `-j4`
+    when run alone) and the eight co-simulated reset runs (53 s, four at a time) were added to it.

@@ -1,26 +1,26 @@
-# Release 1.5: make release at 4a81397
+# Release 1.5: make release at 8f7f709
 
-`make release` ran as one command in a fresh clone of 4a81397 with an empty build folder and ended after
-3,550 s (59 min 10 s). Every simulation, model, coverage, unit and route part passed, and all four seeds
-routed and met every clock and hold, but two parts failed on checks rather than on the design:
+`make release` ran as one command in a fresh clone of 8f7f709 with an empty build folder and ended after
+4,130 s (68 min 50 s) with exit status 0: every part passed. A CI run of de5bdef and testbench builds ran
+beside it on the same 15 cores. The crossing report was then corrected once more (de5bdef, review row
+D19, `tools/timing_report.py` only), the clone was brought to de5bdef, and `make flow-seeds` made the four
+timing reports again from the same routes in 52 s, all passing; no stage before the report was redone,
+because none of its inputs changed. The figures below come from those reports and from the run of
+8f7f709.
 
-- the crossing classification of every seed stopped at `sdram_pll`, because the PLL B lock now also
-  reaches the key cache flag's reset synchronizer, which `doc/crossings.rst` did not list, and because the
-  LUT that combines the board reset with the lock was taken as an asynchronous source of its own;
-- `make tb-netlist-smoke` did not build, because one task of the new trace tests forced the register
-  bus outside the testbench's netlist guard.
+An earlier run at 4a81397 (59 min 10 s) had every simulation, model, unit and route part pass, but two
+checks failed: the crossing classification of every seed, because the PLL B lock now also reaches the key
+cache flag's reset synchronizer, which `doc/crossings.rst` did not list, and because the LUT combining the
+board reset with that lock was taken as an asynchronous source of its own; and `make tb-netlist-smoke`,
+which did not build, because one task of the new trace tests forced the register bus outside the
+testbench's netlist guard. 6445276 corrects both. The RTL and the place-and-route inputs of 4a81397 and 8f7f709 are the same, and
+the four routes of the two runs, from two clones, are identical byte for byte (SHA-256 of seed 1's
+`routed.json` 28c7d4737d53f7e7...), as is the bitstream.
 
-6445276 lists the synchronizer, walks such a LUT from the pads and locks that drive it
-(`tools/timing_report.py`), and guards the task. The release clone was brought to 6445276 and
-`make flow-seeds flow-pack flow-picture tb-netlist-smoke` ran there. No route was redone, because no
-input of the routes changed (the stamps compare content). The four timing reports, the bitstream, the
-picture and the netlist smoke test below come from that second step. For its first 21 minutes a CI run
-of the same commit ran beside the release from another clone, on the same 15 cores.
-
-Against release 1.4 (c0b1167) the release changes the trace drain's completion and abandon (VERSION
-1.3.0 for the interface), adds status bits 7 and 8 for a step on a bank not set and for a key cache not
-declared after a board reset or a PLL B lock loss, registers the choice of the next rotation constant,
-drops illegal load fields in the DMA, and adds the host library's reset rules and numerics warnings.
+Against release 1.4 (c0b1167) the release changes the trace drain's completion and abandon, adds status
+bits 7 and 8 for a step on a bank not set and for a key cache not declared after a board reset or a PLL B
+lock loss (VERSION 1.3.0), registers the choice of the next rotation constant, drops illegal load fields
+in the DMA, and adds the host library's reset rules and numerics warnings.
 
 ## Results
 
@@ -33,9 +33,9 @@ drops illegal load fields in the DMA, and adds the host library's reset rules an
 | `make host-software-release` | pass | 131,050 keys an engine at 16.0000 cycles a key, 5.0000 M keys/s; SDRAM 296.5 MB/s against 350; every result equal to the model (13 checks, 491 s) |
 | `make tb-coverage` | pass | 98.8% of 3,083 lines, 67 of 67 runs |
 | `make top-four-state` | pass | 241,727 checks |
-| `make tb-netlist-smoke` | pass at 6445276 | see below |
-| `make device-top-routed-smoke` | pass | the smoke test of `attn_fpga_top` on seed 1's routed netlist, 99 s |
-| `make flow-seeds` | pass at 6445276 on all four seeds | below |
+| `make tb-netlist-smoke` | pass | smoke on the 58,121-cell netlist of the subsystem, 494 us simulated (130 s) |
+| `make device-top-routed-smoke` | pass | the smoke test of `attn_fpga_top` on seed 1's routed netlist, 113 s |
+| `make flow-seeds` | pass on all four seeds, reports again at de5bdef | below |
 | `make flow-pack` | pass | 1,402,098 bytes from seed 1 |
 | units out of context | pass | below |
 
@@ -43,10 +43,10 @@ drops illegal load fields in the DMA, and adds the host library's reset rules an
 
 | Seed | nextpnr (router1) | core_clk | sdram_clk | rgmii_rxc | tx_clk | usb_clk | Least hold slack |
 |---|---|---|---|---|---|---|---|
-| 1 (committed) | 2,503 s (1,562 s) | 58.76 | 157.06 | 186.43 | 183.86 | 203.96 | +0.372 ns |
-| 2 | 3,175 s (2,358 s) | 61.20 | 156.64 | 185.56 | 193.05 | 193.20 | +0.237 ns |
-| 3 | 3,180 s (2,236 s) | 61.25 | 147.75 | 184.64 | 202.02 | 206.48 | +0.237 ns |
-| 4 | 2,603 s (1,708 s) | 60.16 | 150.90 | 188.47 | 180.47 | 220.70 | +0.372 ns |
+| 1 (committed) | 2,793 s (1,699 s) | 58.76 | 157.06 | 186.43 | 183.86 | 203.96 | +0.372 ns |
+| 2 | 3,677 s (2,741 s) | 61.20 | 156.64 | 185.56 | 193.05 | 193.20 | +0.237 ns |
+| 3 | 3,659 s (2,549 s) | 61.25 | 147.75 | 184.64 | 202.02 | 206.48 | +0.237 ns |
+| 4 | 3,265 s (2,252 s) | 60.16 | 150.90 | 188.47 | 180.47 | 220.70 | +0.372 ns |
 
 Frequencies are routed Fmax in MHz against 40, 125, 125, 125 and 60 MHz. The least setup slack is 1.232 ns
 (sdram_clk, seed 3). The hold check covers 61,556 register endpoints on each seed. The largest bounded
@@ -73,8 +73,8 @@ The core's longest path of each seed:
 The choice of the next rotation constant, which limited seeds 1 and 2 of release 1.4 (17.50 and 22.0 ns,
 seed 2 at 45.45 MHz), is on none of them. The core's least Fmax rose from 45.45 to 58.76 MHz. The design
 takes 43,226 TRELLIS_COMB (51.7%), 24,404 TRELLIS_FF, 338 LUT RAM, 164 of 208 DP16KD and 146 of 156
-MULT18X18D, 45 LUT cells more than release 1.4. nextpnr took 2,503 to 3,180 s a seed with one thread on
-the shared machine, against 1,754 to 2,786 s in release 1.4.
+MULT18X18D, 45 LUT cells more than release 1.4. nextpnr took 2,793 to 3,677 s a seed with one thread on
+the shared machine (2,503 to 3,180 s in the run of 4a81397), against 1,754 to 2,786 s in release 1.4.
 
 ![placement of seed 1](placement-seed1.png)
 
@@ -119,6 +119,8 @@ the bank was written twice (README known issue 20).
 
 ## Not run or not checked
 
-No part ran on a board. The two check failures were fixed after the routes, and the reports were made
-again at 6445276; the routes themselves are those of 4a81397. Only seed 1 was placed into the picture and
-the smoke tests. The hold check takes zero clock skew, as nextpnr does.
+No part ran on a board. The reports were made again at de5bdef after the run; the routes are those of
+8f7f709. Only seed 1 was placed into the picture and the smoke tests, which run at zero delay. The hold
+check takes zero clock skew, as nextpnr does. The tests of de5bdef that changed after 8f7f709
+(`reset_sdram`, `load_held_reset`, and the two planted cases of `crossings-check-test`) ran in CI at
+de5bdef, not in the release's coverage run.
