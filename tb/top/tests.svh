@@ -280,6 +280,9 @@
 `include "tests_trace_drain.svh"
 `include "tests_constants.svh"
 `include "tests_memory.svh"
+`include "tests_keycache.svh"
+`include "tests_counters.svh"
+`include "tests_trace_model.svh"
 `include "bridge.svh"
 
   task automatic run_test();
@@ -341,6 +344,9 @@
         run_trace_drain_test(test_name, known);
         if (!known) run_constants_test(test_name, known);
         if (!known) run_memory_test(test_name, known);
+        if (!known) run_keycache_test(test_name, known);
+        if (!known) run_counters_test(test_name, known);
+        if (!known) run_trace_model_test(test_name, known);
         if (!known) tb_error($sformatf("unknown test '%s'", test_name));
       end
     endcase
