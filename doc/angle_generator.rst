@@ -78,7 +78,7 @@ Reset clears ``PAIRING_b`` and every control state, so no step is prepared or ru
 rotation constant pending (see Rotation CORDIC). The phase increments are held in a 64 x 32 block RAM
 (one DP16KD), which has no reset value, so the host must write all 32 increments of a bank before the
 first step that names it. The host port keeps that rule: it rejects a step whose bank has not had all
-32 increments written since the last core reset (:doc:`interface`), so such a step never reaches the
+its registers, the 32 increments among them, written since the last core reset (:doc:`interface`), so such a step never reaches the
 generator. A register read of an increment uses the RAM's read port for
 one cycle, and the seed evaluator and the CORDIC hold their reads in that cycle. Writes use the separate
 write port and never hold the evaluator. Each write marks the constant of its increment for computation.

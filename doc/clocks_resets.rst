@@ -246,9 +246,22 @@ synchronizer on sdram_clk carries the board reset alone
 power-up wait only after the board reset and not after a soft reset or a
 PLL B lock loss. A third synchronizer, on core_clk and asynchronously
 asserted, carries the board reset and a PLL B lock loss to the core domain
-(``core_cache_rst_n``). Its only load is the host port's key cache flag
+(``core_cache_rst_n``). Its loads are the host port's key cache flag
 (STATUS[7]), which must survive the soft resets and the losses of PLL A and
-PLL C lock.
+PLL C lock, and the two flops that count its assertions in RESET_COUNT.
+
+RESET_COUNT sits in the host port on core_clk, so neither count crosses a
+clock domain. The key cache losses field counts ``core_cache_rst_n`` through
+a pending flop that the reset sets and a release flop that it clears, both
+asynchronously, and the counter adds 1 on the core_clk edge after the release
+flop has risen. The reset is used as nothing but an asynchronous set and
+clear, because its assertion does not follow core_clk. The core resets field
+counts the host port's own reset, which is asserted and released on core_clk
+edges and is taken as data. A reset held while core_clk runs counts once, and
+a reset that comes and goes while core_clk is stopped is still held by its
+synchronizer when the clock returns, so it counts as well. The counters have
+no reset. Their initial value of 0 is the configuration value on the device
+and the power-up value in simulation, and silicon has none.
 
 The receive reset is asserted synchronously (``reset_sync`` with
 ``SYNC_ASSERT``) because the receive frame FIFO keeps its committed frames

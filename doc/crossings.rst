@@ -20,6 +20,9 @@ bridge command and write data FIFOs         core to sdram  block RAM and its out
                                                            pointers
 bridge read data FIFO                       sdram to core  block RAM, gray pointers                       8 ns
 write completion count                      sdram to core  gray count, ``sync_bit``                       8 ns
+performance counter events (SDRAM           sdram, rx,     gray count without reset, ``sync_bit``         8 ns
+commands, frames received by class, frames  tx to core
+sent)
 bridge reset handshake, SDRAM initialised   core, sdram    ``sync_bit``                                   8 ns
 trace drain FIFO, handshake and delivered   core, usb      distributed RAM, gray pointers, ``sync_bit``   16.7 ns
 trace trigger pins                          pins to core   ``sync_bit``                                   none

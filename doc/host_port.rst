@@ -79,6 +79,12 @@ Port                             Dir   Width  Clock  Function
 ``result_data``                  in    2x32   core   step result words from word 0
 ``result_last``                  in    2      core   last word of a result
 ``bank_in_use``                  in    2      core   OR of both engines' bank-in-use bits
+``receive_frame_end``            out   1      rx     a frame delimited, with its drop class below
+``receive_dropped_full``,        out   1      rx     drop classes of :doc:`performance_counters`
+``_error``, ``_checksum``
+``frame_dropped_filter``,        out   1      core   frames the command processor drops
+``frame_dropped_checksum``
+``transmit_frame_sent``          out   1      tx     the transmit MAC takes a frame's first word
 ===============================  ====  =====  =====  ==========================================================
 
 ================================  ===========  =================================================
@@ -357,7 +363,7 @@ and have no effect.
 Address    Name               Access  Reset         Content
 =========  =================  ======  ============  ========================================================
 0x0000     ID                 RO      0x5A77_0001
-0x0004     VERSION            RO      0x0001_0300
+0x0004     VERSION            RO      0x0001_0400
 0x0008     CONTROL            RW      0x0000_0003   [1:0] engine enables, [12:8] soft reset pulses, [16] key
                                                     cache valid pulse, both read as 0
 0x000C     STATUS             RO                    [2:0] PLL locks, [3] rx_clk present, [4] usb_clk present,
@@ -369,6 +375,7 @@ Address    Name               Access  Reset         Content
 0x0020     STEP_TIMEOUT       RW      40,000,000    core cycles, passed to the engines
 0x0024     LOAD_ACKNOWLEDGED  RO      0
 0x0028     LOAD_EXPECTED      RW      1             see Loads
+0x002C     RESET_COUNT        RO                    [15:0] key cache losses, [31:16] core resets, no reset
 0x0060     MDIO_COMMAND       RW      0             [15:0] write data, [20:16] register, [25:21] PHY, [26] read,
                                                     [31] start (reads as 0)
 0x0064     MDIO_STATUS        RO      0             [15:0] read data, [31] busy
@@ -377,7 +384,15 @@ Address    Name               Access  Reset         Content
 A write of MDIO_COMMAND while MDIO_STATUS busy is set is ignored. A write of CONTROL that asks for a
 core or transmit soft reset resets the logic that would carry its reply, so that reply can be lost.
 STATUS [7] is a flop of its own whose only reset is ``core_cache_rst_n``, and a CONTROL write with
-bit 16 set clears it one cycle after the write.
+bit 16 set clears it one cycle after the write. The page DMA and the engines take the flag through one
+more core_clk flop (``cache_lost``), so they see it one cycle after STATUS [7] and always agree on it.
+
+The two fields of RESET_COUNT are counters without a reset. Each has a pending flag that its reset
+sets, and the counter adds 1 once the reset has been released, so a reset held over many cycles of a
+running clock counts once. The core resets field counts the port's own synchronously asserted core
+reset, and the key cache losses field counts ``core_cache_rst_n``, whose pending flag and release flag
+are its only loads. The register and word 5 of the STATUS reply read the count with the pending
+increment already added.
 
 MDIO
 ----

@@ -14,6 +14,7 @@ Rotary query-key score subsystem
    memory_path
    host_port
    trace
+   performance_counters
    clocks_resets
    crossings
    pins

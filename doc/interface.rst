@@ -81,7 +81,7 @@ register status 0.
 Addr    Name                    Access  Content
 ======  ======================  ======  =====================================================================
 0x0000  ID                      RO      0x5A77_0001
-0x0004  VERSION                 RO      0x0001_0300: [31:16] major, [15:8] minor, [7:0] patch (1.3.0)
+0x0004  VERSION                 RO      0x0001_0400: [31:16] major, [15:8] minor, [7:0] patch (1.4.0)
 0x0008  CONTROL                 RW      [0] engine 0 enable, [1] engine 1 enable (reset 1). [12:8] soft reset of
                                         core, sdram, rx, tx, usb (write 1, read 0). [16] key cache valid (write 1,
                                         read 0), declares the key cache loaded
@@ -97,6 +97,8 @@ Addr    Name                    Access  Content
 0x0028  LOAD_EXPECTED           RW      next load sequence accepted (reset 1). A write also sets
                                         LOAD_ACKNOWLEDGED to the value minus 1. Refused with status 3 while a
                                         load is in flight or a step is held (Loads and steps)
+0x002C  RESET_COUNT             RO      [15:0] key cache losses, [31:16] core resets, both wrapping and never
+                                        cleared (Reset counts)
 0x0040  INJECT_CONTROL          RW      [0] arm, cleared after the injected write. [1] flip two bits.
                                         [2] page store (engine) select
 0x0044  INJECT_ADDRESS          RW      [13:0] page-store word address of the injected write
@@ -111,12 +113,16 @@ Addr    Name                    Access  Content
 0x0080  ENGINE_STATUS_0         RO      [1:0] steps queued or running, [31:16] steps completed (wrapping)
 0x00A0  ENGINE_STATUS_1         RO      the same for engine 1
 0x0100  trace registers                 0x0100 to 0x01FF, listed in :doc:`trace`
+0x0200  performance counters            0x0200 to 0x02FF, listed in :doc:`performance_counters`
 ======  ======================  ======  =====================================================================
 
 Version 1.1 added the masking fields of QUERY_STEP. In version 1.2 the rotation constants and the
 recurrence state are held to more fraction bits (:doc:`numerics`), so its scores, maxima and sums differ
 from those of 1.1 for the same keys and queries. Version 1.3 rejects a step whose bank is not set
-(status bit 7, Loads and steps), which 1.2 scored with undefined rotation constants.
+(status bit 7, Loads and steps), which 1.2 scored with undefined rotation constants. Version 1.4 adds
+RESET_COUNT, word 5 of the STATUS reply and STEP_RESULT status bit 9, counts a bank as set only once all
+of its registers are written, and poisons every page read committed while STATUS[7] is set, which 1.3
+read from an SDRAM whose contents may have been lost.
 
 The per-model registers come in two banks, b = 0 and 1, at 0x1000 + 0x200 b.
 
@@ -143,7 +149,7 @@ checksum, another destination or a bad CRC are dropped. The UDP checksum of a re
 (RFC 768, over the pseudo-header, the UDP header and the datagram, an odd last byte padded with zero),
 and a request with a wrong nonzero checksum is dropped like a frame with a bad CRC, with no reply and
 no effect. A checksum of zero means none and is accepted. Padding after the datagram in a
-minimum-size frame is not part of the sum. The port keeps no count of dropped frames. Replies go to
+minimum-size frame is not part of the sum. Dropped frames are counted by reason (:doc:`performance_counters`). Replies go to
 the MAC address, IP address and UDP port of the latest accepted request, with a UDP checksum of zero.
 The port runs at 1000 Mb/s only. Every payload field is a little-endian 32-bit word.
 
@@ -180,7 +186,7 @@ Opcode      Name         Reply words after word 0
                          4 + 3 h maximum of head h, 5 + 3 h sum bits 31:0, 6 + 3 h sum bits 39:32,
                          28 corrected errors of the step, 29 + 8 j + h score of window key j, head h
 0x85        STATUS       1 acknowledged sequence, 2 expected sequence, 3 [1:0] steps in engine 0,
-                         [3:2] steps in engine 1, [4] link up
+                         [3:2] steps in engine 1, [4] link up, 4 zero, 5 RESET_COUNT
 0xFF        ERROR        1 status: 1 unknown opcode, 2 malformed
 ==========  ===========  =========================================================================
 
@@ -201,8 +207,10 @@ Bit  Meaning
 4    a key of this step had an uncorrectable error (the engine's key-value head is flagged)
 5    load conflict: a load wrote a key of this step before the step's read of that key
 6    corrected single-bit errors were seen in this step's keys (count in word 28)
-7    rejected, the bank's phase increments have not all been written since the last core reset
+7    rejected, the bank's registers have not all been written since the last core reset
 8    rejected, the key cache has not been declared loaded since the board reset (STATUS[7])
+9    key cache lost, a page read of this step was committed while STATUS[7] was set (Key cache
+     after a board reset)
 ===  ==========================================================================================
 
 A rejected step gets a STEP_RESULT with bit 0 clear, no window scores, and zero maxima and sums. Words 2
@@ -246,10 +254,11 @@ may read ahead into a queued step as soon as that holds. A step still waiting af
 Results of one engine are sent in acceptance order. The two engines are independent, so their results
 interleave in any order.
 
-A bank is set once each of its 32 PHASE_INCREMENT registers has been written since the last core
-reset. Writes of its other registers do not count, and a write refused with register status 1 changes
-nothing. A step that names a bank not set is rejected at acceptance with status bit 7 and the words of
-a rejected step, and it never reaches an engine. Bit 7 is given alone. The arguments are checked first,
+A bank is set once each of its 36 registers (PAIRING, KEY_FRACTION, SCORE_MULTIPLIER, SCORE_SHIFT and
+the 32 PHASE_INCREMENT registers) has been written since the last core reset. A write refused with
+register status 1 changes nothing. A core reset returns SCORE_MULTIPLIER to 0, so a bank set by its
+increments alone would score every key 0, and version 1.3 accepted such a step. A step that names a
+bank not set is rejected at acceptance with status bit 7 and the words of a rejected step, and it never reaches an engine. Bit 7 is given alone. The arguments are checked first,
 so a step with a bad argument gets bit 3 instead, and the bank is checked before the queue, so a step on
 a bank not set gets bit 7 also when the engine's queue is full.
 
@@ -295,8 +304,46 @@ writes CONTROL[16] (0x0001_0003 keeps both engines enabled). The device does not
 were loaded, so a step accepted after that write reads whatever the SDRAM holds.
 
 Bit 8 is given alone and only when no other rejection applies. A step with a bad argument gets bit 3
-and a step that names a bank not set gets bit 7 instead. No step is held while STATUS[7] is set, so
-bit 8 never meets a full queue.
+and a step that names a bank not set gets bit 7 instead. The queue is checked before STATUS[7], so a
+step that meets a queue still full of steps accepted before the loss gets bit 1 instead.
+
+A step accepted before the loss can still be held when STATUS[7] is set, for example the second step of
+a queue or a step still waiting for its dependency. Each page read is committed to the SDRAM command
+order in the cycle of its fetch handshake, and a page read committed while STATUS[7] is set is written
+into the page store poisoned, so the step gets status bit 9 together with bit 4. The memory path and the
+engines see STATUS[7] through a two-flop synchronizer, two core cycles late, so a read committed in the
+second cycle after the flag is set or cleared is the first to see the change. The step is otherwise scored as usual, so its status is 0x211
+when nothing else applies, and the maxima, sums and window of a step with bit 4 or bit 9 are not valid.
+A step whose page reads were all committed before the flag was set does not get bit 9. Its reads still
+in flight at an sdram reset are poisoned and give bit 4 alone. The host takes bit 9 as a loss of the
+key cache and reloads and declares it as after a board reset. A step sent again meets bit 8 until the
+declaration.
+
+Reset counts
+~~~~~~~~~~~~
+
+RESET_COUNT counts the resets that the host cannot otherwise tell apart. Its key cache losses field
+[15:0] counts the assertions of ``core_cache_rst_n`` (configuration, the board reset and a PLL B lock
+loss), and its core resets field [31:16] counts those of ``core_rst_n`` (configuration, the board reset,
+a PLL A lock loss and the soft core reset CONTROL[8]). A soft sdram, rx, tx or usb reset and a PLL C
+lock loss count nothing. No reset clears either field, each wraps modulo 2^16, and a write, answered
+with register status 0, changes nothing. Word 5 of the STATUS reply carries the same value.
+
+Both fields are 0 when the device is configured, because that is the initial value of their flops, and
+configuration then counts once in each, so the first read after configuration returns 0x0001_0001.
+Silicon has no such initial value, so its power-up value is arbitrary and only differences between two
+reads are meaningful. Several assertions while core_clk is stopped count at least once, and so do two
+assertions less than one core cycle apart. The key cache reset is sampled on core_clk through two
+flops, and the key cache losses field has moved for a read that the host port takes on the fourth
+core_clk edge after the release of ``core_cache_rst_n`` or later. The core
+resets field moves in the cycle in which the host port leaves its own reset, three core_clk edges after
+the release of ``core_rst_n`` (:doc:`host_port`), before the port can execute a command.
+
+A host keeps the last RESET_COUNT it read. A change of the key cache losses field means that the key
+cache was lost, and a change of the core resets field means a core reset (Resets). The host reads the
+register before the first load of a reload and again after its CONTROL[16] write, and treats the
+declaration as failed when the key cache losses field has moved in between, because a PLL B lock loss
+during a reload leaves the sequences in range and cannot be told from them.
 
 Masking
 ~~~~~~~
@@ -357,6 +404,10 @@ a LOAD_EXPECTED write and a load in flight    The write is refused with status 3
 a step and CONTROL[16] after a board reset    Frame order decides. A step executed before the write is
                                               rejected with status bit 8, one executed after it is
                                               accepted
+a page read and a PLL B lock loss             The fetch handshake decides. A read committed from the
+                                              cycle after STATUS[7] is set is poisoned and gives bit 9,
+                                              an earlier one is read as usual, or poisoned with bit 4
+                                              alone when the sdram reset finds it in flight
 ============================================  ===========================================================
 
 Resets
@@ -370,10 +421,11 @@ the first cycle after a reset ends is accepted normally.
 =========  =======================================  ==========================================================
 Domain     Cleared                                  Kept, and what the other side sees
 =========  =======================================  ==========================================================
-core       engines, step queues, page rings,        SDRAM contents and refresh, and STATUS[7]. Receive FIFO
-           DMA, command processor, registers        frames already committed are discarded by draining.
-           (to reset values), the set state of     LOAD_EXPECTED returns to 1, so the host restarts its
-           both banks                               sequence. The host writes both banks again before their
+core       engines, step queues, page rings,        SDRAM contents and refresh, STATUS[7] and RESET_COUNT,
+           DMA, command processor, registers        whose core resets field moves. Receive FIFO frames
+           (to reset values), the set state of      already committed are discarded by draining.
+           both banks                               LOAD_EXPECTED returns to 1, so the host restarts its
+                                                    sequence. The host writes both banks again before their
                                                     steps (Loads and steps)
 sdram      controller, memory side of the bridge    After a soft reset the controller skips the power-up
                                                     wait and refreshes again within about 1 us, so the
@@ -396,7 +448,8 @@ usb        drain writer and the USB side of the     Capture is kept. A drain in 
 The board reset (``reset_button_n``) resets every domain at once. The SDRAM controller then runs the
 part's full power-up sequence, the SDRAM contents are lost, and STATUS[7] is set until the host declares
 the key cache loaded again (Key cache after a board reset). STATUS[7] is held by a reset of its own that
-only the board reset and a PLL B lock loss assert.
+only the board reset and a PLL B lock loss assert. RESET_COUNT has no reset and counts the core resets and
+the resets of that flag (Reset counts).
 
 Trace entries
 -------------

@@ -47,6 +47,7 @@ Port                             Dir  Width  Function
 ``load_write_event_sequence``    out  32     sequence of that load
 ``memory_ready``                 out  1      bridge up and SDRAM initialised
 ``memory_reset_event``           out  1      one cycle when an sdram reset dropped accepted loads
+``cache_lost``                   in   1      STATUS[7] one core_clk cycle late, from the host port
 ``fetch_valid``                  in   2      page fetch offered, per engine
 ``fetch_ready``                  out  2      fetch committed to the command order, per engine
 ``fetch_page``                   in   15     SDRAM page, per engine
@@ -69,6 +70,9 @@ Port                             Dir  Width  Function
 ``sdram_dq_in``                  in   32     DQ from the pad buffers
 ``sdram_dq_out``                 out  32     DQ to the pad buffers
 ``sdram_dq_oe``                  out  1      DQ output enable, high in write cycles
+``sdram_read_issued``            out  1      a READ, WRITE or AUTO REFRESH command is at the pads, sdram_clk
+``sdram_write_issued``,                      (:doc:`performance_counters`)
+``sdram_refresh_issued``
 ===============================  ===  =====  ==================================================================
 
 The parameter ``POWER_UP`` sets the wait before the first SDRAM command, in ``sdram_clk`` cycles. It is
@@ -337,7 +341,17 @@ initialisation after it, about 1 us. A loss of PLL B lock resets the domain like
 contents are kept only if the domain leaves reset within 5 ms, the margin between the data sheet's 64 ms
 and 8,192 refresh intervals of at most 7.16 us. The device does not time the loss, so a PLL B lock loss
 marks the contents as lost (STATUS[7]) whatever its length, as the board reset does. A page read cut by an sdram reset keeps the words already
-written and poisons the rest of its pairs. The words of a load whose
+written and poisons the rest of its pairs.
+
+Every page read committed while ``cache_lost`` is high is written poisoned, whatever the SDRAM returns.
+The read is still issued and its data taken from the bridge, so the read data stays in order with the
+command order, but each of its page-store words is written as zero with ``store_write_poison`` set. The
+page's entry in the command order carries the mark from the cycle of the fetch handshake, which is the
+commit, so a page read committed in the cycle after the flag clears is written from the SDRAM as usual.
+A read committed before the flag was set is not marked, and if an sdram reset catches it in flight it is
+poisoned from that point as above. ``cache_lost`` is STATUS[7] through a two-flop synchronizer in the host
+port, because the reset sets the flag asynchronously, so the page DMA and the engines, which mark the step (:doc:`score_engine`), always see the same
+value in the cycle of a commit. The words of a load whose
 command was accepted before the reset are still taken from the host port and dropped, so the host
 port's data stream stays aligned.
 
@@ -421,7 +435,7 @@ Item                                          Value      Note
 output delay, I/O register to pad             3.0-4.0    (a), same for the clock and the other outputs
 skew between any two SDRAM outputs            0.5        (a)
 board trace, each way                         0.5        (a), clock and signals matched
-PLL phase error and jitter                    0.2        (a)
+PLL B phase error, CLKOS against CLKOP        0.2        (a), jitter included, either sign
 SDRAM input setup tIS, hold tIH               1.5, 0.8   (a)
 SDRAM access tAC, output hold tOH             5.4, 2.5   CAS latency 3, (a)
 pad to ``io_in_reg``                          0.8-1.0    (a)
@@ -430,22 +444,23 @@ skew between the clock at the DDR cell and    0.3        (a)
 the input registers
 ============================================  =========  ==============================================
 
-Commands at the SDRAM have 3.0 - 1.5 - 0.5 - 0.2 = 0.8 ns of setup and 8.0 - 3.0 - 0.8 - 0.5 - 0.2 =
-3.5 ns of hold. Write data has the same margins.
+The PLL phase error moves the forwarded clock against ``sdram_clk``, which launches every other pad and
+captures the read data, so it is taken from every margin below. Commands at the SDRAM have 3.0 - 1.5 - 0.5 - 0.2 = 0.8 ns of setup and
+8.0 - 3.0 - 0.8 - 0.5 - 0.2 = 3.5 ns of hold. Write data has the same margins.
 
 With CAS latency 3 the SDRAM drives the data of a READ tAC after its second clock edge following the
 command and holds it until tOH after the third. The data of a READ leaving the I/O register at time 0 is
-therefore valid at ``io_in_reg`` from 3.0 + 4.0 + 0.5 + 16.0 + 5.4 + 0.5 + 1.0 = 30.4 ns to 3.0 + 3.0 +
-0.5 + 24.0 + 2.5 + 0.5 + 0.8 = 34.3 ns, and it is captured on the edge at 32.0 ns. That leaves 32.0 -
-30.4 - 0.5 - 0.3 = 0.8 ns of setup and 34.3 - 32.0 - 0.5 - 0.3 = 1.5 ns of hold. The window depends on
-the output delay of the pads, so a simulation whose pads have none sees it 3.0 to 4.0 ns earlier, with
-no ``sdram_clk`` edge inside it. A later phase would add command setup but take it from the read setup,
-which is why 135 degrees is used. If the measured output delays differ, DELAYG on the DQ inputs can
+therefore valid at ``io_in_reg`` from 3.0 + 0.2 + 4.0 + 0.5 + 16.0 + 5.4 + 0.5 + 1.0 = 30.6 ns to 3.0 -
+0.2 + 3.0 + 0.5 + 24.0 + 2.5 + 0.5 + 0.8 = 34.1 ns, and it is captured on the edge at 32.0 ns. That
+leaves 32.0 - 30.6 - 0.5 - 0.3 = 0.6 ns of setup and 34.1 - 32.0 - 0.5 - 0.3 = 1.3 ns of hold. The
+setup margin is the smallest of the interface. The window depends on the output delay of the pads, so a
+simulation whose pads have none sees it 3.0 to 4.0 ns earlier, with no ``sdram_clk`` edge inside it. A
+later phase would add command setup but take it from the read setup, which is why 135 degrees is used. If the measured output delays differ, DELAYG on the DQ inputs can
 move the read window later, and the phase moves in steps of 9 degrees.
 
-The SDRAM releases DQ at 3.0 + 4.0 + 0.5 + 11 x 8.0 + 5.4 = 100.9 ns after the last READ of a burst,
+The SDRAM releases DQ at 3.0 + 0.2 + 4.0 + 0.5 + 11 x 8.0 + 5.4 = 101.1 ns after the last READ of a burst,
 and the first write word reaches the SDRAM 13 cycles after that READ, at 104.0 + 3.0 + 0.5 = 107.5 ns.
-With 12 cycles it would arrive at 99.5 ns and overlap the released bus.
+With 12 cycles it would arrive at 99.5 ns, before the bus is released.
 
 On the routed design every SDRAM command, address, DQM and DQ output leaves from an I/O register and
 every DQ input is captured in an I/O register on ``sdram_clk``. The timing report finds no SDRAM pad
@@ -473,7 +488,7 @@ register (6.78 ns, seven LUTs).
 The DQ output enable has no I/O register, so it reaches the pads up to about 4.7 ns after the
 ``sdram_clk`` edge (0.46 ns clock to output, one LUT of 0.21 ns and the routing above), against 3.0 to
 4.0 ns (a) for the data. The bus is turned towards a write at 107.5 ns against the SDRAM's release at
-100.9 ns, so the later enable costs no margin, and it is released at least 24 ns before the data of the
+101.1 ns, so the later enable costs no margin, and it is released at least 24 ns before the data of the
 next READ arrives.
 
 Bandwidth
@@ -584,7 +599,8 @@ Verilator lint with ``-Wall`` is clean (``make mem-lint``). The memory path's be
 (``tb/unit/memory_path_tb.sv``, ``make mem-path-test``, in CI) runs the path alone with ``core_clk``
 160 ppm slow against an independent ``sdram_clk``, the forwarded clock 3 ns late, and the pad and trace
 delays of the top-level board between the pins and the SDRAM model, which checks every wait of the
-command table, the refresh interval, bus contention and the mode register. ``POWER_UP`` is 200 cycles.
+command table, the refresh interval, bus contention, the mode register and the input setup and hold
+(tIS and tIH of the budget) of every command, address, DQM and write data pin. ``POWER_UP`` is 200 cycles.
 Page reads for both engines run interleaved with loads of 1 to 32 keys at any first slot, and every
 page-store word is checked against the loaded data in the pair layout, short pages and the zero odd key
 included. The bench checks the command order (36 READs eight cycles apart in every page read), the load
@@ -593,8 +609,7 @@ acknowledgements and write events, LOAD_EXPECTED writes, that no port accepts a 
 and after a board reset. A core reset, a soft sdram reset and a board reset are each applied in
 mid-traffic with requests held across the release. It measures the latencies and bus figures of this
 chapter and checks them against their budgets. At the commit that added it the bench made 2,614,781
-checks and passed. ``make mem-path-fault-check`` (in CI) builds it against a page DMA that keeps the odd
-key of the last pair of a page with an odd key count, and the bench must report page data errors there.
+checks and passed.
 
 The bench found one fault in the controller, now fixed: about 4% of page reads had one READ nine cycles
 after the one before, because a row opening for the next command was decided in the cycle before the
@@ -603,7 +618,8 @@ in that cycle.
 
 Every beat of every READ is also checked where ``io_in_reg`` captures it, four ``sdram_clk`` edges after
 the READ leaves the pads. It must equal the word that the memory holds and be stable for 0.8 ns before
-and after the edge, the register's assumed setup and hold of 0.5 ns each plus 0.3 ns of clock skew. A
+and after the edge, the budget's setup and hold of 0.5 ns each plus its 0.3 ns of clock skew. The PLL
+phase error is not added to this window, because the sweep below moves the forwarded clock by it. A
 beat that the reset pads mask during an sdram reset is checked for timing only.
 
 The bench also drives the edges of this chapter that the host port cannot reach, each in a phase of its
@@ -631,52 +647,83 @@ own:
   command must be executed in commit order with every word checked.
 
 The loss of the SDRAM contents after a board reset and a LOAD_EXPECTED write from the host port are
-tested at the top level (``board_reset_cache`` and ``load_expected_in_flight``, :doc:`verification`). At
-01a2a88 the bench made 4,120,775 checks and passed.
+tested at the top level (``board_reset_cache`` and ``load_expected_in_flight``, :doc:`verification`). The
+bench makes 4,120,775 checks and passes, in 17 s with its 40 s build.
+
+``make mem-path-fault-check`` (in CI) builds the bench once for each fault of
+``tests/cases/mem/path_faults.txt``, a copy of one memory path file with one text replaced, side by side
+under ``make -j``. It passes only when every copy builds and fails at least one check of the group named
+for its fault. Five of the six faults sit in the edge cases above.
+
+===================================  ==========================================  ======================================
+Fault                                Planted change                              First failure of the named group
+===================================  ==========================================  ======================================
+``odd_key_kept``                     DMA writes the odd key of the last pair      page data, odd word of a 1-key page
+                                     of a page with an odd count                  not zero
+``illegal_load_written``             DMA writes loads with an illegal count       command fields, a 33-key load
+                                                                                  written
+``load_expected_ignored_in_flight``  DMA ignores LOAD_EXPECTED while a load is    command fields, ``written_sequence``
+                                     in the order                                 unchanged by the write
+``ninth_load_committed``             DMA lets nine loads into the order           flow control, 9 loads committed with
+                                                                                  the SDRAM side held
+``page_read_dropped_at_flush``       controller ends its running command when     core reset, a command cut after 13 of
+                                     the bridge goes down                         270 accesses
+``board_reset_without_wait``         board reset does not ask for the power-up    sdram reset, held requests not
+                                     wait                                         offered when ``memory_ready`` rose
+===================================  ==========================================  ======================================
 
 ``make mem-path-sweep`` (in CI) runs the bench with a short traffic mix (power-up, a load of each of the
-24 pages and random traffic of both engines with loads of every size, 402,823 checks) at the 25 corners
+24 pages and random traffic of both engines with loads of every size, 402,823 checks) at the 31 corners
 of ``tests/cases/mem/sweep.txt``, side by side under ``make -j``. There ``core_clk`` is locked to
 ``sdram_clk`` at the ratio of their PLLs, 25 periods to 8, with its first edge 0, 2, 4 or 6 ns after an
 edge of ``sdram_clk`` (0, 90, 180 and 270 degrees) or 0.1, 0.5 or 0.9 ns after it. Because 25 core
 periods span 8 sdram periods, a core edge falls on every whole nanosecond of the sdram period. The
 quarter steps therefore give the same pairs of edges in another order, and only the offsets below 1 ns
 give other pairs. Each phase runs with three sets of the budget's figures, each given by a plusarg of
-its own: min (forwarded clock 0.2 ns early, output pads 3.0 ns, input pads 0.8 ns), mid (3.0 ns, 3.5 ns
-and 0.9 ns) and max (0.2 ns late, 4.0 ns and 1.0 ns), with every trace at 0.5 ns. Two more corners put
-the clock pad 0.5 ns ahead of and behind the other outputs, against the SDRAM's input setup and hold. The
-slack below is measured beyond the 0.8 ns of setup or hold and skew, with ``make mem-path-sweep`` at
-01a2a88. It does not depend on the phase of ``core_clk``.
+its own: min (forwarded clock 0.2 ns early by the PLL phase error, output pads 3.0 ns, input pads
+0.8 ns), mid (3.0 ns, 3.5 ns and 0.9 ns) and max (0.2 ns late, 4.0 ns and 1.0 ns), with every trace at
+0.5 ns. Two more corners put the clock pad 0.5 ns ahead of and behind the other outputs. The slack of
+the read capture is measured beyond its 0.8 ns window and that of the command pins beyond tIS and tIH,
+at the SDRAM. Neither depends on the phase of ``core_clk``.
 
-=============================  ===============  ===============  =============================
-Corner                         Read setup       Read hold        Outcome
-=============================  ===============  ===============  =============================
-min                            2.20 ns          1.30 ns          passes at every phase
-mid                            1.40 ns          2.10 ns          passes at every phase
-max                            0.60 ns          2.90 ns          passes at every phase
-clock pad 0.5 ns early         2.20 ns          1.30 ns          passes
-clock pad 0.5 ns late          0.60 ns          2.90 ns          passes
-max, input pads 1.5 ns         0.10 ns          3.40 ns          passes
-max, input pads 1.7 ns         -0.10 ns         3.60 ns          fails in the read capture, as
-                                                                 the target requires
-=============================  ===============  ===============  =============================
+Inside the budget's range the least slacks are the budget's four margins, to the picosecond. A corner
+just past one of the budget's figures cannot fail while the margin is positive, so each margin has a
+pair of corners that move one group of delays past the budget's range, by the margin less 0.1 ns and
+by the margin plus 0.1 ns. The first must pass, and the second must run to its end and fail the named
+check and no other. The read hold corners move every output pad together, so that the command pins keep
+their timing. The command hold margin of 3.5 ns can only be used up by command and data pads far faster
+than the budget's, because a forwarded clock late enough to use it fails the read setup first, so those
+two corners also leave out the signal traces. The figures below are from ``make -j4 mem-path-sweep``.
 
-The bench therefore fails where the budget puts the edge of the read window, to 0.1 ns. The budget's
-read margins of 0.8 and 1.5 ns leave out the PLL's phase error, and with it the max and min sets keep
-0.6 and 1.3 ns. The sweep has no corner outside the budget on the hold side, which keeps at least 1.3
-ns, nor for the command pins, whose setup and hold the SDRAM model checks at every corner. The pads and
-traces are transport delays, and the simulator takes the value of a delayed assignment when the delay
-ends, so the forwarded clock passes two stages of under half a period each.
+=====================================  =======  =======  =======  =======  ==============================
+Corner                                 Read     Read     Command  Command  Outcome
+                                       setup    hold     setup    hold
+=====================================  =======  =======  =======  =======  ==============================
+min                                    2.20     1.30     1.30     4.40     passes at every phase
+mid                                    1.40     2.10     1.50     4.20     passes at every phase
+max                                    0.60     2.90     1.70     4.00     passes at every phase
+min, other pads 3.5 ns                 2.20     1.30     0.80     4.90     passes
+max, other pads 3.5 ns                 0.60     2.90     2.20     3.50     passes
+max, input pads 1.5 ns                 0.10     3.40     1.70     4.00     passes
+max, input pads 1.7 ns                 -0.10    3.60     1.70     4.00     fails read capture setup
+min, every output pad 1.8 ns           3.40     0.10     1.30     4.40     passes
+min, every output pad 1.6 ns           3.60     -0.10    1.30     4.40     fails read capture hold
+min, other pads 4.2 ns                 2.20     1.30     0.10     5.60     passes
+min, other pads 4.4 ns                 2.20     1.30     -0.10    5.80     fails tIS
+max, other pads 0.6 ns, no trace       1.10     2.40     5.60     0.10     passes
+max, other pads 0.4 ns, no trace       1.10     2.40     5.80     -0.10    fails tIH
+=====================================  =======  =======  =======  =======  ==============================
 
-Each new check was seen to fail once on a planted fault, built by hand at 01a2a88 and not in
-CI: a page DMA that writes loads with an illegal count (command fields), one that lets nine loads into
-the order (flow control), one that ignores LOAD_EXPECTED while a load is in the order (command fields
-and the ``written_sequence`` check), and a controller that drops the running page read at a core flush
-(core reset, and the bench then times out). A forwarded clock 6 ns late made the capture check report
-wrong words and hold failures. At the top level a command processor that takes LOAD_EXPECTED while a
-load is in flight failed ``load_expected_in_flight``, and one that never rejects a step for STATUS[7]
-failed ``board_reset_cache``, where the step over a page lost in the board reset scored differently from
-the model.
+Slacks are in ns. ``make mem-path-sweep-fault-check`` (in CI) runs the eight corners beside the margins
+again with their outcomes planted wrong: each corner short of a margin expected to fail, and each corner
+beyond it expected to pass or to fail on the other side of the window. It passes only when the sweep
+rejects all 12. The pads and traces are transport delays, and the simulator takes the value of a delayed
+assignment when the delay ends, so the forwarded clock passes two stages of under half a period each.
+
+At the top level a command processor that takes LOAD_EXPECTED while a load is in flight failed
+``load_expected_in_flight``, and one that never rejects a step for STATUS[7] failed
+``board_reset_cache``, where the step over a page lost in the board reset scored differently from the
+model.
 
 The bridge FIFO has a bench of its own (``make mem-fifo-test``). One random stimulus drives two
 ``async_fifo`` of 16 words, one with and one without the output register, at several clock ratios. The

@@ -50,6 +50,7 @@ Port                                  Dir  Use
 ``fetch_ready``                       in   the read is committed in this cycle
 ``fetch_page[14:0]``                  out  SDRAM page
 ``fetch_key_count[5:0]``              out  1 to 32
+``cache_lost``                        in   key cache flag (STATUS[7]) one core_clk cycle late
 ``written_sequence[31:0]``            in   last completed load
 ``load_write_event_valid``            in   a load enters the SDRAM command order
 ``load_write_event_page[14:0]``       in
@@ -65,6 +66,7 @@ Port                                  Dir  Use
 ``page_release_slot[5:0]``            out  ring slot released
 ``bank_in_use[1:0]``                  out  bank named by a held step
 ``clock_request``                     out  the engine needs its clock in this cycle
+``activity``                          out  sequencer and head-step state (:doc:`performance_counters`)
 ====================================  ===  ========================================================
 
 Registers
@@ -333,6 +335,12 @@ Every page-store read carries a tag with the step slot that issued it. A correct
 step's correction count (result word 28, and status bit 6 when it is not zero), and an uncorrectable
 word sets its status bit 4. Because the tag belongs to the read, a mark in the first word of a step is
 never given to the step before it, and a corrupt scale word marks the pair's step once.
+
+A fetch committed (``fetch_valid`` and ``fetch_ready``) while ``cache_lost`` is high sets status bit 9
+of the step that the fetch belongs to. The memory path writes every word of that page poisoned with the
+same value of ``cache_lost``, so the step's reads of the page also set bit 4. The mark is cleared when a
+step is accepted into the slot, like the other marks, and a rejected step makes no fetch and never gets
+it.
 
 Clock request
 -------------

@@ -1,7 +1,7 @@
 FOUR_STATE_BUILD := $(BUILD)/four_state
 FOUR_STATE_TIMEOUT ?= 600
 FOUR_STATE_LISTS := rtl/common/files.f rtl/asic/files.f rtl/store/files.f rtl/angle/files.f rtl/engine/files.f \
-  rtl/mem/files.f rtl/host/files.f rtl/trace/files.f rtl/top/files.f
+  rtl/mem/files.f rtl/host/files.f rtl/trace/files.f rtl/performance/files.f rtl/top/files.f
 
 .PHONY: top-four-state
 

@@ -1,7 +1,7 @@
 TB_BUILD := $(BUILD)/tb
 TB_TOP_LIST ?= rtl/top/files.f
 TB_RTL_LISTS := rtl/common/files.f rtl/asic/files.f rtl/store/files.f rtl/angle/files.f rtl/engine/files.f \
-  rtl/mem/files.f rtl/host/files.f rtl/trace/files.f $(TB_TOP_LIST)
+  rtl/mem/files.f rtl/host/files.f rtl/trace/files.f rtl/performance/files.f $(TB_TOP_LIST)
 TB_SOURCES := tb/top/tb_pkg.sv tb/top/scoreboard.sv tb/top/host_agent.sv tb/models/rgmii_phy_model.sv \
   tb/models/ft232h_model.sv tb/models/sdram_model.sv tb/top/rate_monitor.sv tb/top/tb_top.sv
 TB_HEADERS := $(wildcard tb/top/*.svh) model/attn_model_dpi.svh

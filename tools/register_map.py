@@ -301,6 +301,18 @@ def check_rtl(definition, replace, report):
             else:
                 bit += int(part.split("'")[0])
 
+    # the two counts of RESET_COUNT and the register's read
+    counts = re.search(r"assign reset_count = \{(\w+)_reset_count \+ 16'\(\w+\), (\w+)_reset_count \+ 16'\(\w+\)\};", text)
+    read = re.search(r"ADDRESS_RESET_COUNT: own_read_data <= reg_write \? '0 : reset_count;", text)
+    if not counts or not read:
+        report.missing("register RESET_COUNT read (reset_count)", source)
+    else:
+        fields = {field["name"]: range_text(bit_range(field["bits"])) for field in registers["RESET_COUNT"]["fields"]}
+        order = {"core": "CORE_RESETS", "cache": "KEY_CACHE_LOSSES"}
+        for place, count in (("[31:16]", counts.group(1)), ("[15:0]", counts.group(2))):
+            name = order.get(count, count)
+            report.compare(f"register RESET_COUNT field {name}", fields.get(name, "absent"), source, place)
+
     # page store registers
     source = "rtl/store/page_store_registers.sv"
     text = read_text(source, replace)
@@ -503,14 +515,14 @@ def check_bank(definition, text, source, report):
 
 def check_step_status(definition, text, source, report):
     bits = {bit["name"]: bit["bit"] for bit in definition["step_status"]}
-    match = re.search(r"assign result_status = slot_rejected\[result_slot\]\s*\?\s*32'h(\w+)\s*:\s*\{25'd0, "
-                      r"slot_corrected\[result_slot\] != 32'd0, slot_conflict\[result_slot\],\s*"
-                      r"slot_uncorrectable\[result_slot\], 3'd0, 1'b1\};", text)
+    match = re.search(r"assign result_status = slot_rejected\[result_slot\]\s*\?\s*32'h(\w+)\s*:\s*\{22'd0, "
+                      r"slot_cache_lost\[result_slot\], 2'd0, slot_corrected\[result_slot\] != 32'd0,\s*"
+                      r"slot_conflict\[result_slot\], slot_uncorrectable\[result_slot\], 3'd0, 1'b1\};", text)
     if not match:
         report.missing("STEP_RESULT status word (result_status)", source)
         return
     report.compare("STEP_RESULT bit TIMED_OUT mask", 1 << bits["TIMED_OUT"], source, int(match.group(1), 16))
-    for name, bit in (("SCORED", 0), ("UNCORRECTABLE", 4), ("LOAD_CONFLICT", 5), ("CORRECTED", 6)):
+    for name, bit in (("SCORED", 0), ("UNCORRECTABLE", 4), ("LOAD_CONFLICT", 5), ("CORRECTED", 6), ("CACHE_LOST", 9)):
         report.compare(f"STEP_RESULT bit {name}", bits[name], source, bit)
 
 
@@ -540,6 +552,11 @@ def check_command_processor(definition, text, source, report):
          r"default: begin\s*reply_word\[0\]\[7:0\] <= OPCODE_ERROR;\s*reply_word\[1\] <= 32'd(\d+);"),
         ("reply STATUS word ENGINES", "{27'd0, LINK_UP[4], ENGINE_1_STEPS[3:2], ENGINE_0_STEPS[1:0]}",
          r"reply_word\[3\] <= (\{27'd0, link_up, reg_hit \? reg_read_data\[1:0\] : 2'd0, status_steps_0\});"),
+        ("reply STATUS length", number(definition["replies"]["STATUS"]["length"]),
+         r"reply_length <= 9'd(\d+);\s*reg_valid <= 1'b1;\s*reg_write <= 1'b0;\s*reg_address <= ADDRESS_ENGINE_STATUS_0;"),
+        ("reply STATUS word RESET_COUNT",
+         number({word["name"]: word for word in definition["replies"]["STATUS"]["words"]}["RESET_COUNT"]["index"]),
+         r"reply_word\[(\d+)\] <= reset_count;"),
         ("reply STEP_RESULT length without window", evaluate(definition["replies"]["STEP_RESULT"]["length"], window_count=0),
          r"OPCODE_QUERY_STEP: begin\s*reply_length <= 9'd(\d+);"),
         ("request QUERY_STEP length", number(definition["requests"]["QUERY_STEP"]["length"]),
@@ -936,7 +953,7 @@ def check_register_paths(definition, replace, report):
 
 
 HOST_REGISTERS = ("ID", "VERSION", "CONTROL", "STATUS", "MAC_LOW", "MAC_HIGH", "IP_ADDRESS", "UDP_PORT", "STEP_TIMEOUT",
-                  "LOAD_ACKNOWLEDGED", "LOAD_EXPECTED", "MDIO_COMMAND", "MDIO_STATUS")
+                  "LOAD_ACKNOWLEDGED", "LOAD_EXPECTED", "RESET_COUNT", "MDIO_COMMAND", "MDIO_STATUS")
 
 
 def check_read_fields(name, register, reads, signals, source, report):
@@ -1343,16 +1360,16 @@ def doc_range_list(register):
 def check_doc(definition, replace, report):
     registers = {register["name"]: register for register in definition["registers"]}
     seen = set()
-    for source in ("doc/interface.rst", "doc/trace.rst"):
+    for source in ("doc/interface.rst", "doc/trace.rst", "doc/performance_counters.rst"):
         tables = [table for table in rst_tables(read_text(source, replace))
                   if table[0][:3] == ["Addr", "Name", "Access"]]
         if not tables:
             report.missing("register table", source)
         for _, rows in tables:
             for line, (address, name, access, content) in rows:
-                if name == "trace registers":
+                if name in ("trace registers", "performance counters"):
                     continue
-                name = re.sub(r"_0 to _3$", "", name)
+                name = re.sub(r"_0 to _\d+$", "", name)
                 where = f"{source}:{line}"
                 register = registers.get(name)
                 if register is None:
@@ -1368,7 +1385,7 @@ def check_doc(definition, replace, report):
                 check_doc_values(registers, definition, where, name, content, report)
     for name in registers:
         if name not in seen:
-            report.missing(f"register {name}", "doc/interface.rst or doc/trace.rst register tables")
+            report.missing(f"register {name}", "the register tables of doc/interface.rst, doc/trace.rst or doc/performance_counters.rst")
 
     # bank registers
     source = "doc/interface.rst"
@@ -1584,6 +1601,72 @@ def check_header_values(definition, committed, report):
         report.compare(f"STEP_RESULT bit {bit['name']} mask", 1 << bit["bit"], f"{source} {name}", macros.get(name, "absent"))
 
 
+def check_performance_counters(definition, replace, report):
+    # every counter's LOW (or only) register at its table address, a wide one's HIGH register 4 above
+    source = "rtl/performance/performance_counters.sv"
+    text = read_text(source, replace)
+    params = sv_localparams(text)
+    registers = {register["name"]: register for register in expand_registers(definition)}
+    perf = {name for name in registers if name.startswith("PERF_")}
+    table = re.findall(r"^\s*(\d+): return (16'h[0-9A-Fa-f]+);", text, re.M)
+    wide = re.search(r"COUNTER_WIDE = (\d+)'b([01_]+);", text)
+    if not table or not wide or "COUNTERS" not in params:
+        report.missing("counter_address, COUNTER_WIDE or COUNTERS", source)
+        return
+    report.compare("performance counter_address order", list(range(len(table))), source,
+                   [int(index) for index, _ in table])
+    addresses = [sv_value(value) for _, value in table]
+    wide_bits = int(wide.group(2).replace("_", ""), 2)
+    counters = int(params["COUNTERS"])
+    report.compare("performance counters in counter_address", counters, source, len(addresses))
+    names = {}
+    engine_base, engine_counters = int(params.get("ENGINE_BASE", -1)), int(params.get("ENGINE_COUNTERS", -1))
+    engine_names = [name for name, value in params.items() if name in (
+        "SCORING", "IDLE", "PAGE_WAIT", "DEPENDENCY_WAIT", "CONSTANT_WAIT", "BACKPRESSURE", "OVERHEAD",
+        "KEYS_SCORED", "KEYS_MASKED", "STEPS_COMPLETED")]
+    for name in engine_names:
+        for engine in (0, 1):
+            names[engine_base + engine_counters * engine + int(params[name])] = (f"PERF_{name}", f"_{engine}")
+    for name, value in params.items():
+        if name in engine_names or not re.fullmatch(r"\d+", value) or name in ("COUNTERS", "WIDTH", "ENGINE_BASE",
+                                                                            "ENGINE_COUNTERS"):
+            continue
+        names[int(value)] = (f"PERF_{name}", "")
+    for index in range(min(counters, len(addresses))):
+        if index not in names:
+            report.missing(f"name of performance counter {index}", source)
+            continue
+        base, suffix = names[index]
+        is_wide = bool(wide_bits >> index & 1)
+        parts = [(f"{base}_LOW{suffix}", 0), (f"{base}_HIGH{suffix}", 4)] if is_wide else [(f"{base}{suffix}", 0)]
+        for name, offset in parts:
+            perf.discard(name)
+            register = registers.get(name)
+            if register is None:
+                report.errors.append(("", f"register {name}: {source} has counter {index} at "
+                                         f"0x{addresses[index] + offset:04X}, definition has no such register"))
+                continue
+            report.compare(f"register {name} address", f"0x{register['address']:04X}", source,
+                           f"0x{addresses[index] + offset:04X}")
+            report.compare(f"register {name} access", register["access"], source, "RO")
+            expected = ["[15:0]"] if offset else []
+            report.compare(f"register {name} field bits", doc_range_list(register), source, expected)
+    for name, key in (("PERF_CONTROL", "CONTROL_ADDRESS"), ("PERF_PAGE_READ_LATENCY_LARGEST", "LATENCY_LARGEST_ADDRESS")):
+        perf.discard(name)
+        if key not in params or name not in registers:
+            report.missing(f"register {name} ({key})", source)
+            continue
+        report.compare(f"register {name} address", f"0x{registers[name]['address']:04X}", source,
+                       f"0x{sv_value(params[key]):04X}")
+    control = {field["name"]: field["bits"] for field in registers.get("PERF_CONTROL", {"fields": []})["fields"]}
+    for field, signal in (("SNAPSHOT", "snapshot"), ("CLEAR", "clear")):
+        found = re.search(rf"\b{signal} <= control_write && reg_write_data\[(\d+)\];", text)
+        report.compare(f"register PERF_CONTROL field {field}", control.get(field, "absent"), source,
+                       found.group(1) if found else "absent")
+    for name in sorted(perf):
+        report.errors.append(("", f"register {name}: {source} has no counter at its address"))
+
+
 def check_all(replace):
     report = Report()
     definition = json.loads(read_text(DEFINITION, replace))
@@ -1607,6 +1690,7 @@ def check_all(replace):
                                      f"({len(old)} lines against {len(fresh)})"))
         check_header_values(definition, committed, report)
     check_rtl(definition, replace, report)
+    check_performance_counters(definition, replace, report)
     check_doc(definition, replace, report)
     check_other_chapters(definition, replace, report)
     return report

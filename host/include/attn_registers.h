@@ -3,196 +3,365 @@
 #define ATTN_REGISTERS_H
 
 /* register addresses */
-#define ATTN_REG_ID                    0x0000u
-#define ATTN_REG_VERSION               0x0004u
-#define ATTN_REG_CONTROL               0x0008u
-#define ATTN_REG_STATUS                0x000Cu
-#define ATTN_REG_MAC_LOW               0x0010u
-#define ATTN_REG_MAC_HIGH              0x0014u
-#define ATTN_REG_IP_ADDRESS            0x0018u
-#define ATTN_REG_UDP_PORT              0x001Cu
-#define ATTN_REG_STEP_TIMEOUT          0x0020u
-#define ATTN_REG_LOAD_ACKNOWLEDGED     0x0024u
-#define ATTN_REG_LOAD_EXPECTED         0x0028u
-#define ATTN_REG_INJECT_CONTROL        0x0040u
-#define ATTN_REG_INJECT_ADDRESS        0x0044u
-#define ATTN_REG_INJECT_BITS           0x0048u
-#define ATTN_REG_CORRECTED_COUNT_0     0x0050u
-#define ATTN_REG_CORRECTED_COUNT_1     0x0054u
-#define ATTN_REG_UNCORRECTABLE_COUNT_0 0x0058u
-#define ATTN_REG_UNCORRECTABLE_COUNT_1 0x005Cu
-#define ATTN_REG_MDIO_COMMAND          0x0060u
-#define ATTN_REG_MDIO_STATUS           0x0064u
-#define ATTN_REG_ENGINE_STATUS_0       0x0080u
-#define ATTN_REG_ENGINE_STATUS_1       0x00A0u
-#define ATTN_REG_TRACE_CONTROL         0x0100u
-#define ATTN_REG_TRACE_STATUS          0x0104u
-#define ATTN_REG_TRACE_GROUP           0x0108u
-#define ATTN_REG_TRACE_PRE_TRIGGER     0x010Cu
-#define ATTN_REG_TRACE_POST_TRIGGER    0x0110u
-#define ATTN_REG_TRACE_SEQUENCE        0x0114u
-#define ATTN_REG_TRACE_CAPTURE         0x0118u
-#define ATTN_REG_TRACE_A_VALUE(index)  (0x0140u + 4u * (index))
-#define ATTN_REG_TRACE_A_VALUE_0       0x0140u
-#define ATTN_REG_TRACE_A_VALUE_1       0x0144u
-#define ATTN_REG_TRACE_A_VALUE_2       0x0148u
-#define ATTN_REG_TRACE_A_VALUE_3       0x014Cu
-#define ATTN_REG_TRACE_A_MASK(index)   (0x0150u + 4u * (index))
-#define ATTN_REG_TRACE_A_MASK_0        0x0150u
-#define ATTN_REG_TRACE_A_MASK_1        0x0154u
-#define ATTN_REG_TRACE_A_MASK_2        0x0158u
-#define ATTN_REG_TRACE_A_MASK_3        0x015Cu
-#define ATTN_REG_TRACE_B_VALUE(index)  (0x0160u + 4u * (index))
-#define ATTN_REG_TRACE_B_VALUE_0       0x0160u
-#define ATTN_REG_TRACE_B_VALUE_1       0x0164u
-#define ATTN_REG_TRACE_B_VALUE_2       0x0168u
-#define ATTN_REG_TRACE_B_VALUE_3       0x016Cu
-#define ATTN_REG_TRACE_B_MASK(index)   (0x0170u + 4u * (index))
-#define ATTN_REG_TRACE_B_MASK_0        0x0170u
-#define ATTN_REG_TRACE_B_MASK_1        0x0174u
-#define ATTN_REG_TRACE_B_MASK_2        0x0178u
-#define ATTN_REG_TRACE_B_MASK_3        0x017Cu
+#define ATTN_REG_ID                               0x0000u
+#define ATTN_REG_VERSION                          0x0004u
+#define ATTN_REG_CONTROL                          0x0008u
+#define ATTN_REG_STATUS                           0x000Cu
+#define ATTN_REG_MAC_LOW                          0x0010u
+#define ATTN_REG_MAC_HIGH                         0x0014u
+#define ATTN_REG_IP_ADDRESS                       0x0018u
+#define ATTN_REG_UDP_PORT                         0x001Cu
+#define ATTN_REG_STEP_TIMEOUT                     0x0020u
+#define ATTN_REG_LOAD_ACKNOWLEDGED                0x0024u
+#define ATTN_REG_LOAD_EXPECTED                    0x0028u
+#define ATTN_REG_RESET_COUNT                      0x002Cu
+#define ATTN_REG_INJECT_CONTROL                   0x0040u
+#define ATTN_REG_INJECT_ADDRESS                   0x0044u
+#define ATTN_REG_INJECT_BITS                      0x0048u
+#define ATTN_REG_CORRECTED_COUNT_0                0x0050u
+#define ATTN_REG_CORRECTED_COUNT_1                0x0054u
+#define ATTN_REG_UNCORRECTABLE_COUNT_0            0x0058u
+#define ATTN_REG_UNCORRECTABLE_COUNT_1            0x005Cu
+#define ATTN_REG_MDIO_COMMAND                     0x0060u
+#define ATTN_REG_MDIO_STATUS                      0x0064u
+#define ATTN_REG_ENGINE_STATUS_0                  0x0080u
+#define ATTN_REG_ENGINE_STATUS_1                  0x00A0u
+#define ATTN_REG_TRACE_CONTROL                    0x0100u
+#define ATTN_REG_TRACE_STATUS                     0x0104u
+#define ATTN_REG_TRACE_GROUP                      0x0108u
+#define ATTN_REG_TRACE_PRE_TRIGGER                0x010Cu
+#define ATTN_REG_TRACE_POST_TRIGGER               0x0110u
+#define ATTN_REG_TRACE_SEQUENCE                   0x0114u
+#define ATTN_REG_TRACE_CAPTURE                    0x0118u
+#define ATTN_REG_TRACE_A_VALUE(index)             (0x0140u + 4u * (index))
+#define ATTN_REG_TRACE_A_VALUE_0                  0x0140u
+#define ATTN_REG_TRACE_A_VALUE_1                  0x0144u
+#define ATTN_REG_TRACE_A_VALUE_2                  0x0148u
+#define ATTN_REG_TRACE_A_VALUE_3                  0x014Cu
+#define ATTN_REG_TRACE_A_MASK(index)              (0x0150u + 4u * (index))
+#define ATTN_REG_TRACE_A_MASK_0                   0x0150u
+#define ATTN_REG_TRACE_A_MASK_1                   0x0154u
+#define ATTN_REG_TRACE_A_MASK_2                   0x0158u
+#define ATTN_REG_TRACE_A_MASK_3                   0x015Cu
+#define ATTN_REG_TRACE_B_VALUE(index)             (0x0160u + 4u * (index))
+#define ATTN_REG_TRACE_B_VALUE_0                  0x0160u
+#define ATTN_REG_TRACE_B_VALUE_1                  0x0164u
+#define ATTN_REG_TRACE_B_VALUE_2                  0x0168u
+#define ATTN_REG_TRACE_B_VALUE_3                  0x016Cu
+#define ATTN_REG_TRACE_B_MASK(index)              (0x0170u + 4u * (index))
+#define ATTN_REG_TRACE_B_MASK_0                   0x0170u
+#define ATTN_REG_TRACE_B_MASK_1                   0x0174u
+#define ATTN_REG_TRACE_B_MASK_2                   0x0178u
+#define ATTN_REG_TRACE_B_MASK_3                   0x017Cu
+#define ATTN_REG_PERF_CONTROL                     0x0200u
+#define ATTN_REG_PERF_CYCLE_COUNT_LOW             0x0208u
+#define ATTN_REG_PERF_CYCLE_COUNT_HIGH            0x020Cu
+#define ATTN_REG_PERF_SCORING_LOW(index)          (0x0210u + 72u * (index))
+#define ATTN_REG_PERF_SCORING_LOW_0               0x0210u
+#define ATTN_REG_PERF_SCORING_LOW_1               0x0258u
+#define ATTN_REG_PERF_SCORING_HIGH(index)         (0x0214u + 72u * (index))
+#define ATTN_REG_PERF_SCORING_HIGH_0              0x0214u
+#define ATTN_REG_PERF_SCORING_HIGH_1              0x025Cu
+#define ATTN_REG_PERF_IDLE_LOW(index)             (0x0218u + 72u * (index))
+#define ATTN_REG_PERF_IDLE_LOW_0                  0x0218u
+#define ATTN_REG_PERF_IDLE_LOW_1                  0x0260u
+#define ATTN_REG_PERF_IDLE_HIGH(index)            (0x021Cu + 72u * (index))
+#define ATTN_REG_PERF_IDLE_HIGH_0                 0x021Cu
+#define ATTN_REG_PERF_IDLE_HIGH_1                 0x0264u
+#define ATTN_REG_PERF_PAGE_WAIT_LOW(index)        (0x0220u + 72u * (index))
+#define ATTN_REG_PERF_PAGE_WAIT_LOW_0             0x0220u
+#define ATTN_REG_PERF_PAGE_WAIT_LOW_1             0x0268u
+#define ATTN_REG_PERF_PAGE_WAIT_HIGH(index)       (0x0224u + 72u * (index))
+#define ATTN_REG_PERF_PAGE_WAIT_HIGH_0            0x0224u
+#define ATTN_REG_PERF_PAGE_WAIT_HIGH_1            0x026Cu
+#define ATTN_REG_PERF_DEPENDENCY_WAIT_LOW(index)  (0x0228u + 72u * (index))
+#define ATTN_REG_PERF_DEPENDENCY_WAIT_LOW_0       0x0228u
+#define ATTN_REG_PERF_DEPENDENCY_WAIT_LOW_1       0x0270u
+#define ATTN_REG_PERF_DEPENDENCY_WAIT_HIGH(index) (0x022Cu + 72u * (index))
+#define ATTN_REG_PERF_DEPENDENCY_WAIT_HIGH_0      0x022Cu
+#define ATTN_REG_PERF_DEPENDENCY_WAIT_HIGH_1      0x0274u
+#define ATTN_REG_PERF_CONSTANT_WAIT_LOW(index)    (0x0230u + 72u * (index))
+#define ATTN_REG_PERF_CONSTANT_WAIT_LOW_0         0x0230u
+#define ATTN_REG_PERF_CONSTANT_WAIT_LOW_1         0x0278u
+#define ATTN_REG_PERF_CONSTANT_WAIT_HIGH(index)   (0x0234u + 72u * (index))
+#define ATTN_REG_PERF_CONSTANT_WAIT_HIGH_0        0x0234u
+#define ATTN_REG_PERF_CONSTANT_WAIT_HIGH_1        0x027Cu
+#define ATTN_REG_PERF_BACKPRESSURE_LOW(index)     (0x0238u + 72u * (index))
+#define ATTN_REG_PERF_BACKPRESSURE_LOW_0          0x0238u
+#define ATTN_REG_PERF_BACKPRESSURE_LOW_1          0x0280u
+#define ATTN_REG_PERF_BACKPRESSURE_HIGH(index)    (0x023Cu + 72u * (index))
+#define ATTN_REG_PERF_BACKPRESSURE_HIGH_0         0x023Cu
+#define ATTN_REG_PERF_BACKPRESSURE_HIGH_1         0x0284u
+#define ATTN_REG_PERF_OVERHEAD_LOW(index)         (0x0240u + 72u * (index))
+#define ATTN_REG_PERF_OVERHEAD_LOW_0              0x0240u
+#define ATTN_REG_PERF_OVERHEAD_LOW_1              0x0288u
+#define ATTN_REG_PERF_OVERHEAD_HIGH(index)        (0x0244u + 72u * (index))
+#define ATTN_REG_PERF_OVERHEAD_HIGH_0             0x0244u
+#define ATTN_REG_PERF_OVERHEAD_HIGH_1             0x028Cu
+#define ATTN_REG_PERF_KEYS_SCORED_LOW(index)      (0x0248u + 72u * (index))
+#define ATTN_REG_PERF_KEYS_SCORED_LOW_0           0x0248u
+#define ATTN_REG_PERF_KEYS_SCORED_LOW_1           0x0290u
+#define ATTN_REG_PERF_KEYS_SCORED_HIGH(index)     (0x024Cu + 72u * (index))
+#define ATTN_REG_PERF_KEYS_SCORED_HIGH_0          0x024Cu
+#define ATTN_REG_PERF_KEYS_SCORED_HIGH_1          0x0294u
+#define ATTN_REG_PERF_KEYS_MASKED_LOW(index)      (0x0250u + 72u * (index))
+#define ATTN_REG_PERF_KEYS_MASKED_LOW_0           0x0250u
+#define ATTN_REG_PERF_KEYS_MASKED_LOW_1           0x0298u
+#define ATTN_REG_PERF_KEYS_MASKED_HIGH(index)     (0x0254u + 72u * (index))
+#define ATTN_REG_PERF_KEYS_MASKED_HIGH_0          0x0254u
+#define ATTN_REG_PERF_KEYS_MASKED_HIGH_1          0x029Cu
+#define ATTN_REG_PERF_STEPS_COMPLETED(index)      (0x02A0u + 4u * (index))
+#define ATTN_REG_PERF_STEPS_COMPLETED_0           0x02A0u
+#define ATTN_REG_PERF_STEPS_COMPLETED_1           0x02A4u
+#define ATTN_REG_PERF_PAGE_READS                  0x02A8u
+#define ATTN_REG_PERF_PAGE_READ_LATENCY_LARGEST   0x02ACu
+#define ATTN_REG_PERF_REFRESHES                   0x02B0u
+#define ATTN_REG_PERF_PAGE_READ_WORDS_LOW         0x02B8u
+#define ATTN_REG_PERF_PAGE_READ_WORDS_HIGH        0x02BCu
+#define ATTN_REG_PERF_LOAD_WRITE_WORDS_LOW        0x02C0u
+#define ATTN_REG_PERF_LOAD_WRITE_WORDS_HIGH       0x02C4u
+#define ATTN_REG_PERF_PAGE_READ_LATENCY_SUM_LOW   0x02C8u
+#define ATTN_REG_PERF_PAGE_READ_LATENCY_SUM_HIGH  0x02CCu
+#define ATTN_REG_PERF_RX_FRAMES_LOW               0x02D0u
+#define ATTN_REG_PERF_RX_FRAMES_HIGH              0x02D4u
+#define ATTN_REG_PERF_TX_FRAMES_LOW               0x02D8u
+#define ATTN_REG_PERF_TX_FRAMES_HIGH              0x02DCu
+#define ATTN_REG_PERF_RX_DROPPED_FILTER_LOW       0x02E0u
+#define ATTN_REG_PERF_RX_DROPPED_FILTER_HIGH      0x02E4u
+#define ATTN_REG_PERF_RX_DROPPED_FULL_LOW         0x02E8u
+#define ATTN_REG_PERF_RX_DROPPED_FULL_HIGH        0x02ECu
+#define ATTN_REG_PERF_RX_DROPPED_ERROR_LOW        0x02F0u
+#define ATTN_REG_PERF_RX_DROPPED_ERROR_HIGH       0x02F4u
+#define ATTN_REG_PERF_RX_DROPPED_CHECKSUM_LOW     0x02F8u
+#define ATTN_REG_PERF_RX_DROPPED_CHECKSUM_HIGH    0x02FCu
 
 /* register fields */
-#define ATTN_VERSION_MAJOR_SHIFT                   16
-#define ATTN_VERSION_MAJOR_MASK                    0xFFFF0000u
-#define ATTN_VERSION_MINOR_SHIFT                   8
-#define ATTN_VERSION_MINOR_MASK                    0x0000FF00u
-#define ATTN_VERSION_PATCH_SHIFT                   0
-#define ATTN_VERSION_PATCH_MASK                    0x000000FFu
-#define ATTN_CONTROL_ENGINE_0_ENABLE               (1u << 0)
-#define ATTN_CONTROL_ENGINE_1_ENABLE               (1u << 1)
-#define ATTN_CONTROL_SOFT_RESET_SHIFT              8
-#define ATTN_CONTROL_SOFT_RESET_MASK               0x00001F00u
-#define ATTN_CONTROL_RESET_CORE                    (1u << 8)
-#define ATTN_CONTROL_RESET_SDRAM                   (1u << 9)
-#define ATTN_CONTROL_RESET_RX                      (1u << 10)
-#define ATTN_CONTROL_RESET_TX                      (1u << 11)
-#define ATTN_CONTROL_RESET_USB                     (1u << 12)
-#define ATTN_CONTROL_KEY_CACHE_VALID               (1u << 16)
-#define ATTN_STATUS_PLL_A_LOCKED                   (1u << 0)
-#define ATTN_STATUS_PLL_B_LOCKED                   (1u << 1)
-#define ATTN_STATUS_PLL_C_LOCKED                   (1u << 2)
-#define ATTN_STATUS_RX_CLOCK_PRESENT               (1u << 3)
-#define ATTN_STATUS_USB_CLOCK_PRESENT              (1u << 4)
-#define ATTN_STATUS_LINK_UP                        (1u << 5)
-#define ATTN_STATUS_MEMORY_READY                   (1u << 6)
-#define ATTN_STATUS_KEY_CACHE_NOT_VALID            (1u << 7)
-#define ATTN_MAC_LOW_BYTE_5_SHIFT                  0
-#define ATTN_MAC_LOW_BYTE_5_MASK                   0x000000FFu
-#define ATTN_MAC_LOW_BYTE_4_SHIFT                  8
-#define ATTN_MAC_LOW_BYTE_4_MASK                   0x0000FF00u
-#define ATTN_MAC_LOW_BYTE_3_SHIFT                  16
-#define ATTN_MAC_LOW_BYTE_3_MASK                   0x00FF0000u
-#define ATTN_MAC_LOW_BYTE_2_SHIFT                  24
-#define ATTN_MAC_LOW_BYTE_2_MASK                   0xFF000000u
-#define ATTN_MAC_HIGH_BYTE_1_SHIFT                 0
-#define ATTN_MAC_HIGH_BYTE_1_MASK                  0x000000FFu
-#define ATTN_MAC_HIGH_BYTE_0_SHIFT                 8
-#define ATTN_MAC_HIGH_BYTE_0_MASK                  0x0000FF00u
-#define ATTN_UDP_PORT_VALUE_SHIFT                  0
-#define ATTN_UDP_PORT_VALUE_MASK                   0x0000FFFFu
-#define ATTN_INJECT_CONTROL_ARM                    (1u << 0)
-#define ATTN_INJECT_CONTROL_TWO_BITS               (1u << 1)
-#define ATTN_INJECT_CONTROL_STORE_SELECT           (1u << 2)
-#define ATTN_INJECT_ADDRESS_WORD_SHIFT             0
-#define ATTN_INJECT_ADDRESS_WORD_MASK              0x00003FFFu
-#define ATTN_INJECT_BITS_FIRST_SHIFT               0
-#define ATTN_INJECT_BITS_FIRST_MASK                0x0000007Fu
-#define ATTN_INJECT_BITS_SECOND_SHIFT              16
-#define ATTN_INJECT_BITS_SECOND_MASK               0x007F0000u
-#define ATTN_MDIO_COMMAND_WRITE_DATA_SHIFT         0
-#define ATTN_MDIO_COMMAND_WRITE_DATA_MASK          0x0000FFFFu
-#define ATTN_MDIO_COMMAND_REGISTER_SHIFT           16
-#define ATTN_MDIO_COMMAND_REGISTER_MASK            0x001F0000u
-#define ATTN_MDIO_COMMAND_PHY_ADDRESS_SHIFT        21
-#define ATTN_MDIO_COMMAND_PHY_ADDRESS_MASK         0x03E00000u
-#define ATTN_MDIO_COMMAND_READ                     (1u << 26)
-#define ATTN_MDIO_COMMAND_START                    (1u << 31)
-#define ATTN_MDIO_STATUS_READ_DATA_SHIFT           0
-#define ATTN_MDIO_STATUS_READ_DATA_MASK            0x0000FFFFu
-#define ATTN_MDIO_STATUS_BUSY                      (1u << 31)
-#define ATTN_ENGINE_STATUS_0_STEPS_HELD_SHIFT      0
-#define ATTN_ENGINE_STATUS_0_STEPS_HELD_MASK       0x00000003u
-#define ATTN_ENGINE_STATUS_0_STEPS_COMPLETED_SHIFT 16
-#define ATTN_ENGINE_STATUS_0_STEPS_COMPLETED_MASK  0xFFFF0000u
-#define ATTN_ENGINE_STATUS_1_STEPS_HELD_SHIFT      0
-#define ATTN_ENGINE_STATUS_1_STEPS_HELD_MASK       0x00000003u
-#define ATTN_ENGINE_STATUS_1_STEPS_COMPLETED_SHIFT 16
-#define ATTN_ENGINE_STATUS_1_STEPS_COMPLETED_MASK  0xFFFF0000u
-#define ATTN_TRACE_CONTROL_ARM                     (1u << 0)
-#define ATTN_TRACE_CONTROL_STOP                    (1u << 1)
-#define ATTN_TRACE_CONTROL_SOFTWARE_TRIGGER        (1u << 2)
-#define ATTN_TRACE_CONTROL_DRAIN                   (1u << 3)
-#define ATTN_TRACE_CONTROL_ABORT_DRAIN             (1u << 4)
-#define ATTN_TRACE_CONTROL_AUTOMATIC_DRAIN         (1u << 8)
-#define ATTN_TRACE_STATUS_CAPTURE_STATE_SHIFT      0
-#define ATTN_TRACE_STATUS_CAPTURE_STATE_MASK       0x00000007u
-#define ATTN_TRACE_STATUS_CAPTURE_STATE_IDLE       0u
-#define ATTN_TRACE_STATUS_CAPTURE_STATE_ARMING     1u
-#define ATTN_TRACE_STATUS_CAPTURE_STATE_FIRST      2u
-#define ATTN_TRACE_STATUS_CAPTURE_STATE_SECOND     3u
-#define ATTN_TRACE_STATUS_CAPTURE_STATE_POST       4u
-#define ATTN_TRACE_STATUS_CAPTURE_STATE_DONE       5u
-#define ATTN_TRACE_STATUS_TRIGGERED                (1u << 4)
-#define ATTN_TRACE_STATUS_STOPPED                  (1u << 5)
-#define ATTN_TRACE_STATUS_DRAIN_ACTIVE             (1u << 6)
-#define ATTN_TRACE_STATUS_DRAIN_WAITING            (1u << 7)
-#define ATTN_TRACE_STATUS_DRAIN_STATE_SHIFT        8
-#define ATTN_TRACE_STATUS_DRAIN_STATE_MASK         0x00000700u
-#define ATTN_TRACE_STATUS_DRAIN_STATE_IDLE         0u
-#define ATTN_TRACE_STATUS_DRAIN_STATE_LINK_WAIT    1u
-#define ATTN_TRACE_STATUS_DRAIN_STATE_LINK_REQUEST 2u
-#define ATTN_TRACE_STATUS_DRAIN_STATE_LINK_CLEAR   3u
-#define ATTN_TRACE_STATUS_DRAIN_STATE_LINK_RELEASE 4u
-#define ATTN_TRACE_STATUS_DRAIN_STATE_SEND         5u
-#define ATTN_TRACE_STATUS_DRAIN_STATE_EMPTY        6u
-#define ATTN_TRACE_STATUS_DRAIN_ABANDON            (1u << 11)
-#define ATTN_TRACE_STATUS_CAPTURE_NUMBER_SHIFT     16
-#define ATTN_TRACE_STATUS_CAPTURE_NUMBER_MASK      0xFFFF0000u
-#define ATTN_TRACE_GROUP_GROUP_SHIFT               0
-#define ATTN_TRACE_GROUP_GROUP_MASK                0x00000007u
-#define ATTN_TRACE_PRE_TRIGGER_COUNT_SHIFT         0
-#define ATTN_TRACE_PRE_TRIGGER_COUNT_MASK          0x00000FFFu
-#define ATTN_TRACE_POST_TRIGGER_COUNT_SHIFT        0
-#define ATTN_TRACE_POST_TRIGGER_COUNT_MASK         0x00001FFFu
-#define ATTN_TRACE_SEQUENCE_FIRST_EVENTS_SHIFT     0
-#define ATTN_TRACE_SEQUENCE_FIRST_EVENTS_MASK      0x0000000Fu
-#define ATTN_TRACE_SEQUENCE_SECOND_EVENTS_SHIFT    4
-#define ATTN_TRACE_SEQUENCE_SECOND_EVENTS_MASK     0x000000F0u
-#define ATTN_TRACE_SEQUENCE_SECOND_COUNT_SHIFT     16
-#define ATTN_TRACE_SEQUENCE_SECOND_COUNT_MASK      0xFFFF0000u
-#define ATTN_TRACE_CAPTURE_ENTRIES_SHIFT           0
-#define ATTN_TRACE_CAPTURE_ENTRIES_MASK            0x00001FFFu
-#define ATTN_TRACE_CAPTURE_TRIGGER_INDEX_SHIFT     16
-#define ATTN_TRACE_CAPTURE_TRIGGER_INDEX_MASK      0x0FFF0000u
-#define ATTN_TRACE_CAPTURE_TRIGGERED               (1u << 31)
+#define ATTN_VERSION_MAJOR_SHIFT                         16
+#define ATTN_VERSION_MAJOR_MASK                          0xFFFF0000u
+#define ATTN_VERSION_MINOR_SHIFT                         8
+#define ATTN_VERSION_MINOR_MASK                          0x0000FF00u
+#define ATTN_VERSION_PATCH_SHIFT                         0
+#define ATTN_VERSION_PATCH_MASK                          0x000000FFu
+#define ATTN_CONTROL_ENGINE_0_ENABLE                     (1u << 0)
+#define ATTN_CONTROL_ENGINE_1_ENABLE                     (1u << 1)
+#define ATTN_CONTROL_SOFT_RESET_SHIFT                    8
+#define ATTN_CONTROL_SOFT_RESET_MASK                     0x00001F00u
+#define ATTN_CONTROL_RESET_CORE                          (1u << 8)
+#define ATTN_CONTROL_RESET_SDRAM                         (1u << 9)
+#define ATTN_CONTROL_RESET_RX                            (1u << 10)
+#define ATTN_CONTROL_RESET_TX                            (1u << 11)
+#define ATTN_CONTROL_RESET_USB                           (1u << 12)
+#define ATTN_CONTROL_KEY_CACHE_VALID                     (1u << 16)
+#define ATTN_STATUS_PLL_A_LOCKED                         (1u << 0)
+#define ATTN_STATUS_PLL_B_LOCKED                         (1u << 1)
+#define ATTN_STATUS_PLL_C_LOCKED                         (1u << 2)
+#define ATTN_STATUS_RX_CLOCK_PRESENT                     (1u << 3)
+#define ATTN_STATUS_USB_CLOCK_PRESENT                    (1u << 4)
+#define ATTN_STATUS_LINK_UP                              (1u << 5)
+#define ATTN_STATUS_MEMORY_READY                         (1u << 6)
+#define ATTN_STATUS_KEY_CACHE_NOT_VALID                  (1u << 7)
+#define ATTN_MAC_LOW_BYTE_5_SHIFT                        0
+#define ATTN_MAC_LOW_BYTE_5_MASK                         0x000000FFu
+#define ATTN_MAC_LOW_BYTE_4_SHIFT                        8
+#define ATTN_MAC_LOW_BYTE_4_MASK                         0x0000FF00u
+#define ATTN_MAC_LOW_BYTE_3_SHIFT                        16
+#define ATTN_MAC_LOW_BYTE_3_MASK                         0x00FF0000u
+#define ATTN_MAC_LOW_BYTE_2_SHIFT                        24
+#define ATTN_MAC_LOW_BYTE_2_MASK                         0xFF000000u
+#define ATTN_MAC_HIGH_BYTE_1_SHIFT                       0
+#define ATTN_MAC_HIGH_BYTE_1_MASK                        0x000000FFu
+#define ATTN_MAC_HIGH_BYTE_0_SHIFT                       8
+#define ATTN_MAC_HIGH_BYTE_0_MASK                        0x0000FF00u
+#define ATTN_UDP_PORT_VALUE_SHIFT                        0
+#define ATTN_UDP_PORT_VALUE_MASK                         0x0000FFFFu
+#define ATTN_RESET_COUNT_KEY_CACHE_LOSSES_SHIFT          0
+#define ATTN_RESET_COUNT_KEY_CACHE_LOSSES_MASK           0x0000FFFFu
+#define ATTN_RESET_COUNT_CORE_RESETS_SHIFT               16
+#define ATTN_RESET_COUNT_CORE_RESETS_MASK                0xFFFF0000u
+#define ATTN_INJECT_CONTROL_ARM                          (1u << 0)
+#define ATTN_INJECT_CONTROL_TWO_BITS                     (1u << 1)
+#define ATTN_INJECT_CONTROL_STORE_SELECT                 (1u << 2)
+#define ATTN_INJECT_ADDRESS_WORD_SHIFT                   0
+#define ATTN_INJECT_ADDRESS_WORD_MASK                    0x00003FFFu
+#define ATTN_INJECT_BITS_FIRST_SHIFT                     0
+#define ATTN_INJECT_BITS_FIRST_MASK                      0x0000007Fu
+#define ATTN_INJECT_BITS_SECOND_SHIFT                    16
+#define ATTN_INJECT_BITS_SECOND_MASK                     0x007F0000u
+#define ATTN_MDIO_COMMAND_WRITE_DATA_SHIFT               0
+#define ATTN_MDIO_COMMAND_WRITE_DATA_MASK                0x0000FFFFu
+#define ATTN_MDIO_COMMAND_REGISTER_SHIFT                 16
+#define ATTN_MDIO_COMMAND_REGISTER_MASK                  0x001F0000u
+#define ATTN_MDIO_COMMAND_PHY_ADDRESS_SHIFT              21
+#define ATTN_MDIO_COMMAND_PHY_ADDRESS_MASK               0x03E00000u
+#define ATTN_MDIO_COMMAND_READ                           (1u << 26)
+#define ATTN_MDIO_COMMAND_START                          (1u << 31)
+#define ATTN_MDIO_STATUS_READ_DATA_SHIFT                 0
+#define ATTN_MDIO_STATUS_READ_DATA_MASK                  0x0000FFFFu
+#define ATTN_MDIO_STATUS_BUSY                            (1u << 31)
+#define ATTN_ENGINE_STATUS_0_STEPS_HELD_SHIFT            0
+#define ATTN_ENGINE_STATUS_0_STEPS_HELD_MASK             0x00000003u
+#define ATTN_ENGINE_STATUS_0_STEPS_COMPLETED_SHIFT       16
+#define ATTN_ENGINE_STATUS_0_STEPS_COMPLETED_MASK        0xFFFF0000u
+#define ATTN_ENGINE_STATUS_1_STEPS_HELD_SHIFT            0
+#define ATTN_ENGINE_STATUS_1_STEPS_HELD_MASK             0x00000003u
+#define ATTN_ENGINE_STATUS_1_STEPS_COMPLETED_SHIFT       16
+#define ATTN_ENGINE_STATUS_1_STEPS_COMPLETED_MASK        0xFFFF0000u
+#define ATTN_TRACE_CONTROL_ARM                           (1u << 0)
+#define ATTN_TRACE_CONTROL_STOP                          (1u << 1)
+#define ATTN_TRACE_CONTROL_SOFTWARE_TRIGGER              (1u << 2)
+#define ATTN_TRACE_CONTROL_DRAIN                         (1u << 3)
+#define ATTN_TRACE_CONTROL_ABORT_DRAIN                   (1u << 4)
+#define ATTN_TRACE_CONTROL_AUTOMATIC_DRAIN               (1u << 8)
+#define ATTN_TRACE_STATUS_CAPTURE_STATE_SHIFT            0
+#define ATTN_TRACE_STATUS_CAPTURE_STATE_MASK             0x00000007u
+#define ATTN_TRACE_STATUS_CAPTURE_STATE_IDLE             0u
+#define ATTN_TRACE_STATUS_CAPTURE_STATE_ARMING           1u
+#define ATTN_TRACE_STATUS_CAPTURE_STATE_FIRST            2u
+#define ATTN_TRACE_STATUS_CAPTURE_STATE_SECOND           3u
+#define ATTN_TRACE_STATUS_CAPTURE_STATE_POST             4u
+#define ATTN_TRACE_STATUS_CAPTURE_STATE_DONE             5u
+#define ATTN_TRACE_STATUS_TRIGGERED                      (1u << 4)
+#define ATTN_TRACE_STATUS_STOPPED                        (1u << 5)
+#define ATTN_TRACE_STATUS_DRAIN_ACTIVE                   (1u << 6)
+#define ATTN_TRACE_STATUS_DRAIN_WAITING                  (1u << 7)
+#define ATTN_TRACE_STATUS_DRAIN_STATE_SHIFT              8
+#define ATTN_TRACE_STATUS_DRAIN_STATE_MASK               0x00000700u
+#define ATTN_TRACE_STATUS_DRAIN_STATE_IDLE               0u
+#define ATTN_TRACE_STATUS_DRAIN_STATE_LINK_WAIT          1u
+#define ATTN_TRACE_STATUS_DRAIN_STATE_LINK_REQUEST       2u
+#define ATTN_TRACE_STATUS_DRAIN_STATE_LINK_CLEAR         3u
+#define ATTN_TRACE_STATUS_DRAIN_STATE_LINK_RELEASE       4u
+#define ATTN_TRACE_STATUS_DRAIN_STATE_SEND               5u
+#define ATTN_TRACE_STATUS_DRAIN_STATE_EMPTY              6u
+#define ATTN_TRACE_STATUS_DRAIN_ABANDON                  (1u << 11)
+#define ATTN_TRACE_STATUS_CAPTURE_NUMBER_SHIFT           16
+#define ATTN_TRACE_STATUS_CAPTURE_NUMBER_MASK            0xFFFF0000u
+#define ATTN_TRACE_GROUP_GROUP_SHIFT                     0
+#define ATTN_TRACE_GROUP_GROUP_MASK                      0x00000007u
+#define ATTN_TRACE_PRE_TRIGGER_COUNT_SHIFT               0
+#define ATTN_TRACE_PRE_TRIGGER_COUNT_MASK                0x00000FFFu
+#define ATTN_TRACE_POST_TRIGGER_COUNT_SHIFT              0
+#define ATTN_TRACE_POST_TRIGGER_COUNT_MASK               0x00001FFFu
+#define ATTN_TRACE_SEQUENCE_FIRST_EVENTS_SHIFT           0
+#define ATTN_TRACE_SEQUENCE_FIRST_EVENTS_MASK            0x0000000Fu
+#define ATTN_TRACE_SEQUENCE_SECOND_EVENTS_SHIFT          4
+#define ATTN_TRACE_SEQUENCE_SECOND_EVENTS_MASK           0x000000F0u
+#define ATTN_TRACE_SEQUENCE_SECOND_COUNT_SHIFT           16
+#define ATTN_TRACE_SEQUENCE_SECOND_COUNT_MASK            0xFFFF0000u
+#define ATTN_TRACE_CAPTURE_ENTRIES_SHIFT                 0
+#define ATTN_TRACE_CAPTURE_ENTRIES_MASK                  0x00001FFFu
+#define ATTN_TRACE_CAPTURE_TRIGGER_INDEX_SHIFT           16
+#define ATTN_TRACE_CAPTURE_TRIGGER_INDEX_MASK            0x0FFF0000u
+#define ATTN_TRACE_CAPTURE_TRIGGERED                     (1u << 31)
+#define ATTN_PERF_CONTROL_SNAPSHOT                       (1u << 0)
+#define ATTN_PERF_CONTROL_CLEAR                          (1u << 1)
+#define ATTN_PERF_CYCLE_COUNT_HIGH_VALUE_SHIFT           0
+#define ATTN_PERF_CYCLE_COUNT_HIGH_VALUE_MASK            0x0000FFFFu
+#define ATTN_PERF_SCORING_HIGH_VALUE_SHIFT               0
+#define ATTN_PERF_SCORING_HIGH_VALUE_MASK                0x0000FFFFu
+#define ATTN_PERF_IDLE_HIGH_VALUE_SHIFT                  0
+#define ATTN_PERF_IDLE_HIGH_VALUE_MASK                   0x0000FFFFu
+#define ATTN_PERF_PAGE_WAIT_HIGH_VALUE_SHIFT             0
+#define ATTN_PERF_PAGE_WAIT_HIGH_VALUE_MASK              0x0000FFFFu
+#define ATTN_PERF_DEPENDENCY_WAIT_HIGH_VALUE_SHIFT       0
+#define ATTN_PERF_DEPENDENCY_WAIT_HIGH_VALUE_MASK        0x0000FFFFu
+#define ATTN_PERF_CONSTANT_WAIT_HIGH_VALUE_SHIFT         0
+#define ATTN_PERF_CONSTANT_WAIT_HIGH_VALUE_MASK          0x0000FFFFu
+#define ATTN_PERF_BACKPRESSURE_HIGH_VALUE_SHIFT          0
+#define ATTN_PERF_BACKPRESSURE_HIGH_VALUE_MASK           0x0000FFFFu
+#define ATTN_PERF_OVERHEAD_HIGH_VALUE_SHIFT              0
+#define ATTN_PERF_OVERHEAD_HIGH_VALUE_MASK               0x0000FFFFu
+#define ATTN_PERF_KEYS_SCORED_HIGH_VALUE_SHIFT           0
+#define ATTN_PERF_KEYS_SCORED_HIGH_VALUE_MASK            0x0000FFFFu
+#define ATTN_PERF_KEYS_MASKED_HIGH_VALUE_SHIFT           0
+#define ATTN_PERF_KEYS_MASKED_HIGH_VALUE_MASK            0x0000FFFFu
+#define ATTN_PERF_PAGE_READ_WORDS_HIGH_VALUE_SHIFT       0
+#define ATTN_PERF_PAGE_READ_WORDS_HIGH_VALUE_MASK        0x0000FFFFu
+#define ATTN_PERF_LOAD_WRITE_WORDS_HIGH_VALUE_SHIFT      0
+#define ATTN_PERF_LOAD_WRITE_WORDS_HIGH_VALUE_MASK       0x0000FFFFu
+#define ATTN_PERF_PAGE_READ_LATENCY_SUM_HIGH_VALUE_SHIFT 0
+#define ATTN_PERF_PAGE_READ_LATENCY_SUM_HIGH_VALUE_MASK  0x0000FFFFu
+#define ATTN_PERF_RX_FRAMES_HIGH_VALUE_SHIFT             0
+#define ATTN_PERF_RX_FRAMES_HIGH_VALUE_MASK              0x0000FFFFu
+#define ATTN_PERF_TX_FRAMES_HIGH_VALUE_SHIFT             0
+#define ATTN_PERF_TX_FRAMES_HIGH_VALUE_MASK              0x0000FFFFu
+#define ATTN_PERF_RX_DROPPED_FILTER_HIGH_VALUE_SHIFT     0
+#define ATTN_PERF_RX_DROPPED_FILTER_HIGH_VALUE_MASK      0x0000FFFFu
+#define ATTN_PERF_RX_DROPPED_FULL_HIGH_VALUE_SHIFT       0
+#define ATTN_PERF_RX_DROPPED_FULL_HIGH_VALUE_MASK        0x0000FFFFu
+#define ATTN_PERF_RX_DROPPED_ERROR_HIGH_VALUE_SHIFT      0
+#define ATTN_PERF_RX_DROPPED_ERROR_HIGH_VALUE_MASK       0x0000FFFFu
+#define ATTN_PERF_RX_DROPPED_CHECKSUM_HIGH_VALUE_SHIFT   0
+#define ATTN_PERF_RX_DROPPED_CHECKSUM_HIGH_VALUE_MASK    0x0000FFFFu
 
 /* reset values */
-#define ATTN_CONTROL_RESET               0x00000003u
-#define ATTN_MAC_LOW_RESET               0x00000001u
-#define ATTN_MAC_HIGH_RESET              0x00000200u
-#define ATTN_IP_ADDRESS_RESET            0xC0A80164u
-#define ATTN_UDP_PORT_RESET              0x00007A11u
-#define ATTN_STEP_TIMEOUT_RESET          0x02625A00u
-#define ATTN_LOAD_EXPECTED_RESET         0x00000001u
-#define ATTN_INJECT_CONTROL_RESET        0x00000000u
-#define ATTN_INJECT_ADDRESS_RESET        0x00000000u
-#define ATTN_INJECT_BITS_RESET           0x00000000u
-#define ATTN_CORRECTED_COUNT_0_RESET     0x00000000u
-#define ATTN_CORRECTED_COUNT_1_RESET     0x00000000u
-#define ATTN_UNCORRECTABLE_COUNT_0_RESET 0x00000000u
-#define ATTN_UNCORRECTABLE_COUNT_1_RESET 0x00000000u
-#define ATTN_MDIO_COMMAND_RESET          0x00000000u
-#define ATTN_TRACE_CONTROL_RESET         0x00000100u
-#define ATTN_TRACE_GROUP_RESET           0x00000000u
-#define ATTN_TRACE_PRE_TRIGGER_RESET     0x00000400u
-#define ATTN_TRACE_POST_TRIGGER_RESET    0x00000C00u
-#define ATTN_TRACE_SEQUENCE_RESET        0x00010000u
-#define ATTN_TRACE_A_VALUE_RESET         0x00000000u
-#define ATTN_TRACE_A_MASK_RESET          0x00000000u
-#define ATTN_TRACE_B_VALUE_RESET         0x00000000u
-#define ATTN_TRACE_B_MASK_RESET          0x00000000u
+#define ATTN_CONTROL_RESET                         0x00000003u
+#define ATTN_MAC_LOW_RESET                         0x00000001u
+#define ATTN_MAC_HIGH_RESET                        0x00000200u
+#define ATTN_IP_ADDRESS_RESET                      0xC0A80164u
+#define ATTN_UDP_PORT_RESET                        0x00007A11u
+#define ATTN_STEP_TIMEOUT_RESET                    0x02625A00u
+#define ATTN_LOAD_EXPECTED_RESET                   0x00000001u
+#define ATTN_INJECT_CONTROL_RESET                  0x00000000u
+#define ATTN_INJECT_ADDRESS_RESET                  0x00000000u
+#define ATTN_INJECT_BITS_RESET                     0x00000000u
+#define ATTN_CORRECTED_COUNT_0_RESET               0x00000000u
+#define ATTN_CORRECTED_COUNT_1_RESET               0x00000000u
+#define ATTN_UNCORRECTABLE_COUNT_0_RESET           0x00000000u
+#define ATTN_UNCORRECTABLE_COUNT_1_RESET           0x00000000u
+#define ATTN_MDIO_COMMAND_RESET                    0x00000000u
+#define ATTN_TRACE_CONTROL_RESET                   0x00000100u
+#define ATTN_TRACE_GROUP_RESET                     0x00000000u
+#define ATTN_TRACE_PRE_TRIGGER_RESET               0x00000400u
+#define ATTN_TRACE_POST_TRIGGER_RESET              0x00000C00u
+#define ATTN_TRACE_SEQUENCE_RESET                  0x00010000u
+#define ATTN_TRACE_A_VALUE_RESET                   0x00000000u
+#define ATTN_TRACE_A_MASK_RESET                    0x00000000u
+#define ATTN_TRACE_B_VALUE_RESET                   0x00000000u
+#define ATTN_TRACE_B_MASK_RESET                    0x00000000u
+#define ATTN_PERF_CONTROL_RESET                    0x00000000u
+#define ATTN_PERF_CYCLE_COUNT_LOW_RESET            0x00000000u
+#define ATTN_PERF_CYCLE_COUNT_HIGH_RESET           0x00000000u
+#define ATTN_PERF_SCORING_LOW_RESET                0x00000000u
+#define ATTN_PERF_SCORING_HIGH_RESET               0x00000000u
+#define ATTN_PERF_IDLE_LOW_RESET                   0x00000000u
+#define ATTN_PERF_IDLE_HIGH_RESET                  0x00000000u
+#define ATTN_PERF_PAGE_WAIT_LOW_RESET              0x00000000u
+#define ATTN_PERF_PAGE_WAIT_HIGH_RESET             0x00000000u
+#define ATTN_PERF_DEPENDENCY_WAIT_LOW_RESET        0x00000000u
+#define ATTN_PERF_DEPENDENCY_WAIT_HIGH_RESET       0x00000000u
+#define ATTN_PERF_CONSTANT_WAIT_LOW_RESET          0x00000000u
+#define ATTN_PERF_CONSTANT_WAIT_HIGH_RESET         0x00000000u
+#define ATTN_PERF_BACKPRESSURE_LOW_RESET           0x00000000u
+#define ATTN_PERF_BACKPRESSURE_HIGH_RESET          0x00000000u
+#define ATTN_PERF_OVERHEAD_LOW_RESET               0x00000000u
+#define ATTN_PERF_OVERHEAD_HIGH_RESET              0x00000000u
+#define ATTN_PERF_KEYS_SCORED_LOW_RESET            0x00000000u
+#define ATTN_PERF_KEYS_SCORED_HIGH_RESET           0x00000000u
+#define ATTN_PERF_KEYS_MASKED_LOW_RESET            0x00000000u
+#define ATTN_PERF_KEYS_MASKED_HIGH_RESET           0x00000000u
+#define ATTN_PERF_STEPS_COMPLETED_RESET            0x00000000u
+#define ATTN_PERF_PAGE_READS_RESET                 0x00000000u
+#define ATTN_PERF_PAGE_READ_LATENCY_LARGEST_RESET  0x00000000u
+#define ATTN_PERF_REFRESHES_RESET                  0x00000000u
+#define ATTN_PERF_PAGE_READ_WORDS_LOW_RESET        0x00000000u
+#define ATTN_PERF_PAGE_READ_WORDS_HIGH_RESET       0x00000000u
+#define ATTN_PERF_LOAD_WRITE_WORDS_LOW_RESET       0x00000000u
+#define ATTN_PERF_LOAD_WRITE_WORDS_HIGH_RESET      0x00000000u
+#define ATTN_PERF_PAGE_READ_LATENCY_SUM_LOW_RESET  0x00000000u
+#define ATTN_PERF_PAGE_READ_LATENCY_SUM_HIGH_RESET 0x00000000u
+#define ATTN_PERF_RX_FRAMES_LOW_RESET              0x00000000u
+#define ATTN_PERF_RX_FRAMES_HIGH_RESET             0x00000000u
+#define ATTN_PERF_TX_FRAMES_LOW_RESET              0x00000000u
+#define ATTN_PERF_TX_FRAMES_HIGH_RESET             0x00000000u
+#define ATTN_PERF_RX_DROPPED_FILTER_LOW_RESET      0x00000000u
+#define ATTN_PERF_RX_DROPPED_FILTER_HIGH_RESET     0x00000000u
+#define ATTN_PERF_RX_DROPPED_FULL_LOW_RESET        0x00000000u
+#define ATTN_PERF_RX_DROPPED_FULL_HIGH_RESET       0x00000000u
+#define ATTN_PERF_RX_DROPPED_ERROR_LOW_RESET       0x00000000u
+#define ATTN_PERF_RX_DROPPED_ERROR_HIGH_RESET      0x00000000u
+#define ATTN_PERF_RX_DROPPED_CHECKSUM_LOW_RESET    0x00000000u
+#define ATTN_PERF_RX_DROPPED_CHECKSUM_HIGH_RESET   0x00000000u
 
 /* model bank registers */
 #define ATTN_BANKS                             2
@@ -300,7 +469,8 @@
 #define ATTN_REPLY_STATUS_ACKNOWLEDGED                 1
 #define ATTN_REPLY_STATUS_EXPECTED                     2
 #define ATTN_REPLY_STATUS_ENGINES                      3
-#define ATTN_REPLY_STATUS_LENGTH                       4
+#define ATTN_REPLY_STATUS_RESET_COUNT                  5
+#define ATTN_REPLY_STATUS_LENGTH                       6
 #define ATTN_REPLY_STATUS_ENGINES_ENGINE_0_STEPS_SHIFT 0
 #define ATTN_REPLY_STATUS_ENGINES_ENGINE_0_STEPS_MASK  0x00000003u
 #define ATTN_REPLY_STATUS_ENGINES_ENGINE_1_STEPS_SHIFT 2
@@ -327,11 +497,12 @@
 #define ATTN_STEP_CORRECTED              (1u << 6)
 #define ATTN_STEP_BANK_NOT_SET           (1u << 7)
 #define ATTN_STEP_CACHE_NOT_LOADED       (1u << 8)
+#define ATTN_STEP_CACHE_LOST             (1u << 9)
 #define ATTN_STEP_REJECTED               (ATTN_STEP_QUEUE_FULL | ATTN_STEP_TIMED_OUT | ATTN_STEP_BAD_ARGUMENT | ATTN_STEP_BANK_NOT_SET | ATTN_STEP_CACHE_NOT_LOADED)
 
 /* constants */
 #define ATTN_ID_VALUE         0x5A770001u
-#define ATTN_VERSION_VALUE    0x00010300u
+#define ATTN_VERSION_VALUE    0x00010400u
 #define ATTN_KEY_RECORD_WORDS 9u
 #define ATTN_MASKED_SCORE     0x80000000u
 

@@ -1,3 +1,4 @@
+rtl/performance/performance_pkg.sv
 rtl/asic/sram_sdp.sv
 rtl/asic/sram_rom.sv
 rtl/asic/multiplier.sv

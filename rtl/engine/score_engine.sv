@@ -46,6 +46,7 @@ module score_engine
   input  logic        fetch_ready,
   output logic [14:0] fetch_page,
   output logic [5:0]  fetch_key_count,
+  input  logic        cache_lost,
   input  logic [31:0] written_sequence,
   input  logic        load_write_event_valid,
   input  logic [14:0] load_write_event_page,
@@ -63,7 +64,9 @@ module score_engine
   output logic [5:0]  page_release_slot,
 
   output logic [1:0]  bank_in_use,
-  output logic        clock_request
+  output logic        clock_request,
+
+  output performance_pkg::engine_activity_t activity
 );
 
   // pipeline offsets, in cycles after the key issue (I) or after the select stage (P = I + SELECT_DELAY)
@@ -207,6 +210,7 @@ module score_engine
   logic [1:0]  slot_scored;
   logic [1:0]  slot_conflict;
   logic [1:0]  slot_uncorrectable;
+  logic [1:0]  slot_cache_lost;
 
   logic        result_slot;
   logic        capture;
@@ -586,6 +590,7 @@ module score_engine
       slot_scored <= '0;
       slot_conflict <= '0;
       slot_uncorrectable <= '0;
+      slot_cache_lost <= '0;
       for (int slot = 0; slot < 2; slot++) begin
         slot_wait[slot] <= '0;
         slot_pages_fetched[slot] <= '0;
@@ -609,6 +614,7 @@ module score_engine
       if (fetch_accept) begin
         slot_pages_fetched[fetch_slot] <= slot_pages_fetched[fetch_slot] + 1'b1;
         if (fetch_last) slot_fetch_done[fetch_slot] <= 1'b1;
+        if (cache_lost) slot_cache_lost[fetch_slot] <= 1'b1;
       end
 
       if (seq_skip) begin
@@ -640,6 +646,7 @@ module score_engine
         slot_scored[accept_slot] <= 1'b0;
         slot_conflict[accept_slot] <= accept_conflict;
         slot_uncorrectable[accept_slot] <= 1'b0;
+        slot_cache_lost[accept_slot] <= 1'b0;
         slot_wait[accept_slot] <= '0;
         slot_pages_fetched[accept_slot] <= '0;
         slot_corrected[accept_slot] <= '0;
@@ -993,8 +1000,8 @@ module score_engine
   assign result_window_count = slot_rejected[result_slot] ? 6'd0 : slot_window_count[result_slot];
   assign result_status = slot_rejected[result_slot]
                          ? 32'h4
-                         : {25'd0, slot_corrected[result_slot] != 32'd0, slot_conflict[result_slot],
-                            slot_uncorrectable[result_slot], 3'd0, 1'b1};
+                         : {22'd0, slot_cache_lost[result_slot], 2'd0, slot_corrected[result_slot] != 32'd0,
+                            slot_conflict[result_slot], slot_uncorrectable[result_slot], 3'd0, 1'b1};
   assign next_index = emit_index + 1'b1;
   assign window_read_enable = emit_load && (emit_section == EMIT_CORRECTED || emit_section == EMIT_WINDOW);
 
@@ -1109,6 +1116,19 @@ module score_engine
 
   assign clock_request = reg_valid || query_valid || reply_pending || uploading || (|slot_occupied) || emit_busy
                          || rotation_busy || settle_count != 4'd0;
+
+  // activity for the performance counters
+  assign activity.scoring = seq_busy;
+  assign activity.held = |slot_occupied;
+  assign activity.key_gap = seq_running;
+  assign activity.head_waiting = slot_occupied[seq_slot] && !slot_started[seq_slot] && !slot_rejected[seq_slot];
+  assign activity.head_offered = prepare_valid && !prepare_ready && prepare_slot == seq_slot;
+  assign activity.head_rotating = !slot_prepared[seq_slot];
+  assign activity.head_dependency = !slot_dependency_met[seq_slot];
+  assign activity.head_page_wait = !page_ready;
+  assign activity.disabled = !engine_enable;
+  assign activity.key_issue = issue;
+  assign activity.key_masked = issue && issue_masked;
 
 `ifndef SYNTHESIS
   // the generator must deliver angles exactly when the rotator uses them, checked

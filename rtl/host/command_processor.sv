@@ -44,6 +44,7 @@ module command_processor
   input  logic [1:0]  step_accept_ready,
   input  logic [1:0]  bank_in_use,
   input  logic        cache_invalid,
+  input  logic [31:0] reset_count,
   output logic [1:0]  query_valid,
   output logic [31:0] query_data,
   output logic [1:0]  step_valid,
@@ -63,7 +64,7 @@ module command_processor
   output logic        reply_valid,
   input  logic        reply_ready,
   output logic        reply_arp,
-  output logic [3:0][31:0] reply_word,
+  output logic [5:0][31:0] reply_word,
   output logic [8:0]  reply_length,
   output logic [47:0] arp_target_mac,
   output logic [31:0] arp_target_ip,
@@ -75,7 +76,10 @@ module command_processor
   output logic        acknowledgement_valid,
   input  logic        acknowledgement_take,
   output logic [15:0] acknowledgement_tag,
-  input  logic        link_up
+  input  logic        link_up,
+
+  output logic        frame_dropped_filter,
+  output logic        frame_dropped_checksum
 );
 
   typedef enum logic [4:0] {
@@ -124,7 +128,7 @@ module command_processor
   logic [16:0] checksum_fold;
   logic [15:0] checksum_total;
   logic [15:0] payload_bytes;
-  logic        ip_accepted, arp_accepted;
+  logic        ip_addressed, ip_accepted, arp_accepted;
 
   always_comb begin
     frame_length = header[0][15:0];
@@ -157,19 +161,23 @@ module command_processor
     checksum_total = checksum_fold[15:0] + {15'd0, checksum_fold[16]};
     payload_bytes = udp_length - 16'd8;
 
-    ip_accepted = ether_type == 16'h0800 && frame_destination == mac_address
-                  && version_length == 8'h45 && fragment == '0
-                  && protocol == 8'd17 && ip_destination == ip_address
-                  && checksum_total == 16'hFFFF
-                  && total_length >= 16'd28 && {1'b0, total_length} + 17'd14 <= {1'b0, frame_length}
-                  && udp_destination == udp_port && udp_length == total_length - 16'd20
-                  && payload_bytes >= 16'd4;
+    ip_addressed = ether_type == 16'h0800 && frame_destination == mac_address
+                   && version_length == 8'h45 && fragment == '0
+                   && protocol == 8'd17 && ip_destination == ip_address
+                   && total_length >= 16'd28 && {1'b0, total_length} + 17'd14 <= {1'b0, frame_length}
+                   && udp_destination == udp_port && udp_length == total_length - 16'd20
+                   && payload_bytes >= 16'd4;
+    ip_accepted = ip_addressed && checksum_total == 16'hFFFF;
     arp_accepted = ether_type == 16'h0806
                    && (frame_destination == mac_address || frame_destination == '1)
                    && arp_hardware == 16'd1 && arp_protocol == 16'h0800
                    && arp_sizes_hardware == 8'd6 && arp_sizes_protocol == 8'd4
                    && arp_operation == 16'd1 && arp_target == ip_address;
   end
+
+  // drops by class for the performance counters
+  assign frame_dropped_checksum = state == CHECK && ip_addressed && !ip_accepted;
+  assign frame_dropped_filter = state == CHECK && !arp_accepted && !ip_addressed;
 
   // load sequence and acknowledgement tags
   localparam int TAG_DEPTH = 1 << LOAD_TAG_DEPTH_LOG2;
@@ -262,21 +270,27 @@ module command_processor
   assign bank_address = argument[1][15:10] == 6'b000100;
   assign bank_refused = bank_address && bank_in_use[argument[1][9]];
 
-  // increments written since reset
-  // a bank is set once all 32 PHASE_INCREMENT_i have been written on the bus, at the generators' decode
-  logic [63:0] increment_written;
-  logic [1:0]  bank_set;
-  logic        increment_write;
+  // bank registers written since reset
+  // a bank is set once its four registers and all 32 PHASE_INCREMENT_i have been written on the bus. A core
+  // reset returns SCORE_MULTIPLIER to 0, so a bank set by its increments alone would score every key 0.
+  logic [63:0]     increment_written;
+  logic [1:0][3:0] register_written;
+  logic [1:0]      bank_set;
+  logic            bank_write;
 
-  assign increment_write = reg_valid && reg_write && reg_address[15:10] == 6'b000100 && reg_address[8:7] == 2'b10
-                           && reg_address[1:0] == 2'b00;
+  assign bank_write = reg_valid && reg_write && reg_address[15:10] == 6'b000100 && reg_address[1:0] == 2'b00;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) increment_written <= '0;
-    else if (increment_write) increment_written[{reg_address[9], reg_address[6:2]}] <= 1'b1;
+    if (!core_rst_n) begin
+      increment_written <= '0;
+      register_written <= '0;
+    end else if (bank_write) begin
+      if (reg_address[8:7] == 2'b10) increment_written[{reg_address[9], reg_address[6:2]}] <= 1'b1;
+      if (reg_address[8:4] == 5'd0) register_written[reg_address[9]][reg_address[3:2]] <= 1'b1;
+    end
   end
 
-  assign bank_set = {&increment_written[63:32], &increment_written[31:0]};
+  assign bank_set = {&increment_written[63:32] && &register_written[1], &increment_written[31:0] && &register_written[0]};
 
   // outputs to the memory path and engines
   assign load_command_sequence = load_sequence;
@@ -425,6 +439,8 @@ module command_processor
           reply_word[1] <= argument[1];
           reply_word[2] <= argument[2];
           reply_word[3] <= '0;
+          reply_word[4] <= '0;
+          reply_word[5] <= '0;
           state <= REPLY;
 
           case (opcode)
@@ -500,6 +516,7 @@ module command_processor
                 reply_word[1] <= 32'd2;
                 reply_length <= 9'd2;
               end else begin
+                reply_length <= 9'd6;
                 reg_valid <= 1'b1;
                 reg_write <= 1'b0;
                 reg_address <= ADDRESS_ENGINE_STATUS_0;
@@ -529,6 +546,7 @@ module command_processor
               reply_word[1] <= load_acknowledged;
               reply_word[2] <= load_expected;
               reply_word[3] <= {27'd0, link_up, reg_hit ? reg_read_data[1:0] : 2'd0, status_steps_0};
+              reply_word[5] <= reset_count;
             end
           end else begin
             if (!reg_write) reply_word[2] <= reg_read_data;

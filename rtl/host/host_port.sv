@@ -39,6 +39,7 @@ module host_port
   input  logic        rx_clk_present,
   input  logic        usb_clk_present,
   input  logic        memory_ready,
+  output logic        cache_lost,
 
   output logic        load_command_valid,
   input  logic        load_command_ready,
@@ -76,7 +77,15 @@ module host_port
   output logic [1:0]  result_ready,
   input  logic [31:0] result_data [2],
   input  logic [1:0]  result_last,
-  input  logic [1:0]  bank_in_use
+  input  logic [1:0]  bank_in_use,
+
+  output logic        receive_frame_end,
+  output logic        receive_dropped_full,
+  output logic        receive_dropped_error,
+  output logic        receive_dropped_checksum,
+  output logic        frame_dropped_filter,
+  output logic        frame_dropped_checksum,
+  output logic        transmit_frame_sent
 );
 
   localparam int RECEIVE_DEPTH_LOG2 = 11;
@@ -124,8 +133,13 @@ module host_port
     .word_data(receive_word),
     .frame_end_valid(receive_end_valid),
     .frame_good(receive_good),
-    .frame_header(receive_header)
+    .frame_header(receive_header),
+    .frame_dropped_full(receive_dropped_full),
+    .frame_dropped_error(receive_dropped_error),
+    .frame_dropped_checksum(receive_dropped_checksum)
   );
+
+  assign receive_frame_end = receive_end_valid;
 
   logic        frame_valid, frame_ready;
   logic [31:0] frame_data;
@@ -169,6 +183,7 @@ module host_port
   logic        mdio_start, mdio_busy;
   logic [26:0] mdio_command;
   logic        cache_invalid;
+  logic [31:0] reset_count;
   logic [15:0] mdio_read_data;
 
   assign bus_hit = reg_hit || own_hit;
@@ -203,12 +218,14 @@ module host_port
     .load_expected_write_data(load_expected_write_data),
     .mdio_start(mdio_start),
     .mdio_command(mdio_command),
-    .cache_invalid(cache_invalid)
+    .cache_invalid(cache_invalid),
+    .cache_lost(cache_lost),
+    .reset_count(reset_count)
   );
 
   // command protocol
   logic             reply_valid, reply_ready, reply_arp;
-  logic [3:0][31:0] reply_word;
+  logic [5:0][31:0] reply_word;
   logic [8:0]       reply_length;
   logic [47:0]      arp_target_mac, destination_mac;
   logic [31:0]      arp_target_ip, destination_ip;
@@ -251,6 +268,7 @@ module host_port
     .step_accept_ready(step_accept_ready),
     .bank_in_use(bank_in_use),
     .cache_invalid(cache_invalid),
+    .reset_count(reset_count),
     .query_valid(query_valid),
     .query_data(query_data),
     .step_valid(step_valid),
@@ -279,7 +297,9 @@ module host_port
     .acknowledgement_valid(acknowledgement_valid),
     .acknowledgement_take(acknowledgement_take),
     .acknowledgement_tag(acknowledgement_tag),
-    .link_up(link_up)
+    .link_up(link_up),
+    .frame_dropped_filter(frame_dropped_filter),
+    .frame_dropped_checksum(frame_dropped_checksum)
   );
 
   // replies
@@ -358,6 +378,9 @@ module host_port
     .rgmii_txd(rgmii_txd),
     .rgmii_tx_ctl(rgmii_tx_ctl)
   );
+
+  // a frame starts when the MAC takes its first word
+  assign transmit_frame_sent = transmit_word_valid && transmit_word_ready && transmit_word_first;
 
   // management
   logic phase_enable;

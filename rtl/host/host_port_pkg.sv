@@ -20,13 +20,14 @@ package host_port_pkg;
   localparam logic [15:0] ADDRESS_STEP_TIMEOUT      = 16'h0020;
   localparam logic [15:0] ADDRESS_LOAD_ACKNOWLEDGED = 16'h0024;
   localparam logic [15:0] ADDRESS_LOAD_EXPECTED     = 16'h0028;
+  localparam logic [15:0] ADDRESS_RESET_COUNT       = 16'h002C;
   localparam logic [15:0] ADDRESS_MDIO_COMMAND      = 16'h0060;
   localparam logic [15:0] ADDRESS_MDIO_STATUS       = 16'h0064;
   localparam logic [15:0] ADDRESS_ENGINE_STATUS_0   = 16'h0080;
   localparam logic [15:0] ADDRESS_ENGINE_STATUS_1   = 16'h00A0;
 
   localparam logic [31:0] ID_VALUE      = 32'h5A77_0001;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0300;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0400;
 
   // word 0 of a buffered frame holds its length in bits 15:0 and its first two
   // bytes above them, so the ip header starts at word 4 and the udp payload at

@@ -32,7 +32,9 @@ module host_registers
   output logic [31:0] load_expected_write_data,
   output logic        mdio_start,
   output logic [26:0] mdio_command,
-  output logic        cache_invalid
+  output logic        cache_invalid,
+  output logic        cache_lost,
+  output logic [31:0] reset_count
 );
 
   logic [31:0] mac_low;
@@ -99,6 +101,50 @@ module host_registers
     else if (cache_valid_request) cache_invalid <= 1'b0;
   end
 
+  // the page DMA and the engines take the flag from one synchronizer, because the reset sets it
+  // asynchronously, and both must agree about a page read committed as it is set
+  logic cache_lost_meta;
+
+  always_ff @(posedge core_clk) begin
+    cache_lost_meta <= cache_invalid;
+    cache_lost <= cache_lost_meta;
+  end
+
+  // reset counts
+  // The counts have no reset and start at 0 from their configuration value, which silicon does not
+  // have. Each reset is counted once when its release is seen, so a reset held for many cycles of a
+  // running clock counts once.
+  logic        core_reset_pending;
+  logic [2:0]  cache_reset_sampled;
+  logic        core_reset_counted, cache_reset_counted;
+  logic [15:0] core_reset_count, cache_reset_count;
+
+  initial begin
+    core_reset_count = '0;
+    cache_reset_count = '0;
+    cache_reset_sampled = '0;
+  end
+
+  // the port's own reset is asserted on a clock edge, so it is taken as data here
+  always_ff @(posedge core_clk) core_reset_pending <= !core_rst_n;
+
+  // the key cache reset is asserted asynchronously, so it is sampled as data through two flops. It is
+  // held low for at least the reset synchronizer's stages of a running core_clk, so no assertion is missed
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge core_clk) cache_reset_sampled <= {cache_reset_sampled[1:0], core_cache_rst_n};
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign core_reset_counted = core_reset_pending && core_rst_n;
+  assign cache_reset_counted = !cache_reset_sampled[2] && cache_reset_sampled[1];
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_counted) core_reset_count <= core_reset_count + 1'b1;
+    if (cache_reset_counted) cache_reset_count <= cache_reset_count + 1'b1;
+  end
+
+  // a read in the cycle of the increment already returns the new count
+  assign reset_count = {core_reset_count + 16'(core_reset_counted), cache_reset_count + 16'(cache_reset_counted)};
+
   // read response, one cycle after the request
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -123,6 +169,7 @@ module host_registers
           ADDRESS_STEP_TIMEOUT: own_read_data <= reg_write ? '0 : step_timeout;
           ADDRESS_LOAD_ACKNOWLEDGED: own_read_data <= reg_write ? '0 : load_acknowledged;
           ADDRESS_LOAD_EXPECTED: own_read_data <= reg_write ? '0 : load_expected;
+          ADDRESS_RESET_COUNT: own_read_data <= reg_write ? '0 : reset_count;
           ADDRESS_MDIO_COMMAND: own_read_data <= reg_write ? '0 : {5'd0, mdio_command};
           ADDRESS_MDIO_STATUS: own_read_data <= reg_write ? '0 : {mdio_busy, 15'd0, mdio_read_data};
           default: own_hit <= 1'b0;

@@ -14,7 +14,10 @@ module mac_receive
 
   output logic        frame_end_valid,
   output logic        frame_good,
-  output logic [31:0] frame_header
+  output logic [31:0] frame_header,
+  output logic        frame_dropped_full,
+  output logic        frame_dropped_error,
+  output logic        frame_dropped_checksum
 );
 
   localparam int MIN_FRAME_BYTES = 64;
@@ -28,6 +31,7 @@ module mac_receive
   logic [31:0] assembly;
   logic [15:0] first_bytes;
   logic        bad, at_limit, header_word, length_good, checksum_good;
+  logic        lost, fault, space_lost, frame_fault;
   logic [1:0]  lane;
 
   always_ff @(posedge rx_clk) begin
@@ -47,12 +51,23 @@ module mac_receive
       frame_good <= 1'b0;
       frame_header <= '0;
       length_good <= 1'b0;
+      lost <= 1'b0;
+      fault <= 1'b0;
+      frame_dropped_full <= 1'b0;
+      frame_dropped_error <= 1'b0;
+      frame_dropped_checksum <= 1'b0;
     end else begin
       word_valid <= 1'b0;
       frame_end_valid <= 1'b0;
+      frame_dropped_full <= 1'b0;
+      frame_dropped_error <= 1'b0;
+      frame_dropped_checksum <= 1'b0;
 
       // a word dropped for lack of space spoils the frame
-      if (word_valid && !word_ready) bad <= 1'b1;
+      if (word_valid && !word_ready) begin
+        bad <= 1'b1;
+        lost <= 1'b1;
+      end
 
       case (state)
         // frame byte k sits in buffer byte k + 2, so the first byte takes lane 2
@@ -60,6 +75,8 @@ module mac_receive
           byte_count <= '0;
           crc <= '1;
           bad <= 1'b0;
+          lost <= 1'b0;
+          fault <= 1'b0;
           at_limit <= 1'b0;
           header_word <= 1'b1;
           lane <= 2'd2;
@@ -79,7 +96,10 @@ module mac_receive
         BODY: begin
           if (data_valid) begin
             crc <= crc32_byte(crc, data);
-            if (data_error || at_limit) bad <= 1'b1;
+            if (data_error || at_limit) begin
+              bad <= 1'b1;
+              fault <= 1'b1;
+            end
             if (!at_limit) begin
               byte_count <= byte_count + 1'b1;
               at_limit <= byte_count == 11'(MAX_FRAME_BYTES - 1);
@@ -120,6 +140,9 @@ module mac_receive
           frame_good <= !bad && !(word_valid && !word_ready) && crc == CRC_RESIDUE && length_good
                         && checksum_good;
           frame_header <= {first_bytes, 5'd0, byte_count - 11'd4};
+          frame_dropped_full <= space_lost;
+          frame_dropped_error <= !space_lost && frame_fault;
+          frame_dropped_checksum <= !space_lost && !frame_fault && !checksum_good;
           state <= IDLE;
         end
 
@@ -127,6 +150,9 @@ module mac_receive
       endcase
     end
   end
+
+  assign space_lost = lost || (word_valid && !word_ready);
+  assign frame_fault = fault || crc != CRC_RESIDUE || !length_good;
 
   // udp checksum
   // The check runs a byte behind the MAC on its own copies of the byte and its

@@ -16,7 +16,7 @@ module reply_builder
   input  logic        reply_valid,
   output logic        reply_ready,
   input  logic        reply_arp,
-  input  logic [3:0][31:0] reply_word,
+  input  logic [5:0][31:0] reply_word,
   input  logic [8:0]  reply_length,
   input  logic [47:0] arp_target_mac,
   input  logic [31:0] arp_target_ip,
@@ -48,7 +48,7 @@ module reply_builder
   state_t      state;
   logic [1:0]  source, turn;
   logic        discard, arp;
-  logic [3:0][31:0] words;
+  logic [5:0][31:0] words;
   logic [8:0]  length, index;
   logic [47:0] target_mac;
   logic [31:0] target_ip;
@@ -146,7 +146,7 @@ module reply_builder
   assign from_engine = source[1];
   assign payload_write = from_engine ? result_valid[source[0]] && index < 9'(MAX_REPLY_PAYLOAD_WORDS)
                                      : 1'b1;
-  assign payload_data = from_engine ? result_data[source[0]] : (index < 9'd4 ? words[index[1:0]] : '0);
+  assign payload_data = from_engine ? result_data[source[0]] : (index < 9'd6 ? words[index[2:0]] : '0);
 
   always_comb begin
     result_ready = '0;
@@ -218,7 +218,7 @@ module reply_builder
               end
               2'd1: begin
                 acknowledgement_take <= 1'b1;
-                words <= {32'd0, load_expected, load_acknowledged,
+                words <= {96'd0, load_expected, load_acknowledged,
                           {acknowledgement_tag, 8'd0, OPCODE_KEY_LOAD | 8'h80}};
                 length <= 9'd4;
               end

@@ -31,6 +31,7 @@ module memory_path
   output logic [31:0] load_write_event_sequence,
   output logic        memory_ready,
   output logic        memory_reset_event,
+  input  logic        cache_lost,
 
   input  logic [1:0]  fetch_valid,
   output logic [1:0]  fetch_ready,
@@ -55,7 +56,11 @@ module memory_path
   output logic [3:0]  sdram_dqm,
   input  logic [31:0] sdram_dq_in,
   output logic [31:0] sdram_dq_out,
-  output logic        sdram_dq_oe
+  output logic        sdram_dq_oe,
+
+  output logic        sdram_read_issued,
+  output logic        sdram_write_issued,
+  output logic        sdram_refresh_issued
 );
 
   logic core_fifo_rst_n, core_up;
@@ -212,6 +217,7 @@ module memory_path
     .load_write_event_count(load_write_event_count),
     .load_write_event_sequence(load_write_event_sequence),
     .memory_reset_event(memory_reset_event),
+    .cache_lost(cache_lost),
     .fetch_valid(fetch_valid),
     .fetch_ready(fetch_ready),
     .fetch_page(fetch_page),
@@ -286,6 +292,19 @@ module memory_path
     .pad({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
           sdram_ba, sdram_address, sdram_dqm})
   );
+
+  // commands as the pads drive them, for the performance counters
+  always_ff @(posedge sdram_clk or negedge domain_rst_n) begin
+    if (!domain_rst_n) begin
+      sdram_read_issued <= 1'b0;
+      sdram_write_issued <= 1'b0;
+      sdram_refresh_issued <= 1'b0;
+    end else begin
+      sdram_read_issued <= {command_cs_n, command_ras_n, command_cas_n, command_we_n} == 4'b0101;
+      sdram_write_issued <= {command_cs_n, command_ras_n, command_cas_n, command_we_n} == 4'b0100;
+      sdram_refresh_issued <= {command_cs_n, command_ras_n, command_cas_n, command_we_n} == 4'b0001;
+    end
+  end
 
   // no reset, because the input flop of the same I/O cell has none and the cell has one LSR
   io_out_reg #(.WIDTH(32)) data_out (

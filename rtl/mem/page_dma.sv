@@ -26,6 +26,7 @@ module page_dma
   output logic [5:0]      load_write_event_count,
   output logic [31:0]     load_write_event_sequence,
   output logic            memory_reset_event,
+  input  logic            cache_lost,
 
   input  logic [1:0]      fetch_valid,
   output logic [1:0]      fetch_ready,
@@ -53,6 +54,7 @@ module page_dma
 
   typedef struct packed {
     logic       poison;
+    logic       lost;
     logic       engine;
     logic [5:0] slot;
     logic [5:0] count;
@@ -253,6 +255,9 @@ module page_dma
 
   always_comb begin
     order_push = '0;
+    // a page read while the key cache flag is set still takes its data from the SDRAM, so the read
+    // data stays in order, and is written poisoned
+    order_push.lost = cache_lost;
     order_push.engine = read_grant[1];
     order_push.slot = read_grant[1] ? ring_slot[1] : ring_slot[0];
     order_push.count = read_grant[1] ? fetch_key_count[1] : fetch_key_count[0];
@@ -279,7 +284,7 @@ module page_dma
   assign needs_entry = step != 4'd9 && !head.poison;
   assign advance = order_count != '0 && (!needs_entry || read_data_valid);
   assign read_data_ready = order_count != '0 && needs_entry;
-  assign entry = head.poison ? '0 : read_data;
+  assign entry = head.poison || head.lost ? '0 : read_data;
   assign page_last = pair == 4'd15 && step == 4'd9;
   assign order_pop = advance && page_last;
 
@@ -340,7 +345,7 @@ module page_dma
         for (int e = 0; e < 2; e++) begin
           if (head.engine == 1'(e)) begin
             store_write_enable[e] <= write_next;
-            store_write_poison[e] <= head.poison;
+            store_write_poison[e] <= head.poison || head.lost;
             store_write_address[e] <= {word_next, head.slot, pair};
             store_write_data[e] <= data_next;
           end

@@ -114,7 +114,7 @@ module sdram_controller
   logic             read_credit;
 
   // current command
-  logic        current_active, current_write, current_open, current_last;
+  logic        current_active, current_write, current_open, current_last, current_final;
   logic [1:0]  current_bank;
   logic [12:0] current_row;
   logic [8:0]  current_column;
@@ -360,6 +360,7 @@ module sdram_controller
       current_write <= 1'b0;
       current_open <= 1'b0;
       current_last <= 1'b0;
+      current_final <= 1'b0;
       current_access_wait <= '0;
       current_access_ready <= 1'b1;
       current_bank <= '0;
@@ -399,6 +400,7 @@ module sdram_controller
         current_column <= next_column;
         current_left <= next_words;
         current_last <= 1'b0;
+        current_final <= next_words == 9'd1;
       end
 
       // a flushed command leaves its row to be closed
@@ -425,7 +427,10 @@ module sdram_controller
           current_column <= current_column + (issue == ISSUE_READ ? 9'(BURST_LENGTH) : 9'd1);
           current_left <= current_left - 1'b1;
           current_last <= current_left == 9'd2;
-          if (current_left == 9'd1) begin
+          // current_final is current_left == 1 kept in a flop, which takes the count compare off
+          // the bank_closing path
+          current_final <= current_left == 9'd2;
+          if (current_final) begin
             current_active <= 1'b0;
             bank_closing[current_bank] <= 1'b1;
           end
@@ -667,7 +672,7 @@ module sdram_controller
         default: ;
       endcase
 
-      write_done_pipe <= {write_done_pipe[0], issue == ISSUE_WRITE && current_left == 9'd1};
+      write_done_pipe <= {write_done_pipe[0], issue == ISSUE_WRITE && current_final};
     end
   end
 

@@ -84,12 +84,21 @@ module attn_subsystem (
   logic [31:0] store_reg_read_data [2];
   logic        trace_reg_hit;
   logic [31:0] trace_reg_read_data;
+  logic        performance_reg_hit;
+  logic [31:0] performance_reg_read_data;
   logic        reg_hit;
   logic [31:0] reg_read_data;
 
-  assign reg_hit = |engine_reg_hit | |store_reg_hit | trace_reg_hit;
+  assign reg_hit = |engine_reg_hit | |store_reg_hit | trace_reg_hit | performance_reg_hit;
   assign reg_read_data = engine_reg_read_data[0] | engine_reg_read_data[1]
-                       | store_reg_read_data[0] | store_reg_read_data[1] | trace_reg_read_data;
+                       | store_reg_read_data[0] | store_reg_read_data[1] | trace_reg_read_data
+                       | performance_reg_read_data;
+
+  // performance counter taps
+  performance_pkg::engine_activity_t [1:0] engine_activity;
+  logic receive_frame_end, receive_dropped_full, receive_dropped_error, receive_dropped_checksum;
+  logic frame_dropped_filter, frame_dropped_checksum, transmit_frame_sent;
+  logic sdram_read_issued, sdram_write_issued, sdram_refresh_issued;
 
   // memory path and host port links
   logic        load_command_valid, load_command_ready;
@@ -110,6 +119,7 @@ module attn_subsystem (
   logic [5:0]  load_write_event_count;
   logic [31:0] load_write_event_sequence;
   logic        memory_ready, memory_reset_event;
+  logic        cache_lost;
 
   logic [1:0]  engine_enable;
   logic [31:0] step_timeout;
@@ -189,6 +199,7 @@ module attn_subsystem (
     .rx_clk_present(rx_clk_present),
     .usb_clk_present(usb_clk_present),
     .memory_ready(memory_ready),
+    .cache_lost(cache_lost),
     .load_command_valid(load_command_valid),
     .load_command_ready(load_command_ready),
     .load_command_sequence(load_command_sequence),
@@ -224,7 +235,14 @@ module attn_subsystem (
     .result_ready(result_ready),
     .result_data(result_data),
     .result_last(result_last),
-    .bank_in_use(bank_in_use)
+    .bank_in_use(bank_in_use),
+    .receive_frame_end(receive_frame_end),
+    .receive_dropped_full(receive_dropped_full),
+    .receive_dropped_error(receive_dropped_error),
+    .receive_dropped_checksum(receive_dropped_checksum),
+    .frame_dropped_filter(frame_dropped_filter),
+    .frame_dropped_checksum(frame_dropped_checksum),
+    .transmit_frame_sent(transmit_frame_sent)
   );
 
   memory_path memory (
@@ -255,6 +273,7 @@ module attn_subsystem (
     .load_write_event_sequence(load_write_event_sequence),
     .memory_ready(memory_ready),
     .memory_reset_event(memory_reset_event),
+    .cache_lost(cache_lost),
     .fetch_valid(fetch_valid),
     .fetch_ready(fetch_ready),
     .fetch_page(fetch_page),
@@ -276,7 +295,10 @@ module attn_subsystem (
     .sdram_dqm(sdram_dqm),
     .sdram_dq_in(sdram_dq_in),
     .sdram_dq_out(sdram_dq_out),
-    .sdram_dq_oe(sdram_dq_oe)
+    .sdram_dq_oe(sdram_dq_oe),
+    .sdram_read_issued(sdram_read_issued),
+    .sdram_write_issued(sdram_write_issued),
+    .sdram_refresh_issued(sdram_refresh_issued)
   );
 
   // score engines with their page stores
@@ -320,6 +342,7 @@ module attn_subsystem (
       .clk(engine_clk[e]),
       .rst_n(core_rst_n),
       .clock_request(engine_clock_request[e]),
+      .activity(engine_activity[e]),
       .reg_valid(reg_valid),
       .reg_write(reg_write),
       .reg_address(reg_address),
@@ -360,6 +383,7 @@ module attn_subsystem (
       .fetch_ready(fetch_ready[e]),
       .fetch_page(fetch_page[e]),
       .fetch_key_count(fetch_key_count[e]),
+      .cache_lost(cache_lost),
       .store_read_enable(store_read_enable[e]),
       .store_read_address(store_read_address[e]),
       .store_read_data(store_read_data[e]),
@@ -370,6 +394,37 @@ module attn_subsystem (
       .page_release_slot(page_release_slot[e])
     );
   end
+
+  performance_counters performance (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_address(reg_address),
+    .reg_write_data(reg_write_data[1:0]),
+    .reg_hit(performance_reg_hit),
+    .reg_read_data(performance_reg_read_data),
+    .engine_activity(engine_activity),
+    .result_valid(result_valid),
+    .result_ready(result_ready),
+    .result_last(result_last),
+    .fetch_valid(fetch_valid),
+    .fetch_ready(fetch_ready),
+    .page_fill_done_valid(page_fill_done_valid),
+    .frame_dropped_filter(frame_dropped_filter),
+    .frame_dropped_checksum(frame_dropped_checksum),
+    .sdram_clk(sdram_clk),
+    .sdram_read_issued(sdram_read_issued),
+    .sdram_write_issued(sdram_write_issued),
+    .sdram_refresh_issued(sdram_refresh_issued),
+    .rx_clk(rgmii_rxc),
+    .receive_frame_end(receive_frame_end),
+    .receive_dropped_full(receive_dropped_full),
+    .receive_dropped_error(receive_dropped_error),
+    .receive_dropped_checksum(receive_dropped_checksum),
+    .tx_clk(tx_clk),
+    .transmit_frame_sent(transmit_frame_sent)
+  );
 
   // trace probes
   // read data reaches the engine STORE_READ_LATENCY cycles after its read enable

@@ -121,6 +121,12 @@ module sdram_controller_before
   logic [12:0] current_row;
   logic [8:0]  current_column;
   logic [8:0]  current_left;
+
+  // the revision keeps current_left == 1 in a flop of this name, so the proof pairs it with this wire
+  (* keep *) logic current_final;
+
+  assign current_final = current_left == 9'd1;
+
   logic        start_command;
   logic [3:0]  current_access_wait;
   logic        current_access_ready;
