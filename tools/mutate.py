@@ -27,6 +27,8 @@ OPERATORS = [
     ("one_to_zero", r"1'b1", "1'b0", "rtl"),
     ("zero_to_one", r"1'b0", "1'b1", "rtl"),
     ("invert_condition", r"\bif \((.*)\)", r"if (!(\1))", "rtl"),
+    ("condition_delayed", r"\bif \((\w+)\)", r"if ($past(\1))", "rtl"),
+    ("input_delayed", r"(?<=<= )(\w+)(?=;)", r"$past(\1)", "rtl"),
     ("frequency_halved", r"FREQUENCY (PORT|NET) (\S+) (\d+(?:\.\d+)?) MHz", None, "constraint"),
     ("io_standard_changed", r"IO_TYPE=LVCMOS33", "IO_TYPE=LVCMOS25", "constraint"),
 ]
@@ -178,7 +180,8 @@ def run_one(row, keep):
         with open(log, "w") as handle:
             handle.write(result.stdout)
         if result.returncode != 0:
-            evidence = CAUGHT_EVIDENCE.get(row["check"])
+            # one test of the top-level list shows its verdict as the whole list does
+            evidence = CAUGHT_EVIDENCE.get(re.sub(r"-test TEST=\S+$", "", row["check"]))
             if evidence is None:
                 return "error", f"no rule for what a failing {row['check']} shows"
             shown = evidence.search(result.stdout)

@@ -81,6 +81,64 @@ module rgmii_phy_model #(
     link_up = 1'b1;
   endtask
 
+  // frames at the pins and the class the port must give each, for the testbench's counts. A test that
+  // classifies sets the port's addresses first
+  localparam int FRAME_ACCEPTED = 0;
+  localparam int FRAME_ERROR = 1;
+  localparam int FRAME_CHECKSUM = 2;
+  localparam int FRAME_FILTER = 3;
+
+  bit classify_frames = 1'b0;
+  logic [47:0] port_mac;
+  logic [31:0] port_ip;
+  logic [15:0] port_udp;
+  int pending_classes [$];
+  longint receive_end_times [$];
+  longint error_end_times [$];
+  longint checksum_end_times [$];
+  longint filter_end_times [$];
+  longint transmit_end_times [$];
+
+  function automatic int frame_class(ether_frame frame);
+    int length = frame.data.size();
+    logic [15:0] ether_type;
+    bit ipv4_udp;
+    int total_length;
+    int udp_length;
+    logic [31:0] pseudo;
+    bit header_good;
+    bit request;
+    if (frame.crc_error || frame.receive_error || length + 4 < 64 || length + 4 > 1518) return FRAME_ERROR;
+    ether_type = get16(frame.data, 12);
+    ipv4_udp = ether_type == 16'h0800 && length >= 42 && frame.data[14] == 8'h45 && frame.data[23] == 8'd17;
+
+    // udp checksum in the receive mac, before any address is looked at
+    if (ipv4_udp && get16(frame.data, 40) != 16'h0000) begin
+      udp_length = get16(frame.data, 38);
+      pseudo = 32'(get16(frame.data, 26)) + get16(frame.data, 28) + get16(frame.data, 30) + get16(frame.data, 32)
+               + 17 + udp_length;
+      if (34 + udp_length > length || ones_complement_sum(frame.data, 34, udp_length, pseudo) != 16'hFFFF)
+        return FRAME_CHECKSUM;
+    end
+
+    if (ether_type == 16'h0806) begin
+      request = length >= 42 && (get_mac(frame.data, 0) == port_mac || get_mac(frame.data, 0) == 48'hFFFF_FFFF_FFFF)
+                && get16(frame.data, 14) == 16'd1 && get16(frame.data, 16) == 16'h0800 && frame.data[18] == 8'd6
+                && frame.data[19] == 8'd4 && get16(frame.data, 20) == 16'd1 && get32(frame.data, 38) == port_ip;
+      return request ? FRAME_ACCEPTED : FRAME_FILTER;
+    end
+    if (!ipv4_udp || get_mac(frame.data, 0) != port_mac || (get16(frame.data, 20) & 16'h3FFF) != 0
+        || get32(frame.data, 30) != port_ip)
+      return FRAME_FILTER;
+    total_length = get16(frame.data, 16);
+    udp_length = get16(frame.data, 38);
+    if (total_length < 28 || 14 + total_length > length || get16(frame.data, 36) != port_udp
+        || udp_length != total_length - 20 || udp_length < 12)
+      return FRAME_FILTER;
+    header_good = ones_complement_sum(frame.data, 14, 20, 0) == 16'hFFFF;
+    return header_good ? FRAME_ACCEPTED : FRAME_CHECKSUM;
+  endfunction
+
   // receive byte stream: {error, valid, data}
   logic [9:0] stream [$];
   int gap_remaining = 0;
@@ -108,6 +166,30 @@ module rgmii_phy_model #(
     end
     frame.sent_time = $time;
     frames_sent++;
+    pending_classes.push_back(classify_frames ? frame_class(frame) : FRAME_ACCEPTED);
+  endfunction
+
+  // RX_DV at the pins: a frame is delimited by 0x55 bytes and 0xD5, and ends when RX_DV falls
+  bit receive_valid = 1'b0;
+  int receive_state = 0;
+
+  function automatic void observe_receive(input logic [9:0] value);
+    if (value[8] && !receive_valid) receive_state = 0;
+    if (value[8] && receive_state == 0) begin
+      if (value[7:0] == 8'hD5) receive_state = 1;
+      else if (value[7:0] != 8'h55) receive_state = 2;
+    end
+    if (!value[8] && receive_valid && receive_state == 1) begin
+      receive_end_times.push_back($time);
+      if (pending_classes.size() != 0)
+        case (pending_classes.pop_front())
+          FRAME_ERROR: error_end_times.push_back($time);
+          FRAME_CHECKSUM: checksum_end_times.push_back($time);
+          FRAME_FILTER: filter_end_times.push_back($time);
+          default: ;
+        endcase
+    end
+    receive_valid = value[8];
   endfunction
 
   function automatic logic [9:0] next_byte();
@@ -177,6 +259,7 @@ module rgmii_phy_model #(
         edge_time = next_edge(ideal);
         if (edge_time - setup_ps > $time) #(edge_time - setup_ps - $time);
         current_byte = next_byte();
+        observe_receive(current_byte);
         rxd = current_byte[3:0];
         rx_ctl = current_byte[8];
         #(edge_time - $time);
@@ -229,6 +312,7 @@ module rgmii_phy_model #(
       if (error) tb_error("phy: carrier extension or error outside a frame");
       if (transmitting) begin
         transmitting = 1'b0;
+        transmit_end_times.push_back($time);
         finish_transmit();
         idle_bytes = 0;
       end

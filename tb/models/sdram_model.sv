@@ -44,6 +44,10 @@ module sdram_model #(
   parameter longint REFRESH_WINDOW_PS = 64'd64_000_000_000,
   parameter int REFRESH_ROWS = 8192,
 
+  // Retention of a row that is neither refreshed nor opened. 0 keeps the contents for ever, and
+  // +sdram_retention_us=N overrides the figure.
+  parameter longint RETENTION_PS = REFRESH_WINDOW_PS,
+
   parameter bit CHECK_INPUT_TIMING = 1
 ) (
   input  logic        clk,
@@ -79,10 +83,27 @@ module sdram_model #(
   localparam int RFC = to_cycles(T_RFC_PS);
   localparam longint REFRESH_INTERVAL_PS = REFRESH_WINDOW_PS / REFRESH_ROWS;
 
+  // retention
+  // Each AUTO REFRESH restores a group of rows from an internal counter. The group is sized so that
+  // a controller keeping the refresh rule, with every refresh it may postpone, reaches each row again
+  // within the retention time, so a short retention for a test keeps the contents under normal
+  // refresh. A row left longer loses every stored bit: the word reads inverted. The page store adds
+  // its check bits after the SDRAM, so the lost words reach it as clean, wrong data.
+  longint retention_ps = RETENTION_PS;
+  int refresh_group = 1;
+  int refresh_row = 0;
+  int unsigned rows_lost = 0;
+  realtime restored [0:BANKS*ROWS-1];
+
   typedef enum logic [3:0] {
     command_deselect, command_nop, command_active, command_read, command_write,
     command_terminate, command_precharge, command_refresh, command_mode
   } command_t;
+
+  // commands seen at the pins, with their times in ps, for the testbench's counts
+  longint read_times [$];
+  longint write_times [$];
+  longint refresh_times [$];
 
   // error reporting
   longint cycle = 0;
@@ -104,9 +125,32 @@ module sdram_model #(
   // than an associative array because Icarus does not support the latter.
   int row_slot [0:BANKS*ROWS-1];
   logic [31:0] storage [$];
+  bit word_lost [$];
+
+  // A word already lost stays as it is until it is written again, so a second loss of the row
+  // cannot bring the old value back.
+  function automatic void check_retention(int index);
+    int slot;
+    slot = row_slot[index];
+    if (retention_ps == 0 || slot < 0) return;
+    if (($realtime - restored[index]) * 1000.0 <= retention_ps) return;
+    for (int c = slot * COLUMNS; c < (slot + 1) * COLUMNS; c++)
+      if (!word_lost[c]) begin
+        storage[c] = ~storage[c];
+        word_lost[c] = 1;
+      end
+    rows_lost = rows_lost + 1;
+    restored[index] = $realtime;
+  endfunction
+
+  function automatic void restore_row(int index);
+    check_retention(index);
+    restored[index] = $realtime;
+  endfunction
 
   function automatic logic [31:0] read_word(int bank, int row, int column);
     int slot;
+    check_retention(bank * ROWS + row);
     slot = row_slot[bank * ROWS + row];
     if (slot < 0) return 'x;
     return storage[slot * COLUMNS + column];
@@ -115,16 +159,22 @@ module sdram_model #(
   function automatic void write_word(int bank, int row, int column, logic [31:0] data, logic [3:0] mask);
     int slot;
     logic [31:0] word;
+    check_retention(bank * ROWS + row);
     slot = row_slot[bank * ROWS + row];
     if (slot < 0) begin
       slot = storage.size() / COLUMNS;
       row_slot[bank * ROWS + row] = slot;
-      for (int i = 0; i < COLUMNS; i++) storage.push_back('x);
+      restored[bank * ROWS + row] = $realtime;
+      for (int i = 0; i < COLUMNS; i++) begin
+        storage.push_back('x);
+        word_lost.push_back(0);
+      end
     end
     word = storage[slot * COLUMNS + column];
     for (int b = 0; b < 4; b++)
       if (!mask[b]) word[8*b +: 8] = data[8*b +: 8];
     storage[slot * COLUMNS + column] = word;
+    if (mask == 4'b0000) word_lost[slot * COLUMNS + column] = 0;
   endfunction
 
   // mode register
@@ -149,6 +199,8 @@ module sdram_model #(
   bit initialized = 0;
   int refresh_debt = 0;
   longint refresh_elapsed_ps = 0;
+  bit refresh_lapsed = 0;
+  bit lapse_reported = 0;
 
   // burst state
   bit burst_active = 0;
@@ -171,9 +223,21 @@ module sdram_model #(
   realtime last_data_change = -1.0e9;
 
   initial begin
+    longint value;
+    longint intervals;
     dq_out = 'x;
     dq_out_enable = '0;
-    foreach (row_slot[i]) row_slot[i] = -1;
+    foreach (row_slot[i]) begin
+      row_slot[i] = -1;
+      restored[i] = 0.0;
+    end
+    if ($value$plusargs("sdram_retention_us=%d", value)) retention_ps = value * 1_000_000;
+    intervals = retention_ps / REFRESH_INTERVAL_PS - REFRESH_POSTPONE;
+    if (intervals < 1) intervals = 1;
+    refresh_group = int'((ROWS + intervals - 1) / intervals);
+    if (refresh_group > ROWS) refresh_group = ROWS;
+    if (retention_ps != RETENTION_PS)
+      $display("NOTE  sdram_model: retention %0d us, %0d rows a refresh", retention_ps / 1_000_000, refresh_group);
     for (int b = 0; b < BANKS; b++) begin
       bank_open[b] = 0;
       bank_row[b] = 0;
@@ -276,13 +340,21 @@ module sdram_model #(
       report("CKE", "CKE is not high (power-down and self refresh are not modelled)");
 
     // refresh interval
+    // Past the postponed refreshes the contents are no longer assured, which is legal only while the
+    // controller is held in reset. The part then needs a new initialisation, and any access before
+    // it is reported as the refresh violation.
     if (initialized) begin
       refresh_elapsed_ps = refresh_elapsed_ps + CLOCK_PERIOD_PS;
       if (refresh_elapsed_ps >= REFRESH_INTERVAL_PS) begin
         refresh_elapsed_ps = refresh_elapsed_ps - REFRESH_INTERVAL_PS;
         refresh_debt = refresh_debt + 1;
-        if (refresh_debt == REFRESH_POSTPONE + 1)
-          report("refresh interval", $sformatf("more than %0d refreshes postponed", REFRESH_POSTPONE));
+        if (refresh_debt == REFRESH_POSTPONE + 1) begin
+          refresh_lapsed = 1;
+          initialized = 0;
+          init_precharged = 0;
+          init_refreshes = 0;
+          mode_loaded = 0;
+        end
       end
     end
 
@@ -301,7 +373,11 @@ module sdram_model #(
       if (cycle - last_mode < T_MRD_CYCLES)
         report("tMRD", $sformatf("command %0d cycles after LOAD MODE REGISTER, %0d required",
                cycle - last_mode, T_MRD_CYCLES));
-      if (!initialized && (command == command_active || command == command_read || command == command_write))
+      if (!initialized && refresh_lapsed && (command == command_active || command == command_read || command == command_write)) begin
+        if (!lapse_reported) report("refresh interval", $sformatf("access after more than %0d refreshes were postponed, with no new initialisation",
+               REFRESH_POSTPONE));
+        lapse_reported = 1;
+      end else if (!initialized && (command == command_active || command == command_read || command == command_write))
         report("initialization", "access before PRECHARGE ALL, the initial refreshes and LOAD MODE REGISTER");
     end
 
@@ -321,6 +397,7 @@ module sdram_model #(
                  cycle - last_activate_any, RRD));
         if (cycle - last_refresh < RFC)
           report("tRFC", $sformatf("ACTIVE %0d cycles after AUTO REFRESH, %0d required", cycle - last_refresh, RFC));
+        restore_row(bank * ROWS + row);
         bank_open[bank] = 1;
         bank_row[bank] = row;
         activate_cycle[bank] = cycle;
@@ -328,6 +405,8 @@ module sdram_model #(
       end
 
       command_read, command_write: begin
+        if (command == command_read) read_times.push_back(longint'($realtime * 1000.0));
+        else write_times.push_back(longint'($realtime * 1000.0));
         column = address[8:0];
         name = command == command_read ? "READ" : "WRITE";
         if (!bank_open[bank]) begin
@@ -378,6 +457,7 @@ module sdram_model #(
       end
 
       command_refresh: begin
+        refresh_times.push_back(longint'($realtime * 1000.0));
         for (int b = 0; b < BANKS; b++)
           if (bank_open[b])
             report("refresh with a bank open", $sformatf("bank %0d is active", b));
@@ -388,6 +468,10 @@ module sdram_model #(
           report("tRFC", $sformatf("AUTO REFRESH %0d cycles after AUTO REFRESH, %0d required", cycle - last_refresh, RFC));
         last_refresh = cycle;
         if (refresh_debt > -REFRESH_POSTPONE) refresh_debt = refresh_debt - 1;
+        for (int g = 0; g < refresh_group; g++) begin
+          for (int b = 0; b < BANKS; b++) restore_row(b * ROWS + refresh_row);
+          refresh_row = (refresh_row + 1) % ROWS;
+        end
         if (init_precharged) init_refreshes = init_refreshes + 1;
       end
 
@@ -422,7 +506,13 @@ module sdram_model #(
       default: ;
     endcase
 
-    if (init_precharged && init_refreshes >= INIT_REFRESHES && mode_loaded) initialized = 1;
+    if (init_precharged && init_refreshes >= INIT_REFRESHES && mode_loaded && !initialized) begin
+      initialized = 1;
+      refresh_lapsed = 0;
+      lapse_reported = 0;
+      refresh_debt = 0;
+      refresh_elapsed_ps = 0;
+    end
 
     // burst access in this cycle
     access_valid = 0;

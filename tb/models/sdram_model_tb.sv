@@ -16,8 +16,11 @@ module sdram_model_tb;
   logic [3:0] dq_out_enable;
   logic [31:0] strict_dq_out;
   logic [3:0] strict_dq_out_enable;
+  logic [31:0] short_dq_out;
+  logic [3:0] short_dq_out_enable;
   int unsigned error_count;
   int unsigned strict_error_count;
+  int unsigned short_error_count;
 
   bit stretch = 0;
 
@@ -38,6 +41,12 @@ module sdram_model_tb;
     .dq_out(strict_dq_out), .dq_out_enable(strict_dq_out_enable), .error_count(strict_error_count)
   );
 
+  // a retention short enough to run out inside the bench
+  sdram_model #(.RETENTION_PS(200_000_000)) short_memory (
+    .clk, .cke, .cs_n, .ras_n, .cas_n, .we_n, .ba, .address, .dqm, .dq_in,
+    .dq_out(short_dq_out), .dq_out_enable(short_dq_out_enable), .error_count(short_error_count)
+  );
+
   typedef enum { nop, active, read, write, terminate, precharge, refresh, mode } command_t;
 
   localparam logic [12:0] ALL_BANKS = 13'h0400;
@@ -50,6 +59,8 @@ module sdram_model_tb;
   int checks = 0;
   int seen = 0;
   int strict_seen = 0;
+  int short_seen = 0;
+  logic [3:0][31:0] short_data;
 
   // command drive
   // Inputs change at the falling edge and return to NOP 2 ns after the
@@ -106,21 +117,24 @@ module sdram_model_tb;
       @(posedge clk);
       data[i] = dq_out;
       enable[i] = dq_out_enable;
+      short_data[i] = short_dq_out;
     end
   endtask
 
   // results
   // Expected and flagged errors are compared as comma-separated lists,
   // because Icarus passes no queues to subroutines.
-  function automatic string flagged(int first, bit strict);
+  function automatic string flagged(int first, int instance_number);
     string text;
     int count;
     text = "";
-    if (strict) count = strict_memory.error_log.size();
+    if (instance_number == 1) count = strict_memory.error_log.size();
+    else if (instance_number == 2) count = short_memory.error_log.size();
     else count = memory.error_log.size();
     for (int i = first; i < count; i++) begin
       if (i > first) text = {text, ", "};
-      if (strict) text = {text, strict_memory.error_log[i]};
+      if (instance_number == 1) text = {text, strict_memory.error_log[i]};
+      else if (instance_number == 2) text = {text, short_memory.error_log[i]};
       else text = {text, memory.error_log[i]};
     end
     if (text == "") text = "none";
@@ -147,6 +161,11 @@ module sdram_model_tb;
     strict_seen = strict_memory.error_log.size();
   endfunction
 
+  function automatic void expect_short(string name, string expected);
+    compare(name, flagged(short_seen, 2), expected);
+    short_seen = short_memory.error_log.size();
+  endfunction
+
   function automatic void expect_value(string name, logic [31:0] actual, logic [31:0] expected);
     checks = checks + 1;
     if (actual !== expected) begin
@@ -154,6 +173,12 @@ module sdram_model_tb;
       $display("sdram_model_tb: FAIL  %s: read %h, expected %h", name, actual, expected);
     end
   endfunction
+
+  // word 0 in the low bits
+  logic [3:0][31:0] pattern = {32'h3332_3130, 32'h2322_2120, 32'h1312_1110, 32'h0302_0100};
+  logic [3:0][31:0] update = {32'hD3D3_D3D3, 32'hC2C2_C2C2, 32'hB1B1_B1B1, 32'hA0A0_A0A0};
+  logic [3:0][3:0] no_mask = '0;
+  logic [3:0][3:0] byte_mask = {4'b1111, 4'b1111, 4'b0001, 4'b1111};
 
   // close every bank and refresh once, so that each case starts clean
   task automatic settle();
@@ -163,21 +188,57 @@ module sdram_model_tb;
     issue(refresh);
     idle(10);
     strict_seen = strict_memory.error_log.size();
+    short_seen = short_memory.error_log.size();
   endtask
 
-  // word 0 in the low bits
-  logic [3:0][31:0] pattern = {32'h3332_3130, 32'h2322_2120, 32'h1312_1110, 32'h0302_0100};
-  logic [3:0][31:0] update = {32'hD3D3_D3D3, 32'hC2C2_C2C2, 32'hB1B1_B1B1, 32'hA0A0_A0A0};
-  logic [3:0][3:0] no_mask = '0;
-  logic [3:0][3:0] byte_mask = {4'b1111, 4'b1111, 4'b0001, 4'b1111};
+  // the sequence that a controller gives after its reset
+  task automatic initialise();
+    issue(precharge, 0, ALL_BANKS);
+    idle(3);
+    for (int i = 0; i < 8; i++) begin
+      issue(refresh);
+      idle(8);
+    end
+    issue(mode, 0, MODE_BURST_4);
+    idle(2);
+  endtask
+
+  // one refresh every given number of cycles for a given time
+  task automatic refresh_every(int cycles, longint nanoseconds);
+    realtime start;
+    start = $realtime;
+    while ($realtime - start < nanoseconds) begin
+      issue(refresh);
+      idle(cycles - 1);
+    end
+  endtask
+
+  task automatic write_row(int bank, int row);
+    issue(active, bank, 13'(row));
+    idle(2);
+    write_burst(bank, 0, pattern, no_mask);
+    idle(4);
+    issue(precharge, bank);
+    idle(4);
+  endtask
+
+  task automatic read_row(int bank, int row, output logic [3:0][31:0] data);
+    logic [3:0][3:0] enable;
+    issue(active, bank, 13'(row));
+    idle(2);
+    read_burst(bank, 0, data, enable);
+    idle(2);
+    issue(precharge, bank);
+    idle(4);
+  endtask
 
   initial begin
     logic [3:0][31:0] data;
     logic [3:0][3:0] enable;
     logic [31:0] held;
     logic [31:0] next;
-    int refreshes;
-
+    int unsigned lost;
+  
     // power-up
     idle(100);
     issue(precharge, 0, ALL_BANKS);
@@ -419,15 +480,64 @@ module sdram_model_tb;
     idle(2);
     expect_errors("stretched clock", "clock period, clock period");
 
-    // Up to eight refreshes may be pulled in, so after the frequent refreshes
-    // above the debt only overflows after about 17 intervals.
-    #(140_000);
-    expect_errors("refresh overdue", "refresh interval");
-    for (refreshes = 0; refreshes < 26; refreshes++) begin
-      issue(refresh);
-      idle(8);
+    // refresh rate and retention
+    short_seen = short_memory.error_log.size();
+    // Every 7 us is inside the data sheet's 7.8 us average, and the 200 us part keeps its rows.
+    write_row(1, 20);
+    refresh_every(875, 300_000);
+    read_row(1, 20, data);
+    for (int i = 0; i < 4; i++) begin
+      expect_value($sformatf("refreshed row word %0d", i), data[i], pattern[i]);
+      expect_value($sformatf("refreshed row word %0d, 200 us retention", i), short_data[i], pattern[i]);
     end
-    expect_errors("refresh catch-up", "none");
+    expect_value("rows lost under refresh every 7 us", short_memory.rows_lost, 0);
+    expect_errors("refresh every 7 us", "none");
+    expect_short("refresh every 7 us, 200 us retention", "none");
+
+    // A refresh every 12 us runs out of postponed refreshes after about 380 us from the debt of the
+    // refreshes pulled in above, and the next access is the violation.
+    refresh_every(1500, 480_000);
+    expect_errors("refresh every 12 us, no access yet", "none");
+    read_row(1, 20, data);
+    expect_errors("refresh every 12 us", "refresh interval");
+    expect_short("refresh every 12 us, 200 us retention", "refresh interval");
+    initialise();
+    read_row(1, 20, data);
+    expect_errors("access after a new initialisation", "none");
+
+    // Refresh stopped for 220 us, as under a held controller reset, and the part initialised again.
+    // The new initialisation excuses the gap, but the 200 us part has lost the row, and every bit
+    // of it reads inverted. The row written 60 us into the gap, before the postponed refreshes run
+    // out, is kept.
+    lost = short_memory.rows_lost;
+    write_row(2, 21);
+    #(60_000);
+    write_row(2, 22);
+    #(160_000);
+    initialise();
+    read_row(2, 21, data);
+    for (int i = 0; i < 4; i++) begin
+      expect_value($sformatf("row kept by the 64 ms part, word %0d", i), data[i], pattern[i]);
+      expect_value($sformatf("row lost by the 200 us part, word %0d", i), short_data[i], ~pattern[i]);
+    end
+    read_row(2, 22, data);
+    for (int i = 0; i < 4; i++)
+      expect_value($sformatf("row written during the gap, word %0d", i), short_data[i], pattern[i]);
+    expect_value("rows lost by the 200 us part, of those written since", short_memory.rows_lost - lost, 1);
+    expect_value("backdoor read of a lost word", short_memory.read_word(2, 21, 1), ~pattern[1]);
+    expect_errors("refresh gap ended by a new initialisation", "none");
+    expect_short("refresh gap ended by a new initialisation, 200 us retention", "none");
+
+    // a lost word written again is whole, and a second gap leaves lost words lost
+    write_row(2, 21);
+    read_row(2, 21, data);
+    expect_value("lost row written again", short_data[0], pattern[0]);
+    #(250_000);
+    initialise();
+    read_row(2, 21, data);
+    expect_value("row lost a second time", short_data[0], ~pattern[0]);
+    expect_value("backdoor read after two losses", short_memory.read_word(2, 22, 2), ~pattern[2]);
+    expect_errors("second refresh gap", "none");
 
     issue(active, 0, 13'd6);
     #(101_000);
@@ -442,7 +552,7 @@ module sdram_model_tb;
   end
 
   initial begin
-    #(2_000_000);
+    #(4_000_000);
     $display("sdram_model_tb: FAIL, time-out");
     $finish;
   end

@@ -24,6 +24,10 @@
   localparam int BRIDGE_SOFT_RESET = 6;
   localparam int BRIDGE_BOARD_RESET = 7;
   localparam int BRIDGE_USB_CLOCK_STOP = 8;
+  localparam int BRIDGE_LOCK_LOSS = 9;
+
+  // the bridge's own CONTROL writes carry this tag, and their replies stay in the testbench
+  localparam int BRIDGE_WRITE_TAG = 16'hB51D;
 
   int bridge_port;
   int bridge_wall_limit_s = 1800;
@@ -40,7 +44,11 @@
   longint bridge_link_until;
   longint bridge_usb_clock_until;
   longint bridge_board_reset_until;
+  longint bridge_lock_until[3];
   longint bridge_frames_checked;
+  int bridge_writes_pending;
+  longint bridge_writes_sent;
+  longint bridge_writes_answered;
   string bridge_plant_checksum;
   bit bridge_usb_recording;
   int bridge_usb_written;
@@ -151,6 +159,13 @@
     end
 
     for (int i = 0; i < udp_length - 8; i++) payload[i] = frame.data[42 + i];
+    if (bridge_writes_pending > 0 && udp_length - 8 == 16 && {payload[3], payload[2], payload[1], payload[0]} ==
+        ((BRIDGE_WRITE_TAG << 16) | 32'h81) && {payload[7], payload[6], payload[5], payload[4]} == 32'h0000_0008) begin
+      bridge_writes_pending--;
+      bridge_writes_answered++;
+      tb_note($sformatf("bridge: its CONTROL write answered with status %0d", payload[12]));
+      return;
+    end
     if (bridge_send(payload, udp_length - 8) != 0) tb_note("bridge: reply not passed on, no host datagram seen yet");
     else bridge_frames_out++;
   endfunction
@@ -238,26 +253,79 @@
     join_none
   endtask
 
-  // one core cycle of the soft reset request, as a CONTROL write gives it
-  task automatic bridge_soft_reset(input int domain);
-`ifndef NETLIST
-    force dut.soft_reset_request = 5'(1 << domain);
-    @(posedge core_clk);
-    @(negedge core_clk);
-    release dut.soft_reset_request;
-`endif
-    tb_note($sformatf("bridge: soft reset of the %s domain", domain_name(RESET_CORE + domain)));
+  // a REG_WRITE of CONTROL with the domain's reset bit and both engine enables, queued behind the
+  // frames already waiting as a host's write would be, and lost in an outage as a host's would be
+  task automatic bridge_soft_reset(input int domain, output bit queued);
+    byte unsigned payload[2048];
+    int unsigned words[3];
+    ether_frame frame;
+
+    words = '{(BRIDGE_WRITE_TAG << 16) | 32'h01, 32'h0000_0008, 32'h3 | (32'h1 << (RESET_CORE + domain))};
+    for (int w = 0; w < 3; w++) for (int b = 0; b < 4; b++) payload[4 * w + b] = 8'(words[w] >> (8 * b));
+    if (bridge_outage()) begin
+      tb_note($sformatf("bridge: soft reset of the %s domain lost in the outage", domain_name(RESET_CORE + domain)));
+      queued = 1'b0;
+      return;
+    end
+    frame = bridge_frame(payload, 12);
+    bridge_check_frame(frame, payload, 12);
+    agent.send_frame(frame);
+
+    // a transmit reset cuts the reply on the wire, which the PHY model takes only while allowed
+    if (RESET_CORE + domain == RESET_TX) begin
+      phy.accept_cut_transmit = 1'b1;
+      fork
+        begin
+          while (to_phy.size() != 0) #100_000;
+          #8_000_000;
+          phy.accept_cut_transmit = 1'b0;
+        end
+      join_none
+    end
+    bridge_writes_pending++;
+    bridge_writes_sent++;
+    tb_note($sformatf("bridge: soft reset of the %s domain, CONTROL write 0x%08h queued behind %0d frames",
+                      domain_name(RESET_CORE + domain), words[2], to_phy.size() - 1));
+    queued = 1'b1;
   endtask
 
   task automatic bridge_board_reset(input longint duration_ps);
     if ($time + duration_ps > bridge_board_reset_until) bridge_board_reset_until = $time + duration_ps;
     reset_button_n = 1'b0;
+    phy.accept_cut_transmit = 1'b1;
     sdram_lose_contents();
+
+    // a row open at the reset stays open through the controller's power-up wait, past tRAS max, which
+    // can only spoil contents that the board reset has already lost, so the model's banks are closed
+    foreach (sdram.bank_open[b]) sdram.bank_open[b] = 1'b0;
     tb_note($sformatf("bridge: board reset for %0d us, sdram contents lost", duration_ps / 1_000_000));
     fork
       begin
         #(duration_ps);
         if ($time >= bridge_board_reset_until) reset_button_n = 1'b1;
+        #8_000_000;
+        if ($time >= bridge_board_reset_until + 8_000_000) phy.accept_cut_transmit = 1'b0;
+      end
+    join_none
+  endtask
+
+  // the refresh stops with PLL B, so its loss also takes the SDRAM contents, as a loss longer than the
+  // refresh period would on a board
+  task automatic bridge_lock_loss(input int pll, input longint duration_ps);
+    if ($time + duration_ps > bridge_lock_until[pll]) bridge_lock_until[pll] = $time + duration_ps;
+    pll_locked[pll] = 1'b0;
+    if (pll == 2) phy.accept_cut_transmit = 1'b1;
+    if (pll == 1) foreach (sdram.storage[i]) sdram.storage[i] = $urandom();
+    tb_note($sformatf("bridge: PLL %s lock lost for %0d us%s", pll == 0 ? "A" : pll == 1 ? "B" : "C",
+                      duration_ps / 1_000_000, pll == 1 ? ", sdram contents lost" : ""));
+    fork
+      begin
+        #(duration_ps);
+        if ($time >= bridge_lock_until[pll]) pll_locked[pll] = 1'b1;
+        if (pll == 2) begin
+          #8_000_000;
+          if ($time >= bridge_lock_until[pll] + 8_000_000) phy.accept_cut_transmit = 1'b0;
+        end
       end
     join_none
   endtask
@@ -289,13 +357,14 @@
         BRIDGE_DROP_NEXT: bridge_drop_next = int'(argument);
         BRIDGE_BOARD_RESET: bridge_board_reset(argument * 1_000_000);
         BRIDGE_USB_CLOCK_STOP: bridge_usb_clock_stop(argument * 1_000_000);
+        BRIDGE_LOCK_LOSS: bridge_lock_loss(int'(argument >> 40), (argument & 64'hFF_FFFF_FFFF) * 1_000_000);
         BRIDGE_SOFT_RESET: begin
-`ifndef NETLIST
-          bridge_soft_reset(int'(argument));
-`else
-          bridge_control_reply("error");
-          continue;
-`endif
+          bit queued;
+          bridge_soft_reset(int'(argument), queued);
+          if (!queued) begin
+            bridge_control_reply("error");
+            continue;
+          end
         end
         BRIDGE_STORING: begin
 `ifndef NETLIST
@@ -397,6 +466,9 @@
                       controls));
     tb_note($sformatf("bridge: %0d frames built, each with its IPv4 header and UDP checksums checked",
                       bridge_frames_checked));
+    if (bridge_writes_sent > 0)
+      tb_note($sformatf("bridge: %0d CONTROL writes of its own, %0d answered", bridge_writes_sent,
+                        bridge_writes_answered));
     if (bridge_usb_recording) tb_note($sformatf("bridge: %0d drained bytes written", usb_bytes));
     if (bus_record_file != 0) begin
       tb_note($sformatf("bridge: %0d bus record lines", bus_record_lines));
@@ -434,8 +506,8 @@
     int value;
     bit resolved;
 
-    if (!$value$plusargs("bridge_port=%d", bridge_port) || bridge_port < 1 || bridge_port > 65534) begin
-      tb_error("bridge: +bridge_port=P missing or outside 1 to 65534");
+    if (!$value$plusargs("bridge_port=%d", bridge_port) || bridge_port < 0 || bridge_port > 65534) begin
+      tb_error("bridge: +bridge_port=P missing or outside 0 to 65534");
       return;
     end
     if ($value$plusargs("bridge_wall_s=%d", value)) bridge_wall_limit_s = value;
@@ -448,10 +520,13 @@
     // the pin is ignored as in the ci runs, because the port holds the PHY in reset for 13.1 ms
     if (!$test$plusargs("phy_reset_honoured")) phy.reset_ignored = 1'b1;
 
-    if (bridge_open(bridge_port) != 0) begin
-      tb_error($sformatf("bridge: cannot open UDP ports %0d and %0d on 127.0.0.1", bridge_port, bridge_port + 1));
+    value = bridge_open(bridge_port);
+    if (value < 0) begin
+      if (bridge_port == 0) tb_error("bridge: no free pair of UDP ports on 127.0.0.1");
+      else tb_error($sformatf("bridge: cannot open UDP ports %0d and %0d on 127.0.0.1", bridge_port, bridge_port + 1));
       return;
     end
+    bridge_port = value;
     if ($value$plusargs("usb_stream=%s", path)) begin
       if (bridge_usb_open(path) != 0) begin
         tb_error({"bridge: cannot write ", path});

@@ -22,7 +22,8 @@ enum control_kind {
   CONTROL_STORING = 5,
   CONTROL_SOFT_RESET = 6,
   CONTROL_BOARD_RESET = 7,
-  CONTROL_USB_CLOCK_STOP = 8
+  CONTROL_USB_CLOCK_STOP = 8,
+  CONTROL_LOCK_LOSS = 9
 };
 
 // domains in the order of the soft reset bits of CONTROL
@@ -45,7 +46,7 @@ struct bridge_state {
 
 bridge_state bridge;
 
-int open_socket(int port) {
+int open_socket(int port, bool quiet = false) {
   int descriptor = socket(AF_INET, SOCK_DGRAM, 0);
   if (descriptor < 0) return -1;
   int flags = fcntl(descriptor, F_GETFL, 0);
@@ -60,7 +61,7 @@ int open_socket(int port) {
   address.sin_port = htons(static_cast<uint16_t>(port));
   address.sin_addr.s_addr = htonl(INADDR_LOOPBACK);
   if (bind(descriptor, reinterpret_cast<sockaddr*>(&address), sizeof(address)) != 0) {
-    std::fprintf(stderr, "bridge: cannot bind 127.0.0.1:%d: %s\n", port, std::strerror(errno));
+    if (!quiet) std::fprintf(stderr, "bridge: cannot bind 127.0.0.1:%d: %s\n", port, std::strerror(errno));
     close(descriptor);
     return -1;
   }
@@ -92,6 +93,13 @@ unsigned ones_complement_sum(const unsigned char* data, int length, unsigned sum
 }
 
 unsigned get16(const unsigned char* data) { return unsigned(data[0]) << 8 | data[1]; }
+
+int bound_port(int descriptor) {
+  sockaddr_in address{};
+  socklen_t length = sizeof(address);
+  if (getsockname(descriptor, reinterpret_cast<sockaddr*>(&address), &length) != 0) return -1;
+  return ntohs(address.sin_port);
+}
 
 std::string frame_fault;
 
@@ -137,13 +145,29 @@ extern "C" const char* bridge_frame_fault(const unsigned char* frame, int frame_
   return "";
 }
 
+// the data port, or -1. Port 0 takes a free pair from the kernel: the data socket is bound to any
+// free port P and kept only if P + 1 is free too, so that runs side by side never share a port
 extern "C" int bridge_open(int port) {
   bridge.start = std::chrono::steady_clock::now();
-  bridge.data_socket = open_socket(port);
-  if (bridge.data_socket < 0) return -1;
-  bridge.control_socket = open_socket(port + 1);
-  if (bridge.control_socket < 0) return -1;
-  return 0;
+  if (port != 0) {
+    bridge.data_socket = open_socket(port);
+    if (bridge.data_socket < 0) return -1;
+    bridge.control_socket = open_socket(port + 1);
+    return bridge.control_socket < 0 ? -1 : port;
+  }
+  for (int attempt = 0; attempt < 200; attempt++) {
+    bridge.data_socket = open_socket(0);
+    if (bridge.data_socket < 0) return -1;
+    int data_port = bound_port(bridge.data_socket);
+    if (data_port > 0 && data_port < 65535) {
+      bridge.control_socket = open_socket(data_port + 1, true);
+      if (bridge.control_socket >= 0) return data_port;
+    }
+    close(bridge.data_socket);
+    bridge.data_socket = -1;
+  }
+  std::fprintf(stderr, "bridge: no free pair of UDP ports on 127.0.0.1 in 200 attempts\n");
+  return -1;
 }
 
 extern "C" int bridge_usb_open(const char* path) {
@@ -231,6 +255,12 @@ extern "C" int bridge_control(long long time_ps, long long* argument) {
     if (word == "drop_next") return CONTROL_DROP_NEXT;
     if (word == "board_reset" && *argument > 0) return CONTROL_BOARD_RESET;
     if (word == "usb_clock_stop" && *argument > 0) return CONTROL_USB_CLOCK_STOP;
+  }
+  // the PLL's index above bit 40 of the argument, the duration below
+  if (word == "lock_loss" && !bare && (rest[0] == 'a' || rest[0] == 'b' || rest[0] == 'c') && rest[1] == ' ' &&
+      parse_argument(rest + 2, argument) && *argument > 0 && *argument < (1LL << 40)) {
+    *argument |= static_cast<long long>(rest[0] - 'a') << 40;
+    return CONTROL_LOCK_LOSS;
   }
   if (word == "soft_reset")
     for (long long domain = 0; domain < 5; domain++)

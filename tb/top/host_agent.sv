@@ -455,11 +455,12 @@ class host_agent;
       8'h84: receive_step_result(tag, engine, words);
       8'h85: begin
         status_reply reply = new;
-        if (words.size() != 4) tb_error($sformatf("agent: STATUS reply of %0d words", words.size()));
+        if (words.size() != 6) tb_error($sformatf("agent: STATUS reply of %0d words", words.size()));
         else begin
           reply.acknowledged = words[1];
           reply.expected = words[2];
           reply.engines = words[3];
+          reply.reset_count = words[5];
           status_replies[tag] = reply;
         end
       end

@@ -188,6 +188,250 @@ package tb_rate_pkg;
     endfunction
   endclass
 
+  // cycle classes and events of one engine by the rules of the counter chapter, from samples of its
+  // boundary on the engine clock. A cycle is classified LOOKAHEAD cycles after it, because a key's
+  // scoring cycles start 13 cycles before its strobe and a step is captured 2 cycles before its result
+  localparam int LOOKAHEAD = 16;
+  localparam int ISSUE_LEAD = 14;
+
+  typedef enum int {
+    class_scoring, class_idle, class_page_wait, class_dependency_wait, class_constant_wait, class_backpressure,
+    class_overhead
+  } cycle_class_t;
+
+  typedef class held_step;
+
+  class engine_sample;
+    longint cycle;
+    bit backpressure;
+    bit enabled;
+    held_step offered;
+  endclass
+
+  class held_step;
+    int tag;
+    int key_count;
+    longint accept_cycle;
+    longint dependency_cycle = -1;
+    longint offer_cycle = -1;
+    longint handshake_cycle = -1;
+    longint done_cycle = -1;
+    longint capture_cycle = -1;
+    int fetched_keys;
+    int first_fetch = -1;
+    longint issues[$];
+    logic [31:0] depends_on;
+  endclass
+
+  class engine_counts;
+    longint classes[7];
+    longint keys;
+    longint steps_completed;
+  endclass
+
+  class cycle_classifier;
+    int engine;
+    longint next_cycle = -1;
+    engine_sample samples[$];
+    held_step steps[$];
+    held_step finished[$];
+    longint strobes[$];
+    longint completions[$];
+    longint fills[$];
+    int fetches;
+    int result_word;
+    int result_tag;
+    engine_counts total = new;
+    engine_counts marked[longint];
+    longint marks[$];
+
+    function new(int engine);
+      this.engine = engine;
+    endfunction
+
+    // counting starts at start_cycle, the first core cycle after the reset
+    function automatic void restart(input longint start_cycle);
+      next_cycle = start_cycle;
+      samples.delete();
+      steps.delete();
+      strobes.delete();
+      completions.delete();
+      fills.delete();
+      fetches = 0;
+      result_word = 0;
+      total = new;
+      marked.delete();
+      marks.delete();
+    endfunction
+
+    function automatic void mark(input longint cycle);
+      marks.push_back(cycle);
+    endfunction
+
+    function automatic held_step step_of_tag(input int tag);
+      foreach (steps[i]) if (steps[i].tag == tag && steps[i].capture_cycle < 0) return steps[i];
+      return null;
+    endfunction
+
+    function automatic void sample(input longint cycle, input bit step_valid, input logic [15:0] step_tag,
+                                   input logic [16:0] step_key_count, input logic [31:0] step_depends_on,
+                                   input logic [31:0] written_sequence, input bit key_strobe, input bit enabled,
+                                   input bit prepare_valid, input bit prepare_ready, input bit prepare_done,
+                                   input bit result_valid, input bit result_ready, input logic [31:0] result_data,
+                                   input bit result_last, input bit fetch_taken, input int fetch_key_count,
+                                   input bit fill_done);
+      engine_sample record = new;
+      held_step owner;
+      if (next_cycle < 0 || cycle < next_cycle) return;
+      record.cycle = cycle;
+      record.backpressure = result_valid && !result_ready;
+      record.enabled = enabled;
+
+      // dependency, seen from the cycle after the first cycle in which it holds
+      foreach (steps[i])
+        if (steps[i].dependency_cycle < 0 && cycle > steps[i].accept_cycle
+            && $signed(written_sequence - steps[i].depends_on) >= 0)
+          steps[i].dependency_cycle = cycle;
+
+      if (step_valid) begin
+        held_step step = new;
+        step.tag = step_tag;
+        step.key_count = step_key_count;
+        step.depends_on = step_depends_on;
+        step.accept_cycle = cycle;
+        steps.push_back(step);
+      end
+
+      // prepare offers, handshakes and completions in acceptance order
+      owner = null;
+      foreach (steps[i]) if (steps[i].handshake_cycle < 0) begin
+        owner = steps[i];
+        break;
+      end
+      if (prepare_valid && owner != null) begin
+        if (owner.offer_cycle < 0) owner.offer_cycle = cycle;
+        if (!prepare_ready) record.offered = owner;
+        if (prepare_ready) owner.handshake_cycle = cycle;
+      end
+      if (prepare_done)
+        foreach (steps[i]) if (steps[i].handshake_cycle >= 0 && steps[i].done_cycle < 0) begin
+          steps[i].done_cycle = cycle;
+          break;
+        end
+
+      // page fetches in step order, and fills in fetch order
+      if (fetch_taken)
+        foreach (steps[i]) if (steps[i].fetched_keys < steps[i].key_count) begin
+          if (steps[i].first_fetch < 0) steps[i].first_fetch = fetches;
+          steps[i].fetched_keys += fetch_key_count;
+          break;
+        end
+      if (fetch_taken) fetches++;
+      if (fill_done) fills.push_back(cycle);
+
+      if (key_strobe) begin
+        strobes.push_back(cycle);
+        foreach (steps[i]) if (steps[i].issues.size() < steps[i].key_count) begin
+          steps[i].issues.push_back(cycle - ISSUE_LEAD);
+          break;
+        end
+      end
+
+      // results: word 0 carries the tag, and the step is captured two cycles before it shows
+      if (result_valid && result_word == 0) begin
+        held_step step = step_of_tag(result_data[31:16]);
+        if (step != null) step.capture_cycle = cycle - 2;
+      end
+      if (result_valid && result_ready) begin
+        if (result_last) completions.push_back(cycle);
+        result_word = result_last ? 0 : result_word + 1;
+      end
+
+      samples.push_back(record);
+      classify_until(cycle - LOOKAHEAD);
+    endfunction
+
+    function automatic bit held(held_step step, input longint cycle);
+      return cycle > step.accept_cycle && (step.capture_cycle < 0 || cycle <= step.capture_cycle);
+    endfunction
+
+    function automatic cycle_class_t classify(input longint cycle, engine_sample record);
+      held_step head;
+      bit any_held;
+      longint ready_cycle;
+      foreach (strobes[i]) if (strobes[i] - 13 <= cycle && cycle <= strobes[i] + 2) return class_scoring;
+      foreach (steps[i]) if (held(steps[i], cycle)) any_held = 1'b1;
+      if (!any_held) return class_idle;
+      if (record != null) begin
+        if (record.backpressure) return class_backpressure;
+      end
+      foreach (steps[i]) begin
+        held_step step = steps[i];
+        int issued = step.issues.size();
+        if (issued > 0 && step.issues[0] < cycle && !(issued >= step.key_count && step.issues[issued - 1] < cycle))
+          return class_page_wait;
+      end
+      foreach (steps[i]) if (held(steps[i], cycle) && (steps[i].issues.size() == 0 || steps[i].issues[0] >= cycle)) begin
+        head = steps[i];
+        break;
+      end
+      if (head == null) return class_overhead;
+      if (record == null) return class_overhead;
+      if (!record.enabled) return class_overhead;
+      if (record.offered == head) return class_constant_wait;
+      if (head.offer_cycle < 0 || cycle < head.offer_cycle) return class_overhead;
+      if (head.handshake_cycle >= 0 && cycle >= head.handshake_cycle && (head.done_cycle < 0 || cycle <= head.done_cycle))
+        return class_overhead;
+      if (head.dependency_cycle < 0 || cycle <= head.dependency_cycle) return class_dependency_wait;
+      ready_cycle = head.first_fetch >= 0 && head.first_fetch < fills.size() ? fills[head.first_fetch] + 2 : -1;
+      if (ready_cycle < 0 || cycle < ready_cycle) return class_page_wait;
+      return class_overhead;
+    endfunction
+
+    // classify every cycle up to and including last; a caller flushes with the engine quiet
+    function automatic void classify_until(input longint last);
+      while (next_cycle >= 0 && next_cycle <= last) begin
+        engine_sample record = null;
+        cycle_class_t kind;
+        while (samples.size() != 0 && samples[0].cycle < next_cycle) void'(samples.pop_front());
+        if (samples.size() != 0 && samples[0].cycle == next_cycle) record = samples.pop_front();
+        kind = classify(next_cycle, record);
+        total.classes[kind]++;
+        foreach (strobes[i]) if (strobes[i] - ISSUE_LEAD == next_cycle) total.keys++;
+        foreach (completions[i]) if (completions[i] == next_cycle) total.steps_completed++;
+        foreach (marks[i]) if (marks[i] == next_cycle) begin
+          engine_counts copy = new;
+          copy.classes = total.classes;
+          copy.keys = total.keys;
+          copy.steps_completed = total.steps_completed;
+          marked[next_cycle] = copy;
+        end
+        prune(next_cycle);
+        next_cycle++;
+      end
+    endfunction
+
+    // steps and events that no later cycle can see
+    function automatic void prune(input longint cycle);
+      while (strobes.size() != 0 && strobes[0] + 2 < cycle && strobes[0] - ISSUE_LEAD < cycle) void'(strobes.pop_front());
+      while (completions.size() != 0 && completions[0] < cycle) void'(completions.pop_front());
+      while (steps.size() != 0) begin
+        held_step step = steps[0];
+        if (step.capture_cycle < 0 || step.capture_cycle >= cycle || step.key_count == 0 || step.done_cycle < 0
+            || step.fetched_keys < step.key_count || step.issues.size() < step.key_count) break;
+        if (step.issues[step.key_count - 1] >= cycle) break;
+        finished.push_back(steps.pop_front());
+      end
+    endfunction
+  endclass
+
+  cycle_classifier classifiers[2];
+
+  function automatic cycle_classifier classifier(int engine);
+    if (classifiers[engine] == null) classifiers[engine] = new(engine);
+    return classifiers[engine];
+  endfunction
+
   engine_timing monitors[2];
 
   function automatic engine_timing monitor(int engine);

@@ -261,6 +261,7 @@ package tb_pkg;
     logic [31:0] acknowledged;
     logic [31:0] expected;
     logic [31:0] engines;
+    logic [31:0] reset_count;
   endclass
 
   // test inputs

@@ -307,6 +307,7 @@
       "reset_rx": test_reset_domain(RESET_RX);
       "reset_tx": test_reset_domain(RESET_TX);
       "reset_usb": test_reset_domain(RESET_USB);
+      "reset_core_in_flight": test_reset_core_in_flight();
       "rx_drift": test_rx_drift();
       "frame_errors": test_frame_errors();
       "skew_limits": test_skew_limits();

@@ -282,6 +282,8 @@
   endtask
 `endif
 
+  localparam int READONLY_GROUP = 40;
+
   task automatic test_readonly_writes();
 `ifdef NETLIST
     tb_error("the read-only register test needs the probe ports, which the netlist does not have");
@@ -297,6 +299,8 @@
     int first;
     int wake;
     int pauses;
+    int group = 0;
+    int groups = 1;
 
     if ($value$plusargs("register_map=%s", register_map_path)) ;
     error = map_readonly(register_map_path, registers);
@@ -304,6 +308,28 @@
       tb_error($sformatf("register map %s %s", register_map_path, error));
       return;
     end
+    // the pre-trigger capture holds about three requests of 80 registers, so the map is taken in groups of
+    // READONLY_GROUP registers, one run each, and the runs of the CI list must cover every group
+    if ($value$plusargs("readonly_group=%d", group)) ;
+    if ($value$plusargs("readonly_groups=%d", groups)) ;
+    tb_check(registers.size() <= READONLY_GROUP * groups,
+             $sformatf("%0d read-only registers need more than the %0d groups of %0d run", registers.size(), groups,
+                       READONLY_GROUP));
+    // the trace registers go last in every group, because the round's read of TRACE_CAPTURE ends the
+    // requests that the capture is checked to hold
+    begin
+      map_register selected[$];
+      map_register trace_registers[$];
+      int index = 0;
+      foreach (registers[i])
+        if (registers[i].address[15:8] == 8'h01) trace_registers.push_back(registers[i]);
+        else begin
+          if (index / READONLY_GROUP == group) selected.push_back(registers[i]);
+          index++;
+        end
+      registers = {selected, trace_registers};
+    end
+    tb_check(registers.size() > 0, $sformatf("read-only register group %0d is empty", group));
     foreach (registers[i]) names = {names, i == 0 ? "" : ", ", registers[i].name};
     tb_note($sformatf("%0d read-only registers in %s: %s", registers.size(), register_map_path, names));
 

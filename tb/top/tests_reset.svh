@@ -33,8 +33,10 @@
       agent.wait_tag(steps[i].tag, 600_000_000, arrived);
       if (steps[i].result != null) begin
         wait_dependency(steps[i]);
-        // a page read in flight across an sdram reset comes back poisoned, which the step reports
-        if (domain == RESET_SDRAM && steps[i].result.status[4]) scoreboard.check_step(steps[i], SCORED | 32'h10);
+        // a page read in flight across an sdram reset comes back poisoned, which the step reports, and
+        // after a PLL B lock loss a page read committed while STATUS[7] is set also gives bit 9
+        if (domain == RESET_SDRAM && steps[i].result.status[4])
+          scoreboard.check_step(steps[i], SCORED | 32'h10 | (cache_lost_ps >= 0 && steps[i].result.status[9] ? 32'h200 : 32'h0));
         // steps that reach the port after a PLL B lock loss began are rejected until the cache is
         // declared; a step frame takes 9 us on the wire and the port walks it in 3 us more
         else if (cache_lost_ps >= 0 && steps[i].sent_time >= cache_lost_ps - 12_000_000
@@ -209,4 +211,60 @@
     first_cycle_sweep(domain);
     if (domain == RESET_CORE) configure_default_banks();
     verify_after_reset(domain, 24);
+  endtask
+
+  // steps of bank 0 running when the core resets, and two steps of bank 1 sent right behind the reset.
+  // A core reset returns SCORE_MULTIPLIER to 0, so a step on a bank not written since then must be
+  // rejected with bit 7 and never scored. Planted fault 1 expects it scored.
+  int in_flight_fault = 0;
+  initial void'($value$plusargs("in_flight_fault=%d", in_flight_fault));
+
+  task automatic test_reset_core_in_flight();
+    step_request running[2];
+    step_request arriving[2];
+    bit arrived;
+    int tag;
+    logic [31:0] value;
+    int status;
+    logic [31:0] expected = in_flight_fault == 1 ? 32'h01 : 32'h80;
+
+    allow_missing_results = 1'b1;
+    bring_up();
+    configure_default_banks();
+    load_pages(0, 8);
+    foreach (running[engine]) begin
+      running[engine] = new_step(engine, 0, 0, 256);
+      agent.send_step(running[engine]);
+    end
+    #30_000_000;
+
+    // the reset request goes first and the two step frames right behind it, so the port takes them in the
+    // first microseconds after the reset, before any bank is written again
+    agent.post_register(1'b1, CONTROL, 32'h3 | (32'h1 << RESET_CORE), tag);
+    foreach (arriving[engine]) begin
+      arriving[engine] = new_step(engine, 1, 0, 256);
+      arriving[engine].depends_on = 0;
+      agent.send_step(arriving[engine]);
+    end
+    agent.collect_register(tag, 1'b0, 100_000_000, value, status);
+
+    foreach (arriving[engine]) begin
+      agent.wait_tag(arriving[engine].tag, 300_000_000, arrived);
+      tb_check(arrived && arriving[engine].result != null && arriving[engine].result.status == expected,
+               $sformatf("engine %0d: a step of bank 1 taken after the core reset gives status 0x%0h, expected 0x%0h",
+                         engine, arriving[engine].result == null ? 0 : arriving[engine].result.status, expected));
+      if (arriving[engine].result != null)
+        tb_note($sformatf("engine %0d, bank 1 step after the reset: status 0x%0h, head 0 maximum %0d sum %0d", engine,
+                          arriving[engine].result.status, arriving[engine].result.maxima[0],
+                          arriving[engine].result.sums[0]));
+    end
+    foreach (running[engine]) agent.wait_tag(running[engine].tag, 50_000_000, arrived);
+    agent.forget_outstanding();
+    continue_sequence();
+
+    configure_default_banks();
+    for (int engine = 0; engine < 2; engine++) begin
+      run_step(new_step(engine, 1, 0, 256));
+      run_step(new_step(engine, 0, 0, 64));
+    end
   endtask

@@ -39,6 +39,7 @@
     int pre_trigger = 1024;
     int post_trigger = 3072;
 
+    // write cycles of the control bits, and per pin the cycle of the first edge after each rise
     longint arm_cycle = -1;
     longint fire_cycle = -1;
     bit fire_with_arm;
@@ -66,7 +67,10 @@
       return count > 32'hFFFF_FFFF ? 32'hFFFF_FFFF : int'(count);
     endfunction
 
-    // samples taken from cycle start on, with the specification's trigger, cut and post-trigger rules
+    // Samples taken from cycle start on, with the specification's trigger, cut and post-trigger rules.
+    // A software trigger and a stop act on the sample of their write's own cycle, and a pin event goes
+    // with the sample two cycles after the first edge that follows the rise, behind the two flops of
+    // the synchronizer.
     function automatic void predict(input longint start);
       logic [3:0] first_select = sequence_word[3:0];
       logic [3:0] second_select = sequence_word[7:4];
@@ -93,8 +97,8 @@
       for (int pin = 0; pin < 2; pin++)
         foreach (pin_cycles[pin][i])
           if (pin_cycles[pin][i] + 2 >= start) event_cycles.push_back(pin_cycles[pin][i] + 2);
-      if (fire_cycle >= 0) event_cycles.push_back(fire_with_arm ? start : fire_cycle + 1);
-      if (stop_cycle >= 0) event_cycles.push_back(stop_cycle + 1);
+      if (fire_cycle >= 0) event_cycles.push_back(fire_with_arm ? start : fire_cycle);
+      if (stop_cycle >= 0) event_cycles.push_back(stop_cycle);
       event_cycles.sort();
       while (sample_index < sample_cycles.size() && sample_cycles[sample_index] < start) sample_index++;
 
@@ -125,9 +129,9 @@
         end
         for (int pin = 0; pin < 2; pin++)
           foreach (pin_cycles[pin][j]) if (pin_cycles[pin][j] + 2 == cycle) events[2 + pin] = 1'b1;
-        if (fire_cycle >= 0 && cycle == (fire_with_arm ? start : fire_cycle + 1)) fire = 1'b1;
+        if (fire_cycle >= 0 && cycle == (fire_with_arm ? start : fire_cycle)) fire = 1'b1;
 
-        if (stop_cycle >= 0 && cycle == stop_cycle + 1) begin
+        if (stop_cycle >= 0 && cycle == stop_cycle) begin
           stopped = 1'b1;
           break;
         end
@@ -298,6 +302,19 @@
     agent.write_register(address, value);
   endtask
 
+  // In a busy run a capture of group 7 has its control writes and pin pulses placed among register
+  // requests that the testbench drives in every cycle around them, so the samples next to a write or a
+  // pin event show its exact cycle.
+  bit trace_busy = 1'b0;
+
+  function automatic bit trace_busy_capture();
+`ifdef NETLIST
+    return 1'b0;
+`else
+    return trace_busy && trace_recording && trace_group == 7;
+`endif
+  endfunction
+
   // a fresh model with reset settings; the capture registers are written from it
   function automatic trace_capture_model trace_setup(input int group);
     trace_capture_model model = new;
@@ -332,12 +349,21 @@
     if ($test$plusargs("trace_wrong_count")) model.sequence_word[31:16] = model.sequence_word[31:16] + 16'd1;
   endtask
 
-  task automatic trace_arm(trace_capture_model model, input logic [31:0] extra = TRACE_AUTOMATIC);
+  task automatic trace_record(trace_capture_model model);
 `ifndef NETLIST
     trace_group = model.group;
     trace_recording = 1'b1;
 `endif
-    trace_write(TRACE_CONTROL, TRACE_ARM | extra);
+  endtask
+
+  task automatic trace_arm(trace_capture_model model, input logic [31:0] extra = TRACE_AUTOMATIC);
+    trace_record(model);
+    trace_control_write(TRACE_ARM | extra);
+  endtask
+
+  task automatic trace_control_write(input logic [31:0] value);
+    if (trace_busy_capture()) busy_control('{value}, '{0});
+    else trace_write(TRACE_CONTROL, value);
   endtask
 
   task automatic trace_status(output logic [31:0] status);
@@ -578,17 +604,25 @@
     agent.expect_register(TRACE_CAPTURE, 32'hFFFF_FFFF, 0);
   endtask
 
-  // a trigger pin pulse, three core cycles high and four low
-  task automatic pulse_trigger(input int pin, trace_capture_model model);
+  // a trigger pin pulse rising 5 ns after a core_clk edge, 75 ns high and 100 ns low
+  task automatic trigger_pulse_edges(input int pin, trace_capture_model model);
     @(posedge core_clk);
     #5000;
-`ifndef NETLIST
-    if (model != null) model.pin_cycles[pin].push_back(trace_cycle);
-`endif
     trigger_in[pin] = 1'b1;
-    #75_000;
+    @(posedge core_clk);
+    #1;
+`ifndef NETLIST
+    // a planted fault for the checks: the cycle of the edge before the rise
+    if (model != null) model.pin_cycles[pin].push_back(trace_cycle - ($test$plusargs("trace_pin_early") ? 1 : 0));
+`endif
+    #54_999;
     trigger_in[pin] = 1'b0;
     #100_000;
+  endtask
+
+  task automatic pulse_trigger(input int pin, trace_capture_model model);
+    if (trace_busy_capture()) busy_pulse(pin, model);
+    else trigger_pulse_edges(pin, model);
   endtask
 
   task automatic test_trace_control();
@@ -602,8 +636,9 @@
     load_pages(0, 4);
     trace_registers_check();
 
-    // engine 1 results, fired by trigger_in[1] alone; trigger_in[0] is not selected
-    model = trace_setup(3);
+    // engine 1 results, or the register bus in a busy run, fired by trigger_in[1] alone; trigger_in[0]
+    // is not selected
+    model = trace_setup(trace_busy ? 7 : 3);
     model.sequence_word = {16'd1, 8'd0, 4'b1000, 4'b0000};
     model.pre_trigger = 1000;
     model.post_trigger = 3;
@@ -621,7 +656,9 @@
     pulse_trigger(1, model);
     #2_000_000;
     trace_status(status);
-    tb_check(status[2:0] == 4 && status[4], $sformatf("trigger_in[1] did not fire: TRACE_STATUS 0x%08h", status));
+    // requests in every cycle take the three post-trigger entries at once
+    tb_check(status[2:0] == (trace_busy ? TRACE_DONE : 4) && status[4],
+             $sformatf("trigger_in[1] did not fire: TRACE_STATUS 0x%08h", status));
     tb_check(trigger_out === 1'b1, "trigger_out low after the pin trigger");
     run_step(new_step(1, 1, 0, 16));
     trace_finish(model, first, wake, pauses, "pin capture");
@@ -656,7 +693,7 @@
     trace_finish(model, first, wake, pauses, "drain after an abort");
 
     // a capture stopped before its trigger, not drained until asked
-    model = trace_setup(3);
+    model = trace_setup(trace_busy ? 7 : 3);
     model.sequence_word = 32'h0001_0000;
     model.pre_trigger = 7;
     trace_configure(model);
@@ -666,7 +703,7 @@
     trace_arm(model, 0);
     run_step(new_step(1, 1, 0, 16));
     #2_000_000;
-    trace_write(TRACE_CONTROL, TRACE_STOP);
+    trace_control_write(TRACE_STOP);
     #5_000_000;
     tb_check(usb_bridge.received.size() == first, "stopped capture drained without automatic drain");
     trace_write(TRACE_CONTROL, TRACE_AUTOMATIC | TRACE_DRAIN);
@@ -693,7 +730,7 @@
     tb_check(model.trigger_index == 0, "software trigger at arming: trigger entry not first");
 
     // software trigger later, a post-trigger count of 0 acting as 1
-    model = trace_setup(3);
+    model = trace_setup(trace_busy ? 7 : 3);
     model.sequence_word = 32'h0001_0000;
     model.pre_trigger = 10;
     model.post_trigger = 0;
@@ -703,7 +740,7 @@
     pauses = usb_bridge.pauses_in_burst;
     trace_arm(model);
     run_step(new_step(1, 1, 0, 16));
-    trace_write(TRACE_CONTROL, TRACE_AUTOMATIC | TRACE_FIRE);
+    trace_control_write(TRACE_AUTOMATIC | TRACE_FIRE);
     run_step(new_step(1, 1, 0, 16));
     trace_finish(model, first, wake, pauses, "software trigger");
     tb_check(model.entries.size() == 11, $sformatf("software trigger: %0d entries", model.entries.size()));
@@ -741,16 +778,22 @@
     tb_check(model.stopped && model.triggered && model.trigger_index == 5,
              "stopped after the trigger: expected triggered and stopped, trigger index 5");
 
-    // an empty capture, and a new arm that abandons its drain
-    model = trace_setup(3);
+    // an empty capture, and a new arm that abandons its drain; among busy requests the stop is written
+    // in the first storing cycle, the last that leaves the capture empty
+    model = trace_setup(trace_busy ? 7 : 3);
     model.sequence_word = 32'h0001_0000;
     trace_configure(model);
     first = usb_bridge.received.size();
     wake = usb_bridge.wake_strobes;
     pauses = usb_bridge.pauses_in_burst;
-    trace_arm(model);
-    #1_000_000;
-    trace_write(TRACE_CONTROL, TRACE_AUTOMATIC | TRACE_STOP);
+    if (trace_busy) begin
+      trace_record(model);
+      busy_control('{TRACE_AUTOMATIC | TRACE_ARM, TRACE_AUTOMATIC | TRACE_STOP}, '{0, 8});
+    end else begin
+      trace_arm(model);
+      #1_000_000;
+      trace_write(TRACE_CONTROL, TRACE_AUTOMATIC | TRACE_STOP);
+    end
     trace_finish(model, first, wake, pauses, "empty capture");
     tb_check(model.entries.size() == 0, "empty capture: entries stored");
     usb_bridge.held_full = 1'b1;
@@ -766,7 +809,7 @@
     wake = usb_bridge.wake_strobes;
     pauses = usb_bridge.pauses_in_burst;
     run_step(new_step(1, 1, 0, 16));
-    trace_write(TRACE_CONTROL, TRACE_AUTOMATIC | TRACE_STOP);
+    trace_control_write(TRACE_AUTOMATIC | TRACE_STOP);
     trace_finish(model, first, wake, pauses, "capture after an abandoned drain");
   endtask
 

@@ -273,8 +273,6 @@
 `ifndef NETLIST
     trace_wait_drained(wake, 100_000_000, label);
     storing_offset = 8 + ($test$plusargs("trace_arming_nine") ? 1 : 0);
-    if (recorded_fire >= 0 && !recorded_fire_with_arm) recorded_fire--;
-    if (recorded_stop >= 0) recorded_stop--;
     trace_check(model, first, label);
 
     // a short drain is already reported, and would hold the next check for its whole time limit

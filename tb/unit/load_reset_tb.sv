@@ -36,7 +36,7 @@ module load_reset_tb;
   logic [1:0] query_valid, step_valid;
   logic [31:0] query_data;
   logic reply_valid, reply_arp;
-  logic [3:0][31:0] reply_word;
+  logic [5:0][31:0] reply_word;
   logic [8:0] reply_length;
   logic acknowledgement_valid;
   logic [15:0] acknowledgement_tag;
@@ -53,7 +53,7 @@ module load_reset_tb;
     .load_command_valid, .load_command_ready, .load_command_sequence, .load_command_page,
     .load_command_first_slot, .load_command_count, .load_data_valid, .load_data_ready, .load_data,
     .load_done_valid, .load_done_sequence, .memory_reset_event,
-    .step_queue_full(2'b00), .step_accept_ready(2'b11), .bank_in_use(2'b00),
+    .step_queue_full(2'b00), .step_accept_ready(2'b11), .bank_in_use(2'b00), .reset_count('0),
     .query_valid, .query_data, .step_valid,
     .step_tag(), .step_bank(), .step_causal(), .step_sliding_window(), .step_sliding_length(),
     .step_query_position(), .step_first_position(), .step_key_count(), .step_base_page(),
@@ -88,7 +88,7 @@ module load_reset_tb;
     .load_done_valid, .load_done_sequence, .written_sequence,
     .load_expected_write_valid, .load_expected_write_data,
     .load_write_event_valid, .load_write_event_page(), .load_write_event_first_slot(),
-    .load_write_event_count(), .load_write_event_sequence(), .memory_reset_event,
+    .load_write_event_count(), .load_write_event_sequence(), .memory_reset_event, .cache_lost(1'b0),
     .fetch_valid(2'b00), .fetch_ready, .fetch_page, .fetch_key_count,
     .store_write_enable, .store_write_poison, .store_write_address, .store_write_data,
     .page_fill_done_valid, .page_fill_done_slot,

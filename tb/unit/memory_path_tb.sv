@@ -300,7 +300,7 @@ module memory_path_tb;
     .load_done_valid, .load_done_sequence, .written_sequence, .load_expected_write_valid,
     .load_expected_write_data, .load_write_event_valid, .load_write_event_page,
     .load_write_event_first_slot, .load_write_event_count, .load_write_event_sequence, .memory_ready,
-    .memory_reset_event, .fetch_valid, .fetch_ready, .fetch_page, .fetch_key_count, .store_write_enable,
+    .memory_reset_event, .cache_lost(1'b0), .fetch_valid, .fetch_ready, .fetch_page, .fetch_key_count, .store_write_enable,
     .store_write_poison, .store_write_address, .store_write_data, .page_fill_done_valid,
     .page_fill_done_slot, .sdram_clk_out, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n,
     .sdram_we_n, .sdram_ba, .sdram_address, .sdram_dqm, .sdram_dq_in, .sdram_dq_out, .sdram_dq_oe
@@ -395,10 +395,17 @@ module memory_path_tb;
 
   // read capture in io_in_reg, four sdram_clk edges after the READ leaves its I/O register. Every
   // beat must be stable for the register's setup and hold, each widened by the skew between the
-  // clock at the DDR cell and at the input registers (0.5 + 0.3 ns, assumed in the budget), and
-  // must equal the word that the memory holds.
-  localparam realtime CAPTURE_SETUP = 0.8;
-  localparam realtime CAPTURE_HOLD = 0.8;
+  // clock at the DDR cell and at the input registers, and must equal the word that the memory holds.
+  // The PLL phase error is not part of the window, because the sweep moves the forwarded clock by it.
+  localparam realtime INPUT_SETUP = 0.5;
+  localparam realtime INPUT_HOLD = 0.5;
+  localparam realtime INPUT_CLOCK_SKEW = 0.3;
+  localparam realtime CAPTURE_SETUP = INPUT_SETUP + INPUT_CLOCK_SKEW;
+  localparam realtime CAPTURE_HOLD = INPUT_HOLD + INPUT_CLOCK_SKEW;
+
+  // command, address and DQM setup and hold at the memory, which the model checks
+  localparam realtime COMMAND_SETUP = 1.5;
+  localparam realtime COMMAND_HOLD = 0.8;
 
   longint sdram_edges = 0;
   longint capture_edges [$];
@@ -455,7 +462,32 @@ module memory_path_tb;
     dq_in_change = $realtime;
   end
 
-  sdram_model #(.POWER_UP_PS(MODEL_POWER_UP_PS)) sdram (
+  // command slack at the memory, for the sweep's report
+  realtime command_change = -100.0;
+  realtime memory_edge = -100.0;
+  bit command_hold_open = 1'b0;
+  realtime command_setup_slack_minimum = 100.0;
+  realtime command_hold_slack_minimum = 100.0;
+
+  always @(posedge memory_clk) begin
+    if ($realtime - command_change - COMMAND_SETUP < command_setup_slack_minimum)
+      command_setup_slack_minimum = $realtime - command_change - COMMAND_SETUP;
+    memory_edge = $realtime;
+    command_hold_open = 1'b1;
+  end
+
+  always @(memory_cs_n, memory_ras_n, memory_cas_n, memory_we_n, memory_ba, memory_address, memory_dqm) begin
+    if (command_hold_open && $realtime - memory_edge - COMMAND_HOLD < command_hold_slack_minimum)
+      command_hold_slack_minimum = $realtime - memory_edge - COMMAND_HOLD;
+    command_hold_open = 1'b0;
+    command_change = $realtime;
+  end
+
+  sdram_model #(
+    .POWER_UP_PS(MODEL_POWER_UP_PS),
+    .T_IS_PS(longint'(COMMAND_SETUP * 1000.0)),
+    .T_IH_PS(longint'(COMMAND_HOLD * 1000.0))
+  ) sdram (
     .clk(memory_clk),
     .cke(memory_cke),
     .cs_n(memory_cs_n),
@@ -2124,6 +2156,8 @@ module memory_path_tb;
              read_words.size(), capture_edges.size()))
     $display("read capture: %0d words, setup slack at least %0.3f ns and hold slack at least %0.3f ns beyond %0.1f ns each",
              captures, setup_slack_minimum, hold_slack_minimum, CAPTURE_SETUP);
+    $display("command pins: setup slack at least %0.3f ns and hold slack at least %0.3f ns beyond tIS %0.1f ns and tIH %0.1f ns",
+             command_setup_slack_minimum, command_hold_slack_minimum, COMMAND_SETUP, COMMAND_HOLD);
     $display("refresh: %0d intervals of %0d to %0d cycles", refresh_intervals, refresh_minimum, refresh_maximum);
     $display("memory path: %0d page reads filled, %0d loads acknowledged, %0d LOAD_EXPECTED writes, %0d poisoned words",
              fills_done, loads_done, expected_writes, poisoned_words);

@@ -94,7 +94,7 @@ module score_engine_tb;
     .query_valid, .query_data, .step_valid, .step_tag, .step_bank, .step_query_position,
     .step_first_position, .step_key_count, .step_base_page, .step_window_first, .step_window_count,
     .step_depends_on, .step_causal, .step_sliding_window, .step_sliding_length, .result_valid, .result_ready, .result_data, .result_last,
-    .fetch_valid, .fetch_ready, .fetch_page, .fetch_key_count, .written_sequence,
+    .fetch_valid, .fetch_ready, .fetch_page, .fetch_key_count, .cache_lost(1'b0), .written_sequence,
     .load_write_event_valid, .load_write_event_page, .load_write_event_first_slot, .load_write_event_count,
     .load_write_event_sequence,
     .store_read_enable, .store_read_address, .store_read_data, .store_read_corrected,
