@@ -17,10 +17,11 @@ Operation
 ---------
 
 The test opens UDP ports P and P + 1 on 127.0.0.1 at time zero, then brings the device up as the
-other tests do. It waits for PLL lock and the end of the board reset, waits for the PHY reset pin
+other tests do. With ``+bridge_port=0`` the bridge takes any free port P from the kernel and keeps it
+only if P + 1 is free too, so runs on one machine never share a port. It waits for PLL lock and the end of the board reset, waits for the PHY reset pin
 (ignored by default, see below), lets 20 us pass so that the receive side sees the link, and resolves
 the device's address with ARP, up to three attempts. It then prints ``BRIDGE READY <P>`` on stdout and
-flushes it. A host must wait for that line before it sends. The bridge does not wait for the memory to
+flushes it, with the port actually bound. A host must wait for that line before it sends. The bridge does not wait for the memory to
 be ready (STATUS bit 6, about 200 us after reset), which the host checks itself, for example with
 ``attnctl wait-ready``.
 
@@ -85,7 +86,8 @@ for example ``+rx_ppm`` or ``+usb_start_us``.
 ===============================  =======================================================================
 Plusarg                          Effect
 ===============================  =======================================================================
-``+bridge_port=P``               data port P and control port P + 1 on 127.0.0.1, required
+``+bridge_port=P``               data port P and control port P + 1 on 127.0.0.1, required. 0 takes a
+                                 free pair
 ``+usb_stream=FILE``             every byte that the FT232H model takes is appended raw to FILE
 ``+bus_record=FILE``             one line per stored trace sample, see Trace outputs
 ``+bridge_wall_s=N``             the run ends as a failure after N seconds of wall time (1,800 by default)
@@ -114,8 +116,47 @@ the pages of a running step, a drain across a ``link_down``, and drains cut by `
 by a shortened file.
 Two more runs of ``bridge_smoke.py`` with ``--plant-checksum udp`` and ``ip`` must each end with the
 frame check's error and no other, and an sdram run with a driver that sends loads one sequence late
-must fail. The eight runs took 53 s of wall time, four at a time, on the shared 15-core machine (this
-change, ``make host-software-edge-test`` without the testbench build).
+must fail. The eight runs took 79 s of wall time, four at a time, on the shared 15-core machine at a
+load average of 14 to 20 (``make host-software-edge-test`` without the testbench build). Every run
+takes its ports from ``tests/host/free_port.py`` or from the bridge itself, so two of these targets in
+different build folders can run at once.
+
+``make host-software-reset-test`` runs three more scripts of ``cosim_reset_test.py``, each on its own
+bridge:
+
+=============  ==========================================================================================
+Run            Cases and the rule each must follow
+=============  ==========================================================================================
+``board_cut``  a board reset in mid-load and in mid-step. Loads and steps of the old handle fail with the
+               detection, and after a new handle, both banks, the whole cache and the declaration every
+               later step equals the model
+``domains``    rx, tx and usb resets in mid-load and in mid-step, each through a CONTROL write. The
+               library resumes by itself, every load is acknowledged once, no step is lost, the key cache
+               flag stays as it was and every step equals the model
+``keycache``   a PLL B lock loss during the reload that follows a board reset (review row D17), a board
+               reset inside the declaration of a handle that starts at sequence 1 after a core reset
+               (D18), and a board reset under a handle that has loaded nothing and sent no step. Both
+               declarations must fail with the detection, the last handle must refuse its next step at
+               the call, RESET_COUNT must move by exactly the resets of each case, and after each
+               recovery the steps equal the model
+=============  ==========================================================================================
+
+The board reset of D18 is sent by a proxy when it forwards the declaration's read of CONTROL, armed by
+the driver's ``arm`` line just before the call. Three planted runs must fail: ``board_cut`` with a
+recovery that declares without reloading, ``domains`` with the driver that sends loads one sequence
+late, and ``keycache`` with a driver whose every STATUS and RESET_COUNT reply is held at its first value
+(``tests/host/cosim_planted.cpp``), which must fail the D17 and D18 checks themselves. The six runs
+took 91 s of wall time, four at a time, on the same machine.
+
+``make host-software-import-test`` imports float16 arrays of 256 tokens of two key heads, written by
+``tools/write_npy.py``, runs them through the bridge, compares every result with the model and the
+reference (``attnctl compare --each-step``) and compares ``attnctl stats`` with the run's own files:
+the load words after the load, and after the run the keys and steps of each engine, the page reads and
+fill words, no masked key, no dropped frame and cycle classes that add up. A second run with an
+expected key count one too high must fail that check. Both runs took 40 s. ``make host-import-full``
+(a release part) does the same with the full context of 32,768 tokens of both heads and two decode
+steps (four engine steps of 32,767 and 32,768 keys). It took 9 min 25 s of wall time, of which the load
+of 65,536 keys took 305 s and the steps 241 s, with 48.4 ms simulated.
 
 Control port
 ------------
@@ -131,17 +172,37 @@ Command                   Reply                               Effect
 ``rx_clock_stop <us>``    ``ok``                              the PHY's receive clock stops for that long
 ``link_down <us>``        ``ok``                              the PHY reports the link down for that long
 ``drop_next <n>``         ``ok``                              the next n host datagrams are dropped
-``soft_reset <domain>``   ``ok``                              the soft reset request of ``core``, ``sdram``,
-                                                              ``rx``, ``tx`` or ``usb`` is forced high for one
-                                                              core cycle, as a CONTROL write raises it
+``soft_reset <domain>``   ``ok``                              a REG_WRITE of CONTROL with the reset bit of
+                                                              ``core``, ``sdram``, ``rx``, ``tx`` or ``usb``
+                                                              and both engine enables (see below)
 ``board_reset <us>``      ``ok``                              reset_button_n is held low for that long, and
                                                               the SDRAM model loses its contents
+``lock_loss <p> <us>``    ``ok``                              PLL ``a``, ``b`` or ``c`` reports no lock for
+                                                              that long. With ``b`` the SDRAM model loses
+                                                              its contents
 ``usb_clock_stop <us>``   ``ok``                              the FT232H model's CLKOUT stops for that long,
                                                               and the bytes drained so far are noted
 ``storing``               ``storing <s> <c> <b> <n>``         trace capture state, see Trace outputs
 ``finish``                ``ok``                              the run ends with the rate report and its verdict
 anything else             ``error``                           none
 ========================  ==================================  ===================================================
+
+The soft reset is a frame like any host request. It is built with the host agent's addresses and the
+tag 0xB51D, checked like the other frames and queued behind the frames already waiting for the PHY,
+so it acts when the device takes the write, some microseconds after the command. In the ``domains``
+run the reply came 2.5 us after the command on an idle port and 14.4 us after it in the middle of
+loads. The reply stays in the testbench and is noted in the log. The write is lost like a host's
+write during an outage, and the command is then answered with ``error``. A write of CONTROL sets the
+engine enables, so a host that has cleared one finds it set again.
+
+A transmit reset, a board reset and a PLL C lock loss cut the frame on the wire. The PHY model
+accepts a cut frame from the command until 8 us after the reset ends (for the soft reset, after its
+write has left the queue).
+
+A PLL B lock loss resets the memory path and sets the key cache flag as the board reset does, and its
+loss of the SDRAM contents stands for a loss longer than the refresh allows. A board reset closes the
+SDRAM model's open rows. The controller leaves a row that was open at the reset open through its
+power-up wait, longer than tRAS maximum, which can spoil only contents already lost.
 
 A receive clock stop or a link drop cuts the frame that the PHY is sending at that moment, discards
 the frames still queued for it, and drops every host datagram that arrives before the outage ends, as
@@ -253,8 +314,9 @@ Limits
   not know the host's keys and queries. ``attnctl compare`` does that on the host.
 - The netlist build (``+define+NETLIST``) compiles the bridge and runs it, but has neither the rate
   monitor nor the trace unit's hierarchy: it prints ``RATE unavailable: no rate monitor in this
-  build``, answers ``storing`` and ``soft_reset`` with ``error`` and fails a run given ``+bus_record``.
-- ``soft_reset`` forces a signal inside the device top (``dut.soft_reset_request``), so it depends on
-  that name.
-- The ports are fixed by the plusarg. Two runs with the same port fail at start with an error from the
-  bind.
+  build``, answers ``storing`` with ``error`` and fails a run given ``+bus_record``.
+- A fixed port is taken as given, and a second run on the same port fails at start with an error from
+  the bind. The make targets give the bridge a free pair found by ``tests/host/free_port.py`` just
+  before the start, or port 0, so only a process that binds the pair in that instant can collide.
+  A datagram that another process sends to a bridge's port is served as the host's, so on a shared
+  port a planted checksum can fall on the other process's request while the test's own is answered.

@@ -73,6 +73,7 @@ Function                         Behaviour
                                  STEP_TIMEOUT and LOAD_EXPECTED
 ``attn_close``                   closes the socket and frees the handle, NULL is ignored
 ``attn_version``                 reads VERSION
+``attn_opened_version``          the VERSION that ``attn_open`` read, without a request
 ``attn_read_register``           REG_READ of a 16-bit address
 ``attn_write_register``          REG_WRITE of a 16-bit address
 ``attn_read_status``             STATUS register and the STATUS packet
@@ -92,6 +93,9 @@ Function                         Behaviour
 ``attn_submit_step``             checks and sends a step, returns its identity
 ``attn_next_result``             the next completed step in arrival order
 ``attn_steps_outstanding``       steps submitted and not yet returned by ``attn_next_result``
+``attn_read_counters``           one snapshot of the performance counters, optionally cleared
+``attn_derive_figures``          the rates and shares of a snapshot
+``attn_cycle_class_name``        the name of an engine cycle class
 ``attn_declare_cache_valid``     waits for every load, then declares the key cache valid (CONTROL[16])
 ``attn_numerics_rule``           the host settings of the numerics rule for given key and query scales
 ``attn_numerics_check``          compares a bank's KEY_FRACTION and a step's queries with that rule
@@ -108,7 +112,14 @@ refused with ``ATTN_ERROR_ARGUMENT``, because the port ignored those bits up to 
 STEP_TIMEOUT sets the step deadline below, and a later write of STEP_TIMEOUT through
 ``attn_write_register`` on the same handle replaces it. LOAD_EXPECTED sets the handle's baseline: the acknowledged
 sequence and the last sequence sent both start at LOAD_EXPECTED - 1, and the first load takes
-LOAD_EXPECTED.
+LOAD_EXPECTED. On a board of version 1.4 or later the open then sends STATUS, whose word 5 (RESET_COUNT)
+is the count that later calls compare with (Reset counts). A board that reports 1.4 or later and answers
+STATUS with fewer than six words fails the open with ``ATTN_ERROR_VERSION``.
+
+A board of version 1.0 to 1.3 has no RESET_COUNT. The handle then falls back to the older detection by
+sequences and step status alone, so a PLL B lock loss during a reload and a reset between two calls of a
+handle with nothing outstanding go unnoticed. ``attnctl`` warns about this on every command, and
+``attn_read_status`` returns ``reset_count_valid`` 0.
 
 Tags start at a value taken from the process identity and the time, so that late replies to an
 earlier handle seldom match, and count up, skipping every tag that a pending or stale request still
@@ -134,8 +145,10 @@ ERROR (opcode 0xFF), any status     ``ATTN_ERROR_REPLY``
 ==================================  ===========================
 
 ``attn_read_status`` fills ``attn_board_status`` from the STATUS register (lock bits, clock presence,
-link up, memory ready, and ``key_cache_valid``, which is 1 while STATUS[7] is clear) and from the STATUS packet (acknowledged and expected sequences, steps held per
-engine).
+link up, memory ready, and ``key_cache_valid``, which is 1 while STATUS[7] is clear) and from the STATUS
+packet (acknowledged and expected sequences, steps held per engine, and on version 1.4 the two fields
+of RESET_COUNT in ``key_cache_losses`` and ``core_resets`` with ``reset_count_valid`` 1). When that
+reply shows a reset the structure is still filled, and the call returns the detection (Reset counts).
 
 ``attn_wait_ready`` reads STATUS with one attempt per poll, until PLL A, B and C are locked, the link
 is up and the memory is ready (bits 0, 1, 2, 5 and 6), or ``ready_timeout_s`` has passed. A board that
@@ -361,6 +374,10 @@ Result                        Meaning
 ``ATTN_ERROR_STEP_REJECTED``  status bit 1 (queue full), 2 (dependency not written within STEP_TIMEOUT),
                               3 (bad argument), 7 (bank not set since the last core reset) or 8 (key
                               cache not declared valid since the board reset), and ``window_count`` is 0
+``ATTN_ERROR_CACHE_LOST``     status bit 9: a page of the step was read while the key cache was lost.
+                              The status is 0x211 (bits 0, 4 and 9) when nothing else applies, and the
+                              maxima, sums and window are not valid. The text asks for a reload, a
+                              declaration and the step again
 ``ATTN_ERROR_TIMEOUT``        with ``step_id`` 0, nothing completed in time and the steps are still
                               outstanding. With a step identity, that step was given up after its
                               resends
@@ -384,14 +401,55 @@ request on the wire (8.98 us) and its 256 query words into the engine (6.4 us), 
 all plus the host's turnaround. At 400 ns a key, steps of about 150 keys keep an engine full with a
 turnaround of 30 us, and shorter steps run below the full rate.
 
+Performance counters
+--------------------
+
+``attn_read_counters(board, clear, counters)`` writes PERF_CONTROL with the snapshot bit, and with the
+clear bit when ``clear`` is nonzero, then reads every snapshot register of :doc:`performance_counters`
+into ``attn_counters``, each 48-bit counter from its LOW and HIGH registers. Because the snapshot
+freezes every counter in one core cycle, the structure is consistent however long the reads take, and
+snapshots taken with ``clear`` cover consecutive intervals with no cycle counted twice. The engine cycle
+classes are indexed by ``attn_cycle_class`` (scoring, idle, page wait, dependency wait, constant wait,
+back-pressure, overhead). A board without the counters answers PERF_CONTROL with register status 2, and
+the call returns ``ATTN_ERROR_NO_REGISTER`` saying so. A core reset among the reads returns
+``ATTN_ERROR_LOAD`` (Reset counts).
+
+``attn_derive_figures(counters, figures)`` computes the figures below from one snapshot and sends
+nothing. A figure whose divisor is 0 is 0.
+
+==========================  ===================================================================
+Figure                      Definition
+==========================  ===================================================================
+``seconds``                 CYCLE_COUNT / 40 MHz
+``cycles_per_key``          CYCLE_COUNT / KEYS_SCORED of the engine
+``busy_cycles_per_key``     (CYCLE_COUNT - idle cycles) / KEYS_SCORED of the engine
+``share``                   each class's cycles / CYCLE_COUNT
+``classes_add_up``          1 when the engine's seven classes add up to CYCLE_COUNT
+``fill_mb_per_s``           PAGE_READ_WORDS * 4 bytes / ``seconds``, in 10^6 bytes a second
+``load_mb_per_s``           LOAD_WRITE_WORDS * 4 bytes / ``seconds``
+``sdram_share``             (fills + loads) / 500 MB/s, the SDRAM's 32 bits at 125 MHz
+``rx_frames_per_s``         RX_FRAMES / ``seconds``, and ``tx_frames_per_s`` from TX_FRAMES
+``rx_link_share_least``     ``rx_frames_per_s`` * 672 bits / 1000 Mb/s, and the same for tx
+``latency_mean_cycles``     PAGE_READ_LATENCY_SUM / PAGE_READS, in core cycles
+``latency_mean_us``         the same in microseconds (25 ns a cycle)
+``latency_largest_us``      PAGE_READ_LATENCY_LARGEST in microseconds
+==========================  ===================================================================
+
+The counters count frames and not bytes, so the link share is a lower bound that takes every frame at
+the least that a frame occupies on the wire, 64 bytes with its preamble and inter-frame gap (84 bytes).
+In a snapshot of a quiet engine the scoring
+cycles are 16 times KEYS_SCORED, so ``busy_cycles_per_key`` above 16 is the price of the waits and the
+overhead that the shares break down.
+
 Resets and recovery
 -------------------
 
-The library learns of a reset of the board from the sequences in LOAD_ACK and STATUS replies and from
-STEP_RESULT status bits 7 and 8. It resumes by itself only where the board kept every acknowledged load
-and its sequence. Otherwise it reports, and the caller recovers, because only the caller knows which
-banks and pages the board should hold. The library never rewrites a bank, reloads a page or declares
-the key cache valid on its own, so a reset that lost steps is never hidden behind a replay.
+The library learns of a reset of the board from RESET_COUNT, from the sequences in LOAD_ACK and STATUS
+replies and from STEP_RESULT status bits 7 to 9. It resumes by itself only where the board kept every
+acknowledged load and its sequence. Otherwise it reports, and the caller recovers, because only the
+caller knows which banks and pages the board should hold. The library never rewrites a bank, reloads a
+page or declares the key cache valid on its own, so a reset that lost steps is never hidden behind a
+replay. The table gives the rule on a board of version 1.4 or later.
 
 ============================  ====================================  ======================================
 Event                         Library                               Caller
@@ -407,30 +465,72 @@ sdram reset in mid-step       reports: a page read in flight        submits the 
                               completes poisoned, and the step      SDRAM kept its keys
                               returns ``ATTN_OK`` with status bit
                               4
-core reset in mid-load        reports ``board reset detected`` at   ``ATTN_ERROR_LOAD`` from the load
-                              the next LOAD_ACK or STATUS reply     calls and for every outstanding step,
-                                                                    then recovers (below)
-core reset in mid-step        reports ``board reset detected``      ``ATTN_ERROR_LOAD`` for the steps,
-                              once the step's deadline sends        then recovers
-                              STATUS, or when the step sent again
-                              is answered with bit 7
-board reset between steps     reports: the next step is answered    that step as
-                              with bit 7, and a bank set on this    ``ATTN_ERROR_STEP_REJECTED`` with bit
-                              handle proves the reset, as does the  7, every other outstanding load and
-                              next LOAD_ACK or STATUS reply         step with ``ATTN_ERROR_LOAD``, then
-                                                                    recovers with the whole cache
+PLL B lock loss (key cache    reports ``key cache lost`` at the     ``ATTN_ERROR_CACHE_LOST`` from that
+lost), at any time            next call, and the steps that read a  call and for those steps, then loads
+                              page after it with status bit 9       every page that its steps read, calls
+                                                                    ``attn_declare_cache_valid`` and
+                                                                    submits the steps again
+core reset (soft, or PLL A    reports ``board reset detected`` at   ``ATTN_ERROR_LOAD`` from that call,
+lock loss), at any time       the next call, or at the next         the load calls and every outstanding
+                              LOAD_ACK or STATUS reply whose        step, then recovers (below)
+                              sequences show it
+board reset, at any time      reports ``board reset detected`` as   as for a core reset, and recovers with
+                              for a core reset, with the key cache  the whole cache
+                              lost beside it
 step rejected with bit 7      reports, and detects a board reset    writes the bank with
                               when the bank was set on this handle  ``attn_write_bank`` and submits the
                                                                     step again, or recovers after a
                                                                     detected reset
-step rejected with bit 8      reports, and detects a board reset    loads every page that its steps read,
-                              when this handle declared the key     calls ``attn_declare_cache_valid`` and
-                              cache valid                           submits the step again
+step rejected with bit 8      reports (the next call finds the      loads every page that its steps read,
+                              loss in RESET_COUNT)                  calls ``attn_declare_cache_valid`` and
+                                                                    submits the step again
 link drop in mid trace drain  nothing to resume: register requests  ``attnctl trace wait`` keeps polling
                               time out after their retries, and     until the link returns or its own
                               the drain goes on over the USB        time-out passes, and the capture file
                               bridge                                receives the whole drain
 ============================  ====================================  ======================================
+
+On a board without RESET_COUNT a core or board reset is found only by the sequences, by bit 7 of a step
+on a bank set through the handle, and by bit 8 of a step after the handle declared the key cache valid,
+which counts as a board reset. A core reset under steps alone is then found once a step's deadline
+sends STATUS, and a key cache loss without a core reset is not found before a step is rejected.
+
+Reset counts
+~~~~~~~~~~~~
+
+The handle keeps the last RESET_COUNT that it saw, from the STATUS reply of ``attn_open`` on. Every call
+that talks to the board first sends STATUS and compares word 5 of the reply with that count, so it
+reports a reset that happened since the handle's previous call, also on a handle with no loads and no
+steps. Every later STATUS reply to the handle, including those of the resend rule and of step
+deadlines, is compared in the same way. A field that moved forward (by 1 to 32,767 modulo 2^16) is
+taken as news, and a field that seems to move back belongs to a late copy of an older reply and is
+ignored.
+
+=========================  ===================================================================
+Field moved                Handle
+=========================  ===================================================================
+core resets [31:16]        detects a board reset as above, with either field moved beside it
+key cache losses [15:0]    detects a key cache loss: the handle forgets its declaration, the
+                           next ``attn_load_records`` begins a new reload, and
+                           ``attn_submit_step`` returns ``ATTN_ERROR_CACHE_LOST`` until
+                           ``attn_declare_cache_valid`` succeeds
+=========================  ===================================================================
+
+The call that finds the move returns ``ATTN_ERROR_LOAD`` or ``ATTN_ERROR_CACHE_LOST`` with the detection
+text, which contains ``board reset detected`` or ``key cache lost`` and both counts, before it sends
+anything else. Loads, steps and the declaration wait for a dropped link during this STATUS exchange as
+the resend rule does, up to ``ready_timeout_s``, and the other calls retry it as a register request.
+``attn_read_counters`` also compares the count once its reads are done, because a core reset among them
+returns every snapshot register to 0. Calls that only return what the handle already holds
+(``attn_next_result`` with a result waiting, ``attn_pages_sequence``, ``attn_next_numerics_warning``
+and the like) send nothing. The check costs one STATUS exchange a call.
+
+A reload is the set of loads from the first ``attn_load_records`` after the open, a declaration or a
+detected key cache loss up to the next ``attn_declare_cache_valid``. The handle takes the key cache
+losses field read by the first load call of the reload and compares it with word 5 of the STATUS reply
+that follows the declaration's CONTROL[16] write. If it moved, a PLL B lock loss or a board reset came
+during the reload or inside the declaration, the pages loaded before it are gone, and the declaration
+fails with the detection (review rows D17 and D18).
 
 A write of CONTROL with the core reset bit through the handle counts as a detected reset, whether or
 not its reply arrives, because the reset can act before the reply is sent.
@@ -453,19 +553,27 @@ no longer match the board. The recovery is:
 #. After a board reset, ``attn_declare_cache_valid``.
 #. The steps that came back with ``ATTN_ERROR_LOAD`` are submitted again.
 
-The deadline of a step is at least ``step_timeout_s``, so a reset under steps alone is found no sooner.
-When nothing was acknowledged on the handle and it started at sequence 1, a core reset in mid-load
-leaves sequences that cannot be told from lost loads. The resend rule then sends the loads from 1 again
-and the board writes them, and the reset shows only at the next step, as bit 7.
+A key cache loss without a core reset keeps the handle, its banks and its sequences. The caller loads
+every page that its steps read on the same handle, calls ``attn_declare_cache_valid`` and submits again
+the steps that came back with ``ATTN_ERROR_CACHE_LOST``. A loss found during the reload fails that load
+call, and the reload starts again from its first page.
 
-``attn_declare_cache_valid`` waits like ``attn_load_flush`` until every load sent is acknowledged, reads
-CONTROL and writes it back with bit 16 set, which keeps the engine enables. It then sends STATUS, whose
-sequences must still be the handle's. A board reset between the flush and the write, or a write resent
-after a lost reply that reaches a board reset in between, declares a board that has lost its cache, and
-the STATUS reply shows the reset. The call then returns ``ATTN_ERROR_LOAD`` with the detection text, and
-the caller loads the whole cache on the new handle whatever ``key_cache_valid`` reads, because the
-write may have cleared the flag after the reset. A board reset after the STATUS reply sets the flag
-again, so nothing is lost there. The board does not check
+A reset that comes while a call waits (for a result, for room in the load window, or for the flush) is
+found by that call only if a STATUS reply or LOAD_ACK arrives in the wait, and otherwise by the next
+call. A core reset under steps alone is found at the latest when a step's deadline sends STATUS. On a
+board without RESET_COUNT, when nothing was acknowledged on the handle and it started at sequence 1, a
+core reset in mid-load leaves sequences that cannot be told from lost loads. The resend rule then sends
+the loads from 1 again and the board writes them, and the reset shows only at the next step, as bit 7.
+
+``attn_declare_cache_valid`` checks RESET_COUNT, waits like ``attn_load_flush`` until every load sent is
+acknowledged, reads CONTROL and writes it back with bit 16 set, which keeps the engine enables. It then
+sends STATUS, whose sequences must still be the handle's and whose key cache losses must still be those
+of the reload's start. A board reset or a PLL B lock loss between the flush and the write, or a write
+resent after a lost reply that reaches such a reset in between, declares a board that has lost its
+cache, and the STATUS reply shows it. The call then returns ``ATTN_ERROR_LOAD`` (board reset) or
+``ATTN_ERROR_CACHE_LOST`` with the detection text, and the caller loads the whole cache again whatever
+``key_cache_valid`` reads, because the write may have cleared the flag after the reset. A reset after
+the STATUS reply sets the flag again and moves RESET_COUNT, so the next call finds it. The board does not check
 the pages, so the caller declares only after loading every page that its steps read. ``attnctl load``
 declares after its flush. ``attnctl run --keys`` declares before its first step, because each of its
 steps depends on the loads of its own pages, which the run sends before the step.
@@ -590,7 +698,8 @@ with ``attn_result_text`` and ``attn_last_error``.
 ===================  ================================================================================
 Command              Action
 ===================  ================================================================================
-``status``           ``attn_read_status``, one ``name value`` line each
+``status``           ``attn_read_status``, one ``name value`` line each, RESET_COUNT as
+                     ``reset_count key_cache_losses N core_resets M``
 ``read``             ``read ADDRESS`` prints the register as 8 hexadecimal digits
 ``write``            ``write ADDRESS VALUE`` writes the register
 ``version``          prints VERSION raw and as major.minor.patch
@@ -601,12 +710,15 @@ Command              Action
                      rate
 ``run``              ``run WORKFILE --results OUT.csv [--keys KEYFILE] [--trace-arm]`` writes both banks,
                      runs every step, writes the results and prints the rate seen from the host
-``compare``          ``compare WORKFILE KEYFILE RESULTS.csv`` checks the results against the model and the
-                     reference
+``compare``          ``compare WORKFILE KEYFILE RESULTS.csv [--each-step]`` checks the results against the
+                     model and the reference
 ``generate``         ``generate --seed S --context N --steps M [--masked] [--origin P] --keys OUT.keys
                      --work OUT.work`` writes a key file and a workload file
+``stats``            ``stats [--clear]`` takes a snapshot of the performance counters, optionally
+                     clearing them, and prints it with the figures of ``attn_derive_figures``
 ``numerics-rule``    ``numerics-rule --key-scale-max X --query-max Y`` prints the settings of
                      ``attn_numerics_rule`` and needs no board
+``import``           turns a model's NumPy arrays into a key file and a workload file (import, below)
 ``trace``            the trace commands of :doc:`trace_host`
 ===================  ================================================================================
 
@@ -639,7 +751,9 @@ log2, sum 5.0e-3 relative, no saturated key element). For a step with fewer than
 maximum is held to the score bound and the sum to ``2^(2 * 3.0e-2) - 1 = 4.25e-2``, as that chapter
 states. The first ten differences are printed, then the worst errors of
 each group of steps and ``result match`` or ``result MISMATCH``. Any difference, a missing line or a step
-outside the bounds gives exit status 1.
+outside the bounds gives exit status 1. With ``--each-step`` every step also gets a line with its engine,
+key count and visible keys, its angle, magnitude, score, maximum and sum errors, its saturated key
+elements, and whether it lies within the bounds it is held to, which are printed with it.
 
 generate
 ~~~~~~~~
@@ -666,6 +780,87 @@ decode step        the key count grows by one a step to ``N`` at the engine's la
                    masks on keys from the second page with ``W`` half the keys
 =================  ========================================================================
 
+import
+~~~~~~
+
+``import`` takes the keys and queries of one attention layer as a model dumps them with NumPy and writes
+a key file and a workload file, which ``load``, ``run`` and ``compare`` take like any other.
+
+::
+
+   attnctl import --key-array K.npy --query-array Q.npy --positions P.npy --pairing interleaved|split-half
+                  (--rope-base B | --inverse-frequencies F.npy) [--key-heads A,B]
+                  [--grouping contiguous|strided] [--origin O] --keys OUT.keys --work OUT.work
+
+=========================  ====================================  ==========================================
+Array                      Shape                                 Type
+=========================  ====================================  ==========================================
+``--key-array``            (tokens, key heads, 64), 1 to 32,768  float16 or float32
+                           tokens
+``--query-array``          (steps, query heads, 64)              float16 or float32
+``--positions``            (steps,)                              integers from 0 to 2^32 - 1
+``--inverse-frequencies``  (32,)                                 float16, float32 or float64, radians per
+                                                                 position, finite and at least 0
+=========================  ====================================  ==========================================
+
+The arrays are read by the project's own reader (``host/tools/npy.cpp``). It takes format versions 1.0,
+2.0 and 3.0, little-endian and big-endian types (``<`` and ``>``) and C or Fortran element order. It
+rejects, with a message that names the file, another magic or version, a header other than the
+dictionary of ``descr``, ``fortran_order`` and ``shape``, a structured, object, complex, boolean, string
+or native-order type, and data shorter or longer than the shape needs. A type or shape that the array's
+role does not take, a value that is not finite and a step position without a key are rejected in the
+same way. Nothing is written when an input is rejected, and the exit status is then 1.
+
+Token ``t`` of key head ``A`` becomes the key of engine 0 at position ``O + t`` (cache index ``t``), and
+token ``t`` of key head ``B`` the key of engine 1 (``--key-heads``, default ``0,1``, ``--origin``, default
+0). The 64 elements keep the order of the array. Interleaved pairing rotates elements ``2i`` and
+``2i + 1`` with frequency ``i``, as rotary embeddings in the GPT-J form do, and split-half pairing rotates
+``i`` and ``i + 32``, as the rotate-half form does. The elements are never permuted, because the two
+quantization groups (elements 0 to 31 and 32 to 63) must stay those of the model, so ``--pairing`` must
+name the form that the model uses.
+
+With ``Hq`` query heads and ``Hk`` key heads, each key head has ``G = Hq / Hk`` query heads, which must
+be 1 to 8. Contiguous grouping (the default) gives key head ``k`` the query heads ``k G`` to
+``k G + G - 1``, and strided grouping gives it ``k``, ``k + Hk`` and so on to ``k + (G - 1) Hk``. Query head
+``j`` of the engine (0 to ``G - 1``) carries the ``j``-th of them, and heads ``G`` to 7 get zero queries,
+so their results are those of a zero query.
+
+Each row ``s`` of the queries becomes two steps, engine 0 and then engine 1, with engine ``e`` on bank
+``e``. Both are decode steps at query position ``p_s``: keys from position ``O`` to ``p_s``, no mask, and the
+score window on the last 32 keys, or on all of them when there are fewer.
+
+The phase increment of frequency ``i`` is ``round(frac(w_i / (2 pi)) * 2^32) mod 2^32``, where ``w_i`` is
+``B^(-2i/64)`` computed in double precision for ``--rope-base B``, or element ``i`` of the inverse
+frequencies. Both banks take the same pairing and increments. The rounding leaves the phase of position
+``p`` within ``p * 7.3e-10`` rad of the model's (2.4e-5 rad at position 32,768). ``compare`` does not see
+this error, because the reference rotates with the increments. A model that computes its frequencies in
+float32 should pass them as a file, because ``B^(-2i/64)`` in float32 moves the phase of base 10,000 by up
+to 3.4e-4 rad at position 32,767.
+
+The fixed-point settings follow the numerics rule above. The query fraction comes from the largest
+magnitude of the served query heads over every step, and each bank's KEY_FRACTION from the largest
+quantized key scale of its own key head (2^-24 for a head of zero keys). SCORE_SHIFT and
+SCORE_MULTIPLIER follow from both. The import fails when the rule has no setting or every served query
+element is zero. It then checks every step with ``attn_numerics_check`` as ``attn_submit_step`` will,
+with the largest scale of the step's own keys (those that ``run --keys`` has loaded before it) and its
+query elements, and prints ``attnctl: warning: step N:`` and the finding whenever a bank's findings
+change. ``run --keys`` prints the same findings when it runs the workload.
+
+The summary gives the query heads of each engine, the pairing and grouping, the query fraction, each
+bank's settings and largest key scale, the 32 phase increments in hexadecimal and the number of steps
+with a warning. Keys must lie at consecutive positions from one origin, and the import makes decode
+steps only, without masks.
+
+``make host-import-test`` (in CI) runs the reader on arrays of every accepted type, byte order, element
+order and format version that ``tools/write_npy.py`` writes with NumPy, and on 20 malformed or
+unsupported files, each of which must give its message. It then imports generated arrays in both
+float types, byte orders and element orders with both groupings, checks the key and workload files
+against the arrays element by element and the settings against the rule, runs an import through ``run``
+and ``compare --each-step`` against the fake board, checks the warnings against those of ``run``, and
+rejects 26 bad inputs without writing a file. Four faults planted in copies of the reader (byte order
+and Fortran order ignored, short data accepted, subnormal float16 values misread) and one in the import
+(frequencies taken as half turns) must each fail it.
+
 Co-simulation and time-outs
 ---------------------------
 
@@ -689,5 +884,8 @@ Limits
   leave room for any run, but a handle that loses replies for a very long time should be reopened.
 * A STATUS reply with the link down is not waited out beyond ``ready_timeout_s``. The round then counts
   as one without progress.
-* A core or board reset under a handle that has loaded nothing, has no step outstanding and sends no
-  further step is not noticed by that handle.
+* On a board without RESET_COUNT (version 1.0 to 1.3), a core or board reset under a handle that has
+  loaded nothing, has no step outstanding and sends no further step is not noticed by that handle, and
+  a PLL B lock loss during a reload is not seen before the declaration.
+* A field of RESET_COUNT that moves by 32,768 or more between two replies that the handle sees is
+  taken as a late reply and ignored. That takes 32,768 resets between two calls.

@@ -63,12 +63,14 @@ which includes power-up. Every step is rejected until the cache is loaded and de
 ``attnctl load`` does.
 
 The VERSION register must have major version 1, and masking by key position needs version 1.1 or
-later:
+later. Version 1.4 adds RESET_COUNT, through which the library notices a key cache loss and a reset
+that came between two of its calls. Against an older board every command warns that these go
+unnoticed.
 
 .. code-block:: console
 
    $ attnctl version
-   VERSION 0x00010300 (1.3.0)
+   VERSION 0x00010400 (1.4.0)
 
 ``attnctl read`` and ``attnctl write`` reach any register of :doc:`interface`. ID reads 0x5A77_0001:
 
@@ -171,6 +173,26 @@ and exits with 1 on any difference:
    ...
    result match
 
+Measuring a run
+---------------
+
+The performance counters (:doc:`performance_counters`) count where each engine spends its core cycles,
+the SDRAM traffic with its page-read latency, and the frames of the host port. ``attnctl stats`` freezes
+them in one snapshot and prints them with the rates derived from them (:doc:`host_software`,
+Performance counters). ``--clear`` also starts the counters again from zero, so the next snapshot covers
+exactly what came in between:
+
+.. code-block:: console
+
+   $ attnctl stats --clear
+   ...
+   $ attnctl run build/guide/steps.work --results build/guide/measured.csv
+   steps 8 of 8 with a result, ...
+   $ attnctl stats
+   cycles ...
+   engine 0 keys_scored ...
+   ...
+
 Taking a trace
 --------------
 
@@ -228,6 +250,59 @@ packet to be read:
 FIFO mode. The file is appended to, so a new capture either uses a new file or is selected with
 ``--capture N``.
 
+Importing a model's traffic
+---------------------------
+
+``attnctl import`` turns the keys, queries and query positions of one attention layer, dumped from a
+model as NumPy ``.npy`` arrays, into a key file and a workload file (:doc:`host_software`, import). It
+needs the pairing and the rotary frequencies of the model, either as a base or as a file of 32 inverse
+frequencies, and sets KEY_FRACTION, the query fraction and the score scaling by the numerics rule. Here
+``tools/write_npy.py`` stands in for the model, with 96 tokens of two key heads, 16 query heads in groups
+of eight and steps at the last two positions:
+
+.. code-block:: console
+
+   $ python3 tools/write_npy.py model --seed 2 --tokens 96 --steps 2 --out build/guide/model
+   write_npy: keys (96, 2, 64), queries (2, 16, 64), 2 positions from 94 to 95, <f4 C order in build/guide/model
+   $ attnctl import --key-array build/guide/model/keys.npy --query-array build/guide/model/queries.npy \
+         --positions build/guide/model/positions.npy --pairing split-half --rope-base 10000 \
+         --keys build/guide/model.keys --work build/guide/model.work
+   imported 96 tokens of key heads 0 and 1 at positions 0 to 95, 2 query steps as 4 engine steps
+   engine 0: key head 0, query heads 0 1 2 3 4 5 6 7
+   engine 1: key head 1, query heads 8 9 10 11 12 13 14 15
+   pairing split-half, contiguous grouping
+   ...
+   PHASE_INCREMENT 0 to 7: 0x28BE60DC 0x1E8DAE2A 0x16E96ECB 0x112E743F 0x0CE26010 0x09A96EB8 0x073ED00D 0x056EE9CF
+   ...
+   steps with a numerics warning 3 of 4
+   attnctl: warning: step 1: bank 1: the largest query element is 11945, below 16384, so the queries are scaled 1 bit below the numerics rule
+   attnctl: warning: step 2: bank 0: the largest query element is 12970, below 16384, so the queries are scaled 1 bit below the numerics rule
+
+The query fraction is set by the largest query of the whole workload, but the numerics check looks at
+one step at a time, so a step whose queries stay below half of that largest is warned about. The
+warnings are repeated by ``attnctl run``, and only when a bank's findings change.
+
+Each query step becomes one step on each engine, a decode step over the keys up to its position. The
+files then run and compare like generated ones, and ``--each-step`` prints the error of every step
+against the double-precision reference with the bounds that it is held to:
+
+.. code-block:: console
+
+   $ attnctl run build/guide/model.work --keys build/guide/model.keys --results build/guide/model.csv
+   steps 4 of 4 with a result, 0 failed or rejected, 0 sent again, 0 with status bit 4 or 5
+   ...
+   $ attnctl compare build/guide/model.work build/guide/model.keys build/guide/model.csv --each-step
+   step 0 engine 0 keys 95 visible 95: angle ... within the bounds ...
+   step 1 engine 1 keys 95 visible 95: angle ... within the bounds ...
+   step 2 engine 0 keys 96 visible 96: angle ... within the bounds ...
+   step 3 engine 1 keys 96 visible 96: angle ... within the bounds ...
+   steps compared 4 of 4, differences 0, steps outside the bounds 0
+   ...
+   result match
+
+A query head's results appear under its place in the engine's group (head ``j`` of engine 1 is query
+head ``8 + j`` here).
+
 Errors
 ------
 
@@ -247,7 +322,10 @@ Result                            Meaning and usual cause
 ``port busy``                     LOAD_EXPECTED written while a load is in flight or a step is queued
 ``error reply``                   the board answered ERROR (unknown opcode or malformed request)
 ``load failed``                   loads not acknowledged after every resend round, a malformed
-                                  load, or ``board reset detected`` (After a reset, above)
+                                  load, or ``board reset detected`` (After a reset, below)
+``key cache lost``                a PLL B lock loss or a board reset lost the key cache since the
+                                  previous command, or a step read a page while it was lost
+                                  (status bit 9, 0x211)
 ``step rejected``                 status bit 1 (queue full, another client), 2 (dependency not
                                   written within STEP_TIMEOUT), 3 (bad argument), 7 (bank not
                                   written since a core reset) or 8 (key cache not loaded since a
@@ -260,14 +338,17 @@ After a reset
 -------------
 
 ``attnctl load`` and ``attnctl run`` report a core reset or a board reset under them as ``load failed``
-with a text that contains ``board reset detected`` (:doc:`host_software`, Resets and recovery). An
-sdram reset and a dropped link are resumed without a report. A step cut by an sdram reset comes back
-with status bit 4, and its keys are still in the SDRAM, so it is run again. After a core reset the
-acknowledged loads are still in the SDRAM. After a board reset ``attnctl status`` shows
+with a text that contains ``board reset detected`` (:doc:`host_software`, Resets and recovery), and a PLL
+B lock loss as ``key cache lost``. ``attnctl status`` shows in ``reset_count`` how many key cache losses
+and core resets the board has counted, so two readings taken around a session tell whether anything was
+reset during it. An sdram reset and a dropped link are resumed without a report. A step cut by an sdram
+reset comes back with status bit 4, and its keys are still in the SDRAM, so it is run again. After a core
+reset the acknowledged loads are still in the SDRAM. After a board reset ``attnctl status`` shows
 ``key_cache_valid 0`` and the cache is gone. In both cases the session goes on with ``attnctl
-wait-ready``, ``attnctl load`` of the whole key file, which declares the cache valid again, and
-``attnctl run``, which writes both banks again. ``attnctl trace wait`` rides out a dropped link, because
-the drain goes on over USB, and returns once the link is back.
+wait-ready``, ``attnctl load`` of the whole key file, which declares the cache valid again, and ``attnctl
+run``, which writes both banks again. After a key cache loss alone the banks are kept, and ``attnctl
+load`` of the whole key file followed by ``attnctl run`` is enough. ``attnctl trace wait`` rides out a
+dropped link, because the drain goes on over USB, and returns once the link is back.
 
 A step rejected with bit 2 usually means that its loads were lost and not resent within STEP_TIMEOUT
 (1 s by default). ``attnctl run`` sends such a step once more after every load is acknowledged.

@@ -34,7 +34,8 @@ typedef enum attn_result {
   ATTN_ERROR_LOAD = -9,
   ATTN_ERROR_STEP_REJECTED = -10,
   ATTN_ERROR_FILE = -11,
-  ATTN_ERROR_MISMATCH = -12
+  ATTN_ERROR_MISMATCH = -12,
+  ATTN_ERROR_CACHE_LOST = -13
 } attn_result;
 
 typedef struct attn_board attn_board;
@@ -62,6 +63,9 @@ typedef struct attn_board_status {
   uint32_t load_acknowledged;
   uint32_t load_expected;
   int steps_held[ATTN_ENGINES];
+  int reset_count_valid;
+  uint32_t key_cache_losses;
+  uint32_t core_resets;
 } attn_board_status;
 
 typedef struct attn_bank_config {
@@ -103,6 +107,61 @@ typedef struct attn_step_result {
   attn_result error;
 } attn_step_result;
 
+// one snapshot of the performance counters, and the figures derived from it
+#define ATTN_CYCLE_CLASSES 7
+
+typedef enum attn_cycle_class {
+  ATTN_CYCLES_SCORING = 0,
+  ATTN_CYCLES_IDLE,
+  ATTN_CYCLES_PAGE_WAIT,
+  ATTN_CYCLES_DEPENDENCY_WAIT,
+  ATTN_CYCLES_CONSTANT_WAIT,
+  ATTN_CYCLES_BACKPRESSURE,
+  ATTN_CYCLES_OVERHEAD
+} attn_cycle_class;
+
+typedef struct attn_engine_counters {
+  uint64_t cycles[ATTN_CYCLE_CLASSES];
+  uint64_t keys_scored;
+  uint64_t keys_masked;
+  uint32_t steps_completed;
+} attn_engine_counters;
+
+typedef struct attn_counters {
+  uint64_t cycles;
+  attn_engine_counters engines[ATTN_ENGINES];
+  uint32_t page_reads;
+  uint32_t page_read_latency_largest;
+  uint32_t refreshes;
+  uint64_t page_read_words;
+  uint64_t load_write_words;
+  uint64_t page_read_latency_sum;
+  uint64_t rx_frames;
+  uint64_t tx_frames;
+  uint64_t rx_dropped_filter;
+  uint64_t rx_dropped_full;
+  uint64_t rx_dropped_error;
+  uint64_t rx_dropped_checksum;
+} attn_counters;
+
+typedef struct attn_counter_figures {
+  double seconds;
+  double cycles_per_key[ATTN_ENGINES];
+  double busy_cycles_per_key[ATTN_ENGINES];
+  double share[ATTN_ENGINES][ATTN_CYCLE_CLASSES];
+  int classes_add_up[ATTN_ENGINES];
+  double fill_mb_per_s;
+  double load_mb_per_s;
+  double sdram_share;
+  double rx_frames_per_s;
+  double tx_frames_per_s;
+  double rx_link_share_least;
+  double tx_link_share_least;
+  double latency_mean_cycles;
+  double latency_mean_us;
+  double latency_largest_us;
+} attn_counter_figures;
+
 // the host settings of the numerics rule, and what a bank or step does against them
 typedef struct attn_numerics_settings {
   int key_fraction;
@@ -130,6 +189,7 @@ const char* attn_last_error(const attn_board* board);
 attn_result attn_open(const char* address, uint16_t port, const attn_options* options, attn_board** board);
 void attn_close(attn_board* board);
 attn_result attn_version(attn_board* board, uint32_t* version);
+uint32_t attn_opened_version(const attn_board* board);
 double attn_clock(attn_board* board);
 
 attn_result attn_read_register(attn_board* board, uint32_t address, uint32_t* value);
@@ -157,6 +217,11 @@ uint32_t attn_pages_sequence(const attn_board* board, uint32_t base_page, uint32
 attn_result attn_submit_step(attn_board* board, const attn_step* step, uint64_t* step_id);
 attn_result attn_next_result(attn_board* board, attn_step_result* result);
 size_t attn_steps_outstanding(const attn_board* board);
+
+// performance counters
+attn_result attn_read_counters(attn_board* board, int clear, attn_counters* counters);
+void attn_derive_figures(const attn_counters* counters, attn_counter_figures* figures);
+const char* attn_cycle_class_name(int cycle_class);
 
 // recovery and numerics
 attn_result attn_declare_cache_valid(attn_board* board);

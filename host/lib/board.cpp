@@ -95,8 +95,11 @@ static void dispatch_command_reply(attn_board* board, const std::vector<uint32_t
     return;
   }
 
-  if (opcode == (ATTN_OP_STATUS | ATTN_OP_REPLY) && words.size() >= 4 && sequences_plausible(board, words[1], words[2]))
-    apply_status_coverage(board, tag, words);
+  if (opcode == (ATTN_OP_STATUS | ATTN_OP_REPLY) && words.size() >= 4) {
+    if (sequences_plausible(board, words[1], words[2])) apply_status_coverage(board, tag, words);
+    if (has_reset_count(board) && words.size() > ATTN_REPLY_STATUS_RESET_COUNT)
+      note_reset_count(board, words[ATTN_REPLY_STATUS_RESET_COUNT]);
+  }
 
   // the port answers commands in the order received, so older stale commands can no longer answer
   uint64_t serial = owner->second.serial;
@@ -308,6 +311,7 @@ const char* attn_result_text(attn_result result) {
     case ATTN_ERROR_STEP_REJECTED: return "step rejected";
     case ATTN_ERROR_FILE: return "file error";
     case ATTN_ERROR_MISMATCH: return "mismatch";
+    case ATTN_ERROR_CACHE_LOST: return "key cache lost";
   }
   return "unknown result";
 }
@@ -358,27 +362,34 @@ attn_result attn_open(const char* address, uint16_t port, const attn_options* op
   }
 
   uint32_t identity = 0, expected = 0;
-  if (result == ATTN_OK) result = attn_read_register(handle, ATTN_REG_ID, &identity);
+  if (result == ATTN_OK) result = read_register(handle, ATTN_REG_ID, &identity);
   if (result == ATTN_OK && identity != ATTN_ID_VALUE)
     result = fail(handle, ATTN_ERROR_VERSION, "ID reads 0x%08X, not 0x%08X", unsigned(identity),
                   unsigned(ATTN_ID_VALUE));
-  if (result == ATTN_OK) result = attn_read_register(handle, ATTN_REG_VERSION, &handle->version);
+  if (result == ATTN_OK) result = read_register(handle, ATTN_REG_VERSION, &handle->version);
   if (result == ATTN_OK && handle->version >> 16 != ATTN_HOST_MAJOR)
     result = fail(handle, ATTN_ERROR_VERSION, "VERSION %u.%u.%u has a major version other than %d",
                   unsigned(handle->version >> 16), unsigned(handle->version >> 8 & 0xFF),
                   unsigned(handle->version & 0xFF), ATTN_HOST_MAJOR);
-  if (result == ATTN_OK) result = attn_read_register(handle, ATTN_REG_STEP_TIMEOUT, &handle->step_timeout_cycles);
-  if (result == ATTN_OK) result = attn_read_register(handle, ATTN_REG_LOAD_EXPECTED, &expected);
+  if (result == ATTN_OK) result = read_register(handle, ATTN_REG_STEP_TIMEOUT, &handle->step_timeout_cycles);
+  if (result == ATTN_OK) result = read_register(handle, ATTN_REG_LOAD_EXPECTED, &expected);
+  if (result == ATTN_OK) {
+    handle->next_sequence = expected;
+    handle->acknowledged = expected - 1;
+    handle->page_sequences.assign(ATTN_CONTEXT_KEYS, expected - 1);
+    handle->page_scales.assign(ATTN_CONTEXT_KEYS, 0.0f);
+  }
+
+  // the first STATUS reply sets the RESET_COUNT that later calls compare with
+  std::vector<uint32_t> reply;
+  if (result == ATTN_OK && has_reset_count(handle)) result = status_exchange(handle, reply, false);
+  if (result == ATTN_OK && handle->board_reset) result = fail(handle, ATTN_ERROR_LOAD, "%s", handle->reset_text.c_str());
 
   if (result != ATTN_OK) {
     open_error = handle->error;
     attn_close(handle);
     return result;
   }
-  handle->next_sequence = expected;
-  handle->acknowledged = expected - 1;
-  handle->page_sequences.assign(ATTN_CONTEXT_KEYS, expected - 1);
-  handle->page_scales.assign(ATTN_CONTEXT_KEYS, 0.0f);
   *board = handle;
   return ATTN_OK;
 }
@@ -392,10 +403,13 @@ void attn_close(attn_board* board) {
 attn_result attn_version(attn_board* board, uint32_t* version) {
   if (!board || !version) return ATTN_ERROR_ARGUMENT;
   begin_call(board);
-  attn_result result = attn_read_register(board, ATTN_REG_VERSION, version);
+  attn_result result = check_resets(board, false);
+  if (result == ATTN_OK) result = read_register(board, ATTN_REG_VERSION, version);
   if (result == ATTN_OK) board->version = *version;
   return result;
 }
+
+uint32_t attn_opened_version(const attn_board* board) { return board ? board->version : 0; }
 
 }
 

@@ -103,6 +103,15 @@ struct attn_board {
   bool board_reset = false;
   std::string reset_text;
 
+  // RESET_COUNT as last seen, and its key cache losses when the reload under way began
+  bool reset_count_known = false;
+  uint32_t reset_count = 0;
+  bool reload_open = false;
+  uint32_t reload_losses = 0;
+  bool cache_lost = false;
+  uint64_t cache_loss_events = 0;
+  std::string cache_lost_text;
+
   // largest key scale magnitude loaded into each page, and the numerics warnings kept
   std::vector<float> page_scales;
   std::deque<attn_numerics_warning> numerics_warnings;
@@ -135,6 +144,14 @@ bool sequences_plausible(attn_board* board, uint32_t acknowledged, uint32_t expe
 attn_result recovery_status(attn_board* board, std::vector<uint32_t>& reply, const std::vector<CoveredStep>* coverage);
 void fail_all_steps(attn_board* board, attn_result error);
 void detect_board_reset(attn_board* board, const std::string& text);
+bool has_reset_count(const attn_board* board);
+void note_reset_count(attn_board* board, uint32_t value);
+void detect_cache_loss(attn_board* board, const std::string& text);
+attn_result check_resets(attn_board* board, bool wait_for_link);
+attn_result status_exchange(attn_board* board, std::vector<uint32_t>& reply, bool wait_for_link);
+attn_result read_register(attn_board* board, uint32_t address, uint32_t* value);
+attn_result write_register(attn_board* board, uint32_t address, uint32_t value);
+attn_result flush_loads(attn_board* board);
 double scale_magnitude(uint16_t bits);
 void check_step_numerics(attn_board* board, const attn_step& step);
 

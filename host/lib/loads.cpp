@@ -35,6 +35,91 @@ void detect_board_reset(attn_board* board, const std::string& text) {
   board->error = board->reset_text;
 }
 
+bool has_reset_count(const attn_board* board) { return (board->version >> 8 & 0xFF) >= 4; }
+
+// the handle stops trusting the pages loaded so far, and the next load begins a new reload
+void detect_cache_loss(attn_board* board, const std::string& text) {
+  board->cache_lost = true;
+  ++board->cache_loss_events;
+  board->cache_declared = false;
+  board->reload_open = false;
+  board->cache_lost_text =
+      text + "; load every page that the steps read again, then call attn_declare_cache_valid";
+  board->error = board->cache_lost_text;
+}
+
+// Each field of RESET_COUNT counts modulo 2^16. A field that seems to move back belongs to a late
+// reply older than the one already seen, so only forward moves are taken.
+void note_reset_count(attn_board* board, uint32_t value) {
+  if (!board->reset_count_known) {
+    board->reset_count_known = true;
+    board->reset_count = value;
+    return;
+  }
+  uint32_t seen = board->reset_count;
+  const uint32_t losses_mask = ATTN_RESET_COUNT_KEY_CACHE_LOSSES_MASK, cores_mask = ATTN_RESET_COUNT_CORE_RESETS_MASK;
+  uint16_t losses = uint16_t(value - seen);
+  uint16_t cores = uint16_t((value >> ATTN_RESET_COUNT_CORE_RESETS_SHIFT) - (seen >> ATTN_RESET_COUNT_CORE_RESETS_SHIFT));
+  bool losses_moved = losses != 0 && losses < 0x8000;
+  bool cores_moved = cores != 0 && cores < 0x8000;
+  if (losses_moved) board->reset_count = (board->reset_count & ~losses_mask) | (value & losses_mask);
+  if (cores_moved) board->reset_count = (board->reset_count & ~cores_mask) | (value & cores_mask);
+
+  char text[320];
+  if (cores_moved) {
+    std::snprintf(text, sizeof text,
+                  "board reset detected: RESET_COUNT reads 0x%08X after 0x%08X, so the core was reset %u time(s)%s "
+                  "under this handle; %zu loads and %zu steps were outstanding",
+                  unsigned(value), unsigned(seen), unsigned(cores),
+                  losses_moved ? " and the key cache lost with it" : "", board->loads.size(), board->steps.size());
+    detect_board_reset(board, text);
+  } else if (losses_moved) {
+    std::snprintf(text, sizeof text,
+                  "key cache lost: RESET_COUNT reads 0x%08X after 0x%08X, so the key cache was lost %u time(s) "
+                  "(a PLL B lock loss) while the core ran on",
+                  unsigned(value), unsigned(seen), unsigned(losses));
+    detect_cache_loss(board, text);
+  }
+}
+
+// one STATUS reply, waiting out a dropped link up to ready_timeout_s for the calls that the resend rule serves
+attn_result status_exchange(attn_board* board, std::vector<uint32_t>& reply, bool wait_for_link) {
+  attn_result result = ATTN_OK;
+  if (wait_for_link) {
+    double deadline = now(board) + board->options.ready_timeout_s;
+    for (;;) {
+      result = request_once(board, ATTN_OP_STATUS, {}, 4, reply);
+      if (result != ATTN_ERROR_TIMEOUT) break;
+      if (now(board) >= deadline)
+        return fail(board, ATTN_ERROR_TIMEOUT, "no STATUS reply from %s within %g s", board->peer.c_str(),
+                    board->options.ready_timeout_s);
+    }
+  } else {
+    result = request(board, ATTN_OP_STATUS, {}, 4, reply);
+  }
+  if (result != ATTN_OK) return result;
+  if (has_reset_count(board) && reply.size() <= ATTN_REPLY_STATUS_RESET_COUNT)
+    return fail(board, ATTN_ERROR_VERSION,
+                "the board reports VERSION %u.%u.%u but answers STATUS with %zu words, without RESET_COUNT in "
+                "word 5, which VERSION 1.4 added",
+                unsigned(board->version >> 16), unsigned(board->version >> 8 & 0xFF), unsigned(board->version & 0xFF),
+                reply.size());
+  return ATTN_OK;
+}
+
+// every call that talks to the board first learns whether the board was reset since the previous call
+attn_result check_resets(attn_board* board, bool wait_for_link) {
+  if (!has_reset_count(board) || board->board_reset) return ATTN_OK;
+  uint64_t events = board->cache_loss_events;
+  std::vector<uint32_t> reply;
+  attn_result result = status_exchange(board, reply, wait_for_link);
+  if (result != ATTN_OK) return result;
+  if (board->board_reset) return fail(board, ATTN_ERROR_LOAD, "%s", board->reset_text.c_str());
+  if (board->cache_loss_events != events)
+    return fail(board, ATTN_ERROR_CACHE_LOST, "%s", board->cache_lost_text.c_str());
+  return ATTN_OK;
+}
+
 // a board whose sequences fall outside what this handle has seen was reset under it
 bool sequences_plausible(attn_board* board, uint32_t acknowledged, uint32_t expected) {
   if (board->board_reset) return false;
@@ -175,6 +260,12 @@ attn_result attn_load_records(attn_board* board, uint32_t first_key, uint32_t co
                 (unsigned long long)(key_limit - 1));
   if (board->load_failure != ATTN_OK) return report_load_failure(board);
   begin_call(board);
+  attn_result checked = check_resets(board, true);
+  if (checked != ATTN_OK) return checked;
+  if (!board->reload_open) {
+    board->reload_open = true;
+    board->reload_losses = board->reset_count & ATTN_RESET_COUNT_KEY_CACHE_LOSSES_MASK;
+  }
 
   uint32_t key = first_key, remaining = count;
   const uint8_t* record = records;
@@ -216,6 +307,18 @@ attn_result attn_load_records(attn_board* board, uint32_t first_key, uint32_t co
 attn_result attn_load_flush(attn_board* board) {
   if (!board) return ATTN_ERROR_ARGUMENT;
   begin_call(board);
+  if (board->load_failure == ATTN_OK) {
+    attn_result checked = check_resets(board, true);
+    if (checked != ATTN_OK) return checked;
+  }
+  return flush_loads(board);
+}
+
+}
+
+namespace attn_host {
+
+attn_result flush_loads(attn_board* board) {
   while (!board->loads.empty() && board->load_failure == ATTN_OK) {
     attn_result result = wait_slice(board, now(board) + 0.01);
     if (result == ATTN_OK) result = service(board);
@@ -225,10 +328,16 @@ attn_result attn_load_flush(attn_board* board) {
   return ATTN_OK;
 }
 
+}
+
+extern "C" {
+
 attn_result attn_resume_loads(attn_board* board) {
   if (!board) return ATTN_ERROR_ARGUMENT;
   if (board->board_reset) return fail(board, ATTN_ERROR_LOAD, "%s", board->reset_text.c_str());
   begin_call(board);
+  attn_result checked = check_resets(board, true);
+  if (checked != ATTN_OK) return checked;
   board->load_failure = ATTN_OK;
   board->load_failure_text.clear();
   board->rounds_without_progress = 0;

@@ -1,5 +1,6 @@
 #include "board.h"
 
+#include <cstdio>
 #include <string>
 
 using namespace attn_host;
@@ -42,15 +43,9 @@ static void note_bank_write(attn_board* board, uint32_t address, uint32_t value)
   }
 }
 
-static attn_result read_status_packet(attn_board* board, std::vector<uint32_t>& reply) {
-  return request(board, ATTN_OP_STATUS, {}, 4, reply);
-}
+namespace attn_host {
 
-extern "C" {
-
-attn_result attn_read_register(attn_board* board, uint32_t address, uint32_t* value) {
-  if (!board || !value) return ATTN_ERROR_ARGUMENT;
-  begin_call(board);
+attn_result read_register(attn_board* board, uint32_t address, uint32_t* value) {
   if (address > 0xFFFF) return fail(board, ATTN_ERROR_ARGUMENT, "address 0x%X is wider than 16 bits", unsigned(address));
   std::vector<uint32_t> reply;
   attn_result result = request(board, ATTN_OP_REG_READ, {address}, 4, reply);
@@ -59,9 +54,7 @@ attn_result attn_read_register(attn_board* board, uint32_t address, uint32_t* va
   return register_status(board, "read of", address, reply[3]);
 }
 
-attn_result attn_write_register(attn_board* board, uint32_t address, uint32_t value) {
-  if (!board) return ATTN_ERROR_ARGUMENT;
-  begin_call(board);
+attn_result write_register(attn_board* board, uint32_t address, uint32_t value) {
   if (address > 0xFFFF) return fail(board, ATTN_ERROR_ARGUMENT, "address 0x%X is wider than 16 bits", unsigned(address));
   std::vector<uint32_t> reply;
   attn_result result = request(board, ATTN_OP_REG_WRITE, {address, value}, 4, reply);
@@ -83,13 +76,35 @@ attn_result attn_write_register(attn_board* board, uint32_t address, uint32_t va
   return result;
 }
 
+}
+
+extern "C" {
+
+attn_result attn_read_register(attn_board* board, uint32_t address, uint32_t* value) {
+  if (!board || !value) return ATTN_ERROR_ARGUMENT;
+  begin_call(board);
+  attn_result result = check_resets(board, false);
+  if (result != ATTN_OK) return result;
+  return read_register(board, address, value);
+}
+
+attn_result attn_write_register(attn_board* board, uint32_t address, uint32_t value) {
+  if (!board) return ATTN_ERROR_ARGUMENT;
+  begin_call(board);
+  attn_result result = check_resets(board, false);
+  if (result != ATTN_OK) return result;
+  return write_register(board, address, value);
+}
+
 attn_result attn_read_status(attn_board* board, attn_board_status* status) {
   if (!board || !status) return ATTN_ERROR_ARGUMENT;
   begin_call(board);
+  bool was_reset = board->board_reset;
+  uint64_t events = board->cache_loss_events;
   uint32_t value = 0;
-  attn_result result = attn_read_register(board, ATTN_REG_STATUS, &value);
+  attn_result result = read_register(board, ATTN_REG_STATUS, &value);
   std::vector<uint32_t> reply;
-  if (result == ATTN_OK) result = read_status_packet(board, reply);
+  if (result == ATTN_OK) result = status_exchange(board, reply, false);
   if (result != ATTN_OK) return result;
 
   *status = attn_board_status{};
@@ -106,6 +121,16 @@ attn_result attn_read_status(attn_board* board, attn_board_status* status) {
   status->load_expected = reply[2];
   status->steps_held[0] = int(reply[3] & 3);
   status->steps_held[1] = int(reply[3] >> 2 & 3);
+  if (has_reset_count(board)) {
+    status->reset_count_valid = 1;
+    status->key_cache_losses = reply[ATTN_REPLY_STATUS_RESET_COUNT] & ATTN_RESET_COUNT_KEY_CACHE_LOSSES_MASK;
+    status->core_resets = reply[ATTN_REPLY_STATUS_RESET_COUNT] >> ATTN_RESET_COUNT_CORE_RESETS_SHIFT;
+  }
+
+  // the status is filled either way, and the reset is reported at this call
+  if (board->board_reset && !was_reset) return fail(board, ATTN_ERROR_LOAD, "%s", board->reset_text.c_str());
+  if (board->cache_loss_events != events)
+    return fail(board, ATTN_ERROR_CACHE_LOST, "%s", board->cache_lost_text.c_str());
   return ATTN_OK;
 }
 
@@ -125,7 +150,7 @@ attn_result attn_wait_ready(attn_board* board) {
     if (result == ATTN_OK) {
       answered = true;
       value = read;
-      if ((value & ready) == ready) return ATTN_OK;
+      if ((value & ready) == ready) return check_resets(board, false);
     } else if (result != ATTN_ERROR_TIMEOUT) {
       return result;
     }
@@ -167,14 +192,16 @@ attn_result attn_write_bank(attn_board* board, int bank, const attn_bank_config*
   if (config->score_shift < 0 || config->score_shift > 63)
     return fail(board, ATTN_ERROR_ARGUMENT, "score shift %d is outside 0 to 63", config->score_shift);
 
+  begin_call(board);
+  attn_result result = check_resets(board, false);
   uint32_t base = ATTN_BANK_BASE(bank);
-  attn_result result = attn_write_register(board, base + ATTN_BANK_PAIRING, uint32_t(config->pairing));
-  if (result == ATTN_OK) result = attn_write_register(board, base + ATTN_BANK_KEY_FRACTION, uint32_t(config->key_fraction));
+  if (result == ATTN_OK) result = write_register(board, base + ATTN_BANK_PAIRING, uint32_t(config->pairing));
+  if (result == ATTN_OK) result = write_register(board, base + ATTN_BANK_KEY_FRACTION, uint32_t(config->key_fraction));
   if (result == ATTN_OK)
-    result = attn_write_register(board, base + ATTN_BANK_SCORE_MULTIPLIER, uint32_t(config->score_multiplier) & 0x3FFFF);
-  if (result == ATTN_OK) result = attn_write_register(board, base + ATTN_BANK_SCORE_SHIFT, uint32_t(config->score_shift));
+    result = write_register(board, base + ATTN_BANK_SCORE_MULTIPLIER, uint32_t(config->score_multiplier) & 0x3FFFF);
+  if (result == ATTN_OK) result = write_register(board, base + ATTN_BANK_SCORE_SHIFT, uint32_t(config->score_shift));
   for (int i = 0; i < ATTN_FREQUENCIES && result == ATTN_OK; ++i)
-    result = attn_write_register(board, base + ATTN_BANK_PHASE_INCREMENT(i), config->phase_increments[i]);
+    result = write_register(board, base + ATTN_BANK_PHASE_INCREMENT(i), config->phase_increments[i]);
   return result;
 }
 
@@ -183,13 +210,15 @@ attn_result attn_read_bank(attn_board* board, int bank, attn_bank_config* config
   if (bank < 0 || bank > 1) return fail(board, ATTN_ERROR_ARGUMENT, "bank %d is not 0 or 1", bank);
   uint32_t base = ATTN_BANK_BASE(bank);
   uint32_t pairing = 0, fraction = 0, multiplier = 0, shift = 0;
-  attn_result result = attn_read_register(board, base + ATTN_BANK_PAIRING, &pairing);
-  if (result == ATTN_OK) result = attn_read_register(board, base + ATTN_BANK_KEY_FRACTION, &fraction);
-  if (result == ATTN_OK) result = attn_read_register(board, base + ATTN_BANK_SCORE_MULTIPLIER, &multiplier);
-  if (result == ATTN_OK) result = attn_read_register(board, base + ATTN_BANK_SCORE_SHIFT, &shift);
+  begin_call(board);
+  attn_result result = check_resets(board, false);
+  if (result == ATTN_OK) result = read_register(board, base + ATTN_BANK_PAIRING, &pairing);
+  if (result == ATTN_OK) result = read_register(board, base + ATTN_BANK_KEY_FRACTION, &fraction);
+  if (result == ATTN_OK) result = read_register(board, base + ATTN_BANK_SCORE_MULTIPLIER, &multiplier);
+  if (result == ATTN_OK) result = read_register(board, base + ATTN_BANK_SCORE_SHIFT, &shift);
   attn_bank_config read{};
   for (int i = 0; i < ATTN_FREQUENCIES && result == ATTN_OK; ++i)
-    result = attn_read_register(board, base + ATTN_BANK_PHASE_INCREMENT(i), &read.phase_increments[i]);
+    result = read_register(board, base + ATTN_BANK_PHASE_INCREMENT(i), &read.phase_increments[i]);
   if (result != ATTN_OK) return result;
 
   read.pairing = int(pairing & 1);
@@ -204,25 +233,51 @@ attn_result attn_read_bank(attn_board* board, int bank, attn_bank_config* config
 attn_result attn_declare_cache_valid(attn_board* board) {
   if (!board) return ATTN_ERROR_ARGUMENT;
   if (board->board_reset) return fail(board, ATTN_ERROR_LOAD, "%s", board->reset_text.c_str());
-  attn_result result = attn_load_flush(board);
+  begin_call(board);
+  attn_result result = check_resets(board, true);
+  if (result != ATTN_OK) return result;
+  uint32_t losses = board->reload_open ? board->reload_losses : board->reset_count & ATTN_RESET_COUNT_KEY_CACHE_LOSSES_MASK;
+  uint64_t events = board->cache_loss_events;
+
+  result = flush_loads(board);
   uint32_t control = 0;
-  if (result == ATTN_OK) result = attn_read_register(board, ATTN_REG_CONTROL, &control);
+  if (result == ATTN_OK) result = read_register(board, ATTN_REG_CONTROL, &control);
 
   // CONTROL holds the engine enables beside the pulse bits, so they are written back as read
   uint32_t enables = ATTN_CONTROL_ENGINE_0_ENABLE | ATTN_CONTROL_ENGINE_1_ENABLE;
   if (result == ATTN_OK)
-    result = attn_write_register(board, ATTN_REG_CONTROL, (control & enables) | ATTN_CONTROL_KEY_CACHE_VALID);
+    result = write_register(board, ATTN_REG_CONTROL, (control & enables) | ATTN_CONTROL_KEY_CACHE_VALID);
 
   // A board reset between the flush and the write, or a resend of a write whose reply was lost,
   // declares a board that has lost its cache. The STATUS reply after the write still carries the
-  // sequences the handle saw only if no reset came first, so a reset is reported here instead.
+  // sequences the handle saw and the key cache losses of the reload's start only if nothing was
+  // reset first, so a reset is reported here instead.
   std::vector<uint32_t> reply;
-  if (result == ATTN_OK) result = read_status_packet(board, reply);
+  if (result == ATTN_OK) result = status_exchange(board, reply, false);
   if (result == ATTN_OK && board->board_reset) {
     board->cache_declared = false;
     return fail(board, ATTN_ERROR_LOAD, "%s", board->reset_text.c_str());
   }
-  return result;
+  if (result == ATTN_OK && has_reset_count(board)) {
+    uint32_t after = reply[ATTN_REPLY_STATUS_RESET_COUNT] & ATTN_RESET_COUNT_KEY_CACHE_LOSSES_MASK;
+    if (board->cache_loss_events == events && after != losses) {
+      char text[240];
+      std::snprintf(text, sizeof text,
+                    "key cache lost during the reload: RESET_COUNT counted %u key cache losses when the reload "
+                    "began and %u after the declaration",
+                    unsigned(losses), unsigned(after));
+      detect_cache_loss(board, text);
+    }
+    if (board->cache_loss_events != events) {
+      board->cache_declared = false;
+      return fail(board, ATTN_ERROR_CACHE_LOST, "%s", board->cache_lost_text.c_str());
+    }
+  }
+  if (result != ATTN_OK) return result;
+  board->cache_lost = false;
+  board->cache_lost_text.clear();
+  board->reload_open = false;
+  return ATTN_OK;
 }
 
 }

@@ -99,7 +99,9 @@ void dispatch_step_result(attn_board* board, const std::vector<uint32_t>& words)
   result.corrected = words[28];
   for (uint32_t index = 0; index < 8 * result.window_count; ++index)
     result.window_scores[index] = int32_t(words[29 + index]);
-  result.error = result.status & rejected_bits ? ATTN_ERROR_STEP_REJECTED : ATTN_OK;
+  result.error = result.status & rejected_bits ? ATTN_ERROR_STEP_REJECTED
+                 : result.status & ATTN_STEP_CACHE_LOST ? ATTN_ERROR_CACHE_LOST
+                                                   : ATTN_OK;
   int bank = step.bank;
   board->completed.push_back(result);
   board->steps.erase(entry);
@@ -112,7 +114,7 @@ void dispatch_step_result(attn_board* board, const std::vector<uint32_t>& words)
                   "all 32 of its phase increments",
                   (unsigned long long)result.step_id, bank);
     detect_board_reset(board, text);
-  } else if ((result.status & ATTN_STEP_CACHE_NOT_LOADED) && board->cache_declared) {
+  } else if ((result.status & ATTN_STEP_CACHE_NOT_LOADED) && board->cache_declared && !has_reset_count(board)) {
     std::snprintf(text, sizeof text,
                   "board reset detected: step %llu was rejected with the key cache not valid, although this handle "
                   "declared it valid",
@@ -226,6 +228,9 @@ attn_result attn_submit_step(attn_board* board, const attn_step* step, uint64_t*
   if (board->board_reset) return fail(board, ATTN_ERROR_LOAD, "%s", board->reset_text.c_str());
 
   begin_call(board);
+  attn_result checked = check_resets(board, true);
+  if (checked != ATTN_OK) return checked;
+  if (board->cache_lost) return fail(board, ATTN_ERROR_CACHE_LOST, "%s", board->cache_lost_text.c_str());
   while (on_board(board, step->engine) >= 2) {
     attn_result result = wait_slice(board, now(board) + 0.01);
     if (result == ATTN_OK) result = service(board);
@@ -268,6 +273,10 @@ attn_result attn_next_result(attn_board* board, attn_step_result* result) {
     return fail(board, ATTN_ERROR_ARGUMENT, "no step is outstanding");
 
   begin_call(board);
+  if (board->completed.empty()) {
+    attn_result checked = check_resets(board, true);
+    if (checked != ATTN_OK) return checked;
+  }
   double deadline = now(board) + board->options.step_timeout_s;
   while (board->completed.empty()) {
     if (now(board) >= deadline)
@@ -288,6 +297,12 @@ attn_result attn_next_result(attn_board* board, attn_step_result* result) {
     case ATTN_ERROR_TIMEOUT:
       return fail(board, ATTN_ERROR_TIMEOUT, "step %llu gave no result after %d time-outs",
                   (unsigned long long)result->step_id, board->options.retries + 1);
+    case ATTN_ERROR_CACHE_LOST:
+      return fail(board, ATTN_ERROR_CACHE_LOST,
+                  "step %llu read a page while the key cache was lost (status 0x%03X), so its maxima, sums and "
+                  "window are not valid; load every page that the steps read again, call "
+                  "attn_declare_cache_valid and submit the step again",
+                  (unsigned long long)result->step_id, unsigned(result->status));
     case ATTN_ERROR_LOAD:
       return fail(board, ATTN_ERROR_LOAD, "step %llu abandoned: %s", (unsigned long long)result->step_id,
                   board->reset_text.empty() ? "board reset detected" : board->reset_text.c_str());

@@ -22,9 +22,13 @@ static const char* const usage_text =
     "  wait-ready\n"
     "  load KEYFILE\n"
     "  run WORKFILE [--keys KEYFILE] --results OUT.csv [--trace-arm]\n"
-    "  compare WORKFILE KEYFILE RESULTS.csv\n"
+    "  compare WORKFILE KEYFILE RESULTS.csv [--each-step]\n"
     "  generate --seed S --context N --steps M [--masked] [--origin P] --keys OUT.keys --work OUT.work\n"
     "  numerics-rule --key-scale-max X --query-max Y\n"
+    "  stats [--clear]\n"
+    "  import --key-array K.npy --query-array Q.npy --positions P.npy --pairing interleaved|split-half\n"
+    "         (--rope-base B | --inverse-frequencies F.npy) [--key-heads A,B] [--grouping contiguous|strided]\n"
+    "         [--origin O] --keys OUT.keys --work OUT.work\n"
     "  trace ...\n"
     "ATTN_BOARD and ATTN_SIM_CLOCK stand in for --board and --sim-clock.\n";
 
@@ -87,6 +91,11 @@ static int command_status(ToolContext& context) {
   std::printf("load_acknowledged %u\n", unsigned(status.load_acknowledged));
   std::printf("load_expected %u\n", unsigned(status.load_expected));
   std::printf("steps_held engine 0 %d engine 1 %d\n", status.steps_held[0], status.steps_held[1]);
+  if (status.reset_count_valid)
+    std::printf("reset_count key_cache_losses %u core_resets %u\n", unsigned(status.key_cache_losses),
+                unsigned(status.core_resets));
+  else
+    std::printf("reset_count none (VERSION below 1.4)\n");
   return 0;
 }
 
@@ -141,6 +150,7 @@ int main(int argc, char** argv) {
   if (command == "generate") return command_generate(rest_count, rest);
   if (command == "compare") return command_compare(rest_count, rest);
   if (command == "numerics-rule") return command_numerics_rule(rest_count, rest);
+  if (command == "import") return command_import(rest_count, rest);
   if (command == "help" || command == "--help") {
     std::fputs(usage_text, stdout);
     return 0;
@@ -150,7 +160,7 @@ int main(int argc, char** argv) {
   if (command == "trace")
     needs_board = trace_command_needs_board(argc - index, argv + index) != 0;
   else if (command != "status" && command != "read" && command != "write" && command != "version" &&
-           command != "wait-ready" && command != "load" && command != "run")
+           command != "wait-ready" && command != "load" && command != "run" && command != "stats")
     return usage_error(("unknown command " + command).c_str());
   if ((command == "status" || command == "version" || command == "wait-ready") && rest_count != 0)
     return usage_error((command + " takes no arguments").c_str());
@@ -191,6 +201,12 @@ int main(int argc, char** argv) {
       sim_clock_close(clock);
       return 1;
     }
+    uint32_t version = attn_opened_version(context.board);
+    if ((version >> 8 & 0xFF) < 4)
+      std::fprintf(stderr,
+                   "attnctl: warning: VERSION %u.%u.%u has no RESET_COUNT, so a key cache loss during a reload "
+                   "and a reset between calls go unnoticed\n",
+                   unsigned(version >> 16), unsigned(version >> 8 & 0xFF), unsigned(version & 0xFF));
   }
 
   int status = 0;
@@ -224,6 +240,8 @@ int main(int argc, char** argv) {
     status = command_load(context, rest_count, rest);
   } else if (command == "run") {
     status = command_run(context, rest_count, rest);
+  } else if (command == "stats") {
+    status = command_stats(context, rest_count, rest);
   } else {
     status = trace_command(context.board, argc - index, argv + index);
   }

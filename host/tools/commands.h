@@ -19,7 +19,12 @@ int command_load(ToolContext& context, int argc, char** argv);
 int command_run(ToolContext& context, int argc, char** argv);
 int command_compare(int argc, char** argv);
 int command_generate(int argc, char** argv);
+int command_import(int argc, char** argv);
 int command_numerics_rule(int argc, char** argv);
+int command_stats(ToolContext& context, int argc, char** argv);
+
+// one snapshot and its derived figures, one line each
+void print_counters(const attn_counters& counters);
 
 // prints the numerics warnings that the library has kept
 void print_numerics_warnings(attn_board* board);

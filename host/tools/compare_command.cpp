@@ -38,7 +38,8 @@ attn::Bank model_bank(const attn_bank_config& config) {
 }
 
 int command_compare(int argc, char** argv) {
-  if (argc != 3) return usage_error("compare takes WORKFILE KEYFILE RESULTS.csv");
+  bool each_step = argc == 4 && std::string(argv[3]) == "--each-step";
+  if (argc != 3 && !each_step) return usage_error("compare takes WORKFILE KEYFILE RESULTS.csv [--each-step]");
   WorkFile work;
   KeyFile key_file;
   std::vector<ResultLine> lines;
@@ -155,7 +156,15 @@ int command_compare(int argc, char** argv) {
       bounds.maximum_error = bounds.score_error;
       bounds.sum_error = std::exp2(2 * bounds.score_error) - 1;
     }
-    if (!attn::within_bounds(statistics, bounds)) {
+    bool within = attn::within_bounds(statistics, bounds);
+    if (each_step)
+      std::printf("step %zu engine %u keys %d visible %d: angle %.3e magnitude %.3e score %.3e maximum %.3e sum %.3e "
+                  "saturated %ld, %s the bounds (score %.1e maximum %.1e sum %.2e)\n",
+                  index, unsigned(step.engine), statistics.key_count, visible, statistics.angle_error,
+                  statistics.magnitude_error, statistics.score_error, statistics.maximum_error, statistics.sum_error,
+                  statistics.saturated_key_elements, within ? "within" : "OUTSIDE", bounds.score_error,
+                  bounds.maximum_error, bounds.sum_error);
+    if (!within) {
       ++outside_bounds;
       if (++differences.count <= differences_shown)
         std::printf("step %zu: outside the bounds with %d visible keys: angle %.3e score %.3e maximum %.3e sum %.3e "

@@ -212,7 +212,7 @@ int command_run(ToolContext& context, int argc, char** argv) {
       retry_queue.push_back(index);
       continue;
     }
-    if (status == ATTN_ERROR_STEP_REJECTED) {
+    if (status == ATTN_ERROR_STEP_REJECTED || status == ATTN_ERROR_CACHE_LOST) {
       std::fprintf(stderr, "attnctl: step %zu: %s\n", index, attn_last_error(context.board));
       ++failures;
     } else if (status != ATTN_OK) {
@@ -226,7 +226,7 @@ int command_run(ToolContext& context, int argc, char** argv) {
                    result.status & ATTN_STEP_UNCORRECTABLE ? "uncorrectable key error" : "load conflict");
       ++flagged;
     }
-    if (result.status & ATTN_STEP_SCORED) keys_scored += result.key_count;
+    if (status == ATTN_OK && (result.status & ATTN_STEP_SCORED)) keys_scored += result.key_count;
     results.emplace_back(uint64_t(index), result);
   }
   double seconds = attnctl_clock(context) - start;

@@ -20,7 +20,8 @@ static const function functions[] = {
     (function)attn_trace_group,      (function)attn_trace_field_value, (function)attn_trace_decode,
     (function)attn_trace_decode_file, (function)attn_trace_free,     (function)attn_trace_write_csv,
     (function)attn_trace_write_vcd,  (function)attn_declare_cache_valid, (function)attn_numerics_rule,
-    (function)attn_numerics_check,   (function)attn_next_numerics_warning,
+    (function)attn_numerics_check,   (function)attn_next_numerics_warning, (function)attn_opened_version,
+    (function)attn_read_counters,    (function)attn_derive_figures, (function)attn_cycle_class_name,
 };
 
 int main(void) {

@@ -221,6 +221,22 @@ struct Driver {
       fflush(stdout);
       return;
     }
+    if (action == "time") {
+      printf("time %.3f us\n", simulated_seconds(nullptr) * 1e6);
+      fflush(stdout);
+      return;
+    }
+
+    // the test arms its own hook on the traffic, then answers on stdin
+    if (action == "arm") {
+      std::string name;
+      words >> name;
+      printf("arm %s\n", name.c_str());
+      fflush(stdout);
+      char answer[64];
+      if (!fgets(answer, sizeof answer, stdin)) fail("no answer to arm " + name);
+      return;
+    }
     if (action == "sleep") {
       double microseconds = 0;
       words >> microseconds;
@@ -367,7 +383,9 @@ struct Driver {
         continue;
       }
       auto found = step_index.find(result.step_id);
-      std::string name = found == step_index.end() ? "unknown" : std::to_string(found->second);
+      std::string name = result.step_id == 0          ? "none"
+                         : found == step_index.end() ? "unknown"
+                                                     : std::to_string(found->second);
       char text[64];
       snprintf(text, sizeof text, "status 0x%x", result.status);
       outcome("result " + name, error, text);

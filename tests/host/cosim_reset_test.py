@@ -3,6 +3,7 @@
 import argparse
 import os
 import re
+import socket
 import struct
 import subprocess
 import sys
@@ -18,6 +19,46 @@ check = cosim.check
 OUTCOME = re.compile(r"^(?P<action>.+?) \[(?P<result>[^\]]+)\] ?(?P<detail>.*?)(?: -- (?P<error>.*))?$")
 STEP_TIMEOUT_CYCLES = 20000
 RESET_DETECTED = "board reset detected"
+RESET_COUNT = 0x002C
+
+
+class FreeBridge(cosim.Bridge):
+    """The testbench on a pair of ports that it takes free from the kernel and names in its READY line."""
+
+    def __init__(self, binary, log_path, wall_s, extra=()):
+        self.port = None
+        self.lines = []
+        self.ready = threading.Event()
+        self.log = open(log_path, "w")
+        command = [binary, "+test=bridge", "+bridge_port=0", f"+bridge_wall_s={int(wall_s)}"] + list(extra)
+        self.start = time.time()
+        self.process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        self.reader = threading.Thread(target=self.pump, daemon=True)
+        self.reader.start()
+        if not self.ready.wait(min(wall_s, 600)):
+            self.kill()
+            raise cosim.Failure("no BRIDGE READY: " + (self.lines[-1] if self.lines else "no output"))
+        self.control_socket = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
+        self.control_socket.connect(("127.0.0.1", self.port + 1))
+        print(f"  bridge ready on {self.port} after {time.time() - self.start:.1f} s", flush=True)
+
+    def pump(self):
+        for line in self.process.stdout:
+            self.log.write(line)
+            self.log.flush()
+            self.lines.append(line.rstrip("\n"))
+            match = re.match(r"BRIDGE READY (\d+)$", line.strip())
+            if match and not self.ready.is_set():
+                self.port = int(match.group(1))
+                self.ready.set()
+
+
+class FreeProxy(cosim.Proxy):
+    """The proxy on a free port unless one is given."""
+
+    def __init__(self, port, bridge):
+        super().__init__(port or 0, bridge)
+        self.port = self.host_side.getsockname()[1]
 
 
 class Script:
@@ -35,21 +76,38 @@ class Script:
 
 
 class Run:
-    """One script of the driver and its printed outcomes, each with the script line it follows."""
+    """One script of the driver and its printed outcomes, each with the script line it follows. An
+    `arm NAME` line of the script calls arms[NAME] before the driver goes on."""
 
-    def __init__(self, options, name, script, port, clock):
+    def __init__(self, options, name, script, port, clock, arms=None):
         self.name = name
         self.marks = script.marks
         path = os.path.join(options.work, f"{name}.script")
         open(path, "w").write("\n".join(script.lines) + "\n")
         started = time.time()
-        run = subprocess.run([options.driver, str(port), str(clock), path], capture_output=True, text=True,
-                             timeout=600)
-        self.output = run.stdout.splitlines()
-        open(os.path.join(options.work, f"{name}.log"), "w").write(run.stdout + run.stderr)
-        check(run.returncode == 0 and "end of script" in self.output,
-              f"{name}: the driver ran its script ({time.time() - started:.0f} s wall, exit {run.returncode}"
-              f"{', ' + run.stderr.strip()[-200:] if run.stderr.strip() else ''})")
+        errors = open(os.path.join(options.work, f"{name}.stderr"), "w+")
+        driver = subprocess.Popen([options.driver, str(port), str(clock), path], stdin=subprocess.PIPE,
+                                  stdout=subprocess.PIPE, stderr=errors, text=True)
+        timer = threading.Timer(600, driver.kill)
+        timer.start()
+        self.output = []
+        for line in driver.stdout:
+            self.output.append(line.rstrip("\n"))
+            if line.startswith("arm "):
+                arm = (arms or {}).get(line.split()[1])
+                if arm:
+                    arm()
+                driver.stdin.write("armed\n")
+                driver.stdin.flush()
+        driver.wait()
+        timer.cancel()
+        errors.seek(0)
+        stderr = errors.read()
+        errors.close()
+        open(os.path.join(options.work, f"{name}.log"), "w").write("\n".join(self.output) + "\n" + stderr)
+        check(driver.returncode == 0 and "end of script" in self.output,
+              f"{name}: the driver ran its script ({time.time() - started:.0f} s wall, exit {driver.returncode}"
+              f"{', ' + stderr.strip()[-200:] if stderr.strip() else ''})")
         self.outcomes = []
         script_line = -1
         for line in self.output:
@@ -71,7 +129,10 @@ class Run:
         return found[0] if found else {"action": "", "result": "none", "detail": "", "error": "", "text": "no outcome"}
 
     def results(self, mark):
-        return [o for o in self.at(mark) if o["action"].startswith("result ")]
+        """The results of the mark's line. A result without a step that carries the detection, which a
+        handle may give when it notices a reset at the call, is left out."""
+        found = [o for o in self.at(mark) if o["action"].startswith("result ")]
+        return [o for o in found if o["action"] != "result none" or not detected(o)]
 
 
 def generate(options, name, seed, context, steps, masked=True):
@@ -140,17 +201,21 @@ def recover(options, script, name, whole_cache, context=0):
     if options.plant != "no-bank-rewrite":
         script.add("banks", mark=f"{name} banks")
     if whole_cache:
-        script.add(f"load 0 0 {context}", f"load 1 0 {context}", "flush")
+        if options.plant != "no-reload":
+            script.add(f"load 0 0 {context}", f"load 1 0 {context}", "flush")
         script.add("declare", mark=f"{name} declare")
     else:
         script.add("resend_unacknowledged", mark=f"{name} resend")
         script.add("flush", mark=f"{name} flush")
 
 
-def check_recovery(run, name, resent=None):
+def check_recovery(run, name, resent=None, sequence_one=True):
     opened = run.first(f"{name} open")
-    check(opened["result"] == "ok" and "load_expected 1" in opened["detail"],
-          f"{name}: a new handle opens and reads LOAD_EXPECTED 1 ({opened['text']})")
+    if sequence_one:
+        check(opened["result"] == "ok" and "load_expected 1" in opened["detail"],
+              f"{name}: a new handle opens and reads LOAD_EXPECTED 1 ({opened['text']})")
+    else:
+        check(opened["result"] == "ok", f"{name}: a new handle opens ({opened['text']})")
     if resent is not None:
         resend = run.first(f"{name} resend")
         count = re.match(r"(\d+) loads after (\d+)", resend["detail"])
@@ -232,7 +297,7 @@ def test_core(options, bridge):
 def test_sdram(options, bridge):
     work = options.work
     keys, workload = generate(options, "sdram", 42, 512, 8)
-    proxy = cosim.Proxy(options.proxy_port, bridge)
+    proxy = FreeProxy(options.proxy_port, bridge)
     try:
         sent = {"loads": 0}
 
@@ -293,7 +358,8 @@ def test_board(options, bridge):
     script = Script()
     bring_up(script, workload, keys, 512)
     steps(script, [0, 1, 2, 3], "before", f"{work}/board_before.csv")
-    script.add("control board_reset 2", "sleep 5", "step 4")
+    script.add("control board_reset 2", "sleep 5")
+    script.add("step 4", mark="old submit")
     script.add("collect", mark="old step")
     script.add("load 0 0 32", mark="old load")
     script.add("status", mark="old status")
@@ -315,11 +381,10 @@ def test_board(options, bridge):
     check_results(run, "before", [0, 1, 2, 3], "before the board reset")
     compare(options, workload, keys, f"{work}/board_before.csv", [0, 1, 2, 3], "before the board reset")
 
-    # the old handle: its next step is rejected with bit 7, which a bank set on the handle turns into a
-    # detected reset
-    first = run.results("old step")
-    check(len(first) == 1 and first[0]["result"] == "step rejected" and first[0]["detail"] == "status 0x80",
-          f"board reset: the old handle's next step is rejected with bit 7 ({first[0]['text'][:120] if first else 'none'})")
+    # the old handle notices the reset at its next call, the step, and sends nothing
+    submitted = run.first("old submit")
+    check(detected(submitted) and not run.results("old step"),
+          f"board reset: the old handle refuses its next step at the call ({submitted['text'][:140]})")
     check(reset_failure(run.first("old load")), f"board reset: the old handle names the reset and sends no load "
           f"({run.first('old load')['text'][:140]})")
     status = run.first("old status")
@@ -346,6 +411,253 @@ def test_board(options, bridge):
           f"board reset: attn_declare_cache_valid clears STATUS[7] ({declared['text']}; {status['text']})")
     check_results(run, "after", [4, 5, 6, 7], "after the board reset")
     compare(options, workload, keys, f"{work}/board_after.csv", [4, 5, 6, 7], "after the board reset")
+
+
+def detected(outcome):
+    """A call refused because the handle saw a reset or a lost key cache."""
+    return outcome["result"] in ("load failed", "key cache lost") and \
+        bool(re.search(r"reset detected|key cache lost", outcome["error"] or ""))
+
+
+def elapsed_us(run, start, end):
+    """Simulated time between the `time` lines of the script named start and end."""
+    times, script_line = {}, -1
+    for line in run.output:
+        if line.startswith("> "):
+            script_line += 1
+        elif match := re.fullmatch(r"time ([0-9.]+) us", line):
+            times[script_line] = float(match.group(1))
+    if run.marks.get(start) not in times or run.marks.get(end) not in times:
+        return None
+    return round(times[run.marks[end]] - times[run.marks[start]], 1)
+
+
+def counts(run, mark):
+    """RESET_COUNT read at the mark as (key cache losses, core resets), or None."""
+    outcome = run.first(mark)
+    match = re.search(r"0x([0-9a-f]{8})$", outcome["detail"] or "")
+    if outcome["result"] != "ok" or not match:
+        return None
+    value = int(match.group(1), 16)
+    return value & 0xFFFF, value >> 16
+
+
+def check_counts(run, before, after, losses, cores, what):
+    first, second = counts(run, before), counts(run, after)
+    moved = None if first is None or second is None else ((second[0] - first[0]) % 65536,
+                                                           (second[1] - first[1]) % 65536)
+    check(moved == (losses, cores), f"RESET_COUNT across {what}: key cache losses +{losses}, core resets +{cores} "
+          f"({run.first(before)['text']}; {run.first(after)['text']})")
+
+
+def test_board_cut(options, bridge):
+    """A board reset in the middle of a load and in the middle of steps."""
+    work = options.work
+    keys, workload = generate(options, "board_cut", 48, 512, 8)
+    script = Script()
+    script.add("open", "ready 1000", f"work {workload}", "banks", f"write 0x0020 {STEP_TIMEOUT_CYCLES}",
+               f"keys {keys}", "load 1 0 512", "flush", "declare")
+    script.add("load 0 0 512 after 6 board_reset 2", mark="mid-load")
+    script.add("flush", mark="mid-load flush call")
+    script.add("status", mark="mid-load status")
+    script.add("step 0", mark="mid-load step")
+    recover(options, script, "mid-load", True, 512)
+    steps(script, [0, 1, 2, 3], "mid-load steps", f"{work}/board_cut_load.csv")
+    script.add("step 4", "step 5", "step 6", "step 7", "sleep 20")
+    script.add("time", mark="time reset")
+    script.add("control board_reset 2")
+    script.add("collect", mark="mid-step collect")
+    script.add("time", mark="time noticed")
+    recover(options, script, "mid-step", True, 512)
+    steps(script, [4, 5, 6, 7], "mid-step steps", f"{work}/board_cut_step.csv")
+    run = Run(options, "board_cut", script, options.port, options.port + 1)
+
+    # mid-load: the pages of head 1 were acknowledged before the reset, so LOAD_EXPECTED 1 is out of the
+    # handle's range and every later load and step is refused with the detection
+    failures = run.at("mid-load") + run.at("mid-load flush call")
+    check(any(detected(o) for o in failures) and detected(run.first("mid-load flush call")),
+          f"board reset in mid-load: the loads fail with the detection and the flush returns it "
+          f"({'; '.join(o['text'][:110] for o in failures)})")
+    status = run.first("mid-load status")
+    check(status["result"] == "ok" and "key_cache_valid 0" in status["detail"],
+          f"board reset in mid-load: the old handle still reads STATUS, key cache not valid ({status['text']})")
+    check(detected(run.first("mid-load step")),
+          f"board reset in mid-load: the old handle refuses a step ({run.first('mid-load step')['text'][:120]})")
+    check_recovery(run, "mid-load")
+    declared = run.first("mid-load declare")
+    check(declared["result"] == "ok", f"board reset in mid-load: the whole cache reloaded and declared "
+          f"({declared['text'][:120]})")
+    check_results(run, "mid-load steps", [0, 1, 2, 3], "board reset in mid-load")
+    compare(options, workload, keys, f"{work}/board_cut_load.csv", [0, 1, 2, 3], "board reset in mid-load, later steps")
+
+    # mid-step: the held steps are lost with the board's queues, and each comes back refused with the
+    # detection, or, sent again, rejected with bit 7 or 8. Waiting for results sends nothing before a
+    # step deadline, so the time to the detection is only printed
+    results = run.results("mid-step collect")
+    rejected = [o for o in results if o["result"] == "step rejected" and
+                int(o["detail"].split()[1], 16) & ~0x180 == 0]
+    check(len(results) == 4 and len(rejected) <= 1 and all(detected(o) for o in results if o not in rejected),
+          f"board reset in mid-step: the four held steps fail with the detection, or one with bit 7 or 8 "
+          f"({'; '.join(o['text'][:90] for o in results)})")
+    print(f"  board reset in mid-step: the held steps came back {elapsed_us(run, 'time reset', 'time noticed')} us "
+          "after the reset")
+    check_recovery(run, "mid-step")
+    check_results(run, "mid-step steps", [4, 5, 6, 7], "board reset in mid-step")
+    compare(options, workload, keys, f"{work}/board_cut_step.csv", [4, 5, 6, 7], "board reset in mid-step, later steps")
+
+
+def test_domains(options, bridge):
+    """Receive, transmit and usb resets in the middle of loads and steps: the library resumes by itself,
+    as after a lost receive clock, and the caller sees nothing."""
+    work = options.work
+    keys, workload = generate(options, "domains", 49, 512, 12)
+    script = Script()
+    script.add("open", "ready 1000", f"work {workload}", "banks", f"write 0x0020 {STEP_TIMEOUT_CYCLES}",
+               f"keys {keys}")
+    script.add("load 0 0 512 after 5 soft_reset rx", mark="rx load")
+    script.add("load 1 0 512 after 5 soft_reset tx", mark="tx load")
+    script.add("flush", mark="tx flush")
+    script.add("load 0 0 512 after 5 soft_reset usb", mark="usb load")
+    script.add("flush", mark="usb flush")
+    script.add("status", mark="loaded status")
+    script.add("declare", mark="declare")
+    for domain, first in (("rx", 0), ("tx", 4), ("usb", 8)):
+        script.add(*[f"step {i}" for i in range(first, first + 4)], "sleep 20", f"control soft_reset {domain}")
+        script.add("collect", mark=f"{domain} steps")
+        script.add(f"csv {work}/domains_{domain}.csv")
+    script.add("status", mark="end status")
+    run = Run(options, "domains", script, options.port, options.port + 1)
+
+    for domain in ("rx", "tx", "usb"):
+        load = run.first(f"{domain} load")
+        check(load["result"] == "ok", f"{domain} reset in mid-load: the loads succeed ({load['text'][:120]})")
+    flushed = [run.first("tx flush"), run.first("usb flush")]
+    check(all(o["result"] == "ok" for o in flushed), f"the flushes succeed ({'; '.join(o['text'] for o in flushed)})")
+    status = run.first("loaded status")
+    check(status["result"] == "ok" and re.search(r"acknowledged 48 expected 49 ", status["detail"]) and
+          "key_cache_valid 0" in status["detail"],
+          f"every load acknowledged once across the resets, the key cache flag untouched ({status['text']})")
+    check(run.first("declare")["result"] == "ok", f"declared ({run.first('declare')['text'][:120]})")
+    for domain, first in (("rx", 0), ("tx", 4), ("usb", 8)):
+        indices = list(range(first, first + 4))
+        check_results(run, f"{domain} steps", indices, f"{domain} reset in mid-step")
+        compare(options, workload, keys, f"{work}/domains_{domain}.csv", indices, f"{domain} reset in mid-step")
+    status = run.first("end status")
+    check(status["result"] == "ok" and "key_cache_valid 1" in status["detail"],
+          f"no reset of these domains touches the key cache flag ({status['text']})")
+
+    # the testbench's notes come out at the finish
+    def written(bridge):
+        for domain, bit in (("rx", 10), ("tx", 11), ("usb", 12)):
+            found = [line for line in bridge.lines if re.search(rf"bridge: soft reset of the {domain} domain, CONTROL "
+                                                                rf"write 0x{(1 << bit) | 3:08x} queued", line)]
+            check(len(found) == 2, f"{domain} reset: the bridge wrote CONTROL through the PHY twice ({len(found)})")
+    return written
+
+
+def test_keycache(options, bridge):
+    """A PLL B lock loss during a reload (review row D17), a board reset inside the declaration of a handle
+    that has acknowledged nothing since sequence 1 (D18), and a board reset under a handle with no loads
+    and no steps, each against the key cache and core reset counts of RESET_COUNT."""
+    work = options.work
+    keys, workload = generate(options, "keycache", 47, 512, 8)
+    proxy = FreeProxy(options.proxy_port, bridge)
+    try:
+        def control_read(words):
+            return len(words) == 2 and words[0] & 0xFF == 0x02 and words[1] == 0x0008
+
+        def arm_declaration():
+            control_read.command = "board_reset 2"
+            with proxy.lock:
+                proxy.trigger = control_read
+
+        script = Script()
+        bring_up(script, workload, keys, 512)
+        script.add(f"read {RESET_COUNT:#06x}", mark="count power-up")
+        steps(script, [0, 1], "before", f"{work}/keycache_before.csv")
+
+        # the reload after a board reset meets a PLL B lock loss before its declaration
+        script.add("control board_reset 2", "sleep 5")
+        script.add("open", mark="reload open")
+        script.add("ready 1000", "banks", f"write 0x0020 {STEP_TIMEOUT_CYCLES}")
+        script.add(f"read {RESET_COUNT:#06x}", mark="count board")
+        script.add("load 0 0 512")
+        script.add("load 1 0 512 after 8 lock_loss b 2", mark="d17 load")
+        script.add("flush", mark="d17 flush")
+        script.add("declare", mark="reload declare")
+        script.add(f"read {RESET_COUNT:#06x}", mark="count lock")
+        recover(options, script, "d17 recovery", True, 512)
+        steps(script, [2, 3], "d17 steps", f"{work}/keycache_d17.csv")
+
+        # a core reset after those loads, then a new handle at sequence 1 declares, and a board reset
+        # comes between the start of the declaration and its write
+        script.add("control soft_reset core", "sleep 50")
+        script.add("open", mark="sequence 1 open")
+        script.add("ready 1000", "banks", f"write 0x0020 {STEP_TIMEOUT_CYCLES}")
+        script.add(f"read {RESET_COUNT:#06x}", mark="count core")
+        script.add("arm declaration")
+        script.add("declare", mark="d18 declare")
+        script.add(f"read {RESET_COUNT:#06x}", mark="count d18")
+        script.add("status", mark="d18 status")
+        recover(options, script, "d18 recovery", True, 512)
+        steps(script, [4, 5], "d18 steps", f"{work}/keycache_d18.csv")
+
+        # a handle that has loaded nothing and sent no step
+        script.add("close")
+        script.add("open", mark="idle open")
+        script.add("ready 1000")
+        script.add("time", mark="time idle reset")
+        script.add("control board_reset 2", "sleep 20")
+        script.add("step 6", mark="idle step")
+        script.add("collect", mark="idle collect")
+        script.add("time", mark="time idle noticed")
+        recover(options, script, "idle recovery", True, 512)
+        steps(script, [6, 7], "idle steps", f"{work}/keycache_idle.csv")
+        run = Run(options, "keycache", script, proxy.port, options.port + 1, arms={"declaration": arm_declaration})
+        with proxy.lock:
+            outages = [words for _, kind, words in proxy.records if kind == "outage"]
+    finally:
+        proxy.close()
+
+    check_results(run, "before", [0, 1], "before the resets")
+    compare(options, workload, keys, f"{work}/keycache_before.csv", [0, 1], "before the resets")
+
+    # D17
+    check_counts(run, "count power-up", "count board", 1, 1, "the board reset")
+    check_counts(run, "count board", "count lock", 1, 0, "the PLL B lock loss")
+    loads = run.at("d17 load") + run.at("d17 flush")
+    check(any("lock_loss b 2 -> ok" in line for line in run.output), "the PLL B lock loss came in mid-reload")
+    print("  PLL B lock loss in mid-reload: " + "; ".join(o["text"][:100] for o in loads))
+    declared = run.first("reload declare")
+    check(detected(declared), f"PLL B lock loss during a reload (D17): the declaration fails with the detection "
+          f"({declared['text'][:160]})")
+    check_recovery(run, "d17 recovery", sequence_one=False)
+    check_results(run, "d17 steps", [2, 3], "after the reload that followed the lock loss")
+    compare(options, workload, keys, f"{work}/keycache_d17.csv", [2, 3], "after the reload that followed the lock loss")
+
+    # D18
+    check_counts(run, "count lock", "count core", 0, 1, "the core reset")
+    opened = run.first("sequence 1 open")
+    check(opened["result"] == "ok" and "load_expected 1" in opened["detail"],
+          f"D18: the handle after the core reset starts at sequence 1 ({opened['text']})")
+    check(outages == [[0x0008]], f"D18: the board reset was sent with the declaration's read of CONTROL ({outages})")
+    declared = run.first("d18 declare")
+    check(detected(declared), f"board reset inside the declaration of a handle at sequence 1 (D18): the declaration "
+          f"fails with the detection ({declared['text'][:160]})")
+    check_counts(run, "count core", "count d18", 1, 1, "the board reset inside the declaration")
+    check_recovery(run, "d18 recovery")
+    check_results(run, "d18 steps", [4, 5], "after the board reset inside the declaration")
+    compare(options, workload, keys, f"{work}/keycache_d18.csv", [4, 5], "after the board reset inside the declaration")
+
+    # a handle with no loads and no steps notices the reset at its next call
+    step = run.first("idle step")
+    check(detected(step), f"a board reset under a handle with no loads and no steps is noticed at its next call "
+          f"({step['text'][:160]})")
+    took = elapsed_us(run, "time idle reset", "time idle noticed")
+    check(took is not None and took < 500, f"and before any step deadline ({took} us after the reset)")
+    check_recovery(run, "idle recovery")
+    check_results(run, "idle steps", [6, 7], "after the reset under the idle handle")
+    compare(options, workload, keys, f"{work}/keycache_idle.csv", [6, 7], "after the reset under the idle handle")
 
 
 def test_conflict(options, bridge):
@@ -535,11 +847,12 @@ def cut_decodes(options, data, length):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("test", choices=["core", "sdram", "board", "conflict", "drain"])
+    parser.add_argument("test", choices=["core", "sdram", "board", "conflict", "drain", "board_cut", "domains",
+                                         "keycache"])
     parser.add_argument("--tb", required=True)
     parser.add_argument("--attnctl", required=True)
     parser.add_argument("--driver", required=True)
-    parser.add_argument("--port", type=int, required=True)
+    parser.add_argument("--port", type=int, default=0, help="data port, the control port above it; 0 takes a free pair")
     parser.add_argument("--proxy-port", type=int)
     parser.add_argument("--work", required=True)
     parser.add_argument("--wall-s", type=float, default=400)
@@ -553,7 +866,7 @@ def main():
             print(f"FAIL host cosim {options.test}: {program} missing")
             return 1
     start = time.time()
-    extra, stream, record = [], None, None
+    extra, stream, record, late = [], None, None, None
     if options.test == "drain":
         stream, record = os.path.join(options.work, "drain_usb.bin"), os.path.join(options.work, "drain_bus.csv")
         for path in (stream, record):
@@ -562,13 +875,21 @@ def main():
         extra = [f"+usb_stream={stream}", f"+bus_record={record}"]
     bridge = None
     try:
-        bridge = cosim.Bridge(options.tb, options.port, os.path.join(options.work, "bridge.log"), options.wall_s, extra)
+        if options.port:
+            bridge = cosim.Bridge(options.tb, options.port, os.path.join(options.work, "bridge.log"), options.wall_s,
+                                  extra)
+        else:
+            bridge = FreeBridge(options.tb, os.path.join(options.work, "bridge.log"), options.wall_s, extra)
+            options.port = bridge.port
         if options.test == "drain":
             starts = test_drain(options, bridge, stream, record)
         else:
-            {"core": test_core, "sdram": test_sdram, "board": test_board,
-             "conflict": test_conflict}[options.test](options, bridge)
+            late = {"core": test_core, "sdram": test_sdram, "board": test_board, "conflict": test_conflict,
+                    "board_cut": test_board_cut, "domains": test_domains,
+                    "keycache": test_keycache}[options.test](options, bridge)
         bridge.finish()
+        if callable(late):
+            late(bridge)
         if options.test == "drain":
             check_drains(options, bridge, stream, record, starts)
     except (cosim.Failure, subprocess.TimeoutExpired, OSError) as failure:

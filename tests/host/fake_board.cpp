@@ -238,6 +238,9 @@ uint32_t Board::read_register(uint32_t address, bool& hit) {
     case register_status: return (status_register & ~0x20u) | (link_up ? 0x20u : 0u);
     case register_load_acknowledged: return acknowledged;
     case register_load_expected: return expected;
+    case register_reset_count:
+      if (version < 0x00010400) break;
+      return (key_cache_losses & 0xFFFF) | (core_resets & 0xFFFF) << 16;
     case register_engine_status_0: return steps_held(0);
     case register_engine_status_1: return steps_held(1);
   }
@@ -266,6 +269,7 @@ uint32_t Board::write_register(uint32_t address, uint32_t value) {
   }
   if (address == register_control) {
     if (value & 0x100) {
+      ++core_resets;
       acknowledgements_seen_.clear();
       expected = 1;
       acknowledged = 0;
@@ -319,7 +323,13 @@ void Board::handle(const Words& request) {
     case opcode_status: {
       if (request.size() != 1) break;
       uint32_t steps = steps_held(0) | (steps_held(1) << 2) | (link_up ? 0x10u : 0u);
-      queue_reply(request, {(opcode | opcode_reply) | header_bits[0], acknowledged, expected, steps});
+      Words reply{(opcode | opcode_reply) | header_bits[0], acknowledged, expected, steps};
+      if (version >= 0x00010400) {
+        bool hit;
+        reply.push_back(0);
+        reply.push_back(read_register(register_reset_count, hit));
+      }
+      queue_reply(request, reply);
       return;
     }
     case opcode_key_load: {
@@ -447,7 +457,29 @@ void Board::finish_step(int engine) {
   Step step = queues_[engine].front();
   queues_[engine].erase(queues_[engine].begin());
   registers[engine ? register_engine_status_1 : register_engine_status_0] += 0x10000;
-  queue_reply(step.words, build_result(step, step_scored, true));
+  uint32_t marks = step_marks ? step_marks(step.words) : 0;
+  queue_reply(step.words, build_result(step, step_scored | marks, true));
+}
+
+void Board::board_reset() {
+  std::lock_guard<std::recursive_mutex> guard(lock);
+  ++key_cache_losses;
+  ++core_resets;
+  acknowledgements_seen_.clear();
+  expected = 1;
+  acknowledged = 0;
+  loads_.clear();
+  queues_[0].clear();
+  queues_[1].clear();
+  memory.clear();
+}
+
+void Board::key_cache_loss() {
+  std::lock_guard<std::recursive_mutex> guard(lock);
+  ++key_cache_losses;
+  loads_.clear();
+  expected = acknowledged + 1;
+  memory.clear();
 }
 
 void Board::advance() {

@@ -35,6 +35,7 @@ enum : uint32_t {
   register_step_timeout = 0x0020,
   register_load_acknowledged = 0x0024,
   register_load_expected = 0x0028,
+  register_reset_count = 0x002C,
   register_engine_status_0 = 0x0080,
   register_engine_status_1 = 0x00A0,
   bank_base = 0x1000,
@@ -45,6 +46,8 @@ enum : uint32_t {
   step_queue_full = 1u << 1,
   step_timed_out = 1u << 2,
   step_bad_argument = 1u << 3,
+  step_uncorrectable = 1u << 4,
+  step_cache_lost = 1u << 9,
 };
 
 inline uint32_t opcode_of(const Words& words) { return words.empty() ? 0 : words[0] & 0xFF; }
@@ -81,7 +84,7 @@ class Board {
   std::recursive_mutex lock;
 
   uint32_t id = 0x5A770001;
-  uint32_t version = 0x00010300;
+  uint32_t version = 0x00010400;
   uint32_t status_register = 0x7F;
   bool link_up = true;
   double load_write_s = 0.0002;
@@ -100,6 +103,8 @@ class Board {
   std::function<uint32_t(const Words& step)> step_reject;
   // the engine keeps the step until release_stalled()
   std::function<bool(const Words& step)> step_stall;
+  // status bits added to a scored result (bit 9 comes with bit 4, as on the board)
+  std::function<uint32_t(const Words& step)> step_marks;
   // an ERROR reply with this status instead of the normal reply (0: normal)
   std::function<uint32_t(const Words& request)> error_status;
 
@@ -113,6 +118,14 @@ class Board {
   uint32_t expected = 1;
   uint32_t acknowledged = 0;
   int most_steps_held[2] = {0, 0};
+  // RESET_COUNT fields; a board of VERSION 1.4 or later also repeats them in STATUS reply word 5
+  uint32_t key_cache_losses = 0;
+  uint32_t core_resets = 0;
+
+  // the board reset (both counts, sequences from 1, queues and cache gone) and a PLL B lock loss
+  // (the cache and its unacknowledged loads gone, sequences from LOAD_ACKNOWLEDGED + 1)
+  void board_reset();
+  void key_cache_loss();
 
   void release_delayed();
   void inject(const Words& words);

@@ -78,6 +78,18 @@ ssize_t __real_sendto(int descriptor, const void* buffer, size_t length, int fla
                       socklen_t to_length);
 ssize_t __real_sendmsg(int descriptor, const msghdr* message, int flags);
 ssize_t __real_write(int descriptor, const void* buffer, size_t length);
+ssize_t __real_recv(int descriptor, void* buffer, size_t length, int flags);
+void __real_attn_derive_figures(const attn_counters* counters, attn_counter_figures* figures);
+
+void __wrap_attn_derive_figures(const attn_counters* counters, attn_counter_figures* figures) {
+  __real_attn_derive_figures(counters, figures);
+#ifdef PLANT_COUNTER_FIGURES
+  // the SDRAM word taken as 8 bytes
+  figures->fill_mb_per_s *= 2;
+  figures->load_mb_per_s *= 2;
+  figures->sdram_share *= 2;
+#endif
+}
 
 int __wrap_attn_quantize_key(const float* elements, uint8_t* record) {
   int result = __real_attn_quantize_key(elements, record);
@@ -146,6 +158,16 @@ ssize_t __wrap_write(int descriptor, const void* buffer, size_t length) {
   std::vector<uint8_t> datagram(static_cast<const uint8_t*>(buffer), static_cast<const uint8_t*>(buffer) + length);
   plant(datagram);
   return __real_write(descriptor, datagram.data(), length);
+}
+
+ssize_t __wrap_recv(int descriptor, void* buffer, size_t length, int flags) {
+  ssize_t received = __real_recv(descriptor, buffer, length, flags);
+#ifdef PLANT_RESET_COUNT_WORD
+  // RESET_COUNT taken from STATUS reply word 4 instead of word 5
+  uint8_t* bytes = static_cast<uint8_t*>(buffer);
+  if (received >= 24 && bytes[0] == 0x85 && library_socket(descriptor)) memcpy(&bytes[20], &bytes[16], 4);
+#endif
+  return received;
 }
 
 }

@@ -120,7 +120,7 @@ TEST(open_reads_identity_and_expected_sequence) {
   expect(attn_pages_sequence(session.handle, 0, 2048) == 40, "attn_pages_sequence before any load is 40");
   uint32_t version = 0;
   expect_result(attn_version(session.handle, &version), ATTN_OK, "attn_version");
-  expect(version == 0x00010300, "VERSION read back");
+  expect(version == 0x00010400, "VERSION read back");
   auto records = check::random_records(1, 3);
   expect_result(attn_load_records(session.handle, 5, 1, records.data()), ATTN_OK, "one-key load", session.handle);
   expect_result(attn_load_flush(session.handle), ATTN_OK, "flush", session.handle);
@@ -515,7 +515,8 @@ TEST(cumulative_acknowledgements) {
   expect_result(attn_load_records(session.handle, 0, 12 * 32, records.data()), ATTN_OK, "12 loads", session.handle);
   expect_result(attn_load_flush(session.handle), ATTN_OK, "flush", session.handle);
   expect(loads_seen(session).size() == 12, "every fourth acknowledgement covers the three before it, no resend");
-  expect(session.board.count_received(fake::opcode_status) == 0, "no STATUS needed");
+  expect(session.board.count_received(fake::opcode_status) == 3,
+         "no STATUS beyond the RESET_COUNT checks of the open and the two calls");
   session.no_violations("cumulative acknowledgements");
 }
 
@@ -1116,6 +1117,181 @@ TEST(board_reset_under_the_declaration) {
   expect(result == ATTN_ERROR_LOAD, "a declaration whose write crossed a board reset returns ATTN_ERROR_LOAD");
   expect(std::strstr(attn_last_error(session.handle), "board reset detected") != nullptr,
          "the declaration reports the board reset");
+}
+
+TEST(reset_under_an_idle_handle_is_noticed_at_its_next_call) {
+  check::Session session(false);
+  if (!expect_result(session.open(), ATTN_OK, "open", session.handle)) return;
+  uint32_t value = 0;
+  expect_result(attn_read_register(session.handle, 0x0000, &value), ATTN_OK, "read before the reset", session.handle);
+
+  // a board reset under a handle with no loads and no steps: the sequences stay at 0 and 1
+  session.board.board_reset();
+  attn_result result = attn_read_register(session.handle, 0x0000, &value);
+  expect_result(result, ATTN_ERROR_LOAD, "the first call after the reset", session.handle);
+  expect(std::strstr(attn_last_error(session.handle), "board reset detected") != nullptr,
+         "the call reports the board reset");
+  expect_result(attn_read_register(session.handle, 0x0000, &value), ATTN_OK, "registers still answer",
+                session.handle);
+  attn_step step = check::make_step(0, 0, 32, 0, 3);
+  expect_result(attn_submit_step(session.handle, &step, nullptr), ATTN_ERROR_LOAD, "a step after the reset",
+                session.handle);
+
+  // a soft core reset by another client moves the core resets alone
+  check::Session second(false);
+  if (!expect_result(second.open(), ATTN_OK, "open", second.handle)) return;
+  second.configure([&] { ++second.board.core_resets; });
+  attn_board_status status;
+  expect_result(attn_read_status(second.handle, &status), ATTN_ERROR_LOAD, "status after a core reset",
+                second.handle);
+  expect(status.reset_count_valid == 1 && status.core_resets == 1 && status.key_cache_losses == 0,
+         "the status carries RESET_COUNT");
+}
+
+TEST(key_cache_loss_during_a_reload_fails_the_declaration) {
+  check::Session session(false);
+  if (!expect_result(session.open(), ATTN_OK, "open", session.handle)) return;
+  std::vector<uint8_t> records(36 * 32, 0);
+  expect_result(attn_load_records(session.handle, 0, 32, records.data()), ATTN_OK, "first page", session.handle);
+  expect_result(attn_load_flush(session.handle), ATTN_OK, "flush", session.handle);
+
+  // a PLL B lock loss between two loads of the reload
+  session.board.key_cache_loss();
+  expect_result(attn_load_records(session.handle, 32, 32, records.data()), ATTN_ERROR_CACHE_LOST,
+                "the next load reports the loss", session.handle);
+  expect(std::strstr(attn_last_error(session.handle), "key cache lost") != nullptr, "the text names the loss");
+  attn_step step = check::make_step(0, 0, 32, 0, 5);
+  expect_result(attn_submit_step(session.handle, &step, nullptr), ATTN_ERROR_CACHE_LOST,
+                "no step before the declaration", session.handle);
+
+  // the reload starts again, and a loss after the flush and before the CONTROL[16] write
+  expect_result(attn_load_records(session.handle, 0, 32, records.data()), ATTN_OK, "reload", session.handle);
+  int losses = 0;
+  session.configure([&] {
+    session.board.drop_request = [&](const Words& request) {
+      if (fake::opcode_of(request) == fake::opcode_register_read && request[1] == 0x0008 && losses++ == 0)
+        session.board.key_cache_loss();
+      return false;
+    };
+  });
+  expect_result(attn_declare_cache_valid(session.handle), ATTN_ERROR_CACHE_LOST,
+                "a declaration after a loss inside the reload", session.handle);
+  session.configure([&] { session.board.drop_request = nullptr; });
+
+  expect_result(attn_load_records(session.handle, 0, 64, records.data()), ATTN_OK, "whole reload", session.handle);
+  expect_result(attn_declare_cache_valid(session.handle), ATTN_OK, "declaration", session.handle);
+  expect_result(attn_submit_step(session.handle, &step, nullptr), ATTN_OK, "a step after it", session.handle);
+}
+
+TEST(board_reset_inside_a_declaration_from_sequence_1) {
+  check::Session session(false);
+  if (!expect_result(session.open(), ATTN_OK, "open", session.handle)) return;
+
+  // nothing acknowledged since sequence 1, so the sequences cannot show the reset
+  int writes = 0;
+  session.configure([&] {
+    session.board.drop_request = [&](const Words& request) {
+      if (fake::opcode_of(request) == fake::opcode_register_write && request[1] == 0x0008 && writes++ == 0)
+        session.board.board_reset();
+      return false;
+    };
+  });
+  expect_result(attn_declare_cache_valid(session.handle), ATTN_ERROR_LOAD, "declaration across a board reset",
+                session.handle);
+  expect(std::strstr(attn_last_error(session.handle), "board reset detected") != nullptr,
+         "the declaration reports the board reset");
+}
+
+TEST(step_scored_while_the_cache_was_lost) {
+  check::Session session(false);
+  if (!expect_result(session.open(), ATTN_OK, "open", session.handle)) return;
+  session.configure([&] {
+    session.board.step_marks = [](const Words&) { return fake::step_cache_lost | fake::step_uncorrectable; };
+  });
+  attn_step step = check::make_step(1, 0, 32, 0, 9);
+  expect_result(attn_submit_step(session.handle, &step, nullptr), ATTN_OK, "submit", session.handle);
+  attn_step_result result;
+  expect_result(attn_next_result(session.handle, &result), ATTN_ERROR_CACHE_LOST, "bit 9", session.handle);
+  expect(result.status == 0x211 && result.error == ATTN_ERROR_CACHE_LOST, "status 0x211 returned as a cache loss");
+  expect(std::strstr(attn_last_error(session.handle), "declare") != nullptr, "the text names the recovery");
+}
+
+TEST(older_board_without_reset_count) {
+  check::Session session(false);
+  session.configure([&] { session.board.version = 0x00010300; });
+  if (!expect_result(session.open(), ATTN_OK, "open a 1.3 board", session.handle)) return;
+  uint32_t value = 0;
+  expect_result(attn_read_register(session.handle, 0x0000, &value), ATTN_OK, "read", session.handle);
+  expect(session.board.count_received(fake::opcode_status) == 0, "no RESET_COUNT check on a 1.3 board");
+  attn_board_status status;
+  expect_result(attn_read_status(session.handle, &status), ATTN_OK, "status", session.handle);
+  expect(status.reset_count_valid == 0, "no reset counts from a 1.3 board");
+
+  // a board that claims 1.4 but answers STATUS with the four words of 1.3
+  check::Session short_reply(false);
+  short_reply.configure([&] {
+    short_reply.board.shape_reply = [](const Words&, const Words& reply) -> std::vector<Reply> {
+      if (fake::opcode_of(reply) != (fake::opcode_status | fake::opcode_reply)) return {{0.0, reply}};
+      return {{0.0, Words(reply.begin(), reply.begin() + 4)}};
+    };
+  });
+  expect_result(short_reply.open(), ATTN_ERROR_VERSION, "open a 1.4 board without word 5");
+  expect(std::strstr(attn_last_error(nullptr), "RESET_COUNT") != nullptr, "the text names RESET_COUNT");
+}
+
+TEST(counter_snapshot_reads_every_register) {
+  check::Session session(false);
+  if (!expect_result(session.open(), ATTN_OK, "open", session.handle)) return;
+  attn_counters counters;
+  expect_result(attn_read_counters(session.handle, 0, &counters), ATTN_ERROR_NO_REGISTER,
+                "a board without counters", session.handle);
+  expect(std::strstr(attn_last_error(session.handle), "no performance counters") != nullptr,
+         "the text says that the board has no counters");
+
+  // every register holds its own address, HIGH registers with bits above 15 that must be dropped
+  session.configure([&] {
+    for (uint32_t address = 0x0200; address < 0x0300; address += 4)
+      session.board.registers[address] = address == 0x0200 ? 0 : 0xABCD0000u | address;
+  });
+  expect_result(attn_read_counters(session.handle, 1, &counters), ATTN_OK, "snapshot and clear", session.handle);
+  auto wide = [](uint32_t low) { return uint64_t((low + 4) & 0xFFFF) << 32 | (0xABCD0000u | low); };
+  uint32_t control = 0;
+  session.configure([&] { control = session.board.registers[0x0200]; });
+  expect(control == 3, "PERF_CONTROL written with snapshot and clear");
+  expect(counters.cycles == wide(0x0208), "CYCLE_COUNT from its LOW and HIGH registers");
+  bool engines = true;
+  for (int engine = 0; engine < 2; ++engine) {
+    for (int index = 0; index < ATTN_CYCLE_CLASSES; ++index)
+      engines &= counters.engines[engine].cycles[index] == wide(0x0210 + 72 * engine + 8 * index);
+    engines &= counters.engines[engine].keys_scored == wide(0x0248 + 72 * engine);
+    engines &= counters.engines[engine].keys_masked == wide(0x0250 + 72 * engine);
+    engines &= counters.engines[engine].steps_completed == (0xABCD0000u | (0x02A0 + 4 * engine));
+  }
+  expect(engines, "both engines' classes, keys and steps in order");
+  expect(counters.page_reads == (0xABCD0000u | 0x02A8) && counters.page_read_latency_largest == (0xABCD0000u | 0x02AC) &&
+             counters.refreshes == (0xABCD0000u | 0x02B0),
+         "page reads, largest latency and refreshes");
+  expect(counters.page_read_words == wide(0x02B8) && counters.load_write_words == wide(0x02C0) &&
+             counters.page_read_latency_sum == wide(0x02C8) && counters.rx_frames == wide(0x02D0) &&
+             counters.tx_frames == wide(0x02D8) && counters.rx_dropped_filter == wide(0x02E0) &&
+             counters.rx_dropped_full == wide(0x02E8) && counters.rx_dropped_error == wide(0x02F0) &&
+             counters.rx_dropped_checksum == wide(0x02F8),
+         "memory path and host port counters");
+  expect_result(attn_read_counters(session.handle, 0, &counters), ATTN_OK, "snapshot alone", session.handle);
+  session.configure([&] { control = session.board.registers[0x0200]; });
+  expect(control == 1, "PERF_CONTROL written with snapshot alone");
+
+  // a core reset while the snapshot is read
+  int reads = 0;
+  session.configure([&] {
+    session.board.drop_request = [&](const Words& request) {
+      if (fake::opcode_of(request) == fake::opcode_register_read && request[1] == 0x02D0 && reads++ == 0)
+        ++session.board.core_resets;
+      return false;
+    };
+  });
+  expect_result(attn_read_counters(session.handle, 0, &counters), ATTN_ERROR_LOAD,
+                "a snapshot cut by a core reset", session.handle);
 }
 
 int main(int argc, char** argv) { return check::run(argc, argv, "host protocol"); }

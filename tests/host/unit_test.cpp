@@ -321,4 +321,59 @@ TEST(numerics_warnings_of_a_handle) {
   session.no_violations("numerics warnings");
 }
 
+TEST(counter_figures_from_fixed_counts) {
+  attn_counters counters;
+  memset(&counters, 0, sizeof counters);
+  counters.cycles = 40000000;
+  const uint64_t classes[ATTN_CYCLE_CLASSES] = {16000000, 4000000, 8000000, 2000000, 1000000, 3000000, 6000000};
+  for (int index = 0; index < ATTN_CYCLE_CLASSES; ++index) counters.engines[0].cycles[index] = classes[index];
+  counters.engines[0].keys_scored = 1000000;
+  counters.engines[1].cycles[ATTN_CYCLES_IDLE] = 39999999;
+  counters.page_read_words = 45000000;
+  counters.load_write_words = 25000000;
+  counters.rx_frames = 1000000;
+  counters.tx_frames = 500000;
+  counters.page_reads = 1000;
+  counters.page_read_latency_sum = 250000;
+  counters.page_read_latency_largest = 400;
+
+  attn_counter_figures figures;
+  attn_derive_figures(&counters, &figures);
+  auto near = [](double value, double wanted) { return std::fabs(value - wanted) <= 1e-9 * std::max(1.0, std::fabs(wanted)); };
+  expect(near(figures.seconds, 1.0), "counters: 40,000,000 cycles are 1 s at 40 MHz");
+  expect(near(figures.cycles_per_key[0], 40) && near(figures.busy_cycles_per_key[0], 36),
+         "counters: 40 cycles a key, 36 of them held");
+  expect(near(figures.share[0][ATTN_CYCLES_SCORING], 0.4) && near(figures.share[0][ATTN_CYCLES_PAGE_WAIT], 0.2) &&
+             near(figures.share[0][ATTN_CYCLES_DEPENDENCY_WAIT], 0.05) &&
+             near(figures.share[0][ATTN_CYCLES_CONSTANT_WAIT], 0.025) &&
+             near(figures.share[0][ATTN_CYCLES_BACKPRESSURE], 0.075) &&
+             near(figures.share[0][ATTN_CYCLES_OVERHEAD], 0.15) && near(figures.share[0][ATTN_CYCLES_IDLE], 0.1),
+         "counters: each class's share of the cycles");
+  expect(figures.classes_add_up[0] == 1 && figures.classes_add_up[1] == 0,
+         "counters: a class total one cycle short is found");
+  expect(figures.cycles_per_key[1] == 0 && figures.busy_cycles_per_key[1] == 0, "counters: no keys, no figure");
+  expect(near(figures.fill_mb_per_s, 180) && near(figures.load_mb_per_s, 100) && near(figures.sdram_share, 0.56),
+         "counters: 4-byte words give 180 MB/s of fills and 100 MB/s of loads, 56% of 500 MB/s");
+  expect(near(figures.rx_frames_per_s, 1e6) && near(figures.rx_link_share_least, 0.672) &&
+             near(figures.tx_link_share_least, 0.336),
+         "counters: a frame takes at least 84 bytes of 1000 Mb/s");
+  expect(near(figures.latency_mean_cycles, 250) && near(figures.latency_mean_us, 6.25) &&
+             near(figures.latency_largest_us, 10),
+         "counters: read-to-fill latency mean 250 cycles (6.25 us), largest 10 us");
+
+  counters.cycles = 20000000;
+  counters.page_read_words = 1000000;
+  counters.page_reads = 0;
+  attn_derive_figures(&counters, &figures);
+  expect(near(figures.seconds, 0.5) && near(figures.fill_mb_per_s, 8), "counters: 8 MB/s over half a second");
+  expect(figures.latency_mean_cycles == 0, "counters: no page read, no mean latency");
+  memset(&counters, 0, sizeof counters);
+  attn_derive_figures(&counters, &figures);
+  expect(figures.fill_mb_per_s == 0 && figures.rx_frames_per_s == 0 && figures.classes_add_up[0] == 1,
+         "counters: an empty snapshot gives zeros");
+  expect(std::strcmp(attn_cycle_class_name(ATTN_CYCLES_CONSTANT_WAIT), "constant_wait") == 0 &&
+             std::strcmp(attn_cycle_class_name(99), "unknown") == 0,
+         "counters: class names");
+}
+
 int main(int argc, char** argv) { return check::run(argc, argv, "host unit (C++)"); }
