@@ -154,5 +154,6 @@ device-top-routed-build: $(DEVICE_ROUTED_DIR)/obj/fpga_top_tb
 device-top-routed-smoke: $(DEVICE_ROUTED_DIR)/obj/fpga_top_tb
 	$(call device_smoke_run,$<,$(DEVICE_ROUTED_DIR)/smoke.log,device-top-routed-smoke on $(DEVICE_ROUTED_JSON))
 
-ci: device-cells-check device-pll-check device-pll-faults device-top-smoke device-top-smoke-faults
-release-parts: device-top-routed-smoke
+ci: device-cells-check device-pll-check device-pll-faults device-top-smoke
+# each planted pad fault builds the whole device top again, so the check runs in the release
+release-parts: device-top-routed-smoke device-top-smoke-faults

@@ -29,7 +29,8 @@ ci: flow-lint model-sdram-test tb-top flow-synth flow-pack-check
 mutation-check:
 	MUTATION_LOG_DIR=$(CURDIR)/$(BUILD)/mutation python3 tools/mutate.py run --jobs 4
 
-ci: mutation-check
+# each planted RTL fault builds the whole testbench again, so the check runs in the release
+release-parts: mutation-check
 
 # full-size runs outside CI, from a clean checkout. The parts run side by side by themselves, so the
 # four seeds route together whether or not make was started with -j, and a failing part does not stop

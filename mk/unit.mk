@@ -51,6 +51,9 @@ unit-angle unit-store unit-engine unit-engine_device: unit-%:
 # every bench runs even when an earlier one fails, and the totals decide
 unit-test:
 	@mkdir -p $(UNIT_BUILD)
+	@# the benches build side by side first; a failed build shows in its bench's own run below
+	@$(MAKE) -k --no-print-directory $(foreach bench,angle store engine engine_device,$(UNIT_BUILD)/$(bench)/bench) \
+	  >$(UNIT_BUILD)/build.log 2>&1 || true
 	@passed=0; failed=0; \
 	for bench in angle store engine engine_device; do \
 	  $(MAKE) --no-print-directory unit-$$bench >$(UNIT_BUILD)/unit-$$bench.log 2>&1; \
@@ -65,6 +68,9 @@ unit-test:
 
 # passes only when each bench with its planted fault fails more checks than without it
 unit-fault-check:
+	@mkdir -p $(UNIT_BUILD)
+	@$(MAKE) -k --no-print-directory $(foreach bench,angle store engine,$(UNIT_BUILD)/$(bench)/bench $(UNIT_BUILD)/fault/$(bench)/bench) \
+	  >$(UNIT_BUILD)/fault_build.log 2>&1 || true
 	@status=0; \
 	for bench in angle store engine; do \
 	  mkdir -p $(UNIT_BUILD)/fault/$$bench; \
