@@ -647,10 +647,11 @@ host library's reset handling) were reviewed after their tests passed, against t
        so the step is scored with status 0x001 over the lost contents. STATUS[7] is checked only at
        acceptance, and the library sees no bit 8 for that step.
      - medium
-     - Not fixed. The page DMA should poison every page read that it commits while STATUS[7] is set, so
-       such a step ends with bit 4 and its resubmission meets bit 8. Found in the RTL (``page_dma``
-       ``commit_allowed``), not run, because the testbench's SDRAM model keeps its contents without
-       refresh.
+     - Fixed in the RTL of version 1.4. The page DMA writes every page read that it commits while
+       STATUS[7] is set poisoned, and the engine gives the step status bit 9 with bit 4 (0x211 when
+       nothing else applies), so its resubmission meets bit 8. Found in the RTL (``page_dma``
+       ``commit_allowed``). The memory path bench ties the flag low, and no test yet drives a held step
+       through the loss.
      - none yet; a top-level test needs an SDRAM model that loses its contents
    * - D17
      - A PLL B lock loss during a reload, after the first load and before the CONTROL[16] write. The
@@ -660,9 +661,10 @@ host library's reset handling) were reviewed after their tests passed, against t
        check passes, so the pages written before a loss longer than 5 ms are declared valid. The window
        is the whole reload.
      - medium
-     - Not fixed. The host cannot tell this loss from the reset that it answers. A count of key cache
-       resets in a register, read by the library before its first load after a detected reset and
-       compared after the declaration, would show it (RTL, library and both chapters).
+     - The register is in the RTL of version 1.4. The host cannot tell this loss from the reset that it
+       answers by the sequences, so RESET_COUNT counts the key cache resets, and word 5 of the STATUS
+       reply carries it. A library that reads it before its first load after a detected reset and
+       compares it after the declaration sees the loss (Reset counts in :doc:`interface`).
      - none yet
    * - D18
      - ``attn_declare_cache_valid`` on a handle that has acknowledged nothing since sequence 1, for
@@ -711,3 +713,181 @@ host library's reset handling) were reviewed after their tests passed, against t
      - low
      - Fixed. The line is in the chapter's crossing table.
      - ``make crossings-check-test`` checks :doc:`crossings` only
+
+Review of release 1.6 changes
+-----------------------------
+
+The changes of release 1.6 (page reads poisoned while STATUS[7] is set and STEP_RESULT bit 9,
+RESET_COUNT, the performance counters, the registered page-end test of the SDRAM controller, the host
+library's reset detection through RESET_COUNT, ``attnctl stats`` and ``attnctl import``, the SDRAM
+model's retention, the memory path sweep's margin corners and the co-simulation bridge's CONTROL writes)
+were reviewed against the chapters. A row whose Covered by names a run was found or checked by that run.
+The others were found by reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D22
+     - After a core reset a program writes the 32 phase increments of a bank with
+       ``attn_write_register`` and leaves PAIRING, KEY_FRACTION, SCORE_MULTIPLIER or SCORE_SHIFT
+       unwritten. The command processor now sets a bank only when all 36 of its registers are written,
+       so the step is rejected with bit 7. The library takes bit 7 on a bank whose 32 increments the
+       handle wrote as proof of a reset and reports "board reset detected", so the program reopens the
+       board and reloads the whole cache for a register it did not write. The host software chapter
+       still says that a bank is set once its 32 increments are written.
+     - low
+     - Not fixed. The handle should note the four bank registers as well and take bit 7 as a reset only
+       when all 36 were written through it, and the chapter should state the rule of :doc:`interface`.
+       ``attnctl`` writes whole banks through ``attn_write_bank`` and is not affected.
+     - none
+   * - D23
+     - The board is configured again (JTAG or power cycle) under an open handle. RESET_COUNT starts
+       again at 0x0001_0001, which equals the value the handle read if no reset came after the first
+       configuration, and otherwise looks like a move backwards, which ``note_reset_count`` ignores as
+       a late reply. For a board with RESET_COUNT the library no longer takes bit 8 on a declared cache
+       as a reset, so only the sequences can show the new configuration, and a handle that has
+       acknowledged nothing since sequence 1 (D18) again declares a cache lost by the configuration.
+     - low
+     - Not fixed. The handle should also take bit 8 on a cache that it declared as a reset, or the
+       device should give a value that changes at each configuration (for example a bit of STATUS that
+       only configuration sets and a write clears).
+     - none
+   * - D24
+     - ``has_reset_count`` tests only the minor field of VERSION (``version >> 8 & 0xFF >= 4``). A
+       device of version 2.0 or 2.3 is taken as having no RESET_COUNT, and one of version 0.4 as having
+       it.
+     - low
+     - Not fixed. Compare major and minor together, (major, minor) at least (1, 4).
+     - none
+   * - D25
+     - ``attn_read_counters`` with ``clear`` (``attnctl stats --clear``) whose PERF_CONTROL reply is lost.
+       ``write_register`` resends the write, which takes a second snapshot and clears again, so the
+       snapshot read covers only the time between the two writes and the counts of the whole period
+       before them are lost without an error. A resend of a snapshot without clear is harmless.
+     - low
+     - Not fixed. Write the snapshot without clear and compute differences in the host, or take the
+       clear in a separate write after the reads, and make ``attnctl stats`` print the period covered.
+     - none
+   * - D26
+     - ``core_cache_rst_n`` asserts asynchronously. ``cache_lost``, a plain flop, samples
+       ``cache_invalid`` as the reset sets it, and ``cache_reset_pending`` and ``cache_released`` change
+       asynchronously into the adder of the no-reset RESET_COUNT flops. A lock loss close to a core_clk
+       edge can leave ``cache_lost`` metastable, so that the page DMA and an engine disagree (bit 4
+       without bit 9, or bit 9 on a clean page), and can load the key cache losses field with a mix of
+       its old and new bits, for example N - 1, which the release then counts up to N, so a loss during
+       a reload is not seen (D17). ``reset_sync`` states that a domain feeding retained state asserts its
+       reset on a clock edge for this reason.
+     - low
+     - Not fixed. Take ``core_cache_rst_n`` (or ``cache_invalid``) through a two-flop synchronizer
+       before ``cache_lost`` and the count, or give the count its own synchronously asserted reset of
+       the same sources. The chance of a single lock loss meeting the window is small.
+     - none
+   * - D27
+     - The chapter gives 160 M a second (four reads open) as the highest rate of PAGE_READ_LATENCY_SUM,
+       but the unit keeps READS_IN_FLIGHT + 2 = 6 stamps because more reads than the DMA holds can be
+       open, which gives 240 M a second and 13.6 days to wrap.
+     - low
+     - Not fixed. Correct the row. The width still holds for more than an hour.
+     - none
+   * - D28
+     - A PLL B lock loss with steps held. Every word of a page read committed while STATUS[7] is set is
+       written poisoned, and each read of it counts in UNCORRECTABLE_COUNT, which saturates. The SECDED
+       double-bit count then also counts cache losses (about 288 words a page), and the page store
+       chapter still says that poison is used only for reads cut by an sdram reset.
+     - low
+     - Not fixed. State it in the page store chapter and in the Key cache section of :doc:`interface`,
+       or keep the count to words whose check bits are not exactly inverted.
+     - none
+   * - D29
+     - The SDRAM model's short retention (``+sdram_retention_us``) restores ROWS / (retention / tREFI -
+       8) rows a refresh, which allows for 8 postponed refreshes but not for 8 pulled in, which the
+       model's own refresh-rate rule accepts. With 100 us, 8 refreshes back to back followed by 15
+       intervals without one (the debt goes from -8 to +7) lose a row while the model reports no error.
+     - low
+     - Not fixed. Subtract 16 intervals (8 pulled in and 8 postponed) when sizing the group. The
+       project's controller never pulls a refresh in, so no test is affected.
+     - a bench built by hand against ``tb/models/sdram_model.sv`` (Icarus): the row reads 0xEDCBA987
+       after 0x12345678 was written, ``rows_lost`` 1, 0 model errors; the same bench with the 8
+       refreshes at the regular pace keeps it. Not in CI
+   * - D30
+     - The bridge's soft reset writes CONTROL as 0x3 with the reset bit, which enables an engine that
+       the host had disabled. Its reply is recognised by tag 0xB51D alone, and the library's tags start
+       at a value taken from the clock and the process number, so a host CONTROL write with that tag
+       while a bridge write is pending loses its reply to the bridge. A bridge write whose reply never
+       comes (a core reset cuts it) leaves the pending count raised for the rest of the run.
+     - low
+     - Not fixed. Read CONTROL and write the enables back as the library does, and match the bridge's
+       replies by a tag that the host cannot take or by its sequence of sends.
+     - none
+   * - D31
+     - The bridge's PLL B lock loss fills the SDRAM model with random words at the instant of the loss,
+       while the sdram reset reaches the controller a few sdram_clk cycles later. A page read whose last
+       bursts return in those cycles completes clean with random words, and its step is scored with
+       status 0x001 over them, which the co-simulation reports as a score error of a correct design. A
+       board keeps its contents for the retention time.
+     - low
+     - Not fixed. Use the model's retention (``sdram_lose_contents`` after the loss has lasted past
+       it), as the top-level test ``cache_lost_held_step`` does.
+     - none
+   * - D32
+     - README known issue 7 still says that there is no corner outside the budget for read hold or for
+       the command pins and that the bench's capture window is not the budget's, and known issue 16
+       still says that the bridge forces an internal signal for its soft reset and that the
+       co-simulation ports are fixed. Row D16 still names no test.
+     - low
+     - Not fixed. Update both issues from :doc:`memory_path` and :doc:`cosimulation`, and name
+       ``cache_lost_held_step`` in D16.
+     - none
+   * - D33
+     - Held steps across a PLL B lock loss longer than the SDRAM model's retention (D16).
+     - low
+     - Checked. ``cache_lost_held_step`` (SDRAM model retention 100 us, 4 rows lost) ends all three held
+       steps with status 0x211 and rejects their resubmission with bit 8. Built with
+       ``order_push.lost`` tied low in ``page_dma``, the test fails with status 0x201 on all three.
+       That planted fault is not in CI. With it the engine still gives bit 9, so only the missing bit 4
+       shows the unpoisoned pages.
+     - ``cache_lost_held_step``, ``reset_count_sources``
+   * - D34
+     - ``current_final`` must equal ``current_left == 1`` after every start and every READ or WRITE
+       issue, including a start and an issue in the same cycle, where the issue's assignment wins for
+       both flops.
+     - low
+     - Checked. ``make equiv-check`` proves 616 of 616 points with the reference's wire of the same
+       name, and each planted fault is caught. Two further faults made by hand, the start taking
+       ``next_words == 2`` and the issue taking ``current_left == 1``, each leave 1 point unproven.
+       ``make mem-ooc`` routes seeds 1, 2 and 3 at 169.58, 176.83 and 175.13 MHz on sdram_clk against
+       166.72 MHz.
+     - ``make equiv-check``, ``make mem-ooc``
+   * - D35
+     - The sweep's margin corners and the SDRAM model's retention and refresh checks.
+     - low
+     - Checked. ``make -j4 mem-path-sweep`` gives 31 of 31 corners as expected, with least slacks inside
+       the budget of 0.600, 1.300, 0.800 and 3.500 ns, the budget's four margins. The fault check
+       rejects 12 of 12 planted outcomes. ``make model-sdram-test`` passes on Icarus and Verilator (82
+       checks), and ``make model-sdram-fault-check`` catches its three faults.
+     - ``make mem-path-sweep``, ``make mem-path-sweep-fault-check``, ``make model-sdram-test``
+   * - D36
+     - .npy headers at their edges (versions 1.0 to 3.0, either byte order, Fortran order, float16
+       subnormals, truncation, trailing bytes, structured and native-order types) and the import's
+       rejections.
+     - low
+     - Checked. The reader takes a header as ``numpy.lib.format`` writes it, trailing comma and
+       padding included, and bounds every size before use. ``make host-import-test`` passes 668 reader
+       checks and 209 import checks, and catches its four reader faults and its import fault.
+     - ``make host-import-test``
+   * - D37
+     - The counters' class order, a snapshot in the cycle of an event, a snapshot with clear, the gray
+       crossings after each domain's reset and a core reset.
+     - low
+     - Checked. ``counters_unmasked``, ``counters_masked`` and ``counters_resets`` pass against the
+       testbench's cycle classifier. Built with the snapshot taking ``count`` instead of ``count_next``,
+       so that it misses the taps of the request cycle, ``counters_unmasked`` fails with 15 errors, the
+       first CYCLE_COUNT 26877 against 26878. That planted fault is not in CI. RX_DROPPED_FULL is only
+       ever expected to be 0, and the crossings' 8 ns bound is not yet routed in the whole chip.
+     - ``counters_unmasked``, ``counters_masked``, ``counters_resets``

@@ -306,23 +306,23 @@ held only to the score bound
 The table gives the worst of every step of ``make refmodel-full`` at c0b1167 (the release 1.4 run), with
 the figures of the arithmetic of release 1.3 (b5c2d50) on the same workloads beside it.
 
-===================================  ==============  ==============  ===========  ======
-Quantity                             Measured worst  Release 1.3     Bound        Margin
-===================================  ==============  ==============  ===========  ======
-Angle error, 32 frequencies          1.954e-5 rad    3.557e-4 rad    6.0e-4 rad   30.7
-Magnitude error of ``(c, s)``        1.978e-5        3.947e-4        6.0e-4       30.3
-Score ``x`` per key                  5.933e-3 log2   1.488e-2 log2   3.0e-2 log2  5.06
-Maximum ``m`` per head               2.651e-3 log2   9.67e-3 log2    2.0e-2 log2  7.54
-Sum ``s`` per head, relative         1.533e-3        2.589e-3        5.0e-3       3.26
-Dominated steps, score               3.469e-3 log2   2.295e-2 log2   3.0e-2 log2  8.65
-Dominated steps, maximum             9.513e-4 log2   2.295e-2 log2   2.0e-2 log2  21.0
-Dominated steps, sum                 2.815e-4        1.309e-2        5.0e-3       17.8
-Failing step, score                  6.498e-3 log2   1.543e-2 log2   3.0e-2 log2  4.62
-Failing step, maximum                2.210e-3 log2   1.231e-2 log2   2.0e-2 log2  9.05
-Failing step, sum                    1.156e-3        5.765e-3        5.0e-3       4.33
+===================================  ==============  ==============  ==============  ======
+Quantity                             Measured worst  Release 1.3     Bound           Margin
+===================================  ==============  ==============  ==============  ======
+Angle error, 32 frequencies          1.954e-5 rad    3.557e-4 rad    6.0e-4 rad      30.7
+Magnitude error of ``(c, s)``        1.978e-5        3.947e-4        6.0e-4          30.3
+Score ``x`` per key                  5.933e-3 log2   1.488e-2 log2   3.0e-2 log2     5.06
+Maximum ``m`` per head               2.651e-3 log2   9.67e-3 log2    2.0e-2 log2     7.54
+Sum ``s`` per head, relative         1.533e-3        2.589e-3        5.0e-3          3.26
+Dominated steps, score               3.469e-3 log2   2.295e-2 log2   3.0e-2 log2     8.65
+Dominated steps, maximum             9.513e-4 log2   2.295e-2 log2   2.0e-2 log2     21.0
+Dominated steps, sum                 2.815e-4        1.309e-2        5.0e-3          17.8
+Failing step, score                  6.498e-3 log2   1.543e-2 log2   3.0e-2 log2     4.62
+Failing step, maximum                2.210e-3 log2   1.231e-2 log2   2.0e-2 log2     9.05
+Failing step, sum                    1.156e-3        5.765e-3        5.0e-3          4.33
 Seed evaluator alone, angle          1.044e-5 rad    1.044e-5 rad    (in the above)
 Rotation constants alone, angle      8.14e-8 rad     1.044e-5 rad    (in the above)
-===================================  ==============  ==============  ===========  ======
+===================================  ==============  ==============  ==============  ======
 
 The masked steps stay below the worst of the unmasked ones (score 5.21e-3, maximum 1.17e-3 and sum
 6.74e-4). Every step of the full run is within every bound, and no measured step has a saturated key

@@ -165,7 +165,7 @@ this check.
 ``+mask_fault=<kind>`` plants a fault for these checks. ``request`` flips the causal bit and adds one to
 ``W`` in the frame, and ``scoreboard`` does the same in the scoreboard's copy of the step. ``rule`` moves the
 testbench's own rule by one position. ``result`` flips status bit 4, bit 0 of the first maximum, of the
-correction count and of every window word on arrival, ``version`` makes VERSION read as 0x0001_0300, and
+correction count and of every window word on arrival, ``version`` makes VERSION read as 0x0001_0500, and
 ``injection`` leaves out the error injections of ``mask_uncorrectable``.
 
 Rate monitor
@@ -237,13 +237,26 @@ header and every entry, with its timestamp, wrap count and entry type. The drain
 and TRACE_STATUS and TRACE_CAPTURE must agree with them. Every drain runs with TXE# throttled, must show
 TXE# rising in mid-burst at least three times and ends with SIWU# low for three CLKOUT cycles.
 
-The model places timestamp zero on the eighth cycle after the arm write's own cycle, as :doc:`trace`
-specifies. It places a pin event two cycles after the pin rises and a software trigger or a stop one cycle
-after its write, which is one cycle later than the chapter for the trigger and the stop and one cycle
-early for a pin that rises 5 ns after an edge. The tests of ``tests_trace.svh`` pulse a pin, fire or stop
-only while the selected group is quiet, so these offsets cannot change their captures, and the
-``trace_drain_*`` tests below check the latencies exactly. ``+trace_wrong_count`` makes the model use a
-second-step count one above the one written, a planted fault for the trigger checks.
+The model keeps the figures of :doc:`trace`. Timestamp zero falls on the eighth cycle after the arm
+write's own cycle, and a software trigger and a stop act on the sample of their write's own cycle. A pin
+event goes with the sample two cycles after the first ``core_clk`` edge that follows the rise, which for
+the pulses of these tests (rising 5 ns after an edge) is the sample of the third edge after the rise.
+``+trace_wrong_count`` makes the model use a second-step count one above the one written, a planted fault
+for the trigger checks.
+
+``trace_model_control`` runs ``trace_control`` with its pin, stop, later software trigger and empty
+captures moved to group 7. Each of their TRACE_CONTROL writes and pin pulses is placed among ID reads
+that the testbench forces onto the register bus in every cycle, 12 before and 12 after a write and 20
+from the start of a pulse, as the ``trace_drain_*`` tests do, so the samples on both sides of a write or
+a pin event are distinct values of consecutive cycles. The empty capture then has its stop written in the
+first storing cycle (arm + 8), the last that leaves it empty. Rows 5 and 6 of ``tests/mutations.csv``
+delay the software trigger and the stop inside the trace unit by one cycle (``$past`` on the pulse), and
+``make mutation-check`` requires ``trace_model_control`` to fail on each. With seed 1 it fails on both.
+The later software trigger capture starts one sample late with the first row, and with the second the
+stopped capture, the empty capture and the capture after an abandoned drain each hold one entry more.
+``trace_control``, whose group is quiet around the same writes, passes on both. ``+trace_pin_early`` gives the model the edge before the pin's rise, a planted fault
+that fails ``trace_model_control`` (the pin capture holds one entry more than predicted) and passes
+``trace_control``. The 15 trace tests of the CI list pass with seeds 1 to 3.
 
 The ``trace_drain_*`` tests place their TRACE_CONTROL, CONTROL and register reads in chosen core cycles
 by forcing the register bus at the top of the subsystem for one cycle each, while the host port is idle
@@ -385,6 +398,13 @@ zero after power-up, one per page fetched.
        A repeated drain, a drain held by TXE# and abandoned, an empty capture, and a new arm that abandons
        a drain
      - trace
+   * - ``trace_model_control``
+     - ``trace_control`` with the pin, stop, later software trigger and empty captures on group 7, every
+       TRACE_CONTROL write and pin pulse of them among register requests forced in every cycle around it.
+       The trigger entry is the sample of the write's cycle or of the third edge after the pin rises, the
+       last entry of a stopped capture that of the cycle before the stop, and a stop at arm + 8 leaves the
+       capture empty
+     - trace
    * - ``trace_usb_reset``
      - A full buffer of 4,096 entries (post-trigger count cut from 4,000 to 3,596) drained through four
        soft resets of the usb domain alone, each followed by a TRACE_STATUS read at a sweep of offsets and
@@ -520,7 +540,7 @@ zero after power-up, one per page fetched.
        completed two steps
      - masking, M4
    * - ``mask_version``
-     - VERSION reads 0x0001_0300
+     - VERSION reads 0x0001_0400
      - masking
    * - ``mask_uncorrectable``
      - A double-bit error in a masked key sets status bit 4 and is counted, while the maxima, sums and window
@@ -734,14 +754,18 @@ Memory path edges
 The memory path bench (``make mem-path-test``, in CI) also runs a core reset during a running page read,
 the command path held by a stopped sdram_clk until its commit limits are reached, every illegal load
 field, and a LOAD_EXPECTED write while a load is in flight, and checks the outcomes that
-:doc:`memory_path` states. ``make mem-path-sweep`` (in CI) runs a short traffic mix at 25 corners of clock
-phase and pad delay across the SDRAM budget and checks every word at the read capture register. One corner
-lies outside the budget and must fail on read setup. The cases that the host port can cause are
-top-level tests (``load_expected_in_flight``, ``board_reset_cache``). The faults planted for the new bench
-cases (a DMA that writes an illegal count, nine loads in the command order, a LOAD_EXPECTED ignored in
-flight, a page read dropped at a core flush, a forwarded clock 6 ns late) were each caught in runs made
-by hand at 01a2a88, and are not in CI. Which bench case covers which rule, and why each runs in the bench,
-is in the chapter's Verification section.
+:doc:`memory_path` states. ``make mem-path-sweep`` (in CI) runs a short traffic mix at 31 corners of clock
+phase and pad delay across the SDRAM budget, checks every word at the read capture register and has the
+SDRAM model check tIS and tIH at every pin. For each of the budget's four margins (read setup and hold,
+command setup and hold) one corner lies 0.1 ns short of the margin and must pass, and one lies 0.1 ns
+beyond it and must fail on that check alone. The cases that the host port can cause are top-level tests
+(``load_expected_in_flight``, ``board_reset_cache``). ``make mem-path-fault-check`` (in CI) plants a fault
+in each new bench case (an illegal count written, nine loads in the command order, a LOAD_EXPECTED
+ignored in flight, a page read dropped at a core flush, a board reset without the power-up wait) and in
+the page layout, and passes only when the bench catches each in its own check group.
+``make mem-path-sweep-fault-check`` (in CI) gives the corners beside the margins wrong outcomes and
+passes only when the sweep rejects all of them. Which bench case covers which rule, and why each runs in
+the bench, is in the chapter's Verification section.
 
 Sequential equivalence
 ----------------------
