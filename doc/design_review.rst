@@ -742,10 +742,11 @@ The others were found by reading.
        board and reloads the whole cache for a register it did not write. The host software chapter
        still says that a bank is set once its 32 increments are written.
      - low
-     - Not fixed. The handle should note the four bank registers as well and take bit 7 as a reset only
-       when all 36 were written through it, and the chapter should state the rule of :doc:`interface`.
-       ``attnctl`` writes whole banks through ``attn_write_bank`` and is not affected.
-     - none
+     - Fixed. The handle notes the four bank registers as well and takes bit 7 as a reset only when all
+       36 were written through it, and the chapter states the rule of :doc:`interface`. ``attnctl``
+       writes whole banks through ``attn_write_bank`` and was not affected.
+     - ``make host-software-protocol-test`` still passes; the fake board never rejects with bit 7, so
+       the case itself is not run
    * - D23
      - The board is configured again (JTAG or power cycle) under an open handle. RESET_COUNT starts
        again at 0x0001_0001, which equals the value the handle read if no reset came after the first

@@ -161,9 +161,9 @@ SCORE_MULTIPLIER (its low 18 bits), SCORE_SHIFT and the 32 phase increments, sto
 refusal. A bank named by a queued or running step is refused with ``ATTN_ERROR_BANK_IN_USE``.
 ``attn_read_bank`` sign-extends the multiplier from 18 bits.
 
-The handle notes every KEY_FRACTION and PHASE_INCREMENT write that the board accepts, whether made by
-``attn_write_bank`` or ``attn_write_register``. A bank is set on the handle once all 32 of its increments
-have been written through it (Resets and recovery).
+The handle notes every bank register write that the board accepts, whether made by ``attn_write_bank``
+or ``attn_write_register``. A bank is set on the handle once all 36 of its registers have been written
+through it, as the board counts it (Resets and recovery).
 
 Quantization rule
 -----------------

@@ -99,6 +99,7 @@ struct attn_board {
   bool key_fraction_known[2] = {false, false};
   int key_fraction[2] = {0, 0};
   uint32_t increments_written[2] = {0, 0};
+  uint32_t settings_written[2] = {0, 0};
   bool cache_declared = false;
   bool board_reset = false;
   std::string reset_text;

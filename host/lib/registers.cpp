@@ -29,7 +29,7 @@ static attn_result read_once(attn_board* board, uint32_t address, uint32_t* valu
   return register_status(board, "read of", address, reply[3]);
 }
 
-// KEY_FRACTION and the phase increments written through this handle, for the numerics check and for
+// KEY_FRACTION and every bank register written through this handle, for the numerics check and for
 // telling a bank the board forgot from one never set
 static void note_bank_write(attn_board* board, uint32_t address, uint32_t value) {
   for (int bank = 0; bank < 2; ++bank) {
@@ -40,6 +40,8 @@ static void note_bank_write(attn_board* board, uint32_t address, uint32_t value)
     }
     for (int i = 0; i < ATTN_FREQUENCIES; ++i)
       if (address == base + ATTN_BANK_PHASE_INCREMENT(i)) board->increments_written[bank] |= 1u << i;
+    for (int i = 0; i < 4; ++i)
+      if (address == base + ATTN_BANK_PAIRING + 4u * i) board->settings_written[bank] |= 1u << i;
   }
 }
 

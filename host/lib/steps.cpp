@@ -108,10 +108,11 @@ void dispatch_step_result(attn_board* board, const std::vector<uint32_t>& words)
 
   // a bank or a key cache that this handle set and the board no longer has proves a reset
   char text[240];
-  if ((result.status & ATTN_STEP_BANK_NOT_SET) && board->increments_written[bank] == 0xFFFFFFFFu) {
+  if ((result.status & ATTN_STEP_BANK_NOT_SET) && board->increments_written[bank] == 0xFFFFFFFFu
+      && board->settings_written[bank] == 0xFu) {
     std::snprintf(text, sizeof text,
                   "board reset detected: step %llu was rejected with bank %d not set, although this handle wrote "
-                  "all 32 of its phase increments",
+                  "all 36 of its registers",
                   (unsigned long long)result.step_id, bank);
     detect_board_reset(board, text);
   } else if ((result.status & ATTN_STEP_CACHE_NOT_LOADED) && board->cache_declared && !has_reset_count(board)) {
@@ -184,7 +185,7 @@ attn_result check_steps(attn_board* board) {
 static const char* rejection_text(uint32_t status) {
   if (status & ATTN_STEP_BAD_ARGUMENT) return ": bad argument";
   if (status & ATTN_STEP_BANK_NOT_SET)
-    return ": the bank's 32 phase increments have not all been written since the last core reset (write the bank "
+    return ": the bank's registers have not all been written since the last core reset (write the bank "
            "and submit the step again)";
   if (status & ATTN_STEP_CACHE_NOT_LOADED)
     return ": the key cache has not been declared valid since the board reset (load the cache, declare it valid "
