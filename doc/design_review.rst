@@ -785,16 +785,17 @@ The others were found by reading.
        a reload is not seen (D17). ``reset_sync`` states that a domain feeding retained state asserts its
        reset on a clock edge for this reason.
      - low
-     - Not fixed. Take ``core_cache_rst_n`` (or ``cache_invalid``) through a two-flop synchronizer
-       before ``cache_lost`` and the count, or give the count its own synchronously asserted reset of
-       the same sources. The chance of a single lock loss meeting the window is small.
-     - none
+     - Fixed before the release run. ``cache_lost`` is ``cache_invalid`` through two flops, and the
+       key cache losses field counts the rising edge of ``core_cache_rst_n`` sampled as data through two
+       flops, which the reset synchronizer holds low for at least its stages of a running core_clk.
+     - ``reset_count_sources``, ``cache_lost_held_step`` (the exact cycle is stated in
+       :doc:`interface`, not measured)
    * - D27
      - The chapter gives 160 M a second (four reads open) as the highest rate of PAGE_READ_LATENCY_SUM,
        but the unit keeps READS_IN_FLIGHT + 2 = 6 stamps because more reads than the DMA holds can be
        open, which gives 240 M a second and 13.6 days to wrap.
      - low
-     - Not fixed. Correct the row. The width still holds for more than an hour.
+     - Fixed. The chapter gives 240 M a second and 13.6 days.
      - none
    * - D28
      - A PLL B lock loss with steps held. Every word of a page read committed while STATUS[7] is set is
@@ -802,8 +803,8 @@ The others were found by reading.
        double-bit count then also counts cache losses (about 288 words a page), and the page store
        chapter still says that poison is used only for reads cut by an sdram reset.
      - low
-     - Not fixed. State it in the page store chapter and in the Key cache section of :doc:`interface`,
-       or keep the count to words whose check bits are not exactly inverted.
+     - Fixed in the page store chapter, which states that a cache loss also counts. The count is not
+       split.
      - none
    * - D29
      - The SDRAM model's short retention (``+sdram_retention_us``) restores ROWS / (retention / tREFI -

@@ -89,7 +89,8 @@ write presented                        stored at the end of cycle 1
 A write with ``store_write_poison`` set stores the word with all eight check bits inverted. Its syndrome
 is then 0xFF, which is even, so every read of the word reports ``store_read_uncorrectable`` and counts in
 UNCORRECTABLE_COUNT. The memory path uses it for pages whose SDRAM read was cut by a reset of the
-SDRAM domain. A later clean write of the word removes the poison.
+SDRAM domain and for page reads committed while the key cache is lost (STATUS[7]), so each read of such
+a word also counts in UNCORRECTABLE_COUNT. A later clean write of the word removes the poison.
 
 If a release and a delayed fill name the same slot in the same cycle, the bit is set, because the fill
 is the later event. ``page_valid`` is cleared by reset.

@@ -43,7 +43,7 @@ Counter                       Width    Highest rate                          Tim
 cycle counters                48       40 M a second                         81 days
 PAGE_READ_WORDS               48       125 M a second (one word a cycle)     26 days
 LOAD_WRITE_WORDS              48       125 M a second                        26 days
-PAGE_READ_LATENCY_SUM         48       160 M a second (four reads open)      20 days
+PAGE_READ_LATENCY_SUM         48       240 M a second (six reads open)       13.6 days
 frame counters                48       1.49 M a second (64-byte frames)      5.9 years
 KEYS_SCORED, KEYS_MASKED      48       2.5 M a second                        3.6 years
 STEPS_COMPLETED               32       0.12 M a second (port limited)        10 hours
