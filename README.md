@@ -45,11 +45,12 @@ The test command, run by `.ci/run`, is
 
 It lints the RTL, runs the model tests, the unit benches (the memory path's also across clock phases and
 pad delays) and the top-level testbench, checks that
-every planted fault is caught, proves the two modules rewritten for timing equal to the modules
+every planted fault is caught except those that rebuild the whole testbench or device top, which
+`make release` checks, proves the two modules rewritten for timing equal to the modules
 they replace (`make equiv-check`), checks the register map against the RTL, the C header and the
 chapters' tables, checks the crossing classification and the hold check on route excerpts, builds and
 tests the host library and tools (unit tests, a fake board, co-simulated loads, steps, resume and trace,
-resets under the library, and the user guide's sessions), builds the capture program and tests its stream handling, simulates the
+resets and key cache losses under the library, `.npy` import, and the user guide's sessions), builds the capture program and tests its stream handling, simulates the
 device top with its PLLs and pads, synthesizes the whole design for the device, checks that the
 place-and-route script binds its hard blocks, and packs it. Full-size runs are outside CI:
 
@@ -60,7 +61,8 @@ place-and-route script binds its hard blocks, and packs it. Full-size runs are o
 | `make numerics-decompose` | the error of a step split by source, each source made exact in turn |
 | `make tb-long` | full-length Verilator runs with the rates |
 | `make host-software-release` | a full 32,768-key context of both heads loaded through the library and decode steps sent by it, in co-simulation, with loads beside them |
-| `make release` | (needs rumur) the model checks, the full-context model run, the long runs, the host software's full-context run, coverage, the four-state run, the netlist smoke test, and place-and-route on the committed seed and three others, each stopped after three hours of nextpnr, with their timing reports, the crossing classification, the device-top smoke test on the committed seed's routed netlist, placement picture and bitstream, the error decomposition, and every unit out of context. It starts its parts side by side by itself (`RELEASE_JOBS`, 10 by default) and runs every part even when one fails, exiting non-zero if any did |
+| `make host-import-full` | a full 32,768-token context of both heads imported from float16 `.npy` arrays, loaded and stepped through the library in co-simulation, compared with the model bit for bit and with the reference, and the counters compared with the run |
+| `make release` | (needs rumur) the model checks, the full-context model run, the long runs, the host software's full-context run, coverage, the four-state run, the netlist smoke test, and place-and-route on the committed seed and three others, each stopped after three hours of nextpnr, with their timing reports, the crossing classification, the device-top smoke test on the committed seed's routed netlist, placement picture and bitstream, the error decomposition, every unit out of context (the memory path on seeds 1 to 3), the RTL mutations of `tests/mutations.csv` and the device top's planted pad faults, the last two moved out of CI because each fault rebuilds the whole testbench or device top. It starts its parts side by side by itself (`RELEASE_JOBS`, 10 by default) and runs every part even when one fails, exiting non-zero if any did |
 
 `build/` holds every output and is never committed.
 
@@ -185,39 +187,39 @@ not carry tags. Figures below name the commit and the run that produced them.
    13,500 (at c0b1167), and the host port 4,418
    logic cells against 4,000 (out of context at e859218).
 7. The memory path bench reaches a core reset in a running page read, illegal load fields, a
-   LOAD_EXPECTED write while a load is in flight and the board reset, and `make mem-path-sweep` runs it at
-   25 corners of clock phase and pad delay across the SDRAM budget (`doc/memory_path.rst`). The command
+   LOAD_EXPECTED write while a load is in flight and the board reset, and each of these cases has a
+   planted fault in CI (`make mem-path-fault-check`). `make mem-path-sweep` runs it at 31 corners of clock
+   phase and pad delay; inside the SDRAM budget (`doc/memory_path.rst`, PLL phase error now included) the
+   least slacks equal the budget's four margins (read setup 0.6 ns, read hold 1.3 ns, command setup
+   0.8 ns, command hold 3.5 ns), and a corner 0.1 ns beyond each margin fails on its own check. A corner
+   cannot fail 0.1 ns past a budget figure while the budget keeps margin, so the outside corners are placed
+   past the margins. The command-hold corners need command pads of 0.4 to 0.6 ns with no trace. The command
    FIFO cannot fill from the ports, because at most 12 commands are in flight, so the bench holds the
-   command path by stopping sdram_clk instead. The bench's read capture window (0.5 ns setup or hold and
-   0.3 ns skew) is not the budget's, so its corner outside the budget fails only with the input pad 0.7 ns
-   past the budget's largest figure (1.7 ns fails, 1.5 ns passes). There is no corner outside the budget
-   for read hold or for the command pins, the budget's read margins leave out the PLL phase error (0.6 and
-   1.3 ns remain with it at the largest and smallest delays), and the phase of core_clk changes no read
-   slack. The faults planted in the new bench cases were run by hand, not in CI. Verilator evaluates a
-   delayed assignment's value when the delay ends, so a single delay above half a period shifts the
-   forwarded clock by half a period; the bench delays it in two stages, and the top-level testbench's
-   3.95 ns in one stage stays below that. In one of its checks Verilator 5.046 dropped a class-handle
-   comparison with `null` from a compound condition, so the bench avoids that form. Out of context the
-   memory path meets 166.7 MHz on sdram_clk on the default seed (172.83 MHz) and on seed 2 (177.46) but
-   not on seed 3 (166.44), run by hand at 01a2a88, so its margin depends on placement.
+   command path by stopping sdram_clk instead. Verilator evaluates a delayed assignment's value when the
+   delay ends, so the bench delays the forwarded clock in two stages; in one of its checks Verilator 5.046
+   dropped a class-handle comparison with `null` from a compound condition, so the bench avoids that form.
+   The controller's last-word test is now held in a flop, and `make mem-ooc` routes the memory path out of
+   context on seeds 1, 2 and 3 side by side; at f200fe0 each met 166.7 MHz on sdram_clk (169.58, 176.83
+   and 175.13 MHz, `runs/2026-12-23-mem-ooc-seeds.md`), seed 1 by 1.7%.
 8. The host port runs at 1000 Mb/s only (`doc/host_port.rst`).
 9. CI runs the top-level tests, the co-simulation and the device-top smoke test with the PHY reset pin
    ignored, except `smoke_phy_reset`, because the port holds the PHY in reset for 13.1 ms.
-10. The trace chapter's figures (the arming cycles, the trigger and stop latencies, an abandon and a
-    core reset in mid-drain) are tested exactly by the `trace_drain_*` tests, which force the register bus
-    for one cycle to place a write in a chosen core cycle, so they need the RTL hierarchy and do not run
-    on a netlist. The bounds after an abandon or a core reset (at most 5 CLKOUT edges with a byte taken,
-    TRACE_STATUS bit 6 low within 20 core cycles, 10 with the usb side fresh) are derived in the chapter
-    and were measured at one clock alignment each. Those tests compare the cut streams byte for byte
-    without running the decoder; the co-simulation decodes cut drains with `--resync`. A usb reset before
-    the core has seen the delivered level restarts the drain, so the host can receive a second whole copy.
-    The model of the older trace tests places a software trigger and a stop one cycle after the write,
-    and a pin event one cycle early for a pin that rises 5 ns after an edge; those tests act only while
-    the selected group is quiet. The FT232H models decide each TXE# rise after seeing WR# for the next
-    edge, so they act as a worst-case chip, and the tests of a starved writer stop the core clock and read
-    three trace-unit signals by name. The writer needs TXE# low for three edges in a row to make progress.
-    The crossing check classifies pad inputs; the delivered level is a core to usb_clk crossing covered by
-    the routed delay bound of that clock pair and its row in `doc/crossings.rst`.
+10. The trace chapter's figures are tested exactly by the `trace_drain_*` tests and by
+    `trace_model_control`, which runs the older `trace_control` captures with a register request forced
+    onto the bus in every cycle around each write and pin pulse. The older tests now model a software
+    trigger and a stop on the sample of their write's cycle and a pin event at the chapter's synchronizer
+    latency; planted one-cycle delays of the trigger and of the stop (`tests/mutations.csv` rows 5 and 6)
+    fail `trace_model_control` and `trace_drain_control_timing`, and `+trace_pin_early` fails the pin
+    capture. The quiet-bus form of `trace_control` still passes with either delay, and the captures with a
+    software trigger at arming, a comparator trigger and a stop after it stay on quiet groups. The forced
+    bus needs the RTL hierarchy, so these tests do not run on a netlist. The bounds after an abandon or a
+    core reset (at most 5 CLKOUT edges with a byte taken, TRACE_STATUS bit 6 low within 20 core cycles,
+    10 with the usb side fresh) were measured at one clock alignment each. A usb reset before the core has
+    seen the delivered level restarts the drain, so the host can receive a second whole copy. The FT232H
+    models decide each TXE# rise after seeing WR# for the next edge, and the tests of a starved writer stop
+    the core clock and read three trace-unit signals by name. The writer needs TXE# low for three edges in
+    a row to make progress. The delivered level is a core to usb_clk crossing covered by the routed delay
+    bound of that clock pair and its row in `doc/crossings.rst`.
 11. The DP16KD output register, the 32-word DP16KD memories of the rotated queries and the MULT18X18D
     register behaviour that the design relies on are checked only against the project's own cell
     models.
@@ -259,20 +261,22 @@ not carry tags. Figures below name the commit and the run that produced them.
     and a run should cover whole drains (a cut drain decodes with `--resync`). The time limit is checked
     between reads, which can take up to libftdi's 5 s time-out when the chip stops answering, and the
     RTS/CTS flow control follows FTDI's application note without a check of its effect under libftdi.
-    Only one host process may talk to a board at a time. The co-simulation covers core and sdram resets in
-    mid-load and mid-step, a board reset between steps, a link drop in mid-drain, cut drains, a load that
-    rewrites pages being read, and the checksums of every bridge frame (`make host-software-edge-test`),
-    but not a board reset in mid-load or mid-step, resets of the rx, tx and usb domains under the library,
-    or the content of a cut drain's whole entries (`attnctl` prints only their count). The bridge's soft
-    reset forces an internal signal for one cycle instead of writing CONTROL, the mid-step and page
-    conflict cases depend on timing margins (the reset 20 us after the steps, page 120 unread because the
-    ring is full), and the co-simulation ports are fixed (31400 to 31424, 31450 to 31454), so two runs on
-    one machine collide. In one of eight runs of the planted UDP checksum the device answered the frame
-    with the bad checksum; it was not reproduced in seven later runs, and a run of another job on the same
-    port is the suspected cause. A reset under a handle with no loads and no steps is not noticed, and
-    one under steps alone only after their deadline. The fake board rejects with neither bit 7 nor bit 8,
-    so the library's detection through them is tested only in co-simulation. A copy of the key cache
-    declaration delayed in the network past a later board reset is not covered (review row D8).
+    Only one host process may talk to a board at a time. The co-simulation covers core, sdram and board
+    resets in mid-load and mid-step, rx, tx and usb resets under the library, a reset under an idle handle,
+    the key cache runs of review rows D17 and D18 (`make host-software-reset-test`), a link drop in
+    mid-drain, cut drains, a load that rewrites pages being read, and the checksums of every bridge frame.
+    The co-simulation ports are chosen free at run time, except `make bridge-smoke`, which keeps 31100 to
+    31103; a port found free can still be taken by another process before the bridge binds it. The
+    planted UDP checksum case was run 60 times with no answer; the earlier answer came from another
+    process's datagram on the fixed port. Every library call that talks to the board now sends STATUS
+    first, which adds a round trip a call, and a reset during a wait inside one call is found in that call
+    only if a reply arrives during the wait. A reset under running steps is noticed after 1.0 to 1.2 ms of
+    simulated time, which the reset test prints and does not bound. The bridge's soft reset writes CONTROL
+    with both engines enabled (review row D30). Board reconfiguration returns RESET_COUNT to its
+    configuration value, which the library cannot tell from no reset (D23). The fake board rejects with
+    neither bit 7 nor bit 8, so the library's detection through them is tested only in co-simulation. A
+    copy of the key cache declaration delayed in the network past a later board reset is not covered
+    (review row D8).
 17. The register-map check reads the RTL by fixed patterns, so a rewritten decode stops it until the
     pattern is updated. It does not compare the element order inside a QUERY_STEP query word, which is
     decided in the engine's query upload, the clause-22 opcode values and the shift order of the MDIO
@@ -290,24 +294,48 @@ not carry tags. Figures below name the commit and the run that produced them.
     does not say which arrival belongs to which clock. The port classes follow nextpnr 0.11, whose change
     would show as a failed cross-check, and the I/O registers' clock-to-output and hold figures are
     nextpnr's constants rather than the timing database's.
-20. Two observations are not explained. On release 1.4's RTL the co-simulated core reset test found that
-    after a core reset with steps of bank 0 running and steps of bank 1 queued, the steps of bank 1 scored
-    zero on both engines until bank 1 was written a second time; it passes on release 1.5's RTL, whose
-    generator no longer computes constants after a reset, but its cause in release 1.4 was not traced. A
-    debug build of the testbench with a passive `bind` monitor on the angle generator scored every step
-    as zero, while the same tree without the monitor passes.
-21. The key cache flag (STATUS[7]) is checked only when a step is accepted. A PLL B lock loss longer than
-    5 ms while an engine holds a step that has no page read in flight lets that step read the SDRAM
-    after the loss and score it with status 0x001; the page DMA should poison the reads it commits
-    while the flag is set (review row D16, found in the RTL and not run, because the SDRAM model keeps
-    its contents without refresh). A PLL B lock loss during a reload, before the declaration, is not
-    seen by the host, whose flag is already set by the reset it answers, so pages written before the
-    loss are declared valid; a register counting key cache resets, compared by the library around the
-    reload, would show it (D17). A board reset inside the declaration of a handle that has acknowledged
-    nothing since sequence 1 is not detected by its STATUS check (D18). Whether the ECP5 PLL drops its
-    lock when the board oscillator stops was not checked on a device, and the flag relies on it for an
-    oscillator loss (D9).
-22. CI (`bash .ci/run`, `make -j4 ci`) took 20 min 59 s to 27 min 5 s from fresh clones of release 1.5's
-    commits, each side by side with a release run on the same 15 cores, against its aim of twenty
-    minutes; it was not timed on an idle machine at these commits. The memory path sweep (51 s at `-j4`
-    when run alone) and the eight co-simulated reset runs (53 s, four at a time) were added to it.
+20. Release 1.4's zero scores after a core reset came from SCORE_MULTIPLIER, which a core reset returns
+    to 0. Release 1.4's port accepted a step on a bank not written since the reset, and in the co-simulated
+    core reset test the two queued steps of bank 1 reached the port after the reset, so both engines scored
+    them with a multiplier of 0 (status 0x001, maxima 0, every score 0) until the bank was written again.
+    The constants computed after the reset equal those before it. Release 1.5 rejects such a step with bit
+    7, and `reset_core_in_flight` fails on release 1.4's RTL. A relative remained: a bank counted as set
+    after its 32 increments alone, so a host writing only the increments after a core reset got the same
+    zero scores with status 0x001. From version 1.4 a bank is set only when all 36 of its registers are
+    written. The passive `bind` monitor on the angle generator changed no score in four forms built with
+    Verilator 5.046, so that observation was not reproduced and its cause is not known;
+    `tests/cases/simulator/bind_monitor_check.sh` (outside CI, about 10 minutes, mostly the build) builds
+    the testbench with such a monitor and fails if a score changes, and its planted form is caught. A
+    `--trace-fst` build with the monitor stops in Verilator (V3Localize).
+21. From version 1.4 the page DMA writes every page read that it commits while STATUS[7] is set poisoned,
+    which gives the step status bit 9 with bit 4 (review row D16, `cache_lost_held_step` with the SDRAM
+    model's retention, which fails on release 1.5's RTL), and RESET_COUNT lets the library see a PLL B
+    lock loss during a reload (D17) and a board reset inside a declaration (D18). The flag and the count are
+    taken through two-flop synchronizers; the exact cycle in which the count moves and its 16-bit wrap are
+    not tested. Whether the ECP5 PLL drops its lock when the board oscillator stops was not checked on a
+    device, and the flag relies on it for an oscillator loss (D9). Poisoned cache-loss words count in
+    UNCORRECTABLE_COUNT. The SDRAM model loses a row at its next open, refresh or backdoor read rather than
+    at the instant it expires, restores two rows a refresh at the default retention, and with a short
+    retention does not allow for refreshes pulled in (D29); the co-simulation's PLL B loss spoils the model
+    a few cycles before the sdram reset acts (D31).
+22. CI time: the planted pad faults of the device top and the RTL mutations of `tests/mutations.csv`
+    each rebuild the whole device top or testbench (seven builds of 4 to 15 minutes each on a loaded
+    machine), so they now run in `make release` (`device-top-smoke-faults`, `mutation-check`), the unit
+    benches build side by side, and `.ci/run` uses `make -j6`. CI_FIGURE
+23. The performance counters (`doc/performance_counters.rst`) take 3,763 LUTs and 3,478 flops out of
+    context (`runs/2026-12-23-performance-counters-ooc.md`), which the requirements' LUT estimate does not
+    include. TX_FRAMES counts a frame when the transmit MAC takes its first word, so that the MAC, which
+    `make equiv-check` proves equal to its reference, keeps its ports, and a frame cut by a tx reset is
+    counted. The page-read latency relies on the page DMA filling pages in the order of the fetch
+    handshakes. The counter tests expect RX_DROPPED_FULL to be 0, do not provoke a STEP_TIMEOUT rejection
+    or a disabled engine, reset the sdram, rx and tx domains only between traffic, and read the engines by
+    instance name. A planted snapshot that misses its request cycle was caught by hand, not in CI. A lost
+    reply to `attnctl stats --clear` makes the library write again, so the counts of the whole period are
+    replaced by those of the gap (D25). In co-simulated runs of the user guide and of the full-context
+    import the largest read-to-fill latency read 5,128 core cycles (128 us) and about 1.28 ms, against 649
+    at most in the long top-level run; the counter tests compare it exactly with the testbench's own
+    pairing and pass, but the cause of those long latencies was not traced.
+24. Review rows D23, D24, D29, D30 and D31 of `doc/design_review.rst` are not fixed: reconfiguration is
+    invisible to RESET_COUNT (D23), the library takes a board of major version 2 as having no RESET_COUNT
+    (D24), and D29 to D31 are testbench limits listed in issues 16 and 21.
+
