@@ -40,7 +40,7 @@ tb-top-test: $(TB_BUILD)/obj/tb_top
 
 tb-long: $(TB_BUILD)/obj/tb_top
 	SEED=$(SEED) TB_WALL_LIMIT=36000 tb/top/run_tests.sh $< $(TB_BUILD)/long_logs $(TB_LONG_LISTS)
-	grep -h '^\(RATE\|BOUNDS\)' $(TB_BUILD)/long_logs/*.log
+	grep -h '^\(RATE\|BOUNDS\|COUNTERS\)' $(TB_BUILD)/long_logs/*.log
 
 # line coverage of the rtl alone, from the ci list
 $(TB_BUILD)/coverage_obj/tb_top: $(TB_BUILD)/obj/tb_top
