@@ -274,7 +274,7 @@ module command_processor
   // a bank is set once its four registers and all 32 PHASE_INCREMENT_i have been written on the bus. A core
   // reset returns SCORE_MULTIPLIER to 0, so a bank set by its increments alone would score every key 0.
   logic [63:0]     increment_written;
-  logic [1:0][3:0] register_written;
+  logic [7:0]      register_written;
   logic [1:0]      bank_set;
   logic            bank_write;
 
@@ -286,11 +286,11 @@ module command_processor
       register_written <= '0;
     end else if (bank_write) begin
       if (reg_address[8:7] == 2'b10) increment_written[{reg_address[9], reg_address[6:2]}] <= 1'b1;
-      if (reg_address[8:4] == 5'd0) register_written[reg_address[9]][reg_address[3:2]] <= 1'b1;
+      if (reg_address[8:4] == 5'd0) register_written[{reg_address[9], reg_address[3:2]}] <= 1'b1;
     end
   end
 
-  assign bank_set = {&increment_written[63:32] && &register_written[1], &increment_written[31:0] && &register_written[0]};
+  assign bank_set = {&increment_written[63:32] && &register_written[7:4], &increment_written[31:0] && &register_written[3:0]};
 
   // outputs to the memory path and engines
   assign load_command_sequence = load_sequence;
