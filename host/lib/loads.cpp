@@ -48,9 +48,12 @@ void detect_cache_loss(attn_board* board, const std::string& text) {
   board->error = board->cache_lost_text;
 }
 
+constexpr double LOAD_RESET_CHECK_S = 1e-3;
+
 // Each field of RESET_COUNT counts modulo 2^16. A field that seems to move back belongs to a late
 // reply older than the one already seen, so only forward moves are taken.
 void note_reset_count(attn_board* board, uint32_t value) {
+  board->reset_count_time = now(board);
   if (!board->reset_count_known) {
     board->reset_count_known = true;
     board->reset_count = value;
@@ -260,8 +263,13 @@ attn_result attn_load_records(attn_board* board, uint32_t first_key, uint32_t co
                 (unsigned long long)(key_limit - 1));
   if (board->load_failure != ATTN_OK) return report_load_failure(board);
   begin_call(board);
-  attn_result checked = check_resets(board, true);
-  if (checked != ATTN_OK) return checked;
+  // A STATUS round trip before every load would halve the load rate at one page a call, so a load
+  // checks only when no RESET_COUNT was seen for LOAD_RESET_CHECK_S. A reset in between is still
+  // seen by the sequences of the loads and by the declaration's own check.
+  if (board->reset_count_time < 0 || now(board) - board->reset_count_time >= LOAD_RESET_CHECK_S) {
+    attn_result checked = check_resets(board, true);
+    if (checked != ATTN_OK) return checked;
+  }
   if (!board->reload_open) {
     board->reload_open = true;
     board->reload_losses = board->reset_count & ATTN_RESET_COUNT_KEY_CACHE_LOSSES_MASK;

@@ -48,6 +48,7 @@
   longint counter_latency_sum;
   longint counter_latency_largest;
   bit counter_in_reset = 1'b1;
+  bit counter_reset_seen = 1'b0;
   int counter_core_resets;
 
   function automatic void add_counter(input string name, input logic [31:0] address, input bit wide);
@@ -89,9 +90,11 @@
   always @(posedge core_clk) begin
     longint cycle;
     cycle = $time / CORE_PERIOD_PS;
+    // with random initial values the reset output can read high before the reset is first asserted
     if (dut.core_rst_n !== 1'b1) begin
       counter_in_reset = 1'b1;
-    end else begin
+      counter_reset_seen = 1'b1;
+    end else if (counter_reset_seen) begin
       if (counter_in_reset) begin
         counter_in_reset = 1'b0;
         counter_core_resets++;

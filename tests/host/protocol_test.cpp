@@ -515,7 +515,9 @@ TEST(cumulative_acknowledgements) {
   expect_result(attn_load_records(session.handle, 0, 12 * 32, records.data()), ATTN_OK, "12 loads", session.handle);
   expect_result(attn_load_flush(session.handle), ATTN_OK, "flush", session.handle);
   expect(loads_seen(session).size() == 12, "every fourth acknowledgement covers the three before it, no resend");
-  expect(session.board.count_received(fake::opcode_status) == 3,
+  // the load call checks RESET_COUNT only when none was seen for a millisecond, the flush always
+  uint64_t status_requests = session.board.count_received(fake::opcode_status);
+  expect(status_requests >= 2 && status_requests <= 3,
          "no STATUS beyond the RESET_COUNT checks of the open and the two calls");
   session.no_violations("cumulative acknowledgements");
 }
