@@ -101,6 +101,7 @@ struct attn_board {
   uint32_t increments_written[2] = {0, 0};
   uint32_t settings_written[2] = {0, 0};
   double reset_count_time = -1.0;
+  bool loss_unreported = false;
   bool cache_declared = false;
   bool board_reset = false;
   std::string reset_text;

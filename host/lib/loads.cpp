@@ -43,6 +43,7 @@ void detect_cache_loss(attn_board* board, const std::string& text) {
   ++board->cache_loss_events;
   board->cache_declared = false;
   board->reload_open = false;
+  board->loss_unreported = true;
   board->cache_lost_text =
       text + "; load every page that the steps read again, then call attn_declare_cache_valid";
   board->error = board->cache_lost_text;
@@ -118,8 +119,10 @@ attn_result check_resets(attn_board* board, bool wait_for_link) {
   attn_result result = status_exchange(board, reply, wait_for_link);
   if (result != ATTN_OK) return result;
   if (board->board_reset) return fail(board, ATTN_ERROR_LOAD, "%s", board->reset_text.c_str());
-  if (board->cache_loss_events != events)
+  if (board->cache_loss_events != events) {
+    board->loss_unreported = false;
     return fail(board, ATTN_ERROR_CACHE_LOST, "%s", board->cache_lost_text.c_str());
+  }
   return ATTN_OK;
 }
 

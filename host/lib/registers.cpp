@@ -238,6 +238,13 @@ attn_result attn_declare_cache_valid(attn_board* board) {
   begin_call(board);
   attn_result result = check_resets(board, true);
   if (result != ATTN_OK) return result;
+
+  // a loss seen inside an earlier call's replies, which that call did not return, spoils the reload
+  if (board->loss_unreported) {
+    board->loss_unreported = false;
+    board->cache_declared = false;
+    return fail(board, ATTN_ERROR_CACHE_LOST, "%s", board->cache_lost_text.c_str());
+  }
   uint32_t losses = board->reload_open ? board->reload_losses : board->reset_count & ATTN_RESET_COUNT_KEY_CACHE_LOSSES_MASK;
   uint64_t events = board->cache_loss_events;
 
@@ -271,6 +278,7 @@ attn_result attn_declare_cache_valid(attn_board* board) {
       detect_cache_loss(board, text);
     }
     if (board->cache_loss_events != events) {
+      board->loss_unreported = false;
       board->cache_declared = false;
       return fail(board, ATTN_ERROR_CACHE_LOST, "%s", board->cache_lost_text.c_str());
     }
