@@ -584,6 +584,36 @@ zero after power-up, one per page fetched.
        just before and just after that write, the first is rejected and the second scores. Steps over
        the reloaded pages then score, and a soft sdram reset leaves STATUS[7] clear
      - interface, resets
+   * - ``cache_lost_held_step``
+     - One step held on engine 0 and two on engine 1 wait for a load not yet sent when PLL B lock drops
+       for 200 us, longer than the SDRAM model's retention (``+sdram_retention_us=100``). The model loses
+       the rows, the load goes in after the loss, and each held step ends with status 0x211 exactly. Steps
+       sent again get 0x100, and after a reload and the declaration steps equal the model again. On release
+       1.5's RTL the held steps end with 0x001
+     - interface, resets
+   * - ``reset_count_sources``
+     - RESET_COUNT reads 0x0001_0001 after configuration, a write changes nothing, a soft sdram reset and a
+       PLL C loss count nothing, a PLL B loss adds one key cache loss, a PLL A loss and the soft core reset
+       one core reset, the board reset one of each, and two PLL B losses with core_clk stopped one or two.
+       Word 5 of every STATUS reply equals the register
+     - interface, resets
+   * - ``reset_core_in_flight``
+     - Steps of bank 0 run on both engines when a CONTROL write resets the core, and a step of bank 1 for
+       each engine follows right behind it. Both reach the port before either bank is written again and are
+       rejected with status 0x80 alone; release 1.4's RTL scores them with SCORE_MULTIPLIER 0 (status 0x01,
+       every score 0). ``+in_flight_fault=1`` expects them scored and fails
+     - resets
+   * - ``counters_unmasked``, ``counters_masked``
+     - Both engines with steps sent ahead of their loads, results meeting at the transmit path, register
+       floods and one frame of each drop kind. Every snapshot register equals the testbench's own count from
+       the rate monitor's classifier, the SDRAM model's commands and the PHY model's frames, exactly, over
+       six snapshots with and without clear; the seven cycle classes sum to CYCLE_COUNT, a snapshot stays
+       frozen while steps run, and holes answer status 2
+     - performance counters
+   * - ``counters_resets``
+     - sdram, rx, tx and usb resets between traffic leave the counters as they were, and a core reset
+       returns every snapshot register to 0, each compared exactly over 11 snapshots
+     - performance counters, resets
 
 Every test waits for the PHY to leave reset before its first ARP request, and after the ARP reply for
 STATUS[6] (memory ready) before its first load, as host software must. The CI list runs the smoke test

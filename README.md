@@ -68,6 +68,17 @@ place-and-route script binds its hard blocks, and packs it. Full-size runs are o
 
 ## Status
 
+Release 1.6 is not closed. Its RTL (a20a97f, with the Icarus-friendly form of the bank set state in
+fed4ffa) adds STEP_RESULT bit 9 and poisoned page reads while the key cache is lost, RESET_COUNT, a bank set
+only once all 36 of its registers are written, and the performance counters (`doc/performance_counters.rst`,
+VERSION 1.4.0); the host software adds reset detection through RESET_COUNT, `attnctl stats` and
+`attnctl import`. `make release` in a fresh clone of a20a97f (`runs/2026-12-23-release-1.6`) passed its
+long runs, coverage (97.8% of 3,294 lines), model runs, mutations, full-context import and every unit out of
+context, but seed 2 fails sdram_clk at 116.59 MHz on a path from the sdram domain's reset flop to the
+`sdram_dqm[3]` I/O register (known issue 25), and three parts failed at a20a97f and pass after fixes in
+fed4ffa and 75bb7f1 (the four-state run, the host software's beside-load rate and one coverage run). The
+table below keeps release 1.5's figures where release 1.6 has none.
+
 Release 1.5 is the RTL, flow, host software and tests of commit 8f7f709, with the crossing report and the
 tests of de5bdef; the commits after 8f7f709 change only documents, run records, that report and its check,
 and two top-level tests. `make release` ran as one command in a fresh clone of 8f7f709 in 68 min 50 s and exited
@@ -338,4 +349,11 @@ not carry tags. Figures below name the commit and the run that produced them.
 24. Review rows D23, D24, D29, D30 and D31 of `doc/design_review.rst` are not fixed: reconfiguration is
     invisible to RESET_COUNT (D23), the library takes a board of major version 2 as having no RESET_COUNT
     (D24), and D29 to D31 are testbench limits listed in issues 16 and 21.
+25. Release 1.6 does not meet sdram_clk on seed 2 (116.59 MHz against 125, `runs/2026-12-23-release-1.6`):
+    the sdram domain's reset flop reaches the I/O register of `sdram_dqm[3]` over 8.58 ns of routing. The
+    placement estimate of sdram_clk fell to 70 to 76 MHz on all four seeds (134 MHz in release 1.5), with
+    the 3,670 LUT cells that the performance counters add (46,896 in all, above the requirements' total of
+    about 46,000). The I/O registers of the SDRAM pins need a reset flop of their own beside the pads, or no
+    reset. The other seeds, the bitstream and the routed smoke test of release 1.6 were not finished when
+    the run was recorded.
 
