@@ -137,7 +137,7 @@ not carry tags. Figures below name the commit and the run that produced them.
 | clock crossings listed, synchronized and bounded in the routed delays | met on every seed | largest 2.14 ns against 8.0 ns (seed 4); the report fails any crossing above one period of the faster clock. Every asynchronous input, TXE# included, ends in a synchronizer of `doc/crossings.rst` or its own I/O register, the PLL B lock also in the key cache flag's reset synchronizer, and every fabric-driven output pad is within its bound, on all four seeds; a planted unsynchronized trigger input and a planted TXE# path into fabric are caught | de5bdef routes, de5bdef reports; `make crossings-check-test` in CI |
 | the USB write path timed and budgeted | met, on assumed pad and chip figures | TXE# into its I/O register in 0.60 ns on every seed; data, WR# and SIWU# from registers, largest arrival 4.51 ns (seed 2) against the 16.67 ns period; the budget of `doc/trace.rst` worked again (output setup 2.67 ns, TXE# setup 5.29 ns and hold 1.52 ns); no byte lost, repeated or reordered when TXE# rises at any phase of a drain, and generated copies of the writer that drop or repeat the in-flight byte caught | c0b1167 and 8f7f709, `make trace-test`, `trace-writer-fault-check`, `make tb-top` in CI; `runs/2026-12-23-release-1.4`, `runs/2026-12-23-release-1.5` |
 | hold checked on every register output | met | the routed netlist walked with nextpnr's port classes, matching every endpoint of nextpnr's report; 61,260 endpoints a seed at c0b1167, 61,556 at 8f7f709; five planted faults on a route excerpt caught | b7a11d0, `make hold-check-test`; de5bdef reports |
-| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 19 min 51 s at 8d85595 beside the release 1.6 routes (the planted pad faults and RTL mutations now run in `make release`); earlier 23 min 15 s at de5bdef, 27 min 5 s at 6445276 and 20 min 59 s at 4a81397, each side by side with a release run; in release 1.4, 17 min 44 s at a4ae663 with nothing else running. The CI now also runs the memory path sweep and the co-simulated resets, and is above its twenty-minute aim on a loaded machine (known issue 22). The planted faults of the RTL, constraints, model, unit benches, register map, crossing and hold checks, PLL and device-top checks, the host library, the co-simulation driver and bridge checksums, the capture program's stream code and the USB writer each caught | de5bdef, 6445276, 4a81397, a4ae663 |
+| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 19 min 51 s at 8d85595 beside the release 1.6 routes (the planted pad faults and RTL mutations now run in `make release`); earlier 23 min 15 s at de5bdef, 27 min 5 s at 6445276 and 20 min 59 s at 4a81397, each side by side with a release run; in release 1.4, 17 min 44 s at a4ae663 with nothing else running. The CI now also runs the memory path sweep and the co-simulated resets, and was above its twenty-minute aim at those commits (known issue 22). The planted faults of the RTL, constraints, model, unit benches, register map, crossing and hold checks, PLL and device-top checks, the host library, the co-simulation driver and bridge checksums, the capture program's stream code and the USB writer each caught | 8d85595, de5bdef, 6445276, 4a81397, a4ae663 |
 | the testbench covers 90% of the RTL's lines | met | 98.8% of 3,083 line coverage points, 67 of 67 runs | 8f7f709, `make tb-coverage` (`runs/2026-12-23-release-1.5`) |
 | a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks, on the RTL as written | 8f7f709, `make top-four-state` (`runs/2026-12-23-release-1.5`) |
 | the smoke test passes on the synthesized netlist | met | smoke passes on the 57,989-cell netlist of the subsystem, 491 us simulated; the device top's smoke test (PLL lock, one load, a step on each engine compared with the model) passes on the RTL of `attn_fpga_top` and on seed 1's routed netlist, at zero delay | c0b1167, `make tb-netlist-smoke`, `make device-top-routed-smoke` (`runs/2026-12-23-release-1.4`); `make device-top-smoke` in CI |
