@@ -208,10 +208,11 @@ run ungated.
 Clock dividers
 --------------
 
-``clock_divider`` is a resetless counter. Its ``divided_clk`` output is data
-on both targets and never drives a clock net. MDC (2.5 MHz) is ``core_clk``
-divided by 16, and the MDIO logic runs on ``core_clk`` with the divider's
-``phase_enable``.
+``clock_divider`` is a counter that only the board reset clears, so it keeps
+counting while its domain is held in reset. Its ``divided_clk`` output is
+data on both targets and never drives a clock net. MDC (2.5 MHz) is
+``core_clk`` divided by 16, and the MDIO logic runs on ``core_clk`` with the
+divider's ``phase_enable``.
 
 Resets
 ------
@@ -221,13 +222,25 @@ A domain is held in reset until its PLL is locked (core, sdram, tx) or its
 clock is present (rx, usb). The reset button and the soft resets reach every
 domain named below. A reset of one domain leaves the others running.
 
+The reset button is the board reset, which on silicon is the power-on reset
+and is asserted at power-up. On the device, configuration gives every flop a
+known value, so the button need not be pressed. The board reset clears the
+synchronizers of the domain resets and of the presence dividers
+asynchronously (the ``power_rst_n`` input of ``reset_sync``), so every domain
+is held from power-up without an edge of its clock, also when that clock
+starts long after the others. The monitor reset answers only to PLL A. Apart from the two counts of RESET_COUNT,
+nothing is kept across the board reset.
+
 ====== =========== ============================================== ============== ================
 Domain Reset       Sources                                        Assertion      Release
 ====== =========== ============================================== ============== ================
 core   core_rst_n  button, PLL A unlocked, soft reset of core     asynchronous   2 core_clk edges
 sdram  sdram_rst_n button, PLL B unlocked, soft reset of sdram    2 sdram_clk    3 sdram_clk edges
-                                                                  edges
-rx     rx_rst_n    button, rx_clk not present, soft reset of rx   2 rx_clk edges 3 rx_clk edges
+                                                                  edges, button
+                                                                  asynchronous
+rx     rx_rst_n    button, rx_clk not present, soft reset of rx   2 rx_clk       3 rx_clk edges
+                                                                  edges, button
+                                                                  asynchronous
 tx     tx_rst_n    button, PLL C unlocked, soft reset of tx       asynchronous   2 tx_clk edges
 usb    usb_rst_n   button, usb_clk not present, soft reset of usb asynchronous   2 usb_clk edges
 ====== =========== ============================================== ============== ================
@@ -236,19 +249,24 @@ Clock presence is judged on ``core_clk``, so the rx and usb resets are also
 held while PLL A is unlocked. What each reset clears and keeps belongs to the
 units and is given in the specification.
 
-The SDRAM reset is also asserted synchronously, because the command pads
-reset to a deselect through their I/O flops and must only change on an
-sdram_clk edge to keep their setup and hold at the SDRAM. The memory path
-applies it one sdram_clk edge later, from a register of its own, so the net
-from the synchronizer to the memory path has a whole cycle. A second
-synchronizer on sdram_clk carries the board reset alone
-(``sdram_power_rst_n``), so the SDRAM controller runs the part's full
-power-up wait only after the board reset and not after a soft reset or a
-PLL B lock loss. A third synchronizer, on core_clk and asynchronously
-asserted, carries the board reset and a PLL B lock loss to the core domain
-(``core_cache_rst_n``). Its loads are the host port's key cache flag
-(STATUS[7]), which must survive the soft resets and the losses of PLL A and
-PLL C lock, and the two flops that count its assertions in RESET_COUNT.
+A soft reset and a PLL B lock loss assert the SDRAM reset synchronously,
+because the command pads must only change on an sdram_clk edge to keep their
+setup and hold at the SDRAM. The memory path applies it one sdram_clk edge
+later, from a register of its own, so the net from the synchronizer to the
+memory path has a whole cycle. A second synchronizer on sdram_clk carries
+the board reset alone (``sdram_power_rst_n``). The SDRAM controller runs the
+part's full power-up wait only after it, and it clears the memory path's
+register and the controller's command flops at once. The pads have no reset
+and load the command flops on each edge, so even the board reset reaches a
+pad only on an sdram_clk edge, and the first edge after power-up loads a
+deselect. A board reset that arrives within the setup time of that edge can
+leave one command cycle undefined, which is harmless because the part is
+initialised again from its power-up wait. A third synchronizer, on core_clk
+and asynchronously asserted, carries the board reset and a PLL B lock loss
+to the core domain (``core_cache_rst_n``). Its loads are the host port's key
+cache flag (STATUS[7]), which must survive the soft resets and the losses of
+PLL A and PLL C lock, and the two flops that count its assertions in
+RESET_COUNT.
 
 RESET_COUNT sits in the host port on core_clk, so neither count crosses a
 clock domain. The key cache losses field counts ``core_cache_rst_n`` through
@@ -261,18 +279,35 @@ edges and is taken as data. A reset held while core_clk runs counts once, and
 a reset that comes and goes while core_clk is stopped is still held by its
 synchronizer when the clock returns, so it counts as well. The counters have
 no reset. Their initial value of 0 is the configuration value on the device
-and the power-up value in simulation, and silicon has none.
+and the power-up value in simulation, and silicon has none. Any start value
+serves, because the host takes its first reading as the reference and
+compares later ones modulo 2^16.
 
-The receive reset is asserted synchronously (``reset_sync`` with
-``SYNC_ASSERT``) because the receive frame FIFO keeps its committed frames
-and its committed pointer across it, and that pointer has no reset. The
-reset only changes just after an rx_clk edge, so no flop of the domain sees
-an asynchronous change of its inputs. When rx_clk stops, the reset is
-requested at once but applied on the second returning edge. For the first
-edge the MAC still runs on its stale state, which cannot commit a frame
-because a commit needs a complete frame with a good CRC. This relies on the
-clock returning. A frame cut by the loss is never committed, and the core
-side keeps reading the frames committed before it.
+A soft reset and a loss of rx_clk assert the receive reset synchronously
+(``reset_sync`` with ``SYNC_ASSERT``), because the receive frame FIFO keeps
+its committed frames and its committed pointer across them. Such a reset only
+changes just after an rx_clk edge, so no flop of the domain sees an
+asynchronous change of its inputs. When rx_clk stops, the reset is requested
+at once but applied on the second returning edge. For the first edge the MAC
+still runs on its stale state, which cannot commit a frame because a commit
+needs a complete frame with a good CRC. This relies on the clock returning. A
+frame cut by the loss is never committed, and the core side keeps reading the
+frames committed before it.
+
+At power-up the MAC's flags and the FIFO's reset history hold random values
+until the first rx_clk edge, which can come long after the core has left
+reset. The board reset holds ``rx_rst_n`` low from power-up, so the FIFO
+refuses every word and header before that edge, and the host port passes no
+receive event to the counters while ``rx_rst_n`` is low. The committed
+pointer has no reset, and the core side takes its power-up value as the read
+pointer during the core reset, so the FIFO starts empty. The same holds for
+the other domains. Every flop whose power-up value could reach a committed
+pointer, a counter or a pad of the SDRAM, RGMII or USB interface is cleared
+by the board reset without a clock edge, is gated by its domain reset, or
+has no effect until that reset has been applied on an edge. The counts of
+RESET_COUNT are the exception given above. The MDIO enable keeps its
+power-up value until the first core_clk edge, while the PHY is held in
+reset.
 
 Soft resets
 ~~~~~~~~~~~
@@ -282,16 +317,18 @@ CONTROL bits [12:8] give a one-cycle pulse on ``soft_reset_request``
 8 core_clk cycles (200 ns), which is 25 edges of the 125 MHz clocks and 12 of
 usb_clk, so the synchronously asserted receive reset always samples it. The
 stretchers and presence detectors are reset only when PLL A loses lock. A
-soft core reset therefore cannot cut its own stretch short, and presence
-survives the button.
+soft core reset therefore cannot cut its own stretch short.
 
 Clock presence
 ~~~~~~~~~~~~~~
 
-Each external clock drives a ``clock_divider`` of 16 that no reset touches.
-Its top bit toggles every 8 source cycles (64 ns for rx_clk, 133 ns for
-usb_clk), well above the 25 ns core_clk period, and is sampled through a
-two-flop ``sync_bit`` on core_clk.
+Each external clock drives a ``clock_divider`` of 16 that only the board
+reset clears, through a synchronizer on that clock (``rx_divider_reset`` and
+``usb_divider_reset``). Its top bit toggles every 8 source cycles (64 ns for
+rx_clk, 133 ns for usb_clk), well above the 25 ns core_clk period, and is
+sampled through a two-flop ``sync_bit`` on core_clk. A board reset held for
+longer than the silence limit therefore clears presence, which returns when
+the divider has toggled again after the release.
 
 ================================ ======================= ==================
 Item                             Value                   Parameter

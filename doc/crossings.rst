@@ -71,7 +71,10 @@ register. A bound of none is allowed only for a synchronizer or the pad's own I/
 =====================  ==============  =========  ===================================================  =======
 Signal                 Source          Direction  Ends in                                              Bound
 =====================  ==============  =========  ===================================================  =======
-reset_button_n         reset button    in         subsystem.clocks.*_reset                             none
+reset_button_n         reset button    in         subsystem.clocks.*_reset,                            none
+                                                  subsystem.clocks.*_reset.g_sync_assert,
+                                                  subsystem.host.*_reset,
+                                                  subsystem.host.*_reset.g_sync_assert
 core_pll               PLL lock        in         subsystem.clocks.core_reset,                         none
                                                   subsystem.clocks.monitor_reset,
                                                   subsystem.clocks.lock_sync
@@ -86,7 +89,6 @@ rgmii_rxd[*]           pad             in         I/O register                  
 rgmii_rx_ctl           pad             in         I/O register                                         none
 sdram_dq[*]            pad             in         I/O register                                         none
 usb_txe_n              pad             in         I/O register                                         none
-sdram_dq[*]            output enable   out        pad                                                  8.0 ns
 usb_data[*]            output enable   out        pad                                                  16.7 ns
 mdio                   output enable   out        pad                                                  25.0 ns
 mdio                   output          out        pad                                                  25.0 ns
@@ -97,7 +99,11 @@ led[*]                 output          out        pad                           
 
 The clock pads (``clk_25mhz``, ``rgmii_rxc``, ``usb_clk``) reach only clock pins and are not data
 paths. The inputs of ``usb_data`` and ``usb_rxf_n`` are not used. Every other output leaves from an
-I/O register and belongs to its interface budget.
+I/O register and belongs to its interface budget. The SDRAM DQ enable leaves from the tristate register
+of each pin's I/O cell, and its bound of 8.0 ns from that register to the buffer's tristate control
+is in the budget of :doc:`memory_path`, which counts the buffer's turn-on separately. nextpnr does not
+time that path, so the table has no row for it, and a DQ enable driven from the fabric fails the check
+as an output that is not listed.
 
 On seed 1 of releases 1.2 and 1.3 (e859218 and b5c2d50, the same route, ``runs/2026-12-22-release-1.3``)
 every ``<async>`` pair of the log is classified as below. In those routes ``usb_txe_n`` still reached the
@@ -123,7 +129,10 @@ usb_clk to <async>       2.37    the data bus enable flop through one LUT to the
 =======================  ======  =================================================================
 
 ``make crossings-check-test`` runs the check on an excerpt of a seed 1 route
-(``tests/cases/flow/crossings``) and on two copies cut from the same route, one in which
-``trigger_in[1]`` enters a capture flop in place of its synchronizer and one that adds the path of
-``usb_txe_n`` into the writer of that route. It passes only if the excerpt passes and each copy fails on
-its input. The second copy passes the table of releases 1.2 and 1.3.
+(``tests/cases/flow/crossings``, cut by ``tools/crossings_excerpt.py``, which checks that the excerpt and
+the whole route give the same result). ``tests/cases/flow/crossings_cases.py`` then writes copies in which
+``trigger_in[1]`` enters a capture flop in place of its synchronizer, a LUT of the reset pad and a PLL
+lock feeds a capture flop, and a PLL clock output feeds one, and it deletes each row of the table in
+turn. A copy of the release 1.2 route with ``usb_txe_n`` reaching the writer through LUTs is kept beside
+them, with the SDRAM DQ pins left out. The test passes only if the excerpt passes and each copy and each
+shortened table fails for its own reason alone.

@@ -41,7 +41,8 @@ setting that it does not model.
        one-way pad port
    * - IOLOGIC, SIOLOGIC
      - Input and output flop (``IREG_OREG``) or the X1 DDR pair (``IDDRX1_ODDRX1``, with the IDDRX1F and
-       ODDRX1F models), clock enable and reset selection; the input delay is a wire, as DELAYG is
+       ODDRX1F models), clock enable and reset selection, and in ``IREG_OREG`` of IOLOGIC a tristate flop
+       (``TSREG``) on the output side's enable and reset; the input delay is a wire, as DELAYG is
 
 The PLL follows the relations that ``ecppll`` uses. With the input at fIN, the phase detector runs at
 fIN / CLKI_DIV, the VCO at fIN / CLKI_DIV x CLKFB_DIV x the divider of the output named by FEEDBK_PATH, and
@@ -179,7 +180,7 @@ DP16KD inputs                       high; ``INV`` on an open input low, ``0`` an
 MULT18X18D inputs                   ``0`` and ``1`` settings to the constant, open clock
                                     enables high and every other open input low
 TRELLIS_FF LSR, CE                  LSR low, CE high
-IOLOGIC CE, LSR, DI                 CE high, LSR low, DI from PADDI
+IOLOGIC CE, LSR, DI, TSDATA0        CE high, LSR and TSDATA0 low, DI from PADDI
 DCCA CE                             high
 =================================== ========================================================
 

@@ -38,9 +38,10 @@ Engine signals are indexed by engine (bit 0 is engine 0). The step arguments, ``
 ===============================  ====  =====  =====  ==========================================================
 Port                             Dir   Width  Clock  Function
 ===============================  ====  =====  =====  ==========================================================
+``power_rst_n``                  in    1      none   board reset, asserted asynchronously
 ``core_clk``, ``core_rst_n``     in    1      core   core clock and reset
 ``core_cache_rst_n``             in    1      core   board reset or PLL B lock loss, sets the key cache flag (STATUS [7])
-``rx_clk``, ``rx_rst_n``         in    1      rx     RXC and the receive reset, asserted synchronously
+``rx_clk``, ``rx_rst_n``         in    1      rx     RXC and the receive reset, asserted synchronously except by the board reset
 ``tx_clk``, ``tx_rst_n``         in    1      tx     transmit clock (PLL C) and reset
 ``tx_clk90``                     in    1      tx     PLL C output 90 degrees behind ``tx_clk``
 ``rgmii_rxd``, ``rgmii_rx_ctl``  in    4, 1   pad    RGMII receive data and control
@@ -202,9 +203,8 @@ arrive one per cycle in order, the check costs one 16-bit adder and a few byte-p
 reuses the drop path of the CRC check, so the core logic and its timing are unchanged. The
 out-of-context figures under Resources and timing include it.
 
-The port keeps no count of dropped frames, whatever the reason for the drop (CRC, length, RX_ER, FIFO
-room, UDP checksum or a header check in the command processor). The host sees a drop only as a
-missing reply.
+Dropped frames are counted by reason (:doc:`performance_counters`). The host otherwise sees a drop only
+as a missing reply.
 
 The MAC and the receive FIFO are tested together by their own bench (``make host-test``), which
 drives bytes into ``mac_receive`` on a 125 MHz ``rx_clk``, reads the FIFO on a 40 MHz ``core_clk``
@@ -317,21 +317,26 @@ KEY_LOAD      4+9n    Malformed (status 3) unless 1 <= n <= 32, slot + n <= 32 a
 QUERY_STEP    264     Bad argument (status 8) if the engine byte is above 1, the key count is outside 1
                       to 32768, the window count is above 32, the window ends after the key count, base
                       page plus pages used exceeds 32768, or word 1 has the sliding-window bit set with a
-                      length of 0. Bank not set (status 0x80) unless each of the bank's 32
-                      PHASE_INCREMENT registers has been written on the bus since the core reset (64
-                      flags, cleared by the reset). Queue full (status 2) if ``step_queue_full`` of
-                      the engine is set. Key cache not loaded (status 0x100) while STATUS [7] is set.
+                      length of 0. Bank not set (status 0x80) unless each of the bank's 36 registers
+                      has been written on the bus since the core reset (72 flags, cleared by the
+                      reset). Queue full (status 2) if ``step_queue_full`` of the engine is set. Key
+                      cache not loaded (status 0x100) while STATUS [7] is set.
                       Otherwise the port waits up to ``STEP_WAIT_CYCLES`` for
                       ``step_accept_ready``, sends the 256 query words and then ``step_valid``. A wait that
                       runs out is answered with status 2 as well.
-STATUS        1       ENGINE_STATUS_0 and ENGINE_STATUS_1 are read over the bus for the step counts.
+STATUS        1       ENGINE_STATUS_0 and, two cycles later, ENGINE_STATUS_1 are read over the bus for the
+                      step counts.
 ============  ======  ====================================================================================
 
 A step rejected by the host port is answered with a 29-word STEP_RESULT built by the port: status,
 key count and window fields as requested, every other word zero. Such a reply can overtake the results
 of earlier steps of the same engine. Results of accepted steps come from the engines and are passed
 through unchanged from word 0. The builder serves command replies, load acknowledgements and the two
-engines' results in round-robin order, one frame at a time.
+engines' results in round-robin order, one frame at a time, but a command reply takes its turn only
+while neither engine offers a result. The command processor accepts no request while its reply waits,
+so the reply waits at most for three results of each engine (one being sent and the two held steps)
+and the acknowledgements that take their turns between them. An offered result or acknowledgement is
+built after at most three other frames, besides the one being built when it is offered.
 
 Loads
 ~~~~~
@@ -405,16 +410,22 @@ setup and hold. For a read it releases MDIO after the register address. The pin 
 synchronizer, and each data bit is taken from the synchronizer two cycles after the rising edge of MDC,
 which allows the PHY its full 300 ns from that edge. A transaction takes 64 MDC periods (25.6 us).
 
-``phy_reset_n`` is low during every core reset and for ``PHY_RESET_CYCLES`` after it.
+``phy_reset_n`` is low from power-up, during every core reset and for ``PHY_RESET_CYCLES`` after it.
 
 Resets
 ------
 
 The host port asserts and releases its core and transmit logic on clock edges through its own
 ``reset_sync`` stages, two cycles after ``core_rst_n`` and ``tx_rst_n``. ``rx_rst_n`` is already
-asserted synchronously by the clock and reset unit. The committed pointer of the receive FIFO and the
-write pointer of the transmit crossing have no reset at all. Any power-up value is a valid gray code,
-and the reading side drains to it.
+asserted synchronously by the clock and reset unit. The board reset (``power_rst_n``) is the
+exception. It asserts all three at once, without a clock edge, so the port is held from power-up
+before any of its clocks runs. One more synchronizer (``core_power_reset``) carries it alone on
+core_clk. It clears the write pointer of the transmit crossing and the MDC divider, which no other
+reset reaches, and holds ``phy_reset_n`` low from power-up. The committed pointer of the receive FIFO
+has no reset. Any power-up value is a valid gray code, which the core side takes as its read pointer
+during its own reset, and nothing moves it before the receive reset has been released. Until the
+first edge of its clock a flop keeps its power-up value even in reset, so the frame events to the
+performance counters and TX_EN at the pads are also gated with the reset of their domain.
 
 =======  ========================================  =================================  =========================================
 Reset    Cleared                                   Kept                               Seen on the other side
@@ -424,13 +435,21 @@ rx       MAC state, the frame in flight, link      committed frames and pointer,
          the committed pointer during the reset                                       MAC has seen a whole frame after release
          and for three cycles after it.
 core     every core register of the port, the      committed receive pointer, the     rx: the read pointer jumps forward, so the
-         load sequence and tag queue, the latest   crossing write pointer             receive FIFO gains room. tx: a frame being
-         request address, MDIO, the transmit                                          sent runs dry and ends with TX_ER, words
-         store. The receive read pointer follows                                      already in the crossing are dropped up to
-         the committed pointer, so every frame                                        the next first word. The PHY is reset.
-         received before and during the reset is
-         dropped. Replies not yet streamed are
-         lost.
+         load sequence and tag queue, the latest   crossing write pointer             receive FIFO gains room. tx: the crossing
+         request address, MDIO, the transmit                                          is emptied from the second tx_clk edge
+         store. The receive read pointer follows                                      after ``core_rst_n`` asserts until the
+         the committed pointer, so every frame                                        port's core reset has ended, before any
+         received before and during the reset is                                      new reply is streamed. A frame being sent
+         dropped. Replies not yet streamed are                                        runs dry and ends with TX_ER. The MAC
+         lost.                                                                        starts no frame (``transmit_frame_sent``)
+                                                                                      after ``core_rst_n`` asserts until new
+                                                                                      replies arrive, except in the first four
+                                                                                      tx_clk cycles a frame whose first word and
+                                                                                      eight more words were written before it.
+                                                                                      That frame is cut in the same way, and its
+                                                                                      TX_EN rises three tx_clk edges after the
+                                                                                      start, up to seven after ``core_rst_n``
+                                                                                      asserts. The PHY is reset.
 tx       MAC state, so a frame on the wire is cut  crossing write pointer, transmit   core: the streamer keeps running and the
          short with TX_EN falling. The crossing    store                              drained crossing takes its words, so replies
          read pointer follows its write pointer,                                      are lost until the reset ends. Replies
@@ -463,6 +482,7 @@ crossing read pointer (5, gray)       tx_clk      core_clk  ``sync_bit``, 2 stag
 crossing data (33)                    core_clk    tx_clk    distributed RAM, ordered by pointer  25 ns
 link status (1)                       rx_clk      core_clk  ``sync_bit``, 2 stages               8 ns
 transmit reset (1)                    tx_rst_n    core_clk  ``sync_bit``, 2 stages               none
+core reset for the crossing (2)       core_clk    tx_clk    ``sync_bit``, 2 stages, no reset     none
 core reset (1)                        core_rst_n  core_clk  ``reset_sync``, synchronous assert   none
 transmit reset (1)                    tx_rst_n    tx_clk    ``reset_sync``, synchronous assert   none
 MDIO input (1)                        pin         core_clk  ``sync_bit``, 2 stages               none
@@ -470,6 +490,9 @@ MDIO input (1)                        pin         core_clk  ``sync_bit``, 2 stag
 
 Every word is written into its memory before the pointer that covers it moves, and the pointer needs
 two edges of the reading clock to arrive, so the write has more than one reading period to settle.
+The core reset reaches the read side of the transmit crossing twice. ``core_rst_n`` itself starts the
+emptying early, and a flop of the port's own core reset, which falls a cycle after the last move of the
+write pointer, holds it until that move has arrived.
 Nothing crosses between ``tx_clk`` and ``tx_clk90``, because the TXC output cell has constant data.
 
 Timing budgets

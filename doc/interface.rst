@@ -43,8 +43,8 @@ sdram_ba[1:0]          out    sdram      bank address
 sdram_address[12:0]    out    sdram      row and column address
 sdram_dqm[3:0]         out    sdram      byte masks
 sdram_dq_in[31:0]      in     sdram      read data, captured in the I/O cells on sdram_clk
-sdram_dq_out[31:0],    out    sdram      write data and its enable
-sdram_dq_oe
+sdram_dq_out[31:0],    out    sdram      write data and its enable per pin, both registered in the
+sdram_dq_oe[31:0]                        I/O cells, the enable a cycle ahead of the data
 usb_clk                in     usb        60 MHz CLKOUT of the FT232H
 usb_data_in[7:0],      in,    usb        synchronous 245 FIFO data bus
 usb_data_out[7:0],     out
@@ -73,7 +73,9 @@ A request that no unit hits is answered to the host with status 2. Registers tha
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Bits not listed read as zero and are ignored on write.
+Addresses are byte addresses of 32-bit registers. An address whose bits 1:0 are not zero names no
+register and is answered with status 2 (data 0 for a read), unless it is a write to a bank in use,
+which is refused with status 1 (below). Bits not listed read as zero and are ignored on write.
 A write to a read-only register, those of :doc:`trace` included, changes nothing and is answered with
 register status 0.
 
@@ -92,7 +94,8 @@ Addr    Name                    Access  Content
 0x0014  MAC_HIGH                RW      MAC address bytes 0 and 1 (reset 0x0000_0200)
 0x0018  IP_ADDRESS              RW      reset 0xC0A8_0164 (192.168.1.100)
 0x001C  UDP_PORT                RW      [15:0], reset 0x7A11
-0x0020  STEP_TIMEOUT            RW      core cycles a step may wait for its dependency (reset 40,000,000)
+0x0020  STEP_TIMEOUT            RW      core cycles a step may wait for its dependency (reset 40,000,000).
+                                        A write applies at once, also to steps already waiting
 0x0024  LOAD_ACKNOWLEDGED       RO      last load sequence written to the SDRAM together with all earlier ones
 0x0028  LOAD_EXPECTED           RW      next load sequence accepted (reset 1). A write also sets
                                         LOAD_ACKNOWLEDGED to the value minus 1. Refused with status 3 while a
@@ -136,9 +139,9 @@ Offset        Name                 Access  Content
 0x100 + 4 i   PHASE_INCREMENT_i    RW      frequency i (0 to 31), in turns times 2^32
 ============  ===================  ======  ==========================================================
 
-A write to a bank that a queued or running step of either engine names is refused with status 1 and
-changes nothing. The step latches its bank number when it is accepted and uses that bank for its query
-rotation, its seeds, its rotation constants and its key select until its result is sent.
+A write to a bank that a held step of either engine names is refused with status 1 and changes nothing.
+The step latches its bank number when it is accepted and uses that bank for its query rotation, its
+seeds, its rotation constants and its key select until its result is captured (Loads and steps).
 
 Packets
 -------
@@ -151,6 +154,7 @@ and a request with a wrong nonzero checksum is dropped like a frame with a bad C
 no effect. A checksum of zero means none and is accepted. Padding after the datagram in a
 minimum-size frame is not part of the sum. Dropped frames are counted by reason (:doc:`performance_counters`). Replies go to
 the MAC address, IP address and UDP port of the latest accepted request, with a UDP checksum of zero.
+The reply to a write of MAC_LOW, MAC_HIGH, IP_ADDRESS or UDP_PORT already comes from the new value.
 The port runs at 1000 Mb/s only. Every payload field is a little-endian 32-bit word.
 
 Word 0 of every request holds the opcode in [7:0], the engine in [15:8] (steps only) and a tag chosen
@@ -160,8 +164,8 @@ so every reply, including a late or repeated one, can be matched to its request.
 ==========  ===========  ===================================================================  ============
 Opcode      Name         Request words after word 0                                           Length
 ==========  ===========  ===================================================================  ============
-0x01        REG_WRITE    1 address, 2 data                                                    3 words
-0x02        REG_READ     1 address                                                            2 words
+0x01        REG_WRITE    1 address [15:0], 2 data                                             3 words
+0x02        REG_READ     1 address [15:0]                                                     2 words
 0x03        KEY_LOAD     1 sequence, 2 first key (32 page + slot, page below 32,768),         4 + 9 count
                          3 count (1 to 32, slot + count at most 32), then count key records
 0x04        QUERY_STEP   1 [0] bank, [1] causal mask, [2] sliding-window mask,                264 words
@@ -173,8 +177,9 @@ Opcode      Name         Request words after word 0                             
 0x05        STATUS       none                                                                 1 word
 ==========  ===========  ===================================================================  ============
 
-A key record is 36 bytes as defined in :doc:`numerics`, sent as nine words. Query element e of head h
-(signed 16 bits) is in word 8 + (64 h + e) / 2, the even element in bits 15:0.
+Bits of a request word that the table does not list are ignored. A key record is 36 bytes as defined
+in :doc:`numerics`, sent as nine words. Query element e of head h (signed 16 bits) is in word
+8 + (64 h + e) / 2, the even element in bits 15:0.
 
 ==========  ===========  =========================================================================
 Opcode      Name         Reply words after word 0
@@ -214,7 +219,8 @@ Bit  Meaning
 ===  ==========================================================================================
 
 A rejected step gets a STEP_RESULT with bit 0 clear, no window scores, and zero maxima and sums. Words 2
-and 3 repeat the requested key count and window fields.
+and 3 repeat the requested key count and window fields, except that the engine's STEP_TIMEOUT rejection
+gives a window count of 0 (window first as requested).
 
 Loads and steps
 ---------------
@@ -246,11 +252,12 @@ followed by a dependent step completes with no further traffic.
 
 A step is accepted if its engine holds fewer than two steps, and is answered with exactly one
 STEP_RESULT. A step stops counting as held when its result is captured inside the engine, 68 core
-cycles after its last key and one cycle before the first word of its result, so ENGINE_STATUS[1:0] and
-the queue-full rejection already count it out while its result is still being sent. Its query rotation
-starts at once, unless its bank still has rotation constants to compute (below). Its page reads start
-when LOAD_ACKNOWLEDGED has reached its depends-on sequence (serial-number order), and the memory path
-may read ahead into a queued step as soon as that holds. A step still waiting after STEP_TIMEOUT core cycles is rejected.
+cycles after its last key and one cycle before the first word of its result, and ENGINE_STATUS[1:0] and
+the queue-full rejection count it out from then on. A STATUS reply that counts the step out still
+follows its STEP_RESULT (:doc:`host_port`, Commands). An accepted step's query rotation starts at once, unless its bank still
+has rotation constants to compute (below). Its page reads start when LOAD_ACKNOWLEDGED has reached its
+depends-on sequence (serial-number order), and the memory path may read ahead into a queued step as
+soon as that holds. A step still waiting after STEP_TIMEOUT core cycles is rejected.
 Results of one engine are sent in acceptance order. The two engines are independent, so their results
 interleave in any order.
 
@@ -379,7 +386,7 @@ load and step on one key                      The SDRAM order decides. A load la
                                               Appending keys beyond a step's count is never a conflict
 load and the step that depends on it          The step reads only after the load is written
 two loads to one key                          Written in sequence order, so the later sequence wins
-register write and step on one bank           The write is refused while any accepted step names the bank.
+register write and step on one bank           The write is refused while a held step names the bank.
                                               A step accepted after an increment write of its bank waits
                                               for the bank's rotation constants (Loads and steps)
 register write to the other bank              Done at once, the running step is not affected
@@ -439,13 +446,17 @@ sdram      controller, memory side of the bridge    After a soft reset the contr
 rx         MAC receive, frame in flight             Committed frames and the FIFO's committed pointer. The
                                                     reset is also asserted synchronously to rx_clk, so a clock
                                                     that stops resets the domain on its first returning edges
-tx         MAC transmit, frame in flight            The transmit FIFO's unsent frames are kept and sent after
-                                                    the reset, the frame cut by the reset is lost
+tx         MAC transmit, frame in flight            Nothing. The frame cut by the reset is lost, and replies
+                                                    streamed while it lasts are discarded (:doc:`host_port`)
 usb        drain writer and the USB side of the     Capture is kept. A drain in progress restarts from its
            crossing FIFO                            header once the domain leaves reset
 =========  =======================================  ==========================================================
 
-The board reset (``reset_button_n``) resets every domain at once. The SDRAM controller then runs the
+The board reset (``reset_button_n``) resets every domain at once. It holds each domain without an edge
+of its clock (:doc:`clocks_resets`), so a domain whose clock starts late offers, commits and counts nothing
+before its own reset has been released. Only RESET_COUNT is kept across it. The clock
+presence bits (STATUS[3] and STATUS[4]) fall while it is held for longer than 3.2 us and return about
+1 us (rx_clk) or 2.2 us (usb_clk) after its release. The SDRAM controller then runs the
 part's full power-up sequence, the SDRAM contents are lost, and STATUS[7] is set until the host declares
 the key cache loaded again (Key cache after a board reset). STATUS[7] is held by a reset of its own that
 only the board reset and a PLL B lock loss assert. RESET_COUNT has no reset and counts the core resets and

@@ -69,7 +69,8 @@ Port                             Dir  Width  Function
 ``sdram_dqm``                    out  4      high until initialisation ends, then low
 ``sdram_dq_in``                  in   32     DQ from the pad buffers
 ``sdram_dq_out``                 out  32     DQ to the pad buffers
-``sdram_dq_oe``                  out  1      DQ output enable, high in write cycles
+``sdram_dq_oe``                  out  32     DQ output enable per pin, high from the cycle before the first
+                                             word of a write run to its last word
 ``sdram_read_issued``            out  1      a READ, WRITE or AUTO REFRESH command is at the pads, sdram_clk
 ``sdram_write_issued``,                      (:doc:`performance_counters`)
 ``sdram_refresh_issued``
@@ -264,7 +265,7 @@ tWR          2 cycles, 14 ns (a)             3            last WRITE and PRECHAR
 tRFC         70 ns (a)                       9            REFRESH and ACTIVE
 tMRD         2 cycles (a)                    2            LOAD MODE REGISTER and ACTIVE
 burst        8 words                         8            READ and READ, READ and PRECHARGE
-turnaround   tHZ 5.4 ns (a)                  13           READ and WRITE, two idle DQ cycles
+turnaround   tHZ 5.4 ns (a)                  14           READ and WRITE, three idle DQ cycles
 ===========  ==============================  ===========  ===========================================
 
 Refresh is requested 575 cycles (4.6 us) after the previous AUTO REFRESH. A pending refresh stops new
@@ -276,6 +277,17 @@ start while the refresh is pending. The largest interval seen in simulation was 
 
 Read data is captured in ``io_in_reg`` on ``sdram_clk`` four edges after the READ leaves ``io_out_reg``
 (CAS latency plus one), so no transfer between clock phases is needed.
+
+The DQ output enable leaves from ``io_enable_reg``, a tristate register in the I/O cell of each DQ
+pin. It rises one cycle before the first word of a write run, so that the buffers already drive the bus
+when that word leaves, and falls one cycle after the last word. The controller decides it together with
+the first WRITE of the run.
+
+The command, address, DQM and data outputs of the controller are cleared by the domain reset on an
+``sdram_clk`` edge, and at once only by the board reset. The I/O registers of the pads have no reset of
+their own and load these values on the next edge, so every SDRAM pad changes only on an ``sdram_clk``
+edge and a soft sdram reset cannot change a command while the SDRAM samples it. A command already in
+the I/O registers when the reset arrives is completed, with its write data and enable.
 
 Latencies
 ---------
@@ -355,11 +367,12 @@ value in the cycle of a commit. The words of a load whose
 command was accepted before the reset are still taken from the host port and dropped, so the host
 port's data stream stays aligned.
 
-The memory path registers ``sdram_rst_n`` once on ``sdram_clk`` and resets its sdram domain, the
-command pads included, from that register, so assertion and release take effect one edge after the
-port. The register's only load is the inverter that synthesis adds for the flops' active-high reset,
-which drives the domain's 600 reset pins, so the net from the synchronizer, which sits with the clock
-and reset unit, has a whole cycle to cross the die. ``sdram_rst_n`` is asserted synchronously, so the
+The memory path registers ``sdram_rst_n`` once on ``sdram_clk`` and resets its sdram domain from that
+register, so assertion and release take effect one edge after the port, at the controller's command
+flops one edge later and at the pads one edge after that. The register drives the synchronous reset of
+the command flops and the inverter that synthesis adds for the other flops' active-high reset, which
+drives the domain's 600 reset pins, so the net from the synchronizer, which sits with the clock and
+reset unit, has a whole cycle to cross the die. ``sdram_rst_n`` is asserted synchronously, so the
 register adds no asynchronous change.
 
 ``memory_ready``, ``load_command_ready`` and ``fetch_ready`` are low while either domain is in reset and
@@ -425,7 +438,8 @@ SDRAM interface timing
 
 The clock leaves through ``ddr_out`` on ``sdram_clk_forward``, 135 degrees (3.0 ns) after
 ``sdram_clk``. Commands, addresses, DQM and write data leave through ``io_out_reg`` on ``sdram_clk``, so
-at the SDRAM they change 3.0 ns before the clock edge that samples them. The figures below are referred
+at the SDRAM they change 3.0 ns before the clock edge that samples them. The DQ enable leaves through
+``io_enable_reg`` on ``sdram_clk``. The figures below are referred
 to the edge of ``sdram_clk`` at the I/O registers, which is common to both cells. Figures marked (a) are
 assumed and must be replaced by the ECP5 data sheet's generic I/O figures and the board's trace lengths.
 
@@ -433,6 +447,8 @@ assumed and must be replaced by the ECP5 data sheet's generic I/O figures and th
 Item                                          Value      Note
 ============================================  =========  ==============================================
 output delay, I/O register to pad             3.0-4.0    (a), same for the clock and the other outputs
+DQ enable, tristate register to the buffer    0-0.5      (a), inside the I/O cell
+DQ buffer turn-on and turn-off                3.0-4.0    (a), taken equal to the output delay
 skew between any two SDRAM outputs            0.5        (a)
 board trace, each way                         0.5        (a), clock and signals matched
 PLL B phase error, CLKOS against CLKOP        0.2        (a), jitter included, either sign
@@ -458,38 +474,46 @@ simulation whose pads have none sees it 3.0 to 4.0 ns earlier, with no ``sdram_c
 later phase would add command setup but take it from the read setup, which is why 135 degrees is used. If the measured output delays differ, DELAYG on the DQ inputs can
 move the read window later, and the phase moves in steps of 9 degrees.
 
-The SDRAM releases DQ at 3.0 + 0.2 + 4.0 + 0.5 + 11 x 8.0 + 5.4 = 101.1 ns after the last READ of a burst,
-and the first write word reaches the SDRAM 13 cycles after that READ, at 104.0 + 3.0 + 0.5 = 107.5 ns.
-With 12 cycles it would arrive at 99.5 ns, before the bus is released.
+The DQ enable rises one cycle before the first word of a write run. The buffers turn on like any other
+output, so the bus carries the first word at the SDRAM from the later of the word's own arrival and the
+enable path plus the turn-on. The sampling edge of that word arrives 8.0 + 3.0 - 0.2 ns after the
+enable's edge plus the clock's output delay, and the turn-on exceeds that output delay by at most the
+0.5 ns skew. The bus is therefore driven tIS before the edge when the enable path takes at most
+8.0 + 3.0 - 0.2 - 0.5 - 1.5 = 8.8 ns, and it keeps the commands' 0.8 ns of setup at 8.0 ns, the bound
+of the enable. Inside the I/O cell it takes at most 0.5 ns (a), so the first word has the same setup
+as every other word.
 
-On the routed design every SDRAM command, address, DQM and DQ output leaves from an I/O register and
-every DQ input is captured in an I/O register on ``sdram_clk``. The timing report finds no SDRAM pad
-driven from the fabric, so the read capture of review row R7 is built as specified. nextpnr reports
-neither the pad delays nor the clock tree, so the lines marked (a) stay assumed. The routed paths that
-it does report at the SDRAM pads are below, from the committed seed 1 of release 1.2, the netlist of
-e859218 (``runs/2026-12-22-release-1.2``). Each is timed within one ``sdram_clk`` period.
+The SDRAM releases DQ at 3.0 + 0.2 + 4.0 + 0.5 + 11 x 8.0 + 5.4 = 101.1 ns after the last READ of a burst.
+The enable rises 13 cycles after that READ, so the buffers drive the bus at the SDRAM from
+104.0 + 3.0 + 0.5 = 107.5 ns, and the first write word leaves a cycle later. With 12 cycles the bus
+would be driven from 99.5 ns, before the SDRAM has released it.
+
+The enable falls one cycle after the last word of a run, and the bus is released at the SDRAM at most
+8.0 + 0.5 + 4.0 + 0.5 = 13.0 ns after that word left its register. A READ leaves at least two cycles
+after the last WRITE, and the SDRAM drives DQ no earlier than its second clock edge after the
+command, 16.0 + 3.0 - 0.2 + 3.0 + 0.5 + 16.0 = 38.3 ns after that word, 25 ns after the release.
+
+Every SDRAM command, address, DQM and DQ output leaves from an I/O register, every DQ enable from the
+tristate register of its pin, and every DQ input is captured in an I/O register on ``sdram_clk``. The
+timing report fails a route that leaves one of these flops in the fabric, and the crossings check fails
+an SDRAM pad driven from the fabric, so the read capture of review row R7 is built as specified.
+nextpnr reports neither the pad delays, the paths inside the I/O cell nor the clock tree, so the lines
+marked (a) stay assumed. The routed paths that it does report at the SDRAM pads are below, from the
+committed seed 1 of release 1.2, the netlist of e859218 (``runs/2026-12-22-release-1.2``). Each is
+timed within one ``sdram_clk`` period. No reset net runs to the pads and no enable path to them
+through the fabric.
 
 ==============================================  ==============
 Routed path                                     Delay
 ==============================================  ==============
 captured DQ, I/O register to the fabric         1.21-2.90 ns
 fabric to the output I/O registers              1.21-3.19 ns
-DQ output enable, LUT to the tristate control   2.30-4.01 ns
-command pad reset from the domain's register    2.75-5.44 ns
 ==============================================  ==============
 
-Before the memory path took its domain reset from a register of its own, the pad reset ran from the
-domain's synchronizer across the die and was the worst ``sdram_clk`` path of most routes (9.42 ns on
-seed 2 of 3b997e9, ``runs/2026-12-21-pnr-4``). On seed 1 of release 1.0 the worst was the controller's
-issue logic (7.28 ns), on seed 1 of release 1.1 the controller's closing-bank selection into the
-bridge acknowledge (6.70 ns, seven LUTs), and on seed 1 of release 1.2 the same selection into its own
-register (6.78 ns, seven LUTs).
-
-The DQ output enable has no I/O register, so it reaches the pads up to about 4.7 ns after the
-``sdram_clk`` edge (0.46 ns clock to output, one LUT of 0.21 ns and the routing above), against 3.0 to
-4.0 ns (a) for the data. The bus is turned towards a write at 107.5 ns against the SDRAM's release at
-101.1 ns, so the later enable costs no margin, and it is released at least 24 ns before the data of the
-next READ arrives.
+On seed 1 of release 1.0 the worst ``sdram_clk`` path was the controller's issue logic (7.28 ns), on
+seed 1 of release 1.1 the controller's closing-bank selection into the bridge acknowledge (6.70 ns,
+seven LUTs), and on seed 1 of release 1.2 the same selection into its own register (6.78 ns, seven
+LUTs).
 
 Bandwidth
 ---------
@@ -502,20 +526,21 @@ Use                             Bus time    Derivation
 ==============================  ==========  ===============================================================
 key reads, 180 MB/s             37.7%       156,250 pages/s x (288 + 14) cycles, 14 covering a page in the
                                             bank just used
-loads, 125 MB/s                 26.5%       108,507 pages/s x (288 + 17) cycles for row opening, closing
+loads, 125 MB/s                 26.6%       108,507 pages/s x (288 + 18) cycles for row opening, closing
                                             and the read-to-write turnaround
 refresh                         4.3%        one per 575 cycles at most, 25 cycles each with the lost
                                             row opening
-total                           68.5%       305 MB/s of data (61% of peak)
+total                           68.6%       305 MB/s of data (61% of peak)
 ==============================  ==========  ===============================================================
 
 Loads are written as they arrive, so small loads cost more bus time per byte. The worst case is a
-stream of one-key loads at line rate, 118 bytes on the wire each or 1.06 M loads/s, at about 26 cycles
-per load (9 words, row opening and the read-to-write turnaround). That is 22% of bus time, less than
+stream of one-key loads at line rate, 118 bytes on the wire each or 1.06 M loads/s, at about 27 cycles
+per load (9 words, row opening and the read-to-write turnaround). That is 23% of bus time, less than
 full-page loads at 125 MB/s.
 
 The core side limits reads to 288 MB/s (one page per 160 ``core_clk`` cycles) and loads to 160 MB/s
-(one word per cycle), both above the requirement.
+(one word per cycle), both above the requirement. The simulations below ran on the controller of
+release 1.6, whose READ-to-WRITE wait was one cycle shorter.
 
 .. list-table::
    :header-rows: 1
@@ -600,14 +625,20 @@ Verilator lint with ``-Wall`` is clean (``make mem-lint``). The memory path's be
 160 ppm slow against an independent ``sdram_clk``, the forwarded clock 3 ns late, and the pad and trace
 delays of the top-level board between the pins and the SDRAM model, which checks every wait of the
 command table, the refresh interval, bus contention, the mode register and the input setup and hold
-(tIS and tIH of the budget) of every command, address, DQM and write data pin. ``POWER_UP`` is 200 cycles.
+(tIS and tIH of the budget) of every command, address, DQM and write data pin. The DQ enable reaches
+the buffers after a delay of its own, 8.0 ns, its bound, unless a plusarg sets it, and the buffers then
+turn on in the output delay, so the model takes a write word only from a bus that every buffer has
+driven for tIS. The pad flops take their reset through a delay of 2.75 to 8.58 ns, a different figure
+for each pin, which is the routed range of a reset net from the domain's register to the pad ring, and
+every SDRAM pad, the DQ enables included, must change only on an ``sdram_clk`` edge. ``POWER_UP`` is 200 cycles.
 Page reads for both engines run interleaved with loads of 1 to 32 keys at any first slot, and every
 page-store word is checked against the loaded data in the pair layout, short pages and the zero odd key
 included. The bench checks the command order (36 READs eight cycles apart in every page read), the load
 acknowledgements and write events, LOAD_EXPECTED writes, that no port accepts a transfer while
 ``memory_ready`` is low or its domain is in reset, and a transfer in the first cycle after a core reset
 and after a board reset. A core reset, a soft sdram reset and a board reset are each applied in
-mid-traffic with requests held across the release. It measures the latencies and bus figures of this
+mid-traffic with requests held across the release, the soft sdram reset in a write run with at least
+40 words to follow. It measures the latencies and bus figures of this
 chapter and checks them against their budgets. At the commit that added it the bench made 2,614,781
 checks and passed.
 
@@ -648,7 +679,7 @@ own:
 
 The loss of the SDRAM contents after a board reset and a LOAD_EXPECTED write from the host port are
 tested at the top level (``board_reset_cache`` and ``load_expected_in_flight``, :doc:`verification`). The
-bench makes 4,120,775 checks and passes, in 17 s with its 40 s build.
+bench makes 4,118,319 checks and passes, in 32 s with its 30 s build.
 
 ``make mem-path-fault-check`` (in CI) builds the bench once for each fault of
 ``tests/cases/mem/path_faults.txt``, a copy of one memory path file with one text replaced, side by side
@@ -673,7 +704,7 @@ Fault                                Planted change                             
 ===================================  ==========================================  ======================================
 
 ``make mem-path-sweep`` (in CI) runs the bench with a short traffic mix (power-up, a load of each of the
-24 pages and random traffic of both engines with loads of every size, 402,823 checks) at the 31 corners
+24 pages and random traffic of both engines with loads of every size, 402,824 checks) at the 33 corners
 of ``tests/cases/mem/sweep.txt``, side by side under ``make -j``. There ``core_clk`` is locked to
 ``sdram_clk`` at the ratio of their PLLs, 25 periods to 8, with its first edge 0, 2, 4 or 6 ns after an
 edge of ``sdram_clk`` (0, 90, 180 and 270 degrees) or 0.1, 0.5 or 0.9 ns after it. Because 25 core
@@ -682,7 +713,9 @@ quarter steps therefore give the same pairs of edges in another order, and only 
 give other pairs. Each phase runs with three sets of the budget's figures, each given by a plusarg of
 its own: min (forwarded clock 0.2 ns early by the PLL phase error, output pads 3.0 ns, input pads
 0.8 ns), mid (3.0 ns, 3.5 ns and 0.9 ns) and max (0.2 ns late, 4.0 ns and 1.0 ns), with every trace at
-0.5 ns. Two more corners put the clock pad 0.5 ns ahead of and behind the other outputs. The slack of
+0.5 ns. The DQ enable reaches the tristate control 0, 0.25 or 0.5 ns after its edge, and the buffers
+turn on and off in the output delay. Two more corners put the clock pad 0.5 ns ahead of and behind the
+other outputs. The slack of
 the read capture is measured beyond its 0.8 ns window and that of the command pins beyond tIS and tIH,
 at the SDRAM. Neither depends on the phase of ``core_clk``.
 
@@ -714,10 +747,15 @@ max, other pads 0.6 ns, no trace       1.10     2.40     5.60     0.10     passe
 max, other pads 0.4 ns, no trace       1.10     2.40     5.80     -0.10    fails tIH
 =====================================  =======  =======  =======  =======  ==============================
 
-Slacks are in ns. ``make mem-path-sweep-fault-check`` (in CI) runs the eight corners beside the margins
-again with their outcomes planted wrong: each corner short of a margin expected to fail, and each corner
-beyond it expected to pass or to fail on the other side of the window. It passes only when the sweep
-rejects all 12. The pads and traces are transport delays, and the simulator takes the value of a delayed
+Slacks are in ns. Inside the budget's range the first word of a write run keeps at least 8.80 ns of
+setup beyond tIS (min, other pads 3.5 ns), because the enable leads it by a cycle. The last pair of
+corners moves the enable path past its bound, to 8.7 and 8.9 ns with the clock 0.2 ns early and its pad
+0.5 ns ahead of the buffers' turn-on, 0.1 ns either side of the 8.8 ns at which the first word loses its
+setup. The first passes with 0.10 ns, and the second fails the model's check of the DQ drive with
+-0.10 ns. ``make mem-path-sweep-fault-check`` (in CI) runs the ten corners beside the margins again with
+their outcomes planted wrong: each corner short of a margin expected to fail, and each corner beyond it
+expected to pass or to fail on the other side of the window. It passes only when the sweep rejects all
+15. The pads and traces are transport delays, and the simulator takes the value of a delayed
 assignment when the delay ends, so the forwarded clock passes two stages of under half a period each.
 
 At the top level a command processor that takes LOAD_EXPECTED while a load is in flight failed

@@ -66,10 +66,10 @@ A step is held from the cycle after its ``step_valid`` up to and including the c
 is captured, which is two cycles before the first cycle in which ``result_valid`` presents word 0 of its
 STEP_RESULT. ENGINE_STATUS[1:0] counts the held steps with the same rule. The head step is the held
 step that the key sequencer serves next, which is the oldest held step that has not yet issued its
-first key. Rows 5 to 9 below apply only to a head step that is not rejected by STEP_TIMEOUT. A key is
-issued 14 cycles before its ``key_strobe`` at the angle generator (the strobe that the rate monitor of
-the testbench observes), and its 16 scoring cycles are the cycles from 13 cycles before its strobe to 2
-cycles after it.
+first key. Rows 5 to 9 below apply only to a head step that has not been rejected by STEP_TIMEOUT. A
+key is issued 14 cycles before its ``key_strobe`` at the angle generator (the strobe that the rate
+monitor of the testbench observes), and its 16 scoring cycles are the cycles from 13 cycles before its
+strobe to 2 cycles after it.
 
 A cycle takes the first class of the list below whose condition holds.
 
@@ -95,11 +95,11 @@ The dependency of a step is seen from the cycle after the first cycle, counted f
 ``step_valid``, in which ``written_sequence`` minus its depends-on sequence is zero or more as a signed
 32-bit value. The page of a key is ready from the second cycle after its ``page_fill_done_valid``, once
 every earlier page of the engine's ring has been issued. A step that the engine rejects with
-STEP_TIMEOUT counts in dependency wait until the cycle in which it is rejected and in overhead after it.
-Rows 5, 7 and 10 cover the query rotation, the cycle in which a step's first key issues, the pipeline
-drain after a step's last key, the sending of a result, an engine disabled by CONTROL while it holds a
-step that has not started, and a step whose result memories still send the result of the step two
-places before it. Row 5 does not stop a step that has started, which issues its remaining keys.
+STEP_TIMEOUT is classed like any head step until the cycle in which it is rejected, and in overhead
+after it. Rows 5, 7 and 10 cover the query rotation, the cycle in which a step's first key issues, the
+pipeline drain after a step's last key, the sending of a result, an engine disabled by CONTROL while it
+holds a step that has not started, and a step whose result memories still send the result of the step
+two places before it. Row 5 does not stop a step that has started, which issues its remaining keys.
 
 Rows 6 and 7 are measured with the angle generator's ``prepare_valid``, ``prepare_ready`` and
 ``prepare_done`` of the same engine. The generator holds an offer back while it computes rotation
@@ -191,7 +191,10 @@ Crossings
 ---------
 
 The events of the sdram, rx and tx domains are counted in their own domain by a 4-bit gray-coded count
-without reset, which starts at zero on the device. The core takes each count through a two-flop
+without reset, which starts at zero on the device. The count is kept in gray code alone and stepped from
+its own decode, so any power-up value is a valid count. The host port passes no frame event while the
+domain's reset is asserted, so the power-up values of the MAC flags before the first edge of their clock
+are never counted. The core takes each count through a two-flop
 ``sync_bit`` and adds the difference since its previous sample to the counter. The source counts
 change at most once a source cycle, so the difference between two core samples is at most 4 and the
 4-bit count never wraps between them. A reset of the source domain leaves its count as it was, so it

@@ -68,25 +68,38 @@ I/O cells
 The I/O wrappers put their registers in the I/O cells of the device, as the
 pad ring will on silicon.
 
-=========== ==================================== ==========================================
-Wrapper     Device view                          Silicon view
-=========== ==================================== ==========================================
-io_in_reg   IFS1P3DX per bit (input register)    pad input flop
-io_out_reg  OFS1P3DX per bit (output register)   pad output flop
-ddr_in      IDDRX1F per bit                      rising and falling flops, retimed to rising
-ddr_out     ODDRX1F per bit                      rising and falling flops, multiplexed
-input_delay DELAYG, DEL_VALUE = DELAY_STEPS      wire
-=========== ==================================== ==========================================
+============= ==================================== ==========================================
+Wrapper       Device view                          Silicon view
+============= ==================================== ==========================================
+io_in_reg     IFS1P3DX per bit (input register)    pad input flop
+io_out_reg    OFS1P3DX or OFS1P3BX per bit         pad output flop
+              (output register)
+io_enable_reg OFS1P3BX per bit (tristate register) pad output enable flop
+ddr_in        IDDRX1F per bit                      rising and falling flops, retimed to rising
+ddr_out       ODDRX1F per bit                      rising and falling flops, multiplexed
+input_delay   DELAYG, DEL_VALUE = DELAY_STEPS      wire
+============= ==================================== ==========================================
 
 The single-rate wrappers use the device's I/O flops rather than a DDR cell
 with tied inputs, because IDDRX1F presents its rising sample one edge later
-than a pad flop would. Yosys maps IFS1P3DX and OFS1P3DX to flops marked for
+than a pad flop would. Yosys maps IFS1P3DX, OFS1P3DX and OFS1P3BX to flops marked for
 the I/O cell, and nextpnr 0.11 moves each one there and logs it
 (``IOLOGIC component ... connected to PIO Bel``). An instance per bit is
 needed because yosys merges inferred flops that have the same input. Four
 SDRAM DQM flops driven by one signal became a single flop for four pins,
 which nextpnr then refused to pack. The timing report also fails any run
 that leaves a flop marked for the I/O cell in the fabric.
+
+The output register's reset is asynchronous. The SDRAM pads leave it unused
+and load their idle value through the data input, so they change only on an
+sdram_clk edge (:doc:`memory_path`), while the USB pads take the usb reset at
+once, also with CLKOUT stopped. A flop of ``io_enable_reg`` drives the T input of its pin's
+buffer and is placed as that pin's tristate register. It holds the inverted
+enable, which cancels the inversion at the buffer, and it has no reset,
+because the I/O cell's one set and reset is shared with the DQ pins' input
+and output flops, which have none. The configured value of every output flop is
+its reset value, and that of a tristate register leaves the buffer off, so
+each pad shows that value until the first edge of its clock.
 
 ``ddr_in`` presents the rising sample and the falling sample after it
 together on the next rising edge, and ``ddr_out`` drives ``rise_data`` in

@@ -27,7 +27,7 @@ Sequences are compared as serial numbers, so ``a`` is after ``b`` when
    * - equal to expected
      - accepted, expected advances by one, the keys are written
      - LOAD_ACK status 0 once the keys are in the SDRAM
-   * - before expected (already accepted)
+   * - before expected (already accepted), or exactly 2^31 from it
      - dropped, never written again
      - LOAD_ACK status 1 at once, with the current acknowledged sequence
    * - after expected (a gap)
@@ -41,8 +41,8 @@ but a load is never held back for more data, so a lone one-key load is
 written and acknowledged without further traffic.
 
 Acknowledgements are cumulative. Word 1 of every LOAD_ACK carries the
-acknowledged sequence, so the host port may answer several completed loads
-with one reply when its transmit queue is busy.
+acknowledged sequence, so a host that misses a reply still learns of every
+earlier load. The port answers each load with a reply of its own.
 
 A dropped link or a lost rx_clk loses only the frame on the wire. Frames
 already committed to the receive FIFO are processed as usual, and the loaded
@@ -259,7 +259,8 @@ register accesses (including writes to ``LOAD_EXPECTED``), malformed and
 bad-argument requests, keys per load above one, partial pages, combined
 bursts, the second engine, SECDED and resets of any domain. The
 acknowledgement status code and bit 5 are checked where they are made
-rather than at the host.
+rather than at the host. The model sends one LOAD_ACK for all the loads
+written since its previous one, where the port sends one for each load.
 
 The page-ring model has 3 slots, steps of one or two pages, a queue of two
 steps and an unbounded stream of steps with 2-bit identities. Memory latency,

@@ -122,10 +122,11 @@ scaler uses ``g_h`` for head ``h`` of every key of the step. An element of -3276
 
 A held step's page fetches begin once ``signed(written_sequence - depends_on) >= 0`` has been seen.
 While that is not yet true, the step counts cycles from acceptance, and in the cycle after it has waited
-``step_timeout`` cycles it is rejected. A rejected step is never fetched or scored. If the generator has
-already prepared it, it is started without any key strobe once no strobe of the previous step is
-pending, which frees the generator's next-step bank. Its result has status 0x4, window count 0, zero
-maxima, sums and correction count, and no window words.
+``step_timeout`` cycles it is rejected. The dependency is checked first, so a step whose dependency is
+already written when it is accepted is scored whatever STEP_TIMEOUT holds, 0 included. A rejected step
+is never fetched or scored. If the generator has already prepared it, it is started without any key
+strobe once no strobe of the previous step is pending, which frees the generator's next-step bank. Its
+result has status 0x4, window count 0, zero maxima, sums and correction count, and no window words.
 
 ``engine_enable`` low keeps a held step from beginning its fetches and from starting. A step that has
 started runs to its end. ``bank_in_use[b]`` is high while either slot holds a step of bank ``b``.

@@ -44,6 +44,10 @@ Every probe group is a 128-bit bus with its own qualifier. The subsystem top wir
 from the buses between units, with the first field listed in the most significant bits and the bus
 zero-extended to 128 bits. The scores and softmax state inside an engine are seen in its result stream.
 
+Every field of a sample belongs to the transfer that its qualifier marks. Where a unit returns part of a
+transfer some cycles after the rest, the subsystem top delays the earlier fields and the qualifier by that
+latency, and the sample is taken in the cycle in which the last field arrives.
+
 =====  =======================================================================  ============================
 Group  Fields                                                                   Qualifier
 =====  =======================================================================  ============================
@@ -55,9 +59,18 @@ Group  Fields                                                                   
        and reset event
 6      step dispatch: valid, query valid, bank, tag, key count, base page,       a step handed to an engine
        window count, dependency, query position
-7      register bus request and response, bank in use, engine enables, queue    register request
+7      register bus request and response, bank in use, engine enables, queue    register response
        states, engine clock requests
 =====  =======================================================================  ============================
+
+Groups 0 and 1 are taken as the read data leaves the page store, STORE_READ_LATENCY (6) core cycles after
+the read, and the read address and read enable are delayed by as much. A sample therefore holds the
+word address (``w * 1024 + pair``, see :doc:`page_store`) of the word that it carries. Group 7 is taken
+in the cycle of the response, one cycle after the request, with the request fields delayed by one cycle.
+Its status fields (bank in use to engine clock requests) are those of the response cycle. The register
+response covers the slaves of the subsystem only, so a request to a register of the host port itself
+shows ``reg_hit`` low and zero read data. The fields of groups 2 to 6 are signals of the handshake
+cycle itself, and each event of groups 4 and 5 carries its own valid bit.
 
 Capture
 -------
@@ -367,8 +380,8 @@ Addr    Name                    Access  Content
 0x0110  TRACE_POST_TRIGGER      RW      [12:0] entries stored from the trigger entry on (reset 3,072)
 0x0114  TRACE_SEQUENCE          RW      [3:0] first step events, [7:4] second step events,
                                         [31:16] second step count, 0 acts as 1 (reset 0x0001_0000)
-0x0118  TRACE_CAPTURE           RO      [12:0] entries in the capture, [27:16] trigger index,
-                                        [31] triggered
+0x0118  TRACE_CAPTURE           RO      [12:0] entries in the capture, [27:16] trigger index (0 when
+                                        bit 31 is low), [31] triggered
 0x0140  TRACE_A_VALUE_0 to _3   RW      comparator A value, word w at 0x0140 + 4 w holds bits
                                         32 w + 31 to 32 w (reset 0)
 0x0150  TRACE_A_MASK_0 to _3    RW      comparator A mask, 1 compares the bit (reset 0)

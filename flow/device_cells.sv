@@ -465,7 +465,8 @@ module TRELLIS_IO_OUTPUT #(
 endmodule
 
 // i/o logic: an input and an output flop (IREG_OREG) or the X1 DDR pair
-// (IDDRX1_ODDRX1, with the edge order of IDDRX1F and ODDRX1F). The input
+// (IDDRX1_ODDRX1, with the edge order of IDDRX1F and ODDRX1F), and in
+// IREG_OREG a tristate flop on the output side's enable and reset. The input
 // delay is a wire, as DELAYG is.
 module iologic_core #(
   parameter MODE = "NONE",
@@ -481,7 +482,9 @@ module iologic_core #(
   parameter FF_INREGMODE = "NONE",
   parameter FF_REGSET = "RESET",
   parameter OUTREG_OUTREGMODE = "NONE",
-  parameter OUTREG_REGSET = "RESET"
+  parameter OUTREG_REGSET = "RESET",
+  parameter TSREG_OUTREGMODE = "NONE",
+  parameter TSREG_REGSET = "RESET"
 ) (
   input  logic CLK,
   input  logic CE,
@@ -489,8 +492,10 @@ module iologic_core #(
   input  logic DI,
   input  logic TXDATA0,
   input  logic TXDATA1,
+  input  logic TSDATA0,
   output logic INFF,
   output logic IOLDO,
+  output logic IOLTO,
   output logic RXDATA0,
   output logic RXDATA1
 );
@@ -499,7 +504,8 @@ module iologic_core #(
       !(CEMUX inside {"CE", "INV"}) || !(CEIMUX inside {"1", "CEMUX"}) || !(CEOMUX inside {"1", "CEMUX"}) ||
       CLKIMUX != "CLK" || CLKOMUX != "CLK" || !(LSRMUX inside {"LSR", "INV"}) ||
       !(LSRIMUX inside {"0", "LSRMUX"}) || !(LSROMUX inside {"0", "LSRMUX"}) ||
-      !(FF_INREGMODE inside {"NONE", "FF"}) || !(OUTREG_OUTREGMODE inside {"NONE", "FF"})) begin : g_unsupported
+      !(FF_INREGMODE inside {"NONE", "FF"}) || !(OUTREG_OUTREGMODE inside {"NONE", "FF"}) ||
+      !(TSREG_OUTREGMODE inside {"NONE", "FF"}) || MODE == "IDDRX1_ODDRX1" && TSREG_OUTREGMODE != "NONE") begin : g_unsupported
     $error("IOLOGIC: setting not modelled");
   end
 
@@ -516,9 +522,11 @@ module iologic_core #(
     IDDRX1F capture (.D(DI), .SCLK(CLK), .RST(input_reset), .Q0(RXDATA0), .Q1(RXDATA1));
     ODDRX1F drive (.SCLK(CLK), .RST(output_reset), .D0(TXDATA0), .D1(TXDATA1), .Q(IOLDO));
     assign INFF = 1'b0;
+    assign IOLTO = TSDATA0;
   end else begin : g_registers
     logic input_flop = FF_REGSET == "SET";
     logic output_flop = OUTREG_REGSET == "SET";
+    logic tristate_flop = TSREG_REGSET == "SET";
 
     if (SRMODE == "ASYNC") begin : g_async
       always @(posedge CLK or posedge input_reset) begin
@@ -530,6 +538,11 @@ module iologic_core #(
         if (output_reset) output_flop <= OUTREG_REGSET == "SET";
         else if (output_enable) output_flop <= TXDATA0;
       end
+
+      always @(posedge CLK or posedge output_reset) begin
+        if (output_reset) tristate_flop <= TSREG_REGSET == "SET";
+        else if (output_enable) tristate_flop <= TSDATA0;
+      end
     end else begin : g_sync
       always @(posedge CLK) begin
         if (input_reset) input_flop <= FF_REGSET == "SET";
@@ -540,10 +553,16 @@ module iologic_core #(
         if (output_reset) output_flop <= OUTREG_REGSET == "SET";
         else if (output_enable) output_flop <= TXDATA0;
       end
+
+      always @(posedge CLK) begin
+        if (output_reset) tristate_flop <= TSREG_REGSET == "SET";
+        else if (output_enable) tristate_flop <= TSDATA0;
+      end
     end
 
     assign INFF = FF_INREGMODE == "FF" ? input_flop : 1'b0;
     assign IOLDO = OUTREG_OUTREGMODE == "FF" ? output_flop : TXDATA0;
+    assign IOLTO = TSREG_OUTREGMODE == "FF" ? tristate_flop : TSDATA0;
     assign RXDATA0 = 1'b0;
     assign RXDATA1 = 1'b0;
   end
@@ -565,6 +584,8 @@ module IOLOGIC #(
   parameter FF_REGSET = "RESET",
   parameter OUTREG_OUTREGMODE = "NONE",
   parameter OUTREG_REGSET = "RESET",
+  parameter TSREG_OUTREGMODE = "NONE",
+  parameter TSREG_REGSET = "RESET",
   parameter int DELAY_DEL_VALUE = 0
 ) (
   input  logic CLK,
@@ -577,9 +598,11 @@ module IOLOGIC #(
   input  logic MOVE,
   input  logic TXDATA0,
   input  logic TXDATA1,
+  input  logic TSDATA0,
   output logic INDD,
   output logic INFF,
   output logic IOLDO,
+  output logic IOLTO,
   output logic RXDATA0,
   output logic RXDATA1
 );
@@ -589,9 +612,10 @@ module IOLOGIC #(
   iologic_core #(
     .MODE(MODE), .SRMODE(SRMODE), .CEMUX(CEMUX), .CEIMUX(CEIMUX), .CEOMUX(CEOMUX), .CLKIMUX(CLKIMUX),
     .CLKOMUX(CLKOMUX), .LSRMUX(LSRMUX), .LSRIMUX(LSRIMUX), .LSROMUX(LSROMUX), .FF_INREGMODE(FF_INREGMODE),
-    .FF_REGSET(FF_REGSET), .OUTREG_OUTREGMODE(OUTREG_OUTREGMODE), .OUTREG_REGSET(OUTREG_REGSET)
+    .FF_REGSET(FF_REGSET), .OUTREG_OUTREGMODE(OUTREG_OUTREGMODE), .OUTREG_REGSET(OUTREG_REGSET),
+    .TSREG_OUTREGMODE(TSREG_OUTREGMODE), .TSREG_REGSET(TSREG_REGSET)
   ) core (
-    .CLK, .CE, .LSR, .DI, .TXDATA0, .TXDATA1, .INFF, .IOLDO, .RXDATA0, .RXDATA1
+    .CLK, .CE, .LSR, .DI, .TXDATA0, .TXDATA1, .TSDATA0, .INFF, .IOLDO, .IOLTO, .RXDATA0, .RXDATA1
   );
 
 endmodule
@@ -639,7 +663,8 @@ module SIOLOGIC #(
     .CLKOMUX(CLKOMUX), .LSRMUX(LSRMUX), .LSRIMUX(LSRIMUX), .LSROMUX(LSROMUX), .FF_INREGMODE(FF_INREGMODE),
     .FF_REGSET(FF_REGSET), .OUTREG_OUTREGMODE(OUTREG_OUTREGMODE), .OUTREG_REGSET(OUTREG_REGSET)
   ) core (
-    .CLK, .CE, .LSR, .DI, .TXDATA0, .TXDATA1(1'b0), .INFF, .IOLDO, .RXDATA0(), .RXDATA1()
+    .CLK, .CE, .LSR, .DI, .TXDATA0, .TXDATA1(1'b0), .TSDATA0(1'b0), .INFF, .IOLDO, .IOLTO(), .RXDATA0(),
+    .RXDATA1()
   );
 
 endmodule

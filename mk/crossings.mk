@@ -1,40 +1,27 @@
 # The asynchronous inputs and outputs of a routed run are checked against the table of doc/crossings.rst by
-# tools/timing_report.py. This test runs that check on an excerpt of seed 1's route and on two copies cut
-# from the same route: one in which trigger_in[1] enters a capture flop instead of its synchronizer, and
-# one with the USB writer that route had, in which usb_txe_n reaches the writer's flops through LUTs.
-# tests/cases/flow/crossings_cases.py adds two copies with a LUT into a capture flop: one fed by the
-# reset pad and a PLL lock, which must fail on both sources, and one fed by a PLL clock output, which
-# must fail as a source of its own.
+# tools/timing_report.py. This test runs that check on an excerpt of a seed 1 route, which must pass, and
+# tests/cases/flow/crossings_cases.py then fails it on planted copies and on copies of the table with one
+# row left out. The excerpt holds what the check reads of the route, and the first line of the log and the
+# creator field of each JSON file name the run it was cut from. After a change to the design or the table,
+# cut it again from a new route of make flow-pnr with
+#   python3 tools/crossings_excerpt.py --log $(BUILD)/flow/seed_1/nextpnr.log --report $(BUILD)/flow/seed_1/report.json \
+#     --routed $(BUILD)/flow/seed_1/routed.json --output tests/cases/flow/crossings
+# which fails unless the check gives the same result on the excerpt as on the whole route.
+# The *_txe_fabric files come from an older route, in which usb_txe_n reached the USB writer's flops through
+# LUTs. They were cut the same way with --suffix _txe_fabric --leave-out 'sdram_dq[*]', because the SDRAM DQ
+# enable of that route was still driven from the fabric.
 CROSSINGS_CASE := tests/cases/flow/crossings
 CROSSINGS_BUILD := $(BUILD)/crossings
 
 .PHONY: crossings-check-test
 
 crossings-check-test:
-	@mkdir -p $(CROSSINGS_BUILD); \
-	check() { python3 tools/timing_report.py --async-only --log $(CROSSINGS_CASE)/nextpnr.log \
-	  --report $(CROSSINGS_CASE)/$$1 --routed $(CROSSINGS_CASE)/$$2; }; \
-	if check report.json routed.json > $(CROSSINGS_BUILD)/good.txt 2>&1; then \
+	@rm -rf $(CROSSINGS_BUILD); mkdir -p $(CROSSINGS_BUILD); \
+	if python3 tools/timing_report.py --async-only --log $(CROSSINGS_CASE)/nextpnr.log \
+	  --report $(CROSSINGS_CASE)/report.json --routed $(CROSSINGS_CASE)/routed.json > $(CROSSINGS_BUILD)/good.txt 2>&1; then \
 	  echo "crossings good excerpt: passes"; \
 	else echo "crossings good excerpt: FAILS"; cat $(CROSSINGS_BUILD)/good.txt; exit 1; fi; \
-	planted() { \
-	  if check $$1 $$2 > $(CROSSINGS_BUILD)/planted_$$2.txt 2>&1; then \
-	    echo "crossings planted $$2: NOT caught"; cat $(CROSSINGS_BUILD)/planted_$$2.txt; return 1; \
-	  elif grep -q "input $$3 ([a-z ]*) ends in $$4" $(CROSSINGS_BUILD)/planted_$$2.txt; then \
-	    echo "crossings planted $$2: caught ($$(grep -m1 "ends in $$4" $(CROSSINGS_BUILD)/planted_$$2.txt | sed 's/^ *//'))"; \
-	  else echo "crossings planted $$2: failed for another reason"; cat $(CROSSINGS_BUILD)/planted_$$2.txt; return 1; fi; }; \
-	planted report.json routed_unsynchronized.json 'trigger_in\[1\]' subsystem.trace.capture && \
-	planted report_txe_fabric.json routed_txe_fabric.json usb_txe_n subsystem.trace.writer || exit 1; \
-	python3 tests/cases/flow/crossings_cases.py $(CROSSINGS_CASE) $(CROSSINGS_BUILD) || exit 1; \
-	lut() { \
-	  if python3 tools/timing_report.py --async-only --log $(CROSSINGS_CASE)/nextpnr.log \
-	    --report $(CROSSINGS_BUILD)/report_$$1.json --routed $(CROSSINGS_BUILD)/routed_$$1.json \
-	    > $(CROSSINGS_BUILD)/planted_$$1.txt 2>&1; then \
-	    echo "crossings planted $$1: NOT caught"; cat $(CROSSINGS_BUILD)/planted_$$1.txt; return 1; \
-	  elif grep -q "$$2" $(CROSSINGS_BUILD)/planted_$$1.txt; then echo "crossings planted $$1: caught ($$2)"; \
-	  else echo "crossings planted $$1: failed for another reason"; cat $(CROSSINGS_BUILD)/planted_$$1.txt; return 1; fi; }; \
-	lut button_lock 'input reset_button_n (reset button) ends in subsystem.trace.capture' && \
-	lut pll_clock 'input subsystem.trace.capture.planted_LUT4_Z (other) into subsystem.trace.capture is not listed'
+	python3 tests/cases/flow/crossings_cases.py $(CROSSINGS_CASE) $(CROSSINGS_BUILD)
 
 ci: crossings-check-test
 

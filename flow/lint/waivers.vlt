@@ -26,6 +26,3 @@ lint_off -rule PINMISSING -file "*rtl/top/attn_fpga_top.sv" -match "*missing pin
 
 // core_rst_n leaves its reset_sync on a core_clk edge, so a unit may use it as a synchronous or an asynchronous reset
 lint_off -rule SYNCASYNCNET -file "*rtl/top/attn_subsystem.sv" -match "*core_rst_n*"
-
-// the board reset sets the key cache flag asynchronously and the sdram power-up flag through synchronous assertion
-lint_off -rule SYNCASYNCNET -file "*rtl/top/attn_fpga_top.sv" -match "*'reset_button_n'*"

@@ -89,7 +89,7 @@ const attn_trace_group_info groups[ATTN_TRACE_GROUPS] = {
    page_fields},
   {"load commands and data", "any of those handshakes", 113, field_count(load_fields), load_fields},
   {"step dispatch", "a step handed to an engine", 123, field_count(step_fields), step_fields},
-  {"register bus", "register request", 93, field_count(register_fields), register_fields}};
+  {"register bus", "register response", 93, field_count(register_fields), register_fields}};
 
 const uint8_t marker[4] = {0x54, 0x52, 0x43, 0x45};
 

@@ -1,8 +1,9 @@
-// resetless so that it keeps toggling while its own domain is held in reset
+// takes only the board reset, so that it keeps toggling while its own domain is held in reset
 module clock_divider #(
   parameter int DIVIDE = 16
 ) (
   input  logic clk,
+  input  logic rst_n,
   output logic divided_clk,
   output logic phase_enable
 );
@@ -11,10 +12,10 @@ module clock_divider #(
 
   logic [COUNT_BITS-1:0] count;
 
-  // power-up value for simulation and the device, since no reset reaches it
-  initial count = '0;
-
-  always_ff @(posedge clk) count <= count + 1'b1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) count <= '0;
+    else count <= count + 1'b1;
+  end
 
   assign divided_clk = count[COUNT_BITS-1];
   assign phase_enable = &count;

@@ -7,5 +7,6 @@ rtl/asic/ddr_in.sv
 rtl/asic/ddr_out.sv
 rtl/asic/io_in_reg.sv
 rtl/asic/io_out_reg.sv
+rtl/asic/io_enable_reg.sv
 rtl/asic/input_delay.sv
 rtl/asic/multiplier.sv

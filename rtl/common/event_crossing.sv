@@ -12,20 +12,20 @@ module event_crossing #(
 );
 
   // source count, gray coded
-  logic [WIDTH-1:0] source_count, source_next, source_gray;
+  // The count is kept in gray code alone and stepped from its own decode, so any
+  // power-up value is a valid count and every step changes exactly one bit.
+  logic [WIDTH-1:0] source_gray, source_count, source_next;
 
-  initial begin
-    source_count = '0;
-    source_gray = '0;
+  initial source_gray = '0;
+
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) source_count[i] = ^(source_gray >> i);
   end
 
   assign source_next = source_count + 1'b1;
 
   always_ff @(posedge source_clk) begin
-    if (source_event) begin
-      source_count <= source_next;
-      source_gray <= source_next ^ (source_next >> 1);
-    end
+    if (source_event) source_gray <= source_next ^ (source_next >> 1);
   end
 
   // core side

@@ -7,5 +7,6 @@ rtl/fpga/ddr_in.sv
 rtl/fpga/ddr_out.sv
 rtl/fpga/io_in_reg.sv
 rtl/fpga/io_out_reg.sv
+rtl/fpga/io_enable_reg.sv
 rtl/fpga/input_delay.sv
 rtl/fpga/multiplier.sv

@@ -5,6 +5,7 @@ module host_port
   parameter int PHY_RESET_CYCLES = 524_288,
   parameter int STEP_WAIT_CYCLES = 65_536
 ) (
+  input  logic        power_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_cache_rst_n,
@@ -92,15 +93,23 @@ module host_port
   localparam int TRANSMIT_DEPTH_LOG2 = 10;
 
   // core and transmit resets asserted on a clock edge as well, because the
-  // frame buffers keep pointers across them
+  // frame buffers keep pointers across them. Only the board reset, after which
+  // no frame is kept, asserts them at once.
   logic core_local_rst_n, tx_local_rst_n;
 
   reset_sync #(.STAGES(2), .SYNC_ASSERT(1'b1)) core_reset (
-    .clk(core_clk), .async_rst_n(core_rst_n), .rst_n(core_local_rst_n)
+    .clk(core_clk), .power_rst_n(power_rst_n), .async_rst_n(core_rst_n), .rst_n(core_local_rst_n)
   );
 
   reset_sync #(.STAGES(2), .SYNC_ASSERT(1'b1)) transmit_reset (
-    .clk(tx_clk), .async_rst_n(tx_rst_n), .rst_n(tx_local_rst_n)
+    .clk(tx_clk), .power_rst_n(power_rst_n), .async_rst_n(tx_rst_n), .rst_n(tx_local_rst_n)
+  );
+
+  // the board reset alone, for the state that the core resets keep
+  logic core_power_rst_n;
+
+  reset_sync #(.STAGES(2)) core_power_reset (
+    .clk(core_clk), .power_rst_n(power_rst_n), .async_rst_n(1'b1), .rst_n(core_power_rst_n)
   );
 
   // receive
@@ -110,6 +119,7 @@ module host_port
   logic [31:0] receive_word;
   logic        receive_end_valid, receive_good;
   logic [31:0] receive_header;
+  logic        receive_full, receive_fault, receive_checksum_bad;
 
   rgmii_receive #(.DELAY_STEPS(RECEIVE_DELAY_STEPS)) rgmii_in (
     .rx_clk(rx_clk),
@@ -134,12 +144,17 @@ module host_port
     .frame_end_valid(receive_end_valid),
     .frame_good(receive_good),
     .frame_header(receive_header),
-    .frame_dropped_full(receive_dropped_full),
-    .frame_dropped_error(receive_dropped_error),
-    .frame_dropped_checksum(receive_dropped_checksum)
+    .frame_dropped_full(receive_full),
+    .frame_dropped_error(receive_fault),
+    .frame_dropped_checksum(receive_checksum_bad)
   );
 
-  assign receive_frame_end = receive_end_valid;
+  // The MAC's flags hold their power-up values until the first rx_clk edge, so the
+  // events are counted only outside the receive reset.
+  assign receive_frame_end = receive_end_valid && rx_rst_n;
+  assign receive_dropped_full = receive_full && rx_rst_n;
+  assign receive_dropped_error = receive_fault && rx_rst_n;
+  assign receive_dropped_checksum = receive_checksum_bad && rx_rst_n;
 
   logic        frame_valid, frame_ready;
   logic [31:0] frame_data;
@@ -349,7 +364,9 @@ module host_port
 
   transmit_frame_fifo #(.DEPTH_LOG2(TRANSMIT_DEPTH_LOG2), .CROSSING_LOG2(4)) transmit_buffer (
     .core_clk(core_clk),
+    .core_power_rst_n(core_power_rst_n),
     .core_rst_n(core_local_rst_n),
+    .core_async_rst_n(core_rst_n),
     .write_enable(transmit_write_enable),
     .write_offset(transmit_write_offset),
     .write_data(transmit_write_data),
@@ -380,13 +397,14 @@ module host_port
   );
 
   // a frame starts when the MAC takes its first word
-  assign transmit_frame_sent = transmit_word_valid && transmit_word_ready && transmit_word_first;
+  assign transmit_frame_sent = transmit_word_valid && transmit_word_ready && transmit_word_first && tx_local_rst_n;
 
   // management
   logic phase_enable;
 
   clock_divider #(.DIVIDE(16)) management_clock (
     .clk(core_clk),
+    .rst_n(core_power_rst_n),
     .divided_clk(mdio_mdc),
     .phase_enable(phase_enable)
   );
@@ -404,11 +422,14 @@ module host_port
     .mdio_oe(mdio_oe)
   );
 
-  // phy reset held after every core reset
+  // phy reset held from power-up and after every core reset
   logic [$clog2(PHY_RESET_CYCLES + 1)-1:0] phy_reset_count;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_local_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_power_rst_n) begin
+    if (!core_power_rst_n) begin
+      phy_reset_count <= '0;
+      phy_reset_n <= 1'b0;
+    end else if (!core_local_rst_n) begin
       phy_reset_count <= '0;
       phy_reset_n <= 1'b0;
     end else if (phy_reset_count != ($clog2(PHY_RESET_CYCLES + 1))'(PHY_RESET_CYCLES)) begin

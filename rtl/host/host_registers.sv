@@ -112,8 +112,9 @@ module host_registers
 
   // reset counts
   // The counts have no reset and start at 0 from their configuration value, which silicon does not
-  // have. Each reset is counted once when its release is seen, so a reset held for many cycles of a
-  // running clock counts once.
+  // have. Any start value serves, because the host takes its first reading as the reference and
+  // compares later ones modulo 2^16. Each reset is counted once when its release is seen, so a reset
+  // held for many cycles of a running clock counts once.
   logic        core_reset_pending;
   logic [2:0]  cache_reset_sampled;
   logic        core_reset_counted, cache_reset_counted;

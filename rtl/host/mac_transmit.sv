@@ -187,11 +187,13 @@ module mac_transmit
     end
   end
 
-  // rgmii pads, tx_ctl carries en on the rising edge and en ^ er on the falling edge
+  // rgmii pads, tx_ctl carries en on the rising edge and en ^ er on the falling edge.
+  // The reset gates tx_ctl as well, because the board reset asserts it from power-up
+  // while the flops above keep their power-up values until the first tx_clk edge.
   ddr_out #(.WIDTH(5)) data_pads (
     .clk(tx_clk),
-    .rise_data({enable_out, byte_out[3:0]}),
-    .fall_data({enable_out ^ error_out, byte_out[7:4]}),
+    .rise_data({enable_out && tx_rst_n, byte_out[3:0]}),
+    .fall_data({(enable_out ^ error_out) && tx_rst_n, byte_out[7:4]}),
     .pad({rgmii_tx_ctl, rgmii_txd})
   );
 

@@ -32,8 +32,10 @@ module receive_frame_fifo #(
   endfunction
 
   // receive side
-  // the committed pointer has no reset, so a receive reset keeps every committed
-  // frame, and any power-up value is a valid gray code that the core drains to
+  // The committed pointer has no reset, so a receive reset keeps every committed
+  // frame. Any power-up value is a valid gray code. The core side takes it as its
+  // read pointer during its own reset, and nothing moves it before the receive
+  // reset, which the board reset holds from power-up, has been released.
   pointer_t commit_gray;
   pointer_t commit_pointer, write_pointer, read_pointer_receive, read_gray_synced;
   logic     word_write, header_write, room, reload;
@@ -55,8 +57,11 @@ module receive_frame_fifo #(
 
   always_ff @(posedge rx_clk) room <= (write_pointer - read_pointer_receive) < pointer_t'(DEPTH - 2);
 
-  // the write pointer reloads for three cycles after the reset as well, so it
-  // never takes a committed pointer that is still in the decoder
+  // The write pointer reloads for three cycles after the reset as well, so it
+  // never takes a committed pointer that is still in the decoder. The history has
+  // no reset. The board reset holds rx_rst_n low from power-up, which blocks every
+  // write without a clock edge, and rx_rst_n rises only after at least three
+  // edges, which fill the history with zeros.
   always_ff @(posedge rx_clk) reset_history <= {reset_history[1:0], rx_rst_n};
 
   assign reload = !rx_rst_n || !(&reset_history);

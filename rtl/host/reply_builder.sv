@@ -57,7 +57,10 @@ module reply_builder
   logic        room, grant;
   logic [1:0]  chosen;
 
-  assign requests = {result_valid, acknowledgement_valid, reply_valid};
+  // A command reply waits while either engine offers a result. An engine's step count
+  // leaves a step out from the cycle before its result is offered, and a STATUS reply
+  // that reads it so must not reach the store ahead of that result.
+  assign requests = {result_valid, acknowledgement_valid, reply_valid && !(|result_valid)};
   assign room = !transmit_running || fifo_free_words >= (DEPTH_LOG2 + 1)'(FRAME_WORDS);
 
   // round robin over command replies, acknowledgements and the two engines

@@ -3,7 +3,9 @@ module transmit_frame_fifo #(
   parameter int CROSSING_LOG2 = 4
 ) (
   input  logic                  core_clk,
+  input  logic                  core_power_rst_n,
   input  logic                  core_rst_n,
+  input  logic                  core_async_rst_n,
   input  logic                  write_enable,
   input  logic [DEPTH_LOG2-1:0] write_offset,
   input  logic [31:0]           write_data,
@@ -94,23 +96,34 @@ module transmit_frame_fifo #(
   );
 
   // crossing to tx_clk
-  // The write pointer has no reset, so a core reset never puts the two sides
-  // out of step. A frame cut by either reset is ended by the MAC with an error.
-  initial write_gray = '0;
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n && fetched) write_gray <= to_gray(write_pointer + 1'b1);
+  // Only the board reset clears the write pointer, so a core reset never puts the
+  // two sides out of step. A frame cut by either reset is ended by the MAC with an error.
+  always_ff @(posedge core_clk or negedge core_power_rst_n) begin
+    if (!core_power_rst_n) write_gray <= '0;
+    else if (core_rst_n && fetched) write_gray <= to_gray(write_pointer + 1'b1);
   end
 
   crossing_t write_gray_synced, read_pointer, read_gray, written;
-  logic      read_fetch;
+  logic      read_fetch, core_running, discard;
+  logic [1:0] core_running_synced;
+
+  // A core reset empties the crossing, so the first words of a cut frame never start a
+  // frame with the next reply. core_async_rst_n starts the discard two core cycles before
+  // the stream stops, and core_running, which falls a cycle after the last pointer move,
+  // holds it until that move has been discarded as well.
+  always_ff @(posedge core_clk) core_running <= core_rst_n;
+
+  sync_bit #(.WIDTH(2)) core_to_transmit (
+    .clk(tx_clk), .rst_n(1'b1), .async_in({core_async_rst_n, core_running}), .sync_out(core_running_synced)
+  );
 
   assign written = from_gray(write_gray_synced);
-  assign read_fetch = tx_rst_n && read_gray != write_gray_synced && (!word_valid || word_ready);
+  assign discard = !tx_rst_n || !(&core_running_synced);
+  assign read_fetch = !discard && read_gray != write_gray_synced && (!word_valid || word_ready);
 
-  // a transmit reset discards what is in the crossing
+  // either reset discards what is in the crossing
   always_ff @(posedge tx_clk) begin
-    if (!tx_rst_n) begin
+    if (discard) begin
       read_pointer <= written;
       read_gray <= write_gray_synced;
       word_valid <= 1'b0;

@@ -56,7 +56,7 @@ module memory_path
   output logic [3:0]  sdram_dqm,
   input  logic [31:0] sdram_dq_in,
   output logic [31:0] sdram_dq_out,
-  output logic        sdram_dq_oe,
+  output logic [31:0] sdram_dq_oe,
 
   output logic        sdram_read_issued,
   output logic        sdram_write_issued,
@@ -68,10 +68,17 @@ module memory_path
 
   // the domain reset is registered once more, so the net from the synchronizer across the die
   // has a whole cycle. The reset is asserted on an sdram_clk edge, so this only delays its
-  // assertion and release by one edge.
+  // assertion and release by one edge. The board reset clears the copy at once as well, which
+  // holds the controller and the pads from power-up before sdram_clk has run. The controller's
+  // command outputs take it synchronously and every other flop asynchronously.
+  /* verilator lint_off SYNCASYNCNET */
   logic domain_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
 
-  always_ff @(posedge sdram_clk) domain_rst_n <= sdram_rst_n;
+  always_ff @(posedge sdram_clk or negedge sdram_power_rst_n) begin
+    if (!sdram_power_rst_n) domain_rst_n <= 1'b0;
+    else domain_rst_n <= sdram_rst_n;
+  end
 
   bridge_reset bridge (
     .core_clk(core_clk),
@@ -283,10 +290,12 @@ module memory_path
   );
 
   // the pads hold a deselect with CKE high and every byte masked while the domain is in reset,
-  // which the part asks for during its power-up wait and which is a legal idle state at any time
+  // which the part asks for during its power-up wait and which is a legal idle state at any time.
+  // They load it from the controller's reset outputs on the next edge and have no reset of their
+  // own, so no reset net runs to the pad ring. RESET_VALUE is their configured value.
   io_out_reg #(.WIDTH(24), .RESET_VALUE({1'b1, 4'b1111, 2'b00, 13'd0, 4'b1111})) command_out (
     .clk(sdram_clk),
-    .rst_n(domain_rst_n),
+    .rst_n(1'b1),
     .data({command_cke, command_cs_n, command_ras_n, command_cas_n, command_we_n,
            command_ba, command_address, command_dqm}),
     .pad({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
@@ -315,9 +324,9 @@ module memory_path
     .clk(sdram_clk), .pad(sdram_dq_in), .data(captured_dq)
   );
 
-  // the enable drives the tristate control of the DQ buffers and has no I/O register,
-  // so it is held one cycle in the fabric to line up with data_out. Like the I/O
-  // registers it has no reset, which keeps a write already on its way to the pads whole.
-  always_ff @(posedge sdram_clk) sdram_dq_oe <= command_dq_oe;
+  // one tristate register per DQ pin, a cycle ahead of data_out like the controller's enable
+  io_enable_reg #(.WIDTH(32)) data_enable (
+    .clk(sdram_clk), .enable(command_dq_oe), .pad_enable(sdram_dq_oe)
+  );
 
 endmodule

@@ -54,9 +54,9 @@ module sdram_controller
   localparam logic [3:0] WAIT_WRITE_PRECHARGE = 4'(T_WR + 1 - 2);
   localparam logic [3:0] WAIT_ROW_TO_ROW      = 4'(T_RRD - 2);
   localparam logic [3:0] WAIT_READ_READ       = 4'(BURST_LENGTH - 2);
-  // two idle cycles on DQ between read and write data, because with one the SDRAM's
-  // turn-off (tHZ) overlaps the first write word at the forwarded clock phase
-  localparam logic [3:0] WAIT_READ_WRITE      = 4'(CAS_LATENCY + BURST_LENGTH + 2 - 2);
+  // three idle cycles on DQ between read and write data, because the DQ buffers turn on a cycle
+  // before the first write word, and with two their turn-on overlaps the SDRAM's turn-off (tHZ)
+  localparam logic [3:0] WAIT_READ_WRITE      = 4'(CAS_LATENCY + BURST_LENGTH + 3 - 2);
 
   // {cs_n, ras_n, cas_n, we_n}
   localparam logic [3:0] COMMAND_NOP       = 4'b0111;
@@ -566,8 +566,33 @@ module sdram_controller
   end
 
   // command outputs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The board reset is held from power-up, which an event-driven simulator sees as no edge at
+  // all, so the reset values are also the start values.
+  initial begin
+    {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = 4'b1111;
+    sdram_cke = 1'b1;
+    sdram_ba = '0;
+    sdram_address = '0;
+    sdram_dqm = '1;
+    sdram_dq_out = '0;
+    sdram_dq_oe = 1'b0;
+  end
+
+  // The domain reset is taken on an edge, so the I/O registers behind these flops load the
+  // deselect on the next edge and never see a command that a clear reaches bit by bit. Only the
+  // board reset clears them at once, so the pads load the deselect at the first edge after
+  // power-up. The part is initialised again after it, from its power-up wait. The DQ enable
+  // leads the data by one cycle and falls a cycle after the last word of a write run.
+  always_ff @(posedge clk or negedge power_rst_n) begin
+    if (!power_rst_n) begin
+      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= 4'b1111;
+      sdram_cke <= 1'b1;
+      sdram_ba <= '0;
+      sdram_address <= '0;
+      sdram_dqm <= '1;
+      sdram_dq_out <= '0;
+      sdram_dq_oe <= 1'b0;
+    end else if (!rst_n) begin
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= 4'b1111;
       sdram_cke <= 1'b1;
       sdram_ba <= '0;
@@ -578,7 +603,7 @@ module sdram_controller
     end else begin
       sdram_cke <= 1'b1;
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_NOP;
-      sdram_dq_oe <= 1'b0;
+      sdram_dq_oe <= decision == ISSUE_WRITE || write_follows;
       sdram_dqm <= initialized ? 4'h0 : 4'hF;
 
       case (init_issue)
@@ -606,7 +631,6 @@ module sdram_controller
           sdram_ba <= current_bank;
           sdram_address <= {4'b0000, current_column};
           sdram_dq_out <= queue_word[0];
-          sdram_dq_oe <= 1'b1;
         end
         ISSUE_PRECHARGE: begin
           {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_PRECHARGE;

@@ -145,15 +145,16 @@ module attn_fpga_top #(
 
   // bidirectional pads
   logic mdio_in, mdio_out, mdio_oe;
-  logic [31:0] sdram_dq_in, sdram_dq_out;
-  logic sdram_dq_oe;
+  logic [31:0] sdram_dq_in, sdram_dq_out, sdram_dq_oe;
   logic [7:0] usb_data_in, usb_data_out;
   logic usb_data_oe;
 
   BB mdio_buffer (.I(mdio_out), .T(!mdio_oe), .O(mdio_in), .B(mdio));
 
+  // the inversion cancels the one in io_enable_reg, so each T input comes straight from its pin's
+  // tristate register
   for (genvar i = 0; i < 32; i++) begin : g_sdram_dq
-    BB buffer (.I(sdram_dq_out[i]), .T(!sdram_dq_oe), .O(sdram_dq_in[i]), .B(sdram_dq[i]));
+    BB buffer (.I(sdram_dq_out[i]), .T(!sdram_dq_oe[i]), .O(sdram_dq_in[i]), .B(sdram_dq[i]));
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_usb_data

@@ -30,7 +30,7 @@ module attn_subsystem (
   output logic [3:0]  sdram_dqm,
   input  logic [31:0] sdram_dq_in,
   output logic [31:0] sdram_dq_out,
-  output logic        sdram_dq_oe,
+  output logic [31:0] sdram_dq_oe,
 
   input  logic        usb_clk,
   input  logic [7:0]  usb_data_in,
@@ -168,6 +168,7 @@ module attn_subsystem (
   assign bank_in_use = engine_bank_in_use[0] | engine_bank_in_use[1];
 
   host_port host (
+    .power_rst_n(reset_button_n),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .core_cache_rst_n(core_cache_rst_n),
@@ -427,8 +428,10 @@ module attn_subsystem (
   );
 
   // trace probes
-  // read data reaches the engine STORE_READ_LATENCY cycles after its read enable
+  // read data reaches the engine STORE_READ_LATENCY cycles after its read enable, so the
+  // enable and the address are delayed by as much to stay with the word they fetched
   logic [page_store_pkg::STORE_READ_LATENCY-1:0] store_read_pending [2];
+  logic [13:0] store_read_address_pipe [2][page_store_pkg::STORE_READ_LATENCY];
   logic [127:0] probe_data [8];
   logic [7:0]   probe_qualifier;
 
@@ -442,9 +445,17 @@ module attn_subsystem (
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < 2; e++) begin
+      store_read_address_pipe[e][0] <= store_read_address[e];
+      for (int stage = 1; stage < page_store_pkg::STORE_READ_LATENCY; stage++)
+        store_read_address_pipe[e][stage] <= store_read_address_pipe[e][stage-1];
+    end
+  end
+
   for (genvar e = 0; e < 2; e++) begin : g_key_probe
-    assign probe_data[e] = 128'({store_read_address[e], store_read_corrected[e], store_read_uncorrectable[e],
-                            store_read_data[e]});
+    assign probe_data[e] = 128'({store_read_address_pipe[e][page_store_pkg::STORE_READ_LATENCY-1],
+                            store_read_corrected[e], store_read_uncorrectable[e], store_read_data[e]});
     assign probe_qualifier[e] = store_read_pending[e][page_store_pkg::STORE_READ_LATENCY-1];
 
     assign probe_data[2 + e] = 128'({result_last[e], result_ready[e], result_data[e]});
@@ -470,9 +481,26 @@ module attn_subsystem (
                           step_window_count, step_depends_on, step_query_position});
   assign probe_qualifier[6] = |step_valid;
 
-  assign probe_data[7] = 128'({reg_valid, reg_write, reg_hit, reg_address, reg_write_data, reg_read_data, bank_in_use,
-                          engine_enable, step_queue_full, step_accept_ready, engine_clock_request});
-  assign probe_qualifier[7] = reg_valid;
+  // every register slave answers one cycle after the request, so the request is delayed to its response
+  logic        probe_reg_valid, probe_reg_write;
+  logic [15:0] probe_reg_address;
+  logic [31:0] probe_reg_write_data;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) probe_reg_valid <= 1'b0;
+    else probe_reg_valid <= reg_valid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    probe_reg_write <= reg_write;
+    probe_reg_address <= reg_address;
+    probe_reg_write_data <= reg_write_data;
+  end
+
+  assign probe_data[7] = 128'({probe_reg_valid, probe_reg_write, reg_hit, probe_reg_address, probe_reg_write_data,
+                          reg_read_data, bank_in_use, engine_enable, step_queue_full, step_accept_ready,
+                          engine_clock_request});
+  assign probe_qualifier[7] = probe_reg_valid;
 
   // trace capture and drain
   logic trace_clock_request, trace_clk;

@@ -43,7 +43,7 @@ module clock_reset #(
   logic monitor_rst_n;
 
   reset_sync #(.STAGES(RESET_STAGES)) monitor_reset (
-    .clk(core_clk), .async_rst_n(pll_locked[0]), .rst_n(monitor_rst_n)
+    .clk(core_clk), .power_rst_n(1'b1), .async_rst_n(pll_locked[0]), .rst_n(monitor_rst_n)
   );
 
   // lock status
@@ -72,8 +72,18 @@ module clock_reset #(
   // clock presence
   logic [1:0] external_clk;
   logic [1:0] present;
+  logic [1:0] divider_rst_n;
 
   assign external_clk = {usb_clk, rx_clk};
+
+  // the dividers take the board reset alone, so they show the clock while its domain is held
+  reset_sync #(.STAGES(RESET_STAGES)) rx_divider_reset (
+    .clk(rx_clk), .power_rst_n(reset_button_n), .async_rst_n(1'b1), .rst_n(divider_rst_n[0])
+  );
+
+  reset_sync #(.STAGES(RESET_STAGES)) usb_divider_reset (
+    .clk(usb_clk), .power_rst_n(reset_button_n), .async_rst_n(1'b1), .rst_n(divider_rst_n[1])
+  );
 
   for (genvar c = 0; c < 2; c++) begin : g_presence
     logic divided, divided_phase;
@@ -81,9 +91,8 @@ module clock_reset #(
     logic [SILENCE_BITS-1:0] silence;
     logic [TOGGLE_BITS-1:0] toggles;
 
-    // free-running and resetless, so it shows the clock while its domain is held
     clock_divider #(.DIVIDE(PRESENCE_DIVIDE)) divider (
-      .clk(external_clk[c]), .divided_clk(divided), .phase_enable(divided_phase)
+      .clk(external_clk[c]), .rst_n(divider_rst_n[c]), .divided_clk(divided), .phase_enable(divided_phase)
     );
 
     sync_bit #(.STAGES(2)) divided_sync (
@@ -137,9 +146,12 @@ module clock_reset #(
   end
 
   // domain resets
+  // The board reset is the power-on reset on silicon. It clears every synchronizer
+  // asynchronously, so each domain is held from power-up even before its clock runs.
   reset_sync #(.STAGES(RESET_STAGES)) core_reset (
     .clk(core_clk),
-    .async_rst_n(reset_button_n && pll_locked[0] && release_request[CORE]),
+    .power_rst_n(reset_button_n),
+    .async_rst_n(pll_locked[0] && release_request[CORE]),
     .rst_n(core_rst_n)
   );
 
@@ -147,44 +159,50 @@ module clock_reset #(
   // refresh for longer than the SDRAM keeps its contents, and a lock loss is not timed
   reset_sync #(.STAGES(RESET_STAGES)) core_cache_reset (
     .clk(core_clk),
-    .async_rst_n(reset_button_n && pll_locked[1]),
+    .power_rst_n(reset_button_n),
+    .async_rst_n(pll_locked[1]),
     .rst_n(core_cache_rst_n)
   );
 
-  // asserted on an sdram_clk edge as well, so the command pads, which reset to a deselect,
-  // change only on a clock edge and keep their setup and hold at the SDRAM
+  // a soft reset and a PLL B lock loss are asserted on an sdram_clk edge, so the command pads,
+  // which reset to a deselect, change only on a clock edge and keep their setup and hold at the SDRAM
   reset_sync #(.STAGES(RESET_STAGES), .SYNC_ASSERT(1'b1)) sdram_reset (
     .clk(sdram_clk),
-    .async_rst_n(reset_button_n && pll_locked[1] && release_request[SDRAM]),
+    .power_rst_n(reset_button_n),
+    .async_rst_n(pll_locked[1] && release_request[SDRAM]),
     .rst_n(sdram_rst_n)
   );
 
   // the board reset alone, so the controller knows when the part needs its full power-up wait;
   // after a soft reset or a PLL B lock loss it only closes and refreshes the banks again
-  reset_sync #(.STAGES(RESET_STAGES), .SYNC_ASSERT(1'b1)) sdram_power_reset (
+  reset_sync #(.STAGES(RESET_STAGES)) sdram_power_reset (
     .clk(sdram_clk),
-    .async_rst_n(reset_button_n),
+    .power_rst_n(reset_button_n),
+    .async_rst_n(1'b1),
     .rst_n(sdram_power_rst_n)
   );
 
   reset_sync #(.STAGES(RESET_STAGES)) tx_reset (
     .clk(tx_clk),
-    .async_rst_n(reset_button_n && pll_locked[2] && release_request[TX]),
+    .power_rst_n(reset_button_n),
+    .async_rst_n(pll_locked[2] && release_request[TX]),
     .rst_n(tx_rst_n)
   );
 
   reset_sync #(.STAGES(RESET_STAGES)) usb_reset (
     .clk(usb_clk),
-    .async_rst_n(reset_button_n && release_request[USB]),
+    .power_rst_n(reset_button_n),
+    .async_rst_n(release_request[USB]),
     .rst_n(usb_rst_n)
   );
 
-  // The receive reset is asserted on rx_clk edges because the receive FIFO
-  // keeps its committed pointer across it. A stopped clock therefore applies
-  // the reset on its second returning edge.
+  // A soft reset and a loss of rx_clk are asserted on rx_clk edges because the
+  // receive FIFO keeps its committed pointer across them. A stopped clock therefore
+  // applies the reset on its second returning edge.
   reset_sync #(.STAGES(RESET_STAGES), .SYNC_ASSERT(1'b1)) rx_reset (
     .clk(rx_clk),
-    .async_rst_n(reset_button_n && release_request[RX]),
+    .power_rst_n(reset_button_n),
+    .async_rst_n(release_request[RX]),
     .rst_n(rx_rst_n)
   );
 

@@ -280,7 +280,7 @@ module device_cells_tb;
   // i/o logic against the DDR cells and a reference flop
   logic io_clock = 1'b0, ddr_pad = 1'b0, io_reset = 1'b0, io_rise = 1'b0, io_fall = 1'b0, io_enable = 1'b1;
   logic cell_q0, cell_q1, cell_out, logic_q0, logic_q1, logic_out, logic_delayed;
-  logic registered_in, registered_out, simple_in, simple_out;
+  logic registered_in, registered_out, registered_tristate, simple_in, simple_out;
 
   IDDRX1F input_cell (.D(ddr_pad), .SCLK(io_clock), .RST(io_reset), .Q0(cell_q0), .Q1(cell_q1));
   ODDRX1F output_cell (.SCLK(io_clock), .RST(io_reset), .D0(io_rise), .D1(io_fall), .Q(cell_out));
@@ -288,14 +288,15 @@ module device_cells_tb;
   IOLOGIC #(.MODE("IDDRX1_ODDRX1"), .LSRIMUX("LSRMUX"), .LSROMUX("LSRMUX"), .DELAY_DEL_VALUE(80)) ddr_logic (
     .CLK(io_clock), .CE(1'b1), .LSR(io_reset), .PADDI(ddr_pad), .DI(logic_delayed), .DIRECTION(1'b0), .LOADN(1'b0),
     .MOVE(1'b0), .TXDATA0(io_rise), .TXDATA1(io_fall), .INDD(logic_delayed), .INFF(), .IOLDO(logic_out),
-    .RXDATA0(logic_q0), .RXDATA1(logic_q1)
+    .TSDATA0(1'b0), .IOLTO(), .RXDATA0(logic_q0), .RXDATA1(logic_q1)
   );
 
   IOLOGIC #(.MODE("IREG_OREG"), .CEMUX("CE"), .CEIMUX("CEMUX"), .CEOMUX("CEMUX"), .LSRIMUX("LSRMUX"),
-            .LSROMUX("LSRMUX"), .FF_INREGMODE("FF"), .OUTREG_OUTREGMODE("FF"), .OUTREG_REGSET("SET")) register_logic (
+            .LSROMUX("LSRMUX"), .FF_INREGMODE("FF"), .OUTREG_OUTREGMODE("FF"), .OUTREG_REGSET("SET"),
+            .TSREG_OUTREGMODE("FF"), .TSREG_REGSET("SET")) register_logic (
     .CLK(io_clock), .CE(io_enable), .LSR(io_reset), .PADDI(ddr_pad), .DI(ddr_pad), .DIRECTION(1'b0), .LOADN(1'b0),
-    .MOVE(1'b0), .TXDATA0(io_rise), .TXDATA1(1'b0), .INDD(), .INFF(registered_in), .IOLDO(registered_out),
-    .RXDATA0(), .RXDATA1()
+    .MOVE(1'b0), .TXDATA0(io_rise), .TXDATA1(1'b0), .TSDATA0(io_fall), .INDD(), .INFF(registered_in),
+    .IOLDO(registered_out), .IOLTO(registered_tristate), .RXDATA0(), .RXDATA1()
   );
 
   SIOLOGIC #(.MODE("IREG_OREG"), .FF_INREGMODE("FF"), .OUTREG_OUTREGMODE("FF")) simple_logic (
@@ -304,7 +305,8 @@ module device_cells_tb;
   );
 
   task automatic test_io_logic();
-    logic expected_in = 1'b0, expected_out = 1'b1, expected_simple_in = 1'b0, expected_simple_out = 1'b0;
+    logic expected_in = 1'b0, expected_out = 1'b1, expected_tristate = 1'b1;
+    logic expected_simple_in = 1'b0, expected_simple_out = 1'b0;
     for (int cycle = 0; cycle < 400; cycle++) begin
       for (int quarter = 0; quarter < 4; quarter++) begin
         if (quarter == 1 || quarter == 3) ddr_pad = 1'($urandom);
@@ -314,10 +316,11 @@ module device_cells_tb;
           if (io_reset) begin
             expected_in = 1'b0;
             expected_out = 1'b1;
+            expected_tristate = 1'b1;
           end
         end
         if (quarter == 0) begin
-          if (!io_reset && io_enable) {expected_in, expected_out} = {ddr_pad, io_rise};
+          if (!io_reset && io_enable) {expected_in, expected_out, expected_tristate} = {ddr_pad, io_rise, io_fall};
           {expected_simple_in, expected_simple_out} = {ddr_pad, io_rise};
           io_clock = 1'b1;
         end
@@ -327,6 +330,7 @@ module device_cells_tb;
         check(logic_out == cell_out, "IOLOGIC ODDRX1 against ODDRX1F");
         check(logic_delayed == ddr_pad, "IOLOGIC input delay as a wire");
         check(registered_in == expected_in && registered_out == expected_out, "IOLOGIC IREG_OREG flops");
+        check(registered_tristate == expected_tristate, "IOLOGIC tristate flop");
         check(simple_in == expected_simple_in && simple_out == expected_simple_out, "SIOLOGIC IREG_OREG flops");
         #1;
       end

@@ -158,7 +158,8 @@ IOLOGIC_IDLE = {
     "DELAY.WAIT_FOR_EDGE": {"DISABLED"},
 }
 IOLOGIC_KEPT = {"MODE", "SRMODE", "CEMUX", "CEIMUX", "CEOMUX", "CLKIMUX", "CLKOMUX", "LSRMUX", "LSRIMUX", "LSROMUX",
-                "FF.INREGMODE", "FF.REGSET", "OUTREG.OUTREGMODE", "OUTREG.REGSET", "DELAY.DEL_VALUE"}
+                "FF.INREGMODE", "FF.REGSET", "OUTREG.OUTREGMODE", "OUTREG.REGSET", "TSREG.OUTREGMODE", "TSREG.REGSET",
+                "DELAY.DEL_VALUE"}
 
 
 def io_logic(cell):
@@ -178,16 +179,16 @@ def io_logic(cell):
                 fail(f"{cell['name']}: dynamic delay control {port} not modelled")
         cell["connections"][port] = [GROUND]
         cell["port_directions"][port] = "input"
-    modelled = {"CLK", "CE", "LSR", "PADDI", "DI", "TXDATA0", "TXDATA1", "INDD", "INFF", "IOLDO", "RXDATA0",
-                "RXDATA1", "DIRECTION", "LOADN", "MOVE"}
+    modelled = {"CLK", "CE", "LSR", "PADDI", "DI", "TXDATA0", "TXDATA1", "TSDATA0", "INDD", "INFF", "IOLDO",
+                "IOLTO", "RXDATA0", "RXDATA1", "DIRECTION", "LOADN", "MOVE"}
     if cell["type"] == "SIOLOGIC":
-        modelled -= {"TXDATA1", "RXDATA0", "RXDATA1"}
+        modelled -= {"TXDATA1", "TSDATA0", "IOLTO", "RXDATA0", "RXDATA1"}
     drop_unused(cell, [p for p in list(cell["port_directions"]) if p not in modelled])
     if not used(cell, "DI"):
         cell["connections"]["DI"] = cell["connections"].get("PADDI") or [GROUND]
         cell["port_directions"]["DI"] = "input"
     tie(cell, "CE", SUPPLY)
-    for port in ("CLK", "LSR", "PADDI", "TXDATA0", "TXDATA1"):
+    for port in ("CLK", "LSR", "PADDI", "TXDATA0", "TXDATA1", "TSDATA0"):
         if port in modelled:
             tie(cell, port, GROUND)
 

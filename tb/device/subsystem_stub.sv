@@ -31,7 +31,7 @@ module attn_subsystem (
   output logic [3:0]  sdram_dqm,
   input  logic [31:0] sdram_dq_in,
   output logic [31:0] sdram_dq_out,
-  output logic        sdram_dq_oe,
+  output logic [31:0] sdram_dq_oe,
 
   input  logic        usb_clk,
   input  logic [7:0]  usb_data_in,

@@ -281,10 +281,11 @@
     tb_check(model.entries.size() == entries && model.trigger_index == trigger_index && model.stopped == stopped,
              $sformatf("%s: %0d entries, trigger index %0d, stopped %0d, expected %0d, %0d, %0d", label,
                        model.entries.size(), model.trigger_index, model.stopped, entries, trigger_index, stopped));
+    // group 7 shows a request in the cycle of its response, so the sample of arm + 8 holds request arm + 7
     if (model.entries.size() > 0)
-      tb_check(model.entries[0][142:128] == 0 && model.entries[0][BUS_TAG_LOW +: 32] == (32'hB000_0000 | (ARM_AT + 8)),
+      tb_check(model.entries[0][142:128] == 0 && model.entries[0][BUS_TAG_LOW +: 32] == (32'hB000_0000 | (ARM_AT + 7)),
                $sformatf("%s: first entry %s, expected request %0d at timestamp 0", label,
-                         model.describe(model.entries[0]), ARM_AT + 8));
+                         model.describe(model.entries[0]), ARM_AT + 7));
 `endif
   endtask
 

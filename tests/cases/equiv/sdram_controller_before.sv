@@ -1,5 +1,7 @@
 // Reference for `make equiv-check`: rtl/mem/sdram_controller.sv as of dd2a362, before
-// the bank readies were taken from the wait registers. Only the module name differs.
+// the bank readies were taken from the wait registers, with the later read-to-write wait
+// and command outputs (domain reset on an edge, DQ enable a cycle ahead) applied. Otherwise
+// only the module name differs.
 module sdram_controller_before
   import memory_path_pkg::*;
 #(
@@ -56,9 +58,9 @@ module sdram_controller_before
   localparam logic [3:0] WAIT_WRITE_PRECHARGE = 4'(T_WR + 1 - 2);
   localparam logic [3:0] WAIT_ROW_TO_ROW      = 4'(T_RRD - 2);
   localparam logic [3:0] WAIT_READ_READ       = 4'(BURST_LENGTH - 2);
-  // two idle cycles on DQ between read and write data, because with one the SDRAM's
-  // turn-off (tHZ) overlaps the first write word at the forwarded clock phase
-  localparam logic [3:0] WAIT_READ_WRITE      = 4'(CAS_LATENCY + BURST_LENGTH + 2 - 2);
+  // three idle cycles on DQ between read and write data, because the DQ buffers turn on a cycle
+  // before the first write word, and with two their turn-on overlaps the SDRAM's turn-off (tHZ)
+  localparam logic [3:0] WAIT_READ_WRITE      = 4'(CAS_LATENCY + BURST_LENGTH + 3 - 2);
 
   // {cs_n, ras_n, cas_n, we_n}
   localparam logic [3:0] COMMAND_NOP       = 4'b0111;
@@ -551,9 +553,30 @@ module sdram_controller_before
     end
   end
 
-  // command outputs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // command outputs, cleared at once by the board reset and on an edge by the domain reset,
+  // with the DQ enable a cycle ahead of the data
+  // The board reset is held from power-up, which an event-driven simulator sees as no edge at
+  // all, so the reset values are also the start values.
+  initial begin
+    {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = 4'b1111;
+    sdram_cke = 1'b1;
+    sdram_ba = '0;
+    sdram_address = '0;
+    sdram_dqm = '1;
+    sdram_dq_out = '0;
+    sdram_dq_oe = 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge power_rst_n) begin
+    if (!power_rst_n) begin
+      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= 4'b1111;
+      sdram_cke <= 1'b1;
+      sdram_ba <= '0;
+      sdram_address <= '0;
+      sdram_dqm <= '1;
+      sdram_dq_out <= '0;
+      sdram_dq_oe <= 1'b0;
+    end else if (!rst_n) begin
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= 4'b1111;
       sdram_cke <= 1'b1;
       sdram_ba <= '0;
@@ -564,7 +587,7 @@ module sdram_controller_before
     end else begin
       sdram_cke <= 1'b1;
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_NOP;
-      sdram_dq_oe <= 1'b0;
+      sdram_dq_oe <= decision == ISSUE_WRITE || write_follows;
       sdram_dqm <= initialized ? 4'h0 : 4'hF;
 
       case (init_issue)
@@ -592,7 +615,6 @@ module sdram_controller_before
           sdram_ba <= current_bank;
           sdram_address <= {4'b0000, current_column};
           sdram_dq_out <= queue_word[0];
-          sdram_dq_oe <= 1'b1;
         end
         ISSUE_PRECHARGE: begin
           {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_PRECHARGE;
