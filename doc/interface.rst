@@ -83,7 +83,7 @@ register status 0.
 Addr    Name                    Access  Content
 ======  ======================  ======  =====================================================================
 0x0000  ID                      RO      0x5A77_0001
-0x0004  VERSION                 RO      0x0001_0400: [31:16] major, [15:8] minor, [7:0] patch (1.4.0)
+0x0004  VERSION                 RO      0x0001_0401: [31:16] major, [15:8] minor, [7:0] patch (1.4.1)
 0x0008  CONTROL                 RW      [0] engine 0 enable, [1] engine 1 enable (reset 1). [12:8] soft reset of
                                         core, sdram, rx, tx, usb (write 1, read 0). [16] key cache valid (write 1,
                                         read 0), declares the key cache loaded

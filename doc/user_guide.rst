@@ -70,7 +70,7 @@ unnoticed.
 .. code-block:: console
 
    $ attnctl version
-   VERSION 0x00010400 (1.4.0)
+   VERSION 0x00010401 (1.4.1)
 
 ``attnctl read`` and ``attnctl write`` reach any register of :doc:`interface`. ID reads 0x5A77_0001:
 
