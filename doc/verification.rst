@@ -125,7 +125,8 @@ reset addresses. Every request carries a fresh tag and a UDP checksum over the p
 and payload, sent as 0xFFFF when it sums to zero. Clearing the agent's ``udp_checksums`` sends zero
 instead. Every received frame is checked: destination and source MAC, IPv4 version, header length,
 checksum, fragment bits, addresses, UDP ports, UDP length against the IPv4 length, the UDP checksum when it
-is not zero, reply length, and that the tag is outstanding and the opcode matches the request. Step results of one engine must arrive in acceptance order. A result that is skipped
+is not zero, reply length, and that the tag is outstanding and the opcode matches the request. Step results of one engine must arrive in acceptance order. A STATUS reply or an ENGINE_STATUS read
+must count as held every step sent before its request whose result arrives after the reply. A result that is skipped
 is recorded as missing, and a missing result that arrives later is an error.
 
 Loads are sent with a window of eight frames. When the acknowledged sequence stops moving for 100 us, the
@@ -370,6 +371,12 @@ zero after power-up, one per page fetched.
    * - ``rxc_late``
      - RXC absent at power-up, the device answers a request queued before RXC starts
      - R4
+   * - ``power_up_rxc``
+     - Every flop starts at one, so the receive side's reset output, reset history and frame flags start
+       set, and RXC first toggles 20 to 60 us after the core reset release. The first request on the wire
+       is answered, RX_FRAMES and TX_FRAMES count only the frames on the wire, and every RX_DROPPED
+       counter reads 0. Release 1.6 fails every draw with no reply to the first request
+     - resets, host port
    * - ``rxc_loss``
      - RXC lost in the middle of a load for 20 us. Frames received before it are kept, later ones are
        dropped as out of order, and the host resumes from the last acknowledged load
@@ -429,11 +436,12 @@ zero after power-up, one per page fetched.
      - trace
    * - ``trace_drain_control_timing``
      - Captures of group 7 while a register request is driven onto the bus in every cycle, each tagged by
-       its write data, with the TRACE_CONTROL writes among them. The first entry is the request of the arm
-       write's cycle plus 8, at timestamp 0. A software trigger at arm + 20 and a stop at arm + 30 give 22
-       entries with trigger index 12. A trigger in the arming cycles or with the arm takes the first stored
-       sample, a stop at arm + 4 or arm + 8 leaves an empty capture and one at arm + 9 a single entry, and a
-       stop written together with the trigger leaves the capture stopped and not triggered
+       its write data, with the TRACE_CONTROL writes among them. The first entry, at timestamp 0, is the
+       sample of the arm write's cycle plus 8, which holds the request of the cycle before it. A software
+       trigger at arm + 20 and a stop at arm + 30 give 22 entries with trigger index 12. A trigger in the
+       arming cycles or with the arm takes the first stored sample, a stop at arm + 4 or arm + 8 leaves an
+       empty capture and one at arm + 9 a single entry, and a stop written together with the trigger leaves
+       the capture stopped and not triggered
      - trace
    * - ``trace_drain_pin_event``
      - ``trigger_in[0]`` selected in the second step, after a pulse on the unselected ``trigger_in[1]``, with
@@ -459,6 +467,13 @@ zero after power-up, one per page fetched.
        Work in flight survives every reset but the core's, keys loaded before it are still in the SDRAM, and
        a sweep places the first request of each round at offsets that reach the first cycles after the reset
      - requirements, resets
+   * - ``sdram_reset_writes``
+     - Soft sdram resets (CONTROL bit 9) sent right behind load frames, until three of them have cut a write
+       run at the SDRAM's pins (at most 12). The first quarter of each page is acknowledged before them and
+       the loads fill the rest of the same rows. After every reset each acknowledged key must read back
+       from the SDRAM as loaded, with no SDRAM timing violation. ``make sdram-reset-top-test`` (in CI) also
+       runs it and ``reset_sdram`` with the pad flops' reset delayed as in the memory path bench
+     - memory path, resets
    * - ``rx_drift``
      - 24 full-size loads at the minimum gap with the receive clock 100 ppm fast or slow and wandering by
        50 ppm, then steps over all of them
@@ -540,7 +555,7 @@ zero after power-up, one per page fetched.
        completed two steps
      - masking, M4
    * - ``mask_version``
-     - VERSION reads 0x0001_0400
+     - VERSION reads 0x0001_0401
      - masking
    * - ``mask_uncorrectable``
      - A double-bit error in a masked key sets status bit 4 and is counted, while the maxima, sums and window
@@ -614,6 +629,29 @@ zero after power-up, one per page fetched.
      - sdram, rx, tx and usb resets between traffic leave the counters as they were, and a core reset
        returns every snapshot register to 0, each compared exactly over 11 snapshots
      - performance counters, resets
+   * - ``status_after_result``
+     - A 200-key step with a 32-key window on engine 1 and a 160-key step with a 2-key window on engine 0
+       one frame later, with a STATUS request whose frame ends 6 to 20 us before the last word of engine
+       1's result, in steps of 0.25 us. A STATUS reply that arrives ahead of an engine's result must count
+       that engine's step as held. The time to the last word is measured on the same pair without STATUS
+     - host protocol
+   * - ``reset_transmit_crossing``
+     - A CONTROL write of 0x0000_0103 (soft core reset) whose frame ends 27 to 36 core cycles, one round
+       per cycle, before a 16-key step's result would start on the wire, and an ID read 20 us after it.
+       The ID reply must arrive whole, no frame may be bad, and no frame with TX_ER may start later than
+       the seventh tx_clk edge after ``core_rst_n`` falls. Each write is placed from the step's first
+       key strobe, which its result (window of 8 keys) follows by a fixed time, measured on two steps
+       alone. The keys are not a fixed time after the step frame, because the rotation constants of a
+       bank are computed after its writes. The cycles count from the end of RX_DV to the first byte with
+       TX_EN. At 26 cycles the result can already have started, and the reset cuts it with TX_ER as
+       :doc:`host_port` allows, which the PHY model reports as an error
+     - resets, host port
+   * - ``key_probe_address``
+     - Captures of group 0 and then group 1 with the software trigger written with the arm, each over the
+       first step of its engine (4 keys, page in ring slot 0). Every drained sample must carry the address
+       ``w * 1024 + pair`` of the page-store word whose data it holds, and each of the 18 words of pairs 0
+       and 1 must appear once
+     - trace
 
 Every test waits for the PHY to leave reset before its first ARP request, and after the ARP reply for
 STATUS[6] (memory ready) before its first load, as host software must. The CI list runs the smoke test
@@ -684,6 +722,18 @@ Running
    * - ``make tb-coverage``
      - Builds with line coverage, runs the CI list and reports the RTL's line coverage against 90%. Outside
        CI
+   * - ``make tb-power-up``
+     - Runs ``power_up_rxc`` over 16 draws of the quiet time (``+power_up_draw`` from 1 to 16), and
+       ``make tb-power-up-release`` over 1,024 in the release. A random start state is not used, because
+       an event-driven simulator applies an asynchronous reset whose source flop starts asserted only at
+       the next clock edge, and the runs then fail on state that silicon has already cleared
+   * - ``make top-four-state``
+     - Synthesizes the silicon view to generic gates with no start values and no flop enables, the SRAM,
+       ROM, multiplier and clock gate macros kept as cells with the four-state views of
+       ``tb/top/four_state_macros.v``, and runs it in Icarus with usb_clk starting 300 ns and RXC 600 ns
+       after the core reset release. Every pad, every domain reset and every macro enable must be 0 or 1
+       from the second edge after its domain's reset release, the domain resets and macro enables from the
+       core's
 
 ``SEED=<n>`` changes the inputs, and ``TB_PLUSARGS`` adds plusargs to every run of a list (for example
 ``TB_PLUSARGS=+sdram_phase_ps=5500``). Logs go to ``build/tb/logs``. The build uses Verilator with ``--timing
@@ -784,7 +834,7 @@ Memory path edges
 The memory path bench (``make mem-path-test``, in CI) also runs a core reset during a running page read,
 the command path held by a stopped sdram_clk until its commit limits are reached, every illegal load
 field, and a LOAD_EXPECTED write while a load is in flight, and checks the outcomes that
-:doc:`memory_path` states. ``make mem-path-sweep`` (in CI) runs a short traffic mix at 31 corners of clock
+:doc:`memory_path` states. ``make mem-path-sweep`` (in CI) runs a short traffic mix at 33 corners of clock
 phase and pad delay across the SDRAM budget, checks every word at the read capture register and has the
 SDRAM model check tIS and tIH at every pin. For each of the budget's four margins (read setup and hold,
 command setup and hold) one corner lies 0.1 ns short of the margin and must pass, and one lies 0.1 ns
@@ -794,8 +844,20 @@ in each new bench case (an illegal count written, nine loads in the command orde
 ignored in flight, a page read dropped at a core flush, a board reset without the power-up wait) and in
 the page layout, and passes only when the bench catches each in its own check group.
 ``make mem-path-sweep-fault-check`` (in CI) gives the corners beside the margins wrong outcomes and
-passes only when the sweep rejects all of them. Which bench case covers which rule, and why each runs in
-the bench, is in the chapter's Verification section.
+passes only when the sweep rejects all of them. The DQ output enable reaches the buffers' tristate
+control through a delay of its own, and the buffers then take their turn-on time, so the SDRAM model
+takes a write word only from a bus that every buffer has driven for tIS. The first word of every write
+run is counted, and the run must contain write runs that follow a READ. A pair of sweep corners moves
+the enable delay 0.1 ns either side of the point where the first word loses its setup, and both are
+part of the sweep's fault check. The pad flops of the bench take their reset through its routed delay
+(:doc:`memory_path`), and every SDRAM output pad, DQ and its enables included, must change only on an
+``sdram_clk`` edge, across a soft sdram reset asserted in a write run and a board reset.
+``make mem-path-device-test`` (in CI) runs the same bench on the device view of every wrapper.
+``make sdram-pad-reset-check`` (in CI) traces every SDRAM pad in the memory path's silicon view, its
+device view and the synthesized device top back to its register. It fails on a register whose set or
+clear acts asynchronously and, in the device top, on logic between a register and its pad or
+tristate control, and a planted pad register with an asynchronous clear must fail it. Which bench case
+covers which rule, and why each runs in the bench, is in the chapter's Verification section.
 
 Sequential equivalence
 ----------------------
@@ -978,7 +1040,8 @@ Not covered
 -----------
 
 - The trace tests reach the probe ports, the register bus and the usb domain reset by their hierarchical
-  names, so they fail on the synthesized netlist. A wrap count near saturation is not reached at the top
+  names, so they fail on the synthesized netlist. So does ``reset_transmit_crossing``, which places its
+  resets from an engine's key strobe. A wrap count near saturation is not reached at the top
   level.
 - The PHY reset pin is ignored in most CI runs, so the 13.1 ms PHY reset after a core reset is not waited for
   there.

@@ -97,8 +97,10 @@ mem-fifo-fault-check:
 	else echo "fifo fault without stage refill: FAIL, not caught" >&2; exit 1; fi
 
 # the memory path alone behind the board delays of the top-level bench, with both clocks from
-# their own sources
-MEM_PATH_SOURCES := $(shell cat rtl/mem/files.f) tb/models/sdram_model.sv
+# their own sources. The pad flops take their reset through the routed delays of
+# tb/unit/io_out_reg_routed.sv, which wraps the view under test renamed.
+MEM_PATH_SOURCES := $(filter-out rtl/asic/io_out_reg.sv,$(shell cat rtl/mem/files.f)) $(MEM_BUILD)/asic/io_out_reg.sv \
+  tb/unit/io_out_reg_routed.sv tb/models/sdram_model.sv
 MEM_PATH_BENCH := tb/unit/memory_path_tb.sv tb/unit/unit_report.svh rtl/mem/files.f mk/mem.mk
 MEM_PATH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Itb/unit \
   -CFLAGS -O1 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
@@ -108,6 +110,11 @@ MEM_PATH_TIMEOUT := 120
 
 test: mem-path-test
 ci: mem-path-test mem-path-fault-check
+
+$(MEM_BUILD)/asic/io_out_reg.sv $(MEM_BUILD)/fpga/io_out_reg.sv: $(MEM_BUILD)/%/io_out_reg.sv: rtl/%/io_out_reg.sv
+	@mkdir -p $(@D)
+	sed 's/^module io_out_reg\b/module io_out_reg_launch/' $< > $@
+	@grep -q '^module io_out_reg_launch\b' $@ || { echo "error: no module io_out_reg in $<" >&2; rm -f $@; exit 2; }
 
 $(MEM_BUILD)/path/bench: $(MEM_PATH_SOURCES) $(MEM_PATH_BENCH)
 	@mkdir -p $(@D)
@@ -121,6 +128,28 @@ mem-path-test:
 	@tb/unit/run_bench.sh mem-path $(MEM_BUILD)/path/bench $(MEM_BUILD)/path/run.log $(MEM_PATH_TIMEOUT) \
 	  > $(MEM_BUILD)/path/summary.txt; status=$$?; \
 	grep -E '^PASS ' $(MEM_BUILD)/path/run.log; cat $(MEM_BUILD)/path/summary.txt; exit $$status
+
+# the same bench on the device view of every wrapper, with the cell models of the netlist and
+# device-top runs
+MEM_PATH_DEVICE_SOURCES := flow/netlist_cells.sv flow/device_cells.sv \
+  $(subst rtl/asic/,rtl/fpga/,$(filter-out rtl/asic/io_out_reg.sv,$(shell cat rtl/mem/files.f))) \
+  $(MEM_BUILD)/fpga/io_out_reg.sv tb/unit/io_out_reg_routed.sv tb/models/sdram_model.sv
+
+.PHONY: mem-path-device-test
+
+test: mem-path-device-test
+ci: mem-path-device-test
+
+$(MEM_BUILD)/path_device/bench: $(MEM_PATH_DEVICE_SOURCES) $(MEM_PATH_BENCH)
+	@mkdir -p $(@D)
+	$(MEM_PATH_VERILATOR) --Mdir $(@D) --top-module memory_path_tb -o bench $(MEM_PATH_DEVICE_SOURCES) \
+	  tb/unit/memory_path_tb.sv >$(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; rm -f $@; exit 1; }
+
+mem-path-device-test:
+	-@$(MAKE) --no-print-directory $(MEM_BUILD)/path_device/bench
+	@tb/unit/run_bench.sh mem-path-device $(MEM_BUILD)/path_device/bench $(MEM_BUILD)/path_device/run.log \
+	  $(MEM_PATH_TIMEOUT) > $(MEM_BUILD)/path_device/summary.txt; status=$$?; \
+	grep -E '^PASS ' $(MEM_BUILD)/path_device/run.log; cat $(MEM_BUILD)/path_device/summary.txt; exit $$status
 
 # Each planted fault is a copy of one memory path file with one text replaced, and the bench must
 # fail at least one check of the group named for the fault. The faults that the host port cannot
@@ -163,8 +192,9 @@ mem-path-fault-check:
 
 # the bench's short traffic mix at every corner of tests/cases/mem/sweep.txt, side by side under
 # make -j. A corner with an expected failure passes only when the bench runs to its end and every
-# failure that it reports is of the named kind. The model reports every tIS or tIH violation, so
-# its log keeps the first 20.
+# failure that it reports is of the named kind. A bus that the DQ buffers drive late also changes
+# late at the SDRAM's pins, so the enable corners allow write data tIS and tIH beside their own. The
+# model reports every violation, so its log keeps the first 20.
 MEM_SWEEP_LIST := tests/cases/mem/sweep.txt
 MEM_SWEEP_CORNERS := $(shell awk '!/^\#/ && NF {print $$1}' $(MEM_SWEEP_LIST) 2>/dev/null)
 MEM_SWEEP_DIR := $(MEM_BUILD)/sweep
@@ -181,18 +211,22 @@ $(MEM_SWEEP_DIR)/%.result:
 	timeout 60 $(MEM_BUILD)/path/bench +short_traffic "$$@" > $$log 2>&1; status=$$?; \
 	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
 	slack=$$(sed -n -e 's/^read capture: .*setup slack at least \([-0-9.]*\) ns and hold slack at least \([-0-9.]*\) ns.*/, read setup \1 ns, read hold \2 ns/p' \
-	  -e 's/^command pins: setup slack at least \([-0-9.]*\) ns and hold slack at least \([-0-9.]*\) ns.*/, command setup \1 ns, command hold \2 ns/p' $$log | tr -d '\n'); \
+	  -e 's/^command pins: setup slack at least \([-0-9.]*\) ns and hold slack at least \([-0-9.]*\) ns.*/, command setup \1 ns, command hold \2 ns/p' \
+	  -e 's/^DQ output enable: .*setup slack at least \([-0-9.]*\) ns.*/, enable setup \1 ns/p' $$log | tr -d '\n'); \
 	case $$outcome in \
 	  pass) expected= ;; \
 	  capture-setup) expected='^FAIL \[cycle [0-9]+\] read capture: read data at io_in_reg changed [0-9.]+ ns before the capture edge' ;; \
 	  capture-hold) expected='^FAIL \[cycle [0-9]+\] read capture: read data at io_in_reg changed [0-9.]+ ns after the capture edge' ;; \
 	  command-setup) expected='%Error: .*sdram_model: tIS violated at cycle' ;; \
 	  command-hold) expected='%Error: .*sdram_model: tIH violated at cycle' ;; \
+	  enable-setup) expected='%Error: .*sdram_model: DQ drive violated at cycle [0-9]+: write data (driven only|sampled with)' ;; \
+	  enable-hold) expected='%Error: .*sdram_model: DQ drive violated at cycle [0-9]+: DQ buffers turned off' ;; \
 	  *) expected=unknown ;; \
 	esac; \
 	case $$outcome in \
 	  capture-*) allowed='^FAIL read capture: [0-9]+ of [0-9]+ checks failed$$' ;; \
 	  command-*) allowed='^FAIL (\[cycle [0-9]+\] sdram interface: the SDRAM model reported [0-9]+ errors, the first tI[SH]|sdram interface: [0-9]+ of [0-9]+ checks failed)$$' ;; \
+	  enable-*) allowed='^FAIL (\[cycle [0-9]+\] sdram interface: the SDRAM model reported [0-9]+ errors, the first (DQ drive|tI[SH])|sdram interface: [0-9]+ of [0-9]+ checks failed)$$|%Error: .*sdram_model: tI[SH] violated at cycle [0-9]+: write data changed' ;; \
 	esac; \
 	verdict=FAIL; \
 	if [ -z "$$summary" ] || [ $$status -ne 0 ] || [ "$$expected" = unknown ]; then :; \
@@ -216,8 +250,8 @@ mem-path-sweep:
 	  for (i = 2; i < NF; i++) if ($$i == "setup" || $$i == "hold") { key = $$(i - 1) " " $$i; \
 	    if (!(key in least) || $$(i + 1) + 0 < least[key]) { least[key] = $$(i + 1) + 0; corner[key] = name } } } \
 	  END { printf "mem-path-sweep: least slack inside the budget"; \
-	    split("read setup,read hold,command setup,command hold", keys, ","); \
-	    for (k = 1; k <= 4; k++) printf "%s %s %.3f ns (%s)", k == 1 ? ":" : ",", keys[k], least[keys[k]], corner[keys[k]]; \
+	    split("read setup,read hold,command setup,command hold,enable setup", keys, ","); \
+	    for (k = 1; k <= 5; k++) printf "%s %s %.3f ns (%s)", k == 1 ? ":" : ",", keys[k], least[keys[k]], corner[keys[k]]; \
 	    print "" }'; \
 	echo "mem-path-sweep: $$((results - failed)) of $$results corners as expected"; [ "$$failed" -eq 0 ]
 
@@ -240,4 +274,68 @@ mem-path-sweep-fault-check:
 	rejected=$$(cat $(MEM_BUILD)/sweep_fault/*.result 2>/dev/null | grep '^FAIL' | grep -c -v 'no summary line'); \
 	cat $(MEM_BUILD)/sweep_fault/*.result 2>/dev/null | sed 's/^FAIL/rejected/; s/^PASS/NOT rejected/'; \
 	echo "mem-path-sweep-fault-check: $$rejected of $$results planted outcomes rejected"; \
-	[ "$$results" -ge 12 ] && [ "$$rejected" -eq "$$results" ]
+	[ "$$results" -ge 15 ] && [ "$$rejected" -eq "$$results" ]
+
+# No asynchronous set or clear may reach a register that drives an SDRAM pad, in the memory path's
+# silicon view after proc, in its device view after synth_ecp5 and in the synthesized device top,
+# where every pad and DQ enable must also come straight from its register, so that the register
+# can be placed in the I/O cell.
+# The planted case clears CS# asynchronously and must fail in both forms, on that pin alone.
+MEM_PAD_DIR := $(MEM_BUILD)/pads
+MEM_PAD_SOURCES = $(shell cat rtl/mem/files.f)
+MEM_PAD_DEVICE_SOURCES = flow/ecp5_cells.sv $(shell python3 tools/flow_sources.py rtl/mem/files.f)
+MEM_PAD_PLANTED := tests/cases/mem/pad_reset_planted.sv
+
+.PHONY: sdram-pad-reset-check
+
+ci: sdram-pad-reset-check
+
+sdram-pad-reset-check: $(FLOW_DIR)/attn.json
+	@rm -rf $(MEM_PAD_DIR); mkdir -p $(MEM_PAD_DIR)
+	yosys -q -l $(MEM_PAD_DIR)/silicon.log -p "read_slang -D SYNTHESIS $(MEM_PAD_SOURCES) --top memory_path; \
+	  proc; flatten; opt_clean; write_json $(MEM_PAD_DIR)/silicon.json"
+	yosys -q -l $(MEM_PAD_DIR)/device.log -p "read_slang -D SYNTHESIS $(MEM_PAD_DEVICE_SOURCES) --top memory_path; \
+	  synth_ecp5 -top memory_path -nowidelut -json $(MEM_PAD_DIR)/device.json"
+	yosys -q -l $(MEM_PAD_DIR)/planted.log -p "read_slang $(MEM_PAD_PLANTED) --top pad_reset_planted; \
+	  proc; flatten; opt_clean; write_json $(MEM_PAD_DIR)/planted_silicon.json; \
+	  synth_ecp5 -top pad_reset_planted -nowidelut -json $(MEM_PAD_DIR)/planted_device.json"
+	@status=0; \
+	python3 tools/sdram_pad_check.py $(MEM_PAD_DIR)/silicon.json memory_path --view "memory path, silicon view" || status=1; \
+	python3 tools/sdram_pad_check.py $(MEM_PAD_DIR)/device.json memory_path --view "memory path, device view" || status=1; \
+	python3 tools/sdram_pad_check.py $(FLOW_DIR)/attn.json $(FLOW_TOP) --direct --view "device top netlist" || status=1; \
+	for view in silicon device; do \
+	  result=$(MEM_PAD_DIR)/planted_$$view.txt; \
+	  python3 tools/sdram_pad_check.py $(MEM_PAD_DIR)/planted_$$view.json pad_reset_planted --view planted > $$result; \
+	  if [ $$? -ne 0 ] && [ "$$(grep -c '^FAIL planted sdram_' $$result)" -eq 1 ] \
+	    && grep -q '^FAIL planted sdram_cs_n\[0\]: .*asynchronous' $$result; then \
+	    echo "planted asynchronous CS#, $$view form: caught"; \
+	  else echo "planted asynchronous CS#, $$view form: FAIL, not caught on CS# alone" >&2; cat $$result; status=1; fi; \
+	done; \
+	exit $$status
+
+# The top-level testbench with its pad flops behind the routed delays of their reset, for the soft
+# sdram resets taken in write runs. The build follows tb-build's, with the one view replaced.
+MEM_TOP_DIR := $(MEM_BUILD)/top
+MEM_TOP_TESTS := sdram_reset_writes reset_sdram
+
+.PHONY: sdram-reset-top-test
+
+ci: sdram-reset-top-test
+
+$(MEM_TOP_DIR)/obj/tb_top: $(MEM_BUILD)/asic/io_out_reg.sv tb/unit/io_out_reg_routed.sv mk/mem.mk \
+    $(wildcard rtl/*/files.f rtl/*/*.sv tb/top/*.sv tb/top/*.svh tb/top/*.cpp tb/top/*.mk tb/top/*.vlt tb/models/*.sv \
+      model/*.cpp model/*.h model/*.svh)
+	@mkdir -p $(MEM_TOP_DIR)
+	cat $(TB_RTL_LISTS) | awk 'NF && !seen[$$0]++' | sed 's#^rtl/asic/io_out_reg.sv$$#$(MEM_BUILD)/asic/io_out_reg.sv#' \
+	  > $(MEM_TOP_DIR)/rtl_files.f
+	echo tb/unit/io_out_reg_routed.sv >> $(MEM_TOP_DIR)/rtl_files.f
+	@grep -qx '$(MEM_BUILD)/asic/io_out_reg.sv' $(MEM_TOP_DIR)/rtl_files.f \
+	  || { echo "error: rtl/asic/io_out_reg.sv is not in the testbench's lists" >&2; exit 2; }
+	verilator $(TB_VERILATOR_FLAGS) -Mdir $(MEM_TOP_DIR)/obj -o tb_top tb/top/tb.vlt -f $(MEM_TOP_DIR)/rtl_files.f \
+	  $(TB_SOURCES) $(TB_MODEL) > $(MEM_TOP_DIR)/build.log 2>&1 || { tail -n 30 $(MEM_TOP_DIR)/build.log; exit 1; }
+
+sdram-reset-top-test: $(MEM_TOP_DIR)/obj/tb_top
+	@rm -rf $(MEM_TOP_DIR)/logs
+	@status=0; for test in $(MEM_TOP_TESTS); do \
+	  SEED=$(SEED) tb/top/run_tests.sh $< $(MEM_TOP_DIR)/logs/$$test $(TB_LISTS) $$test || status=1; \
+	done; exit $$status

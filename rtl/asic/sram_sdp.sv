@@ -34,9 +34,16 @@ module sram_sdp #(
   end
 
 `ifndef SYNTHESIS
-  // a read of the address being written returns old data here but is undefined in the macro
+  // a read of the address being written returns old data here but is undefined in the macro. The
+  // check starts at the first idle edge, because before it the enables can carry the start values of
+  // flops that are not yet reset.
+  bit idle_seen;
+
+  initial idle_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (write_enable && read_enable && write_address == read_address)
+    if (!write_enable && !read_enable) idle_seen <= 1'b1;
+    if (idle_seen && write_enable && read_enable && write_address == read_address)
       $error("sram_sdp %m: read and write of address %0d in one cycle", write_address);
   end
 `endif

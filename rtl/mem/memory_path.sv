@@ -163,13 +163,25 @@ module memory_path
   );
 
 `ifndef SYNTHESIS
+  // checked once each side has been reset, because from random start state the first edges act on
+  // flops that silicon has already cleared
+  bit sdram_reset_seen, core_reset_seen;
+
+  initial begin
+    sdram_reset_seen = 1'b0;
+    core_reset_seen = 1'b0;
+  end
+
   always @(posedge sdram_clk) begin
-    if (sdram_read_valid && !sdram_read_ready) $error("memory_path: read data pushed into a full bridge");
+    if (!domain_rst_n) sdram_reset_seen <= 1'b1;
+    if (sdram_reset_seen && sdram_read_valid && !sdram_read_ready)
+      $error("memory_path: read data pushed into a full bridge");
   end
 
   // the in-flight limits of the dma keep the command fifo far from full
   always @(posedge core_clk) begin
-    if (core_up && command_level > (COMMAND_DEPTH_LOG2 + 1)'(READS_IN_FLIGHT + LOADS_IN_FLIGHT))
+    if (!core_rst_n) core_reset_seen <= 1'b1;
+    if (core_reset_seen && core_up && command_level > (COMMAND_DEPTH_LOG2 + 1)'(READS_IN_FLIGHT + LOADS_IN_FLIGHT))
       $error("memory_path: %0d commands in the bridge, more than the in-flight limits", command_level);
   end
 `endif

@@ -222,6 +222,11 @@ module sdram_model #(
   realtime last_input_change = -1.0e9;
   realtime last_data_change = -1.0e9;
 
+  // A testbench that models the turn-on of the device's DQ buffers clears this while they are
+  // off, so that a write samples its word only from a bus driven for tIS.
+  bit dq_driven = 1'b1;
+  realtime dq_driven_time = -1.0e9;
+
   initial begin
     longint value;
     longint intervals;
@@ -308,6 +313,12 @@ module sdram_model #(
     last_data_change = $realtime;
     if (CHECK_INPUT_TIMING && burst_active && burst_write && ($realtime - last_edge) * 1000.0 < T_IH_PS)
       report("tIH", $sformatf("write data changed %0.3f ns after the clock", $realtime - last_edge));
+  end
+
+  always @(dq_driven) begin
+    if (dq_driven) dq_driven_time = $realtime;
+    else if (CHECK_INPUT_TIMING && burst_active && burst_write && ($realtime - last_edge) * 1000.0 < T_IH_PS)
+      report("DQ drive", $sformatf("DQ buffers turned off %0.3f ns after the clock", $realtime - last_edge));
   end
 
   always @(posedge clk) begin
@@ -524,6 +535,10 @@ module sdram_model #(
           report("bus contention", "write data while the SDRAM drives DQ (mask the read with DQM)");
         if (CHECK_INPUT_TIMING && ($realtime - last_data_change) * 1000.0 < T_IS_PS)
           report("tIS", $sformatf("write data changed %0.3f ns before the clock", $realtime - last_data_change));
+        if (CHECK_INPUT_TIMING && !dq_driven)
+          report("DQ drive", "write data sampled with the DQ buffers off");
+        else if (CHECK_INPUT_TIMING && ($realtime - dq_driven_time) * 1000.0 < T_IS_PS)
+          report("DQ drive", $sformatf("write data driven only %0.3f ns before the clock", $realtime - dq_driven_time));
         write_word(burst_bank, burst_row, column, dq_in, dqm);
         last_write_cycle[burst_bank] = cycle;
       end else begin

@@ -5,6 +5,16 @@ package tb_agent_pkg;
   import tb_pkg::*;
   import tb_scoreboard_pkg::*;
 
+// steps sent ahead of one count of held steps whose results were still to come when it arrived
+class held_count_watch;
+  string reply;
+  int tag;
+  int engine;
+  int held;
+  step_request pending[$];
+  int late;
+endclass
+
 class host_agent;
 
   logic [47:0] host_mac = 48'h02AA_BB00_0010;
@@ -47,6 +57,12 @@ class host_agent;
   logic [31:0] last_expected;
   bit sequence_may_restart;
 
+  // a step sent before a STATUS request or an ENGINE_STATUS read, whose result arrives after the
+  // reply, must be counted as held in that reply
+  int requests_built;
+  int request_numbers[int];
+  held_count_watch held_watches[$];
+
   function new(step_scoreboard scoreboard);
     this.scoreboard = scoreboard;
   endfunction
@@ -60,6 +76,7 @@ class host_agent;
   function automatic ether_frame command_frame(input int unsigned words[$]);
     ether_frame frame;
     identification++;
+    if (words.size() != 0) request_numbers[words[0][31:16]] = ++requests_built;
     frame = udp_frame(dut_mac, host_mac, host_ip, dut_ip, host_port, dut_port, identification, words, pad_frames);
     set_udp_checksum(frame, udp_checksums ? udp_checksum(frame) : 16'h0000);
     return frame;
@@ -449,6 +466,8 @@ class host_agent;
           reply.data = words[2];
           reply.status = words[3];
           register_replies[tag] = reply;
+          if (opcode == 8'h82 && reply.status == 0 && (reply.address == 32'h80 || reply.address == 32'hA0))
+            watch_held_count("ENGINE_STATUS read", tag, reply.address == 32'hA0, reply.data[1:0]);
         end
       end
       8'h83: receive_load_ack(tag, words);
@@ -462,6 +481,8 @@ class host_agent;
           reply.engines = words[3];
           reply.reset_count = words[5];
           status_replies[tag] = reply;
+          watch_held_count("STATUS reply", tag, 0, reply.engines[1:0]);
+          watch_held_count("STATUS reply", tag, 1, reply.engines[3:2]);
         end
       end
       8'hFF: begin
@@ -476,6 +497,39 @@ class host_agent;
       default: tb_error($sformatf("agent: unknown reply opcode %02h", opcode));
     endcase
     outstanding.delete(tag);
+  endfunction
+
+  function automatic void watch_held_count(input string reply, input int tag, input int engine, input int held);
+    held_count_watch watch = new;
+    if (!request_numbers.exists(tag)) return;
+    foreach (outstanding[other])
+      if (outstanding[other] == 8'h84 && steps_by_tag.exists(other) && (steps_by_tag[other].engine & 1) == engine
+          && request_numbers.exists(other) && request_numbers[other] < request_numbers[tag])
+        watch.pending.push_back(steps_by_tag[other]);
+    if (watch.pending.size() <= held) return;
+    watch.reply = reply;
+    watch.tag = tag;
+    watch.engine = engine;
+    watch.held = held;
+    held_watches.push_back(watch);
+  endfunction
+
+  function automatic void result_after_count(step_request step);
+    held_count_watch open[$];
+    foreach (held_watches[i]) begin
+      held_count_watch watch = held_watches[i];
+      foreach (watch.pending[k])
+        if (watch.pending[k] == step) begin
+          watch.pending.delete(k);
+          watch.late++;
+          if (watch.late > watch.held)
+            tb_error($sformatf("agent: %s (tag %0d) counts %0d held on engine %0d, ahead of the result of tag %0d",
+                               watch.reply, watch.tag, watch.held, watch.engine, step.tag));
+          break;
+        end
+      if (watch.pending.size() != 0 && watch.late <= watch.held) open.push_back(watch);
+    end
+    held_watches = open;
   endfunction
 
   function automatic void receive_load_ack(int tag, input int unsigned words[$]);
@@ -539,6 +593,7 @@ class host_agent;
     result.arrival = $time;
     step.result = result;
     step_results[tag] = result;
+    result_after_count(step);
     tb_check(engine == step.engine, $sformatf("agent: STEP_RESULT for tag %0d names engine %0d", tag, engine));
 
     // results leave each engine in acceptance order, and rejections at acceptance skip it
@@ -634,6 +689,7 @@ class host_agent;
     end
     outstanding.delete();
     posted_writes.delete();
+    held_watches.delete();
   endfunction
 
 endclass

@@ -24,7 +24,7 @@
   end
 
   logic [31:0] sdram_dq_from_device;
-  logic sdram_dq_oe_at_memory;
+  logic [31:0] sdram_dq_oe_at_memory;
   logic [31:0] sdram_dq_at_memory;
   logic [31:0] sdram_dq_from_memory;
   logic [3:0] sdram_dq_enable_from_memory;
@@ -37,7 +37,7 @@
   end
 
   // an undriven bus reads as a fixed pattern, so a capture outside the data window is seen
-  assign sdram_dq_at_memory = sdram_dq_oe_at_memory ? sdram_dq_from_device : 32'hA5C3_5A3C;
+  assign sdram_dq_at_memory = sdram_dq_oe_at_memory & sdram_dq_from_device | ~sdram_dq_oe_at_memory & 32'hA5C3_5A3C;
   always_comb begin
     for (int b = 0; b < 4; b++)
       sdram_dq_bus_at_device[8*b +: 8] = sdram_dq_enable_from_memory[b] ? sdram_dq_from_memory[8*b +: 8]
@@ -46,7 +46,7 @@
   always @(sdram_dq_bus_at_device) sdram_dq_in <= #(SDRAM_DATA_TRACE_PS + SDRAM_INPUT_PAD_PS) sdram_dq_bus_at_device;
 
   always @(sdram_clk_at_memory)
-    if (sdram_dq_oe_at_memory && |sdram_dq_enable_from_memory)
+    if (|sdram_dq_oe_at_memory && |sdram_dq_enable_from_memory)
       tb_error("board: sdram data bus driven by the device and the memory at once");
 
   sdram_model sdram (

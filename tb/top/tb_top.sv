@@ -144,7 +144,7 @@ module tb_top #(
   logic [3:0] sdram_dqm;
   logic [31:0] sdram_dq_in;
   logic [31:0] sdram_dq_out;
-  logic sdram_dq_oe;
+  logic [31:0] sdram_dq_oe;
 
   // usb pads
   logic usb_clk;

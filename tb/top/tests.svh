@@ -283,6 +283,10 @@
 `include "tests_keycache.svh"
 `include "tests_counters.svh"
 `include "tests_trace_model.svh"
+`include "tests_host_replies.svh"
+`include "tests_key_probe.svh"
+`include "tests_power_up.svh"
+`include "tests_sdram_reset.svh"
 `include "bridge.svh"
 
   task automatic run_test();
@@ -345,9 +349,13 @@
         run_trace_drain_test(test_name, known);
         if (!known) run_constants_test(test_name, known);
         if (!known) run_memory_test(test_name, known);
+        if (!known) run_sdram_reset_test(test_name, known);
         if (!known) run_keycache_test(test_name, known);
         if (!known) run_counters_test(test_name, known);
         if (!known) run_trace_model_test(test_name, known);
+        if (!known) run_host_replies_test(test_name, known);
+        if (!known) run_key_probe_test(test_name, known);
+        if (!known) run_power_up_test(test_name, known);
         if (!known) tb_error($sformatf("unknown test '%s'", test_name));
       end
     endcase

@@ -93,6 +93,7 @@ module memory_path_tb;
   localparam int LOAD_OVERHEAD_CYCLES = 17;
   localparam int REFRESH_REQUEST_CYCLES = 575;
   localparam int REFRESH_LIMIT_CYCLES = 895;
+  localparam int READ_WRITE_TURNAROUND = 14;
   localparam realtime CORE_RESET_READY_LIMIT = 2500.0;
   localparam realtime SOFT_RESET_READY_LIMIT = 1000.0;
   localparam realtime POWER_RESET_LOW_TIME = 4200.0;
@@ -130,6 +131,11 @@ module memory_path_tb;
   realtime clock_trace = 0.45;
   realtime signal_trace = 0.5;
 
+  // the DQ output enable has a path of its own to the buffers' tristate control, at its bound in
+  // the budget unless set, and the buffers then take their turn-on time before the bus is driven
+  realtime enable_delay = 8.0;
+  realtime turn_on = 3.5;
+
   // +short_traffic runs power-up, the loads of every page and random traffic only
   bit short_traffic = 1'b0;
 
@@ -147,6 +153,8 @@ module memory_path_tb;
     input_pad = picoseconds_plusarg("input_pad_ps=%d", input_pad);
     clock_trace = picoseconds_plusarg("clock_trace_ps=%d", clock_trace);
     signal_trace = picoseconds_plusarg("signal_trace_ps=%d", signal_trace);
+    enable_delay = picoseconds_plusarg("enable_ps=%d", enable_delay);
+    turn_on = picoseconds_plusarg("turn_on_ps=%d", turn_on);
     if ($value$plusargs("core_phase_ps=%d", phase)) begin
       core_half = 12.5;
       core_start = 1.0 + phase / 1000.0;
@@ -154,6 +162,7 @@ module memory_path_tb;
     short_traffic = $test$plusargs("short_traffic");
     $display("clocks and board: core_clk %s, forwarded clock %0.2f ns, pads %0.2f ns clock, %0.2f ns out, %0.2f ns in, traces %0.2f ns clock, %0.2f ns signals",
              phase_name(), forward_delay, clock_pad, output_pad, input_pad, clock_trace, signal_trace);
+    $display("DQ output enable: %0.2f ns to the tristate control, %0.2f ns buffer turn-on", enable_delay, turn_on);
   end
 
   function automatic string phase_name();
@@ -163,6 +172,11 @@ module memory_path_tb;
 
   // synchronized resets change this long after their clock edge, as a synchronizer output does
   localparam realtime RESET_DELAY = 0.1;
+
+  // The pads still launch commands on the two sdram_clk edges after sdram_rst_n falls, because
+  // the domain's reset register and the controller's synchronous reset of its outputs each take
+  // one, and the second of them reaches the memory's pins within 8 ns more.
+  localparam realtime SDRAM_RESET_SETTLE = 24.0;
 
   // the sdram reset ends at 401 ns, so the shortened power-up wait ends at 2.0 us
   localparam realtime SDRAM_RELEASE = 401.0;
@@ -291,7 +305,7 @@ module memory_path_tb;
   logic [3:0]  sdram_dqm;
   logic [31:0] sdram_dq_in = '0;
   logic [31:0] sdram_dq_out;
-  logic        sdram_dq_oe;
+  logic [31:0] sdram_dq_oe;
 
   memory_path #(.POWER_UP(POWER_UP)) dut (
     .core_clk, .core_rst_n, .sdram_clk, .sdram_clk_forward, .sdram_rst_n, .sdram_power_rst_n,
@@ -327,7 +341,10 @@ module memory_path_tb;
   logic [12:0] memory_address = '0;
   logic [3:0]  memory_dqm = 4'hF;
   logic [31:0] device_dq = '0;
-  logic        device_dq_oe = 1'b0;
+  logic [31:0] enable_at_buffer = '0;
+  logic [31:0] device_dq_oe = '0;
+  logic        device_dq_driven;
+  realtime     device_dq_on_time = -100.0;
   logic [31:0] memory_dq_out;
   logic [3:0]  memory_dq_enable;
   logic [31:0] dq_at_memory;
@@ -353,13 +370,30 @@ module memory_path_tb;
     memory_dqm <= #(output_pad + signal_trace) sdram_dqm;
   end
 
-  always @(sdram_dq_out, sdram_dq_oe) begin
-    device_dq <= #(output_pad + signal_trace) sdram_dq_out;
-    device_dq_oe <= #(output_pad + signal_trace) sdram_dq_oe;
+  always @(sdram_dq_out) device_dq <= #(output_pad + signal_trace) sdram_dq_out;
+
+  // The enable path and the turn-on can together exceed a period, so each stage schedules a
+  // constant with one delay for both edges, which keeps the edges in order. The buffers are
+  // taken to turn off as slowly as they turn on. An undriven bus reads as a fixed pattern, so a
+  // capture outside the data window is seen.
+  localparam logic [31:0] UNDRIVEN = 32'hA5C3_5A3C;
+
+  for (genvar i = 0; i < 32; i++) begin : g_dq_buffer
+    always @(sdram_dq_oe[i])
+      if (sdram_dq_oe[i]) enable_at_buffer[i] <= #(enable_delay) 1'b1;
+      else enable_at_buffer[i] <= #(enable_delay) 1'b0;
+
+    always @(enable_at_buffer[i])
+      if (enable_at_buffer[i]) device_dq_oe[i] <= #(turn_on + signal_trace) 1'b1;
+      else device_dq_oe[i] <= #(turn_on + signal_trace) 1'b0;
+
+    assign dq_at_memory[i] = device_dq_oe[i] ? device_dq[i] : UNDRIVEN[i];
   end
 
-  // an undriven bus reads as a fixed pattern, so a capture outside the data window is seen
-  assign dq_at_memory = device_dq_oe ? device_dq : 32'hA5C3_5A3C;
+  // a write word is driven once the last of its buffers is on
+  assign device_dq_driven = &device_dq_oe;
+
+  always @(device_dq_driven) sdram.dq_driven = device_dq_driven;
 
   always_comb begin
     for (int b = 0; b < 4; b++)
@@ -368,18 +402,46 @@ module memory_path_tb;
 
   always @(dq_at_device) sdram_dq_in <= #(signal_trace + input_pad) dq_at_device;
 
-  // every pad output leaves an I/O register on sdram_clk, and the pads reset with the domain
+  // pad names for the report
+  function automatic string pad_names(logic [87:0] changed);
+    string names = "";
+    string pad [88];
+    pad[87] = "CKE";
+    pad[86] = "CS#";
+    pad[85] = "RAS#";
+    pad[84] = "CAS#";
+    pad[83] = "WE#";
+    for (int i = 0; i < 2; i++) pad[81 + i] = $sformatf("BA%0d", i);
+    for (int i = 0; i < 13; i++) pad[68 + i] = $sformatf("A%0d", i);
+    for (int i = 0; i < 4; i++) pad[64 + i] = $sformatf("DQM%0d", i);
+    for (int i = 0; i < 32; i++) pad[32 + i] = $sformatf("DQ%0d", i);
+    for (int i = 0; i < 32; i++) pad[i] = $sformatf("DQ%0d enable", i);
+    for (int i = 87; i >= 0; i--) if (changed[i]) names = {names, names == "" ? "" : " ", pad[i]};
+    return names;
+  endfunction
+
+  // every pad output leaves an I/O register on sdram_clk, so it changes only on an edge, in a
+  // reset as well
   realtime sdram_edge_time = -1.0;
   bit pad_timing_failed = 1'b0;
 
   always @(posedge sdram_clk) sdram_edge_time = $realtime;
 
+  logic [87:0] pads_before = '0;
+
+  function automatic logic [87:0] pads_now();
+    return {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_address, sdram_dqm, sdram_dq_out,
+            sdram_dq_oe};
+  endfunction
+
   always @(sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_address, sdram_dqm, sdram_dq_out,
            sdram_dq_oe) begin
-    if ($realtime > 1.0 && $realtime != sdram_edge_time && $realtime != sdram_reset_time && !pad_timing_failed) begin
-      fail_check(G_INTERFACE, $sformatf("SDRAM pads changed %0.3f ns after the sdram_clk edge", $realtime - sdram_edge_time));
+    if ($realtime > 1.0 && $realtime != sdram_edge_time && !pad_timing_failed) begin
+      fail_check(G_INTERFACE, $sformatf("SDRAM pads changed %0.3f ns after the sdram_clk edge, %s", $realtime - sdram_edge_time,
+                                        pad_names(pads_now() ^ pads_before)));
       pad_timing_failed = 1'b1;
     end
+    pads_before = pads_now();
   end
 
   // the turnaround leaves a few ns between the memory's release and the device's drive, so the
@@ -387,7 +449,7 @@ module memory_path_tb;
   bit contention_seen = 1'b0;
 
   always @(device_dq_oe, memory_dq_enable) begin
-    if (device_dq_oe && memory_dq_enable != 0 && !contention_seen) begin
+    if (device_dq_oe != 0 && memory_dq_enable != 0 && !contention_seen) begin
       fail_check(G_INTERFACE, $sformatf("DQ driven by the device and the memory at once at %0.3f ns", $realtime));
       contention_seen = 1'b1;
     end
@@ -482,6 +544,8 @@ module memory_path_tb;
     command_hold_open = 1'b0;
     command_change = $realtime;
   end
+
+  initial sdram.dq_driven = 1'b0;
 
   sdram_model #(
     .POWER_UP_PS(MODEL_POWER_UP_PS),
@@ -633,8 +697,9 @@ module memory_path_tb;
         bank_read_cycle[bank] = memory_cycle;
       end
       COMMAND_WRITE: begin
-        `VERIFY(G_ORDER, memory_cycle - last_read_cycle >= 13, ("WRITE %0d cycles after a READ, the turnaround is 13",
-                                                              memory_cycle - last_read_cycle))
+        `VERIFY(G_ORDER, memory_cycle - last_read_cycle >= READ_WRITE_TURNAROUND,
+                ("WRITE %0d cycles after a READ, the turnaround is %0d", memory_cycle - last_read_cycle,
+                 READ_WRITE_TURNAROUND))
         bank_write_cycle[bank] = memory_cycle;
       end
       COMMAND_PRECHARGE: begin
@@ -650,6 +715,44 @@ module memory_path_tb;
     endcase
   endfunction
 
+  // first words of write runs, where the DQ buffers have just been turned on
+  longint previous_write_cycle = -100;
+  longint previous_read_cycle = -100;
+  command_t previous_access = COMMAND_NONE;
+  int write_runs = 0;
+  int write_runs_after_read = 0;
+  longint read_to_write_minimum = 1 << 30;
+  int writes_undriven = 0;
+  realtime enable_setup_slack_minimum = 100.0;
+
+  // a word sampled before the buffers were on counts against the setup slack once they are
+  bit undriven_pending = 1'b0;
+  realtime undriven_sample_time = 0.0;
+
+  always @(posedge device_dq_driven) begin
+    device_dq_on_time = $realtime;
+    if (undriven_pending && undriven_sample_time - $realtime - COMMAND_SETUP < enable_setup_slack_minimum)
+      enable_setup_slack_minimum = undriven_sample_time - $realtime - COMMAND_SETUP;
+    undriven_pending = 1'b0;
+  end
+
+  function automatic void enable_timing();
+    if (memory_cycle != previous_write_cycle + 1) begin
+      write_runs++;
+      if (previous_access == COMMAND_READ) begin
+        write_runs_after_read++;
+        if (memory_cycle - previous_read_cycle < read_to_write_minimum) read_to_write_minimum = memory_cycle - previous_read_cycle;
+      end
+    end
+    if (!device_dq_driven) begin
+      writes_undriven++;
+      if (!undriven_pending) undriven_sample_time = $realtime;
+      undriven_pending = 1'b1;
+    end else if ($realtime - device_dq_on_time - COMMAND_SETUP < enable_setup_slack_minimum)
+      enable_setup_slack_minimum = $realtime - device_dq_on_time - COMMAND_SETUP;
+    previous_write_cycle = memory_cycle;
+  endfunction
+
   function automatic void memory_access(command_t command);
     int bank = memory_ba;
     int page = bank_row[bank] * 4 + bank;
@@ -658,6 +761,9 @@ module memory_path_tb;
     bit match;
 
     `VERIFY(G_ORDER, !memory_address[10], ("%s with auto precharge", command_name(command)))
+    if (command == COMMAND_WRITE) enable_timing();
+    else previous_read_cycle = memory_cycle;
+    previous_access = command;
     if (command == COMMAND_READ) begin
       read_beats += 8;
       for (int i = 0; i < 8; i++) begin
@@ -756,7 +862,7 @@ module memory_path_tb;
     memory_cycle++;
 
     // commands issued up to the sdram reset are still on their way through the board
-    settling = sdram_resets > 0 && $realtime < sdram_reset_time + 10.0;
+    settling = sdram_resets > 0 && $realtime < sdram_reset_time + SDRAM_RESET_SETTLE;
     if (sdram_in_reset && !settling && order.size() != 0) begin
       order.delete();
       for (int b = 0; b < 4; b++) closing_pending[b] = 1'b0;
@@ -1797,10 +1903,14 @@ module memory_path_tb;
     realtime asserted, released;
     int discarded_before = discarded_loads;
 
+    // the soft reset lands in a write run with at least 40 words to follow
     if (power) start_light_reset_traffic(G_SDRAM_RESET, phase);
-    else start_reset_traffic(G_SDRAM_RESET, phase);
+    else start_reset_traffic(G_SDRAM_RESET, phase, 1'b1);
     @(posedge sdram_clk);
     #(RESET_DELAY);
+    if (!power)
+      `VERIFY(G_SDRAM_RESET, !sdram_cs_n && sdram_ras_n && !sdram_cas_n && !sdram_we_n && sdram_dqm == 4'h0,
+              ("%s asserted with no WRITE at the pads", phase))
     sdram_reset_time = $realtime;
     sdram_rst_n = 1'b0;
     if (power) sdram_power_rst_n = 1'b0;
@@ -2148,6 +2258,9 @@ module memory_path_tb;
     `VERIFY(G_INTERFACE, errors == int'(model_errors), ("%0d assertion errors besides those of the SDRAM model",
                                                     errors - int'(model_errors)))
     `VERIFY(G_INTERFACE, !pad_timing_failed && !contention_seen, ("SDRAM pad timing or bus contention"))
+    `VERIFY(G_INTERFACE, write_runs > 0 && write_runs_after_read > 0 && read_to_write_minimum == READ_WRITE_TURNAROUND,
+            ("%0d write runs, %0d of them after a READ, the nearest %0d cycles after it", write_runs,
+             write_runs_after_read, read_to_write_minimum))
     `VERIFY(G_PAGE, fills[0].size() == 0 && fills[1].size() == 0, ("page reads never filled"))
     `VERIFY(G_LOADS, loads_done > 0 && unacked.size() == 0, ("%0d loads never acknowledged", unacked.size()))
     `VERIFY(G_REFRESH, refresh_intervals > (short_traffic ? 20 : 100), ("only %0d refresh intervals seen", refresh_intervals))
@@ -2158,6 +2271,8 @@ module memory_path_tb;
              captures, setup_slack_minimum, hold_slack_minimum, CAPTURE_SETUP);
     $display("command pins: setup slack at least %0.3f ns and hold slack at least %0.3f ns beyond tIS %0.1f ns and tIH %0.1f ns",
              command_setup_slack_minimum, command_hold_slack_minimum, COMMAND_SETUP, COMMAND_HOLD);
+    $display("DQ output enable: %0d write runs, %0d after a READ (at least %0d cycles after it), setup slack at least %0.3f ns beyond tIS %0.1f ns, %0d words with the buffers off",
+             write_runs, write_runs_after_read, read_to_write_minimum, enable_setup_slack_minimum, COMMAND_SETUP, writes_undriven);
     $display("refresh: %0d intervals of %0d to %0d cycles", refresh_intervals, refresh_minimum, refresh_maximum);
     $display("memory path: %0d page reads filled, %0d loads acknowledged, %0d LOAD_EXPECTED writes, %0d poisoned words",
              fills_done, loads_done, expected_writes, poisoned_words);

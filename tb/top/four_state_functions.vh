@@ -1,0 +1,32 @@
+  function four_state_known(input value);
+    four_state_known = value === 1'b0 || value === 1'b1;
+  endfunction
+
+  function four_state_known_word(input [63:0] value);
+    four_state_known_word = (^value) !== 1'bx;
+  endfunction
+
+  function [WIDTH-1:0] four_state_merge(input [WIDTH-1:0] first, input [WIDTH-1:0] second);
+    integer bit_index;
+    begin
+      four_state_merge = first;
+      for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1)
+        if (first[bit_index] !== second[bit_index]) four_state_merge[bit_index] = 1'bx;
+    end
+  endfunction
+
+  function [WIDTH-1:0] four_state_hold(input clock, input enable, input [WIDTH-1:0] next, input [WIDTH-1:0] held);
+    begin
+      if (enable === 1'b0) four_state_hold = held;
+      else if (clock === 1'b1 && enable === 1'b1) four_state_hold = next;
+      else four_state_hold = four_state_merge(next, held);
+    end
+  endfunction
+
+  function [WIDTH-1:0] four_state_read(input clock, input enable, input [63:0] address, input [WIDTH-1:0] held);
+    reg [WIDTH-1:0] word;
+    begin
+      word = four_state_known_word(address) ? memory[address] : {WIDTH{1'bx}};
+      four_state_read = four_state_hold(clock, enable, word, held);
+    end
+  endfunction
