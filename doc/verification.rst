@@ -731,9 +731,12 @@ Running
      - Synthesizes the silicon view to generic gates with no start values and no flop enables, the SRAM,
        ROM, multiplier and clock gate macros kept as cells with the four-state views of
        ``tb/top/four_state_macros.v``, and runs it in Icarus with usb_clk starting 300 ns and RXC 600 ns
-       after the core reset release. Every pad, every domain reset and every macro enable must be 0 or 1
-       from the second edge after its domain's reset release, the domain resets and macro enables from the
-       core's
+       after the core reset release. Every pad and domain reset must be 0 or 1 from the second edge after
+       its domain's reset release, and every macro enable from the core's. A write to an unknown address
+       leaves the whole memory unknown until each word is written again. The run takes about 20 s after a
+       build of about 90 s, and fails when it passes ``FOUR_STATE_TIMEOUT`` (300 s).
+       ``FOUR_STATE_PLUSARGS=+unknown_pad`` forces sdram_cs_n unknown for one cycle, which must fail it.
+       Outside CI
 
 ``SEED=<n>`` changes the inputs, and ``TB_PLUSARGS`` adds plusargs to every run of a list (for example
 ``TB_PLUSARGS=+sdram_phase_ps=5500``). Logs go to ``build/tb/logs``. The build uses Verilator with ``--timing

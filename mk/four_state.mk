@@ -1,5 +1,5 @@
 FOUR_STATE_BUILD := $(BUILD)/four_state
-FOUR_STATE_TIMEOUT ?= 1200
+FOUR_STATE_TIMEOUT ?= 300
 FOUR_STATE_LISTS := rtl/common/files.f rtl/asic/files.f rtl/store/files.f rtl/angle/files.f rtl/engine/files.f \
   rtl/mem/files.f rtl/host/files.f rtl/trace/files.f rtl/performance/files.f rtl/top/files.f
 FOUR_STATE_MACROS := sram_sdp sram_sdp_2clk sram_rom multiplier clock_gate
@@ -32,6 +32,11 @@ $(FOUR_STATE_BUILD)/bench.vvp: $(FOUR_STATE_BUILD)/netlist.v $(FOUR_STATE_BENCH)
 top-four-state: $(FOUR_STATE_BUILD)/bench.vvp
 	@timeout $(FOUR_STATE_TIMEOUT) vvp -n $< $(FOUR_STATE_PLUSARGS) >$(FOUR_STATE_BUILD)/run.log 2>&1; status=$$?; \
 	grep -E '^(FAIL|[a-z_]+: )' $(FOUR_STATE_BUILD)/run.log | head -n 40; \
+	if [ $$status -eq 124 ]; then \
+	  progress=$$(grep -E '^simulated [0-9]+ ns$$' $(FOUR_STATE_BUILD)/run.log | tail -n 1); \
+	  echo "top-four-state: FAIL, time limit of $(FOUR_STATE_TIMEOUT) s passed, $${progress:-simulated less than 500 ns}"; \
+	  exit 1; \
+	fi; \
 	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(FOUR_STATE_BUILD)/run.log | tail -n 1); \
 	echo "top-four-state: $${summary:-no summary line}, see $(FOUR_STATE_BUILD)/run.log"; \
 	[ $$status -eq 0 ] && [ -n "$$summary" ] && [ "$${summary#*, }" = "0 failed" ]

@@ -104,7 +104,7 @@ module fpga_top_tb #(
   logic [3:0] sdram_dqm;
   logic [31:0] sdram_dq_in;
   logic [31:0] sdram_dq_out;
-  logic sdram_dq_oe;
+  logic [31:0] sdram_dq_oe;
   wire [31:0] sdram_dq;
 
   logic [7:0] led;
@@ -169,7 +169,7 @@ module fpga_top_tb #(
     assign sdram_dq_out[i] = sdram_dq[i] === 1'b1;
   end
 
-  assign sdram_dq_oe = |device_drives;
+  assign sdram_dq_oe = device_drives;
 
   always @(posedge sdram_clk_out) begin
     if (device_drives != '0 && device_drives != '1 && memory_at_device == '0) begin

@@ -23,10 +23,33 @@
     end
   endfunction
 
-  function [WIDTH-1:0] four_state_read(input clock, input enable, input [63:0] address, input [WIDTH-1:0] held);
-    reg [WIDTH-1:0] word;
+  // A write to an unknown address leaves every word unknown. It starts a new epoch instead of
+  // merging each word, and a word is known again once written in the current epoch.
+  integer unknown_epoch = 0;
+  integer written_epoch [0:DEPTH-1];
+
+  function [WIDTH-1:0] four_state_word(input [63:0] address);
     begin
-      word = four_state_known_word(address) ? memory[address] : {WIDTH{1'bx}};
-      four_state_read = four_state_hold(clock, enable, word, held);
+      if (!four_state_known_word(address)) four_state_word = {WIDTH{1'bx}};
+      else if (unknown_epoch != 0 && written_epoch[address] !== unknown_epoch) four_state_word = {WIDTH{1'bx}};
+      else four_state_word = memory[address];
     end
   endfunction
+
+  function [WIDTH-1:0] four_state_read(input clock, input enable, input [63:0] address, input [WIDTH-1:0] held);
+    four_state_read = four_state_hold(clock, enable, four_state_word(address), held);
+  endfunction
+
+  task four_state_write(input clock, input enable, input [63:0] address, input [WIDTH-1:0] data);
+    begin
+      if (enable === 1'b0) ;
+      else if (!four_state_known_word(address)) unknown_epoch <= unknown_epoch + 1;
+      else if (clock === 1'b1 && enable === 1'b1) begin
+        memory[address] <= data;
+        written_epoch[address] <= unknown_epoch;
+      end else begin
+        memory[address] <= four_state_merge(four_state_word(address), data);
+        written_epoch[address] <= unknown_epoch;
+      end
+    end
+  endtask

@@ -1,6 +1,5 @@
 // Four-state views of the silicon macros for the netlist run: contents start unknown, and an
-// unknown enable, address or clock makes every word or bit it may touch unknown. Synthesis reads the
-// headers to size the ports of each instance.
+// unknown enable, address or clock makes every word or bit it may touch unknown.
 
 module sram_sdp #(
   parameter WIDTH = 36,
@@ -21,22 +20,19 @@ module sram_sdp #(
   reg [WIDTH-1:0] memory [0:DEPTH-1];
   reg [WIDTH-1:0] read_stage;
   reg [WIDTH-1:0] output_stage;
-  integer i;
 
 `ifndef SYNTHESIS
-  initial if (INIT_FILE != "") $readmemh(INIT_FILE, memory);
+  initial if (INIT_FILE != "") begin
+    $readmemh(INIT_FILE, memory);
+    if (!four_state_known_word(memory[0])) begin
+      four_state_tb.failed = four_state_tb.failed + 1;
+      $display("FAIL %m: no contents from %0s", INIT_FILE);
+    end
+  end
 `endif
 
   always @(posedge clk) begin
-    if (four_state_known(clk) && four_state_known(write_enable)) begin
-      if (write_enable) begin
-        if (four_state_known_word(write_address)) memory[write_address] <= write_data;
-        else for (i = 0; i < DEPTH; i = i + 1) memory[i] <= four_state_merge(memory[i], write_data);
-      end
-    end else if (write_enable !== 1'b0) begin
-      if (four_state_known_word(write_address)) memory[write_address] <= four_state_merge(memory[write_address], write_data);
-      else for (i = 0; i < DEPTH; i = i + 1) memory[i] <= four_state_merge(memory[i], write_data);
-    end
+    four_state_write(clk, write_enable, write_address, write_data);
     read_stage <= four_state_read(clk, read_enable, read_address, read_stage);
     output_stage <= four_state_hold(clk, 1'b1, read_stage, output_stage);
   end
@@ -44,9 +40,16 @@ module sram_sdp #(
   assign read_data = LATENCY == 2 ? output_stage : read_stage;
 
 `ifndef SYNTHESIS
+  integer write_enable_check, read_enable_check;
+
+  initial begin
+    write_enable_check = four_state_tb.add_check($sformatf("%m.write_enable"));
+    read_enable_check = four_state_tb.add_check($sformatf("%m.read_enable"));
+  end
+
   always @(posedge clk) begin
-    four_state_tb.check_control($sformatf("%m.write_enable"), write_enable);
-    four_state_tb.check_control($sformatf("%m.read_enable"), read_enable);
+    four_state_tb.check_control(write_enable_check, write_enable);
+    four_state_tb.check_control(read_enable_check, read_enable);
   end
 `endif
 
@@ -73,22 +76,11 @@ module sram_sdp_2clk #(
   reg [WIDTH-1:0] memory [0:DEPTH-1];
   reg [WIDTH-1:0] read_stage;
   reg [WIDTH-1:0] output_stage;
-  integer i;
 
   // the port defaults to 1 in the view, and an unconnected port floats here
   wire output_enable = read_output_enable === 1'bz ? 1'b1 : read_output_enable;
 
-  always @(posedge write_clk) begin
-    if (four_state_known(write_clk) && four_state_known(write_enable)) begin
-      if (write_enable) begin
-        if (four_state_known_word(write_address)) memory[write_address] <= write_data;
-        else for (i = 0; i < DEPTH; i = i + 1) memory[i] <= four_state_merge(memory[i], write_data);
-      end
-    end else if (write_enable !== 1'b0) begin
-      if (four_state_known_word(write_address)) memory[write_address] <= four_state_merge(memory[write_address], write_data);
-      else for (i = 0; i < DEPTH; i = i + 1) memory[i] <= four_state_merge(memory[i], write_data);
-    end
-  end
+  always @(posedge write_clk) four_state_write(write_clk, write_enable, write_address, write_data);
 
   always @(posedge read_clk) begin
     read_stage <= four_state_read(read_clk, read_enable, read_address, read_stage);
@@ -98,11 +90,19 @@ module sram_sdp_2clk #(
   assign read_data = OUTPUT_REGISTER ? output_stage : read_stage;
 
 `ifndef SYNTHESIS
-  always @(posedge write_clk) four_state_tb.check_control($sformatf("%m.write_enable"), write_enable);
+  integer write_enable_check, read_enable_check, output_enable_check;
+
+  initial begin
+    write_enable_check = four_state_tb.add_check($sformatf("%m.write_enable"));
+    read_enable_check = four_state_tb.add_check($sformatf("%m.read_enable"));
+    output_enable_check = four_state_tb.add_check($sformatf("%m.read_output_enable"));
+  end
+
+  always @(posedge write_clk) four_state_tb.check_control(write_enable_check, write_enable);
 
   always @(posedge read_clk) begin
-    four_state_tb.check_control($sformatf("%m.read_enable"), read_enable);
-    four_state_tb.check_control($sformatf("%m.read_output_enable"), output_enable);
+    four_state_tb.check_control(read_enable_check, read_enable);
+    four_state_tb.check_control(output_enable_check, output_enable);
   end
 `endif
 
@@ -127,7 +127,13 @@ module sram_rom #(
   reg [WIDTH-1:0] memory [0:DEPTH-1];
 
 `ifndef SYNTHESIS
-  initial $readmemh(INIT_FILE, memory);
+  initial begin
+    $readmemh(INIT_FILE, memory);
+    if (!four_state_known_word(memory[0])) begin
+      four_state_tb.failed = four_state_tb.failed + 1;
+      $display("FAIL %m: no contents from %0s", INIT_FILE);
+    end
+  end
 `endif
 
   always @(posedge clk) begin
@@ -136,9 +142,16 @@ module sram_rom #(
   end
 
 `ifndef SYNTHESIS
+  integer read_enable_a_check, read_enable_b_check;
+
+  initial begin
+    read_enable_a_check = four_state_tb.add_check($sformatf("%m.read_enable_a"));
+    read_enable_b_check = four_state_tb.add_check($sformatf("%m.read_enable_b"));
+  end
+
   always @(posedge clk) begin
-    four_state_tb.check_control($sformatf("%m.read_enable_a"), read_enable_a);
-    four_state_tb.check_control($sformatf("%m.read_enable_b"), read_enable_b);
+    four_state_tb.check_control(read_enable_a_check, read_enable_a);
+    four_state_tb.check_control(read_enable_b_check, read_enable_b);
   end
 `endif
 
@@ -206,7 +219,11 @@ module clock_gate (
   assign gated_clk = clk & enable_latched;
 
 `ifndef SYNTHESIS
-  always @(posedge clk) four_state_tb.check_control($sformatf("%m.enable"), enable_latched);
+  integer enable_check;
+
+  initial enable_check = four_state_tb.add_check($sformatf("%m.enable"));
+
+  always @(posedge clk) four_state_tb.check_control(enable_check, enable_latched);
 `endif
 
 endmodule

@@ -18,8 +18,8 @@ module four_state_tb;
   always #4 if (rx_running) rgmii_rxc = !rgmii_rxc;
 
   // board inputs at idle
-  logic [2:0] pll_locked = 3'b000;
-  logic reset_button_n = 1'b0;
+  logic [2:0] pll_locked = 3'bxxx;
+  logic reset_button_n = 1'bx;
   logic [3:0] rgmii_rxd = 4'h0;
   logic rgmii_rx_ctl = 1'b0;
   logic mdio_in = 1'b1;
@@ -44,26 +44,41 @@ module four_state_tb;
   attn_subsystem dut (.*);
 
   // failures are printed once per signal
-  string unknown_name [$];
+  string check_name [$];
   int unknown_count [$];
   time first_unknown [$];
 
+  function automatic int add_check(string name);
+    check_name.push_back(name);
+    unknown_count.push_back(0);
+    first_unknown.push_back(0);
+    return check_name.size() - 1;
+  endfunction
+
+  function automatic void check_index(int index, logic [63:0] value);
+    if ((^value) !== 1'bx) begin
+      passed++;
+      return;
+    end
+    failed++;
+    if (unknown_count[index] == 0) begin
+      first_unknown[index] = $time;
+      $display("FAIL [%0t] %s unknown: %b", $time, check_name[index], value);
+    end
+    unknown_count[index]++;
+  endfunction
+
+  // pads are found by name, which costs a search only when they are unknown
   function automatic void check(string name, logic [63:0] value);
     int index;
     if ((^value) !== 1'bx) begin
       passed++;
       return;
     end
-    failed++;
     index = 0;
-    while (index < unknown_name.size() && unknown_name[index] != name) index++;
-    if (index == unknown_name.size()) begin
-      unknown_name.push_back(name);
-      unknown_count.push_back(0);
-      first_unknown.push_back($time);
-      $display("FAIL [%0t] %s unknown: %b", $time, name, value);
-    end
-    unknown_count[index]++;
+    while (index < check_name.size() && check_name[index] != name) index++;
+    if (index == check_name.size()) index = add_check(name);
+    check_index(index, value);
   endfunction
 
   // a domain is checked from the second edge after its reset releases, which covers the pad
@@ -72,26 +87,28 @@ module four_state_tb;
 
   localparam int DOMAINS = 5;
   string domain_name [DOMAINS] = '{"core", "sdram", "rx", "tx", "usb"};
-  int edges [DOMAINS];
-  bit armed [DOMAINS];
-  time released [DOMAINS];
+  int edges [DOMAINS] = '{0, 0, 0, 0, 0};
+  bit armed [DOMAINS] = '{0, 0, 0, 0, 0};
+  time released [DOMAINS] = '{0, 0, 0, 0, 0};
 
+  // An unknown reset after the first release is a failure and leaves the domain checked, because
+  // it would otherwise stop the checks of every output behind it.
   function automatic void count_edge(int domain, logic rst_n);
-    if (rst_n !== 1'b1) begin
+    if (rst_n === 1'b0) begin
       edges[domain] = 0;
       armed[domain] = 1'b0;
-    end else begin
+    end else if (rst_n === 1'b1) begin
       if (released[domain] == 0) released[domain] = $time;
       if (edges[domain] < SETTLE_EDGES) edges[domain]++;
       armed[domain] = edges[domain] == SETTLE_EDGES;
+    end else if (released[domain] != 0) begin
+      check({domain_name[domain], "_rst_n"}, 64'(rst_n));
     end
   endfunction
 
   // macro enables, reported by the macro views once the core has left reset
-  wire core_armed = armed[0];
-
-  function automatic void check_control(string name, logic value);
-    if (core_armed) check(name, 64'(value));
+  function automatic void check_control(int index, logic value);
+    if (armed[0]) check_index(index, 64'(value));
   endfunction
 
   // every domain reset is 0 or 1 once the core has left reset
@@ -155,21 +172,31 @@ module four_state_tb;
 
   // power-up, late clocks, run, summary
   time core_release;
-  longint usb_delay_ns = 300, rx_delay_ns = 600, run_ns = 3000;
+  longint usb_delay_ns = 300, rx_delay_ns = 600, run_ns = 3000, release_limit_ns = 1000;
 
   initial begin
     if ($value$plusargs("usb_delay_ns=%d", usb_delay_ns)) ;
     if ($value$plusargs("rx_delay_ns=%d", rx_delay_ns)) ;
     if ($value$plusargs("run_ns=%d", run_ns)) ;
-    #200 pll_locked = 3'b111;
+
+    // The board reset and the lock flags fall after time zero, because a value set at time zero
+    // gives the asynchronous resets of the flop views no edge.
+    #1;
+    pll_locked = 3'b000;
+    reset_button_n = 1'b0;
+    #199 pll_locked = 3'b111;
     #200 reset_button_n = 1'b1;
-    wait (armed[0]);
-    core_release = released[0];
-    #(usb_delay_ns) usb_running = 1'b1;
-    #(rx_delay_ns - usb_delay_ns) rx_running = 1'b1;
-    $display("core reset released at %0t, usb_clk from %0d ns and RXC from %0d ns after it", core_release,
-             usb_delay_ns, rx_delay_ns);
-    #(run_ns - rx_delay_ns);
+
+    for (int i = 0; i < release_limit_ns / 25 && !armed[0]; i++) @(posedge core_clk);
+    if (armed[0]) begin
+      core_release = released[0];
+      #(usb_delay_ns) usb_running = 1'b1;
+      #(rx_delay_ns - usb_delay_ns) rx_running = 1'b1;
+      $display("core reset released at %0t, usb_clk from %0d ns and RXC from %0d ns after it", core_release,
+               usb_delay_ns, rx_delay_ns);
+      #(run_ns - rx_delay_ns);
+    end
+
     for (int d = 0; d < DOMAINS; d++) begin
       if (released[d] == 0) begin
         failed++;
@@ -178,10 +205,18 @@ module four_state_tb;
         $display("%s: reset released at %0t", domain_name[d], released[d]);
       end
     end
-    foreach (unknown_name[i])
-      $display("%s: %0d unknown samples from %0t", unknown_name[i], unknown_count[i], first_unknown[i]);
+    foreach (check_name[i])
+      if (unknown_count[i] != 0)
+        $display("%s: %0d unknown samples from %0t", check_name[i], unknown_count[i], first_unknown[i]);
     $display("%0d passed, %0d failed", passed, failed);
     $finish_and_return(failed != 0);
+  end
+
+  // progress for the time limit of the make target
+  initial forever begin
+    #500;
+    $display("simulated %0d ns", $time);
+    $fflush;
   end
 
   // +unknown_pad forces sdram_cs_n unknown for one sdram_clk cycle
