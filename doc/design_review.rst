@@ -689,7 +689,9 @@ host library's reset handling) were reviewed after their tests passed, against t
        PLL's LOCK, the pins the sources are walked from. ``tests/cases/flow/crossings_cases.py`` writes
        both cases, and ``crossings-check-test`` must catch the LUT of the PLL clock as a source not listed
        and the LUT of ``reset_button_n`` and a lock under the reset button; the first passes with the
-       script of 6445276. The seeds' reports were made again with the corrected script and pass.
+       script of 6445276. The seeds' reports were made again with the corrected script and pass. The
+       excerpt cut from a route of 19cccf9 holds two such LUTs (the reset button with a PLL lock into
+       ``core_cache_reset``, and the button's own), so CI also takes the branch on route data.
      - ``make crossings-check-test``
    * - D20
      - In ``reset_sdram`` the two steps of ``start_traffic`` are accepted about 20 us before the PLL B
@@ -893,3 +895,140 @@ The others were found by reading.
        first CYCLE_COUNT 26877 against 26878. That planted fault is not in CI. RX_DROPPED_FULL is only
        ever expected to be 0, and the crossings' 8 ns bound is not yet routed in the whole chip.
      - ``counters_unmasked``, ``counters_masked``, ``counters_resets``
+
+Release 1.7 review
+------------------
+
+Rows F1 to F6 are faults of release 1.6, each shown by its failing case and mended in release 1.7.
+Rows G1 to G9 come from a review of those mends, after their tests passed, that worked cases through
+the RTL and the chapters cycle by cycle and with benches of its own (a transmit crossing bench with core,
+transmit and board resets at five clock phases, and a receive power-up bench from random start state
+with the committed pointer random too).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - QUERY_STEP on engine 1 (200 keys, a 32-key window), one frame later QUERY_STEP on engine 0 (160
+       keys, a 2-key window), then STATUS ending about 14 us before engine 1's result leaves the wire. The
+       engine frees its slot at capture, and after engine 1's long result the builder's turn passes to
+       the command replies, so the STATUS reply that counts engine 0's step out leaves ahead of its
+       result. A host that reuses the freed tag can take the late result for another step.
+     - high
+     - The builder grants a command reply only while neither engine offers a result. A STATUS read that
+       sees the count drop always finds the result offered, so the reply follows it. A command reply
+       waits for at most three results of each engine.
+     - ``status_after_result``, the host agent's check of every STATUS reply and ENGINE_STATUS read
+   * - F2
+     - A 16-key step, then CONTROL = 0x0000_0103 ending 26 to 35 core cycles before the result starts
+       on the wire, then REG_READ of ID 20 us later. The first word of the cut result stays in the
+       transmit crossing with fewer than eight words behind it, and the reply read later completes it
+       into a 26-byte frame with TX_ER.
+     - medium
+     - The crossing is emptied from the second tx_clk edge after ``core_rst_n`` asserts until the port's
+       core reset ends. A frame whose first nine words were already in the crossing can still start in
+       the first four tx_clk cycles and is cut with TX_ER (Host port, Resets).
+     - ``reset_transmit_crossing``
+   * - F3
+     - A group 0 capture of a 4-key step in ring slot 0 shows address 0x1800 on the data of word 0x0000,
+       because the probe took the read address as issued and the data six cycles later. Group 7 paired
+       each request with the hit and read data of the one before.
+     - medium
+     - The address is delayed by STORE_READ_LATENCY and group 7's request fields by one cycle, to the
+       stage of their data (Trace, Probe groups).
+     - ``key_probe_address``, ``trace_drain_control_timing``
+   * - F4
+     - Every write run raised the DQ enable, a fabric flop through one LUT, at the edge of its first
+       word, up to 4.68 ns after the edge against 3.0 to 4.0 ns for the data, and the buffer's turn-on
+       was not in the budget. The first word of a write run could be sampled from an undriven bus and
+       enter the page store as clean data.
+     - high
+     - The enable is a tristate register in each DQ pin's I/O cell, raised one cycle before the first
+       word. The READ-to-WRITE wait grows to 14 cycles. The budget has lines for the enable path and the
+       turn-on, and the bench delays the enable by a figure of its own.
+     - memory path bench (``mem-path-test``, ``mem-path-device-test``), ``enable_setup_inside`` and
+       ``enable_setup_outside`` of ``mem-path-sweep``, ``sdram-pad-reset-check``
+   * - F5
+     - The SDRAM command pad registers had an asynchronous clear or preset from the domain's reset
+       register, which reached the pins 2.75 to 8.58 ns apart, so a soft sdram reset could turn a WRITE
+       in flight into a write of a live word to another column. The 8.58 ns path to ``sdram_dqm[3]``
+       also failed seed 2 of release 1.6.
+     - high
+     - The pad registers have no reset and load the deselect from the controller's command flops, which
+       take the domain reset on an edge.
+     - ``sdram-pad-reset-check``, the memory path bench with routed reset delays, ``sdram_reset_writes``
+       and ``reset_sdram`` in ``sdram-reset-top-test``
+   * - F6
+     - On silicon the rx domain's reset, asserted on rx_clk edges, held its power-up value until the first
+       RXC edge, which can come long after the core reset. With the reset output high, the reset history
+       all ones and both MAC flags high, the first edge committed the MAC's random write pointer, and the
+       core read up to 2,047 random words as frames and stopped answering.
+     - high
+     - The board reset clears every domain's reset synchronizer at once, so each domain is held from
+       power-up without its clock, and receive events to the counters and TX_CTL are gated by their
+       domain reset (Clocks and resets, Resets).
+     - ``power_up_rxc`` (``tb-power-up``, ``tb-power-up-release``)
+   * - G1
+     - The memory path chapter gave the pads the domain reset one edge after the register and the
+       register one load, where the pads take it two edges after and the register drives 55 inputs.
+     - low
+     - Corrected.
+     - reading
+   * - G2
+     - The clock chapter said the board reset clears every synchronizer, but the monitor reset answers
+       only to PLL A.
+     - low
+     - Corrected.
+     - reading
+   * - G3
+     - The MDIO enable has a synchronous reset and drives MDIO with its power-up value until the first
+       core_clk edge, against a sentence that every power-up value reaching a pad is cleared.
+     - low
+     - The sentence names the exception. The PHY is held in reset meanwhile.
+     - reading
+   * - G4
+     - The interface said the board reset must be asserted at power-up, which the device does not need.
+     - low
+     - The clock chapter says it is silicon's power-on reset and that configuration sets every flop on
+       the device.
+     - reading
+   * - G5
+     - Mended rules were stated in more than one chapter (the STATUS order, the pad edges, the enable's
+       bound, what the board reset keeps).
+     - low
+     - The interface refers to the host port for the STATUS order, and the pins chapter to the memory
+       path for the pad edges. The enable's bound is derived in the memory path and only referred to in
+       the crossings chapter.
+     - reading
+   * - G6
+     - The bandwidth simulations predate the 14-cycle READ-to-WRITE wait.
+     - low
+     - Marked as release 1.6's in the memory path chapter.
+     - reading
+   * - G7
+     - A frame started in the first four tx_clk cycles after a core reset is still cut with TX_ER, TX_EN
+       rising up to about 52 ns after ``core_rst_n`` falls.
+     - low
+     - None. Closing it needs an asynchronous path into the MAC's frame start. The Host port chapter
+       states the window.
+     - ``reset_transmit_crossing``
+   * - G8
+     - ``power_up_rxc`` cannot start the receive FIFO's committed pointer at a random value, because a
+       simulation start value sets it.
+     - low
+     - None in the test. The review's own bench started it at random values over 300 draws with no
+       failure.
+     - README known issues
+   * - G9
+     - With results ahead of command replies, a STATUS reply can wait for up to three results of each
+       engine (about 57 us of wire time with 32-key windows) while the command processor accepts
+       nothing, which could idle the engines under a host that sends STATUS before every call.
+     - low
+     - Not changed. ``host-software-release`` measures the engines' rate under the library's calls.
+     - ``host-software-release``

@@ -200,6 +200,6 @@ A fourth set, the memory path's and the host port's block RAMs alone in regions 
 was placed and routed in one full run at 74966c9 (seed 1). It routed in 2,155 s, where seed 1 without
 constraints took 6,443 s, but it missed sdram_clk by 0.416 ns on the SDRAM reset path to the
 command pads, and one seed cannot separate its effect from the spread between seeds (seed 4 without
-constraints routed in 2,516 s). The flow binds the same twelve blocks to sites instead (above); the
-SDRAM reset path has had a register of its own in the memory path since 1c642ed
-(:doc:`memory_path`).
+constraints routed in 2,516 s). The flow binds the same twelve blocks to sites instead (above). No
+reset net reaches the SDRAM pads any more, because their I/O registers load the idle command through
+their data input (:doc:`memory_path`).
