@@ -775,6 +775,8 @@ the output register is read, and the bench must fail there. The smoke test on th
 subsystem netlist (``make tb-netlist-smoke``) passed in the release runs of 1c642ed, e6c3dce and e859218 with the four
 output-register tiles simulated on the same DP16KD model.
 
-A four-state Icarus run showed no unknown control output after reset. The interface timing above is a
+The four-state run of the subsystem netlist (:doc:`verification`) finds the read enable of the read-data
+FIFO unknown for two core cycles after the core reset at power-up, before the bridge clears its core
+side. The interface timing above is a
 calculation from assumed figures and the routed figures that nextpnr reports, and has not been checked
 on a board. The timing report checks the crossing bounds on every routed seed.

@@ -68,16 +68,18 @@ place-and-route script binds its hard blocks, and packs it. Full-size runs are o
 
 ## Status
 
-Release 1.6 is not closed. Its RTL (a20a97f, with the Icarus-friendly form of the bank set state in
-fed4ffa) adds STEP_RESULT bit 9 and poisoned page reads while the key cache is lost, RESET_COUNT, a bank set
-only once all 36 of its registers are written, and the performance counters (`doc/performance_counters.rst`,
-VERSION 1.4.0); the host software adds reset detection through RESET_COUNT, `attnctl stats` and
-`attnctl import`. `make release` in a fresh clone of a20a97f (`runs/2026-12-23-release-1.6`) passed its
-long runs, coverage (97.8% of 3,294 lines), model runs, mutations, full-context import and every unit out of
-context, but seed 2 fails sdram_clk at 116.59 MHz on a path from the sdram domain's reset flop to the
-`sdram_dqm[3]` I/O register (known issue 25), and three parts failed at a20a97f and pass after fixes in
-fed4ffa and 75bb7f1 (the four-state run, the host software's beside-load rate and one coverage run). The
-table below keeps release 1.5's figures where release 1.6 has none.
+Release 1.7 is the RTL and flow of f7723da, with the bench fixes of 7c751c9 (no RTL or flow file
+changes after f7723da). It mends six faults of release 1.6 (`doc/design_review.rst`, rows F1 to F6): a
+STATUS reply no longer leaves ahead of a result it counts as finished, a core reset empties the transmit
+crossing, the key-stream probe pairs each read's data with its own address, the SDRAM DQ enable is a
+tristate register in each pin's I/O cell raised a cycle before the first word, the SDRAM pads have no
+reset and change only on sdram_clk edges, and the board reset holds every domain from power-up before
+its clock runs (VERSION 1.4.1). `make release` in a fresh clone of f7723da (`runs/2026-12-24-release-1.7`)
+met every clock and hold on all four seeds, packed the bitstream and passed every part except two: the
+routed device-top smoke test, on a fault of its bench that 7c751c9 mends (it then passed on the same
+route), and the four-state run, which is not met (known issue 25). Release 1.6
+(`runs/2026-12-23-release-1.6`) was not closed; its figures are superseded. The table below keeps
+release 1.5's figures where release 1.7 has none.
 
 Release 1.5 is the RTL, flow, host software and tests of commit 8f7f709, with the crossing report and the
 tests of de5bdef; the commits after 8f7f709 change only documents, run records, that report and its check,
@@ -129,19 +131,19 @@ not carry tags. Figures below name the commit and the run that produced them.
 | each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb and trace_usb_reset (USB reset in mid-drain) pass; the memory path bench resets each of its domains in mid-traffic | de5bdef, `make tb-top` in CI; `make mem-path-test` |
 | 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 291.0 MB/s, 58.2% of 500), on decode with the key count growing by one a step (176.1 MB/s), on the three masked full-context runs (291.0 MB/s), and with the host library keeping both engines full over a full context beside loads at 100.0% of the link rate (296.5 MB/s) | 8f7f709, `make tb-long`, `make host-software-release` (`runs/2026-12-23-release-1.5`) |
 | shortest step at full rate | 16 keys for a step queued behind the running one, 96 keys for steps streamed over the link | short_steps, short_steps_fed pass; below 16 keys, 13 idle cycles at 15 keys | c0b1167, `make tb-top`, `doc/score_engine.rst` |
-| device fits, 100 pins on their banks, LVCMOS33 | met | 43,226 LUT cells (51.7%), 24,404 flip-flops, 338 LUT RAM, 164 of 208 DP16KD, 146 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6; under the requirements' total of about 46,000 LUTs | 8f7f709, `runs/2026-12-23-release-1.5` |
-| every clock, hold too, on the committed seed and one of three others | met on all four seeds of 8f7f709 | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 58.76 / 157.06 / 186.43 / 183.86 / 203.96; seed 2 61.20 / 156.64 / 185.56 / 193.05 / 193.20; seed 3 61.25 / 147.75 / 184.64 / 202.02 / 206.48; seed 4 60.16 / 150.90 / 188.47 / 180.47 / 220.70; least setup slack 1.232 ns (sdram_clk, seed 3); least hold slack +0.237 ns (core_clk, seeds 2 and 3), over 61,556 register endpoints a seed. The core's longest path is in the seed evaluator (seed 1) or the trace capture's wrap count (seeds 2 to 4), no longer the choice of the next rotation constant (seed 2 of release 1.4 at 45.45 MHz) | 8f7f709 routes, de5bdef reports (`runs/2026-12-23-release-1.5`) |
-| each seed routes in well under two hours | met on the four seeds of 8f7f709 | 2,793 s, 3,677 s, 3,659 s and 3,265 s of nextpnr with one thread (routing 1,699, 2,741, 2,549 and 2,252 s), side by side with the release simulations, a CI run and testbench builds | 8f7f709, `runs/2026-12-23-release-1.5` |
+| device fits, 100 pins on their banks, LVCMOS33 | met, but 2% above the LUT estimate | 46,998 LUT cells (56.2%), 28,191 flip-flops, 338 LUT RAM, 164 of 208 DP16KD, 146 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6; the requirements' total is about 46,000 LUTs, and the performance counters take 3,763 of them (known issue 23) | f7723da, `runs/2026-12-24-release-1.7` |
+| every clock, hold too, on the committed seed and one of three others | met on all four seeds of f7723da | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 58.39 / 148.35 / 181.79 / 172.15 / 181.65; seed 2 58.97 / 140.19 / 173.79 / 179.76 / 176.55; seed 3 51.04 / 134.81 / 178.38 / 183.69 / 178.03; seed 4 60.46 / 133.58 / 183.82 / 178.28 / 205.80; least setup slack 0.514 ns (sdram_clk, seed 4), least hold slack +0.237 ns (core_clk, seeds 1 and 4). sdram_clk's longest path is the controller's command decision on every seed; no reset path reaches an SDRAM pad | f7723da, `runs/2026-12-24-release-1.7` |
+| each seed routes in well under two hours | met on the four seeds of f7723da | 2,060 s, 2,076 s, 1,770 s and 1,649 s of nextpnr with one thread, side by side with the release simulations | f7723da, `runs/2026-12-24-release-1.7` |
 | a route depends only on the committed files and the seed | met | seed 1 routed from two clean clones in different folders: `routed.json`, `report.json` and the bitstream configuration identical byte for byte; the cause of the earlier difference was a race in nextpnr's static placer, avoided with one thread | c0b1167, `runs/2026-12-23-release-1.4`; `runs/2026-12-23-route-repeatability.md` |
-| each unit alone, out of context, a third faster than its clock | met on every unit on the default seed | routed Fmax in MHz: score engine with its generator 70.4, angle generator 85.7, page store 104.2, host port core 79.5 / rx 186.7 / tx 193.5, trace 65.5 / usb 191.2, memory path core 118.3 / sdram 172.8; against 53.3 MHz for core_clk, 166.7 for sdram, rx and tx, 80.0 for usb. The memory path misses 166.7 MHz on seed 3 (166.44, known issue 7) | 8f7f709, `make release` (`runs/2026-12-23-release-1.5`) |
-| clock crossings listed, synchronized and bounded in the routed delays | met on every seed | largest 2.14 ns against 8.0 ns (seed 4); the report fails any crossing above one period of the faster clock. Every asynchronous input, TXE# included, ends in a synchronizer of `doc/crossings.rst` or its own I/O register, the PLL B lock also in the key cache flag's reset synchronizer, and every fabric-driven output pad is within its bound, on all four seeds; a planted unsynchronized trigger input and a planted TXE# path into fabric are caught | de5bdef routes, de5bdef reports; `make crossings-check-test` in CI |
+| each unit alone, out of context, a third faster than its clock | met on every unit | routed Fmax in MHz: score engine with its generator 75.4, angle generator 85.7, page store 104.2, host port core 78.9, trace 75.6, memory path core 110.3 / 114.5 / 107.8 and sdram 181.7 / 186.0 / 171.6 on seeds 1 to 3; against 53.3 MHz for core_clk and 166.7 for sdram | f7723da, `runs/2026-12-24-release-1.7` |
+| clock crossings listed, synchronized and bounded in the routed delays | met on every seed | largest 1.58 ns against 8.0 ns; every asynchronous input ends in a synchronizer of `doc/crossings.rst` or its own I/O register and every fabric-driven output pad is within its bound, on all four seeds; the check's excerpt is cut from a route of 19cccf9 by `tools/crossings_excerpt.py`, and its planted copies and each row deleted in turn are caught | f7723da, `runs/2026-12-24-release-1.7`; `make crossings-check-test` in CI |
 | the USB write path timed and budgeted | met, on assumed pad and chip figures | TXE# into its I/O register in 0.60 ns on every seed; data, WR# and SIWU# from registers, largest arrival 4.51 ns (seed 2) against the 16.67 ns period; the budget of `doc/trace.rst` worked again (output setup 2.67 ns, TXE# setup 5.29 ns and hold 1.52 ns); no byte lost, repeated or reordered when TXE# rises at any phase of a drain, and generated copies of the writer that drop or repeat the in-flight byte caught | c0b1167 and 8f7f709, `make trace-test`, `trace-writer-fault-check`, `make tb-top` in CI; `runs/2026-12-23-release-1.4`, `runs/2026-12-23-release-1.5` |
 | hold checked on every register output | met | the routed netlist walked with nextpnr's port classes, matching every endpoint of nextpnr's report; 61,260 endpoints a seed at c0b1167, 61,556 at 8f7f709; five planted faults on a route excerpt caught | b7a11d0, `make hold-check-test`; de5bdef reports |
-| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 19 min 51 s at 8d85595 beside the release 1.6 routes (the planted pad faults and RTL mutations now run in `make release`); earlier 23 min 15 s at de5bdef, 27 min 5 s at 6445276 and 20 min 59 s at 4a81397, each side by side with a release run; in release 1.4, 17 min 44 s at a4ae663 with nothing else running. The CI now also runs the memory path sweep and the co-simulated resets, and was above its twenty-minute aim at those commits (known issue 22). The planted faults of the RTL, constraints, model, unit benches, register map, crossing and hold checks, PLL and device-top checks, the host library, the co-simulation driver and bridge checksums, the capture program's stream code and the USB writer each caught | 8d85595, de5bdef, 6445276, 4a81397, a4ae663 |
-| the testbench covers 90% of the RTL's lines | met | 98.8% of 3,083 line coverage points, 67 of 67 runs | 8f7f709, `make tb-coverage` (`runs/2026-12-23-release-1.5`) |
-| a short four-state run shows no unknown control output after reset | met | every output pad 0 or 1 from the second edge after its domain's reset release, 241,727 checks, on the RTL as written | 8f7f709, `make top-four-state` (`runs/2026-12-23-release-1.5`) |
-| the smoke test passes on the synthesized netlist | met | smoke passes on the 57,989-cell netlist of the subsystem, 491 us simulated; the device top's smoke test (PLL lock, one load, a step on each engine compared with the model) passes on the RTL of `attn_fpga_top` and on seed 1's routed netlist, at zero delay | c0b1167, `make tb-netlist-smoke`, `make device-top-routed-smoke` (`runs/2026-12-23-release-1.4`); `make device-top-smoke` in CI |
-| the bitstream packs from the committed seed's route | met | 1,402,098 bytes, compressed, from seed 1's route | 8f7f709 route, `make flow-pack` (`runs/2026-12-23-release-1.5`) |
+| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 13 min 51 s at aa69730 on an otherwise idle machine; 19 min 51 s at 8d85595 beside the release 1.6 routes. The planted faults of the RTL, constraints, model, unit benches, register map, crossing and hold checks, SDRAM pad check, PLL and device-top checks, the host library, the co-simulation driver and bridge checksums, the capture program's stream code and the USB writer each caught | aa69730, 8d85595 |
+| the testbench covers 90% of the RTL's lines | met | 97.8% of 3,338 line coverage points | f7723da, `make tb-coverage` (`runs/2026-12-24-release-1.7`) |
+| a short four-state run shows no unknown control output after reset | not met | on a generic-gate netlist of the silicon view with every start value stripped, 18,753 checks passed and 32,362 failed: the resetless committed pointer of the receive FIFO makes the core's compare unknown, which spreads to the core reset (known issue 25) | 7c751c9, `make top-four-state` (`runs/2026-12-24-release-1.7`) |
+| the smoke test passes on the synthesized netlist | met | the device top's smoke test (PLL lock, one load, a step on each engine compared with the model) passes on the RTL of `attn_fpga_top` and on seed 1's routed netlist of f7723da with the bench of 7c751c9, at zero delay; the subsystem netlist smoke test passed in the release | f7723da, 7c751c9, `make device-top-routed-smoke` (`runs/2026-12-24-release-1.7`); `make device-top-smoke` in CI |
+| the bitstream packs from the committed seed's route | met | 1,456,514 bytes from seed 1's route | f7723da, `make flow-pack` (`runs/2026-12-24-release-1.7`) |
 | host library and tools for the board, tested from the specification | met against a fake board and in co-simulation | C API usable from C; unit tests 145 (C) and 142 (C++) checks and 405 file-format checks; 33 protocol cases, 348 checks, among them a board reset under the key cache declaration; co-simulated masked and unmasked steps with both pairings equal to the model; resume after a receive-clock stop and a link drop in mid-load from the last acknowledged load; a trace capture decoded and matched to the recorded bus; 19 user guide commands, `attnctl numerics-rule` among them; in co-simulation (`host-software-edge-test`) core and sdram resets in mid-load and mid-step, a board reset between steps, a link drop in mid-drain, cut drains decoded with `--resync`, a load rewriting pages being read, and the UDP and IPv4 checksums of every frame the bridge builds, each later result compared with the model; planted library, driver and checksum faults caught | de5bdef, `make host-software-unit-test`, `host-software-protocol-test`, `host-software-cosim-test`, `host-software-edge-test`, `host-software-guide-test` in CI |
 | a capture program for the FT232H on the board | built and tested against a stand-in, not run on hardware | `attn_capture` with libftdi1: time and byte limits, exit statuses for no device, wrong EEPROM mode, a lost device and output errors; 11 cases of its stream handling (151 checks) against a stand-in for the library's read call, 13 planted faults caught | c0b1167, `make capture-build-check`, `capture-stream-test`, `capture-stream-fault-check` in CI |
 | register map and packet layouts with one definition | met | `attn_registers.h` generated from `tools/register_map.json`; 661 comparisons with the RTL decodes and read-back paths, the header and the register tables of five chapters; 24 planted changes, each caught; a write to every read-only register answered with status 0 and changing nothing (`readonly_writes`) | de5bdef, `make register-map-check`, `register-map-fault-check`, `make tb-top` in CI |
@@ -192,14 +194,15 @@ not carry tags. Figures below name the commit and the run that produced them.
    which 16 are the recurrence's two multipliers a product) against 104 in the requirements' estimate,
    so 10 are left. Block RAMs: 164 of 208 against 132, because each engine keeps its rotated queries in
    16 DP16KD (20 per engine against 4) and each angle generator takes 4 against 1. Logic: the design
-   takes 43,226 LUT cells (release 1.5), under the requirements' total of about 46,000, but an angle
+   takes 46,998 LUT cells (release 1.7), 2% above the requirements' total of about 46,000 with the
+   performance counters, and an angle
    generator takes 5,695 LUT4 out of context against its estimate of 2,000 (at 01a2a88; the recurrence's
    wider products about 3,290 of them, the CORDIC 960), an engine with its generator 14,722 against
    13,500 (at c0b1167), and the host port 4,418
    logic cells against 4,000 (out of context at e859218).
 7. The memory path bench reaches a core reset in a running page read, illegal load fields, a
    LOAD_EXPECTED write while a load is in flight and the board reset, and each of these cases has a
-   planted fault in CI (`make mem-path-fault-check`). `make mem-path-sweep` runs it at 31 corners of clock
+   planted fault in CI (`make mem-path-fault-check`). `make mem-path-sweep` runs it at 33 corners of clock
    phase and pad delay; inside the SDRAM budget (`doc/memory_path.rst`, PLL phase error now included) the
    least slacks equal the budget's four margins (read setup 0.6 ns, read hold 1.3 ns, command setup
    0.8 ns, command hold 3.5 ns), and a corner 0.1 ns beyond each margin fails on its own check. A corner
@@ -330,12 +333,11 @@ not carry tags. Figures below name the commit and the run that produced them.
     retention does not allow for refreshes pulled in (D29); the co-simulation's PLL B loss spoils the model
     a few cycles before the sdram reset acts (D31).
 22. CI time: the planted pad faults of the device top and the RTL mutations of `tests/mutations.csv`
-    each rebuild the whole device top or testbench (seven builds of 4 to 15 minutes each on a loaded
-    machine), so they now run in `make release` (`device-top-smoke-faults`, `mutation-check`), the unit
-    benches build side by side, and `.ci/run` uses `make -j6`. `bash .ci/run` from a fresh clone of 8d85595
-    with an empty HOME passed in 19 min 51 s while the four seeds of the release run were routing on the same
-    15 cores (release 1.5's commits took 20 min 59 s to 27 min 5 s beside a release run). It was not timed on
-    an idle machine, and on a more heavily loaded machine it can exceed twenty minutes.
+    each rebuild the whole device top or testbench, so they run in `make release` (`device-top-smoke-faults`,
+    `mutation-check`). `bash .ci/run` from a fresh clone of aa69730 with an empty HOME passed in 13 min
+    51 s on an otherwise idle machine; at 8d85595 it took 19 min 51 s beside four routing seeds. It now
+    builds the top-level testbench twice (once with the routed reset delays for `sdram-reset-top-test`),
+    so on a heavily loaded machine it can exceed twenty minutes.
 23. The performance counters (`doc/performance_counters.rst`) take 3,763 LUTs and 3,478 flops out of
     context (`runs/2026-12-23-performance-counters-ooc.md`), which the requirements' LUT estimate does not
     include. TX_FRAMES counts a frame when the transmit MAC takes its first word, so that the MAC, which
@@ -352,11 +354,30 @@ not carry tags. Figures below name the commit and the run that produced them.
 24. Review rows D23, D24, D29, D30 and D31 of `doc/design_review.rst` are not fixed: reconfiguration is
     invisible to RESET_COUNT (D23), the library takes a board of major version 2 as having no RESET_COUNT
     (D24), and D29 to D31 are testbench limits listed in issues 16 and 21.
-25. Release 1.6 does not meet sdram_clk on seed 2 (116.59 MHz against 125, `runs/2026-12-23-release-1.6`):
-    the sdram domain's reset flop reaches the I/O register of `sdram_dqm[3]` over 8.58 ns of routing. The
-    placement estimate of sdram_clk fell to 70 to 76 MHz on all four seeds (134 MHz in release 1.5), with
-    the 3,670 LUT cells that the performance counters add (46,896 in all, above the requirements' total of
-    about 46,000). The I/O registers of the SDRAM pins need a reset flop of their own beside the pads, or no
-    reset. The other seeds, the bitstream and the routed smoke test of release 1.6 were not finished when
-    the run was recorded.
-
+25. The four-state run (`make top-four-state`, in `make release`) is not met. It runs a generic-gate
+    netlist of the silicon view with every start value stripped and four-state views of the macros, and
+    fails on the committed pointer of the receive FIFO, which has no reset: the core side's compare with
+    its copy of that pointer is unknown, and the unknown read spreads through the command processor into
+    the soft reset requests and the core reset. On silicon both copies hold the same value, so the compare
+    is false, but the check cannot show it. Clearing the pointer with the board reset through a
+    synchronizer on rx_clk made the run leave 2 failures in a trial that was not committed, because it
+    changes the RTL after the release route: the read enable of the memory path's read-data FIFO is
+    unknown for two core cycles after the core reset at power-up, until the bridge clears that FIFO's
+    core side (its holds have no reset). The run's checks of the macro enables arm from the core's reset
+    for every macro.
+26. A frame that starts in the first four tx_clk cycles after a core reset asserts is still cut with
+    TX_ER, its TX_EN up to seven tx_clk edges after the reset (review row G7), and the PHY model flags every
+    TX_ER inside a frame, so `reset_transmit_crossing` sweeps the reset from 27 rather than 26 core cycles
+    before the result. With results ahead of command replies a STATUS reply can wait for up to three
+    results of each engine (G9); the library's beside-load run kept 98.6% of the link rate. A write of
+    IP_ADDRESS or MAC_LOW while the builder writes a reply header can send that reply with a bad IPv4
+    checksum or a mixed MAC address, and a TRACE_GROUP write during a capture changes the stored samples'
+    group under the header's old one. Neither is tested.
+27. `power_up_rxc` starts every flop at one, which is the failing case of release 1.6 (it fails every
+    draw there), rather than from random start state: an event-driven simulator applies an asynchronous
+    reset whose source flop starts asserted only at the next clock edge, so random starts fail on state
+    that silicon has already cleared. Simulation start values still set the committed pointer and some
+    I/O flops in those runs (G8). The SDRAM pad edge checks rest on a model of the reset's routed delay per
+    pin (2.75 to 8.58 ns) in the memory path bench and on `tools/sdram_pad_check.py`; the top-level
+    testbench does not model the DQ enable's turn-on, which only the memory path bench checks. The
+    assumed turn-on and in-cell enable figures of the SDRAM budget are marked (a).
