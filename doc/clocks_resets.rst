@@ -256,7 +256,8 @@ later, from a register of its own, so the net from the synchronizer to the
 memory path has a whole cycle. A second synchronizer on sdram_clk carries
 the board reset alone (``sdram_power_rst_n``). The SDRAM controller runs the
 part's full power-up wait only after it, and it clears the memory path's
-register and the controller's command flops at once. The pads have no reset
+register, the controller's command flops and the three flops that copy the
+pads' command for the performance counters at once. The pads have no reset
 and load the command flops on each edge, so even the board reset reaches a
 pad only on an sdram_clk edge, and the first edge after power-up loads a
 deselect. A board reset that arrives within the setup time of that edge can

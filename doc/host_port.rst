@@ -291,7 +291,10 @@ An IPv4 frame is accepted when all of the following hold, and is dropped silentl
 The UDP checksum has already been checked by the receive MAC (see UDP checksum). The source MAC, IP and
 UDP port of every accepted datagram are stored, and every reply and step result goes to the most recent
 ones. Replies are sent with UDP checksum 0, IPv4 identification counting up per reply, the
-don't-fragment bit, TTL 64 and a header checksum computed by the builder. Frames shorter than 60 bytes
+don't-fragment bit, TTL 64 and a header checksum computed by the builder. The builder copies MAC_HIGH,
+MAC_LOW, IP_ADDRESS and UDP_PORT in the cycle in which it sums the header checksum and writes every
+header word of that reply, the ARP sender fields included, from the copy, so each reply carries one value
+of the address registers, the old or the new, with its own checksum. Frames shorter than 60 bytes
 are padded by the transmit MAC.
 
 Commands
@@ -368,7 +371,7 @@ and have no effect.
 Address    Name               Access  Reset         Content
 =========  =================  ======  ============  ========================================================
 0x0000     ID                 RO      0x5A77_0001
-0x0004     VERSION            RO      0x0001_0401
+0x0004     VERSION            RO      0x0001_0402
 0x0008     CONTROL            RW      0x0000_0003   [1:0] engine enables, [12:8] soft reset pulses, [16] key
                                                     cache valid pulse, both read as 0
 0x000C     STATUS             RO                    [2:0] PLL locks, [3] rx_clk present, [4] usb_clk present,

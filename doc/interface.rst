@@ -83,7 +83,7 @@ register status 0.
 Addr    Name                    Access  Content
 ======  ======================  ======  =====================================================================
 0x0000  ID                      RO      0x5A77_0001
-0x0004  VERSION                 RO      0x0001_0401: [31:16] major, [15:8] minor, [7:0] patch (1.4.1)
+0x0004  VERSION                 RO      0x0001_0402: [31:16] major, [15:8] minor, [7:0] patch (1.4.2)
 0x0008  CONTROL                 RW      [0] engine 0 enable, [1] engine 1 enable (reset 1). [12:8] soft reset of
                                         core, sdram, rx, tx, usb (write 1, read 0). [16] key cache valid (write 1,
                                         read 0), declares the key cache loaded
@@ -155,6 +155,8 @@ no effect. A checksum of zero means none and is accepted. Padding after the data
 minimum-size frame is not part of the sum. Dropped frames are counted by reason (:doc:`performance_counters`). Replies go to
 the MAC address, IP address and UDP port of the latest accepted request, with a UDP checksum of zero.
 The reply to a write of MAC_LOW, MAC_HIGH, IP_ADDRESS or UDP_PORT already comes from the new value.
+A reply whose header is being built when one of these registers is written carries the old or the new
+value of all four, with the header checksum of what it carries. ARP replies follow the same rule.
 The port runs at 1000 Mb/s only. Every payload field is a little-endian 32-bit word.
 
 Word 0 of every request holds the opcode in [7:0], the engine in [15:8] (steps only) and a tag chosen

@@ -330,7 +330,8 @@ same round. The FIFO resets are plain registers driven by the handshake, with no
        host sends them again.
    * - ``sdram_rst_n`` alone
      - Controller cleared and the SDRAM initialised again. The core side poisons every page read in
-       flight, drops the accepted loads not yet written and pulses ``memory_reset_event`` once.
+       flight, drops the accepted loads not yet reported written (the one whose last WRITE the pads
+       complete as the reset takes effect among them) and pulses ``memory_reset_event`` once.
      - The DMA, the ring slot counters and ``written_sequence``. The poisoned pages still fill, so the
        steps that read them end with the uncorrectable status. The host rolls its expected sequence back
        to the acknowledged one + 1.
@@ -371,7 +372,7 @@ The memory path registers ``sdram_rst_n`` once on ``sdram_clk`` and resets its s
 register, so assertion and release take effect one edge after the port, at the controller's command
 flops one edge later and at the pads one edge after that. The register drives the synchronous reset of
 the command flops and the inverter that synthesis adds for the other flops' active-high reset, which
-drives the domain's 600 reset pins, so the net from the synchronizer, which sits with the clock and
+drives the reset of every other flop of the domain but the pads and their counter copies, so the net from the synchronizer, which sits with the clock and
 reset unit, has a whole cycle to cross the die. ``sdram_rst_n`` is asserted synchronously, so the
 register adds no asynchronous change.
 

@@ -129,7 +129,11 @@ Memory path counters
 --------------------
 
 The SDRAM counts are taken from the commands that the controller drives to the SDRAM pins, on
-``sdram_clk``, and cross to the core as described below.
+``sdram_clk``, and cross to the core as described below. The command pads have no reset and complete
+the commands in flight when an sdram reset takes effect: the one they hold and the one the controller
+registers in the reset's first edge. The three flops that copy the pads' command for the counters load
+the same inputs on the same edges and are cleared by the board reset alone, so those commands are
+counted as well. A board reset holds the core, and so the counters, in reset until long after them.
 
 ============================  ======================================================================================
 Counter                       Event
@@ -219,8 +223,9 @@ Reset               Effect on the counters
 core                Every counter, every snapshot register and the page-read latency record return to
                     zero. Counting starts in the first core cycle after the reset ends. The board reset,
                     a PLL A lock loss and CONTROL[8] all reset the core
-sdram               No counter changes. The controller issues no command while in reset, and the page
-                    reads in flight complete as poisoned fills with their latencies counted
+sdram               No counter changes. The commands that the pads complete as the reset takes effect
+                    are counted, the controller issues no command while in reset, and the page reads
+                    in flight complete as poisoned fills with their latencies counted
 rx                  No counter changes. The frame in flight is not delimited to its end and is not
                     counted
 tx                  No counter changes. The frame cut by the reset stays counted in TX_FRAMES

@@ -77,8 +77,8 @@ Capture
 
 A capture starts with a write of 1 to TRACE_CONTROL bit 0 (arm). The unit waits 8 cycles, so that the
 probe pipeline and the trigger synchronizers hold values from after the write, then clears the
-timestamp and starts storing. From then on every cycle in which the selected group's qualifier is high
-stores one sample entry. The timestamp is a 15-bit count of core cycles from the start of storing, so
+timestamp and starts storing. From then on every cycle in which the qualifier of the group selected at
+the arm is high stores one sample entry. The timestamp is a 15-bit count of core cycles from the start of storing, so
 it wraps every 32,768 cycles (819.2 us at 40 MHz).
 
 The timing of the control bits is counted in core cycles at the unit's ports. Cycle w is the cycle in
@@ -362,8 +362,9 @@ budget above rests on the assumed pad figures alone.
 Registers
 ---------
 
-The unit decodes the registers below. Other addresses from 0x0100 to 0x01FF are not hit. Configuration
-writes take effect at once, so they are made before arming.
+The unit decodes the registers below. Other addresses from 0x0100 to 0x01FF are not hit. The probe group
+is taken from TRACE_GROUP at the arm, so a write during a capture applies to the next one. The other
+configuration writes take effect at once, so they are made before arming.
 
 ======  ======================  ======  ================================================================
 Addr    Name                    Access  Content

@@ -53,6 +53,9 @@ module reply_builder
   logic [47:0] target_mac;
   logic [31:0] target_ip;
   logic [15:0] target_port, identification, checksum;
+  logic [47:0] own_mac;
+  logic [31:0] own_ip;
+  logic [15:0] own_port;
   logic [3:0]  requests;
   logic        room, grant;
   logic [1:0]  chosen;
@@ -75,7 +78,10 @@ module reply_builder
     end
   end
 
-  // header bytes in buffer order, the length first
+  // header bytes in buffer order, the length first. The port's own MAC, IP and UDP port are copied
+  // from the registers in the PREPARE cycle, the cycle whose IP_ADDRESS the header checksum sums, and
+  // every header word is written from the copy, so a register write while the header is written
+  // changes the next reply, never this one.
   logic [7:0]  header_byte [44];
   logic [15:0] frame_length, ip_length, udp_length;
   logic [19:0] checksum_sum;
@@ -97,7 +103,7 @@ module reply_builder
     header_byte[1] = frame_length[15:8];
     for (int i = 0; i < 6; i++) begin
       header_byte[2 + i] = target_mac[47 - 8*i -: 8];
-      header_byte[8 + i] = mac_address[47 - 8*i -: 8];
+      header_byte[8 + i] = own_mac[47 - 8*i -: 8];
     end
     header_byte[14] = 8'h08;
     header_byte[15] = arp ? 8'h06 : 8'h00;
@@ -110,11 +116,11 @@ module reply_builder
       header_byte[21] = 8'h04;
       header_byte[23] = 8'h02;
       for (int i = 0; i < 6; i++) begin
-        header_byte[24 + i] = mac_address[47 - 8*i -: 8];
+        header_byte[24 + i] = own_mac[47 - 8*i -: 8];
         header_byte[34 + i] = target_mac[47 - 8*i -: 8];
       end
       for (int i = 0; i < 4; i++) begin
-        header_byte[30 + i] = ip_address[31 - 8*i -: 8];
+        header_byte[30 + i] = own_ip[31 - 8*i -: 8];
         header_byte[40 + i] = target_ip[31 - 8*i -: 8];
       end
     end else begin
@@ -129,11 +135,11 @@ module reply_builder
       header_byte[26] = checksum[15:8];
       header_byte[27] = checksum[7:0];
       for (int i = 0; i < 4; i++) begin
-        header_byte[28 + i] = ip_address[31 - 8*i -: 8];
+        header_byte[28 + i] = own_ip[31 - 8*i -: 8];
         header_byte[32 + i] = target_ip[31 - 8*i -: 8];
       end
-      header_byte[36] = udp_port[15:8];
-      header_byte[37] = udp_port[7:0];
+      header_byte[36] = own_port[15:8];
+      header_byte[37] = own_port[7:0];
       header_byte[38] = target_port[15:8];
       header_byte[39] = target_port[7:0];
       header_byte[40] = udp_length[15:8];
@@ -188,6 +194,9 @@ module reply_builder
       target_port <= '0;
       identification <= '0;
       checksum <= '0;
+      own_mac <= '0;
+      own_ip <= '0;
+      own_port <= '0;
       reply_ready <= 1'b0;
       acknowledgement_take <= 1'b0;
     end else begin
@@ -248,6 +257,9 @@ module reply_builder
         PREPARE: begin
           index <= '0;
           checksum <= ~(checksum_fold[15:0] + {15'd0, checksum_fold[16]});
+          own_mac <= mac_address;
+          own_ip <= ip_address;
+          own_port <= udp_port;
           state <= HEADER;
         end
 

@@ -70,7 +70,8 @@ module memory_path
   // has a whole cycle. The reset is asserted on an sdram_clk edge, so this only delays its
   // assertion and release by one edge. The board reset clears the copy at once as well, which
   // holds the controller and the pads from power-up before sdram_clk has run. The controller's
-  // command outputs take it synchronously and every other flop asynchronously.
+  // command outputs take it synchronously, the pads and their counter copies not at all, and
+  // every other flop asynchronously.
   /* verilator lint_off SYNCASYNCNET */
   logic domain_rst_n;
   /* verilator lint_on SYNCASYNCNET */
@@ -314,9 +315,12 @@ module memory_path
           sdram_ba, sdram_address, sdram_dqm})
   );
 
-  // commands as the pads drive them, for the performance counters
-  always_ff @(posedge sdram_clk or negedge domain_rst_n) begin
-    if (!domain_rst_n) begin
+  // commands as the pads drive them, for the performance counters. Like the pads these flops load
+  // the controller's outputs on every edge through a domain reset, so the commands that the pads
+  // complete as the reset takes effect are counted too. Only the board reset clears them, at once,
+  // and it holds the core in reset, where nothing is counted, until long after the last of those.
+  always_ff @(posedge sdram_clk or negedge sdram_power_rst_n) begin
+    if (!sdram_power_rst_n) begin
       sdram_read_issued <= 1'b0;
       sdram_write_issued <= 1'b0;
       sdram_refresh_issued <= 1'b0;

@@ -39,11 +39,13 @@ module trace_capture
   localparam logic [ADDRESS_WIDTH:0] FULL = (ADDRESS_WIDTH + 1)'(ENTRIES);
 
   // probe select
+  // the group is the one latched at the arm, which the header reports, so a TRACE_GROUP write
+  // during a capture applies to the next one. The arming cycles flush the two select stages.
   logic [DATA_WIDTH-1:0] selected_data;
   logic selected_qualifier;
   logic [1:0] external_previous, selected_external;
 
-  always_ff @(posedge clk) selected_data <= probe_data[group_select];
+  always_ff @(posedge clk) selected_data <= probe_data[capture_group];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -51,7 +53,7 @@ module trace_capture
       external_previous <= '0;
       selected_external <= '0;
     end else begin
-      selected_qualifier <= probe_qualifier[group_select];
+      selected_qualifier <= probe_qualifier[capture_group];
       external_previous <= external_level;
       selected_external <= external_level & ~external_previous;
     end
