@@ -1032,3 +1032,81 @@ with the committed pointer random too).
      - low
      - Not changed. ``host-software-release`` measures the engines' rate under the library's calls.
      - ``host-software-release``
+
+Release 1.8 review
+------------------
+
+Rows H1 to H3 are faults of release 1.7, each shown by its failing case and mended in release 1.8. Rows
+J1 to J4 come from a review of those mends that worked the resets and the reply header through the RTL
+edge by edge, with benches of its own (the SDRAM controller, pads, counter copies and event crossings
+under 300 soft sdram resets a seed on five seeds and 40 board resets, and the reply builder alone under
+4,000 random address writes), and searched the RTL for the same two causes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Both banks set, 30 pages loaded, a 200 to 400-key step on each engine and three 32-key loads, then
+       CONTROL = 0x0000_0203 while page reads and load writes run. The pads have no reset and complete the
+       command they hold and the one the controller registers in the reset's first edge, but the flops
+       that copy the pads' command for the counters took the domain reset, so PAGE_READ_WORDS and
+       LOAD_WRITE_WORDS missed them (6,336 words for 793 READ commands).
+     - medium
+     - The copy flops load the controller's outputs on every edge like the pads and are cleared by the
+       board reset alone, which holds the core and the counters in reset until long after the last
+       command it lets the pads complete.
+     - ``counters_sdram_reset``
+   * - H2
+     - Back-to-back one-key loads and a REG_WRITE of IP_ADDRESS. The builder summed the header checksum
+       from IP_ADDRESS in its PREPARE cycle and wrote the header words from the live registers over the
+       next cycles, so a write between them sent a LOAD_ACK with the new source address and the old
+       checksum, which a host drops. A MAC_LOW write mixed the source MAC, and either write the sender
+       fields of an ARP reply.
+     - medium
+     - The builder copies MAC_HIGH, MAC_LOW, IP_ADDRESS and UDP_PORT in the PREPARE cycle and writes every
+       header word from the copy.
+     - ``reply_address_ip``, ``reply_address_mac_low``, ``reply_address_mac_high``,
+       ``reply_address_udp_port``, ``reply_address_arp_ip``, ``reply_address_arp_mac_low``
+   * - H3
+     - TRACE_GROUP written during a capture. The header reports the group latched at the arm, but the
+       probe select took the live register, so the entries after the write belonged to the new group under
+       a header naming the old one, and the new group's qualifier decided which were stored.
+     - low
+     - The probe select takes the group latched at the arm, so a TRACE_GROUP write applies to the next
+       capture. The arming cycles flush the two select stages.
+     - ``make trace-test`` (TRACE_GROUP writes at five points of a capture)
+   * - J1
+     - The controller's write completion pipe takes the domain reset like the counter copies did, so a
+       load whose last WRITE the pads complete as an sdram reset takes effect is written but not reported
+       done, and the memory path drops it.
+     - low
+     - None. The load was never acknowledged, so the host sends it again whole, with the same keys, as
+       for any load that an sdram reset drops.
+     - ``sdram_reset_writes``
+   * - J2
+     - A frame whose first word the transmit MAC takes in the three tx_clk edges before its reset falls
+       is counted in TX_FRAMES but never raises TX_EN, against the sentence that an event is counted once
+       it shows at the pins.
+     - low
+     - None. TX_FRAMES counts frames the MAC starts, and the Performance counters chapter states that a
+       frame cut by a tx reset stays counted.
+     - reading
+   * - J3
+     - Between a write of MAC_HIGH and one of MAC_LOW, replies carry a MAC half old and half new.
+     - low
+     - None. Each reply carries one state of the registers, and the host writes both before it expects
+       replies from the new address.
+     - reading
+   * - J4
+     - The clock chapter and the memory path's comment listed the loads of the board and domain resets
+       without the counter copies, and the memory path chapter gave the domain reset's fanout from an old
+       netlist.
+     - low
+     - Corrected.
+     - reading

@@ -545,7 +545,10 @@ the wrap count plus the timestamp difference. The tests cover:
   FIFO empty), while bytes flow (a prefix of the drain, the last byte within five edges), with bit 3 in
   the same write (the new drain whole), with the usb side in reset and CLKOUT stopped (over within 10
   cycles, nothing sent once it is up), and by a new arm whose capture, stopped during arming, is drained
-  after the abandon.
+  after the abandon;
+* TRACE_GROUP written at arm + 1, arm + 7 and arm + 9 and before and after a software trigger, each
+  capture kept on the group of its arm with the other groups qualified half the time, the next capture
+  on the new group, and a write in the cycle before the arm taken by that arm.
 
 ``make trace-four-state`` runs a short Icarus testbench that shows no unknown control output after reset
 and drains a capture of four entries. ``make trace-fault-check`` builds the testbench with a byte

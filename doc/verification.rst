@@ -555,7 +555,7 @@ zero after power-up, one per page fetched.
        completed two steps
      - masking, M4
    * - ``mask_version``
-     - VERSION reads 0x0001_0401
+     - VERSION reads 0x0001_0402
      - masking
    * - ``mask_uncorrectable``
      - A double-bit error in a masked key sets status bit 4 and is counted, while the maxima, sums and window
@@ -570,6 +570,25 @@ zero after power-up, one per page fetched.
        of MAC_HIGH and UDP_PORT ignored. Each write is answered from the new address, ARP is answered for the
        new IP address with the new MAC, and a request or ARP sent to the old address gets no reply. The
        reset addresses are written back at the end
+     - host port
+   * - ``reply_address_ip``, ``reply_address_mac_low``, ``reply_address_mac_high``,
+       ``reply_address_udp_port``
+     - Three one-key loads, a write of the register and two loads to the new address, back to back, in
+       80 rounds whose write frame waits one byte longer each round, so the write takes effect before,
+       inside and after the header of a LOAD_ACK. Every reply on the wire must have a correct IPv4 header
+       checksum and carry the old or the new MAC, IP and UDP port whole, one that the registers held
+       between the end of its request and its start, and the reply to the write must carry the new one.
+       A probe of the reply builder counts the writes that took effect inside a header and between the
+       header words that carry the register. Each test fails if none took effect inside a header, and the
+       IP_ADDRESS and MAC_LOW tests also if none did between the header words
+     - host port
+   * - ``reply_address_arp_ip``, ``reply_address_arp_mac_low``
+     - The same with an ARP request ahead of the write, 40 rounds. A write over Ethernet never takes
+       effect inside the ARP reply's header, because the port parses the write only once that reply has
+       been taken. Another 28 rounds therefore drive the write onto the register bus 0 to 13 cycles after
+       the ARP reply's PREPARE state. The Ethernet source MAC, the sender MAC and the sender IP must come
+       from one value, and at least one write must take effect between the ARP header words that carry
+       the register
      - host port
    * - ``malformed_requests``
      - REG_READ, QUERY_STEP and STATUS requests one word short, one word long or ending in a partial word
@@ -628,6 +647,15 @@ zero after power-up, one per page fetched.
    * - ``counters_resets``
      - sdram, rx, tx and usb resets between traffic leave the counters as they were, and a core reset
        returns every snapshot register to 0, each compared exactly over 11 snapshots
+     - performance counters, resets
+   * - ``counters_sdram_reset``
+     - A 200 to 400-key step on each engine and three 32-key loads to pages that no step reads, with a
+       CONTROL write of 0x0000_0203 1 to 40 us after their last frame. Rounds go on from 6 to 12 until resets
+       have landed on a READ and on a WRITE, and to 24 while neither has. After each round PAGE_READ_WORDS,
+       LOAD_WRITE_WORDS and REFRESHES must equal the READ, WRITE and AUTO REFRESH commands at the SDRAM's
+       pins, exactly. The pads must carry a READ or WRITE on one of the first two ``sdram_clk`` edges of the
+       memory path's domain reset at least once in the run. On release 1.7's RTL the commands of those
+       edges go uncounted
      - performance counters, resets
    * - ``status_after_result``
      - A 200-key step with a 32-key window on engine 1 and a 160-key step with a 2-key window on engine 0

@@ -287,6 +287,8 @@
 `include "tests_key_probe.svh"
 `include "tests_power_up.svh"
 `include "tests_sdram_reset.svh"
+`include "tests_reply_address.svh"
+`include "tests_counter_reset.svh"
 `include "bridge.svh"
 
   task automatic run_test();
@@ -352,10 +354,12 @@
         if (!known) run_sdram_reset_test(test_name, known);
         if (!known) run_keycache_test(test_name, known);
         if (!known) run_counters_test(test_name, known);
+        if (!known) run_counter_reset_test(test_name, known);
         if (!known) run_trace_model_test(test_name, known);
         if (!known) run_host_replies_test(test_name, known);
         if (!known) run_key_probe_test(test_name, known);
         if (!known) run_power_up_test(test_name, known);
+        if (!known) run_reply_address_test(test_name, known);
         if (!known) tb_error($sformatf("unknown test '%s'", test_name));
       end
     endcase

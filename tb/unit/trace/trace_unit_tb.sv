@@ -873,6 +873,79 @@ module trace_unit_tb;
         check(entries[i].data[31:0] == 32'hFFFF_FFFF, $sformatf("wrap saturation: count %h", entries[i].data[31:0]));
   endtask
 
+  // a register write presented in the given cycle
+  task automatic write_at(longint when, logic [15:0] address, logic [31:0] value, string name);
+    while (cycle < when) @(negedge free_clk);
+    check(cycle == when, $sformatf("%s: write to 0x%04h in cycle %0d (is %0d)", name, address, when, cycle));
+    reg_valid = 1'b1;
+    reg_write = 1'b1;
+    reg_address = address;
+    reg_write_data = value;
+    @(negedge free_clk);
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+    check(reg_hit, $sformatf("%s: write to 0x%04h is hit", name, address));
+  endtask
+
+  // read back in the cycle after the write
+  task automatic group_write_at(longint when, int group, string name);
+    write_at(when, TRACE_GROUP, 32'(group), name);
+    reg_valid = 1'b1;
+    @(negedge free_clk);
+    reg_valid = 1'b0;
+    check(reg_hit && reg_read_data == 32'(group),
+          $sformatf("%s: TRACE_GROUP reads %0d in the next cycle (written %0d)", name, reg_read_data, group));
+  endtask
+
+  // TRACE_GROUP written during a capture, in the arming cycles, after the first sample and before and after
+  // the trigger at arm + 30, changes the next capture only. An offset of -1 writes nothing, and -2 writes
+  // the group in the cycle before the arm. The other groups are qualified half the time, so a qualifier
+  // taken from the new group skips samples.
+  task automatic test_group_write();
+    header_t header;
+    entry_t entries[$];
+    longint cycles[$], armed;
+    int offsets[] = '{1, 7, 9, 20, 40, -1, -2};
+    int groups[] = '{5, 0, 7, 3, 6, 6, 1};
+    int group = 2;
+    int others;
+    string name;
+    configure(group, 4095, 40, 4'b0000, 4'b0000, 1);
+    foreach (offsets[i]) begin
+      if (offsets[i] >= 0) name = $sformatf("group write at arm + %0d", offsets[i]);
+      else if (offsets[i] == -1) name = "capture after a group write";
+      else name = "group write before the arm";
+      if (offsets[i] == -2) group = groups[i];
+      selected_group = group;
+      qualifier_percent = '{default: 50};
+      qualifier_percent[group] = 100;
+      clear_log();
+      usb.received.delete();
+
+      armed = cycle + 2;
+      if (offsets[i] == -2) write_at(armed - 1, TRACE_GROUP, 32'(group), name);
+      write_at(armed, TRACE_CONTROL, 32'h101, name);
+      capture_number++;
+      if (offsets[i] >= 0 && offsets[i] < 30) group_write_at(armed + offsets[i], groups[i], name);
+      write_at(armed + 30, TRACE_CONTROL, 32'h104, name);
+      if (offsets[i] >= 30) group_write_at(armed + offsets[i], groups[i], name);
+
+      wait_drained(62, 20000, name);
+      parse(name, usb.received, 0, header, entries);
+      check(header.count == 62 && header.trigger_index == 22 && header.triggered && header.number == capture_number,
+            $sformatf("%s: header count %0d trigger %0d", name, header.count, header.trigger_index));
+      check(header.group == group, $sformatf("%s: header names group %0d (armed on %0d)", name, header.group, group));
+      check_entries(name, entries, cycles);
+      others = 0;
+      foreach (entries[k]) if (!entries[k].is_wrap && entries[k].data[71:64] != 8'(header.group)) others++;
+      check(others == 0, $sformatf("%s: %0d of %0d samples from a group other than the header's", name, others,
+                                   entries.size()));
+      check(cycles.size() == 62 && cycles[0] == armed + 8 && cycles[61] == armed + 69,
+            $sformatf("%s: samples from cycles w + 8 to w + 69", name));
+      group = groups[i];
+    end
+  endtask
+
   // drain completion, abandons and a new arm during a drain
   task automatic capture_reference(int entries);
     header_t header;
@@ -1396,6 +1469,7 @@ module trace_unit_tb;
     test_external_zero();
     test_wrap_saturation();
     test_drain_completion();
+    test_group_write();
 `endif
     test_txe_rises();
 
