@@ -105,6 +105,8 @@ MEM_PATH_BENCH := tb/unit/memory_path_tb.sv tb/unit/unit_report.svh rtl/mem/file
 MEM_PATH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Itb/unit \
   -CFLAGS -O1 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 MEM_PATH_TIMEOUT := 120
+# a planted fault can hold the bench to its 20 ms limit, about 90 s of one idle core
+MEM_PATH_FAULT_TIMEOUT := 400
 
 .PHONY: mem-path-test mem-path-fault-check
 
@@ -176,7 +178,7 @@ $(MEM_BUILD)/path_fault/%/result: $(MEM_PATH_SOURCES) $(MEM_PATH_BENCH) $(MEM_PA
 	$(MEM_PATH_VERILATOR) --Mdir $(@D) --top-module memory_path_tb -o bench \
 	  $$sources $(@D)/$$(basename $$source) tb/unit/memory_path_tb.sv \
 	  > $(@D)/build.log 2>&1 || { echo "FAIL $*: does not build" > $@; exit 0; }; \
-	tb/unit/run_bench.sh mem-path-fault-$* $(@D)/bench $(@D)/run.log $(MEM_PATH_TIMEOUT) > $(@D)/summary.txt; \
+	tb/unit/run_bench.sh mem-path-fault-$* $(@D)/bench $(@D)/run.log $(MEM_PATH_FAULT_TIMEOUT) > $(@D)/summary.txt; \
 	first=$$(grep -m 1 -E "^FAIL \[cycle [0-9]+\] $$group: " $(@D)/run.log); \
 	if [ -n "$$first" ]; then echo "PASS $*: caught ($$(tail -n 1 $(@D)/summary.txt)), first: $$first" > $@; \
 	else echo "FAIL $*: NOT caught in $$group ($$(tail -n 1 $(@D)/summary.txt))" > $@; fi
