@@ -24,6 +24,7 @@
     end
   endfunction
 
+`ifndef NETLIST
   always begin
     wait (wire_headers_taken);
     @(negedge rgmii_txc);
@@ -33,6 +34,7 @@
       if (phy.transmit_bytes.size() == 8 + 46) take_wire_header();
     end
   end
+`endif
 
   // reply builder states and address registers, sampled in mid-cycle
   localparam logic [2:0] BUILD_PREPARE = 3'd2;
