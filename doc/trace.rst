@@ -558,7 +558,7 @@ usb restart removed, the drain start moved by one entry, the post-trigger count 
 the trigger entry removed. The last one passed at first, and the single-entry post-trigger test was added
 for it. A removed reset of the trigger flag failed the four-state run.
 
-At 01a2a88 the unit testbench passes 1,198 checks, the four-state run 6 and the TXE# tests 571 on the
+At a7cb10f the unit testbench passes 1,338 checks, the four-state run 6 and the TXE# tests 571 on the
 writer in place, and the planted byte and both planted writers are caught (``make trace-test``,
 ``trace-four-state``, ``trace-fault-check``, ``trace-writer-fault-check``). The figures of the control
 timing, the abandon and the core reset above are those the testbench measured: 11 cycles from the end of

@@ -68,6 +68,17 @@ place-and-route script binds its hard blocks, and packs it. Full-size runs are o
 
 ## Status
 
+Release 1.8 is the RTL and flow of a7cb10f, with the test fix of 1ddaa23 and the fault-check limit of
+cbe6e20 (no RTL or flow file changes after a7cb10f). It mends three faults of release 1.7
+(`doc/design_review.rst`, rows H1 to H3): the SDRAM word counters count the commands that the pads
+complete as an sdram reset takes effect, every reply header is built from one copy of the address
+registers with its own checksum, and a trace capture stores the probe group of its arm (VERSION 1.4.2).
+`make release` in a fresh clone of a7cb10f (`runs/2026-12-24-release-1.8`) met every clock and hold on
+all four seeds, packed the bitstream and passed every part except two: the netlist smoke test's build, on
+a warning in a new test that 1ddaa23 mends (it then passed on the same netlist), and the four-state run,
+which is still not met (known issue 25). No ECO or metal-change scripts exist; every result comes from a
+full place-and-route.
+
 Release 1.7 is the RTL and flow of f7723da, with the bench fixes of 7c751c9 (no RTL or flow file
 changes after f7723da). It mends six faults of release 1.6 (`doc/design_review.rst`, rows F1 to F6): a
 STATUS reply no longer leaves ahead of a result it counts as finished, a core reset empties the transmit
@@ -79,7 +90,7 @@ met every clock and hold on all four seeds, packed the bitstream and passed ever
 routed device-top smoke test, on a fault of its bench that 7c751c9 mends (it then passed on the same
 route), and the four-state run, which is not met (known issue 25). Release 1.6
 (`runs/2026-12-23-release-1.6`) was not closed; its figures are superseded. The table below keeps
-release 1.5's figures where release 1.7 has none.
+release 1.5's figures where releases 1.7 and 1.8 have none.
 
 Release 1.5 is the RTL, flow, host software and tests of commit 8f7f709, with the crossing report and the
 tests of de5bdef; the commits after 8f7f709 change only documents, run records, that report and its check,
@@ -123,7 +134,7 @@ not carry tags. Figures below name the commit and the run that produced them.
 | every reference bound on steps that a few keys dominate | met | 72 dominated steps (random fp16 scales, two sink and two recent keys, heads of eightfold different amplitude, masked and unmasked, three schedules, both pairings) at most score 3.47e-3, maximum 9.51e-4, sum 2.82e-4, where the arithmetic of release 1.3 leaves a bound on all 18 runs of them; the step that failed in release 1.3, sum 5.765e-3, now 1.156e-3 in the model and in `long_mask_causal` | c0b1167 and 8f7f709, `make refmodel-full`, `make tb-long` (`runs/2026-12-23-release-1.5`) |
 | protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 85 s, page ring 203,328 states in 66 s; seven planted faults caught at 42090ed (`runs/2026-12-21-murphi.md`) | 8f7f709, `make model` (`runs/2026-12-23-release-1.5`) |
 | causal and sliding-window masking by key position | met in simulation | plan reviewed first (`doc/design_review.rst`, M1 to M10); model tests with seven masked vectors; engine unit bench 16.000 cycles a key back to back on masked steps; 13 masked top-level tests, every STEP_RESULT word compared with the model; three full-context masked long runs beside full-rate loads, 12 masked 32,768-key steps compared with the model bit for bit and with the reference (worst sum 1.659e-3), at 16.0000 cycles a key | 8f7f709, `make tb-top` in CI, `make tb-long` (`runs/2026-12-23-release-1.5`) |
-| RTL matches the model bit for bit | met in simulation | unit benches 183,852 checks (angle generator 173,199, page store 419, score engine 5,117 with each clock-gate view); top level 67 of 67 CI runs | de5bdef, `make unit-test`, `make tb-top` in CI |
+| RTL matches the model bit for bit | met in simulation | unit benches 183,852 checks (angle generator 173,199, page store 419, score engine 5,117 with each clock-gate view); top level 86 of 86 CI runs at a7cb10f | de5bdef, `make unit-test`; a7cb10f, `make tb-top` in CI and in the release's coverage run |
 | the memory path alone against its specification | met in simulation | 4,120,775 checks: every page-store word, the command order, loads, each reset in mid-traffic, a core reset in a running page read, illegal load fields, a LOAD_EXPECTED write in flight, the command path held at its commit limits, latency and bus figures; 25 corners of clock phase and pad delay across the SDRAM budget with 402,823 checks each, least read setup slack 0.60 ns and hold 1.30 ns beyond the bench's window, and a corner outside the budget that fails as required; the controller of e6c3dce proven equal to the one of dd2a362, 615 of 615 points | de5bdef, `make mem-path-test`, `make mem-path-sweep` in CI; `make equiv-check` in CI |
 | modules rewritten for timing keep their behaviour | met | sequential equivalence by Yosys: transmit MAC 173 of 173 pairs against da12784, SDRAM controller 617 of 617 against dd2a362; one planted change in each rejected | e859218, `make equiv-check` in CI |
 | loads meeting an sdram reset, a board reset or a PLL B lock loss | met in simulation | the command processor and DMA bench, 15 checks, of which the RTL before d8a5198 fails 5; top-level tests `load_cut_reset`, `load_held_reset` and `board_reset_cache`: after a board reset or a PLL B lock loss STATUS[7] is set and every step is rejected with bit 8 until the cache is declared, and no step reads a stale page as loaded | c7c738d, `make host-load-reset-test`; de5bdef, `make tb-top` in CI |
@@ -131,19 +142,19 @@ not carry tags. Figures below name the commit and the run that produced them.
 | each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb and trace_usb_reset (USB reset in mid-drain) pass; the memory path bench resets each of its domains in mid-traffic | de5bdef, `make tb-top` in CI; `make mem-path-test` |
 | 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 291.0 MB/s, 58.2% of 500), on decode with the key count growing by one a step (176.1 MB/s), on the three masked full-context runs (291.0 MB/s), and with the host library keeping both engines full over a full context beside loads at 100.0% of the link rate (296.5 MB/s) | 8f7f709, `make tb-long`, `make host-software-release` (`runs/2026-12-23-release-1.5`) |
 | shortest step at full rate | 16 keys for a step queued behind the running one, 96 keys for steps streamed over the link | short_steps, short_steps_fed pass; below 16 keys, 13 idle cycles at 15 keys | c0b1167, `make tb-top`, `doc/score_engine.rst` |
-| device fits, 100 pins on their banks, LVCMOS33 | met, but 2% above the LUT estimate | 46,998 LUT cells (56.2%), 28,191 flip-flops, 338 LUT RAM, 164 of 208 DP16KD, 146 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6; the requirements' total is about 46,000 LUTs, and the performance counters take 3,763 of them (known issue 23) | f7723da, `runs/2026-12-24-release-1.7` |
-| every clock, hold too, on the committed seed and one of three others | met on all four seeds of f7723da | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 58.39 / 148.35 / 181.79 / 172.15 / 181.65; seed 2 58.97 / 140.19 / 173.79 / 179.76 / 176.55; seed 3 51.04 / 134.81 / 178.38 / 183.69 / 178.03; seed 4 60.46 / 133.58 / 183.82 / 178.28 / 205.80; least setup slack 0.514 ns (sdram_clk, seed 4), least hold slack +0.237 ns (core_clk, seeds 1 and 4). sdram_clk's longest path is the controller's command decision on every seed; no reset path reaches an SDRAM pad | f7723da, `runs/2026-12-24-release-1.7` |
-| each seed routes in well under two hours | met on the four seeds of f7723da | 2,060 s, 2,076 s, 1,770 s and 1,649 s of nextpnr with one thread, side by side with the release simulations | f7723da, `runs/2026-12-24-release-1.7` |
+| device fits, 100 pins on their banks, LVCMOS33 | met, but 2% above the LUT estimate | 47,106 LUT cells (56.3%), 28,287 flip-flops, 338 LUT RAM, 164 of 208 DP16KD, 146 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6; the requirements' total is about 46,000 LUTs, and the performance counters take 3,763 of them (known issue 23) | a7cb10f, `runs/2026-12-24-release-1.8` |
+| every clock, hold too, on the committed seed and one of three others | met on all four seeds of a7cb10f | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 56.02 / 131.84 / 160.95 / 212.18 / 204.71; seed 2 60.05 / 137.53 / 158.96 / 194.93 / 206.06; seed 3 55.45 / 137.65 / 166.28 / 202.43 / 174.67; seed 4 55.94 / 133.26 / 173.88 / 187.48 / 208.94; least setup slack 0.415 ns (sdram_clk, seed 1), least hold slack +0.237 ns (core_clk, seeds 1, 2 and 4), hold checked on 70,741 endpoints a seed. sdram_clk's longest paths are the controller's command decision and the bridge FIFOs; no reset path reaches an SDRAM pad | a7cb10f, `runs/2026-12-24-release-1.8` |
+| each seed routes in well under two hours | met on the four seeds of a7cb10f | 1,942 s, 1,778 s, 3,611 s and 2,611 s of nextpnr with one thread, side by side with the release simulations, a CI run and a second route of the same RTL | a7cb10f, `runs/2026-12-24-release-1.8` |
 | a route depends only on the committed files and the seed | met | seed 1 routed from two clean clones in different folders: `routed.json`, `report.json` and the bitstream configuration identical byte for byte; the cause of the earlier difference was a race in nextpnr's static placer, avoided with one thread | c0b1167, `runs/2026-12-23-release-1.4`; `runs/2026-12-23-route-repeatability.md` |
-| each unit alone, out of context, a third faster than its clock | met on every unit | routed Fmax in MHz: score engine with its generator 75.4, angle generator 85.7, page store 104.2, host port core 78.9, trace 75.6, memory path core 110.3 / 114.5 / 107.8 and sdram 181.7 / 186.0 / 171.6 on seeds 1 to 3; against 53.3 MHz for core_clk and 166.7 for sdram | f7723da, `runs/2026-12-24-release-1.7` |
-| clock crossings listed, synchronized and bounded in the routed delays | met on every seed | largest 1.58 ns against 8.0 ns; every asynchronous input ends in a synchronizer of `doc/crossings.rst` or its own I/O register and every fabric-driven output pad is within its bound, on all four seeds; the check's excerpt is cut from a route of 19cccf9 by `tools/crossings_excerpt.py`, and its planted copies and each row deleted in turn are caught | f7723da, `runs/2026-12-24-release-1.7`; `make crossings-check-test` in CI |
+| each unit alone, out of context, a third faster than its clock | met on every unit | routed Fmax in MHz: score engine with its generator 75.6, angle generator 85.7, page store 104.2, host port core 76.8, trace core 61.3 and usb 207.7, memory path core 108.7 / 112.2 / 112.0 and sdram 171.8 / 183.7 / 181.8 on seeds 1 to 3; against 53.3 MHz for core_clk, 166.7 for sdram and 80 for usb | a7cb10f, `runs/2026-12-24-release-1.8` |
+| clock crossings listed, synchronized and bounded in the routed delays | met on every seed | largest 2.07 ns against 8.0 ns; every asynchronous input ends in a synchronizer of `doc/crossings.rst` or its own I/O register and every fabric-driven output pad is within its bound, on all four seeds; the check's excerpt is cut from a route of 19cccf9 by `tools/crossings_excerpt.py`, and its planted copies and each row deleted in turn are caught | a7cb10f, `runs/2026-12-24-release-1.8`; `make crossings-check-test` in CI |
 | the USB write path timed and budgeted | met, on assumed pad and chip figures | TXE# into its I/O register in 0.60 ns on every seed; data, WR# and SIWU# from registers, largest arrival 4.51 ns (seed 2) against the 16.67 ns period; the budget of `doc/trace.rst` worked again (output setup 2.67 ns, TXE# setup 5.29 ns and hold 1.52 ns); no byte lost, repeated or reordered when TXE# rises at any phase of a drain, and generated copies of the writer that drop or repeat the in-flight byte caught | c0b1167 and 8f7f709, `make trace-test`, `trace-writer-fault-check`, `make tb-top` in CI; `runs/2026-12-23-release-1.4`, `runs/2026-12-23-release-1.5` |
 | hold checked on every register output | met | the routed netlist walked with nextpnr's port classes, matching every endpoint of nextpnr's report; 61,260 endpoints a seed at c0b1167, 61,556 at 8f7f709; five planted faults on a route excerpt caught | b7a11d0, `make hold-check-test`; de5bdef reports |
-| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 13 min 51 s at aa69730 on an otherwise idle machine; 19 min 51 s at 8d85595 beside the release 1.6 routes. The planted faults of the RTL, constraints, model, unit benches, register map, crossing and hold checks, SDRAM pad check, PLL and device-top checks, the host library, the co-simulation driver and bridge checksums, the capture program's stream code and the USB writer each caught | aa69730, 8d85595 |
-| the testbench covers 90% of the RTL's lines | met | 97.8% of 3,338 line coverage points | f7723da, `make tb-coverage` (`runs/2026-12-24-release-1.7`) |
-| a short four-state run shows no unknown control output after reset | not met | on a generic-gate netlist of the silicon view with every start value stripped, 18,753 checks passed and 32,362 failed: the resetless committed pointer of the receive FIFO makes the core's compare unknown, which spreads to the core reset (known issue 25) | 7c751c9, `make top-four-state` (`runs/2026-12-24-release-1.7`) |
-| the smoke test passes on the synthesized netlist | met | the device top's smoke test (PLL lock, one load, a step on each engine compared with the model) passes on the RTL of `attn_fpga_top` and on seed 1's routed netlist of f7723da with the bench of 7c751c9, at zero delay; the subsystem netlist smoke test passed in the release | f7723da, 7c751c9, `make device-top-routed-smoke` (`runs/2026-12-24-release-1.7`); `make device-top-smoke` in CI |
-| the bitstream packs from the committed seed's route | met | 1,456,514 bytes from seed 1's route | f7723da, `make flow-pack` (`runs/2026-12-24-release-1.7`) |
+| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 17 min 51 s at cbe6e20 beside the release 1.8 run (at a7cb10f it failed on a time-out of one planted memory path fault on the loaded machine, the reason for cbe6e20); 13 min 51 s at aa69730 on an otherwise idle machine. The planted faults of the RTL, constraints, model, unit benches, register map, crossing and hold checks, SDRAM pad check, PLL and device-top checks, the host library, the co-simulation driver and bridge checksums, the capture program's stream code and the USB writer each caught | cbe6e20, aa69730 |
+| the testbench covers 90% of the RTL's lines | met | 97.8% of 3,344 line coverage points | a7cb10f, `make tb-coverage` (`runs/2026-12-24-release-1.8`) |
+| a short four-state run shows no unknown control output after reset | not met | on a generic-gate netlist of the silicon view with every start value stripped, 18,755 checks passed and 32,360 failed: the resetless committed pointer of the receive FIFO makes the core's compare unknown, which spreads to the core reset (known issue 25) | a7cb10f, `make top-four-state` (`runs/2026-12-24-release-1.8`) |
+| the smoke test passes on the synthesized netlist | met | the device top's smoke test (PLL lock, one load, a step on each engine compared with the model) passes on the RTL of `attn_fpga_top` and on seed 1's routed netlist of a7cb10f, at zero delay; the subsystem netlist smoke test passes on the netlist of a7cb10f with the testbench of 1ddaa23 (the release's own build of it stopped on a warning in a new test) | a7cb10f, `make device-top-routed-smoke`; 1ddaa23, `make tb-netlist-smoke` in the release clone (`runs/2026-12-24-release-1.8`); `make device-top-smoke` in CI |
+| the bitstream packs from the committed seed's route | met | 1,466,660 bytes from seed 1's route | a7cb10f, `make flow-pack` (`runs/2026-12-24-release-1.8`) |
 | host library and tools for the board, tested from the specification | met against a fake board and in co-simulation | C API usable from C; unit tests 145 (C) and 142 (C++) checks and 405 file-format checks; 33 protocol cases, 348 checks, among them a board reset under the key cache declaration; co-simulated masked and unmasked steps with both pairings equal to the model; resume after a receive-clock stop and a link drop in mid-load from the last acknowledged load; a trace capture decoded and matched to the recorded bus; 19 user guide commands, `attnctl numerics-rule` among them; in co-simulation (`host-software-edge-test`) core and sdram resets in mid-load and mid-step, a board reset between steps, a link drop in mid-drain, cut drains decoded with `--resync`, a load rewriting pages being read, and the UDP and IPv4 checksums of every frame the bridge builds, each later result compared with the model; planted library, driver and checksum faults caught | de5bdef, `make host-software-unit-test`, `host-software-protocol-test`, `host-software-cosim-test`, `host-software-edge-test`, `host-software-guide-test` in CI |
 | a capture program for the FT232H on the board | built and tested against a stand-in, not run on hardware | `attn_capture` with libftdi1: time and byte limits, exit statuses for no device, wrong EEPROM mode, a lost device and output errors; 11 cases of its stream handling (151 checks) against a stand-in for the library's read call, 13 planted faults caught | c0b1167, `make capture-build-check`, `capture-stream-test`, `capture-stream-fault-check` in CI |
 | register map and packet layouts with one definition | met | `attn_registers.h` generated from `tools/register_map.json`; 661 comparisons with the RTL decodes and read-back paths, the header and the register tables of five chapters; 24 planted changes, each caught; a write to every read-only register answered with status 0 and changing nothing (`readonly_writes`) | de5bdef, `make register-map-check`, `register-map-fault-check`, `make tb-top` in CI |
@@ -194,7 +205,7 @@ not carry tags. Figures below name the commit and the run that produced them.
    which 16 are the recurrence's two multipliers a product) against 104 in the requirements' estimate,
    so 10 are left. Block RAMs: 164 of 208 against 132, because each engine keeps its rotated queries in
    16 DP16KD (20 per engine against 4) and each angle generator takes 4 against 1. Logic: the design
-   takes 46,998 LUT cells (release 1.7), 2% above the requirements' total of about 46,000 with the
+   takes 47,106 LUT cells (release 1.8), 2% above the requirements' total of about 46,000 with the
    performance counters, and an angle
    generator takes 5,695 LUT4 out of context against its estimate of 2,000 (at 01a2a88; the recurrence's
    wider products about 3,290 of them, the CORDIC 960), an engine with its generator 14,722 against
@@ -337,7 +348,8 @@ not carry tags. Figures below name the commit and the run that produced them.
     `mutation-check`). `bash .ci/run` from a fresh clone of aa69730 with an empty HOME passed in 13 min
     51 s on an otherwise idle machine; at 8d85595 it took 19 min 51 s beside four routing seeds. It now
     builds the top-level testbench twice (once with the routed reset delays for `sdram-reset-top-test`),
-    so on a heavily loaded machine it can exceed twenty minutes.
+    so on a heavily loaded machine it can exceed twenty minutes: at cbe6e20 it took 17 min 51 s beside
+    the release 1.8 run.
 23. The performance counters (`doc/performance_counters.rst`) take 3,763 LUTs and 3,478 flops out of
     context (`runs/2026-12-23-performance-counters-ooc.md`), which the requirements' LUT estimate does not
     include. TX_FRAMES counts a frame when the transmit MAC takes its first word, so that the MAC, which
@@ -360,8 +372,8 @@ not carry tags. Figures below name the commit and the run that produced them.
     its copy of that pointer is unknown, and the unknown read spreads through the command processor into
     the soft reset requests and the core reset. On silicon both copies hold the same value, so the compare
     is false, but the check cannot show it. Clearing the pointer with the board reset through a
-    synchronizer on rx_clk made the run leave 2 failures in a trial that was not committed, because it
-    changes the RTL after the release route: the read enable of the memory path's read-data FIFO is
+    synchronizer on rx_clk made the run leave 2 failures in a trial on the RTL of release 1.7 that was
+    not committed, and release 1.8 changes only the RTL of its three faults: the read enable of the memory path's read-data FIFO is
     unknown for two core cycles after the core reset at power-up, until the bridge clears that FIFO's
     core side (its holds have no reset). The run's checks of the macro enables arm from the core's reset
     for every macro.
@@ -369,10 +381,7 @@ not carry tags. Figures below name the commit and the run that produced them.
     TX_ER, its TX_EN up to seven tx_clk edges after the reset (review row G7), and the PHY model flags every
     TX_ER inside a frame, so `reset_transmit_crossing` sweeps the reset from 27 rather than 26 core cycles
     before the result. With results ahead of command replies a STATUS reply can wait for up to three
-    results of each engine (G9); the library's beside-load run kept 98.6% of the link rate. A write of
-    IP_ADDRESS or MAC_LOW while the builder writes a reply header can send that reply with a bad IPv4
-    checksum or a mixed MAC address, and a TRACE_GROUP write during a capture changes the stored samples'
-    group under the header's old one. Neither is tested.
+    results of each engine (G9); the library's beside-load run kept 98.6% of the link rate.
 27. `power_up_rxc` starts every flop at one, which is the failing case of release 1.6 (it fails every
     draw there), rather than from random start state: an event-driven simulator applies an asynchronous
     reset whose source flop starts asserted only at the next clock edge, so random starts fail on state
@@ -381,3 +390,21 @@ not carry tags. Figures below name the commit and the run that produced them.
     pin (2.75 to 8.58 ns) in the memory path bench and on `tools/sdram_pad_check.py`; the top-level
     testbench does not model the DQ enable's turn-on, which only the memory path bench checks. The
     assumed turn-on and in-cell enable figures of the SDRAM budget are marked (a).
+28. Limits of the tests of the three faults mended in release 1.8 (`doc/design_review.rst`, H1 to H3).
+    About one soft sdram reset in four lands on a READ or WRITE at the pads, so `counters_sdram_reset`
+    runs 6 to 24 rounds and fails when none landed, which a seed other than the CI one meets with a
+    chance of about 0.1%; its delay of 1 to 40 us counts from the PHY model taking the last frame, so
+    below about 10 us the reset frame queues behind the last load. The testbench's `counter_control`, when
+    it writes PERF_CONTROL = 3 again because a crossed event lies near the request, compares the second
+    snapshot from the first write's clear, so `counters_unmasked` and `counters_masked`, which clear and
+    snapshot in one write, can fail falsely on another seed; `counters_sdram_reset` clears and snapshots in
+    separate writes. The `reply_address_*` tests probe the reply builder's state codes, `index` and `arp`,
+    so a change of the builder needs them updated, and they report an error on a netlist. A write over
+    Ethernet never takes effect inside an ARP reply's header, because the port parses it only after that
+    reply is taken, so the ARP cases drive the register bus directly in 28 of their rounds. The seed
+    changes the key data and not the timing, so their coverage comes from the byte sweep of the write's
+    gap; STEP_RESULT headers across an address write are not tested apart. The TRACE_GROUP case of the
+    trace bench uses the software trigger only. A load whose last WRITE the pads complete as an sdram reset
+    takes effect is written but dropped and sent again (J1). `make mem-lint` reports SYNCASYNCNET on
+    `core_rst_n` from the memory path's simulation-only checks, as it did before release 1.8; it is in
+    neither CI nor the release.
