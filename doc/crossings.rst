@@ -20,6 +20,7 @@ bridge command and write data FIFOs         core to sdram  block RAM and its out
                                                            pointers
 bridge read data FIFO                       sdram to core  block RAM, gray pointers                       8 ns
 write completion count                      sdram to core  gray count, ``sync_bit``                       8 ns
+loads begun at the pads                     sdram to core  gray count without domain reset, ``sync_bit``  8 ns
 performance counter events (SDRAM           sdram, rx,     gray count without reset, ``sync_bit``         8 ns
 commands, frames received by class, frames  tx to core
 sent)

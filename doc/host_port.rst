@@ -371,7 +371,7 @@ and have no effect.
 Address    Name               Access  Reset         Content
 =========  =================  ======  ============  ========================================================
 0x0000     ID                 RO      0x5A77_0001
-0x0004     VERSION            RO      0x0001_0402
+0x0004     VERSION            RO      0x0001_0403
 0x0008     CONTROL            RW      0x0000_0003   [1:0] engine enables, [12:8] soft reset pulses, [16] key
                                                     cache valid pulse, both read as 0
 0x000C     STATUS             RO                    [2:0] PLL locks, [3] rx_clk present, [4] usb_clk present,

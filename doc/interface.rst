@@ -83,7 +83,7 @@ register status 0.
 Addr    Name                    Access  Content
 ======  ======================  ======  =====================================================================
 0x0000  ID                      RO      0x5A77_0001
-0x0004  VERSION                 RO      0x0001_0402: [31:16] major, [15:8] minor, [7:0] patch (1.4.2)
+0x0004  VERSION                 RO      0x0001_0403: [31:16] major, [15:8] minor, [7:0] patch (1.4.3)
 0x0008  CONTROL                 RW      [0] engine 0 enable, [1] engine 1 enable (reset 1). [12:8] soft reset of
                                         core, sdram, rx, tx, usb (write 1, read 0). [16] key cache valid (write 1,
                                         read 0), declares the key cache loaded
@@ -403,7 +403,9 @@ injection and a DMA write to the same word    The injection is applied to the fi
 a load and an sdram reset                     Every load not yet acknowledged is dropped, whether it
                                               waits, is being transferred or has its sequence checked
                                               in that cycle, and it never gets a LOAD_ACK.
-                                              LOAD_EXPECTED returns to LOAD_ACKNOWLEDGED + 1
+                                              LOAD_EXPECTED returns to LOAD_ACKNOWLEDGED + 1. A
+                                              dropped load sets status bit 5 of a step only if a
+                                              WRITE of it reached the SDRAM
 a LOAD_EXPECTED write and an sdram reset      The write wins: LOAD_EXPECTED takes the value and
                                               LOAD_ACKNOWLEDGED the value minus 1
 a bad argument and a full queue               Status 0x08 alone. The arguments are checked before the

@@ -45,6 +45,8 @@ Port                             Dir  Width  Function
 ``load_write_event_first_slot``  out  5      first slot of that load
 ``load_write_event_count``       out  6      key count of that load
 ``load_write_event_sequence``    out  32     sequence of that load
+``load_cut_valid``               out  1      one cycle in each bridge reset round, at the end of the core side's clear
+``load_cut_sequence``            out  32     first dropped load of which no WRITE reached the pins (Resets)
 ``memory_ready``                 out  1      bridge up and SDRAM initialised
 ``memory_reset_event``           out  1      one cycle when an sdram reset dropped accepted loads
 ``cache_lost``                   in   1      STATUS[7] one core_clk cycle late, from the host port
@@ -133,6 +135,11 @@ sequence numbers in command order. ``written_sequence`` takes the sequence of ea
 write of LOAD_EXPECTED sets it to the value written minus 1, as it does LOAD_ACKNOWLEDGED, because the
 engines wait on this copy. The host port refuses that write while a load is in flight, so it never
 meets a completion.
+
+The controller marks the first WRITE of each load at its command outputs (``write_started``), and the
+loads so begun are counted at the pads' edge as a second 4-bit gray count. Only the board reset clears
+it, so it returns to ``core_clk`` through a domain reset unchanged. The DMA reads it only in the bridge
+reset handshake, to find which dropped loads wrote anything (Resets).
 
 Flow control
 ------------
@@ -339,6 +346,19 @@ same round. The FIFO resets are plain registers driven by the handshake, with no
      - Both rows above, and the controller waits ``POWER_UP`` cycles before it initialises the SDRAM.
      - Nothing of the SDRAM contents. The host port reports the loss in STATUS[7] until the host
        declares the cache loaded again (:doc:`interface`).
+
+In the last cycle of the core side's clear, in every round of the handshake, the DMA pulses
+``load_cut_valid`` and empties its queue of sequence numbers. The loads begun since the previous round,
+less those reported written, are the oldest entries of the queue, so ``load_cut_sequence`` is the
+sequence of the first entry after them, the first dropped load of which no WRITE reached the pins. When
+every entry had one, or the queue is empty, it is the sequence after the last load to enter the
+command order. A load cut after some of its WRITEs, or whose last WRITE the pads complete as the reset
+takes effect, has written keys and lies before ``load_cut_sequence``. The engines use it to decide the
+load conflicts that the dropped loads raised (:doc:`score_engine`). The last WRITE at the pads is
+counted one ``sdram_clk`` edge after the domain reset asserts, and the sdram side acknowledges the flush
+at least eight edges later, after the core side's request has crossed over, so the count has passed its
+two-flop synchronizer before the acknowledgement has passed its own. A simulation check compares the
+synchronized count with the sdram side's at ``load_cut_valid``.
 
 A core reset in the middle of a page read stops the page-store writes in the same cycle, so the slot
 keeps a mix of its old words and the new page's first pairs. The engines are reset in the same cycle

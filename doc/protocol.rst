@@ -81,7 +81,10 @@ whose sequence is after the step's dependency writes a key that the step
 will score and that the DMA has not read yet, at any time from the step's
 acceptance to its last read. Loads at or before the dependency never set it.
 Without that exclusion the bit would be set on every step accepted before
-its own dependency is written, which is the normal pipelined case.
+its own dependency is written, which is the normal pipelined case. A load
+that an sdram reset drops sets it only if a WRITE of it reached the SDRAM
+before the reset, because only then has a key changed. The host's resend of
+a dropped load is a new write and is judged as one.
 
 .. list-table:: Key overwritten by a load after the dependency
    :header-rows: 1
@@ -310,6 +313,12 @@ case for the top-level testbench.
    * - conflict on a read key
      - as above but the overwritten key has been read
      - old key scored, bit 5 clear
+   * - conflicting load dropped
+     - step held, a load after its dependency enters the command order
+       ahead of the step's read of its keys, and an sdram reset drops the
+       load
+     - old key scored with bit 5 clear when no WRITE of the load reached
+       the SDRAM, bit 5 set when one did
    * - step before its own dependency
      - step sent ahead of the load it depends on
      - the step waits and scores the load's keys, bit 5 clear

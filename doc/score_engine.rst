@@ -56,6 +56,11 @@ Port                                  Dir  Use
 ``load_write_event_page[14:0]``       in
 ``load_write_event_first_slot[4:0]``  in
 ``load_write_event_count[5:0]``       in
+``load_write_event_sequence[31:0]``   in
+``load_done_valid``                   in   a load is written whole, in command order
+``load_done_sequence[31:0]``          in
+``load_cut_valid``                    in   the loads in the command order at an sdram reset are dropped
+``load_cut_sequence[31:0]``           in   first dropped load of which no WRITE reached the SDRAM
 ``store_read_enable``                 out  page-store read, from a flop
 ``store_read_address[13:0]``          out  ``w * 1024 + ring slot * 16 + key / 2``
 ``store_read_data[63:0]``             in   ``STORE_READ_LATENCY`` cycles after the read
@@ -144,10 +149,19 @@ Pages are read in the same order. The step, the keys in the page and the last pa
 the step's key count, because the ring holds the pages of at most two steps in acceptance order. A ring
 slot is released in the cycle after the data of its last read has arrived.
 
-A ``load_write_event`` sets status bit 5 of a held step that is not rejected and whose fetches are not
-complete when the event's first key lies below the step's last key and its page is at or above the first
-page not yet fetched. An event in the cycle of a fetch's ``fetch_ready`` counts that page as not fetched,
-and an event in the cycle of acceptance is checked against the new step.
+A ``load_write_event`` hits a held step that is not rejected and whose fetches are not complete when the
+event's first key lies below the step's last key and its page is at or above the first page not yet
+fetched. An event in the cycle of a fetch's ``fetch_ready`` counts that page as not fetched, and an event
+in the cycle of acceptance is checked against the new step. The event only says that the load has
+entered the command order ahead of the step's read, and an sdram reset can still drop the load before
+it writes anything. A hit therefore makes the conflict pending with the load's sequence, and the
+earliest pending load is kept, because loads reach the SDRAM in command order. The pending conflict
+becomes the step's conflict when ``load_done_valid`` reports that load or a later one. At
+``load_cut_valid`` it becomes the conflict if the load is before ``load_cut_sequence``, which means that
+a WRITE of it reached the SDRAM pins, and is cleared otherwise. Status bit 5 is the conflict or a
+pending one. A pending load is always decided long before the step's last key, because the step's read
+of that page follows the load's WRITEs through the SDRAM, and a simulation check reports a result
+formed while one is still pending.
 
 Key stream
 ----------
@@ -351,8 +365,8 @@ the generator is rotating queries, in the cycle of a register request and the cy
 of a ``query_valid`` and for 15 cycles after reset.
 It is combinational from ``reg_valid`` and ``query_valid``, so the first cycle of a request reaches the
 engine's flops. When it is low, every pipeline register holds a value that no later cycle uses and every
-counter and accumulator is held by its own valid bit, so a stopped clock loses nothing. Load events, the
-written sequence and page-valid bits are only used while a step is held.
+counter and accumulator is held by its own valid bit, so a stopped clock loses nothing. Load events,
+load completions and cuts, the written sequence and page-valid bits are only used while a step is held.
 
 Resources
 ---------

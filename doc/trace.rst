@@ -54,7 +54,8 @@ Group  Fields                                                                   
 0, 1   engine 0 or 1 key stream: page-store read address, corrected,             page-store read data valid
        uncorrectable, 64-bit read data
 2, 3   engine 0 or 1 result stream: last, ready, 32-bit result word              result word accepted
-4      page fetch, fill and release of both engines, load write events          any of those handshakes
+4      page fetch, fill and release of both engines, loads entering the         any of those handshakes
+       command order (load write events)
 5      load commands and data toward the memory path, load done, memory ready   any of those handshakes
        and reset event
 6      step dispatch: valid, query valid, bank, tag, key count, base page,       a step handed to an engine

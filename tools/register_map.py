@@ -517,7 +517,8 @@ def check_step_status(definition, text, source, report):
     bits = {bit["name"]: bit["bit"] for bit in definition["step_status"]}
     match = re.search(r"assign result_status = slot_rejected\[result_slot\]\s*\?\s*32'h(\w+)\s*:\s*\{22'd0, "
                       r"slot_cache_lost\[result_slot\], 2'd0, slot_corrected\[result_slot\] != 32'd0,\s*"
-                      r"slot_conflict\[result_slot\], slot_uncorrectable\[result_slot\], 3'd0, 1'b1\};", text)
+                      r"slot_conflict\[result_slot\] \|\| slot_conflict_pending\[result_slot\],\s*"
+                      r"slot_uncorrectable\[result_slot\], 3'd0, 1'b1\};", text)
     if not match:
         report.missing("STEP_RESULT status word (result_status)", source)
         return

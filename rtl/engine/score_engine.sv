@@ -53,6 +53,10 @@ module score_engine
   input  logic [4:0]  load_write_event_first_slot,
   input  logic [5:0]  load_write_event_count,
   input  logic [31:0] load_write_event_sequence,
+  input  logic        load_done_valid,
+  input  logic [31:0] load_done_sequence,
+  input  logic        load_cut_valid,
+  input  logic [31:0] load_cut_sequence,
 
   output logic        store_read_enable,
   output logic [13:0] store_read_address,
@@ -209,6 +213,8 @@ module score_engine
   logic [1:0]  slot_issue_done;
   logic [1:0]  slot_scored;
   logic [1:0]  slot_conflict;
+  logic [1:0]  slot_conflict_pending;
+  logic [31:0] slot_conflict_first [2];
   logic [1:0]  slot_uncorrectable;
   logic [1:0]  slot_cache_lost;
 
@@ -394,7 +400,12 @@ module score_engine
   end
 
   // load conflicts against keys whose page is not yet fetched
-  // loads up to the step's dependency are the keys it waits for, so only later loads count
+  // loads up to the step's dependency are the keys it waits for, so only later loads count.
+  // A load that enters the command order before a step's read of its page makes the conflict
+  // pending with the load's sequence. It becomes the step's conflict once that load is reported
+  // written (load_done) or, when an sdram reset drops it, if a WRITE of it reached the pads
+  // (load_cut_sequence after it); otherwise it is cleared. The earliest pending load is kept,
+  // because loads reach the pads in command order.
   logic [19:0] event_key;
   logic        event_present;
   logic [1:0]  conflict_hit;
@@ -589,12 +600,14 @@ module score_engine
       slot_issue_done <= '0;
       slot_scored <= '0;
       slot_conflict <= '0;
+      slot_conflict_pending <= '0;
       slot_uncorrectable <= '0;
       slot_cache_lost <= '0;
       for (int slot = 0; slot < 2; slot++) begin
         slot_wait[slot] <= '0;
         slot_pages_fetched[slot] <= '0;
         slot_corrected[slot] <= '0;
+        slot_conflict_first[slot] <= '0;
       end
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
@@ -603,7 +616,19 @@ module score_engine
           else if (slot_wait[slot] >= step_timeout) slot_rejected[slot] <= 1'b1;
           else slot_wait[slot] <= slot_wait[slot] + 1'b1;
         end
-        if (conflict_hit[slot]) slot_conflict[slot] <= 1'b1;
+        if (slot_conflict_pending[slot]) begin
+          if (load_done_valid && $signed(load_done_sequence - slot_conflict_first[slot]) >= 0) begin
+            slot_conflict[slot] <= 1'b1;
+            slot_conflict_pending[slot] <= 1'b0;
+          end
+          if (load_cut_valid) begin
+            slot_conflict_pending[slot] <= 1'b0;
+            if ($signed(slot_conflict_first[slot] - load_cut_sequence) < 0) slot_conflict[slot] <= 1'b1;
+          end
+        end else if (conflict_hit[slot]) begin
+          slot_conflict_pending[slot] <= 1'b1;
+          slot_conflict_first[slot] <= load_write_event_sequence;
+        end
       end
 
       if (prepare_issue) slot_prepare_issued[prepare_next] <= 1'b1;
@@ -644,7 +669,9 @@ module score_engine
         slot_started[accept_slot] <= 1'b0;
         slot_issue_done[accept_slot] <= 1'b0;
         slot_scored[accept_slot] <= 1'b0;
-        slot_conflict[accept_slot] <= accept_conflict;
+        slot_conflict[accept_slot] <= 1'b0;
+        slot_conflict_pending[accept_slot] <= accept_conflict;
+        slot_conflict_first[accept_slot] <= load_write_event_sequence;
         slot_uncorrectable[accept_slot] <= 1'b0;
         slot_cache_lost[accept_slot] <= 1'b0;
         slot_wait[accept_slot] <= '0;
@@ -1001,7 +1028,8 @@ module score_engine
   assign result_status = slot_rejected[result_slot]
                          ? 32'h4
                          : {22'd0, slot_cache_lost[result_slot], 2'd0, slot_corrected[result_slot] != 32'd0,
-                            slot_conflict[result_slot], slot_uncorrectable[result_slot], 3'd0, 1'b1};
+                            slot_conflict[result_slot] || slot_conflict_pending[result_slot],
+                            slot_uncorrectable[result_slot], 3'd0, 1'b1};
   assign next_index = emit_index + 1'b1;
   assign window_read_enable = emit_load && (emit_section == EMIT_CORRECTED || emit_section == EMIT_WINDOW);
 
@@ -1144,6 +1172,13 @@ module score_engine
   always_ff @(posedge clk) begin
     if (reset_seen && lane_control[3+ROTATE_DELAY].valid && !angle_valid)
       $error("score_engine %m: angles missing at the rotator");
+  end
+
+  // a pending load is in the command order ahead of the step's read of its page, so it is reported
+  // written, or cut by a reset, long before the step's last key is scored
+  always_ff @(posedge clk) begin
+    if (reset_seen && capture && !slot_rejected[result_slot] && slot_conflict_pending[result_slot])
+      $error("score_engine %m: a result is formed while a load that conflicts with it is undecided");
   end
 
   // a key may start before the last rotated pairs of its step are written, so every read of the

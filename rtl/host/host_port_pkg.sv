@@ -27,7 +27,7 @@ package host_port_pkg;
   localparam logic [15:0] ADDRESS_ENGINE_STATUS_1   = 16'h00A0;
 
   localparam logic [31:0] ID_VALUE      = 32'h5A77_0001;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0402;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0403;
 
   // word 0 of a buffered frame holds its length in bits 15:0 and its first two
   // bytes above them, so the ip header starts at word 4 and the udp payload at

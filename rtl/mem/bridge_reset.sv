@@ -3,6 +3,7 @@ module bridge_reset (
   input  logic core_rst_n,
   output logic core_fifo_rst_n,
   output logic core_up,
+  output logic core_cleared,
 
   input  logic sdram_clk,
   input  logic sdram_rst_n,
@@ -36,6 +37,9 @@ module bridge_reset (
   // core side
   assign request = core_state == CORE_REQUEST || core_state == CORE_CLEAR;
   assign core_up = core_state == CORE_UP;
+  // the last cycle of the core side's clear in each round, by which the sdram side has been idle
+  // since before its acknowledge
+  assign core_cleared = core_state == CORE_CLEAR && &clear_count;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

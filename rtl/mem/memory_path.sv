@@ -29,6 +29,8 @@ module memory_path
   output logic [4:0]  load_write_event_first_slot,
   output logic [5:0]  load_write_event_count,
   output logic [31:0] load_write_event_sequence,
+  output logic        load_cut_valid,
+  output logic [31:0] load_cut_sequence,
   output logic        memory_ready,
   output logic        memory_reset_event,
   input  logic        cache_lost,
@@ -63,7 +65,7 @@ module memory_path
   output logic        sdram_refresh_issued
 );
 
-  logic core_fifo_rst_n, core_up;
+  logic core_fifo_rst_n, core_up, core_cleared;
   logic sdram_fifo_rst_n, sdram_up, sdram_idle, initialized, initialized_synced;
 
   // the domain reset is registered once more, so the net from the synchronizer across the die
@@ -86,6 +88,7 @@ module memory_path
     .core_rst_n(core_rst_n),
     .core_fifo_rst_n(core_fifo_rst_n),
     .core_up(core_up),
+    .core_cleared(core_cleared),
     .sdram_clk(sdram_clk),
     .sdram_rst_n(domain_rst_n),
     .sdram_idle(sdram_idle),
@@ -109,7 +112,7 @@ module memory_path
   logic        sdram_read_valid, core_read_valid, core_read_ready;
   logic [63:0] sdram_read_data, core_read_data;
   logic [READ_DATA_DEPTH_LOG2:0] sdram_read_level;
-  logic        write_done, sdram_read_ready;
+  logic        write_done, write_started, sdram_read_ready;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [COMMAND_DEPTH_LOG2:0]    command_level;
@@ -212,6 +215,42 @@ module memory_path
       completed_loads[i] = completed_loads[i+1] ^ completion_gray_synced[i];
   end
 
+  // loads of which a WRITE has reached the pads, as a gray count. It is cleared only by the board
+  // reset, which also holds the core in reset, so a domain reset cannot change it under the core's
+  // read. The last WRITE that the pads complete as an sdram reset takes effect is counted one edge
+  // after that reset, and the sdram side acknowledges the flush many edges later, so the count has
+  // passed its synchronizer before the core side ends its clear, where the DMA reads it (core_cleared).
+  logic [COMPLETION_BITS-1:0] start_count, start_gray, start_gray_synced;
+  logic [COMPLETION_BITS-1:0] started_loads;
+
+  always_ff @(posedge sdram_clk or negedge sdram_power_rst_n) begin
+    if (!sdram_power_rst_n) begin
+      start_count <= '0;
+      start_gray <= '0;
+    end else if (write_started) begin
+      start_count <= start_count + 1'b1;
+      start_gray <= (start_count + 1'b1) ^ ((start_count + 1'b1) >> 1);
+    end
+  end
+
+  sync_bit #(.WIDTH(COMPLETION_BITS)) start_sync (
+    .clk(core_clk), .rst_n(core_rst_n), .async_in(start_gray), .sync_out(start_gray_synced)
+  );
+
+  always_comb begin
+    started_loads[COMPLETION_BITS-1] = start_gray_synced[COMPLETION_BITS-1];
+    for (int i = COMPLETION_BITS - 2; i >= 0; i--)
+      started_loads[i] = started_loads[i+1] ^ start_gray_synced[i];
+  end
+
+`ifndef SYNTHESIS
+  // the settling argument above, checked in every simulation
+  always @(posedge core_clk) begin
+    if (core_reset_seen && core_cleared && start_gray_synced !== start_gray)
+      $error("memory_path: the started load count has not crossed when the core side ends its clear");
+  end
+`endif
+
   page_dma dma (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -257,7 +296,11 @@ module memory_path
     .read_data_valid(core_read_valid),
     .read_data_ready(core_read_ready),
     .read_data(core_read_data),
-    .completed_loads(completed_loads)
+    .completed_loads(completed_loads),
+    .started_loads(started_loads),
+    .bridge_cleared(core_cleared),
+    .load_cut_valid(load_cut_valid),
+    .load_cut_sequence(load_cut_sequence)
   );
 
   // sdram controller and pads
@@ -285,6 +328,7 @@ module memory_path
     .read_data(sdram_read_data),
     .read_data_level(sdram_read_level),
     .write_done(write_done),
+    .write_started(write_started),
     .sdram_cke(command_cke),
     .sdram_cs_n(command_cs_n),
     .sdram_ras_n(command_ras_n),

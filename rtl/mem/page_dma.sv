@@ -49,7 +49,11 @@ module page_dma
   input  logic            read_data_valid,
   output logic            read_data_ready,
   input  logic [63:0]     read_data,
-  input  logic [COMPLETION_BITS-1:0] completed_loads
+  input  logic [COMPLETION_BITS-1:0] completed_loads,
+  input  logic [COMPLETION_BITS-1:0] started_loads,
+  input  logic            bridge_cleared,
+  output logic            load_cut_valid,
+  output logic [31:0]     load_cut_sequence
 );
 
   typedef struct packed {
@@ -212,6 +216,16 @@ module page_dma
   logic [COMPLETION_BITS-1:0] completed_count;
   logic sequence_pop;
 
+  // The loads still in the order when the bridge goes down are dropped, and the first of them of
+  // which no WRITE reached the pads is found in the clear that follows: the loads started since the
+  // last clear, less those completed, are the oldest entries. load_cut_sequence is its sequence, or
+  // the sequence after the last load to enter the order when every dropped load had a WRITE. The
+  // entries and the completion count are kept from the abort to that cycle.
+  logic [COMPLETION_BITS-1:0] started_base, started_in_order;
+  logic [31:0] order_next_sequence;
+
+  assign started_in_order = started_loads - started_base - completed_count;
+
   assign sequence_pop = bridge_up && completed_count != completed_loads && sequence_count != '0;
 
   always_comb begin
@@ -228,6 +242,10 @@ module page_dma
       load_done_valid <= 1'b0;
       load_done_sequence <= '0;
       written_sequence <= '0;
+      started_base <= '0;
+      order_next_sequence <= '0;
+      load_cut_valid <= 1'b0;
+      load_cut_sequence <= '0;
     end else begin
       sequence_entries <= sequence_next;
       sequence_count <= sequence_count + SEQUENCE_BITS'(load_grant) - SEQUENCE_BITS'(sequence_pop);
@@ -239,9 +257,15 @@ module page_dma
       end
       // LOAD_EXPECTED moves the acknowledged sequence, which the engines wait on
       if (load_expected_write_valid) written_sequence <= load_expected_write_data - 1'b1;
-      if (!bridge_up) begin
+      if (load_grant) order_next_sequence <= pending_sequence + 1'b1;
+      load_cut_valid <= bridge_cleared;
+      if (bridge_cleared) begin
+        load_cut_sequence <= started_in_order < COMPLETION_BITS'(sequence_count)
+                             ? sequence_entries[started_in_order[$clog2(LOADS_IN_FLIGHT)-1:0]]
+                             : order_next_sequence;
+        started_base <= started_loads;
         completed_count <= '0;
-        if (abort) sequence_count <= '0;
+        sequence_count <= '0;
       end
     end
   end

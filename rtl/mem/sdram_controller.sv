@@ -24,6 +24,7 @@ module sdram_controller
   input  logic [READ_DATA_DEPTH_LOG2:0] read_data_level,
 
   output logic            write_done,
+  output logic            write_started,
 
   output logic            sdram_cke,
   output logic            sdram_cs_n,
@@ -565,6 +566,21 @@ module sdram_controller
     end
   end
 
+  // the first WRITE of each load is marked through the issue register, and write_started rises with
+  // it at the command outputs, so it counts the loads of which a WRITE reaches the pads
+  logic current_unwritten, issue_first_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_unwritten <= 1'b0;
+      issue_first_write <= 1'b0;
+    end else begin
+      if (start_command) current_unwritten <= next_command.write;
+      else if (decision == ISSUE_WRITE) current_unwritten <= 1'b0;
+      issue_first_write <= decision == ISSUE_WRITE && current_unwritten;
+    end
+  end
+
   // command outputs
   // The board reset is held from power-up, which an event-driven simulator sees as no edge at
   // all, so the reset values are also the start values.
@@ -576,6 +592,7 @@ module sdram_controller
     sdram_dqm = '1;
     sdram_dq_out = '0;
     sdram_dq_oe = 1'b0;
+    write_started = 1'b0;
   end
 
   // The domain reset is taken on an edge, so the I/O registers behind these flops load the
@@ -592,6 +609,7 @@ module sdram_controller
       sdram_dqm <= '1;
       sdram_dq_out <= '0;
       sdram_dq_oe <= 1'b0;
+      write_started <= 1'b0;
     end else if (!rst_n) begin
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= 4'b1111;
       sdram_cke <= 1'b1;
@@ -600,8 +618,10 @@ module sdram_controller
       sdram_dqm <= '1;
       sdram_dq_out <= '0;
       sdram_dq_oe <= 1'b0;
+      write_started <= 1'b0;
     end else begin
       sdram_cke <= 1'b1;
+      write_started <= issue_first_write;
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_NOP;
       sdram_dq_oe <= decision == ISSUE_WRITE || write_follows;
       sdram_dqm <= initialized ? 4'h0 : 4'hF;

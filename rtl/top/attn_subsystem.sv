@@ -118,6 +118,8 @@ module attn_subsystem (
   logic [4:0]  load_write_event_first_slot;
   logic [5:0]  load_write_event_count;
   logic [31:0] load_write_event_sequence;
+  logic        load_cut_valid;
+  logic [31:0] load_cut_sequence;
   logic        memory_ready, memory_reset_event;
   logic        cache_lost;
 
@@ -272,6 +274,8 @@ module attn_subsystem (
     .load_write_event_first_slot(load_write_event_first_slot),
     .load_write_event_count(load_write_event_count),
     .load_write_event_sequence(load_write_event_sequence),
+    .load_cut_valid(load_cut_valid),
+    .load_cut_sequence(load_cut_sequence),
     .memory_ready(memory_ready),
     .memory_reset_event(memory_reset_event),
     .cache_lost(cache_lost),
@@ -380,6 +384,10 @@ module attn_subsystem (
       .load_write_event_first_slot(load_write_event_first_slot),
       .load_write_event_count(load_write_event_count),
       .load_write_event_sequence(load_write_event_sequence),
+      .load_done_valid(load_done_valid),
+      .load_done_sequence(load_done_sequence),
+      .load_cut_valid(load_cut_valid),
+      .load_cut_sequence(load_cut_sequence),
       .fetch_valid(fetch_valid[e]),
       .fetch_ready(fetch_ready[e]),
       .fetch_page(fetch_page[e]),

@@ -66,6 +66,10 @@ module score_engine_tb;
   logic [4:0]  load_write_event_first_slot = '0;
   logic [5:0]  load_write_event_count = '0;
   logic [31:0] load_write_event_sequence = '0;
+  logic        load_done_valid = 1'b0;
+  logic [31:0] load_done_sequence = '0;
+  logic        load_cut_valid = 1'b0;
+  logic [31:0] load_cut_sequence = '0;
 
   logic        store_read_enable;
   logic [13:0] store_read_address;
@@ -96,7 +100,7 @@ module score_engine_tb;
     .step_depends_on, .step_causal, .step_sliding_window, .step_sliding_length, .result_valid, .result_ready, .result_data, .result_last,
     .fetch_valid, .fetch_ready, .fetch_page, .fetch_key_count, .cache_lost(1'b0), .written_sequence,
     .load_write_event_valid, .load_write_event_page, .load_write_event_first_slot, .load_write_event_count,
-    .load_write_event_sequence,
+    .load_write_event_sequence, .load_done_valid, .load_done_sequence, .load_cut_valid, .load_cut_sequence,
     .store_read_enable, .store_read_address, .store_read_data, .store_read_corrected,
     .store_read_uncorrectable, .page_valid, .page_release_valid, .page_release_slot,
     .bank_in_use, .clock_request
@@ -142,6 +146,9 @@ module score_engine_tb;
     bit expect_reject;
     bit event_with_accept;
     bit conflict;
+    bit conflict_pending;
+    logic [31:0] pending_sequence;
+    logic [31:0] status;
     bit uncorrectable;
     int corrected;
     int accept_cycle;
@@ -193,6 +200,28 @@ module score_engine_tb;
   bit result_hold = 1'b0;
 
   always_comb fetch_ready = fetch_valid && !fetch_hold && !(stall_active && int'(fetch_page) == stall_page);
+
+  // memory path model: loads in the command order are reported written in order, 10 to 100 cycles
+  // after they entered it, unless held or cut
+  logic [31:0] load_next_sequence = 32'h100;
+  logic [31:0] order_sequences [$];
+  int order_due [$];
+  bit load_done_held = 1'b0;
+
+  // load_done is driven a little after the other inputs, so that it never meets a load event
+  initial begin
+    forever begin
+      drive_edge();
+      load_done_valid = 1'b0;
+      #1;
+      if (rst_n && !load_done_held && !load_write_event_valid && !load_cut_valid && order_sequences.size() != 0
+          && cycle >= order_due[0]) begin
+        load_done_valid = 1'b1;
+        load_done_sequence = order_sequences.pop_front();
+        void'(order_due.pop_front());
+      end
+    end
+  end
 
   // armed injection as the DMA model sees it
   bit inject_armed = 1'b0;
@@ -471,7 +500,10 @@ module score_engine_tb;
     load_write_event_page = 15'(page);
     load_write_event_first_slot = 5'(first_slot);
     load_write_event_count = 6'(count);
-    load_write_event_sequence = written_sequence + 32'h100;
+    load_write_event_sequence = load_next_sequence;
+    order_sequences.push_back(load_next_sequence);
+    order_due.push_back(cycle + $urandom_range(100, 10));
+    load_next_sequence++;
   endtask
 
   task automatic send_load_event(int page, int first_slot, int count);
@@ -479,6 +511,27 @@ module score_engine_tb;
     load_event(page, first_slot, count);
     drive_edge();
     load_write_event_valid = 1'b0;
+  endtask
+
+  // an sdram reset drops every load in the order, and the cut names the first one without a WRITE
+  task automatic send_load_cut(logic [31:0] sequence_number);
+    drive_edge();
+    load_cut_valid = 1'b1;
+    load_cut_sequence = sequence_number;
+    order_sequences.delete();
+    order_due.delete();
+    drive_edge();
+    load_cut_valid = 1'b0;
+  endtask
+
+  task automatic release_load_done();
+    load_done_held = 1'b0;
+    while (order_sequences.size() != 0) drive_edge();
+  endtask
+
+  task automatic expect_status(int id, logic [31:0] status);
+    check(steps[id].status === status, $sformatf("step %0d (%s): STEP_RESULT status %08h, expected %08h", id,
+                                                 steps[id].name, steps[id].status, status));
   endtask
 
   task automatic wait_results(int count, int limit = 200000);
@@ -683,7 +736,7 @@ module score_engine_tb;
                         exponent_list(steps[id].exponents), steps[id].exponent_seen, exponent_list(exponents),
                         status));
       end
-      expected.push_back(1 | (steps[id].uncorrectable << 4) | (steps[id].conflict << 5) |
+      expected.push_back(1 | (steps[id].uncorrectable << 4) | ((steps[id].conflict || steps[id].conflict_pending) << 5) |
                          ((steps[id].corrected != 0) << 6));
       expected.push_back(steps[id].key_count);
       expected.push_back(steps[id].window_first | (steps[id].window_count << 16));
@@ -697,6 +750,7 @@ module score_engine_tb;
     end
 
     length = result_words.size();
+    steps[id].status = length > 1 ? result_words[1] : 'x;
     check(length == expected.size(), $sformatf("%s: result of %0d words, expected %0d", name, length,
                                                expected.size()));
     check(length > 0 && result_words[0] == expected[0],
@@ -852,15 +906,38 @@ module score_engine_tb;
         accepted++;
       end
 
-      // load events against held steps, before a fetch in the same cycle
+      // a load reported written decides the pending conflicts of loads up to it, and a cut decides
+      // them all: those before the cut sequence had a WRITE at the SDRAM
+      if (load_done_valid) begin
+        for (int id = results_done; id < accepted; id++) begin
+          if (steps[id].conflict_pending && signed'(load_done_sequence - steps[id].pending_sequence) >= 0) begin
+            steps[id].conflict = 1'b1;
+            steps[id].conflict_pending = 1'b0;
+          end
+        end
+      end
+      if (load_cut_valid) begin
+        for (int id = results_done; id < accepted; id++) begin
+          if (steps[id].conflict_pending && signed'(steps[id].pending_sequence - load_cut_sequence) < 0)
+            steps[id].conflict = 1'b1;
+          steps[id].conflict_pending = 1'b0;
+        end
+      end
+
+      // load events against held steps, before a fetch in the same cycle. Loads up to the step's
+      // dependency are the keys it waits for.
       if (load_write_event_valid) begin
         for (int id = results_done; id < accepted; id++) begin
           if (steps[id].expect_reject || steps[id].pages_fetched >= steps[id].pages) continue;
+          if (signed'(load_write_event_sequence - steps[id].depends_on) <= 0) continue;
           first_unfetched = steps[id].base_page + steps[id].pages_fetched;
           last_key = 32 * steps[id].base_page + steps[id].key_count - 1;
-          if (int'(load_write_event_page) >= first_unfetched &&
-              32 * int'(load_write_event_page) + int'(load_write_event_first_slot) <= last_key)
-            steps[id].conflict = 1'b1;
+          if (load_write_event_count != 0 && int'(load_write_event_page) >= first_unfetched &&
+              32 * int'(load_write_event_page) + int'(load_write_event_first_slot) <= last_key) begin
+            if (!steps[id].conflict_pending || signed'(load_write_event_sequence - steps[id].pending_sequence) < 0)
+              steps[id].pending_sequence = load_write_event_sequence;
+            steps[id].conflict_pending = 1'b1;
+          end
         end
       end
 
@@ -1168,6 +1245,7 @@ module score_engine_tb;
   endtask
 
   int id_a, id_b, id_c, id_d, chain_first, chain_last;
+  logic [31:0] cut_sequence;
   int head_exponents [8];
 
   // SCORE_SHIFT, head 0's query exponent and SCORE_MULTIPLIER, for total shifts of 1 to 79
@@ -1410,6 +1488,132 @@ module score_engine_tb;
     wait_results(id_a + 1);
     check(steps[id_a].conflict, "bench expected a conflict in the acceptance cycle");
     check_monitors("load conflicts");
+
+    // conflicts that wait for their load to be written or cut, on steps held by engine_enable
+    fetch_jitter = 1'b0;
+    result_backpressure = 1'b0;
+    release_load_done();
+    engine_enable = 1'b0;
+    load_done_held = 1'b1;
+    id_a = new_step("pending conflict, written", 0, 64, 360, 0, 8);
+    submit(id_a);
+    send_load_event(361, 4, 2);
+    wait_cycles(500);
+    check(steps[id_a].conflict_pending && !steps[id_a].conflict && steps[id_a].pages_fetched == 0,
+          "bench expected a conflict pending while engine_enable is low");
+    release_load_done();
+    engine_enable = 1'b1;
+    wait_results(id_a + 1);
+    expect_status(id_a, 32'h21);
+
+    engine_enable = 1'b0;
+    load_done_held = 1'b1;
+    id_a = new_step("pending conflict, cut at its load", 1, 64, 364, 0, 8);
+    submit(id_a);
+    cut_sequence = load_next_sequence;
+    send_load_event(365, 0, 32);
+    wait_cycles(300);
+    send_load_cut(cut_sequence);
+    load_done_held = 1'b0;
+    engine_enable = 1'b1;
+    wait_results(id_a + 1);
+    expect_status(id_a, 32'h01);
+
+    // the first load without a WRITE lies on another page, before the step's own load
+    engine_enable = 1'b0;
+    load_done_held = 1'b1;
+    id_a = new_step("pending conflict, cut before its load", 0, 64, 368, 0, 8);
+    submit(id_a);
+    cut_sequence = load_next_sequence;
+    send_load_event(367, 0, 32);
+    send_load_event(368, 10, 3);
+    wait_cycles(300);
+    send_load_cut(cut_sequence);
+    load_done_held = 1'b0;
+    engine_enable = 1'b1;
+    wait_results(id_a + 1);
+    expect_status(id_a, 32'h01);
+
+    engine_enable = 1'b0;
+    load_done_held = 1'b1;
+    id_a = new_step("pending conflict, cut after its load", 1, 64, 372, 0, 8);
+    submit(id_a);
+    send_load_event(373, 31, 1);
+    wait_cycles(300);
+    send_load_cut(load_next_sequence);
+    load_done_held = 1'b0;
+    engine_enable = 1'b1;
+    wait_results(id_a + 1);
+    expect_status(id_a, 32'h21);
+
+    // two loads on one step, the earlier cut after some of its WRITEs, and the later one alone on
+    // the step in the other slot
+    engine_enable = 1'b0;
+    load_done_held = 1'b1;
+    id_a = new_step("two loads, the earlier one written in part", 0, 64, 376, 0, 8);
+    id_b = new_step("a later load of the same cut", 1, 64, 380, 0, 8);
+    submit(id_a);
+    submit(id_b);
+    send_load_event(377, 0, 8);
+    cut_sequence = load_next_sequence;
+    send_load_event(376, 20, 12);
+    send_load_event(381, 5, 5);
+    wait_cycles(300);
+    send_load_cut(cut_sequence);
+    load_done_held = 1'b0;
+    engine_enable = 1'b1;
+    wait_results(id_b + 1);
+    expect_status(id_a, 32'h21);
+    expect_status(id_b, 32'h01);
+
+    engine_enable = 1'b0;
+    load_done_held = 1'b1;
+    id_a = new_step("two loads, neither written", 0, 64, 384, 0, 8);
+    submit(id_a);
+    cut_sequence = load_next_sequence;
+    send_load_event(385, 0, 8);
+    send_load_event(384, 20, 12);
+    wait_cycles(300);
+    send_load_cut(cut_sequence);
+    load_done_held = 1'b0;
+    engine_enable = 1'b1;
+    wait_results(id_a + 1);
+    expect_status(id_a, 32'h01);
+
+    // a load in the cycle of the step's acceptance, cut at it and after it
+    engine_enable = 1'b0;
+    load_done_held = 1'b1;
+    id_a = new_step("load in the acceptance cycle, cut at it", 1, 32, 388, 0, 1);
+    steps[id_a].event_with_accept = 1'b1;
+    cut_sequence = load_next_sequence;
+    submit(id_a);
+    wait_cycles(300);
+    check(steps[id_a].conflict_pending, "bench expected a conflict pending from the acceptance cycle");
+    send_load_cut(cut_sequence);
+    id_b = new_step("load in the acceptance cycle, cut after it", 0, 32, 390, 0, 1);
+    steps[id_b].event_with_accept = 1'b1;
+    submit(id_b);
+    wait_cycles(300);
+    send_load_cut(load_next_sequence);
+    load_done_held = 1'b0;
+    engine_enable = 1'b1;
+    wait_results(id_b + 1);
+    expect_status(id_a, 32'h01);
+    expect_status(id_b, 32'h21);
+
+    // loads up to the dependency, one in the acceptance cycle, are the keys the step waits for
+    id_a = new_step("loads up to the dependency", 1, 64, 392, 0, 8);
+    steps[id_a].depends_on = load_next_sequence + 1;
+    steps[id_a].event_with_accept = 1'b1;
+    submit(id_a);
+    send_load_event(393, 0, 32);
+    release_load_done();
+    wait_cycles(300);
+    check(steps[id_a].pages_fetched == 0, "a step fetched before its dependency was written");
+    written_sequence = steps[id_a].depends_on;
+    wait_results(id_a + 1);
+    expect_status(id_a, 32'h01);
+    check_monitors("load decisions");
 
     // uncorrectable words in the last key of a step and in the first key of the next
     result_backpressure = 1'b0;
@@ -1654,6 +1858,7 @@ module score_engine_tb;
     expect_register(16'h1208, 32'd0, "SCORE_MULTIPLIER_1 after a reset");
     expect_register(16'h0080, 32'd0, "ENGINE_STATUS_0 after a reset");
     expect_register(16'h0050, 32'd0, "CORRECTED_COUNT_0 after a reset");
+    send_load_cut(load_next_sequence);
     standard_banks();
     id_a = new_step("after a reset", 1, 64, 720, 10, 8);
     id_b = new_step("after a reset, queued", 0, 100, 730, 90, 10);

@@ -1,7 +1,7 @@
 // Reference for `make equiv-check`: rtl/mem/sdram_controller.sv as of dd2a362, before
 // the bank readies were taken from the wait registers, with the later read-to-write wait
-// and command outputs (domain reset on an edge, DQ enable a cycle ahead) applied. Otherwise
-// only the module name differs.
+// and command outputs (domain reset on an edge, DQ enable a cycle ahead) and the mark of each
+// load's first WRITE (write_started) applied. Otherwise only the module name differs.
 module sdram_controller_before
   import memory_path_pkg::*;
 #(
@@ -28,6 +28,7 @@ module sdram_controller_before
   input  logic [READ_DATA_DEPTH_LOG2:0] read_data_level,
 
   output logic            write_done,
+  output logic            write_started,
 
   output logic            sdram_cke,
   output logic            sdram_cs_n,
@@ -553,6 +554,21 @@ module sdram_controller_before
     end
   end
 
+  // the first WRITE of each load is marked through the issue register, and write_started rises with
+  // it at the command outputs, so it counts the loads of which a WRITE reaches the pads
+  logic current_unwritten, issue_first_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_unwritten <= 1'b0;
+      issue_first_write <= 1'b0;
+    end else begin
+      if (start_command) current_unwritten <= next_command.write;
+      else if (decision == ISSUE_WRITE) current_unwritten <= 1'b0;
+      issue_first_write <= decision == ISSUE_WRITE && current_unwritten;
+    end
+  end
+
   // command outputs, cleared at once by the board reset and on an edge by the domain reset,
   // with the DQ enable a cycle ahead of the data
   // The board reset is held from power-up, which an event-driven simulator sees as no edge at
@@ -565,6 +581,7 @@ module sdram_controller_before
     sdram_dqm = '1;
     sdram_dq_out = '0;
     sdram_dq_oe = 1'b0;
+    write_started = 1'b0;
   end
 
   always_ff @(posedge clk or negedge power_rst_n) begin
@@ -576,6 +593,7 @@ module sdram_controller_before
       sdram_dqm <= '1;
       sdram_dq_out <= '0;
       sdram_dq_oe <= 1'b0;
+      write_started <= 1'b0;
     end else if (!rst_n) begin
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= 4'b1111;
       sdram_cke <= 1'b1;
@@ -584,8 +602,10 @@ module sdram_controller_before
       sdram_dqm <= '1;
       sdram_dq_out <= '0;
       sdram_dq_oe <= 1'b0;
+      write_started <= 1'b0;
     end else begin
       sdram_cke <= 1'b1;
+      write_started <= issue_first_write;
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_NOP;
       sdram_dq_oe <= decision == ISSUE_WRITE || write_follows;
       sdram_dqm <= initialized ? 4'h0 : 4'hF;
