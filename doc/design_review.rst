@@ -1110,3 +1110,50 @@ under 300 soft sdram resets a seed on five seeds and 40 board resets, and the re
      - low
      - Corrected.
      - reading
+
+Release 1.9 review
+------------------
+
+Row K1 is a fault of release 1.8, shown by its failing case and mended in release 1.9. Rows K2 and K3
+come from a review of that mend, which worked soft sdram resets at every point of a write run, PLL B
+lock losses, core and board resets, back-to-back resets, sequence and count wraps and the engine's
+same-cycle cases through the RTL edge by edge, with a top-level bench of its own, and searched the RTL
+for the same cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Engine 1 disabled with a 255-key step from page 9 held, engine 0 reading pages, a load of 8 keys
+       into page 13 and 0.9 us later CONTROL = 0x0000_0201. The load enters the command order, and the
+       engine set bit 5 of the held step in that cycle, but the sdram reset dropped the load before any
+       WRITE of it reached the pins. The held step ended with 0x21 and engine 0's step, which read page 13
+       after the reset, with 0x31, although no key had changed.
+     - medium
+     - A hit is pending until the load is reported written or the bridge reset round that drops it
+       decides. The memory path counts the loads of which a WRITE reached the pads and gives the first
+       dropped load without one (``load_cut_sequence``), and only loads before it set the bit.
+     - ``load_drop_conflict``, ``load_drop_conflict_sweep``; engine and memory path unit benches
+   * - K2
+     - Engine 0 reading pages 16 to 31, a 32-key step on engine 1 held over page 13, a load into page 13
+       and then engine 1's read of it entering the command order, and a PLL B lock loss of 60 us before
+       any WRITE of the load. With the conflict decided at the end of the handshake, which waits for the
+       sdram domain to leave reset, the poisoned page filled and engine 1 formed its result during the
+       loss with the conflict still pending, status 0x031 for 0x011.
+     - medium
+     - The DMA decides the dropped loads four cycles after the abort, when the started count has
+       crossed, however long the domain stays in reset.
+     - ``load_drop_lock_loss``
+   * - K3
+     - A PLL B lock loss of 100 us with a row open. The domain reset leaves the row open, and the SDRAM
+       model reports tRAS above its maximum.
+     - low
+     - None. A PLL B lock loss marks the SDRAM contents as lost (STATUS[7]) and refresh stops with it,
+       so every key is loaded again after it. Listed in the README's known issues.
+     - the K2 case run with a 100 us loss

@@ -45,7 +45,7 @@ Port                             Dir  Width  Function
 ``load_write_event_first_slot``  out  5      first slot of that load
 ``load_write_event_count``       out  6      key count of that load
 ``load_write_event_sequence``    out  32     sequence of that load
-``load_cut_valid``               out  1      one cycle in each bridge reset round, at the end of the core side's clear
+``load_cut_valid``               out  1      one cycle, five cycles after an sdram reset has taken the bridge down
 ``load_cut_sequence``            out  32     first dropped load of which no WRITE reached the pins (Resets)
 ``memory_ready``                 out  1      bridge up and SDRAM initialised
 ``memory_reset_event``           out  1      one cycle when an sdram reset dropped accepted loads
@@ -138,8 +138,8 @@ meets a completion.
 
 The controller marks the first WRITE of each load at its command outputs (``write_started``), and the
 loads so begun are counted at the pads' edge as a second 4-bit gray count. Only the board reset clears
-it, so it returns to ``core_clk`` through a domain reset unchanged. The DMA reads it only in the bridge
-reset handshake, to find which dropped loads wrote anything (Resets).
+it, so it returns to ``core_clk`` through a domain reset unchanged. The DMA reads it only after an sdram
+reset, to find which dropped loads wrote anything (Resets).
 
 Flow control
 ------------
@@ -347,18 +347,20 @@ same round. The FIFO resets are plain registers driven by the handshake, with no
      - Nothing of the SDRAM contents. The host port reports the loss in STATUS[7] until the host
        declares the cache loaded again (:doc:`interface`).
 
-In the last cycle of the core side's clear, in every round of the handshake, the DMA pulses
-``load_cut_valid`` and empties its queue of sequence numbers. The loads begun since the previous round,
-less those reported written, are the oldest entries of the queue, so ``load_cut_sequence`` is the
-sequence of the first entry after them, the first dropped load of which no WRITE reached the pins. When
-every entry had one, or the queue is empty, it is the sequence after the last load to enter the
-command order. A load cut after some of its WRITEs, or whose last WRITE the pads complete as the reset
-takes effect, has written keys and lies before ``load_cut_sequence``. The engines use it to decide the
-load conflicts that the dropped loads raised (:doc:`score_engine`). The last WRITE at the pads is
-counted one ``sdram_clk`` edge after the domain reset asserts, and the sdram side acknowledges the flush
-at least eight edges later, after the core side's request has crossed over, so the count has passed its
-two-flop synchronizer before the acknowledgement has passed its own. A simulation check compares the
-synchronized count with the sdram side's at ``load_cut_valid``.
+Four cycles after the abort of an sdram reset the DMA empties its queue of sequence numbers, and
+``load_cut_valid`` follows one cycle later. The loads begun since the last round, less those reported
+written, are the oldest entries of the queue, so ``load_cut_sequence`` is the sequence of the first entry
+after them, the first dropped load of which no WRITE reached the pins. When every entry had one, or the
+queue is empty, it is the sequence after the last load to enter the command order. A load cut after
+some of its WRITEs, or whose last WRITE the pads complete as the reset takes effect, has written keys
+and lies before ``load_cut_sequence``. The engines use it to decide the load conflicts that the
+dropped loads raised (:doc:`score_engine`), and it comes at once however long the domain stays in
+reset. The last WRITE at the pads is counted one ``sdram_clk`` edge after the domain reset asserts, and
+the reset reaches the core side through the handshake's two-flop synchronizer and one more state
+change before the abort, so the count has passed its own two flops well within the four cycles. The
+base of the count is taken again at the end of every clear, because after a core reset alone the
+controller finishes its running write during the handshake. A simulation check compares the
+synchronized count with the sdram side's at both reads.
 
 A core reset in the middle of a page read stops the page-store writes in the same cycle, so the slot
 keeps a mix of its old words and the new page's first pairs. The engines are reset in the same cycle

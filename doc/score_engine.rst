@@ -159,9 +159,11 @@ earliest pending load is kept, because loads reach the SDRAM in command order. T
 becomes the step's conflict when ``load_done_valid`` reports that load or a later one. At
 ``load_cut_valid`` it becomes the conflict if the load is before ``load_cut_sequence``, which means that
 a WRITE of it reached the SDRAM pins, and is cleared otherwise. Status bit 5 is the conflict or a
-pending one. A pending load is always decided long before the step's last key, because the step's read
-of that page follows the load's WRITEs through the SDRAM, and a simulation check reports a result
-formed while one is still pending.
+pending one. A pending load is always decided before the step's last key. Without a reset the step's
+read of that page follows the load's WRITEs through the SDRAM, and the completion returns long before
+the page's data. After an sdram reset the cut comes five cycles after the abort, while each poisoned
+page takes 160 cycles to fill. A simulation check reports a result formed while a conflict is still
+pending.
 
 Key stream
 ----------

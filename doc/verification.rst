@@ -657,6 +657,26 @@ zero after power-up, one per page fetched.
        memory path's domain reset at least once in the run. On release 1.7's RTL the commands of those
        edges go uncounted
      - performance counters, resets
+   * - ``load_drop_conflict``
+     - Engine 1 disabled with a 255-key step from page 9 held, a 1,024-key step on engine 0, load 65 of 8
+       keys into page 13 and CONTROL = 0x0000_0201 0.9 us behind it. The load must have entered the
+       command order before the reset reached the memory path and no WRITE of it may reach the pads.
+       LOAD_ACKNOWLEDGED stays 64 and LOAD_EXPECTED 65, engine 1's step ends with 0x01 and scores the
+       dependency's keys, engine 0's with 0x11. On release 1.8's RTL they end with 0x21 and 0x31
+     - K1, interface (a load and an sdram reset)
+   * - ``load_drop_conflict_sweep``
+     - 24 rounds, each with a held engine-1 step over a fresh page and a load of 1 to 32 keys into it
+       with a soft sdram reset 0 to 6 us behind, spread and shuffled from the seed. The held step must end
+       with 0x21 exactly when a WRITE of the load reached the pads, else 0x01, and its scores must match the
+       keys in the SDRAM. Both outcomes must occur, and a round without a WRITE must have had its load in
+       the command order. On release 1.8's RTL every round without a WRITE fails with 0x21
+     - K1
+   * - ``load_drop_lock_loss``
+     - Engine 1's read of page 13 enters the command order behind a load into that page, and PLL B
+       loses lock for 60 us before any WRITE of the load. Engine 1's step must be scored during the loss
+       and end with 0x011, engine 0's with 0x211. With the conflict decided at the end of the handshake
+       (d6213c7) it ends with 0x031
+     - K2
    * - ``status_after_result``
      - A 200-key step with a 32-key window on engine 1 and a 160-key step with a 2-key window on engine 0
        one frame later, with a STATUS request whose frame ends 6 to 20 us before the last word of engine

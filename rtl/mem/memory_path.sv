@@ -218,8 +218,8 @@ module memory_path
   // loads of which a WRITE has reached the pads, as a gray count. It is cleared only by the board
   // reset, which also holds the core in reset, so a domain reset cannot change it under the core's
   // read. The last WRITE that the pads complete as an sdram reset takes effect is counted one edge
-  // after that reset, and the sdram side acknowledges the flush many edges later, so the count has
-  // passed its synchronizer before the core side ends its clear, where the DMA reads it (core_cleared).
+  // after that reset, which reaches the core through two flops of the handshake. The DMA reads the
+  // count four cycles after the abort that follows, and again at the end of each clear.
   logic [COMPLETION_BITS-1:0] start_count, start_gray, start_gray_synced;
   logic [COMPLETION_BITS-1:0] started_loads;
 
@@ -244,8 +244,13 @@ module memory_path
   end
 
 `ifndef SYNTHESIS
-  // the settling argument above, checked in every simulation
+  // the settling argument above, checked in every simulation at both reads
+  logic [COMPLETION_BITS-1:0] start_gray_at_cut;
+
   always @(posedge core_clk) begin
+    start_gray_at_cut <= start_gray_synced;
+    if (core_reset_seen && load_cut_valid && start_gray_at_cut !== start_gray)
+      $error("memory_path: the started load count had not crossed when the load cut was decided");
     if (core_reset_seen && core_cleared && start_gray_synced !== start_gray)
       $error("memory_path: the started load count has not crossed when the core side ends its clear");
   end

@@ -216,15 +216,21 @@ module page_dma
   logic [COMPLETION_BITS-1:0] completed_count;
   logic sequence_pop;
 
-  // The loads still in the order when the bridge goes down are dropped, and the first of them of
-  // which no WRITE reached the pads is found in the clear that follows: the loads started since the
-  // last clear, less those completed, are the oldest entries. load_cut_sequence is its sequence, or
-  // the sequence after the last load to enter the order when every dropped load had a WRITE. The
-  // entries and the completion count are kept from the abort to that cycle.
+  // The loads still in the order at an abort are dropped, and the first of them of which no WRITE
+  // reached the pads is found CUT_DELAY cycles later, once the started count has crossed: the loads
+  // started since the last clear, less those completed, are the oldest entries. load_cut_sequence is
+  // its sequence, or the sequence after the last load to enter the order when every dropped load had
+  // a WRITE. The base is taken again at the end of every clear, because the controller finishes its
+  // running write after a core reset.
+  localparam int CUT_DELAY = 4;
+
   logic [COMPLETION_BITS-1:0] started_base, started_in_order;
   logic [31:0] order_next_sequence;
+  logic [CUT_DELAY-1:0] abort_delay;
+  logic cut;
 
   assign started_in_order = started_loads - started_base - completed_count;
+  assign cut = abort_delay[CUT_DELAY-1];
 
   assign sequence_pop = bridge_up && completed_count != completed_loads && sequence_count != '0;
 
@@ -244,6 +250,7 @@ module page_dma
       written_sequence <= '0;
       started_base <= '0;
       order_next_sequence <= '0;
+      abort_delay <= '0;
       load_cut_valid <= 1'b0;
       load_cut_sequence <= '0;
     end else begin
@@ -258,15 +265,16 @@ module page_dma
       // LOAD_EXPECTED moves the acknowledged sequence, which the engines wait on
       if (load_expected_write_valid) written_sequence <= load_expected_write_data - 1'b1;
       if (load_grant) order_next_sequence <= pending_sequence + 1'b1;
-      load_cut_valid <= bridge_cleared;
-      if (bridge_cleared) begin
+      abort_delay <= {abort_delay[CUT_DELAY-2:0], abort};
+      load_cut_valid <= cut;
+      if (cut) begin
         load_cut_sequence <= started_in_order < COMPLETION_BITS'(sequence_count)
                              ? sequence_entries[started_in_order[$clog2(LOADS_IN_FLIGHT)-1:0]]
                              : order_next_sequence;
-        started_base <= started_loads;
         completed_count <= '0;
         sequence_count <= '0;
       end
+      if (cut || bridge_cleared) started_base <= started_loads;
     end
   end
 

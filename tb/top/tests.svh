@@ -289,6 +289,7 @@
 `include "tests_sdram_reset.svh"
 `include "tests_reply_address.svh"
 `include "tests_counter_reset.svh"
+`include "tests_load_drop.svh"
 `include "bridge.svh"
 
   task automatic run_test();
@@ -355,6 +356,7 @@
         if (!known) run_keycache_test(test_name, known);
         if (!known) run_counters_test(test_name, known);
         if (!known) run_counter_reset_test(test_name, known);
+        if (!known) run_load_drop_test(test_name, known);
         if (!known) run_trace_model_test(test_name, known);
         if (!known) run_host_replies_test(test_name, known);
         if (!known) run_key_probe_test(test_name, known);
