@@ -699,10 +699,16 @@ own:
   at its last word. With six full-page loads offered, exactly 1,024 words must be taken and three loads
   committed, and the fourth must be held by the full write data FIFO. Once the clock runs again every
   command must be executed in commit order with every word checked.
+* Load cuts. Six short loads wait behind four page reads, and a soft sdram reset lands in five rounds:
+  before any WRITE, on the WRITE that the pads complete as the last of a load, in the middle of the last
+  load, on a load's first WRITE, and in the cycle in which the controller decides a load's first WRITE,
+  which then never reaches the pins. The bench finds from the pins which loads had a WRITE and checks
+  ``load_cut_sequence``, and that ``load_cut_valid`` pulses once for each sdram reset, five or six cycles
+  after ``memory_ready`` falls, and never at power-up or after a core reset.
 
 The loss of the SDRAM contents after a board reset and a LOAD_EXPECTED write from the host port are
 tested at the top level (``board_reset_cache`` and ``load_expected_in_flight``, :doc:`verification`). The
-bench makes 4,118,319 checks and passes, in 32 s with its 30 s build.
+bench makes 4,160,694 checks and passes.
 
 ``make mem-path-fault-check`` (in CI) builds the bench once for each fault of
 ``tests/cases/mem/path_faults.txt``, a copy of one memory path file with one text replaced, side by side

@@ -71,6 +71,10 @@ module load_reset_tb;
   logic write_data_valid;
   logic [31:0] write_data;
   logic [COMPLETION_BITS-1:0] completed_loads = 0;
+  logic [COMPLETION_BITS-1:0] started_loads = 0;
+  logic bridge_cleared = 0;
+  logic load_cut_valid;
+  logic [31:0] load_cut_sequence;
   logic [1:0] store_write_enable, store_write_poison, page_fill_done_valid, fetch_ready;
   logic [13:0] store_write_address [2];
   logic [63:0] store_write_data [2];
@@ -93,8 +97,18 @@ module load_reset_tb;
     .store_write_enable, .store_write_poison, .store_write_address, .store_write_data,
     .page_fill_done_valid, .page_fill_done_slot,
     .command_valid, .command_ready(1'b1), .command, .write_data_valid, .write_data_ready(1'b1), .write_data,
-    .read_data_valid(1'b0), .read_data_ready(), .read_data('0), .completed_loads
+    .read_data_valid(1'b0), .read_data_ready(), .read_data('0), .completed_loads,
+    .started_loads, .bridge_cleared, .load_cut_valid, .load_cut_sequence
   );
+
+  int cuts = 0;
+  logic [31:0] last_cut;
+  always @(posedge clk) begin
+    if (load_cut_valid) begin
+      cuts++;
+      last_cut = load_cut_sequence;
+    end
+  end
 
   int writes_committed = 0;
   always @(posedge clk) if (command_valid && command.write) writes_committed++;
@@ -171,19 +185,36 @@ module load_reset_tb;
   end
   always @(posedge clk) if (memory_reset_event) event_state = cp.state;
 
-  // the bridge stub clears its completion count while the bridge is down, like the fifo reset
+  // the bridge stub clears its completion count while the bridge is down, like the fifo reset. The
+  // count of loads with a WRITE at the pads is kept, and each clear ends with one bridge_cleared.
   always @(posedge clk) if (!bridge_up) completed_loads <= 0;
 
+  task automatic bridge_clear();
+    bridge_cleared <= 1;
+    @(posedge clk);
+    bridge_cleared <= 0;
+  endtask
+
   task automatic bridge_restore();
-    repeat (20) @(posedge clk);
+    repeat (19) @(posedge clk);
+    bridge_clear();
     bridge_up <= 1;
     repeat (3) @(posedge clk);
     memory_ready <= 1;
   endtask
 
+  task automatic start_writes(input int count);
+    repeat (count) begin
+      repeat (2) @(posedge clk);
+      started_loads <= started_loads + 1'b1;
+    end
+  endtask
+
   task automatic complete_writes(input int count);
     repeat (count) begin
-      repeat (4) @(posedge clk);
+      repeat (2) @(posedge clk);
+      started_loads <= started_loads + 1'b1;
+      repeat (2) @(posedge clk);
       completed_loads <= completed_loads + 1'b1;
     end
     repeat (8) @(posedge clk);
@@ -199,11 +230,14 @@ module load_reset_tb;
     event_state = -1;
     repeat (4) @(posedge clk);
     writes_committed = 0;
+    cuts = 0;
     rst_n <= 1;
     @(posedge clk);
+    bridge_clear();
     bridge_up <= 1;
     repeat (3) @(posedge clk);
     memory_ready <= 1;
+    check(cuts == 0, $sformatf("%s: load_cut_valid pulsed %0d times after the core reset", scenario, cuts));
 
     if (scenario == "execute") begin
       // loads 1 and 2 are taken and committed to the SDRAM order but not yet written
@@ -223,6 +257,7 @@ module load_reset_tb;
       check(event_state == cp.EXECUTE, $sformatf("reset event in state %0d, not EXECUTE", event_state));
       check(load_expected == 1, $sformatf("after the reset event LOAD_EXPECTED is %0d", load_expected));
       bridge_restore();
+      check(cuts == 1 && last_cut == 1, $sformatf("execute: %0d cuts, the last at %0d, expected 1 at 1", cuts, last_cut));
       wait (words.size() == 0);
       repeat (30) @(posedge clk);
       complete_writes(1);
@@ -239,6 +274,7 @@ module load_reset_tb;
       wait (event_state != -1);
       check(event_state == cp.LOAD_DATA, $sformatf("reset event in state %0d, not LOAD_DATA", event_state));
       bridge_restore();
+      check(cuts == 1, $sformatf("cut: load_cut_valid pulsed %0d times for one drop of the bridge", cuts));
       wait (words.size() == 0);
       repeat (30) @(posedge clk);
       check(cp.state == cp.HEADER, "command processor back at HEADER after the cut load");
@@ -250,6 +286,29 @@ module load_reset_tb;
       complete_writes(1);
       check(load_acknowledged == 1 && load_expected == 2, $sformatf("resent load acknowledged, ack %0d expected %0d",
             load_acknowledged, load_expected));
+    end else if (scenario == "started" || scenario == "written") begin
+      // three loads in the order, of which the stub has started writing one or all
+      push_load(1, 16'h0101, 10, 1);
+      push_load(2, 16'h0202, 11, 2);
+      push_load(3, 16'h0303, 12, 1);
+      wait (words.size() == 0);
+      repeat (30) @(posedge clk);
+      check(writes_committed == 3 && load_acknowledged == 0,
+            $sformatf("%s: %0d writes committed, ack %0d", scenario, writes_committed, load_acknowledged));
+      start_writes(scenario == "started" ? 1 : 3);
+      repeat (8) @(posedge clk);
+      @(negedge clk);
+      bridge_up = 0;
+      memory_ready = 0;
+      wait (event_state != -1);
+      bridge_restore();
+      repeat (2) @(posedge clk);
+      check(cuts == 1 && last_cut == (scenario == "started" ? 2 : 4),
+            $sformatf("%s: %0d cuts, the last at %0d, expected 1 at %0d", scenario, cuts, last_cut,
+                      scenario == "started" ? 2 : 4));
+      check(load_expected == 1 && load_acknowledged == 0,
+            $sformatf("%s: LOAD_EXPECTED %0d and LOAD_ACKNOWLEDGED %0d after the drop", scenario, load_expected,
+                      load_acknowledged));
     end else if (scenario == "expected") begin
       // a LOAD_EXPECTED write in the cycle of memory_reset_event
       @(negedge clk);
@@ -272,6 +331,8 @@ module load_reset_tb;
   initial begin
     run_scenario("execute");
     run_scenario("cut");
+    run_scenario("started");
+    run_scenario("written");
     run_scenario("expected");
     finish_report();
   end

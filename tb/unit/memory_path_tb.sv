@@ -14,6 +14,8 @@ package memory_path_tb_pkg;
     bit illegal;
     bit hold_last;
     bit written;
+    bit write_reached;
+    int writes_at_pins;
     int last_word_cycle = -1;
     int done_latency = -1;
 
@@ -232,13 +234,13 @@ module memory_path_tb;
   // check groups
   typedef enum int {
     G_INIT, G_PAGE, G_ORDER, G_REFRESH, G_LOADS, G_HANDSHAKE, G_CORE_RESET, G_SDRAM_RESET,
-    G_LATENCY, G_BANDWIDTH, G_INTERFACE, G_CAPTURE, G_FLOW, G_FIELDS, GROUPS
+    G_LATENCY, G_BANDWIDTH, G_INTERFACE, G_CAPTURE, G_FLOW, G_FIELDS, G_LOAD_CUT, GROUPS
   } group_t;
 
   string group_name [GROUPS] = '{
     "initialisation", "page data", "command order", "refresh", "loads", "handshake", "core reset",
     "sdram reset", "latency", "bandwidth", "sdram interface", "read capture", "flow control",
-    "command fields"
+    "command fields", "load cut"
   };
   int group_passed [GROUPS];
   int group_failed [GROUPS];
@@ -282,6 +284,8 @@ module memory_path_tb;
   logic [4:0]  load_write_event_first_slot;
   logic [5:0]  load_write_event_count;
   logic [31:0] load_write_event_sequence;
+  logic        load_cut_valid;
+  logic [31:0] load_cut_sequence;
   logic        memory_ready;
   logic        memory_reset_event;
   logic [1:0]  fetch_valid = '0;
@@ -313,7 +317,8 @@ module memory_path_tb;
     .load_command_first_slot, .load_command_count, .load_data_valid, .load_data_ready, .load_data,
     .load_done_valid, .load_done_sequence, .written_sequence, .load_expected_write_valid,
     .load_expected_write_data, .load_write_event_valid, .load_write_event_page,
-    .load_write_event_first_slot, .load_write_event_count, .load_write_event_sequence, .memory_ready,
+    .load_write_event_first_slot, .load_write_event_count, .load_write_event_sequence, .load_cut_valid,
+    .load_cut_sequence, .memory_ready,
     .memory_reset_event, .cache_lost(1'b0), .fetch_valid, .fetch_ready, .fetch_page, .fetch_key_count, .store_write_enable,
     .store_write_poison, .store_write_address, .store_write_data, .page_fill_done_valid,
     .page_fill_done_slot, .sdram_clk_out, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n,
@@ -802,6 +807,10 @@ module memory_path_tb;
               ("%s %0d of page 0x%04h %0d cycles after the one before", command_name(command), entry.accesses, page,
                memory_cycle - entry.last_cycle))
     end
+    if (entry.write) begin
+      entry.load.write_reached = 1'b1;
+      entry.load.writes_at_pins++;
+    end
     if (entry.write)
       `VERIFY(G_ORDER, dq_at_memory == entry.load.words[entry.accesses],
               ("WRITE %0d of sequence %0d carries 0x%08h, the load word is 0x%08h", entry.accesses,
@@ -1133,6 +1142,59 @@ module memory_path_tb;
   int first_cycle_fetches = 0;
   int first_cycle_loads = 0;
 
+  // loads that entered the order and were not reported written, as the SDRAM pins saw them, for the
+  // cut that follows every sdram reset. The cut comes five cycles after the bridge goes down, and
+  // memory_ready can fall a cycle earlier than that, because the initialised flag has a synchronizer
+  // of its own.
+  localparam int CUT_CYCLES = 5;
+
+  key_load cut_candidates [$];
+  logic [31:0] last_entered_sequence = '0;
+  bit load_entered = 1'b0;
+  int load_cuts = 0;
+  int expected_cuts = 0;
+  int ready_fall_cycle = -1;
+  bit cut_previous = 1'b0;
+  bit cut_after_board_reset = 1'b0;
+  int cut_with_write = 0;
+  int cut_without_write = 0;
+
+  function automatic void load_cut_check();
+    logic [31:0] expected;
+    bit named = 1'b0;
+    cut_with_write = 0;
+    cut_without_write = 0;
+    foreach (cut_candidates[i]) begin
+      if (cut_candidates[i].write_reached) begin
+        cut_with_write++;
+      end else begin
+        cut_without_write++;
+        if (!named) expected = cut_candidates[i].sequence_number;
+        named = 1'b1;
+      end
+    end
+    if (!named) expected = last_entered_sequence + 1;
+    load_cuts++;
+    `VERIFY(G_LOAD_CUT, !cut_previous, ("load_cut_valid high in two cycles in a row"))
+    `VERIFY(G_LOAD_CUT, !memory_ready && cycle - ready_fall_cycle >= CUT_CYCLES && cycle - ready_fall_cycle <= CUT_CYCLES + 1,
+            ("load_cut_valid %0d cycles after memory_ready fell, expected %0d or %0d", cycle - ready_fall_cycle, CUT_CYCLES,
+             CUT_CYCLES + 1))
+    // On the board the board reset also resets the core, so no cut follows it. The bench resets the
+    // sdram side alone, which clears the started count under a DMA that keeps its base, so the
+    // sequence of that cut is only reported.
+    if (cut_after_board_reset)
+      $display("NOTE load cut: after the sdram power reset without a core reset, sequence 0x%08h, 0x%08h from the pins",
+               load_cut_sequence, expected);
+    else if (named || load_entered)
+      `VERIFY(G_LOAD_CUT, load_cut_sequence == expected,
+              ("load_cut_sequence 0x%08h, expected 0x%08h with %0d loads in the order, %0d of them with a WRITE at the SDRAM",
+               load_cut_sequence, expected, cut_candidates.size(), cut_with_write))
+    $display("load cut: sequence 0x%08h, %0d loads in the order, %0d of them with a WRITE at the SDRAM", load_cut_sequence,
+             cut_candidates.size(), cut_with_write);
+    cut_candidates.delete();
+    cut_after_board_reset = 1'b0;
+  endfunction
+
   function automatic void core_monitor();
     cycle_record_t current;
     int dones = int'(page_fill_done_valid[0]) + int'(page_fill_done_valid[1]);
@@ -1160,8 +1222,13 @@ module memory_path_tb;
               ("outputs not cleared while core_rst_n is low"))
       previous.valid = 1'b0;
       memory_ready_previous = 1'b0;
+      cut_previous = 1'b0;
       return;
     end
+
+    if (!memory_ready && memory_ready_previous) ready_fall_cycle = cycle;
+    if (load_cut_valid) load_cut_check();
+    cut_previous = load_cut_valid;
 
     // a page read is in flight until the cycle of its last page-store write, which
     // page_fill_done_valid follows by one cycle, so the count of a cycle is known one edge later
@@ -1241,6 +1308,12 @@ module memory_path_tb;
         if (oldest) oldest = unacked[0] == load;
         `VERIFY(G_LOADS, oldest, ("load %0d acknowledged ahead of an older load", load.sequence_number))
         if (oldest) void'(unacked.pop_front());
+        for (int i = 0; i < cut_candidates.size(); i++) begin
+          if (cut_candidates[i] == load) begin
+            cut_candidates.delete(i);
+            break;
+          end
+        end
         previous_written = expected_written;
         expected_written = load.sequence_number;
         written_grace = 1;
@@ -1278,6 +1351,9 @@ module memory_path_tb;
         `VERIFY(G_LOADS, order_loads.size() < LOADS_IN_FLIGHT, ("load entered the order with %0d loads not yet written",
                                                                 order_loads.size()))
         order_loads.push_back(load);
+        cut_candidates.push_back(load);
+        last_entered_sequence = load.sequence_number;
+        load_entered = 1'b1;
         if (order_loads.size() > max_loads_in_order) max_loads_in_order = order_loads.size();
         entry.write = 1'b1;
         entry.page = load.page;
@@ -1566,6 +1642,7 @@ module memory_path_tb;
             ("memory_ready %0.2f us after the power-up reset, about 0.6 us after the %0d-cycle wait specified",
              (memory_ready_rise_time - release_time) / 1000.0, POWER_UP))
     `VERIFY(G_INIT, memory_reset_events == 0, ("memory_reset_event pulsed %0d times at power-up", memory_reset_events))
+    `VERIFY(G_LOAD_CUT, load_cuts == 0, ("load_cut_valid pulsed %0d times at power-up", load_cuts))
     `VERIFY(G_LOADS, written_sequence == 0, ("written_sequence %0d after reset", written_sequence))
   endtask
 
@@ -1812,11 +1889,14 @@ module memory_path_tb;
     order_entry running;
     int queued;
     bit whole;
+    int cuts_before = load_cuts;
 
     start_reset_traffic(G_CORE_RESET, phase, !page_running, page_running);
     @(posedge core_clk);
     #7.3;
     core_rst_n = 1'b0;
+    cut_candidates.delete();
+    load_entered = 1'b0;
     for (int e = 0; e < 2; e++)
       if (fills[e].size() != 0 && fills[e][0].first_write_cycle >= 0 && storing == null) storing = fills[e][0];
     if (storing != null) stored = words_written(storing);
@@ -1890,6 +1970,7 @@ module memory_path_tb;
     `VERIFY(G_CORE_RESET, poisoned_words == poisoned_before, ("%0d words poisoned across a core reset",
                                                               poisoned_words - poisoned_before))
     `VERIFY(G_CORE_RESET, memory_reset_events == events_before, ("memory_reset_event pulsed across a core reset"))
+    `VERIFY(G_LOAD_CUT, load_cuts == cuts_before, ("%s: load_cut_valid pulsed %0d times", phase, load_cuts - cuts_before))
   endtask
 
   task automatic sdram_reset_phase(bit power);
@@ -1902,6 +1983,7 @@ module memory_path_tb;
     logic [31:0] written_before;
     realtime asserted, released;
     int discarded_before = discarded_loads;
+    int cuts_before = load_cuts;
 
     // the soft reset lands in a write run with at least 40 words to follow
     if (power) start_light_reset_traffic(G_SDRAM_RESET, phase);
@@ -1914,11 +1996,13 @@ module memory_path_tb;
     sdram_reset_time = $realtime;
     sdram_rst_n = 1'b0;
     if (power) sdram_power_rst_n = 1'b0;
+    cut_after_board_reset = power;
     asserted = $realtime;
     sdram_in_reset = 1'b1;
     sdram_reset_cycle = cycle;
     sdram_resets++;
     reset_epoch++;
+    expected_cuts++;
     dqm_low_required = 1'b0;
     init_phase = -1;
     refresh_interval_valid = 1'b0;
@@ -1959,6 +2043,8 @@ module memory_path_tb;
              written_before + 5))
 
     wait_memory_ready(G_SDRAM_RESET, phase);
+    `VERIFY(G_LOAD_CUT, load_cuts == cuts_before + 1, ("%s: load_cut_valid pulsed %0d times before memory_ready rose", phase,
+                                                       load_cuts - cuts_before))
     if (power)
       `VERIFY(G_SDRAM_RESET, first_cycle_fetches == fetch_tests + 1 && first_cycle_loads == load_tests + 1,
               ("requests held across the sdram reset were not offered when memory_ready rose"))
@@ -1980,12 +2066,130 @@ module memory_path_tb;
 
     `VERIFY(G_SDRAM_RESET, memory_reset_events == events_before + 1, ("memory_reset_event pulsed %0d times for one sdram reset",
                                                                       memory_reset_events - events_before))
+    `VERIFY(G_LOAD_CUT, load_cuts == cuts_before + 1, ("%s: load_cut_valid pulsed %0d times for one sdram reset", phase,
+                                                       load_cuts - cuts_before))
     `VERIFY(G_SDRAM_RESET, cut_fills > cut_before && poisoned_fills > poisoned_before,
             ("%0d page reads cut and %0d poisoned by the sdram reset", cut_fills - cut_before, poisoned_fills - poisoned_before))
     if (!power)
       `VERIFY(G_SDRAM_RESET, discarded_loads > discarded_before, ("no load was receiving data in the sdram reset"))
     $display("%s: %0d page reads cut, %0d of them poisoned, %0d loads dropped while receiving data", phase,
              cut_fills - cut_before, poisoned_fills - poisoned_before, discarded_loads - discarded_before);
+  endtask
+
+  task automatic soft_sdram_reset(realtime length);
+    realtime asserted = $realtime;
+    sdram_reset_time = $realtime;
+    sdram_rst_n = 1'b0;
+    sdram_in_reset = 1'b1;
+    sdram_reset_cycle = cycle;
+    sdram_resets++;
+    reset_epoch++;
+    expected_cuts++;
+    dqm_low_required = 1'b0;
+    init_phase = -1;
+    refresh_interval_valid = 1'b0;
+    #(length - ($realtime - asserted));
+    @(posedge sdram_clk);
+    #(RESET_DELAY);
+    sdram_rst_n = 1'b1;
+    sdram_in_reset = 1'b0;
+    power_release = 1'b0;
+    release_time = $realtime;
+    init_phase = 0;
+  endtask
+
+  // Six short loads wait in the order behind four page reads, and a soft sdram reset lands at a
+  // point chosen by the pads: before any WRITE of them, on the WRITE of the third load that leaves
+  // two to follow, on the first WRITE of the last, on the rise of the controller's DQ enable ahead
+  // of the fourth load, and in the cycle in which the controller decides the first WRITE of the
+  // fifth. The pads still launch commands on the two edges after the reset, so the third load is
+  // written whole and dropped, the fourth has its first WRITE alone at the pins, and the fifth none.
+  // The last two rounds watch the controller, because the pads show a write run too late.
+  localparam logic [2:0] DECISION_WRITE = 3'd2;
+
+  task automatic load_cut_phase();
+    int slots [6] = '{3, 7, 11, 2, 20, 5};
+    int counts [6] = '{1, 1, 1, 2, 1, 3};
+    int targets [5] = '{-1, 2, 5, 3, 4};
+    int target_words [5] = '{0, 6, 0, -1, -2};
+    for (int round = 0; round < 5; round++) begin
+      key_load loads [$];
+      key_load target;
+      int events_before, cuts_before, waited;
+      bit triggered;
+      logic enable_before;
+      string phase = $sformatf("load cut round %0d", round);
+
+      stop_traffic();
+      wait_idle(G_LOAD_CUT, {phase, ", before"});
+      events_before = load_events;
+      cuts_before = load_cuts;
+      for (int i = 0; i < READS_IN_FLIGHT; i++) request_fetch(i % 2, page_set[i], 32);
+      for (int i = 0; i < 6; i++) begin
+        key_load load = new_load(page_set[4 + i], slots[i], counts[i]);
+        loads.push_back(load);
+        load_queue.push_back(load);
+      end
+      target = targets[round] >= 0 ? loads[targets[round]] : null;
+
+      waited = 0;
+      while (load_events - events_before < 6 && waited < 20_000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      `VERIFY(G_LOAD_CUT, load_events - events_before == 6 && !loads[0].write_reached,
+              ("%s: %0d of 6 loads in the order, a WRITE of the first %b", phase, load_events - events_before,
+               loads[0].write_reached))
+
+      // the trigger is read just after each sdram_clk edge
+      triggered = 1'b0;
+      waited = 0;
+      enable_before = 1'b1;
+      while (!triggered && waited < 20_000) begin
+        @(posedge sdram_clk);
+        #(RESET_DELAY);
+        waited++;
+        if (target == null) triggered = 1'b1;
+        else if (target_words[round] == -1)
+          triggered = dut.command_dq_oe && !enable_before && loads[targets[round] - 1].written && !target.write_reached;
+        else if (target_words[round] == -2)
+          triggered = dut.controller.decision == DECISION_WRITE && dut.controller.issue != DECISION_WRITE
+                      && loads[targets[round] - 1].write_reached && !target.write_reached;
+        else triggered = !sdram_cs_n && sdram_ras_n && !sdram_cas_n && !sdram_we_n && sdram_ba == 2'(target.page)
+                         && sdram_address[8:0] == 9'(9 * target.first_slot + target_words[round]);
+        enable_before = dut.command_dq_oe;
+      end
+      `VERIFY(G_LOAD_CUT, triggered, ("%s: WRITE %0d of the load never at the pads", phase, target_words[round]))
+      soft_sdram_reset(1000.0);
+      wait_memory_ready(G_LOAD_CUT, phase);
+      `VERIFY(G_LOAD_CUT, load_cuts == cuts_before + 1, ("%s: load_cut_valid pulsed %0d times before memory_ready rose",
+                                                         phase, load_cuts - cuts_before))
+
+      // the round reached the case it was built for
+      case (round)
+        0: `VERIFY(G_LOAD_CUT, cut_with_write == 0 && cut_without_write == 6,
+                   ("%s: %0d loads with a WRITE and %0d without at the cut, expected 0 and 6", phase, cut_with_write,
+                    cut_without_write))
+        1: `VERIFY(G_LOAD_CUT, target.written && target.done_latency < 0 && cut_with_write >= 1 && cut_without_write >= 1,
+                   ("%s: the third load written whole %b and acknowledged %b, %0d loads with a WRITE and %0d without",
+                    phase, target.written, target.done_latency >= 0, cut_with_write, cut_without_write))
+        2: `VERIFY(G_LOAD_CUT, target.write_reached && !target.written && cut_without_write == 0,
+                   ("%s: the last load with a WRITE %b and written whole %b, %0d loads without a WRITE", phase,
+                    target.write_reached, target.written, cut_without_write))
+        3: `VERIFY(G_LOAD_CUT, target.writes_at_pins == 1 && cut_without_write >= 1,
+                   ("%s: %0d WRITEs of the fourth load at the SDRAM, %0d loads without a WRITE, expected 1 and some",
+                    phase, target.writes_at_pins, cut_without_write))
+        default: `VERIFY(G_LOAD_CUT, target.writes_at_pins == 0 && loads[targets[round] - 1].written && cut_without_write >= 1,
+                         ("%s: %0d WRITEs of the fifth load at the SDRAM, the fourth written %b",
+                          phase, target.writes_at_pins, loads[targets[round] - 1].written))
+      endcase
+      $display("%s: %0d loads with a WRITE at the SDRAM and %0d without when the reset landed", phase, cut_with_write,
+               cut_without_write);
+      stop_traffic();
+      wait_idle(G_LOAD_CUT, {phase, ", after"});
+      `VERIFY(G_LOAD_CUT, load_cuts == cuts_before + 1, ("%s: load_cut_valid pulsed %0d times for one sdram reset", phase,
+                                                         load_cuts - cuts_before))
+    end
   endtask
 
   // bus and port rates over a window. The bus figures count data beats at the memory, the
@@ -2263,6 +2467,8 @@ module memory_path_tb;
              write_runs_after_read, read_to_write_minimum))
     `VERIFY(G_PAGE, fills[0].size() == 0 && fills[1].size() == 0, ("page reads never filled"))
     `VERIFY(G_LOADS, loads_done > 0 && unacked.size() == 0, ("%0d loads never acknowledged", unacked.size()))
+    `VERIFY(G_LOAD_CUT, load_cuts == expected_cuts, ("load_cut_valid pulsed %0d times for %0d sdram resets", load_cuts,
+                                                     expected_cuts))
     `VERIFY(G_REFRESH, refresh_intervals > (short_traffic ? 20 : 100), ("only %0d refresh intervals seen", refresh_intervals))
     `VERIFY(G_CAPTURE, captures > 0 && captures == read_beats && read_words.size() == 0 && capture_edges.size() == 0,
             ("%0d words captured of %0d read beats, %0d beats and %0d captures left over", captures, read_beats,
@@ -2297,6 +2503,7 @@ module memory_path_tb;
       random_phase("random traffic after the core reset in a page read", 60, 1);
       fields_phase();
       flow_phase();
+      load_cut_phase();
       sdram_reset_phase(1'b0);
       random_phase("random traffic after the sdram reset", 60, 1);
       sdram_reset_phase(1'b1);

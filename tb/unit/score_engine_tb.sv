@@ -1858,7 +1858,6 @@ module score_engine_tb;
     expect_register(16'h1208, 32'd0, "SCORE_MULTIPLIER_1 after a reset");
     expect_register(16'h0080, 32'd0, "ENGINE_STATUS_0 after a reset");
     expect_register(16'h0050, 32'd0, "CORRECTED_COUNT_0 after a reset");
-    send_load_cut(load_next_sequence);
     standard_banks();
     id_a = new_step("after a reset", 1, 64, 720, 10, 8);
     id_b = new_step("after a reset, queued", 0, 100, 730, 90, 10);
