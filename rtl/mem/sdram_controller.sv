@@ -566,19 +566,15 @@ module sdram_controller
     end
   end
 
-  // the first WRITE of each load is marked through the issue register, and write_started rises with
-  // it at the command outputs, so it counts the loads of which a WRITE reaches the pads
-  logic current_unwritten, issue_first_write;
+  // write_started rises with the first WRITE of each load at the command outputs, so it counts the
+  // loads of which a WRITE reaches the pads. Every command starts from an idle cycle, and the flag
+  // takes only registered inputs, which keeps it off the decision path.
+  logic current_unwritten;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      current_unwritten <= 1'b0;
-      issue_first_write <= 1'b0;
-    end else begin
-      if (start_command) current_unwritten <= next_command.write;
-      else if (decision == ISSUE_WRITE) current_unwritten <= 1'b0;
-      issue_first_write <= decision == ISSUE_WRITE && current_unwritten;
-    end
+    if (!rst_n) current_unwritten <= 1'b1;
+    else if (!current_active) current_unwritten <= 1'b1;
+    else if (issue == ISSUE_WRITE) current_unwritten <= 1'b0;
   end
 
   // command outputs
@@ -621,7 +617,7 @@ module sdram_controller
       write_started <= 1'b0;
     end else begin
       sdram_cke <= 1'b1;
-      write_started <= issue_first_write;
+      write_started <= issue == ISSUE_WRITE && current_unwritten;
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_NOP;
       sdram_dq_oe <= decision == ISSUE_WRITE || write_follows;
       sdram_dqm <= initialized ? 4'h0 : 4'hF;
