@@ -68,6 +68,16 @@ place-and-route script binds its hard blocks, and packs it. Full-size runs are o
 
 ## Status
 
+Release 1.9 is the RTL and flow of 99d8d74. It mends one fault of release 1.8 (`doc/design_review.rst`,
+row K1, with K2 from the review of the mend): a load that an sdram reset or a PLL B lock loss drops
+before any of its WRITEs reaches the SDRAM pins no longer sets STEP_RESULT bit 5, while one with a WRITE
+at the pins still does (VERSION 1.4.3). `make release` in a fresh clone of 99d8d74
+(`runs/2026-12-24-release-1.9`) met every clock and hold on all four seeds, packed the bitstream and
+passed every part except two: `mem-ooc`, where the memory path out of context misses 166.7 MHz on
+sdram_clk on seeds 1 and 2 by 0.7% and 0.1% (known issue 7), and the four-state run, which is still not
+met (known issue 25). No ECO or metal-change scripts exist; every result comes from a full
+place-and-route.
+
 Release 1.8 is the RTL and flow of a7cb10f, with the test fix of 1ddaa23 and the fault-check limit of
 cbe6e20 (no RTL or flow file changes after a7cb10f). It mends three faults of release 1.7
 (`doc/design_review.rst`, rows H1 to H3): the SDRAM word counters count the commands that the pads
@@ -134,27 +144,27 @@ not carry tags. Figures below name the commit and the run that produced them.
 | every reference bound on steps that a few keys dominate | met | 72 dominated steps (random fp16 scales, two sink and two recent keys, heads of eightfold different amplitude, masked and unmasked, three schedules, both pairings) at most score 3.47e-3, maximum 9.51e-4, sum 2.82e-4, where the arithmetic of release 1.3 leaves a bound on all 18 runs of them; the step that failed in release 1.3, sum 5.765e-3, now 1.156e-3 in the model and in `long_mask_causal` | c0b1167 and 8f7f709, `make refmodel-full`, `make tb-long` (`runs/2026-12-23-release-1.5`) |
 | protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 85 s, page ring 203,328 states in 66 s; seven planted faults caught at 42090ed (`runs/2026-12-21-murphi.md`) | 8f7f709, `make model` (`runs/2026-12-23-release-1.5`) |
 | causal and sliding-window masking by key position | met in simulation | plan reviewed first (`doc/design_review.rst`, M1 to M10); model tests with seven masked vectors; engine unit bench 16.000 cycles a key back to back on masked steps; 13 masked top-level tests, every STEP_RESULT word compared with the model; three full-context masked long runs beside full-rate loads, 12 masked 32,768-key steps compared with the model bit for bit and with the reference (worst sum 1.659e-3), at 16.0000 cycles a key | 8f7f709, `make tb-top` in CI, `make tb-long` (`runs/2026-12-23-release-1.5`) |
-| RTL matches the model bit for bit | met in simulation | unit benches 183,852 checks (angle generator 173,199, page store 419, score engine 5,117 with each clock-gate view); top level 86 of 86 CI runs at a7cb10f | de5bdef, `make unit-test`; a7cb10f, `make tb-top` in CI and in the release's coverage run |
-| the memory path alone against its specification | met in simulation | 4,120,775 checks: every page-store word, the command order, loads, each reset in mid-traffic, a core reset in a running page read, illegal load fields, a LOAD_EXPECTED write in flight, the command path held at its commit limits, latency and bus figures; 25 corners of clock phase and pad delay across the SDRAM budget with 402,823 checks each, least read setup slack 0.60 ns and hold 1.30 ns beyond the bench's window, and a corner outside the budget that fails as required; the controller of e6c3dce proven equal to the one of dd2a362, 615 of 615 points | de5bdef, `make mem-path-test`, `make mem-path-sweep` in CI; `make equiv-check` in CI |
-| modules rewritten for timing keep their behaviour | met | sequential equivalence by Yosys: transmit MAC 173 of 173 pairs against da12784, SDRAM controller 617 of 617 against dd2a362; one planted change in each rejected | e859218, `make equiv-check` in CI |
-| loads meeting an sdram reset, a board reset or a PLL B lock loss | met in simulation | the command processor and DMA bench, 15 checks, of which the RTL before d8a5198 fails 5; top-level tests `load_cut_reset`, `load_held_reset` and `board_reset_cache`: after a board reset or a PLL B lock loss STATUS[7] is set and every step is rejected with bit 8 until the cache is declared, and no step reads a stale page as loaded | c7c738d, `make host-load-reset-test`; de5bdef, `make tb-top` in CI |
+| RTL matches the model bit for bit | met in simulation | unit benches 184,072 checks (angle generator 173,199, page store 419, score engine 5,227 with each clock-gate view); top level 89 of 89 CI runs at cdd16a4 | cdd16a4, `make unit-test` and `make tb-top` in CI |
+| the memory path alone against its specification | met in simulation | 4,160,694 checks: every page-store word, the command order, loads, each reset in mid-traffic, a core reset in a running page read, illegal load fields, a LOAD_EXPECTED write in flight, the command path held at its commit limits, the load cut after soft sdram resets at five points of a write run, latency and bus figures; 33 corners of clock phase and pad delay as required, least read setup slack 0.60 ns and hold 1.30 ns beyond the bench's window inside the budget, and the corners outside it failing; the controller proven equal to the one of dd2a362 with the later changes applied to both, 619 of 619 points | cdd16a4, `make mem-path-test`, `make mem-path-sweep`, `make equiv-check` in CI |
+| modules rewritten for timing keep their behaviour | met | sequential equivalence by Yosys: transmit MAC 173 of 173 pairs against da12784, SDRAM controller 619 of 619 against dd2a362 with the later changes applied to both; one planted change in each rejected | d6213c7, `make equiv-check` in CI |
+| loads meeting an sdram reset, a board reset or a PLL B lock loss | met in simulation | the command processor and DMA bench, 28 checks; top-level tests `load_cut_reset`, `load_held_reset` and `board_reset_cache`: after a board reset or a PLL B lock loss STATUS[7] is set and every step is rejected with bit 8 until the cache is declared, and no step reads a stale page as loaded; `load_drop_conflict`, `load_drop_conflict_sweep` and `load_drop_lock_loss`: a load that a reset drops sets STEP_RESULT bit 5 exactly when a WRITE of it reached the SDRAM, each failing on release 1.8's RTL | cdd16a4, `make host-load-reset-test` and `make tb-top` in CI |
 | a key cache loaded over Ethernet, scored by both engines, results back over Ethernet | met in simulation | every STEP_RESULT word compared with the model; through the host library in co-simulation, a full context of both heads (65,536 keys) and 8 decode steps compared with the model by `attnctl compare` | 8f7f709, `make tb-top`, `make host-software-release` (`runs/2026-12-23-release-1.5`) |
 | each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb and trace_usb_reset (USB reset in mid-drain) pass; the memory path bench resets each of its domains in mid-traffic | de5bdef, `make tb-top` in CI; `make mem-path-test` |
 | 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 291.0 MB/s, 58.2% of 500), on decode with the key count growing by one a step (176.1 MB/s), on the three masked full-context runs (291.0 MB/s), and with the host library keeping both engines full over a full context beside loads at 100.0% of the link rate (296.5 MB/s) | 8f7f709, `make tb-long`, `make host-software-release` (`runs/2026-12-23-release-1.5`) |
 | shortest step at full rate | 16 keys for a step queued behind the running one, 96 keys for steps streamed over the link | short_steps, short_steps_fed pass; below 16 keys, 13 idle cycles at 15 keys | c0b1167, `make tb-top`, `doc/score_engine.rst` |
-| device fits, 100 pins on their banks, LVCMOS33 | met, but 2% above the LUT estimate | 47,106 LUT cells (56.3%), 28,287 flip-flops, 338 LUT RAM, 164 of 208 DP16KD, 146 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6; the requirements' total is about 46,000 LUTs, and the performance counters take 3,763 of them (known issue 23) | a7cb10f, `runs/2026-12-24-release-1.8` |
-| every clock, hold too, on the committed seed and one of three others | met on all four seeds of a7cb10f | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 56.02 / 131.84 / 160.95 / 212.18 / 204.71; seed 2 60.05 / 137.53 / 158.96 / 194.93 / 206.06; seed 3 55.45 / 137.65 / 166.28 / 202.43 / 174.67; seed 4 55.94 / 133.26 / 173.88 / 187.48 / 208.94; least setup slack 0.415 ns (sdram_clk, seed 1), least hold slack +0.237 ns (core_clk, seeds 1, 2 and 4), hold checked on 70,741 endpoints a seed. sdram_clk's longest paths are the controller's command decision and the bridge FIFOs; no reset path reaches an SDRAM pad | a7cb10f, `runs/2026-12-24-release-1.8` |
-| each seed routes in well under two hours | met on the four seeds of a7cb10f | 1,942 s, 1,778 s, 3,611 s and 2,611 s of nextpnr with one thread, side by side with the release simulations, a CI run and a second route of the same RTL | a7cb10f, `runs/2026-12-24-release-1.8` |
+| device fits, 100 pins on their banks, LVCMOS33 | met, but 3.8% above the LUT estimate | 47,731 LUT cells (57.1%), 28,508 flip-flops, 338 LUT RAM, 164 of 208 DP16KD, 146 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6; the requirements' total is about 46,000 LUTs, and the performance counters take 3,763 of them (known issue 23) | 99d8d74, `runs/2026-12-24-release-1.9` |
+| every clock, hold too, on the committed seed and one of three others | met on all four seeds of 99d8d74 | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 61.27 / 127.44 / 164.72 / 174.86 / 191.35; seed 2 62.48 / 137.55 / 167.53 / 163.96 / 215.05; seed 3 62.69 / 138.95 / 160.26 / 170.65 / 183.49; seed 4 62.62 / 147.04 / 189.86 / 191.06 / 217.30; least setup slack 0.153 ns (sdram_clk, seed 1), least hold slack +0.237 ns (core_clk, seed 1), hold checked on 71,255 endpoints a seed. sdram_clk's longest paths are the domain reset's register into the controller's command flops, the controller's command decision and the read-data FIFO; no reset path reaches an SDRAM pad | 99d8d74, `runs/2026-12-24-release-1.9` |
+| each seed routes in well under two hours | met on the four seeds of 99d8d74 | 1,332 s, 1,727 s, 1,723 s and 1,222 s of nextpnr with one thread, side by side with the release simulations and a top-level test run | 99d8d74, `runs/2026-12-24-release-1.9` |
 | a route depends only on the committed files and the seed | met | seed 1 routed from two clean clones in different folders: `routed.json`, `report.json` and the bitstream configuration identical byte for byte; the cause of the earlier difference was a race in nextpnr's static placer, avoided with one thread | c0b1167, `runs/2026-12-23-release-1.4`; `runs/2026-12-23-route-repeatability.md` |
-| each unit alone, out of context, a third faster than its clock | met on every unit | routed Fmax in MHz: score engine with its generator 75.6, angle generator 85.7, page store 104.2, host port core 76.8, trace core 61.3 and usb 207.7, memory path core 108.7 / 112.2 / 112.0 and sdram 171.8 / 183.7 / 181.8 on seeds 1 to 3; against 53.3 MHz for core_clk, 166.7 for sdram and 80 for usb | a7cb10f, `runs/2026-12-24-release-1.8` |
-| clock crossings listed, synchronized and bounded in the routed delays | met on every seed | largest 2.07 ns against 8.0 ns; every asynchronous input ends in a synchronizer of `doc/crossings.rst` or its own I/O register and every fabric-driven output pad is within its bound, on all four seeds; the check's excerpt is cut from a route of 19cccf9 by `tools/crossings_excerpt.py`, and its planted copies and each row deleted in turn are caught | a7cb10f, `runs/2026-12-24-release-1.8`; `make crossings-check-test` in CI |
+| each unit alone, out of context, a third faster than its clock | not met on the memory path's sdram_clk on seeds 1 and 2 (known issue 7); met on every other unit and clock | routed Fmax in MHz: score engine with its generator 73.0, angle generator 85.7, page store 104.2, host port core 80.0 (rx 192.8, tx 203.1), trace core 61.3 and usb 207.7, memory path core 109.3 / 110.0 / 109.0 and sdram 165.5 / 166.6 / 173.1 on seeds 1 to 3; against 53.3 MHz for core_clk, 166.7 for sdram, rx and tx and 80 for usb | 99d8d74, `runs/2026-12-24-release-1.9` |
+| clock crossings listed, synchronized and bounded in the routed delays | met on every seed | largest 2.07 ns against 8.0 ns, and every sdram to core crossing, the new started-load count among them, at most 1.38 ns; every asynchronous input ends in a synchronizer of `doc/crossings.rst` or its own I/O register and every fabric-driven output pad is within its bound, on all four seeds; the check's excerpt is cut from a route of 19cccf9 by `tools/crossings_excerpt.py`, and its planted copies and each row deleted in turn are caught | 99d8d74, `runs/2026-12-24-release-1.9`; `make crossings-check-test` in CI |
 | the USB write path timed and budgeted | met, on assumed pad and chip figures | TXE# into its I/O register in 0.60 ns on every seed; data, WR# and SIWU# from registers, largest arrival 4.51 ns (seed 2) against the 16.67 ns period; the budget of `doc/trace.rst` worked again (output setup 2.67 ns, TXE# setup 5.29 ns and hold 1.52 ns); no byte lost, repeated or reordered when TXE# rises at any phase of a drain, and generated copies of the writer that drop or repeat the in-flight byte caught | c0b1167 and 8f7f709, `make trace-test`, `trace-writer-fault-check`, `make tb-top` in CI; `runs/2026-12-23-release-1.4`, `runs/2026-12-23-release-1.5` |
 | hold checked on every register output | met | the routed netlist walked with nextpnr's port classes, matching every endpoint of nextpnr's report; 61,260 endpoints a seed at c0b1167, 61,556 at 8f7f709; five planted faults on a route excerpt caught | b7a11d0, `make hold-check-test`; de5bdef reports |
 | CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 16 min 19 s at 28db576 and in 17 min 51 s at cbe6e20 beside the release 1.8 run (at a7cb10f it failed on a time-out of one planted memory path fault on the loaded machine, the reason for cbe6e20); 13 min 51 s at aa69730 on an otherwise idle machine. The planted faults of the RTL, constraints, model, unit benches, register map, crossing and hold checks, SDRAM pad check, PLL and device-top checks, the host library, the co-simulation driver and bridge checksums, the capture program's stream code and the USB writer each caught | 28db576, cbe6e20, aa69730 |
-| the testbench covers 90% of the RTL's lines | met | 97.8% of 3,344 line coverage points | a7cb10f, `make tb-coverage` (`runs/2026-12-24-release-1.8`) |
+| the testbench covers 90% of the RTL's lines | met | 97.8% of 3,395 line coverage points | 99d8d74, `make tb-coverage` (`runs/2026-12-24-release-1.9`) |
 | a short four-state run shows no unknown control output after reset | not met | on a generic-gate netlist of the silicon view with every start value stripped, 18,755 checks passed and 32,360 failed: the resetless committed pointer of the receive FIFO makes the core's compare unknown, which spreads to the core reset (known issue 25) | a7cb10f, `make top-four-state` (`runs/2026-12-24-release-1.8`) |
 | the smoke test passes on the synthesized netlist | met | the device top's smoke test (PLL lock, one load, a step on each engine compared with the model) passes on the RTL of `attn_fpga_top` and on seed 1's routed netlist of a7cb10f, at zero delay; the subsystem netlist smoke test passes on the netlist of a7cb10f with the testbench of 1ddaa23 (the release's own build of it stopped on a warning in a new test) | a7cb10f, `make device-top-routed-smoke`; 1ddaa23, `make tb-netlist-smoke` in the release clone (`runs/2026-12-24-release-1.8`); `make device-top-smoke` in CI |
-| the bitstream packs from the committed seed's route | met | 1,466,660 bytes from seed 1's route | a7cb10f, `make flow-pack` (`runs/2026-12-24-release-1.8`) |
+| the bitstream packs from the committed seed's route | met | 1,477,821 bytes from seed 1's route | 99d8d74, `make flow-pack` (`runs/2026-12-24-release-1.9`) |
 | host library and tools for the board, tested from the specification | met against a fake board and in co-simulation | C API usable from C; unit tests 145 (C) and 142 (C++) checks and 405 file-format checks; 33 protocol cases, 348 checks, among them a board reset under the key cache declaration; co-simulated masked and unmasked steps with both pairings equal to the model; resume after a receive-clock stop and a link drop in mid-load from the last acknowledged load; a trace capture decoded and matched to the recorded bus; 19 user guide commands, `attnctl numerics-rule` among them; in co-simulation (`host-software-edge-test`) core and sdram resets in mid-load and mid-step, a board reset between steps, a link drop in mid-drain, cut drains decoded with `--resync`, a load rewriting pages being read, and the UDP and IPv4 checksums of every frame the bridge builds, each later result compared with the model; planted library, driver and checksum faults caught | de5bdef, `make host-software-unit-test`, `host-software-protocol-test`, `host-software-cosim-test`, `host-software-edge-test`, `host-software-guide-test` in CI |
 | a capture program for the FT232H on the board | built and tested against a stand-in, not run on hardware | `attn_capture` with libftdi1: time and byte limits, exit statuses for no device, wrong EEPROM mode, a lost device and output errors; 11 cases of its stream handling (151 checks) against a stand-in for the library's read call, 13 planted faults caught | c0b1167, `make capture-build-check`, `capture-stream-test`, `capture-stream-fault-check` in CI |
 | register map and packet layouts with one definition | met | `attn_registers.h` generated from `tools/register_map.json`; 661 comparisons with the RTL decodes and read-back paths, the header and the register tables of five chapters; 24 planted changes, each caught; a write to every read-only register answered with status 0 and changing nothing (`readonly_writes`) | de5bdef, `make register-map-check`, `register-map-fault-check`, `make tb-top` in CI |
@@ -225,7 +235,12 @@ not carry tags. Figures below name the commit and the run that produced them.
    dropped a class-handle comparison with `null` from a compound condition, so the bench avoids that form.
    The controller's last-word test is now held in a flop, and `make mem-ooc` routes the memory path out of
    context on seeds 1, 2 and 3 side by side; at f200fe0 each met 166.7 MHz on sdram_clk (169.58, 176.83
-   and 175.13 MHz, `runs/2026-12-23-mem-ooc-seeds.md`), seed 1 by 1.7%.
+   and 175.13 MHz, `runs/2026-12-23-mem-ooc-seeds.md`), seed 1 by 1.7%. At 99d8d74 seeds 1 and 2 miss
+   it (165.51 and 166.61 MHz, seed 3 173.13), so that target is not met. Their longest paths run through
+   the controller's existing start and decision logic, three quarters routing, and none of the flops
+   that release 1.9 adds to the sdram domain is on them; at 84610bd seed 3 missed on a path into the new
+   first-WRITE flag, which 99d8d74 moved off the decision (`runs/2026-12-24-release-1.9`). The full chip
+   meets sdram_clk on every seed.
 8. The host port runs at 1000 Mb/s only (`doc/host_port.rst`).
 9. CI runs the top-level tests, the co-simulation and the device-top smoke test with the PHY reset pin
    ignored, except `smoke_phy_reset`, because the port holds the PHY in reset for 13.1 ms.
@@ -352,7 +367,8 @@ not carry tags. Figures below name the commit and the run that produced them.
     the release 1.8 run.
 23. The performance counters (`doc/performance_counters.rst`) take 3,763 LUTs and 3,478 flops out of
     context (`runs/2026-12-23-performance-counters-ooc.md`), which the requirements' LUT estimate does not
-    include. TX_FRAMES counts a frame when the transmit MAC takes its first word, so that the MAC, which
+    include. The load cut of release 1.9 (pending conflicts in both engines, the DMA's cut) adds 625 LUT
+    cells on seed 1 (47,731 against 47,106). TX_FRAMES counts a frame when the transmit MAC takes its first word, so that the MAC, which
     `make equiv-check` proves equal to its reference, keeps its ports, and a frame cut by a tx reset is
     counted. The page-read latency relies on the page DMA filling pages in the order of the fetch
     handshakes. The counter tests expect RX_DROPPED_FULL to be 0, do not provoke a STEP_TIMEOUT rejection
@@ -408,3 +424,24 @@ not carry tags. Figures below name the commit and the run that produced them.
     takes effect is written but dropped and sent again (J1). `make mem-lint` reports SYNCASYNCNET on
     `core_rst_n` from the memory path's simulation-only checks, as it did before release 1.8; it is in
     neither CI nor the release.
+29. Limits of the tests of the load conflict mended in release 1.9 (`doc/design_review.rst`, K1 and K2).
+    The `load_drop_*` tests check their premise (the load in the command order before the reset, engine
+    1's read behind it) on signals inside the RTL, so they report an error on a netlist, and they watch
+    the device's SDRAM outputs rather than the memory side of the board delays. In
+    `load_drop_conflict_sweep` engine 0 never reads a loaded page and its status is taken as 0x01 or 0x11
+    from its own bit 4, so bit 5 on a step that reads the page after a drop is tested only by
+    `load_drop_conflict`. A load that the pads complete whole as the reset takes effect came up in none of
+    the sweep's rounds on seeds 1 to 3 (the memory path bench reaches it). For large loads the port's
+    transfer time decides when the reset arrives, so many rounds put it 625 ns after the load enters the
+    order, and the 0 to 6 us spread holds on the wire only. Only soft sdram resets are swept, with one
+    PLL B lock loss case (60 us). The memory path bench never has two loads with a WRITE still unreported
+    at one cut, which the completion path does not seem to allow; two of its rounds are placed from the
+    controller's internal signals, and its board reset resets only the sdram side, so the cut there is
+    printed and not checked. The engine bench drives `written_sequence` itself. The planted load-cut
+    faults were run once outside CI; `mem-path-fault-check` and `unit-fault-check` hold none. The
+    equivalence reference of the controller carries the same `write_started` logic, so `make
+    equiv-check` does not cover it. A PLL B lock loss leaves an open row open for the whole loss, and on a
+    100 us loss the SDRAM model reports tRAS above its maximum (K3); the contents are declared lost
+    anyway. Found by reasoning and not shown: `needs_flush` and `acknowledge` cross to the core in one
+    two-bit synchronizer, and an sdram reset in the sdram side's acknowledge state changes both, so a
+    skew between the two bits could give the core side one cycle in its up state inside a reset round.
