@@ -1136,8 +1136,8 @@ for the same cause.
        WRITE of it reached the pins. The held step ended with 0x21 and engine 0's step, which read page 13
        after the reset, with 0x31, although no key had changed.
      - medium
-     - A hit is pending until the load is reported written or the bridge reset round that drops it
-       decides. The memory path counts the loads of which a WRITE reached the pads and gives the first
+     - A hit is pending until the load is reported written or is decided four cycles after the abort
+       of the sdram reset that drops it. The memory path counts the loads of which a WRITE reached the pads and gives the first
        dropped load without one (``load_cut_sequence``), and only loads before it set the bit.
      - ``load_drop_conflict``, ``load_drop_conflict_sweep``; engine and memory path unit benches
    * - K2

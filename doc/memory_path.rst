@@ -138,8 +138,8 @@ meets a completion.
 
 The controller marks the first WRITE of each load at its command outputs (``write_started``), and the
 loads so begun are counted at the pads' edge as a second 4-bit gray count. Only the board reset clears
-it, so it returns to ``core_clk`` through a domain reset unchanged. The DMA reads it only after an sdram
-reset, to find which dropped loads wrote anything (Resets).
+it, so it returns to ``core_clk`` through a domain reset unchanged. The DMA reads it only in the bridge
+reset handshake, to find which dropped loads wrote anything (Resets).
 
 Flow control
 ------------
