@@ -1157,3 +1157,62 @@ for the same cause.
      - None. A PLL B lock loss marks the SDRAM contents as lost (STATUS[7]) and refresh stops with it,
        so every key is loaded again after it. Listed in the README's known issues.
      - the K2 case run with a 100 us loss
+
+Release 1.10 review
+-------------------
+
+Rows L1 and L2 are faults of release 1.9, each shown by its failing case and mended in release 1.10.
+Rows L3 and L4 come from a review of those mends that worked resets, LOAD_EXPECTED writes, ARP and ERROR
+replies, a full tag queue, a transmit side in reset and an acknowledgement in the grant cycle through the
+RTL edge by edge, with a bench of the command processor and the reply builder, planted changes in the
+controller's new flops against the equivalence proof, and searched the RTL for the same cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Loads 1 to 20 acknowledged, a 200-key step on engine 0 and a 127-key step on engine 1, then a
+       32-key load 21 and right behind it STATUS. The STATUS reply waited behind engine 0's result while
+       the LOAD_ACK of load 21 (acknowledged 21) was sent between the two results, and then left with
+       acknowledged 20. A one-key repeat of load 21 in place of STATUS got a status 1 LOAD_ACK with
+       acknowledged 20 after it. A host that checks every reply against its acknowledged sequence
+       declares a board reset.
+     - high
+     - The reply builder fills in the sequences of a STATUS reply and of an at-once LOAD_ACK, and the
+       content of a REG_READ of LOAD_ACKNOWLEDGED or LOAD_EXPECTED, in the cycle in which it takes the
+       reply (``reply_fill``).
+     - ``reply_sequences_*`` tests, the host agent's check of every reply, the reply fill bench
+   * - L2
+     - ``make mem-ooc`` of 99d8d74: 165.51 and 166.61 MHz on ``sdram_clk`` on seeds 1 and 2 against
+       166.7, on paths of five to six LUTs from the write queue's credit and the command state through
+       ``start_command`` into the command registers' enables, and through the command decision into the
+       issue register.
+     - medium
+     - ``start_ready`` holds the staged command's own start terms, ``issue_active_next`` copies the
+       issue decode, and each bank has flags for its decision terms formed from the next row state and
+       readies. ``make equiv-check`` proves the controller equal to its reference.
+     - ``make mem-ooc``, ``make equiv-check``
+   * - L3
+     - With the sequences filled in at the grant, an at-once LOAD_ACK for a resent load still took its
+       status from the check at execution. A soft sdram reset in the cycle of that check, or while the
+       reply waited, rolled LOAD_EXPECTED back to the load, and the reply said status 1 (repeated) with
+       an expected sequence at the load's own.
+     - medium
+     - The builder decides status 1 or 2 again against the expected sequence that it fills in, so a load
+       that the reset dropped is answered with status 2 and sent again.
+     - reply fill bench
+   * - L4
+     - The step counts of a STATUS reply and the ENGINE_STATUS reads are still taken when the request is
+       executed, so a result that leaves while the reply waits is counted as held, and a STEP_RESULT with
+       bit 9 could leave ahead of a STATUS reply with the older RESET_COUNT.
+     - low
+     - RESET_COUNT in a STATUS reply and in a REG_READ is filled in at the grant as well. The step
+       counts are not changed: a count too high never frees a tag, and the host waits for the next
+       STATUS reply.
+     - reply fill bench

@@ -341,6 +341,26 @@ so the reply waits at most for three results of each engine (one being sent and 
 and the acknowledgements that take their turns between them. An offered result or acknowledgement is
 built after at most three other frames, besides the one being built when it is offered.
 
+Acknowledgements of loads written while a command reply waits leave ahead of it. The builder therefore
+fills in the words that carry the load sequences and RESET_COUNT in the cycle in which it takes a
+command reply, as it does for LOAD_ACK status 0. ``reply_fill`` names the words:
+
+======================  ==================================================================================
+``reply_fill``          Words filled in
+======================  ==================================================================================
+``FILL_STATUS``         STATUS reply: 1 LOAD_ACKNOWLEDGED, 2 LOAD_EXPECTED, 5 RESET_COUNT
+``FILL_LOAD``           LOAD_ACK sent at once: 1 and 2 as above, and status 1 or 2 decided again against
+                        word 2 (status 3 is kept)
+``FILL_ACKNOWLEDGED``   REG_READ of LOAD_ACKNOWLEDGED: word 2
+``FILL_EXPECTED``       REG_READ of LOAD_EXPECTED: word 2
+``FILL_RESET_COUNT``    REG_READ of RESET_COUNT: word 2
+======================  ==================================================================================
+
+Word 1 holds the load's sequence until the builder takes a ``FILL_LOAD`` reply. An sdram reset that
+rolls LOAD_EXPECTED back to the waiting load or below turns its status 1 into 2, which asks the host to
+send it again. The step counts and the link bit of a STATUS reply are read when the request is
+executed, so a result that leaves while the reply waits is still counted as held.
+
 Loads
 ~~~~~
 
@@ -371,7 +391,7 @@ and have no effect.
 Address    Name               Access  Reset         Content
 =========  =================  ======  ============  ========================================================
 0x0000     ID                 RO      0x5A77_0001
-0x0004     VERSION            RO      0x0001_0403
+0x0004     VERSION            RO      0x0001_0404
 0x0008     CONTROL            RW      0x0000_0003   [1:0] engine enables, [12:8] soft reset pulses, [16] key
                                                     cache valid pulse, both read as 0
 0x000C     STATUS             RO                    [2:0] PLL locks, [3] rx_clk present, [4] usb_clk present,

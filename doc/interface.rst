@@ -83,7 +83,7 @@ register status 0.
 Addr    Name                    Access  Content
 ======  ======================  ======  =====================================================================
 0x0000  ID                      RO      0x5A77_0001
-0x0004  VERSION                 RO      0x0001_0403: [31:16] major, [15:8] minor, [7:0] patch (1.4.3)
+0x0004  VERSION                 RO      0x0001_0404: [31:16] major, [15:8] minor, [7:0] patch (1.4.4)
 0x0008  CONTROL                 RW      [0] engine 0 enable, [1] engine 1 enable (reset 1). [12:8] soft reset of
                                         core, sdram, rx, tx, usb (write 1, read 0). [16] key cache valid (write 1,
                                         read 0), declares the key cache loaded
@@ -201,6 +201,14 @@ Register status: 0 done, 1 refused because the bank is in use, 2 no such registe
 the port is busy (LOAD_EXPECTED). LOAD_ACK status: 0 written, 1 repeated, 2 out of order, 3 malformed.
 A REG_WRITE reply repeats the address and data of its request, whatever its status. A REG_READ reply
 carries the register's content in word 2, or zero with status 2.
+
+The acknowledged and expected sequences of a LOAD_ACK or STATUS reply, RESET_COUNT in a STATUS reply,
+and the content of a REG_READ of LOAD_ACKNOWLEDGED, LOAD_EXPECTED or RESET_COUNT are those of the cycle
+in which the port builds the reply. A reply therefore never carries sequences below those of a reply
+sent before it, except after a LOAD_EXPECTED write or a reset. A LOAD_ACK sent at once has status 1 if
+the load's sequence is before the expected sequence in word 2 and status 2 otherwise, so a load that an
+sdram reset dropped while the reply waited is answered with status 2. The step counts of a STATUS reply
+are read when the port executes the request.
 
 STEP_RESULT status bits:
 

@@ -70,7 +70,7 @@ unnoticed.
 .. code-block:: console
 
    $ attnctl version
-   VERSION 0x00010403 (1.4.3)
+   VERSION 0x00010404 (1.4.4)
 
 ``attnctl read`` and ``attnctl write`` reach any register of :doc:`interface`. ID reads 0x5A77_0001:
 

@@ -555,7 +555,7 @@ zero after power-up, one per page fetched.
        completed two steps
      - masking, M4
    * - ``mask_version``
-     - VERSION reads 0x0001_0403
+     - VERSION reads 0x0001_0404
      - masking
    * - ``mask_uncorrectable``
      - A double-bit error in a masked key sets status bit 4 and is counted, while the maxima, sums and window

@@ -115,3 +115,66 @@ host-load-reset-fault-check:
 	if [ -x $$directory/bench ] && [ "$$failed" -gt 0 ] 2>/dev/null; then \
 	  echo "host load reset fault: caught ($$summary), first: $$(grep -m 1 '^FAIL' $$directory/run.log)"; \
 	else echo "host load reset fault: NOT caught ($$summary)"; exit 1; fi
+
+# reply fill-in: the command processor, the reply builder and the port's registers, with the memory side,
+# the engine status reads and the engines' results stubbed. The bench runs for well under a second, so
+# its C++ is built without optimization to keep the planted-fault builds short.
+HOST_FILL_SOURCES := rtl/asic/sram_sdp.sv rtl/host/host_port_pkg.sv rtl/host/host_registers.sv tb/unit/reply_fill_tb.sv
+HOST_FILL_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-WIDTHEXPAND \
+  -Wno-WIDTHTRUNC -Itb/unit -CFLAGS -O0 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  --top-module reply_fill_tb -o bench
+
+.PHONY: host-reply-fill-test host-reply-fill-fault-check
+test: host-reply-fill-test
+ci: host-reply-fill-test host-reply-fill-fault-check
+
+$(HOST_BUILD)/reply_fill/bench: $(HOST_FILL_SOURCES) rtl/host/command_processor.sv rtl/host/reply_builder.sv \
+  tb/unit/unit_report.svh mk/host.mk
+	@mkdir -p $(@D)
+	$(HOST_FILL_VERILATOR) --Mdir $(@D) $(HOST_FILL_SOURCES) rtl/host/command_processor.sv rtl/host/reply_builder.sv \
+	  >$(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; rm -f $@; exit 1; }
+
+host-reply-fill-test:
+	-@$(MAKE) --no-print-directory $(HOST_BUILD)/reply_fill/bench
+	@tb/unit/run_bench.sh host-reply-fill $(HOST_BUILD)/reply_fill/bench $(HOST_BUILD)/reply_fill/run.log \
+	  $(HOST_TIMEOUT)
+
+# Each planted fault is a copy of the builder or the processor edited by one expression: word 1 of a
+# STATUS reply not filled, the status of an at-once LOAD_ACK not decided again, every unfilled reply
+# (ERROR among them) filled as a STATUS reply, the fill not cleared at EXECUTE, RESET_COUNT not filled
+# in a STATUS reply or a register read, the status decided by unsigned order, status 3 decided again,
+# a command reply not held behind results, and a REG_WRITE reply filled.
+HOST_FILL_FAULTS := status_acknowledged load_status error_leak stale_fill status_reset_count read_reset_count \
+  unsigned_order malformed_kept not_held write_filled
+
+host-reply-fill-fault-check:
+	@status=0; \
+	for name in $(HOST_FILL_FAULTS); do \
+	  file=reply_builder; \
+	  case $$name in \
+	    status_acknowledged) edit='/FILL_STATUS: begin/,/end/{/words\[1\] <= load_acknowledged;/d}' ;; \
+	    load_status) edit='/words\[3\] <= load_before/d' ;; \
+	    error_leak) edit='s/FILL_STATUS: begin/FILL_STATUS, FILL_NONE: begin/' ;; \
+	    stale_fill) file=command_processor; edit='s/^          reply_fill <= FILL_NONE;$$//' ;; \
+	    status_reset_count) edit='/words\[5\] <= reset_count;/d' ;; \
+	    read_reset_count) edit='s/FILL_RESET_COUNT: words\[2\] <= reset_count;/FILL_RESET_COUNT: ;/' ;; \
+	    unsigned_order) edit='s/reply_word\[1\] - load_expected >= 32.h8000_0000/reply_word[1] < load_expected/' ;; \
+	    malformed_kept) edit='s/if (reply_word\[3\] != 32.d3) words/words/' ;; \
+	    not_held) edit='s/reply_valid && !(|result_valid)/reply_valid/' ;; \
+	    write_filled) file=command_processor; edit='s/if (!reg_write && reg_hit) begin/if (reg_hit) begin/' ;; \
+	  esac; \
+	  directory=$(HOST_BUILD)/reply_fill_fault/$$name; mkdir -p $$directory; \
+	  cp rtl/host/command_processor.sv rtl/host/reply_builder.sv $$directory/; \
+	  sed -e "$$edit" rtl/host/$$file.sv > $$directory/$$file.sv; \
+	  if cmp -s rtl/host/$$file.sv $$directory/$$file.sv; then \
+	    echo "host reply fill fault $$name: the edit does not apply"; status=1; continue; fi; \
+	  $(HOST_FILL_VERILATOR) --Mdir $$directory $(HOST_FILL_SOURCES) $$directory/command_processor.sv \
+	    $$directory/reply_builder.sv >$$directory/build.log 2>&1 || rm -f $$directory/bench; \
+	  tb/unit/run_bench.sh host-reply-fill-fault-$$name $$directory/bench $$directory/run.log $(HOST_TIMEOUT) \
+	    >$$directory/summary.txt; \
+	  summary=$$(tail -n 1 $$directory/summary.txt); failed=$${summary#*, }; failed=$${failed%% failed}; \
+	  if [ -x $$directory/bench ] && [ "$$failed" -gt 0 ] 2>/dev/null; then \
+	    echo "host reply fill fault $$name: caught ($$summary), first: $$(grep -m 1 '^FAIL' $$directory/run.log)"; \
+	  else echo "host reply fill fault $$name: NOT caught ($$summary)"; status=1; fi; \
+	done; \
+	exit $$status

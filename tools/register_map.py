@@ -412,6 +412,10 @@ def check_rtl(definition, replace, report):
     source = "rtl/host/command_processor.sv"
     check_command_processor(definition, read_text(source, replace), source, report)
 
+    # reply builder: the words it fills in when it takes a command reply
+    source = "rtl/host/reply_builder.sv"
+    check_reply_builder(definition, read_text(source, replace), source, report)
+
     # trace unit
     source = "rtl/trace/trace_pkg.sv"
     text = read_text(source, replace)
@@ -527,6 +531,46 @@ def check_step_status(definition, text, source, report):
         report.compare(f"STEP_RESULT bit {name}", bits[name], source, bit)
 
 
+def check_reply_builder(definition, text, source, report):
+    words = {name: {word["name"]: number(word["index"]) for word in reply["words"] if word["index"].isdigit()}
+             for name, reply in definition["replies"].items()}
+    load_status = {status["name"]: status["code"] for status in definition["load_status"]}
+    fills = {}
+    for fill, body in re.findall(r"(FILL_\w+): begin(.*?)\n\s*end\n", text, re.S):
+        fills[fill] = body
+    for fill, body in re.findall(r"(FILL_\w+): (words\[\d+\] <= \w+;)", text):
+        fills[fill] = body
+    checks = [
+        ("FILL_STATUS", "reply STATUS word ACKNOWLEDGED", words["STATUS"]["ACKNOWLEDGED"], "load_acknowledged"),
+        ("FILL_STATUS", "reply STATUS word EXPECTED", words["STATUS"]["EXPECTED"], "load_expected"),
+        ("FILL_STATUS", "reply STATUS word RESET_COUNT", words["STATUS"]["RESET_COUNT"], "reset_count"),
+        ("FILL_LOAD", "reply LOAD_ACK word ACKNOWLEDGED", words["LOAD_ACK"]["ACKNOWLEDGED"], "load_acknowledged"),
+        ("FILL_LOAD", "reply LOAD_ACK word EXPECTED", words["LOAD_ACK"]["EXPECTED"], "load_expected"),
+        ("FILL_ACKNOWLEDGED", "reply REG_READ word DATA (LOAD_ACKNOWLEDGED)", words["REG_READ"]["DATA"],
+         "load_acknowledged"),
+        ("FILL_EXPECTED", "reply REG_READ word DATA (LOAD_EXPECTED)", words["REG_READ"]["DATA"], "load_expected"),
+        ("FILL_RESET_COUNT", "reply REG_READ word DATA (RESET_COUNT)", words["REG_READ"]["DATA"], "reset_count"),
+    ]
+    for fill, what, expected, value in checks:
+        found = re.findall(r"words\[(\d+)\] <= " + value + ";", fills.get(fill, ""))
+        if len(found) != 1:
+            report.missing(what, source)
+            continue
+        report.compare(what, expected, source, int(found[0]))
+    order = re.search(r"if \(reply_word\[(\d+)\] != 32'd(\d+)\) words\[(\d+)\] <= load_before \? 32'd(\d+) : 32'd(\d+);",
+                      fills.get("FILL_LOAD", ""))
+    if not order:
+        report.missing("LOAD_ACK status filled at the grant", source)
+    else:
+        status_word = words["LOAD_ACK"]["STATUS"]
+        report.compare("LOAD_ACK status word filled at the grant", (status_word, status_word), source,
+                       (int(order.group(1)), int(order.group(3))))
+        report.compare("LOAD_ACK status MALFORMED kept at the grant", load_status["MALFORMED"], source, int(order.group(2)))
+        report.compare("LOAD_ACK status REPEATED at the grant", load_status["REPEATED"], source, int(order.group(4)))
+        report.compare("LOAD_ACK status OUT_OF_ORDER at the grant", load_status["OUT_OF_ORDER"], source,
+                       int(order.group(5)))
+
+
 def check_command_processor(definition, text, source, report):
     register_status = {status["name"]: status["code"] for status in definition["register_status"]}
     load_status = {status["name"]: status["code"] for status in definition["load_status"]}
@@ -555,9 +599,6 @@ def check_command_processor(definition, text, source, report):
          r"reply_word\[3\] <= (\{27'd0, link_up, reg_hit \? reg_read_data\[1:0\] : 2'd0, status_steps_0\});"),
         ("reply STATUS length", number(definition["replies"]["STATUS"]["length"]),
          r"reply_length <= 9'd(\d+);\s*reg_valid <= 1'b1;\s*reg_write <= 1'b0;\s*reg_address <= ADDRESS_ENGINE_STATUS_0;"),
-        ("reply STATUS word RESET_COUNT",
-         number({word["name"]: word for word in definition["replies"]["STATUS"]["words"]}["RESET_COUNT"]["index"]),
-         r"reply_word\[(\d+)\] <= reset_count;"),
         ("reply STEP_RESULT length without window", evaluate(definition["replies"]["STEP_RESULT"]["length"], window_count=0),
          r"OPCODE_QUERY_STEP: begin\s*reply_length <= 9'd(\d+);"),
         ("request QUERY_STEP length", number(definition["requests"]["QUERY_STEP"]["length"]),

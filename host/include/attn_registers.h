@@ -502,7 +502,7 @@
 
 /* constants */
 #define ATTN_ID_VALUE         0x5A770001u
-#define ATTN_VERSION_VALUE    0x00010403u
+#define ATTN_VERSION_VALUE    0x00010404u
 #define ATTN_KEY_RECORD_WORDS 9u
 #define ATTN_MASKED_SCORE     0x80000000u
 

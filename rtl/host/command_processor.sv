@@ -44,7 +44,6 @@ module command_processor
   input  logic [1:0]  step_accept_ready,
   input  logic [1:0]  bank_in_use,
   input  logic        cache_invalid,
-  input  logic [31:0] reset_count,
   output logic [1:0]  query_valid,
   output logic [31:0] query_data,
   output logic [1:0]  step_valid,
@@ -65,6 +64,7 @@ module command_processor
   input  logic        reply_ready,
   output logic        reply_arp,
   output logic [5:0][31:0] reply_word,
+  output reply_fill_t reply_fill,
   output logic [8:0]  reply_length,
   output logic [47:0] arp_target_mac,
   output logic [31:0] arp_target_ip,
@@ -360,6 +360,7 @@ module command_processor
       reply_arp <= 1'b0;
       reply_word <= '0;
       reply_length <= '0;
+      reply_fill <= FILL_NONE;
       arp_target_mac <= '0;
       arp_target_ip <= '0;
       destination_mac <= '0;
@@ -392,6 +393,7 @@ module command_processor
           if (arp_accepted) begin
             reply_arp <= 1'b1;
             reply_length <= '0;
+            reply_fill <= FILL_NONE;
             arp_target_mac <= arp_sender_mac;
             arp_target_ip <= arp_sender_ip;
             state <= REPLY;
@@ -441,6 +443,7 @@ module command_processor
           reply_word[3] <= '0;
           reply_word[4] <= '0;
           reply_word[5] <= '0;
+          reply_fill <= FILL_NONE;
           state <= REPLY;
 
           case (opcode)
@@ -476,8 +479,7 @@ module command_processor
             end
 
             OPCODE_KEY_LOAD: begin
-              reply_word[1] <= load_acknowledged;
-              reply_word[2] <= load_expected;
+              reply_fill <= FILL_LOAD;
               // a memory reset in this cycle rolls LOAD_EXPECTED back under the check, so the
               // load is dropped as it would be in LOAD_WAIT
               if (load_malformed) reply_word[3] <= 32'd3;
@@ -543,14 +545,20 @@ module command_processor
               reg_address <= ADDRESS_ENGINE_STATUS_1;
               state <= BUS_REQUEST;
             end else begin
-              reply_word[1] <= load_acknowledged;
-              reply_word[2] <= load_expected;
+              reply_fill <= FILL_STATUS;
               reply_word[3] <= {27'd0, link_up, reg_hit ? reg_read_data[1:0] : 2'd0, status_steps_0};
-              reply_word[5] <= reset_count;
             end
           end else begin
             if (!reg_write) reply_word[2] <= reg_read_data;
             reply_word[3] <= reg_hit ? 32'd0 : 32'd2;
+            if (!reg_write && reg_hit) begin
+              case (reg_address)
+                ADDRESS_LOAD_ACKNOWLEDGED: reply_fill <= FILL_ACKNOWLEDGED;
+                ADDRESS_LOAD_EXPECTED: reply_fill <= FILL_EXPECTED;
+                ADDRESS_RESET_COUNT: reply_fill <= FILL_RESET_COUNT;
+                default: ;
+              endcase
+            end
           end
         end
 
@@ -590,7 +598,10 @@ module command_processor
         STEP_ISSUE: state <= SKIP;
 
         REPLY: begin
-          if (reply_ready) state <= SKIP;
+          if (reply_ready) begin
+            reply_fill <= FILL_NONE;
+            state <= SKIP;
+          end
         end
 
         SKIP: begin

@@ -241,6 +241,7 @@ module host_port
   // command protocol
   logic             reply_valid, reply_ready, reply_arp;
   logic [5:0][31:0] reply_word;
+  reply_fill_t      reply_fill;
   logic [8:0]       reply_length;
   logic [47:0]      arp_target_mac, destination_mac;
   logic [31:0]      arp_target_ip, destination_ip;
@@ -283,7 +284,6 @@ module host_port
     .step_accept_ready(step_accept_ready),
     .bank_in_use(bank_in_use),
     .cache_invalid(cache_invalid),
-    .reset_count(reset_count),
     .query_valid(query_valid),
     .query_data(query_data),
     .step_valid(step_valid),
@@ -303,6 +303,7 @@ module host_port
     .reply_ready(reply_ready),
     .reply_arp(reply_arp),
     .reply_word(reply_word),
+    .reply_fill(reply_fill),
     .reply_length(reply_length),
     .arp_target_mac(arp_target_mac),
     .arp_target_ip(arp_target_ip),
@@ -336,6 +337,7 @@ module host_port
     .reply_ready(reply_ready),
     .reply_arp(reply_arp),
     .reply_word(reply_word),
+    .reply_fill(reply_fill),
     .reply_length(reply_length),
     .arp_target_mac(arp_target_mac),
     .arp_target_ip(arp_target_ip),
@@ -344,6 +346,7 @@ module host_port
     .acknowledgement_tag(acknowledgement_tag),
     .load_acknowledged(load_acknowledged),
     .load_expected(load_expected),
+    .reset_count(reset_count),
     .result_valid(result_valid),
     .result_ready(result_ready),
     .result_data(result_data),

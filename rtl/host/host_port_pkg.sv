@@ -27,7 +27,7 @@ package host_port_pkg;
   localparam logic [15:0] ADDRESS_ENGINE_STATUS_1   = 16'h00A0;
 
   localparam logic [31:0] ID_VALUE      = 32'h5A77_0001;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0403;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0404;
 
   // word 0 of a buffered frame holds its length in bits 15:0 and its first two
   // bytes above them, so the ip header starts at word 4 and the udp payload at
@@ -36,6 +36,16 @@ package host_port_pkg;
   localparam int MAX_REPLY_PAYLOAD_WORDS = 29 + 8 * 32;
 
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
+
+  // reply words that the reply builder fills in when it takes a command reply
+  typedef enum logic [2:0] {
+    FILL_NONE,
+    FILL_STATUS,
+    FILL_LOAD,
+    FILL_ACKNOWLEDGED,
+    FILL_EXPECTED,
+    FILL_RESET_COUNT
+  } reply_fill_t;
 
   function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);
     logic [31:0] value;

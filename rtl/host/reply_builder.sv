@@ -17,6 +17,7 @@ module reply_builder
   output logic        reply_ready,
   input  logic        reply_arp,
   input  logic [5:0][31:0] reply_word,
+  input  reply_fill_t reply_fill,
   input  logic [8:0]  reply_length,
   input  logic [47:0] arp_target_mac,
   input  logic [31:0] arp_target_ip,
@@ -26,6 +27,7 @@ module reply_builder
   input  logic [15:0] acknowledgement_tag,
   input  logic [31:0] load_acknowledged,
   input  logic [31:0] load_expected,
+  input  logic [31:0] reset_count,
 
   input  logic [1:0]  result_valid,
   output logic [1:0]  result_ready,
@@ -59,11 +61,14 @@ module reply_builder
   logic [3:0]  requests;
   logic        room, grant;
   logic [1:0]  chosen;
+  logic        load_before;
 
   // A command reply waits while either engine offers a result. An engine's step count
   // leaves a step out from the cycle before its result is offered, and a STATUS reply
   // that reads it so must not reach the store ahead of that result.
   assign requests = {result_valid, acknowledgement_valid, reply_valid && !(|result_valid)};
+  // word 1 of an at-once load reply holds the load's sequence until the grant
+  assign load_before = reply_word[1] - load_expected >= 32'h8000_0000;
   assign room = !transmit_running || fifo_free_words >= (DEPTH_LOG2 + 1)'(FRAME_WORDS);
 
   // round robin over command replies, acknowledgements and the two engines
@@ -217,9 +222,29 @@ module reply_builder
             turn <= chosen + 1'b1;
             state <= PAYLOAD;
             case (chosen)
+              // A command reply can wait here behind results while LOAD_ACKs of later writes
+              // pass it, so its sequences and reset count are those of this cycle, as a LOAD_ACK's
+              // are. An at-once load reply is ordered against the expected sequence it carries,
+              // because an sdram reset during the wait can roll that sequence back to the load.
               2'd0: begin
                 reply_ready <= 1'b1;
                 words <= reply_word;
+                case (reply_fill)
+                  FILL_STATUS: begin
+                    words[1] <= load_acknowledged;
+                    words[2] <= load_expected;
+                    words[5] <= reset_count;
+                  end
+                  FILL_LOAD: begin
+                    words[1] <= load_acknowledged;
+                    words[2] <= load_expected;
+                    if (reply_word[3] != 32'd3) words[3] <= load_before ? 32'd1 : 32'd2;
+                  end
+                  FILL_ACKNOWLEDGED: words[2] <= load_acknowledged;
+                  FILL_EXPECTED: words[2] <= load_expected;
+                  FILL_RESET_COUNT: words[2] <= reset_count;
+                  default: ;
+                endcase
                 length <= reply_length;
                 arp <= reply_arp;
                 if (reply_arp) begin

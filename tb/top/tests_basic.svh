@@ -21,7 +21,7 @@
 
     // identity and reset values
     agent.expect_register(ID, 32'hFFFF_FFFF, 32'h5A77_0001);
-    agent.expect_register(VERSION, 32'hFFFF_FFFF, 32'h0001_0403);
+    agent.expect_register(VERSION, 32'hFFFF_FFFF, 32'h0001_0404);
     agent.expect_register(CONTROL, 32'h0000_1F03, 32'h0000_0003);
     agent.expect_register(STATUS, 32'h0000_003F, 32'h0000_003F);
     agent.expect_register(MAC_LOW, 32'hFFFF_FFFF, 32'h0000_0001);
@@ -261,7 +261,7 @@
     agent.outstanding[tag] = 8'h82;
     agent.send_frame(frame);
     agent.collect_register(tag, 1'b1, 50_000_000, value, status);
-    tb_check(status == 0 && value == 32'h0001_0403, "read after a stall with a short preamble");
+    tb_check(status == 0 && value == 32'h0001_0404, "read after a stall with a short preamble");
 
     // frames at the minimum gap
     for (int i = 0; i < 24; i++) begin
@@ -270,7 +270,7 @@
     end
     foreach (tags[i]) begin
       agent.collect_register(tags[i], 1'b1, 100_000_000, value, status);
-      tb_check(status == 0 && value == (i % 2 ? 32'h0001_0403 : 32'h5A77_0001), "read at the minimum gap");
+      tb_check(status == 0 && value == (i % 2 ? 32'h0001_0404 : 32'h5A77_0001), "read at the minimum gap");
     end
 
     // malformed commands

@@ -258,7 +258,7 @@
     mask_bring_up(0);
     agent.read_register(VERSION, value);
     if (mask_fault == "version") value ^= 32'h0000_0100;
-    tb_check(value == 32'h0001_0403, $sformatf("VERSION reads 0x%08h, expected 0x00010403", value));
+    tb_check(value == 32'h0001_0404, $sformatf("VERSION reads 0x%08h, expected 0x00010404", value));
     agent.expect_register(ID, 32'hFFFF_FFFF, 32'h5A77_0001);
   endtask
 

@@ -84,7 +84,7 @@ class Board {
   std::recursive_mutex lock;
 
   uint32_t id = 0x5A770001;
-  uint32_t version = 0x00010403;
+  uint32_t version = 0x00010404;
   uint32_t status_register = 0x7F;
   bool link_up = true;
   double load_write_s = 0.0002;

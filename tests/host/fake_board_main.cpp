@@ -22,7 +22,7 @@ int main(int argc, char** argv) {
   const char* requests_path = nullptr;
   const char* memory_path = nullptr;
   double limit_s = 120;
-  uint32_t version = 0x00010403;
+  uint32_t version = 0x00010404;
   uint32_t status_bits = 0;
   int timeouts = 0;
   for (int i = 1; i + 1 < argc; i += 2) {

@@ -120,7 +120,7 @@ TEST(open_reads_identity_and_expected_sequence) {
   expect(attn_pages_sequence(session.handle, 0, 2048) == 40, "attn_pages_sequence before any load is 40");
   uint32_t version = 0;
   expect_result(attn_version(session.handle, &version), ATTN_OK, "attn_version");
-  expect(version == 0x00010403, "VERSION read back");
+  expect(version == 0x00010404, "VERSION read back");
   auto records = check::random_records(1, 3);
   expect_result(attn_load_records(session.handle, 5, 1, records.data()), ATTN_OK, "one-key load", session.handle);
   expect_result(attn_load_flush(session.handle), ATTN_OK, "flush", session.handle);
