@@ -595,50 +595,32 @@ Resources and timing
 
 The memory path was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed out of
 context on the LFE5U-85F-7BG554C with ``core_clk`` at 53.3 MHz and ``sdram_clk`` at 166.7 MHz, a third
-above their running rates (``make mem-ooc``). Out of context the I/O register wrappers use their silicon
-view, because IOLOGIC cannot be packed without pads.
+above their running rates, on seeds 1 to 3 (``make mem-ooc``), each of which must meet both clocks. Out
+of context the I/O register wrappers use their silicon view, because IOLOGIC cannot be packed without
+pads.
 
-The figures below are from commit 74966c9, on nextpnr's default seed.
+=====================  ==========================  =============================================
+Item                   Result                      Note
+=====================  ==========================  =============================================
+LUT4, logic            2,325                       5,000 estimated for the memory path
+LUT4, carry            332                         166 CCU2C
+flip-flops             1,965
+DP16KD                 6                           10 estimated
+``core_clk`` Fmax      110.24 / 118.74 / 117.25    MHz on seeds 1 / 2 / 3, constraint 53.3 MHz
+``sdram_clk`` Fmax     193.09 / 186.36 / 178.28    MHz on seeds 1 / 2 / 3, constraint 166.7 MHz
+=====================  ==========================  =============================================
 
-=====================  ==========  ==================================================================
-Item                   Result      Note
-=====================  ==========  ==================================================================
-LUT4, logic            1,951       5,000 estimated for the memory path
-LUT4, carry            292         146 CCU2C
-flip-flops             1,852
-DP16KD                 6           10 estimated
-``core_clk`` Fmax      113.35 MHz  met, constraint 53.3 MHz
-``sdram_clk`` Fmax     185.46 MHz  met, constraint 166.7 MHz
-=====================  ==========  ==================================================================
-
-On seeds 2 and 3 the same netlist reaches 175.01 and 177.84 MHz on ``sdram_clk``. After the domain's
-reset register and the READ-slot rule of the controller (1c642ed) the default seed reaches 112.68 MHz
-on ``core_clk`` and 175.16 MHz on ``sdram_clk``, and with the registered issue flags of d011b98
-111.78 MHz and 170.07 MHz. On the full device a path of seven or eight LUTs from a bank field through
-the issue bank select, the bank compare and a bank's next wait (subtract, compare with the loaded
-wait, select) into that bank's ready flag missed ``sdram_clk`` on two trial seeds (101.26 and
-117.32 MHz, ``runs/2026-12-22-release-1.1``). Since e6c3dce each ready is formed from its wait register
-and the issue decode: the next wait is zero when the count reaches zero and no issue loads a nonzero
-wait into the bank, or when an issue loads a zero wait. ``make equiv-check`` (in CI) proves the
-controller equal to the one of dd2a362 with Yosys, and a simulation check compares every ready with
-its wait. The
-default seed then reaches 111.86 MHz on ``core_clk`` and 173.61 MHz on ``sdram_clk``; its limit is a
-5.76 ns path of six LUTs from the command start logic into the closing-bank selection. The worst
-``sdram_clk`` paths left are inside the controller. The bridge FIFOs no longer limit ``sdram_clk``. Their write sides compare the
-write pointer with the read pointer a depth ahead instead of subtracting for full, and the read sides
-on ``sdram_clk`` register their empty test and take the block RAM output register.
-
-The checks of the load command fields (01a2a88) add 4 CCU2C and one flip-flop on ``core_clk``, and
-placement moved with them. On the default seed ``sdram_clk`` then missed at 158.96 MHz, on a 6.29 ns
-path of six LUTs from a bank bit of the staged command through the issue bank select into a bank's
-closing flag. The controller now names the bank of each issue by its own field (the precharge bank, the
-current bank or the next bank) where it marks banks open or closed, loads their waits and drives BA, so
-no three-way bank select precedes the compare. ``make equiv-check`` proves it equal to the same
-reference, which was not changed. The memory path then takes 1,976 LUT4, 150 CCU2C and 1,857
-flip-flops. With both changes the default seed reaches 118.34 MHz on ``core_clk``
-and 172.83 MHz on ``sdram_clk`` (``make mem-ooc``). The same netlist placed by hand with nextpnr's
-``--seed`` reaches 177.46 MHz on seed 2 and 166.44 MHz on seed 3, 0.28 MHz short of the
-constraint on a path of seven LUTs inside the controller, so its margin still depends on placement.
+The controller's command decision takes registered flags only. Besides copies of the issue decode
+(``issue_free``, ``write_follows``, ``issue_active_next``), each bank has four flags for its terms of the
+decision: free to open for the running command, free to open ahead for the staged one, ready to close,
+and holding back a PRECHARGE ALL. They are formed from the next row state and the next readies, and each
+ready from its wait register and the issue decode rather than from the next wait. ``start_ready`` holds
+the staged command's own start terms, so ``start_command`` is a single gate ahead of the command
+registers that it loads. ``make equiv-check`` (in CI) proves the controller equal to the one of dd2a362
+with the later changes applied, pairing each new flop with the terms that it stands for, and simulation
+checks compare every flag with those terms. The longest ``sdram_clk`` paths left are the decision into
+the issue register, the next row state into a bank flag and the write data FIFO's read side, 5.2 to 5.6
+ns on the three seeds.
 
 Verification
 ------------

@@ -101,7 +101,7 @@ module sdram_controller
   logic [3:0]  init_refreshes;
 
   // staged command and write data
-  logic             next_valid, next_prepared, next_opened;
+  logic             next_valid, next_opened;
   bridge_command_t  next_command;
   logic [8:0]       next_column, next_words;
   logic [1:0]       next_bank;
@@ -112,7 +112,6 @@ module sdram_controller
   logic [3:0][31:0] queue_word;
   logic             queue_clear, write_delivery;
   logic [10:0]      read_occupancy;
-  logic             read_credit;
 
   // current command
   logic        current_active, current_write, current_open, current_last, current_final;
@@ -125,9 +124,10 @@ module sdram_controller
   logic        current_access_ready;
 
   // bank state and waits
-  logic [3:0]      bank_open, bank_closing;
+  logic [3:0]      bank_open, bank_closing, bank_open_next, bank_closing_next;
+  logic [3:0]      bank_free, bank_startable, bank_closable, bank_blocking;
   logic [3:0][3:0] active_wait, access_wait, precharge_wait;
-  logic [3:0]      active_ready, precharge_ready;
+  logic [3:0]      active_ready;
   logic [3:0]      row_to_row_wait, read_read_wait, read_write_wait;
   logic            row_to_row_ready, read_read_ready, read_write_ready;
   logic            read_read_soon, read_slot_next;
@@ -186,7 +186,6 @@ module sdram_controller
       queue_count <= '0;
       queue_word <= '0;
       read_occupancy <= '0;
-      read_credit <= 1'b0;
     end else begin
       arrive_valid <= arrive_next;
       if (write_delivery) arrive_word <= write_data;
@@ -196,10 +195,7 @@ module sdram_controller
       queue_count <= queue_count_next;
       write_space <= !queue_clear && queue_count_next + 3'(arrive_next) <= 3'd3;
 
-      // a page read reaches the credit four cycles after its start and no command is
-      // shorter than nine cycles, so the credit is current at every start
       read_occupancy <= 11'(read_data_level) + 11'(reserved_entries);
-      read_credit <= read_occupancy <= 11'(CREDIT_LIMIT);
     end
   end
 
@@ -261,22 +257,35 @@ module sdram_controller
     closing_ready = 1'b0;
     closing_bank = '0;
     for (int b = 3; b >= 0; b--) begin
-      if (bank_closing[b] && precharge_ready[b]) begin
+      if (bank_closable[b]) begin
         closing_ready = 1'b1;
         closing_bank = 2'(b);
       end
     end
     all_closed = bank_open == '0;
     all_active_ready = &active_ready;
-    precharge_blocked = |(bank_open & ~precharge_ready);
+    precharge_blocked = |bank_blocking;
   end
 
-  assign start_command = initialized && !current_active && !refresh_pending && bridge_up
-                         && next_prepared && (next_command.write || read_credit)
-                         && issue != ISSUE_ACTIVE_NEXT;
+  // start_ready holds the staged command's own start terms: it has been in place for a cycle, the
+  // bridge was up, and it is a write or the read data FIFO has room for a page. A page read reaches
+  // the occupancy four cycles after its start and no command is shorter than nine cycles, so the
+  // room is current at every start. Taking these terms from a flop keeps start_command one gate
+  // ahead of the registers that it loads.
+  logic start_ready, issue_active_next;
 
-  assign current_bank_free = !bank_open[current_bank] && active_ready[current_bank];
-  assign next_bank_free = !bank_open[next_bank] && !bank_closing[next_bank] && active_ready[next_bank];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) start_ready <= 1'b0;
+    else start_ready <= next_valid && !start_command && bridge_up
+                        && (command_valid && command_ready ? command.write : next_command.write
+                            || read_occupancy <= 11'(CREDIT_LIMIT));
+  end
+
+  assign start_command = initialized && !refresh_pending && bridge_up && start_ready && !current_active
+                         && !issue_active_next;
+
+  assign current_bank_free = bank_free[current_bank];
+  assign next_bank_free = bank_startable[next_bank];
   assign write_data_ok = write_follows ? queue_count >= 3'd2 && !current_last : queue_count != '0;
 
   // every candidate is a short AND of registered flags
@@ -310,18 +319,20 @@ module sdram_controller
     else if (activate_next_candidate) decision = ISSUE_ACTIVE_NEXT;
   end
 
-  // issue_free and write_follows are copies of the issue decode in their own flops, which keeps
-  // the decision off the logic that the write queue shares with the issue register
+  // issue_free, write_follows and issue_active_next are copies of the issue decode in their own
+  // flops, which keeps the decision off the logic that the write queue shares with the issue register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue <= ISSUE_NONE;
       issue_free <= 1'b1;
       write_follows <= 1'b0;
+      issue_active_next <= 1'b0;
       precharge_bank <= '0;
     end else begin
       issue <= decision;
       issue_free <= decision == ISSUE_NONE;
       write_follows <= decision == ISSUE_WRITE;
+      issue_active_next <= decision == ISSUE_ACTIVE_NEXT;
       precharge_bank <= closing_bank;
     end
   end
@@ -335,15 +346,39 @@ module sdram_controller
     if (!rst_n) reset_seen <= 1'b1;
   end
 
+  // the terms that start_ready and the bank flags stand for, kept in flops of the simulation only
+  logic  next_prepared, read_credit;
+  string instance_name;
+
+  initial instance_name = $sformatf("%m");
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_prepared <= 1'b0;
+      read_credit <= 1'b0;
+    end else begin
+      next_prepared <= next_valid && !start_command && bridge_up;
+      read_credit <= read_occupancy <= 11'(CREDIT_LIMIT);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_seen && (issue_free != (issue == ISSUE_NONE) || write_follows != (issue == ISSUE_WRITE)))
+    if (reset_seen && (issue_free != (issue == ISSUE_NONE) || write_follows != (issue == ISSUE_WRITE)
+                       || issue_active_next != (issue == ISSUE_ACTIVE_NEXT)))
       $error("sdram_controller %m: issue flags differ from the issue register");
+    if (reset_seen && start_ready != (next_prepared && (next_command.write || read_credit)))
+      $error("sdram_controller %m: start_ready differs from the terms it stands for");
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (reset_seen && (active_ready[b] != (active_wait[b] == '0) || precharge_ready[b] != (precharge_wait[b] == '0)))
-        $error("sdram_controller %m: the ready flags of bank %0d differ from its waits", b);
+      if (reset_seen && active_ready[b] != (active_wait[b] == '0))
+        $error("sdram_controller %s: the ready flag of bank %0d differs from its wait", instance_name, b);
+      if (reset_seen && (bank_free[b] != (!bank_open[b] && active_ready[b])
+                         || bank_startable[b] != (!bank_open[b] && !bank_closing[b] && active_ready[b])
+                         || bank_closable[b] != (bank_closing[b] && precharge_wait[b] == '0)
+                         || bank_blocking[b] != (bank_open[b] && precharge_wait[b] != '0)))
+        $error("sdram_controller %s: the decision flags of bank %0d differ from its state", instance_name, b);
     end
   end
 `endif
@@ -352,7 +387,6 @@ module sdram_controller
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
-      next_prepared <= 1'b0;
       next_opened <= 1'b0;
       next_command <= '0;
       next_column <= '0;
@@ -368,8 +402,6 @@ module sdram_controller
       current_row <= '0;
       current_column <= '0;
       current_left <= '0;
-      bank_open <= '0;
-      bank_closing <= '0;
       refresh_timer <= '0;
       refresh_pending <= 1'b0;
     end else begin
@@ -379,7 +411,6 @@ module sdram_controller
       end
 
       // column and length a cycle after the command lands, off the block RAM path
-      next_prepared <= next_valid && !start_command && bridge_up;
       if (next_command.write) begin
         next_column <= {next_command.first_slot, 3'b000} + 9'(next_command.first_slot);
         next_words <= {next_command.count, 3'b000} + 9'(next_command.count);
@@ -407,10 +438,7 @@ module sdram_controller
       // a flushed command leaves its row to be closed
       if (!bridge_up) begin
         next_valid <= 1'b0;
-        if (next_opened) begin
-          next_opened <= 1'b0;
-          bank_closing[next_bank] <= 1'b1;
-        end
+        next_opened <= 1'b0;
       end
 
       if (!start_command) begin
@@ -431,31 +459,15 @@ module sdram_controller
           // current_final is current_left == 1 kept in a flop, which takes the count compare off
           // the bank_closing path
           current_final <= current_left == 9'd2;
-          if (current_final) begin
-            current_active <= 1'b0;
-            bank_closing[current_bank] <= 1'b1;
-          end
-        end
-        ISSUE_PRECHARGE: begin
-          bank_open[precharge_bank] <= 1'b0;
-          bank_closing[precharge_bank] <= 1'b0;
+          if (current_final) current_active <= 1'b0;
         end
         ISSUE_ACTIVE_CURRENT: begin
-          bank_open[current_bank] <= 1'b1;
           current_open <= 1'b1;
           current_access_wait <= WAIT_ROW_TO_COLUMN;
           current_access_ready <= WAIT_ROW_TO_COLUMN == '0;
         end
-        ISSUE_ACTIVE_NEXT: begin
-          bank_open[next_bank] <= 1'b1;
-          if (bridge_up) next_opened <= 1'b1;
-          else bank_closing[next_bank] <= 1'b1;
-        end
-        ISSUE_PRECHARGE_ALL: begin
-          bank_open <= '0;
-          bank_closing <= '0;
-          next_opened <= 1'b0;
-        end
+        ISSUE_ACTIVE_NEXT: if (bridge_up) next_opened <= 1'b1;
+        ISSUE_PRECHARGE_ALL: next_opened <= 1'b0;
         ISSUE_REFRESH: begin
           refresh_timer <= '0;
           refresh_pending <= 1'b0;
@@ -465,18 +477,53 @@ module sdram_controller
     end
   end
 
-  // per-bank waits, each with a registered ready
+  // bank rows
+  // A flushed command leaves its opened row to be closed, and so does the last access of a command.
+  always_comb begin
+    bank_open_next = bank_open;
+    bank_closing_next = bank_closing;
+    if (!bridge_up && next_opened) bank_closing_next[next_bank] = 1'b1;
+
+    case (issue)
+      ISSUE_READ, ISSUE_WRITE: if (current_final) bank_closing_next[current_bank] = 1'b1;
+      ISSUE_PRECHARGE: begin
+        bank_open_next[precharge_bank] = 1'b0;
+        bank_closing_next[precharge_bank] = 1'b0;
+      end
+      ISSUE_ACTIVE_CURRENT: bank_open_next[current_bank] = 1'b1;
+      ISSUE_ACTIVE_NEXT: begin
+        bank_open_next[next_bank] = 1'b1;
+        if (!bridge_up) bank_closing_next[next_bank] = 1'b1;
+      end
+      ISSUE_PRECHARGE_ALL: begin
+        bank_open_next = '0;
+        bank_closing_next = '0;
+      end
+      default: ;
+    endcase
+  end
+
+  // per-bank waits, each with a registered ready, and the bank terms of the decision in flops of
+  // their own, formed from the next row state and readies
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bank_open <= '0;
+      bank_closing <= '0;
       active_wait <= '0;
       access_wait <= '0;
       precharge_wait <= '0;
       active_ready <= '1;
-      precharge_ready <= '1;
+      bank_free <= '1;
+      bank_startable <= '1;
+      bank_closable <= '0;
+      bank_blocking <= '0;
     end else begin
+      bank_open <= bank_open_next;
+      bank_closing <= bank_closing_next;
+
       for (int b = 0; b < 4; b++) begin
         logic [3:0] active_next, access_next, precharge_next;
-        logic       opened, accessed, precharged;
+        logic       opened, accessed, precharged, active_ready_next, precharge_ready_next;
 
         // each issue names its bank by its own field, so no bank select sits in front of the compare
         opened = issue == ISSUE_ACTIVE_NEXT ? next_bank == 2'(b) : current_bank == 2'(b);
@@ -518,18 +565,23 @@ module sdram_controller
         // issue decode rather than from the next wait, which keeps the bank compare off a
         // chain of subtract, compare and select: the next wait is zero when the count reaches
         // zero and no issue loads a nonzero wait, or when an issue loads a zero wait
-        active_ready[b] <= (issue == ISSUE_ACTIVE_CURRENT || issue == ISSUE_ACTIVE_NEXT) && opened
-                           ? WAIT_ROW_CYCLE == '0
-                           : issue == ISSUE_REFRESH
-                           ? WAIT_REFRESH == '0
-                           : active_wait[b] <= 4'd1
-                             && !(issue == ISSUE_PRECHARGE && precharged && WAIT_PRECHARGE != '0)
-                             && !(issue == ISSUE_PRECHARGE_ALL && WAIT_PRECHARGE != '0);
-        precharge_ready[b] <= (issue == ISSUE_ACTIVE_CURRENT || issue == ISSUE_ACTIVE_NEXT) && opened
-                              ? WAIT_ROW_ACTIVE == '0
-                              : precharge_wait[b] <= 4'd1
-                                && !(issue == ISSUE_READ && accessed && WAIT_READ_PRECHARGE != '0)
-                                && !(issue == ISSUE_WRITE && accessed && WAIT_WRITE_PRECHARGE != '0);
+        active_ready_next = (issue == ISSUE_ACTIVE_CURRENT || issue == ISSUE_ACTIVE_NEXT) && opened
+                            ? WAIT_ROW_CYCLE == '0
+                            : issue == ISSUE_REFRESH
+                            ? WAIT_REFRESH == '0
+                            : active_wait[b] <= 4'd1
+                              && !(issue == ISSUE_PRECHARGE && precharged && WAIT_PRECHARGE != '0)
+                              && !(issue == ISSUE_PRECHARGE_ALL && WAIT_PRECHARGE != '0);
+        precharge_ready_next = (issue == ISSUE_ACTIVE_CURRENT || issue == ISSUE_ACTIVE_NEXT) && opened
+                               ? WAIT_ROW_ACTIVE == '0
+                               : precharge_wait[b] <= 4'd1
+                                 && !(issue == ISSUE_READ && accessed && WAIT_READ_PRECHARGE != '0)
+                                 && !(issue == ISSUE_WRITE && accessed && WAIT_WRITE_PRECHARGE != '0);
+        active_ready[b] <= active_ready_next;
+        bank_free[b] <= !bank_open_next[b] && active_ready_next;
+        bank_startable[b] <= !bank_open_next[b] && !bank_closing_next[b] && active_ready_next;
+        bank_closable[b] <= bank_closing_next[b] && precharge_ready_next;
+        bank_blocking[b] <= bank_open_next[b] && !precharge_ready_next;
       end
     end
   end

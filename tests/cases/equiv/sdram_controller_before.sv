@@ -1,7 +1,8 @@
 // Reference for `make equiv-check`: rtl/mem/sdram_controller.sv as of dd2a362, before
 // the bank readies were taken from the wait registers, with the later read-to-write wait
 // and command outputs (domain reset on an edge, DQ enable a cycle ahead) and the mark of each
-// load's first WRITE (write_started) applied. Otherwise only the module name differs.
+// load's first WRITE (write_started) applied. The wires marked keep stand for flops of the
+// revision. Otherwise only the module name differs.
 module sdram_controller_before
   import memory_path_pkg::*;
 #(
@@ -166,6 +167,17 @@ module sdram_controller_before
   logic [9:0]  reserved_entries;
   logic        read_started;
   logic [1:0]  write_done_pipe;
+
+  // flops of the revision that stand for terms of the decision and the start, paired likewise
+  (* keep *) logic [3:0] bank_free, bank_startable, bank_closable, bank_blocking;
+  (* keep *) logic       start_ready, issue_active_next;
+
+  assign bank_free = ~bank_open & active_ready;
+  assign bank_startable = ~bank_open & ~bank_closing & active_ready;
+  assign bank_closable = bank_closing & precharge_ready;
+  assign bank_blocking = bank_open & ~precharge_ready;
+  assign start_ready = next_prepared && (next_command.write || read_credit);
+  assign issue_active_next = issue == ISSUE_ACTIVE_NEXT;
 
   assign next_bank = next_command.page[1:0];
   assign next_row = next_command.page[14:2];
