@@ -163,13 +163,18 @@ host-reply-fill-fault-check:
 	    not_held) edit='s/reply_valid && !(|result_valid)/reply_valid/' ;; \
 	    write_filled) file=command_processor; edit='s/if (!reg_write && reg_hit) begin/if (reg_hit) begin/' ;; \
 	  esac; \
-	  directory=$(HOST_BUILD)/reply_fill_fault/$$name; mkdir -p $$directory; \
+	  directory=$(HOST_BUILD)/reply_fill_fault/$$name; mkdir -p $$directory; rm -f $$directory/bench; \
 	  cp rtl/host/command_processor.sv rtl/host/reply_builder.sv $$directory/; \
 	  sed -e "$$edit" rtl/host/$$file.sv > $$directory/$$file.sv; \
 	  if cmp -s rtl/host/$$file.sv $$directory/$$file.sv; then \
-	    echo "host reply fill fault $$name: the edit does not apply"; status=1; continue; fi; \
-	  $(HOST_FILL_VERILATOR) --Mdir $$directory $(HOST_FILL_SOURCES) $$directory/command_processor.sv \
-	    $$directory/reply_builder.sv >$$directory/build.log 2>&1 || rm -f $$directory/bench; \
+	    echo "host reply fill fault $$name: the edit does not apply"; status=1; fi; \
+	done; \
+	for name in $(HOST_FILL_FAULTS); do echo $$name; done | xargs -P 4 -I NAME sh -c \
+	  '$(HOST_FILL_VERILATOR) --Mdir $(HOST_BUILD)/reply_fill_fault/NAME $(HOST_FILL_SOURCES) \
+	    $(HOST_BUILD)/reply_fill_fault/NAME/command_processor.sv $(HOST_BUILD)/reply_fill_fault/NAME/reply_builder.sv \
+	    > $(HOST_BUILD)/reply_fill_fault/NAME/build.log 2>&1 || rm -f $(HOST_BUILD)/reply_fill_fault/NAME/bench'; \
+	for name in $(HOST_FILL_FAULTS); do \
+	  directory=$(HOST_BUILD)/reply_fill_fault/$$name; \
 	  tb/unit/run_bench.sh host-reply-fill-fault-$$name $$directory/bench $$directory/run.log $(HOST_TIMEOUT) \
 	    >$$directory/summary.txt; \
 	  summary=$$(tail -n 1 $$directory/summary.txt); failed=$${summary#*, }; failed=$${failed%% failed}; \
