@@ -15,6 +15,24 @@ class held_count_watch;
   int late;
 endclass
 
+// a reset or a LOAD_EXPECTED write, across which the load sequences of later replies may fall
+class sequence_window;
+  bit expected_only;
+  bit held;
+  int tag = -1;
+  ether_frame frame;
+  longint closes = -1;
+endclass
+
+// the first words of a reply, for tests that look at the order on the wire
+class reply_record;
+  int opcode;
+  int tag;
+  int engine;
+  logic [31:0] words[4];
+  longint arrival;
+endclass
+
 class host_agent;
 
   logic [47:0] host_mac = 48'h02AA_BB00_0010;
@@ -63,6 +81,22 @@ class host_agent;
   int request_numbers[int];
   held_count_watch held_watches[$];
 
+  // Words 1 and 2 of LOAD_ACK and STATUS replies never fall below those of an earlier reply, and a read
+  // of LOAD_ACKNOWLEDGED or LOAD_EXPECTED never returns less, except across a window. A window closes
+  // sequence_settle_ps after its request is answered or its pin released, because replies built
+  // before the reset took effect can still wait behind step results. The level it let fall is taken
+  // afresh from the first reply after it closes.
+  bit acknowledged_seen;
+  bit expected_seen;
+  logic [31:0] highest_acknowledged;
+  logic [31:0] highest_expected;
+  sequence_window sequence_windows[$];
+  sequence_window pin_windows[string];
+  longint sequence_settle_ps = 200_000_000;
+
+  bit keep_reply_log;
+  reply_record reply_log[$];
+
   function new(step_scoreboard scoreboard);
     this.scoreboard = scoreboard;
   endfunction
@@ -79,7 +113,90 @@ class host_agent;
     if (words.size() != 0) request_numbers[words[0][31:16]] = ++requests_built;
     frame = udp_frame(dut_mac, host_mac, host_ip, dut_ip, host_port, dut_port, identification, words, pad_frames);
     set_udp_checksum(frame, udp_checksums ? udp_checksum(frame) : 16'h0000);
+    open_write_window(words, frame);
     return frame;
+  endfunction
+
+  // a soft core or sdram reset and a LOAD_EXPECTED write, from the request on
+  function automatic void open_write_window(input int unsigned words[$], ether_frame frame);
+    sequence_window window;
+    if (words.size() < 3 || words[0][7:0] != 8'h01) return;
+    if (words[1][15:0] != 16'h0028 && !(words[1][15:0] == 16'h0008 && words[2][9:8] != 2'b00)) return;
+    window = new;
+    window.expected_only = words[1][15:0] == 16'h0008 && !words[2][8];
+    window.tag = words[0][31:16];
+    window.frame = frame;
+    sequence_windows.push_back(window);
+  endfunction
+
+  // a board reset or a PLL lock loss, while it lasts
+  function automatic void hold_sequence_window(input string source, input bit asserted, input bit expected_only);
+    if (asserted && !pin_windows.exists(source)) begin
+      sequence_window window = new;
+      window.held = 1'b1;
+      window.expected_only = expected_only;
+      pin_windows[source] = window;
+      sequence_windows.push_back(window);
+    end else if (!asserted && pin_windows.exists(source)) begin
+      pin_windows[source].held = 1'b0;
+      pin_windows[source].closes = $time + sequence_settle_ps;
+      pin_windows.delete(source);
+    end
+  endfunction
+
+  function automatic bit window_open(sequence_window window);
+    if (window.held) return 1'b1;
+    if (window.closes < 0) begin
+      if (window.frame != null && (window.frame.sent_time == 0 || outstanding.exists(window.tag))) return 1'b1;
+      window.closes = $time + sequence_settle_ps;
+    end
+    return $time <= window.closes;
+  endfunction
+
+  function automatic void check_sequences(input string reply, input int tag, input bit acknowledged_valid,
+                                          input logic [31:0] acknowledged, input bit expected_valid,
+                                          input logic [31:0] expected, input bit sets_highest);
+    sequence_window open[$];
+    bit any_open = sequence_may_restart;
+    bit expected_open = 1'b0;
+    foreach (sequence_windows[i])
+      if (window_open(sequence_windows[i])) begin
+        open.push_back(sequence_windows[i]);
+        if (sequence_windows[i].expected_only) expected_open = 1'b1;
+        else any_open = 1'b1;
+      end else begin
+        expected_seen = 1'b0;
+        if (!sequence_windows[i].expected_only) acknowledged_seen = 1'b0;
+      end
+    sequence_windows = open;
+
+    if (acknowledged_valid && acknowledged_seen && !any_open)
+      tb_check(sequence_reached(acknowledged, highest_acknowledged),
+               $sformatf("agent: %s (tag %0d) carries acknowledged sequence %0d behind a reply that carried %0d",
+                         reply, tag, acknowledged, highest_acknowledged));
+    if (expected_valid && expected_seen && !any_open && !expected_open)
+      tb_check(sequence_reached(expected, highest_expected),
+               $sformatf("agent: %s (tag %0d) carries expected sequence %0d behind a reply that carried %0d",
+                         reply, tag, expected, highest_expected));
+    if (!sets_highest) return;
+
+    // inside a window the newest reply sets the level
+    if (!acknowledged_seen || any_open || !sequence_reached(highest_acknowledged, acknowledged))
+      highest_acknowledged = acknowledged;
+    if (!expected_seen || any_open || expected_open || !sequence_reached(highest_expected, expected))
+      highest_expected = expected;
+    acknowledged_seen = 1'b1;
+    expected_seen = 1'b1;
+  endfunction
+
+  function automatic void log_reply(input int unsigned words[$]);
+    reply_record record = new;
+    record.opcode = words[0][7:0];
+    record.engine = words[0][15:8];
+    record.tag = words[0][31:16];
+    foreach (record.words[i]) record.words[i] = i < words.size() ? words[i] : 32'd0;
+    record.arrival = $time;
+    reply_log.push_back(record);
   endfunction
 
   // rfc 768 over the pseudo-header from the frame's own IPv4 header, the udp header and the payload,
@@ -441,6 +558,7 @@ class host_agent;
     int engine = words[0][15:8];
     int tag = words[0][31:16];
 
+    if (keep_reply_log) log_reply(words);
     if (opcode != 8'hFF && !outstanding.exists(tag) && abandoned.exists(tag)) begin
       tb_note($sformatf("agent: late reply %02h for tag %0d, given up before", opcode, tag));
       abandoned.delete(tag);
@@ -466,6 +584,10 @@ class host_agent;
           reply.data = words[2];
           reply.status = words[3];
           register_replies[tag] = reply;
+          if (opcode == 8'h82 && reply.status == 0 && reply.address[15:0] == 16'h0024)
+            check_sequences("LOAD_ACKNOWLEDGED read", tag, 1'b1, reply.data, 1'b0, 32'd0, 1'b0);
+          if (opcode == 8'h82 && reply.status == 0 && reply.address[15:0] == 16'h0028)
+            check_sequences("LOAD_EXPECTED read", tag, 1'b0, 32'd0, 1'b1, reply.data, 1'b0);
           if (opcode == 8'h82 && reply.status == 0 && (reply.address == 32'h80 || reply.address == 32'hA0))
             watch_held_count("ENGINE_STATUS read", tag, reply.address == 32'hA0, reply.data[1:0]);
         end
@@ -481,6 +603,7 @@ class host_agent;
           reply.engines = words[3];
           reply.reset_count = words[5];
           status_replies[tag] = reply;
+          check_sequences("STATUS reply", tag, 1'b1, reply.acknowledged, 1'b1, reply.expected, 1'b1);
           watch_held_count("STATUS reply", tag, 0, reply.engines[1:0]);
           watch_held_count("STATUS reply", tag, 1, reply.engines[3:2]);
         end
@@ -540,6 +663,7 @@ class host_agent;
     end
     load.ack_status = words[3];
     load.acknowledged = words[1];
+    check_sequences($sformatf("LOAD_ACK status %0d", words[3]), tag, 1'b1, words[1], 1'b1, words[2], 1'b1);
     if (load_acks > 0 && !sequence_reached(words[1], last_acknowledged) && !sequence_may_restart)
       tb_error($sformatf("agent: acknowledged sequence fell from %0d to %0d", last_acknowledged, words[1]));
     tb_check(words[2] == words[1] + 1 || sequence_reached(words[2], words[1] + 1),

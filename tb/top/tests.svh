@@ -290,6 +290,7 @@
 `include "tests_reply_address.svh"
 `include "tests_counter_reset.svh"
 `include "tests_load_drop.svh"
+`include "tests_reply_sequences.svh"
 `include "bridge.svh"
 
   task automatic run_test();
@@ -362,6 +363,7 @@
         if (!known) run_key_probe_test(test_name, known);
         if (!known) run_power_up_test(test_name, known);
         if (!known) run_reply_address_test(test_name, known);
+        if (!known) run_reply_sequences_test(test_name, known);
         if (!known) tb_error($sformatf("unknown test '%s'", test_name));
       end
     endcase
