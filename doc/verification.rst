@@ -136,6 +136,13 @@ written. A repeated load must name a sequence already accepted, an out-of-order 
 expected sequence, and the acknowledged sequence must never fall. After a link drop or lost reply the agent
 asks for STATUS and resumes from the device's expected sequence.
 
+Words 1 and 2 of every LOAD_ACK and STATUS reply, and every read of LOAD_ACKNOWLEDGED and LOAD_EXPECTED,
+are compared in arrival order with the highest acknowledged and expected sequences that replies carried
+before them, and neither may fall. A LOAD_EXPECTED write, a soft core reset, a board reset or a PLL A
+lock loss opens a window in which both may fall, and a soft sdram reset or a PLL B lock loss one in which
+the expected sequence may. A window lasts from the request, or the pin, until 200 us after its reply or
+release, and the first reply after it sets the level again.
+
 Scoreboard
 ~~~~~~~~~~
 
@@ -677,6 +684,27 @@ zero after power-up, one per page fetched.
        and end with 0x011, engine 0's with 0x211. With the conflict decided at the end of the handshake
        (d6213c7) it ends with 0x031
      - K2
+   * - ``reply_sequences_status``
+     - Loads 1 to 20 acknowledged, a 200-key step on engine 0 and a 127-key step on engine 1 with 32
+       window scores each, then at 80.4 us a 32-key load 21 into page 30 with a STATUS request right behind
+       it. The LOAD_ACK of load 21 must arrive between the two results and the STATUS reply after engine
+       0's result, and the STATUS reply must carry acknowledged 21 and expected 22. On release 1.9's RTL
+       it carries 20
+     - L1
+   * - ``reply_sequences_repeat_load``
+     - The same with a one-key load of sequence 21 in place of STATUS. Its status 1 LOAD_ACK must follow
+       the status 0 LOAD_ACK of load 21 and carry 21 and 22
+     - L1
+   * - ``reply_sequences_register``
+     - The same with reads of LOAD_ACKNOWLEDGED and LOAD_EXPECTED in place of STATUS. Neither may return
+       less than the LOAD_ACK sent before it
+     - L1
+   * - ``reply_sequences_sweep``
+     - Rounds of one or two steps, a load of 1 to 32 keys behind them and one or two of STATUS, a repeated
+       load or a register read behind the load, drawn from the seed. Every reply is compared with the
+       LOAD_ACK and STATUS replies ahead of it, and both a reply that a LOAD_ACK passed and one that it did
+       not must occur. On release 1.9's RTL it fails
+     - L1
    * - ``status_after_result``
      - A 200-key step with a 32-key window on engine 1 and a 160-key step with a 2-key window on engine 0
        one frame later, with a STATUS request whose frame ends 6 to 20 us before the last word of engine
@@ -878,6 +906,21 @@ load is taken to its last word and the next load accepted, and that the port and
 sequences after the write. The RTL before d8a5198 fails 5 of its 15 checks, and
 ``make host-load-reset-fault-check`` plants the first of those faults again and passes only when the
 bench fails.
+
+Sequences filled in at the grant
+--------------------------------
+
+``make host-reply-fill-test`` (in CI) runs the command processor, the reply builder and the port's
+registers together, with the memory side, the engine status reads and the engines' results driven by the
+bench, and reads every reply back from the transmit FIFO. Its eight cases hold command replies behind
+results or a full FIFO while loads complete, sdram resets roll LOAD_EXPECTED back (in the wait and in the
+cycle of the load check), the key cache reset moves RESET_COUNT and the sequences wrap at 2^32. Each case
+first shows that the reply waited and that the value moved, then checks every word of every reply. An
+acknowledgement in the grant cycle is taken by the next reply and one a cycle earlier by this one. REG_WRITE,
+other REG_READ, ERROR, ARP and port-built STEP_RESULT replies must come back as the processor left them.
+The bench passes 582 checks, and release 1.9's processor and builder fail 26 of them.
+``make host-reply-fill-fault-check`` plants ten faults in copies of the two modules and passes only when
+the bench fails on each.
 
 Memory path edges
 -----------------

@@ -297,9 +297,10 @@
 
       // Two rounds in three follow the crossing round. Engine 0's result is drawn to be offered up to
       // 7 us after engine 1's, so that the two leave back to back, and the load to be written from 3 us
-      // before engine 1's result is offered to 12 us after. Offers are placed from the crossing round's
-      // (96.5 us and 103 us) at 0.45 us a key on engine 1 and 0.4 us a key on engine 0. The third round
-      // has one or two steps of any size in either order and the load anywhere in the first 110 us.
+      // before engine 1's result is offered to 12 us after. Offer times are estimated from those of the
+      // crossing round (96.5 us on engine 1, 103 us on engine 0) at 0.45 us a key on engine 1 and 0.4 us
+      // a key on engine 0. The third round has one or two steps of any size in either order and the
+      // load anywhere in the first 110 us.
       if (round % 3 != 2) begin
         int second_keys = $urandom_range(64, 160);
         longint second_offer = 96_500_000 + 450_000 * (second_keys - 127);
