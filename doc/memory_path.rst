@@ -533,10 +533,10 @@ captured DQ, I/O register to the fabric         1.21-2.90 ns
 fabric to the output I/O registers              1.21-3.19 ns
 ==============================================  ==============
 
-On seed 1 of release 1.0 the worst ``sdram_clk`` path was the controller's issue logic (7.28 ns), on
-seed 1 of release 1.1 the controller's closing-bank selection into the bridge acknowledge (6.70 ns,
-seven LUTs), and on seed 1 of release 1.2 the same selection into its own register (6.78 ns, seven
-LUTs).
+On the four seeds of release 1.10 (``runs/2026-12-26-release-1.10``) the longest ``sdram_clk`` paths
+are the read-data FIFO's write side (seed 1, 6.83 ns), the bridge state and the staged command into the
+controller's command outputs (seeds 2 and 3) and the sdram power reset's synchronizer (seed 4, 7.63 ns,
+one LUT), against 8 ns.
 
 Bandwidth
 ---------

@@ -68,75 +68,33 @@ place-and-route script binds its hard blocks, and packs it. Full-size runs are o
 
 ## Status
 
-Release 1.9 is the RTL and flow of 99d8d74. It mends one fault of release 1.8 (`doc/design_review.rst`,
-row K1, with K2 from the review of the mend): a load that an sdram reset or a PLL B lock loss drops
-before any of its WRITEs reaches the SDRAM pins no longer sets STEP_RESULT bit 5, while one with a WRITE
-at the pins still does (VERSION 1.4.3). `make release` in a fresh clone of 99d8d74
-(`runs/2026-12-24-release-1.9`) met every clock and hold on all four seeds, packed the bitstream and
-passed every part except two: `mem-ooc`, where the memory path out of context misses 166.7 MHz on
-sdram_clk on seeds 1 and 2 by 0.7% and 0.1% (known issue 7), and the four-state run, which is still not
-met (known issue 25). No ECO or metal-change scripts exist; every result comes from a full
-place-and-route.
+Release 1.10 is the RTL and flow of dca97a8. It mends two faults of release 1.9 (`doc/design_review.rst`,
+rows L1 and L2, with L3 and L4 from the review of the mends). A STATUS reply, a LOAD_ACK sent at once and
+a read of LOAD_ACKNOWLEDGED, LOAD_EXPECTED or RESET_COUNT carry the values of the cycle in which the reply
+builder takes them, so a reply that waits behind engine results no longer carries load sequences below
+those of a LOAD_ACK sent ahead of it (VERSION 1.4.4). The SDRAM controller takes its command decision and
+start from registered flags, and the memory path out of context meets 166.7 MHz on sdram_clk on seeds 1 to
+3. `make release` in a fresh clone of dca97a8 (`runs/2026-12-26-release-1.10`) met every clock and hold on all four seeds, packed the bitstream and passed every part except the four-state run, which is still not met (known issue 25). The commits after
+dca97a8 change only documents, the run record and a comment in a test. No ECO or metal-change scripts
+exist; every result comes from a full place-and-route.
 
-Release 1.8 is the RTL and flow of a7cb10f, with the test fix of 1ddaa23 and the fault-check limit of
-cbe6e20 (no RTL or flow file changes after a7cb10f). It mends three faults of release 1.7
-(`doc/design_review.rst`, rows H1 to H3): the SDRAM word counters count the commands that the pads
-complete as an sdram reset takes effect, every reply header is built from one copy of the address
-registers with its own checksum, and a trace capture stores the probe group of its arm (VERSION 1.4.2).
-`make release` in a fresh clone of a7cb10f (`runs/2026-12-24-release-1.8`) met every clock and hold on
-all four seeds, packed the bitstream and passed every part except two: the netlist smoke test's build, on
-a warning in a new test that 1ddaa23 mends (it then passed on the same netlist), and the four-state run,
-which is still not met (known issue 25). No ECO or metal-change scripts exist; every result comes from a
-full place-and-route.
+Earlier releases were each closed by `make release` in a fresh clone, except 1.6, and are recorded in
+`runs/`. The release commits are named here rather than by tag, because a clone need not carry tags.
 
-Release 1.7 is the RTL and flow of f7723da, with the bench fixes of 7c751c9 (no RTL or flow file
-changes after f7723da). It mends six faults of release 1.6 (`doc/design_review.rst`, rows F1 to F6): a
-STATUS reply no longer leaves ahead of a result it counts as finished, a core reset empties the transmit
-crossing, the key-stream probe pairs each read's data with its own address, the SDRAM DQ enable is a
-tristate register in each pin's I/O cell raised a cycle before the first word, the SDRAM pads have no
-reset and change only on sdram_clk edges, and the board reset holds every domain from power-up before
-its clock runs (VERSION 1.4.1). `make release` in a fresh clone of f7723da (`runs/2026-12-24-release-1.7`)
-met every clock and hold on all four seeds, packed the bitstream and passed every part except two: the
-routed device-top smoke test, on a fault of its bench that 7c751c9 mends (it then passed on the same
-route), and the four-state run, which is not met (known issue 25). Release 1.6
-(`runs/2026-12-23-release-1.6`) was not closed; its figures are superseded. The table below keeps
-release 1.5's figures where releases 1.7 and 1.8 have none.
+| Release | Commit | Changes (`doc/design_review.rst` rows) | Record |
+|---|---|---|---|
+| 1.9 | 99d8d74 | a load that an sdram reset or a PLL B lock loss drops before any WRITE no longer sets STEP_RESULT bit 5 (K1 to K3) | `runs/2026-12-24-release-1.9` |
+| 1.8 | a7cb10f, test fix 1ddaa23 | SDRAM word counters at an sdram reset, reply headers from one copy of the address registers, the probe group of a capture's arm (H1 to H3, J1 to J4) | `runs/2026-12-24-release-1.8` |
+| 1.7 | f7723da, bench fixes 7c751c9 | STATUS after the results it counts, the transmit crossing emptied by a core reset, the probe's address pairing, the DQ enable in each pin's I/O cell, SDRAM pads without reset, the board reset held from power-up (F1 to F6, G1 to G9) | `runs/2026-12-24-release-1.7` |
+| 1.6 | not closed, seed 2 missed sdram_clk | key cache poisoning and RESET_COUNT, counters, SDRAM retention model (D16 to D37) | `runs/2026-12-23-release-1.6` |
+| 1.5 | 8f7f709, reports of de5bdef | trace drain completion, steps before their constants rejected, the key cache flag, the host library's reset rules (D1 to D15) | `runs/2026-12-23-release-1.5` |
+| 1.4 | c0b1167, reports of b7a11d0 | CORDIC rotation constants, wider recurrence, USB writer, capture program, single-thread routes | `runs/2026-12-23-release-1.4` |
+| 1.3 | b5c2d50 | host software, co-simulation bridge, masked full-context long runs, device-top simulation | `runs/2026-12-22-release-1.3` |
+| 1.2 | e859218, recorded in 28efd6b | `word_ready` of the transmit MAC from two registers, `make equiv-check` | `runs/2026-12-22-release-1.2` |
+| 1.1 | e6c3dce, recorded in 6ca4bf7 | masking by key position, hard-block bindings | `runs/2026-12-22-release-1.1` |
+| 1.0 | 1c642ed, recorded in e919b63 | first release | `runs/2026-12-21-release-1.0` |
 
-Release 1.5 is the RTL, flow, host software and tests of commit 8f7f709, with the crossing report and the
-tests of de5bdef; the commits after 8f7f709 change only documents, run records, that report and its check,
-and two top-level tests. `make release` ran as one command in a fresh clone of 8f7f709 in 68 min 50 s and exited
-with status 0, every part passed, and the four timing reports were then made again at de5bdef from the
-same routes (`runs/2026-12-23-release-1.5`). Every figure below with those commits comes from that run. An
-earlier run at 4a81397, with the same RTL and routes identical byte for byte, failed the crossing
-classification and the netlist smoke test's build, both checks corrected in 6445276. Release 1.5 adds:
-
-- a trace drain that reports completion only once the FT232H has taken its last byte, so a usb reset, an
-  abandon or a second drain at once after it loses nothing; an abandon, a new arm and a core reset that
-  empty the crossing FIFO and the writer through the link handshake; and the arming, trigger and stop
-  figures decided (`doc/trace.rst`), each tested exactly at the top level, with tests that fail on
-  release 1.4;
-- a step on a bank whose 32 increments were not all written since the core reset rejected with status
-  bit 7, the wait for a bank's rotation constants bounded at 1,097 core cycles, and the choice of the next
-  constant registered, so that it is off the core's longest paths (least core Fmax 58.76 MHz, 45.45 in
-  release 1.4);
-- a key cache flag (STATUS[7]) set by the board reset and a PLL B lock loss, with steps rejected with bit 8
-  until the host declares the cache loaded (CONTROL[16]); illegal load fields dropped whole in the DMA;
-  the memory path bench at the edges of its specification and across 25 corners of clock phase and pad
-  delay (VERSION 1.3.0);
-- the host library's rule for each reset, tested in co-simulation with core, sdram and board resets, a
-  link drop in mid-drain, cut drains, rewritten pages and every bridge frame's checksums, and warnings
-  with the numbers below the numerics rule, with `attnctl numerics-rule`;
-- the review of these changes (`doc/design_review.rst`, D1 to D15).
-
-Release 1.4 (the run of c0b1167 with the reports of b7a11d0, `runs/2026-12-23-release-1.4`) added the
-CORDIC rotation constants and wider recurrence, the USB writer with TXE# in its own input flop, the
-capture program and single-thread routes. Release 1.3 (the run of b5c2d50, `runs/2026-12-22-release-1.3`) added the host software, the co-simulation
-bridge, the masked full-context long runs and the device-top simulation. Release 1.2 (the run of e859218,
-recorded in 28efd6b, `runs/2026-12-22-release-1.2`) took `word_ready` of the transmit MAC from two registers
-and added `make equiv-check`. Release 1.1 (the run of e6c3dce, recorded in 6ca4bf7) added masking by key
-position and the flow's hard-block bindings, against release 1.0 (the run of 1c642ed, recorded in e919b63,
-`runs/2026-12-21-release-1.0`). The release commits are named here rather than by tag, because a clone need
-not carry tags. Figures below name the commit and the run that produced them.
+Figures below name the commit and the run that produced them.
 
 | Requirement or target | State | Figure | Commit, run |
 |---|---|---|---|
@@ -144,30 +102,31 @@ not carry tags. Figures below name the commit and the run that produced them.
 | every reference bound on steps that a few keys dominate | met | 72 dominated steps (random fp16 scales, two sink and two recent keys, heads of eightfold different amplitude, masked and unmasked, three schedules, both pairings) at most score 3.47e-3, maximum 9.51e-4, sum 2.82e-4, where the arithmetic of release 1.3 leaves a bound on all 18 runs of them; the step that failed in release 1.3, sum 5.765e-3, now 1.156e-3 in the model and in `long_mask_causal` | c0b1167 and 8f7f709, `make refmodel-full`, `make tb-long` (`runs/2026-12-23-release-1.5`) |
 | protocols model-checked | met, alongside the RTL rather than before it; the rules the models decided were applied to the RTL afterwards | load protocol 3,108,868 states in 85 s, page ring 203,328 states in 66 s; seven planted faults caught at 42090ed (`runs/2026-12-21-murphi.md`) | 8f7f709, `make model` (`runs/2026-12-23-release-1.5`) |
 | causal and sliding-window masking by key position | met in simulation | plan reviewed first (`doc/design_review.rst`, M1 to M10); model tests with seven masked vectors; engine unit bench 16.000 cycles a key back to back on masked steps; 13 masked top-level tests, every STEP_RESULT word compared with the model; three full-context masked long runs beside full-rate loads, 12 masked 32,768-key steps compared with the model bit for bit and with the reference (worst sum 1.659e-3), at 16.0000 cycles a key | 8f7f709, `make tb-top` in CI, `make tb-long` (`runs/2026-12-23-release-1.5`) |
-| RTL matches the model bit for bit | met in simulation | unit benches 184,072 checks (angle generator 173,199, page store 419, score engine 5,227 with each clock-gate view); top level 89 of 89 CI runs at cdd16a4 | cdd16a4, `make unit-test` and `make tb-top` in CI |
-| the memory path alone against its specification | met in simulation | 4,160,694 checks: every page-store word, the command order, loads, each reset in mid-traffic, a core reset in a running page read, illegal load fields, a LOAD_EXPECTED write in flight, the command path held at its commit limits, the load cut after soft sdram resets at five points of a write run, latency and bus figures; 33 corners of clock phase and pad delay as required, least read setup slack 0.60 ns and hold 1.30 ns beyond the bench's window inside the budget, and the corners outside it failing; the controller proven equal to the one of dd2a362 with the later changes applied to both, 619 of 619 points | cdd16a4, `make mem-path-test`, `make mem-path-sweep`, `make equiv-check` in CI |
-| modules rewritten for timing keep their behaviour | met | sequential equivalence by Yosys: transmit MAC 173 of 173 pairs against da12784, SDRAM controller 619 of 619 against dd2a362 with the later changes applied to both; one planted change in each rejected | d6213c7, `make equiv-check` in CI |
+| RTL matches the model bit for bit | met in simulation | unit benches 184,072 checks (angle generator 173,199, page store 419, score engine 5,227 with each clock-gate view); top level 93 of 93 CI runs | cdd16a4, `make unit-test` in CI; dca97a8, `make tb-coverage` (`runs/2026-12-26-release-1.10`) and 835ecf7, `make tb-top` in CI |
+| the memory path alone against its specification | met in simulation | 4,160,694 checks: every page-store word, the command order, loads, each reset in mid-traffic, a core reset in a running page read, illegal load fields, a LOAD_EXPECTED write in flight, the command path held at its commit limits, the load cut after soft sdram resets at five points of a write run, latency and bus figures; 33 corners of clock phase and pad delay as required, least read setup slack 0.60 ns and hold 1.30 ns beyond the bench's window inside the budget, and the corners outside it failing; the controller proven equal to the one of dd2a362 with the later changes applied to both, 630 of 630 points | 7163568, `make mem-path-test`, `make mem-path-sweep`, `make equiv-check` |
+| modules rewritten for timing keep their behaviour | met | sequential equivalence by Yosys: transmit MAC 173 of 173 pairs against da12784, SDRAM controller 630 of 630 against dd2a362 with the later changes applied to both, its flops of release 1.10 paired with the terms they stand for; one planted change in each rejected | 7163568, `make equiv-check` in CI |
 | loads meeting an sdram reset, a board reset or a PLL B lock loss | met in simulation | the command processor and DMA bench, 28 checks; top-level tests `load_cut_reset`, `load_held_reset` and `board_reset_cache`: after a board reset or a PLL B lock loss STATUS[7] is set and every step is rejected with bit 8 until the cache is declared, and no step reads a stale page as loaded; `load_drop_conflict`, `load_drop_conflict_sweep` and `load_drop_lock_loss`: a load that a reset drops sets STEP_RESULT bit 5 exactly when a WRITE of it reached the SDRAM, each failing on release 1.8's RTL | cdd16a4, `make host-load-reset-test` and `make tb-top` in CI |
+| load sequences in replies never below those of a reply sent earlier | met in simulation | a STATUS reply, an at-once LOAD_ACK and reads of LOAD_ACKNOWLEDGED, LOAD_EXPECTED and RESET_COUNT carry the values of their grant; `reply_sequences_status`, `reply_sequences_repeat_load`, `reply_sequences_register` and `reply_sequences_sweep` each fail on release 1.9's RTL and pass; the host agent compares every LOAD_ACK, STATUS reply and sequence read with the replies before it in every top-level test; the reply fill bench 582 checks, 26 of them failing on release 1.9's RTL, and 10 planted faults caught | dca97a8, `make tb-top`, `make host-reply-fill-test`, `host-reply-fill-fault-check` in CI (`runs/2026-12-26-release-1.10`) |
 | a key cache loaded over Ethernet, scored by both engines, results back over Ethernet | met in simulation | every STEP_RESULT word compared with the model; through the host library in co-simulation, a full context of both heads (65,536 keys) and 8 decode steps compared with the model by `attnctl compare` | 8f7f709, `make tb-top`, `make host-software-release` (`runs/2026-12-23-release-1.5`) |
 | each domain's reset alone in mid-traffic, first access after it | met in simulation | reset_core, reset_sdram, reset_rx, reset_tx, reset_usb and trace_usb_reset (USB reset in mid-drain) pass; the memory path bench resets each of its domains in mid-traffic | de5bdef, `make tb-top` in CI; `make mem-path-test` |
-| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 291.0 MB/s, 58.2% of 500), on decode with the key count growing by one a step (176.1 MB/s), on the three masked full-context runs (291.0 MB/s), and with the host library keeping both engines full over a full context beside loads at 100.0% of the link rate (296.5 MB/s) | 8f7f709, `make tb-long`, `make host-software-release` (`runs/2026-12-23-release-1.5`) |
+| 5.0 M keys/s with a full gigabit load, SDRAM under 350 MB/s | met in simulation | measured at the engines: 16.0000 cycles a key with no idle cycle at any step boundary, 5.0000 M keys/s for the pair, on a full 32,768-key context with full-rate loads (SDRAM 291.0 MB/s, 58.2% of 500), on decode with the key count growing by one a step (176.1 MB/s), on the three masked full-context runs (291.0 MB/s), and with the host library keeping both engines full over a full context beside loads at 98.5% of the link rate (294.7 MB/s) | dca97a8, `make tb-long`, `make host-software-release` (`runs/2026-12-26-release-1.10`) |
 | shortest step at full rate | 16 keys for a step queued behind the running one, 96 keys for steps streamed over the link | short_steps, short_steps_fed pass; below 16 keys, 13 idle cycles at 15 keys | c0b1167, `make tb-top`, `doc/score_engine.rst` |
-| device fits, 100 pins on their banks, LVCMOS33 | met, but 3.8% above the LUT estimate | 47,731 LUT cells (57.1%), 28,508 flip-flops, 338 LUT RAM, 164 of 208 DP16KD, 146 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6; the requirements' total is about 46,000 LUTs, and the performance counters take 3,763 of them (known issue 23) | 99d8d74, `runs/2026-12-24-release-1.9` |
-| every clock, hold too, on the committed seed and one of three others | met on all four seeds of 99d8d74 | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 61.27 / 127.44 / 164.72 / 174.86 / 191.35; seed 2 62.48 / 137.55 / 167.53 / 163.96 / 215.05; seed 3 62.69 / 138.95 / 160.26 / 170.65 / 183.49; seed 4 62.62 / 147.04 / 189.86 / 191.06 / 217.30; least setup slack 0.153 ns (sdram_clk, seed 1), least hold slack +0.237 ns (core_clk, seed 1), hold checked on 71,255 endpoints a seed. sdram_clk's longest paths are the domain reset's register into the controller's command flops, the controller's command decision and the read-data FIFO; no reset path reaches an SDRAM pad | 99d8d74, `runs/2026-12-24-release-1.9` |
-| each seed routes in well under two hours | met on the four seeds of 99d8d74 | 1,332 s, 1,727 s, 1,723 s and 1,222 s of nextpnr with one thread, side by side with the release simulations and a top-level test run | 99d8d74, `runs/2026-12-24-release-1.9` |
+| device fits, 100 pins on their banks, LVCMOS33 | met, but 3.7% above the LUT estimate | 47,708 LUT cells (57.0%), 28,492 flip-flops, 338 LUT RAM, 164 of 208 DP16KD, 146 of 156 MULT18X18D, 100 I/O on banks 0, 1, 2, 3 and 6; the requirements' total is about 46,000 LUTs, and the performance counters take 3,763 of them (known issue 23) | dca97a8, `runs/2026-12-26-release-1.10` |
+| every clock, hold too, on the committed seed and one of three others | met on all four seeds of dca97a8 | Fmax core / sdram / rgmii_rxc / tx / usb in MHz against 40 / 125 / 125 / 125 / 60: seed 1 (committed) 60.07 / 146.35 / 173.67 / 211.86 / 178.25; seed 2 62.09 / 149.54 / 178.28 / 176.49 / 186.85; seed 3 62.13 / 162.26 / 179.08 / 193.69 / 184.84; seed 4 57.25 / 131.04 / 174.49 / 196.19 / 166.42; least setup slack 0.369 ns (sdram_clk, seed 4), least hold slack +0.237 ns (core_clk, seeds 3 and 4), hold checked on 71,182 endpoints a seed. sdram_clk's longest paths are the read-data FIFO's write side, the controller's command outputs and the sdram power reset's synchronizer; core_clk's the command processor's load sequence compare, the trace capture's trigger and the load data handshake between the host port and the memory path (known issue 30); no reset path reaches an SDRAM pad | dca97a8, `runs/2026-12-26-release-1.10` |
+| each seed routes in well under two hours | met on the four seeds of dca97a8 | 2,527 s, 4,076 s, 2,159 s and 3,735 s of nextpnr with one thread, side by side with the release simulations and, for the first 25 minutes, a CI run | dca97a8, `runs/2026-12-26-release-1.10` |
 | a route depends only on the committed files and the seed | met | seed 1 routed from two clean clones in different folders: `routed.json`, `report.json` and the bitstream configuration identical byte for byte; the cause of the earlier difference was a race in nextpnr's static placer, avoided with one thread | c0b1167, `runs/2026-12-23-release-1.4`; `runs/2026-12-23-route-repeatability.md` |
-| each unit alone, out of context, a third faster than its clock | not met on the memory path's sdram_clk on seeds 1 and 2 (known issue 7); met on every other unit and clock | routed Fmax in MHz: score engine with its generator 73.0, angle generator 85.7, page store 104.2, host port core 80.0 (rx 192.8, tx 203.1), trace core 61.3 and usb 207.7, memory path core 109.3 / 110.0 / 109.0 and sdram 165.5 / 166.6 / 173.1 on seeds 1 to 3; against 53.3 MHz for core_clk, 166.7 for sdram, rx and tx and 80 for usb | 99d8d74, `runs/2026-12-24-release-1.9` |
-| clock crossings listed, synchronized and bounded in the routed delays | met on every seed | largest 2.07 ns against 8.0 ns, and every sdram to core crossing, the new started-load count among them, at most 1.38 ns; every asynchronous input ends in a synchronizer of `doc/crossings.rst` or its own I/O register and every fabric-driven output pad is within its bound, on all four seeds; the check's excerpt is cut from a route of 19cccf9 by `tools/crossings_excerpt.py`, and its planted copies and each row deleted in turn are caught | 99d8d74, `runs/2026-12-24-release-1.9`; `make crossings-check-test` in CI |
+| each unit alone, out of context, a third faster than its clock | met on every unit and clock | routed Fmax in MHz: score engine with its generator 73.0, angle generator 85.7, page store 104.2, host port core 78.8 (rx 191.1, tx 208.7), trace core 61.3 and usb 207.7, memory path core 110.2 / 118.7 / 117.3 and sdram 193.1 / 186.4 / 178.3 on seeds 1 to 3; against 53.3 MHz for core_clk, 166.7 for sdram, rx and tx and 80 for usb | dca97a8, `runs/2026-12-26-release-1.10` |
+| clock crossings listed, synchronized and bounded in the routed delays | met on every seed | largest 2.24 ns (core_clk to usb_clk) against 16.67 ns and 2.01 ns against 8.0 ns, and every sdram to core crossing at most 1.59 ns; every asynchronous input ends in a synchronizer of `doc/crossings.rst` or its own I/O register and every fabric-driven output pad is within its bound, on all four seeds; the check's excerpt is cut from a route of 19cccf9 by `tools/crossings_excerpt.py`, and its planted copies and each row deleted in turn are caught | dca97a8, `runs/2026-12-26-release-1.10`; `make crossings-check-test` in CI |
 | the USB write path timed and budgeted | met, on assumed pad and chip figures | TXE# into its I/O register in 0.60 ns on every seed; data, WR# and SIWU# from registers, largest arrival 4.51 ns (seed 2) against the 16.67 ns period; the budget of `doc/trace.rst` worked again (output setup 2.67 ns, TXE# setup 5.29 ns and hold 1.52 ns); no byte lost, repeated or reordered when TXE# rises at any phase of a drain, and generated copies of the writer that drop or repeat the in-flight byte caught | c0b1167 and 8f7f709, `make trace-test`, `trace-writer-fault-check`, `make tb-top` in CI; `runs/2026-12-23-release-1.4`, `runs/2026-12-23-release-1.5` |
 | hold checked on every register output | met | the routed netlist walked with nextpnr's port classes, matching every endpoint of nextpnr's report; 61,260 endpoints a seed at c0b1167, 61,556 at 8f7f709; five planted faults on a route excerpt caught | b7a11d0, `make hold-check-test`; de5bdef reports |
-| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 16 min 32 s at 8671ed1, in 19 min 1 s at cdd16a4 beside a release run, in 16 min 19 s at 28db576 and in 17 min 51 s at cbe6e20 beside the release 1.8 run (at a7cb10f it failed on a time-out of one planted memory path fault on the loaded machine, the reason for cbe6e20); 13 min 51 s at aa69730 on an otherwise idle machine. The planted faults of the RTL, constraints, model, unit benches, register map, crossing and hold checks, SDRAM pad check, PLL and device-top checks, the host library, the co-simulation driver and bridge checksums, the capture program's stream code and the USB writer each caught | 8671ed1, cdd16a4, 28db576, cbe6e20, aa69730 |
-| the testbench covers 90% of the RTL's lines | met | 97.8% of 3,395 line coverage points | 99d8d74, `make tb-coverage` (`runs/2026-12-24-release-1.9`) |
-| a short four-state run shows no unknown control output after reset | not met | on a generic-gate netlist of the silicon view with every start value stripped, 18,755 checks passed and 32,360 failed: the resetless committed pointer of the receive FIFO makes the core's compare unknown, which spreads to the core reset (known issue 25) | a7cb10f, `make top-four-state` (`runs/2026-12-24-release-1.8`) |
-| the smoke test passes on the synthesized netlist | met | the device top's smoke test (PLL lock, one load, a step on each engine compared with the model) passes on the RTL of `attn_fpga_top` and on seed 1's routed netlist of a7cb10f, at zero delay; the subsystem netlist smoke test passes on the netlist of a7cb10f with the testbench of 1ddaa23 (the release's own build of it stopped on a warning in a new test) | a7cb10f, `make device-top-routed-smoke`; 1ddaa23, `make tb-netlist-smoke` in the release clone (`runs/2026-12-24-release-1.8`); `make device-top-smoke` in CI |
-| the bitstream packs from the committed seed's route | met | 1,477,821 bytes from seed 1's route | 99d8d74, `make flow-pack` (`runs/2026-12-24-release-1.9`) |
+| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 24 min 52 s at 835ecf7 beside the release 1.10 run, in 16 min 32 s at 8671ed1, in 19 min 1 s at cdd16a4 beside a release run, in 16 min 19 s at 28db576 and in 17 min 51 s at cbe6e20 beside the release 1.8 run (at a7cb10f it failed on a time-out of one planted memory path fault on the loaded machine, the reason for cbe6e20); 13 min 51 s at aa69730 on an otherwise idle machine. The planted faults of the RTL, constraints, model, unit benches, register map, crossing and hold checks, SDRAM pad check, PLL and device-top checks, the host library, the co-simulation driver and bridge checksums, the capture program's stream code and the USB writer each caught | 835ecf7, 8671ed1, cdd16a4, 28db576, cbe6e20, aa69730 |
+| the testbench covers 90% of the RTL's lines | met | 97.9% of 3,441 line coverage points | dca97a8, `make tb-coverage` (`runs/2026-12-26-release-1.10`) |
+| a short four-state run shows no unknown control output after reset | not met | on a generic-gate netlist of the silicon view with every start value stripped, 18,755 checks passed and 32,360 failed: the resetless committed pointer of the receive FIFO makes the core's compare unknown, which spreads to the core reset (known issue 25) | dca97a8, `make top-four-state` (`runs/2026-12-26-release-1.10`) |
+| the smoke test passes on the synthesized netlist | met | the device top's smoke test (PLL lock, one load, a step on each engine compared with the model) passes on the RTL of `attn_fpga_top` and on seed 1's routed netlist, at zero delay, and the subsystem netlist smoke test on its netlist | dca97a8, `make device-top-routed-smoke`, `make tb-netlist-smoke` (`runs/2026-12-26-release-1.10`); `make device-top-smoke` in CI |
+| the bitstream packs from the committed seed's route | met | 1,474,602 bytes from seed 1's route | dca97a8, `make flow-pack` (`runs/2026-12-26-release-1.10`) |
 | host library and tools for the board, tested from the specification | met against a fake board and in co-simulation | C API usable from C; unit tests 145 (C) and 142 (C++) checks and 405 file-format checks; 33 protocol cases, 348 checks, among them a board reset under the key cache declaration; co-simulated masked and unmasked steps with both pairings equal to the model; resume after a receive-clock stop and a link drop in mid-load from the last acknowledged load; a trace capture decoded and matched to the recorded bus; 19 user guide commands, `attnctl numerics-rule` among them; in co-simulation (`host-software-edge-test`) core and sdram resets in mid-load and mid-step, a board reset between steps, a link drop in mid-drain, cut drains decoded with `--resync`, a load rewriting pages being read, and the UDP and IPv4 checksums of every frame the bridge builds, each later result compared with the model; planted library, driver and checksum faults caught | de5bdef, `make host-software-unit-test`, `host-software-protocol-test`, `host-software-cosim-test`, `host-software-edge-test`, `host-software-guide-test` in CI |
 | a capture program for the FT232H on the board | built and tested against a stand-in, not run on hardware | `attn_capture` with libftdi1: time and byte limits, exit statuses for no device, wrong EEPROM mode, a lost device and output errors; 11 cases of its stream handling (151 checks) against a stand-in for the library's read call, 13 planted faults caught | c0b1167, `make capture-build-check`, `capture-stream-test`, `capture-stream-fault-check` in CI |
-| register map and packet layouts with one definition | met | `attn_registers.h` generated from `tools/register_map.json`; 661 comparisons with the RTL decodes and read-back paths, the header and the register tables of five chapters; 24 planted changes, each caught; a write to every read-only register answered with status 0 and changing nothing (`readonly_writes`) | de5bdef, `make register-map-check`, `register-map-fault-check`, `make tb-top` in CI |
+| register map and packet layouts with one definition | met | `attn_registers.h` generated from `tools/register_map.json`; 1,128 comparisons with the RTL decodes and read-back paths, the reply builder's filled words, the header and the register tables of five chapters; 31 planted changes, each caught; a write to every read-only register answered with status 0 and changing nothing (`readonly_writes`) | 7e90f99, `make register-map-check`, `register-map-fault-check`; de5bdef, `make tb-top` in CI |
 | the device top's PLLs, pads, DDR and delay cells | met in simulation | project cell models 13,001 checks; each PLL's five clocks, phases and VCO against `doc/clocks_resets.rst`, six planted settings caught; four planted pad faults caught by the device-top smoke test | c0b1167, `make device-cells-check`, `device-pll-check`, `device-pll-faults`, `device-top-smoke-faults` in CI |
 
 ## Known issues
@@ -215,7 +174,7 @@ not carry tags. Figures below name the commit and the run that produced them.
    which 16 are the recurrence's two multipliers a product) against 104 in the requirements' estimate,
    so 10 are left. Block RAMs: 164 of 208 against 132, because each engine keeps its rotated queries in
    16 DP16KD (20 per engine against 4) and each angle generator takes 4 against 1. Logic: the design
-   takes 47,106 LUT cells (release 1.8), 2% above the requirements' total of about 46,000 with the
+   takes 47,708 LUT cells (release 1.10), 3.7% above the requirements' total of about 46,000 with the
    performance counters, and an angle
    generator takes 5,695 LUT4 out of context against its estimate of 2,000 (at 01a2a88; the recurrence's
    wider products about 3,290 of them, the CORDIC 960), an engine with its generator 14,722 against
@@ -233,14 +192,10 @@ not carry tags. Figures below name the commit and the run that produced them.
    command path by stopping sdram_clk instead. Verilator evaluates a delayed assignment's value when the
    delay ends, so the bench delays the forwarded clock in two stages; in one of its checks Verilator 5.046
    dropped a class-handle comparison with `null` from a compound condition, so the bench avoids that form.
-   The controller's last-word test is now held in a flop, and `make mem-ooc` routes the memory path out of
-   context on seeds 1, 2 and 3 side by side; at f200fe0 each met 166.7 MHz on sdram_clk (169.58, 176.83
-   and 175.13 MHz, `runs/2026-12-23-mem-ooc-seeds.md`), seed 1 by 1.7%. At 99d8d74 seeds 1 and 2 miss
-   it (165.51 and 166.61 MHz, seed 3 173.13), so that target is not met. Their longest paths run through
-   the controller's existing start and decision logic, three quarters routing, and none of the flops
-   that release 1.9 adds to the sdram domain is on them; at 84610bd seed 3 missed on a path into the new
-   first-WRITE flag, which 99d8d74 moved off the decision (`runs/2026-12-24-release-1.9`). The full chip
-   meets sdram_clk on every seed.
+   `make mem-ooc` routes the memory path out of context on seeds 1, 2 and 3 side by side, and each meets
+   166.7 MHz on sdram_clk (193.09, 186.36 and 178.28 MHz at dca97a8, seed 3 by 6.9%). Its longest paths
+   are still five LUTs of the controller's decision and bank flags, or the write data FIFO's read side,
+   about three quarters routing, so the margin depends on placement (`runs/2026-12-26-release-1.10`).
 8. The host port runs at 1000 Mb/s only (`doc/host_port.rst`).
 9. CI runs the top-level tests, the co-simulation and the device-top smoke test with the PHY reset pin
    ignored, except `smoke_phy_reset`, because the port holds the PHY in reset for 13.1 ms.
@@ -363,12 +318,12 @@ not carry tags. Figures below name the commit and the run that produced them.
     `mutation-check`). `bash .ci/run` from a fresh clone of aa69730 with an empty HOME passed in 13 min
     51 s on an otherwise idle machine; at 8d85595 it took 19 min 51 s beside four routing seeds. It now
     builds the top-level testbench twice (once with the routed reset delays for `sdram-reset-top-test`),
-    so on a heavily loaded machine it can exceed twenty minutes: at cbe6e20 it took 17 min 51 s beside
-    the release 1.8 run.
+    so on a heavily loaded machine it can exceed twenty minutes: at 835ecf7 it took 24 min 52 s beside
+    the release 1.10 run, whose routes and simulations kept the machine's load near 20 on 15 cores.
 23. The performance counters (`doc/performance_counters.rst`) take 3,763 LUTs and 3,478 flops out of
     context (`runs/2026-12-23-performance-counters-ooc.md`), which the requirements' LUT estimate does not
-    include. The load cut of release 1.9 (pending conflicts in both engines, the DMA's cut) adds 625 LUT
-    cells on seed 1 (47,731 against 47,106). TX_FRAMES counts a frame when the transmit MAC takes its first word, so that the MAC, which
+    include. The load cut of release 1.9 (pending conflicts in both engines, the DMA's cut) added 625 LUT
+    cells on seed 1 (47,731 against 47,106), and release 1.10 takes 47,708. TX_FRAMES counts a frame when the transmit MAC takes its first word, so that the MAC, which
     `make equiv-check` proves equal to its reference, keeps its ports, and a frame cut by a tx reset is
     counted. The page-read latency relies on the page DMA filling pages in the order of the fetch
     handshakes. The counter tests expect RX_DROPPED_FULL to be 0, do not provoke a STEP_TIMEOUT rejection
@@ -445,3 +400,24 @@ not carry tags. Figures below name the commit and the run that produced them.
     anyway. Found by reasoning and not shown: `needs_flush` and `acknowledge` cross to the core in one
     two-bit synchronizer, and an sdram reset in the sdram side's acknowledge state changes both, so a
     skew between the two bits could give the core side one cycle in its up state inside a reset round.
+30. Limits of the mends of release 1.10 (`doc/design_review.rst`, L1 to L4). The step counts and link bit
+    of a STATUS reply, and the ENGINE_STATUS and STATUS register reads, are still taken when the request
+    is executed, so a reply that waits behind a result counts that result's step as held (L4); the host
+    library takes a count too high as no proof and waits for a later STATUS reply. The
+    `reply_sequences_*` tests reach the wait by placing the load against result times measured on this
+    RTL, after 1,000 register reads that leave every rotation constant computed, so a change of the
+    engines' timing can move them off the case; the premise checks then fail rather than pass, and the
+    sweep fails unless both outcomes occur. The sweep judges a reply passed by a LOAD_ACK from the wire
+    and the SDRAM pads, and 2 of the 6 such replies of a run on release 1.9's RTL carried the older
+    sequence. The host agent lets the sequences fall for 200 us after a reset, a lock loss or a
+    LOAD_EXPECTED write and takes the first reply after that as the new level unchecked, and its
+    `sequence_may_restart` stays set for the rest of a test once set. The device-top testbench has no
+    pin windows, which holds only because it has no reset after its first reply. The reply fill bench
+    drives the memory side itself, so the times of a write's completion and of an sdram reset are the
+    bench's, and it does not run with the transmit side in reset, with engine 1's results or with a load
+    at the expected sequence meeting an sdram reset in its check cycle, which is dropped without a reply
+    (`host-load-reset-test`). On the full device the least core_clk Fmax fell from 61.27 MHz (release
+    1.9) to 57.25 MHz (seed 4), on the load data handshake between the host port and the memory path,
+    about nine tenths routing across the die (17.47 ns against 25 ns). The controller keeps
+    `next_prepared` and `read_credit` only as simulation copies for the checks of its new flags, so a
+    netlist run has no such check.
