@@ -74,12 +74,13 @@ a read of LOAD_ACKNOWLEDGED, LOAD_EXPECTED or RESET_COUNT carry the values of th
 builder takes them, so a reply that waits behind engine results no longer carries load sequences below
 those of a LOAD_ACK sent ahead of it (VERSION 1.4.4). The SDRAM controller takes its command decision and
 start from registered flags, and the memory path out of context meets 166.7 MHz on sdram_clk on seeds 1 to
-3. `make release` in a fresh clone of dca97a8 (`runs/2026-12-26-release-1.10`) met every clock and hold on all four seeds, packed the bitstream and passed every part except the four-state run, which is still not met (known issue 25). The commits after
-dca97a8 change only documents, the run record and a comment in a test. No ECO or metal-change scripts
-exist; every result comes from a full place-and-route.
+3. `make release` in a fresh clone of dca97a8 (`runs/2026-12-26-release-1.10`) met every clock and hold
+on all four seeds, packed the bitstream and passed every part except the four-state run, which is still
+not met (known issue 25). The commits after dca97a8 change only documents, the run record and a comment
+in a test. No ECO or metal-change scripts exist; every result comes from a full place-and-route.
 
-Earlier releases were each closed by `make release` in a fresh clone, except 1.6, and are recorded in
-`runs/`. The release commits are named here rather than by tag, because a clone need not carry tags.
+The earlier releases and their run records are listed below. The release commits are named here rather
+than by tag, because a clone need not carry tags.
 
 | Release | Commit | Changes (`doc/design_review.rst` rows) | Record |
 |---|---|---|---|
