@@ -120,7 +120,7 @@ Figures below name the commit and the run that produced them.
 | clock crossings listed, synchronized and bounded in the routed delays | met on every seed | largest 2.24 ns (core_clk to usb_clk) against 16.67 ns and 2.01 ns against 8.0 ns, and every sdram to core crossing at most 1.59 ns; every asynchronous input ends in a synchronizer of `doc/crossings.rst` or its own I/O register and every fabric-driven output pad is within its bound, on all four seeds; the check's excerpt is cut from a route of 19cccf9 by `tools/crossings_excerpt.py`, and its planted copies and each row deleted in turn are caught | dca97a8, `runs/2026-12-26-release-1.10`; `make crossings-check-test` in CI |
 | the USB write path timed and budgeted | met, on assumed pad and chip figures | TXE# into its I/O register in 0.60 ns on every seed; data, WR# and SIWU# from registers, largest arrival 4.51 ns (seed 2) against the 16.67 ns period; the budget of `doc/trace.rst` worked again (output setup 2.67 ns, TXE# setup 5.29 ns and hold 1.52 ns); no byte lost, repeated or reordered when TXE# rises at any phase of a drain, and generated copies of the writer that drop or repeat the in-flight byte caught | c0b1167 and 8f7f709, `make trace-test`, `trace-writer-fault-check`, `make tb-top` in CI; `runs/2026-12-23-release-1.4`, `runs/2026-12-23-release-1.5` |
 | hold checked on every register output | met | the routed netlist walked with nextpnr's port classes, matching every endpoint of nextpnr's report; 61,260 endpoints a seed at c0b1167, 61,556 at 8f7f709; five planted faults on a route excerpt caught | b7a11d0, `make hold-check-test`; de5bdef reports |
-| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 24 min 52 s at 835ecf7 beside the release 1.10 run, in 16 min 32 s at 8671ed1, in 19 min 1 s at cdd16a4 beside a release run, in 16 min 19 s at 28db576 and in 17 min 51 s at cbe6e20 beside the release 1.8 run (at a7cb10f it failed on a time-out of one planted memory path fault on the loaded machine, the reason for cbe6e20); 13 min 51 s at aa69730 on an otherwise idle machine. The planted faults of the RTL, constraints, model, unit benches, register map, crossing and hold checks, SDRAM pad check, PLL and device-top checks, the host library, the co-simulation driver and bridge checksums, the capture program's stream code and the USB writer each caught | 835ecf7, 8671ed1, cdd16a4, 28db576, cbe6e20, aa69730 |
+| CI from a fresh clone with an empty HOME | met | `bash .ci/run` passed in 19 min 32 s at 1362927 on an otherwise idle machine, in 24 min 52 s at 835ecf7 beside the release 1.10 run, in 16 min 32 s at 8671ed1, in 19 min 1 s at cdd16a4 beside a release run, in 16 min 19 s at 28db576 and in 17 min 51 s at cbe6e20 beside the release 1.8 run (at a7cb10f it failed on a time-out of one planted memory path fault on the loaded machine, the reason for cbe6e20); 13 min 51 s at aa69730 on an otherwise idle machine. The planted faults of the RTL, constraints, model, unit benches, register map, crossing and hold checks, SDRAM pad check, PLL and device-top checks, the host library, the co-simulation driver and bridge checksums, the capture program's stream code and the USB writer each caught | 1362927, 835ecf7, 8671ed1, cdd16a4, 28db576, cbe6e20, aa69730 |
 | the testbench covers 90% of the RTL's lines | met | 97.9% of 3,441 line coverage points | dca97a8, `make tb-coverage` (`runs/2026-12-26-release-1.10`) |
 | a short four-state run shows no unknown control output after reset | not met | on a generic-gate netlist of the silicon view with every start value stripped, 18,755 checks passed and 32,360 failed: the resetless committed pointer of the receive FIFO makes the core's compare unknown, which spreads to the core reset (known issue 25) | dca97a8, `make top-four-state` (`runs/2026-12-26-release-1.10`) |
 | the smoke test passes on the synthesized netlist | met | the device top's smoke test (PLL lock, one load, a step on each engine compared with the model) passes on the RTL of `attn_fpga_top` and on seed 1's routed netlist, at zero delay, and the subsystem netlist smoke test on its netlist | dca97a8, `make device-top-routed-smoke`, `make tb-netlist-smoke` (`runs/2026-12-26-release-1.10`); `make device-top-smoke` in CI |
@@ -320,7 +320,8 @@ Figures below name the commit and the run that produced them.
     51 s on an otherwise idle machine; at 8d85595 it took 19 min 51 s beside four routing seeds. It now
     builds the top-level testbench twice (once with the routed reset delays for `sdram-reset-top-test`),
     so on a heavily loaded machine it can exceed twenty minutes: at 835ecf7 it took 24 min 52 s beside
-    the release 1.10 run, whose routes and simulations kept the machine's load near 20 on 15 cores.
+    the release 1.10 run, whose routes and simulations kept the machine's load near 20 on 15 cores, and
+    at 1362927 19 min 32 s on an otherwise idle machine, close to the twenty-minute aim.
 23. The performance counters (`doc/performance_counters.rst`) take 3,763 LUTs and 3,478 flops out of
     context (`runs/2026-12-23-performance-counters-ooc.md`), which the requirements' LUT estimate does not
     include. The load cut of release 1.9 (pending conflicts in both engines, the DMA's cut) added 625 LUT

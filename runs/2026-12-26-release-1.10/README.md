@@ -98,7 +98,8 @@ Against 53.3 and 166.7 MHz. The longest sdram_clk paths are the decision into th
   seed 1's route passed, Murphi models 3,108,868 and 203,328 states.
 - Four-state run: 18,755 checks passed and 32,360 failed, the same as in releases 1.8 and 1.9.
 - CI: `bash .ci/run` in a fresh clone of 835ecf7 (the RTL and tests of dca97a8 with the verification
-  chapter) with an empty HOME passed in 1,492 s beside this run.
+  chapter) with an empty HOME passed in 1,492 s beside this run, and in a fresh clone of 1362927 (with
+  this record) in 1,172 s on an otherwise idle machine.
 - A trial `make flow-seeds` of an uncommitted tree with the first form of both mends met every clock on
   all four seeds (sdram_clk 134.61 to 145.71 MHz, core_clk 51.22 to 59.62 MHz); its figures are not used.
 
